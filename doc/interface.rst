@@ -224,11 +224,11 @@ through its divider cell, so the core clock never crosses the boundary.
    * - ``usb_rxf_n``, ``usb_txe_n``
      - in
      - 1 each
-     - USB FIFO status, sampled on ``usb_clk``
+     - USB FIFO status, from the capture registers on ``usb_clk``
    * - ``usb_rd_n``, ``usb_wr_n``, ``usb_oe_n``
      - out
      - 1 each
-     - USB FIFO strobes, launched on ``usb_clk_launch``
+     - USB FIFO strobes, from flops on ``usb_clk_launch``
    * - ``led``
      - out
      - 4
@@ -239,8 +239,18 @@ The byte received in one ``rx_clk`` cycle is
 its RX_ER is ``rx_rise[p][4] ^ rx_fall[p][4]``. The transmit side is coded
 the same way.
 
-Until a unit is built its outputs are driven to their inactive levels:
-strobes and chip selects high, enables low, data zero.
+Pad registers
+~~~~~~~~~~~~~
+
+Every SDRAM and USB pin passes through an I/O register in the FPGA top. The
+SDRAM outputs, the data output enable included, are registered on
+``fast_clk`` and ``sdram_dq`` is captured on ``fast_clk``. The USB inputs are
+captured on ``usb_clk`` and the USB outputs are registered on
+``usb_clk_launch``. The core's SDRAM and USB ports connect to those
+registers, so a value that the core drives in cycle ``n`` is at the pin in
+cycle ``n + 1``, and a value captured at the pin edge ending cycle ``n`` is
+at the core's input in cycle ``n + 1``. The core drives each of these
+outputs straight from a flop on the pad register's clock.
 
 Observation points
 ~~~~~~~~~~~~~~~~~~
@@ -679,6 +689,96 @@ Trace record
 The record is stored little-endian in SDRAM, bits 15:0 at the lowest
 address.
 
+Trace capture
+-------------
+
+The trace unit builds one record per sequenced frame, in the cycle after the
+rejoin releases the frame's end record. The record takes ``stamp``, ``port``
+and ``cls`` from the frame's result, ``length`` and the end flags from its end
+record, and ``latency`` from the cycle in which the rejoin released the
+result. Records of one port keep their release order. The order between
+ports is free, and the host matches records to frames by port and start
+stamp.
+
+Capture is controlled by the ``TRACE_*`` registers. The ring holds
+``2^TRACE_DEPTH`` records, at most 4,194,304, from record index 0 at SDRAM
+byte address 0. Record ``i`` of the ring lies at byte address ``8 i``.
+
+.. list-table:: Capture rules
+   :header-rows: 1
+
+   * - Event
+     - Effect
+   * - write to ``TRACE_CONTROL`` with bit 0 set
+     - a new capture starts: write index, trigger index and drop count are cleared, triggered, stopped and wrapped are cleared, and armed is set
+   * - write with bit 0 clear
+     - armed is cleared and the capture stops; the status bits and indices keep their values
+   * - a record while armed
+     - it is stored at the write index, which then advances by one modulo the ring size; an advance to 0 sets wrapped
+   * - a record that cannot be stored
+     - when the record FIFO is full or the ``fast_clk`` domain is in reset, the record is counted in ``TRACE_DROPS``, takes no index and cannot fire the trigger
+   * - trigger
+     - the first stored record after arming that matches ``TRACE_MATCH``, or the first after a write with bit 1 set, gets flag bit 7; ``TRACE_TRIGGER_INDEX`` takes its index and triggered is set
+   * - after the trigger
+     - capture continues for ``2^TRACE_DEPTH - TRACE_PRETRIGGER - 1`` more stored records and then stops, so the ring ends with at most ``TRACE_PRETRIGGER`` records before the trigger record
+   * - stop when full
+     - with bit 2 set, capture stops after the record at index ``2^TRACE_DEPTH - 1`` and wrapped is never set
+   * - stop
+     - stopped is set and armed is cleared
+   * - records while not armed
+     - ignored and not counted
+
+``TRACE_PRETRIGGER`` is used modulo the ring size. ``TRACE_DEPTH`` must be
+changed only while the trace is not armed.
+
+The record FIFO between the trace unit and the SDRAM controller holds 512
+entries. Each entry carries the record and its ring index. The controller
+writes records in entry order.
+
+SDRAM use
+---------
+
+The trace memory is a 16-bit SDR SDRAM of 256 Mbit, organised as 4 banks of
+8,192 rows of 512 columns. The controller runs it at 100 MHz with CAS latency
+2. The part figures below are assumed, from the class of part the board
+carries, and the SDRAM model of the testbench checks every one of them.
+
+.. list-table:: SDRAM figures (assumed part figures)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - ``tRCD``, activate to read or write
+     - 20 ns
+   * - ``tRP``, precharge to activate or refresh
+     - 20 ns
+   * - ``tRAS``, activate to precharge
+     - 42 ns to 100,000 ns
+   * - ``tRC``, activate to activate in one bank, refresh to refresh or activate
+     - 63 ns
+   * - ``tRFC``, refresh to any command
+     - 70 ns
+   * - ``tWR``, last write data to precharge
+     - 2 clock cycles
+   * - ``tMRD``, mode register to any command
+     - 2 clock cycles
+   * - refresh
+     - 8,192 rows in 64 ms, at most 7,812 ns from one refresh command to the next
+   * - initialization
+     - 100 us of NOP or inhibit with the clock running, precharge all, two refreshes, then the mode register
+   * - CAS latency
+     - 2 cycles at 100 MHz
+
+A record is written as one burst of four beats, bits 15:0 first. Read data of
+a READ command that the core drives in ``fast_clk`` cycle ``n`` is at
+``sdram_dq_in`` in cycle ``n + 4``: the output pad register (1), the CAS
+latency (2) and the input pad register (1). Write data goes with the WRITE
+command and the beats that follow it, in consecutive cycles.
+
+Readback reads records from a ring index given by the host, wrapping at the
+end of the memory (index 4,194,304 is index 0). Readback data passes to the
+host bridge through a FIFO of 512 records.
+
 Registers
 ---------
 
@@ -764,6 +864,26 @@ read-only registers are ignored with status ``BAD_ADDRESS``.
      - RO
      - 0
      - uncorrectable header FIFO words, saturating
+   * - 0x0030
+     - ``MDIO_LEFT``
+     - RW
+     - 0
+     - MDIO master of ports 0 to 3; see MDIO
+   * - 0x0031
+     - ``MDIO_RIGHT``
+     - RW
+     - 0
+     - MDIO master of ports 4 to 7
+   * - 0x0032
+     - ``PHY_RESET``
+     - RW
+     - 0
+     - bit ``p`` set holds the PHY of port ``p`` in reset (``phy_rst_n[p]`` low)
+   * - 0x0033
+     - ``PHY_INTERRUPT``
+     - RO
+     - 0
+     - bit ``p`` is ``phy_int_n[p]`` inverted, synchronized to the core clock
    * - 0x0040
      - ``TRACE_CONTROL``
      - RW
@@ -799,6 +919,11 @@ read-only registers are ignored with status ``BAD_ADDRESS``.
      - RO
      - 0
      - records dropped, saturating
+   * - 0x0047
+     - ``TRACE_DEPTH``
+     - RW
+     - 22
+     - bits 4:0, the ring holds ``2^TRACE_DEPTH`` records; values below 4 are taken as 4 and above 22 as 22, and read back as taken
    * - 0x1000 + 64 p + n
      - ``STAT[p][n]``
      - RO, write clears
@@ -841,6 +966,52 @@ read-only registers are ignored with status ``BAD_ADDRESS``.
    * - 21
      - largest latency seen, write clears
 
+Counters 0 to 8 count the MAC events and ``runt_event`` of the port, one per
+pulse. Counters 9 to 18, 20 and 21 are updated when the rejoin releases a
+result and counter 10 and 19 when it releases an end record. The latency of
+a result is the release cycle minus ``header_cycle``, modulo 2^16. Every
+counter saturates at 2^32 - 1 except counter 19, which wraps.
+
+The counters are in block RAM in the core domain. A core reset clears them
+all. The clearing takes 256 cycles after the reset ends, and events of those
+cycles are counted. A read returns the value that includes every event
+released up to a cycle between the request and the response, and a write of
+any value clears the counter without losing an event that comes after it.
+
+MDIO
+----
+
+Each MDIO master runs clause 22 frames at 2.5 MHz (the core clock divided by
+20): 32 preamble bits, start, opcode, PHY address, register address,
+turnaround and 16 data bits. A write to ``MDIO_LEFT`` or ``MDIO_RIGHT``
+starts a frame while the master is idle and is ignored while it is busy.
+
+.. list-table:: MDIO_LEFT and MDIO_RIGHT
+   :header-rows: 1
+
+   * - Bits
+     - Write
+     - Read
+   * - 15:0
+     - data to write
+     - data of the last read frame
+   * - 20:16
+     - register address
+     - as written
+   * - 25:21
+     - PHY address
+     - as written
+   * - 26
+     - 1 read, 0 write
+     - as written
+   * - 31
+     -
+     - busy
+
+``MDC`` idles low. The master changes ``MDIO`` on the falling edge of
+``MDC`` and samples it on the rising edge, so a PHY output that is valid
+within 300 ns of the rising edge is read on the next one.
+
 Host command protocol
 ---------------------
 
@@ -879,6 +1050,73 @@ exactly one response, in command order. Multi-byte fields are big-endian.
      - BAD_ADDRESS
    * - 0x03
      - BAD_OPCODE; the bridge then discards bytes until the receive FIFO is empty
+
+Trace read returns the records in index order, each as 8 bytes with bits
+63:56 first. A count of 0 or above 4,096 gives status ``BAD_ADDRESS`` and no
+records. The status is ``BUSY``, with no records, while the ``fast_clk``
+domain is in reset.
+
+``ID``, ``VERSION``, ``SCRATCH`` and ``DOMAIN_RESET`` are in the usb domain
+and always answer. Every other register is behind the core domain and
+answers ``BUSY`` while the core is in reset.
+
+USB FIFO protocol
+~~~~~~~~~~~~~~~~~
+
+The USB FIFO chip is a synchronous FIFO of the FT232H class in its
+synchronous FIFO mode. It drives ``usb_clkout`` and samples ``usb_rd_n``,
+``usb_wr_n``, ``usb_oe_n`` and ``usb_d`` on its rising edge, and it changes
+``usb_d``, ``usb_rxf_n`` and ``usb_txe_n`` between 1.0 and 7.15 ns after that
+edge (assumed part figures, with 8.0 ns setup and 0 ns hold on its inputs).
+
+.. list-table:: What the chip does at a rising edge
+   :header-rows: 1
+
+   * - Sampled at the edge
+     - Effect
+   * - ``usb_oe_n`` low
+     - the chip drives ``usb_d`` after the edge with the byte at the head of its receive FIFO; with ``usb_oe_n`` high it releases ``usb_d``
+   * - ``usb_rd_n`` low, ``usb_oe_n`` low, ``usb_rxf_n`` low before the edge
+     - the byte on ``usb_d`` before the edge is read and the head advances
+   * - ``usb_wr_n`` low, ``usb_txe_n`` low before the edge
+     - the byte on ``usb_d`` is written into the transmit FIFO
+   * - ``usb_rd_n`` or ``usb_wr_n`` low while the matching flag was high
+     - nothing is transferred
+   * - receive FIFO empty after the edge
+     - ``usb_rxf_n`` goes high
+   * - transmit FIFO full after the edge
+     - ``usb_txe_n`` goes high
+
+The bridge must never drive ``usb_d`` while ``usb_oe_n`` is low at the chip,
+nor hold ``usb_oe_n`` low while it drives, and it must count a byte only
+when the chip transferred it. Because of the pad registers and the phase of
+``usb_clk_launch``, several cycles pass between a flag change and the
+bridge's reaction, so it must keep unread and unwritten bytes and try them
+again.
+
+Core register bus
+~~~~~~~~~~~~~~~~~
+
+Inside the core, requests to registers behind the core domain reach
+``register_block`` on a core-domain bus, and the trace unit and the
+statistics answer their own address ranges on the same bus.
+
+.. list-table:: Register bus, core domain
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``req_valid``, ``req``
+     - to target
+     - ``reg_request_t``: write, 16-bit word address, 32-bit data; one cycle per request
+   * - ``rsp_valid``, ``rsp``
+     - from target
+     - ``reg_response_t``: status and read data; one cycle, exactly once per request, 1 to 300 cycles after it
+
+A requester has at most one request outstanding. The trace unit answers
+0x0040 to 0x004F and the statistics 0x1000 to 0x11FF. Other addresses in
+those ranges answer ``BAD_ADDRESS``.
 
 Where requests meet
 -------------------

@@ -203,6 +203,35 @@ package parser_pkg;
   localparam int TRACE_ECC_ERROR = 6;
   localparam int TRACE_TRIGGER   = 7;
 
+  localparam int TRACE_INDEX_BITS = 22;
+  localparam int TRACE_FIFO_DEPTH = 512;
+
+  typedef logic [TRACE_INDEX_BITS-1:0] trace_index_t;
+
+  typedef struct packed {
+    trace_index_t  index;
+    trace_record_t record;
+  } trace_entry_t;
+
+  // register bus
+  typedef enum logic [1:0] {
+    STATUS_OK          = 2'd0,
+    STATUS_BUSY        = 2'd1,
+    STATUS_BAD_ADDRESS = 2'd2,
+    STATUS_BAD_OPCODE  = 2'd3
+  } host_status_t;
+
+  typedef struct packed {
+    logic        write;
+    logic [15:0] address;
+    logic [31:0] data;
+  } reg_request_t;
+
+  typedef struct packed {
+    host_status_t status;
+    logic [31:0]  data;
+  } reg_response_t;
+
   // mac events, one pulse each in the core domain
   typedef struct packed {
     logic frame_ok;
