@@ -1,0 +1,427 @@
+module statistics
+  import parser_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+  input  cycle_t        core_cycle,
+  input  mac_events_t   mac_events [PORTS],
+  input  logic [7:0]    runt_event,
+  input  logic [7:0]    result_valid,
+  input  result_t       result [PORTS],
+  input  logic [7:0]    end_valid,
+  input  end_record_t   end_rec [PORTS],
+  input  logic          req_valid,
+  input  reg_request_t  req,
+  output logic          rsp_valid,
+  output reg_response_t rsp
+);
+
+  localparam int COUNTERS      = 22;
+  localparam int COUNT_CLASS   = 11;
+  localparam int COUNT_BYTES   = 19;
+  localparam int COUNT_LATE    = 20;
+  localparam int COUNT_PEAK    = 21;
+  localparam int LATENCY_LIMIT = 100;
+
+  // Every counter has a free-running pending count that the sweep folds into block RAM. The
+  // word keeps the pending value seen at the last fold, so the difference is what was added.
+  // A counter is folded at least every 235 cycles (176 sweep slots, one in four cycles taken by
+  // a host access), so the 255 states of an 8-bit lfsr cover one event per cycle and 20 bits
+  // cover 2,000 bytes per cycle.
+  localparam int PENDING_BITS = 8;
+  localparam int BYTE_BITS    = 20;
+  localparam int UNITS        = 12;
+  localparam int LFSR_STATES  = 255;
+
+  typedef logic [PENDING_BITS-1:0] pending_t;
+  typedef pending_t index_table_t [256];
+
+  localparam pending_t LFSR_START = 8'h01;
+
+  // x^8 + x^6 + x^5 + x^4 + 1, so a count costs one lut instead of a carry chain
+  function automatic pending_t step(pending_t state);
+    return {state[6:0], state[7] ^ state[5] ^ state[4] ^ state[3]};
+  endfunction
+
+  function automatic index_table_t index_table();
+    pending_t state;
+    for (int i = 0; i < 256; i++)
+      index_table[i] = '0;
+    state = LFSR_START;
+    for (int i = 0; i < LFSR_STATES; i++) begin
+      index_table[state] = pending_t'(i);
+      state = step(state);
+    end
+  endfunction
+
+  localparam index_table_t STEPS = index_table();
+
+  typedef struct packed {
+    logic [BYTE_BITS-1:0] seen;
+    logic [31:0]          count;
+  } word_t;
+
+  typedef struct packed {
+    port_t      port;
+    logic [4:0] index;
+  } counter_t;
+
+  typedef struct packed {
+    logic     valid;
+    logic     host;
+    logic     clear;
+    logic     first;
+    counter_t counter;
+  } fold_t;
+
+  // input registers
+  logic [8:0]  event_in [PORTS];
+  logic [7:0]  result_in;
+  logic [2:0]  class_in [PORTS];
+  cycle_t      header_in [PORTS];
+  logic [7:0]  end_in;
+  logic [10:0] length_in [PORTS];
+  cycle_t      release_cycle;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      result_in <= '0;
+      end_in    <= '0;
+      for (int p = 0; p < PORTS; p++)
+        event_in[p] <= '0;
+    end else begin
+      result_in <= result_valid;
+      end_in    <= end_valid;
+      for (int p = 0; p < PORTS; p++)
+        event_in[p] <= {mac_events[p].zero_pause_sent, mac_events[p].pause_sent, runt_event[p],
+                        mac_events[p].admission_drop, mac_events[p].abort, mac_events[p].giant,
+                        mac_events[p].rx_error, mac_events[p].fcs_error, mac_events[p].frame_ok};
+    end
+
+  always_ff @(posedge clk) begin
+    release_cycle <= core_cycle;
+    for (int p = 0; p < PORTS; p++) begin
+      class_in[p]  <= result[p].parse.cls;
+      header_in[p] <= result[p].parse.header_cycle;
+      length_in[p] <= end_rec[p].status.length;
+    end
+  end
+
+  // fold pipeline: select, difference, sum and write
+  fold_t                fold_select;
+  fold_t                fold_difference;
+  fold_t                fold_sum;
+  logic [BYTE_BITS-1:0] sample;
+
+  // pending counts
+  pending_t             unit_pending [PORTS][UNITS];
+  logic [BYTE_BITS-1:0] byte_pending [PORTS];
+  cycle_t               peak_pending [PORTS];
+  pending_t             class_pending [PORTS];
+  logic [2:0]           class_select;
+
+  assign class_select = 3'(fold_select.counter.index - 5'(COUNT_CLASS));
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    cycle_t      latency;
+    logic        late;
+    logic [11:0] bump;
+    logic        peak_fold;
+
+    assign latency   = release_cycle - header_in[p];
+    assign late      = |latency[15:7] || latency[6:0] > 7'(LATENCY_LIMIT);
+    assign bump      = {result_in[p] && late, end_in[p], result_in[p],
+                        event_in[p]};
+    assign peak_fold = fold_select.valid && fold_select.counter.port == port_t'(p) &&
+                       fold_select.counter.index == 5'(COUNT_PEAK);
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        for (int unit = 0; unit < UNITS; unit++)
+          unit_pending[p][unit] <= LFSR_START;
+        byte_pending[p] <= '0;
+        peak_pending[p] <= '0;
+      end else begin
+        for (int unit = 0; unit < UNITS; unit++)
+          if (bump[unit])
+            unit_pending[p][unit] <= step(unit_pending[p][unit]);
+        if (end_in[p])
+          byte_pending[p] <= byte_pending[p] + BYTE_BITS'(length_in[p]);
+        // the peak is the one count that is cleared when folded, keeping the result of this cycle
+        if (peak_fold)
+          peak_pending[p] <= result_in[p] ? latency : '0;
+        else if (result_in[p] && latency > peak_pending[p])
+          peak_pending[p] <= latency;
+      end
+
+    // class counts, one result per cycle, so one lut ram write port serves all eight
+    logic [7:0] class_written;
+    pending_t   class_read;
+    pending_t   class_fold_read;
+    pending_t   class_now;
+
+    assign class_now = class_written[class_in[p]] ? class_read : LFSR_START;
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        class_written <= '0;
+      else if (result_in[p])
+        class_written[class_in[p]] <= 1'b1;
+
+    cell_lutram #(.WIDTH(PENDING_BITS), .DEPTH(8)) u_class_count (
+      .wr_clk  (clk),
+      .wr_en   (result_in[p]),
+      .wr_addr (class_in[p]),
+      .wr_data (step(class_now)),
+      .rd_addr (class_in[p]),
+      .rd_data (class_read)
+    );
+
+    cell_lutram #(.WIDTH(PENDING_BITS), .DEPTH(8)) u_class_fold (
+      .wr_clk  (clk),
+      .wr_en   (result_in[p]),
+      .wr_addr (class_in[p]),
+      .wr_data (step(class_now)),
+      .rd_addr (class_select),
+      .rd_data (class_fold_read)
+    );
+
+    assign class_pending[p] = class_written[class_select] ? class_fold_read : LFSR_START;
+  end
+
+  // host requests
+  logic     host_pending;
+  logic     host_clear;
+  counter_t host_counter;
+  logic     host_bad;
+  logic     first_pass;
+  counter_t sweep;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      host_pending <= 1'b0;
+      host_bad     <= 1'b0;
+    end else begin
+      host_bad <= req_valid && (req.address[15:9] != 7'h08 || req.address[5:0] >= 6'(COUNTERS));
+      if (req_valid && req.address[15:9] == 7'h08 && req.address[5:0] < 6'(COUNTERS))
+        host_pending <= 1'b1;
+      else if (!first_pass)
+        host_pending <= 1'b0;
+    end
+
+  always_ff @(posedge clk)
+    if (req_valid) begin
+      host_clear           <= req.write;
+      host_counter.port    <= req.address[8:6];
+      host_counter.index   <= req.address[4:0];
+    end
+
+  // sweep, the first pass after reset starts every counter from zero and holds host requests
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      sweep      <= '0;
+      first_pass <= 1'b1;
+    end else if (!(host_pending && !first_pass)) begin
+      if (sweep.index == 5'(COUNTERS - 1)) begin
+        sweep.index <= '0;
+        sweep.port  <= sweep.port + 1'b1;
+        if (sweep.port == port_t'(PORTS - 1))
+          first_pass <= 1'b0;
+      end else begin
+        sweep.index <= sweep.index + 1'b1;
+      end
+    end
+
+  always_comb begin
+    fold_select.valid = 1'b1;
+    fold_select.first = first_pass;
+    if (host_pending && !first_pass) begin
+      fold_select.host    = 1'b1;
+      fold_select.clear   = host_clear;
+      fold_select.counter = host_counter;
+    end else begin
+      fold_select.host    = 1'b0;
+      fold_select.clear   = 1'b0;
+      fold_select.counter = sweep;
+    end
+  end
+
+  // select
+  logic [BYTE_BITS-1:0] selected;
+
+  always_comb begin
+    port_t      port;
+    logic [4:0] index;
+    port  = fold_select.counter.port;
+    index = fold_select.counter.index;
+    if (index < 5'(COUNT_CLASS))
+      selected = BYTE_BITS'(unit_pending[port][index[3:0]]);
+    else if (index < 5'(COUNT_BYTES))
+      selected = BYTE_BITS'(class_pending[port]);
+    else if (index == 5'(COUNT_BYTES))
+      selected = byte_pending[port];
+    else if (index == 5'(COUNT_LATE))
+      selected = BYTE_BITS'(unit_pending[port][UNITS-1]);
+    else
+      selected = BYTE_BITS'(peak_pending[port]);
+  end
+
+  word_t read_word;
+  word_t write_word;
+
+  cell_sram_2p #(.WIDTH($bits(word_t)), .DEPTH(256)) u_counters (
+    .clk     (clk),
+    .wr_en   (fold_sum.valid),
+    .wr_addr (fold_sum.counter),
+    .wr_data (write_word),
+    .rd_en   (fold_select.valid),
+    .rd_addr (fold_select.counter),
+    .rd_data (read_word)
+  );
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      fold_difference <= '0;
+      fold_sum        <= '0;
+    end else begin
+      fold_difference <= fold_select;
+      fold_sum        <= fold_difference;
+    end
+
+  always_ff @(posedge clk)
+    sample <= selected;
+
+  // difference, against the value seen at the last fold of the same counter
+  logic                 written_valid [2];
+  counter_t             written_counter [2];
+  word_t                written_word [2];
+  logic [BYTE_BITS-1:0] seen;
+  logic [BYTE_BITS-1:0] difference;
+  logic [BYTE_BITS-1:0] now_seen;
+  pending_t             sample_steps;
+  pending_t             unit_steps;
+  logic [BYTE_BITS-1:0] sum_seen;
+  logic [BYTE_BITS-1:0] sum_difference;
+  logic [31:0]          read_count;
+
+  // the two writes before this read are not in the ram yet
+  always_comb begin
+    if (fold_difference.first)
+      seen = '0;
+    else if (fold_sum.valid && fold_sum.counter == fold_difference.counter)
+      seen = sum_seen;
+    else if (written_valid[0] && written_counter[0] == fold_difference.counter)
+      seen = written_word[0].seen;
+    else
+      seen = read_word.seen;
+
+    // lfsr states become step numbers, and their difference is taken modulo 255
+    sample_steps = STEPS[sample[PENDING_BITS-1:0]];
+    unit_steps   = sample_steps - pending_t'(seen);
+    if (sample_steps < pending_t'(seen))
+      unit_steps = unit_steps - 1'b1;
+
+    case (fold_difference.counter.index)
+      5'(COUNT_BYTES): begin
+        difference = sample - seen;
+        now_seen   = sample;
+      end
+      5'(COUNT_PEAK): begin
+        difference = sample;
+        now_seen   = sample;
+      end
+      default: begin
+        difference = BYTE_BITS'(unit_steps);
+        now_seen   = BYTE_BITS'(sample_steps);
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    sum_seen       <= now_seen;
+    sum_difference <= difference;
+    read_count     <= read_word.count;
+  end
+
+  // sum and write
+  logic [31:0] count;
+  logic [32:0] total;
+  logic [31:0] updated;
+
+  always_comb begin
+    if (fold_sum.first)
+      count = '0;
+    else if (written_valid[0] && written_counter[0] == fold_sum.counter)
+      count = written_word[0].count;
+    else if (written_valid[1] && written_counter[1] == fold_sum.counter)
+      count = written_word[1].count;
+    else
+      count = read_count;
+
+    total = {1'b0, count} + 33'(sum_difference);
+    if (fold_sum.clear)
+      updated = '0;
+    else if (fold_sum.counter.index == 5'(COUNT_PEAK))
+      updated = (32'(sum_difference) > count) ? 32'(sum_difference) : count;
+    else if (fold_sum.counter.index == 5'(COUNT_BYTES) || !total[32])
+      updated = total[31:0];
+    else
+      updated = '1;
+  end
+
+  assign write_word = {sum_seen, updated};
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      written_valid[0] <= 1'b0;
+      written_valid[1] <= 1'b0;
+    end else begin
+      written_valid[0] <= fold_sum.valid;
+      written_valid[1] <= written_valid[0];
+    end
+
+  always_ff @(posedge clk) begin
+    written_counter[0] <= fold_sum.counter;
+    written_word[0]    <= write_word;
+    written_counter[1] <= written_counter[0];
+    written_word[1]    <= written_word[0];
+  end
+
+  // response
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      rsp_valid <= 1'b0;
+      rsp       <= '0;
+    end else begin
+      rsp_valid <= host_bad || (fold_sum.valid && fold_sum.host);
+      if (host_bad) begin
+        rsp.status <= STATUS_BAD_ADDRESS;
+        rsp.data   <= '0;
+      end else if (fold_sum.valid && fold_sum.host) begin
+        rsp.status <= STATUS_OK;
+        rsp.data   <= fold_sum.clear ? '0 : updated;
+      end
+    end
+
+  // the rest of a result and an end record is not counted
+  logic unused_fields;
+
+  always_comb begin
+    unused_fields = ^{req.data, req.address[5]};
+    for (int p = 0; p < PORTS; p++)
+      unused_fields ^= ^{result[p].port, result[p].seq, result[p].frame_number, result[p].stamp,
+                         result[p].parse.flags, result[p].parse.header_last, result[p].parse.vlan_count,
+                         result[p].parse.tunnel, result[p].parse.outer_l3, result[p].parse.outer_l4,
+                         result[p].parse.inner_l3, result[p].parse.inner_l4, end_rec[p].port,
+                         end_rec[p].seq, end_rec[p].status.fcs_error, end_rec[p].status.rx_error,
+                         end_rec[p].status.giant, end_rec[p].status.abort};
+  end
+
+`ifndef SYNTHESIS
+  // one request outstanding
+  always_ff @(posedge clk)
+    if (req_valid && (host_pending || fold_difference.host || fold_sum.host))
+      $error("statistics: request while another is outstanding");
+`endif
+
+endmodule

@@ -1,0 +1,23 @@
+# Register block, out-of-context timing
+
+The register block (`register_block`) with its two MDIO masters was synthesized and placed alone with the project flow:
+
+    make -C flow ooc BUILD=../build/rs UNIT=register_block FREQ=67 FILES="rtl/core/mdio_master.sv rtl/core/register_block.sv"
+
+The run used the ECP5 cell library, the gate pass with port enables, seed 1 and the static placer. The target is 67 MHz, a third above the 50 MHz core clock.
+
+## Result
+
+| Fmax | LUT4 sites | FF | LUT RAM slices | EBR |
+|---|---|---|---|---|
+| 193.46 MHz | 675 | 437 | 0 | 0 |
+
+Synthesis gives 541 LUT4, 50 CCU2C and 437 flops.
+
+    Info: Max frequency for clock 'clk': 193.46 MHz (PASS at 67.00 MHz)
+
+The first run met the target and nothing was changed for timing. The carry cells are the two saturating 32-bit ECC counts and the MDIO phase and bit counters.
+
+## Open points
+
+Only seed 1 was run, and nextpnr reports no hold slack for passing paths. The MDIO pads and the synchronizers' input paths are outside this run.
