@@ -1,0 +1,524 @@
+module trace_capture
+  import parser_pkg::*;
+(
+  input  logic          clk,
+  input  logic          gate_enable,
+  input  logic          rst_n,
+  input  cycle_t        core_cycle,
+  input  logic [7:0]    result_valid,
+  input  result_t       result [PORTS],
+  input  logic [7:0]    end_valid,
+  input  end_record_t   end_rec [PORTS],
+  input  logic          req_valid,
+  input  reg_request_t  req,
+  output logic          rsp_valid,
+  output reg_response_t rsp,
+  output logic          armed,
+  output logic          triggered,
+  input  logic          fast_clk,
+  input  logic          fast_rst_n,
+  output logic          entry_valid,
+  output trace_entry_t  entry,
+  input  logic          entry_ready,
+  output logic [9:0]    entry_count
+);
+
+  localparam int QUEUE_DEPTH = 16;
+  localparam int QUEUE_BITS  = $clog2(QUEUE_DEPTH);
+
+  // register offsets from 0x0040, the unit answers 0x0040 to 0x004F
+  localparam logic [11:0] REGISTER_BASE = 12'h004;
+  localparam logic [3:0]  CONTROL       = 4'h0;
+  localparam logic [3:0]  MATCH         = 4'h1;
+  localparam logic [3:0]  PRETRIGGER    = 4'h2;
+  localparam logic [3:0]  STATUS        = 4'h3;
+  localparam logic [3:0]  WRITE_INDEX   = 4'h4;
+  localparam logic [3:0]  TRIGGER_INDEX = 4'h5;
+  localparam logic [3:0]  DROPS         = 4'h6;
+  localparam logic [3:0]  DEPTH         = 4'h7;
+
+  typedef struct packed {
+    seq_t       seq;
+    stamp_t     stamp;
+    logic [2:0] cls;
+    logic       ptp_event;
+    logic       truncated;
+    logic       ecc_error;
+    cycle_t     header_cycle;
+  } result_in_t;
+
+  // block ram part of a held result
+  typedef struct packed {
+    stamp_t     stamp;
+    logic [2:0] cls;
+    logic       ptp_event;
+  } held_result_t;
+
+  // lut ram part of a held result
+  typedef struct packed {
+    logic [6:0] latency;
+    logic       truncated;
+    logic       ecc_error;
+  } held_extra_t;
+
+  typedef struct packed {
+    seq_t        seq;
+    end_status_t status;
+  } queued_end_t;
+
+  logic unit_clk;
+
+  cell_clock_gate u_gate (.clk(clk), .enable(gate_enable), .test_enable(1'b0), .gated_clk(unit_clk));
+
+  // ticked is low in the cycle after an edge that the gated clock missed. A gated flop
+  // holds its value, so the capture takes one only after an edge that reached it
+  logic ticked;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      ticked <= 1'b0;
+    else
+      ticked <= gate_enable;
+
+  // input registers
+  logic [PORTS-1:0]        result_in_valid;
+  result_in_t [PORTS-1:0]  result_in;
+  logic [PORTS-1:0]        end_in_valid;
+  queued_end_t [PORTS-1:0] end_in;
+  cycle_t                  release_cycle;
+
+  always_ff @(posedge unit_clk or negedge rst_n)
+    if (!rst_n) begin
+      result_in_valid <= '0;
+      end_in_valid    <= '0;
+    end else begin
+      result_in_valid <= result_valid;
+      end_in_valid    <= end_valid;
+    end
+
+  always_ff @(posedge unit_clk) begin
+    release_cycle <= core_cycle;
+    for (int p = 0; p < PORTS; p++) begin
+      result_in[p].seq          <= result[p].seq;
+      result_in[p].stamp        <= result[p].stamp;
+      result_in[p].cls          <= result[p].parse.cls;
+      result_in[p].ptp_event    <= result[p].parse.flags[FLAG_PTP_EVENT];
+      result_in[p].truncated    <= result[p].parse.flags[FLAG_TRUNCATED];
+      result_in[p].ecc_error    <= result[p].parse.flags[FLAG_ECC_FIXED] | result[p].parse.flags[FLAG_ECC_FATAL];
+      result_in[p].header_cycle <= result[p].parse.header_cycle;
+      end_in[p].seq             <= end_rec[p].seq;
+      end_in[p].status          <= end_rec[p].status;
+    end
+  end
+
+  // per port join
+  logic [PORTS-1:0]        pending;
+  logic [PORTS-1:0]        grant;
+  logic [PORTS-1:0]        overflow;
+  queued_end_t [PORTS-1:0] queue_head;
+  held_extra_t [PORTS-1:0] extra_head;
+  held_result_t            held_result [PORTS];
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+
+    cycle_t       latency_full;
+    held_result_t write_result;
+    held_extra_t  write_extra;
+
+    assign latency_full           = release_cycle - result_in[p].header_cycle;
+    assign write_result.stamp     = result_in[p].stamp;
+    assign write_result.cls       = result_in[p].cls;
+    assign write_result.ptp_event = result_in[p].ptp_event;
+    assign write_extra.latency    = latency_full > 16'd127 ? 7'd127 : latency_full[6:0];
+    assign write_extra.truncated  = result_in[p].truncated;
+    assign write_extra.ecc_error  = result_in[p].ecc_error;
+
+    // a rejoin whose clock is stopped repeats its last entries, which are taken once
+    logic result_repeated;
+    logic end_repeated;
+    logic table_write;
+    logic result_last_valid;
+    logic end_last_valid;
+    seq_t result_last_seq;
+    seq_t end_last_seq;
+
+    assign result_repeated = result_last_valid && result_last_seq == result_in[p].seq;
+    assign end_repeated    = end_last_valid && end_last_seq == end_in[p].seq;
+    assign table_write     = result_in_valid[p] && !result_repeated;
+
+    // results by sequence number. The lane reuses a number only after 63 more frames, long
+    // after its end record has left the queue, so an entry is read before it is overwritten
+    cell_sram_2p #(.WIDTH($bits(held_result_t)), .DEPTH(IN_FLIGHT)) u_result (
+      .clk(unit_clk),
+      .wr_en(table_write),
+      .wr_addr(result_in[p].seq),
+      .wr_data(write_result),
+      .rd_en(grant[p]),
+      .rd_addr(queue_head[p].seq),
+      .rd_data(held_result[p])
+    );
+
+    cell_lutram #(.WIDTH($bits(held_extra_t)), .DEPTH(IN_FLIGHT)) u_extra (
+      .wr_clk(unit_clk),
+      .wr_en(table_write),
+      .wr_addr(result_in[p].seq),
+      .wr_data(write_extra),
+      .rd_addr(queue_head[p].seq),
+      .rd_data(extra_head[p])
+    );
+
+    // results of cycles that the gated clock missed are lost, so after such a gap the port
+    // drops end records until the end of the first result seen after it
+    logic                resync;
+    logic                first_seen;
+    seq_t                first_seq;
+    logic                first_end;
+    logic                join_now;
+    logic [QUEUE_BITS:0] queue_write;
+    logic [QUEUE_BITS:0] queue_read;
+    logic                queue_full;
+    logic                push;
+
+    assign first_end  = first_seen ? first_seq == end_in[p].seq
+                                   : table_write && result_in[p].seq == end_in[p].seq;
+    assign join_now   = end_in_valid[p] && !end_repeated && (!resync || first_end);
+    assign queue_full = queue_write - queue_read == (QUEUE_BITS+1)'(QUEUE_DEPTH);
+    assign push       = join_now && !queue_full;
+    assign pending[p] = queue_write != queue_read;
+
+    always_ff @(posedge unit_clk or negedge rst_n)
+      if (!rst_n) begin
+        result_last_valid <= 1'b0;
+        end_last_valid    <= 1'b0;
+        resync            <= 1'b1;
+        first_seen        <= 1'b0;
+        queue_write       <= '0;
+        queue_read        <= '0;
+        overflow[p]       <= 1'b0;
+      end else begin
+        result_last_valid <= result_in_valid[p] && ticked;
+        end_last_valid    <= end_in_valid[p] && ticked;
+        if (!ticked) begin
+          resync     <= 1'b1;
+          first_seen <= 1'b0;
+        end else if (resync && join_now) begin
+          resync <= 1'b0;
+        end else if (resync && table_write && !first_seen) begin
+          first_seen <= 1'b1;
+        end
+        if (push)
+          queue_write <= queue_write + 1'b1;
+        if (grant[p])
+          queue_read <= queue_read + 1'b1;
+        overflow[p] <= join_now && queue_full;
+      end
+
+    always_ff @(posedge unit_clk) begin
+      result_last_seq <= result_in[p].seq;
+      end_last_seq    <= end_in[p].seq;
+      if (!first_seen)
+        first_seq <= result_in[p].seq;
+    end
+
+    cell_lutram #(.WIDTH($bits(queued_end_t)), .DEPTH(QUEUE_DEPTH)) u_queue (
+      .wr_clk(unit_clk),
+      .wr_en(push),
+      .wr_addr(queue_write[QUEUE_BITS-1:0]),
+      .wr_data(end_in[p]),
+      .rd_addr(queue_read[QUEUE_BITS-1:0]),
+      .rd_data(queue_head[p])
+    );
+
+`ifndef SYNTHESIS
+    // a frozen rejoin output repeats its last entry, which is not an order fault
+    seq_t result_last;
+    seq_t end_last;
+    logic result_seen;
+    logic end_seen;
+
+    always @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        result_seen <= 1'b0;
+        end_seen    <= 1'b0;
+      end else begin
+        if (result_valid[p]) begin
+          assert (result[p].port == port_t'(p)) else $error("trace_capture: result on port %0d names port %0d", p, result[p].port);
+          assert (!result_seen || (result[p].seq == result_last || result[p].seq == result_last + 1'b1))
+            else $error("trace_capture: port %0d result %0d out of order", p, result[p].seq);
+          result_last <= result[p].seq;
+          result_seen <= 1'b1;
+        end
+        if (end_valid[p]) begin
+          assert (end_rec[p].port == port_t'(p)) else $error("trace_capture: end record on port %0d names port %0d", p, end_rec[p].port);
+          assert (!end_seen || (end_rec[p].seq == end_last || end_rec[p].seq == end_last + 1'b1))
+            else $error("trace_capture: port %0d end record %0d out of order", p, end_rec[p].seq);
+          end_last <= end_rec[p].seq;
+          end_seen <= 1'b1;
+        end
+        if (gate_enable && grant[p] && table_write)
+          assert (result_in[p].seq != queue_head[p].seq)
+            else $error("trace_capture: port %0d result %0d written while its previous use is read", p, result_in[p].seq);
+      end
+`endif
+
+  end
+
+  // merge, round robin over the ports from the one after the last served
+  logic [PORTS-1:0] after_last;
+  logic [PORTS-1:0] masked;
+  logic [PORTS-1:0] choice;
+  logic [2:0]       granted;
+
+  assign masked = pending & after_last;
+  assign choice = masked != '0 ? masked : pending;
+  assign grant  = choice & (~choice + 1'b1);
+
+  always_comb begin
+    granted = '0;
+    for (int p = 0; p < PORTS; p++)
+      if (grant[p])
+        granted = 3'(p);
+  end
+
+  logic        merge_valid;
+  port_t       merge_port;
+  end_status_t merge_status;
+  held_extra_t merge_extra;
+
+  always_ff @(posedge unit_clk or negedge rst_n)
+    if (!rst_n) begin
+      after_last  <= '0;
+      merge_valid <= 1'b0;
+    end else begin
+      merge_valid <= |grant;
+      if (|grant)
+        after_last <= ~(grant | (grant - 1'b1));
+    end
+
+  always_ff @(posedge unit_clk)
+    if (|grant) begin
+      merge_port   <= granted;
+      merge_status <= queue_head[granted].status;
+      merge_extra  <= extra_head[granted];
+    end
+
+  // record build
+  held_result_t     picked;
+  logic             record_valid;
+  trace_record_t    record;
+  logic [PORTS-1:0] overflow_seen;
+
+  assign picked = held_result[merge_port];
+
+  always_ff @(posedge unit_clk or negedge rst_n)
+    if (!rst_n) begin
+      record_valid  <= 1'b0;
+      overflow_seen <= '0;
+    end else begin
+      record_valid  <= merge_valid;
+      overflow_seen <= overflow;
+    end
+
+  always_ff @(posedge unit_clk)
+    if (merge_valid) begin
+      record.stamp                  <= picked.stamp;
+      record.port                   <= merge_port;
+      record.cls                    <= picked.cls;
+      record.length                 <= merge_status.length;
+      record.latency                <= merge_extra.latency;
+      record.flags                  <= '0;
+      record.flags[TRACE_FCS_ERROR] <= merge_status.fcs_error;
+      record.flags[TRACE_RX_ERROR]  <= merge_status.rx_error;
+      record.flags[TRACE_GIANT]     <= merge_status.giant;
+      record.flags[TRACE_ABORT]     <= merge_status.abort;
+      record.flags[TRACE_PTP_EVENT] <= picked.ptp_event;
+      record.flags[TRACE_TRUNCATED] <= merge_extra.truncated;
+      record.flags[TRACE_ECC_ERROR] <= merge_extra.ecc_error;
+    end
+
+  // capture
+  logic [2:0]   control;
+  logic [23:0]  match_masks;
+  logic [31:0]  pretrigger;
+  logic [4:0]   depth;
+  trace_index_t ring_mask;
+  logic         stopped;
+  logic         wrapped;
+  trace_index_t write_index;
+  trace_index_t trigger_index;
+  trace_index_t stop_index;
+  logic [31:0]  drops;
+
+  trace_index_t pretrigger_index;
+  logic         pretrigger_full;
+  logic         taken;
+  logic         fifo_ready;
+  logic         store;
+  logic         record_match;
+  logic         fire;
+  logic         last_record;
+  logic [3:0]   lost;
+  logic [32:0]  drops_sum;
+  trace_entry_t write_entry;
+
+  assign pretrigger_index = pretrigger[TRACE_INDEX_BITS-1:0] & ring_mask;
+  assign pretrigger_full  = pretrigger_index == ring_mask;
+
+  assign taken = armed && ticked && record_valid;
+  assign store = taken && fifo_ready;
+
+  assign record_match = match_masks[5'(record.port)] && match_masks[5'(8 + record.cls)] &&
+                        (match_masks[23:16] == '0 || (match_masks[23:16] & record.flags) != '0);
+  assign fire         = store && !triggered && (record_match || control[1]);
+  assign last_record  = (fire && pretrigger_full) || (triggered && write_index == stop_index) ||
+                        (control[2] && write_index == ring_mask);
+
+  always_comb begin
+    lost = 4'(taken && !fifo_ready);
+    if (armed && ticked)
+      for (int p = 0; p < PORTS; p++)
+        lost += 4'(overflow_seen[p]);
+  end
+
+  assign drops_sum = {1'b0, drops} + 33'(lost);
+
+  always_comb begin
+    write_entry.index                       = write_index;
+    write_entry.record                      = record;
+    write_entry.record.flags[TRACE_TRIGGER] = fire;
+  end
+
+  // register bus
+  logic       in_range;
+  logic       read_only;
+  logic       accepted;
+  logic [3:0] offset;
+
+  assign in_range  = req.address[15:4] == REGISTER_BASE;
+  assign offset    = req.address[3:0];
+  assign read_only = offset >= STATUS && offset <= DROPS;
+  assign accepted  = req_valid && in_range && offset <= DEPTH && !(req.write && read_only);
+
+  function automatic logic [4:0] clamp_depth(logic [4:0] value);
+    if (value < 5'd4)
+      return 5'd4;
+    if (value > 5'd22)
+      return 5'd22;
+    return value;
+  endfunction
+
+  function automatic trace_index_t mask_of(logic [4:0] value);
+    return trace_index_t'((23'd1 << value) - 23'd1);
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      control       <= '0;
+      match_masks   <= '0;
+      pretrigger    <= 32'd1024;
+      depth         <= 5'd22;
+      ring_mask     <= '1;
+      armed         <= 1'b0;
+      triggered     <= 1'b0;
+      stopped       <= 1'b0;
+      wrapped       <= 1'b0;
+      write_index   <= '0;
+      trigger_index <= '0;
+      stop_index    <= '0;
+      drops         <= '0;
+    end else begin
+      // records
+      if (store) begin
+        write_index <= (write_index + 1'b1) & ring_mask;
+        if (write_index == ring_mask && !control[2])
+          wrapped <= 1'b1;
+        if (fire) begin
+          triggered     <= 1'b1;
+          trigger_index <= write_index;
+          stop_index    <= (write_index - pretrigger_index - 1'b1) & ring_mask;
+        end
+        if (last_record) begin
+          stopped <= 1'b1;
+          armed   <= 1'b0;
+        end
+      end
+      if (lost != '0)
+        drops <= drops_sum[32] ? '1 : drops_sum[31:0];
+
+      // host writes, after the record of the same cycle
+      if (accepted && req.write)
+        case (offset)
+          CONTROL: begin
+            control <= req.data[2:0];
+            armed   <= req.data[0];
+            if (req.data[0]) begin
+              write_index   <= '0;
+              trigger_index <= '0;
+              drops         <= '0;
+              triggered     <= 1'b0;
+              stopped       <= 1'b0;
+              wrapped       <= 1'b0;
+            end
+          end
+          MATCH:      match_masks <= req.data[23:0];
+          PRETRIGGER: pretrigger  <= req.data;
+          DEPTH: begin
+            depth     <= clamp_depth(req.data[4:0]);
+            ring_mask <= mask_of(clamp_depth(req.data[4:0]));
+          end
+          default: ;
+        endcase
+    end
+
+  // responses, one cycle after the request
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      rsp_valid <= 1'b0;
+      rsp       <= '0;
+    end else begin
+      rsp_valid <= req_valid && in_range;
+      rsp       <= '0;
+      if (!accepted)
+        rsp.status <= STATUS_BAD_ADDRESS;
+      else if (!req.write)
+        case (offset)
+          CONTROL:       rsp.data <= 32'(control);
+          MATCH:         rsp.data <= 32'(match_masks);
+          PRETRIGGER:    rsp.data <= pretrigger;
+          STATUS:        rsp.data <= {28'd0, wrapped, stopped, triggered, armed};
+          WRITE_INDEX:   rsp.data <= 32'(write_index);
+          TRIGGER_INDEX: rsp.data <= 32'(trigger_index);
+          DROPS:         rsp.data <= drops;
+          default:       rsp.data <= 32'(depth);
+        endcase
+    end
+
+  // record fifo
+  trace_fifo u_fifo (
+    .clk(clk),
+    .rst_n(rst_n),
+    .write(store),
+    .write_entry(write_entry),
+    .write_ready(fifo_ready),
+    .fast_clk(fast_clk),
+    .fast_rst_n(fast_rst_n),
+    .entry_valid(entry_valid),
+    .entry(entry),
+    .entry_ready(entry_ready),
+    .entry_count(entry_count)
+  );
+
+  // fields that the record does not carry
+  logic unused_result;
+
+  always_comb begin
+    unused_result = 1'b0;
+    for (int p = 0; p < PORTS; p++)
+      unused_result ^= ^{result[p].port, result[p].frame_number, result[p].parse.flags[7:5],
+                         result[p].parse.flags[FLAG_ABORT], result[p].parse.header_last,
+                         result[p].parse.vlan_count, result[p].parse.tunnel, result[p].parse.outer_l3,
+                         result[p].parse.outer_l4, result[p].parse.inner_l3, result[p].parse.inner_l4,
+                         end_rec[p].port};
+  end
+
+endmodule

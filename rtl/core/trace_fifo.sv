@@ -1,0 +1,190 @@
+module trace_fifo
+  import parser_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         write,
+  input  trace_entry_t write_entry,
+  output logic         write_ready,
+  input  logic         fast_clk,
+  input  logic         fast_rst_n,
+  output logic         entry_valid,
+  output trace_entry_t entry,
+  input  logic         entry_ready,
+  output logic [9:0]   entry_count
+);
+
+  localparam int ADDRESS_BITS = $clog2(TRACE_FIFO_DEPTH);
+  localparam int POINTER_BITS = ADDRESS_BITS + 1;
+
+  typedef logic [POINTER_BITS-1:0] pointer_t;
+
+  function automatic pointer_t gray_to_binary(pointer_t gray);
+    for (int i = 0; i < POINTER_BITS; i++)
+      gray_to_binary[i] = ^(gray >> i);
+  endfunction
+
+  function automatic pointer_t binary_to_gray(pointer_t binary);
+    return binary ^ (binary >> 1);
+  endfunction
+
+  // fast domain state seen from the core
+  logic fast_up_async;
+  logic fast_up;
+  logic link_rst_n;
+  logic read_link_up;
+
+  // a reset synchronizer first, so that a fast reset of any length is held for two core cycles
+  cell_reset_sync u_fast_seen (.clk(clk), .rst_n_in(fast_rst_n), .rst_n_out(fast_up_async));
+
+  cell_sync u_fast_up (.clk(clk), .rst_n(rst_n), .d(fast_up_async), .q(fast_up));
+
+  cell_sync #(.RESET_VALUE(1'b1)) u_read_link (
+    .clk(clk), .rst_n(rst_n), .d(link_rst_n), .q(read_link_up)
+  );
+
+  // reset handshake, the read side must be seen in reset before the write side restarts
+  logic       write_enable;
+  logic       link_request;
+  logic       fast_seen;
+  logic [1:0] settle;
+
+  // link_request copies write_enable so that the reset net of the read side drives nothing else
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      write_enable <= 1'b0;
+      link_request <= 1'b0;
+      fast_seen    <= 1'b0;
+      settle       <= '0;
+    end else if (write_enable) begin
+      if (fast_seen && !fast_up) begin
+        write_enable <= 1'b0;
+        link_request <= 1'b0;
+        fast_seen    <= 1'b0;
+        settle       <= '0;
+      end else if (fast_up) begin
+        fast_seen <= 1'b1;
+      end
+    end else if (settle != 2'd3) begin
+      settle <= settle + 1'b1;
+    end else if (!read_link_up) begin
+      write_enable <= 1'b1;
+      link_request <= 1'b1;
+    end
+
+  // write side
+  pointer_t write_binary;
+  pointer_t write_gray;
+  pointer_t write_next;
+  pointer_t read_gray;
+  pointer_t read_gray_sync;
+  pointer_t read_binary;
+  pointer_t used;
+
+  cell_sync #(.WIDTH(POINTER_BITS)) u_read_sync (
+    .clk(clk), .rst_n(rst_n), .d(read_gray), .q(read_gray_sync)
+  );
+
+  assign write_next  = write_binary + 1'b1;
+  assign used        = write_binary - read_binary;
+  assign write_ready = write_enable && fast_up && used != pointer_t'(TRACE_FIFO_DEPTH);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      write_binary <= '0;
+      write_gray   <= '0;
+      read_binary  <= '0;
+    end else if (!write_enable) begin
+      write_binary <= '0;
+      write_gray   <= '0;
+      read_binary  <= '0;
+    end else begin
+      read_binary <= gray_to_binary(read_gray_sync);
+      if (write) begin
+        write_binary <= write_next;
+        write_gray   <= binary_to_gray(write_next);
+      end
+    end
+
+  // record memory
+  logic [ADDRESS_BITS-1:0] fetch_address;
+  logic                    fetch;
+  trace_entry_t            fetched;
+
+  cell_sram_dc #(.WIDTH($bits(trace_entry_t)), .DEPTH(TRACE_FIFO_DEPTH)) u_memory (
+    .wr_clk(clk),
+    .wr_en(write),
+    .wr_addr(write_binary[ADDRESS_BITS-1:0]),
+    .wr_data(write_entry),
+    .rd_clk(fast_clk),
+    .rd_en(fetch),
+    .rd_addr(fetch_address),
+    .rd_data(fetched)
+  );
+
+  // read side reset
+  logic read_rst_n;
+
+  cell_reset_sync u_link_reset (.clk(fast_clk), .rst_n_in(link_request), .rst_n_out(link_rst_n));
+
+  assign read_rst_n = fast_rst_n & link_rst_n;
+
+  // read side, memory output then an output register
+  pointer_t write_gray_sync;
+  pointer_t write_seen;
+  pointer_t fetch_pointer;
+  pointer_t taken_pointer;
+  pointer_t taken_next;
+  logic     fetched_valid;
+  logic     advance;
+  logic     take;
+
+  cell_sync #(.WIDTH(POINTER_BITS)) u_write_sync (
+    .clk(fast_clk), .rst_n(read_rst_n), .d(write_gray), .q(write_gray_sync)
+  );
+
+  assign advance       = fetched_valid && (!entry_valid || entry_ready);
+  assign fetch         = fetch_pointer != write_seen && (!fetched_valid || advance);
+  assign fetch_address = fetch_pointer[ADDRESS_BITS-1:0];
+  assign take          = entry_valid && entry_ready;
+  assign taken_next    = taken_pointer + 1'b1;
+
+  always_ff @(posedge fast_clk or negedge read_rst_n)
+    if (!read_rst_n) begin
+      write_seen    <= '0;
+      fetch_pointer <= '0;
+      taken_pointer <= '0;
+      read_gray     <= '0;
+      fetched_valid <= 1'b0;
+      entry_valid   <= 1'b0;
+      entry_count   <= '0;
+    end else begin
+      write_seen <= gray_to_binary(write_gray_sync);
+      if (fetch)
+        fetch_pointer <= fetch_pointer + 1'b1;
+      fetched_valid <= fetch || (fetched_valid && !advance);
+      entry_valid   <= advance || (entry_valid && !entry_ready);
+      // a slot stays counted until its entry is taken, so the fifo holds exactly 512
+      if (take) begin
+        taken_pointer <= taken_next;
+        read_gray     <= binary_to_gray(taken_next);
+      end
+      entry_count <= write_seen - (take ? taken_next : taken_pointer);
+    end
+
+  always_ff @(posedge fast_clk)
+    if (advance)
+      entry <= fetched;
+
+`ifndef SYNTHESIS
+  always @(posedge clk or negedge rst_n)
+    if (rst_n && write)
+      assert (write_ready) else $error("trace_fifo: write while not ready");
+
+  always @(posedge fast_clk or negedge read_rst_n)
+    if (read_rst_n)
+      assert (write_seen - fetch_pointer <= pointer_t'(TRACE_FIFO_DEPTH))
+        else $error("trace_fifo: read side sees more than %0d entries", TRACE_FIFO_DEPTH);
+`endif
+
+endmodule

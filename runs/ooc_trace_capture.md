@@ -1,0 +1,49 @@
+# Trace trigger and capture, out-of-context timing
+
+The trace unit (`trace_capture` with `trace_fifo`) was synthesized and placed alone with the project flow, each clock at its own target:
+
+    make -C flow ooc BUILD=../build/tr UNIT=trace_capture FREQ=67 CLOCKS="clk=67 fast_clk=133" FILES="rtl/core/trace_fifo.sv rtl/core/trace_capture.sv"
+
+The run used the ECP5 cell library, the gate pass with port enables, the static placer and seed 1. Seeds 2 and 3 were placed again from the same netlist with the same nextpnr command and `--seed`. The targets are a third above the 50 MHz core clock and the 100 MHz `fast_clk`.
+
+## Result
+
+| Seed | clk (67 MHz) | fast_clk (133 MHz) |
+|---|---|---|
+| 1 | 79.72 MHz | 162.28 MHz |
+| 2 | 77.08 MHz | 166.67 MHz |
+| 3 | 73.50 MHz | 163.45 MHz |
+
+    Info: Max frequency for clock 'fast_clk': 162.28 MHz (PASS at 133.01 MHz)
+    Info: Max frequency for clock      'clk': 79.72 MHz (PASS at 67.00 MHz)
+
+| Resource | Used | Customer estimate |
+|---|---|---|
+| LUT4 (placed, with carry and LUT RAM sites) | 3,477 | 3,500 |
+| FF | 2,135 | |
+| LUT RAM slices | 144 | |
+| EBR | 11 | 12 |
+
+Synthesis gives 1,921 LUT4, 259 CCU2C, 144 TRELLIS_DPR16X4, 11 DP16KD and 2,135 flops. Eight EBR hold the per-port result tables (64 entries of stamp, class and PTP flag) and three the 512-entry record FIFO of 86 bits. The LUT RAM holds the latency and two flags of each table entry and the 16-entry end queue of each port.
+
+The core limit is the merge loop: a queue pointer sets the port's pending bit, the round robin picks the port, and the grant moves the same pointer (12.5 ns, 8.5 ns of it routing). The fast limit is the record memory's unregistered output (5.05 ns clock to output) into the output register, so the SDRAM controller sees `entry` straight from a flop.
+
+## Cause and fix
+
+The first version kept a presence bit per sequence number (64 flops per port) so that an end record joined only a result that had been seen. It met timing, but the 512 bits with their set and clear decoders took 1,830 of the 3,518 synthesized LUT4. They were replaced by a resync rule per port: after an edge that the gated clock missed, the port drops end records until the end of the first result seen after the gap, and an entry that repeats in consecutive cycles (a rejoin whose clock is stopped) is taken once.
+
+The merge first rotated a priority index over the eight ports in a loop, which gave a chain of 12 LUT levels from the queue pointers. It now masks the pending bits with the ports after the last one served and takes the lowest set bit with a carry chain.
+
+| Run | clk | fast_clk | LUT4 placed | FF |
+|---|---|---|---|---|
+| presence bits, rotating priority | 75.22 MHz | 165.21 MHz | 5,018 | 2,466 |
+| resync rule, rotating priority | 74.36 MHz | 166.36 MHz | 3,564 | 2,130 |
+| resync rule, masked priority (final) | 79.72 MHz | 162.28 MHz | 3,477 | 2,135 |
+
+## Crossings
+
+The routed crossings are short against the 10 ns bound of the clock and reset plan. The worst path from `clk` to `fast_clk` is 1.71 ns, from the write enable flop through an inverter to the asynchronous reset of the read side's reset synchronizer. The worst path from `fast_clk` to `clk` is 1.11 ns, the Gray read pointer into its synchronizer. The record memory's write and read ports are on separate clocks and are not timed against each other.
+
+## Not checked
+
+Only the three seeds above were placed, nextpnr reports no hold slack for passing paths, and the crossing delays are from the out-of-context placement, not the full design.
