@@ -353,22 +353,139 @@ module fpga_top
     .B (mdio_right)
   );
 
+  // sdram pad registers
+  // Each pad flop is a scalar with keep, because Yosys merges flops that share an input and
+  // nextpnr then cannot put a flop that drives more than one pin into the i/o logic. The
+  // initial values are the power-up state, so commands are inhibited and the data pins released
+  // until the clocks run.
+  localparam logic [21:0] SDRAM_CONTROL_IDLE = {1'b0, 4'b1111, 2'b00, 13'd0, 2'b11};
+
+  logic [21:0] sdram_control;
+  logic [21:0] sdram_control_pins;
+
+  assign {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm} =
+      sdram_control_pins;
+
+  for (genvar i = 0; i < 22; i++) begin : g_sdram_control
+    (* keep *) logic pad;
+
+    initial pad = SDRAM_CONTROL_IDLE[i];
+
+    (* syn_useioff, keep *)
+    always_ff @(posedge fast_clk)
+      pad <= sdram_control[i];
+
+    assign sdram_control_pins[i] = pad;
+  end
+
   for (genvar i = 0; i < 16; i++) begin : g_sdram_dq
+    (* keep *) logic pad_out;
+    (* keep *) logic pad_release;
+    (* keep *) logic pad_in;
+    logic            pin_in;
+
+    initial begin
+      pad_out     = 1'b0;
+      pad_release = 1'b1;
+    end
+
+    (* syn_useioff, keep *)
+    always_ff @(posedge fast_clk) begin
+      pad_out     <= sdram_dq_out[i];
+      pad_release <= ~sdram_dq_oe;
+      pad_in      <= pin_in;
+    end
+
     BB u_pad (
-      .I (sdram_dq_out[i]),
-      .T (~sdram_dq_oe),
-      .O (sdram_dq_in[i]),
+      .I (pad_out),
+      .T (pad_release),
+      .O (pin_in),
       .B (sdram_dq[i])
     );
+
+    assign sdram_dq_in[i] = pad_in;
+  end
+
+  // usb pad registers
+  // An i/o logic cell has a single clock, so usb_d cannot capture on usb_clk and launch on
+  // usb_clk_launch in the same cell. Its output and release flops are in the i/o logic and its
+  // capture flops in the fabric, which adds the routed pin-to-flop delay to the usb budget.
+  logic       usb_rxf_n_core;
+  logic       usb_txe_n_core;
+  logic       usb_rd_n_core;
+  logic       usb_wr_n_core;
+  logic       usb_oe_n_core;
+  logic [1:0] usb_status;
+  logic [1:0] usb_status_pins;
+  logic [2:0] usb_strobe;
+  logic [2:0] usb_strobe_pins;
+
+  assign usb_status_pins = {usb_rxf_n, usb_txe_n};
+  assign {usb_rxf_n_core, usb_txe_n_core} = usb_status;
+  assign usb_strobe = {usb_rd_n_core, usb_wr_n_core, usb_oe_n_core};
+  assign {usb_rd_n, usb_wr_n, usb_oe_n} = usb_strobe_pins;
+
+  for (genvar i = 0; i < 2; i++) begin : g_usb_status
+    (* keep *) logic pad;
+
+    (* syn_useioff, keep *)
+    always_ff @(posedge usb_clk)
+      pad <= usb_status_pins[i];
+
+    assign usb_status[i] = pad;
+  end
+
+  for (genvar i = 0; i < 3; i++) begin : g_usb_strobe
+    (* keep *) logic pad;
+
+    initial pad = 1'b1;
+
+    // held inactive by the board reset, so no strobe reaches the chip before the bridge's own
+    // reset has been applied
+    (* syn_useioff, keep *)
+    always_ff @(posedge usb_clk_launch or negedge core_board_rst_n)
+      if (!core_board_rst_n)
+        pad <= 1'b1;
+      else
+        pad <= usb_strobe[i];
+
+    assign usb_strobe_pins[i] = pad;
   end
 
   for (genvar i = 0; i < 8; i++) begin : g_usb_d
+    (* keep *) logic pad_out;
+    (* keep *) logic pad_release;
+    (* keep *) logic fabric_in;
+    logic            pin_in;
+
+    initial begin
+      pad_out     = 1'b0;
+      pad_release = 1'b1;
+    end
+
+    (* syn_useioff, keep *)
+    always_ff @(posedge usb_clk_launch)
+      pad_out <= usb_d_out[i];
+
+    (* syn_useioff, keep *)
+    always_ff @(posedge usb_clk_launch or negedge core_board_rst_n)
+      if (!core_board_rst_n)
+        pad_release <= 1'b1;
+      else
+        pad_release <= ~usb_d_oe;
+
+    (* keep *)
+    always_ff @(posedge usb_clk)
+      fabric_in <= pin_in;
+
     BB u_pad (
-      .I (usb_d_out[i]),
-      .T (~usb_d_oe),
-      .O (usb_d_in[i]),
+      .I (pad_out),
+      .T (pad_release),
+      .O (pin_in),
       .B (usb_d[i])
     );
+
+    assign usb_d_in[i] = fabric_in;
   end
 
   assign mdc_left  = mdc[0];
@@ -392,25 +509,25 @@ module fpga_top
     .mdio_in        (mdio_in),
     .phy_rst_n      (phy_rst_n),
     .phy_int_n      (phy_int_n),
-    .sdram_cke      (sdram_cke),
-    .sdram_cs_n     (sdram_cs_n),
-    .sdram_ras_n    (sdram_ras_n),
-    .sdram_cas_n    (sdram_cas_n),
-    .sdram_we_n     (sdram_we_n),
-    .sdram_ba       (sdram_ba),
-    .sdram_a        (sdram_a),
-    .sdram_dqm      (sdram_dqm),
+    .sdram_cke      (sdram_control[21]),
+    .sdram_cs_n     (sdram_control[20]),
+    .sdram_ras_n    (sdram_control[19]),
+    .sdram_cas_n    (sdram_control[18]),
+    .sdram_we_n     (sdram_control[17]),
+    .sdram_ba       (sdram_control[16:15]),
+    .sdram_a        (sdram_control[14:2]),
+    .sdram_dqm      (sdram_control[1:0]),
     .sdram_dq_out   (sdram_dq_out),
     .sdram_dq_oe    (sdram_dq_oe),
     .sdram_dq_in    (sdram_dq_in),
     .usb_d_out      (usb_d_out),
     .usb_d_oe       (usb_d_oe),
     .usb_d_in       (usb_d_in),
-    .usb_rxf_n      (usb_rxf_n),
-    .usb_txe_n      (usb_txe_n),
-    .usb_rd_n       (usb_rd_n),
-    .usb_wr_n       (usb_wr_n),
-    .usb_oe_n       (usb_oe_n),
+    .usb_rxf_n      (usb_rxf_n_core),
+    .usb_txe_n      (usb_txe_n_core),
+    .usb_rd_n       (usb_rd_n_core),
+    .usb_wr_n       (usb_wr_n_core),
+    .usb_oe_n       (usb_oe_n_core),
     .led            (led)
   );
 
