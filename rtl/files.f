@@ -19,6 +19,14 @@ rtl/core/deep_engine.sv
 rtl/core/deep_dispatch.sv
 rtl/core/deep_pool.sv
 rtl/core/rejoin.sv
-rtl/core/result_signature.sv
+rtl/core/reg_crossing.sv
+rtl/core/host_readback.sv
+rtl/core/host_bridge.sv
+rtl/core/mdio_master.sv
+rtl/core/register_block.sv
+rtl/core/statistics.sv
+rtl/core/trace_fifo.sv
+rtl/core/trace_capture.sv
+rtl/core/sdram_ctrl.sv
 rtl/core/parser_core.sv
 rtl/fpga/fpga_top.sv

@@ -67,9 +67,6 @@ module parser_core
   logic       usb_rst_n;
   logic       stamp_rst_n;
 
-  // the register block that drives these requests lives in the usb domain with the host bridge
-  assign host_reset_request = '0;
-
   reset_ctrl u_reset_ctrl (
     .board_rst_n        (board_rst_n),
     .host_reset_request (host_reset_request),
@@ -123,19 +120,13 @@ module parser_core
   logic [47:0] mac_address;
   logic [4:0]  ecc_inject;
 
-  assign unit_enable  = 15'h7FFF;
-  assign pause_quanta = 16'hFFFF;
-  assign pause_high   = 13'd3072;
-  assign pause_low    = 13'd1024;
-  assign mac_address  = 48'h0200_0000_0000;
-  assign ecc_inject   = '0;
-
   // gate enables, registered so the fpga flow can duplicate them
   logic [7:0] port_gate;
   logic [7:0] lane_gate;
   logic       fifo_gate;
   logic [3:0] engine_gate;
   logic       rejoin_gate;
+  logic       trace_gate;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
@@ -144,12 +135,14 @@ module parser_core
       fifo_gate   <= 1'b1;
       engine_gate <= '1;
       rejoin_gate <= 1'b1;
+      trace_gate  <= 1'b1;
     end else begin
       port_gate   <= unit_enable[7:0];
       lane_gate   <= unit_enable[7:0];
       fifo_gate   <= unit_enable[8];
       engine_gate <= unit_enable[12:9];
       rejoin_gate <= unit_enable[13];
+      trace_gate  <= unit_enable[14];
     end
 
   // ports
@@ -317,50 +310,166 @@ module parser_core
     .end_rec        (end_rec)
   );
 
-  // result signature
-  logic [31:0] signature;
+  // host bridge
+  logic          reg_req_valid;
+  reg_request_t  reg_req;
+  logic          reg_rsp_valid;
+  reg_response_t reg_rsp;
+  logic          readback_start;
+  trace_index_t  readback_first;
+  logic [12:0]   readback_count;
+  logic          readback_valid;
+  logic [63:0]   readback_record;
+  logic          readback_room;
 
-  result_signature u_result_signature (
+  host_bridge u_host_bridge (
+    .board_rst_n        (board_rst_n),
+    .usb_clk            (usb_clk),
+    .usb_clk_launch     (usb_clk_launch),
+    .usb_rst_n          (usb_rst_n),
+    .usb_d_in           (usb_d_in),
+    .usb_rxf_n          (usb_rxf_n),
+    .usb_txe_n          (usb_txe_n),
+    .usb_d_out          (usb_d_out),
+    .usb_d_oe           (usb_d_oe),
+    .usb_rd_n           (usb_rd_n),
+    .usb_wr_n           (usb_wr_n),
+    .usb_oe_n           (usb_oe_n),
+    .host_reset_request (host_reset_request),
+    .core_clk           (core_clk),
+    .core_rst_n         (core_rst_n),
+    .reg_req_valid      (reg_req_valid),
+    .reg_req            (reg_req),
+    .reg_rsp_valid      (reg_rsp_valid),
+    .reg_rsp            (reg_rsp),
+    .fast_clk           (fast_clk),
+    .fast_rst_n         (fast_rst_n),
+    .readback_start     (readback_start),
+    .readback_first     (readback_first),
+    .readback_count     (readback_count),
+    .readback_valid     (readback_valid),
+    .readback_record    (readback_record),
+    .readback_room      (readback_room)
+  );
+
+  // registers
+  logic          trace_req_valid;
+  logic          trace_rsp_valid;
+  reg_response_t trace_rsp;
+  logic          stats_req_valid;
+  logic          stats_rsp_valid;
+  reg_response_t stats_rsp;
+
+  register_block u_register_block (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
-    .result_valid    (result_valid),
-    .result          (result),
-    .end_valid       (end_valid),
-    .end_rec         (end_rec),
-    .mac_events      (mac_events),
-    .runt_event      (runt_event),
+    .req_valid       (reg_req_valid),
+    .req             (reg_req),
+    .rsp_valid       (reg_rsp_valid),
+    .rsp             (reg_rsp),
+    .trace_req_valid (trace_req_valid),
+    .trace_rsp_valid (trace_rsp_valid),
+    .trace_rsp       (trace_rsp),
+    .stats_req_valid (stats_req_valid),
+    .stats_rsp_valid (stats_rsp_valid),
+    .stats_rsp       (stats_rsp),
+    .unit_enable     (unit_enable),
+    .pause_quanta    (pause_quanta),
+    .pause_high      (pause_high),
+    .pause_low       (pause_low),
+    .mac_address     (mac_address),
+    .ecc_inject      (ecc_inject),
+    .ecc_inject_done (ecc_inject_done),
     .ecc_fixed_event (ecc_fixed_event),
     .ecc_fatal_event (ecc_fatal_event),
-    .signature       (signature)
+    .port_down       (port_down),
+    .host_hold       (host_reset_request[RESET_RX_BASE +: 8]),
+    .mdc             (mdc),
+    .mdio_out        (mdio_out),
+    .mdio_oe         (mdio_oe),
+    .mdio_in         (mdio_in),
+    .phy_rst_n       (phy_rst_n),
+    .phy_int_n       (phy_int_n)
+  );
+
+  // statistics
+  statistics u_statistics (
+    .clk          (core_clk),
+    .rst_n        (core_rst_n),
+    .core_cycle   (core_cycle),
+    .mac_events   (mac_events),
+    .runt_event   (runt_event),
+    .result_valid (result_valid),
+    .result       (result),
+    .end_valid    (end_valid),
+    .end_rec      (end_rec),
+    .req_valid    (stats_req_valid),
+    .req          (reg_req),
+    .rsp_valid    (stats_rsp_valid),
+    .rsp          (stats_rsp)
+  );
+
+  // trace
+  logic         trace_armed;
+  logic         trace_triggered;
+  logic         entry_valid;
+  trace_entry_t entry;
+  logic         entry_ready;
+  logic [9:0]   entry_count;
+
+  trace_capture u_trace_capture (
+    .clk          (core_clk),
+    .gate_enable  (trace_gate),
+    .rst_n        (core_rst_n),
+    .core_cycle   (core_cycle),
+    .result_valid (result_valid),
+    .result       (result),
+    .end_valid    (end_valid),
+    .end_rec      (end_rec),
+    .req_valid    (trace_req_valid),
+    .req          (reg_req),
+    .rsp_valid    (trace_rsp_valid),
+    .rsp          (trace_rsp),
+    .armed        (trace_armed),
+    .triggered    (trace_triggered),
+    .fast_clk     (fast_clk),
+    .fast_rst_n   (fast_rst_n),
+    .entry_valid  (entry_valid),
+    .entry        (entry),
+    .entry_ready  (entry_ready),
+    .entry_count  (entry_count)
+  );
+
+  sdram_ctrl u_sdram_ctrl (
+    .clk             (fast_clk),
+    .rst_n           (fast_rst_n),
+    .entry_valid     (entry_valid),
+    .entry           (entry),
+    .entry_ready     (entry_ready),
+    .entry_count     (entry_count),
+    .readback_start  (readback_start),
+    .readback_first  (readback_first),
+    .readback_count  (readback_count),
+    .readback_valid  (readback_valid),
+    .readback_record (readback_record),
+    .readback_room   (readback_room),
+    .sdram_cke       (sdram_cke),
+    .sdram_cs_n      (sdram_cs_n),
+    .sdram_ras_n     (sdram_ras_n),
+    .sdram_cas_n     (sdram_cas_n),
+    .sdram_we_n      (sdram_we_n),
+    .sdram_ba        (sdram_ba),
+    .sdram_a         (sdram_a),
+    .sdram_dqm       (sdram_dqm),
+    .sdram_dq_out    (sdram_dq_out),
+    .sdram_dq_oe     (sdram_dq_oe),
+    .sdram_dq_in     (sdram_dq_in)
   );
 
   // status leds
   assign led[0] = core_cycle[15];
   assign led[1] = |port_down;
-  assign led[2] = signature[31];
-  assign led[3] = ^signature;
-
-  // units not built yet, held inactive
-  assign mdc          = '0;
-  assign mdio_out     = '0;
-  assign mdio_oe      = '0;
-  assign phy_rst_n    = '1;
-
-  assign sdram_cke    = 1'b0;
-  assign sdram_cs_n   = 1'b1;
-  assign sdram_ras_n  = 1'b1;
-  assign sdram_cas_n  = 1'b1;
-  assign sdram_we_n   = 1'b1;
-  assign sdram_ba     = '0;
-  assign sdram_a      = '0;
-  assign sdram_dqm    = '1;
-  assign sdram_dq_out = '0;
-  assign sdram_dq_oe  = 1'b0;
-
-  assign usb_d_out    = '0;
-  assign usb_d_oe     = 1'b0;
-  assign usb_rd_n     = 1'b1;
-  assign usb_wr_n     = 1'b1;
-  assign usb_oe_n     = 1'b1;
+  assign led[2] = trace_armed;
+  assign led[3] = trace_triggered;
 
 endmodule
