@@ -692,8 +692,9 @@ address.
 Trace capture
 -------------
 
-The trace unit builds one record per sequenced frame, in the cycle after the
-rejoin releases the frame's end record. The record takes ``stamp``, ``port``
+The trace unit builds one record per sequenced frame when the rejoin has
+released the frame's end record, and offers it to the record FIFO four cycles
+after that release. The record takes ``stamp``, ``port``
 and ``cls`` from the frame's result, ``length`` and the end flags from its end
 record, and ``latency`` from the cycle in which the rejoin released the
 result. Records of one port keep their release order. The order between
@@ -722,13 +723,16 @@ byte address 0. Record ``i`` of the ring lies at byte address ``8 i``.
    * - after the trigger
      - capture continues for ``2^TRACE_DEPTH - TRACE_PRETRIGGER - 1`` more stored records and then stops, so the ring ends with at most ``TRACE_PRETRIGGER`` records before the trigger record
    * - stop when full
-     - with bit 2 set, capture stops after the record at index ``2^TRACE_DEPTH - 1`` and wrapped is never set
+     - with bit 2 set, capture stops after the record at index ``2^TRACE_DEPTH - 1``, the write index reads 0 and wrapped is never set
    * - stop
      - stopped is set and armed is cleared
    * - records while not armed
      - ignored and not counted
 
-``TRACE_PRETRIGGER`` is used modulo the ring size. ``TRACE_DEPTH`` must be
+Flag bit 7 of ``TRACE_MATCH``'s flag mask never matches. A record that finds
+its port's queue in the trace unit full, which cannot happen at the stated
+rates, is dropped and counted like a record that finds the FIFO full.
+``TRACE_CONTROL`` reads back bits 2:0 as written. ``TRACE_PRETRIGGER`` is used modulo the ring size. ``TRACE_DEPTH`` must be
 changed only while the trace is not armed.
 
 The record FIFO between the trace unit and the SDRAM controller holds 512
@@ -769,7 +773,11 @@ carries, and the SDRAM model of the testbench checks every one of them.
    * - CAS latency
      - 2 cycles at 100 MHz
 
-A record is written as one burst of four beats, bits 15:0 first. Read data of
+A record is written as one burst of four beats, bits 15:0 first. Ring index
+``i`` lies in bank ``i[8:7]``, row ``i[21:9]``, columns ``4 i[6:0]`` to
+``4 i[6:0] + 3``, so consecutive records fill a row of one bank and the next
+row is opened in the next bank while the current one is written. The mode
+register is 0x022 (burst length 4, sequential, CAS latency 2). Read data of
 a READ command that the core drives in ``fast_clk`` cycle ``n`` is at
 ``sdram_dq_in`` in cycle ``n + 4``: the output pad register (1), the CAS
 latency (2) and the input pad register (1). Write data goes with the WRITE
@@ -808,12 +816,12 @@ read-only registers are ignored with status ``BAD_ADDRESS``.
      - ``SCRATCH``
      - RW
      - 0
-     - free for the host
+     - free for the host, cleared by a usb reset
    * - 0x0004
      - ``DOMAIN_RESET``
      - RW
      - 0
-     - bits 0 to 7 receive domains, 8 core, 9 transmit, 10 fast; a set bit holds that domain in reset. Bit 11 resets the usb domain for 16 of its cycles and clears itself. The register lives in the usb domain.
+     - bits 0 to 7 receive domains, 8 core, 9 transmit, 10 fast; a set bit holds that domain in reset. Bit 11 resets the usb domain for 16 of its cycles and reads 0. The register lives in the usb domain and only the board reset clears it.
    * - 0x0005
      - ``PORT_STATUS``
      - RO
@@ -973,8 +981,9 @@ a result is the release cycle minus ``header_cycle``, modulo 2^16. Every
 counter saturates at 2^32 - 1 except counter 19, which wraps.
 
 The counters are in block RAM in the core domain. A core reset clears them
-all. The clearing takes 256 cycles after the reset ends, and events of those
-cycles are counted. A read returns the value that includes every event
+all. The clearing takes at most 256 cycles after the reset ends, a request
+that arrives meanwhile is answered when it ends, and events of those cycles
+are counted. A read returns the value that includes every event
 released up to a cycle between the request and the response, and a write of
 any value clears the counter without losing an event that comes after it.
 
@@ -1036,6 +1045,9 @@ exactly one response, in command order. Multi-byte fields are big-endian.
    * - 0x04
      - echo: one byte
      - 0x84, the byte
+   * - any other
+     -
+     - 0x80 or the opcode, status ``BAD_OPCODE``
 
 .. list-table:: Status codes
    :header-rows: 1
@@ -1052,9 +1064,21 @@ exactly one response, in command order. Multi-byte fields are big-endian.
      - BAD_OPCODE; the bridge then discards bytes until the receive FIFO is empty
 
 Trace read returns the records in index order, each as 8 bytes with bits
-63:56 first. A count of 0 or above 4,096 gives status ``BAD_ADDRESS`` and no
-records. The status is ``BUSY``, with no records, while the ``fast_clk``
-domain is in reset.
+63:56 first. The first index is taken modulo 2^22. A count of 0 or above
+4,096 gives status ``BAD_ADDRESS`` and no records, and otherwise the status
+is ``BUSY``, with no records, while the ``fast_clk`` domain is in reset. When
+the fast domain is reset after an ``OK`` status, the records still owed are
+sent as zeros, so the response keeps its length.
+
+The bridge writes at most one byte every three usb cycles (20 MB/s), because
+the transmit flag it sees is three chip edges old and a byte may be refused
+at any edge. Reads of a command's bytes never run ahead of that command, so
+bytes queued behind a reset request or a bad opcode are not lost.
+
+Statistics writes and clears answer with data 0, and counters 22 to 63 of a
+port answer ``BAD_ADDRESS``. Registers that the register block does not
+define answer ``BAD_ADDRESS``, unused bits of defined registers read 0, and
+writes to them are ignored.
 
 ``ID``, ``VERSION``, ``SCRATCH`` and ``DOMAIN_RESET`` are in the usb domain
 and always answer. Every other register is behind the core domain and
@@ -1147,13 +1171,13 @@ Where requests meet
      - the lower port is dispatched first
    * - SDRAM bank
      - a trace write burst and a readback burst
-     - the write burst goes first, and a readback waits while the record FIFO holds 64 or more records
+     - the write burst goes first, and a readback burst starts only while no record waits in the record FIFO
    * - SDRAM bank
      - refresh and a pending burst
      - refresh goes first when it is due
    * - statistics counter
-     - two increments of one counter in consecutive cycles
-     - both are counted, the second is forwarded from the first
+     - increments of one counter in consecutive cycles
+     - each is counted
    * - statistics counter
      - a host read or clear and an increment in one cycle
      - the read returns the value before the increment, and a clear loses no later increment
@@ -1166,3 +1190,12 @@ Where requests meet
    * - ``DOMAIN_RESET``
      - a write that resets the usb domain
      - the response is sent before the reset takes effect
+   * - ``ECC_INJECT``
+     - a host write in the cycle in which the header FIFO uses the injection
+     - the arm bit clears
+   * - trace registers
+     - a host write in the cycle in which a record is stored
+     - the record is handled with the settings before the write
+   * - a register behind the core
+     - a usb reset while its request is in the core
+     - the request completes in the core and its response is discarded

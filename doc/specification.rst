@@ -523,9 +523,8 @@ part figures).
 
 Opening and closing the row for every burst of eight beats (two records)
 would give 8 data cycles in 13, 62%, below the 70% target. The controller
-must therefore keep the row open. Readback waits while the record FIFO
-holds 64 or more records, as the Parser prototype interface states (Where
-requests meet).
+must therefore keep the row open. Readback bursts start only while no record
+waits, as the Parser prototype interface states (Where requests meet).
 
 A stamp wraps after 34.4 s, far beyond the 0.352 s that a full memory holds
 at the worst-case rate. At low frame rates a full memory can span more than
@@ -612,7 +611,7 @@ reset together.
    * - ``fast_clk``
      - Trace records are dropped and counted in ``TRACE_DROPS``. Accesses behind the fast domain answer BUSY. The SDRAM is not refreshed, so the stored trace is lost. The core clock keeps running.
    * - usb
-     - Commands in flight are discarded and the core sees no request. A reset asked for through ``DOMAIN_RESET`` bit 11 is answered before it takes effect. Bits 0 to 10 of ``DOMAIN_RESET`` keep their values, so a domain held by the host stays held.
+     - Commands in flight are discarded. A request already passed to the core completes there, and its response is discarded. A reset asked for through ``DOMAIN_RESET`` bit 11 is answered before it takes effect. Bits 0 to 10 of ``DOMAIN_RESET`` keep their values, so a domain held by the host stays held.
    * - board
      - Every domain and the start stamp counter are reset.
 
