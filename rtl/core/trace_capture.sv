@@ -23,7 +23,8 @@ module trace_capture
   output logic [9:0]    entry_count
 );
 
-  localparam int QUEUE_DEPTH = 16;
+  // a late result can release a port's 64 end records back to back, so the queue holds them all
+  localparam int QUEUE_DEPTH = IN_FLIGHT;
   localparam int QUEUE_BITS  = $clog2(QUEUE_DEPTH);
 
   // register offsets from 0x0040, the unit answers 0x0040 to 0x004F
@@ -80,6 +81,16 @@ module trace_capture
     else
       ticked <= gate_enable;
 
+  // Icarus cannot select a member of an unpacked array element, so the port arrays are read
+  // through packed copies.
+  result_t     [PORTS-1:0] results_packed;
+  end_record_t [PORTS-1:0] ends_packed;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_packed
+    assign results_packed[p] = result[p];
+    assign ends_packed[p]    = end_rec[p];
+  end
+
   // input registers
   logic [PORTS-1:0]        result_in_valid;
   result_in_t [PORTS-1:0]  result_in;
@@ -96,18 +107,22 @@ module trace_capture
       end_in_valid    <= end_valid;
     end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge unit_clk)
     release_cycle <= core_cycle;
-    for (int p = 0; p < PORTS; p++) begin
-      result_in[p].seq          <= result[p].seq;
-      result_in[p].stamp        <= result[p].stamp;
-      result_in[p].cls          <= result[p].parse.cls;
-      result_in[p].ptp_event    <= result[p].parse.flags[FLAG_PTP_EVENT];
-      result_in[p].truncated    <= result[p].parse.flags[FLAG_TRUNCATED];
-      result_in[p].ecc_error    <= result[p].parse.flags[FLAG_ECC_FIXED] | result[p].parse.flags[FLAG_ECC_FATAL];
-      result_in[p].header_cycle <= result[p].parse.header_cycle;
-      end_in[p].seq             <= end_rec[p].seq;
-      end_in[p].status          <= end_rec[p].status;
+
+  // a generate loop, since Icarus takes no member select of a packed array element with a variable index
+  for (genvar p = 0; p < PORTS; p++) begin : g_input
+    always_ff @(posedge unit_clk) begin
+      result_in[p].seq          <= results_packed[p].seq;
+      result_in[p].stamp        <= results_packed[p].stamp;
+      result_in[p].cls          <= results_packed[p].parse.cls;
+      result_in[p].ptp_event    <= results_packed[p].parse.flags[FLAG_PTP_EVENT];
+      result_in[p].truncated    <= results_packed[p].parse.flags[FLAG_TRUNCATED];
+      result_in[p].ecc_error    <= results_packed[p].parse.flags[FLAG_ECC_FIXED] |
+                                   results_packed[p].parse.flags[FLAG_ECC_FATAL];
+      result_in[p].header_cycle <= results_packed[p].parse.header_cycle;
+      end_in[p].seq             <= ends_packed[p].seq;
+      end_in[p].status          <= ends_packed[p].status;
     end
   end
 
@@ -242,17 +257,19 @@ module trace_capture
         end_seen    <= 1'b0;
       end else begin
         if (result_valid[p]) begin
-          assert (result[p].port == port_t'(p)) else $error("trace_capture: result on port %0d names port %0d", p, result[p].port);
-          assert (!result_seen || (result[p].seq == result_last || result[p].seq == result_last + 1'b1))
-            else $error("trace_capture: port %0d result %0d out of order", p, result[p].seq);
-          result_last <= result[p].seq;
+          assert (results_packed[p].port == port_t'(p))
+            else $error("trace_capture: result on port %0d names port %0d", p, results_packed[p].port);
+          assert (!result_seen || (results_packed[p].seq == result_last || results_packed[p].seq == result_last + 1'b1))
+            else $error("trace_capture: port %0d result %0d out of order", p, results_packed[p].seq);
+          result_last <= results_packed[p].seq;
           result_seen <= 1'b1;
         end
         if (end_valid[p]) begin
-          assert (end_rec[p].port == port_t'(p)) else $error("trace_capture: end record on port %0d names port %0d", p, end_rec[p].port);
-          assert (!end_seen || (end_rec[p].seq == end_last || end_rec[p].seq == end_last + 1'b1))
-            else $error("trace_capture: port %0d end record %0d out of order", p, end_rec[p].seq);
-          end_last <= end_rec[p].seq;
+          assert (ends_packed[p].port == port_t'(p))
+            else $error("trace_capture: end record on port %0d names port %0d", p, ends_packed[p].port);
+          assert (!end_seen || (ends_packed[p].seq == end_last || ends_packed[p].seq == end_last + 1'b1))
+            else $error("trace_capture: port %0d end record %0d out of order", p, ends_packed[p].seq);
+          end_last <= ends_packed[p].seq;
           end_seen <= 1'b1;
         end
         if (gate_enable && grant[p] && table_write)
@@ -514,11 +531,12 @@ module trace_capture
   always_comb begin
     unused_result = 1'b0;
     for (int p = 0; p < PORTS; p++)
-      unused_result ^= ^{result[p].port, result[p].frame_number, result[p].parse.flags[7:5],
-                         result[p].parse.flags[FLAG_ABORT], result[p].parse.header_last,
-                         result[p].parse.vlan_count, result[p].parse.tunnel, result[p].parse.outer_l3,
-                         result[p].parse.outer_l4, result[p].parse.inner_l3, result[p].parse.inner_l4,
-                         end_rec[p].port};
+      unused_result ^= ^{results_packed[p].port, results_packed[p].frame_number,
+                         results_packed[p].parse.flags[7:5], results_packed[p].parse.flags[FLAG_ABORT],
+                         results_packed[p].parse.header_last, results_packed[p].parse.vlan_count,
+                         results_packed[p].parse.tunnel, results_packed[p].parse.outer_l3,
+                         results_packed[p].parse.outer_l4, results_packed[p].parse.inner_l3,
+                         results_packed[p].parse.inner_l4, ends_packed[p].port};
   end
 
 endmodule
