@@ -9,7 +9,7 @@ package parser_pkg;
   localparam int WINDOW_BYTES   = 256;
   localparam int WINDOW_WORDS   = 32;
   localparam int WINDOW_SLOTS   = 48;
-  localparam int READ_LATENCY   = 3;
+  localparam int READ_LATENCY   = 4;
   localparam int SLOT_BITS      = 6;
   localparam int HOLD_BYTES     = 60;
   localparam int MIN_FRAME      = 64;
