@@ -438,7 +438,9 @@ The header FIFO presents, for each port, the oldest window that no context
 has taken yet as a ``window_ticket_t`` with ``ticket_valid[p]``. The
 dispatcher takes it with ``ticket_take[p]``. A ticket appears in the cycle
 after the window's first word is written. ``open_cycle`` is the core cycle
-in which that word was written.
+in which that word was written. After a take, the port's next ticket, if
+there is one, is presented from the following cycle. Ticket and take both
+leave from flops.
 
 Each engine has one read port into all eight header FIFOs, through the
 8-to-4 crossbar.
@@ -460,7 +462,7 @@ Each engine has one read port into all eight header FIFOs, through the
      - the request was accepted in this cycle; a request not granted must be repeated
    * - ``rsp_valid``
      - to engine
-     - the response to a granted request, exactly three cycles after the grant
+     - the response to a granted request, exactly four cycles after the grant
    * - ``rsp``
      - to engine
      - ``window_response_t``

@@ -315,11 +315,11 @@ results over the limit, and counter 21 keeps the largest latency seen.
      - 3
      - decision register, header cycle fetch, result handshake
    * - wait for a context
-     - 35
-     - one stored window of 32 words read at one word per cycle, with the 3-cycle response and the dispatch
+     - 37
+     - one stored window of 32 words read at one word per cycle, with the 4-cycle response, and one cycle for the ticket copy in the dispatcher
    * - walk tail and context sharing
-     - 12
-     - last words of the chain with the datapath shared by two contexts
+     - 13
+     - last words of the chain with the datapath shared by two contexts, with the 4-cycle response
    * - class arbiter
      - 5
      - per port
@@ -328,16 +328,49 @@ results over the limit, and counter 21 keeps the largest latency seen.
      - per port
 
 A short frame takes 18 + 3 + 5 + 4 = 30 cycles. A deep frame takes at most
-18 + 3 + 35 + 12 + 5 + 4 = 77 cycles, which leaves 23 cycles of margin. A
+18 + 3 + 37 + 13 + 5 + 4 = 80 cycles, which leaves 20 cycles of margin. A
 short frame behind a deep frame on the same port waits only for that frame,
 whose header ended at least 34 byte times (13.6 cycles) earlier. The hold row
 applies only when the header ends inside the first 60 bytes, and a frame
 whose header ends later has its last window word written within two cycles
 of ``header_cycle``, so the same total covers it.
 
+Every path between the header FIFOs at the side edges and the pool in the
+middle has a register at both ends, which sets the cycles below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Cycles
+     - Registers
+   * - read, grant to response
+     - 4
+     - read command beside the arbiter, block RAM address, read word beside the RAMs, crossbar register beside the engines
+   * - first window word to ticket
+     - 1
+     - ticket flops at the port, filled from LUT RAM
+   * - ticket to window start
+     - 1
+     - ticket copy beside the dispatcher
+   * - take to the port's next ticket at the dispatcher
+     - 3
+     - take flop, ticket flops at the port, ticket copy
+   * - walk end to slot release
+     - 1
+     - release flop in the engine
+
+A port whose ticket was taken is skipped by the dispatcher for the two cycles
+in which its copy still shows that ticket. A port can therefore start a
+window every third cycle, against at most one deep frame every 33.6 cycles.
+The rejoin drives ``lane_res_ready`` from the flop of its lane input buffer,
+so a lane hands over at most one result every second cycle, against one
+short frame every 16 cycles at most.
+
 The budget rows are allowances, not measurements. In simulation the largest
-latency at the stated mix was 44 cycles over 40,000 frames (the case
-``line_rate_mix_long``), with the three-cycle header FIFO response.
+latency at the stated mix was 46 cycles over 40,000 frames (the case
+``line_rate_mix_long``), with the four-cycle header FIFO response and the
+ticket copy.
 
 Buffers and flow control
 ------------------------
@@ -791,8 +824,8 @@ is settled here, and no requirement is eased.
      - 44 bytes x 8 ns / 20 ns = 17.6, rounded up, plus 3
    * - deep latency total
      - 69 cycles
-     - 77 cycles
-     - 18 + 3 + 35 + 12 + 5 + 4, within 100
+     - 80 cycles
+     - 18 + 3 + 37 + 13 + 5 + 4, within 100
    * - hold to 64 bytes
      - 64 bytes
      - 60 delivered bytes

@@ -15,19 +15,43 @@ module deep_dispatch
   output window_ticket_t start_ticket
 );
 
-  // oldest ticket, by the sign of the open cycle difference so the count may wrap
-  logic [7:0] oldest;
+  // tickets are copied into flops beside the pool, so the route from each header fifo
+  // port has a cycle of its own; the take goes back from a flop as well
+  logic [7:0]                 offered;
+  window_ticket_t [7:0]       copy;
+  logic [7:0]                 take_late;
 
-  always_comb
-    for (int i = 0; i < 8; i++) begin
-      oldest[i] = ticket_valid[i];
-      for (int j = 0; j < 8; j++) begin
-        logic [15:0] lead;
-        lead = ticket[j].open_cycle - ticket[i].open_cycle;
-        if (j != i && ticket_valid[j] && (lead[15] || (lead == 16'd0 && j < i)))
-          oldest[i] = 1'b0;
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      offered <= '0;
+    else
+      offered <= ticket_valid;
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < 8; i++)
+      copy[i] <= ticket[i];
+
+  // a taken ticket stays in the copy until the port's next ticket has come through its flops
+  logic [7:0] candidate;
+
+  assign candidate = offered & ~ticket_take & ~take_late;
+
+  // oldest ticket, by the sign of the open cycle difference so the count may wrap
+  logic [7:0][7:0] beaten;
+  logic [7:0]      oldest;
+
+  always_comb begin
+    beaten = '0;
+    for (int i = 0; i < 8; i++)
+      for (int j = i + 1; j < 8; j++) begin
+        logic earlier;
+        earlier = 1'((copy[j].open_cycle - copy[i].open_cycle) >> 15);
+        beaten[i][j] = earlier;
+        beaten[j][i] = !earlier;
       end
-    end
+    for (int i = 0; i < 8; i++)
+      oldest[i] = candidate[i] && (beaten[i] & candidate) == 8'd0;
+  end
 
   // prefer an engine with both contexts free, so windows spread over the datapaths
   logic [3:0] idle, open;
@@ -52,16 +76,27 @@ module deep_dispatch
     end
   end
 
+  logic [7:0] take;
+
   always_comb begin
-    ticket_take = found ? oldest : 8'd0;
+    take = found ? oldest : 8'd0;
     start_valid = '0;
-    start_valid[engine] = found && |ticket_valid;
+    start_valid[engine] = found && |candidate;
     start_context = !context_free[engine][0];
     start_ticket = '0;
     for (int i = 0; i < 8; i++)
       if (oldest[i])
-        start_ticket = ticket[i];
+        start_ticket = copy[i];
   end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      ticket_take <= '0;
+      take_late   <= '0;
+    end else begin
+      ticket_take <= take;
+      take_late   <= ticket_take;
+    end
 
 `ifndef SYNTHESIS
   // checks only sample the reset, they hold no state
@@ -69,7 +104,7 @@ module deep_dispatch
   assert property (@(posedge clk) disable iff (!rst_n) $onehot0(ticket_take))
     else $error("deep_dispatch: more than one ticket taken");
 
-  assert property (@(posedge clk) disable iff (!rst_n) |ticket_valid |-> $onehot(oldest))
+  assert property (@(posedge clk) disable iff (!rst_n) |candidate |-> $onehot(oldest))
     else $error("deep_dispatch: no single oldest ticket");
 
   assert property (@(posedge clk) disable iff (!rst_n) (ticket_take & ~ticket_valid) == 8'd0)

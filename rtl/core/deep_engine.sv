@@ -972,8 +972,20 @@ module deep_engine
   assign finishing = {state[1] == CTX_FINISH, state[0] == CTX_FINISH};
   assign cycle_read = |finishing;
   assign cycle_address = {finishing[1], end_last[7:3]};
-  assign release_valid = |finishing;
-  assign release_slot = '{port: ticket[finishing[1]].port, slot: ticket[finishing[1]].slot};
+
+  // the release leaves from a flop set as the context enters finish, because it crosses to the
+  // header fifo ports at the edges
+  always_ff @(posedge unit_clk or negedge rst_n)
+    if (!rst_n)
+      release_valid <= 1'b0;
+    else
+      release_valid <= step_done;
+
+  always_ff @(posedge unit_clk)
+    if (step_done) begin
+      release_slot.port <= ticket[decode_context].port;
+      release_slot.slot <= ticket[decode_context].slot;
+    end
 
   // the offered context only changes once its result is taken
   always_ff @(posedge unit_clk or negedge rst_n)
@@ -1000,6 +1012,9 @@ module deep_engine
 
   assert property (@(posedge unit_clk) disable iff (!rst_n) decode_valid |-> !decode_walk.cursor[0])
     else $error("deep_engine: odd cursor");
+
+  assert property (@(posedge unit_clk) disable iff (!rst_n) release_valid == |finishing)
+    else $error("deep_engine: release out of step with the finishing context");
 
   assert property (@(posedge unit_clk) disable iff (!rst_n) finishing != 2'b11)
     else $error("deep_engine: two contexts finish in one cycle");

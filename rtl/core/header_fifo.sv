@@ -38,16 +38,6 @@ module header_fifo
     assign releasing[engine] = release_slot[engine];
   end
 
-  // per-port state seen by the read path
-  logic [71:0]    read_code   [PORTS];
-  logic [31:0]    read_cycles [PORTS];
-  window_status_t read_status [PORTS];
-  logic           open_active [PORTS];
-  slot_t          open_slot   [PORTS];
-  logic [5:0]     open_words  [PORTS];
-  slot_t          head_slot   [PORTS];
-  logic [5:0]     used        [PORTS];
-
   // arbitration, one read per port per cycle
   logic [ENGINES-1:0] served;
   logic [ENGINES-1:0] asking [PORTS];
@@ -83,6 +73,31 @@ module header_fifo
     else
       served <= rd_grant;
 
+  // the granted read is registered here and crosses to its port in the next cycle
+  logic [PORTS-1:0]      command_read;
+  slot_t [PORTS-1:0]     command_slot;
+  logic [PORTS-1:0][4:0] command_word;
+
+  always_ff @(posedge unit_clk or negedge rst_n)
+    if (!rst_n)
+      command_read <= '0;
+    else
+      command_read <= port_read;
+
+  always_ff @(posedge unit_clk)
+    for (int port = 0; port < PORTS; port++) begin
+      command_slot[port] <= port_slot[port];
+      command_word[port] <= port_word[port];
+    end
+
+  // releases, decoded once per engine
+  logic [3:0][WINDOW_SLOTS-1:0] release_mask;
+
+  always_comb
+    for (int engine = 0; engine < ENGINES; engine++)
+      for (int slot = 0; slot < WINDOW_SLOTS; slot++)
+        release_mask[engine][slot] = releasing[engine].slot == slot_t'(slot);
+
   // error injection, applied once per arming
   logic             inject_used;
   logic [PORTS-1:0] inject;
@@ -104,15 +119,20 @@ module header_fifo
     end
 
   // ports
+  logic [71:0]    read_code   [PORTS];
+  logic [31:0]    read_cycles [PORTS];
+  read_state_t    read_state  [PORTS];
+  logic [8:0]     read_length [PORTS];
+  logic           read_closed [PORTS];
+  slot_t          head_slot   [PORTS];
+  logic [5:0]     used        [PORTS];
+
   for (genvar port = 0; port < PORTS; port++) begin : g_port
     logic [3:0] release_hit;
-    slot_t      release_index [4];
 
     always_comb
-      for (int engine = 0; engine < ENGINES; engine++) begin
-        release_hit[engine]   = release_valid[engine] && releasing[engine].port == port_t'(port);
-        release_index[engine] = releasing[engine].slot;
-      end
+      for (int engine = 0; engine < ENGINES; engine++)
+        release_hit[engine] = release_valid[engine] && releasing[engine].port == port_t'(port);
 
     hfifo_port #(.PORT(port)) u_port (
       .clk(unit_clk),
@@ -128,72 +148,44 @@ module header_fifo
       .ticket_valid(ticket_valid[port]),
       .ticket(ticket[port]),
       .ticket_take(ticket_take[port]),
-      .read(port_read[port]),
-      .read_slot(port_slot[port]),
-      .read_word(port_word[port]),
+      .read(command_read[port]),
+      .read_slot(command_slot[port]),
+      .read_word(command_word[port]),
       .read_code(read_code[port]),
       .read_cycles(read_cycles[port]),
-      .read_status(read_status[port]),
-      .open_active(open_active[port]),
-      .open_slot(open_slot[port]),
-      .open_words(open_words[port]),
+      .read_state(read_state[port]),
+      .read_length(read_length[port]),
+      .read_closed(read_closed[port]),
       .head_slot(head_slot[port]),
       .used(used[port]),
       .release_hit(release_hit),
-      .release_index(release_index)
+      .release_mask(release_mask)
     );
   end
 
-  // grant cycle view of each granted read
-  logic [ENGINES-1:0]      stage_valid;
-  port_t [ENGINES-1:0]     stage_port;
-  logic [ENGINES-1:0][4:0] stage_word;
-  logic [ENGINES-1:0]      stage_open;
-  logic [ENGINES-1:0][5:0] stage_written;
+  // which port each granted read went to, up to the cycle its word reaches the crossbar
+  logic [2:0][ENGINES-1:0] grant_valid;
+  port_t [2:0][ENGINES-1:0] grant_port;
 
   always_ff @(posedge unit_clk or negedge rst_n)
     if (!rst_n)
-      stage_valid <= '0;
+      grant_valid <= '0;
     else
-      stage_valid <= rd_grant;
-
-  always_ff @(posedge unit_clk)
-    for (int engine = 0; engine < ENGINES; engine++) begin
-      stage_port[engine]    <= request[engine].port;
-      stage_word[engine]    <= request[engine].word;
-      stage_open[engine]    <= open_active[request[engine].port] &&
-                               open_slot[request[engine].port] == request[engine].slot;
-      stage_written[engine] <= open_words[request[engine].port];
-    end
-
-  // second cycle, the port has registered the word and it crosses to its engine
-  logic [ENGINES-1:0]      transit_valid;
-  port_t [ENGINES-1:0]     transit_port;
-  logic [ENGINES-1:0][4:0] transit_word;
-  logic [ENGINES-1:0]      transit_open;
-  logic [ENGINES-1:0][5:0] transit_written;
-
-  always_ff @(posedge unit_clk or negedge rst_n)
-    if (!rst_n)
-      transit_valid <= '0;
-    else
-      transit_valid <= stage_valid;
+      grant_valid <= {grant_valid[1:0], rd_grant};
 
   always_ff @(posedge unit_clk) begin
-    transit_port    <= stage_port;
-    transit_word    <= stage_word;
-    transit_open    <= stage_open;
-    transit_written <= stage_written;
+    for (int engine = 0; engine < ENGINES; engine++)
+      grant_port[0][engine] <= request[engine].port;
+    grant_port[2:1] <= grant_port[1:0];
   end
 
-  // response cycle, the crossbar register feeds the decoder, which stays off the long route
-  logic [ENGINES-1:0]      held_valid;
-  logic [ENGINES-1:0][4:0] held_word;
-  logic [ENGINES-1:0]      held_open;
-  logic [ENGINES-1:0][5:0] held_written;
-  logic [ENGINES-1:0][71:0]      engine_code;
-  logic [ENGINES-1:0][31:0]      engine_cycles;
-  window_status_t [ENGINES-1:0]  engine_status;
+  // crossbar register in the middle, the decoder behind it drives the response
+  logic [ENGINES-1:0]       held_valid;
+  logic [ENGINES-1:0][71:0] engine_code;
+  logic [ENGINES-1:0][31:0] engine_cycles;
+  logic [ENGINES-1:0][1:0]  engine_state;
+  logic [ENGINES-1:0][8:0]  engine_length;
+  logic [ENGINES-1:0]       engine_closed;
   logic [63:0]    engine_data    [ENGINES];
   logic           engine_fixed   [ENGINES];
   logic           engine_fatal   [ENGINES];
@@ -201,11 +193,19 @@ module header_fifo
   logic [2:0]     fixed_count;
   logic [2:0]     fatal_count;
 
+  always_ff @(posedge unit_clk or negedge rst_n)
+    if (!rst_n)
+      held_valid <= '0;
+    else
+      held_valid <= grant_valid[2];
+
   for (genvar engine = 0; engine < ENGINES; engine++) begin : g_engine
     always_ff @(posedge unit_clk) begin
-      engine_code[engine]   <= read_code[transit_port[engine]];
-      engine_cycles[engine] <= read_cycles[transit_port[engine]];
-      engine_status[engine] <= read_status[transit_port[engine]];
+      engine_code[engine]   <= read_code[grant_port[2][engine]];
+      engine_cycles[engine] <= read_cycles[grant_port[2][engine]];
+      engine_state[engine]  <= read_state[grant_port[2][engine]];
+      engine_length[engine] <= read_length[grant_port[2][engine]];
+      engine_closed[engine] <= read_closed[grant_port[2][engine]];
     end
 
     // the encoder half is left open here
@@ -221,28 +221,12 @@ module header_fifo
     /* verilator lint_on PINCONNECTEMPTY */
 
     window_response_t view;
-    window_status_t   status;
 
     always_comb begin
-      status = engine_status[engine];
-      view = '0;
-      if (held_open[engine]) begin
-        view.closed = 1'b0;
-        view.length = {held_written[engine], 3'b000};
-        if (6'(held_word[engine]) < held_written[engine])
-          view.state = READ_DATA;
-        else
-          view.state = READ_WAIT;
-      end else begin
-        view.closed = 1'b1;
-        view.length = status.length;
-        if ({1'b0, held_word[engine], 3'b000} < status.length)
-          view.state = READ_DATA;
-        else if (status.abort)
-          view.state = READ_ABORT;
-        else
-          view.state = READ_END;
-      end
+      view        = '0;
+      view.state  = read_state_t'(engine_state[engine]);
+      view.length = engine_length[engine];
+      view.closed = engine_closed[engine];
       if (view.state == READ_DATA) begin
         view.data       = engine_data[engine];
         view.cycle_high = engine_cycles[engine][31:16];
@@ -266,20 +250,12 @@ module header_fifo
 
   always_ff @(posedge unit_clk or negedge rst_n)
     if (!rst_n) begin
-      held_valid      <= '0;
       ecc_fixed_event <= '0;
       ecc_fatal_event <= '0;
     end else begin
-      held_valid      <= transit_valid;
       ecc_fixed_event <= fixed_count;
       ecc_fatal_event <= fatal_count;
     end
-
-  always_ff @(posedge unit_clk) begin
-    held_word    <= transit_word;
-    held_open    <= transit_open;
-    held_written <= transit_written;
-  end
 
   assign rsp_valid = held_valid;
 

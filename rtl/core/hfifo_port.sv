@@ -21,14 +21,13 @@ module hfifo_port
   input  logic [4:0]     read_word,
   output logic [71:0]    read_code,
   output logic [31:0]    read_cycles,
-  output window_status_t read_status,
-  output logic           open_active,
-  output slot_t          open_slot,
-  output logic [5:0]     open_words,
+  output read_state_t    read_state,
+  output logic [8:0]     read_length,
+  output logic           read_closed,
   output slot_t          head_slot,
   output logic [5:0]     used,
   input  logic [3:0]     release_hit,
-  input  slot_t          release_index [4]
+  input  logic [3:0][WINDOW_SLOTS-1:0] release_mask
 );
 
   function automatic slot_t next_slot(input slot_t slot);
@@ -36,14 +35,18 @@ module hfifo_port
   endfunction
 
   logic        open;
+  logic        open_active;
+  slot_t       open_slot;
+  logic [5:0]  open_words;
   logic [4:0]  write_word;
   logic [7:0]  check;
   logic [71:0] code;
   logic        free;
   logic [WINDOW_SLOTS-1:0] released;
+  logic [WINDOW_SLOTS-1:0] releasing;
   logic [71:0] ram_code;
   logic [31:0] ram_cycles;
-  window_status_t ram_status;
+  window_status_t stored_status;
 
   assign open       = write && word.first;
   assign write_word = word.first ? 5'd0 : open_words[4:0];
@@ -84,27 +87,72 @@ module hfifo_port
     .rd_data(ram_cycles)
   );
 
-  // a read of the slot closed in the same cycle returns junk here, which the
-  // caller ignores because it saw that slot open in the grant cycle
-  cell_sram_2p #(.WIDTH($bits(window_status_t)), .DEPTH(WINDOW_SLOTS)) u_status (
-    .clk(clk),
+  cell_lutram #(.WIDTH($bits(window_status_t)), .DEPTH(WINDOW_SLOTS)) u_status (
+    .wr_clk(clk),
     .wr_en(close),
     .wr_addr(open_slot),
     .wr_data(status),
-    .rd_en(read),
     .rd_addr(read_slot),
-    .rd_data(ram_status)
+    .rd_data(stored_status)
   );
 
-  // the read word is registered beside the rams, after their depth multiplexer, so that the
-  // route across the die to the engines' crossbar starts from a flop
+  // read state, decided from the open window as it stood in the grant cycle, one cycle back
+  logic        grant_active;
+  slot_t       grant_slot;
+  logic [5:0]  grant_words;
+  logic        view_open;
+  logic        view_present;
+  logic [5:0]  view_words;
+  logic [4:0]  view_word;
+  window_status_t view_status;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      grant_active <= 1'b0;
+      grant_slot   <= '0;
+      grant_words  <= '0;
+    end else begin
+      grant_active <= open_active;
+      grant_slot   <= open_slot;
+      grant_words  <= open_words;
+    end
+
+  always_ff @(posedge clk) begin
+    view_open    <= grant_active && grant_slot == read_slot;
+    view_present <= 6'(read_word) < grant_words;
+    view_words   <= grant_words;
+    view_word    <= read_word;
+    view_status  <= stored_status;
+  end
+
+  // the read word is registered beside the rams, so the route to the crossbar starts at a flop
   always_ff @(posedge clk) begin
     read_code   <= ram_code;
     read_cycles <= ram_cycles;
-    read_status <= ram_status;
+    if (view_open) begin
+      read_closed <= 1'b0;
+      read_length <= {view_words, 3'b000};
+      read_state  <= view_present ? READ_DATA : READ_WAIT;
+    end else begin
+      read_closed <= 1'b1;
+      read_length <= view_status.length;
+      if ({1'b0, view_word, 3'b000} < view_status.length)
+        read_state <= READ_DATA;
+      else if (view_status.abort)
+        read_state <= READ_ABORT;
+      else
+        read_state <= READ_END;
+    end
   end
 
   // slot ring
+  always_comb begin
+    releasing = '0;
+    for (int engine = 0; engine < ENGINES; engine++)
+      if (release_hit[engine])
+        releasing = releasing | release_mask[engine];
+  end
+
   assign free = used != 6'd0 && released[head_slot] && !(open_active && head_slot == open_slot);
 
   always_ff @(posedge clk or negedge rst_n)
@@ -124,57 +172,57 @@ module hfifo_port
       if (free)
         head_slot <= next_slot(head_slot);
       used <= used + 6'(open) - 6'(free);
-
-      for (int slot = 0; slot < WINDOW_SLOTS; slot++) begin
-        if (free && head_slot == slot_t'(slot))
+      for (int slot = 0; slot < WINDOW_SLOTS; slot++)
+        if (releasing[slot])
+          released[slot] <= 1'b1;
+        else if (free && head_slot == slot_t'(slot))
           released[slot] <= 1'b0;
-        for (int engine = 0; engine < ENGINES; engine++)
-          if (release_hit[engine] && release_index[engine] == slot_t'(slot))
-            released[slot] <= 1'b1;
-      end
     end
 
-  // tickets, read ahead at the slot that will be oldest in the next cycle
-  slot_t              dispatch_slot;
-  slot_t              dispatch_next;
-  logic [5:0]         pending;
-  logic               take;
-  logic               bypass;
-  logic [SEQ_BITS+15:0] bypass_data;
+  // tickets in lut ram, the next oldest read ahead into the ticket flops
+  slot_t                dispatch_slot;
+  slot_t                dispatch_next;
+  logic [5:0]           pending;
+  logic [5:0]           pending_next;
+  logic                 take;
+  logic [SEQ_BITS+15:0] stored_ticket;
   logic [SEQ_BITS+15:0] ticket_data;
 
   assign take          = ticket_take && ticket_valid;
   assign dispatch_next = take ? next_slot(dispatch_slot) : dispatch_slot;
-  assign ticket_valid  = pending != 6'd0;
+  assign pending_next  = pending + 6'(open) - 6'(take);
 
-  cell_sram_2p #(.WIDTH(SEQ_BITS + 16), .DEPTH(WINDOW_SLOTS)) u_ticket (
-    .clk(clk),
+  cell_lutram #(.WIDTH(SEQ_BITS + 16), .DEPTH(WINDOW_SLOTS)) u_ticket (
+    .wr_clk(clk),
     .wr_en(open),
     .wr_addr(open_slot),
     .wr_data({word.seq, core_cycle}),
-    .rd_en(1'b1),
     .rd_addr(dispatch_next),
-    .rd_data(ticket_data)
+    .rd_data(stored_ticket)
   );
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       dispatch_slot <= '0;
       pending       <= '0;
-      bypass        <= 1'b0;
+      ticket_valid  <= 1'b0;
     end else begin
       dispatch_slot <= dispatch_next;
-      pending       <= pending + 6'(open) - 6'(take);
-      bypass        <= open && open_slot == dispatch_next;
+      pending       <= pending_next;
+      ticket_valid  <= pending_next != 6'd0;
     end
 
+  // a window opened into the slot read ahead bypasses the ram
   always_ff @(posedge clk)
-    bypass_data <= {word.seq, core_cycle};
+    if (open && open_slot == dispatch_next)
+      ticket_data <= {word.seq, core_cycle};
+    else
+      ticket_data <= stored_ticket;
 
   always_comb begin
     ticket.port = PORT[2:0];
     ticket.slot = dispatch_slot;
-    {ticket.seq, ticket.open_cycle} = bypass ? bypass_data : ticket_data;
+    {ticket.seq, ticket.open_cycle} = ticket_data;
   end
 
 `ifndef SYNTHESIS
@@ -188,12 +236,14 @@ module hfifo_port
         assert (open_active && open_words < 6'(WINDOW_WORDS)) else $error("header_fifo port %0d: word outside an open window", PORT);
       if (close)
         assert (open_active || open) else $error("header_fifo port %0d: close without an open window", PORT);
-      for (int engine = 0; engine < ENGINES; engine++)
-        if (release_hit[engine]) begin
-          assert ((int'(release_index[engine]) + WINDOW_SLOTS - int'(head_slot)) % WINDOW_SLOTS < int'(used))
-            else $error("header_fifo port %0d: release of slot %0d, which is not in use", PORT, release_index[engine]);
-          assert (!released[release_index[engine]])
-            else $error("header_fifo port %0d: slot %0d released twice", PORT, release_index[engine]);
+      if (ticket_take)
+        assert (ticket_valid) else $error("header_fifo port %0d: ticket taken while none is offered", PORT);
+      for (int slot = 0; slot < WINDOW_SLOTS; slot++)
+        if (releasing[slot]) begin
+          assert ((slot + WINDOW_SLOTS - int'(head_slot)) % WINDOW_SLOTS < int'(used))
+            else $error("header_fifo port %0d: release of slot %0d, which is not in use", PORT, slot);
+          assert (!released[slot])
+            else $error("header_fifo port %0d: slot %0d released twice", PORT, slot);
         end
     end
 `endif

@@ -37,8 +37,9 @@ module rejoin
   logic [ENGINES-1:0] eng_grant;
   logic [ENGINES-1:0] eng_grant_by_port [PORTS];
 
-  // ready comes from registered state only, so no input reaches an output in one cycle
-  assign lane_res_ready = ~lane_held | lane_grant;
+  // a lane's ready is a flop, because it crosses back to the lane at the edge; the engines sit
+  // beside the arbiter and may refill their buffer in the cycle it is written
+  assign lane_res_ready = ~lane_held;
   assign eng_res_ready  = ~eng_held | eng_grant;
 
   always_comb begin
