@@ -477,7 +477,7 @@ Each engine has one read port into all eight header FIFOs, through the
    * - ``data``
      - the corrected word, valid with ``READ_DATA``
    * - ``cycle_high``, ``cycle_low``
-     - the arrival cycles written with the word
+     - the arrival cycles written with the word, valid with ``READ_DATA``
    * - ``length``, ``closed``
      - the window length and whether it is closed, as known in the grant cycle
    * - ``ecc_fixed``, ``ecc_fatal``

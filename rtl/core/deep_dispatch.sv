@@ -37,20 +37,21 @@ module deep_dispatch
   assign candidate = offered & ~ticket_take & ~take_late;
 
   // oldest ticket, by the sign of the open cycle difference so the count may wrap
-  logic [7:0][7:0] beaten;
-  logic [7:0]      oldest;
+  logic [63:0] beaten;
+  logic [7:0]  oldest;
 
   always_comb begin
     beaten = '0;
     for (int i = 0; i < 8; i++)
-      for (int j = i + 1; j < 8; j++) begin
-        logic earlier;
-        earlier = 1'((copy[j].open_cycle - copy[i].open_cycle) >> 15);
-        beaten[i][j] = earlier;
-        beaten[j][i] = !earlier;
-      end
+      for (int j = 0; j < 8; j++)
+        if (j > i) begin
+          logic earlier;
+          earlier = 1'((copy[j].open_cycle - copy[i].open_cycle) >> 15);
+          beaten[8 * i + j] = earlier;
+          beaten[8 * j + i] = !earlier;
+        end
     for (int i = 0; i < 8; i++)
-      oldest[i] = candidate[i] && (beaten[i] & candidate) == 8'd0;
+      oldest[i] = candidate[i] && (beaten[8 * i +: 8] & candidate) == 8'd0;
   end
 
   // prefer an engine with both contexts free, so windows spread over the datapaths
@@ -99,17 +100,14 @@ module deep_dispatch
     end
 
 `ifndef SYNTHESIS
-  // checks only sample the reset, they hold no state
-  /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(ticket_take))
-    else $error("deep_dispatch: more than one ticket taken");
-
-  assert property (@(posedge clk) disable iff (!rst_n) |candidate |-> $onehot(oldest))
-    else $error("deep_dispatch: no single oldest ticket");
-
-  assert property (@(posedge clk) disable iff (!rst_n) (ticket_take & ~ticket_valid) == 8'd0)
-    else $error("deep_dispatch: ticket taken while not valid");
-  /* verilator lint_on SYNCASYNCNET */
+  always @(posedge clk or negedge rst_n)
+    if (rst_n) begin
+      assert ((ticket_take & (ticket_take - 8'd1)) == 8'd0) else $error("deep_dispatch: more than one ticket taken");
+      if (|candidate)
+        assert (oldest != 8'd0 && (oldest & (oldest - 8'd1)) == 8'd0)
+          else $error("deep_dispatch: no single oldest ticket");
+      assert ((ticket_take & ~ticket_valid) == 8'd0) else $error("deep_dispatch: ticket taken while not valid");
+    end
 `endif
 
 endmodule

@@ -105,18 +105,18 @@ module deep_engine
   function automatic walk_t record_l3(walk_t w, layer_kind_t kind, logic [7:0] offset);
     walk_t r = w;
     if (w.tunneled)
-      r.inner_l3 = '{kind: kind, offset: offset};
+      r.inner_l3 = {kind, offset};
     else
-      r.outer_l3 = '{kind: kind, offset: offset};
+      r.outer_l3 = {kind, offset};
     return r;
   endfunction
 
   function automatic walk_t record_l4(walk_t w, layer_kind_t kind, logic [7:0] offset);
     walk_t r = w;
     if (w.tunneled)
-      r.inner_l4 = '{kind: kind, offset: offset};
+      r.inner_l4 = {kind, offset};
     else
-      r.outer_l4 = '{kind: kind, offset: offset};
+      r.outer_l4 = {kind, offset};
     return r;
   endfunction
 
@@ -135,8 +135,14 @@ module deep_engine
 
   // the header ends at the offset plus tail
   function automatic transport_t transport(logic [7:0] protocol);
-    transport_t t = '{check: 1'b0, record: 1'b0, kind: LAYER_OTHER, enter_ipip: 1'b0,
-                      finish: 1'b1, tail: 8'hFF, step: STEP_TAG};
+    transport_t t;
+    t.check = 1'b0;
+    t.record = 1'b0;
+    t.kind = LAYER_OTHER;
+    t.enter_ipip = 1'b0;
+    t.finish = 1'b1;
+    t.tail = 8'hFF;
+    t.step = STEP_TAG;
     case (protocol)
       8'd6:  begin t.check = 1'b1; t.record = 1'b1; t.kind = LAYER_TCP; t.tail = 8'd19; end
       8'd1:  begin t.check = 1'b1; t.record = 1'b1; t.kind = LAYER_ICMP; t.tail = 8'd7; end
@@ -152,7 +158,11 @@ module deep_engine
   endfunction
 
   function automatic dispatch_t dispatch(logic [15:0] ethertype, logic [8:0] offset, logic bridged);
-    dispatch_t d = '{mpls: 1'b0, finish: 1'b0, step: STEP_TAG, cursor: offset};
+    dispatch_t d;
+    d.mpls = 1'b0;
+    d.finish = 1'b0;
+    d.step = STEP_TAG;
+    d.cursor = offset;
     case (ethertype)
       16'h0800: d.step = STEP_IPV4;
       16'h86DD: d.step = STEP_IPV6;
@@ -237,9 +247,14 @@ module deep_engine
   window_read_t request;
   logic         served;
   logic [READ_LATENCY-1:0] tag_valid, tag_context;
-  logic [4:0]   tag_word [READ_LATENCY];
+  logic [READ_LATENCY-1:0][4:0] tag_word;
   logic [1:0]   can_request, streaming;
   logic         load, load_context;
+  port_t        load_port;
+  slot_t        load_slot;
+
+  assign load_port = ticket[load_context].port;
+  assign load_slot = ticket[load_context].slot;
 
   // a request is withdrawn once its context stops walking, because the context releases its
   // slot on leaving the walk and the header fifo may free that slot at once
@@ -280,14 +295,13 @@ module deep_engine
       served <= 1'b0;
       tag_valid <= '0;
       tag_context <= '0;
-      tag_word <= '{default: '0};
+      tag_word <= '0;
     end else begin
       if (load) begin
         request_valid <= 1'b1;
         request_context <= load_context;
         request_word <= next_word;
-        request <= '{port: ticket[load_context].port, slot: ticket[load_context].slot,
-                     word: next_word};
+        request <= {load_port, load_slot, next_word};
         served <= load_context;
       end else if (rd_grant || !request_live) begin
         request_valid <= 1'b0;
@@ -295,9 +309,7 @@ module deep_engine
 
       tag_valid <= {tag_valid[READ_LATENCY-2:0], request_live && rd_grant};
       tag_context <= {tag_context[READ_LATENCY-2:0], request_context};
-      for (int i = READ_LATENCY - 1; i > 0; i--)
-        tag_word[i] <= tag_word[i - 1];
-      tag_word[0] <= request_word;
+      tag_word <= {tag_word[READ_LATENCY-2:0], request_word};
     end
 
   // responses
@@ -319,8 +331,8 @@ module deep_engine
   logic        phase;
   logic        extract_valid;
   walk_t       extract_walk;
-  logic [7:0]  view [16];
-  logic [7:0]  extract_bytes [9];
+  logic [15:0][7:0] view;
+  logic [8:0][7:0]  extract_bytes;
   logic [7:0]  extract_ecc_last;
 
   assign extract_walk = walk[phase];
@@ -349,23 +361,34 @@ module deep_engine
   // header sizes are checked against the room left behind the cursor before the step, for
   // every fixed size a step can ask for, so the step itself only selects flags
   localparam int SIZES = 13;
-  localparam int SIZE [SIZES] = '{1, 2, 4, 5, 8, 9, 12, 16, 20, 28, 40, 48, 60};
+  localparam logic [6*SIZES-1:0] SIZE = {6'd60, 6'd48, 6'd40, 6'd28, 6'd20, 6'd16, 6'd12, 6'd9,
+                                         6'd8, 6'd5, 6'd4, 6'd2, 6'd1};
 
   // a variable size n * 2^k is checked as n against the room shifted down by k, which is
   // exact for a negative room too because the shift rounds down
-  localparam int EXTENSION_FIXED [3] = '{8, 16, 28};
+  localparam logic [14:0] EXTENSION_FIXED = {5'd28, 5'd16, 5'd8};
 
   function automatic int size_index(int bytes);
     for (int i = 0; i < SIZES; i++)
-      if (SIZE[i] == bytes)
+      if (int'(SIZE[6*i +: 6]) == bytes)
         return i;
     return 0;
+  endfunction
+
+  // a signed room of at least a fixed size, looked up on the low six bits so that each of
+  // the thirty checks costs a few luts instead of a 13-bit carry chain
+  function automatic logic reaches(logic [12:0] room, logic [5:0] size);
+    logic [63:0] above;
+    for (int v = 0; v < 64; v++)
+      above[v] = 6'(v) >= size;
+    return !room[12] && (room[11:6] != 6'd0 || above[room[5:0]]);
   endfunction
 
   logic        decode_valid;
   logic        decode_context;
   walk_t       decode_walk;
-  logic [7:0]  b [9];
+  logic [8:0][7:0] b;
+  logic        unused_byte;
   logic [SIZES-1:0] fits, hits;
   logic [1:0]  payload_fits, payload_hits;
   logic signed [12:0] ihl_room, ihl_gap;
@@ -373,6 +396,9 @@ module deep_engine
   logic        extension_fragment;
   logic        complete, aborted, fatal_seen;
   logic [7:0]  ecc_last, short_last;
+
+  // no step reads byte 5 of its view
+  assign unused_byte = ^b[5];
 
   always_ff @(posedge unit_clk or negedge rst_n)
     if (!rst_n) begin
@@ -390,18 +416,18 @@ module deep_engine
     payload_space = 13'(window[phase].limit) - 13'(extract_walk.payload);
     payload_distance = 13'({window[phase].fatal_word, 3'b000}) - 13'(extract_walk.payload);
     for (int i = 0; i < SIZES; i++) begin
-      fits[i] <= 13'(SIZE[i]) <= space;
-      hits[i] <= window[phase].fatal_seen && 13'(SIZE[i]) > distance;
+      fits[i] <= reaches(space, SIZE[6*i +: 6]);
+      hits[i] <= window[phase].fatal_seen && !reaches(distance, SIZE[6*i +: 6]);
     end
-    payload_fits <= {13'd20 <= payload_space, 13'd8 <= payload_space};
-    payload_hits <= {13'd20 > payload_distance, 13'd8 > payload_distance} &
+    payload_fits <= {reaches(payload_space, 6'd20), reaches(payload_space, 6'd8)};
+    payload_hits <= {!reaches(payload_distance, 6'd20), !reaches(payload_distance, 6'd8)} &
                     {2{window[phase].fatal_seen}};
     ihl_room <= space >>> 2;
     ihl_gap <= distance >>> 2;
     for (int k = 0; k < 3; k++) begin
       logic signed [12:0] extension_space, extension_distance;
-      extension_space = space - 13'(EXTENSION_FIXED[k]);
-      extension_distance = distance - 13'(EXTENSION_FIXED[k]);
+      extension_space = space - 13'(EXTENSION_FIXED[5*k +: 5]);
+      extension_distance = distance - 13'(EXTENSION_FIXED[5*k +: 5]);
       if (extract_walk.protocol == 8'd51) begin
         extension_room[k] <= extension_space >>> 2;
         extension_gap[k] <= extension_distance >>> 2;
@@ -767,7 +793,7 @@ module deep_engine
     if (status_a == FIT_UNKNOWN)
       outcome = OUT_WAIT;
     else if (status_a == FIT_NO || corrupt_a)
-      outcome = corrupt_a ? OUT_ECC : OUT_SHORT;
+      outcome = outcome_t'(corrupt_a ? OUT_ECC : OUT_SHORT);
     else if (bad)
       outcome = OUT_BAD;
     else if (stop_a) begin
@@ -779,15 +805,15 @@ module deep_engine
       outcome = OUT_SOFT;
       next_walk = wa;
     end else if (status_b == FIT_NO || corrupt_b) begin
-      outcome = corrupt_b ? OUT_ECC : OUT_SHORT;
+      outcome = outcome_t'(corrupt_b ? OUT_ECC : OUT_SHORT);
       next_walk = wa;
     end else if (status_c == FIT_UNKNOWN)
       outcome = OUT_WAIT;
     else if (status_c == FIT_NO || corrupt_c) begin
-      outcome = corrupt_c ? OUT_ECC : OUT_SHORT;
+      outcome = outcome_t'(corrupt_c ? OUT_ECC : OUT_SHORT);
       next_walk = wb;
     end else begin
-      outcome = finish ? OUT_DONE : OUT_NEXT;
+      outcome = outcome_t'(finish ? OUT_DONE : OUT_NEXT);
       next_walk = wf;
     end
   end
@@ -808,12 +834,13 @@ module deep_engine
 
   assign step_done = decode_valid && outcome != OUT_WAIT && outcome != OUT_NEXT;
 
-  always_ff @(posedge unit_clk or negedge rst_n)
-    if (!rst_n) begin
-      state <= {CTX_IDLE, CTX_IDLE};
-      window <= '0;
-    end else begin
-      for (int c = 0; c < 2; c++) begin
+  // one block per context, so every field is written at a constant index
+  for (genvar c = 0; c < 2; c++) begin : g_context
+    always_ff @(posedge unit_clk or negedge rst_n)
+      if (!rst_n) begin
+        state[c] <= CTX_IDLE;
+        window[c] <= '0;
+      end else begin
         case (state[c])
           CTX_IDLE:
             if (start_valid && start_context == 1'(c))
@@ -892,19 +919,17 @@ module deep_engine
             endcase
         end
       end
-    end
 
-  always_ff @(posedge unit_clk)
-    for (int c = 0; c < 2; c++) begin
+    always_ff @(posedge unit_clk)
       if (state[c] == CTX_IDLE && start_valid && start_context == 1'(c)) begin
         ticket[c] <= start_ticket;
-        walk[c] <= '{step: STEP_TAG, cursor: 9'd12, payload: '0, protocol: '0, tunneled: 1'b0,
-                     tunnel: TUNNEL_NONE, vlan_count: '0, outer_l3: '0, outer_l4: '0,
-                     inner_l3: '0, inner_l4: '0, ptp_event: 1'b0, ipv6_ext: 1'b0,
-                     fragment: 1'b0};
+        walk[c] <= '0;
+        walk[c].step <= STEP_TAG;
+        walk[c].cursor <= 9'd12;
+        walk[c].tunnel <= TUNNEL_NONE;
       end else if (decode_valid && decode_context == 1'(c))
         walk[c] <= next_walk;
-    end
+  end
 
   // a context finishes in the cycle after its last step, so these hold that step
   outcome_t   final_outcome;
@@ -937,13 +962,13 @@ module deep_engine
   end
 
   // the result is filled from the walk once it has ended, away from the step's late outcome
-  always_ff @(posedge unit_clk)
-    for (int c = 0; c < 2; c++) begin
+  for (genvar c = 0; c < 2; c++) begin : g_result
+    always_ff @(posedge unit_clk) begin
       if (state[c] == CTX_FINISH) begin
         result[c].port <= ticket[c].port;
         result[c].seq <= ticket[c].seq;
-        result[c].parse.cls <= (end_kind == OUT_ECC || end_kind == OUT_BAD) ? CLASS_ERROR
-                                                                                 : CLASS_DEEP;
+        result[c].parse.cls <= frame_class_t'((end_kind == OUT_ECC || end_kind == OUT_BAD) ? CLASS_ERROR
+                                                                                                : CLASS_DEEP);
         result[c].parse.flags <= '0;
         result[c].parse.flags[FLAG_PTP_EVENT] <= walk[c].ptp_event;
         result[c].parse.flags[FLAG_TRUNCATED] <= end_kind == OUT_SHORT && !end_aborted;
@@ -967,6 +992,7 @@ module deep_engine
         result[c].parse.header_cycle <= result[c].parse.header_last[2] ? cycle_word[15:0]
                                                                        : cycle_word[31:16];
     end
+  end
 
   // contexts finish on alternate cycles, so one cycle read and one release at a time
   assign finishing = {state[1] == CTX_FINISH, state[0] == CTX_FINISH};
@@ -1001,38 +1027,46 @@ module deep_engine
   assign busy = state[0] != CTX_IDLE || state[1] != CTX_IDLE || request_valid || |tag_valid;
 
 `ifndef SYNTHESIS
-  // checks only sample the reset, they hold no state
-  /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge unit_clk) disable iff (!rst_n)
-                   start_valid |-> state[start_context] == CTX_IDLE)
-    else $error("deep_engine: start on a busy context");
+  // the previous cycle, for the checks
+  logic          result_waiting;
+  parse_result_t result_before;
+  logic          request_waiting;
+  logic          request_context_before;
+  window_read_t  request_before;
 
-  assert property (@(posedge unit_clk) disable iff (!rst_n) rsp_valid == tag_valid[READ_LATENCY-1])
-    else $error("deep_engine: response without a granted request");
+  always @(posedge unit_clk or negedge rst_n)
+    if (!rst_n) begin
+      result_waiting  <= 1'b0;
+      request_waiting <= 1'b0;
+    end else begin
+      result_waiting         <= eng_res_valid && !eng_res_ready;
+      result_before          <= eng_res;
+      request_waiting        <= rd_valid && !rd_grant;
+      request_context_before <= request_context;
+      request_before         <= rd_request;
+    end
 
-  assert property (@(posedge unit_clk) disable iff (!rst_n) decode_valid |-> !decode_walk.cursor[0])
-    else $error("deep_engine: odd cursor");
-
-  assert property (@(posedge unit_clk) disable iff (!rst_n) release_valid == |finishing)
-    else $error("deep_engine: release out of step with the finishing context");
-
-  assert property (@(posedge unit_clk) disable iff (!rst_n) finishing != 2'b11)
-    else $error("deep_engine: two contexts finish in one cycle");
-
-  assert property (@(posedge unit_clk) disable iff (!rst_n)
-                   eng_res_valid && !eng_res_ready |=> eng_res_valid && $stable(eng_res))
-    else $error("deep_engine: result dropped or changed while waiting");
-
-  assert property (@(posedge unit_clk) disable iff (!rst_n)
-                   rd_valid && !rd_grant |=> state[$past(request_context)] != CTX_WALK ||
-                                             rd_valid && $stable(rd_request))
-    else $error("deep_engine: read request withdrawn while its context walks");
-
-  assert property (@(posedge unit_clk) disable iff (!rst_n)
-                   release_valid |-> !(rd_valid && rd_request.port == release_slot.port &&
-                                       rd_request.slot == release_slot.slot))
-    else $error("deep_engine: read request for a slot being released");
-  /* verilator lint_on SYNCASYNCNET */
+  always @(posedge unit_clk or negedge rst_n)
+    if (rst_n) begin
+      if (start_valid)
+        assert (state[start_context] == CTX_IDLE) else $error("deep_engine: start on a busy context");
+      assert (rsp_valid == tag_valid[READ_LATENCY-1])
+        else $error("deep_engine: response without a granted request");
+      if (decode_valid)
+        assert (!decode_walk.cursor[0]) else $error("deep_engine: odd cursor");
+      assert (release_valid == |finishing)
+        else $error("deep_engine: release out of step with the finishing context");
+      assert (finishing != 2'b11) else $error("deep_engine: two contexts finish in one cycle");
+      if (result_waiting)
+        assert (eng_res_valid && eng_res == result_before)
+          else $error("deep_engine: result dropped or changed while waiting");
+      if (request_waiting)
+        assert (state[request_context_before] != CTX_WALK || (rd_valid && rd_request == request_before))
+          else $error("deep_engine: read request withdrawn while its context walks");
+      if (release_valid)
+        assert (!(rd_valid && rd_request.port == release_slot.port && rd_request.slot == release_slot.slot))
+          else $error("deep_engine: read request for a slot being released");
+    end
 `endif
 
 endmodule

@@ -45,53 +45,61 @@ module deep_pool
   end
 
 `ifndef SYNTHESIS
-  // checks only sample the reset, they hold no state
-  /* verilator lint_off SYNCASYNCNET */
-  for (genvar e = 0; e < 4; e++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) !engine_run[e] |-> !engine_busy[e])
-      else $error("deep_pool: engine %0d clock stopped while busy", e);
-
-    assert property (@(posedge clk) disable iff (!rst_n) rsp_valid[e] |-> engine_run[e])
-      else $error("deep_pool: response to engine %0d while its clock is stopped", e);
-
-    assert property (@(posedge clk) disable iff (!rst_n)
-                     start_valid[e] |-> gate_enable[e] && engine_run[e])
-      else $error("deep_pool: window started on engine %0d with its bit clear", e);
-  end
-  /* verilator lint_on SYNCASYNCNET */
+  always @(posedge clk or negedge rst_n)
+    if (rst_n)
+      for (int e = 0; e < 4; e++) begin
+        if (!engine_run[e])
+          assert (!engine_busy[e]) else $error("deep_pool: engine %0d clock stopped while busy", e);
+        if (rsp_valid[e])
+          assert (engine_run[e]) else $error("deep_pool: response to engine %0d while its clock is stopped", e);
+        if (start_valid[e])
+          assert (gate_enable[e] && engine_run[e])
+            else $error("deep_pool: window started on engine %0d with its bit clear", e);
+      end
 
   // every taken window gives one result and one release, never two for a sequence number
-  logic [63:0] taken [8];
-  logic [63:0] released [8];
+  window_ticket_t  [7:0] offered;
+  parse_result_t   [3:0] finished;
+  window_release_t [3:0] returned;
+  logic [511:0]          taken;
+  logic [511:0]          released;
 
-  always_ff @(posedge clk or negedge rst_n)
+  for (genvar p = 0; p < 8; p++) begin : g_offered
+    assign offered[p] = ticket[p];
+  end
+
+  for (genvar e = 0; e < 4; e++) begin : g_finished
+    assign finished[e] = eng_res[e];
+    assign returned[e] = release_slot[e];
+  end
+
+  always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      taken <= '{default: '0};
-      released <= '{default: '0};
+      taken <= '0;
+      released <= '0;
     end else begin
       for (int p = 0; p < 8; p++)
         if (ticket_take[p]) begin
-          assert (!taken[p][ticket[p].seq])
-            else $error("deep_pool: port %0d sequence %0d taken twice", p, ticket[p].seq);
-          taken[p][ticket[p].seq] <= 1'b1;
+          assert (!taken[64 * p + int'(offered[p].seq)])
+            else $error("deep_pool: port %0d sequence %0d taken twice", p, offered[p].seq);
+          taken[64 * p + int'(offered[p].seq)] <= 1'b1;
         end
       for (int e = 0; e < 4; e++)
         if (eng_res_valid[e] && eng_res_ready[e]) begin
-          assert (taken[eng_res[e].port][eng_res[e].seq])
+          assert (taken[64 * int'(finished[e].port) + int'(finished[e].seq)])
             else $error("deep_pool: result for port %0d sequence %0d not in flight",
-                        eng_res[e].port, eng_res[e].seq);
-          taken[eng_res[e].port][eng_res[e].seq] <= 1'b0;
+                        finished[e].port, finished[e].seq);
+          taken[64 * int'(finished[e].port) + int'(finished[e].seq)] <= 1'b0;
         end
       for (int e = 0; e < 4; e++)
         if (release_valid[e]) begin
-          assert (!released[release_slot[e].port][release_slot[e].slot])
-            else $error("deep_pool: port %0d slot %0d released twice", release_slot[e].port,
-                        release_slot[e].slot);
-          released[release_slot[e].port][release_slot[e].slot] <= 1'b1;
+          assert (!released[64 * int'(returned[e].port) + int'(returned[e].slot)])
+            else $error("deep_pool: port %0d slot %0d released twice", returned[e].port, returned[e].slot);
+          released[64 * int'(returned[e].port) + int'(returned[e].slot)] <= 1'b1;
         end
       for (int p = 0; p < 8; p++)
         if (ticket_take[p])
-          released[p][ticket[p].slot] <= 1'b0;
+          released[64 * p + int'(offered[p].slot)] <= 1'b0;
     end
 `endif
 

@@ -47,7 +47,7 @@ module front_lane
   seq_t        frame_seq;
   logic [HEADER_BYTES/4-1:0][31:0] header_words;
   logic [HEADER_BYTES-1:0][7:0]    header;
-  cycle_t [ARRIVE_WORDS-1:0]    arrive;
+  cycle_t      arrive;
 
   // window of the frame in the ring
   logic        keep;
@@ -262,9 +262,6 @@ module front_lane
     for (int index = 0; index < HEADER_BYTES / 4; index++)
       if (accept && word_index == 9'(index))
         header_words[index] <= bw.data;
-    for (int index = 0; index < ARRIVE_WORDS; index++)
-      if (accept && word_index == 9'(index))
-        arrive[index] <= core_cycle;
   end
 
   // deep frame queue and window drain
@@ -370,7 +367,17 @@ module front_lane
       decision.outer_l4     <= walk_l4;
     end
 
-  // the next frame cannot overwrite arrive[3] and up for three cycles, and
+  // arrival cycles of the first 80 bytes, read at the header's last word
+  cell_lutram #(.WIDTH(16), .DEPTH(ARRIVE_WORDS)) u_arrive (
+    .wr_clk(unit_clk),
+    .wr_en(accept && word_index < 9'(ARRIVE_WORDS)),
+    .wr_addr(word_index[4:0]),
+    .wr_data(core_cycle),
+    .rd_addr(decision.header_last[6:2]),
+    .rd_data(arrive)
+  );
+
+  // the next frame cannot overwrite entry 3 and up for three cycles, and
   // header_last is at least 13, so the fetch may lag the decision by one cycle
   parse_result_t incoming;
 
@@ -379,7 +386,7 @@ module front_lane
     incoming.port               = PORT[2:0];
     incoming.seq                = decision_seq;
     incoming.parse              = decision;
-    incoming.parse.header_cycle = arrive[decision.header_last[6:2]];
+    incoming.parse.header_cycle = arrive;
   end
 
   always_ff @(posedge unit_clk or negedge rst_n)

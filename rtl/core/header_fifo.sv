@@ -93,10 +93,9 @@ module header_fifo
   // releases, decoded once per engine
   logic [3:0][WINDOW_SLOTS-1:0] release_mask;
 
-  always_comb
-    for (int engine = 0; engine < ENGINES; engine++)
-      for (int slot = 0; slot < WINDOW_SLOTS; slot++)
-        release_mask[engine][slot] = releasing[engine].slot == slot_t'(slot);
+  for (genvar engine = 0; engine < ENGINES; engine++) begin : g_release
+    assign release_mask[engine] = WINDOW_SLOTS'(1) << releasing[engine].slot;
+  end
 
   // error injection, applied once per arming
   logic             inject_used;
@@ -220,20 +219,18 @@ module header_fifo
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
+    // data and cycles count only with READ_DATA, so only the error flags are masked
     window_response_t view;
 
     always_comb begin
-      view        = '0;
-      view.state  = read_state_t'(engine_state[engine]);
-      view.length = engine_length[engine];
-      view.closed = engine_closed[engine];
-      if (view.state == READ_DATA) begin
-        view.data       = engine_data[engine];
-        view.cycle_high = engine_cycles[engine][31:16];
-        view.cycle_low  = engine_cycles[engine][15:0];
-        view.ecc_fixed  = engine_fixed[engine];
-        view.ecc_fatal  = engine_fatal[engine];
-      end
+      view.state      = read_state_t'(engine_state[engine]);
+      view.length     = engine_length[engine];
+      view.closed     = engine_closed[engine];
+      view.data       = engine_data[engine];
+      view.cycle_high = engine_cycles[engine][31:16];
+      view.cycle_low  = engine_cycles[engine][15:0];
+      view.ecc_fixed  = engine_fixed[engine] && view.state == READ_DATA;
+      view.ecc_fatal  = engine_fatal[engine] && view.state == READ_DATA;
     end
 
     assign answer[engine] = view;
@@ -264,24 +261,26 @@ module header_fifo
   end
 
 `ifndef SYNTHESIS
-  // checks only sample the reset, they hold no state
-  /* verilator lint_off SYNCASYNCNET */
-  for (genvar engine = 0; engine < ENGINES; engine++) begin : g_check
-    assert property (@(posedge unit_clk) disable iff (!rst_n)
-                     rsp_valid[engine] == $past(rd_grant[engine], READ_LATENCY))
-      else $error("header_fifo: response to engine %0d not %0d cycles after its grant", engine,
-                  READ_LATENCY);
-  end
-  /* verilator lint_on SYNCASYNCNET */
+  logic [READ_LATENCY-1:0][ENGINES-1:0] granted;
 
   always @(posedge unit_clk or negedge rst_n)
-    if (rst_n)
+    if (!rst_n)
+      granted <= '0;
+    else
+      granted <= {granted[READ_LATENCY-2:0], rd_grant};
+
+  always @(posedge unit_clk or negedge rst_n)
+    if (rst_n) begin
+      assert (rsp_valid == granted[READ_LATENCY-1])
+        else $error("header_fifo: responses %b, grants %0d cycles before %b", rsp_valid, READ_LATENCY,
+                    granted[READ_LATENCY-1]);
       for (int engine = 0; engine < ENGINES; engine++)
         if (rd_grant[engine])
           assert ((int'(request[engine].slot) + WINDOW_SLOTS - int'(head_slot[request[engine].port])) % WINDOW_SLOTS <
                   int'(used[request[engine].port]))
             else $error("header_fifo: engine %0d reads port %0d slot %0d, which is not in use",
                         engine, request[engine].port, request[engine].slot);
+    end
 `endif
 
 endmodule

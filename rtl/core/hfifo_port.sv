@@ -132,7 +132,7 @@ module hfifo_port
     if (view_open) begin
       read_closed <= 1'b0;
       read_length <= {view_words, 3'b000};
-      read_state  <= view_present ? READ_DATA : READ_WAIT;
+      read_state  <= read_state_t'(view_present ? READ_DATA : READ_WAIT);
     end else begin
       read_closed <= 1'b1;
       read_length <= view_status.length;

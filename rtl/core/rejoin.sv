@@ -22,31 +22,42 @@ module rejoin
   output end_record_t   end_rec [8]
 );
 
-  localparam int SOURCES = ENGINES + 1;
-
   logic unit_clk;
 
   cell_clock_gate u_gate (.clk(clk), .enable(gate_enable), .test_enable(1'b0), .gated_clk(unit_clk));
 
-  // input buffers, one entry per source
-  logic [PORTS-1:0]   lane_held;
-  parse_result_t [PORTS-1:0]   lane_buf;
-  logic [ENGINES-1:0] eng_held;
-  parse_result_t [ENGINES-1:0] eng_buf;
-  logic [PORTS-1:0]   lane_grant;
-  logic [ENGINES-1:0] eng_grant;
-  logic [ENGINES-1:0] eng_grant_by_port [PORTS];
+  // port arrays as packed copies
+  alloc_t        [PORTS-1:0]   alloc_in;
+  parse_result_t [PORTS-1:0]   lane_in;
+  end_record_t   [PORTS-1:0]   end_in;
+  parse_result_t [ENGINES-1:0] eng_in;
+  result_t       [PORTS-1:0]   result_out;
+  end_record_t   [PORTS-1:0]   end_out;
 
-  // a lane's ready is a flop, because it crosses back to the lane at the edge; the engines sit
-  // beside the arbiter and may refill their buffer in the cycle it is written
+  for (genvar p = 0; p < PORTS; p++) begin : g_io
+    assign alloc_in[p] = alloc[p];
+    assign lane_in[p]  = lane_res[p];
+    assign end_in[p]   = lane_end[p];
+    assign result[p]   = result_out[p];
+    assign end_rec[p]  = end_out[p];
+  end
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_engine_io
+    assign eng_in[e] = eng_res[e];
+  end
+
+  // input buffers, one entry per source
+  logic [PORTS-1:0]            lane_held;
+  parse_result_t [PORTS-1:0]   lane_buf;
+  logic [ENGINES-1:0]          eng_held;
+  parse_result_t [ENGINES-1:0] eng_buf;
+  logic [PORTS-1:0]            lane_grant;
+  logic [ENGINES-1:0]          eng_grant;
+
+  // a lane's ready is a flop because it crosses back to the lane at the edge, while an
+  // engine beside the arbiter may refill its buffer in the cycle the buffer is written
   assign lane_res_ready = ~lane_held;
   assign eng_res_ready  = ~eng_held | eng_grant;
-
-  always_comb begin
-    eng_grant = '0;
-    for (int p = 0; p < PORTS; p++)
-      eng_grant |= eng_grant_by_port[p];
-  end
 
   always_ff @(posedge unit_clk or negedge rst_n)
     if (!rst_n) begin
@@ -60,83 +71,88 @@ module rejoin
   always_ff @(posedge unit_clk) begin
     for (int p = 0; p < PORTS; p++)
       if (lane_res_valid[p] && lane_res_ready[p])
-        lane_buf[p] <= lane_res[p];
+        lane_buf[p] <= lane_in[p];
     for (int e = 0; e < ENGINES; e++)
       if (eng_res_valid[e] && eng_res_ready[e])
-        eng_buf[e] <= eng_res[e];
+        eng_buf[e] <= eng_in[e];
   end
+
+  // engine results share one bus into the ports, round robin over the engines
+  logic [1:0]         engine_turn;
+  logic [1:0]         bus_engine;
+  logic               bus_valid;
+  parse_result_t      bus;
+  logic [PORTS-1:0]   bus_grant;
+
+  always_comb begin
+    logic [1:0] engine;
+    bus_engine = '0;
+    for (int i = ENGINES - 1; i >= 0; i--) begin
+      engine = engine_turn + 2'(i);
+      if (eng_held[engine])
+        bus_engine = engine;
+    end
+    bus_valid = |eng_held;
+    bus = eng_buf[bus_engine];
+  end
+
+  always_comb begin
+    eng_grant = '0;
+    eng_grant[bus_engine] = |bus_grant;
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n)
+    if (!rst_n)
+      engine_turn <= '0;
+    else if (|bus_grant)
+      engine_turn <= bus_engine + 2'd1;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
 
-    // class arbiter, round robin from the lane over the engines
-    logic [SOURCES-1:0] request;
-    logic [SOURCES-1:0] grant;
-    logic [2:0]         turn;
-    logic               write;
-    seq_t               write_seq;
-    parse_t             write_parse;
+    // class arbiter, the lane and the engine bus in turn
+    logic   bus_hit;
+    logic   lane_first;
+    logic   write;
+    seq_t   write_seq;
+    parse_t write_parse;
 
-    always_comb begin
-      request[0] = lane_held[p];
-      for (int e = 0; e < ENGINES; e++)
-        request[e + 1] = eng_held[e] && eng_buf[e].port == port_t'(p);
-    end
-
-    always_comb begin
-      logic [3:0] source;
-      grant = '0;
-      for (int i = SOURCES - 1; i >= 0; i--) begin
-        source = 4'(turn) + 4'(i);
-        if (source >= 4'(SOURCES))
-          source -= 4'(SOURCES);
-        if (request[source[2:0]])
-          grant = SOURCES'(1) << source[2:0];
-      end
-    end
-
-    assign write = |grant;
-    assign lane_grant[p] = grant[0];
-    assign eng_grant_by_port[p] = grant[SOURCES-1:1];
-
-    always_comb begin
-      write_seq   = lane_buf[p].seq;
-      write_parse = lane_buf[p].parse;
-      for (int e = 0; e < ENGINES; e++)
-        if (grant[e + 1]) begin
-          write_seq   = eng_buf[e].seq;
-          write_parse = eng_buf[e].parse;
-        end
-    end
+    assign bus_hit       = bus_valid && bus.port == port_t'(p);
+    assign lane_grant[p] = lane_held[p] && (!bus_hit || lane_first);
+    assign bus_grant[p]  = bus_hit && !lane_grant[p];
+    assign write         = lane_held[p] || bus_hit;
+    assign write_seq     = lane_grant[p] ? lane_buf[p].seq : bus.seq;
+    assign write_parse   = lane_grant[p] ? lane_buf[p].parse : bus.parse;
 
     always_ff @(posedge unit_clk or negedge rst_n)
       if (!rst_n)
-        turn <= '0;
-      else
-        for (int s = 0; s < SOURCES; s++)
-          if (grant[s])
-            turn <= 3'((s + 1) % SOURCES);
+        lane_first <= 1'b1;
+      else if (lane_grant[p])
+        lane_first <= 1'b0;
+      else if (bus_grant[p])
+        lane_first <= 1'b1;
 
-    // reorder store and its valid bits
-    logic [IN_FLIGHT-1:0] valid;
+    // reorder store, each entry marked with the lap of the head in which it was written
+    logic [IN_FLIGHT-1:0] mark;
     logic [SEQ_BITS:0]    head;
+    logic                 lap;
     logic                 release_now;
     parse_t               store_data;
     stamp_t               stamp_data;
 
-    // the valid bits sit in flops so the head loop never passes through a ram read
-    assign release_now = valid[head[SEQ_BITS-1:0]];
+    // a sequence number behind the head belongs to the next lap, so an entry that the head
+    // has passed reads as absent without being cleared
+    assign lap         = write_seq >= head[SEQ_BITS-1:0] ? head[SEQ_BITS] : !head[SEQ_BITS];
+    assign release_now = mark[head[SEQ_BITS-1:0]] == head[SEQ_BITS];
 
     always_ff @(posedge unit_clk or negedge rst_n)
       if (!rst_n) begin
-        valid <= '0;
-        head  <= '0;
+        mark <= '1;
+        head <= '0;
       end else begin
-        if (release_now) begin
-          valid[head[SEQ_BITS-1:0]] <= 1'b0;
+        if (release_now)
           head <= head + 1'b1;
-        end
         if (write)
-          valid[write_seq] <= 1'b1;
+          mark[write_seq] <= lap;
       end
 
     cell_sram_2p #(.WIDTH($bits(parse_t)), .DEPTH(IN_FLIGHT)) u_store (
@@ -152,8 +168,8 @@ module rejoin
     cell_sram_2p #(.WIDTH($bits(stamp_t)), .DEPTH(IN_FLIGHT)) u_stamp (
       .clk(unit_clk),
       .wr_en(alloc_valid[p]),
-      .wr_addr(alloc[p].seq),
-      .wr_data(alloc[p].stamp),
+      .wr_addr(alloc_in[p].seq),
+      .wr_data(alloc_in[p].stamp),
       .rd_en(release_now),
       .rd_addr(head[SEQ_BITS-1:0]),
       .rd_data(stamp_data)
@@ -182,13 +198,8 @@ module rejoin
         read_seq   <= head[SEQ_BITS-1:0];
         read_frame <= frame_count;
       end
-      if (read_valid) begin
-        result[p].port         <= port_t'(p);
-        result[p].seq          <= read_seq;
-        result[p].frame_number <= read_frame;
-        result[p].stamp        <= stamp_data;
-        result[p].parse        <= store_data;
-      end
+      if (read_valid)
+        result_out[p] <= {port_t'(p), read_seq, read_frame, stamp_data, store_data};
     end
 
     // end queue, in sequence order behind the result head
@@ -204,8 +215,8 @@ module rejoin
     cell_lutram #(.WIDTH($bits(end_status_t)), .DEPTH(IN_FLIGHT)) u_end (
       .wr_clk(unit_clk),
       .wr_en(lane_end_valid[p]),
-      .wr_addr(lane_end[p].seq),
-      .wr_data(lane_end[p].status),
+      .wr_addr(end_in[p].seq),
+      .wr_data(end_in[p].status),
       .rd_addr(end_read[SEQ_BITS-1:0]),
       .rd_data(end_data)
     );
@@ -229,13 +240,10 @@ module rejoin
       end
 
     always_ff @(posedge unit_clk) begin
-      if (end_now) begin
-        end_pipe.port   <= port_t'(p);
-        end_pipe.seq    <= end_read[SEQ_BITS-1:0];
-        end_pipe.status <= end_data;
-      end
+      if (end_now)
+        end_pipe <= {port_t'(p), end_read[SEQ_BITS-1:0], end_data};
       if (end_pipe_valid)
-        end_rec[p] <= end_pipe;
+        end_out[p] <= end_pipe;
     end
 
 `ifndef SYNTHESIS
@@ -243,38 +251,45 @@ module rejoin
     logic [IN_FLIGHT-1:0] awaiting;
     logic [IN_FLIGHT-1:0] end_expected;
     seq_t                 alloc_next;
+    seq_t                 alloc_seq;
+    seq_t                 end_seq;
+    logic                 alloc_present;
 
-    always_ff @(posedge unit_clk or negedge rst_n)
+    assign alloc_seq     = alloc_in[p].seq;
+    assign end_seq       = end_in[p].seq;
+    assign alloc_present = mark[alloc_seq] == (alloc_seq >= head[SEQ_BITS-1:0] ? head[SEQ_BITS] : !head[SEQ_BITS]);
+
+    always @(posedge unit_clk or negedge rst_n)
       if (!rst_n) begin
         awaiting     <= '0;
         end_expected <= '0;
         alloc_next   <= '0;
       end else begin
         if (write) begin
-          assert (!valid[write_seq])
+          assert (mark[write_seq] != lap)
             else $error("rejoin port %0d: second result for sequence number %0d already written", p, write_seq);
           assert (awaiting[write_seq])
             else $error("rejoin port %0d: result for sequence number %0d not allocated or already released", p, write_seq);
           awaiting[write_seq] <= 1'b0;
         end
         if (lane_end_valid[p]) begin
-          assert (end_expected[lane_end[p].seq])
-            else $error("rejoin port %0d: end record for sequence number %0d not allocated", p, lane_end[p].seq);
-          assert (lane_end[p].seq == end_write[SEQ_BITS-1:0])
-            else $error("rejoin port %0d: end record %0d out of sequence order", p, lane_end[p].seq);
+          assert (end_expected[end_seq])
+            else $error("rejoin port %0d: end record for sequence number %0d not allocated", p, end_seq);
+          assert (end_seq == end_write[SEQ_BITS-1:0])
+            else $error("rejoin port %0d: end record %0d out of sequence order", p, end_seq);
           assert (end_write - end_read != (SEQ_BITS+1)'(IN_FLIGHT) || end_now)
             else $error("rejoin port %0d: end queue overflow", p);
-          end_expected[lane_end[p].seq] <= 1'b0;
+          end_expected[end_seq] <= 1'b0;
         end
         if (alloc_valid[p]) begin
-          assert (alloc[p].seq == alloc_next)
-            else $error("rejoin port %0d: allocation %0d out of sequence order", p, alloc[p].seq);
-          assert (!awaiting[alloc[p].seq] && !(valid[alloc[p].seq] && !(release_now && head[SEQ_BITS-1:0] == alloc[p].seq)))
-            else $error("rejoin port %0d: reorder store overflow at sequence number %0d", p, alloc[p].seq);
-          assert (!end_expected[alloc[p].seq] || (lane_end_valid[p] && lane_end[p].seq == alloc[p].seq))
-            else $error("rejoin port %0d: sequence number %0d allocated before its end record", p, alloc[p].seq);
-          awaiting[alloc[p].seq]     <= 1'b1;
-          end_expected[alloc[p].seq] <= 1'b1;
+          assert (alloc_seq == alloc_next)
+            else $error("rejoin port %0d: allocation %0d out of sequence order", p, alloc_seq);
+          assert (!awaiting[alloc_seq] && !(alloc_present && !(release_now && head[SEQ_BITS-1:0] == alloc_seq)))
+            else $error("rejoin port %0d: reorder store overflow at sequence number %0d", p, alloc_seq);
+          assert (!end_expected[alloc_seq] || (lane_end_valid[p] && end_seq == alloc_seq))
+            else $error("rejoin port %0d: sequence number %0d allocated before its end record", p, alloc_seq);
+          awaiting[alloc_seq]     <= 1'b1;
+          end_expected[alloc_seq] <= 1'b1;
           alloc_next <= alloc_next + 1'b1;
         end
       end
