@@ -233,18 +233,20 @@ after reset. ``tests/xcheck/tb_xcheck.sv`` drives ``fpga_top`` with the board
 clocks of the main testbench, ``board_rst_n`` low for the first microsecond,
 all eight receive clocks (idle lines on ports 1 to 7) and six frames on port 0
 from 5 us: IPv4/UDP, VXLAN, IPv6/TCP, ARP, MPLS and IPv4/TCP, of 64 to 200
-bytes. The FPGA top and the ECP5 simulation models are compiled by Icarus as
-they are. Icarus 13 cannot elaborate the core, because it lacks named
-assignment patterns, unpacked array parameters and member selects of
-indexed arrays of structures (it stops in ``deep_engine``, ``deep_dispatch``,
-``deep_pool`` and ``rejoin``). The core is therefore read by the synthesis
-frontend (``read_slang`` with ``SYNTHESIS`` defined, the generic cells
-included), taken through ``proc``, ``bwmuxmap`` and ``opt -keepdc`` and written
-back as one Verilog module, which ``tests/xcheck/core_netlist.sv`` wraps in the
+bytes. The core RTL, the generic cells, the FPGA top and the ECP5 simulation
+models are compiled by Icarus as they are, with the design's own checks
+(``SYNTHESIS`` is not defined). Every check in the core is an immediate
+assertion in a clocked block, because Icarus does not parse concurrent
+assertions.
+
+With ``--netlist`` the core is instead read by the synthesis frontend
+(``read_slang`` with ``SYNTHESIS`` defined, the generic cells included),
+taken through ``proc``, ``bwmuxmap`` and ``opt -keepdc`` and written back as
+one Verilog module, which ``tests/xcheck/core_netlist.sv`` wraps in the
 core's own ports. ``opt -keepdc`` leaves out the optimisations that treat an
 unknown bit as a don't-care, so an X source in the RTL (an unreset flop, a
 read of a RAM word written in the same cycle) stays an X source in the
-netlist. Flops with an enable are written as ``if (enable)``, as in the RTL.
+netlist. This run has no checks of the design and takes about a minute.
 
 The checks are armed at the first ``core_clk`` edge at which the core, transmit
 and every receive domain have left reset. From then on each signal below is
@@ -269,14 +271,17 @@ sample must be free of X and Z.
 
 The run also fails when the resets never all release or when port 0 does not
 release exactly one result and one end record per frame, so an idle design
-cannot pass. The bidirectional data pins (``mdio_*``, ``sdram_dq``, ``usb_d``)
-are not checked, since they float by design when not driven.
+cannot pass. It fails as well when a check of the design reports an error,
+seen as a line beginning ``ERROR:`` or ``FATAL:`` in the output of ``vvp``,
+which does not stop on ``$error``. The bidirectional data pins (``mdio_*``,
+``sdram_dq``, ``usb_d``) are not checked, since they float by design when not
+driven.
 
 ``python3 tests/xcheck/run.py`` prints one line per check and
-``N passed, N failed``, and exits non-zero on a failure. It takes about a
-minute, most of it in the netlist and the Icarus compile. With ``--planted`` it
-runs a copy of ``fpga_top`` in the build folder without the assignment of
-``rgmii_txc_3`` and passes only when the ``rgmii_txc`` check alone fails.
+``N passed, N failed``, and exits non-zero on a failure. It takes about
+15 seconds. With ``--planted`` it runs a copy of ``fpga_top`` in the build
+folder without the assignment of ``rgmii_txc_3`` and passes only when the
+``rgmii_txc`` check alone fails.
 ``--top`` runs any other copy of the top, and ``--build`` sets the output
 folder (``build/xcheck``).
 

@@ -367,13 +367,19 @@ module front_lane
       decision.outer_l4     <= walk_l4;
     end
 
-  // arrival cycles of the first 80 bytes, read at the header's last word
+  // arrival cycles of the first 80 bytes, read at the header's last word. The address is
+  // gated by decision_valid, because synthesis folds a bare address flop into the read and
+  // then puts the lut ram behind the class decision
+  logic [4:0] arrive_index;
+
+  assign arrive_index = decision.header_last[6:2] & {5{decision_valid}};
+
   cell_lutram #(.WIDTH(16), .DEPTH(ARRIVE_WORDS)) u_arrive (
     .wr_clk(unit_clk),
     .wr_en(accept && word_index < 9'(ARRIVE_WORDS)),
     .wr_addr(word_index[4:0]),
     .wr_data(core_cycle),
-    .rd_addr(decision.header_last[6:2]),
+    .rd_addr(arrive_index),
     .rd_data(arrive)
   );
 

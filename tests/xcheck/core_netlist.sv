@@ -95,7 +95,7 @@ module parser_core
   // observed inside the core
   wire       core_clk     = u_net.core_clk;
   wire       core_rst_n   = u_net.core_rst_n;
-  wire       tx_rst_n     = u_net.tx_rst_n;
+  wire [7:0] tx_rst_n     = u_net.tx_rst_n;
   wire [7:0] rx_rst_n     = u_net.rx_rst_n;
   wire [7:0] result_valid = u_net.result_valid;
   wire [7:0] end_valid    = u_net.end_valid;

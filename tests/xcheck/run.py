@@ -71,6 +71,8 @@ def main():
     parser.add_argument("--top", default=TOP, help="FPGA top to simulate in place of rtl/fpga/fpga_top.sv")
     parser.add_argument("--planted", action="store_true",
                         help="run a copy of the top with an undriven output, which must fail")
+    parser.add_argument("--netlist", action="store_true",
+                        help="simulate the core's Yosys netlist in place of its RTL")
     parser.add_argument("--timeout", type=int, default=300)
     options = parser.parse_args()
     os.chdir(ROOT)
@@ -90,25 +92,27 @@ def main():
         with open(top, "w") as handle:
             handle.write(text.replace(PLANTED_LINE, ""))
 
-    # Icarus 13 cannot elaborate the core's arrays of structs and assignment patterns, so the
-    # core is read by the synthesis frontend and simulated as its netlist before any mapping.
-    netlist = os.path.join(options.build, "parser_core_net.v")
-    script = ("read_slang -D SYNTHESIS " + " ".join(core_files()) + " --top parser_core; "
-              "proc; bwmuxmap; opt -keepdc; rename parser_core parser_core_net; "
-              f"write_verilog -noattr {netlist}")
-    error = run(["yosys", "-q", "-p", script], os.path.join(options.build, "yosys.log"), options.timeout)
-    if error:
-        print(f"FAIL netlist: {error}")
-        print("0 passed, 1 failed")
-        return 1
+    core = [path for path in core_files() if path != PACKAGE]
+    if options.netlist:
+        # the core read by the synthesis frontend and written back as one module before any
+        # mapping, with opt -keepdc so that an X source in the RTL stays one in the netlist
+        netlist = os.path.join(options.build, "parser_core_net.v")
+        script = ("read_slang -D SYNTHESIS " + " ".join(core_files()) + " --top parser_core; "
+                  "proc; bwmuxmap; opt -keepdc; rename parser_core parser_core_net; "
+                  f"write_verilog -noattr {netlist}")
+        error = run(["yosys", "-q", "-p", script], os.path.join(options.build, "yosys.log"), options.timeout)
+        if error:
+            print(f"FAIL netlist: {error}")
+            print("0 passed, 1 failed")
+            return 1
+        core = [path for path in core if "cells/generic" in path] + [os.path.join(HERE, "core_netlist.sv"), netlist]
 
     stream = os.path.join(options.build, "port0.stream")
     sent = write_stream(stream)
 
     image = os.path.join(options.build, "tb_xcheck.vvp")
-    sources = [PACKAGE] + [path for path in core_files() if "cells/generic" in path] + [
-        os.path.join(HERE, "core_netlist.sv"), netlist, top, PRIMITIVES,
-        os.path.join(HERE, "xcheck_signal.sv"), os.path.join(HERE, "tb_xcheck.sv")]
+    sources = [PACKAGE] + core + [top, PRIMITIVES, os.path.join(HERE, "xcheck_signal.sv"),
+                                  os.path.join(HERE, "tb_xcheck.sv")]
     error = run(["iverilog", "-g2012", "-s", "tb_xcheck", "-o", image] + sources,
                 os.path.join(options.build, "iverilog.log"), options.timeout)
     if error:
@@ -131,6 +135,15 @@ def main():
         match = re.match(r"^XCHECK (\S+) (\d+) (\d+) (-?\d+)$", line)
         if match:
             results[match.group(1)] = tuple(int(value) for value in match.groups()[1:])
+
+    # the rtl's own checks report through $error, which vvp prints without failing
+    errors = [line for line in text.splitlines() if line.startswith(("ERROR:", "FATAL:"))]
+    if errors:
+        print(f"FAIL checks: {len(errors)} errors from the design's checks, the first: {errors[0]}")
+        failed += 1
+    else:
+        print("PASS checks: no error from the design's checks")
+        passed += 1
 
     armed = re.search(r"^XARMED 1$", text, re.MULTILINE) is not None
     print(f"{'PASS' if armed else 'FAIL'} resets: {'released' if armed else 'never all released'}")

@@ -158,7 +158,7 @@ module tb_xcheck;
   bit armed = 1'b0;
 
   always @(posedge u_dut.u_core.core_clk)
-    if (!armed && u_dut.u_core.core_rst_n === 1'b1 && u_dut.u_core.tx_rst_n === 1'b1
+    if (!armed && u_dut.u_core.core_rst_n === 1'b1 && &u_dut.u_core.tx_rst_n === 1'b1
         && u_dut.u_core.rx_rst_n === 8'hFF)
       armed <= 1'b1;
 
