@@ -480,6 +480,9 @@ Header FIFOs
    * - arrival-cycle memory per port
      - 1,536 x 32 bits
      - three block RAMs of 512 x 36
+   * - status and ticket memories per port
+     - 48 x 10 and 48 x 22 bits
+     - LUT RAM, 9 and 18 slices of 16 x 4
    * - slots in use at the stated mix
      - 7
      - a slot is held from the Deep decision until the walk ends, at most 103 cycles of arrival (256 x 0.4) and 100 of latency, with a deep frame at most every 33.6 cycles
@@ -487,6 +490,17 @@ Header FIFOs
 The 41 slots beyond the stated mix absorb a run of back-to-back deep minimum
 frames on one port for 41 x 33.6 = 1,378 cycles (27.6 us) while the pool
 serves other ports, before the lane stalls.
+
+Both arrival cycles of every word are kept at their full 16 bits, because
+``header_cycle`` must be exact for any frame. At line rate the 256 bytes of
+a window arrive within about 103 cycles of its first byte, but the arrival
+of a word has no bound in general. The lane stops in the middle of a window
+when its 16-pair ring is full while the window ahead of it in its deep queue
+waits for a free slot, and that wait lasts as long as every slot of the port
+is held. A frame from a receive clock that is slow but not yet taken down,
+and the last word of an aborted frame, arrive late as well. An offset from
+the open cycle or from the first byte would therefore need a full-width
+escape, and no narrower form of the 32 bits is exact.
 
 Window
 ~~~~~~
@@ -747,31 +761,69 @@ multipliers. The block RAM count that follows from the formats is larger.
      - 8 x four 512 x 36 for the 8 KiB frame buffer
    * - lanes
      - 8
-     - 0 to 8
-     - the hold ring of the lane fits in LUT RAM
+     - 0
+     - the hold ring and the arrival cycles of the lane fit in LUT RAM
    * - header FIFOs
      - 48
-     - 72 to 88
-     - 8 x (6 data + 3 arrival cycles), plus 8 x 2 when the 48-entry status and ticket memories are block RAM
+     - 72
+     - 8 x (6 data + 3 arrival cycles), with the 48-entry status and ticket memories in LUT RAM
    * - engines
      - 8
-     - 8
-     - estimate kept
+     - 4
+     - one 64 x 32 arrival-cycle store per engine
    * - rejoin
      - 16
-     - 24 to 32
-     - 8 ports x 64 entries of 88-bit ``parse_t`` take three 36-bit columns each, plus one when the 32-bit stamps are kept beside them
+     - 32
+     - 8 ports x four 36-bit columns for 64 entries of 88-bit ``parse_t`` and 32-bit stamp
    * - trace, SDRAM controller, host bridge
      - 18
      - 18
      - estimates kept
    * - total
      - 130
-     - 154 to 186
-     - of 208, 74% to 89%
+     - 158
+     - of 208, 76%
 
-The design fits at either end of the range. The status and ticket memories
-and the rejoin stamps should go to LUT RAM to keep block RAM near 154.
+Every rejoin port writes and reads its store in the same cycle, so two ports
+cannot share a block RAM, and 120 bits take four columns of 36. The stamps
+stay in block RAM. In LUT RAM they would free 8 block RAMs for about 1,000
+LUTs (32 slices of 16 x 4 and a 4-to-1 read select per port), and LUTs are
+the scarcer of the two.
+
+The LUTs of the core units follow from their datapaths. The figures below
+are LUT4 cells plus two per carry cell in a synthesis of each unit alone with
+the project flow, and LUT RAM slices are counted apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Estimate
+     - Synthesis
+     - Largest parts
+   * - front lane
+     - 1,100
+     - 1,330
+     - three class walks for no, one and two tags (670), hold words, ring and result path
+   * - header FIFOs
+     - 3,200
+     - 11,843
+     - 8-to-4 crossbar of 116-bit words (2,784), eight port rings with their release bits (2,848), block RAM depth selects (1,712), SECDED with 4 decoders and 8 encoders (1,580), status and ticket reads (560)
+   * - deep engine
+     - 2,600
+     - 2,639
+     - two-context walk step and state, byte extraction at the cursor (368), size checks
+   * - rejoin
+     - 3,000
+     - 4,164
+     - lane or engine write select and lap marks of 8 ports, engine result bus, end queues (392)
+
+The crossbar and the error correction alone take 4,364 LUTs, more than the
+whole header FIFO estimate. The ECP5 block RAM cell adds read-collision logic
+to every RAM that the generic cell does not need, because a read of a word
+written in the same cycle is undefined there. It accounts for 1,048 LUTs and
+1,872 flops of the header FIFOs and 1,072 LUTs and about 2,000 flops of the
+rejoin in the figures above.
 
 Later change
 ------------
@@ -840,12 +892,12 @@ is settled here, and no requirement is eased.
      - 2,581 bytes in flight, and 8,192 - 4,710 = 3,482 >= 3,072
    * - header FIFO block RAMs
      - 48
-     - 72 to 88
+     - 72
      - 1,536 x 32 arrival bits per port take three more block RAMs
    * - rejoin block RAMs
      - 16
-     - 24 to 32
-     - 88 bits of ``parse_t`` need three 36-bit columns per port
+     - 32
+     - 88 bits of ``parse_t`` and a 32-bit stamp need four 36-bit columns per port
    * - GENEVE with options in 256 bytes
      - covered
      - options up to 104 bytes

@@ -1007,11 +1007,11 @@ module deep_engine
     else
       release_valid <= step_done;
 
-  always_ff @(posedge unit_clk)
-    if (step_done) begin
-      release_slot.port <= ticket[decode_context].port;
-      release_slot.slot <= ticket[decode_context].slot;
-    end
+  // loaded every cycle, so the late step outcome only reaches release_valid
+  always_ff @(posedge unit_clk) begin
+    release_slot.port <= ticket[decode_context].port;
+    release_slot.slot <= ticket[decode_context].slot;
+  end
 
   // the offered context only changes once its result is taken
   always_ff @(posedge unit_clk or negedge rst_n)

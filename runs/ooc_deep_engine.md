@@ -164,3 +164,27 @@ The pool was run with the flow's `ooc` target on seeds 1 to 3 side by side:
     Info: Max frequency for clock 'clk': 70.93 MHz (PASS at 67.00 MHz)
 
 The lowest figure falls by 0.6 MHz, within the spread between seeds. The limiting path on seed 1 is the walk step again, from a registered header byte through a carry chain of the payload checks into the clock enable of the context state, 14.10 ns with 10.58 ns of routing.
+
+## Four-cycle read, registered dispatch and release, size checks by lookup
+
+The engine now takes its responses four cycles after the grant, keeps four tag stages and may have five streaming reads outstanding. Its release leaves from flops that are loaded in the cycle the context enters finish, because the release crosses to the header FIFO ports at the side edges. The dispatcher works from a registered copy of the eight tickets, compares each pair of open cycles once instead of twice, takes from a flop and skips a taken port for the two cycles in which its copy still shows that ticket. The thirty fixed size checks are a lookup on the low six bits of the room instead of 13-bit carry chains. The constructs that Icarus 13 could not read were rewritten (see `doc/testbench.rst`, Four-state run), and every check is an immediate assertion in a clocked block.
+
+    make -C flow ooc UNIT=deep_engine FREQ=67 SEED=<1..3> FILES="rtl/core/deep_engine.sv"
+    make -C flow ooc UNIT=deep_pool FREQ=67 SEED=<1..3> \
+      FILES="rtl/core/deep_engine.sv rtl/core/deep_dispatch.sv rtl/core/deep_pool.sv"
+
+| Run | Seed | Fmax, MHz | LUT4 | FF | LUT RAM slices | EBR |
+|---|---|---|---|---|---|---|
+| engine, before (attempt 2) | 1 / 2 / 3 | 75.11 / 76.41 / 73.47 | 3,476 | 843 | 64 | 1 |
+| engine, release loaded on the step outcome | 1 / 2 / 3 | 80.54 / 78.04 / 78.96 | 3,232 | 864 | 64 | 1 |
+| engine, release loaded every cycle | 1 / 2 / 3 | 80.93 / 80.02 / 77.91 | 3,213 | 864 | 64 | 1 |
+| pool, before (three-cycle latency) | 1 / 2 / 3 | 70.93 / 73.61 / 71.17 | 15,501 | 3,399 | 256 | 4 |
+| pool, registered dispatch only (commit 0012b48) | 1 / 2 / 3 | 70.02 / 71.70 / 74.50 | 14,673 | 3,740 | 256 | 4 |
+| pool, release loaded on the step outcome | 1 / 2 / 3 | 74.84 / 73.03 / 76.66 | 13,689 | 3,740 | 256 | 4 |
+| pool, release loaded every cycle | 1 / 2 / 3 | 73.58 / 73.80 / 74.22 | 13,661 | 3,740 | 256 | 4 |
+
+    Info: Max frequency for clock 'clk': 73.58 MHz (PASS at 67.00 MHz)
+
+With the release slot loaded under the step outcome, the pool's limiting path on seed 2 ran from a registered header byte through the walk step into the clock enable of the release slot flops, 13.69 ns with 10.24 ns of routing. The slot is now loaded every cycle from the deciding context's ticket, and only `release_valid` follows the outcome. The lowest pool figure rose from 73.03 to 73.58 MHz, within the spread between seeds. The limiting path on seed 1 now ends at the clock enable of an engine's last-byte registers, 13.59 ns with 10.84 ns of routing. The engine's own limit is the walk step into the walk register, 12.84 ns on seed 3.
+
+All 33 CI cases pass with these changes. The largest latency of `line_rate_mix_long` is given in the specification (Latency). The development testbench of the earlier attempts was not kept in the repository and was not run again.

@@ -58,3 +58,23 @@ The 976 new flops are 114 per port and 16 per engine for the extra stage of the 
 ## Open points
 
 The engines' request registers drive that arbitration and address path from the middle of the die. The inputs of an out-of-context run are not timed, so this path must be checked in the next full place and route, together with the route from the port registers to the crossbar flops. The full place and route was not run with this change.
+
+## Every path to the pool registered, tickets in LUT RAM
+
+The first full place and route passed the core clock by 0.16 ns on a path from a port's ticket block RAM (4.85 ns clock to output) through the dispatcher's oldest-window comparison to an engine's ticket register, 19.84 ns with 11.96 ns of routing. The open point above, the request path from the engines through the arbitration into the RAM address, crossed the die in the same way.
+
+The granted read is now registered beside the arbiter and reaches the port's RAM address in the next cycle. The port decides the read state there, from a copy of its open window delayed by one cycle, which is the window as it stood in the grant cycle, so a word written in the grant cycle still reads as `READ_WAIT`. The response comes four cycles after the grant (`READ_LATENCY` 4 in the package). The tickets moved from block RAM to a 48 x 22 LUT RAM read ahead into ticket flops at the port, and the window status to a 48 x 10 LUT RAM. The dispatcher takes from a flop, the engines release from a flop, and the release slot is decoded once per engine in the middle. The responses no longer mask data and arrival cycles outside `READ_DATA`.
+
+Same commands as above (flow script, heap placer, seeds 1 to 3 side by side, 67 MHz):
+
+| Run | Seed | Fmax, MHz | LUT4 | FF | LUT RAM slices | EBR |
+|---|---|---|---|---|---|---|
+| three-cycle read, the last run above | 1 / 2 / 3 | 74.58 / 75.09 / 72.76 | 12,095 | 4,412 | 0 | 88 |
+| registered paths (commit 0012b48) | 1 / 2 / 3 | 82.46 / 82.26 / 81.18 | 13,584 | 4,484 | 216 | 72 |
+| with the area changes (commit fa6636f) | 1 / 2 / 3 | 82.24 / 80.27 / 82.27 | 13,413 | 4,484 | 216 | 72 |
+
+    Info: Max frequency for clock 'clk': 80.27 MHz (PASS at 67.00 MHz)
+
+The limiting path on seed 2 now runs from the crossbar register through a decoder into the registered count of uncorrectable words, 12.46 ns with 9.71 ns of routing. The placed LUT4 count rose by about 1,300 because the status and ticket memories take 216 LUT RAM slices and their reads. Where the logic goes is in `runs/area_core_units.md`.
+
+The paths between the ports and the middle are registered at both ends now, but an out-of-context run does not time its inputs and outputs, and the full place and route of this RTL was not run here.

@@ -26,3 +26,19 @@ The critical path starts at the held header bytes, runs through the three parall
 ## Open points
 
 The lane uses 1,831 LUT4 sites against the customer's estimate of 1,100, and no block RAM against the estimate of one. The 8-byte ring that holds a frame until its class is known is 16 entries of 96 bits in distributed RAM. The three walks take most of the logic. Only seed 1 was run.
+
+## Arrival cycles in LUT RAM
+
+The 20 arrival cycles of the first 80 bytes moved from flops and a 20-to-1 select into a 20 x 16 LUT RAM, read at the word of the decided `header_last`.
+
+    make -C flow ooc UNIT=front_lane FREQ=67 SEED=<1..3> FILES="rtl/core/lane_walk.sv rtl/core/front_lane.sv"
+
+| Run | Seed | Fmax, MHz | LUT4 | FF | LUT RAM slices | EBR |
+|---|---|---|---|---|---|---|
+| before (final above) | 1 | 74.33 | 1,831 | 1,120 | 24 | 0 |
+| LUT RAM read at the decision register | 1 / 2 / 3 | 67.54 / 67.31 / 66.61, seed 3 fails | 1,632 | 800 | 32 | 0 |
+| read address gated by `decision_valid` | 1 / 2 / 3 | 75.57 / 74.85 / 75.69 | 1,632 | 800 | 32 | 0 |
+
+    Info: Max frequency for clock 'clk': 74.85 MHz (PASS at 67.00 MHz)
+
+In the first attempt Yosys merged the decision register into the LUT RAM's read port (`merged address FF to cell` in the synthesis log) and then placed the read data flop behind the RAM, so the RAM was read at the walk's output in the decision cycle. The path ran from the byte count through the walk, the decision and the RAM into the result registers, 14.86 ns. A `keep` attribute on a separate index register did not stop the merge. The address is now the registered `header_last` gated by `decision_valid`, which the merge does not take, and the limiting path is again the walk into the decision registers, 13.36 ns on seed 2. The arrival value is used only with `decision_valid`, so the gate changes no result. All 33 CI cases pass.

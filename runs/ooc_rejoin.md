@@ -37,3 +37,19 @@ A result offered in cycle 0 with no competitor is held in its input buffer at th
 ## Open points
 
 The unit uses 32 EBR and 8,154 LUT4 sites against the customer's estimate of 16 and 3,000. Each port's store holds 64 results of 88 bits, which takes three 36-bit block RAMs, and the stamp store takes a fourth. The write select of five 94-bit sources per port and the 512 presence bits take most of the logic. Only seed 1 was run, and nextpnr reports no hold slack for passing paths.
+
+## Registered lane ready, shared engine bus, lap marks
+
+The lane's `lane_res_ready` is now the inverse of the lane input buffer's flop, because it crosses back to the lane at the side edge, so a lane hands over at most one result every second cycle. Engine results reach the ports over one shared bus, chosen round robin among the engines, and each port's class arbiter alternates between its lane buffer and that bus. Each reorder entry holds the lap bit of the head at its write instead of a presence bit that the release clears: an entry is present when its mark equals the head's lap, and a sequence number behind the head belongs to the next lap. The port arrays are copied into packed arrays first, which Icarus 13 needs.
+
+    make -C flow ooc UNIT=rejoin FREQ=67 SEED=<1..3> FILES="rtl/core/rejoin.sv"
+
+| Run | Seed | Fmax, MHz | LUT4 | FF | LUT RAM slices | EBR |
+|---|---|---|---|---|---|---|
+| before (final above) | 1 | 80.14 | 8,154 | 5,712 | 128 | 32 |
+| lane ready registered (commit 0012b48) | 1 | 77.65 | 8,144 | 5,712 | 128 | 32 |
+| shared engine bus and lap marks | 1 / 2 / 3 | 76.44 / 80.61 / 84.10 | 5,094 | 5,698 | 128 | 32 |
+
+    Info: Max frequency for clock 'clk': 76.44 MHz (PASS at 67.00 MHz)
+
+The limiting path on seed 1 runs from an engine buffer's held flag through the bus choice and a port's arbitration into a lap mark, 13.08 ns with 10.11 ns of routing. A serialized engine result waits for at most three others and its port's lane result, which stays within the class arbiter's 5 cycles of the latency budget. All 33 CI cases pass. The 32 block RAMs and the read-collision logic of the RAM cell are discussed in `runs/area_core_units.md`.
