@@ -106,8 +106,9 @@ The header FIFOs are the largest block RAM group, 72 or more RAMs written by
 the lanes at the edges and read by the engines in the middle. Keeping each
 port's FIFO on its own side lets the lane write locally and puts the long
 wires on the crossbar's read path, which runs at 50 MHz with a response
-three cycles after the grant. The read word is registered beside its RAMs,
-so the cross-die route and the crossbar have a cycle of their own. Spreading the FIFOs across the middle
+four cycles after the grant. The read word is registered beside its RAMs and
+the granted request beside the arbiter, so the cross-die routes and the
+crossbar have cycles of their own. Spreading the FIFOs across the middle
 would instead mix them with the engines and push the rejoin, the hardest loop
 at 50 MHz, away from the arbiter.
 

@@ -124,8 +124,8 @@ prototype interface (Window tickets, read port and release).
 Deep parser engines
 ~~~~~~~~~~~~~~~~~~~
 
-The dispatcher gives a window to a free walk context as soon as its ticket
-appears, oldest ``open_cycle`` first and the lower port first on a tie. Each
+The dispatcher gives a window to a free walk context in the cycle after its
+ticket appears, oldest ``open_cycle`` first and the lower port first on a tie. Each
 engine has two contexts sharing one datapath that consumes 8 bytes per cycle.
 A context whose next word reads ``READ_WAIT`` yields the datapath to the
 other. A context walks from byte 0 to the end of the header chain, sends its

@@ -12,7 +12,9 @@ module cell_sram_2p #(
   output logic [WIDTH-1:0]     rd_data
 );
 
-  (* ram_style = "block" *)
+  // the generic cell leaves a read of the word written in the same cycle undefined, so synthesis
+  // needs no bypass for it
+  (* ram_style = "block", no_rw_check *)
   logic [WIDTH-1:0] mem [DEPTH];
 
   always_ff @(posedge clk) begin
