@@ -3,10 +3,14 @@ Top-level testbench
 
 The testbench drives ``fpga_top`` at its pins and checks every frame that the
 core releases against the reference model. Eight RGMII PHY models send the
-stimulus of a case and answer PAUSE frames, and a scoreboard watches a fixed
-set of signals inside ``parser_core``. The testbench reads only the files that
-the reference model writes for a case (see the case file manual) and runs
-under Verilator 5 with timing support.
+stimulus of a case and answer PAUSE frames. An SDRAM model holds the trace, a
+USB FIFO chip model carries the host's register accesses from ``host.stim``,
+and two MDIO buses carry four PHY register files each. A scoreboard watches a
+fixed set of signals inside ``parser_core``. The testbench reads only the
+files that the reference model writes for a case (see the case file manual)
+and runs under Verilator 5 with timing support. The host checker of the
+reference model judges what the testbench writes into ``host.log`` and
+``results.log``.
 
 .. list-table:: Testbench files
    :header-rows: 1
@@ -14,33 +18,95 @@ under Verilator 5 with timing support.
    * - File
      - Contents
    * - ``tb/tb_top.sv``
-     - board clocks and reset, ``fpga_top``, the PHY models, the event player and the end of the run
+     - board clock and reset, board delays, ``fpga_top``, the models, the event player and the end of the run
    * - ``tb/rgmii_phy.sv``
      - one RGMII-ID PHY, receive stimulus and transmit decoder
+   * - ``tb/sdram_model.sv``
+     - the SDRAM with its timing checks, write efficiency and record FIFO peak
+   * - ``tb/usb_fifo_model.sv``
+     - the USB FIFO chip, the ``host.stim`` player and the ``host.log`` writer
+   * - ``tb/mdio_phy.sv``
+     - the MDIO side of four PHYs on one bus
    * - ``tb/scoreboard.sv``
-     - matching of results and end records to stimulus, latency, counters, the verdict
+     - matching of results and end records to stimulus, latency, counters, ``results.log``, the verdict
    * - ``tb/tb_pkg.sv``
      - state shared by the PHY models, the scoreboard and the top
    * - ``tb/build.sh``
      - the Verilator build
    * - ``tb/run_cases.py``
-     - build when needed, case generation, parallel runs, the summary
+     - build when needed, case generation, parallel runs, host checks, the summary
+   * - ``tests/models/``
+     - a bench of its own for each of the SDRAM, USB and MDIO models, with good and bad inputs
 
 Board
 -----
 
-``ref_clk`` runs at 25 MHz and ``usb_clkout`` at 60 MHz. ``board_rst_n`` is
-held low for the first microsecond. The PHY interrupts are tied inactive, the
-USB FIFO reports an empty receive FIFO (``usb_rxf_n`` high) and room to
-transmit (``usb_txe_n`` low), and the MDIO, SDRAM data and USB data pins have
-pull-ups. No SDRAM or USB host model is attached yet, so trace records and
-register accesses are not checked.
+``ref_clk`` runs at 25 MHz, and the USB FIFO model drives ``usb_clkout`` at
+60 MHz (a half period of 8,333 ps). ``board_rst_n`` is held low for the first
+microsecond and again for every ``reset board`` event. The PHY interrupts are
+tied inactive, and the MDIO, SDRAM data and USB data pins have pull-ups.
+
+The simulation models of the ECP5 primitives place every clock edge at its
+registers with no insertion delay. The board between the FPGA and the SDRAM
+and USB chips is therefore modelled by delays counted from the launching
+register's clock edge, taken from the middle of the ranges of the clock and
+reset plan's budgets. They are parameters of ``tb_top`` and can be changed
+with ``-G`` at build time. Verilator treats these delays as inertial, so each
+must stay below the shortest pulse that it carries, 5 ns on ``sdram_clk``.
+Both ends of the ranges (1.7, 2.2, 1.2 and 4.2 ns, then 2.7, 5.2, 3.2 and
+8.8 ns) were run on ``smoke``, ``registers``, ``mdio`` and
+``trace_readback_live`` and passed.
+
+.. list-table:: Board delays
+   :header-rows: 1
+
+   * - Parameter
+     - Path
+     - Delay, ns
+     - Budget terms
+   * - ``SDRAM_CLOCK_DELAY_PS``
+     - ``sdram_clk`` to the SDRAM
+     - 2.2
+     - ``t_ck`` 2.0, ``t_board`` 0.2
+   * - ``SDRAM_OUTPUT_DELAY_PS``
+     - SDRAM control, address, masks, write data and its enable to the SDRAM
+     - 3.7
+     - ``t_out`` 3.5, ``t_board`` 0.2
+   * - ``SDRAM_INPUT_DELAY_PS``
+     - SDRAM read data to the FPGA pins
+     - 2.2
+     - ``t_board`` 0.2, ``t_in`` 2.0
+   * - ``USB_OUTPUT_DELAY_PS``
+     - USB strobes, data and its enable to the chip
+     - 6.5
+     - ``t_ref`` and ``t_tree`` 2.8, ``t_out`` 3.5, ``t_board`` 0.2
+   * - none
+     - USB chip outputs to the FPGA pins
+     - 0
+     - ``t_board`` and ``t_in`` less the clock insertion
+
+With these delays a command reaches the SDRAM 5.0 ns before its clock edge and
+holds 5.0 ns after it. The first beat of a READ launched from the pad register
+at a ``fast_clk`` edge is valid at the capture register from 26.9 to 33.6 ns
+after that edge, around the capture edge at 30 ns. A USB strobe launched on
+``usb_clk_launch`` reaches the chip 21.5 ns after the chip edge that the phase
+counts from, 4.8 ns after the next chip edge and 11.8 ns before the one that
+samples it. The chip's side of the USB strobes starts high, as the pins are
+before the pad registers are first loaded.
+
+Each model needs to know which side drives a shared data pin, and a resolved
+net in Verilator cannot show it, because a collision resolves to a value
+rather than X. The FPGA's output enables are therefore read at the ``T``
+inputs of its ``BB`` pad buffers (``u_dut.g_sdram_dq[i].u_pad``,
+``u_dut.g_usb_d[i].u_pad``, ``u_dut.u_mdio_left``, ``u_dut.u_mdio_right``),
+and each model drives its side of the pin with its own enable.
 
 Time starts at the beginning of the simulation, as in the reference model. The
 first frame of every port begins at ``start_ns``, which ``case.txt`` may give
 and which is otherwise 1.5 ms. This leaves the receive clock monitor its first
 full check window of 65,536 core cycles (1.31 ms) before traffic. Event times
-in ``events.stim`` are absolute in the same way.
+in ``events.stim`` and ``T`` times in ``host.stim`` are absolute in the same
+way.
 
 PHY model
 ---------
@@ -70,6 +136,168 @@ FCS. When the case's ``pause`` event for the port is not -1, the model waits
 the given reaction time after the frame's end and then starts no new frame for
 quanta x 512 ns. A zero-quanta PAUSE ends the pause. A frame already on the
 wire is always finished.
+
+SDRAM model
+-----------
+
+The SDRAM model is a 16-bit SDR SDRAM of 4 banks, 8,192 rows and 512
+columns, clocked by ``sdram_clk`` at its pin. Words are kept in an
+associative array, and a word never written reads as 0xDEAD. It executes
+NOP and inhibit, ACTIVE, READ, WRITE, PRECHARGE of one bank or all, AUTO
+REFRESH and LOAD MODE REGISTER, with auto precharge on READ and WRITE. Burst
+terminate, self refresh and a command with CKE low are errors. The mode
+register takes burst lengths 1, 2, 4 and 8, sequential or interleaved order,
+CAS latency 2 or 3 and the single-location write mode. Other codes and
+reserved bits set are errors.
+
+Write data is taken at the WRITE edge and the edges after it, with DQM
+masking bytes on the same edge. Read data for an edge is driven from tAC
+(6.0 ns) after the edge before it and held until tOH (2.7 ns) after its own
+edge. Between tOH and tAC the pins carry a pattern that is neither beat, so a
+capture outside the valid window reads a wrong word. DQM masks a read beat
+two edges later by releasing that byte. A READ or WRITE cuts a read burst in
+flight where its own data begins, and a PRECHARGE cuts it CAS latency edges
+after the command. Auto precharge starts after the last read beat, or tWR
+after the last write beat, and never before tRAS.
+
+.. list-table:: SDRAM checks
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - tRCD
+     - ACTIVE to READ or WRITE of the bank, 20 ns
+   * - tRP
+     - PRECHARGE of a bank to its ACTIVE, and of every bank to AUTO REFRESH or LOAD MODE REGISTER, 20 ns; a PRECHARGE of an idle bank also restarts it
+   * - tRAS
+     - ACTIVE to PRECHARGE, 42 ns to 100,000 ns
+   * - tRC
+     - ACTIVE to ACTIVE of the bank, and AUTO REFRESH to AUTO REFRESH or ACTIVE, 63 ns
+   * - tRFC
+     - AUTO REFRESH to any command, 70 ns
+   * - tWR
+     - last write beat to PRECHARGE of the bank, 2 clock edges
+   * - tMRD
+     - LOAD MODE REGISTER to any command, 2 clock edges
+   * - refresh interval
+     - at most 7,812 ns between AUTO REFRESH commands once the mode register is loaded, also at the end of the run
+   * - initialization
+     - 100 us of NOP or inhibit from the first clock edge, PRECHARGE all, two AUTO REFRESH, LOAD MODE REGISTER, and nothing else before it
+   * - bank state
+     - READ or WRITE to a closed bank or during its auto precharge, ACTIVE to an open bank, AUTO REFRESH or LOAD MODE REGISTER with a bank open
+   * - setup and hold
+     - 1.5 ns and 0.8 ns at the clock edge, for the control pins and DQM at every edge, the address at every command and the data at every write beat
+   * - data bus
+     - a write beat with the data pins not driven by the FPGA, and the FPGA driving while the SDRAM drives read data
+
+While ``parser_core.fast_rst_n`` is low the controller is in reset, and the
+model ignores its pins. The contents are then lost and the full
+initialization, 100 us of NOP included, is required again, because the
+controller cannot know the state it left the device in.
+
+The model also measures the trace path for ``host.log``. At each rising edge
+of ``fast_clk`` it samples ``entry_count``, counts the cycles in which the
+record FIFO is not empty and keeps the peak. A write beat with at least one
+byte enabled counts towards the efficiency when the FIFO was not empty at the
+latest ``fast_clk`` edge before it. The write efficiency is these beats over
+those cycles. Under a continuous load this is the controller's own ratio,
+refresh and row changes included. At low load the figure understates it,
+because the beats of the last record of a busy stretch follow the cycle that
+emptied the FIFO.
+
+USB FIFO model
+--------------
+
+The USB FIFO model behaves as the interface manual's USB FIFO protocol
+describes. It samples ``usb_rd_n``, ``usb_wr_n``, ``usb_oe_n`` and ``usb_d``
+at the rising edge of ``usb_clkout`` and changes ``usb_d``, ``usb_rxf_n`` and
+``usb_txe_n`` 7.15 ns after it, the budget's worst case. ``+usb_tco_ps=1000``
+runs a case with the fastest part instead. The receive FIFO has no size
+limit. The transmit FIFO holds 1,024 bytes and the host empties it by one
+byte at every edge, so ``usb_txe_n`` rises only in a stall.
+
+A stall holds ``usb_txe_n`` high for the first ``busy_ns`` of every
+``period_ns`` of simulation time. A case asks for it with the line
+``#! txe_stall <period_ns> <busy_ns>`` in ``host.stim``, and
+``+txe_stall=<period_ns>,<busy_ns>`` sets it for any run. Every other line
+that starts with ``#`` is a comment.
+
+.. list-table:: USB checks
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - setup and hold
+     - 8.0 ns and 0 ns at the chip edge, for the strobes at every edge and for the data at every write
+   * - bus contention
+     - the FPGA drives ``usb_d`` while ``usb_oe_n`` is low at the chip or while the chip still drives
+   * - read strobe
+     - ``usb_rd_n`` low while ``usb_oe_n`` is high
+   * - write data
+     - ``usb_wr_n`` low with ``usb_d`` not driven by the FPGA
+   * - ``host.stim``
+     - a missing file, a line that is not ``T``, ``E``, a comment or a known directive, or ``T`` lines out of time order stop the run with ``$fatal``
+
+The model plays each ``T`` line at its time and the ``E`` lines as the case
+file manual describes, once the testbench declares the traffic phase over.
+It writes an ``H`` line to ``host.log`` for every byte the device read and a
+``D`` line for every byte it wrote, each with the time of the chip edge. At
+the end of the run the testbench adds the ``P`` lines.
+
+MDIO PHY model
+--------------
+
+Each MDIO bus carries one model with four PHYs. The left bus holds PHY
+addresses 0 to 3 and the right bus 4 to 7, and the PHY at address ``p`` is
+the PHY of port ``p``. While ``phy_rst_n[p]`` is low, that PHY's registers
+return to their reset contents and it answers no frame. A read of an address
+with no PHY answering returns 0xFFFF through the pull-up and is not an error.
+
+.. list-table:: PHY registers
+   :header-rows: 1
+
+   * - Register
+     - Access
+     - Reset
+   * - 0, control
+     - RW
+     - 0x1140
+   * - 1, status
+     - RO
+     - 0x796D
+   * - 2, identifier 1
+     - RO
+     - 0x5052
+   * - 3, identifier 2
+     - RO
+     - 0x5300 + PHY address
+   * - 4 to 31
+     - RW
+     - PHY address x 256 + register
+
+A write to a read-only register is ignored. Every register is plain storage,
+so control bit 15 does not reset the PHY. In a read frame the addressed PHY
+drives the second turnaround bit low and then the 16 data bits, each 300 ns
+after the rising edge of MDC that ends the bit before it, the latest that
+clause 22 allows. It releases the line 300 ns after the last data bit.
+
+.. list-table:: MDIO checks
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - frame format
+     - at least 32 preamble bits, start 01, opcode 10 or 01, write turnaround 10
+   * - turnaround
+     - the master releases the line in the first turnaround bit of a read
+   * - driven fields
+     - the master drives start, opcode, addresses and, in a write, turnaround and data
+   * - bus contention
+     - the master drives while a PHY drives
+   * - MDC
+     - period at least 400 ns, high and low at least 160 ns each
+   * - setup and hold
+     - 10 ns each at the rising edge of MDC, for the bits the master drives
 
 Observation signals
 -------------------
@@ -102,18 +330,22 @@ simulator updates registers on the rising edge.
    * - ``port_down``
      - printed when traffic starts
    * - ``host_reset_request``
-     - forced by the testbench to apply ``reset`` events
-   * - ``unit_enable``
-     - forced by the testbench to apply ``unit_enable`` events, 0x7FFF otherwise
+     - a transmit domain reset, after which PAUSE frames are not compared
+   * - ``reg_req_valid``
+     - a register request in the first core cycle after a core reset
+   * - ``fast_clk``, ``fast_rst_n``, ``readback_start``
+     - a readback start in the first ``fast_clk`` cycle after a fast domain reset; the SDRAM controller's reset
+   * - ``entry_count``
+     - record FIFO fill for the write efficiency and the peak
+   * - ``usb_clk``, ``usb_rst_n``, ``usb_rd_n``, ``usb_oe_n``
+     - the bridge's read strobe after a usb domain reset
 
 The receive path can only be timed from inside the core. A result carries the
 stamp of its frame but no frame identifier, and its ``header_cycle`` can be
 checked only against the cycle in which the lane really accepted the byte
-``header_last``. Domain resets are applied by forcing ``host_reset_request``
-for the event's duration, because the host register path has no model yet. A
-``board`` event drives ``board_rst_n`` low instead. In the same way a
-``unit_enable`` event forces ``unit_enable`` to the event's value, as a write
-to ``UNIT_ENABLE`` would, and restores the previous value after the duration.
+``header_last``. No core signal is forced. Resets of every domain other than
+the board, and changes of ``UNIT_ENABLE``, reach the core as register writes
+from ``host.stim``.
 
 Matching
 --------
@@ -157,23 +389,55 @@ must equal ``result.header_cycle``. The latency is the release cycle minus
 ``latency_limit``. The run prints the largest latency and a histogram in bins
 of 10 cycles, the last bin holding 100 cycles and more.
 
+Results log
+-----------
+
+The scoreboard writes ``results.log`` in the case folder, in the format of
+the case file manual. A ``Q`` line is written when the end record of a
+matched result is released, with the release cycle of the result. A ``C``
+line marks every fall of ``core_rst_n``, which a board reset also causes. The
+``M`` lines at the end count the MAC and runt events since the last ``C``
+line.
+
+The first-cycle lines are sampled on the falling edge of their domain's
+clock, like the other observation signals. ``U`` is written when
+``reg_req_valid`` is high in the first core cycle with ``core_rst_n`` high,
+and ``F`` when ``readback_start`` is high in the first ``fast_clk`` cycle with
+``fast_rst_n`` high. The bridge registers its first strobe after a usb domain
+reset at the ``usb_clk`` edge that ends the first cycle with ``usb_rst_n``
+high, and the core port shows it one cycle later. ``S``, with the time of that
+edge, is written when the port then shows ``usb_rd_n`` and ``usb_oe_n`` low
+and the chip reads a byte within 50 ns of the edge. Through the pad register
+and the board the chip samples that strobe 40 ns after the edge and the next
+one 56.7 ns after it, so the read belongs to the first strobe.
+
 End of run
 ----------
 
-The run ends ``value`` ns of the ``end`` event (20 us if there is none) after
-every PHY model has sent its last frame and every event has been played, or at
-``timeout_ns``, which is a failure. Every frame with ``drop`` 0 must then have
+The traffic phase ends ``value`` ns of the ``end`` event (20 us if there is
+none) after every PHY model has sent its last frame, every event has been
+played and every ``T`` line of ``host.stim`` has been played. The USB FIFO
+model then plays the ``E`` lines. The run ends when the device has read every
+byte of ``host.stim``, has sent at least the response bytes that it expects,
+and has sent no byte for 2 us, or at ``timeout_ns``, which is a failure. The
+read and the quiet time are needed because a response count in ``host.stim``
+is the smallest one where a reset can discard commands, so the count alone
+can be reached before the last response. Every frame with ``drop`` 0 must then have
 one result and one end record. The counters must lie inside their ranges, and
 PAUSE frames seen on the pins must equal the ``pause_sent`` and
 ``zero_pause_sent`` counts unless the case reset the transmit domain. A port
 with admission drops gets a line with their number and the times of the
-first and the last. The first 20 mismatches are printed in full, followed by
-one line:
+first and the last. The models print their first 20 errors as they occur and
+a line with their error and check counts at the end, and the host's bytes
+and MDIO frames are counted on another. The first 20 mismatches are printed
+in full, followed by one line:
 
-``PASS|FAIL <case>: frames .. sequenced .. results .. ends .. dropped .. cut .. runts .. pauses .. max_latency .. mismatches .. sim_ns ..``
+``PASS|FAIL <case>: frames .. sequenced .. results .. ends .. dropped .. cut .. runts .. pauses .. max_latency .. mismatches .. model_errors .. sim_ns ..``
 
-A failing case also ends with ``$fatal``, so the simulator exits non-zero. A
-case file that is missing or cannot be parsed stops the run with ``$fatal``.
+A case fails on any mismatch or model error, and then also ends with
+``$fatal``, so the simulator exits non-zero. A case file that is missing or
+cannot be parsed stops the run with ``$fatal``. ``tb/run_cases.py`` then runs
+the host checker on the case folder, and a case passes only when both pass.
 
 Building and running
 --------------------
@@ -219,11 +483,52 @@ One simulator runs a single case given by ``+case=build/cases/<name>``::
    build/tb/obj/Vtb_top +case=build/cases/smoke
 
 The build uses ``--binary --timing --assert`` and the C++ compiler at ``-O2``
-on three jobs and takes about a minute. With eight ports and the whole core,
-the simulator runs at 40 to 90 simulated microseconds per second on one
-core. The cases that stop a receive clock or leave a port outside the monitor
-band run for about 3 ms, because the port must pass a full good check window,
-and take about a minute each. The others take under 10 s.
+on three jobs and takes about a minute. It also uses ``--x-initial-edge``, so
+that a reset held low from time zero acts at once, as it does in the device.
+Without it a flop with an asynchronous reset keeps the simulator's initial
+zero until its first clock edge, and a pad register on the same clock copies
+that zero to the pin, which the USB FIFO model then takes as a write strobe.
+With eight ports, the whole core and the models, the simulator runs at 23 to
+33 simulated microseconds per second on one core. The cases that stop a
+receive clock or leave a port outside the monitor band run for about 3 ms,
+because the port must pass a full good check window, and take about two
+minutes each. The others take 10 to 40 s.
+
+Model self-tests
+----------------
+
+``python3 tests/models/run.py`` builds a bench of its own for each of the
+SDRAM, USB FIFO and MDIO models under Verilator (into ``build/models``, or
+the folder given with ``--build``) and runs its scenarios, four at a time.
+The SDRAM bench plays commands from a controller clock with the SDRAM clock
+half a period later. The USB bench is a loopback device that writes back
+every byte it reads, with a turnaround cycle before it drives. The MDIO bench
+is a master on both buses. A good scenario must finish with no model error
+and no mismatch in the data read back, and for the USB model ``host.log``
+must hold every byte of its ``host.stim`` in order, read and written back. A
+bad scenario passes only when the model prints its expected message. The
+script prints one line per scenario and ``N passed, N failed``, and exits
+non-zero when a bench does not build or a scenario fails. It takes about 45 s,
+most of it in the three builds.
+
+.. list-table:: Model scenarios
+   :header-rows: 1
+
+   * - Model
+     - Good
+     - Bad, each caught by its own check
+   * - SDRAM
+     - bursts with masks and wrapping, auto precharge, CAS latency 3 with burst length 8, 3,000 write beats with refresh every 7 us, a controller reset with the contents lost and a new initialization
+     - tRCD, tRP, tRAS minimum and maximum, tRC, tRFC, tWR, tMRD, refresh interval, initialization wait, initialization order, ACTIVE before the mode register, read of a closed bank, ACTIVE of an open bank, CAS latency code 1, setup, hold, bus contention, undriven write data
+   * - USB FIFO
+     - five groups at 7.15 ns and at 1.0 ns clock-to-output, 600 bytes with a stall from ``host.stim`` and from the plusarg
+     - setup, bus contention, RD# low with OE# high, undriven write data, missing ``host.stim``, unreadable line, bad directive
+   * - MDIO
+     - reads of the identifiers and reset contents on both buses, writes and read-backs, a write to a read-only register, absent PHYs, a PHY in reset, a slower MDC with a late change
+     - short preamble, start bits, opcode, MDC period, MDC high time, write turnaround, read turnaround driven, bus contention, setup, hold, address bits not driven
+
+The USB hold time of 0 ns cannot be broken by a bench whose inputs change
+between edges, so it has no bad scenario.
 
 Four-state run
 --------------

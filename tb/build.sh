@@ -10,9 +10,13 @@ rtl=$( (grep -v '^[[:space:]]*#' rtl/files.f; ls rtl/cells/generic/*.sv; echo rt
 # warnings that do not stop the build:
 #   SYMRSVDWORD  the interface fixes the field name abort, which is also a C library word
 #   WIDTHEXPAND, WIDTHTRUNC  width findings in the rtl belong to make lint, which runs -Wall on the same files
+# --x-initial-edge lets a reset that is low from time zero act at once, as it does in the device.
+# Without it a flop with an asynchronous reset keeps its zero until its first clock edge, and a pad
+# register on the same clock copies that zero.
 mkdir -p "$obj"
-verilator --binary --timing --assert \
+verilator --binary --timing --assert --x-initial-edge \
   --top-module tb_top --timescale 1ps/1ps --sched-zero-delay \
   -Wno-SYMRSVDWORD -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
   -j 3 -MAKEFLAGS OPT_FAST=-O2 -Mdir "$obj" -o Vtb_top \
-  $rtl tb/tb_pkg.sv tb/rgmii_phy.sv tb/scoreboard.sv tb/tb_top.sv
+  $rtl tb/tb_pkg.sv tb/rgmii_phy.sv tb/sdram_model.sv tb/usb_fifo_model.sv tb/mdio_phy.sv \
+  tb/scoreboard.sv tb/tb_top.sv

@@ -16,7 +16,15 @@ module scoreboard
   input  logic [7:0]   end_valid,
   input  end_record_t  end_rec [PORTS],
   input  mac_events_t  mac_events [PORTS],
-  input  logic [7:0]   runt_event
+  input  logic [7:0]   runt_event,
+  input  logic         reg_req_valid,
+  input  logic         fast_clk,
+  input  logic         fast_rst_n,
+  input  logic         readback_start,
+  input  logic         usb_clk,
+  input  logic         usb_rst_n,
+  input  logic         usb_read_strobe,
+  input  longint       usb_chip_reads
 );
 
   // the rx domain samples the gray stamp through two flops after the tx register, so its stamp
@@ -27,6 +35,10 @@ module scoreboard
   localparam int MATCH_RANGE = 40;
   localparam int DETAILED    = 20;
   localparam int BINS        = 11;
+
+  // a read strobe registered at a usb_clk edge is sampled by the chip 40 ns later, the next one
+  // 56.7 ns later, so a first read inside this window belongs to the first strobe
+  localparam longint STROBE_WINDOW_PS = 50_000;
 
   class expected_frame;
     int id;
@@ -51,6 +63,7 @@ module scoreboard
     bit      ended;
     bit      cut;
     result_t got;
+    cycle_t  release_cycle;
   endclass
 
   class lane_frame;
@@ -77,6 +90,7 @@ module scoreboard
   int counter_max [PORTS][9];
   bit counter_given [PORTS][9];
   int counter_seen [PORTS][9];
+  int counter_since_reset [PORTS][9];
   longint admission_first_ns [PORTS];
   longint admission_last_ns [PORTS];
 
@@ -86,6 +100,8 @@ module scoreboard
   bit      number_known [PORTS];
   logic [15:0] last_number [PORTS];
   longint  board_reset_ps;
+
+  int results_fd;
 
   int mismatches;
   int results_seen;
@@ -223,6 +239,9 @@ module scoreboard
     load_settings();
     load_expect();
     load_counters();
+    results_fd = $fopen({case_dir, "/results.log"}, "w");
+    if (results_fd == 0)
+      $fatal(1, "%s/results.log: cannot write", case_dir);
   end
 
   // result checks
@@ -352,6 +371,7 @@ module scoreboard
       mismatch($sformatf("%s: must not appear, got a result", frame_name(e)));
     e.matched = 1'b1;
     e.got     = r;
+    e.release_cycle = release_cycle;
     pending_end[p].push_back(e);
   endfunction
 
@@ -368,6 +388,10 @@ module scoreboard
     e.ended = 1'b1;
     if (rec.seq != e.got.seq)
       mismatch($sformatf("%s: end record seq %0d, result seq %0d", frame_name(e), rec.seq, e.got.seq));
+    $fdisplay(results_fd, "Q %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", p, e.id, e.got.seq, e.got.stamp,
+              e.release_cycle, cycle_t'(e.release_cycle - e.got.parse.header_cycle), e.got.parse.cls,
+              e.got.parse.flags, rec.status.length,
+              {rec.status.fcs_error, rec.status.rx_error, rec.status.giant, rec.status.abort});
 
     // a frame inside a reset window may be cut rather than dropped, and then only its port,
     // order and a shortened length can be predicted
@@ -419,20 +443,21 @@ module scoreboard
       if (end_valid[p])
         take_end(p, end_rec[p]);
 
-      counter_seen[p][0] += int'(mac_events[p].frame_ok);
-      counter_seen[p][1] += int'(mac_events[p].fcs_error);
-      counter_seen[p][2] += int'(mac_events[p].rx_error);
-      counter_seen[p][3] += int'(mac_events[p].giant);
-      counter_seen[p][4] += int'(mac_events[p].abort);
-      counter_seen[p][5] += int'(mac_events[p].admission_drop);
+      begin
+        bit events [9];
+        events = '{mac_events[p].frame_ok, mac_events[p].fcs_error, mac_events[p].rx_error,
+                   mac_events[p].giant, mac_events[p].abort, mac_events[p].admission_drop,
+                   mac_events[p].pause_sent, mac_events[p].zero_pause_sent, runt_event[p]};
+        for (int k = 0; k < 9; k++) begin
+          counter_seen[p][k] += int'(events[k]);
+          counter_since_reset[p][k] += int'(events[k]);
+        end
+      end
       if (mac_events[p].admission_drop) begin
         if (admission_first_ns[p] == 0)
           admission_first_ns[p] = $time / 1000;
         admission_last_ns[p] = $time / 1000;
       end
-      counter_seen[p][6] += int'(mac_events[p].pause_sent);
-      counter_seen[p][7] += int'(mac_events[p].zero_pause_sent);
-      counter_seen[p][8] += int'(runt_event[p]);
     end
   end
 
@@ -453,9 +478,56 @@ module scoreboard
     end
   endtask
 
-  always @(negedge core_rst_n)
+  always @(negedge core_rst_n) begin
+    if ($time > 0)
+      $fdisplay(results_fd, "C %0d", $time / 1000);
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < 9; k++)
+        counter_since_reset[p][k] = 0;
     if (traffic_started)
       core_reset();
+  end
+
+  // accesses in the first cycle after a domain reset, sampled mid-cycle
+  bit core_released, fast_released, usb_released, usb_first_cycle;
+
+  always @(negedge core_clk) begin
+    if (core_rst_n && !core_released && reg_req_valid)
+      $fdisplay(results_fd, "U %0d", $time / 1000);
+    core_released = core_rst_n;
+  end
+
+  always @(negedge fast_clk) begin
+    if (fast_rst_n && !fast_released && readback_start)
+      $fdisplay(results_fd, "F %0d", $time / 1000);
+    fast_released = fast_rst_n;
+  end
+
+  // the bridge's strobe decided at the first usb_clk edge after the release shows at the core port
+  // one cycle later, and it counts when the chip's first read after the release comes from it
+  task automatic confirm_first_read(longint decision_ps, longint reads_before);
+    #(decision_ps + STROBE_WINDOW_PS - $time);
+    if (usb_chip_reads > reads_before)
+      $fdisplay(results_fd, "S %0d", decision_ps / 1000);
+  endtask
+
+  longint usb_decision_ps;
+  longint usb_reads_at_release;
+
+  always @(posedge usb_clk)
+    if (usb_first_cycle)
+      usb_decision_ps = $time;
+
+  always @(negedge usb_clk) begin
+    if (usb_first_cycle && usb_read_strobe)
+      fork
+        confirm_first_read(usb_decision_ps, usb_reads_at_release);
+      join_none
+    usb_first_cycle = usb_rst_n && !usb_released;
+    if (usb_first_cycle)
+      usb_reads_at_release = usb_chip_reads;
+    usb_released = usb_rst_n;
+  end
 
   always @(negedge board_rst_n)
     if (traffic_started) begin
@@ -464,7 +536,7 @@ module scoreboard
     end
 
   // end of run
-  function automatic void finish(bit timed_out, longint sim_ns);
+  function automatic void finish(bit timed_out, longint sim_ns, int model_errors);
     string case_name = case_dir;
     string histogram = "";
     int sequenced = 0;
@@ -501,6 +573,10 @@ module scoreboard
                              counter_seen[p][k], counter_min[p][k], counter_max[p][k]));
       end
       runts += counter_seen[p][8];
+      $fdisplay(results_fd, "M %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", p, counter_since_reset[p][0],
+                counter_since_reset[p][1], counter_since_reset[p][2], counter_since_reset[p][3],
+                counter_since_reset[p][4], counter_since_reset[p][5], counter_since_reset[p][8],
+                counter_since_reset[p][6], counter_since_reset[p][7]);
       if (counter_seen[p][5] != 0)
         $display("port %0d: %0d admission drops from %0d ns to %0d ns", p, counter_seen[p][5],
                  admission_first_ns[p], admission_last_ns[p]);
@@ -528,9 +604,11 @@ module scoreboard
     if (mismatches > DETAILED)
       $display("... %0d more mismatches not shown", mismatches - DETAILED);
 
-    $display("%s %s: frames %0d sequenced %0d results %0d ends %0d dropped %0d cut %0d runts %0d pauses %0d max_latency %0d mismatches %0d sim_ns %0d",
-             mismatches == 0 ? "PASS" : "FAIL", case_name, by_id.size(), sequenced, results_seen, ends_seen,
-             dropped, cut_frames, runts, pauses, latency_max, mismatches, sim_ns);
+    $fclose(results_fd);
+    $display("%s %s: frames %0d sequenced %0d results %0d ends %0d dropped %0d cut %0d runts %0d pauses %0d max_latency %0d mismatches %0d model_errors %0d sim_ns %0d",
+             mismatches == 0 && model_errors == 0 ? "PASS" : "FAIL", case_name, by_id.size(), sequenced,
+             results_seen, ends_seen, dropped, cut_frames, runts, pauses, latency_max, mismatches, model_errors,
+             sim_ns);
   endfunction
 
 endmodule

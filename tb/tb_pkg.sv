@@ -39,24 +39,6 @@ package tb_pkg;
     return 1'b1;
   endfunction
 
-  function automatic bit parse_hex(string text, output longint value);
-    value = 0;
-    if (text.len() < 1 || text.len() > 15)
-      return 1'b0;
-    for (int i = 0; i < text.len(); i++) begin
-      byte c = text[i];
-      if (c >= "0" && c <= "9")
-        value = value * 16 + longint'(c - "0");
-      else if (c >= "a" && c <= "f")
-        value = value * 16 + longint'(c - "a" + 10);
-      else if (c >= "A" && c <= "F")
-        value = value * 16 + longint'(c - "A" + 10);
-      else
-        return 1'b0;
-    end
-    return 1'b1;
-  endfunction
-
   function automatic bit parse_byte(string text, output logic [7:0] value);
     value = '0;
     if (text.len() < 1 || text.len() > 2)

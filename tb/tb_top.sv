@@ -8,20 +8,26 @@
   .rgmii_txd_``p    (txd[p]), \
   .rgmii_tx_ctl_``p (tx_ctl[p]),
 
-module tb_top;
+module tb_top #(
+  // board delays, the middle of the ranges of the clock and reset plan's budgets
+  parameter int SDRAM_CLOCK_DELAY_PS  = 2_200,
+  parameter int SDRAM_OUTPUT_DELAY_PS = 3_700,
+  parameter int SDRAM_INPUT_DELAY_PS  = 2_200,
+  parameter int USB_OUTPUT_DELAY_PS   = 6_500
+);
 
   import parser_pkg::*;
   import tb_pkg::*;
 
   localparam longint DEFAULT_END_NS = 20_000;
+  localparam longint HOST_END_NS    = 2_000;
 
-  // board clocks and reset
+  // board clock and reset, usb_clkout comes from the usb fifo model
   logic ref_clk = 1'b0;
-  logic usb_clkout = 1'b0;
+  logic usb_clkout;
   logic board_rst_n = 1'b0;
 
   always #20000 ref_clk = ~ref_clk;
-  always #8333 usb_clkout = ~usb_clkout;
 
   // rgmii
   logic [7:0] rxc;
@@ -31,7 +37,7 @@ module tb_top;
   logic [3:0] txd [PORTS];
   logic [7:0] tx_ctl;
 
-  // management, sdram and usb, idle
+  // management, sdram and usb
   logic [3:0]  led;
   logic        mdc_left, mdc_right;
   wire         mdio_left, mdio_right;
@@ -42,6 +48,7 @@ module tb_top;
   logic [1:0]  sdram_dqm;
   wire  [15:0] sdram_dq;
   wire  [7:0]  usb_d;
+  logic        usb_rxf_n, usb_txe_n;
   logic        usb_rd_n, usb_wr_n, usb_oe_n;
 
   pullup (mdio_left);
@@ -83,8 +90,8 @@ module tb_top;
     .sdram_dq    (sdram_dq),
     .usb_clkout  (usb_clkout),
     .usb_d       (usb_d),
-    .usb_rxf_n   (1'b1),
-    .usb_txe_n   (1'b0),
+    .usb_rxf_n   (usb_rxf_n),
+    .usb_txe_n   (usb_txe_n),
     .usb_rd_n    (usb_rd_n),
     .usb_wr_n    (usb_wr_n),
     .usb_oe_n    (usb_oe_n)
@@ -101,6 +108,129 @@ module tb_top;
       .stamp_count (u_dut.u_core.stamp_count)
     );
   end
+
+  // sdram on the board
+  // the fpga's output enables are read at its pad buffers, because a resolved pin cannot tell
+  // which side drives it
+  logic [15:0] sdram_release;
+  logic        sdram_fpga_drives;
+
+  for (genvar i = 0; i < 16; i++) begin : g_sdram_release
+    assign sdram_release[i] = u_dut.g_sdram_dq[i].u_pad.T;
+  end
+  assign sdram_fpga_drives = ~&sdram_release;
+
+  logic        sdram_chip_clk;
+  logic [21:0] sdram_chip_control;
+  logic [15:0] sdram_chip_dq_in;
+  logic        sdram_chip_dq_driven;
+  logic [15:0] sdram_chip_dq_out;
+  logic [1:0]  sdram_chip_dq_oe;
+  logic [15:0] sdram_board_dq;
+  logic [1:0]  sdram_board_dq_oe;
+
+  assign #(SDRAM_CLOCK_DELAY_PS) sdram_chip_clk = sdram_clk;
+  assign #(SDRAM_OUTPUT_DELAY_PS) sdram_chip_control =
+      {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm};
+  assign #(SDRAM_OUTPUT_DELAY_PS) sdram_chip_dq_in = sdram_fpga_drives ? sdram_dq : 16'hFFFF;
+  assign #(SDRAM_OUTPUT_DELAY_PS) sdram_chip_dq_driven = sdram_fpga_drives;
+  assign #(SDRAM_INPUT_DELAY_PS) sdram_board_dq = sdram_chip_dq_out;
+  assign #(SDRAM_INPUT_DELAY_PS) sdram_board_dq_oe = sdram_chip_dq_oe;
+
+  for (genvar i = 0; i < 16; i++) begin : g_sdram_drive
+    assign sdram_dq[i] = sdram_board_dq_oe[i / 8] ? sdram_board_dq[i] : 1'bz;
+  end
+
+  sdram_model u_sdram (
+    .clk              (sdram_chip_clk),
+    .cke              (sdram_chip_control[21]),
+    .cs_n             (sdram_chip_control[20]),
+    .ras_n            (sdram_chip_control[19]),
+    .cas_n            (sdram_chip_control[18]),
+    .we_n             (sdram_chip_control[17]),
+    .ba               (sdram_chip_control[16:15]),
+    .a                (sdram_chip_control[14:2]),
+    .dqm              (sdram_chip_control[1:0]),
+    .dq_in            (sdram_chip_dq_in),
+    .dq_in_driven     (sdram_chip_dq_driven),
+    .dq_out           (sdram_chip_dq_out),
+    .dq_oe            (sdram_chip_dq_oe),
+    .controller_reset (!u_dut.u_core.fast_rst_n),
+    .fifo_clk         (u_dut.u_core.fast_clk),
+    .fifo_count       (u_dut.u_core.entry_count)
+  );
+
+  // usb fifo chip
+  // the launch and capture phases of pll c carry no clock insertion in simulation, so the fpga
+  // outputs are delayed by insertion, clock-to-output and trace together, and the chip's outputs
+  // reach the capture registers early enough with no delay
+  logic [7:0] usb_release;
+  logic       usb_fpga_drives;
+
+  for (genvar i = 0; i < 8; i++) begin : g_usb_release
+    assign usb_release[i] = u_dut.g_usb_d[i].u_pad.T;
+  end
+  assign usb_fpga_drives = ~&usb_release;
+
+  logic [2:0] usb_chip_strobes = 3'b111;
+  logic [7:0] usb_chip_d_in = 8'hFF;
+  logic       usb_chip_d_driven = 1'b0;
+  logic [7:0] usb_chip_d_out;
+  logic       usb_chip_d_oe;
+  logic       host_traffic_done = 1'b0;
+  logic       host_timed_done;
+  logic       host_done;
+
+  // the chip's side starts idle, as the pins are before the strobe pad registers are loaded
+  always @(usb_rd_n, usb_wr_n, usb_oe_n)
+    usb_chip_strobes <= #(USB_OUTPUT_DELAY_PS) {usb_rd_n, usb_wr_n, usb_oe_n};
+
+  always @(usb_fpga_drives, usb_d) begin
+    usb_chip_d_in <= #(USB_OUTPUT_DELAY_PS) usb_fpga_drives ? usb_d : 8'hFF;
+    usb_chip_d_driven <= #(USB_OUTPUT_DELAY_PS) usb_fpga_drives;
+  end
+  assign usb_d = usb_chip_d_oe ? usb_chip_d_out : 8'bz;
+
+  usb_fifo_model u_usb (
+    .clkout       (usb_clkout),
+    .d_out        (usb_chip_d_out),
+    .d_oe         (usb_chip_d_oe),
+    .d_in         (usb_chip_d_in),
+    .d_in_driven  (usb_chip_d_driven),
+    .rxf_n        (usb_rxf_n),
+    .txe_n        (usb_txe_n),
+    .rd_n         (usb_chip_strobes[2]),
+    .wr_n         (usb_chip_strobes[1]),
+    .oe_n         (usb_chip_strobes[0]),
+    .traffic_done (host_traffic_done),
+    .timed_done   (host_timed_done),
+    .host_done    (host_done)
+  );
+
+  // mdio phys, addresses 0 to 3 on the left bus and 4 to 7 on the right
+  logic [1:0] phy_mdio_out;
+  logic [1:0] phy_mdio_oe;
+
+  assign mdio_left  = phy_mdio_oe[0] ? phy_mdio_out[0] : 1'bz;
+  assign mdio_right = phy_mdio_oe[1] ? phy_mdio_out[1] : 1'bz;
+
+  mdio_phy #(.FIRST_ADDRESS(0), .NAME("left")) u_mdio_left (
+    .mdc           (mdc_left),
+    .mdio_in       (mdio_left),
+    .master_drives (!u_dut.u_mdio_left.T),
+    .mdio_out      (phy_mdio_out[0]),
+    .mdio_oe       (phy_mdio_oe[0]),
+    .phy_rst_n     (phy_rst_n[3:0])
+  );
+
+  mdio_phy #(.FIRST_ADDRESS(4), .NAME("right")) u_mdio_right (
+    .mdc           (mdc_right),
+    .mdio_in       (mdio_right),
+    .master_drives (!u_dut.u_mdio_right.T),
+    .mdio_out      (phy_mdio_out[1]),
+    .mdio_oe       (phy_mdio_oe[1]),
+    .phy_rst_n     (phy_rst_n[7:4])
+  );
 
   // observation of the core
   logic         obs_core_clk;
@@ -130,75 +260,43 @@ module tb_top;
   assign obs_runt_event   = u_dut.u_core.runt_event;
 
   scoreboard u_scoreboard (
-    .core_clk     (obs_core_clk),
-    .core_rst_n   (obs_core_rst_n),
-    .board_rst_n  (board_rst_n),
-    .core_cycle   (obs_core_cycle),
-    .bw_valid     (obs_bw_valid),
-    .bw_ready     (obs_bw_ready),
-    .bw           (obs_bw),
-    .result_valid (obs_result_valid),
-    .result       (obs_result),
-    .end_valid    (obs_end_valid),
-    .end_rec      (obs_end_rec),
-    .mac_events   (obs_mac_events),
-    .runt_event   (obs_runt_event)
+    .core_clk        (obs_core_clk),
+    .core_rst_n      (obs_core_rst_n),
+    .board_rst_n     (board_rst_n),
+    .core_cycle      (obs_core_cycle),
+    .bw_valid        (obs_bw_valid),
+    .bw_ready        (obs_bw_ready),
+    .bw              (obs_bw),
+    .result_valid    (obs_result_valid),
+    .result          (obs_result),
+    .end_valid       (obs_end_valid),
+    .end_rec         (obs_end_rec),
+    .mac_events      (obs_mac_events),
+    .runt_event      (obs_runt_event),
+    .reg_req_valid   (u_dut.u_core.reg_req_valid),
+    .fast_clk        (u_dut.u_core.fast_clk),
+    .fast_rst_n      (u_dut.u_core.fast_rst_n),
+    .readback_start  (u_dut.u_core.readback_start),
+    .usb_clk         (u_dut.u_core.usb_clk),
+    .usb_rst_n       (u_dut.u_core.usb_rst_n),
+    .usb_read_strobe (!u_dut.u_core.usb_rd_n && !u_dut.u_core.usb_oe_n),
+    .usb_chip_reads  (u_usb.bytes_read)
   );
 
-  // domain resets, held through the register block's request lines
-  logic [RESET_DOMAINS-1:0] reset_request = '0;
-
-  initial force u_dut.u_core.host_reset_request = reset_request;
-
-  function automatic int domain_bit(string name);
-    case (name)
-      "core":  return RESET_CORE;
-      "tx":    return RESET_TX;
-      "fast":  return RESET_FAST;
-      "usb":   return RESET_USB;
-      "board": return -1;
-      default:
-        if (name.len() == 3 && name.substr(0, 1) == "rx" && name[2] >= "0" && name[2] <= "7")
-          return RESET_RX_BASE + int'(name[2] - "0");
-    endcase
-    $fatal(1, "events.stim: unknown reset domain '%s'", name);
-    return -2;
-  endfunction
-
-  task automatic hold_reset(string domain, longint length_ns);
-    int index = domain_bit(domain);
-    if (index == RESET_TX || index < 0)
-      tx_reset_seen = 1'b1;
+  // board resets from events.stim, the other domains are reset through host.stim
+  task automatic hold_board_reset(longint length_ns);
+    tx_reset_seen = 1'b1;
     fork
       begin
-        if (index < 0) begin
-          board_rst_n = 1'b0;
-          #(length_ns * 1000);
-          board_rst_n = 1'b1;
-        end else begin
-          reset_request[index] = 1'b1;
-          #(length_ns * 1000);
-          reset_request[index] = 1'b0;
-        end
-      end
-    join_none
-  endtask
-
-  // unit clock gates, changed as a host write to UNIT_ENABLE would change them
-  logic [14:0] unit_enable = 15'h7FFF;
-
-  initial force u_dut.u_core.unit_enable = unit_enable;
-
-  task automatic hold_unit_enable(logic [14:0] value, longint length_ns);
-    fork
-      begin
-        logic [14:0] previous = unit_enable;
-        unit_enable = value;
+        board_rst_n = 1'b0;
         #(length_ns * 1000);
-        unit_enable = previous;
+        board_rst_n = 1'b1;
       end
     join_none
   endtask
+
+  always @(posedge u_dut.u_core.host_reset_request[RESET_TX])
+    tx_reset_seen = 1'b1;
 
   // events, timed from the start of the run
   longint end_ns = DEFAULT_END_NS;
@@ -235,13 +333,12 @@ module tb_top;
           else
             pause_reaction_ns[port] = value;
         end
-        "reset": hold_reset(argument, value);
-        "unit_enable": begin
-          longint mask;
-          if (!parse_hex(argument, mask) || mask > 'h7FFF || value <= 0)
-            $fatal(1, "%s: bad unit_enable event '%s %0d'", path, argument, value);
-          hold_unit_enable(15'(mask), value);
+        "reset": begin
+          if (argument != "board")
+            $fatal(1, "%s: a reset of '%s' belongs in host.stim", path, argument);
+          hold_board_reset(value);
         end
+        "unit_enable": $fatal(1, "%s: unit_enable belongs in host.stim", path);
         "end":   end_ns = value;
         default: $fatal(1, "%s: unknown event '%s'", path, kind);
       endcase
@@ -277,9 +374,13 @@ module tb_top;
 
     fork
       begin
-        while (!(all_sent() && events_done))
+        while (!(all_sent() && events_done && host_timed_done))
           #100000;
         #(end_ns * 1000);
+        host_traffic_done = 1'b1;
+        wait (host_done);
+        while (longint'($time) - u_usb.last_write_ps < HOST_END_NS * 1000)
+          #(HOST_END_NS * 1000 - (longint'($time) - u_usb.last_write_ps));
         timed_out = 1'b0;
       end
       begin
@@ -289,10 +390,35 @@ module tb_top;
     join_any
     disable fork;
 
-    u_scoreboard.finish(timed_out, $time / 1000);
-    if (u_scoreboard.mismatches != 0)
+    finish_run(timed_out);
+  end
+
+  // end of run
+  task automatic finish_run(bit timed_out);
+    int model_errors;
+    real efficiency;
+
+    u_sdram.finish($time);
+    model_errors = u_sdram.errors + u_usb.errors + u_mdio_left.errors + u_mdio_right.errors;
+    $display("models: sdram %0d errors in %0d checks, usb %0d errors in %0d checks, mdio %0d errors in %0d checks",
+             u_sdram.errors, u_sdram.checks, u_usb.errors, u_usb.checks, u_mdio_left.errors + u_mdio_right.errors,
+             u_mdio_left.checks + u_mdio_right.checks);
+    $display("host: %0d bytes sent, %0d of %0d response bytes received, %0d MDIO frames", u_usb.bytes_read,
+             u_usb.bytes_written, u_usb.response_expected, u_mdio_left.frames + u_mdio_right.frames);
+
+    efficiency = u_sdram.busy_cycles == 0 ? 0.0 : real'(u_sdram.busy_beats) / real'(u_sdram.busy_cycles);
+    u_usb.summary("sdram_write_efficiency", $sformatf("%.4f", efficiency));
+    u_usb.summary("record_fifo_peak", $sformatf("%0d", u_sdram.fifo_peak));
+    u_usb.summary("sdram_checks", $sformatf("%0d", u_sdram.checks));
+    u_usb.summary("sdram_errors", $sformatf("%0d", u_sdram.errors));
+    u_usb.summary("usb_errors", $sformatf("%0d", u_usb.errors));
+    u_usb.summary("mdio_errors", $sformatf("%0d", u_mdio_left.errors + u_mdio_right.errors));
+    u_usb.close_log();
+
+    u_scoreboard.finish(timed_out, $time / 1000, model_errors);
+    if (u_scoreboard.mismatches != 0 || model_errors != 0)
       $fatal(1, "case failed");
     $finish;
-  end
+  endtask
 
 endmodule

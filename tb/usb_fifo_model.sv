@@ -1,0 +1,347 @@
+`timescale 1ps/1ps
+
+module usb_fifo_model #(
+  parameter longint HALF_PERIOD_PS = 8_333,
+  parameter longint T_CO_PS = 7_150,
+  parameter longint T_SU_PS = 8_000,
+  parameter longint T_H_PS  = 0,
+  parameter int     TX_DEPTH = 1_024
+) (
+  output logic       clkout,
+  output logic [7:0] d_out,
+  output logic       d_oe,
+  input  logic [7:0] d_in,
+  input  logic       d_in_driven,
+  output logic       rxf_n,
+  output logic       txe_n,
+  input  logic       rd_n,
+  input  logic       wr_n,
+  input  logic       oe_n,
+  input  logic       traffic_done,
+  output logic       timed_done,
+  output logic       host_done
+);
+
+  localparam int DETAILED = 20;
+
+  // results read by the testbench
+  int     errors;
+  int     checks;
+  longint bytes_read;
+  longint bytes_written;
+  longint response_expected;
+  longint last_write_ps;
+
+  // host.stim, one entry per line, bytes of every line in one queue
+  bit         group_end_phase [$];
+  longint     group_time_ns [$];
+  longint     group_response [$];
+  int         group_offset [$];
+  int         group_length [$];
+  logic [7:0] group_bytes [$];
+  string  case_dir;
+  int     log_fd;
+  longint clock_to_output_ps = T_CO_PS;
+  longint stall_period_ns;
+  longint stall_busy_ns;
+
+  // chip state
+  logic [7:0] receive_fifo [$];
+  int         transmit_count;
+  logic [7:0] last_head;
+
+  longint edge_ps = -1;
+  longint control_change_ps = -1_000_000_000;
+  longint data_change_ps = -1_000_000_000;
+  bit     hold_data;
+
+  function automatic void error(string text);
+    errors++;
+    if (errors <= DETAILED)
+      $display("USB ERROR [%0t ps] %s", $time, text);
+  endfunction
+
+  function automatic longint since(longint then_ps);
+    return longint'($time) - then_ps;
+  endfunction
+
+  function automatic void check(bit good, string text);
+    checks++;
+    if (!good)
+      error(text);
+  endfunction
+
+  // host.stim parsing
+  function automatic bit hex_digit(byte c, output int value);
+    if (c >= "0" && c <= "9") value = c - "0";
+    else if (c >= "a" && c <= "f") value = c - "a" + 10;
+    else if (c >= "A" && c <= "F") value = c - "A" + 10;
+    else return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit to_decimal(string text, output longint value);
+    value = 0;
+    if (text.len() == 0)
+      return 1'b0;
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] < "0" || text[i] > "9")
+        return 1'b0;
+      value = value * 10 + longint'(text[i] - "0");
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit to_byte(string text, output logic [7:0] value);
+    int high, low;
+    value = '0;
+    if (text.len() == 1 && hex_digit(text[0], low)) begin
+      value = 8'(low);
+      return 1'b1;
+    end
+    if (text.len() == 2 && hex_digit(text[0], high) && hex_digit(text[1], low)) begin
+      value = 8'(high * 16 + low);
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void split(string line, ref string words [$]);
+    string word = "";
+    words.delete();
+    for (int i = 0; i < line.len(); i++) begin
+      byte c = line[i];
+      if (c == " " || c == "\t" || c == "\n" || c == "\r") begin
+        if (word.len() > 0)
+          words.push_back(word);
+        word = "";
+      end else begin
+        word = {word, string'(c)};
+      end
+    end
+    if (word.len() > 0)
+      words.push_back(word);
+  endfunction
+
+  task automatic load_stimulus();
+    string path = {case_dir, "/host.stim"};
+    string line;
+    string words [$];
+    int fd = $fopen(path, "r");
+    int number = 0;
+    bit end_seen;
+    longint last_time_ns = 0;
+
+    if (fd == 0)
+      $fatal(1, "%s: missing", path);
+    while ($fgets(line, fd) > 0) begin
+      bit     end_phase;
+      longint time_ns;
+      longint response;
+      number++;
+      split(line, words);
+      if (words.size() == 0)
+        continue;
+      if (words[0] == "#!") begin
+        if (words.size() == 4 && words[1] == "txe_stall" && to_decimal(words[2], stall_period_ns)
+            && to_decimal(words[3], stall_busy_ns) && stall_period_ns > 0 && stall_busy_ns < stall_period_ns)
+          continue;
+        $fatal(1, "%s line %0d: unknown directive", path, number);
+      end
+      if (words[0][0] == "#")
+        continue;
+      if ((words[0] != "T" && words[0] != "E") || words.size() < 4
+          || !to_decimal(words[1], time_ns) || !to_decimal(words[2], response))
+        $fatal(1, "%s line %0d: cannot parse", path, number);
+      end_phase = words[0] == "E";
+      if (!end_phase && (end_seen || time_ns < last_time_ns))
+        $fatal(1, "%s line %0d: T lines must come first, in time order", path, number);
+      end_seen |= end_phase;
+      if (!end_phase)
+        last_time_ns = time_ns;
+      group_end_phase.push_back(end_phase);
+      group_time_ns.push_back(time_ns);
+      group_response.push_back(response);
+      group_offset.push_back(group_bytes.size());
+      group_length.push_back(words.size() - 3);
+      for (int i = 3; i < words.size(); i++) begin
+        logic [7:0] value;
+        if (!to_byte(words[i], value))
+          $fatal(1, "%s line %0d: byte '%s' unreadable", path, number, words[i]);
+        group_bytes.push_back(value);
+      end
+    end
+    $fclose(fd);
+  endtask
+
+  // host.log
+  function automatic void log_byte(string kind, logic [7:0] value);
+    $fdisplay(log_fd, "%s %0d %02h", kind, $time / 1000, value);
+  endfunction
+
+  function automatic void summary(string name, string value);
+    $fdisplay(log_fd, "P %s %s", name, value);
+  endfunction
+
+  function automatic void close_log();
+    $fclose(log_fd);
+  endfunction
+
+  // clock
+  initial begin
+    clkout = 1'b0;
+    forever #(HALF_PERIOD_PS) clkout = ~clkout;
+  end
+
+  // setup and hold of the chip inputs at its rising edge
+  always @(rd_n, wr_n, oe_n) begin
+    control_change_ps = $time;
+    if (edge_ps >= 0)
+      check(since(edge_ps) >= T_H_PS, $sformatf("strobes change %0d ps after the clock edge, hold %0d ps",
+                                                since(edge_ps), T_H_PS));
+  end
+
+  always @(d_in, d_in_driven) begin
+    data_change_ps = $time;
+    if (hold_data)
+      check(since(edge_ps) >= T_H_PS, $sformatf("data changes %0d ps after the clock edge, hold %0d ps",
+                                                since(edge_ps), T_H_PS));
+  end
+
+  // contention, judged after every driver has settled
+  always @(d_in_driven, d_oe, oe_n) begin
+    #1;
+    if (d_in_driven === 1'b1 && (d_oe || oe_n === 1'b0))
+      error(d_oe ? "bus contention: usb_d driven by the FPGA while the chip drives it"
+                 : "bus contention: usb_d driven by the FPGA while OE# is low");
+  end
+
+  function automatic bit stalled(longint now_ps);
+    return stall_period_ns > 0 && (now_ps / 1000) % stall_period_ns < stall_busy_ns;
+  endfunction
+
+  task automatic update_outputs(logic next_rxf_n, logic next_txe_n, logic [7:0] next_data, logic next_drive);
+    #(clock_to_output_ps);
+    rxf_n = next_rxf_n;
+    txe_n = next_txe_n;
+    d_out = next_data;
+    d_oe  = next_drive;
+  endtask
+
+  task automatic chip_edge();
+    logic       read_strobe, write_strobe, output_enable;
+    logic [7:0] data;
+    logic       next_rxf_n, next_txe_n;
+
+    read_strobe = rd_n;
+    write_strobe = wr_n;
+    output_enable = oe_n;
+    data = d_in_driven ? d_in : (d_oe ? d_out : 8'hFF);
+    edge_ps = $time;
+    hold_data = 1'b0;
+    check(since(control_change_ps) >= T_SU_PS, $sformatf("strobes change %0d ps before the clock edge, setup %0d ps",
+                                                       since(control_change_ps), T_SU_PS));
+
+    if (read_strobe === 1'b0 && output_enable !== 1'b0)
+      error("RD# low while OE# is high");
+    if (read_strobe === 1'b0 && output_enable === 1'b0 && rxf_n === 1'b0) begin
+      if (receive_fifo.size() == 0) begin
+        error("read from an empty receive FIFO");
+      end else begin
+        log_byte("H", receive_fifo.pop_front());
+        bytes_read++;
+      end
+    end
+
+    if (transmit_count > 0)
+      transmit_count--;
+    if (write_strobe === 1'b0 && txe_n === 1'b0) begin
+      hold_data = 1'b1;
+      check(since(data_change_ps) >= T_SU_PS, $sformatf("data changes %0d ps before the clock edge, setup %0d ps",
+                                                        since(data_change_ps), T_SU_PS));
+      check(d_in_driven === 1'b1, "WR# low with usb_d not driven by the FPGA");
+      transmit_count++;
+      log_byte("D", data);
+      bytes_written++;
+      last_write_ps = $time;
+    end
+
+    if (receive_fifo.size() > 0)
+      last_head = receive_fifo[0];
+    next_rxf_n = receive_fifo.size() == 0;
+    next_txe_n = transmit_count >= TX_DEPTH || stalled($time);
+    if (next_rxf_n != rxf_n || next_txe_n != txe_n || last_head != d_out || (output_enable === 1'b0) != d_oe)
+      fork
+        update_outputs(next_rxf_n, next_txe_n, last_head, output_enable === 1'b0);
+      join_none
+  endtask
+
+  // an edge at time zero is the start of the simulation, not a clock edge
+  always @(posedge clkout)
+    if ($time > 0)
+      chip_edge();
+
+  // host side
+  function automatic void append(int group);
+    for (int k = 0; k < group_length[group]; k++)
+      receive_fifo.push_back(group_bytes[group_offset[group] + k]);
+    response_expected += group_response[group];
+  endfunction
+
+  task automatic play_timed();
+    for (int i = 0; i < group_time_ns.size() && !group_end_phase[i]; i++) begin
+      if (group_time_ns[i] * 1000 > $time)
+        #(group_time_ns[i] * 1000 - $time);
+      append(i);
+    end
+    timed_done = 1'b1;
+  endtask
+
+  task automatic play_end();
+    wait (traffic_done === 1'b1);
+    for (int i = 0; i < group_time_ns.size(); i++) begin
+      if (!group_end_phase[i])
+        continue;
+      wait (bytes_written >= response_expected);
+      #(group_time_ns[i] * 1000);
+      append(i);
+    end
+    // a response count is the smallest one where a reset can discard commands, so the
+    // device must also have read every byte sent
+    wait (bytes_written >= response_expected && receive_fifo.size() == 0);
+    host_done = 1'b1;
+  endtask
+
+  initial begin
+    string text;
+    rxf_n = 1'b1;
+    txe_n = 1'b0;
+    d_out = '0;
+    d_oe = 1'b0;
+    timed_done = 1'b0;
+    host_done = 1'b0;
+    if (!$value$plusargs("case=%s", case_dir))
+      $fatal(1, "no +case=<directory>");
+    if ($value$plusargs("usb_tco_ps=%d", clock_to_output_ps) && (clock_to_output_ps < 0 || clock_to_output_ps >= HALF_PERIOD_PS * 2))
+      $fatal(1, "+usb_tco_ps=%0d out of range", clock_to_output_ps);
+    load_stimulus();
+    if ($value$plusargs("txe_stall=%s", text)) begin
+      int comma;
+      comma = -1;
+      for (int i = 0; i < text.len(); i++)
+        if (text[i] == ",")
+          comma = i;
+      if (comma < 1 || !to_decimal(text.substr(0, comma - 1), stall_period_ns)
+          || !to_decimal(text.substr(comma + 1, text.len() - 1), stall_busy_ns) || stall_busy_ns >= stall_period_ns)
+        $fatal(1, "+txe_stall=<period_ns>,<busy_ns> expected, got '%s'", text);
+    end
+    log_fd = $fopen({case_dir, "/host.log"}, "w");
+    if (log_fd == 0)
+      $fatal(1, "%s/host.log: cannot write", case_dir);
+    fork
+      play_timed();
+      play_end();
+    join_none
+  end
+
+endmodule
