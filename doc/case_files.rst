@@ -48,13 +48,31 @@ The PHY model sends seven bytes 0x55 and the SFD 0xD5 before byte 0.
    * - ``ppm``
      - receive clock of port ``arg`` runs ``value`` ppm off 125 MHz from this time
    * - ``reset``
-     - domain ``arg`` (``rx0`` to ``rx7``, ``core``, ``tx``, ``fast``, ``usb``, ``board``) is held in reset for ``value`` ns through ``host_reset_request``, or through ``board_rst_n`` for ``board``
+     - ``arg`` is ``board``: ``board_rst_n`` is held low for ``value`` ns
    * - ``pause``
      - the PHY model of port ``arg`` honours received PAUSE frames after ``value`` ns of reaction time; -1 ignores them
-   * - ``unit_enable``
-     - ``parser_core.unit_enable`` is set to ``arg`` (hex, the ``UNIT_ENABLE`` register) for ``value`` ns and then returns to its previous value
    * - ``end``
-     - the run ends ``value`` ns after the last frame has been sent
+     - the traffic phase ends ``value`` ns after the last frame has been sent
+
+Resets of the other domains and changes of ``UNIT_ENABLE`` are register
+writes in ``host.stim``.
+
+``host.stim`` holds the host's command groups, one per line in the order in
+which they reach the USB FIFO chip model:
+
+``T <time_ns> <response_bytes> <b0> <b1> ...``
+
+``E <delay_ns> <response_bytes> <b0> <b1> ...``
+
+A ``T`` line puts its bytes (hex) into the chip's receive FIFO at
+``time_ns``. ``E`` lines form the end phase. They are played in order once
+the traffic phase is over, each when every response byte expected from the
+earlier lines has been received and ``delay_ns`` more have passed.
+``response_bytes`` is the number of bytes the device sends for the line. The run ends 2 us
+after the last response byte. A line starting with ``#`` names the group
+below it, except ``#! txe_stall <period_ns> <busy_ns>``, which makes the chip
+report a full transmit FIFO for the first ``busy_ns`` of every ``period_ns``. Commands are counted from 0 in file order, and a bad opcode ends
+its line's commands, because the bridge discards the bytes behind it.
 
 Expected outcome
 ----------------
@@ -125,3 +143,74 @@ within 4 bytes after byte 2,000, where the giant cut and the abort meet.
 ``case.txt`` repeats the case's settings that the testbench needs, one
 ``<name> <value>`` per line: ``seed``, ``ports``, ``latency_limit`` (100),
 ``check_latency`` (1 when the case is at the stated mix) and ``timeout_ns``.
+
+Host expectations
+-----------------
+
+``host.expect`` tells the host checker what each command must return. Every
+line starts with its kind. ``<cmd>`` is a command index, hex responses are
+written without spaces with ``..`` for a byte that is not compared, and
+values are decimal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``A <cmd> <hex>``
+     - the whole response
+   * - ``V <cmd> <low> <high>``
+     - a read answering OK with data in the range
+   * - ``S <cmd> <port> <counter> <low> <high>``
+     - a read of ``STAT[port][counter]``, OK, in the range and equal to the scoreboard's count
+   * - ``N <cmd> <earlier>``
+     - the same response as command ``earlier``
+   * - ``Y <cmd> <hex>``
+     - BUSY, or the response given
+   * - ``Z <first> <last>``
+     - the ``Y`` commands from ``first`` to ``last`` answer OK, then BUSY, then OK, with at least one BUSY and a final OK
+   * - ``L <first> <last> <bytes>``
+     - echoes of 0x04 behind a usb domain reset, of which up to ``bytes`` bytes may be discarded
+   * - ``J <cmd>``
+     - a bad opcode 0xFF after a usb reset, answered as a bad opcode or as the echo 84 FF
+   * - ``R <cmd> end|mid <same>``
+     - a trace read of the final capture, or one during the capture; ``same`` 1 when no arming follows it
+   * - ``X <index> <port> <id> <class> <length_min> <length_max> <flags>``
+     - the record at a ring index of an exact capture
+   * - ``K <port> <id> <class> <length_min> <length_max> <flags>``
+     - a frame whose record must be in the capture, with the expected fields
+   * - ``O <port> <id>``
+     - a frame whose record may be in the capture
+   * - ``F U|F|S``
+     - the testbench must report an access in the first cycle after a core, fast or usb reset
+   * - ``G <name> <low> <high>``
+     - bounds on a ``P`` line of ``host.log``
+
+``flags`` holds the ``TRACE_*`` bits of the record, bit 7 only for the
+trigger record.
+
+Run outputs
+-----------
+
+The testbench writes two files into the case folder, which the host checker
+reads with ``host.stim`` and ``host.expect``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File and line
+     - Meaning
+   * - ``host.log`` ``H <time_ns> <hex>``
+     - a byte the device read from the chip's receive FIFO
+   * - ``host.log`` ``D <time_ns> <hex>``
+     - a byte the device wrote into the chip's transmit FIFO
+   * - ``host.log`` ``P <name> <value>``
+     - summary at the end: ``sdram_write_efficiency`` (write beats over cycles with the record FIFO not empty), ``record_fifo_peak``, ``sdram_checks``, ``sdram_errors``, ``usb_errors``, ``mdio_errors``
+   * - ``results.log`` ``Q <port> <id> <seq> <stamp> <release_cycle> <latency> <class> <result_flags> <length> <end_flags>``
+     - a released result matched to its frame, written when its end record is released; ``end_flags`` is ``fcs_error`` x 8 + ``rx_error`` x 4 + ``giant`` x 2 + ``abort``
+   * - ``results.log`` ``C <time_ns>``
+     - a core or board reset, which cleared the counters and the trace
+   * - ``results.log`` ``M <port> <frame_ok> <fcs_error> <rx_error> <giant> <abort> <admission_drop> <runt> <pause_sent> <zero_pause_sent>``
+     - the MAC and runt events since the last core reset, at the end of the run
+   * - ``results.log`` ``U``, ``F``, ``S`` ``<time_ns>``
+     - a register request, a readback start or an accepted USB byte in the first cycle after the core, fast or usb domain left reset

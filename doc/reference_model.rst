@@ -6,8 +6,11 @@ Python 3.11) that turns a case file into stimulus and expected results for the
 top-level testbench. For every frame of a case it builds the wire bytes with
 their FCS, works out the end status that the MAC must report, runs the parse
 walk and the lane's class rules of the Parse rules manual, and decides whether
-the frame may be lost around a reset or a clock loss. The output formats are
-those of the Case files manual, with the additions listed under Decisions.
+the frame may be lost around a reset or a clock loss. It also writes the
+commands that the host sends through the USB FIFO, with the responses, trace
+records and statistics they must return, and after a run its host checker
+judges what came back. The output formats are those of the Case files manual,
+with the additions listed under Decisions.
 
 Everything is drawn from one ``random.Random`` seeded with the case's
 ``seed``, in a fixed order, so a case always gives the same files.
@@ -19,6 +22,7 @@ Running
 
    python3 -m refmodel gen tests/cases/smoke.toml build/cases/smoke
    python3 -m refmodel gen-all tests/cases build/cases
+   python3 -m refmodel check-host build/cases/smoke
    python3 scripts/run_unit_tests.py
 
 ``gen-all`` generates every ``*.toml`` of the folder into a subfolder of the
@@ -48,6 +52,13 @@ Package
      - the parse walk, the lane's class table and ``parse``, which gives the released result
    * - ``case``
      - case files, the timeline, drop windows, counters and the writers
+   * - ``host``
+     - the host program of a case (``host.stim`` and ``host.expect``), the trace capture rules and the statistics ranges
+   * - ``check``
+     - the host checker run by ``check-host``
+
+The command codec is the ``parser_host`` package at the repository root,
+which the firmware team uses as it is (see Host tool).
 
 Case files
 ----------
@@ -104,6 +115,18 @@ dealt to the case's ports in turn.
    * - ``event``
      - none
      - ``reset`` (``domain``, ``at`` as a fraction of the traffic span or ``at_ns``, ``duration_ns``), ``pause`` (``port`` or ``"all"``, ``reaction_ns``) and ``unit_enable`` (``value``, ``at`` or ``at_ns``, ``duration_ns``)
+   * - ``trace``
+     - see below
+     - ``depth`` (22), ``pretrigger`` (1024), ``match`` (a number, or ``ports``, ``classes`` and ``flags`` as lists of bit numbers), ``stop_when_full`` (false), ``arm_ns`` (2,500), ``trigger_now_ns``, ``readback`` (``"all"``, or a list of [first, count] read from the records that must be there)
+   * - ``host``
+     - none
+     - host scripts, each with ``script``, ``at`` or ``at_ns`` and its options (see Host scripts)
+   * - ``write_efficiency``
+     - none
+     - lowest ``sdram_write_efficiency`` the run may report
+   * - ``txe_stall``
+     - none
+     - [period, busy] in ns, written as the ``txe_stall`` line of ``host.stim``
    * - ``clock_stop``
      - none
      - ``port``, ``frame`` (index on that port), ``stop_at``, ``stop_ns`` for a random frame
@@ -238,13 +261,16 @@ byte time of 8 ns / (1 + ppm / 10^6), and a preamble and SFD of 8 bytes.
      - Window on frame start times
    * - reset of ``rx<p>``
      - p
-     - T0 - Tlong - Tdrain to T1 + Treset
-   * - reset of ``core`` or ``board``
+     - T0 - Tlong - Tdrain to T1 + Tusb + Treset
+   * - reset of ``core``
      - all
-     - T0 - Tlong - Tdrain to T1 + Treset (plus 20 us for ``board``)
+     - T0 - Tlong - Tdrain to T1 + Tusb + Treset
+   * - reset of ``board``
+     - all
+     - T0 - Tlong - Tdrain to T1 + Treset + 20 us
    * - reset of ``fast``
      - all, trace records only
-     - T0 - Tlong - Tdrain to T1 + Treset
+     - T0 - Tlong - Tdrain to T1 + Tusb + Treset
    * - reset of ``tx`` or ``usb``
      - none
      -
@@ -256,10 +282,13 @@ byte time of 8 ns / (1 + ppm / 10^6), and a preamble and SFD of 8 bytes.
      - up to Tdown ``drop`` 1, after Tdown ``drop`` 2
    * - ``unit_enable`` with an engine bit clear, from Toff to Ton
      - ports whose partner ignores PAUSE
-     - Toff + Tfill to Ton + Tstall
+     - Toff + Tfill to Ton + Tcore + Tstall
 
 T0 and T1 are the start and end of the reset, and Tstop the end of the last
-byte sent before the clock stops. The frame cut by the stop is not in its own
+byte sent before the clock stops. Resets other than ``board`` and every
+``unit_enable`` event are register writes of the host (see Host program),
+which take effect up to Tusb or Tcore after their time, so only the end of
+their windows moves. The frame cut by the stop is not in its own
 window. It must appear, once, with ``abort`` set.
 
 The terms are derived as follows.
@@ -284,12 +313,23 @@ The terms are derived as follows.
   return. Tclock is therefore 2,631.44 us.
 * Tdown is 2,631.44 us from time 0 by the same argument, since the first
   full window after the board reset marks a port outside the band.
+* Tusb is 1 us, the time from a command's line in ``host.stim`` to the
+  effect of a write to a register in the usb domain, with the bridge idle.
+  The chip delivers at most one byte per 16.7 ns cycle, so the 7 bytes of a
+  write take 117 ns. The flag and the strobes pass the pad registers and the
+  launch phase, about 10 cycles (167 ns) before the first byte is read, and
+  decoding, the register write and the asynchronous assertion of the domain
+  reset take a few cycles more. 1 us is more than twice the sum.
+* Tcore is Tusb plus the register bus bound of 300 core cycles (6 us), 7 us
+  for a write to a register behind the core domain such as ``UNIT_ENABLE``.
 
 Frames start 20 us after time 0, well after the PLLs lock and the resets are
-released; the clock monitor starts with every port up. The
-timeout is the end of the last frame plus ``end_ns``, plus Tclock when the
+released; the clock monitor starts with every port up. The traffic phase
+lasts until the end of the last frame plus ``end_ns``, plus Tclock when the
 case stops a clock, plus 200 us, plus twice (Ton - Toff + Tstall) for every
-engine stall, because a partner that honours PAUSE waits it out.
+engine stall, because a partner that honours PAUSE waits it out. The timeout
+adds to it the end phase of the host program, counted at 7 us per command
+and two cycles per byte.
 
 Engine stalls
 -------------
@@ -321,8 +361,9 @@ follows.
    * - total
      - 118.7 us
 
-Both cases gate the engines off from 10 us to 162 us. Traffic starts at
-20 us, so the PAUSE is due by 138.7 us and 23 us of margin is left. A
+Both cases gate the engines off from 10 us to 162 us. The write that gates
+them lands by 17 us (Tcore), before the traffic starts at 20 us, so the PAUSE
+is due by 138.7 us and 23 us of margin is left. A
 2,000-byte frame in the stalled port fills the buffer faster still. The
 engines are gated while they are idle, because a gate change in mid-read
 corrupts a walk (see the test plan, ``engine_gate_busy``).
@@ -347,6 +388,209 @@ reaction of 1,024 ns is two pause quanta of 512 bit times, the limit for
 grows by Tstall, since the backlog may still be in the pool when the last
 frame ends. Latency is not checked in these cases, because the Deep frames
 wait out the stall.
+
+Host program
+------------
+
+Every case drives the registers through the USB FIFO chip model. The model
+writes the commands into ``host.stim``, timed lines (``T``) during the
+traffic and end-phase lines (``E``) after it, and the responses and readings
+that must come back into ``host.expect`` (formats in the Case files manual).
+Commands are built and decoded by ``parser_host``, so the tests and the
+firmware share one codec.
+
+.. list-table:: Commands of every case
+   :header-rows: 1
+
+   * - When
+     - Commands
+   * - 2.5 us (``arm_ns``)
+     - ``TRACE_DEPTH``, ``TRACE_PRETRIGGER``, ``TRACE_MATCH``, then ``TRACE_CONTROL`` with arm
+   * - a ``reset`` event of ``rx<p>``, ``core``, ``tx`` or ``fast``
+     - ``DOMAIN_RESET`` with the domain's bit set at T0, and cleared at T1; the bits of other held domains are kept
+   * - a ``reset`` event of ``usb``
+     - ``DOMAIN_RESET`` with bit 11 set at T0
+   * - a ``unit_enable`` event
+     - ``UNIT_ENABLE`` with the value at T0, the previous value at T1
+   * - 2 us after a core reset (3 us after a board reset)
+     - the trace set up and armed again, since the reset clears it
+   * - Tusb + 2 us after a fast reset
+     - ``TRACE_DROPS`` read, then the trace armed again
+   * - end phase
+     - ``TRACE_STATUS``, ``TRACE_WRITE_INDEX``, ``TRACE_TRIGGER_INDEX``, ``TRACE_DROPS``, ``ECC_FIXED_COUNT``, ``ECC_FATAL_COUNT``, the 8 x 22 statistics counters, then the trace records from index 0
+
+The setup at 2.5 us follows the release of the board reset (1 us) and of the
+core reset (about 1.3 us). Every later arming writes ``TRACE_CONTROL`` 0
+first, because ``TRACE_DEPTH`` may change only while the trace is not armed.
+
+Bit 11 resets the usb domain for 16 of its cycles and clears itself, so the
+``duration_ns`` of a ``usb`` event cannot be honoured. The reset lasts
+267 ns.
+
+A fast domain reset loses the records that wait in the record FIFO, though
+they took ring indices, and stops the SDRAM refresh, so the stored trace is
+lost. The model therefore reads ``TRACE_DROPS`` after the reset and starts a
+new capture. The drop count must lie between the records certain to be cut
+(a frame whose release window, from its end to its end plus Tdrain, lies
+inside T0 + Tusb to T1) and those that could be (a release window that meets
+T0 to T1 + Tusb + Treset).
+
+Commands of one line reach the chip's receive FIFO together and are answered
+in order. A timed write (an event, a re-arm, an ``ECC_INJECT``) is refused
+with an error when an earlier line may still hold the bridge at its time,
+counting 1 us per command and two 16.7 ns cycles per byte. That figure is a
+working assumption, since the register bus allows 300 cycles per answer. A
+slower bridge makes a check fail and never lets a wrong design pass.
+
+The SDRAM is initialized for 100 us after the board reset and after every
+fast reset, and records wait in the 512-entry record FIFO meanwhile. The
+model stops with an error when more than 448 records of the capture can be
+released before it is ready (110 us after the start or after the fast reset
+ends), and such a case must start its traffic later.
+
+Trace capture
+~~~~~~~~~~~~~
+
+The last arming of a case opens the capture that the end phase reads back.
+A frame whose trace record can leave the rejoin only after the arming has
+taken effect (Tcore after its line) and that may not be dropped must be in
+it, a frame released before the arming never is, and any other frame may be.
+A frame's record leaves between its end and its end plus Tdrain, or, when a
+Deep frame ahead of it on its port waits for gated engines, between Ton and
+Ton + Tcore + Tstall.
+
+When the capture can neither fire the trigger nor fill the ring, the records
+form a set. Every record read back must then be a frame of the capture with
+the fields of its released result, each at most once and in release order on
+its port, and when every index below ``TRACE_WRITE_INDEX`` was read, every
+frame that must be in the capture must be found. The write index must lie
+between the number of frames that must be in the capture and the number that
+may be.
+
+When the capture can fire the trigger, wrap or stop, the model applies the
+capture rules of the Interface manual to the records in release order and
+writes the exact ring contents and the four trace registers. Release order
+is known only for the records of one port, so such a case must have its
+traffic on one port, every record certain, and its ``trigger_now_ns`` write
+in a pause of the traffic.
+
+Statistics
+~~~~~~~~~~
+
+The model gives each counter a range, counting the frames since the last core
+or board reset. A frame in the window of that reset may or may not count, and
+frames before it never do. The MAC counters follow ``counters.txt``. The
+class, result and byte counters count every sequenced frame with ``drop`` 0,
+and every other sequenced frame adds to their maxima. Counter 20 is 0 and
+counter 21 at most 100 in a case with ``check_latency``. The checker further
+requires every counter to equal the scoreboard's count: counters 0 to 8 the
+``M`` line of the port, and counters 9 to 21 the ``Q`` lines after the last
+``C`` line.
+
+Host scripts
+~~~~~~~~~~~~
+
+A case adds host commands with ``[[host]]`` entries, each naming a script.
+
+.. list-table:: Host scripts
+   :header-rows: 1
+
+   * - Script
+     - Commands and expected responses
+   * - ``registers``
+     - at ``at_ns``, every register read at its reset value; in the end phase, after the trace and the counters, two patterns and the reset value written to every writable register that has no effect on an idle core and read back, ``TRACE_DEPTH`` written below 4, above 22 and between, ``DOMAIN_RESET`` with receive domains and the transmit domain held and ``PORT_STATUS`` showing them, reads and writes of 14 undefined addresses, writes to every read-only register (``BAD_ADDRESS``, value unchanged), a write that clears a statistics counter, trace reads of 0 and 4,097 records (``BAD_ADDRESS``), six echoes and six bad opcodes, each bad opcode on its own line, the last one followed by bytes that the bridge must discard
+   * - ``reset_stream``
+     - ``domain`` ``core``, ``fast`` or ``usb`` reset with commands queued behind it, so that requests keep arriving when the domain leaves reset: for ``core`` 16 reads of ``PAUSE_QUANTA``, the write that clears the bit and 16 more, for ``fast`` the same with trace reads of one record, for ``usb`` 32 echoes of 0x04 behind the write of bit 11
+   * - ``mdio``
+     - write frames on both masters, ``MDIO_LEFT`` and ``MDIO_RIGHT`` busy 3 us later, a write while busy ignored, then read frames that return the written data, a PHY register at its reset value and an address without a PHY
+   * - ``ecc``
+     - ``ECC_INJECT`` armed for ``port`` (``double`` for two flipped bits) while the port is idle, read back after the next Deep frame has started, with the arm bit cleared
+   * - ``readback``
+     - a trace read of ``count`` records from ``first`` during the capture, or with ``busy`` while the fast domain is held in reset
+
+For the core and fast streams every read must answer OK, then BUSY, then OK,
+with at least one BUSY and a final OK, and the OK data must be right. The
+testbench plays the end phase and ends the run by counting response bytes,
+and a trace read answers 2 bytes when BUSY and 10 when OK, so the fast
+stream's line declares BUSY for every read before the write that ends the
+reset and OK for every read after it. That is how a bridge answers that sees
+the reset before it decodes the next command, 7 bytes or 117 ns later. Any
+other split makes the run end early or wait for its timeout, and the case
+fails.
+
+The line of the usb stream declares every echo answered, as a bridge that
+reads nothing after the write of bit 11 answers. A reset that discards
+echoes in flight would leave the run waiting for bytes. The checker still
+reads the answers as 84 04 pairs up to the stream's length, allowing 16 lost
+bytes and one lone 0x84, and a bad opcode (0xFF) sent after the stream
+brings the bridge back to a command boundary. It is answered either as a bad
+opcode or, when one 0x04 was left over, as the echo 84 FF. The first-cycle
+lines ``U``, ``F`` and ``S`` of the testbench must appear.
+
+An ECC error lands in the first word of the port's next Deep window, which
+the engine reads first because its walk starts at byte 0. The model keeps the
+frame's result and adds ``FLAG_ECC_FIXED`` for a single-bit error. For a
+double-bit error the result is class Error with ``FLAG_ECC_FATAL`` alone,
+``header_last`` 7 (or the length minus 1 when shorter) and no layer. The
+trace record gets flag bit 6 in both cases, and ``ECC_FIXED_COUNT`` and
+``ECC_FATAL_COUNT`` count one per injection.
+
+The MDIO PHY model answers at the address equal to its port number on its
+side's bus, ports 0 to 3 on the left master and 4 to 7 on the right. Register
+``r`` of the PHY at address ``a`` resets to 0x8000 + 256 a + r, every register
+can be written and read back, and an address without a PHY reads 0xFFFF
+(``host.phy_register``).
+
+Host checker
+------------
+
+``python3 -m refmodel check-host <case folder>`` reads ``host.stim``,
+``host.expect``, ``host.log`` and ``results.log`` of a run and prints
+``PASS host <case>: ...``, or the first 20 mismatches and ``FAIL host
+<case>: N mismatches``, with a non-zero exit status. A missing or
+unparsable file, a line of an unknown kind and a response that is missing or
+cut are failures. It checks, in order:
+
+* the bytes the device read (``H``) are exactly the bytes of ``host.stim``;
+* the bytes it sent (``D``) split into one response per command, with the
+  response byte of each opcode, and nothing after the last;
+* every response against its ``host.expect`` line, and a command without a
+  line must answer OK (an echo its own byte);
+* every statistics counter against its range and the scoreboard's count;
+* the trace records read back, as under Trace capture, each against its
+  ``Q`` line (class, length, latency up to 127, the six flags, and the
+  trigger bit only at ``TRACE_TRIGGER_INDEX``) and against the model's class,
+  length range and flags;
+* records read during the capture against their ``Q`` lines, and against
+  the same indices read at the end when no arming came between;
+* the required ``U``, ``F`` and ``S`` lines and the bounds on the ``P``
+  lines (no SDRAM, USB or MDIO model error, at least one SDRAM timing check).
+
+It ends by printing the ``P`` lines of the run, among them the SDRAM write
+efficiency and the record FIFO peak.
+
+Host tool
+---------
+
+``python3 -m parser_host`` talks to the board through the USB FIFO device
+file, opened with ``os.open``. It holds the register map of the Interface
+manual in one table (``protocol.REGISTERS``), encodes every command and
+decodes every response, including trace records.
+
+.. code-block:: sh
+
+   python3 -m parser_host registers
+   python3 -m parser_host --device /dev/usbfifo0 read TRACE_STATUS
+   python3 -m parser_host --device /dev/usbfifo0 write SCRATCH 0x1234
+   python3 -m parser_host --device /dev/usbfifo0 read 'STAT[3][bytes]'
+   python3 -m parser_host --device /dev/usbfifo0 arm --ports 0,3 --classes IPv4 --flags fcs --pretrigger 64
+   python3 -m parser_host --device /dev/usbfifo0 dump 0 32
+   python3 -m parser_host --device /dev/usbfifo0 stats 3
+
+``arm`` disarms the trace, writes the depth and pre-trigger count when given
+and the match, and arms it. ``dump`` prints each record's index, its 64 bits
+in hex and its fields. A status other than OK or a silent device (2 s,
+``--timeout``) ends the command with an error.
 
 Decisions
 ---------
@@ -384,15 +628,42 @@ are reported for a decision.
 10. ``case.txt`` gives ``ports`` as a comma-separated list (``0,3``) and adds
     ``start_ns``, the time at which the PHY models begin their first gap.
     ``events.stim`` has a ``ppm`` and a ``pause`` line for every port at time
-    0 (-1 ignores PAUSE) and ends with ``<time> end all <end_ns>``, whose time
-    is the model's end of the last frame.
+    0 (-1 ignores PAUSE), ``board`` resets, and ends with
+    ``<time> end all <end_ns>``, whose time is the model's end of the last
+    frame.
 11. Resets of ``tx`` and ``usb`` open no drop window, since neither domain
     carries frames, and a ``fast`` reset only lets trace records go.
-12. An access in the first cycle after a reset ends cannot be expressed in a
-    case file. It is left to the testbench.
+12. An access in the first cycle after a reset ends is brought about by
+    queuing commands across the reset (``reset_stream``). The testbench
+    reports when one met that cycle.
 13. ``r2_giant_stalled`` and ``r14_pause_headroom`` stall the lanes by gating
     the four engines off (see Engine stalls), because a flood of the smallest
     Deep frames on every port does not stall them.
+14. The response to a bad opcode is taken to be two bytes, the status 0x03
+    after a byte that the checker does not compare. ``parser_host`` and the
+    test device send the opcode with bit 7 set.
+15. A write to a statistics counter answers OK, since the counters are
+    read-only but cleared by a write. A write to ``MDIO_LEFT`` or
+    ``MDIO_RIGHT`` while the master is busy answers OK and has no effect.
+16. Bit 1 of ``TRACE_CONTROL`` is written with bit 0, which starts a new
+    capture whose first record fires the trigger. A write without bit 0
+    stops the capture, so a running capture cannot be triggered by hand.
+    A stop by the host leaves ``stopped`` clear, as the status bits keep
+    their values.
+17. With stop when full, the write index advances from 2^TRACE_DEPTH - 1 to
+    0 when the capture stops, and wrapped stays clear.
+18. The flag mask of ``TRACE_MATCH`` is compared with the record's flag bits
+    0 to 6.
+19. Registers read back only their bits named in the Interface manual, taken
+    as 11 bits for ``DOMAIN_RESET``, 13 bits for ``PAUSE_HIGH`` and
+    ``PAUSE_LOW`` (the 8 KiB buffer) and 22 bits for ``TRACE_PRETRIGGER``,
+    and patterns are written inside them.
+20. ``ECC_FIXED_COUNT`` and ``ECC_FATAL_COUNT`` count one per injected word,
+    which the engine reads once.
+21. ``TRACE_DEPTH`` clamps at write, and ``TRACE_CONTROL`` reads back its
+    bits as written.
+22. The checker compares every counter with the scoreboard's ``M`` and ``Q``
+    lines, in every case, not only after a core reset.
 
 Unit tests
 ----------
@@ -401,10 +672,28 @@ Unit tests
 CRC-32 check value and residue, the end status rules, every walk step, every
 row of the lane's class table in rule order, truncation and abort at the
 256-byte window, the IHL rule at every nesting level, the runt rule, the case
-writers, timelines and drop windows, and every named case. ``test_mutation``
-breaks the model on purpose (the IHL limit, the TPID list, the runt limit, the
-Deep next-header list, the CRC polynomial, the window size) with
-``unittest.mock`` and checks that the matching suite fails each time.
+writers, timelines and drop windows, and every named case.
+
+The host suites cover the command codec, the register table, trace record
+fields and the stream decoder (``test_host_protocol``, with the command line
+against a socket pair and a pseudo-terminal), the host program of each kind
+of event, the capture rules and the statistics ranges (``test_host_plan``),
+and the checker (``test_check``). ``fake_device`` answers ``host.stim`` as
+the Interface manual describes the registers, the trace and the counters,
+without timing, and writes ``host.log`` and ``results.log``. Every CI case
+passes the checker with it, and 23 logs broken by hand (a counter, a record
+field, order, a missing record or response, extra bytes, a late BUSY, a
+missing first-cycle line, a bad ``P`` line, unparsable lines, missing files)
+must each fail with the named message. ``test_run_cases`` runs
+``tb/run_cases.py`` with the fake device in place of the simulator and shows
+that a host mismatch or missing logs fail the case and that the two host bad
+inputs are caught.
+
+``test_mutation`` breaks the model on purpose (the IHL limit, the TPID list,
+the runt limit, the Deep next-header list, the CRC polynomial, the window
+size, the trace flags used by the trigger) and the checker (the record flags
+it expects) with ``unittest.mock`` and checks that the matching suite fails
+each time.
 ``scripts/run_unit_tests.py`` discovers every folder under ``tests/`` that
 holds ``test_*.py`` files, runs each as its own suite and ends with the line
 ``N passed, N failed``. A skipped test counts as failed, and the exit status

@@ -39,12 +39,30 @@ Checks on every case
      - every frame on the transmit pins is a well-formed PAUSE frame, and their number equals the ``pause_sent`` and ``zero_pause_sent`` counts when the transmit domain was not reset
    * - completion
      - the run ends before ``timeout_ns`` and every case file parses
+   * - host responses
+     - every byte of ``host.stim`` is read by the device, and every command gets exactly one response, in order, equal to ``host.expect``
+   * - statistics
+     - each of the 8 x 22 counters read at the end lies in the model's range and equals the scoreboard's count since the last core reset
+   * - trace records
+     - every record read back belongs to a frame of the capture, at most once, in release order on its port, with the class, length, latency, flags and trigger bit of its released result, and every frame that must be in the capture is found
+   * - trace registers
+     - ``TRACE_STATUS``, ``TRACE_TRIGGER_INDEX`` and ``TRACE_DROPS`` exact, ``TRACE_WRITE_INDEX`` in its range, no ECC count without an injection
+   * - models
+     - no SDRAM, USB FIFO or MDIO model error, and at least one SDRAM timing check
 
 The testbench's own checks, in one line: field match, one result and one end
 record per sequenced frame, per-port order, end record after result,
 consecutive sequence and frame numbers, stamp within -4 to +6 ticks, whole
 drops only where allowed, nothing for ``drop`` 2, ``header_cycle`` at the lane
 input, latency limit, counter ranges, PAUSE frame format and count, timeout.
+The last five rows are the host checker's (``python3 -m refmodel
+check-host``), which ``tb/run_cases.py`` runs after every simulation. A case
+passes only when the simulator and the checker both pass.
+
+Every case sets up and arms the trace before its traffic, through the USB
+FIFO pins, and reads the trace registers, the counters and the records at
+the end. Domain resets and engine gating are register writes of the host, so
+the core's reset and gate inputs are never forced.
 
 Cases
 -----
@@ -154,12 +172,52 @@ Cases with ``ci = false`` run only with ``--all``. All the others run in CI.
    * - ``engine_gate_busy``
      - the engines gated off for 20 us and on again while they read deep windows, four ports at line rate
      - no frame lost or changed by a gate change in mid-read
+   * - ``registers``
+     - every register read at reset before traffic, and in the end phase patterns in every writable register, ``TRACE_DEPTH`` out of range, receive and transmit domains held, undefined addresses, writes to read-only registers, a counter cleared, bad trace read counts, echoes and bad opcodes
+     - reset values, read-back of the implemented bits, clamped depth, ``PORT_STATUS`` of held ports, ``BAD_ADDRESS`` with the value kept, ``BAD_OPCODE`` and the bytes behind it discarded
+   * - ``reset_first_access``
+     - core, usb and fast domain resets through ``DOMAIN_RESET``, each with commands queued behind it before traffic
+     - a request in the first cycle after each reset (``U``, ``S``, ``F`` lines), OK then BUSY then OK, the bridge back in step after the usb reset
+   * - ``trace_trigger_match``
+     - port 0 with IPv4 frames, L2 frames with a bad FCS and one IPv4 frame with a bad FCS, ring of 16, pre-trigger 5
+     - the trigger on the first record matching port, class and flag, 5 records kept before it, 10 after, stopped and wrapped
+   * - ``trace_stop_when_full``
+     - 24 frames into a ring of 16 with stop when full
+     - 16 records, stopped, never wrapped
+   * - ``trace_wrap``
+     - 80 frames of mixed classes into a ring of 32
+     - the last 32 records in order, wrapped, still armed
+   * - ``trace_trigger_now``
+     - a write of arm with trigger now in a 50 us pause of port 0, ring of 64, pre-trigger 4
+     - a new capture, the first record fires, 59 follow, then stopped
+   * - ``trace_fast_drops``
+     - the fast domain held for 20 us under minimum frames on four ports, a trace read inside the reset
+     - ``TRACE_DROPS`` in its range with at least 56, BUSY to the trace read, a clean capture after re-arming
+   * - ``ecc_inject``
+     - ``ECC_INJECT`` armed on idle ports before a Deep frame: single-bit on ports 0 and 2, double-bit on port 1
+     - single: ``FLAG_ECC_FIXED``, every other field unchanged; double: class Error with ``FLAG_ECC_FATAL``; trace flag 6, both counters, order and latency kept
+   * - ``mdio``
+     - write and read frames on both MDIO masters, a write while busy, a read of an address with no PHY
+     - busy bit while a frame runs, the ignored write, written data read back, reset contents, 0xFFFF from no PHY
+   * - ``trace_readback_live``
+     - 256 records read back at 150 us while four ports keep the capture writing
+     - the records read during the capture equal their released results and the same indices read at the end
+   * - ``trace_line_rate``
+     - 100,000 minimum frames on all eight ports at line rate (``ci = false``)
+     - ``TRACE_DROPS`` 0, ``TRACE_WRITE_INDEX`` equal to the frame count, three samples of 1,024 records, SDRAM write efficiency 70% or more
 
 The scoreboard is shown to fail on a bad input by ``scoreboard_bad_class``, a
 copy of ``smoke`` with the class of one frame changed, and by
 ``scoreboard_bad_length``, a copy of ``r1_end_records`` whose aborted frame's
 length range is raised by 4 bytes. Each runs with its source case and passes
 only when the mismatch is reported and the simulator exits with a failure.
+
+The host checker is shown to fail by two copies of ``smoke`` made after its
+run, without a new simulation. ``host_bad_counter`` raises the first exact
+counter range by one, and ``host_bad_record`` changes the class of the first
+frame that must be in the trace. Each passes only when the checker fails and
+names the changed counter or frame. The unit tests break the logs in 23 more
+ways (see the Reference model manual).
 
 ``r2_giant_stalled`` and ``r14_pause_headroom`` gate the engines off before
 traffic starts, while they are idle. ``engine_gate_busy`` gates them off in
@@ -169,6 +227,47 @@ window with a wrong word (port 0 frame 48 ended at ``header_last`` 41
 instead of 111 with no tunnel). Each engine's clock now stays on until the
 engine is idle, and the case passes. Its latency is not checked, because the
 engines are off for 20 us.
+
+Trace and host cases
+--------------------
+
+The trace cases run on one port, because the order of records between ports
+is free and only one port's release order is known. The reference model
+applies the capture rules of the Interface manual to that order and gives the
+exact ring, indices and status. ``trace_trigger_match`` stores 18 records
+before the trigger, so the ring has wrapped once and keeps records 13 to 17
+before the trigger at index 2. The case's match names port 0, class IPv4 and
+the FCS flag, and the frames before the trigger each miss one of the three.
+``trace_trigger_now`` writes in a pause of the port's traffic, so the record
+that fires is known.
+
+``trace_fast_drops`` holds the fast domain for 20 us, longer than Tdrain
+(10 us) plus Tusb, so that some records certainly arrive while the domain is
+in reset. After the reset the traffic stops for 30 us and the trace is armed
+again, so the records lost in the record FIFO and the SDRAM are not read
+back.
+
+``reset_first_access`` keeps 16 commands queued before and after the write
+that ends each reset, so requests reach the domain continuously. Whether one
+lands in the very first cycle depends on the bridge, and the testbench reports
+it; the checker requires the report. The case runs its streams before
+traffic, at 10 us, 80 us and 150 us, and its traffic starts at 400 us, after
+the SDRAM has initialized again.
+
+``trace_line_rate`` simulates 10 ms and takes about 310 s at 32 us/s, more
+than the default wall-clock limit of ``tb/run_cases.py``, so it is run with
+``--timeout 900`` as ``make release`` does. Its traffic starts at 150 us,
+after the SDRAM has initialized, so the write efficiency counts only the
+record rate.
+
+``registers`` and ``trace_readback_live`` run with the chip's transmit FIFO
+reported full for 600 ns of every 2 us, so the bridge must hold and retry
+the bytes it could not write.
+
+``ecc_inject`` arms ``ECC_INJECT`` at least 2 us after the port's previous
+frame and 7 us before the next, so the error lands in the first word of that
+frame's window. ``ECC_INJECT`` holds one injection at a time, so the three
+are 30 us apart.
 
 Order model cases
 -----------------
@@ -251,9 +350,6 @@ fails until it can run.
    * - USB interface budget
      - R12
      - the routed delays of the USB pins and of ``usb_clkout`` to PLL C inside the budget of the clock and reset plan
-   * - Trace drops in a reset window
-     - R5
-     - trace records matched to stimulus by port and start stamp, with drops inside a ``fast`` reset window equal to ``TRACE_DROPS``
 
 Four-state run
 --------------

@@ -4,6 +4,7 @@ import os
 import sys
 
 from .case import CaseError, generate, summary
+from .check import check
 
 
 def main(argv=None):
@@ -15,7 +16,14 @@ def main(argv=None):
     every = commands.add_parser("gen-all", help="generate every case of a folder")
     every.add_argument("cases")
     every.add_argument("folder")
+    host = commands.add_parser("check-host", help="check a simulated case's host responses, counters and trace")
+    host.add_argument("folder")
     arguments = parser.parse_args(argv)
+
+    if arguments.command == "check-host":
+        good, verdict = check(arguments.folder)
+        print(verdict)
+        return 0 if good else 1
 
     if arguments.command == "gen":
         jobs = [(arguments.case, arguments.folder)]

@@ -4,10 +4,11 @@ import random
 import tomllib
 from dataclasses import dataclass, field
 
-from . import frames, kinds, mac, walk
+from . import frames, host, kinds, mac, walk
 from .codes import (
-    CLASS_DEEP, COUNTERS, FLAG_ABORT, FLAG_PTP_EVENT, FLAG_TRUNCATED, HOLD_BYTES, MAX_FRAME,
-    TRACE_ABORT, TRACE_FCS_ERROR, TRACE_GIANT, TRACE_PTP_EVENT, TRACE_RX_ERROR, TRACE_TRUNCATED,
+    CLASS_DEEP, COUNTERS, FLAG_ABORT, FLAG_ECC_FATAL, FLAG_ECC_FIXED, FLAG_PTP_EVENT, FLAG_TRUNCATED, HOLD_BYTES,
+    MAX_FRAME, TRACE_ABORT, TRACE_ECC_ERROR, TRACE_FCS_ERROR, TRACE_GIANT, TRACE_PTP_EVENT, TRACE_RX_ERROR,
+    TRACE_TRUNCATED,
 )
 
 PORTS = 8
@@ -35,7 +36,7 @@ DOMAINS = tuple("rx%d" % port for port in range(PORTS)) + ("core", "tx", "fast",
 
 SETTINGS = {"seed", "ci", "ports", "frames", "check_latency", "start_ns", "end_ns", "gap", "size",
             "small_share", "ppm", "align", "mix", "errors", "frame", "sweep", "event", "clock_stop",
-            "pause_expected", "timeout_ns", "deep_share"}
+            "pause_expected", "timeout_ns", "deep_share", "trace", "host", "write_efficiency", "txe_stall"}
 FRAME_SETTINGS = {"port", "kind", "size", "gap", "bad_fcs", "er_at", "stop_at", "stop_ns", "runt", "repeat", "position", "first_gap"}
 
 
@@ -74,7 +75,10 @@ class Case:
     pause: list = field(default_factory=list)
     last_end_ns: float = 0.0
     timeout_ns: int = 0
+    traffic_timeout_ns: int = 0
     stalls: list = field(default_factory=list)
+    host_events: list = field(default_factory=list)
+    program: object = None
 
     def port_frames(self, port):
         return [frame for frame in self.frames if frame.port == port]
@@ -264,6 +268,13 @@ def build(name, settings):
     _timeline(case)
     _expect(case)
     _windows(case)
+    try:
+        case.program, busy_until = host.plan(case)
+    except host.HostError as error:
+        raise CaseError("%s: %s" % (name, error))
+    # the end phase follows the traffic, every timed command and the SDRAM initialization
+    traffic = max(case.traffic_timeout_ns, busy_until + 200_000, host.SDRAM_READY_NS + 200_000)
+    case.timeout_ns = int(settings.get("timeout_ns", traffic + case.program.end_bound_ns()))
     return case
 
 
@@ -344,8 +355,13 @@ def _windows(case):
             if domain not in DOMAINS:
                 raise CaseError("%s: unknown domain %r" % (case.name, domain))
             begin = _event_time(case, event)
-            end = begin + event["duration_ns"]
-            case.events.append((begin, "reset", domain, event["duration_ns"]))
+            if domain == "board":
+                end = begin + event["duration_ns"]
+                case.events.append((begin, "reset", domain, event["duration_ns"]))
+            else:
+                # the host's write takes effect up to HOST_USB_NS after its time
+                end = begin + event["duration_ns"] + host.HOST_USB_NS
+                case.host_events.append((begin, "reset", domain, event["duration_ns"]))
             early = begin - longest - DRAIN_NS
             if domain.startswith("rx"):
                 windows.append(([int(domain[2:])], early, end + RESET_RECOVERY_NS, "frame", None))
@@ -359,9 +375,10 @@ def _windows(case):
             if not 0 <= value <= UNIT_BITS or value | ENGINE_BITS != UNIT_BITS:
                 raise CaseError("%s: unit_enable 0x%x gates more than the deep engines" % (case.name, value))
             begin = _event_time(case, event)
-            case.events.append((begin, "unit_enable", "%04x" % value, event["duration_ns"]))
+            case.host_events.append((begin, "unit_enable", "%04x" % value, event["duration_ns"]))
             if value & ENGINE_BITS != ENGINE_BITS:
-                case.stalls.append((begin, begin + event["duration_ns"]))
+                # the write that opens the gates again takes effect up to HOST_CORE_NS late
+                case.stalls.append((begin, begin + event["duration_ns"] + host.HOST_CORE_NS))
         elif event["kind"] != "pause":
             raise CaseError("%s: unknown event kind %r" % (case.name, event["kind"]))
 
@@ -424,8 +441,7 @@ def _windows(case):
 
     # a partner that honours PAUSE waits out the stall and the drain
     held = sum(end - begin + STALL_DRAIN_NS for begin, end in case.stalls)
-    default = case.last_end_ns + settings.get("end_ns", END_NS) + settle + 200_000 + 2 * held
-    case.timeout_ns = int(settings.get("timeout_ns", default))
+    case.traffic_timeout_ns = int(case.last_end_ns + settings.get("end_ns", END_NS) + settle + 200_000 + 2 * held)
 
 
 def counters(case):
@@ -468,6 +484,7 @@ def trace_record(frame):
     flags |= TRACE_ABORT if status.abort else 0
     flags |= TRACE_PTP_EVENT if result.flags & FLAG_PTP_EVENT else 0
     flags |= TRACE_TRUNCATED if result.flags & FLAG_TRUNCATED else 0
+    flags |= TRACE_ECC_ERROR if result.flags & (FLAG_ECC_FIXED | FLAG_ECC_FATAL) else 0
     low = frame.port << 29 | result.cls << 26 | (status.length & 0x7FF) << 15 | flags
     return "SSSSSSSS%08x" % low
 
@@ -525,6 +542,8 @@ def write(case, folder):
         handle.write("check_latency %d\n" % case.settings.get("check_latency", 0))
         handle.write("timeout_ns %d\n" % case.timeout_ns)
         handle.write("start_ns %d\n" % case.settings.get("start_ns", START_NS))
+
+    case.program.write(folder, case.settings.get("txe_stall"))
 
 
 def generate(path, folder):

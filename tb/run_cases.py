@@ -17,7 +17,17 @@ SIMULATOR = os.path.join(OBJ, "Vtb_top")
 LOGS = os.path.join("build", "tb", "logs")
 CASES_OUT = os.path.join("build", "cases")
 RESULT = re.compile(r"^(PASS|FAIL) (\S+): (.*)$")
+HOST_RESULT = re.compile(r"^(PASS|FAIL) host (\S+): (.*)$")
 SIM_NS = re.compile(r"sim_ns (\d+)")
+CHECK_LIMIT = 300
+
+
+def use_build_folder(folder):
+    global OBJ, SIMULATOR, LOGS, CASES_OUT
+    OBJ = os.path.join(folder, "obj")
+    SIMULATOR = os.path.join(OBJ, "Vtb_top")
+    LOGS = os.path.join(folder, "logs")
+    CASES_OUT = os.path.join(folder, "cases")
 
 
 def simulator_inputs():
@@ -61,15 +71,21 @@ def build():
     return True
 
 
-def generate():
-    completed = subprocess.run([sys.executable, "-m", "refmodel", "gen-all", "tests/cases", CASES_OUT],
-                               stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    if completed.returncode != 0:
-        print("generate: reference model failed")
-        for line in completed.stdout.splitlines()[-15:]:
-            print(f"  | {line}")
-        return False
-    return True
+def generate(names):
+    def one(name):
+        return name, subprocess.run([sys.executable, "-m", "refmodel", "gen", f"tests/cases/{name}.toml",
+                                     os.path.join(CASES_OUT, name)],
+                                    stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+
+    good = True
+    with concurrent.futures.ThreadPoolExecutor(max_workers=os.cpu_count() or 4) as pool:
+        for name, completed in pool.map(one, names):
+            if completed.returncode != 0:
+                good = False
+                print(f"generate: reference model failed on {name}")
+                for line in completed.stdout.splitlines()[-15:]:
+                    print(f"  | {line}")
+    return good
 
 
 def case_in_ci(path):
@@ -125,6 +141,34 @@ BAD_INPUTS = [
 ]
 
 
+def raise_counter(lines):
+    # an exact statistics range moved up by one, so the counter read back lies below it
+    for index, line in enumerate(lines):
+        fields = line.split()
+        if fields[0] == "S" and fields[4] == fields[5]:
+            fields[4:6] = [str(int(fields[4]) + 1)] * 2
+            lines[index] = " ".join(fields)
+            return f"command {fields[1]} (read STAT[{fields[2]}]["
+    return None
+
+
+def change_record_class(lines):
+    for index, line in enumerate(lines):
+        fields = line.split()
+        if fields[0] == "K":
+            fields[3] = str((int(fields[3]) + 1) % 7)
+            lines[index] = " ".join(fields)
+            return f"record of port {fields[1]} frame {fields[2]} has class"
+    return None
+
+
+# copies of a simulated case whose host.expect has one value broken, checked without a new simulation
+HOST_BAD_INPUTS = [
+    ("smoke", "host_bad_counter", raise_counter),
+    ("smoke", "host_bad_record", change_record_class),
+]
+
+
 def make_bad_input(source_name, target_name, change):
     source = os.path.join(CASES_OUT, source_name)
     target = os.path.join(CASES_OUT, target_name)
@@ -140,9 +184,55 @@ def make_bad_input(source_name, target_name, change):
     return True
 
 
+def check_host(name, folder=None):
+    folder = folder or os.path.join(CASES_OUT, name)
+    log = os.path.join(LOGS, name + ".host.log")
+    try:
+        completed = subprocess.run([sys.executable, "-m", "refmodel", "check-host", folder], stdout=subprocess.PIPE,
+                                   stderr=subprocess.STDOUT, text=True, timeout=CHECK_LIMIT)
+        text, code = completed.stdout, completed.returncode
+    except subprocess.TimeoutExpired:
+        text, code = "", None
+    with open(log, "w") as handle:
+        handle.write(text)
+    found = [HOST_RESULT.match(line) for line in text.splitlines()]
+    found = [match for match in found if match]
+    if code is None or len(found) != 1:
+        return False, f"host checker gave no verdict, exit code {code} (log {log})", text
+    verdict, _, detail = found[0].groups()
+    good = verdict == "PASS" and code == 0
+    return good, f"host {detail}" if good else f"host {detail}, first: {first_mismatch(text)} (log {log})", text
+
+
+def first_mismatch(text):
+    lines = [line.strip() for line in text.splitlines() if line.startswith("  ")]
+    return lines[0] if lines else "none printed"
+
+
+def run_host_bad_input(source, target, change):
+    folder = os.path.join(CASES_OUT, target)
+    shutil.rmtree(folder, ignore_errors=True)
+    shutil.copytree(os.path.join(CASES_OUT, source), folder)
+    path = os.path.join(folder, "host.expect")
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    message = change(lines)
+    if message is None:
+        return False, f"FAIL {target}: no line of {source} to change"
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    good, _, text = check_host(target, folder)
+    caught = not good and message in text
+    return caught, f"{'PASS' if caught else 'FAIL'} {target}: host checker {'caught' if caught else 'missed'} '{message}'"
+
+
 def run_case(name, limit, expect_failure=None):
     log = os.path.join(LOGS, name + ".log")
     command = [SIMULATOR, f"+case={os.path.join(CASES_OUT, name)}"]
+    # logs of an earlier run must never reach the host checker
+    for stale in ("host.log", "results.log"):
+        if os.path.exists(os.path.join(CASES_OUT, name, stale)):
+            os.remove(os.path.join(CASES_OUT, name, stale))
     started = time.time()
     with open(log, "w") as handle:
         try:
@@ -170,6 +260,9 @@ def run_case(name, limit, expect_failure=None):
     good = verdict == "PASS" and code == 0
     if verdict == "PASS" and code != 0:
         detail += f", but exit code {code}"
+    host_good, host_detail, _ = check_host(name)
+    good = good and host_good
+    detail += f"; {host_detail}"
     return good, f"{'PASS' if good else 'FAIL'} {name}: {detail} ({elapsed:.0f} s{speed})"
 
 
@@ -180,15 +273,16 @@ def main():
     parser.add_argument("-j", "--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=300, help="wall-clock seconds per case")
     parser.add_argument("--no-generate", action="store_true")
+    parser.add_argument("--build", help="folder for the simulator, the cases and the logs, instead of build/tb "
+                                        "and build/cases")
     options = parser.parse_args()
     os.chdir(ROOT)
+    if options.build:
+        use_build_folder(options.build)
     os.makedirs(LOGS, exist_ok=True)
 
-    if not build() or not (options.no_generate or generate()):
-        print("0 passed, 1 failed")
-        return 1
     names = select(options.cases, options.all)
-    if names is None:
+    if names is None or not build() or not (options.no_generate or generate(names)):
         print("0 passed, 1 failed")
         return 1
     passed = failed = 0
@@ -207,6 +301,12 @@ def main():
         futures = [pool.submit(run_case, name, options.timeout, bad) for name, bad in jobs]
         for future in concurrent.futures.as_completed(futures):
             good, line = future.result()
+            print(line, flush=True)
+            passed += good
+            failed += not good
+    for source, target, change in HOST_BAD_INPUTS:
+        if source in names:
+            good, line = run_host_bad_input(source, target, change)
             print(line, flush=True)
             passed += good
             failed += not good

@@ -7,6 +7,7 @@ import unittest
 import handmade
 
 from refmodel import case as cases
+from refmodel import host
 from refmodel.codes import COUNTERS, FLAG_ABORT, MAC_EVENTS
 from refmodel.crc import fcs_ok
 
@@ -19,6 +20,8 @@ REQUIRED = [
     "r1_end_records", "r2_giant_stalled", "r3_vxlan_window", "r4_window_status", "r6_ptp_tags",
     "r7_clock_loss", "r8_domain_resets", "r9_tx_reset_stamps", "r10_monitor_band", "r13_runt_flood",
     "r14_pause_headroom", "s1_ihl_below_five", "s3_runt_between_frames",
+    "registers", "reset_first_access", "trace_trigger_match", "trace_stop_when_full", "trace_wrap",
+    "trace_trigger_now", "trace_fast_drops", "ecc_inject", "mdio", "trace_readback_live", "trace_line_rate",
 ]
 
 
@@ -46,7 +49,7 @@ class Files(unittest.TestCase):
 
     def test_every_file_written(self):
         names = ["port%d.stim" % port for port in range(8)]
-        names += ["events.stim", "expect.txt", "counters.txt", "case.txt", "trace.txt"]
+        names += ["events.stim", "expect.txt", "counters.txt", "case.txt", "trace.txt", "host.stim", "host.expect"]
         for name in names:
             self.assertTrue(os.path.exists(os.path.join(self.folder, name)), name)
 
@@ -158,7 +161,7 @@ class DropWindows(unittest.TestCase):
                                  '[[event]]\nkind = "reset"\ndomain = "core"\nat_ns = 100000\nduration_ns = 2000\n')
         longest = max((8 + len(frame.data)) * 8 * 1.0001 for frame in built.frames)
         begin = 100_000 - longest - 10_000
-        end = 102_000 + 10_000
+        end = 102_000 + host.HOST_USB_NS + 10_000
         for frame in built.frames:
             self.assertEqual(frame.drop, 1 if begin <= frame.start_ns <= end else 0)
         self.assertTrue(any(frame.drop == 1 for frame in built.frames))
@@ -167,7 +170,10 @@ class DropWindows(unittest.TestCase):
         self.assertLess(table[(0, "frame_ok")][0], table[(0, "frame_ok")][1])
         self.assertEqual(table[(0, "abort")][0], 0)
         self.assertGreater(table[(0, "abort")][1], 0)
-        self.assertIn("100000 reset core 2000", [" ".join(row) for row in lines(folder, "events.stim")])
+        self.assertNotIn("reset", [row[1] for row in lines(folder, "events.stim")])
+        stimulus = [row for row in lines(folder, "host.stim") if row[0] == "T"]
+        self.assertIn(["T", "100000", "2", "01", "00", "04", "00", "00", "01", "00"], stimulus)
+        self.assertIn(["T", "102000", "2", "01", "00", "04", "00", "00", "00", "00"], stimulus)
 
     def test_transmit_reset_drops_nothing(self):
         built, _ = generate('seed = 2\nports = [0]\nframes = 50\n[mix]\nipv4_tcp = 1\n'
@@ -236,15 +242,18 @@ class Stall(unittest.TestCase):
             '[[event]]\nkind = "pause"\nport = 1\nreaction_ns = 1024\n'
             '[mix]\nvxlan = 1\nmpls = 1\n')
 
-    def test_event_line(self):
+    def test_unit_enable_writes(self):
         _, folder = generate(self.text)
-        self.assertIn(["30000", "unit_enable", "61ff", "50000"], lines(folder, "events.stim"))
+        self.assertNotIn("unit_enable", [row[1] for row in lines(folder, "events.stim")])
+        stimulus = [row for row in lines(folder, "host.stim") if row[0] == "T"]
+        self.assertIn(["T", "30000", "2", "01", "00", "06", "00", "00", "61", "ff"], stimulus)
+        self.assertIn(["T", "80000", "2", "01", "00", "06", "00", "00", "7f", "ff"], stimulus)
 
     def test_only_the_ignoring_port_may_drop(self):
         built, _ = generate(self.text)
         longest = max(len(frame.data) for frame in built.frames) + 8
         begin = 30000 + (8192 - 2000 - longest) * 8 / 1.0001
-        end = 80000 + cases.STALL_DRAIN_NS
+        end = 80000 + host.HOST_CORE_NS + cases.STALL_DRAIN_NS
         for frame in built.frames:
             inside = frame.port == 0 and begin <= frame.start_ns <= end
             self.assertEqual(frame.drop, 1 if inside else 0)

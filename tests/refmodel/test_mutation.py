@@ -1,11 +1,13 @@
 import unittest
 from unittest import mock
 
+import test_check
+import test_host_plan
 import test_lane_class
 import test_mac
 import test_walk
 
-from refmodel import crc, mac, walk
+from refmodel import check, crc, host, mac, walk
 
 
 def run(case_class):
@@ -33,7 +35,8 @@ class WrongModel(unittest.TestCase):
 
     def test_correct_model_passes(self):
         for case_class in (test_walk.Ipv4Step, test_walk.EthernetStep, test_mac.EndStatus,
-                           test_mac.FrameCheckSequence, test_lane_class.ClassTable):
+                           test_mac.FrameCheckSequence, test_lane_class.ClassTable, test_host_plan.Ring,
+                           test_check.CommittedCases):
             result = run(case_class)
             self.assertEqual((result.failures, result.errors), ([], []), case_class.__name__)
 
@@ -60,6 +63,14 @@ class WrongModel(unittest.TestCase):
     def test_window_size(self):
         with mock.patch.object(walk, "WINDOW_BYTES", 128):
             self.assertCaught(test_walk.Truncation)
+
+    def test_trace_flags(self):
+        with mock.patch.object(host, "trace_flags", lambda frame: 0):
+            self.assertCaught(test_host_plan.Ring)
+
+    def test_checker_record_flags(self):
+        with mock.patch.object(check.Result, "record_flags", lambda result: 0):
+            self.assertCaught(test_check.CommittedCases)
 
 
 if __name__ == "__main__":

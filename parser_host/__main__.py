@@ -1,0 +1,134 @@
+import argparse
+import sys
+
+from . import protocol
+from .device import Device, DeviceError
+
+
+def number(text):
+    return int(text, 0)
+
+
+def mask(text, names):
+    """A bit mask from a comma-separated list of bit numbers or names."""
+    value = 0
+    for item in filter(None, (part.strip() for part in text.split(","))):
+        lowered = [name.lower() for name in names]
+        if item.lower() in lowered:
+            value |= 1 << lowered.index(item.lower())
+        elif item.isdigit() and int(item) < 8:
+            value |= 1 << int(item)
+        else:
+            raise argparse.ArgumentTypeError("%r is not one of %s or 0 to 7" % (item, ", ".join(names)))
+    return value
+
+
+def parse_arguments(argv):
+    parser = argparse.ArgumentParser(prog="python3 -m parser_host",
+                                     description="Register and trace access through the USB FIFO bridge.")
+    parser.add_argument("--device", help="USB FIFO device file")
+    parser.add_argument("--timeout", type=float, default=2.0, help="seconds to wait for a response")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    commands.add_parser("registers", help="print the register map")
+    one = commands.add_parser("read", help="read a register by name, STAT[p][n] or address")
+    one.add_argument("register")
+    one = commands.add_parser("write", help="write a register")
+    one.add_argument("register")
+    one.add_argument("value", type=number)
+    one = commands.add_parser("echo", help="send one byte and check that it comes back")
+    one.add_argument("byte", type=number)
+    one = commands.add_parser("arm", help="configure and arm the trace")
+    one.add_argument("--ports", default="", help="port list of the trigger match, such as 0,3")
+    one.add_argument("--classes", default="", help="class list, such as IPv4,Deep")
+    one.add_argument("--flags", default="", help="flag list, such as fcs,ecc; empty matches any record")
+    one.add_argument("--pretrigger", type=number)
+    one.add_argument("--depth", type=number, help="the ring holds 2^depth records, 4 to 22")
+    one.add_argument("--stop-when-full", action="store_true")
+    one.add_argument("--trigger-now", action="store_true", help="the first record fires the trigger")
+    commands.add_parser("status", help="trace status, indices and drops")
+    one = commands.add_parser("dump", help="read trace records and print them decoded")
+    one.add_argument("first", type=number)
+    one.add_argument("count", type=number)
+    one = commands.add_parser("stats", help="statistics counters of one port")
+    one.add_argument("port", type=int)
+    return parser, parser.parse_args(argv)
+
+
+def print_registers(out):
+    out.write("%-7s %-20s %-6s %s\n" % ("address", "name", "access", "reset"))
+    for register in protocol.REGISTERS:
+        out.write("0x%04x  %-20s %-6s 0x%08x\n" % (register.address, register.name, register.access, register.reset))
+    out.write("0x%04x  STAT[p][n]           RO     0, p 0 to 7 at a stride of %d, n 0 to %d (%s)\n" % (
+        protocol.STAT_BASE, protocol.STAT_STRIDE, len(protocol.STAT_COUNTERS) - 1,
+        ", ".join(protocol.STAT_COUNTERS)))
+
+
+def trace_status(device, out):
+    status = device.read("TRACE_STATUS")
+    bits = [name for bit, name in enumerate(("armed", "triggered", "stopped", "wrapped")) if status >> bit & 1]
+    out.write("status %s\n" % (" ".join(bits) or "idle"))
+    for name in ("TRACE_WRITE_INDEX", "TRACE_TRIGGER_INDEX", "TRACE_DROPS", "TRACE_DEPTH"):
+        out.write("%-20s %d\n" % (name.lower()[6:], device.read(name)))
+
+
+def run(arguments, device, out):
+    command = arguments.command
+    if command == "read":
+        address = protocol.address_of(arguments.register)
+        out.write("%s 0x%08x\n" % (protocol.name_of(address), device.read(address)))
+    elif command == "write":
+        address = protocol.address_of(arguments.register)
+        device.write(address, arguments.value)
+        out.write("%s <- 0x%08x\n" % (protocol.name_of(address), arguments.value & 0xFFFFFFFF))
+    elif command == "echo":
+        response = device.transact(protocol.echo(arguments.byte))
+        if response.byte != arguments.byte & 0xFF:
+            raise DeviceError("echo returned 0x%02x for 0x%02x" % (response.byte, arguments.byte & 0xFF))
+        out.write("echo 0x%02x\n" % response.byte)
+    elif command == "arm":
+        classes = list(protocol.CLASS_NAMES.values())
+        flags = list(protocol.TRACE_FLAG_NAMES)
+        ports = mask(arguments.ports, [str(port) for port in range(8)])
+        device.write("TRACE_CONTROL", 0)
+        if arguments.depth is not None:
+            device.write("TRACE_DEPTH", arguments.depth)
+        if arguments.pretrigger is not None:
+            device.write("TRACE_PRETRIGGER", arguments.pretrigger)
+        device.write("TRACE_MATCH", protocol.match_word(ports, mask(arguments.classes, classes),
+                                                        mask(arguments.flags, flags)))
+        control = protocol.CONTROL_ARM
+        control |= protocol.CONTROL_STOP_WHEN_FULL if arguments.stop_when_full else 0
+        control |= protocol.CONTROL_TRIGGER_NOW if arguments.trigger_now else 0
+        device.write("TRACE_CONTROL", control)
+        trace_status(device, out)
+    elif command == "status":
+        trace_status(device, out)
+    elif command == "dump":
+        for offset, record in enumerate(device.records(arguments.first, arguments.count)):
+            index = (arguments.first + offset) % protocol.MEMORY_RECORDS
+            out.write("%8d  %016x  %s\n" % (index, record.to_int(), record.describe()))
+    elif command == "stats":
+        for counter, name in enumerate(protocol.STAT_COUNTERS):
+            value = device.read(protocol.stat_address(arguments.port, counter))
+            out.write("%2d %-16s %d\n" % (counter, name, value))
+
+
+def main(argv=None, out=sys.stdout):
+    parser, arguments = parse_arguments(argv)
+    if arguments.command == "registers":
+        print_registers(out)
+        return 0
+    if not arguments.device:
+        parser.error("--device is needed for %s" % arguments.command)
+    try:
+        with Device.open(arguments.device, arguments.timeout) as device:
+            run(arguments, device, out)
+    except (DeviceError, ValueError) as error:
+        print("error: %s" % error, file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

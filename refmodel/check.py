@@ -1,0 +1,529 @@
+import os
+from dataclasses import dataclass, field
+
+from parser_host import protocol as hp
+
+from .host import BYTES, CLASS_BASE, END_RECORDS, LATE, MAX_LATENCY, RESULTS, STAT_COUNT
+
+LATENCY_LIMIT = hp.LATENCY_LIMIT
+
+SHOWN = 20
+STATUS_NAMES = ("TRACE_STATUS", "TRACE_WRITE_INDEX", "TRACE_TRIGGER_INDEX")
+
+
+class Unreadable(Exception):
+    pass
+
+
+@dataclass
+class Sent:
+    index: int
+    command: hp.Command
+    phase: str
+    time_ns: int
+
+
+@dataclass
+class Observed:
+    """What the testbench and the scoreboard wrote."""
+    read: list = field(default_factory=list)
+    written: list = field(default_factory=list)
+    summary: dict = field(default_factory=dict)
+    results: list = field(default_factory=list)
+    resets: list = field(default_factory=list)
+    mac: dict = field(default_factory=dict)
+    first_cycle: dict = field(default_factory=dict)
+
+
+@dataclass
+class Result:
+    port: int
+    frame: int
+    seq: int
+    stamp: int
+    release: int
+    latency: int
+    cls: int
+    result_flags: int
+    length: int
+    end_flags: int
+    order: int = 0
+    epoch: int = 0
+
+    def record_flags(self):
+        end = self.end_flags
+        flags = (end >> 3 & 1) | (end >> 2 & 1) << 1 | (end >> 1 & 1) << 2 | (end & 1) << 3
+        flags |= (self.result_flags & 0x01) << 4
+        flags |= (self.result_flags >> 1 & 1) << 5
+        flags |= int(bool(self.result_flags & 0x0C)) << 6
+        return flags
+
+
+# readers
+
+def _lines(path):
+    if not os.path.exists(path):
+        raise Unreadable("%s is missing" % os.path.basename(path))
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            if text and not text.startswith("#"):
+                yield number, text.split()
+
+
+def read_stimulus(folder):
+    sent, stream = [], bytearray()
+    for number, fields in _lines(os.path.join(folder, "host.stim")):
+        try:
+            kind, time_ns, _ = fields[0], int(fields[1]), int(fields[2])
+            data = bytes(int(byte, 16) for byte in fields[3:])
+        except (ValueError, IndexError):
+            raise Unreadable("host.stim line %d cannot be parsed" % number) from None
+        if kind not in ("T", "E") or not data:
+            raise Unreadable("host.stim line %d is not a command group" % number)
+        try:
+            commands, _ = hp.decode_commands(data)
+        except ValueError as error:
+            raise Unreadable("host.stim line %d: %s" % (number, error)) from None
+        for command in commands:
+            sent.append(Sent(len(sent), command, kind, time_ns))
+        stream.extend(data)
+    return sent, bytes(stream)
+
+
+def read_expect(folder):
+    expect = {}
+    for number, fields in _lines(os.path.join(folder, "host.expect")):
+        expect.setdefault(fields[0], []).append(fields[1:])
+    return expect
+
+
+def read_observed(folder):
+    seen = Observed()
+    for number, fields in _lines(os.path.join(folder, "host.log")):
+        try:
+            if fields[0] in ("H", "D"):
+                entry = (int(fields[1]), int(fields[2], 16))
+                (seen.read if fields[0] == "H" else seen.written).append(entry)
+            elif fields[0] == "P":
+                seen.summary[fields[1]] = float(fields[2])
+            else:
+                raise ValueError
+        except (ValueError, IndexError):
+            raise Unreadable("host.log line %d cannot be parsed: %s" % (number, " ".join(fields))) from None
+    epoch = 0
+    orders = {}
+    for number, fields in _lines(os.path.join(folder, "results.log")):
+        try:
+            kind = fields[0]
+            values = [int(value) for value in fields[1:]]
+            if kind == "Q" and len(values) == 10:
+                result = Result(*values, epoch=epoch)
+                result.order = orders.get(result.port, 0)
+                orders[result.port] = result.order + 1
+                seen.results.append(result)
+            elif kind == "C" and len(values) == 1:
+                seen.resets.append((values[0], len(seen.results)))
+                epoch += 1
+            elif kind == "M" and len(values) == 10:
+                seen.mac[values[0]] = values[1:]
+            elif kind in ("U", "F", "S") and len(values) == 1:
+                seen.first_cycle.setdefault(kind, []).append(values[0])
+            else:
+                raise ValueError
+        except (ValueError, IndexError):
+            raise Unreadable("results.log line %d cannot be parsed: %s" % (number, " ".join(fields))) from None
+    return seen
+
+
+def pattern_matches(pattern, raw):
+    text = pattern.replace(" ", "").lower()
+    if len(text) != 2 * len(raw):
+        return False
+    return all(text[2 * i:2 * i + 2] in ("..", "%02x" % byte) for i, byte in enumerate(raw))
+
+
+# the check
+
+class Checker:
+    def __init__(self, folder):
+        self.folder = folder
+        self.name = os.path.basename(os.path.normpath(folder))
+        self.errors = []
+        self.notes = {}
+
+    def fail(self, text):
+        self.errors.append(text)
+
+    def run(self):
+        try:
+            self.sent, self.stream = read_stimulus(self.folder)
+            self.expect = read_expect(self.folder)
+            self.seen = read_observed(self.folder)
+        except Unreadable as error:
+            self.fail(str(error))
+            return False
+        if not self.sent:
+            self.fail("host.stim holds no command")
+            return False
+        self.check_bytes_read()
+        self.split_responses()
+        self.check_responses()
+        self.check_statistics()
+        self.check_trace()
+        self.check_first_cycle()
+        self.check_summary()
+        return not self.errors
+
+    def check_bytes_read(self):
+        read = bytes(byte for _, byte in self.seen.read)
+        if read != self.stream[:len(read)]:
+            offset = next(i for i, (a, b) in enumerate(zip(read, self.stream)) if a != b)
+            self.fail("the device read 0x%02x at byte %d of the host stream, which holds 0x%02x"
+                      % (read[offset], offset, self.stream[offset]))
+        elif len(read) != len(self.stream):
+            self.fail("the device read %d of the %d bytes sent" % (len(read), len(self.stream)))
+
+    # responses
+
+    def split_responses(self):
+        data = bytes(byte for _, byte in self.seen.written)
+        runs = {int(fields[0]): (int(fields[1]), int(fields[2])) for fields in self.expect.get("L", [])}
+        resync = {int(fields[0]) for fields in self.expect.get("J", [])}
+        self.responses = {}
+        self.offsets = {}
+        offset = 0
+        index = 0
+        while index < len(self.sent):
+            sent = self.sent[index]
+            if index in runs:
+                last, lost = runs[index]
+                offset, count = self._echo_run(data, offset, last - index + 1)
+                if count < last - index + 1 - lost // 2 - 1:
+                    self.fail("command %d: %d echoes answered across the usb reset, at least %d expected"
+                              % (index, count, last - index - lost // 2))
+                index = last + 1
+                continue
+            if offset + 2 > len(data):
+                self.fail("no response to command %d (%s) after %d bytes" % (index, sent.command.describe(), offset))
+                return
+            if index in resync:
+                size = 2
+            else:
+                size = hp.response_length(sent.command, data[offset:offset + 2])
+            raw = data[offset:offset + size]
+            if len(raw) < size:
+                self.fail("response to command %d (%s) cut after %d of %d bytes"
+                          % (index, sent.command.describe(), len(raw), size))
+                return
+            expected = hp.expected_opcode(sent.command)
+            if index not in resync and expected is not None and raw[0] != expected:
+                self.fail("command %d (%s): response starts 0x%02x, expected 0x%02x; the stream is lost from here"
+                          % (index, sent.command.describe(), raw[0], expected))
+                return
+            self.responses[index] = hp.parse_response(sent.command, raw) if index not in resync else raw
+            self.offsets[index] = offset
+            offset += size
+            index += 1
+        if offset != len(data):
+            self.fail("%d bytes from the device after the last response" % (len(data) - offset))
+
+    @staticmethod
+    def _echo_run(data, offset, limit):
+        """Echo responses of a run that a usb reset may have cut: whole pairs
+        84 04 and at most one lone 84 whose second byte was lost."""
+        count = 0
+        while count < limit and offset + 1 < len(data) and data[offset] == 0x84:
+            if data[offset + 1] == hp.ECHO:
+                count += 1
+                offset += 2
+            elif data[offset + 1] == 0x84:
+                offset += 1
+            else:
+                break
+        return offset, count
+
+    def check_responses(self):
+        checked = set()
+        for fields in self.expect.get("A", []):
+            index = int(fields[0])
+            response = self._response(index)
+            checked.add(index)
+            if response is not None and not pattern_matches("".join(fields[1:]), response.raw):
+                self.fail("command %d (%s): response %s, expected %s" % (
+                    index, response.command.describe(), response.raw.hex(), "".join(fields[1:])))
+        for kind in ("V", "S"):
+            for fields in self.expect.get(kind, []):
+                index = int(fields[0])
+                low, high = int(fields[-2]), int(fields[-1])
+                checked.add(index)
+                response = self._response(index)
+                if response is None:
+                    continue
+                if response.status != hp.OK:
+                    self.fail("command %d (%s): status %s" % (index, response.command.describe(),
+                                                               hp.STATUS_NAMES.get(response.status, response.status)))
+                elif not low <= response.data <= high:
+                    self.fail("command %d (%s) is %d, expected %d to %d" % (
+                        index, response.command.describe(), response.data, low, high))
+        for fields in self.expect.get("N", []):
+            index, other = int(fields[0]), int(fields[1])
+            checked.add(index)
+            response, earlier = self._response(index), self._response(other)
+            if response is not None and earlier is not None and response.raw != earlier.raw:
+                self.fail("command %d (%s): %s after a refused write, %s before it" % (
+                    index, response.command.describe(), response.raw.hex(), earlier.raw.hex()))
+        busy = {}
+        for fields in self.expect.get("Y", []):
+            index = int(fields[0])
+            checked.add(index)
+            response = self._response(index)
+            if response is None:
+                continue
+            if response.status == hp.BUSY and len(response.raw) in (2, 6):
+                busy[index] = True
+            elif pattern_matches(fields[1], response.raw):
+                busy[index] = False
+            else:
+                self.fail("command %d (%s): response %s, expected BUSY or %s" % (
+                    index, response.command.describe(), response.raw.hex(), fields[1]))
+        for fields in self.expect.get("Z", []):
+            first, last = int(fields[0]), int(fields[1])
+            states = "".join("B" if busy[index] else "o" for index in range(first, last + 1) if index in busy)
+            trimmed = states.lstrip("o")
+            if not trimmed or not trimmed.rstrip("o") or "o" in trimmed.rstrip("o") or not trimmed.endswith("o"):
+                self.fail("commands %d to %d across the reset answered %s (o OK, B BUSY), expected OK, then "
+                          "BUSY, then OK" % (first, last, states))
+        for fields in self.expect.get("J", []):
+            index = int(fields[0])
+            checked.add(index)
+            raw = self.responses.get(index)
+            if raw is not None and raw != bytes([0x84, 0xFF]) and raw[1] != hp.BAD_OPCODE:
+                self.fail("command %d: resynchronizing response %s" % (index, raw.hex()))
+        for first, last in ((int(fields[0]), int(fields[1])) for fields in self.expect.get("L", [])):
+            checked.update(range(first, last + 1))
+        for fields in self.expect.get("R", []):
+            checked.add(int(fields[0]))
+            response = self._response(int(fields[0]))
+            if response is not None and response.status != hp.OK:
+                self.fail("command %d (%s): status %s" % (int(fields[0]), response.command.describe(),
+                                                          hp.STATUS_NAMES.get(response.status, response.status)))
+        for index, response in self.responses.items():
+            if index in checked or not isinstance(response, hp.Response):
+                continue
+            if response.status != hp.OK or (response.byte is not None and response.byte != response.command.byte):
+                self.fail("command %d (%s): response %s" % (index, response.command.describe(), response.raw.hex()))
+        self.notes["commands"] = len(self.sent)
+
+    def _response(self, index):
+        response = self.responses.get(index)
+        if response is None and index < len(self.sent) and not self.errors:
+            self.fail("command %d has no response" % index)
+        return response if isinstance(response, hp.Response) else None
+
+    # statistics
+
+    def derived_statistics(self):
+        """Counters since the last core reset, from the scoreboard's lines."""
+        first = self.seen.resets[-1][1] if self.seen.resets else 0
+        table = {}
+        for port in range(hp.PORTS):
+            counts = [0] * STAT_COUNT
+            mac = self.seen.mac.get(port)
+            if mac is None:
+                self.fail("results.log has no M line for port %d" % port)
+                mac = [None] * 9
+            counts[:9] = mac
+            latencies = []
+            for result in self.seen.results[first:]:
+                if result.port != port:
+                    continue
+                counts[RESULTS] += 1
+                counts[END_RECORDS] += 1
+                counts[CLASS_BASE + result.cls] += 1
+                counts[BYTES] = (counts[BYTES] + result.length) & 0xFFFFFFFF
+                latencies.append(result.latency)
+            counts[LATE] = sum(1 for latency in latencies if latency > LATENCY_LIMIT)
+            counts[MAX_LATENCY] = max(latencies, default=0)
+            table[port] = counts
+        return table
+
+    def check_statistics(self):
+        lines = self.expect.get("S", [])
+        if not lines:
+            return
+        table = self.derived_statistics()
+        for fields in lines:
+            index, port, counter = int(fields[0]), int(fields[1]), int(fields[2])
+            response = self._response(index)
+            expected = table[port][counter]
+            if response is None or response.status != hp.OK or expected is None:
+                continue
+            if response.data != expected:
+                self.fail("STAT[%d][%d] (%s) is %d, the scoreboard counted %d" % (
+                    port, counter, hp.STAT_COUNTERS[counter], response.data, expected))
+        self.notes["stats"] = len(lines)
+
+    # trace
+
+    def check_trace(self):
+        results = {}
+        for result in self.seen.results:
+            results[(result.port, result.stamp)] = result
+        self.by_key = results
+        status = self._last_reads()
+        end_reads = [(int(fields[0])) for fields in self.expect.get("R", []) if fields[1] == "end"]
+        records = {}
+        for index in end_reads:
+            response = self._response(index)
+            if response is None or response.status != hp.OK:
+                continue
+            for offset, record in enumerate(response.records):
+                records[(response.command.first + offset) % hp.MEMORY_RECORDS] = record
+        self.notes["records"] = len(records)
+        if "X" in self.expect:
+            self._exact_ring(records)
+        elif "K" in self.expect or "O" in self.expect or end_reads:
+            self._record_set(records, status)
+        for fields in self.expect.get("R", []):
+            if fields[1] == "mid":
+                self._mid_read(int(fields[0]), fields[2] == "1", records)
+
+    def _last_reads(self):
+        first_end = min((int(fields[0]) for fields in self.expect.get("R", []) if fields[1] == "end"),
+                        default=len(self.sent))
+        values = {}
+        for index in range(first_end):
+            response = self.responses.get(index)
+            if isinstance(response, hp.Response) and response.command.opcode == hp.READ and response.status == hp.OK:
+                name = hp.name_of(response.command.address)
+                if name in STATUS_NAMES:
+                    values[name] = response.data
+        return values
+
+    def _compare(self, where, record, result, model=None, trigger=False):
+        """A record against the released result it stands for and, when given,
+        the model's class, length range and flags."""
+        got = (record.cls, record.length, record.latency, record.flags)
+        want = (result.cls, result.length, min(result.latency, 127), result.record_flags() | (0x80 if trigger else 0))
+        for name, have, need in zip(("class", "length", "latency", "flags"), got, want):
+            if have != need:
+                self.fail("%s: record of port %d frame %d has %s %d, the released result gives %d"
+                          % (where, result.port, result.frame, name, have, need))
+        if model:
+            cls, low, high, flags = model
+            if record.cls != cls:
+                self.fail("%s: record of port %d frame %d has class %d, expected %d"
+                          % (where, result.port, result.frame, record.cls, cls))
+            if not low <= record.length <= high:
+                self.fail("%s: record of port %d frame %d has length %d, expected %d to %d"
+                          % (where, result.port, result.frame, record.length, low, high))
+            if record.flags != flags:
+                self.fail("%s: record of port %d frame %d has flags 0x%02x, expected 0x%02x"
+                          % (where, result.port, result.frame, record.flags, flags))
+
+    def _exact_ring(self, records):
+        for fields in self.expect["X"]:
+            index, port, frame = int(fields[0]), int(fields[1]), int(fields[2])
+            model = tuple(int(value) for value in fields[3:7])
+            record = records.get(index)
+            if record is None:
+                self.fail("trace index %d was not read back" % index)
+                continue
+            result = self.by_key.get((record.port, record.stamp))
+            if result is None or result.port != port or result.frame != frame:
+                self.fail("trace index %d holds %s, expected port %d frame %d" % (
+                    index, "no released result" if result is None else "port %d frame %d" % (result.port, result.frame),
+                    port, frame))
+                continue
+            self._compare("trace index %d" % index, record, result, model, trigger=bool(model[3] & 0x80))
+
+    def _record_set(self, records, status):
+        must = {(int(fields[0]), int(fields[1])): tuple(int(value) for value in fields[2:6])
+                for fields in self.expect.get("K", [])}
+        may = {(int(fields[0]), int(fields[1])) for fields in self.expect.get("O", [])}
+        write_index = status.get("TRACE_WRITE_INDEX")
+        if write_index is None:
+            self.fail("TRACE_WRITE_INDEX was not read before the records")
+            return
+        triggered = status.get("TRACE_STATUS", 0) & hp.STATUS_TRIGGERED
+        trigger_index = status.get("TRACE_TRIGGER_INDEX", -1)
+        found = set()
+        last_order = {}
+        for index in range(write_index):
+            record = records.get(index)
+            if record is None:
+                continue
+            result = self.by_key.get((record.port, record.stamp))
+            where = "trace index %d" % index
+            if result is None:
+                self.fail("%s: no released result of port %d has stamp %d" % (where, record.port, record.stamp))
+                continue
+            key = (result.port, result.frame)
+            if key not in must and key not in may:
+                self.fail("%s holds port %d frame %d, which is outside the capture" % (where, *key))
+            if key in found:
+                self.fail("%s holds port %d frame %d a second time" % (where, *key))
+            found.add(key)
+            if last_order.get(result.port, -1) >= result.order:
+                self.fail("%s: port %d frame %d is out of release order" % (where, *key))
+            last_order[result.port] = result.order
+            self._compare(where, record, result, must.get(key), trigger=bool(triggered and index == trigger_index))
+        if all(index in records for index in range(write_index)):
+            missing = sorted(set(must) - found)
+            if missing:
+                self.fail("%d frames of the capture have no trace record, the first port %d frame %d"
+                          % (len(missing), *missing[0]))
+
+    def _mid_read(self, index, same, final):
+        response = self._response(index)
+        if response is None or response.status != hp.OK:
+            return
+        last_order = {}
+        for offset, record in enumerate(response.records):
+            position = response.command.first + offset
+            where = "readback during capture, index %d" % position
+            result = self.by_key.get((record.port, record.stamp))
+            if result is None:
+                self.fail("%s: no released result of port %d has stamp %d" % (where, record.port, record.stamp))
+                continue
+            if last_order.get(result.port, -1) >= result.order:
+                self.fail("%s: port %d frame %d is out of release order" % (where, result.port, result.frame))
+            last_order[result.port] = result.order
+            self._compare(where, record, result)
+            if same and position in final and final[position] != record:
+                self.fail("%s differs from the same index read at the end" % where)
+
+    # testbench reports
+
+    def check_first_cycle(self):
+        for fields in self.expect.get("F", []):
+            if not self.seen.first_cycle.get(fields[0]):
+                self.fail("results.log has no %s line, so no access met the first cycle after the reset" % fields[0])
+
+    def check_summary(self):
+        for fields in self.expect.get("G", []):
+            name, low, high = fields[0], float(fields[1]), float(fields[2])
+            value = self.seen.summary.get(name)
+            if value is None:
+                self.fail("host.log has no P %s line" % name)
+            elif not low <= value <= high:
+                self.fail("P %s is %g, expected %g to %g" % (name, value, low, high))
+
+    def verdict(self):
+        if self.errors:
+            head = "FAIL host %s: %d mismatches" % (self.name, len(self.errors))
+            lines = ["  %s" % text for text in self.errors[:SHOWN]]
+            if len(self.errors) > SHOWN:
+                lines.append("  ... %d more" % (len(self.errors) - SHOWN))
+            return "\n".join(lines + [head])
+        parts = ["%s %d" % (name, value) for name, value in self.notes.items()]
+        summary = ["P %s %s" % (name, ("%.4f" % value) if value % 1 else "%d" % value)
+                   for name, value in sorted(self.seen.summary.items())]
+        return "\n".join(summary + ["PASS host %s: %s" % (self.name, ", ".join(parts))])
+
+
+def check(folder):
+    checker = Checker(folder)
+    good = checker.run()
+    return good, checker.verdict()

@@ -1,0 +1,846 @@
+import os
+from dataclasses import dataclass, field
+
+from parser_host import protocol as hp
+
+from .codes import (
+    CLASS_DEEP, CLASS_ERROR, FLAG_ECC_FATAL, FLAG_ECC_FIXED, LAYER_NONE, TUNNEL_NONE, WINDOW_BYTES,
+)
+
+# host path bounds, derived in the reference model manual
+BYTE_NS = 1000 / 60
+HOST_USB_NS = 1_000
+BUS_NS = 300 * 20
+HOST_CORE_NS = HOST_USB_NS + BUS_NS
+COMMAND_NS = 1_000
+
+SETUP_NS = 2_500
+REARM_NS = 2_000
+BOARD_REARM_NS = 3_000
+SDRAM_READY_NS = 110_000
+RECORD_FIFO_BUDGET = 448
+STORE_NS = 20_000
+LOST_ECHO_BYTES = 16
+DRAIN_NS = 10_000
+RESET_RECOVERY_NS = 10_000
+STALL_DRAIN_NS = 200_000
+GROUP_GAP_NS = 2_000
+
+MAC_COUNTERS = ("frame_ok", "fcs_error", "rx_error", "giant", "abort", "admission_drop", "runt",
+                "pause_sent", "zero_pause_sent")
+RESULTS, END_RECORDS, CLASS_BASE, BYTES, LATE, MAX_LATENCY = 9, 10, 11, 19, 20, 21
+STAT_COUNT = len(hp.STAT_COUNTERS)
+
+HOST_SCRIPTS = {"registers", "reset_stream", "mdio", "ecc", "readback"}
+TRACE_SETTINGS = {"depth", "pretrigger", "match", "stop_when_full", "arm_ns", "trigger_now_ns", "readback"}
+
+
+class HostError(Exception):
+    pass
+
+
+def phy_register(bus, address, register):
+    """Reset content of a PHY model register as the MDIO master reads it. The
+    PHY of port p answers at address p on its side's bus, and an address
+    without a PHY reads as all ones."""
+    ports = range(0, 4) if bus == 0 else range(4, 8)
+    if address not in ports:
+        return 0xFFFF
+    fixed = {0: 0x1140, 1: 0x796D, 2: 0x5052, 3: 0x5300 | address}
+    return fixed.get(register, address << 8 | register)
+
+
+# command groups
+
+@dataclass
+class Item:
+    command: hp.Command
+    response_min: int
+    index: int = -1
+
+
+@dataclass
+class Group:
+    kind: str
+    time_ns: int
+    label: str
+    items: list = field(default_factory=list)
+    trailing: bytes = b""
+    bound_ns: int = None
+    timed: bool = False
+
+    def add(self, command, response_min=None):
+        if response_min is None:
+            response_min = hp.response_length(command, bytes([0, hp.OK]))
+        item = Item(command, response_min)
+        self.items.append(item)
+        return item
+
+    def data(self):
+        return b"".join(item.command.encode() for item in self.items) + self.trailing
+
+    def response_bytes(self):
+        return sum(item.response_min for item in self.items)
+
+    def duration_ns(self, command_ns=COMMAND_NS):
+        """Time to answer the group when the bridge starts on it at once."""
+        total = self.bound_ns or 0
+        for item in self.items:
+            size = len(item.command.encode()) + max(item.response_min, 2)
+            if item.command.opcode == hp.TRACE_READ:
+                size += hp.RECORD_BYTES * item.command.count
+            total += 2 * BYTE_NS * size + command_ns
+        return int(total)
+
+
+class Program:
+    def __init__(self):
+        self.groups = []
+        self.ending = []
+        self.late = []
+        self.expect = []
+
+    def at(self, time_ns, label, timed=False):
+        group = Group("T", int(round(time_ns)), label, timed=timed)
+        self.groups.append(group)
+        return group
+
+    def end(self, label, delay_ns=0, late=False):
+        group = Group("E", int(delay_ns), label)
+        (self.late if late else self.ending).append(group)
+        return group
+
+    def exact(self, item, response):
+        self.expect.append(("A", item, response))
+
+    def ordered(self):
+        return sorted(self.groups, key=lambda group: group.time_ns) + self.ending + self.late
+
+    def number(self):
+        index = 0
+        for group in self.ordered():
+            for item in group.items:
+                item.index = index
+                index += 1
+        return index
+
+    def check_timing(self):
+        busy_until = 0
+        for group in sorted(self.groups, key=lambda group: group.time_ns):
+            if group.timed and group.time_ns < busy_until:
+                raise HostError("the %s writes at %d ns wait behind earlier commands until %d ns"
+                                % (group.label, group.time_ns, busy_until))
+            busy_until = max(busy_until, group.time_ns) + group.duration_ns()
+        return busy_until
+
+    def end_bound_ns(self):
+        # the register bus allows 300 cycles for every answer
+        return sum(group.duration_ns(COMMAND_NS + BUS_NS) + group.time_ns for group in self.ending + self.late)
+
+    def write(self, folder, stall=None):
+        self.number()
+        with open(os.path.join(folder, "host.stim"), "w") as handle:
+            if stall:
+                handle.write("#! txe_stall %d %d\n" % tuple(stall))
+            for group in self.ordered():
+                handle.write("# %s\n" % group.label)
+                data = " ".join("%02x" % byte for byte in group.data())
+                handle.write("%s %d %d %s\n" % (group.kind, group.time_ns, group.response_bytes(), data))
+        with open(os.path.join(folder, "host.expect"), "w") as handle:
+            for line in self.expect:
+                kind, rest = line[0], line[1:]
+                handle.write(" ".join([kind] + [str(part.index) if isinstance(part, Item) else str(part)
+                                                 for part in rest]) + "\n")
+
+
+def response_hex(opcode, status, data=None, size=None):
+    """Expected response as hex with '..' for each don't-care byte."""
+    parts = ["%02x" % opcode if opcode is not None else "..", "%02x" % status]
+    if data is not None:
+        parts += ["%02x" % byte for byte in (data & 0xFFFFFFFF).to_bytes(4, "big")]
+    elif size:
+        parts += [".."] * size
+    return "".join(parts)
+
+
+def write_ok(program, group, address, value, status=hp.OK):
+    item = group.add(hp.write(address, value))
+    program.exact(item, response_hex(0x81, status))
+    return item
+
+
+def read_exact(program, group, address, value, status=hp.OK):
+    item = group.add(hp.read(address))
+    program.exact(item, response_hex(0x82, status, value))
+    return item
+
+
+def read_range(program, group, address, low, high):
+    item = group.add(hp.read(address))
+    program.expect.append(("V", item, int(low), int(high)))
+    return item
+
+
+# trace configuration and capture
+
+@dataclass
+class TraceConfig:
+    depth: int = 22
+    pretrigger: int = 1024
+    match: int = 0
+    stop_when_full: bool = False
+    arm_ns: int = SETUP_NS
+    trigger_now_ns: list = field(default_factory=list)
+    readback: object = "all"
+
+    @property
+    def ring(self):
+        return 1 << hp.depth_taken(self.depth)
+
+    def control(self, trigger_now=False):
+        control = hp.CONTROL_ARM
+        control |= hp.CONTROL_STOP_WHEN_FULL if self.stop_when_full else 0
+        control |= hp.CONTROL_TRIGGER_NOW if trigger_now else 0
+        return control
+
+    def matches(self, port, cls, flags):
+        ports, classes, wanted = self.match & 0xFF, self.match >> 8 & 0xFF, self.match >> 16 & 0xFF
+        return bool(ports >> port & 1 and classes >> cls & 1 and (wanted == 0 or flags & wanted))
+
+
+def trace_config(settings):
+    table = settings.get("trace", {})
+    unknown = set(table) - TRACE_SETTINGS
+    if unknown:
+        raise HostError("unknown trace settings %s" % ", ".join(sorted(unknown)))
+    match = table.get("match", 0)
+    if isinstance(match, dict):
+        match = hp.match_word(_mask(match.get("ports", [])), _mask(match.get("classes", [])),
+                              _mask(match.get("flags", [])))
+    times = table.get("trigger_now_ns", [])
+    return TraceConfig(table.get("depth", 22), table.get("pretrigger", 1024), match,
+                       table.get("stop_when_full", False), table.get("arm_ns", SETUP_NS),
+                       times if isinstance(times, list) else [times], table.get("readback", "all"))
+
+
+def _mask(bits):
+    value = 0
+    for bit in bits:
+        value |= 1 << bit
+    return value
+
+
+def configure(program, group, config, control, disarm=True):
+    # TRACE_DEPTH may change only while the trace is not armed
+    if disarm:
+        write_ok(program, group, "TRACE_CONTROL", 0)
+    write_ok(program, group, "TRACE_DEPTH", config.depth)
+    write_ok(program, group, "TRACE_PRETRIGGER", config.pretrigger)
+    write_ok(program, group, "TRACE_MATCH", config.match)
+    write_ok(program, group, "TRACE_CONTROL", control)
+
+
+@dataclass
+class Arm:
+    time_ns: float
+    control: int
+
+
+@dataclass
+class Clear:
+    begin_ns: float
+    end_ns: float
+    board: bool = False
+
+
+@dataclass
+class FastReset:
+    begin_ns: float
+    end_ns: float
+
+
+def trace_flags(frame):
+    from .case import trace_record
+    return int(trace_record(frame)[8:], 16) & 0x7F
+
+
+def expected_fields(frame):
+    status = frame.status
+    return frame.result.cls, status.length_min, status.length, trace_flags(frame)
+
+
+def release_bounds(case):
+    """Earliest and latest time at which each frame's end record, and so its
+    trace record, can leave the rejoin."""
+    bounds = {}
+    for frame in case.frames:
+        bounds[frame.id] = [frame.end_ns, frame.end_ns + DRAIN_NS]
+    for begin, end in case.stalls:
+        held_until = end + HOST_CORE_NS + STALL_DRAIN_NS
+        for port in range(hp.PORTS):
+            blocked = False
+            for frame in case.port_frames(port):
+                if frame.start_ns > held_until:
+                    break
+                if frame.start_ns >= begin:
+                    bounds[frame.id][1] = max(bounds[frame.id][1], held_until)
+                if (not blocked and frame.drop == 0 and frame.result.lane_class == CLASS_DEEP
+                        and begin + HOST_CORE_NS <= frame.start_ns < end):
+                    blocked = True
+                if blocked and frame.start_ns < end:
+                    bounds[frame.id][0] = max(bounds[frame.id][0], end)
+    return bounds
+
+
+# the plan of one case
+
+class Planner:
+    def __init__(self, case):
+        self.case = case
+        self.settings = case.settings
+        self.program = Program()
+        self.config = trace_config(self.settings)
+        self.arms = []
+        self.clears = []
+        self.fast = []
+        self.held = 0
+        self.ecc = {"single": 0, "double": 0}
+        self.required = set()
+        self.readbacks = []
+        self.bounds = release_bounds(case)
+        self.longest = max((8 + len(frame.data)) * 8 * 1.0001 for frame in case.frames) if case.frames else 0
+
+    def run(self):
+        self.setup()
+        self.events()
+        for time_ns in self.config.trigger_now_ns:
+            group = self.program.at(time_ns, "trace trigger now", timed=True)
+            write_ok(self.program, group, "TRACE_CONTROL", self.config.control(trigger_now=True))
+            self.arms.append(Arm(time_ns, self.config.control(trigger_now=True)))
+        entries = self.settings.get("host", [])
+        for entry in sorted(entries, key=lambda entry: entry.get("script") == "readback"):
+            script = entry.get("script")
+            if script not in HOST_SCRIPTS:
+                raise HostError("unknown host script %r" % script)
+            getattr(self, "script_" + script)(entry)
+        busy_until = self.program.check_timing()
+        self.finish()
+        return busy_until
+
+    def setup(self):
+        group = self.program.at(self.config.arm_ns, "trace setup")
+        configure(self.program, group, self.config, self.config.control(), disarm=False)
+        self.arms.append(Arm(self.config.arm_ns, self.config.control()))
+
+    def domain_write(self, time_ns, value, label):
+        group = self.program.at(time_ns, label, timed=True)
+        write_ok(self.program, group, "DOMAIN_RESET", value)
+        return group
+
+    # case events as register writes
+
+    def events(self):
+        changes = []
+        for begin, kind, argument, duration in self.case.host_events:
+            if kind == "reset":
+                bit = hp.DOMAIN_BITS[argument]
+                if argument == "usb":
+                    changes.append((begin, 0, "usb", bit, duration))
+                else:
+                    changes.append((begin, 0, "set", bit, duration))
+                    changes.append((begin + duration, 1, "clear", bit, duration))
+            else:
+                changes.append((begin, 0, "unit", int(argument, 16), duration))
+        unit = 0x7FFF
+        for time_ns, _, action, value, duration in sorted(changes, key=lambda change: change[:2]):
+            if action == "unit":
+                group = self.program.at(time_ns, "unit enable 0x%04x" % value, timed=True)
+                write_ok(self.program, group, "UNIT_ENABLE", value)
+                group = self.program.at(time_ns + duration, "unit enable 0x%04x" % unit, timed=True)
+                write_ok(self.program, group, "UNIT_ENABLE", unit)
+            elif action == "usb":
+                self.domain_write(time_ns, self.held | 1 << value, "usb domain reset")
+            elif action == "set":
+                self.held |= 1 << value
+                self.domain_write(time_ns, self.held, "domain reset set 0x%03x" % self.held)
+            else:
+                self.held &= ~(1 << value)
+                self.domain_write(time_ns, self.held, "domain reset clear 0x%03x" % self.held)
+                if value == hp.RESET_CORE:
+                    self.clears.append(Clear(time_ns - duration, time_ns))
+                    self.rearm(time_ns + REARM_NS, "trace re-arm after the core reset")
+                elif value == hp.RESET_FAST:
+                    self.fast.append(FastReset(time_ns - duration, time_ns))
+                    self.after_fast(time_ns - duration, time_ns)
+        for begin, kind, argument, duration in self.case.events:
+            if kind == "reset" and argument == "board":
+                if self.held:
+                    raise HostError("a board reset while the host holds domains 0x%x" % self.held)
+                self.clears.append(Clear(begin, begin + duration, board=True))
+                self.rearm(begin + duration + BOARD_REARM_NS, "trace re-arm after the board reset")
+
+    def rearm(self, time_ns, label):
+        group = self.program.at(time_ns, label, timed=True)
+        configure(self.program, group, self.config, self.config.control())
+        self.arms.append(Arm(time_ns, self.config.control()))
+        return group
+
+    def after_fast(self, begin, end):
+        """Reads the drops of a fast domain reset, then starts a clean capture,
+        since the reset loses the records in the record FIFO and the SDRAM."""
+        low = high = 0
+        certain_from, certain_to = begin + HOST_USB_NS, end
+        for frame in self.case.frames:
+            if frame.drop == 2 or not self._armed_at(frame):
+                continue
+            first, last = self.bounds[frame.id]
+            if first >= certain_from and last <= certain_to and frame.drop == 0:
+                low += 1
+            if last >= begin and first <= end + HOST_USB_NS + RESET_RECOVERY_NS:
+                high += 1
+        time_ns = end + HOST_USB_NS + REARM_NS
+        group = self.program.at(time_ns, "trace drops after the fast reset", timed=True)
+        read_range(self.program, group, "TRACE_DROPS", low, high)
+        configure(self.program, group, self.config, self.config.control())
+        self.arms.append(Arm(time_ns, self.config.control()))
+
+    def _armed_at(self, frame):
+        return any(arm.time_ns + HOST_CORE_NS <= self.bounds[frame.id][0] for arm in self.arms)
+
+    # host scripts
+
+    def _time(self, entry):
+        if "at_ns" in entry:
+            return float(entry["at_ns"])
+        frames = self.case.frames
+        first = min(frame.start_ns for frame in frames)
+        return first + entry["at"] * (self.case.last_end_ns - first)
+
+    def script_registers(self, entry):
+        """Reset values before traffic, everything that changes registers in
+        the end phase, after the counters and the trace have been read."""
+        program = self.program
+        group = program.at(self._time(entry), "registers at reset")
+        for register in hp.REGISTERS:
+            read_exact(program, group, register.address, register.reset)
+
+        # patterns in every writable register that has no side effect on an idle core
+        patterns = {
+            "SCRATCH": (0xA5A5A5A5, 0x5A5A5A5A, 0xFFFFFFFF, 0x00000001),
+            "UNIT_ENABLE": (0x5555, 0x2AAA),
+            "MAC_ADDRESS_HIGH": (0xA55A, 0x5AA5),
+            "MAC_ADDRESS_LOW": (0xA5C3E1F0, 0x5A3C1E0F),
+            "PAUSE_QUANTA": (0xA5A5, 0x5A5A),
+            "PAUSE_HIGH": (0x0A5A, 0x15A5),
+            "PAUSE_LOW": (0x05A5, 0x0A5A),
+            "ECC_INJECT": (0x0D, 0x02),
+            "PHY_RESET": (0xA5, 0x5A),
+            "TRACE_MATCH": (0x5AA5C3, 0xA55A3C),
+            "TRACE_PRETRIGGER": (0x2A5A5A, 0x15A5A5),
+            "TRACE_CONTROL": (hp.CONTROL_STOP_WHEN_FULL,),
+        }
+        group = program.end("register patterns", GROUP_GAP_NS, late=True)
+        write_ok(program, group, "TRACE_CONTROL", 0)
+
+        # held domains first, while every PHY is out of reset and every port up
+        write_ok(program, group, "DOMAIN_RESET", 0x2A5)
+        read_exact(program, group, "DOMAIN_RESET", 0x2A5)
+        read_exact(program, group, "PORT_STATUS", 0xA500)
+        write_ok(program, group, "DOMAIN_RESET", 0)
+        read_exact(program, group, "DOMAIN_RESET", 0)
+        read_exact(program, group, "PORT_STATUS", 0)
+        for name, values in patterns.items():
+            register = hp.BY_NAME[name]
+            for value in values + (register.reset,):
+                write_ok(program, group, name, value)
+                read_exact(program, group, name, value & register.bits)
+        for value, taken in ((9, 9), (2, 4), (0, 4), (31, 22), (23, 22), (22, 22)):
+            write_ok(program, group, "TRACE_DEPTH", value)
+            read_exact(program, group, "TRACE_DEPTH", taken)
+
+        # undefined addresses, read-only registers, a statistics clear and bad trace read counts
+        group = program.end("bad addresses", GROUP_GAP_NS, late=True)
+        for address in (0x0003, 0x0007, 0x0013, 0x0023, 0x0034, 0x0048, 0x004F, 0x0100, 0x1016, 0x103F,
+                        0x11FF, 0x1200, 0x2000, 0xFFFF):
+            read_exact(program, group, address, 0, hp.BAD_ADDRESS)
+            write_ok(program, group, address, 0xFFFFFFFF, hp.BAD_ADDRESS)
+        for register in hp.REGISTERS:
+            if register.access == "RO" and register.domain == "usb":
+                write_ok(program, group, register.address, ~register.reset, hp.BAD_ADDRESS)
+                read_exact(program, group, register.address, register.reset)
+        for name in ("PORT_STATUS", "ECC_FIXED_COUNT", "ECC_FATAL_COUNT", "PHY_INTERRUPT", "TRACE_STATUS",
+                     "TRACE_WRITE_INDEX", "TRACE_TRIGGER_INDEX", "TRACE_DROPS"):
+            before = group.add(hp.read(name))
+            program.exact(before, response_hex(0x82, hp.OK, size=4))
+            write_ok(program, group, name, 0xFFFFFFFF, hp.BAD_ADDRESS)
+            item = group.add(hp.read(name))
+            program.expect.append(("N", item, before))
+        write_ok(program, group, hp.stat_address(3, RESULTS), 0x1234)
+        read_exact(program, group, hp.stat_address(3, RESULTS), 0)
+        for count in (0, hp.MAX_TRACE_COUNT + 1):
+            item = group.add(hp.trace_read(0, count), 2)
+            program.exact(item, response_hex(0x83, hp.BAD_ADDRESS))
+
+        # echo, then each bad opcode alone, because the bridge empties its FIFO after one
+        group = program.end("echo", GROUP_GAP_NS, late=True)
+        for byte in (0x00, 0x5A, 0xA5, 0xFF, 0x04, 0x84):
+            item = group.add(hp.echo(byte))
+            program.exact(item, "84%02x" % byte)
+        for opcode in (0x00, 0x05, 0x7F, 0x80, 0xFF):
+            group = program.end("bad opcode 0x%02x" % opcode, GROUP_GAP_NS, late=True)
+            item = group.add(hp.bad_opcode(opcode))
+            program.exact(item, response_hex(None, hp.BAD_OPCODE))
+        group = program.end("bad opcode with bytes behind it", GROUP_GAP_NS, late=True)
+        item = group.add(hp.bad_opcode(0xA5))
+        group.trailing = hp.echo(0x11).encode() + hp.read("ID").encode()
+        program.exact(item, response_hex(None, hp.BAD_OPCODE))
+        group = program.end("after the bad opcodes", GROUP_GAP_NS, late=True)
+        read_exact(program, group, "ID", hp.BY_NAME["ID"].reset)
+        item = group.add(hp.echo(0x3C))
+        program.exact(item, "843c")
+
+    def script_reset_stream(self, entry):
+        """Commands queued across a domain reset, so that requests reach the
+        domain in the first cycle after it leaves reset."""
+        program = self.program
+        domain = entry["domain"]
+        time_ns = self._time(entry)
+        before, after = entry.get("before", 16), entry.get("after", 16)
+        bit = 1 << hp.DOMAIN_BITS[domain]
+        group = program.at(time_ns, "%s reset with commands queued" % domain, timed=True)
+        if domain == "usb":
+            write_ok(program, group, "DOMAIN_RESET", self.held | bit)
+            count = entry.get("echoes", 32)
+            items = [group.add(hp.echo(hp.ECHO)) for _ in range(count)]
+            program.expect.append(("L", items[0], items[-1], LOST_ECHO_BYTES))
+            resync = program.at(time_ns + group.duration_ns() + GROUP_GAP_NS,
+                                "resynchronize after the usb reset", timed=True)
+            item = resync.add(hp.bad_opcode(0xFF))
+            program.expect.append(("J", item))
+            self.required.add("S")
+            return
+
+        if domain == "core":
+            command = hp.read("PAUSE_QUANTA")
+            good = response_hex(0x82, hp.OK, hp.BY_NAME["PAUSE_QUANTA"].reset)
+            self.required.add("U")
+        elif domain == "fast":
+            command = hp.trace_read(0, 1)
+            good = response_hex(0x83, hp.OK, size=hp.RECORD_BYTES)
+            group.bound_ns = SDRAM_READY_NS
+            self.required.add("F")
+        else:
+            raise HostError("reset_stream needs domain core, fast or usb, not %r" % domain)
+        # the testbench counts response bytes, so the group declares the answers of a bridge that
+        # sees the reset before the next command and its end before the command after the clear
+        write_ok(program, group, "DOMAIN_RESET", self.held | bit)
+        stream = [group.add(command, 2 if domain == "fast" else None) for _ in range(before)]
+        write_ok(program, group, "DOMAIN_RESET", self.held)
+        stream += [group.add(command) for _ in range(after)]
+        for item in stream:
+            program.expect.append(("Y", item, good))
+        program.expect.append(("Z", stream[0], stream[-1]))
+        end = time_ns + group.duration_ns()
+        if domain == "core":
+            self.clears.append(Clear(time_ns, end))
+            self.rearm(end + REARM_NS, "trace re-arm after the core stream")
+        else:
+            self.fast.append(FastReset(time_ns, end))
+            self.rearm(end + REARM_NS, "trace re-arm after the fast stream")
+
+    def script_mdio(self, entry):
+        program = self.program
+        time_ns = self._time(entry)
+        step = entry.get("step_ns", 40_000)
+        left, right = hp.BY_NAME["MDIO_LEFT"].address, hp.BY_NAME["MDIO_RIGHT"].address
+        plan = entry.get("phys", [[1, 6], [3, 2]])
+        (left_phy, right_phy), (left_id, right_absent) = plan
+
+        # write frames, busy while they run, a write while busy is ignored
+        left_write = hp.mdio_word(left_phy, 4, 0x1DE5)
+        right_write = hp.mdio_word(right_phy, 20, 0x6A6A)
+        group = program.at(time_ns, "mdio write frames")
+        write_ok(program, group, left, left_write)
+        write_ok(program, group, right, right_write)
+        group = program.at(time_ns + 3_000, "mdio busy")
+        read_exact(program, group, left, hp.MDIO_BUSY | left_write & ~0xFFFF)
+        read_exact(program, group, right, hp.MDIO_BUSY | right_write & ~0xFFFF)
+        write_ok(program, group, left, hp.mdio_word(left_phy + 1, 5, 0x0BAD))
+        group = program.at(time_ns + step, "mdio read frames")
+        read_exact(program, group, left, left_write & ~0xFFFF)
+        read_exact(program, group, right, right_write & ~0xFFFF)
+        write_ok(program, group, left, hp.mdio_word(left_phy, 4, read=True))
+        write_ok(program, group, right, hp.mdio_word(right_phy, 20, read=True))
+
+        # the written values come back, then reset contents and an address without a PHY
+        group = program.at(time_ns + 2 * step, "mdio read data")
+        read_exact(program, group, left, hp.mdio_word(left_phy, 4, 0x1DE5, read=True))
+        read_exact(program, group, right, hp.mdio_word(right_phy, 20, 0x6A6A, read=True))
+        write_ok(program, group, left, hp.mdio_word(left_id, 2, read=True))
+        write_ok(program, group, right, hp.mdio_word(right_absent, 2, read=True))
+        group = program.at(time_ns + 3 * step, "mdio reset contents")
+        read_exact(program, group, left, hp.mdio_word(left_id, 2, phy_register(0, left_id, 2), read=True))
+        read_exact(program, group, right, hp.mdio_word(right_absent, 2, phy_register(1, right_absent, 2), read=True))
+
+    def script_ecc(self, entry):
+        """Arms ECC_INJECT while the port is idle, so the error lands in the
+        first word of the port's next Deep window."""
+        program = self.program
+        time_ns = self._time(entry)
+        port, double = entry["port"], bool(entry.get("double", False))
+        frames = self.case.port_frames(port)
+        before = [frame for frame in frames if frame.start_ns < time_ns + HOST_CORE_NS]
+        if before and before[-1].end_ns + GROUP_GAP_NS > time_ns:
+            raise HostError("ECC_INJECT at %d ns while port %d is busy" % (time_ns, port))
+        target = next((frame for frame in frames[len(before):]
+                       if frame.drop != 2 and frame.result.lane_class == CLASS_DEEP), None)
+        if target is None or target.drop != 0:
+            raise HostError("no Deep frame on port %d after %d ns for ECC_INJECT" % (port, time_ns))
+        result = target.result
+        if double:
+            limit = min(len(target.status.delivered), WINDOW_BYTES)
+            result.cls, result.flags = CLASS_ERROR, FLAG_ECC_FATAL
+            result.header_last = min(7, limit - 1)
+            result.vlan_count, result.tunnel = 0, TUNNEL_NONE
+            result.outer_l3 = result.outer_l4 = result.inner_l3 = result.inner_l4 = (LAYER_NONE, 0)
+            self.ecc["double"] += 1
+        else:
+            result.flags |= FLAG_ECC_FIXED
+            self.ecc["single"] += 1
+        value = port | int(double) << 3
+        group = program.at(time_ns, "ecc inject port %d" % port, timed=True)
+        write_ok(program, group, "ECC_INJECT", value | 1 << 4)
+        group = program.at(target.start_ns + 3_000, "ecc inject taken")
+        read_exact(program, group, "ECC_INJECT", value)
+
+    def script_readback(self, entry):
+        time_ns = self._time(entry)
+        first, count = entry.get("first", 0), entry["count"]
+        group = self.program.at(time_ns, "trace readback during capture")
+        if entry.get("busy", False):
+            if not any(reset.begin_ns + HOST_USB_NS <= time_ns and time_ns + HOST_CORE_NS <= reset.end_ns
+                       for reset in self.fast_resets()):
+                raise HostError("trace read at %d ns expected BUSY outside a fast domain reset" % time_ns)
+            item = group.add(hp.trace_read(first, count), 2)
+            self.program.exact(item, response_hex(0x83, hp.BUSY))
+            return
+        arm = max((arm for arm in self.arms if arm.time_ns <= time_ns), key=lambda arm: arm.time_ns)
+        stored = sum(1 for frame in self.case.frames
+                     if frame.drop == 0 and frame.trace_drop == 0
+                     and self.bounds[frame.id][0] >= arm.time_ns + HOST_CORE_NS
+                     and self.bounds[frame.id][1] + STORE_NS < time_ns)
+        if first + count > stored or time_ns < SDRAM_READY_NS:
+            raise HostError("readback of records %d to %d at %d ns, when only %d are surely stored"
+                            % (first, first + count - 1, time_ns, stored))
+        item = group.add(hp.trace_read(first, count))
+        self.readbacks.append((item, time_ns))
+
+    def fast_resets(self):
+        return self.fast + [FastReset(begin, begin + duration) for begin, kind, argument, duration
+                            in self.case.host_events if kind == "reset" and argument == "fast"]
+
+    # the end phase
+
+    def finish(self):
+        program = self.program
+        case = self.case
+        capture = max(self.arms, key=lambda arm: arm.time_ns)
+        for item, time_ns in self.readbacks:
+            same = int(all(arm.time_ns <= time_ns for arm in self.arms))
+            program.expect.append(("R", item, "mid", same))
+
+        # frames of the last capture
+        members, optional = [], []
+        for frame in case.frames:
+            if frame.drop == 2:
+                continue
+            first, last = self.bounds[frame.id]
+            if last < capture.time_ns:
+                frame.trace_drop = max(frame.trace_drop, 1)
+                continue
+            if first >= capture.time_ns + HOST_CORE_NS and frame.trace_drop == 0 and frame.drop == 0:
+                members.append(frame)
+            else:
+                frame.trace_drop = max(frame.trace_drop, 1)
+                optional.append(frame)
+        self.check_record_fifo(members + optional)
+
+        config = self.config
+        ring = config.ring
+        ports = {frame.port for frame in members + optional}
+        trigger_now = bool(capture.control & hp.CONTROL_TRIGGER_NOW)
+        may_trigger = trigger_now or any(config.matches(frame.port, frame.result.cls, trace_flags(frame))
+                                         for frame in members + optional)
+        may_fill = len(members) + len(optional) >= ring
+        exact = may_trigger or may_fill
+        if exact and (len(ports) > 1 or optional):
+            raise HostError("the capture may trigger, wrap or stop, which needs every record on one port "
+                            "and none uncertain, but it has ports %s and %d uncertain frames"
+                            % (sorted(ports), len(optional)))
+
+        status_group = program.end("trace status and counters", 1_000)
+        if exact:
+            state = simulate(members, config, trigger_now)
+            read_exact(program, status_group, "TRACE_STATUS", state.status)
+            read_exact(program, status_group, "TRACE_WRITE_INDEX", state.write_index)
+            read_exact(program, status_group, "TRACE_TRIGGER_INDEX", state.trigger_index)
+            for index, (frame, trigger) in sorted(state.ring.items()):
+                cls, low, high, flags = expected_fields(frame)
+                program.expect.append(("X", index, frame.port, frame.id, cls, low, high,
+                                       flags | (0x80 if trigger else 0)))
+            count = ring if state.status & hp.STATUS_WRAPPED or state.full else state.write_index
+        else:
+            read_exact(program, status_group, "TRACE_STATUS", hp.STATUS_ARMED)
+            read_range(program, status_group, "TRACE_WRITE_INDEX", len(members), len(members) + len(optional))
+            read_exact(program, status_group, "TRACE_TRIGGER_INDEX", 0)
+            for frame in members:
+                cls, low, high, flags = expected_fields(frame)
+                program.expect.append(("K", frame.port, frame.id, cls, low, high, flags))
+            for frame in optional:
+                program.expect.append(("O", frame.port, frame.id))
+            count = min(ring, len(members) + len(optional))
+        read_exact(program, status_group, "TRACE_DROPS", 0)
+        read_exact(program, status_group, "ECC_FIXED_COUNT", self.ecc["single"])
+        read_exact(program, status_group, "ECC_FATAL_COUNT", self.ecc["double"])
+
+        ranges = stat_ranges(case, self.clears, self.longest)
+        for port in range(hp.PORTS):
+            group = program.end("statistics of port %d" % port)
+            for counter in range(STAT_COUNT):
+                item = group.add(hp.read(hp.stat_address(port, counter)))
+                low, high = ranges[port][counter]
+                program.expect.append(("S", item, port, counter, low, high))
+
+        if config.readback == "all":
+            spans = [(first, min(hp.MAX_TRACE_COUNT, count - first))
+                     for first in range(0, count, hp.MAX_TRACE_COUNT)]
+        else:
+            spans = [tuple(span) for span in config.readback]
+            if any(first + size > len(members) for first, size in spans) or exact:
+                raise HostError("a sampled readback must lie inside the %d records that are sure" % len(members))
+        for first, size in spans:
+            group = program.end("trace records %d to %d" % (first, first + size - 1))
+            item = group.add(hp.trace_read(first, size))
+            program.expect.append(("R", item, "end", 0))
+
+        for kind in sorted(self.required):
+            program.expect.append(("F", kind))
+        for name in ("sdram_errors", "usb_errors", "mdio_errors"):
+            program.expect.append(("G", name, 0, 0))
+        program.expect.append(("G", "sdram_checks", 1, 1 << 62))
+        bound = self.settings.get("write_efficiency")
+        if bound is not None:
+            program.expect.append(("G", "sdram_write_efficiency", bound, 1))
+
+    def check_record_fifo(self, frames):
+        """Records wait in the record FIFO while the SDRAM initializes, after
+        the board reset and after every fast domain reset."""
+        starts = [(0.0, SDRAM_READY_NS)]
+        starts += [(reset.begin_ns, reset.end_ns + HOST_USB_NS + SDRAM_READY_NS) for reset in self.fast]
+        starts += [(clear.begin_ns, clear.end_ns + SDRAM_READY_NS) for clear in self.clears if clear.board]
+        for begin, ready in starts:
+            waiting = sum(1 for frame in frames if begin <= self.bounds[frame.id][0] < ready)
+            if waiting > RECORD_FIFO_BUDGET:
+                raise HostError("%d records may wait for the SDRAM to initialize before %d ns, more than "
+                                "the record FIFO takes; start the traffic later" % (waiting, ready))
+
+
+# trace ring of an exact capture
+
+@dataclass
+class TraceState:
+    status: int = 0
+    write_index: int = 0
+    trigger_index: int = 0
+    ring: dict = field(default_factory=dict)
+    full: bool = False
+
+
+def simulate(frames, config, trigger_now):
+    """The capture rules applied to the records of one port in release order."""
+    ring_size = config.ring
+    after = ring_size - config.pretrigger % ring_size - 1
+    state = TraceState(status=hp.STATUS_ARMED)
+    remaining = None
+    for frame in sorted(frames, key=lambda frame: frame.start_ns):
+        if not state.status & hp.STATUS_ARMED:
+            break
+        index = state.write_index
+        trigger = False
+        if not state.status & hp.STATUS_TRIGGERED:
+            if trigger_now or config.matches(frame.port, frame.result.cls, trace_flags(frame)):
+                trigger = True
+                state.status |= hp.STATUS_TRIGGERED
+                state.trigger_index = index
+                remaining = after
+        elif remaining is not None:
+            remaining -= 1
+        state.ring[index] = (frame, trigger)
+        state.write_index = (index + 1) % ring_size
+        if state.write_index == 0 and not config.stop_when_full:
+            state.status |= hp.STATUS_WRAPPED
+        stop = config.stop_when_full and index == ring_size - 1
+        state.full = state.full or stop
+        if stop or remaining == 0:
+            state.status = (state.status & ~hp.STATUS_ARMED) | hp.STATUS_STOPPED
+    return state
+
+
+# statistics since the last core reset
+
+def stat_ranges(case, clears, longest):
+    table = [[[0, 0] for _ in range(STAT_COUNT)] for _ in range(hp.PORTS)]
+    last = max(clears, key=lambda clear: clear.begin_ns) if clears else None
+    if last:
+        recovery = RESET_RECOVERY_NS + (20_000 if last.board else 0)
+        window = (last.begin_ns - longest - DRAIN_NS, last.end_ns + HOST_USB_NS + recovery)
+
+    def add(port, counter, low, high):
+        table[port][counter][0] += low
+        table[port][counter][1] += high
+
+    for frame in case.frames:
+        if frame.reason == "down":
+            continue
+        optional = frame.in_window
+        if last:
+            if frame.start_ns < window[0]:
+                continue
+            optional = optional or frame.start_ns <= window[1]
+        names = frame.status.events() + (["runt"] if frame.status.runt else [])
+        counted = not optional and not frame.admission
+        for name in (set(names) | {"abort", "fcs_error", "runt"}) if optional else names:
+            add(frame.port, MAC_COUNTERS.index(name), int(counted), 1)
+        if frame.drop == 2 and not optional:
+            continue
+        certain = int(frame.drop == 0 and not optional)
+        for counter in (RESULTS, END_RECORDS):
+            add(frame.port, counter, certain, 1)
+        if certain:
+            add(frame.port, CLASS_BASE + frame.result.cls, 1, 1)
+            add(frame.port, BYTES, frame.status.length_min, frame.status.length)
+        else:
+            for cls in range(8):
+                add(frame.port, CLASS_BASE + cls, 0, 1)
+            add(frame.port, BYTES, 0, frame.status.length)
+
+    from .case import counters
+    whole = counters(case)
+    for port in range(hp.PORTS):
+        for name in ("admission_drop", "pause_sent", "zero_pause_sent"):
+            low, high = whole[(port, name)]
+            table[port][MAC_COUNTERS.index(name)] = [low if not last else 0, high]
+        results = table[port][RESULTS][1]
+        if case.settings.get("check_latency", 0):
+            table[port][LATE] = [0, 0]
+            table[port][MAX_LATENCY] = [0, 100]
+        else:
+            table[port][LATE] = [0, results]
+            table[port][MAX_LATENCY] = [0, 0xFFFF]
+    return table
+
+
+def plan(case):
+    planner = Planner(case)
+    busy_until = planner.run()
+    return planner.program, busy_until

@@ -1,0 +1,311 @@
+import os
+
+from parser_host import protocol as hp
+
+from refmodel import host
+from refmodel.case import trace_record
+from refmodel.codes import CLASS_DEEP
+
+LATENCY = 20
+RELEASE_NS = 500
+MDIO_FRAME_NS = 25_600
+
+
+class Device:
+    """The registers, trace and statistics as the interface manual describes
+    them, driven by host.stim and a case's frames without any timing inside
+    the device. It writes host.log and results.log as the testbench would."""
+
+    def __init__(self, case, folder):
+        self.case = case
+        self.folder = folder
+        self.registers = {register.address: register.reset for register in hp.REGISTERS if register.access == "RW"}
+        self.held = 0
+        self.stats = [[0] * len(hp.STAT_COUNTERS) for _ in range(hp.PORTS)]
+        self.mac = [[0] * 9 for _ in range(hp.PORTS)]
+        self.sdram = {}
+        self.trace = {}
+        self.reset_trace()
+        self.mdio = [{"busy_until": -1, "word": 0, "data": 0, "pending": None} for _ in range(2)]
+        self.phy = {}
+        self.ecc = None
+        self.ecc_counts = [0, 0]
+        self.host_lines = []
+        self.results = []
+        self.sequence = [0] * hp.PORTS
+        self.core_holds = []
+
+    # trace unit
+
+    def reset_trace(self):
+        self.trace = dict(armed=False, triggered=False, stopped=False, wrapped=False, write_index=0,
+                          trigger_index=0, drops=0, now=False, remaining=None)
+
+    def control(self, value):
+        trace = self.trace
+        if value & hp.CONTROL_ARM:
+            self.reset_trace()
+            trace = self.trace
+            trace.update(armed=True, now=bool(value & hp.CONTROL_TRIGGER_NOW))
+        else:
+            trace["armed"] = False
+
+    def record(self, frame, result_flags_record):
+        trace = self.trace
+        if not trace["armed"]:
+            return
+        if self.held >> hp.RESET_FAST & 1:
+            trace["drops"] += 1
+            return
+        ring = 1 << hp.depth_taken(self.registers[hp.BY_NAME["TRACE_DEPTH"].address])
+        config = host.TraceConfig(match=self.registers[hp.BY_NAME["TRACE_MATCH"].address])
+        record = result_flags_record
+        index = trace["write_index"]
+        if not trace["triggered"]:
+            if trace["now"] or config.matches(record.port, record.cls, record.flags):
+                record.flags |= 0x80
+                trace.update(triggered=True, trigger_index=index, now=False)
+                pretrigger = self.registers[hp.BY_NAME["TRACE_PRETRIGGER"].address]
+                trace["remaining"] = ring - pretrigger % ring - 1
+        elif trace["remaining"] is not None:
+            trace["remaining"] -= 1
+        self.sdram[index] = record.to_bytes()
+        stop_full = self.registers[hp.BY_NAME["TRACE_CONTROL"].address] & hp.CONTROL_STOP_WHEN_FULL
+        trace["write_index"] = (index + 1) % ring
+        if trace["write_index"] == 0 and not stop_full:
+            trace["wrapped"] = True
+        if (stop_full and index == ring - 1) or trace["remaining"] == 0:
+            trace.update(armed=False, stopped=True)
+
+    def trace_status(self):
+        trace = self.trace
+        return (int(trace["armed"]) | int(trace["triggered"]) << 1 | int(trace["stopped"]) << 2 |
+                int(trace["wrapped"]) << 3)
+
+    # register access
+
+    def core_reset(self, time_ns):
+        for register in hp.REGISTERS:
+            if register.access == "RW" and register.domain == "core":
+                self.registers[register.address] = register.reset
+        self.reset_trace()
+        self.stats = [[0] * len(hp.STAT_COUNTERS) for _ in range(hp.PORTS)]
+        self.mac = [[0] * 9 for _ in range(hp.PORTS)]
+        self.ecc_counts = [0, 0]
+        self.results.append("C %d" % time_ns)
+
+    def mdio_update(self, bus, time_ns):
+        master = self.mdio[bus]
+        if master["pending"] is not None and time_ns >= master["busy_until"]:
+            phy, register, data, reading = master["pending"]
+            if reading:
+                master["data"] = self.phy.get((bus, phy, register), host.phy_register(bus, phy, register))
+            else:
+                self.phy[(bus, phy, register)] = data
+            master["pending"] = None
+
+    def write(self, time_ns, address, value):
+        name = hp.name_of(address)
+        if hp.stat_of(address):
+            if self.core_held():
+                return hp.BUSY
+            port, counter = hp.stat_of(address)
+            self.stats[port][counter] = 0
+            return hp.OK
+        if address not in self.registers:
+            return hp.BAD_ADDRESS
+        if hp.domain_of(address) == "core" and self.core_held():
+            return hp.BUSY
+        if name == "DOMAIN_RESET":
+            before = self.held
+            self.held = value & 0x7FF
+            if self.held >> hp.RESET_CORE & 1 and not before >> hp.RESET_CORE & 1:
+                self.core_reset(time_ns)
+                self.core_holds.append([time_ns, None])
+            if before >> hp.RESET_CORE & 1 and not self.held >> hp.RESET_CORE & 1:
+                self.core_holds[-1][1] = time_ns
+            return hp.OK
+        if name in ("MDIO_LEFT", "MDIO_RIGHT"):
+            bus = 0 if name == "MDIO_LEFT" else 1
+            self.mdio_update(bus, time_ns)
+            master = self.mdio[bus]
+            if time_ns < master["busy_until"]:
+                return hp.OK
+            master["word"] = value & 0x07FF0000 | (value & 0xFFFF)
+            master["busy_until"] = time_ns + MDIO_FRAME_NS
+            master["pending"] = (value >> 21 & 0x1F, value >> 16 & 0x1F, value & 0xFFFF, bool(value & hp.MDIO_READ))
+            return hp.OK
+        if name == "TRACE_DEPTH":
+            value = hp.depth_taken(value)
+        if name == "ECC_INJECT" and value & 0x10:
+            port = value & 7
+            targets = [frame for frame in self.case.port_frames(port)
+                       if frame.start_ns >= time_ns and frame.drop != 2 and frame.result.lane_class == CLASS_DEEP]
+            self.ecc = targets[0] if targets else None
+        self.registers[address] = value & hp.BY_ADDRESS[address].bits
+        if name == "TRACE_CONTROL":
+            self.control(value)
+        return hp.OK
+
+    def read(self, time_ns, address):
+        name = hp.name_of(address)
+        stat = hp.stat_of(address)
+        if stat:
+            return (hp.BUSY, 0) if self.core_held() else (hp.OK, self.stats[stat[0]][stat[1]])
+        if address not in hp.BY_ADDRESS:
+            return hp.BAD_ADDRESS, 0
+        if hp.domain_of(address) == "core" and self.core_held():
+            return hp.BUSY, 0
+        values = {
+            "PORT_STATUS": (self.held & 0xFF) << 8,
+            "ECC_FIXED_COUNT": self.ecc_counts[0],
+            "ECC_FATAL_COUNT": self.ecc_counts[1],
+            "PHY_INTERRUPT": 0,
+            "TRACE_STATUS": self.trace_status(),
+            "TRACE_WRITE_INDEX": self.trace["write_index"],
+            "TRACE_TRIGGER_INDEX": self.trace["trigger_index"],
+            "TRACE_DROPS": self.trace["drops"],
+        }
+        if name in ("MDIO_LEFT", "MDIO_RIGHT"):
+            bus = 0 if name == "MDIO_LEFT" else 1
+            self.mdio_update(bus, time_ns)
+            master = self.mdio[bus]
+            busy = hp.MDIO_BUSY if time_ns < master["busy_until"] else 0
+            return hp.OK, busy | master["word"] & 0x07FF0000 | master["data"]
+        if name == "DOMAIN_RESET":
+            return hp.OK, self.held
+        if name == "ECC_INJECT" and self.ecc is not None and self.ecc.start_ns <= time_ns:
+            self.registers[address] &= ~0x10
+        if address in self.registers:
+            return hp.OK, self.registers[address]
+        if name in values:
+            return hp.OK, values[name]
+        return hp.OK, hp.BY_ADDRESS[address].reset
+
+    def core_held(self):
+        return bool(self.held >> hp.RESET_CORE & 1)
+
+    def execute(self, time_ns, data):
+        """Answers one group's bytes, which arrive in the FIFO together."""
+        out = bytearray()
+        offset = 0
+        while offset < len(data):
+            opcode = data[offset]
+            size = hp.COMMAND_BYTES.get(opcode)
+            if size is None:
+                out += bytes([opcode | 0x80, hp.BAD_OPCODE])
+                break
+            body = data[offset + 1:offset + size]
+            offset += size
+            if opcode == hp.WRITE:
+                address = int.from_bytes(body[:2], "big")
+                value = int.from_bytes(body[2:], "big")
+                before = self.held
+                out += bytes([0x81, self.write(time_ns, address, value)])
+                if address == hp.BY_NAME["DOMAIN_RESET"].address and offset < len(data):
+                    if value >> hp.RESET_USB & 1:
+                        self.results.append("S %d" % time_ns)
+                    if before >> hp.RESET_CORE & 1 and not value >> hp.RESET_CORE & 1:
+                        self.results.append("U %d" % time_ns)
+                    if before >> hp.RESET_FAST & 1 and not value >> hp.RESET_FAST & 1:
+                        self.results.append("F %d" % time_ns)
+            elif opcode == hp.READ:
+                status, value = self.read(time_ns, int.from_bytes(body, "big"))
+                out += bytes([0x82, status]) + value.to_bytes(4, "big")
+            elif opcode == hp.TRACE_READ:
+                first, count = int.from_bytes(body[:4], "big"), int.from_bytes(body[4:], "big")
+                if not 1 <= count <= hp.MAX_TRACE_COUNT:
+                    out += bytes([0x83, hp.BAD_ADDRESS])
+                elif self.held >> hp.RESET_FAST & 1:
+                    out += bytes([0x83, hp.BUSY])
+                else:
+                    out += bytes([0x83, hp.OK])
+                    for index in range(first, first + count):
+                        out += self.sdram.get(index % hp.MEMORY_RECORDS, bytes(8))
+            else:
+                out += bytes([0x84, body[0]])
+        self.host_lines += ["H %d %02x" % (time_ns, byte) for byte in data]
+        self.host_lines += ["D %d %02x" % (time_ns, byte) for byte in out]
+
+    # frames
+
+    def release(self, time_ns, frame):
+        result, status = frame.result, frame.status
+        port = frame.port
+        counts = self.stats[port]
+        counts[host.RESULTS] += 1
+        counts[host.END_RECORDS] += 1
+        counts[host.CLASS_BASE + result.cls] += 1
+        counts[host.BYTES] = (counts[host.BYTES] + status.length) & 0xFFFFFFFF
+        counts[host.MAX_LATENCY] = max(counts[host.MAX_LATENCY], LATENCY)
+        if frame is self.ecc:
+            self.ecc_counts[1 if result.cls == 6 else 0] += 1
+        stamp = int(frame.start_ns // 8)
+        end_flags = status.fcs_error * 8 + status.rx_error * 4 + status.giant * 2 + status.abort
+        self.results.append("Q %d %d %d %d %d %d %d %d %d %d" % (
+            port, frame.id, self.sequence[port], stamp, int(time_ns / 20) & 0xFFFF, LATENCY, result.cls,
+            result.flags, status.length, end_flags))
+        self.sequence[port] = (self.sequence[port] + 1) % 64
+        low = int(trace_record(frame)[8:], 16) | min(LATENCY, 127) << 8
+        self.record(frame, hp.TraceRecord.from_int(stamp << 32 | low))
+
+    def ended(self, frame):
+        names = frame.status.events() + (["runt"] if frame.status.runt else [])
+        for name in names:
+            counter = host.MAC_COUNTERS.index(name)
+            self.stats[frame.port][counter] += 1
+            self.mac[frame.port][counter] += 1
+
+    def run(self):
+        events = []
+        bounds = host.release_bounds(self.case)
+        for frame in self.case.frames:
+            if frame.reason == "down":
+                continue
+            events.append((frame.end_ns, 1, "end", frame))
+            if frame.drop != 2:
+                events.append((bounds[frame.id][0] + RELEASE_NS, 2, "release", frame))
+        groups = []
+        ending = []
+        with open(os.path.join(self.folder, "host.stim")) as handle:
+            for line in handle:
+                fields = line.split()
+                if not fields or fields[0].startswith("#"):
+                    continue
+                data = bytes(int(byte, 16) for byte in fields[3:])
+                if fields[0] == "T":
+                    groups.append((int(fields[1]), 0, "host", data))
+                else:
+                    ending.append(data)
+        last = 0
+        for time_ns, _, kind, payload in sorted(events + groups, key=lambda event: event[:2]):
+            last = max(last, time_ns)
+            if kind == "host":
+                self.execute(time_ns, payload)
+            elif self.core_held() or any(begin <= time_ns <= (end or 1e18) for begin, end in self.core_holds
+                                         if payload.drop == 1):
+                continue
+            elif kind == "end":
+                self.ended(payload)
+            else:
+                self.release(time_ns, payload)
+        for port in self.case.settings.get("pause_expected", []):
+            for counter in (7, 8):
+                self.stats[port][counter] += 1
+                self.mac[port][counter] += 1
+        time_ns = int(last) + 20_000
+        for data in ending:
+            self.execute(time_ns, data)
+            time_ns += 1_000
+        for port in range(hp.PORTS):
+            self.results.append("M %d %s" % (port, " ".join(str(value) for value in self.mac[port])))
+        summary = ["P sdram_write_efficiency 0.9500", "P record_fifo_peak 12", "P sdram_checks 5000",
+                   "P sdram_errors 0", "P usb_errors 0", "P mdio_errors 0"]
+        with open(os.path.join(self.folder, "host.log"), "w") as handle:
+            handle.write("\n".join(self.host_lines + summary) + "\n")
+        with open(os.path.join(self.folder, "results.log"), "w") as handle:
+            handle.write("\n".join(self.results) + "\n")
+
+
+def simulate(case, folder):
+    Device(case, folder).run()

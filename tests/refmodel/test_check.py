@@ -1,0 +1,261 @@
+import glob
+import os
+import shutil
+import tempfile
+import tomllib
+import unittest
+
+import handmade  # noqa: I100, puts the repository on the path first
+import fake_device
+
+from parser_host import protocol as hp
+
+from refmodel import case as cases
+from refmodel.check import Checker, check, read_expect
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(handmade.__file__))))
+CASES = os.path.join(ROOT, "tests", "cases")
+SIMULATED = {}
+
+
+def simulated(name):
+    """A committed case, generated and answered by the fake device, in a
+    fresh copy for each test."""
+    if name not in SIMULATED:
+        folder = tempfile.mkdtemp(prefix="check_%s_" % name)
+        built = cases.generate(os.path.join(CASES, name + ".toml"), folder)
+        fake_device.simulate(built, folder)
+        SIMULATED[name] = folder
+    copy = tempfile.mkdtemp(prefix="check_copy_")
+    shutil.rmtree(copy)
+    shutil.copytree(SIMULATED[name], copy)
+    return copy
+
+
+def read_lines(folder, name):
+    with open(os.path.join(folder, name)) as handle:
+        return handle.read().splitlines()
+
+
+def write_lines(folder, name, lines):
+    with open(os.path.join(folder, name), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def responses(folder):
+    checker = Checker(folder)
+    checker.run()
+    return checker
+
+
+def patch_response(folder, index, offset, value):
+    """Changes one byte that the device sent, counted from the start of the
+    response to command index."""
+    position = responses(folder).offsets[index] + offset
+    lines = read_lines(folder, "host.log")
+    sent = [number for number, line in enumerate(lines) if line.startswith("D ")]
+    fields = lines[sent[position]].split()
+    fields[2] = "%02x" % value(int(fields[2], 16))
+    lines[sent[position]] = " ".join(fields)
+    write_lines(folder, "host.log", lines)
+
+
+def first_expect(folder, kind, test=lambda fields: True):
+    return next(fields for fields in read_expect(folder)[kind] if test(fields))
+
+
+class CommittedCases(unittest.TestCase):
+
+    def test_fake_device_passes_every_ci_case(self):
+        for path in sorted(glob.glob(os.path.join(CASES, "*.toml"))):
+            with open(path, "rb") as handle:
+                if not tomllib.load(handle).get("ci", True):
+                    continue
+            name = os.path.splitext(os.path.basename(path))[0]
+            good, verdict = check(simulated(name))
+            self.assertTrue(good, "%s: %s" % (name, verdict))
+
+
+class BadLogs(unittest.TestCase):
+
+    def assertCaught(self, folder, message):
+        good, verdict = check(folder)
+        self.assertFalse(good, "passed a broken log")
+        self.assertIn(message, verdict)
+        self.assertTrue(verdict.splitlines()[-1].startswith("FAIL host "))
+
+    def test_statistics_counter(self):
+        folder = simulated("smoke")
+        index = int(first_expect(folder, "S", lambda fields: fields[2] == "0")[0])
+        patch_response(folder, index, 5, lambda byte: byte + 1)
+        self.assertCaught(folder, "the scoreboard counted")
+
+    def test_statistics_range(self):
+        folder = simulated("smoke")
+        lines = read_lines(folder, "host.expect")
+        for number, line in enumerate(lines):
+            fields = line.split()
+            if fields[0] == "S" and fields[3] == "0":
+                fields[4:6] = [str(int(fields[5]) + 1)] * 2
+                lines[number] = " ".join(fields)
+                break
+        write_lines(folder, "host.expect", lines)
+        self.assertCaught(folder, "read STAT[%s][frames_ok]) is" % fields[2])
+
+    def test_mac_line(self):
+        folder = simulated("smoke")
+        lines = read_lines(folder, "results.log")
+        lines = [line.replace("M 0 ", "M 0 1", 1) if line.startswith("M 0 ") else line for line in lines]
+        write_lines(folder, "results.log", lines)
+        self.assertCaught(folder, "STAT[0][0] (frames_ok)")
+
+    def record_offset(self, folder, position):
+        index = int(first_expect(folder, "R", lambda fields: fields[1] == "end")[0])
+        return index, 2 + 8 * position
+
+    def test_record_class(self):
+        folder = simulated("smoke")
+        index, offset = self.record_offset(folder, 3)
+        patch_response(folder, index, offset + 4, lambda byte: byte ^ 0x04)
+        self.assertCaught(folder, "has class")
+
+    def test_record_latency(self):
+        folder = simulated("line_rate_mix")
+        index, offset = self.record_offset(folder, 7)
+        patch_response(folder, index, offset + 6, lambda byte: byte ^ 0x01)
+        self.assertCaught(folder, "has latency")
+
+    def test_record_trigger_flag(self):
+        folder = simulated("smoke")
+        index, offset = self.record_offset(folder, 0)
+        patch_response(folder, index, offset + 7, lambda byte: byte | 0x80)
+        self.assertCaught(folder, "has flags")
+
+    def test_record_stamp(self):
+        folder = simulated("smoke")
+        index, offset = self.record_offset(folder, 5)
+        patch_response(folder, index, offset, lambda byte: byte ^ 0x40)
+        self.assertCaught(folder, "has stamp")
+
+    def test_record_order(self):
+        folder = simulated("smoke")
+        index, offset = self.record_offset(folder, 2)
+        lines = read_lines(folder, "host.log")
+        sent = [number for number, line in enumerate(lines) if line.startswith("D ")]
+        start = responses(folder).offsets[index] + offset
+        first = [lines[sent[start + i]] for i in range(8)]
+        second = [lines[sent[start + 8 + i]] for i in range(8)]
+        for i in range(8):
+            lines[sent[start + i]], lines[sent[start + 8 + i]] = second[i], first[i]
+        write_lines(folder, "host.log", lines)
+        self.assertCaught(folder, "out of release order")
+
+    def test_missing_record(self):
+        folder = simulated("smoke")
+        # the write index read back one lower leaves the last frame without a record
+        index = int(first_expect(folder, "V")[0])
+        patch_response(folder, index, 5, lambda byte: byte - 1)
+        self.assertCaught(folder, "have no trace record")
+
+    def test_exact_ring(self):
+        folder = simulated("trace_wrap")
+        lines = read_lines(folder, "host.expect")
+        for number, line in enumerate(lines):
+            if line.startswith("X 3 "):
+                fields = line.split()
+                fields[3] = str(int(fields[3]) + 1)
+                lines[number] = " ".join(fields)
+        write_lines(folder, "host.expect", lines)
+        self.assertCaught(folder, "trace index 3 holds port 0 frame")
+
+    def test_model_record_fields(self):
+        folder = simulated("smoke")
+        lines = read_lines(folder, "host.expect")
+        for number, line in enumerate(lines):
+            if line.startswith("K "):
+                fields = line.split()
+                fields[3] = str((int(fields[3]) + 1) % 7)
+                lines[number] = " ".join(fields)
+                break
+        write_lines(folder, "host.expect", lines)
+        self.assertCaught(folder, "record of port %s frame %s has class" % (fields[1], fields[2]))
+
+    def test_readback_during_capture(self):
+        folder = simulated("trace_readback_live")
+        index = int(first_expect(folder, "R", lambda fields: fields[1] == "mid")[0])
+        patch_response(folder, index, 2 + 8 * 10 + 5, lambda byte: byte ^ 0x80)
+        self.assertCaught(folder, "readback during capture")
+
+    def test_wrong_register_value(self):
+        folder = simulated("registers")
+        index = int(first_expect(folder, "A", lambda fields: fields[1] == "820050415253")[0])
+        patch_response(folder, index, 5, lambda byte: 0x54)
+        self.assertCaught(folder, "response 820050415254, expected 820050415253")
+
+    def test_busy_after_the_reset(self):
+        folder = simulated("reset_first_access")
+        first, last = (int(value) for value in read_expect(folder)["Z"][0])
+        patch_response(folder, last, 1, lambda byte: hp.BUSY)
+        self.assertCaught(folder, "expected OK, then BUSY, then OK")
+
+    def test_first_cycle_line(self):
+        folder = simulated("reset_first_access")
+        lines = [line for line in read_lines(folder, "results.log") if not line.startswith("U ")]
+        write_lines(folder, "results.log", lines)
+        self.assertCaught(folder, "no U line")
+
+    def test_echoes_lost(self):
+        folder = simulated("reset_first_access")
+        first, _, _ = (int(value) for value in read_expect(folder)["L"][0])
+        lines = read_lines(folder, "host.log")
+        sent = [number for number, line in enumerate(lines) if line.startswith("D ")]
+        start = responses(folder).offsets[first - 1] + 2
+        drop = set(sent[start:start + 24])
+        write_lines(folder, "host.log", [line for number, line in enumerate(lines) if number not in drop])
+        self.assertCaught(folder, "echoes answered across the usb reset")
+
+    def test_response_missing(self):
+        folder = simulated("smoke")
+        lines = read_lines(folder, "host.log")
+        last = max(number for number, line in enumerate(lines) if line.startswith("D "))
+        write_lines(folder, "host.log", lines[:last] + lines[last + 1:])
+        self.assertCaught(folder, "cut after")
+
+    def test_extra_bytes(self):
+        folder = simulated("smoke")
+        write_lines(folder, "host.log", read_lines(folder, "host.log") + ["D 999999999 84"])
+        self.assertCaught(folder, "after the last response")
+
+    def test_bytes_not_read(self):
+        folder = simulated("smoke")
+        lines = read_lines(folder, "host.log")
+        last = max(number for number, line in enumerate(lines) if line.startswith("H "))
+        write_lines(folder, "host.log", lines[:last] + lines[last + 1:])
+        self.assertCaught(folder, "the device read")
+
+    def test_summary_line(self):
+        folder = simulated("smoke")
+        write_lines(folder, "host.log", [line for line in read_lines(folder, "host.log")
+                                         if not line.startswith("P usb_errors")])
+        self.assertCaught(folder, "no P usb_errors")
+        write_lines(folder, "host.log", read_lines(folder, "host.log") + ["P usb_errors 2"])
+        self.assertCaught(folder, "P usb_errors is 2")
+
+    def test_unparsed_line(self):
+        folder = simulated("smoke")
+        write_lines(folder, "results.log", read_lines(folder, "results.log") + ["Z 1 2 3"])
+        self.assertCaught(folder, "results.log line")
+
+    def test_missing_file(self):
+        folder = simulated("smoke")
+        os.remove(os.path.join(folder, "results.log"))
+        self.assertCaught(folder, "results.log is missing")
+
+    def test_empty_stimulus(self):
+        folder = simulated("smoke")
+        write_lines(folder, "host.stim", ["# nothing"])
+        self.assertCaught(folder, "no command")
+
+
+if __name__ == "__main__":
+    unittest.main()
