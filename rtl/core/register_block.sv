@@ -217,7 +217,8 @@ module register_block
     end else begin
       rsp_valid <= local_valid || trace_rsp_valid || stats_rsp_valid;
       if (local_valid) begin
-        rsp.status <= (!local_hit || (req.write && read_only)) ? STATUS_BAD_ADDRESS : STATUS_OK;
+        // Icarus takes a conditional of two enum constants as a plain vector, hence the cast
+        rsp.status <= host_status_t'((!local_hit || (req.write && read_only)) ? STATUS_BAD_ADDRESS : STATUS_OK);
         rsp.data   <= (local_hit && !req.write) ? read_value : '0;
       end else if (trace_rsp_valid) begin
         rsp <= trace_rsp;

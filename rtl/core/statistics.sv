@@ -34,7 +34,7 @@ module statistics
   localparam int LFSR_STATES  = 255;
 
   typedef logic [PENDING_BITS-1:0] pending_t;
-  typedef pending_t index_table_t [256];
+  typedef logic [256*PENDING_BITS-1:0] index_table_t;
 
   localparam pending_t LFSR_START = 8'h01;
 
@@ -43,13 +43,14 @@ module statistics
     return {state[6:0], state[7] ^ state[5] ^ state[4] ^ state[3]};
   endfunction
 
+  // The table is one flat vector, because Icarus has neither unpacked array parameters nor
+  // variable selects of a two-dimensional packed parameter. It is unpacked into step_table below.
   function automatic index_table_t index_table();
     pending_t state;
-    for (int i = 0; i < 256; i++)
-      index_table[i] = '0;
+    index_table = '0;
     state = LFSR_START;
     for (int i = 0; i < LFSR_STATES; i++) begin
-      index_table[state] = pending_t'(i);
+      index_table[PENDING_BITS*state +: PENDING_BITS] = pending_t'(i);
       state = step(state);
     end
   endfunction
@@ -74,6 +75,18 @@ module statistics
     counter_t counter;
   } fold_t;
 
+  // Icarus cannot select a member of an unpacked array element, so the port arrays are read
+  // through packed copies.
+  mac_events_t [PORTS-1:0] events_packed;
+  result_t     [PORTS-1:0] results_packed;
+  end_record_t [PORTS-1:0] ends_packed;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_packed
+    assign events_packed[p]  = mac_events[p];
+    assign results_packed[p] = result[p];
+    assign ends_packed[p]    = end_rec[p];
+  end
+
   // input registers
   logic [8:0]  event_in [PORTS];
   logic [7:0]  result_in;
@@ -93,17 +106,17 @@ module statistics
       result_in <= result_valid;
       end_in    <= end_valid;
       for (int p = 0; p < PORTS; p++)
-        event_in[p] <= {mac_events[p].zero_pause_sent, mac_events[p].pause_sent, runt_event[p],
-                        mac_events[p].admission_drop, mac_events[p].abort, mac_events[p].giant,
-                        mac_events[p].rx_error, mac_events[p].fcs_error, mac_events[p].frame_ok};
+        event_in[p] <= {events_packed[p].zero_pause_sent, events_packed[p].pause_sent, runt_event[p],
+                        events_packed[p].admission_drop, events_packed[p].abort, events_packed[p].giant,
+                        events_packed[p].rx_error, events_packed[p].fcs_error, events_packed[p].frame_ok};
     end
 
   always_ff @(posedge clk) begin
     release_cycle <= core_cycle;
     for (int p = 0; p < PORTS; p++) begin
-      class_in[p]  <= result[p].parse.cls;
-      header_in[p] <= result[p].parse.header_cycle;
-      length_in[p] <= end_rec[p].status.length;
+      class_in[p]  <= results_packed[p].parse.cls;
+      header_in[p] <= results_packed[p].parse.header_cycle;
+      length_in[p] <= ends_packed[p].status.length;
     end
   end
 
@@ -294,7 +307,7 @@ module statistics
   // difference, against the value seen at the last fold of the same counter
   logic                 written_valid [2];
   counter_t             written_counter [2];
-  word_t                written_word [2];
+  word_t [1:0]          written_word;
   logic [BYTE_BITS-1:0] seen;
   logic [BYTE_BITS-1:0] difference;
   logic [BYTE_BITS-1:0] now_seen;
@@ -303,6 +316,13 @@ module statistics
   logic [BYTE_BITS-1:0] sum_seen;
   logic [BYTE_BITS-1:0] sum_difference;
   logic [31:0]          read_count;
+
+  // step number of every lfsr state
+  pending_t step_table [256];
+
+  for (genvar state = 0; state < 256; state++) begin : g_steps
+    assign step_table[state] = STEPS[PENDING_BITS*state +: PENDING_BITS];
+  end
 
   // the two writes before this read are not in the ram yet
   always_comb begin
@@ -316,7 +336,7 @@ module statistics
       seen = read_word.seen;
 
     // lfsr states become step numbers, and their difference is taken modulo 255
-    sample_steps = STEPS[sample[PENDING_BITS-1:0]];
+    sample_steps = step_table[sample[PENDING_BITS-1:0]];
     unit_steps   = sample_steps - pending_t'(seen);
     if (sample_steps < pending_t'(seen))
       unit_steps = unit_steps - 1'b1;
@@ -409,17 +429,19 @@ module statistics
   always_comb begin
     unused_fields = ^{req.data, req.address[5]};
     for (int p = 0; p < PORTS; p++)
-      unused_fields ^= ^{result[p].port, result[p].seq, result[p].frame_number, result[p].stamp,
-                         result[p].parse.flags, result[p].parse.header_last, result[p].parse.vlan_count,
-                         result[p].parse.tunnel, result[p].parse.outer_l3, result[p].parse.outer_l4,
-                         result[p].parse.inner_l3, result[p].parse.inner_l4, end_rec[p].port,
-                         end_rec[p].seq, end_rec[p].status.fcs_error, end_rec[p].status.rx_error,
-                         end_rec[p].status.giant, end_rec[p].status.abort};
+      unused_fields ^= ^{results_packed[p].port, results_packed[p].seq, results_packed[p].frame_number,
+                         results_packed[p].stamp, results_packed[p].parse.flags,
+                         results_packed[p].parse.header_last, results_packed[p].parse.vlan_count,
+                         results_packed[p].parse.tunnel, results_packed[p].parse.outer_l3,
+                         results_packed[p].parse.outer_l4, results_packed[p].parse.inner_l3,
+                         results_packed[p].parse.inner_l4, ends_packed[p].port, ends_packed[p].seq,
+                         ends_packed[p].status.fcs_error, ends_packed[p].status.rx_error,
+                         ends_packed[p].status.giant, ends_packed[p].status.abort};
   end
 
 `ifndef SYNTHESIS
   // one request outstanding
-  always_ff @(posedge clk)
+  always @(posedge clk)
     if (req_valid && (host_pending || fold_difference.host || fold_sum.host))
       $error("statistics: request while another is outstanding");
 `endif
