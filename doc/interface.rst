@@ -992,8 +992,8 @@ any value clears the counter without losing an event that comes after it.
 MDIO
 ----
 
-Each MDIO master runs clause 22 frames at 2.5 MHz (the core clock divided by
-20): 32 preamble bits, start, opcode, PHY address, register address,
+Each MDIO master runs clause 22 frames at 2.08 MHz (the core clock divided
+by 24, a 480 ns period against the 400 ns minimum): 32 preamble bits, start, opcode, PHY address, register address,
 turnaround and 16 data bits. A write to ``MDIO_LEFT`` or ``MDIO_RIGHT``
 starts a frame while the master is idle and is ignored while it is busy.
 

@@ -14,8 +14,9 @@ module mdio_master (
   input  logic        mdio_in
 );
 
-  // clause 22 frame, mdc is the core clock divided by 20
-  localparam int HALF_PERIOD   = 10;
+  // clause 22 frame. mdc is the core clock divided by 24, because a divider of 20 gives exactly
+  // the 400 ns minimum period and a core clock 100 ppm fast would go below it
+  localparam int HALF_PERIOD   = 12;
   localparam int PREAMBLE_BITS = 32;
   localparam int FRAME_BITS    = 64;
   localparam int READ_DRIVEN   = 46;

@@ -4,7 +4,8 @@ module tb_register_block;
   import parser_pkg::*;
 
   localparam longint LIMIT = 64'hFFFF_FFFF;
-  localparam int FRAME_CYCLES = 64 * 20;
+  localparam int HALF_CYCLES  = 12;
+  localparam int FRAME_CYCLES = 64 * 2 * HALF_CYCLES;
 
   logic          clk = 1'b0;
   logic          rst_n = 1'b0;
@@ -334,18 +335,18 @@ module tb_register_block;
       end else begin
         check(!(mdio_oe[side] && phy_drive[side]), "master and phy drive mdio together");
 
-        // ten cycles high and ten low within a frame, low when idle
+        // twelve cycles high and twelve low within a frame, low when idle
         if (mdc[side] && !mdc_last)
-          check(low_cycles == 10 || low_cycles > 10 && position < 0, $sformatf("mdc low for %0d cycles",
-                                                                          low_cycles));
+          check(low_cycles == HALF_CYCLES || low_cycles > HALF_CYCLES && position < 0,
+                $sformatf("mdc low for %0d cycles", low_cycles));
         if (!mdc[side] && mdc_last)
-          check(high_cycles == 10, $sformatf("mdc high for %0d cycles", high_cycles));
+          check(high_cycles == HALF_CYCLES, $sformatf("mdc high for %0d cycles", high_cycles));
         low_cycles  <= mdc[side] ? 0 : low_cycles + 1;
         high_cycles <= mdc[side] ? high_cycles + 1 : 0;
 
         // the master changes mdio only as mdc falls, or from idle
         if (mdio_out[side] != out_last && mdio_oe[side] || mdio_oe[side] != oe_last)
-          check(!mdc[side] && (mdc_last || low_cycles >= 20 || !oe_last && mdio_oe[side]),
+          check(!mdc[side] && (mdc_last || low_cycles >= 2 * HALF_CYCLES || !oe_last && mdio_oe[side]),
                 "mdio changed away from the falling edge");
         mdc_last <= mdc[side];
         out_last <= mdio_out[side];
