@@ -474,7 +474,24 @@ def checks_for(path, scope):
         return ["settings", "pack"]
     if scope == "constraints":
         return ["tb smoke,short_mix"]
+    unit = os.path.splitext(os.path.basename(path))[0]
+    if unit in UNIT_CASES:
+        return ["lint", "tb " + UNIT_CASES[unit]]
     return ["lint", "tb smoke,short_mix"]
+
+
+# the host-side units are reached mainly through the register and trace cases
+UNIT_CASES = {
+    "host_bridge": "smoke,registers",
+    "reg_crossing": "smoke,registers",
+    "host_readback": "smoke,trace_readback_live",
+    "register_block": "registers,mdio",
+    "mdio_master": "mdio",
+    "statistics": "smoke,short_mix",
+    "trace_capture": "smoke,trace_trigger_match,trace_wrap",
+    "trace_fifo": "smoke,trace_fast_drops",
+    "sdram_ctrl": "smoke,trace_readback_live",
+}
 
 
 def variants_for(operator, token, path, root):
@@ -644,9 +661,11 @@ def append_table(path, text):
 
 # draw
 
-def candidates(root, scope, taken):
+def candidates(root, scope, taken, only=()):
     found = []
     for path in design_files(root, scope):
+        if only and path not in only:
+            continue
         with open(os.path.join(root, path)) as handle:
             lines = handle.read().splitlines()
         commented = block_comments(lines)
@@ -665,14 +684,14 @@ def candidates(root, scope, taken):
     return found
 
 
-def draw(root, table_path, count, seed, scope_choice):
+def draw(root, table_path, count, seed, scope_choice, only=()):
     data = load_table(table_path)
     taken = {(row["file"], row["original"]) for row in data["mutant"]}
     numbers = [int(row["id"][1:]) for row in data["mutant"]]
     next_number = max(numbers, default=0) + 1
     scopes = [scope_choice] if scope_choice else list(SCOPES)
     generator = random.Random(f"{seed}:{scope_choice or 'all'}:{len(data['mutant'])}")
-    pool = [item + (scope,) for scope in scopes for item in candidates(root, scope, taken)]
+    pool = [item + (scope,) for scope in scopes for item in candidates(root, scope, taken, only)]
     if len(pool) < count:
         raise MutantError(f"only {len(pool)} lines can take a fault")
     text = []
@@ -1007,6 +1026,8 @@ def main():
     drawing.add_argument("--count", type=int, required=True)
     drawing.add_argument("--seed", type=int, required=True)
     drawing.add_argument("--scope", choices=SCOPES)
+    drawing.add_argument("--file", action="append", default=[],
+                         help="draw only from this file of the scope, repeatable (new units)")
     running = commands.add_parser("run", help="plant each row in its own copy and run its checks")
     running.add_argument("--ids", nargs="*", default=[])
     running.add_argument("--netlist", help="synthesized netlist of the unmutated design, for the pack check")
@@ -1021,7 +1042,7 @@ def main():
 
     try:
         if options.command == "draw":
-            draw(ROOT, options.table, options.count, options.seed, options.scope)
+            draw(ROOT, options.table, options.count, options.seed, options.scope, tuple(options.file))
             return 0
         if options.command == "mark":
             mark(options.table, options.id, options.status, options.reason)
