@@ -459,20 +459,20 @@ module fpga_top
     logic            pin_in;
 
     initial begin
-      pad_out     = 1'b0;
+      pad_out     = 1'b1;
       pad_release = 1'b1;
     end
 
-    (* syn_useioff, keep *)
-    always_ff @(posedge usb_clk_launch)
-      pad_out <= usb_d_out[i];
-
+    // both flops of one i/o logic cell must share its reset
     (* syn_useioff, keep *)
     always_ff @(posedge usb_clk_launch or negedge core_board_rst_n)
-      if (!core_board_rst_n)
+      if (!core_board_rst_n) begin
+        pad_out     <= 1'b1;
         pad_release <= 1'b1;
-      else
+      end else begin
+        pad_out     <= usb_d_out[i];
         pad_release <= ~usb_d_oe;
+      end
 
     (* keep *)
     always_ff @(posedge usb_clk)
