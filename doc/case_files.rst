@@ -64,15 +64,23 @@ which they reach the USB FIFO chip model:
 
 ``E <delay_ns> <response_bytes> <b0> <b1> ...``
 
-A ``T`` line puts its bytes (hex) into the chip's receive FIFO at
-``time_ns``. ``E`` lines form the end phase. They are played in order once
-the traffic phase is over, each when every response byte expected from the
-earlier lines has been received and ``delay_ns`` more have passed.
-``response_bytes`` is the number of bytes the device sends for the line. The run ends 2 us
-after the last response byte. A line starting with ``#`` names the group
-below it, except ``#! txe_stall <period_ns> <busy_ns>``, which makes the chip
-report a full transmit FIFO for the first ``busy_ns`` of every ``period_ns``. Commands are counted from 0 in file order, and a bad opcode ends
-its line's commands, because the bridge discards the bytes behind it.
+A ``T`` line puts its bytes (hex, one or two digits each) into the chip's
+receive FIFO at ``time_ns``. Every ``T`` line comes before the first ``E``
+line, in time order. ``E`` lines form the end phase. They are played in
+order once the traffic phase is over, each when the device has sent the
+response bytes of every earlier line and ``delay_ns`` more have passed.
+``response_bytes`` is the smallest number of bytes that the device can send
+for the line, which is less than its full response where a reset may
+discard commands or a trace read may answer BUSY. The run ends when the
+device has read every byte of the file, has sent at least the sum of
+``response_bytes`` and has then sent nothing for 2 us.
+
+A line starting with ``#`` is a comment, and the reference model writes one
+naming each group. ``#! txe_stall <period_ns> <busy_ns>`` is a directive,
+written for the case setting ``txe_stall``, which makes the chip report a
+full transmit FIFO for the first ``busy_ns`` of every ``period_ns``.
+Commands are counted from 0 in file order, and a bad opcode ends its line's
+commands, because the bridge discards the bytes behind it.
 
 Expected outcome
 ----------------
@@ -181,13 +189,20 @@ values are decimal.
      - a frame whose record must be in the capture, with the expected fields
    * - ``O <port> <id>``
      - a frame whose record may be in the capture
-   * - ``F U|F|S``
-     - the testbench must report an access in the first cycle after a core, fast or usb reset
+   * - ``F U|F|S <begin> <last>``
+     - exactly one ``U``, ``F`` or ``S`` line of ``results.log`` for the core, fast or usb reset that command ``begin`` ends (core, fast) or asks for (usb), whose release or edge lies between the times at which the device read the last byte of command ``begin`` and of command ``last``
    * - ``G <name> <low> <high>``
      - bounds on a ``P`` line of ``host.log``
 
 ``flags`` holds the ``TRACE_*`` bits of the record, bit 7 only for the
 trigger record.
+
+The request of a ``U`` or ``F`` line must be that of the first command after
+``begin`` that answered OK, between the device's read of that command and
+the last byte of its response. The bytes of an ``S`` line, the first that
+the device read after its edge, must form one command, and the next bytes
+that the device sent must answer it (for an echo, 0x84 and the byte). The
+host checker prints the distances of the ``U`` and ``F`` lines.
 
 Run outputs
 -----------
@@ -212,5 +227,9 @@ reads with ``host.stim`` and ``host.expect``.
      - a core or board reset, which cleared the counters and the trace
    * - ``results.log`` ``M <port> <frame_ok> <fcs_error> <rx_error> <giant> <abort> <admission_drop> <runt> <pause_sent> <zero_pause_sent>``
      - the MAC and runt events since the last core reset, at the end of the run
-   * - ``results.log`` ``U``, ``F``, ``S`` ``<time_ns>``
-     - a register request, a readback start or an accepted USB byte in the first cycle after the core, fast or usb domain left reset
+   * - ``results.log`` ``U <release_ns> <request_ns> <cycle>``
+     - the first register request at the register bus after ``core_rst_n`` rose at ``release_ns``, taken at the ``core_clk`` edge at ``request_ns``, which is edge ``cycle`` after the release (1 for the first cycle)
+   * - ``results.log`` ``F <release_ns> <start_ns> <cycle>``
+     - the same for the first ``readback_start`` after ``fast_rst_n`` rose, in ``fast_clk`` cycles
+   * - ``results.log`` ``S <edge_ns> <bytes>``
+     - the read that the bridge started at the first ``usb_clk`` edge after ``usb_rst_n`` rose, at ``edge_ns``, with RXF# low at the pin, and the number of bytes the chip transferred in it

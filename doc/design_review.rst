@@ -42,7 +42,7 @@ requirement was missed and medium where one was at risk. Test cases are in
      - A trace record with a frame number does not fit in 64 bits, and a short number repeats within a few frames, so a record lost in a reset window passes as an allowed drop.
      - medium
      - The record map is fixed without a frame number. Records are matched by port and start stamp, which differ by at least 82 ticks between starts on one port.
-     - not yet covered, the trace is not built
+     - the host checker of every case, which matches each record read back by port and start stamp; ``trace_fast_drops``
    * - R6
      - A Sync message behind an S-tag and a C-tag has its message type at byte 22, but every double-tagged frame was classed Deep, so its event flag came only after the engine walk.
      - medium

@@ -49,13 +49,15 @@ Checks on every case
      - ``TRACE_STATUS``, ``TRACE_TRIGGER_INDEX`` and ``TRACE_DROPS`` exact, ``TRACE_WRITE_INDEX`` in its range, no ECC count without an injection
    * - models
      - no SDRAM, USB FIFO or MDIO model error, and at least one SDRAM timing check
+   * - first access
+     - after each reset stream, one ``U``, ``F`` or ``S`` line that belongs to the stream's first forwarded request or first read (see First access after a reset)
 
 The testbench's own checks, in one line: field match, one result and one end
 record per sequenced frame, per-port order, end record after result,
 consecutive sequence and frame numbers, stamp within -4 to +6 ticks, whole
 drops only where allowed, nothing for ``drop`` 2, ``header_cycle`` at the lane
 input, latency limit, counter ranges, PAUSE frame format and count, timeout.
-The last five rows are the host checker's (``python3 -m refmodel
+The last six rows are the host checker's (``python3 -m refmodel
 check-host``), which ``tb/run_cases.py`` runs after every simulation. A case
 passes only when the simulator and the checker both pass.
 
@@ -176,8 +178,8 @@ Cases with ``ci = false`` run only with ``--all``. All the others run in CI.
      - every register read at reset before traffic, and in the end phase patterns in every writable register, ``TRACE_DEPTH`` out of range, receive and transmit domains held, undefined addresses, writes to read-only registers, a counter cleared, bad trace read counts, echoes and bad opcodes
      - reset values, read-back of the implemented bits, clamped depth, ``PORT_STATUS`` of held ports, ``BAD_ADDRESS`` with the value kept, ``BAD_OPCODE`` and the bytes behind it discarded
    * - ``reset_first_access``
-     - core, usb and fast domain resets through ``DOMAIN_RESET``, each with commands queued behind it before traffic
-     - a request in the first cycle after each reset (``U``, ``S``, ``F`` lines), OK then BUSY then OK, the bridge back in step after the usb reset
+     - core, usb and fast domain resets through ``DOMAIN_RESET`` at 60, 140 and 200 us, each with commands queued across it, while four ports carry traffic from 24 us to 439 us
+     - the usb domain's first read in the first cycle after its reset, the distance from the core and fast releases to the first forwarded request, BUSY during each reset, then OK with the right data, the bridge back in step after the usb reset
    * - ``trace_trigger_match``
      - port 0 with IPv4 frames, L2 frames with a bad FCS and one IPv4 frame with a bad FCS, ring of 16, pre-trigger 5
      - the trigger on the first record matching port, class and flag, 5 records kept before it, 10 after, stopped and wrapped
@@ -216,7 +218,7 @@ The host checker is shown to fail by two copies of ``smoke`` made after its
 run, without a new simulation. ``host_bad_counter`` raises the first exact
 counter range by one, and ``host_bad_record`` changes the class of the first
 frame that must be in the trace. Each passes only when the checker fails and
-names the changed counter or frame. The unit tests break the logs in 23 more
+names the changed counter or frame. The unit tests break the logs in 27 more
 ways (see the Reference model manual).
 
 ``r2_giant_stalled`` and ``r14_pause_headroom`` gate the engines off before
@@ -247,13 +249,6 @@ in reset. After the reset the traffic stops for 30 us and the trace is armed
 again, so the records lost in the record FIFO and the SDRAM are not read
 back.
 
-``reset_first_access`` keeps 16 commands queued before and after the write
-that ends each reset, so requests reach the domain continuously. Whether one
-lands in the very first cycle depends on the bridge, and the testbench reports
-it; the checker requires the report. The case runs its streams before
-traffic, at 10 us, 80 us and 150 us, and its traffic starts at 400 us, after
-the SDRAM has initialized again.
-
 ``trace_line_rate`` simulates 10 ms and takes about 310 s at 32 us/s, more
 than the default wall-clock limit of ``tb/run_cases.py``, so it is run with
 ``--timeout 900`` as ``make release`` does. Its traffic starts at 150 us,
@@ -268,6 +263,62 @@ the bytes it could not write.
 frame and 7 us before the next, so the error lands in the first word of that
 frame's window. ``ECC_INJECT`` holds one injection at a time, so the three
 are 30 us apart.
+
+First access after a reset
+--------------------------
+
+The specification requires that a transfer in the first cycle after a
+domain leaves reset is accepted normally. At the pins this is tested for the
+usb domain alone. The host bridge forwards a register request or a readback
+only once it has seen the core or fast domain out of reset through a
+synchronizer, so no request from the pins can reach those ports in their
+first cycle. For them the top level shows BUSY while the domain is held,
+then OK with the right data for the first request that the bridge forwards
+after the release, and reports the distance from the release to that
+request. The first-cycle transfer itself is left to the unit benches, which
+make it where the table below says so.
+
+.. list-table:: First-cycle transfers
+   :header-rows: 1
+
+   * - Port
+     - Where
+     - Transfer at the first edge after the release
+   * - usb FIFO pins, usb domain
+     - ``reset_first_access``, ``tests/units/host_bridge``
+     - OE# low at the first ``usb_clk`` edge with a byte waiting, RD# at the next, the command read and answered (``S`` line)
+   * - register block, core
+     - ``tests/units/register_block``
+     - a request at the first edge after the initial reset
+   * - trace unit registers, core
+     - ``tests/units/trace_capture``
+     - a read of ``TRACE_DEPTH`` at the first edge after a core reset in mid-traffic, answered normally
+   * - statistics, core
+     - ``tests/units/statistics``
+     - none, the first request comes at the second edge after each of the three releases
+   * - SDRAM controller, fast
+     - ``tests/units/sdram_ctrl``
+     - none, its earliest readback start and record entry come at the second edge after a release
+   * - record FIFO read side, fast
+     - ``tests/units/trace_capture``
+     - none, the bench takes the first entry 31 or more edges after the release
+
+The edges were counted by a monitor bound to each unit for one run of its
+bench, which is not part of the benches. The gaps in the last three rows are
+open.
+
+``reset_first_access`` keeps 16 commands queued before and after the write
+that ends the core and the fast reset, so requests keep arriving while the
+domain leaves reset, and 32 echoes behind the write that resets the usb
+domain, so the chip has bytes waiting when the bridge starts. Each reset
+falls in the traffic of all four ports, and the core reset lets the frames of
+its window be lost whole. The checker requires one line per reset, as the
+case file manual gives, and prints the distances. In its run the core
+request came 22 cycles (440 ns) and the readback start 48 cycles
+(480 ns) after the release, and the usb read moved 2 bytes from the first
+edge. The first trace read that the bridge forwards after the fast reset
+waits for the SDRAM to initialize again, and its record is not compared,
+because the stored trace is lost in a fast reset.
 
 Order model cases
 -----------------

@@ -217,10 +217,12 @@ limit. The transmit FIFO holds 1,024 bytes and the host empties it by one
 byte at every edge, so ``usb_txe_n`` rises only in a stall.
 
 A stall holds ``usb_txe_n`` high for the first ``busy_ns`` of every
-``period_ns`` of simulation time. A case asks for it with the line
-``#! txe_stall <period_ns> <busy_ns>`` in ``host.stim``, and
-``+txe_stall=<period_ns>,<busy_ns>`` sets it for any run. Every other line
-that starts with ``#`` is a comment.
+``period_ns`` of simulation time, as judged at each chip edge. A case asks
+for it with the setting ``txe_stall``, which the reference model writes as
+the directive ``#! txe_stall <period_ns> <busy_ns>`` in ``host.stim``.
+``+txe_stall=<period_ns>,<busy_ns>`` sets it for any run and takes
+precedence over the directive. ``busy_ns`` must be below ``period_ns``. Every
+other line that starts with ``#`` is a comment.
 
 .. list-table:: USB checks
    :header-rows: 1
@@ -236,7 +238,7 @@ that starts with ``#`` is a comment.
    * - write data
      - ``usb_wr_n`` low with ``usb_d`` not driven by the FPGA
    * - ``host.stim``
-     - a missing file, a line that is not ``T``, ``E``, a comment or a known directive, or ``T`` lines out of time order stop the run with ``$fatal``
+     - a missing file, a line that is not ``T``, ``E``, a comment or a known directive, an unreadable byte, and a ``T`` line out of time order or after an ``E`` line stop the run with ``$fatal``
 
 The model plays each ``T`` line at its time and the ``E`` lines as the case
 file manual describes, once the testbench declares the traffic phase over.
@@ -332,13 +334,13 @@ simulator updates registers on the rising edge.
    * - ``host_reset_request``
      - a transmit domain reset, after which PAUSE frames are not compared
    * - ``reg_req_valid``
-     - a register request in the first core cycle after a core reset
+     - the first register request after each core reset
    * - ``fast_clk``, ``fast_rst_n``, ``readback_start``
-     - a readback start in the first ``fast_clk`` cycle after a fast domain reset; the SDRAM controller's reset
+     - the first readback start after each fast domain reset, and the SDRAM controller's reset
    * - ``entry_count``
      - record FIFO fill for the write efficiency and the peak
-   * - ``usb_clk``, ``usb_rst_n``, ``usb_rd_n``, ``usb_oe_n``
-     - the bridge's read strobe after a usb domain reset
+   * - ``usb_clk``, ``usb_rst_n``, ``usb_oe_n``
+     - the read that the bridge starts at the first ``usb_clk`` edge after a usb domain reset, together with ``usb_rxf_n`` at the pin and OE# at the chip
 
 The receive path can only be timed from inside the core. A result carries the
 stamp of its frame but no frame identifier, and its ``header_cycle`` can be
@@ -399,17 +401,38 @@ line marks every fall of ``core_rst_n``, which a board reset also causes. The
 ``M`` lines at the end count the MAC and runt events since the last ``C``
 line.
 
-The first-cycle lines are sampled on the falling edge of their domain's
-clock, like the other observation signals. ``U`` is written when
-``reg_req_valid`` is high in the first core cycle with ``core_rst_n`` high,
-and ``F`` when ``readback_start`` is high in the first ``fast_clk`` cycle with
-``fast_rst_n`` high. The bridge registers its first strobe after a usb domain
-reset at the ``usb_clk`` edge that ends the first cycle with ``usb_rst_n``
-high, and the core port shows it one cycle later. ``S``, with the time of that
-edge, is written when the port then shows ``usb_rd_n`` and ``usb_oe_n`` low
-and the chip reads a byte within 50 ns of the edge. Through the pad register
-and the board the chip samples that strobe 40 ns after the edge and the next
-one 56.7 ns after it, so the read belongs to the first strobe.
+First access after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The host bridge forwards a register request to the core, or a readback to
+the SDRAM controller, only once it has seen that domain out of reset through
+a synchronizer. A request therefore never reaches these ports in the first
+cycle after their reset, and the testbench measures how far after the
+release the first one arrives. ``U`` is written for the first core cycle
+after a rise of ``core_rst_n`` in which ``reg_req_valid`` is high, sampled on
+the falling edge like the other observation signals. It gives the time of the
+rise, the time of the rising edge that ends that cycle, at which the register
+block takes the request, and the number of that edge counted from the rise,
+1 being the first cycle. ``F`` gives the same for ``readback_start`` after a
+rise of ``fast_rst_n``. A domain that enters reset again before a request
+gets no line for that release. A transfer in the first cycle at these ports
+is shown by the unit benches (see the Test plan).
+
+The usb domain is checked in its first cycle. The bridge drives OE# low at
+the first ``usb_clk`` edge after ``usb_rst_n`` rises, and RD# one edge later
+when RXF# is low, so the first byte moves in the second cycle. ``S`` is
+written, with the time of that edge and the number of bytes read, when all
+of the following hold:
+
+* ``usb_rxf_n`` is low at the pin at that edge, so the chip has a byte waiting;
+* ``usb_oe_n`` at the core port is high before the edge and low after it;
+* ``usb_oe_n`` at the core port stays low until OE# falls at the chip, so the
+  chip's first OE# window after the reset is the one started at that edge;
+* the chip reads at least one byte before OE# rises at the chip.
+
+Through the pad register and the board the chip samples that OE# 40 ns after
+the edge and the first RD# 56.7 ns after it. The host checker then requires
+the bytes of that window to form one command that the device answers.
 
 End of run
 ----------
@@ -444,23 +467,42 @@ Building and running
 
 ``tb/run_cases.py`` runs the whole flow from the repository root::
 
-   python3 tb/run_cases.py                 # every case without ci = false
-   python3 tb/run_cases.py smoke errors    # named cases
-   python3 tb/run_cases.py --all -j 2      # every case, two at a time
+   python3 tb/run_cases.py                      # every case without ci = false
+   python3 tb/run_cases.py smoke errors         # named cases
+   python3 tb/run_cases.py --all -j 2           # every case, two at a time
+   python3 tb/run_cases.py --build build/mine   # simulator, cases and logs in build/mine
 
 It builds the simulator into ``build/tb/obj`` with ``tb/build.sh`` when the
 content of any input has changed (the files in ``rtl/files.f``, the generic
-cells, the ECP5 simulation models and the testbench). It then generates every
-case with ``python3 -m refmodel gen-all tests/cases build/cases`` and runs the
-selected cases in parallel, four at a time unless ``-j`` asks for fewer,
-each with a wall-clock limit (``--timeout``, 300 s). A case that crashes, times out or prints no
-verdict counts as failed. The script prints one line per case and ends with
-``N passed, N failed``, and it exits non-zero when a case failed or none ran.
-Logs are kept in ``build/tb/logs``.
+cells, the ECP5 simulation models and the testbench). It then generates each
+selected case with ``python3 -m refmodel gen tests/cases/<case>.toml
+build/cases/<case>`` and runs the cases in parallel, ``-j`` at a time (eight,
+or fewer on a smaller machine), each with a wall-clock limit (``--timeout``,
+300 s). ``--build <folder>`` puts the simulator, the cases and the logs into
+``<folder>/obj``, ``<folder>/cases`` and ``<folder>/logs`` instead, so that
+runs in different folders do not share files. ``--no-generate`` runs the
+cases as they were generated before.
+
+After each simulation the script runs the host checker, ``python3 -m
+refmodel check-host``, on the case folder with a limit of 300 s. A case passes only when the simulator prints ``PASS`` and exits with 0
+and the checker prints ``PASS host`` and exits with 0. A simulator or checker
+that crashes, times out or prints no verdict fails the case. The script
+prints one line per case, the simulator's summary followed by the checker's
+(its counts and, for a case with reset streams, the first-access
+distances), and ends with ``N passed, N failed``. It exits non-zero when a
+case failed or none ran. The simulator's log is ``logs/<case>.log`` and the
+checker's ``logs/<case>.host.log``. The ``host.log`` and ``results.log`` of
+an earlier run are deleted before a case starts, so the checker never reads
+them.
 
 Two copies of cases with one expected value broken show that the scoreboard
 fails on a bad input. Each runs with its source case and passes only when the
-scoreboard reports the named mismatch and the simulator fails.
+scoreboard reports the named mismatch and the simulator fails. Two more
+copies, made from the folder of ``smoke`` after its run with only
+``host.expect`` changed, show the same for the host checker without a new
+simulation. Each passes only when the checker fails and its output names
+the changed counter or frame. All four are made only when their source case
+is among those selected.
 
 .. list-table:: Bad inputs
    :header-rows: 1
@@ -477,6 +519,14 @@ scoreboard reports the named mismatch and the simulator fails.
      - ``r1_end_records``
      - the first ``L`` range and its ``R`` length raised by 4, so the design's length lies below it
      - ``length is``
+   * - ``host_bad_counter``
+     - ``smoke``
+     - the first exact statistics range (``S`` line) raised by one
+     - ``command N (read STAT[p][``
+   * - ``host_bad_record``
+     - ``smoke``
+     - the class of the first frame that must be in the trace (``K`` line) changed
+     - ``record of port p frame n has class``
 
 One simulator runs a single case given by ``+case=build/cases/<name>``::
 

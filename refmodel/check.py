@@ -127,8 +127,8 @@ def read_observed(folder):
                 epoch += 1
             elif kind == "M" and len(values) == 10:
                 seen.mac[values[0]] = values[1:]
-            elif kind in ("U", "F", "S") and len(values) == 1:
-                seen.first_cycle.setdefault(kind, []).append(values[0])
+            elif kind in ("U", "F") and len(values) == 3 or kind == "S" and len(values) == 2:
+                seen.first_cycle.setdefault(kind, []).append(values)
             else:
                 raise ValueError
         except (ValueError, IndexError):
@@ -151,6 +151,7 @@ class Checker:
         self.name = os.path.basename(os.path.normpath(folder))
         self.errors = []
         self.notes = {}
+        self.distances = []
 
     def fail(self, text):
         self.errors.append(text)
@@ -497,9 +498,94 @@ class Checker:
     # testbench reports
 
     def check_first_cycle(self):
+        """One U, F or S line for each reset that host.expect names, between
+        the device's reads of the command that ends or asks for the reset and
+        of the stream's last command."""
+        read_times = self._read_times()
+        names = {"U": "core", "F": "fast", "S": "usb"}
         for fields in self.expect.get("F", []):
-            if not self.seen.first_cycle.get(fields[0]):
-                self.fail("results.log has no %s line, so no access met the first cycle after the reset" % fields[0])
+            kind, begin, last = fields[0], int(fields[1]), int(fields[2])
+            if begin not in read_times or last not in read_times:
+                self.fail("the device never read command %d or %d, so the %s reset cannot be placed"
+                          % (begin, last, names[kind]))
+                continue
+            low, high = read_times[begin][1], read_times[last][1]
+            lines = [values for values in self.seen.first_cycle.get(kind, []) if low <= values[0] <= high]
+            if len(lines) != 1:
+                self.fail("results.log has %d %s lines for the %s reset of command %d, expected one"
+                          % (len(lines), kind, names[kind], begin))
+                continue
+            if kind == "S":
+                self._first_read(lines[0], begin)
+            else:
+                self._first_request(kind, lines[0], begin, last, read_times)
+
+    def _read_times(self):
+        """Times at which the device read the first and the last byte of each
+        command."""
+        times, offset = {}, 0
+        for sent in self.sent:
+            size = len(sent.command.encode())
+            if offset + size > len(self.seen.read):
+                break
+            times[sent.index] = (self.seen.read[offset][0], self.seen.read[offset + size - 1][0])
+            offset += size
+        return times
+
+    def _first_request(self, kind, line, begin, last, read_times):
+        """The request of the line belongs to the first command after the
+        reset that the bridge forwarded, which answers OK after BUSY."""
+        release_ns, request_ns, cycle = line
+        first = next((index for index in range(begin + 1, last + 1)
+                      if isinstance(self.responses.get(index), hp.Response)
+                      and self.responses[index].status == hp.OK), None)
+        if first is None:
+            self.fail("no command after command %d answered OK, so no request followed the reset" % begin)
+            return
+        answered = self._answer_end(first)
+        if not read_times[first][1] <= request_ns <= answered:
+            self.fail("%s line: the request at %d ns is not that of command %d, read at %d ns and answered by "
+                      "%d ns" % (kind, request_ns, first, read_times[first][1], answered))
+        if cycle < 1 or request_ns < release_ns:
+            self.fail("%s line: request in cycle %d at %d ns, release at %d ns" % (kind, cycle, request_ns, release_ns))
+        self.distances.append("%s %d ns %d cycles" % (kind, request_ns - release_ns, cycle))
+
+    def _answer_end(self, index):
+        offset = self.offsets[index] + len(self.responses[index].raw) - 1
+        return self.seen.written[offset][0]
+
+    def _first_read(self, line, begin):
+        """The bytes of the read that the bridge started at the first usb_clk
+        edge form one command, and the next bytes the device sends answer it."""
+        edge_ns, count = line
+        position = next((number for number, (time_ns, _) in enumerate(self.seen.read) if time_ns >= edge_ns),
+                        len(self.seen.read))
+        data = bytes(byte for _, byte in self.seen.read[position:position + count])
+        try:
+            commands, rest = hp.decode_commands(data)
+        except ValueError:
+            commands, rest = [], data
+        if len(data) != count or len(commands) != 1 or rest:
+            self.fail("S line: the %d bytes read from %d ns (%s) are not one whole command"
+                      % (count, edge_ns, data.hex()))
+            return
+        command = commands[0]
+        last_read = self.seen.read[position + count - 1][0]
+        answer = bytes(byte for time_ns, byte in self.seen.written if time_ns >= last_read)
+        size = hp.response_length(command, answer[:2]) if len(answer) >= 2 else 2
+        raw = answer[:size]
+        response = hp.parse_response(command, raw) if len(raw) == size else None
+        expected = hp.expected_opcode(command)
+        if expected is None:
+            good = len(raw) == 2 and raw[1] == hp.BAD_OPCODE
+        else:
+            good = response is not None and raw[0] == expected
+            good = good and (response.byte == command.byte if command.opcode == hp.ECHO else response.status == hp.OK)
+        if not good:
+            self.fail("S line: %s read at the first edge after the usb reset was answered %s"
+                      % (command.describe(), raw.hex()))
+            return
+        self.distances.append("S first edge %d bytes" % count)
 
     def check_summary(self):
         for fields in self.expect.get("G", []):
@@ -520,6 +606,8 @@ class Checker:
         parts = ["%s %d" % (name, value) for name, value in self.notes.items()]
         summary = ["P %s %s" % (name, ("%.4f" % value) if value % 1 else "%d" % value)
                    for name, value in sorted(self.seen.summary.items())]
+        if self.distances:
+            parts.append("first access " + ", ".join(self.distances))
         return "\n".join(summary + ["PASS host %s: %s" % (self.name, ", ".join(parts))])
 
 

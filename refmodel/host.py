@@ -305,7 +305,6 @@ class Planner:
         self.fast = []
         self.held = 0
         self.ecc = {"single": 0, "double": 0}
-        self.required = set()
         self.readbacks = []
         self.bounds = release_bounds(case)
         self.longest = max((8 + len(frame.data)) * 8 * 1.0001 for frame in case.frames) if case.frames else 0
@@ -500,8 +499,8 @@ class Planner:
         program.exact(item, "843c")
 
     def script_reset_stream(self, entry):
-        """Commands queued across a domain reset, so that requests reach the
-        domain in the first cycle after it leaves reset."""
+        """Commands queued across a domain reset, so that requests keep
+        arriving when the domain leaves reset."""
         program = self.program
         domain = entry["domain"]
         time_ns = self._time(entry)
@@ -509,7 +508,7 @@ class Planner:
         bit = 1 << hp.DOMAIN_BITS[domain]
         group = program.at(time_ns, "%s reset with commands queued" % domain, timed=True)
         if domain == "usb":
-            write_ok(program, group, "DOMAIN_RESET", self.held | bit)
+            reset = write_ok(program, group, "DOMAIN_RESET", self.held | bit)
             count = entry.get("echoes", 32)
             items = [group.add(hp.echo(hp.ECHO)) for _ in range(count)]
             program.expect.append(("L", items[0], items[-1], LOST_ECHO_BYTES))
@@ -517,36 +516,49 @@ class Planner:
                                 "resynchronize after the usb reset", timed=True)
             item = resync.add(hp.bad_opcode(0xFF))
             program.expect.append(("J", item))
-            self.required.add("S")
+            program.expect.append(("F", "S", reset, item))
             return
 
         if domain == "core":
             command = hp.read("PAUSE_QUANTA")
             good = response_hex(0x82, hp.OK, hp.BY_NAME["PAUSE_QUANTA"].reset)
-            self.required.add("U")
         elif domain == "fast":
             command = hp.trace_read(0, 1)
             good = response_hex(0x83, hp.OK, size=hp.RECORD_BYTES)
             group.bound_ns = SDRAM_READY_NS
-            self.required.add("F")
         else:
             raise HostError("reset_stream needs domain core, fast or usb, not %r" % domain)
         # the testbench counts response bytes, so the group declares the answers of a bridge that
         # sees the reset before the next command and its end before the command after the clear
         write_ok(program, group, "DOMAIN_RESET", self.held | bit)
         stream = [group.add(command, 2 if domain == "fast" else None) for _ in range(before)]
-        write_ok(program, group, "DOMAIN_RESET", self.held)
+        clear = write_ok(program, group, "DOMAIN_RESET", self.held)
+        clear_ns = time_ns + Group("T", time_ns, "", list(group.items)).duration_ns()
         stream += [group.add(command) for _ in range(after)]
         for item in stream:
             program.expect.append(("Y", item, good))
         program.expect.append(("Z", stream[0], stream[-1]))
+        program.expect.append(("F", "U" if domain == "core" else "F", clear, stream[-1]))
         end = time_ns + group.duration_ns()
         if domain == "core":
-            self.clears.append(Clear(time_ns, end))
+            self.clears.append(Clear(time_ns, clear_ns))
+            self.reset_window(time_ns, clear_ns, "frame")
             self.rearm(end + REARM_NS, "trace re-arm after the core stream")
         else:
-            self.fast.append(FastReset(time_ns, end))
+            self.fast.append(FastReset(time_ns, clear_ns))
+            self.reset_window(time_ns, clear_ns, "trace")
             self.rearm(end + REARM_NS, "trace re-arm after the fast stream")
+
+    def reset_window(self, begin, end, scope):
+        """Frames that a reset of the core may lose whole, or whose trace
+        records a fast reset may drop, as for a reset event of the case."""
+        for frame in self.case.frames:
+            if not begin - self.longest - DRAIN_NS <= frame.start_ns <= end + HOST_USB_NS + RESET_RECOVERY_NS:
+                continue
+            if scope == "frame":
+                frame.in_window = True
+                frame.drop = max(frame.drop, 1)
+            frame.trace_drop = max(frame.trace_drop, 1)
 
     def script_mdio(self, entry):
         program = self.program
@@ -723,8 +735,6 @@ class Planner:
             item = group.add(hp.trace_read(first, size))
             program.expect.append(("R", item, "end", 0))
 
-        for kind in sorted(self.required):
-            program.expect.append(("F", kind))
         for name in ("sdram_errors", "usb_errors", "mdio_errors"):
             program.expect.append(("G", name, 0, 0))
         program.expect.append(("G", "sdram_checks", 1, 1 << 62))

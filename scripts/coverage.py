@@ -30,8 +30,11 @@ UNITS = [
     ("header FIFOs", ["hfifo_port", "header_fifo", "secded_72_64"]),
     ("deep pool", ["deep_engine", "deep_dispatch", "deep_pool"]),
     ("arbiter and rejoin", ["rejoin"]),
+    ("trace and SDRAM controller", ["trace_capture", "trace_fifo", "sdram_ctrl"]),
+    ("host bridge, registers, statistics", ["host_bridge", "reg_crossing", "host_readback", "register_block",
+                                            "statistics", "mdio_master"]),
     ("core clocks, resets, monitor", ["parser_core", "parser_pkg", "reset_ctrl", "clock_monitor",
-                                      "stamp_counter", "result_signature"]),
+                                      "stamp_counter"]),
     ("FPGA top", ["fpga_top"]),
 ]
 

@@ -270,7 +270,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("cases", nargs="*")
     parser.add_argument("--all", action="store_true", help="include cases marked ci = false")
-    parser.add_argument("-j", "--jobs", type=int, default=4)
+    parser.add_argument("-j", "--jobs", type=int, default=min(8, os.cpu_count() or 1))
     parser.add_argument("--timeout", type=int, default=300, help="wall-clock seconds per case")
     parser.add_argument("--no-generate", action="store_true")
     parser.add_argument("--build", help="folder for the simulator, the cases and the logs, instead of build/tb "
@@ -296,7 +296,7 @@ def main():
             print(f"FAIL {target}: no line of {source} to change")
             failed += 1
 
-    workers = max(1, min(options.jobs, 4))
+    workers = max(1, options.jobs)
     with concurrent.futures.ThreadPoolExecutor(max_workers=workers) as pool:
         futures = [pool.submit(run_case, name, options.timeout, bad) for name, bad in jobs]
         for future in concurrent.futures.as_completed(futures):

@@ -23,7 +23,9 @@ module scoreboard
   input  logic         readback_start,
   input  logic         usb_clk,
   input  logic         usb_rst_n,
-  input  logic         usb_read_strobe,
+  input  logic         usb_oe_n,
+  input  logic         usb_rxf_pin,
+  input  logic         usb_chip_oe_n,
   input  longint       usb_chip_reads
 );
 
@@ -35,10 +37,6 @@ module scoreboard
   localparam int MATCH_RANGE = 40;
   localparam int DETAILED    = 20;
   localparam int BINS        = 11;
-
-  // a read strobe registered at a usb_clk edge is sampled by the chip 40 ns later, the next one
-  // 56.7 ns later, so a first read inside this window belongs to the first strobe
-  localparam longint STROBE_WINDOW_PS = 50_000;
 
   class expected_frame;
     int id;
@@ -488,45 +486,93 @@ module scoreboard
       core_reset();
   end
 
-  // accesses in the first cycle after a domain reset, sampled mid-cycle
-  bit core_released, fast_released, usb_released, usb_first_cycle;
+  // first request after each core and fast reset, counted in cycles from the release
+  longint core_release_ps, fast_release_ps;
+  int     core_cycles, fast_cycles;
+  bit     core_waiting, fast_waiting;
+  bit     core_request, fast_request;
 
-  always @(negedge core_clk) begin
-    if (core_rst_n && !core_released && reg_req_valid)
-      $fdisplay(results_fd, "U %0d", $time / 1000);
-    core_released = core_rst_n;
+  always @(posedge core_rst_n or negedge core_rst_n) begin
+    core_release_ps = $time;
+    core_cycles     = 0;
+    core_waiting    = core_rst_n === 1'b1;
+    core_request    = 1'b0;
   end
 
-  always @(negedge fast_clk) begin
-    if (fast_rst_n && !fast_released && readback_start)
-      $fdisplay(results_fd, "F %0d", $time / 1000);
-    fast_released = fast_rst_n;
+  always @(negedge core_clk)
+    if (core_rst_n && core_waiting) begin
+      core_cycles++;
+      core_request = reg_req_valid;
+    end
+
+  // the register block takes the request at the edge that ends its cycle
+  always @(posedge core_clk)
+    if (core_request) begin
+      $fdisplay(results_fd, "U %0d %0d %0d", core_release_ps / 1000, $time / 1000, core_cycles);
+      core_request = 1'b0;
+      core_waiting = 1'b0;
+    end
+
+  always @(posedge fast_rst_n or negedge fast_rst_n) begin
+    fast_release_ps = $time;
+    fast_cycles     = 0;
+    fast_waiting    = fast_rst_n === 1'b1;
+    fast_request    = 1'b0;
   end
 
-  // the bridge's strobe decided at the first usb_clk edge after the release shows at the core port
-  // one cycle later, and it counts when the chip's first read after the release comes from it
-  task automatic confirm_first_read(longint decision_ps, longint reads_before);
-    #(decision_ps + STROBE_WINDOW_PS - $time);
+  always @(negedge fast_clk)
+    if (fast_rst_n && fast_waiting) begin
+      fast_cycles++;
+      fast_request = readback_start;
+    end
+
+  always @(posedge fast_clk)
+    if (fast_request) begin
+      $fdisplay(results_fd, "F %0d %0d %0d", fast_release_ps / 1000, $time / 1000, fast_cycles);
+      fast_request = 1'b0;
+      fast_waiting = 1'b0;
+    end
+
+  // The bridge lowers OE# at the first usb_clk edge after its release and RD# one edge later.
+  // The read counts when the chip had a byte waiting at that edge and OE# stays low at the
+  // core port until the chip sees it, so the chip's first OE# window after the reset is this one.
+  bit     usb_was_up;
+  bit     usb_first_edge;
+  bit     usb_edge_taken;
+  logic   usb_oe_before;
+  logic   usb_rxf_at_edge;
+  longint usb_edge_ps;
+  longint usb_reads_at_edge;
+
+  task automatic watch_first_read(longint edge_ps, longint reads_before);
+    while (usb_chip_oe_n !== 1'b0) begin
+      @(negedge usb_clk);
+      if (usb_oe_n !== 1'b0 || usb_rst_n !== 1'b1)
+        return;
+    end
+    wait (usb_chip_oe_n !== 1'b0);
     if (usb_chip_reads > reads_before)
-      $fdisplay(results_fd, "S %0d", decision_ps / 1000);
+      $fdisplay(results_fd, "S %0d %0d", edge_ps / 1000, usb_chip_reads - reads_before);
   endtask
 
-  longint usb_decision_ps;
-  longint usb_reads_at_release;
-
   always @(posedge usb_clk)
-    if (usb_first_cycle)
-      usb_decision_ps = $time;
+    if (usb_first_edge) begin
+      usb_first_edge    = 1'b0;
+      usb_edge_taken    = 1'b1;
+      usb_edge_ps       = $time;
+      usb_rxf_at_edge   = usb_rxf_pin;
+      usb_reads_at_edge = usb_chip_reads;
+    end
 
   always @(negedge usb_clk) begin
-    if (usb_first_cycle && usb_read_strobe)
+    if (usb_edge_taken && usb_rst_n && usb_oe_before === 1'b1 && usb_oe_n === 1'b0 && usb_rxf_at_edge === 1'b0)
       fork
-        confirm_first_read(usb_decision_ps, usb_reads_at_release);
+        watch_first_read(usb_edge_ps, usb_reads_at_edge);
       join_none
-    usb_first_cycle = usb_rst_n && !usb_released;
-    if (usb_first_cycle)
-      usb_reads_at_release = usb_chip_reads;
-    usb_released = usb_rst_n;
+    usb_edge_taken = 1'b0;
+    usb_first_edge = usb_rst_n && !usb_was_up;
+    usb_oe_before  = usb_oe_n;
+    usb_was_up     = usb_rst_n;
   end
 
   always @(negedge board_rst_n)

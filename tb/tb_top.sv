@@ -279,7 +279,9 @@ module tb_top #(
     .readback_start  (u_dut.u_core.readback_start),
     .usb_clk         (u_dut.u_core.usb_clk),
     .usb_rst_n       (u_dut.u_core.usb_rst_n),
-    .usb_read_strobe (!u_dut.u_core.usb_rd_n && !u_dut.u_core.usb_oe_n),
+    .usb_oe_n        (u_dut.u_core.usb_oe_n),
+    .usb_rxf_pin     (usb_rxf_n),
+    .usb_chip_oe_n   (usb_chip_strobes[0]),
     .usb_chip_reads  (u_usb.bytes_read)
   );
 

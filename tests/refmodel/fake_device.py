@@ -34,6 +34,8 @@ class Device:
         self.results = []
         self.sequence = [0] * hp.PORTS
         self.core_holds = []
+        self.released = {}
+        self.now = 0
 
     # trace unit
 
@@ -186,46 +188,71 @@ class Device:
         return bool(self.held >> hp.RESET_CORE & 1)
 
     def execute(self, time_ns, data):
-        """Answers one group's bytes, which arrive in the FIFO together."""
-        out = bytearray()
+        """Answers one group's bytes, which arrive in the FIFO together. Each
+        byte read or sent takes 1 ns, so the log keeps the order of reads and
+        answers that the host checker relies on."""
+        self.now = max(self.now, time_ns)
         offset = 0
         while offset < len(data):
             opcode = data[offset]
             size = hp.COMMAND_BYTES.get(opcode)
             if size is None:
-                out += bytes([opcode | 0x80, hp.BAD_OPCODE])
+                self.log_bytes("H", data[offset:])
+                self.log_bytes("D", bytes([opcode | 0x80, hp.BAD_OPCODE]))
                 break
             body = data[offset + 1:offset + size]
+            self.log_bytes("H", data[offset:offset + size])
             offset += size
             if opcode == hp.WRITE:
                 address = int.from_bytes(body[:2], "big")
                 value = int.from_bytes(body[2:], "big")
                 before = self.held
-                out += bytes([0x81, self.write(time_ns, address, value)])
-                if address == hp.BY_NAME["DOMAIN_RESET"].address and offset < len(data):
-                    if value >> hp.RESET_USB & 1:
-                        self.results.append("S %d" % time_ns)
+                out = bytes([0x81, self.write(time_ns, address, value)])
+                self.first_request("U", hp.domain_of(address) == "core" or hp.stat_of(address), out)
+                self.log_bytes("D", out)
+                if address == hp.BY_NAME["DOMAIN_RESET"].address:
+                    if value >> hp.RESET_USB & 1 and offset < len(data):
+                        following = hp.COMMAND_BYTES.get(data[offset], len(data) - offset)
+                        self.results.append("S %d %d" % (self.now, following))
                     if before >> hp.RESET_CORE & 1 and not value >> hp.RESET_CORE & 1:
-                        self.results.append("U %d" % time_ns)
+                        self.released["U"] = self.now
                     if before >> hp.RESET_FAST & 1 and not value >> hp.RESET_FAST & 1:
-                        self.results.append("F %d" % time_ns)
+                        self.released["F"] = self.now
             elif opcode == hp.READ:
-                status, value = self.read(time_ns, int.from_bytes(body, "big"))
-                out += bytes([0x82, status]) + value.to_bytes(4, "big")
+                address = int.from_bytes(body, "big")
+                status, value = self.read(time_ns, address)
+                out = bytes([0x82, status]) + value.to_bytes(4, "big")
+                self.first_request("U", hp.domain_of(address) == "core" or hp.stat_of(address), out)
+                self.log_bytes("D", out)
             elif opcode == hp.TRACE_READ:
                 first, count = int.from_bytes(body[:4], "big"), int.from_bytes(body[4:], "big")
                 if not 1 <= count <= hp.MAX_TRACE_COUNT:
-                    out += bytes([0x83, hp.BAD_ADDRESS])
+                    out = bytes([0x83, hp.BAD_ADDRESS])
                 elif self.held >> hp.RESET_FAST & 1:
-                    out += bytes([0x83, hp.BUSY])
+                    out = bytes([0x83, hp.BUSY])
                 else:
-                    out += bytes([0x83, hp.OK])
+                    out = bytes([0x83, hp.OK])
                     for index in range(first, first + count):
                         out += self.sdram.get(index % hp.MEMORY_RECORDS, bytes(8))
+                self.first_request("F", True, out)
+                self.log_bytes("D", out)
             else:
-                out += bytes([0x84, body[0]])
-        self.host_lines += ["H %d %02x" % (time_ns, byte) for byte in data]
-        self.host_lines += ["D %d %02x" % (time_ns, byte) for byte in out]
+                self.log_bytes("D", bytes([0x84, body[0]]))
+
+    def log_bytes(self, kind, data):
+        for byte in data:
+            self.host_lines.append("%s %d %02x" % (kind, self.now, byte))
+            self.now += 1
+
+    def first_request(self, kind, forwarded, out):
+        """The first request forwarded after a core or fast reset, one cycle
+        after the release at the earliest."""
+        release = self.released.get(kind)
+        if release is None or not forwarded or out[1] != hp.OK:
+            return
+        cycle = max(1, -(-(self.now - release) // (20 if kind == "U" else 10)))
+        self.results.append("%s %d %d %d" % (kind, release, self.now, cycle))
+        del self.released[kind]
 
     # frames
 

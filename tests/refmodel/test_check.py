@@ -198,11 +198,57 @@ class BadLogs(unittest.TestCase):
         patch_response(folder, last, 1, lambda byte: hp.BUSY)
         self.assertCaught(folder, "expected OK, then BUSY, then OK")
 
-    def test_first_cycle_line(self):
+    def first_cycle_lines(self, folder, kind):
+        lines = read_lines(folder, "results.log")
+        return lines, [number for number, line in enumerate(lines) if line.startswith(kind + " ")]
+
+    def test_first_cycle_line_missing(self):
+        for kind, domain in (("U", "core"), ("F", "fast"), ("S", "usb")):
+            folder = simulated("reset_first_access")
+            lines, found = self.first_cycle_lines(folder, kind)
+            write_lines(folder, "results.log", [line for number, line in enumerate(lines) if number not in found])
+            self.assertCaught(folder, "0 %s lines for the %s reset" % (kind, domain))
+
+    def test_first_cycle_line_twice(self):
         folder = simulated("reset_first_access")
-        lines = [line for line in read_lines(folder, "results.log") if not line.startswith("U ")]
+        lines, found = self.first_cycle_lines(folder, "U")
+        write_lines(folder, "results.log", lines + [lines[found[-1]]])
+        self.assertCaught(folder, "2 U lines for the core reset")
+
+    def test_request_of_another_command(self):
+        folder = simulated("reset_first_access")
+        lines, found = self.first_cycle_lines(folder, "F")
+        release, request, cycle = (int(value) for value in lines[found[-1]].split()[1:])
+        lines[found[-1]] = "F %d %d %d" % (release, request + 2_000, cycle)
         write_lines(folder, "results.log", lines)
-        self.assertCaught(folder, "no U line")
+        self.assertCaught(folder, "is not that of command")
+
+    def test_first_read_not_a_command(self):
+        folder = simulated("reset_first_access")
+        lines, found = self.first_cycle_lines(folder, "S")
+        edge, count = (int(value) for value in lines[found[-1]].split()[1:])
+        lines[found[-1]] = "S %d %d" % (edge, count - 1)
+        write_lines(folder, "results.log", lines)
+        self.assertCaught(folder, "are not one whole command")
+
+    def test_first_read_unanswered(self):
+        folder = simulated("reset_first_access")
+        lines, found = self.first_cycle_lines(folder, "S")
+        edge = int(lines[found[-1]].split()[1])
+        log = read_lines(folder, "host.log")
+        first = next(number for number, line in enumerate(log)
+                     if line.startswith("D ") and int(line.split()[1]) > edge)
+        fields = log[first].split()
+        log[first] = "D %s 85" % fields[1]
+        write_lines(folder, "host.log", log)
+        self.assertCaught(folder, "read at the first edge after the usb reset was answered 85")
+
+    def test_distances_printed(self):
+        good, verdict = check(simulated("reset_first_access"))
+        self.assertTrue(good, verdict)
+        last = verdict.splitlines()[-1]
+        for pattern in (r"first access .*U \d+ ns \d+ cycles", r"F \d+ ns \d+ cycles", r"S first edge 2 bytes"):
+            self.assertRegex(last, pattern)
 
     def test_echoes_lost(self):
         folder = simulated("reset_first_access")

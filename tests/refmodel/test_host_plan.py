@@ -220,7 +220,7 @@ class Scripts(unittest.TestCase):
                      '[[frame]]\nkind = "vxlan"\nsize = 200\nrepeat = 20\n')
 
     def test_first_access_streams(self):
-        _, folder = committed("reset_first_access")
+        built, folder = committed("reset_first_access")
         expect = read_expect(folder)
         self.assertEqual(sorted(fields[0] for fields in expect["F"]), ["F", "S", "U"])
         self.assertEqual(len(expect["Z"]), 2)
@@ -229,6 +229,39 @@ class Scripts(unittest.TestCase):
         sent = commands(folder)
         first, last = (int(value) for value in expect["Z"][0])
         self.assertTrue(any(sent[index].command.opcode == hp.WRITE for index in range(first, last)))
+
+        # each line names the write that ends its reset and the stream's last command
+        ends, lasts = {}, {}
+        for kind, begin, last in expect["F"]:
+            self.assertEqual(hp.name_of(sent[int(begin)].command.address), "DOMAIN_RESET")
+            self.assertLess(int(begin), int(last))
+            ends[kind], lasts[kind] = sent[int(begin)], sent[int(last)]
+        self.assertEqual(ends["S"].command.data, 1 << hp.RESET_USB)
+        self.assertEqual(ends["U"].command.data, 0)
+        self.assertEqual(ends["F"].command.data, 0)
+        self.assertEqual(lasts["S"].command.opcode, 0xFF)
+        self.assertEqual(lasts["U"].command.opcode, hp.READ)
+        self.assertEqual(lasts["F"].command.opcode, hp.TRACE_READ)
+
+        # every reset in mid-traffic, the stream's reset ending within 30 us of its start
+        for kind, entry in ends.items():
+            before = {frame.port for frame in built.frames if entry.time_ns - 20_000 < frame.start_ns < entry.time_ns}
+            after = {frame.port for frame in built.frames
+                     if entry.time_ns + 30_000 < frame.start_ns < entry.time_ns + 50_000}
+            self.assertEqual(len(before), 4, "%s reset: frames before it on ports %s" % (kind, before))
+            self.assertEqual(len(after), 4, "%s reset: frames after it on ports %s" % (kind, after))
+
+    def test_core_stream_opens_a_drop_window(self):
+        built, folder = committed("reset_first_access")
+        expect = read_expect(folder)
+        sent = commands(folder)
+        begin = int(next(fields for fields in expect["F"] if fields[0] == "U")[1])
+        reset_ns = sent[begin].time_ns
+        near = [frame for frame in built.frames if abs(frame.start_ns - reset_ns) < 10_000]
+        self.assertTrue(near)
+        self.assertTrue(all(frame.drop == 1 and frame.in_window for frame in near))
+        far = [frame for frame in built.frames if frame.start_ns < reset_ns - 30_000]
+        self.assertTrue(far and all(frame.drop == 0 for frame in far))
 
     def test_registers_bad_opcodes_alone(self):
         _, folder = committed("registers")
