@@ -59,13 +59,37 @@ Where faults are drawn
      - Checks run on the mutant
    * - ``rtl``
      - ``rtl/core/*.sv`` without ``parser_pkg.sv``, and ``rtl/fpga/fpga_top.sv`` except its PLL parameters
-     - ``lint``, then ``tb smoke,short_mix``
+     - ``lint``, then ``tb smoke,short_mix``, or for a host-side unit the cases that reach it (below)
    * - ``constraints``
      - ``constraints/fpga_top.lpf``, ``scripts/pin_table.csv`` and the ``EHXPLLL`` divider and phase parameters of ``fpga_top.sv``
      - ``pin_plan`` for the LPF and the pin table, ``tb smoke,short_mix`` for the PLLs
    * - ``flow``
      - settings of ``flow/Makefile`` whose value is neither a path nor a make expression (``DEVICE``, ``PLACER``, ``OTHER_SEEDS``)
      - ``pack``
+
+.. list-table:: Cases of the host-side units
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Unit
+     - Cases
+   * - ``host_bridge``, ``reg_crossing``
+     - ``smoke``, ``registers``
+   * - ``host_readback``, ``sdram_ctrl``
+     - ``smoke``, ``trace_readback_live``
+   * - ``register_block``
+     - ``registers``, ``mdio``
+   * - ``mdio_master``
+     - ``mdio``
+   * - ``statistics``
+     - ``smoke``, ``short_mix``
+   * - ``trace_capture``
+     - ``smoke``, ``trace_trigger_match``, ``trace_wrap``
+   * - ``trace_fifo``
+     - ``smoke``, ``trace_fast_drops``
+
+``draw --file`` limits a draw to the named files of the scope, which is how
+each unit added after the first table gets its own rows.
 
 Comments, strings, block comments, declarations without an initial value,
 port and type declarations, and lines with assertions or system tasks are
