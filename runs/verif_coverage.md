@@ -1,5 +1,65 @@
 # Line coverage of the RTL by the CI cases
 
+## Complete design
+
+`python3 scripts/coverage.py` ran the 41 CI cases (every case except `line_rate_mix_long` and `trace_line_rate`,
+without the four copies with a broken expected value) with the Verilator command of `tb/build.sh` plus `--coverage-line`, on the RTL of
+commit 0594453, which includes the host bridge, register block, statistics, MDIO masters, trace and
+SDRAM controller. The unit grouping of the report was corrected after the run (the new files had no
+unit), and `python3 scripts/coverage.py --merge-only` then merged the same data files.
+
+    cases: 41 CI cases passed with coverage data
+    line coverage 96.6% of 3047 lines
+
+| Unit | Lines | Hit | Coverage |
+|---|---|---|---|
+| core clocks, resets, monitor | 72 | 72 | 100.0% |
+| MAC and speed bridge | 461 | 448 | 97.2% |
+| header FIFOs | 207 | 189 | 91.3% |
+| front lane | 326 | 316 | 96.9% |
+| deep pool | 691 | 658 | 95.2% |
+| arbiter and rejoin | 96 | 96 | 100.0% |
+| host bridge, registers, statistics | 678 | 651 | 96.0% |
+| trace and SDRAM controller | 467 | 464 | 99.4% |
+| FPGA top | 49 | 49 | 100.0% |
+
+| File | Lines | Hit | Coverage |
+|---|---|---|---|
+| `rtl/core/crc32_byte.sv` | 4 | 4 | 100.0% |
+| `rtl/core/secded_72_64.sv` | 26 | 8 | 30.8% |
+| `rtl/core/stamp_counter.sv` | 7 | 7 | 100.0% |
+| `rtl/core/clock_monitor.sv` | 46 | 46 | 100.0% |
+| `rtl/core/mac_rx.sv` | 105 | 102 | 97.1% |
+| `rtl/core/mac_buffer.sv` | 218 | 208 | 95.4% |
+| `rtl/core/mac_image_byte.sv` | 18 | 18 | 100.0% |
+| `rtl/core/mac_pause_image.sv` | 28 | 28 | 100.0% |
+| `rtl/core/mac_tx.sv` | 80 | 80 | 100.0% |
+| `rtl/core/mac_port.sv` | 8 | 8 | 100.0% |
+| `rtl/core/lane_walk.sv` | 135 | 131 | 97.0% |
+| `rtl/core/front_lane.sv` | 191 | 185 | 96.9% |
+| `rtl/core/hfifo_port.sv` | 87 | 87 | 100.0% |
+| `rtl/core/header_fifo.sv` | 94 | 94 | 100.0% |
+| `rtl/core/deep_engine.sv` | 617 | 584 | 94.7% |
+| `rtl/core/deep_dispatch.sv` | 50 | 50 | 100.0% |
+| `rtl/core/deep_pool.sv` | 24 | 24 | 100.0% |
+| `rtl/core/rejoin.sv` | 96 | 96 | 100.0% |
+| `rtl/core/reg_crossing.sv` | 63 | 58 | 92.1% |
+| `rtl/core/host_readback.sv` | 88 | 88 | 100.0% |
+| `rtl/core/host_bridge.sv` | 212 | 198 | 93.4% |
+| `rtl/core/mdio_master.sv` | 43 | 43 | 100.0% |
+| `rtl/core/register_block.sv` | 87 | 87 | 100.0% |
+| `rtl/core/statistics.sv` | 185 | 177 | 95.7% |
+| `rtl/core/trace_fifo.sv` | 64 | 64 | 100.0% |
+| `rtl/core/trace_capture.sv` | 193 | 190 | 98.4% |
+| `rtl/core/sdram_ctrl.sv` | 210 | 210 | 100.0% |
+| `rtl/core/parser_core.sv` | 19 | 19 | 100.0% |
+| `rtl/fpga/fpga_top.sv` | 49 | 49 | 100.0% |
+
+The unhit lines of `secded_72_64` and `statistics` are constant functions evaluated at elaboration
+(the Hsiao column table and the statistics index table), which Verilator counts and can never hit.
+
+## First run, before the host-side units
+
 The testbench was built with the Verilator command of `tb/build.sh` plus `--coverage-line` and run on the 31 cases that CI runs (every case except `line_rate_mix_long`), from `python3 scripts/coverage.py` on commit f6a2171 with no local changes in `rtl/`, `tb/`, `refmodel/` or `tests/`. Every case printed its own PASS line, exited with 0 and wrote its data file. The run took 249 s from an empty `build/coverage`, of which 78 s was the build.
 
     cases: 31 CI cases passed with coverage data
