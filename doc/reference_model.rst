@@ -500,7 +500,7 @@ A case adds host commands with ``[[host]]`` entries, each naming a script.
    * - ``registers``
      - at ``at_ns``, every register read at its reset value; in the end phase, after the trace and the counters, two patterns and the reset value written to every writable register that has no effect on an idle core and read back, ``TRACE_DEPTH`` written below 4, above 22 and between, ``DOMAIN_RESET`` with receive domains and the transmit domain held and ``PORT_STATUS`` showing them, reads and writes of 14 undefined addresses, writes to every read-only register (``BAD_ADDRESS``, value unchanged), a write that clears a statistics counter, trace reads of 0 and 4,097 records (``BAD_ADDRESS``), six echoes and six bad opcodes, each bad opcode on its own line, the last one followed by bytes that the bridge must discard
    * - ``reset_stream``
-     - ``domain`` ``core``, ``fast`` or ``usb`` reset with commands queued behind it, so that requests keep arriving when the domain leaves reset: for ``core`` 16 reads of ``PAUSE_QUANTA``, the write that clears the bit and 16 more, for ``fast`` the same with trace reads of one record, for ``usb`` 32 echoes of 0x04 behind the write of bit 11
+     - ``domain`` ``core``, ``fast`` or ``usb`` reset with commands queued behind it, so that requests keep arriving when the domain leaves reset: for ``core`` ``before`` (16) reads of ``PAUSE_QUANTA``, the write that clears the bit and ``after`` (16) more, for ``fast`` the same with trace reads of one record, for ``usb`` ``echoes`` (32) echoes of 0x04 behind the write of bit 11, and a bad opcode 2 us after them
    * - ``mdio``
      - write frames on both masters, ``MDIO_LEFT`` and ``MDIO_RIGHT`` busy 3 us later, a write while busy ignored, then read frames that return the written data, a PHY register at its reset value and an address without a PHY
    * - ``ecc``
@@ -518,14 +518,32 @@ the reset before it decodes the next command, 7 bytes or 117 ns later. Any
 other split makes the run end early or wait for its timeout, and the case
 fails.
 
+A core stream opens the drop window of a core reset (see Drop windows), with
+T0 at its first write and T1 at the write that clears the bit, and a fast
+stream lets the trace records of the same window go. Either re-arms the trace
+2 us after the model's end of the stream.
+
 The line of the usb stream declares every echo answered, as a bridge that
 reads nothing after the write of bit 11 answers. A reset that discards
 echoes in flight would leave the run waiting for bytes. The checker still
 reads the answers as 84 04 pairs up to the stream's length, allowing 16 lost
 bytes and one lone 0x84, and a bad opcode (0xFF) sent after the stream
 brings the bridge back to a command boundary. It is answered either as a bad
-opcode or, when one 0x04 was left over, as the echo 84 FF. The first-cycle
-lines ``U``, ``F`` and ``S`` of the testbench must appear.
+opcode or, when one 0x04 was left over, as the echo 84 FF.
+
+Every stream adds an ``F`` line to ``host.expect``, which asks for exactly
+one first-access line of ``results.log`` (Case files manual, Run outputs).
+For a core or fast stream it names the write that clears the bit and the
+last read, and the one ``U`` or ``F`` line must have its release between the
+device's reads of those two commands. Its request must be that of the first
+command after the clear that answered OK, taken between the device's read of
+that command and the last byte of its response, and at edge 1 or later after
+the release. Edge 1 itself is not required there, because the bridge
+forwards a request only once it has seen the domain up. For the usb stream
+the line names the write of bit 11 and the bad opcode, and the one ``S``
+line must lie between their reads. The bytes that the device read from its
+edge on, as many as the line gives, must form one whole command, and the
+next bytes sent must answer it (0x84 and the byte for an echo).
 
 An ECC error lands in the first word of the port's next Deep window, which
 the engine reads first because its walk starts at byte 0. The model keeps the
@@ -563,11 +581,15 @@ cut are failures. It checks, in order:
   length range and flags;
 * records read during the capture against their ``Q`` lines, and against
   the same indices read at the end when no arming came between;
-* the required ``U``, ``F`` and ``S`` lines and the bounds on the ``P``
-  lines (no SDRAM, USB or MDIO model error, at least one SDRAM timing check).
+* one ``U``, ``F`` or ``S`` line for every ``F`` line of ``host.expect``, as
+  under Host scripts;
+* the bounds on the ``P`` lines (no SDRAM, USB or MDIO model error, at least
+  one SDRAM timing check).
 
-It ends by printing the ``P`` lines of the run, among them the SDRAM write
-efficiency and the record FIFO peak.
+On a pass it prints the ``P`` lines of the run, among them the SDRAM write
+efficiency and the record FIFO peak, before the ``PASS`` line, which ends
+with the distance of each ``U`` and ``F`` line from its release in ns and
+cycles and the byte count of each ``S`` line.
 
 Host tool
 ---------
@@ -634,8 +656,11 @@ are reported for a decision.
 11. Resets of ``tx`` and ``usb`` open no drop window, since neither domain
     carries frames, and a ``fast`` reset only lets trace records go.
 12. An access in the first cycle after a reset ends is brought about by
-    queuing commands across the reset (``reset_stream``). The testbench
-    reports when one met that cycle.
+    queuing commands across the reset (``reset_stream``). At the pins only
+    the usb domain's port can be reached in that cycle. For the core and
+    fast domains the testbench reports the edge of the first request after
+    each release, and the first-cycle transfer is left to the unit benches
+    (Test plan, First access after a reset).
 13. ``r2_giant_stalled`` and ``r14_pause_headroom`` stall the lanes by gating
     the four engines off (see Engine stalls), because a flood of the smallest
     Deep frames on every port does not stall them.
@@ -680,11 +705,20 @@ against a socket pair and a pseudo-terminal), the host program of each kind
 of event, the capture rules and the statistics ranges (``test_host_plan``),
 and the checker (``test_check``). ``fake_device`` answers ``host.stim`` as
 the Interface manual describes the registers, the trace and the counters,
-without timing, and writes ``host.log`` and ``results.log``. Every CI case
-passes the checker with it, and 23 logs broken by hand (a counter, a record
-field, order, a missing record or response, extra bytes, a late BUSY, a
-missing first-cycle line, a bad ``P`` line, unparsable lines, missing files)
-must each fail with the named message. ``test_run_cases`` runs
+with no timing inside the device, and writes ``host.log`` and
+``results.log``. Each byte that it reads or sends takes 1 ns, so the log
+keeps the order of reads and answers that the checker relies on. It writes
+a ``U`` or ``F`` line for the first core or fast request that answers OK
+after the write that ends the reset, in cycle 1 at the earliest, and an
+``S`` line after its answer to the write of bit 11, with the size of the
+command behind it. Every CI case passes the checker with it, and 27 logs
+broken by hand must each fail with the named message: a counter, its range
+or the ``M`` line, a record field, order, a missing record or response, a
+record read during the capture, the exact ring, a register value, a late
+BUSY, lost echoes, a first-access line missing or doubled, a request of
+another command, a first usb read that is not one command or is answered
+wrongly, extra bytes, bytes not read, a bad ``P`` line, an unparsable line,
+a missing file and an empty stimulus. ``test_run_cases`` runs
 ``tb/run_cases.py`` with the fake device in place of the simulator and shows
 that a host mismatch or missing logs fail the case and that the two host bad
 inputs are caught.

@@ -293,19 +293,22 @@ make it where the table below says so.
    * - trace unit registers, core
      - ``tests/units/trace_capture``
      - a read of ``TRACE_DEPTH`` at the first edge after a core reset in mid-traffic, answered normally
+   * - trace unit datapath, core
+     - ``tests/units/trace_capture``
+     - an arming write, a result and its end record at the first edge after a core reset, stored at index 0
    * - statistics, core
      - ``tests/units/statistics``
-     - none, the first request comes at the second edge after each of the three releases
+     - a read and every event at the first edge after each of three releases, the first read returning exactly 1
    * - SDRAM controller, fast
      - ``tests/units/sdram_ctrl``
-     - none, its earliest readback start and record entry come at the second edge after a release
+     - a record entry and a readback start at the first edge after the power-up release and after a reset in mid-traffic
    * - record FIFO read side, fast
      - ``tests/units/trace_capture``
-     - none, the bench takes the first entry 31 or more edges after the release
+     - the reader is ready at the first edge; the FIFO is empty after the reset, so the first entry is taken in the cycle in which it is first offered
 
-The edges were counted by a monitor bound to each unit for one run of its
-bench, which is not part of the benches. The gaps in the last three rows are
-open.
+Each bench counts edges from the release and fails when the first access
+comes later, and a ``+late_first`` run of each bench, which moves every first
+access one edge late, must fail.
 
 ``reset_first_access`` keeps 16 commands queued before and after the write
 that ends the core and the fast reset, so requests keep arriving while the

@@ -103,6 +103,15 @@ def main():
         print("FAIL corrupted_memory_caught")
         failed += 1
 
+    # the entry and the readback request one edge late after each release, and the edge count must notice
+    late = simulate(binary, args.seed, quiet=True, plusargs=["+late_first"])
+    if late is not None and late[1] >= 2:
+        print(f"PASS late_first_access_caught ({late[1]} checks failed)")
+        passed += 1
+    else:
+        print("FAIL late_first_access_caught")
+        failed += 1
+
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 else 1
 

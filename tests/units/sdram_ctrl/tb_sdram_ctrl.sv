@@ -453,6 +453,78 @@ module tb_sdram_ctrl;
     repeat (20) @(posedge clk);
   endtask
 
+  // edges since the release, and the edge of the first entry and readback request after it
+  int edges_since_release = 0;
+  int first_entry_edge = 0;
+  int first_start_edge = 0;
+  bit late_first = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n) begin
+      edges_since_release = 0;
+      first_entry_edge = 0;
+      first_start_edge = 0;
+    end else begin
+      edges_since_release++;
+      if (entry_valid && first_entry_edge == 0)
+        first_entry_edge = edges_since_release;
+      if (readback_start && first_start_edge == 0)
+        first_start_edge = edges_since_release;
+    end
+
+  // Release the reset with a record entry and a readback request already driven, so both meet
+  // the first edge. The entry waits for the end of initialization, and the readback, which starts
+  // at the entry's own index, must return it because writes go first.
+  trace_record_t first_record;
+
+  task automatic release_with_access(int read_count);
+    trace_entry_t item;
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    if (late_first)
+      @(negedge clk);
+    item.index = next_index;
+    item.record = {$urandom, $urandom};
+    first_record = item.record;
+    fifo.push_back(item);
+    next_index = (next_index + 1'b1) & ring_mask;
+    entry_valid = 1'b1;
+    entry = item;
+    entry_count = 10'd1;
+    readback_start = 1'b1;
+    readback_first = item.index;
+    readback_count = 13'(read_count);
+    read_expect_index.delete();
+    for (int i = 0; i < read_count; i++)
+      read_expect_index.push_back(item.index + trace_index_t'(i));
+    @(negedge clk);
+    readback_start = 1'b0;
+  endtask
+
+  // the first readback record is the first entry
+  logic [63:0] first_readback;
+  bit          first_readback_seen;
+
+  always @(posedge clk)
+    if (!rst_n)
+      first_readback_seen = 1'b0;
+    else if (readback_valid && !first_readback_seen) begin
+      first_readback = readback_record;
+      first_readback_seen = 1'b1;
+    end
+
+  function automatic void check_first_access(string name, int read_count, int start_errors);
+    string readback = "read back";
+    if (!first_readback_seen)
+      readback = "not read back";
+    else if (first_readback != first_record)
+      readback = "read back wrong";
+    result(first_entry_edge == 1 && first_start_edge == 1 && first_readback_seen &&
+           first_readback == first_record && readback_delivered == read_count && errors == start_errors,
+           name, $sformatf("(entry at edge %0d, readback start at edge %0d after the release, first record %s)",
+                           first_entry_edge, first_start_edge, readback));
+  endfunction
+
   task automatic reset_dut(int cycles);
     @(negedge clk);
     rst_n = 1'b0;
@@ -464,8 +536,6 @@ module tb_sdram_ctrl;
     expected.delete();
     model_reset();
     repeat (cycles) @(negedge clk);
-    rst_n = 1'b1;
-    release_cycle = cycle;
   endtask
 
   // address map and data of every stored record against the model memory
@@ -499,15 +569,12 @@ module tb_sdram_ctrl;
 
     if ($test$plusargs("fault_corrupt"))
       fault_corrupt = 1'b1;
+    late_first = $test$plusargs("late_first");
     model_reset();
 
-    // reset, then an entry offered in the first cycle after it
+    // reset, then an entry and a readback in the first cycle after it
     repeat (5) @(negedge clk);
-    rst_n = 1'b1;
-    release_cycle = cycle;
-    produce = PRODUCE_RATE;
-    produce_gap = 1;
-    produce_left = 1;
+    release_with_access(4);
     first_ready = -1;
     while (first_ready < 0 && cycle - release_cycle < 12_000) begin
       @(posedge clk);
@@ -517,6 +584,8 @@ module tb_sdram_ctrl;
     wait_idle(2_000);
     result(model_state == MODEL_READY && errors == 0 && first_ready >= INIT_NOP_CYCLES,
            "initialization", $sformatf("(ready for records %0d cycles after reset, %0d errors)", first_ready, errors));
+    check_first_access("first_cycle_access", 4, 0);
+    readback_delivered = 0;
 
     // sequential records at the worst-case rate across rows and banks
     start_errors = errors;
@@ -630,8 +699,10 @@ module tb_sdram_ctrl;
     repeat (3_000) @(posedge clk);
     reset_dut(7);
     readback_delivered = 0;
-    request_readback(22'd30_000, 4);
+    next_index = 22'd30_000;
+    release_with_access(4);
     wait_idle(20_000);
+    check_first_access("reset_first_cycle_access", 4, start_errors);
     next_index = 22'd20_000;
     produce = PRODUCE_RATE;
     produce_gap = 6;

@@ -11,8 +11,9 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 SOURCES = ["rtl/core/parser_pkg.sv", "rtl/cells/generic/cell_lutram.sv", "rtl/cells/generic/cell_sram_2p.sv",
            "rtl/core/statistics.sv", os.path.relpath(os.path.join(HERE, "tb_statistics.sv"), ROOT)]
 
-# seed, cycles, and whether the scoreboard is given a wrong expectation on purpose
-RUNS = [(1, 40000, False), (2, 40000, False), (3, 40000, False), (4, 40000, False), (1, 4000, True)]
+# seed, cycles, and a planted wrong expectation or a request one edge late after each release
+RUNS = [(1, 40000, None), (2, 40000, None), (3, 40000, None), (4, 40000, None), (1, 4000, "bad_model"),
+        (1, 4000, "late_first")]
 
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
 
@@ -32,11 +33,11 @@ def build(folder):
     return None
 
 
-def simulate(folder, seed, cycles, bad_model):
+def simulate(folder, seed, cycles, fault):
     command = [os.path.join(folder, "tb_statistics"), f"+seed={seed}", f"+cycles={cycles}",
                f"+verilator+seed+{seed}", "+verilator+rand+reset+2"]
-    if bad_model:
-        command.append("+bad_model")
+    if fault:
+        command.append("+" + fault)
     try:
         completed = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=120)
     except subprocess.TimeoutExpired:
@@ -62,18 +63,23 @@ def main():
         print("0 passed, 1 failed")
         return 1
 
-    for seed, cycles, bad_model in RUNS:
-        counts, output = simulate(arguments.build, seed, cycles, bad_model)
-        name = f"seed {seed}, {cycles} cycles" + (", wrong expectation planted" if bad_model else "")
+    for seed, cycles, fault in RUNS:
+        counts, output = simulate(arguments.build, seed, cycles, fault)
+        name = f"seed {seed}, {cycles} cycles" + {None: "", "bad_model": ", wrong expectation planted",
+                                                  "late_first": ", first request one edge late"}[fault]
         if counts is None:
             ok = False
             detail = "no summary line\n" + output[-2000:]
-        elif bad_model:
+        elif fault == "bad_model":
             ok = counts[1] > 0
             detail = f"scoreboard reported {counts[1]} mismatches" if ok else "planted mismatch not caught"
+        elif fault == "late_first":
+            late = [line for line in output.splitlines() if "first request at edge 2" in line]
+            ok = counts[1] > 0 and len(late) > 0
+            detail = f"edge count reported {len(late)} late requests" if ok else "late first request not caught"
         else:
             ok = counts[1] == 0 and counts[0] > 0
-            figures = [line for line in output.splitlines() if line.startswith(("longest", "widest"))]
+            figures = [line for line in output.splitlines() if line.startswith(("longest", "widest", "first"))]
             detail = f"{counts[0]} checks, {counts[1]} failed; " + "; ".join(figures)
             if not ok:
                 detail += "\n" + "\n".join(line for line in output.splitlines() if line.startswith("FAIL"))

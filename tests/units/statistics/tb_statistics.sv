@@ -58,6 +58,8 @@ module tb_statistics;
   int      gap;
   int      outstanding;
   int      folds_seen;
+  int      late_first;
+  logic [31:0] last_data;
 
   task automatic check(input bit ok, input string what);
     if (ok)
@@ -154,6 +156,7 @@ module tb_statistics;
             longest = cycle_number - head.issued;
         end
         outstanding--;
+        last_data = rsp.data;
         gap = $urandom_range(gap_limit);
       end else if (outstanding == 0 && gap > 0) begin
         gap--;
@@ -237,6 +240,30 @@ module tb_statistics;
         widest_difference = int'(dut.sum_difference);
     end
 
+  // edges since each reset release
+  int edges_since_release;
+  int releases;
+  int first_requests;
+  int on_time;
+  bit request_seen;
+
+  always @(posedge clk)
+    if (!rst_n) begin
+      edges_since_release = 0;
+      request_seen = 1'b0;
+    end else begin
+      edges_since_release++;
+      if (edges_since_release == 1)
+        releases++;
+      if (req_valid && !request_seen) begin
+        request_seen = 1'b1;
+        first_requests++;
+        on_time += edges_since_release == 1;
+        check(edges_since_release == 1, $sformatf("first request at edge %0d after the release",
+                                                  edges_since_release));
+      end
+    end
+
   // every counter back to zero
   task automatic reset_model();
     for (int p = 0; p < PORTS; p++)
@@ -289,6 +316,20 @@ module tb_statistics;
       @(negedge clk);
   endtask
 
+  // Release the reset with every event and a read already driven, so both meet the first edge.
+  // The read is held through the clearing pass and must include this cycle's events.
+  task automatic release_with_access();
+    rst_n = 1'b1;
+    if (late_first)
+      @(negedge clk);
+    density = 100;
+    drive_events();
+    req_valid   = 1'b1;
+    req.write   = 1'b0;
+    req.address = 16'h1000 + 16'(64 * $urandom_range(PORTS - 1) + $urandom_range(10));
+    outstanding++;
+  endtask
+
   task automatic core_reset();
     @(negedge clk);
     rst_n = 1'b0;
@@ -296,7 +337,7 @@ module tb_statistics;
     req_valid = 1'b0;
     reset_model();
     repeat (3) @(negedge clk);
-    rst_n = 1'b1;
+    release_with_access();
   endtask
 
   initial begin
@@ -305,6 +346,7 @@ module tb_statistics;
     if (!$value$plusargs("cycles=%d", cycles))
       cycles = 20000;
     bad_model = $test$plusargs("bad_model");
+    late_first = $test$plusargs("late_first");
     focus = 0;
     void'($urandom(seed));
     passed = 0;
@@ -313,15 +355,19 @@ module tb_statistics;
     widest_gap = 0;
     widest_difference = 0;
     cycle_number = 0;
+    releases = 0;
+    first_requests = 0;
+    on_time = 0;
     req_valid = 1'b0;
     req = '0;
     quiet_events();
     reset_model();
 
-    // an access in the first cycle after reset, during the clearing pass
+    // an access in the first cycle after reset, answered after a quiet clearing pass
     repeat (3) @(negedge clk);
-    rst_n = 1'b1;
-    run_phase(1, 50, 0);
+    release_with_access();
+    drain();
+    check(last_data == 32'd1, $sformatf("first-cycle event counted %0d times", last_data));
     run_phase(400, 50, 0);
 
     // every event every cycle, host accesses as close as allowed
@@ -374,6 +420,9 @@ module tb_statistics;
     $display("longest response %0d cycles", longest);
     $display("widest fold gap %0d cycles, largest folded count %0d", widest_gap, widest_difference);
     check(widest_gap <= 235, "fold gap beyond the sized 235 cycles");
+    check(releases == 3 && first_requests == 3, $sformatf("%0d first requests after %0d releases",
+                                                          first_requests, releases));
+    $display("first request at the first edge after %0d of %0d releases", on_time, releases);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -42,9 +42,10 @@ def build(build_dir, sources):
     return build_dir / "obj" / "tb_trace_capture"
 
 
-def simulate(binary, seed, quiet):
+def simulate(binary, seed, quiet, plusargs=()):
     try:
-        result = subprocess.run([str(binary), f"+verilator+seed+{seed}"], capture_output=True, text=True, timeout=120)
+        result = subprocess.run([str(binary), f"+verilator+seed+{seed}", *plusargs], capture_output=True, text=True,
+                                timeout=120)
     except subprocess.TimeoutExpired:
         print("run.py: simulation timed out")
         return None
@@ -99,12 +100,24 @@ def main():
         print(f"{sum(caught)} passed, {len(caught) - sum(caught)} failed")
         return 0 if all(caught) else 1
 
-    summary = simulate(build(build_root / "rtl", [ROOT / s for s in RTL]), args.seed, quiet=False)
+    binary = build(build_root / "rtl", [ROOT / s for s in RTL])
+    summary = simulate(binary, args.seed, quiet=False)
     if summary is None:
         print("0 passed, 1 failed")
         return 1
-    print(f"{summary[0]} passed, {summary[1]} failed")
-    return 0 if summary[1] == 0 else 1
+    passed, failed = summary
+
+    # every first access one edge late after its release, and the edge counts must notice
+    late = simulate(binary, args.seed, quiet=True, plusargs=["+late_first"])
+    if late is not None and late[1] >= 3:
+        print(f"PASS late_first_access_caught ({late[1]} checks failed)")
+        passed += 1
+    else:
+        print("FAIL late_first_access_caught")
+        failed += 1
+
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
 
 
 if __name__ == "__main__":

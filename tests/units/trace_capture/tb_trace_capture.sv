@@ -109,7 +109,7 @@ module tb_trace_capture;
     endcase
   endfunction
 
-  function automatic void plan_frame(int p, int result_time, int end_time);
+  function automatic frame_t new_frame(int result_time, int end_time);
     frame_t f;
     f.result_time = result_time;
     f.end_time    = end_time;
@@ -125,7 +125,11 @@ module tb_trace_capture;
     f.status.giant     = $urandom_range(0, 19) == 0;
     f.status.abort     = $urandom_range(0, 9) == 0;
     f.may_skip    = 1'b0;
-    planned[p].push_back(f);
+    return f;
+  endfunction
+
+  function automatic void plan_frame(int p, int result_time, int end_time);
+    planned[p].push_back(new_frame(result_time, end_time));
   endfunction
 
   // frames every gap cycles per port, ends lag their results by lag cycles
@@ -316,15 +320,60 @@ module tb_trace_capture;
     entry_ports.push_back(e.record.port);
   endfunction
 
+  bit late_first = 1'b0;
+
   always @(posedge fast_clk) begin
     if (fast_rst_n && entry_valid && entry_ready)
       take_entry(entry);
-    entry_ready <= $urandom_range(0, 99) >= stall_percent;
+    // a late first access holds the reader off through the reset and the first edge
+    entry_ready <= !(late_first && !fast_rst_n) && $urandom_range(0, 99) >= stall_percent;
   end
 
   always @(posedge fast_clk)
     if (!fast_rst_n && entry_valid)
       fail("entry_valid while the fast domain is in reset");
+
+  // fast edges since the release, the ready at the first one and the first entry offered
+  int  fast_edges = 0;
+  bit  ready_at_first_edge;
+  int  first_offer_edge;
+  bit  first_offer_taken;
+
+  always @(posedge fast_clk)
+    if (!fast_rst_n) begin
+      fast_edges = 0;
+      first_offer_edge = 0;
+    end else begin
+      fast_edges++;
+      if (fast_edges == 1)
+        ready_at_first_edge = entry_ready;
+      if (entry_valid && first_offer_edge == 0) begin
+        first_offer_edge  = fast_edges;
+        first_offer_taken = entry_ready;
+      end
+    end
+
+  // core edges since the release, and the first request, result and end record after it
+  int core_edges = 0;
+  int first_request_edge;
+  int first_result_edge;
+  int first_end_edge;
+
+  always @(posedge clk)
+    if (!rst_n) begin
+      core_edges = 0;
+      first_request_edge = 0;
+      first_result_edge = 0;
+      first_end_edge = 0;
+    end else begin
+      core_edges++;
+      if (req_valid && first_request_edge == 0)
+        first_request_edge = core_edges;
+      if (result_valid != '0 && first_result_edge == 0)
+        first_result_edge = core_edges;
+      if (end_valid != '0 && first_end_edge == 0)
+        first_end_edge = core_edges;
+    end
 
   // register bus
   reg_response_t responses [$];
@@ -473,6 +522,56 @@ module tb_trace_capture;
     pretrigger  = 1024;
     match_masks = '0;
   endtask
+
+  // Release the core reset with a register request already driven, and with arming, also a
+  // result and its end record on port 0, so all of them meet the first edge.
+  task automatic release_core(bit arm_now);
+    frame_t    f;
+    expected_t e;
+    rst_n <= 1'b1;
+    if (late_first)
+      @(negedge clk);
+    req_valid   <= 1'b1;
+    req.write   <= arm_now;
+    req.address <= arm_now ? REG_CONTROL : REG_DEPTH;
+    req.data    <= 32'd1;
+    outstanding++;
+    responses.delete();
+    if (arm_now) begin
+      control = 3'b001;
+      f = new_frame(now, now);
+      result[0].port         <= '0;
+      result[0].seq          <= '0;
+      result[0].frame_number <= 16'($urandom);
+      result[0].stamp        <= f.stamp;
+      result[0].parse        <= '0;
+      result[0].parse.cls    <= frame_class_t'(f.cls);
+      result[0].parse.flags  <= f.flags;
+      result[0].parse.header_cycle <= core_cycle - f.latency;
+      result[0].parse.header_last  <= 8'($urandom);
+      result_valid[0]        <= 1'b1;
+      end_rec[0].port        <= '0;
+      end_rec[0].seq         <= '0;
+      end_rec[0].status      <= f.status;
+      end_valid[0]           <= 1'b1;
+      result_seq[0]           = 1;
+      end_seq[0]              = 1;
+      e.record   = record_of(0, f);
+      e.may_skip = 1'b0;
+      expected[0].push_back(e);
+      released_ends = 1;
+    end
+    @(negedge clk);
+    req_valid <= 1'b0;
+  endtask
+
+  function automatic void check_first_edges(string what, bit with_record);
+    if (first_request_edge != 1)
+      fail($sformatf("%s: first request at edge %0d after the release", what, first_request_edge));
+    if (with_record && (first_result_edge != 1 || first_end_edge != 1))
+      fail($sformatf("%s: first result at edge %0d and end record at edge %0d after the release", what,
+                     first_result_edge, first_end_edge));
+  endfunction
 
   // tests
   int passed = 0;
@@ -682,6 +781,12 @@ module tb_trace_capture;
     drain();
     access(1'b0, REG_DROPS, '0, status, drops, answered);
     $display("INFO fast reset: %0d stored, %0d dropped, %0d indices lost in the fifo", stored, drops, gaps);
+    // The fifo is empty after the reset and refills only once the core side sees the fast domain
+    // up, so the reader is ready from the first edge and the first entry must go when offered.
+    $display("INFO fast reset: reader ready at the first fast edge %0d, first entry offered at edge %0d and %s",
+             ready_at_first_edge, first_offer_edge, first_offer_taken ? "taken in that cycle" : "not taken");
+    if (!ready_at_first_edge || first_offer_edge == 0 || !first_offer_taken)
+      fail("fast reset: reader not ready at the first edge, or the first entry not taken when offered");
     if (drops == 0 || skipped + remaining() != int'(drops) + gaps || gaps > 8)
       fail($sformatf("fast reset: drops %0d, records missing %0d, indices lost %0d", drops, skipped + remaining(), gaps));
     if (stored + drops + gaps != released_ends)
@@ -700,19 +805,28 @@ module tb_trace_capture;
     cycles(1500);
     core_reset();
     stall_percent = 0;
-    // a request and a release in the first cycle after the reset
-    rst_n <= 1'b1;
-    req_valid   <= 1'b1;
-    req.write   <= 1'b0;
-    req.address <= REG_DEPTH;
-    outstanding++;
-    responses.delete();
-    plan_frame(0, now + 1, now + 400);
-    @(negedge clk);
-    req_valid <= 1'b0;
+
+    // arming and a whole frame in the first cycle, the record captured at index 0
+    release_core(1'b1);
     cycles(3);
+    check_first_edges("core reset", 1'b1);
+    if (responses.size() != 1 || responses[0].status != STATUS_OK)
+      fail("core reset: no normal answer to arming in the first cycle");
+    drain();
+    if (stored != 1 || remaining() != 0)
+      fail($sformatf("core reset: %0d records stored of the frame released in the first cycle", stored));
+    check_capture(0, 1'b1);
+    end_test("core_reset_first_cycle_record");
+
+    // a read in the first cycle, then the reset values
+    begin_test();
+    core_reset();
+    release_core(1'b0);
+    cycles(3);
+    check_first_edges("second core reset", 1'b0);
     if (responses.size() != 1 || responses[0].status != STATUS_OK || responses[0].data != 22)
       fail("core reset: no normal answer to a read in the first cycle");
+    end_test("core_reset_first_cycle_read");
     test_reset_values();
     begin_test();
     released_ends = 0;
@@ -780,6 +894,7 @@ module tb_trace_capture;
 
   initial begin
     model_clear();
+    late_first = $test$plusargs("late_first");
 
     repeat (5) @(negedge clk);
     fast_rst_n <= 1'b1;
