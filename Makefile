@@ -47,3 +47,4 @@ coverage:
 release: model seeds coverage
 	$(PYTHON) tb/run_cases.py --all --timeout 900
 	$(PYTHON) tests/xcheck/run.py
+	$(PYTHON) tests/netlist/run.py

@@ -416,8 +416,12 @@ Crossings
 ---------
 
 Every crossing is treated as asynchronous, except the two USB phases, which
-have a fixed relation. The bound applies to the routed delay of each path
-between the two registers and is the smaller period of the two clocks.
+have a fixed relation. A crossing path runs from a register on one clock to a
+register on another, and its delay is the routed arrival at the endpoint from
+the launching clock edge (clock-to-output, logic and routing), as nextpnr
+reports it. A data path is bounded by the smaller period of the two clocks.
+Paths into the reset pin of a reset synchronizer and paths between the USB
+phases have the bounds derived below.
 
 .. list-table::
    :header-rows: 1
@@ -444,8 +448,8 @@ between the two registers and is the smaller period of the two clocks.
      - 7.99
    * - core
      - ``rx_clk(p)``
-     - port reset, configuration
-     - reset synchronizer; static with handshake
+     - configuration
+     - static with handshake
      - 7.99
    * - ``tx_clk``
      - ``rx_clk(p)``
@@ -472,11 +476,11 @@ between the two registers and is the smaller period of the two clocks.
      - ``host_reset_request`` receive bits as ``host_hold``
      - two flops (``clock_monitor``)
      - 16.67
-   * - usb
+   * - ``fast_clk``, usb, core, ``tx_clk``
      - every domain
-     - ``host_reset_request``
+     - board reset, ``host_reset_request``, ``port_down``, the MAC's image resets
      - asynchronous assertion, released by the domain's reset synchronizer
-     - none
+     - 160 less the destination period
    * - board pin, PLL A lock
      - ``fast_clk``
      - board reset
@@ -486,19 +490,101 @@ between the two registers and is the smaller period of the two clocks.
      - ``usb_clk_launch``
      - host bridge state to the output registers
      - fixed phase, 5.0 ns between edges
-     - 3.9
+     - 4.04 to 4.14
    * - ``usb_clk_launch``
      - ``usb_clk``
      - output register state back to the bridge
      - fixed phase, 11.67 ns between edges
-     - 10.57
+     - 10.81
 
-For the two USB phases the bound is the edge separation less the register
-clock-to-output (0.5 ns), setup (0.2 ns) and the skew of two global networks
-(0.4 ns). Hold is met by a wide margin in both directions, because the
-receiving register's previous edge lies 11.67 ns (capture to launch) or 5.0 ns
-(launch to capture) before the launching edge. With a minimum clock-to-output
-of 0.3 ns and 0.4 ns of skew, the hold margins are 11.57 ns and 4.9 ns.
+``flow/crossings.py`` checks every endpoint of the routed report that is
+reached from another clock, with the routed netlist beside it, and fails on a
+path over its bound, on an asynchronous reset pin of any register other than
+a reset synchronizer, and on a report it cannot read. nextpnr names the
+launching clock of each net's first endpoint only. Where several clocks reach
+one endpoint, the script takes the launching clocks from the routed netlist
+and gives each of them the worst of the endpoint's arrivals. Paths from or to
+pins belong to the interface budgets and are only counted.
+
+Reset synchronizer inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every reset enters its domain through the reset pin of both flops of a
+``cell_reset_sync``. Assertion is asynchronous, and the order in which the
+domains enter reset is free apart from the ``DOMAIN_RESET`` rule above.
+Release is synchronized by the two flops on the destination clock, and each
+dual-clock FIFO is reset as one unit, so neither side runs until both have
+been in reset together. The routed delay into the reset pin therefore needs
+no bound from the destination period. It only shifts the reset pulse at that
+domain, and it must stay small enough that the domains one pulse reaches are
+in reset at the same time.
+
+The shortest pulse into a synchronizer is the board reset filter's, which
+holds each level for at least 16 ``fast_clk`` cycles, so ``W`` = 160 ns.
+Host requests last 16 usb cycles (267 ns) or until the host clears the bit,
+and a port taken down stays down for at least one check window. The arrival
+``d`` at the reset pin, counted from the launching register's clock edge,
+must satisfy
+
+   ``d <= W - T_dest``
+
+where ``T_dest`` is the period of the synchronizer's clock. Two domains that
+one pulse reaches then see their reset inputs asserted together for at least
+``W - max(d_i, d_j)``, which is at least the smaller of their two periods, and
+the board reset reaches every synchronizer within 190 + 160 = 350 ns of the
+pin edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Destination clock
+     - Period, ns
+     - Bound, ns
+   * - ``rx_clk(p)``
+     - 7.996
+     - 152.0
+   * - ``tx_clk``
+     - 8.0
+     - 152.0
+   * - ``fast_clk``
+     - 10.0
+     - 150.0
+   * - ``usb_clk``
+     - 16.67
+     - 143.3
+   * - ``core_clk``
+     - 20.0
+     - 140.0
+
+nextpnr times the reset pin like a data input (0.356 ns setup at LSR) and
+names only the cell and the port, for example
+``u_core.u_reset_ctrl.g_tx[2].u_sync.stage_TRELLIS_FF_Q`` or, after the net it
+drives, ``u_core.g_port[2].u_mac.image_tx_rst_n_TRELLIS_FF_Q``. The script
+therefore recognises a synchronizer input in the routed netlist: port LSR of a
+``TRELLIS_FF`` with ``SRMODE`` ``ASYNC`` whose ``src`` attribute names
+``cell_reset_sync.sv``.
+
+USB phases
+~~~~~~~~~~
+
+Every path between ``usb_clk`` and ``usb_clk_launch`` is listed in both
+directions and checked against the edge separation ``s`` from the launching
+edge to the next capturing edge, with ``T`` = 16.67 ns:
+
+* setup, ``t_co + d + t_su + t_skew <= s``
+* hold, ``t_co + d_min >= t_h + t_skew - (T - s)``
+
+``t_co + d`` is the path's arrival in the report and ``t_su`` the report's
+setup time at the endpoint's port (0 ns at DI and M, 0.1 ns at TXDATA0 of an
+output register in the I/O logic, 0.356 ns at LSR). The script reads ``s``
+from the CPHASE, FPHASE and DIV settings of PLL C in the routed netlist, which
+give 5.0 ns from capture to launch and 11.67 ns back. nextpnr gives no skew
+between two clocks that it does not relate and no hold time for passing
+paths, so ``t_skew`` = 0.4 ns (two global networks) and ``t_h`` = 0 ns are
+assumed. With the report's 0.46 ns clock-to-output, ``d`` must stay within
+4.14 ns from capture to launch (4.04 ns into the I/O logic) and 10.81 ns
+back. The hold side requires no more than 0.4 - 11.67 ns and 0.4 - 5.0 ns, so
+every path meets it.
 
 Simulation models
 -----------------

@@ -9,7 +9,7 @@ CELLS   := $(sort $(wildcard ../rtl/cells/ecp5/*.sv))
 # paths in FILES and rtl/files.f are relative to the repository root
 rooted = $(foreach f,$(1),$(if $(filter /%,$(f)),$(f),../$(f)))
 
-.PHONY: help plugin synth pack pnr seeds place-route ooc sta-crossings test test-globals check-settings
+.PHONY: help plugin synth pack pnr seeds place-route ooc sta-crossings area test test-scripts test-globals check-settings
 
 SHELL := /bin/bash
 
@@ -22,8 +22,10 @@ help:
 	@echo "make -C flow synth          fpga_top from rtl/files.f to $(BUILD)/fpga_top.json"
 	@echo "make -C flow pack           nextpnr --pack-only on the synthesized netlist"
 	@echo "make -C flow pnr            full place and route on seed $(SEED), then report.py"
-	@echo "make -C flow seeds          place and route on seed $(SEED) and on $(OTHER_SEEDS), three at a time"
-	@echo "make -C flow sta-crossings  routed delay of every clock-domain crossing path"
+	@echo "make -C flow seeds          place and route on seed $(SEED) and on $(OTHER_SEEDS), four at a time, one table"
+	@echo "make -C flow sta-crossings  routed delay of every clock-domain crossing path, against its bound"
+	@echo "make -C flow area           each unit synthesized out of context, against the customer's estimates"
+	@echo "make -C flow test-scripts   crossings, area and seeds scripts on hand-made bad inputs"
 	@echo "make -C flow test           gate pass test, with a broken pass that must fail"
 	@echo "make -C flow test-globals   global network test, a small design fails without clock_networks.py"
 	@echo "make -C flow check-settings device, seeds, forbidden options and clock pin constraints"
@@ -59,9 +61,10 @@ pack:
 pnr:
 	$(MAKE) place-route RUN_DIR=$(BUILD) RUN_SEED=$(SEED)
 
-# the committed seed and three others, three at a time
+# the committed seed and three others side by side, each nextpnr on one core
 seeds:
-	-$(MAKE) -j3 -k -Otarget pnr-seed-$(SEED) $(foreach s,$(OTHER_SEEDS),pnr-seed-$(s))
+	-$(MAKE) -j4 -k -Otarget pnr-seed-$(SEED) $(foreach s,$(OTHER_SEEDS),pnr-seed-$(s))
+	-$(foreach s,$(SEED) $(OTHER_SEEDS),python3 crossings.py $(BUILD)/seed_$(s)/report.json > $(BUILD)/seed_$(s)/crossings.txt;)
 	python3 seeds.py $(BUILD) $(SEED) $(OTHER_SEEDS)
 
 OTHER_SEEDS := 2 3 4
@@ -86,6 +89,16 @@ place-route:
 
 sta-crossings:
 	python3 crossings.py $(BUILD)/report.json
+
+# resources of each unit out of context, against the customer's estimates
+area: $(PLUGIN)
+	@test -f $(BUILD)/fpga_top_utilization.txt || { echo "run make synth first"; exit 1; }
+	python3 area.py --build $(BUILD)/area --design $(BUILD)/fpga_top_utilization.txt --plugin $(PLUGIN) \
+	  --file-list $(FILE_LIST)
+
+# crossings, area and seeds scripts on hand-made bad inputs
+test-scripts:
+	python3 ../tests/flow/run_tests.py
 
 # one unit out of context
 OOC_DIR = $(BUILD)/ooc/$(UNIT)

@@ -5,65 +5,364 @@ import re
 import sys
 from pathlib import Path
 
-EVENT = re.compile(r"^(posedge|negedge) (?P<clock>\S+)$")
+EVENT = re.compile(r"^(?P<edge>posedge|negedge) (?P<clock>\S+)$")
+GLOBAL_PREFIX = "$glbnet$"
+ASYNC = "<async>"
+
+# the two phases of pll c, which have a fixed relation
+CAPTURE_PHASE = "usb_clk"
+LAUNCH_PHASE = "usb_clk_launch"
+
+# shortest reset pulse into any reset synchronizer, the 16 fast_clk cycles of the board reset filter
+RESET_PULSE_NS = 160.0
+
+# nextpnr reports no skew between unrelated clocks and no hold time on passing paths, so these two are
+# the clock and reset plan's assumed figures for two global networks and a fabric register
+PHASE_SKEW_NS = 0.4
+HOLD_NS = 0.0
+
+# steps that are not part of the arrival time at the endpoint
+CHECK_STEPS = {"setup", "hold", "clk-to-clk", "clk-skew"}
+TOLERANCE_NS = 0.002
 
 
-def clock_of(event):
-    match = EVENT.match(event)
-    return match["clock"] if match else None
+class CrossingError(Exception):
+    pass
+
+
+def clock_name(net):
+    return net[len(GLOBAL_PREFIX):] if net.startswith(GLOBAL_PREFIX) else net
+
+
+def event_of(text):
+    if text == ASYNC:
+        return ASYNC, "posedge"
+    match = EVENT.match(text)
+    if not match:
+        raise CrossingError(f"unparsed clock event '{text}'")
+    return clock_name(match["clock"]), match["edge"]
+
+
+def load(path, sections):
+    if not path.is_file():
+        raise CrossingError(f"{path} is missing")
+    try:
+        data = json.loads(path.read_text())
+    except json.JSONDecodeError as error:
+        raise CrossingError(f"{path} is not JSON: {error}")
+    for section in sections:
+        if section not in data:
+            raise CrossingError(f"{path} has no {section} section")
+    return data
+
+
+def number(value):
+    if isinstance(value, int):
+        return value
+    text = str(value).strip()
+    return int(text, 2) if text and set(text) <= {"0", "1"} else int(text)
+
+
+class Netlist:
+    def __init__(self, design):
+        modules = [module for module in design["modules"].values() if module.get("cells")]
+        if len(modules) != 1:
+            raise CrossingError(f"routed netlist has {len(modules)} modules with cells, expected one")
+        self.cells = modules[0]["cells"]
+        self.names = {}
+        for name, net in modules[0].get("netnames", {}).items():
+            for bit in net["bits"]:
+                self.names.setdefault(bit, []).append(name)
+        self.drivers = {}
+        for name, cell in self.cells.items():
+            for port, direction in cell.get("port_directions", {}).items():
+                if direction == "output":
+                    for bit in cell["connections"].get(port, []):
+                        self.drivers[bit] = (name, port)
+        self.launch_memo = {}
+
+    def cell(self, name):
+        if name not in self.cells:
+            raise CrossingError(f"cell {name} of the report is not in the routed netlist")
+        return self.cells[name]
+
+    def is_async_reset(self, name, port):
+        cell = self.cell(name)
+        return (port == "LSR" and cell["type"] == "TRELLIS_FF"
+                and str(cell.get("parameters", {}).get("SRMODE", "")).strip() == "ASYNC")
+
+    def is_reset_synchronizer(self, name):
+        source = self.cell(name).get("attributes", {}).get("src", "")
+        return any(Path(part.split(":")[0]).name == "cell_reset_sync.sv" for part in source.split("|"))
+
+    def clock_of(self, cell, port):
+        bits = cell["connections"].get(port, [])
+        if len(bits) != 1 or not isinstance(bits[0], int):
+            return set()
+        names = self.names.get(bits[0], [])
+        preferred = [name for name in names if name.startswith(GLOBAL_PREFIX)] or names
+        if not preferred:
+            raise CrossingError(f"clock pin {port} of a {cell['type']} has an unnamed net")
+        edge = "negedge" if str(cell.get("parameters", {}).get("CLKMUX", "")).strip() == "INV" else "posedge"
+        return {(clock_name(sorted(preferred)[0]), edge)}
+
+    def launches(self, name, port):
+        """Clock events of every register whose output reaches this cell output through logic alone."""
+        key = (name, port)
+        if key in self.launch_memo:
+            return self.launch_memo[key]
+        self.launch_memo[key] = set()
+        cell = self.cell(name)
+        kind = cell["type"]
+        mode = str(cell.get("parameters", {}).get("MODE", "")).strip()
+        if kind == "TRELLIS_FF":
+            found = self.clock_of(cell, "CLK")
+        elif kind == "DP16KD":
+            found = self.clock_of(cell, "CLKA" if port.startswith("DOA") else "CLKB")
+        elif kind in ("IOLOGIC", "SIOLOGIC"):
+            found = {(ASYNC, "posedge")} if port == "INDD" else self.clock_of(cell, "CLK")
+        elif kind == "TRELLIS_IO":
+            found = {(ASYNC, "posedge")}
+        elif kind in ("DCCA", "EHXPLLL"):
+            found = set()
+        else:
+            found = self.clock_of(cell, "WCK") if kind == "TRELLIS_COMB" and mode == "DPRAM" else set()
+            for other, direction in cell.get("port_directions", {}).items():
+                if direction != "input" or other == "WCK":
+                    continue
+                for bit in cell["connections"].get(other, []):
+                    if bit in self.drivers:
+                        found |= self.launches(*self.drivers[bit])
+        self.launch_memo[key] = found
+        return found
+
+    def pll_phases(self, capture, launch):
+        """Phase of each clock in VCO steps, and the output divider."""
+        for name, cell in self.cells.items():
+            if cell["type"] != "EHXPLLL":
+                continue
+            outputs = {}
+            for port, bits in cell["connections"].items():
+                if port.startswith("CLKO") and len(bits) == 1:
+                    for net in self.names.get(bits[0], ()):
+                        outputs[clock_name(net)] = port
+            if capture not in outputs or launch not in outputs:
+                continue
+            parameters = cell["parameters"]
+            steps = {}
+            dividers = set()
+            for clock in (capture, launch):
+                output = outputs[clock]
+                try:
+                    steps[clock] = number(parameters[f"{output}_CPHASE"]) + number(parameters[f"{output}_FPHASE"]) / 8
+                    dividers.add(number(parameters[f"{output}_DIV"]))
+                except (KeyError, ValueError) as error:
+                    raise CrossingError(f"pll {name} has no usable phase setting for {output}: {error}")
+            if len(dividers) != 1:
+                raise CrossingError(f"pll {name} drives {capture} and {launch} with different dividers")
+            return name, steps, dividers.pop()
+        return None
+
+
+def pair_worst(report):
+    """Arrival plus setup of the worst endpoint of each clock pair, from its critical path."""
+    worst = {}
+    for critical in report["critical_paths"]:
+        steps = critical["path"]
+        if steps:
+            worst[(event_of(critical["from"])[0], event_of(critical["to"])[0])] = sum(
+                step["delay"] for step in steps if step["type"] not in CHECK_STEPS - {"setup"})
+    return worst
+
+
+def crossing_paths(report, netlist):
+    """(launch, capture, cell, port, low, high, told) for every endpoint reached from another clock."""
+    groups = {}
+    for net in report["detailed_net_timings"]:
+        for endpoint in net["endpoints"]:
+            key = (net["net"], net["driver"], net["port"], endpoint["cell"], endpoint["port"], endpoint["event"])
+            entry = groups.setdefault(key, [event_of(net["event"]), []])
+            entry[1].append(endpoint["delay"])
+
+    # the report names the launch clock of a net's first endpoint only, so a net that several clocks
+    # reach has its launch clocks taken from the netlist, and each gets the worst entry, capped by the
+    # worst arrival plus setup of its clock pair, which no endpoint of the pair can exceed
+    worst = pair_worst(report)
+    paths = []
+    for (_, driver, driver_port, cell, port, capture_text), (first, delays) in groups.items():
+        capture = event_of(capture_text)
+        told = len(delays) == 1
+        launches = {first} if told else netlist.launches(driver, driver_port)
+        if not launches:
+            raise CrossingError(f"no register reaches {driver}.{driver_port} in the routed netlist")
+        low = min(delay[0] for delay in delays)
+        high = max(delay[1] for delay in delays)
+        for launch in sorted(launches):
+            if launch[0] != capture[0]:
+                cap = worst.get((launch[0], capture[0]), high)
+                paths.append((launch, capture, cell, port, low, min(high, cap), told))
+    return paths, groups
+
+
+def check_critical_paths(report, groups):
+    """The arrival of every critical path between two clocks must be an entry of its endpoint."""
+    entries = {}
+    for (_, _, _, cell, port, capture_text), (_, delays) in groups.items():
+        entries.setdefault((cell, port, event_of(capture_text)[0]), []).extend(delay[1] for delay in delays)
+    for critical in report["critical_paths"]:
+        launch = event_of(critical["from"])
+        capture = event_of(critical["to"])
+        if ASYNC in (launch[0], capture[0]) or launch[0] == capture[0]:
+            continue
+        steps = critical["path"]
+        if not steps:
+            raise CrossingError(f"critical path {critical['from']} -> {critical['to']} has no steps")
+        arrival = sum(step["delay"] for step in steps if step["type"] not in CHECK_STEPS)
+        end = steps[-1]["to"]
+        listed = entries.get((end["cell"], end["port"], capture[0]), [])
+        if not any(abs(delay - arrival) <= TOLERANCE_NS for delay in listed):
+            raise CrossingError(f"critical path {launch[0]} -> {capture[0]} arrives at {end['cell']}.{end['port']} "
+                                f"at {arrival:.3f} ns, which its detailed timing does not list")
+
+
+def setup_times(report):
+    times = {}
+    for critical in report["critical_paths"]:
+        for step in critical["path"]:
+            if step["type"] == "setup":
+                port = step["to"]["port"]
+                times[port] = max(times.get(port, 0.0), step["delay"])
+    return times
+
+
+def label(path):
+    return "" if path[6] else " (launch clock from the netlist)"
+
+
+def bounded(kind, paths, periods, bound_of):
+    failed = 0
+    worst = {}
+    for path in sorted(paths, key=lambda path: (path[0], path[1], -path[5])):
+        launch, capture, cell, port, _, high, _ = path
+        for clock in (launch[0], capture[0]):
+            if clock not in periods:
+                raise CrossingError(f"no constraint for {clock}")
+        bound = bound_of(launch[0], capture[0])
+        verdict = "within" if high <= bound else "OVER"
+        failed += verdict == "OVER"
+        print(f"path {kind} {launch[0]} -> {capture[0]} {cell}.{port} {high:.3f} ns bound {bound:.3f} ns "
+              f"{verdict}{label(path)}")
+        pair = (launch[0], capture[0])
+        count, delay, end, _, _ = worst.get(pair, (0, -1.0, None, 0.0, None))
+        if high > delay:
+            worst[pair] = (count + 1, high, f"{cell}.{port}", bound, verdict)
+        else:
+            worst[pair] = (count + 1,) + worst[pair][1:]
+    for (launch, capture), (count, delay, end, bound, verdict) in sorted(worst.items()):
+        print(f"pair {kind} {launch} -> {capture} {count} paths, worst {delay:.3f} ns to {end}, "
+              f"bound {bound:.3f} ns {verdict}")
+    return failed
+
+
+def phase_check(paths, periods, netlist, setups):
+    found = netlist.pll_phases(CAPTURE_PHASE, LAUNCH_PHASE)
+    if found is None:
+        if paths:
+            raise CrossingError(f"paths between {CAPTURE_PHASE} and {LAUNCH_PHASE}, but no pll drives both")
+        print(f"phase no pll drives {CAPTURE_PHASE} and {LAUNCH_PHASE}, no path between them")
+        return 0
+    pll, steps, divider = found
+    clocks = [clock for clock in (CAPTURE_PHASE, LAUNCH_PHASE) if clock in periods]
+    if not clocks:
+        if paths:
+            raise CrossingError(f"no constraint for {CAPTURE_PHASE} or {LAUNCH_PHASE}")
+        print(f"phase {CAPTURE_PHASE} and {LAUNCH_PHASE} are not timed, no path between them")
+        return 0
+    period = periods[clocks[0]]
+    step = period / divider
+    offset = ((steps[LAUNCH_PHASE] - steps[CAPTURE_PHASE]) * step) % period
+    print(f"phase {pll}: {LAUNCH_PHASE} {offset:.3f} ns after {CAPTURE_PHASE}, period {period:.3f} ns, "
+          f"{steps[CAPTURE_PHASE]:g} and {steps[LAUNCH_PHASE]:g} VCO steps of {step:.3f} ns; "
+          f"skew {PHASE_SKEW_NS:.2f} ns and hold {HOLD_NS:.2f} ns assumed")
+    if not paths:
+        print(f"phase no path between {CAPTURE_PHASE} and {LAUNCH_PHASE}")
+        return 0
+    if not setups:
+        raise CrossingError("report has no setup step to take a setup time from")
+
+    time_of = {CAPTURE_PHASE: 0.0, LAUNCH_PHASE: offset}
+    failed = 0
+    for path in sorted(paths, key=lambda path: (path[0], path[1], -path[5])):
+        launch, capture, cell, port, low, high, _ = path
+        start = time_of[launch[0]] + (period / 2 if launch[1] == "negedge" else 0.0)
+        end = time_of[capture[0]] + (period / 2 if capture[1] == "negedge" else 0.0)
+        separation = (end - start) % period or period
+        setup = setups.get(port, max(setups.values()))
+        source = "" if port in setups else " (largest in report)"
+        setup_slack = separation - (high + setup + PHASE_SKEW_NS)
+        hold_slack = low - (HOLD_NS + PHASE_SKEW_NS - (period - separation))
+        verdict = "within" if setup_slack >= 0 and hold_slack >= 0 else "FAIL"
+        failed += verdict == "FAIL"
+        print(f"path phase {launch[0]} -> {capture[0]} {cell}.{port} s {separation:.3f} ns, "
+              f"setup {high:.3f} + {setup:.3f}{source} + {PHASE_SKEW_NS:.2f} slack {setup_slack:.3f} ns, "
+              f"hold {low:.3f} slack {hold_slack:.3f} ns {verdict}{label(path)}")
+    return failed
+
+
+def check(report, netlist):
+    periods = {clock_name(clock): 1000.0 / figures["constraint"] for clock, figures in report["fmax"].items()}
+    paths, groups = crossing_paths(report, netlist)
+    check_critical_paths(report, groups)
+
+    pins = [path for path in paths if ASYNC in (path[0][0], path[1][0])]
+    data, resets, phases = [], [], []
+    failed = 0
+    for path in paths:
+        launch, capture, cell, port = path[:4]
+        if path in pins:
+            continue
+        if {launch[0], capture[0]} == {CAPTURE_PHASE, LAUNCH_PHASE}:
+            phases.append(path)
+        elif netlist.is_async_reset(cell, port):
+            if not netlist.is_reset_synchronizer(cell):
+                print(f"path reset {launch[0]} -> {capture[0]} {cell}.{port} {path[5]:.3f} ns "
+                      f"enters an asynchronous reset that is not a reset synchronizer UNSYNCHRONIZED")
+                failed += 1
+                continue
+            resets.append(path)
+        else:
+            data.append(path)
+
+    failed += bounded("data", data, periods, lambda launch, capture: min(periods[launch], periods[capture]))
+    failed += bounded("reset", resets, periods, lambda launch, capture: RESET_PULSE_NS - periods[capture])
+    failed += phase_check(phases, periods, netlist, setup_times(report))
+
+    pairs = {(path[0][0], path[1][0]) for path in paths if path not in pins}
+    untold = sum(not path[6] for path in paths if path not in pins)
+    print(f"crossings {len(paths) - len(pins)} paths in {len(pairs)} clock pairs: {len(data)} data, "
+          f"{len(resets)} reset synchronizer inputs, {len(phases)} between the usb phases, "
+          f"{untold} with launch clocks from the netlist; {len(pins)} to or from pins left to the interface "
+          f"budgets; {failed} failed")
+    return failed
 
 
 def main():
     parser = argparse.ArgumentParser(description="routed delays of clock-domain crossings")
     parser.add_argument("report", help="nextpnr --report JSON written with --detailed-timing-report")
+    parser.add_argument("--netlist", help="routed netlist (nextpnr --write), routed.json beside the report by default")
     args = parser.parse_args()
+    sys.setrecursionlimit(100000)
 
-    path = Path(args.report)
-    if not path.is_file():
-        print(f"crossings error: {path} is missing, run make pnr first")
+    report_path = Path(args.report)
+    netlist_path = Path(args.netlist) if args.netlist else report_path.with_name("routed.json")
+    try:
+        report = load(report_path, ("fmax", "critical_paths", "detailed_net_timings"))
+        netlist = Netlist(load(netlist_path, ("modules",)))
+        failed = check(report, netlist)
+    except (CrossingError, KeyError, TypeError, IndexError) as error:
+        print(f"crossings error: {error!r}" if not isinstance(error, CrossingError) else f"crossings error: {error}")
         return 2
-    report = json.loads(path.read_text())
-    for section in ("fmax", "critical_paths", "detailed_net_timings"):
-        if section not in report:
-            print(f"crossings error: {path} has no {section} section")
-            return 2
-    periods = {clock: 1000.0 / figures["constraint"] for clock, figures in report["fmax"].items()}
-
-    # last net of every crossing, from the per-net routed delays
-    nets = 0
-    for net in report["detailed_net_timings"]:
-        launch = clock_of(net["event"])
-        if launch is None:
-            continue
-        for endpoint in net["endpoints"]:
-            capture = clock_of(endpoint["event"])
-            if capture is None or capture == launch:
-                continue
-            nets += 1
-            print(f"net {launch} -> {capture} {net['net']} {net['driver']}.{net['port']} -> "
-                  f"{endpoint['cell']}.{endpoint['port']} {max(endpoint['delay']):.3f} ns")
-
-    # whole worst path of every clock pair, bounded by the smaller period of the two clocks
-    over = 0
-    pairs = 0
-    for critical in report["critical_paths"]:
-        launch = clock_of(critical["from"])
-        capture = clock_of(critical["to"])
-        if launch is None or capture is None or launch == capture:
-            continue
-        pairs += 1
-        delay = sum(step["delay"] for step in critical["path"])
-        if launch not in periods or capture not in periods:
-            print(f"crossings error: no constraint for {launch} or {capture}")
-            return 2
-        bound = min(periods[launch], periods[capture])
-        verdict = "within" if delay <= bound else "OVER"
-        over += verdict == "OVER"
-        print(f"pair {launch} -> {capture} worst {delay:.3f} ns from {critical['path'][0]['from']['cell']} "
-              f"to {critical['path'][-1]['to']['cell']}, bound {bound:.3f} ns {verdict}")
-
-    print(f"crossings {nets} nets, {pairs} clock pairs, {over} over their bound")
-    return 1 if over else 0
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

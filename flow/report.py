@@ -203,6 +203,30 @@ def globals_check(netlist, log_lines):
     return failed
 
 
+PLACE_TIME = re.compile(r"^Info: (?P<step>HeAP Placer Time:|SA placement time) (?P<seconds>[0-9.]+)s$")
+ROUTE_TIME = re.compile(r"^Info: (?P<router>Router1|Router2) time (?P<seconds>[0-9.]+)s$")
+
+
+def run_times(log_lines):
+    placement = []
+    routing = None
+    for line in log_lines:
+        if "Placer Time" in line or "placement time" in line:
+            match = PLACE_TIME.match(line)
+            if not match:
+                raise ReportError(f"unparsed line: {line}")
+            placement.append(f"{float(match['seconds']):.0f} s {'heap' if 'HeAP' in match['step'] else 'annealing'}")
+        elif re.match(r"^Info: Router\d time", line):
+            match = ROUTE_TIME.match(line)
+            if not match:
+                raise ReportError(f"unparsed line: {line}")
+            routing = f"{float(match['seconds']):.0f} s {match['router'].lower()}"
+    if routing is None:
+        raise ReportError("log has no routing time")
+    print(f"time placement {', '.join(placement) or 'not in the log'}")
+    print(f"time routing {routing}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="nextpnr-ecp5 report summary")
     parser.add_argument("--ooc", metavar="DIR", help="out-of-context run directory")
@@ -227,6 +251,7 @@ def main():
         utilization(report)
         failed += frequencies(report, log_lines)
         failed += hold(log_lines)
+        run_times(log_lines)
     except (ReportError, json.JSONDecodeError, KeyError) as error:
         print(f"report error: {error}")
         return 2

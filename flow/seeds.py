@@ -4,46 +4,139 @@ import sys
 from pathlib import Path
 
 FMAX = re.compile(r"^fmax (?P<clock>\S+) +(?P<achieved>[0-9.]+) MHz target +(?P<target>[0-9.]+) MHz (?P<verdict>PASS|FAIL)$")
-GLOBALS = re.compile(r"^globals \d+ clock nets, 0 faults$")
+UTILIZATION = re.compile(r"^utilization (?P<label>.+?) +(?P<used>\d+) of +(?P<available>\d+) +(?P<share>[0-9.]+)%$")
+GLOBAL = re.compile(r"^global +(?P<network>\d+) (?P<net>\S+)$")
+GLOBALS = re.compile(r"^globals (?P<nets>\d+) clock nets, (?P<faults>\d+) faults$")
+CROSSINGS = re.compile(r"^crossings (?P<paths>\d+) paths in (?P<pairs>\d+) clock pairs: .*; (?P<failed>\d+) failed$")
+GLOBAL_PREFIX = "$glbnet$"
 
 
-def seed_met(build, seed):
-    report = build / f"seed_{seed}" / "report.txt"
+def short(clock):
+    return clock[len(GLOBAL_PREFIX):] if clock.startswith(GLOBAL_PREFIX) else clock
+
+
+def read_seed(build, seed):
+    folder = build / f"seed_{seed}"
+    result = {"fmax": {}, "utilization": {}, "global": {}, "problems": [], "hold": None, "globals": None,
+              "placement": None, "routing": None, "crossings": None, "crossings_problem": None}
+    report = folder / "report.txt"
     if not report.is_file():
-        print(f"seed {seed} has no report, see {report.parent / 'pnr.log'}")
-        return False
-    lines = report.read_text().splitlines()
-    figures = []
-    for line in lines:
+        result["problems"].append(f"no report, see {folder / 'pnr.log'}")
+    for line in report.read_text().splitlines() if report.is_file() else []:
         if line.startswith("fmax "):
             match = FMAX.match(line)
             if not match:
-                print(f"seed {seed} unparsed line: {line}")
-                return False
-            figures.append(match)
-            print(f"seed {seed} {match['clock']} {float(match['achieved']):.2f} MHz "
-                  f"target {float(match['target']):.2f} MHz {match['verdict']}")
-    errors = [line for line in lines if line.startswith("report error")]
-    for line in errors:
-        print(f"seed {seed} {line}")
-    met = (bool(figures) and not errors and all(f["verdict"] == "PASS" for f in figures)
-           and any(GLOBALS.match(line) for line in lines))
-    print(f"seed {seed} {'met' if met else 'NOT met'}")
-    return met
+                result["problems"].append(f"unparsed line: {line}")
+                continue
+            result["fmax"][short(match["clock"])] = match
+        elif line.startswith("utilization "):
+            match = UTILIZATION.match(line)
+            if not match:
+                result["problems"].append(f"unparsed line: {line}")
+                continue
+            result["utilization"][match["label"]] = f"{int(match['used']):,} ({match['share']}%)"
+        elif line.startswith("global "):
+            match = GLOBAL.match(line)
+            if not match:
+                result["problems"].append(f"unparsed line: {line}")
+                continue
+            result["global"][int(match["network"])] = short(match["net"])
+        elif line.startswith("globals "):
+            match = GLOBALS.match(line)
+            if not match:
+                result["problems"].append(f"unparsed line: {line}")
+                continue
+            result["globals"] = match
+        elif line.startswith("hold "):
+            result["hold"] = "met" if line.startswith("hold no violation") else line[len("hold "):]
+        elif line.startswith("time placement "):
+            result["placement"] = line[len("time placement "):]
+        elif line.startswith("time routing "):
+            result["routing"] = line[len("time routing "):]
+        elif line.startswith(("report error", "clock ")) and ("error" in line or "FAIL" in line):
+            result["problems"].append(line)
+
+    crossings = folder / "crossings.txt"
+    lines = crossings.read_text().splitlines() if crossings.is_file() else []
+    summary = [CROSSINGS.match(line) for line in lines if line.startswith("crossings ")]
+    if summary and summary[-1]:
+        result["crossings"] = summary[-1]
+    else:
+        errors = [line for line in lines if line.startswith("crossings error")]
+        result["crossings_problem"] = errors[-1] if errors else "no crossing summary"
+    return result
+
+
+def seed_met(result):
+    figures = result["fmax"].values()
+    return (bool(figures) and not result["problems"] and all(match["verdict"] == "PASS" for match in figures)
+            and result["hold"] == "met" and result["globals"] is not None and result["globals"]["faults"] == "0")
+
+
+def crossings_text(result):
+    match = result["crossings"]
+    if match is None:
+        return result["crossings_problem"]
+    return f"{match['paths']} paths, {match['pairs']} pairs, {match['failed']} failed"
+
+
+def table(seeds, results, met):
+    print("| | " + " | ".join(f"seed {seed}" for seed in seeds) + " |")
+    print("|---|" + "---|" * len(seeds))
+
+    def row(label, values):
+        print(f"| {label} | " + " | ".join(values) + " |")
+
+    clocks = sorted({clock for result in results.values() for clock in result["fmax"]})
+    for clock in clocks:
+        targets = {result["fmax"][clock]["target"] for result in results.values() if clock in result["fmax"]}
+        values = []
+        for seed in seeds:
+            match = results[seed]["fmax"].get(clock)
+            values.append(f"{match['achieved']} {match['verdict']}" if match else "")
+        row(f"{clock}, {'/'.join(sorted(targets))} MHz", values)
+    row("hold", [results[seed]["hold"] or "" for seed in seeds])
+    labels = list(dict.fromkeys(label for result in results.values() for label in result["utilization"]))
+    for label in labels:
+        row(label, [results[seed]["utilization"].get(label, "") for seed in seeds])
+    row("global networks", [f"{result['globals']['nets']} nets, {result['globals']['faults']} faults"
+                            if (result := results[seed])["globals"] else "" for seed in seeds])
+    networks = sorted({network for result in results.values() for network in result["global"]})
+    for network in networks:
+        row(f"global {network}", [results[seed]["global"].get(network, "") for seed in seeds])
+    row("crossings", [crossings_text(results[seed]) for seed in seeds])
+    row("placement", [results[seed]["placement"] or "" for seed in seeds])
+    row("routing", [results[seed]["routing"] or "" for seed in seeds])
+    row("every clock and hold", ["met" if met[seed] else "NOT met" for seed in seeds])
 
 
 def main():
+    if len(sys.argv) < 3:
+        print("usage: seeds.py BUILD COMMITTED_SEED OTHER_SEED OTHER_SEED OTHER_SEED")
+        return 2
     build = Path(sys.argv[1])
     committed = sys.argv[2]
     others = sys.argv[3:]
     if len(set(others)) != 3 or committed in others:
         print(f"seeds: {' '.join(others)} are not three seeds distinct from the committed seed {committed}")
         return 2
-    met = {seed: seed_met(build, seed) for seed in [committed] + others}
+    seeds = [committed] + others
+    results = {seed: read_seed(build, seed) for seed in seeds}
+    met = {seed: seed_met(results[seed]) for seed in seeds}
+    table(seeds, results, met)
+    for seed in seeds:
+        for problem in results[seed]["problems"]:
+            print(f"seed {seed} {problem}")
+
+    picture = build / f"seed_{committed}" / "placed.png"
+    print(f"placement picture of the committed seed: {picture if picture.is_file() else 'missing'}")
+    crossings = results[committed]["crossings"]
+    crossings_met = crossings is not None and crossings["failed"] == "0"
     met_others = sum(met[seed] for seed in others)
     print(f"seeds: committed seed {committed} {'met' if met[committed] else 'NOT met'}, "
-          f"{met_others} of {len(others)} other seeds met")
-    return 0 if met[committed] and met_others > 0 else 1
+          f"{met_others} of {len(others)} other seeds met, crossings of seed {committed} "
+          f"{'met' if crossings_met else 'NOT met'}")
+    return 0 if met[committed] and met_others > 0 and crossings_met and picture.is_file() else 1
 
 
 if __name__ == "__main__":

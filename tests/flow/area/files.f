@@ -1,0 +1,1 @@
+tests/flow/area/units.sv

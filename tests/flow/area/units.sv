@@ -1,0 +1,5 @@
+module mac_port;
+endmodule
+
+module front_lane;
+endmodule

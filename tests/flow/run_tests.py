@@ -1,0 +1,211 @@
+#!/usr/bin/env python3
+import json
+import shutil
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+ROOT = HERE.parent.parent
+FLOW = ROOT / "flow"
+
+
+# crossings fixture edits
+def report_of(folder):
+    return json.loads((folder / "report.json").read_text())
+
+
+def netlist_of(folder):
+    return json.loads((folder / "routed.json").read_text())
+
+
+def save(folder, name, data):
+    (folder / name).write_text(json.dumps(data, indent=1))
+
+
+def set_arrival(folder, cell, port, low, high, critical=True):
+    report = report_of(folder)
+    for net in report["detailed_net_timings"]:
+        for endpoint in net["endpoints"]:
+            if endpoint["cell"] == cell and endpoint["port"] == port:
+                endpoint["delay"] = [low, high]
+    if critical:
+        for path in report["critical_paths"]:
+            if path["path"][-1]["to"]["cell"] == cell:
+                fixed = sum(step["delay"] for step in path["path"] if step["type"] in ("clk-to-q", "logic"))
+                routing = [step for step in path["path"] if step["type"] == "routing"]
+                routing[-1]["delay"] = high - fixed - sum(step["delay"] for step in routing[:-1])
+    save(folder, "report.json", report)
+
+
+def drop_endpoint(folder, cell):
+    report = report_of(folder)
+    report["detailed_net_timings"] = [net for net in report["detailed_net_timings"]
+                                      if all(endpoint["cell"] != cell for endpoint in net["endpoints"])]
+    report["critical_paths"] = [path for path in report["critical_paths"] if path["path"][-1]["to"]["cell"] != cell]
+    save(folder, "report.json", report)
+
+
+def close_phases(folder):
+    # launch phase an eighth of a vco step after capture, with a short path back into capture
+    netlist = netlist_of(folder)
+    parameters = netlist["modules"]["top"]["cells"]["u_pll_c"]["parameters"]
+    parameters["CLKOS2_CPHASE"] = parameters["CLKOS_CPHASE"]
+    parameters["CLKOS2_FPHASE"] = "00000000000000000000000000000001"
+    save(folder, "routed.json", netlist)
+    drop_endpoint(folder, "strobe_pad_q")
+    set_arrival(folder, "bridge_seen_q", "DI", 0.1, 1.0)
+
+
+def not_a_synchronizer(folder):
+    netlist = netlist_of(folder)
+    netlist["modules"]["top"]["cells"]["tx_sync_stage_q"]["attributes"]["src"] = "../rtl/core/mac_tx.sv:40.3"
+    save(folder, "routed.json", netlist)
+
+
+def drop_section(folder):
+    report = report_of(folder)
+    del report["detailed_net_timings"]
+    save(folder, "report.json", report)
+
+
+def disagree(folder):
+    report = report_of(folder)
+    report["critical_paths"][0]["path"][1]["delay"] += 1.0
+    save(folder, "report.json", report)
+
+
+# area and seeds fixture edits
+def area_stats(folder):
+    for module in ("mac_port", "front_lane"):
+        target = folder / "build" / module
+        target.mkdir(parents=True)
+        shutil.copy(folder / f"{module}_utilization.txt", target)
+
+
+def area_missing(folder):
+    area_stats(folder)
+    (folder / "build" / "front_lane" / "front_lane_utilization.txt").unlink()
+
+
+def area_unparsed(folder):
+    area_stats(folder)
+    path = folder / "build" / "mac_port" / "mac_port_utilization.txt"
+    path.write_text(path.read_text().replace("     1210   LUT4", "     1210   LUT4 (with 4 from the gate pass)"))
+
+
+def seed_folders(folder, seeds=("1", "2", "3", "4")):
+    for seed in seeds:
+        target = folder / f"seed_{seed}"
+        target.mkdir()
+        shutil.copy(folder / "report.txt", target)
+        shutil.copy(folder / "crossings.txt", target)
+    (folder / "seed_1" / "placed.png").write_bytes(b"\x89PNG\r\n\x1a\n")
+
+
+def edit(path, old, new):
+    text = path.read_text()
+    if old not in text:
+        raise RuntimeError(f"{path.name} has no '{old}' to change")
+    path.write_text(text.replace(old, new))
+
+
+def seed_hold(folder):
+    seed_folders(folder)
+    edit(folder / "seed_1" / "report.txt", "hold no violation reported, nextpnr gives no hold slack for passing paths",
+         "hold 2 violation(s), worst slack -0.12 ns on $glbnet$tx_clk at u_tx.q.DI FAIL")
+
+
+def seed_crossing(folder):
+    seed_folders(folder)
+    edit(folder / "seed_1" / "crossings.txt", "; 0 failed", "; 1 failed")
+
+
+def seed_clock(folder):
+    seed_folders(folder)
+    for seed in ("2", "3", "4"):
+        edit(folder / f"seed_{seed}" / "report.txt", "50.41 MHz target    50.00 MHz PASS",
+             "49.87 MHz target    50.00 MHz FAIL")
+
+
+def seed_missing(folder):
+    seed_folders(folder, ("1", "2", "4"))
+
+
+CROSSINGS = ["python3", str(FLOW / "crossings.py"), "{dir}/report.json"]
+AREA = ["python3", str(FLOW / "area.py"), "--no-synth", "--build", "{dir}/build",
+        "--design", "{dir}/design_utilization.txt", "--file-list", "{dir}/files.f"]
+SEEDS = ["python3", str(FLOW / "seeds.py"), "{dir}", "1", "2", "3", "4"]
+
+# name, fixture, change, command, exit code, text the output must hold
+CASES = [
+    ("crossings good", "crossings", None, CROSSINGS, 0,
+     "pair reset fast_clk -> tx_clk 1 paths, worst 13.275 ns to tx_sync_stage_q.LSR, bound 152.000 ns within"),
+    ("crossings two launch clocks", "crossings", None, CROSSINGS, 0,
+     "path reset u_core.core_clk -> rgmii_rxc_0 rx_sync_stage_q.LSR 8.500 ns bound 152.004 ns within"),
+    ("crossings gray over", "crossings", lambda folder: set_arrival(folder, "stamp_sync_q", "M", 1.2, 8.5),
+     CROSSINGS, 1, "path data tx_clk -> rgmii_rxc_0 stamp_sync_q.M 8.500 ns bound 7.996 ns OVER"),
+    ("crossings reset over", "crossings", lambda folder: set_arrival(folder, "tx_sync_stage_q", "LSR", 100.0, 155.0),
+     CROSSINGS, 1, "path reset fast_clk -> tx_clk tx_sync_stage_q.LSR 155.000 ns bound 152.000 ns OVER"),
+    ("crossings unsynchronized reset", "crossings", not_a_synchronizer, CROSSINGS, 1,
+     "tx_sync_stage_q.LSR 13.275 ns enters an asynchronous reset that is not a reset synchronizer UNSYNCHRONIZED"),
+    ("crossings phase setup", "crossings", lambda folder: set_arrival(folder, "strobe_pad_q", "DI", 0.9, 4.8),
+     CROSSINGS, 1, "path phase usb_clk -> usb_clk_launch strobe_pad_q.DI s 5.000 ns, setup 4.800 + 0.000 + 0.40 "
+     "slack -0.200 ns, hold 0.900 slack 12.167 ns FAIL"),
+    ("crossings phase hold", "crossings", close_phases, CROSSINGS, 1,
+     "path phase usb_clk_launch -> usb_clk bridge_seen_q.DI s 16.458 ns, setup 1.000 + 0.000 + 0.40 slack 15.058 ns, "
+     "hold 0.100 slack -0.092 ns FAIL"),
+    ("crossings missing section", "crossings", drop_section, CROSSINGS, 2,
+     "report.json has no detailed_net_timings section"),
+    ("crossings missing netlist", "crossings", lambda folder: (folder / "routed.json").unlink(), CROSSINGS, 2,
+     "routed.json is missing"),
+    ("crossings sections disagree", "crossings", disagree, CROSSINGS, 2, "which its detailed timing does not list"),
+    ("area good", "area", area_stats, AREA, 0,
+     "| RGMII MAC with speed bridge | 8 | 9,680 | 760 | 104 | 9,264 | 32 | 11,200 | 19,200 / 32 |"),
+    ("area missing statistics", "area", area_missing, AREA, 2, "front_lane_utilization.txt is missing"),
+    ("area unparsed statistics", "area", area_unparsed, AREA, 2, "unparsed line '1210   LUT4 (with 4"),
+    ("seeds good", "seeds", seed_folders, SEEDS, 0,
+     "seeds: committed seed 1 met, 3 of 3 other seeds met, crossings of seed 1 met"),
+    ("seeds hold on the committed seed", "seeds", seed_hold, SEEDS, 1, "seeds: committed seed 1 NOT met"),
+    ("seeds crossing failed", "seeds", seed_crossing, SEEDS, 1, "crossings of seed 1 NOT met"),
+    ("seeds no other seed met", "seeds", seed_clock, SEEDS, 1, "0 of 3 other seeds met"),
+    ("seeds one report missing", "seeds", seed_missing, SEEDS, 0, "seed 3 no report"),
+]
+
+
+def run(name, fixture, change, command, code, text):
+    with tempfile.TemporaryDirectory() as work:
+        folder = Path(work) / fixture
+        shutil.copytree(HERE / fixture, folder)
+        try:
+            if change:
+                change(folder)
+        except (RuntimeError, OSError, KeyError, json.JSONDecodeError) as error:
+            return False, f"FAIL {name}: the fixture could not be changed: {error}"
+        arguments = [word.replace("{dir}", str(folder)) for word in command]
+        try:
+            completed = subprocess.run(arguments, cwd=FLOW, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                                       text=True, timeout=60)
+        except subprocess.TimeoutExpired:
+            return False, f"FAIL {name}: no answer within 60 s"
+    found = text in completed.stdout
+    if completed.returncode == code and found:
+        return True, f"PASS {name}: exit {code}, '{text[:60]}'"
+    tail = " | ".join(completed.stdout.strip().splitlines()[-3:])
+    return False, f"FAIL {name}: exit {completed.returncode} (expected {code}), text {'found' if found else 'missing'}: {tail}"
+
+
+def main():
+    passed = failed = 0
+    for case in CASES:
+        good, line = run(*case)
+        print(line, flush=True)
+        passed += good
+        failed += not good
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 and passed > 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

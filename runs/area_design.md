@@ -1,0 +1,49 @@
+# Resources per unit against the customer's estimates
+
+`synth_ecp5` flattens the design (`flow/yosys/synth.tcl` runs it without `-noflatten`), so the whole-design statistics have no per-unit figures. `make -C flow area` (`flow/area.py`) therefore synthesizes each unit of the customer's table alone with the flow's own script and options (the ECP5 cell library, the gate pass with port enables, as `make -C flow ooc` does), and sets the sum against the flat synthesis of the whole design that `make -C flow synth` writes.
+
+LUTs are LUT4 cells plus two per CCU2C, which is the figure the estimates compare with. LUT RAM is counted in TRELLIS_DPR16X4 cells of 16 x 4 bits. A unit synthesized alone keeps logic that the flat synthesis removes, because its inputs are free and its outputs all used, so the rest of the design (the top, clock monitor, reset control, dispatcher, signature register and glue) is the flat total less the units and comes out negative.
+
+## Design of commit 79cabb9
+
+The RTL of commit b8b9f39, taken from a clean export of commit 79cabb9 into the build folder, so that the files being added to the working tree were not read. The flat synthesis took 7 min 54 s and the five unit syntheses under a minute, five at a time.
+
+| Unit | Count | LUT4 | CCU2C | LUT RAM | FF | EBR | LUTs | Estimate, LUTs / EBR |
+|---|---|---|---|---|---|---|---|---|
+| RGMII MAC with speed bridge | 8 | 8,992 | 528 | 104 | 9,272 | 32 | 10,048 | 19,200 / 32 |
+| Front parser lane | 8 | 10,872 | 888 | 192 | 8,960 | 0 | 12,648 | 8,800 / 8 |
+| Header FIFOs with ECC | 1 | 11,479 | 187 | 0 | 4,412 | 88 | 11,853 | 3,200 / 48 |
+| Deep parser engine | 4 | 9,380 | 1,036 | 256 | 3,388 | 4 | 11,452 | 10,400 / 8 |
+| Class arbiter and in-order rejoin | 1 | 6,915 | 160 | 128 | 5,712 | 32 | 7,235 | 3,000 / 16 |
+| Trace trigger and capture | 1 | | | | | | not built | 3,500 / 12 |
+| SDR SDRAM controller | 1 | | | | | | not built | 1,500 / 2 |
+| Host bridge, register bus, statistics | 1 | | | | | | not built | 2,800 / 4 |
+| rest of the design | | -1,676 | 567 | 0 | -987 | 0 | -542 | |
+| whole design, one flat synthesis | | 45,962 | 3,366 | 680 | 30,757 | 156 | 52,694 | 52,400 / 130 |
+
+The built units take 52,694 LUTs against the 52,400 that the customer estimated for the whole design, and 156 block RAMs against 130, with three units still to come. The MACs are at half their estimate. The lanes are 44% over, the header FIFOs 3.7 times over in LUTs and 1.8 times in block RAM (the arrival-cycle, status and ticket memories beside the six data RAMs of each port), and the rejoin 2.4 times over. Where the LUTs of the header FIFOs and the rejoin go was not analysed. The deep engines are 10% over in LUTs and use one block RAM each where two were estimated. The block RAM counts agree with the specification's Resources section (header FIFOs 88, rejoin 32).
+
+## Complete design, commit 0594453
+
+The complete design, with the trace unit, the SDRAM controller, the host bridge, the register block and the statistics in the core, and with the registered pool paths and the smaller rejoin, engine and lane merged (commit 8396d58). It was taken from a clean export of commit 0594453. The flat synthesis took 7 min 36 s and the ten unit syntheses under a minute, four at a time.
+
+| Unit | Count | LUT4 | CCU2C | LUT RAM | FF | EBR | LUTs | Estimate, LUTs / EBR |
+|---|---|---|---|---|---|---|---|---|
+| RGMII MAC with speed bridge | 8 | 8,616 | 528 | 104 | 8,592 | 32 | 9,672 | 19,200 / 32 |
+| Front parser lane | 8 | 8,816 | 912 | 256 | 6,400 | 0 | 10,640 | 8,800 / 8 |
+| Header FIFOs with ECC | 1 | 10,538 | 216 | 216 | 2,716 | 72 | 10,970 | 3,200 / 48 |
+| Deep parser engine | 4 | 9,164 | 696 | 256 | 3,456 | 4 | 10,556 | 10,400 / 8 |
+| Class arbiter and in-order rejoin | 1 | 2,733 | 184 | 128 | 3,650 | 32 | 3,101 | 3,000 / 16 |
+| Trace trigger and capture | 1 | 2,188 | 290 | 288 | 1,527 | 11 | 2,768 | 3,500 / 12 |
+| SDR SDRAM controller | 1 | 478 | 41 | 0 | 447 | 0 | 560 | 1,500 / 2 |
+| Host bridge, register bus, statistics | 1 | 3,646 | 365 | 32 | 2,859 | 4 | 4,376 | 2,800 / 4 |
+| rest of the design | | -2,606 | 418 | 0 | -1,568 | -8 | -1,770 | |
+| whole design, one flat synthesis | | 43,573 | 3,650 | 1,280 | 28,079 | 147 | 50,873 | 52,400 / 130 |
+
+The complete design takes 50,873 LUTs against the 52,400 estimated and 147 block RAMs against 130 (13% over), which is 71% of the device's 208. By unit, the MACs are at half their LUT estimate, the lanes 21% over, the header FIFOs 3.4 times over in LUTs and 1.5 times in block RAM, the engines and the rejoin within 3% of their LUT estimates, and the host row 56% over. The rejoin holds twice its 16 estimated block RAMs and the engines half their 8. The trace unit, the SDRAM controller and the host row together take 7,704 LUTs against 7,800 and 15 block RAMs against 18. Out of context the units hold 8 block RAMs more than the flat design, so some memories are mapped differently, or removed, in context. That was not traced further.
+
+| Design | LUTs | LUT RAM | FF | EBR |
+|---|---|---|---|---|
+| commit 79cabb9, without the trace, SDRAM and host units | 52,694 | 680 | 30,757 | 156 |
+| commit 0594453, complete | 50,873 | 1,280 | 28,079 | 147 |
+| customer's estimate | 52,400 | | | 130 |
