@@ -12,10 +12,12 @@ SUMMARY = re.compile(r"^(?:\w+:\s*)?(\d+) passed, (\d+) failed")
 CHECKS = [
     ("pin plan", ["python3", "scripts/pin_plan.py", "--check"], 120, False),
     ("flow settings", ["make", "-C", "flow", "check-settings"], 120, False),
+    ("flow scripts", ["make", "-C", "flow", "test-scripts"], 120, True),
     ("global networks", ["make", "-C", "flow", "test-globals"], 300, False),
     ("lint", ["make", "lint"], 600, False),
     ("reference model", ["python3", "scripts/run_unit_tests.py"], 600, True),
     ("gate pass", ["make", "-C", "flow", "test"], 900, False),
+    ("unit benches", ["python3", "scripts/run_unit_benches.py"], 1200, True),
     ("testbench", ["python3", "tb/run_cases.py"], 3600, True),
     ("four-state run", ["python3", "tests/xcheck/run.py"], 600, True),
     ("synthesis", ["make", "-C", "flow", "synth"], 2400, False),
