@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import concurrent.futures
 import difflib
 import glob
 import json
@@ -994,17 +995,25 @@ def run(root, table_path, ids, netlist, keep):
         return 1
     broken, netlist = baseline(root, files, selected, netlist, logs) if selected else ({}, netlist)
 
-    for row in selected:
+    # each row has its own copy and build folder, so the rows run side by side
+    def timed(row):
         started = time.time()
         state, detail = judge(root, files, row, netlist, broken, logs)
-        label = f"{row['id']} {row['file']}:{row['line']} {row['operator']} {row['variant']}".rstrip()
-        print(f"{state:10s} {label}: {detail} ({time.time() - started:.0f} s)", flush=True)
-        if state == "caught":
-            passed += 1
-            if not keep:
-                shutil.rmtree(os.path.join(root, WORK, row["id"]), ignore_errors=True)
-        else:
-            failed += 1
+        return state, detail, time.time() - started
+
+    workers = max(1, min(len(selected), (os.cpu_count() or 1) // 3, 5))
+    with concurrent.futures.ThreadPoolExecutor(max_workers=workers) as pool:
+        futures = [(row, pool.submit(timed, row)) for row in selected]
+        for row, future in futures:
+            state, detail, elapsed = future.result()
+            label = f"{row['id']} {row['file']}:{row['line']} {row['operator']} {row['variant']}".rstrip()
+            print(f"{state:10s} {label}: {detail} ({elapsed:.0f} s)", flush=True)
+            if state == "caught":
+                passed += 1
+                if not keep:
+                    shutil.rmtree(os.path.join(root, WORK, row["id"]), ignore_errors=True)
+            else:
+                failed += 1
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 and passed > 0 else 1
 
