@@ -33,3 +33,16 @@ The same case was run again on the RTL with the header FIFO read answered three 
 | three-cycle read response | 44 cycles | 291 s |
 
 The extra cycle per word fetch moved about 1,100 frames from the 10-to-19 bin into the 20-to-39 bins, and the largest latency grew by two cycles, 56 cycles inside the limit.
+
+## Complete design, registered pool paths
+
+The case was run again on the complete design (commit 0594453: header FIFO read response four cycles
+after the grant, tickets in LUT RAM behind flops, registered release and result paths, trace, statistics
+and host bridge in the core), from `python3 tb/run_cases.py --all --timeout 5400 line_rate_mix_long`. The
+case now also arms the trace and reads back three samples of 4,096 records through the USB pins, which
+the host checker matched to the released results, and compares every statistics counter.
+
+    PASS line_rate_mix_long: frames 40000 sequenced 40000 results 40000 ends 40000 dropped 0 cut 0 runts 0 pauses 0 max_latency 46 mismatches 0 model_errors 0 sim_ns 23411071; host commands 189, stats 176, records 12288 (749 s, 31 us/s)
+
+The largest latency rose from 44 to 46 cycles with the extra read cycle, against the 100-cycle limit
+and the specification's deep-frame allowance of 80 cycles.
