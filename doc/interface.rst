@@ -1173,7 +1173,7 @@ Where requests meet
      - the lower port is dispatched first
    * - SDRAM bank
      - a trace write burst and a readback burst
-     - the write burst goes first, and a readback burst starts only while no record waits in the record FIFO
+     - the write burst goes first: a readback burst starts only while the controller holds no record and the record FIFO held none in the previous cycle
    * - SDRAM bank
      - refresh and a pending burst
      - refresh goes first when it is due

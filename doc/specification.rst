@@ -571,7 +571,8 @@ part figures).
 Opening and closing the row for every burst of eight beats (two records)
 would give 8 data cycles in 13, 62%, below the 70% target. The controller
 must therefore keep the row open. Readback bursts start only while no record
-waits, as the Parser prototype interface states (Where requests meet).
+waits, one cycle late at most, as the Parser prototype interface states
+(Where requests meet).
 
 A stamp wraps after 34.4 s, far beyond the 0.352 s that a full memory holds
 at the worst-case rate. At low frame rates a full memory can span more than

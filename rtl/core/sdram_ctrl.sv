@@ -161,7 +161,7 @@ module sdram_ctrl
       burst_free           <= burst_wait <= 2'd1;
       write_turn_free      <= read_write_wait <= 3'd1;
       command_free         <= command_wait <= 3'd1;
-      reads_free           <= read_in_flight < READS_IN_FLIGHT && entry_count < READBACK_HOLD;
+      reads_free           <= read_in_flight < READS_IN_FLIGHT && entry_count < READBACK_HOLD && !entry_valid;
     end
 
   always_ff @(posedge clk) begin
@@ -190,8 +190,10 @@ module sdram_ctrl
   logic        issue_mode;
   logic        issue_any;
 
-  // writes go first: a read waits for an empty fifo and holding register
-  assign read_ready = reads_free && readback_room && !write_valid && !entry_valid;
+  // Writes go first: a read waits for an empty holding register, and for a fifo that was empty in
+  // the previous cycle. The fifo's output is taken from a register so that its route across the die
+  // stays out of the command decision.
+  assign read_ready = reads_free && readback_room && !write_valid;
   assign plan_go    = running && !refresh_due && plan_fresh && command_free;
   assign plan_ready = plan_write || read_ready;
 
