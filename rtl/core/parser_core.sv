@@ -168,6 +168,20 @@ module parser_core
   logic [7:0]       credit;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
+    // Each port takes its own registered copy of the settings. Without the kept copies synthesis
+    // shares the PAUSE image logic that derives from them between ports on both sides of the die.
+    (* keep *) logic [15:0] port_pause_quanta;
+    (* keep *) logic [12:0] port_pause_high;
+    (* keep *) logic [12:0] port_pause_low;
+    (* keep *) logic [47:0] port_mac_address;
+
+    always_ff @(posedge core_clk) begin
+      port_pause_quanta <= pause_quanta;
+      port_pause_high   <= pause_high;
+      port_pause_low    <= pause_low;
+      port_mac_address  <= mac_address;
+    end
+
     mac_port #(.PORT(p)) u_mac (
       .clk          (core_clk),
       .gate_enable  (port_gate[p]),
@@ -182,10 +196,10 @@ module parser_core
       .tx_fall      (tx_fall[p]),
       .stamp_gray   (stamp_gray),
       .port_down    (port_down[p]),
-      .pause_quanta (pause_quanta),
-      .pause_high   (pause_high),
-      .pause_low    (pause_low),
-      .mac_address  (mac_address),
+      .pause_quanta (port_pause_quanta),
+      .pause_high   (port_pause_high),
+      .pause_low    (port_pause_low),
+      .mac_address  (port_mac_address),
       .bw_valid     (bw_valid[p]),
       .bw_ready     (bw_ready[p]),
       .bw           (bw[p]),
