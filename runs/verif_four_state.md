@@ -1,5 +1,32 @@
 # Four-state run of fpga_top
 
+## On the RTL of the complete design
+
+The constructs in the table further down were rewritten in plain SystemVerilog that Icarus 13
+compiles, in the deep pool and the rejoin and in the host-side units added later (statistics, register
+block and trace unit), so the run now simulates the RTL itself: `fpga_top`, every core file of
+`rtl/files.f`, the generic cells and the ECP5 simulation models. The netlist run of the first version
+stays available as `tests/xcheck/run.py --netlist`. A check that fails on any `$error` of the design's
+own assertions was added, and the arming condition now waits for all eight transmit resets.
+
+`python3 tests/xcheck/run.py` on commit be8f017 (the complete design):
+
+    PASS checks: no error from the design's checks
+    PASS resets: released
+    PASS frames: 6 results and 6 end records on port 0
+    PASS rgmii_txc: 7495 samples, none unknown
+    PASS sdram_control: 3748 samples, none unknown
+    PASS sdram_address: 3748 samples, none unknown
+    PASS usb_strobes: 3749 samples, none unknown
+    PASS led: 3748 samples, none unknown
+    24 passed, 0 failed (15 s)
+
+The SDRAM and USB control pins now come from the SDRAM controller and the host bridge through their
+I/O registers, and none is unknown after reset. Icarus still ignores `unique` on a `case` in the lane
+(a notice), so no uniqueness check runs there in this simulator.
+
+## First version, on the core's netlist
+
 The first attempt compiled the RTL directly with `iverilog -g2012`, the generic cells and the ECP5 simulation models. Icarus 13 stops in the deep pool and the rejoin, and none of these files may be changed for the simulator.
 
 | File and line (commit 8a059d2) | Construct | Icarus 13 |
