@@ -650,7 +650,7 @@ from ``tb/build.sh``, plus ``--coverage-line``, so the two builds cannot
 differ in files or options. It generates the cases into
 ``build/coverage/cases`` and runs every case not marked ``ci = false``, four
 at a time, each writing its own data file through
-``+verilator+coverage+file+``. The two copies of cases with a broken expected
+``+verilator+coverage+file+``. The copies of cases with a broken expected
 value are not run.
 
 A case counts only when it prints its own ``PASS`` line, exits with 0 and
@@ -680,8 +680,12 @@ apart and not counted. The release target is 90%.
      - ``deep_engine``, ``deep_dispatch``, ``deep_pool``
    * - arbiter and rejoin
      - ``rejoin``
+   * - trace and SDRAM controller
+     - ``trace_capture``, ``trace_fifo``, ``sdram_ctrl``
+   * - host bridge, registers, statistics
+     - ``host_bridge``, ``reg_crossing``, ``host_readback``, ``register_block``, ``statistics``, ``mdio_master``
    * - core clocks, resets, monitor
-     - ``parser_core``, ``parser_pkg``, ``reset_ctrl``, ``clock_monitor``, ``stamp_counter``, ``result_signature``
+     - ``parser_core``, ``parser_pkg``, ``reset_ctrl``, ``clock_monitor``, ``stamp_counter``
    * - FPGA top
      - ``fpga_top``
 
