@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import concurrent.futures
 import os
 import re
 import subprocess
@@ -43,10 +44,20 @@ def run(name, command, limit):
 def main():
     only = set(sys.argv[1:])
     passed = failed = 0
+    # synthesis runs beside the simulations once the gate pass has built the flow's plugin
+    background = concurrent.futures.ThreadPoolExecutor(max_workers=1)
+    early = {}
     for name, command, limit, counted in CHECKS:
         if only and name not in only:
             continue
-        output, code, elapsed = run(name, command, limit)
+        if name in early:
+            output, code, elapsed = early.pop(name).result()
+        else:
+            output, code, elapsed = run(name, command, limit)
+        if name == "gate pass":
+            for other, other_command, other_limit, _ in CHECKS:
+                if other == "synthesis" and (not only or other in only):
+                    early[other] = background.submit(run, other, other_command, other_limit)
         log = os.path.join(ROOT, "build", "ci", name.replace(" ", "_") + ".log")
         os.makedirs(os.path.dirname(log), exist_ok=True)
         with open(log, "w") as handle:
@@ -77,6 +88,7 @@ def main():
             tail = output.strip().splitlines()[-15:]
             for line in tail:
                 print(f"    | {line}")
+    background.shutdown()
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 and passed > 0 else 1
 
