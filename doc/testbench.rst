@@ -640,6 +640,23 @@ folder without the assignment of ``rgmii_txc_3`` and passes only when the
 ``--top`` runs any other copy of the top, and ``--build`` sets the output
 folder (``build/xcheck``).
 
+Netlist smoke
+-------------
+
+``python3 tests/netlist/run.py`` runs the ``smoke`` case and its broken
+copy ``scoreboard_bad_class`` on the synthesized netlist of the whole design
+at the FPGA pins. It synthesizes with the flow's own script, writes the
+netlist with ``write_verilog`` and builds the testbench on it, with Yosys's
+ECP5 fabric cell models from the installed Yosys, the block RAM model
+``tests/netlist/dp16kd.sv`` (Yosys models DP16KD as a blackbox) and the
+project's pad models. Synthesis flattens the core, so a bound module
+(``tests/netlist/observe.sv``) keeps the observation signals and
+``tests/netlist/core_view.sv`` presents them under ``u_dut.u_core``. The
+script stops when the testbench reads a name that the view does not
+provide. The run takes about 15 minutes, most of it the C++ build at
+``-O1``, so it belongs to ``make release`` and not to CI. ``--no-synth``
+reuses an earlier netlist.
+
 Line coverage
 -------------
 
