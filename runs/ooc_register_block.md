@@ -21,3 +21,14 @@ The first run met the target and nothing was changed for timing. The carry cells
 ## Open points
 
 Only seed 1 was run, and nextpnr reports no hold slack for passing paths. The MDIO pads and the synchronizers' input paths are outside this run.
+
+## After the last RTL changes
+
+The unit was placed and routed again on seed 1 with the same command (build folder `build/lead/ooc2`) on the RTL of commit 85bbad2, after the Icarus cast and the MDIO clock divided by 24.
+
+```
+utilization LUT4               670 of  83640   0.8%
+utilization FF                 437 of  83640   0.5%
+utilization EBR                  0 of    208   0.0%
+fmax clk                                        180.90 MHz target    67.00 MHz PASS
+```

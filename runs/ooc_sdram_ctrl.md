@@ -33,3 +33,14 @@ The unit testbench (`tests/units/sdram_ctrl/run.py`) writes records from a recor
 ## Open points
 
 Only out-of-context timing was run. The pads and the SDRAM interface budget are outside this run, and nextpnr reports no hold slack for passing paths.
+
+## After the last RTL changes
+
+The unit was placed and routed again on seed 1 with the same command (build folder `build/lead/ooc2`) on the RTL of commit 85bbad2, after the registered record-FIFO valid in the read decision.
+
+```
+utilization LUT4               580 of  83640   0.7%
+utilization FF                 447 of  83640   0.5%
+utilization EBR                  0 of    208   0.0%
+fmax clk                                        152.07 MHz target   133.00 MHz PASS
+```

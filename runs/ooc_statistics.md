@@ -34,3 +34,14 @@ A counter is folded at least every 235 cycles: the sweep has 176 slots, and a ho
 ## Open points
 
 The unit uses 3,404 LUT4 sites and 2 EBR against the customer's estimate of 2,800 LUTs and 4 block RAMs for the host bridge, the registers and the statistics together. Only seed 1 was run, and nextpnr reports no hold slack for passing paths.
+
+## After the last RTL changes
+
+The unit was placed and routed again on seed 1 with the same command (build folder `build/lead/ooc2`) on the RTL of commit 85bbad2, after the Icarus rewrites.
+
+```
+utilization LUT4              3364 of  83640   4.0%
+utilization FF                1736 of  83640   2.1%
+utilization EBR                  2 of    208   1.0%
+fmax clk                                         83.14 MHz target    67.00 MHz PASS
+```

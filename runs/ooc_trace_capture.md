@@ -47,3 +47,15 @@ The routed crossings are short against the 10 ns bound of the clock and reset pl
 ## Not checked
 
 Only the three seeds above were placed, nextpnr reports no hold slack for passing paths, and the crossing delays are from the out-of-context placement, not the full design.
+
+## After the last RTL changes
+
+The unit was placed and routed again on seed 1 with the same command (build folder `build/lead/ooc2`) on the RTL of commit 85bbad2, after the Icarus rewrites and the 64-entry end-record queue per port.
+
+```
+utilization LUT4              4690 of  83640   5.6%
+utilization FF                1527 of  83640   1.8%
+utilization EBR                 11 of    208   5.3%
+fmax clk                                         73.05 MHz target    67.00 MHz PASS
+fmax fast_clk                                   166.31 MHz target   133.01 MHz PASS
+```
