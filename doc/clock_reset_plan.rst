@@ -154,32 +154,51 @@ ODDRX1F clocked by ``sdram_clk_shifted``, so the pin clock trails ``fast_clk``
 by the phase ``phi``. All times are in ns from a ``fast_clk`` edge at the
 registers.
 
-.. list-table:: Figures, assumed unless measured
+In the routed design every one of these registers sits in the I/O logic of
+its pin, the data output enable included, and so does the ODDRX1F of
+``sdram_clk``. No fabric route lies between a register and its pad, and the
+timing database describes none of the paths that remain. nextpnr gives an
+I/O logic register a fixed clock-to-output of 0.5 ns and a setup of 0.1 ns
+that are not taken from the database, leaves the connection between the I/O
+logic and the pad untimed, models no I/O buffer, and times a global network at
+0 ns. The FPGA figures below therefore stay assumed, and ``flow/budgets.py``
+checks that the routed design places the registers, clocks and I/O standard as
+they presume.
+
+.. list-table:: Figures, all assumed
    :header-rows: 1
 
    * - Symbol
-     - Value
+     - Value, ns
+     - Source
      - Meaning
    * - ``t_out``
-     - 2.0 to 5.0, assumed
-     - ``fast_clk`` register to FPGA pin, clock-to-output, routing and LVCMOS33 buffer
+     - 2.0 to 5.0
+     - assumed
+     - ``fast_clk`` I/O logic register to the FPGA pin, clock-to-output and LVCMOS33 buffer
    * - ``t_ck``
-     - 1.5 to 2.5, assumed
-     - ``sdram_clk_shifted`` at the ODDRX1F to the ``sdram_clk`` pin, with clock tree skew
+     - 1.5 to 2.5
+     - assumed
+     - ``sdram_clk_shifted`` at the ODDRX1F to the ``sdram_clk`` pin, with the skew between the two global networks
    * - ``t_in``
-     - 1.0 to 3.0, assumed
-     - FPGA pin to the capture register
+     - 1.0 to 3.0
+     - assumed
+     - FPGA pin to the I/O logic capture register, LVCMOS33 buffer included
    * - ``t_board``
-     - 0.2, assumed
+     - 0.2
+     - assumed
      - trace delay each way, equal for clock and data
    * - ``t_su``, ``t_h``
-     - 0.2, 0.0, assumed
-     - fabric register setup and hold
+     - 0.2, 0.0
+     - assumed
+     - capture register setup and hold
    * - ``tAC``, ``tOH``
-     - 6.0, 2.7, assumed
+     - 6.0, 2.7
+     - assumed, SDRAM class
      - SDRAM access time from the clock and output hold time
    * - ``tIS``, ``tIH``
-     - 1.5, 0.8, assumed
+     - 1.5, 0.8
+     - assumed, SDRAM class
      - SDRAM input setup and hold
 
 Writes and commands reach the SDRAM pins between 2.2 and 5.2 ns, and its
@@ -198,9 +217,34 @@ edge at 20 ns in that count.
 - Read setup: ``phi + 11.9 + 0.2 <= 20`` gives ``phi <= 7.9``.
 - Read hold: ``phi + 15.6 >= 20`` gives ``phi >= 4.4``.
 
-The window is 5.0 to 7.9 ns and ``phi`` is set to 6.5 ns. The margins are
-1.5 ns (write setup), 2.2 ns (write hold), 1.4 ns (read setup) and 2.1 ns
-(read hold). Read data of a READ launched on ``fast_clk`` edge ``n`` must be
+The window is 5.0 to 7.9 ns, and ``phi`` is set to 6.5 ns (CLKOS2 of PLL A).
+
+.. list-table:: SDRAM margins, every routed seed
+   :header-rows: 1
+
+   * - Check
+     - Bound on ``phi``, ns
+     - Margin at 6.5 ns
+     - Met
+   * - write setup
+     - at least 5.0
+     - 1.5
+     - yes
+   * - write hold
+     - at most 8.7
+     - 2.2
+     - yes
+   * - read setup
+     - at most 7.9
+     - 1.4
+     - yes
+   * - read hold
+     - at least 4.4
+     - 2.1
+     - yes
+
+Because no figure comes from the routed design, the margins are the same on
+every seed. Read data of a READ launched on ``fast_clk`` edge ``n`` must be
 captured on edge ``n + CL + 1``.
 
 RGMII receive delay
@@ -244,45 +288,144 @@ rising edge. PLL C makes two phases of it. ``usb_clk`` captures the chip's
 outputs, and ``usb_clk_launch`` launches the strobes and data. Times are in ns
 from a rising edge of ``usb_clkout`` at the chip, and the period is 16.67 ns.
 
-.. list-table:: Figures, assumed unless measured
+The strobes, ``usb_d`` and its release are launched from I/O logic registers
+on ``usb_clk_launch``, and ``usb_rxf_n`` and ``usb_txe_n`` are captured by I/O
+logic registers on ``usb_clk``. ``usb_d`` is captured by fabric flip-flops on
+``usb_clk``, and nextpnr times their routes from the pads (``t_d``).
+``usb_clkout`` reaches PLL C through general routing. nextpnr ignores the
+PLL's ports and does not time that net, so ``t_ref`` is the sum of the
+database delays of its pips from the pad to CLKI, the same sum that nextpnr
+makes for a routed net. ``flow/budgets.py`` adds them up with nextpnr's own
+pip delays and fails unless its sum equals the report's delay on every
+``usb_d`` route. The database gives the dedicated connections at the pads, at
+the PLL and in the global networks a default of 0.05 ns per pip, which is not
+a measured figure. Eight of the 11 pips of ``t_ref`` are of that kind.
+
+Global networks are described only from the PLL to the global buffer
+(0.15 ns, all default pips) and from a branch to the register clock pins
+(0.10 to 0.14 ns), not through the spines, and nextpnr times a global net at
+0 ns. ``t_tree`` therefore stays assumed, and so do the buffers and the I/O
+logic registers, for the reasons given in the SDRAM budget. PLL C's own offset
+between CLKI and its outputs is not in the database either and is taken as
+zero.
+
+.. list-table:: Figures of the committed seed, assumed unless routed
    :header-rows: 1
 
    * - Symbol
-     - Value
+     - Value, ns
+     - Source
      - Meaning
    * - ``t_co(chip)``
-     - 1.0 to 7.15, assumed FT232H class
+     - 1.0 to 7.15
+     - assumed, FT232H class
      - data, RXF# and TXE# valid after the clock
    * - ``t_su(chip)``, ``t_h(chip)``
-     - 8.0, 0.0, assumed FT232H class
+     - 8.0, 0.0
+     - assumed, FT232H class
      - setup and hold of data, RD#, WR# and OE#
+   * - ``t_board``
+     - 0.2
+     - assumed
+     - trace delay, equal for ``usb_clkout`` and every other pin
+   * - ``t_ibuf``
+     - 0.5 to 1.0
+     - assumed
+     - LVCMOS33 input buffer, one value for every pin of the bank
    * - ``t_ref``
-     - 0.8 to 1.6, assumed
-     - ``usb_clkout`` pin to PLL C input through general routing, to be replaced by the routed figure
+     - 0.97 to 1.14
+     - routed
+     - ``usb_clkout`` pad to PLL C CLKI, database minimum and maximum
    * - ``t_tree``
-     - 1.2 to 2.0, assumed
-     - PLL output to register clock pins through a global network
-   * - ``t_in``, ``t_out``, ``t_board``
-     - 1.0 to 3.0, 2.0 to 5.0, 0.2, assumed
-     - as in the SDRAM budget
+     - 1.2 to 2.0
+     - assumed
+     - PLL output to the register clock pins through a global network
+   * - ``t_d``
+     - 0.95 to 1.82
+     - routed
+     - ``usb_d`` pad to its capture flip-flop, over the eight pins
+   * - ``t_f``
+     - 0.05
+     - database default
+     - ``usb_rxf_n`` and ``usb_txe_n`` pad to their I/O logic register
+   * - ``t_su``, ``t_h``
+     - 0.0, 0.0
+     - database, assumed
+     - ``usb_d`` capture flip-flop setup (port M) and hold
+   * - ``t_su(IOL)``, ``t_h(IOL)``
+     - 0.2, 0.0
+     - assumed
+     - I/O logic capture register setup and hold
+   * - ``t_out``
+     - 2.0 to 5.0
+     - assumed
+     - I/O logic register to the FPGA pin, clock-to-output and LVCMOS33 buffer
 
-A register on a phase ``phi`` is clocked at ``phi + 2.0`` to ``phi + 3.6``.
+A register on a phase ``phi`` is clocked at
+``t_board + t_ibuf + t_ref + phi + t_tree``, that is from ``phi + 2.87`` to
+``phi + 4.34``. The chip's outputs pass through the same trace and the same
+kind of input buffer as its clock, so ``t_board`` and ``t_ibuf`` cancel from
+the capture checks, which are therefore counted from the pads.
 
-- Capture setup: data settles at the register by ``7.15 + 0.2 + 3.0 = 10.35``,
-  so ``phi_c + 2.0 >= 10.35 + 0.2`` and ``phi_c >= 8.55``.
-- Capture hold: data changes at the register no earlier than
-  ``16.67 + 1.0 + 0.2 + 1.0 = 18.87``, so ``phi_c <= 15.27``.
-- Launch setup: data reaches the chip by ``phi_l + 3.6 + 5.0 + 0.2`` and must
-  settle 8.0 before the chip's next edge, so ``phi_l <= 16.67 - 16.8 = -0.13``.
-- Launch hold: data reaches the chip no earlier than ``phi_l + 4.2``, after the
-  chip's current edge, so ``phi_l >= -4.2``.
+- Capture setup: data settles at a ``usb_d`` flip-flop by
+  ``7.15 + 1.82 + 0.0 = 8.97`` and at an I/O logic register by
+  ``7.15 + 0.05 + 0.2 = 7.40``. The earliest clock is ``phi_c + 0.97 + 1.2``,
+  so ``phi_c >= 8.97 - 2.17 = 6.80``.
+- Capture hold: data changes no earlier than ``16.67 + 1.0 + 0.05 = 17.72`` at
+  an I/O logic register and ``16.67 + 1.0 + 0.95 = 18.62`` at a ``usb_d``
+  flip-flop. The latest clock is ``phi_c + 1.14 + 2.0``, so
+  ``phi_c <= 17.72 - 3.14 = 14.58``.
+- Launch setup: data reaches the chip by ``phi_l + 4.34 + 5.0 + 0.2`` and must
+  settle 8.0 before the chip's edge at 33.33, the second after the one that
+  the phase counts from, so ``phi_l <= 25.33 - 9.54 = 15.80``.
+- Launch hold: data reaches the chip no earlier than
+  ``phi_l + 2.87 + 2.0 + 0.2``, after the chip's edge at 16.67, so
+  ``phi_l >= 16.667 - 5.072``, that is 11.59.
 
-The launch window is -4.2 to -0.13 ns, which is 12.47 to 16.54 ns after the
-previous chip edge. ``usb_clk_launch`` is set to 15.0 ns (margins 1.54 ns setup
-and 2.53 ns hold), and what it launches is sampled by the chip on the second
-edge after the one that the phase counts from. ``usb_clk`` is set to 10.0 ns
-(margins 1.45 ns setup and 5.27 ns hold). It sits near the early end of its
-window so that capture-to-launch paths keep 5.0 ns between edges.
+The capture window is 6.80 to 14.58 ns and the launch window 11.59 to
+15.80 ns. ``usb_clk`` is set to 10.0 ns and ``usb_clk_launch`` to 15.0 ns.
+
+.. list-table:: USB margins
+   :header-rows: 1
+
+   * - Check
+     - Bound, ns
+     - Setting, ns
+     - Margin, committed seed
+     - Smallest margin, seeds 2 to 4
+     - Met
+   * - capture setup
+     - ``phi_c >= 6.80``
+     - 10.0
+     - 3.20
+     - 3.30
+     - yes
+   * - capture hold
+     - ``phi_c <= 14.58``
+     - 10.0
+     - 4.58
+     - 4.58
+     - yes
+   * - launch setup
+     - ``phi_l <= 15.80``
+     - 15.0
+     - 0.80
+     - 0.80
+     - yes
+   * - launch hold
+     - ``phi_l >= 11.59``
+     - 15.0
+     - 3.41
+     - 3.41
+     - yes
+
+The launch setup margin is the smallest. The input buffer of ``usb_clkout``
+delays every launch, so the margin holds while ``t_ibuf`` stays within
+1.80 ns. ``usb_clk_launch`` cannot move much earlier in its window, because
+the capture-to-launch paths inside the FPGA need up to 4.57 ns of the 5.0 ns
+between the two edges on the worst seed (see Crossings). ``usb_clk`` sits near
+the middle of its window. What ``usb_clk_launch`` launches is sampled by the
+chip on the second edge after the one that the phase counts from.
 
 Global networks
 ---------------

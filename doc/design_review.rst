@@ -77,7 +77,7 @@ requirement was missed and medium where one was at risk. Test cases are in
      - Bank 4 has no clock pin, so the 60 MHz USB clock reaches a global through fabric routing. With the data valid 1.0 ns to 7.15 ns after CLKOUT, capture on the next edge leaves 0.71 ns for the clock path and hold fails.
      - high
      - CLKOUT feeds PLL C, the lower-right PLL, which makes capture and launch phases set from the interface budget. Every USB pin uses I/O registers.
-     - USB interface budget in the Clock and reset plan. Not yet covered by a routed figure, because the host bridge is not built.
+     - USB FIFO budget in the Clock and reset plan, with ``t_ref`` and the routes to the ``usb_d`` capture flip-flops, which sit in the fabric, read from the routed runs by ``flow/budgets.py`` (``runs/budget_interfaces.md``). Capture keeps 3.20 ns of setup and 4.58 ns of hold margin on the committed seed, and every margin of the budget is met on all four seeds.
    * - R13
      - Eight ports of 8-byte runts make 35.7 million records per second (286 MB/s), twice the derated SDRAM rate, and cut the capture window to 0.117 s.
      - medium
@@ -97,7 +97,7 @@ requirement was missed and medium where one was at risk. Test cases are in
      - The two phases of PLL C are constrained only by frequency. When launch follows capture by 90 degrees (4.2 ns), a bound of the smaller period (16.7 ns) signs off a 10 ns route that fails.
      - high
      - Every path between the capture and launch phases is listed in both directions, with its routed delay bounded by the edge separation less clock-to-output, setup and skew, and a hold check.
-     - not yet covered, the host bridge is not built
+     - ``flow/crossings.py`` on the four routed seeds of the complete design: 16 paths from capture to launch and none back, all within the 5.0 ns separation, the worst with 0.43 ns of setup slack (``runs/budget_interfaces.md``)
    * - S3
      - A runt that produced an end record without a sequence number would be joined by the trace and statistics to the next frame's result.
      - high
