@@ -65,6 +65,7 @@ pnr:
 seeds:
 	-$(MAKE) -j4 -k -Otarget pnr-seed-$(SEED) $(foreach s,$(OTHER_SEEDS),pnr-seed-$(s))
 	-$(foreach s,$(SEED) $(OTHER_SEEDS),python3 crossings.py $(BUILD)/seed_$(s)/report.json > $(BUILD)/seed_$(s)/crossings.txt;)
+	-$(foreach s,$(SEED) $(OTHER_SEEDS),python3 budgets.py $(BUILD)/seed_$(s) > $(BUILD)/seed_$(s)/budgets.txt;)
 	python3 seeds.py $(BUILD) $(SEED) $(OTHER_SEEDS)
 
 OTHER_SEEDS := 2 3 4

@@ -40,7 +40,7 @@ on each routed report and `flow/seeds.py` made the table.
 Every clock is on a global network, the three clocks that drive block RAM (usb_clk, fast_clk,
 core_clk) on networks 0 to 2. The crossing check found 1,807 paths in 52 clock pairs within their
 bounds on every seed, the 16 paths between the USB capture and launch phases among them (worst
-setup slack 1.27 ns against the 5.0 ns edge separation). nextpnr reports hold only when it fails and
+setup slack 1.55, 0.18, 1.27 and 0.68 ns on seeds 1 to 4, against the 5.0 ns edge separation). nextpnr reports hold only when it fails and
 reported none. The committed seed met every clock and the other three missed `fast_clk`, so this run
 did not meet the release rule of the committed seed and one other.
 
@@ -64,3 +64,49 @@ dispatcher's oldest-window comparison (19.84 ns on the first full run), is gone:
 LUT RAM behind flops and the dispatcher works from registered copies.
 
 Placement of the committed seed: `pnr_complete_a_placement.png`.
+
+## Run B: RTL of commit d19d0e6, the release run
+
+The RTL with both fixes, synthesized from the committed files and run with `make -C flow seeds`
+(`BUILD=../build/lead/flow4`), which places and routes the four seeds side by side and then runs
+`crossings.py`, `budgets.py` and `seeds.py`.
+
+    synth_ecp5: 43,427 LUT4, 3,653 CCU2C, 1,280 TRELLIS_DPR16X4, 28,168 TRELLIS_FF, 147 DP16KD
+    seeds: committed seed 1 met, 3 of 3 other seeds met, crossings of seed 1 met
+
+| | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| fast_clk, 100.00 MHz | 119.01 PASS | 110.04 PASS | 109.61 PASS | 121.09 PASS |
+| rgmii_rxc_0, 125.06 MHz | 155.01 PASS | 137.78 PASS | 167.28 PASS | 175.50 PASS |
+| rgmii_rxc_1, 125.06 MHz | 173.40 PASS | 172.32 PASS | 187.30 PASS | 184.33 PASS |
+| rgmii_rxc_2, 125.06 MHz | 181.55 PASS | 182.22 PASS | 181.69 PASS | 190.04 PASS |
+| rgmii_rxc_3, 125.06 MHz | 175.81 PASS | 181.32 PASS | 176.30 PASS | 180.64 PASS |
+| rgmii_rxc_4, 125.06 MHz | 176.74 PASS | 163.32 PASS | 164.31 PASS | 172.24 PASS |
+| rgmii_rxc_5, 125.06 MHz | 179.66 PASS | 173.19 PASS | 185.60 PASS | 173.58 PASS |
+| rgmii_rxc_6, 125.06 MHz | 165.67 PASS | 177.27 PASS | 175.53 PASS | 181.88 PASS |
+| rgmii_rxc_7, 125.06 MHz | 157.88 PASS | 146.58 PASS | 162.26 PASS | 148.81 PASS |
+| tx_clk, 125.00 MHz | 207.86 PASS | 197.43 PASS | 185.46 PASS | 199.56 PASS |
+| u_core.core_clk, 50.00 MHz | 53.91 PASS | 58.12 PASS | 54.86 PASS | 53.97 PASS |
+| usb_clk, 60.00 MHz | 71.72 PASS | 72.87 PASS | 71.82 PASS | 72.52 PASS |
+| usb_clk_launch, 60.00 MHz | 440.72 PASS | 439.95 PASS | 399.52 PASS | 475.96 PASS |
+| hold | met | met | met | met |
+| LUT4 | 61,567 (73.6%) | 61,567 (73.6%) | 61,567 (73.6%) | 61,567 (73.6%) |
+| FF | 28,077 (33.6%) | 28,077 (33.6%) | 28,077 (33.6%) | 28,077 (33.6%) |
+| LUT RAM slices | 1,280 (12.2%) | 1,280 (12.2%) | 1,280 (12.2%) | 1,280 (12.2%) |
+| EBR | 147 (70.7%) | 147 (70.7%) | 147 (70.7%) | 147 (70.7%) |
+| I/O | 175 (47.9%) | 175 (47.9%) | 175 (47.9%) | 175 (47.9%) |
+| crossings | 1807 paths, 52 pairs, 0 failed | 1807 paths, 52 pairs, 0 failed | 1807 paths, 52 pairs, 0 failed | 1807 paths, 52 pairs, 0 failed |
+| placement | 294 s heap, 539 s annealing | 222 s heap, 471 s annealing | 348 s heap, 529 s annealing | 489 s heap, 570 s annealing |
+| routing | 1499 s router1 | 1640 s router1 | 984 s router1 | 4330 s router1 |
+| every clock and hold | met | met | met | met |
+
+Every clock meets its target on all four seeds, and nextpnr reported no hold violation (it prints
+hold only when it fails). The core clock has 1.45 ns of slack on the committed seed (53.91 MHz) and
+`fast_clk` 1.60 ns (119.01 MHz). The 16 paths between the USB capture and launch phases keep a setup
+slack of 1.29, 1.28, 0.43 and 1.21 ns on seeds 1 to 4. The interface budgets computed from each
+routed seed meet every margin (`budget_interfaces.md`). Global networks and crossings are as in run A,
+with usb_clk, fast_clk and core_clk, the clocks of the block RAMs, on networks 0 to 2.
+
+Routing took 16 to 27 minutes on seeds 1 to 3 and 72 minutes on seed 4, placement 12 to 18 minutes.
+
+Placement of the committed seed: `pnr_complete_b_placement.png`.
