@@ -68,8 +68,9 @@ Placement of the committed seed: `pnr_complete_a_placement.png`.
 ## Run B: RTL of commit d19d0e6, the release run
 
 The RTL with both fixes, synthesized from the committed files and run with `make -C flow seeds`
-(`BUILD=../build/lead/flow4`), which places and routes the four seeds side by side and then runs
-`crossings.py`, `budgets.py` and `seeds.py`.
+(`BUILD=../build/lead/flow4`), which placed and routed the four seeds side by side and then ran
+`crossings.py` and `seeds.py`. `flow/budgets.py` was run on each routed seed by hand; the target now
+runs it too.
 
     synth_ecp5: 43,427 LUT4, 3,653 CCU2C, 1,280 TRELLIS_DPR16X4, 28,168 TRELLIS_FF, 147 DP16KD
     seeds: committed seed 1 met, 3 of 3 other seeds met, crossings of seed 1 met
