@@ -242,11 +242,14 @@ the same way.
 Pad registers
 ~~~~~~~~~~~~~
 
-Every SDRAM and USB pin passes through an I/O register in the FPGA top. The
+Every SDRAM and USB pin passes through a pad register in the FPGA top. The
 SDRAM outputs, the data output enable included, are registered on
 ``fast_clk`` and ``sdram_dq`` is captured on ``fast_clk``. The USB inputs are
 captured on ``usb_clk`` and the USB outputs are registered on
-``usb_clk_launch``. The core's SDRAM and USB ports connect to those
+``usb_clk_launch``. Every pad register is in the pin's I/O logic except the
+capture flops of ``usb_d``, which sit in the fabric beside their pins,
+because an ECP5 I/O logic cell has one clock and ``usb_d`` already launches
+on ``usb_clk_launch``. The core's SDRAM and USB ports connect to those
 registers, so a value that the core drives in cycle ``n`` is at the pin in
 cycle ``n + 1``, and a value captured at the pin edge ending cycle ``n`` is
 at the core's input in cycle ``n + 1``. The core drives each of these
