@@ -452,6 +452,16 @@ as ``board_rst_n`` about 190 ns after the pin changes. PLL C's lock is not
 used, because the core has no port for it, and the usb domain leaves reset on
 its own clock edges.
 
+The filtered board reset also sets the USB strobe and data-release pad
+registers (``usb_rd_n``, ``usb_wr_n``, ``usb_oe_n`` and the ``usb_d`` output
+enables) asynchronously, so that no strobe reaches the chip before the
+bridge's own reset has been applied. Their release is not synchronized to
+``usb_clk_launch``. It needs none, because the filtered reset rises while the
+usb domain is still held by its synchronizer, so the bridge's flops that feed
+these pads hold the same inactive value as the pads' reset, and a late or
+early release loads that same value. ``crossings.py`` lists these eleven
+paths from ``fast_clk`` with the data paths, within 10 ns on every seed.
+
 ``reset_ctrl`` makes one reset per domain. Each is asserted asynchronously and
 released by a two-stage ``cell_reset_sync`` on the domain's own clock.
 
