@@ -386,24 +386,23 @@ granted, and the context that issued it could finish and release its slot
 first, so the grant reached a freed slot. The engine now withdraws the
 request when its context stops walking, and both cases pass.
 
-Planned checks
---------------
+Place and route checks
+----------------------
 
-These checks follow from review findings whose unit is not built yet. Each
-fails until it can run.
+These checks run on every routed seed of ``make -C flow seeds``, outside CI.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Finding
-     - What it will show
-   * - USB phase crossing
+     - What it shows
+   * - ``flow/crossings.py``
      - S2
-     - ``make -C flow sta-crossings`` on a full run with the host bridge lists every routed path from ``usb_clk`` to ``usb_clk_launch`` and back, and each meets the setup and hold bounds of the specification's Crossings section with the actual edge separation, not the 16.7 ns period
-   * - USB interface budget
+     - every routed crossing within its bound, reset synchronizer inputs within the reset filter's bound, and every path between ``usb_clk`` and ``usb_clk_launch`` within the actual edge separation for setup and hold, not the 16.7 ns period
+   * - ``flow/budgets.py``
      - R12
-     - the routed delays of the USB pins and of ``usb_clkout`` to PLL C inside the budget of the clock and reset plan
+     - every SDRAM and USB pad register where the budgets expect it, the routed delays of ``usb_clkout`` to PLL C and of the ``usb_d`` pins to their capture flops, and every margin of both interface budgets
 
 Four-state run
 --------------
@@ -414,5 +413,4 @@ SDRAM control or address pin, a USB strobe, an LED or a result, end record
 or bridge word strobe of the core is X or Z after the resets release (see
 the Four-state run of the testbench manual). ``--planted`` shows that an
 undriven ``rgmii_txc_3`` in a copy of the top is caught. The core is
-simulated as its synthesis netlist, because Icarus 13 cannot elaborate the
-core RTL.
+simulated as RTL, and ``--netlist`` runs its synthesis netlist instead.
