@@ -14,7 +14,8 @@ help:
 	@echo "make model     the Murphi order models and their broken variant (needs rumur)"
 	@echo "make pnr       full place and route at the committed seed"
 	@echo "make seeds     full place and route at the committed seed and three others"
-	@echo "make release   every full-size result from committed files"
+	@echo "make release   every full-size result from committed files: models, four seeds with budgets and"
+	@echo "               bitstreams, every case with the long rate runs, coverage, four-state run, netlist smoke"
 	@echo "make coverage  line coverage of the RTL by every CI case (outside CI)"
 
 test:
@@ -44,7 +45,6 @@ seeds: synth
 coverage:
 	$(PYTHON) scripts/coverage.py
 
-release: model seeds coverage
-	$(PYTHON) tb/run_cases.py --all --timeout 900
-	$(PYTHON) tests/xcheck/run.py
-	$(PYTHON) tests/netlist/run.py
+# from a clean checkout with build/ empty; every part runs, and any failed part fails the target
+release:
+	$(PYTHON) scripts/release.py
