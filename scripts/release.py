@@ -40,7 +40,7 @@ FIRST = ["model", "seeds"]
 
 
 def git(*arguments):
-    return subprocess.run(["git", *arguments], capture_output=True, text=True, check=True).stdout.strip()
+    return subprocess.run(["git", *arguments], capture_output=True, text=True, check=True).stdout.rstrip("\n")
 
 
 def run_part(name, command, results):
