@@ -211,7 +211,7 @@ def percent(hit, total):
     return 100.0 * hit / total if total else 0.0
 
 
-def report(lines_of, region_count):
+def report(lines_of, region_count, minimum):
     design = rtl_files()
     # verilator puts no point on port maps or continuous assignments, so only procedural files must have data
     missing = [path for path in design if path not in lines_of and procedural(path)]
@@ -260,6 +260,8 @@ def report(lines_of, region_count):
         raise Failure("no RTL line has a coverage point")
     print()
     print(f"line coverage {percent(hit, total):.1f}% of {total} lines")
+    if percent(hit, total) < minimum:
+        raise Failure(f"line coverage {percent(hit, total):.1f}% is below {minimum}%")
 
 
 def main():
@@ -268,6 +270,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=900, help="wall-clock seconds per case")
     parser.add_argument("--merge-only", action="store_true", help="judge and merge the runs already in build/coverage")
     parser.add_argument("--regions", type=int, default=3)
+    parser.add_argument("--minimum", type=float, default=90.0, help="line coverage in percent below which it fails")
     options = parser.parse_args()
     os.chdir(ROOT)
     os.makedirs(LOGS, exist_ok=True)
@@ -290,7 +293,7 @@ def main():
         print(f"cases: {len(names)} CI cases passed with coverage data")
 
         merge(names)
-        report(read_info(), options.regions)
+        report(read_info(), options.regions, options.minimum)
     except (Failure, OSError) as error:
         print(f"coverage: {error}")
         return 1
