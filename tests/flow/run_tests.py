@@ -6,6 +6,8 @@ import sys
 import tempfile
 from pathlib import Path
 
+from floorplan_cases import FLOORPLAN_CASES
+
 HERE = Path(__file__).resolve().parent
 ROOT = HERE.parent.parent
 FLOW = ROOT / "flow"
@@ -171,7 +173,7 @@ CASES = [
     ("seeds crossing failed", "seeds", seed_crossing, SEEDS, 1, "crossings of seed 1 NOT met"),
     ("seeds no other seed met", "seeds", seed_clock, SEEDS, 1, "0 of 3 other seeds met"),
     ("seeds one report missing", "seeds", seed_missing, SEEDS, 0, "seed 3 no report"),
-]
+] + FLOORPLAN_CASES
 
 
 def run(name, fixture, change, command, code, text):
