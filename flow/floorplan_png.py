@@ -13,10 +13,8 @@ COLUMNS = 127
 ROWS = 96
 
 PORTS = 8
-ENGINES = 4
 MDIO_MASTERS = 2
 
-# units in legend order: name, label, colour
 PORT_HUES = ["d62728", "ff7f0e", "c9a800", "7cb518", "17a673", "17becf", "1f5fd0", "8c3fc8"]
 
 
@@ -27,6 +25,7 @@ def shade(hue, factor):
     return bytes(int(value + (255 - value) * (factor - 1)) for value in channels)
 
 
+# units in legend order: name, label, colour
 UNITS = []
 for port in range(PORTS):
     UNITS.append((f"mac {port}", f"M{port}", shade(PORT_HUES[port], 0.55)))
