@@ -170,11 +170,13 @@ module parser_core
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     // Each port takes its own registered copy of the settings. Without the kept copies synthesis
     // shares the PAUSE image logic that derives from them between ports on both sides of the die.
-    (* keep *) logic [15:0] port_pause_quanta;
-    (* keep *) logic [12:0] port_pause_high;
-    (* keep *) logic [12:0] port_pause_low;
-    (* keep *) logic [47:0] port_mac_address;
+    // The keep sits on the process, because Yosys merges equal flops even when their wires are kept.
+    logic [15:0] port_pause_quanta;
+    logic [12:0] port_pause_high;
+    logic [12:0] port_pause_low;
+    logic [47:0] port_mac_address;
 
+    (* keep *)
     always_ff @(posedge core_clk) begin
       port_pause_quanta <= pause_quanta;
       port_pause_high   <= pause_high;
