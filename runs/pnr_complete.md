@@ -59,6 +59,13 @@ from the address between port 5 on the right and port 1 on the left (19.6 ns, 16
 Fix: each port takes a kept registered copy of the PAUSE settings and the MAC address
 (commit d19d0e6), so no logic derived from them is shared between ports.
 
+That fix did not take effect. The routed netlist of run B holds one set of the 90 copy flops, named
+for port 7: the `keep` attribute sat on the copies' wires, and Yosys merged the eight equal flops
+behind them. The worst core path of run B's seed 1 (18.55 ns, 15.64 ns of routing) again starts at
+these flops at column 113 and ends in port 1's MAC at column 6. The keep now sits on the process
+(commit ee110f9), and synthesis keeps all 8 x 90 flops (28,799 flops against 28,168). Run B's
+figures are those of the merged copies.
+
 The earlier worst path of the core clock, from a header FIFO ticket block RAM through the
 dispatcher's oldest-window comparison (19.84 ns on the first full run), is gone: the tickets are in
 LUT RAM behind flops and the dispatcher works from registered copies.
