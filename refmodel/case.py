@@ -22,6 +22,7 @@ RESET_RECOVERY_NS = 10_000
 MONITOR_WINDOW_NS = 65_536 * 20
 CLOCK_RECOVERY_NS = 2 * MONITOR_WINDOW_NS + RESET_RECOVERY_NS
 START_NS = 20_000
+FIRST_EDGE_MARGIN_NS = 1_000
 END_NS = 20_000
 STALL_DRAIN_NS = 200_000
 BUFFER_BYTES = 8192
@@ -37,7 +38,8 @@ DOMAINS = tuple("rx%d" % port for port in range(PORTS)) + ("core", "tx", "fast",
 SETTINGS = {"seed", "ci", "ports", "frames", "check_latency", "start_ns", "end_ns", "gap", "size",
             "small_share", "ppm", "align", "mix", "errors", "frame", "sweep", "event", "clock_stop",
             "pause_expected", "timeout_ns", "deep_share", "trace", "host", "write_efficiency", "txe_stall"}
-FRAME_SETTINGS = {"port", "kind", "size", "gap", "bad_fcs", "er_at", "stop_at", "stop_ns", "runt", "repeat", "position", "first_gap"}
+FRAME_SETTINGS = {"port", "kind", "size", "gap", "bad_fcs", "er_at", "stop_at", "stop_ns", "runt", "repeat", "position", "first_gap",
+                  "first_edge"}
 
 
 class CaseError(Exception):
@@ -63,6 +65,7 @@ class Frame:
     status: mac.EndStatus = None
     result: walk.Result = None
     in_window: bool = False
+    first_edge: bool = False
 
 
 @dataclass
@@ -79,6 +82,7 @@ class Case:
     stalls: list = field(default_factory=list)
     host_events: list = field(default_factory=list)
     program: object = None
+    first_take: list = field(default_factory=list)
 
     def port_frames(self, port):
         return [frame for frame in self.frames if frame.port == port]
@@ -201,7 +205,10 @@ def build(name, settings):
             raise CaseError("%s: unknown frame kind %r" % (name, entry.get("kind")))
         data, er_at = _explicit(rng, entry, settings)
         frame = Frame(next(next_id), port, entry["kind"], data, gap=entry.get("gap", _gap(rng, settings)),
-                      er_at=er_at, stop_at=entry.get("stop_at", -1), stop_ns=entry.get("stop_ns", 0))
+                      er_at=er_at, stop_at=entry.get("stop_at", -1), stop_ns=entry.get("stop_ns", 0),
+                      first_edge=entry.get("first_edge", False))
+        if frame.first_edge and entry.get("repeat", 1) != 1:
+            raise CaseError("%s: a first_edge frame cannot repeat" % name)
         if "position" in entry:
             placed.append((entry["position"], frame))
         else:
@@ -288,6 +295,17 @@ def _ppm(settings):
     return values
 
 
+def _receive_reset(case, port):
+    """Request and latest release time of the one host reset of the port's receive domain."""
+    found = [event for event in case.settings.get("event", [])
+             if event["kind"] == "reset" and event.get("domain") == "rx%d" % port]
+    if len(found) != 1 or "at_ns" not in found[0]:
+        raise CaseError("%s: a first_edge frame on port %d needs exactly one reset of rx%d with at_ns"
+                        % (case.name, port, port))
+    begin = float(found[0]["at_ns"])
+    return begin, begin + found[0]["duration_ns"] + host.HOST_USB_NS
+
+
 def _timeline(case):
     settings = case.settings
     case.ppm = _ppm(settings)
@@ -295,8 +313,19 @@ def _timeline(case):
     for port in range(PORTS):
         byte_ns = NOMINAL_BYTE_NS / (1 + case.ppm[port] * 1e-6)
         now = start
+        waiting = [frame for frame in case.port_frames(port) if frame.first_edge]
+        if len(waiting) > 1:
+            raise CaseError("%s: port %d has more than one first_edge frame" % (case.name, port))
         for frame in case.port_frames(port):
             now += frame.gap * byte_ns
+            if frame.first_edge:
+                # the phy holds the frame until the receive domain leaves reset, so it must get
+                # there before the earliest release
+                begin, release = _receive_reset(case, port)
+                if now > release - host.HOST_USB_NS - FIRST_EDGE_MARGIN_NS:
+                    raise CaseError("%s: frame %d reaches the line at %.0f ns, after the reset of rx%d ends"
+                                    % (case.name, frame.id, now, port))
+                now = release
             frame.start_ns = now
             if frame.stop_at >= 0:
                 now += (PREAMBLE_BYTES + frame.stop_at + 1) * byte_ns
@@ -364,7 +393,17 @@ def _windows(case):
                 case.host_events.append((begin, "reset", domain, event["duration_ns"]))
             early = begin - longest - DRAIN_NS
             if domain.startswith("rx"):
-                windows.append(([int(domain[2:])], early, end + RESET_RECOVERY_NS, "frame", None))
+                # a frame that starts at the first edge after the release must arrive whole
+                port = int(domain[2:])
+                first = next((frame for frame in case.port_frames(port) if frame.first_edge), None)
+                windows.append(([port], early, end + RESET_RECOVERY_NS, "frame", first))
+            elif domain == "tx" and "pause_pending" in event:
+                # the bench checks the first transmit release after the traffic starts
+                resets = [other for other in settings["event"] if other["kind"] == "reset" and other["domain"] == "tx"]
+                if len(resets) != 1 or not set(event["pause_pending"]) <= set(settings.get("pause_expected", [])):
+                    raise CaseError("%s: pause_pending needs ports of pause_expected and a single transmit reset"
+                                    % case.name)
+                case.first_take = list(event["pause_pending"])
             elif domain in ("core", "board"):
                 recovery = RESET_RECOVERY_NS + (START_NS if domain == "board" else 0)
                 windows.append((list(range(PORTS)), early, end + recovery, "frame", None))
@@ -405,7 +444,7 @@ def _windows(case):
             if scope == "trace":
                 frame.trace_drop = 1
                 continue
-            # the frame cut by its own clock stop is delivered with abort
+            # the frame cut by its own clock stop is delivered with abort, and a first_edge frame whole
             if frame is cut:
                 continue
             frame.in_window = True
@@ -502,6 +541,8 @@ def write(case, folder):
     events = [(0, "ppm", str(port), case.ppm[port]) for port in range(PORTS)]
     events += [(0, "pause", str(port), case.pause[port]) for port in range(PORTS)]
     events += case.events
+    events += [(0, "rx_first_edge", str(frame.port), frame.id) for frame in case.frames if frame.first_edge]
+    events += [(0, "tx_first_take", str(port), 1) for port in case.first_take]
     events.sort(key=lambda event: event[0])
     end_ns = case.settings.get("end_ns", END_NS) + (STALL_DRAIN_NS if case.stalls else 0)
     with open(os.path.join(folder, "events.stim"), "w") as handle:

@@ -22,6 +22,7 @@ REQUIRED = [
     "r14_pause_headroom", "s1_ihl_below_five", "s3_runt_between_frames",
     "registers", "reset_first_access", "trace_trigger_match", "trace_stop_when_full", "trace_wrap",
     "trace_trigger_now", "trace_fast_drops", "ecc_inject", "mdio", "trace_readback_live", "trace_line_rate",
+    "first_edge_rx0", "first_take_tx",
 ]
 
 
@@ -179,6 +180,36 @@ class DropWindows(unittest.TestCase):
         built, _ = generate('seed = 2\nports = [0]\nframes = 50\n[mix]\nipv4_tcp = 1\n'
                             '[[event]]\nkind = "reset"\ndomain = "tx"\nat = 0.5\nduration_ns = 2000\n')
         self.assertTrue(all(frame.drop == 0 for frame in built.frames))
+
+    FIRST_EDGE = ('seed = 4\nports = [0, 1]\nframes = 60\nsize = [64, 300]\n[mix]\nipv4_tcp = 1\n'
+                  '[[event]]\nkind = "reset"\ndomain = "rx0"\nat_ns = 30000\nduration_ns = 3000\n'
+                  '[[frame]]\nport = 0\nkind = "ipv4_udp"\nsize = 200\nfirst_edge = true\nposition = 4\n')
+
+    def test_first_edge_frame_whole(self):
+        built, folder = generate(self.FIRST_EDGE)
+        first = [frame for frame in built.frames if frame.first_edge]
+        self.assertEqual(len(first), 1)
+        self.assertEqual((first[0].drop, first[0].in_window), (0, False))
+        self.assertEqual(first[0].start_ns, 33_000 + host.HOST_USB_NS)
+        self.assertTrue(any(frame.drop == 1 for frame in built.port_frames(0)))
+        self.assertIn(["0", "rx_first_edge", "0", str(first[0].id)], lines(folder, "events.stim"))
+
+    def test_first_edge_after_the_release_refused(self):
+        with self.assertRaises(cases.CaseError):
+            generate(self.FIRST_EDGE.replace("position = 4", "position = 25"))
+        with self.assertRaises(cases.CaseError):
+            generate(self.FIRST_EDGE.replace("at_ns = 30000", "at = 0.2"))
+
+    def test_pause_pending_needs_pause_expected(self):
+        text = ('seed = 5\nports = [0]\nsize = "tight"\n'
+                '[[event]]\nkind = "unit_enable"\nvalue = 0x61FF\nat_ns = 10000\nduration_ns = 50000\n'
+                '[[event]]\nkind = "reset"\ndomain = "tx"\nat_ns = 40000\nduration_ns = 2000\npause_pending = [0]\n'
+                '[[frame]]\nport = 0\nkind = "vxlan"\nrepeat = 4\n')
+        with self.assertRaises(cases.CaseError):
+            generate(text)
+        built, folder = generate("pause_expected = [0]\n" + text)
+        self.assertEqual(built.first_take, [0])
+        self.assertIn(["0", "tx_first_take", "0", "1"], lines(folder, "events.stim"))
 
     def test_fast_reset_drops_trace_only(self):
         built, _ = generate('seed = 2\nports = [0]\nframes = 50\n[mix]\nipv4_tcp = 1\n'
