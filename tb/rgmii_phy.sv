@@ -12,7 +12,9 @@ module rgmii_phy
   input  logic       txc,
   input  logic [3:0] txd,
   input  logic       tx_ctl,
-  input  stamp_t     stamp_count
+  input  stamp_t     stamp_count,
+  input  logic       rx_rst_n,
+  input  int         first_edge_frame
 );
 
   localparam real NOMINAL_HALF_PS = 4000.0;
@@ -99,6 +101,23 @@ module rgmii_phy
     send_byte(1'b0, 1'b0, 8'h00, -1);
   endtask
 
+  // rx_rst_n rises just after a rising edge, so a byte time that ends with it high is followed
+  // by the first edge after the release
+  bit reset_seen;
+
+  always @(negedge rx_rst_n)
+    if (traffic_started)
+      reset_seen = 1'b1;
+
+  task automatic wait_for_release();
+    while (!reset_seen)
+      idle_byte();
+    while (!rx_rst_n)
+      idle_byte();
+    if ($test$plusargs("rx_first_edge_late"))
+      idle_byte();
+  endtask
+
   // receive side, the frames of this port
   initial begin
     rxc    = 1'b0;
@@ -116,6 +135,8 @@ module rgmii_phy
         idle_byte();
       while (longint'(edge_ps) < pause_until_ps)
         idle_byte();
+      if (frame_id[f] == first_edge_frame)
+        wait_for_release();
 
       repeat (7)
         send_byte(1'b1, 1'b0, 8'h55, -1);

@@ -26,7 +26,17 @@ module scoreboard
   input  logic         usb_oe_n,
   input  logic         usb_rxf_pin,
   input  logic         usb_chip_oe_n,
-  input  longint       usb_chip_reads
+  input  longint       usb_chip_reads,
+  input  logic [7:0]   rx_clock_pins,
+  input  logic [7:0]   rx_ctl_pins,
+  input  logic [3:0]   rxd_pins [PORTS],
+  input  logic [7:0]   rx_rst_n,
+  input  int           first_edge_frame [PORTS],
+  input  logic [7:0]   tx_clock_pins,
+  input  logic [7:0]   tx_ctl_pins,
+  input  logic [7:0]   tx_rst_n,
+  input  logic         tx_request,
+  input  bit           first_take [PORTS]
 );
 
   // the rx domain samples the gray stamp through two flops after the tx register, so its stamp
@@ -575,6 +585,139 @@ module scoreboard
     usb_was_up     = usb_rst_n;
   end
 
+  // first rx_clk edge after a receive reset, at the pins as the capture registers sample them
+  localparam int FIRST_EDGE_LIMIT = 64;
+
+  int first_edge_seen [PORTS] = '{default: -1};
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_rx_first
+    initial begin
+      logic up_before;
+      logic ctl;
+      logic [3:0] data;
+      int count;
+
+      wait (traffic_started);
+      if (first_edge_frame[p] >= 0) begin
+        up_before = 1'b1;
+        do begin
+          @(posedge rx_clock_pins[p]);
+          ctl = rx_ctl_pins[p];
+          #1;
+          if (rx_rst_n[p] === 1'b1 && up_before === 1'b0)
+            break;
+          up_before = rx_rst_n[p];
+        end while (1'b1);
+        if (ctl !== 1'b0)
+          mismatch($sformatf("port %0d: RX_CTL high at the edge that releases the receive reset", p));
+
+        count = 0;
+        do begin
+          @(posedge rx_clock_pins[p]);
+          count++;
+          ctl  = rx_ctl_pins[p];
+          data = rxd_pins[p];
+        end while (ctl !== 1'b1 && count < FIRST_EDGE_LIMIT);
+        first_edge_seen[p] = ctl === 1'b1 ? count : 0;
+        $display("[%0t ps] port %0d: first RX_CTL high at rx_clk edge %0d after the receive reset, RXD %h", $time, p,
+                 count, data);
+        if (count != 1 || ctl !== 1'b1 || data !== 4'h5)
+          mismatch($sformatf("port %0d: the preamble starts at rx_clk edge %0d after the receive reset (RXD %h), not at edge 1",
+                             p, count, data));
+      end
+    end
+  end
+
+  // first PAUSE after a transmit reset with its request pending. The image handshake restarts with
+  // the reset, so the take is at the fourth tx_clk edge after core_clk edge 63 of the release.
+  localparam int IMAGE_CORE_EDGES = 63;
+  localparam int PUBLISH_TX_EDGES = 4;
+  localparam int TX_PIN_EDGES     = 3;
+  localparam int TAKE_LIMIT       = 400;
+  localparam longint FRAME_CHECK_PS = 2_000_000;
+
+  int first_take_seen [PORTS] = '{default: -1};
+  bit first_take_done [PORTS];
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_tx_first
+    always @(posedge tx_ctl_pins[p])
+      if (traffic_started && tx_rst_n[p] === 1'b0)
+        mismatch($sformatf("port %0d: a frame starts on the transmit pins while the transmit domain is in reset", p));
+
+    initial begin
+      longint release_ps;
+      longint publish_ps;
+      int edges;
+      int after_publish;
+      int expected;
+      int take;
+      int pauses;
+      int bad;
+      int counted;
+
+      wait (traffic_started);
+      if (first_take[p]) begin
+        wait (tx_request === 1'b1);
+        wait (tx_request === 1'b0);
+        do begin
+          @(posedge tx_clock_pins[p]);
+          #1;
+        end while (tx_rst_n[p] !== 1'b1);
+        release_ps = $time - 1;
+        if (pause_frames[p] <= zero_pause_frames[p])
+          mismatch($sformatf("port %0d: no PAUSE request pending at the transmit reset release", p));
+
+        publish_ps = -1;
+        fork
+          begin
+            repeat (IMAGE_CORE_EDGES)
+              @(posedge core_clk);
+            publish_ps = $time;
+          end
+        join_none
+
+        edges = 0;
+        after_publish = 0;
+        expected = -1;
+        do begin
+          @(posedge tx_clock_pins[p]);
+          edges++;
+          if (publish_ps >= 0 && $time > publish_ps) begin
+            after_publish++;
+            if (after_publish == PUBLISH_TX_EDGES)
+              expected = edges;
+          end
+          #1;
+        end while (tx_ctl_pins[p] !== 1'b1 && edges < TAKE_LIMIT);
+
+        if ($test$plusargs("tx_first_take_early"))
+          expected--;
+        take = edges - TX_PIN_EDGES;
+        $display("[%0t ps] port %0d: transmit reset released at %0d ns, PAUSE taken at tx_clk edge %0d, core_clk edge %0d at %0d ns gives edge %0d",
+                 $time, p, release_ps / 1000, take, IMAGE_CORE_EDGES, publish_ps / 1000, expected);
+        if (tx_ctl_pins[p] !== 1'b1) begin
+          mismatch($sformatf("port %0d: no PAUSE frame within %0d tx_clk edges of the transmit reset release", p, TAKE_LIMIT));
+        end else begin
+          first_take_seen[p] = take;
+          if (take != expected)
+            mismatch($sformatf("port %0d: PAUSE taken at tx_clk edge %0d after the transmit reset, expected edge %0d",
+                               p, take, expected));
+
+          pauses  = pause_frames[p];
+          bad     = bad_tx_frames[p];
+          counted = counter_seen[p][6];
+          #(FRAME_CHECK_PS);
+          if (pause_frames[p] != pauses + 1 || bad_tx_frames[p] != bad)
+            mismatch($sformatf("port %0d: the PAUSE frame after the transmit reset is not whole on the pins", p));
+          if (counter_seen[p][6] != counted + 1)
+            mismatch($sformatf("port %0d: the PAUSE frame after the transmit reset was counted %0d times", p,
+                               counter_seen[p][6] - counted));
+        end
+        first_take_done[p] = 1'b1;
+      end
+    end
+  end
+
   always @(negedge board_rst_n)
     if (traffic_started) begin
       board_reset_ps = $time;
@@ -585,6 +728,7 @@ module scoreboard
   function automatic void finish(bit timed_out, longint sim_ns, int model_errors);
     string case_name = case_dir;
     string histogram = "";
+    string first_cycle = "";
     int sequenced = 0;
     int runts = 0;
     int pauses = 0;
@@ -637,6 +781,17 @@ module scoreboard
       end
     end
 
+    for (int p = 0; p < PORTS; p++) begin
+      if (first_edge_frame[p] >= 0 && first_edge_seen[p] < 0)
+        mismatch($sformatf("port %0d: no release of the receive reset for the first-edge frame", p));
+      if (first_edge_frame[p] >= 0)
+        first_cycle = {first_cycle, $sformatf(" rx%0d:%0d", p, first_edge_seen[p])};
+      if (first_take[p] && !first_take_done[p])
+        mismatch($sformatf("port %0d: the transmit first-take check did not finish", p));
+      if (first_take[p])
+        first_cycle = {first_cycle, $sformatf(" tx%0d:%0d", p, first_take_seen[p])};
+    end
+
     foreach (sfd_stamp[id])
       if (!by_id.exists(id))
         mismatch($sformatf("frame %0d was sent but has no expected line", id));
@@ -651,10 +806,10 @@ module scoreboard
       $display("... %0d more mismatches not shown", mismatches - DETAILED);
 
     $fclose(results_fd);
-    $display("%s %s: frames %0d sequenced %0d results %0d ends %0d dropped %0d cut %0d runts %0d pauses %0d max_latency %0d mismatches %0d model_errors %0d sim_ns %0d",
+    $display("%s %s: frames %0d sequenced %0d results %0d ends %0d dropped %0d cut %0d runts %0d pauses %0d max_latency %0d mismatches %0d model_errors %0d sim_ns %0d%s",
              mismatches == 0 && model_errors == 0 ? "PASS" : "FAIL", case_name, by_id.size(), sequenced,
              results_seen, ends_seen, dropped, cut_frames, runts, pauses, latency_max, mismatches, model_errors,
-             sim_ns);
+             sim_ns, first_cycle == "" ? "" : {" first_edge", first_cycle});
   endfunction
 
 endmodule

@@ -97,15 +97,21 @@ module tb_top #(
     .usb_oe_n    (usb_oe_n)
   );
 
+  // first transfers after a reset, set from events.stim
+  int rx_first_edge_frame [PORTS] = '{default: -1};
+  bit tx_first_take [PORTS];
+
   for (genvar p = 0; p < PORTS; p++) begin : g_phy
     rgmii_phy #(.PORT(p)) u_phy (
-      .rxc         (rxc[p]),
-      .rxd         (rxd[p]),
-      .rx_ctl      (rx_ctl[p]),
-      .txc         (txc[p]),
-      .txd         (txd[p]),
-      .tx_ctl      (tx_ctl[p]),
-      .stamp_count (u_dut.u_core.stamp_count)
+      .rxc              (rxc[p]),
+      .rxd              (rxd[p]),
+      .rx_ctl           (rx_ctl[p]),
+      .txc              (txc[p]),
+      .txd              (txd[p]),
+      .tx_ctl           (tx_ctl[p]),
+      .stamp_count      (u_dut.u_core.stamp_count),
+      .rx_rst_n         (u_dut.u_core.rx_rst_n[p]),
+      .first_edge_frame (rx_first_edge_frame[p])
     );
   end
 
@@ -282,7 +288,17 @@ module tb_top #(
     .usb_oe_n        (u_dut.u_core.usb_oe_n),
     .usb_rxf_pin     (usb_rxf_n),
     .usb_chip_oe_n   (usb_chip_strobes[0]),
-    .usb_chip_reads  (u_usb.bytes_read)
+    .usb_chip_reads  (u_usb.bytes_read),
+    .rx_clock_pins   (rxc),
+    .rx_ctl_pins     (rx_ctl),
+    .rxd_pins        (rxd),
+    .rx_rst_n        (u_dut.u_core.rx_rst_n),
+    .first_edge_frame (rx_first_edge_frame),
+    .tx_clock_pins   (txc),
+    .tx_ctl_pins     (tx_ctl),
+    .tx_rst_n        (u_dut.u_core.tx_rst_n),
+    .tx_request      (u_dut.u_core.host_reset_request[RESET_TX]),
+    .first_take      (tx_first_take)
   );
 
   // board resets from events.stim, the other domains are reset through host.stim
@@ -326,14 +342,20 @@ module tb_top #(
       if (delay > 0)
         #(delay);
       case (kind)
-        "ppm", "pause": begin
+        "ppm", "pause", "rx_first_edge", "tx_first_take": begin
           longint port;
           if (!parse_decimal(argument, port) || port < 0 || port >= PORTS)
             $fatal(1, "%s: bad port '%s'", path, argument);
-          if (kind == "ppm")
-            port_ppm[port] = real'(value);
-          else
-            pause_reaction_ns[port] = value;
+          case (kind)
+            "ppm":           port_ppm[port] = real'(value);
+            "pause":         pause_reaction_ns[port] = value;
+            "rx_first_edge": rx_first_edge_frame[port] = int'(value);
+            default: begin
+              if (value != 1)
+                $fatal(1, "%s: tx_first_take of port %0d must be 1", path, port);
+              tx_first_take[port] = 1'b1;
+            end
+          endcase
         end
         "reset": begin
           if (argument != "board")

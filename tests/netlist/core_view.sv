@@ -26,7 +26,9 @@ module core_view
   input logic [7:0]                                runt_event_net,
   input logic [7:0]                                port_down_net,
   input logic [RESET_DOMAINS-1:0]                  host_reset_request_net,
-  input logic [14:0]                               unit_enable_net
+  input logic [14:0]                               unit_enable_net,
+  input logic [7:0]                                rx_rst_n_net,
+  input logic [7:0]                                tx_rst_n_net
 );
 
   logic                     core_clk;
@@ -54,6 +56,8 @@ module core_view
   logic [7:0]               port_down;
   logic [RESET_DOMAINS-1:0] host_reset_request;
   logic [14:0]              unit_enable;
+  logic [7:0]               rx_rst_n;
+  logic [7:0]               tx_rst_n;
 
   assign core_clk           = core_clk_net;
   assign core_rst_n         = core_rst_n_net;
@@ -76,6 +80,8 @@ module core_view
   assign port_down          = port_down_net;
   assign host_reset_request = host_reset_request_net;
   assign unit_enable        = unit_enable_net;
+  assign rx_rst_n           = rx_rst_n_net;
+  assign tx_rst_n           = tx_rst_n_net;
 
   // the netlist packs an unpacked array with element 0 in its top bits
   for (genvar p = 0; p < PORTS; p++) begin : g_port

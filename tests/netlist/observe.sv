@@ -27,7 +27,9 @@ module core_observe
   (* keep *) input logic [7:0]               runt_event,
   (* keep *) input logic [7:0]               port_down,
   (* keep *) input logic [RESET_DOMAINS-1:0] host_reset_request,
-  (* keep *) input logic [14:0]              unit_enable
+  (* keep *) input logic [14:0]              unit_enable,
+  (* keep *) input logic [7:0]               rx_rst_n,
+  (* keep *) input logic [7:0]               tx_rst_n
 );
 endmodule
 
