@@ -140,6 +140,12 @@ BAD_INPUTS = [
     ("r1_end_records", "scoreboard_bad_length", raise_abort_length, "length is"),
 ]
 
+# copies of a case run with a plusarg that moves the stimulus or the expected edge by one
+PLUSARG_BAD_INPUTS = [
+    ("first_edge_rx0", "first_edge_rx0_late", "+rx_first_edge_late", "after the receive reset (RXD 5), not at edge 1"),
+    ("first_take_tx", "first_take_tx_early", "+tx_first_take_early", "after the transmit reset, expected edge"),
+]
+
 
 def raise_counter(lines):
     # an exact statistics range moved up by one, so the counter read back lies below it
@@ -174,6 +180,8 @@ def make_bad_input(source_name, target_name, change):
     target = os.path.join(CASES_OUT, target_name)
     shutil.rmtree(target, ignore_errors=True)
     shutil.copytree(source, target)
+    if change is None:
+        return True
     path = os.path.join(target, "expect.txt")
     with open(path) as handle:
         lines = handle.read().splitlines()
@@ -226,9 +234,9 @@ def run_host_bad_input(source, target, change):
     return caught, f"{'PASS' if caught else 'FAIL'} {target}: host checker {'caught' if caught else 'missed'} '{message}'"
 
 
-def run_case(name, limit, expect_failure=None):
+def run_case(name, limit, expect_failure=None, plusargs=()):
     log = os.path.join(LOGS, name + ".log")
-    command = [SIMULATOR, f"+case={os.path.join(CASES_OUT, name)}"]
+    command = [SIMULATOR, f"+case={os.path.join(CASES_OUT, name)}", *plusargs]
     # logs of an earlier run must never reach the host checker
     for stale in ("host.log", "results.log"):
         if os.path.exists(os.path.join(CASES_OUT, name, stale)):
@@ -286,19 +294,22 @@ def main():
         print("0 passed, 1 failed")
         return 1
     passed = failed = 0
-    jobs = [(name, None) for name in names]
+    jobs = [(name, None, ()) for name in names]
     for source, target, change, message in BAD_INPUTS:
         if source not in names:
             continue
         if make_bad_input(source, target, change):
-            jobs.append((target, message))
+            jobs.append((target, message, ()))
         else:
             print(f"FAIL {target}: no line of {source} to change")
             failed += 1
+    for source, target, plusarg, message in PLUSARG_BAD_INPUTS:
+        if source in names and make_bad_input(source, target, None):
+            jobs.append((target, message, (plusarg,)))
 
     workers = max(1, options.jobs)
     with concurrent.futures.ThreadPoolExecutor(max_workers=workers) as pool:
-        futures = [pool.submit(run_case, name, options.timeout, bad) for name, bad in jobs]
+        futures = [pool.submit(run_case, name, options.timeout, bad, plusargs) for name, bad, plusargs in jobs]
         for future in concurrent.futures.as_completed(futures):
             good, line = future.result()
             print(line, flush=True)
