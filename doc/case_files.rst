@@ -51,6 +51,10 @@ The PHY model sends seven bytes 0x55 and the SFD 0xD5 before byte 0.
      - ``arg`` is ``board``: ``board_rst_n`` is held low for ``value`` ns
    * - ``pause``
      - the PHY model of port ``arg`` honours received PAUSE frames after ``value`` ns of reaction time; -1 ignores them
+   * - ``rx_first_edge``
+     - the PHY model of port ``arg`` holds frame ``value`` until the port's receive domain has been reset and released, and centres its first preamble nibble on the first ``rx_clk`` edge after the release
+   * - ``tx_first_take``
+     - ``value`` is 1: port ``arg`` has a PAUSE request pending when the host's transmit domain reset ends, and the testbench checks the edge at which it is taken
    * - ``end``
      - the traffic phase ends ``value`` ns after the last frame has been sent
 

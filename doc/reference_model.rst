@@ -114,7 +114,7 @@ dealt to the case's ports in turn.
      - random frames of one round share size and gap, so every port starts together
    * - ``event``
      - none
-     - ``reset`` (``domain``, ``at`` as a fraction of the traffic span or ``at_ns``, ``duration_ns``), ``pause`` (``port`` or ``"all"``, ``reaction_ns``) and ``unit_enable`` (``value``, ``at`` or ``at_ns``, ``duration_ns``)
+     - ``reset`` (``domain``, ``at`` as a fraction of the traffic span or ``at_ns``, ``duration_ns``, and for the one transmit reset of a case ``pause_pending``, the ports of ``pause_expected`` with a PAUSE request pending when it ends), ``pause`` (``port`` or ``"all"``, ``reaction_ns``) and ``unit_enable`` (``value``, ``at`` or ``at_ns``, ``duration_ns``)
    * - ``trace``
      - see below
      - ``depth`` (22), ``pretrigger`` (1024), ``match`` (a number, or ``ports``, ``classes`` and ``flags`` as lists of bit numbers), ``stop_when_full`` (false), ``arm_ns`` (2,500), ``trigger_now_ns``, ``readback`` (``"all"``, or a list of [first, count] read from the records that must be there)
@@ -143,7 +143,13 @@ dealt to the case's ports in turn.
 A ``[[frame]]`` entry names a ``kind`` and may give ``port``, ``size``,
 ``gap``, ``first_gap`` (the gap before the first copy only), ``repeat``,
 ``bad_fcs``, ``er_at``, ``stop_at``, ``stop_ns``, ``runt`` (a runt of that
-many bytes) and any option of its kind. A ``[[sweep]]`` entry has the same
+many bytes), ``first_edge`` and any option of its kind. A ``first_edge``
+frame starts at the first receive clock edge after the release of its
+port's receive reset, which must be the case's only reset of that domain and
+be given with ``at_ns``. The model places its start at the latest release,
+keeps it out of the reset's drop window with ``drop`` 0, and refuses the case
+when the frames before it reach the line less than 1 us before the earliest
+release. A ``[[sweep]]`` entry has the same
 keys, and every key given as a list is swept, one frame per combination. Its
 frames go to the case's ports in turn, or to every port when ``port`` is
 ``"each"``.

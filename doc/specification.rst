@@ -663,6 +663,35 @@ reset together.
    * - board
      - Every domain and the start stamp counter are reset.
 
+Edges after a release are counted from the edge of the domain's clock after
+which its synchronized reset is high, which is edge 0. Edge 1 is the first
+edge at which the logic behind the port runs.
+
+A frame whose preamble starts at edge 1 of ``rx_clk(p)`` after a receive
+reset is received whole. The core restarts the crossing FIFO while the
+receive domain is still held, so only ``rx_rst_n`` ends at edge 0. The
+IDDRX1F registers and the line register of ``mac_rx`` have no reset, and the
+state machine, which leaves reset discarding, sees the pins of edge ``n`` at
+edge ``n`` + 3. It therefore goes idle at edge 1 and takes the first preamble
+byte at edge 4. A frame whose preamble is already on the line at edge -2 is
+discarded whole, and one that starts at edge -1 or 0 is received.
+
+A PAUSE request that is pending when a transmit reset ends cannot be taken at
+edge 1 of ``tx_clk``. Its synchronizer samples the request from edge 1 and
+passes it on at edge 2, but the reset also restarts the PAUSE image handshake
+on both sides, and no frame starts without a valid image. Counting
+``core_clk`` edges after ``tx_clk`` edge 0 as well, the core side of the
+handshake leaves reset at ``core_clk`` edge 2, computes the image FCS in 60
+cycles and publishes it at ``core_clk`` edge 63. The publish toggle passes
+two synchronizer stages, the image is copied at the third ``tx_clk`` edge
+after ``core_clk`` edge 63, and the request is taken at the fourth. A
+``tx_clk`` edge at the same time as ``core_clk`` edge 63 is not counted.
+This is ``tx_clk`` edge 159, 160 or 161 after the release (1.27 to 1.29 us),
+depending on the phase of the two clocks. On the board these crossings are
+asynchronous, so two edges that close together can resolve either way and
+move the take by one edge. TX_CTL rises three edges after the take, and the
+frame is counted in ``pause_sent`` as any other.
+
 Clock loss and return
 ---------------------
 

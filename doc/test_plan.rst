@@ -51,12 +51,18 @@ Checks on every case
      - no SDRAM, USB FIFO or MDIO model error, and at least one SDRAM timing check
    * - first access
      - after each reset stream, one ``U``, ``F`` or ``S`` line that belongs to the stream's first forwarded request or first read (see First access after a reset)
+   * - first transfer at the pins
+     - a frame marked ``first_edge`` has RX_CTL high with RXD 0x5 at the first ``rx_clk`` edge after its receive reset and RX_CTL low at the release edge, and a PAUSE request pending at a transmit release is taken at the edge of the specification, whole on the pins and counted once
+   * - transmit pins in reset
+     - no frame starts on the transmit pins while the port's transmit domain is in reset
 
 The testbench's own checks, in one line: field match, one result and one end
 record per sequenced frame, per-port order, end record after result,
 consecutive sequence and frame numbers, stamp within -4 to +6 ticks, whole
 drops only where allowed, nothing for ``drop`` 2, ``header_cycle`` at the lane
-input, latency limit, counter ranges, PAUSE frame format and count, timeout.
+input, latency limit, counter ranges, PAUSE frame format and count, first
+transfer after a receive or transmit reset, no frame start on the transmit
+pins in reset, timeout.
 The last six rows are the host checker's (``python3 -m refmodel
 check-host``), which ``tb/run_cases.py`` runs after every simulation. A case
 passes only when the simulator and the checker both pass.
@@ -180,6 +186,12 @@ Cases with ``ci = false`` run only with ``--all``. All the others run in CI.
    * - ``reset_first_access``
      - core, usb and fast domain resets through ``DOMAIN_RESET`` at 60, 140 and 200 us, each with commands queued across it, while four ports carry traffic from 24 us to 439 us
      - the usb domain's first read in the first cycle after its reset, the distance from the core and fast releases to the first forwarded request, BUSY during each reset, then OK with the right data, the bridge back in step after the usb reset
+   * - ``first_edge_rx0``
+     - receive domain 0 held for 3 us from 62 us, cutting a 539-byte frame, on four ports with traffic, and a 300-byte VXLAN frame on port 0 whose preamble starts at the first ``rx_clk`` edge after the release
+     - the preamble at edge 1, that frame received whole with its result and end record, the cut frame dropped or aborted whole
+   * - ``first_take_tx``
+     - engines gated off from 10 us to 110 us while port 0 sends a deep frame, 63 minimum frames and 1,518-byte frames, so that its buffer passes ``PAUSE_HIGH``, and the transmit domain held for 2 us from 95 us while port 0 is paused and port 1 carries traffic
+     - the PAUSE request taken at the edge of the specification after the release, that PAUSE frame whole and counted, the zero-quanta PAUSE after the engines return, no frame lost
    * - ``trace_trigger_match``
      - port 0 with IPv4 frames, L2 frames with a bad FCS and one IPv4 frame with a bad FCS, ring of 16, pre-trigger 5
      - the trigger on the first record matching port, class and flag, 5 records kept before it, 10 after, stopped and wrapped
@@ -213,6 +225,12 @@ copy of ``smoke`` with the class of one frame changed, and by
 ``scoreboard_bad_length``, a copy of ``r1_end_records`` whose aborted frame's
 length range is raised by 4 bytes. Each runs with its source case and passes
 only when the mismatch is reported and the simulator exits with a failure.
+The first-transfer checks are shown to fail by two runs of unchanged copies
+with a plusarg. ``first_edge_rx0_late`` runs ``first_edge_rx0`` with
+``+rx_first_edge_late``, which makes the PHY model start the frame one edge
+late, and ``first_take_tx_early`` runs ``first_take_tx`` with
+``+tx_first_take_early``, which expects the take one edge early. Each passes
+only when its edge mismatch is reported.
 
 The host checker is shown to fail by two copies of ``smoke`` made after its
 run, without a new simulation. ``host_bad_counter`` raises the first exact
@@ -269,10 +287,10 @@ First access after a reset
 
 The specification requires that a transfer in the first cycle after a
 domain leaves reset is accepted normally. At the pins this is tested for the
-usb domain alone. The host bridge forwards a register request or a readback
-only once it has seen the core or fast domain out of reset through a
-synchronizer, so no request from the pins can reach those ports in their
-first cycle. For them the top level shows BUSY while the domain is held,
+usb domain, a receive domain and the transmit domain. The host bridge
+forwards a register request or a readback only once it has seen the core or
+fast domain out of reset through a synchronizer, so no request from the pins
+can reach those ports in their first cycle. For them the top level shows BUSY while the domain is held,
 then OK with the right data for the first request that the bridge forwards
 after the release, and reports the distance from the release to that
 request. The first-cycle transfer itself is left to the unit benches, which
@@ -287,6 +305,12 @@ make it where the table below says so.
    * - usb FIFO pins, usb domain
      - ``reset_first_access``, ``tests/units/host_bridge``
      - OE# low at the first ``usb_clk`` edge with a byte waiting, RD# at the next, the command read and answered (``S`` line)
+   * - RGMII receive pins, ``rgmii_rxc_0``
+     - ``first_edge_rx0``
+     - the first preamble nibble with RX_DV at the first ``rx_clk`` edge after ``rx_rst_n`` of port 0 rises, the frame received whole
+   * - PAUSE request, ``tx_clk``
+     - ``first_take_tx``
+     - not possible at edge 1, because the PAUSE image handshake restarts with the reset (see Resets in the specification); the request is taken at the fourth ``tx_clk`` edge after ``core_clk`` edge 63 of the release, seen at TX_CTL three edges later, and its frame is whole and counted
    * - register block, core
      - ``tests/units/register_block``
      - a request at the first edge after the initial reset
@@ -309,6 +333,21 @@ make it where the table below says so.
 Each bench counts edges from the release and fails when the first access
 comes later, and a ``+late_first`` run of each bench, which moves every first
 access one edge late, must fail.
+
+The receive and transmit checks count edges at the pins from the rise of the
+domain's own reset, ``rx_rst_n`` or ``tx_rst_n`` of the port, which the
+testbench reads inside the core. The PHY model of a ``first_edge`` frame
+sends idle bytes until it has seen that reset fall and rise, so the frame's
+preamble is centred on the first rising edge after the release. In the run
+of ``first_edge_rx0`` the release was at 65,242 ns, RX_CTL was high with
+RXD 0x5 at edge 1, and the frame came out with all its fields. The frame that
+the reset cut was released with ``abort``. In the run of ``first_take_tx``
+the transmit release was at 97,244 ns, ``core_clk`` edge 63 at 98,492 ns, and
+the PAUSE frame was taken at edge 160, as the rule gives, and counted. The
+testbench does not see the take itself, only TX_CTL three edges later, and
+the request's own synchronizer, which passes it on at edge 2, is hidden behind
+the image handshake at the pins. A receive frame that starts at edge -1 or 0
+is not tested, because the PHY model learns of the release only after it.
 
 ``reset_first_access`` keeps 16 commands queued before and after the write
 that ends the core and the fast reset, so requests keep arriving while the

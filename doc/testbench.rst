@@ -128,6 +128,12 @@ and the clock stays low for ``stop_ns``, and the rest of the frame is not
 sent. Between frames and after the last one the clock keeps running with the
 lines idle.
 
+Before a frame named by an ``rx_first_edge`` event the model sends idle bytes
+until it has seen the port's ``rx_rst_n`` fall after the traffic started and
+then rise. The reset rises just after a rising edge, so the next byte time
+puts the first preamble nibble on the first rising edge after the release.
+``+rx_first_edge_late`` adds one idle byte there.
+
 The transmit pins are sampled 2 ns after each ``rgmii_txc`` edge, which is
 where the PHY's internal transmit delay would place them. A frame must be a
 64-byte PAUSE frame with the destination 01-80-C2-00-00-01, the source
@@ -333,6 +339,8 @@ simulator updates registers on the rising edge.
      - printed when traffic starts
    * - ``host_reset_request``
      - a transmit domain reset, after which PAUSE frames are not compared
+   * - ``rx_rst_n``, ``tx_rst_n``
+     - the release edges of the receive and transmit resets of each port, for the first-transfer checks and the PHY model's ``first_edge`` frame
    * - ``reg_req_valid``
      - the first register request after each core reset
    * - ``fast_clk``, ``fast_rst_n``, ``readback_start``
@@ -434,6 +442,24 @@ Through the pad register and the board the chip samples that OE# 40 ns after
 the edge and the first RD# 56.7 ns after it. The host checker then requires
 the bytes of that window to form one command that the device answers.
 
+The receive and transmit domains are checked at the RGMII pins, with edges
+counted from the rising edge of the port's clock after which its
+``rx_rst_n`` or ``tx_rst_n`` is high (edge 0), sampled 1 ps after each
+edge. For a port with an ``rx_first_edge`` event, RX_CTL must be low at edge
+0, and the first edge with RX_CTL high must be edge 1 with RXD 0x5, which is
+what the capture registers sample there. For a port with a
+``tx_first_take`` event, the check starts when the host's transmit reset
+request falls. The port must have sent more PAUSE than zero-quanta PAUSE
+frames by the release. The testbench counts ``core_clk`` edges after edge 0
+and ``rgmii_txc`` edges after the 63rd of them, and expects the take at the
+fourth, as the specification gives. TX_CTL must first be high three edges
+after the take, within 400 edges of the release, and ``+tx_first_take_early``
+expects the take one edge earlier. When 2 us have passed after TX_CTL rose,
+exactly one more good PAUSE frame with quanta must have been seen on the
+pins and one more ``pause_sent`` event counted. On every port, TX_CTL must
+not rise while ``tx_rst_n`` is low. A first-transfer check that never ran
+fails the case at the end.
+
 End of run
 ----------
 
@@ -456,6 +482,10 @@ and MDIO frames are counted on another. The first 20 mismatches are printed
 in full, followed by one line:
 
 ``PASS|FAIL <case>: frames .. sequenced .. results .. ends .. dropped .. cut .. runts .. pauses .. max_latency .. mismatches .. model_errors .. sim_ns ..``
+
+A case with first-transfer checks adds ``first_edge`` and, for each checked
+port, ``rx<p>:<edge>`` with the edge of the first RX_CTL high or
+``tx<p>:<edge>`` with the edge of the PAUSE take.
 
 A case fails on any mismatch or model error, and then also ends with
 ``$fatal``, so the simulator exits non-zero. A case file that is missing or
@@ -501,8 +531,10 @@ scoreboard reports the named mismatch and the simulator fails. Two more
 copies, made from the folder of ``smoke`` after its run with only
 ``host.expect`` changed, show the same for the host checker without a new
 simulation. Each passes only when the checker fails and its output names
-the changed counter or frame. All four are made only when their source case
-is among those selected.
+the changed counter or frame. Two unchanged copies run with a plusarg that
+moves a first transfer or its expected edge by one, and pass only when the
+edge mismatch is reported. All six are made only when their source case is
+among those selected.
 
 .. list-table:: Bad inputs
    :header-rows: 1
@@ -519,6 +551,14 @@ is among those selected.
      - ``r1_end_records``
      - the first ``L`` range and its ``R`` length raised by 4, so the design's length lies below it
      - ``length is``
+   * - ``first_edge_rx0_late``
+     - ``first_edge_rx0``
+     - run with ``+rx_first_edge_late``, so the preamble starts at edge 2
+     - ``after the receive reset (RXD 5), not at edge 1``
+   * - ``first_take_tx_early``
+     - ``first_take_tx``
+     - run with ``+tx_first_take_early``, so the take is expected one edge early
+     - ``after the transmit reset, expected edge``
    * - ``host_bad_counter``
      - ``smoke``
      - the first exact statistics range (``S`` line) raised by one
