@@ -91,6 +91,70 @@ module trace_capture
     assign ends_packed[p]    = end_rec[p];
   end
 
+  // Repeats and gate losses are judged on the ungated clock. A rejoin whose clock is stopped
+  // repeats its last entries, which are taken once. A result that the gated clock misses is
+  // marked by sequence number, so its end record is dropped and counted when it comes.
+  logic [PORTS-1:0] result_new;
+  logic [PORTS-1:0] end_new;
+  logic [PORTS-1:0] end_joins;
+  logic [PORTS-1:0] gate_drop;
+  logic [3:0]       gate_lost;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_front
+    logic result_previous_valid;
+    logic end_previous_valid;
+    seq_t result_previous_seq;
+    seq_t end_previous_seq;
+    logic result_missed;
+    logic same_cycle;
+
+    assign result_new[p] = result_valid[p] &&
+                           !(result_previous_valid && result_previous_seq == results_packed[p].seq);
+    assign end_new[p]    = end_valid[p] && !(end_previous_valid && end_previous_seq == ends_packed[p].seq);
+
+    cell_lutram #(.WIDTH(1), .DEPTH(IN_FLIGHT)) u_missed (
+      .wr_clk(clk),
+      .wr_en(result_new[p]),
+      .wr_addr(results_packed[p].seq),
+      .wr_data(!gate_enable),
+      .rd_addr(ends_packed[p].seq),
+      .rd_data(result_missed)
+    );
+
+    // an end record may come in the cycle of its own result, before the mark is written
+    assign same_cycle   = result_new[p] && results_packed[p].seq == ends_packed[p].seq;
+    assign end_joins[p] = end_new[p] && (same_cycle || !result_missed);
+    assign gate_drop[p] = end_new[p] && (!gate_enable || !end_joins[p]);
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        result_previous_valid <= 1'b0;
+        end_previous_valid    <= 1'b0;
+      end else begin
+        result_previous_valid <= result_valid[p];
+        end_previous_valid    <= end_valid[p];
+      end
+
+    always_ff @(posedge clk) begin
+      result_previous_seq <= results_packed[p].seq;
+      end_previous_seq    <= ends_packed[p].seq;
+    end
+  end
+
+  logic [3:0] gate_count;
+
+  always_comb begin
+    gate_count = '0;
+    for (int p = 0; p < PORTS; p++)
+      gate_count += 4'(gate_drop[p]);
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      gate_lost <= '0;
+    else
+      gate_lost <= gate_count;
+
   // input registers
   logic [PORTS-1:0]        result_in_valid;
   result_in_t [PORTS-1:0]  result_in;
@@ -103,8 +167,8 @@ module trace_capture
       result_in_valid <= '0;
       end_in_valid    <= '0;
     end else begin
-      result_in_valid <= result_valid;
-      end_in_valid    <= end_valid;
+      result_in_valid <= result_new;
+      end_in_valid    <= end_joins;
     end
 
   always_ff @(posedge unit_clk)
@@ -148,18 +212,9 @@ module trace_capture
     assign write_extra.truncated  = result_in[p].truncated;
     assign write_extra.ecc_error  = result_in[p].ecc_error;
 
-    // a rejoin whose clock is stopped repeats its last entries, which are taken once
-    logic result_repeated;
-    logic end_repeated;
     logic table_write;
-    logic result_last_valid;
-    logic end_last_valid;
-    seq_t result_last_seq;
-    seq_t end_last_seq;
 
-    assign result_repeated = result_last_valid && result_last_seq == result_in[p].seq;
-    assign end_repeated    = end_last_valid && end_last_seq == end_in[p].seq;
-    assign table_write     = result_in_valid[p] && !result_repeated;
+    assign table_write = result_in_valid[p];
 
     // results by sequence number. The lane reuses a number only after 63 more frames, long
     // after its end record has left the queue, so an entry is read before it is overwritten
@@ -182,58 +237,29 @@ module trace_capture
       .rd_data(extra_head[p])
     );
 
-    // results of cycles that the gated clock missed are lost, so after such a gap the port
-    // drops end records until the end of the first result seen after it
-    logic                resync;
-    logic                first_seen;
-    seq_t                first_seq;
-    logic                first_end;
     logic                join_now;
     logic [QUEUE_BITS:0] queue_write;
     logic [QUEUE_BITS:0] queue_read;
     logic                queue_full;
     logic                push;
 
-    assign first_end  = first_seen ? first_seq == end_in[p].seq
-                                   : table_write && result_in[p].seq == end_in[p].seq;
-    assign join_now   = end_in_valid[p] && !end_repeated && (!resync || first_end);
+    assign join_now   = end_in_valid[p];
     assign queue_full = queue_write - queue_read == (QUEUE_BITS+1)'(QUEUE_DEPTH);
     assign push       = join_now && !queue_full;
     assign pending[p] = queue_write != queue_read;
 
     always_ff @(posedge unit_clk or negedge rst_n)
       if (!rst_n) begin
-        result_last_valid <= 1'b0;
-        end_last_valid    <= 1'b0;
-        resync            <= 1'b1;
-        first_seen        <= 1'b0;
-        queue_write       <= '0;
-        queue_read        <= '0;
-        overflow[p]       <= 1'b0;
+        queue_write <= '0;
+        queue_read  <= '0;
+        overflow[p] <= 1'b0;
       end else begin
-        result_last_valid <= result_in_valid[p] && ticked;
-        end_last_valid    <= end_in_valid[p] && ticked;
-        if (!ticked) begin
-          resync     <= 1'b1;
-          first_seen <= 1'b0;
-        end else if (resync && join_now) begin
-          resync <= 1'b0;
-        end else if (resync && table_write && !first_seen) begin
-          first_seen <= 1'b1;
-        end
         if (push)
           queue_write <= queue_write + 1'b1;
         if (grant[p])
           queue_read <= queue_read + 1'b1;
         overflow[p] <= join_now && queue_full;
       end
-
-    always_ff @(posedge unit_clk) begin
-      result_last_seq <= result_in[p].seq;
-      end_last_seq    <= end_in[p].seq;
-      if (!first_seen)
-        first_seq <= result_in[p].seq;
-    end
 
     cell_lutram #(.WIDTH($bits(queued_end_t)), .DEPTH(QUEUE_DEPTH)) u_queue (
       .wr_clk(unit_clk),
@@ -374,9 +400,13 @@ module trace_capture
   logic         record_match;
   logic         fire;
   logic         last_record;
-  logic [3:0]   lost;
+  logic [9:0]   lost;
   logic [32:0]  drops_sum;
   trace_entry_t write_entry;
+  logic         flushed;
+  logic [9:0]   flushed_count;
+  logic [9:0]   recent;
+  logic [9:0]   flush_lost;
 
   assign pretrigger_index = pretrigger[TRACE_INDEX_BITS-1:0] & ring_mask;
   assign pretrigger_full  = pretrigger_index == ring_mask;
@@ -391,10 +421,12 @@ module trace_capture
                         (control[2] && write_index == ring_mask);
 
   always_comb begin
-    lost = 4'(taken && !fifo_ready);
+    lost = 10'(taken && !fifo_ready) + flush_lost;
+    if (armed)
+      lost += 10'(gate_lost);
     if (armed && ticked)
       for (int p = 0; p < PORTS; p++)
-        lost += 4'(overflow_seen[p]);
+        lost += 10'(overflow_seen[p]);
   end
 
   assign drops_sum = {1'b0, drops} + 33'(lost);
@@ -443,7 +475,17 @@ module trace_capture
       trigger_index <= '0;
       stop_index    <= '0;
       drops         <= '0;
+      recent        <= '0;
+      flush_lost    <= '0;
     end else begin
+      // Records that a fast reset cut from the record fifo count for the capture that stored
+      // them, so the count is limited to the records stored since the last arming.
+      flush_lost <= '0;
+      if (flushed)
+        flush_lost <= flushed_count < recent ? flushed_count : recent;
+      if (store && recent != 10'(TRACE_FIFO_DEPTH))
+        recent <= recent + 1'b1;
+
       // records
       if (store) begin
         write_index <= (write_index + 1'b1) & ring_mask;
@@ -472,6 +514,8 @@ module trace_capture
               write_index   <= '0;
               trigger_index <= '0;
               drops         <= '0;
+              recent        <= '0;
+              flush_lost    <= '0;
               triggered     <= 1'b0;
               stopped       <= 1'b0;
               wrapped       <= 1'b0;
@@ -522,7 +566,9 @@ module trace_capture
     .entry_valid(entry_valid),
     .entry(entry),
     .entry_ready(entry_ready),
-    .entry_count(entry_count)
+    .entry_count(entry_count),
+    .lost_valid(flushed),
+    .lost_count(flushed_count)
   );
 
   // fields that the record does not carry

@@ -11,7 +11,9 @@ module trace_fifo
   output logic         entry_valid,
   output trace_entry_t entry,
   input  logic         entry_ready,
-  output logic [9:0]   entry_count
+  output logic [9:0]   entry_count,
+  output logic         lost_valid,
+  output logic [9:0]   lost_count
 );
 
   localparam int ADDRESS_BITS = $clog2(TRACE_FIFO_DEPTH);
@@ -37,42 +39,25 @@ module trace_fifo
   // a reset synchronizer first, so that a fast reset of any length is held for two core cycles
   cell_reset_sync u_fast_seen (.clk(clk), .rst_n_in(fast_rst_n), .rst_n_out(fast_up_async));
 
-  cell_sync u_fast_up (.clk(clk), .rst_n(rst_n), .d(fast_up_async), .q(fast_up));
+  // up from a core reset, so that a record of the first cycle is stored; a fast domain that is
+  // still down is seen two cycles later and the link is then made again
+  cell_sync #(.RESET_VALUE(1'b1)) u_fast_up (.clk(clk), .rst_n(rst_n), .d(fast_up_async), .q(fast_up));
 
   cell_sync #(.RESET_VALUE(1'b1)) u_read_link (
     .clk(clk), .rst_n(rst_n), .d(link_rst_n), .q(read_link_up)
   );
 
-  // reset handshake, the read side must be seen in reset before the write side restarts
-  logic       write_enable;
-  logic       link_request;
-  logic       fast_seen;
-  logic [1:0] settle;
+  // reset handshake. A core reset holds the read side in its link reset, so the write side
+  // starts at once. After a fast reset the write side counts what the read side never took,
+  // waits for the fast domain to come up, and resets the read side through the link before
+  // it writes again.
+  typedef enum logic [1:0] {RUN, FLUSH, WAIT, LINK} link_state_t;
 
-  // link_request copies write_enable so that the reset net of the read side drives nothing else
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      write_enable <= 1'b0;
-      link_request <= 1'b0;
-      fast_seen    <= 1'b0;
-      settle       <= '0;
-    end else if (write_enable) begin
-      if (fast_seen && !fast_up) begin
-        write_enable <= 1'b0;
-        link_request <= 1'b0;
-        fast_seen    <= 1'b0;
-        settle       <= '0;
-      end else if (fast_up) begin
-        fast_seen <= 1'b1;
-      end
-    end else if (settle != 2'd3) begin
-      settle <= settle + 1'b1;
-    end else if (!read_link_up) begin
-      write_enable <= 1'b1;
-      link_request <= 1'b1;
-    end
+  link_state_t state;
+  logic        link_request;
+  logic [1:0]  settle;
 
-  // write side
+  logic     write_enable;
   pointer_t write_binary;
   pointer_t write_gray;
   pointer_t write_next;
@@ -81,20 +66,70 @@ module trace_fifo
   pointer_t read_binary;
   pointer_t used;
 
+  // link_request is its own flop so that the reset net of the read side drives nothing else
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      state        <= RUN;
+      link_request <= 1'b0;
+      settle       <= '0;
+      lost_valid   <= 1'b0;
+      lost_count   <= '0;
+    end else begin
+      lost_valid <= 1'b0;
+      case (state)
+        RUN:
+          if (!fast_up) begin
+            state  <= FLUSH;
+            settle <= '0;
+          end else begin
+            link_request <= 1'b1;
+          end
+        // the taken count stops at the fast reset, and four cycles cover its synchronizer
+        FLUSH:
+          if (settle != 2'd3) begin
+            settle <= settle + 1'b1;
+          end else begin
+            state        <= WAIT;
+            link_request <= 1'b0;
+            lost_valid   <= used != '0;
+            lost_count   <= used;
+          end
+        WAIT:
+          if (fast_up) begin
+            state  <= LINK;
+            settle <= '0;
+          end
+        // a fast reset seen here goes back to WAIT, so the link always follows its release
+        default:
+          if (!fast_up) begin
+            state <= WAIT;
+          end else if (read_link_up) begin
+            settle <= '0;
+          end else if (settle != 2'd3) begin
+            settle <= settle + 1'b1;
+          end else begin
+            state        <= RUN;
+            link_request <= 1'b1;
+          end
+      endcase
+    end
+
+  // write side
   cell_sync #(.WIDTH(POINTER_BITS)) u_read_sync (
     .clk(clk), .rst_n(rst_n), .d(read_gray), .q(read_gray_sync)
   );
 
-  assign write_next  = write_binary + 1'b1;
-  assign used        = write_binary - read_binary;
-  assign write_ready = write_enable && fast_up && used != pointer_t'(TRACE_FIFO_DEPTH);
+  assign write_enable = state == RUN;
+  assign write_next   = write_binary + 1'b1;
+  assign used         = write_binary - read_binary;
+  assign write_ready  = write_enable && fast_up && used != pointer_t'(TRACE_FIFO_DEPTH);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       write_binary <= '0;
       write_gray   <= '0;
       read_binary  <= '0;
-    end else if (!write_enable) begin
+    end else if (state == WAIT || state == LINK) begin
       write_binary <= '0;
       write_gray   <= '0;
       read_binary  <= '0;
@@ -122,12 +157,21 @@ module trace_fifo
     .rd_data(fetched)
   );
 
-  // read side reset
+  // read side reset. A fast reset holds the read side until the write side has linked it
+  // again, so it never reads a write pointer from before the reset. Its clear samples the link
+  // reset, which masks the read reset while that flop may settle.
   logic read_rst_n;
+  logic relink;
 
   cell_reset_sync u_link_reset (.clk(fast_clk), .rst_n_in(link_request), .rst_n_out(link_rst_n));
 
-  assign read_rst_n = fast_rst_n & link_rst_n;
+  always_ff @(posedge fast_clk or negedge fast_rst_n)
+    if (!fast_rst_n)
+      relink <= 1'b1;
+    else if (!link_rst_n)
+      relink <= 1'b0;
+
+  assign read_rst_n = fast_rst_n & link_rst_n & !relink;
 
   // read side, memory output then an output register
   pointer_t write_gray_sync;
@@ -154,7 +198,6 @@ module trace_fifo
       write_seen    <= '0;
       fetch_pointer <= '0;
       taken_pointer <= '0;
-      read_gray     <= '0;
       fetched_valid <= 1'b0;
       entry_valid   <= 1'b0;
       entry_count   <= '0;
@@ -165,12 +208,24 @@ module trace_fifo
       fetched_valid <= fetch || (fetched_valid && !advance);
       entry_valid   <= advance || (entry_valid && !entry_ready);
       // a slot stays counted until its entry is taken, so the fifo holds exactly 512
-      if (take) begin
+      if (take)
         taken_pointer <= taken_next;
-        read_gray     <= binary_to_gray(taken_next);
-      end
       entry_count <= write_seen - (take ? taken_next : taken_pointer);
     end
+
+  // The taken count survives a fast reset for the write side's flush and is cleared by the
+  // link alone, through a synchronizer of its own. Its next value depends on take and its own
+  // state only, so a take cut by the reset's assertion changes one bit, and the count reads
+  // either before or after it.
+  logic link_clear_n;
+
+  cell_reset_sync u_link_clear (.clk(fast_clk), .rst_n_in(link_request), .rst_n_out(link_clear_n));
+
+  always_ff @(posedge fast_clk or negedge link_clear_n)
+    if (!link_clear_n)
+      read_gray <= '0;
+    else if (take)
+      read_gray <= binary_to_gray(gray_to_binary(read_gray) + 1'b1);
 
   always_ff @(posedge fast_clk)
     if (advance)

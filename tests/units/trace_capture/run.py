@@ -16,12 +16,19 @@ RTL = ["rtl/core/trace_fifo.sv", "rtl/core/trace_capture.sv"]
 # each mutant changes one line of a copy of the rtl, and the testbench must fail on it
 MUTANTS = {
     "latency_saturation": ("rtl/core/trace_capture.sv", "16'd127 ? 7'd127", "16'd127 ? 7'd126"),
-    "fifo_drop_uncounted": ("rtl/core/trace_capture.sv", "lost = 4'(taken && !fifo_ready);", "lost = '0;"),
+    "fifo_drop_uncounted": ("rtl/core/trace_capture.sv", "lost = 10'(taken && !fifo_ready)", "lost = 10'(0)"),
     "fifo_one_short": ("rtl/core/trace_fifo.sv", "used != pointer_t'(TRACE_FIFO_DEPTH)",
                        "used != pointer_t'(TRACE_FIFO_DEPTH - 1)"),
-    "no_resync_after_gap": ("rtl/core/trace_capture.sv", "(!resync || first_end)", "1'b1"),
-    "repeated_end_taken": ("rtl/core/trace_capture.sv", "end_repeated    = end_last_valid &&",
-                           "end_repeated    = 1'b0 &&"),
+    "missed_result_joined": ("rtl/core/trace_capture.sv", "end_joins[p] = end_new[p] && (same_cycle || !result_missed);",
+                             "end_joins[p] = end_new[p];"),
+    "repeated_end_taken": ("rtl/core/trace_capture.sv", "!(end_previous_valid && end_previous_seq",
+                           "!(1'b0 && end_previous_seq"),
+    "gate_drop_uncounted": ("rtl/core/trace_capture.sv", "lost += 10'(gate_lost);", "lost += 10'(0);"),
+    "fifo_cut_uncounted": ("rtl/core/trace_fifo.sv", "lost_valid   <= used != '0;", "lost_valid   <= 1'b0;"),
+    "fifo_cut_of_old_capture": ("rtl/core/trace_capture.sv", "flushed_count < recent ? flushed_count : recent",
+                                "flushed_count"),
+    "read_side_not_relinked": ("rtl/core/trace_fifo.sv", "fast_rst_n & link_rst_n & !relink",
+                               "fast_rst_n & link_rst_n"),
     "merge_fixed_priority": ("rtl/core/trace_capture.sv", "after_last <= ~(grant | (grant - 1'b1));",
                              "after_last <= '0;"),
 }

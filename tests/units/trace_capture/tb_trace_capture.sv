@@ -56,11 +56,12 @@ module tb_trace_capture;
     logic [2:0]  cls;
     logic [7:0]  flags;
     end_status_t status;
-    logic        may_skip;
   } frame_t;
 
+  // may_skip marks a record that the gate rule drops
   typedef struct packed {
     trace_record_t record;
+    seq_t          seq;
     logic          may_skip;
   } expected_t;
 
@@ -72,7 +73,6 @@ module tb_trace_capture;
   int        now = 0;
   int        released_ends = 0;
   logic      freeze = 1'b0;
-  logic      gate_window = 1'b0;
   cycle_t    cycle_start = 16'hF000;
   stamp_t    next_stamp = 32'h1000;
 
@@ -124,7 +124,6 @@ module tb_trace_capture;
     f.status.rx_error  = $urandom_range(0, 9) == 0;
     f.status.giant     = $urandom_range(0, 19) == 0;
     f.status.abort     = $urandom_range(0, 9) == 0;
-    f.may_skip    = 1'b0;
     return f;
   endfunction
 
@@ -179,7 +178,6 @@ module tb_trace_capture;
         end_valid[p]    <= 1'b0;
         if (planned[p].size() != 0 && planned[p][0].result_time <= now && awaiting[p].size() < IN_FLIGHT) begin
           f = planned[p].pop_front();
-          f.may_skip = gate_window;
           result[p].port         <= port_t'(p);
           result[p].seq          <= result_seq[p];
           result[p].frame_number <= 16'($urandom);
@@ -202,13 +200,57 @@ module tb_trace_capture;
           end_valid[p]      <= 1'b1;
           end_seq[p]         = end_seq[p] + 1'b1;
           e.record   = record_of(p, f);
-          e.may_skip = f.may_skip || gate_window;
+          e.seq      = end_seq[p] - 1'b1;
+          e.may_skip = 1'b0;
           expected[p].push_back(e);
           released_ends++;
         end
       end
     end
   end
+
+  // The gate rule on what the unit samples at each edge. A fresh end record is dropped when the
+  // edge misses the gated clock or its result came at an edge that did; an entry that repeats
+  // in consecutive cycles is not fresh.
+  bit               result_missed [PORTS][IN_FLIGHT];
+  int               gate_marked = 0;
+  logic [PORTS-1:0] result_seen_last;
+  logic [PORTS-1:0] end_seen_last;
+  seq_t             result_seq_last [PORTS];
+  seq_t             end_seq_last [PORTS];
+
+  function automatic void mark_gate_drop(int p, seq_t seq);
+    for (int i = expected[p].size() - 1; i >= 0; i--)
+      if (expected[p][i].seq == seq) begin
+        expected[p][i].may_skip = 1'b1;
+        gate_marked++;
+        return;
+      end
+    fail($sformatf("gate model: port %0d end record %0d not found", p, seq));
+  endfunction
+
+  always @(posedge clk)
+    if (!rst_n) begin
+      result_seen_last = '0;
+      end_seen_last    = '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        bit result_fresh;
+        bit end_fresh;
+        bit same_cycle;
+        result_fresh = result_valid[p] && !(result_seen_last[p] && result_seq_last[p] == result[p].seq);
+        end_fresh    = end_valid[p] && !(end_seen_last[p] && end_seq_last[p] == end_rec[p].seq);
+        same_cycle   = result_fresh && result[p].seq == end_rec[p].seq;
+        if (end_fresh && (!gate_enable || (!same_cycle && result_missed[p][end_rec[p].seq])))
+          mark_gate_drop(p, end_rec[p].seq);
+        if (result_fresh)
+          result_missed[p][result[p].seq] = !gate_enable;
+        result_seen_last[p] = result_valid[p];
+        end_seen_last[p]    = end_valid[p];
+        result_seq_last[p]  = result[p].seq;
+        end_seq_last[p]     = end_rec[p].seq;
+      end
+    end
 
   function automatic bit traffic_done();
     for (int p = 0; p < PORTS; p++)
@@ -259,6 +301,7 @@ module tb_trace_capture;
     skipped             = 0;
     skipped_allowed     = 0;
     gaps                = 0;
+    gate_marked         = 0;
     entry_ports.delete();
   endfunction
 
@@ -286,6 +329,9 @@ module tb_trace_capture;
       else if (!allow_skip)
         fail($sformatf("port %0d: record stamp %h lost before stamp %h", p, x.record.stamp, plain.stamp));
     end
+    if (expected[p][0].may_skip)
+      fail($sformatf("entry %0d: port %0d record %0d stored, though the gate dropped it", e.index, p,
+                     expected[p][0].seq));
     void'(expected[p].pop_front());
 
     if (model_stopped)
@@ -557,6 +603,7 @@ module tb_trace_capture;
       result_seq[0]           = 1;
       end_seq[0]              = 1;
       e.record   = record_of(0, f);
+      e.seq      = '0;
       e.may_skip = 1'b0;
       expected[0].push_back(e);
       released_ends = 1;
@@ -787,13 +834,128 @@ module tb_trace_capture;
              ready_at_first_edge, first_offer_edge, first_offer_taken ? "taken in that cycle" : "not taken");
     if (!ready_at_first_edge || first_offer_edge == 0 || !first_offer_taken)
       fail("fast reset: reader not ready at the first edge, or the first entry not taken when offered");
-    if (drops == 0 || skipped + remaining() != int'(drops) + gaps || gaps > 8)
+    if (drops == 0 || skipped + remaining() != int'(drops) || gaps > int'(drops))
       fail($sformatf("fast reset: drops %0d, records missing %0d, indices lost %0d", drops, skipped + remaining(), gaps));
-    if (stored + drops + gaps != released_ends)
-      fail($sformatf("fast reset: %0d stored, %0d dropped, %0d lost of %0d", stored, drops, gaps, released_ends));
+    if (stored + drops != released_ends)
+      fail($sformatf("fast reset: %0d stored, %0d dropped of %0d", stored, drops, released_ends));
     allow_skip = 1'b0;
     allow_gap  = 1'b0;
     end_test("fast_reset_mid_traffic");
+  endtask
+
+  int total_cut = 0;
+
+  // Fast resets from one fast cycle to 300, asserted at phases 0.83 ns apart against the core
+  // clock while the record fifo holds records. Every record is stored or counted, a record cut
+  // from the fifo keeps its index, and the capture goes on after the reset.
+  task automatic check_fast_reset(string name, int length, int phase);
+    logic [31:0]  drops;
+    host_status_t status;
+    bit           answered;
+    int           stored_before;
+    int           peak = 0;
+    begin_test();
+    allow_skip    = 1'b1;
+    allow_gap     = 1'b1;
+    stall_percent = 70;
+    configure(22, 1024, '0);
+    arm(3'b001);
+    plan_traffic(30, 9, 13, 1, 4, 1'b0);
+    cycles(120);
+    peak = entry_count;
+    stored_before = stored;
+    #(phase);
+    fast_rst_n <= 1'b0;
+    repeat (length) @(posedge fast_clk);
+    @(negedge fast_clk);
+    fast_rst_n <= 1'b1;
+    drain();
+    stall_percent = 0;
+    cycles(400);
+    access(1'b0, REG_DROPS, '0, status, drops, answered);
+    if (skipped + remaining() != int'(drops) || gaps > int'(drops))
+      fail($sformatf("%s: drops %0d, records missing %0d, indices cut from the fifo %0d", name, drops,
+                     skipped + remaining(), gaps));
+    if (stored + int'(drops) != released_ends)
+      fail($sformatf("%s: %0d stored and %0d dropped of %0d", name, stored, drops, released_ends));
+    if (peak == 0 || stored == stored_before || entry_count != 0)
+      fail($sformatf("%s: fifo held %0d at the reset, %0d stored after it, %0d left", name, peak,
+                     stored - stored_before, entry_count));
+    check_capture(int'(drops), 1'b1);
+    allow_skip = 1'b0;
+    allow_gap  = 1'b0;
+    total_cut += gaps;
+    end_test(name);
+  endtask
+
+  task automatic test_fast_reset_edges();
+    int lengths [8] = '{1, 2, 3, 4, 6, 9, 40, 300};
+    total_cut = 0;
+    for (int i = 0; i < 24; i++)
+      check_fast_reset($sformatf("fast_reset_length_%0d_phase_%0d", lengths[i % 8], i * 830), lengths[i % 8], i * 830);
+    $display("INFO fast reset edges: %0d records cut from the record fifo in 24 resets", total_cut);
+    begin_test();
+    if (total_cut == 0)
+      fail("fast reset edges: no reset found a record in the fifo");
+    end_test("fast_reset_cuts_fifo_records");
+  endtask
+
+  // records of an earlier capture that a fast reset cuts from the fifo do not count for the new one
+  task automatic test_fast_reset_after_rearm();
+    begin_test();
+    stall_percent = 100;
+    configure(22, 1024, '0);
+    arm(3'b001);
+    plan_traffic(3, 30, 40, 1, 10, 1'b0);
+    drain();
+    if (entry_count != 24)
+      fail($sformatf("fast reset after arming: fifo holds %0d records, expected 24", entry_count));
+    arm(3'b001);
+    @(negedge fast_clk);
+    fast_rst_n <= 1'b0;
+    repeat (20) @(negedge fast_clk);
+    fast_rst_n <= 1'b1;
+    stall_percent = 0;
+    cycles(200);
+    if (entry_count != 0 || stored != 0)
+      fail($sformatf("fast reset after arming: %0d left in the fifo, %0d stored", entry_count, stored));
+    check_capture(0, 1'b1);
+    end_test("fast_reset_after_rearm");
+  endtask
+
+  // Gate pulses of one to five cycles in traffic whose end records lag their results by up to
+  // 30 cycles, so that results and end records fall on both sides of every gap.
+  task automatic test_gate_edges();
+    begin_test();
+    configure(22, 1024, '0);
+    arm(3'b001);
+    plan_traffic(100, 9, 14, 0, 30, 1'b0);
+    cycles(40);
+    for (int i = 0; i < 60; i++) begin
+      gate_enable <= 1'b0;
+      cycles(1 + i % 5);
+      gate_enable <= 1'b1;
+      cycles(2 + (i * 7) % 13);
+    end
+    drain();
+    check_gate("gate_pulses");
+  endtask
+
+  task automatic check_gate(string name);
+    logic [31:0]  drops;
+    host_status_t status;
+    bit           answered;
+    access(1'b0, REG_DROPS, '0, status, drops, answered);
+    $display("INFO %s: %0d stored, %0d dropped by the gate rule, %0d counted", name, stored, gate_marked, drops);
+    if (int'(drops) != gate_marked || gate_marked == 0)
+      fail($sformatf("%s: %0d counted, %0d dropped by the gate rule", name, drops, gate_marked));
+    if (remaining() != remaining_skippable() || skipped != skipped_allowed)
+      fail($sformatf("%s: %0d records missing, %0d of them dropped by the gate rule", name,
+                     skipped + remaining(), skipped_allowed + remaining_skippable()));
+    if (stored + gate_marked != released_ends)
+      fail($sformatf("%s: %0d stored and %0d dropped of %0d", name, stored, gate_marked, released_ends));
+    check_capture(gate_marked, 1'b1);
+    end_test(name);
   endtask
 
   task automatic test_core_reset();
@@ -845,20 +1007,12 @@ module tb_trace_capture;
     arm(3'b001);
     plan_traffic(150, 30, 40, 1, 200, 1'b0);
     cycles(1500);
-    // frames waiting for their end records when the gate closes may be dropped after it opens
-    gate_window = 1'b1;
-    for (int p = 0; p < PORTS; p++)
-      foreach (awaiting[p][i])
-        awaiting[p][i].may_skip = 1'b1;
-    cycles(3);
     gate_enable <= 1'b0;
     cycles(2);
     expect_register(REG_STATUS, 1);
     expect_register(REG_DEPTH, 22);
     cycles(400);
     gate_enable <= 1'b1;
-    cycles(3);
-    gate_window = 1'b0;
     cycles(1000);
     // a rejoin whose clock stops holds its outputs, here with a result and an end record
     do
@@ -869,12 +1023,7 @@ module tb_trace_capture;
     @(negedge clk);
     freeze = 1'b0;
     drain();
-    $display("INFO gate: %0d stored, %0d missing, all released while gated", stored, skipped + remaining());
-    if (remaining() != remaining_skippable() || skipped_allowed + remaining() == 0)
-      fail($sformatf("gate: %0d records missing, %0d of them released while gated",
-                     skipped + remaining(), skipped_allowed + remaining_skippable()));
-    check_capture(0, 1'b1);
-    end_test("gated_clock_and_frozen_rejoin");
+    check_gate("gated_clock_and_frozen_rejoin");
   endtask
 
   // with every port backlogged the merge takes the ports in turn
@@ -919,8 +1068,11 @@ module tb_trace_capture;
     test_fifo_full();
     test_disarm();
     test_fast_reset();
+    test_fast_reset_edges();
+    test_fast_reset_after_rearm();
     test_core_reset();
     test_gate();
+    test_gate_edges();
     test_fairness();
 
     $display("%0d passed, %0d failed", passed, failed);
