@@ -722,7 +722,7 @@ byte address 0. Record ``i`` of the ring lies at byte address ``8 i``.
    * - a record while armed
      - it is stored at the write index, which then advances by one modulo the ring size; an advance to 0 sets wrapped
    * - a record that cannot be stored
-     - when the record FIFO is full or the ``fast_clk`` domain is in reset, the record is counted in ``TRACE_DROPS``, takes no index and cannot fire the trigger
+     - it is counted in ``TRACE_DROPS`` as the table of dropped records below states
    * - trigger
      - the first stored record after arming that matches ``TRACE_MATCH``, or the first after a write with bit 1 set, gets flag bit 7; ``TRACE_TRIGGER_INDEX`` takes its index and triggered is set
    * - after the trigger
@@ -734,15 +734,52 @@ byte address 0. Record ``i`` of the ring lies at byte address ``8 i``.
    * - records while not armed
      - ignored and not counted
 
-Flag bit 7 of ``TRACE_MATCH``'s flag mask never matches. A record that finds
-its port's queue in the trace unit full, which cannot happen at the stated
-rates, is dropped and counted like a record that finds the FIFO full.
+Flag bit 7 of ``TRACE_MATCH``'s flag mask never matches.
 ``TRACE_CONTROL`` reads back bits 2:0 as written. ``TRACE_PRETRIGGER`` is used modulo the ring size. ``TRACE_DEPTH`` must be
 changed only while the trace is not armed.
 
 The record FIFO between the trace unit and the SDRAM controller holds 512
 entries. Each entry carries the record and its ring index. The controller
 writes records in entry order.
+
+Every record released while the trace is armed is either taken by the SDRAM
+controller or counted in ``TRACE_DROPS``, never both and never neither. A
+dropped record counts for the capture when the trace is armed in the cycle in
+which it is counted, except a record cut from the record FIFO, which counts
+when it was stored since the last arming. Cycles are core cycles from the
+release of the end record.
+
+.. list-table:: Dropped records
+   :header-rows: 1
+
+   * - Cause
+     - Counted in
+     - Ring index
+   * - the port's end queue in the trace unit is full, which cannot happen at the stated rates
+     - release + 3
+     - none
+   * - the record FIFO is full, or the core side sees the ``fast_clk`` domain in reset or is linking the FIFO again after it
+     - the cycle in which the record would be stored, release + 4 or later
+     - none, and the record cannot fire the trigger
+   * - the end record is released in a cycle whose edge the gated trace clock misses (``UNIT_ENABLE`` bit 14 clear), or its result was
+     - release + 1
+     - none
+   * - the record waits in the record FIFO when ``fast_clk`` enters reset, including a record written in the two or three cycles before the core side sees the reset
+     - at most 9 cycles after the reset is asserted
+     - kept, and its slot is not written
+
+A record cut from the record FIFO keeps the index, the trigger and the stop
+that it caused when it was stored. Indices are never given back, so no two
+records of one capture share an index, and ``TRACE_WRITE_INDEX`` exceeds the
+records written by the number cut. The records that the controller had
+already taken, one of which may still be in its write path, are lost with the
+SDRAM contents and are not counted. The FIFO takes a ``fast_clk`` reset of any
+length.
+
+While the trace clock is gated, the records inside the trace unit wait, and
+none of them is lost. An end record whose result was released before the gap
+joins it normally after the gap. A rejoin whose own clock is stopped repeats
+its outputs, and an entry repeated in consecutive cycles is taken once.
 
 SDRAM use
 ---------
@@ -916,7 +953,7 @@ read-only registers are ignored with status ``BAD_ADDRESS``.
      - ``TRACE_STATUS``
      - RO
      - 0
-     - bit 0 armed, bit 1 triggered, bit 2 stopped, bit 3 wrapped
+     - bit 0 armed, bit 1 triggered, bit 2 stopped, bit 3 wrapped; a ``fast_clk`` reset or a gated trace clock changes none of them
    * - 0x0044
      - ``TRACE_WRITE_INDEX``
      - RO
@@ -931,7 +968,7 @@ read-only registers are ignored with status ``BAD_ADDRESS``.
      - ``TRACE_DROPS``
      - RO
      - 0
-     - records dropped, saturating
+     - records of the capture that were never taken by the SDRAM controller (full queue or record FIFO, ``fast_clk`` reset, gated trace clock), saturating; see Trace capture
    * - 0x0047
      - ``TRACE_DEPTH``
      - RW

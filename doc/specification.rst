@@ -581,6 +581,28 @@ one port differ by at least 82 stamp ticks: 84 ticks less 0.02% for the
 clock tolerances is 83.98, and sampling the counter loses up to one tick at
 each of the two starts.
 
+A record that cannot be stored is counted in ``TRACE_DROPS`` and is never
+lost silently. A record counts as stored once the SDRAM controller has taken
+it from the record FIFO, so every record released while the trace is armed is
+either stored or counted. The Parser prototype interface (Trace capture)
+lists each cause of a drop with the cycle in which it is counted.
+
+A ``fast_clk`` reset empties the record FIFO. The records waiting in it are
+counted, including those that the trace unit wrote before the core side saw
+the reset, because the FIFO's read side keeps its taken count through the
+reset and the write side counts the difference. These records keep the ring
+indices they took, so the trigger index and the stop point never move, and
+their ring slots stay unwritten. The records already stored are lost with the
+SDRAM contents, as under Resets, and are not counted. Records offered while
+the FIFO is down are refused, counted and given no index.
+
+Gating the trace clock (``UNIT_ENABLE`` bit 14) stops the trace unit with its
+queued records intact. An end record released while the clock is gated is
+counted, and so is one whose result was released while it was gated, because
+the unit never saw that result. Repeats and gate losses are judged on the
+ungated clock, and the unit marks each missed result by its sequence number in
+a 64 x 1 LUT RAM per port.
+
 Clocks
 ------
 
