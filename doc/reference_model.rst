@@ -322,6 +322,13 @@ The terms are derived as follows.
   reset take a few cycles more. 1 us is more than twice the sum.
 * Tcore is Tusb plus the register bus bound of 300 core cycles (6 us), 7 us
   for a write to a register behind the core domain such as ``UNIT_ENABLE``.
+* Tstore is 20 us, the longest a record waits in the record FIFO once the
+  SDRAM is ready and the FIFO has drained what it gathered during the SDRAM's
+  initialization. At the worst-case packet rate the FIFO held at most 7
+  records (``runs/verif_trace_rate.md``), well under 1 us of writes.
+* Tbacklog is 80 us, the time to drain that gathering. It holds at most 448
+  records, and the controller writes at least 17.5 M records/s at 70%
+  efficiency against at most 11.9 M arriving.
 
 Frames start 20 us after time 0, well after the PLLs lock and the resets are
 released; the clock monitor starts with every port up. The traffic phase
@@ -427,13 +434,14 @@ Bit 11 resets the usb domain for 16 of its cycles and clears itself, so the
 ``duration_ns`` of a ``usb`` event cannot be honoured. The reset lasts
 267 ns.
 
-A fast domain reset loses the records that wait in the record FIFO, though
-they took ring indices, and stops the SDRAM refresh, so the stored trace is
-lost. The model therefore reads ``TRACE_DROPS`` after the reset and starts a
-new capture. The drop count must lie between the records certain to be cut
-(a frame whose release window, from its end to its end plus Tdrain, lies
-inside T0 + Tusb to T1) and those that could be (a release window that meets
-T0 to T1 + Tusb + Treset).
+A fast domain reset stops the SDRAM refresh, so the stored trace is lost, and
+the records that wait in the record FIFO are counted as dropped. The model
+therefore reads ``TRACE_DROPS`` after the reset and starts a new capture. The
+drop count must lie between the records certain to be refused (a frame whose
+release window, from its end to its end plus Tdrain, lies inside T0 + Tusb to
+T1) and those that could be refused or waiting (a release window that meets
+T0 - Tstore to T1 + Tusb + Treset). A reset less than Tstore + Tbacklog after
+the SDRAM becomes ready may count every record since the arming.
 
 Commands of one line reach the chip's receive FIFO together and are answered
 in order. A timed write (an event, a re-arm, an ``ECC_INJECT``) is refused

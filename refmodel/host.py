@@ -20,6 +20,7 @@ BOARD_REARM_NS = 3_000
 SDRAM_READY_NS = 110_000
 RECORD_FIFO_BUDGET = 448
 STORE_NS = 20_000
+BACKLOG_NS = 80_000
 LOST_ECHO_BYTES = 16
 DRAIN_NS = 10_000
 RESET_RECOVERY_NS = 10_000
@@ -386,16 +387,21 @@ class Planner:
 
     def after_fast(self, begin, end):
         """Reads the drops of a fast domain reset, then starts a clean capture,
-        since the reset loses the records in the record FIFO and the SDRAM."""
+        since the reset loses the stored records with the SDRAM contents. The
+        records still in the record FIFO at the reset are counted, and a record
+        leaves it within Tstore once the SDRAM is ready and its backlog drained."""
         low = high = 0
         certain_from, certain_to = begin + HOST_USB_NS, end
+        ready = max([SDRAM_READY_NS] + [reset.end_ns + SDRAM_READY_NS for reset in self.fast
+                                        if reset.end_ns < begin])
+        waiting_from = begin - STORE_NS if begin - STORE_NS >= ready + BACKLOG_NS else float("-inf")
         for frame in self.case.frames:
             if frame.drop == 2 or not self._armed_at(frame):
                 continue
             first, last = self.bounds[frame.id]
             if first >= certain_from and last <= certain_to and frame.drop == 0:
                 low += 1
-            if last >= begin and first <= end + HOST_USB_NS + RESET_RECOVERY_NS:
+            if last >= waiting_from and first <= end + HOST_USB_NS + RESET_RECOVERY_NS:
                 high += 1
         time_ns = end + HOST_USB_NS + REARM_NS
         group = self.program.at(time_ns, "trace drops after the fast reset", timed=True)

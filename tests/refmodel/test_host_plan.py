@@ -107,6 +107,30 @@ class Stimulus(unittest.TestCase):
         self.assertEqual(arms[-1], drops[0].time_ns)
         self.assertTrue(all(frame.trace_drop for frame in built.frames if 40000 < frame.start_ns < 60000))
 
+    def drop_range(self, at_ns):
+        built, folder = generate(TRAFFIC + '[[event]]\nkind = "reset"\ndomain = "fast"\nat_ns = %d\n'
+                                           'duration_ns = 5000\n' % at_ns)
+        sent = commands(folder)
+        index = next(entry.index for entry in sent if entry.command.opcode == hp.READ and entry.phase == "T"
+                     and hp.name_of(entry.command.address) == "TRACE_DROPS")
+        ranges = {int(fields[0]): (int(fields[1]), int(fields[2])) for fields in read_expect(folder)["V"]}
+        return built, ranges[index]
+
+    def test_fast_reset_counts_the_record_fifo(self):
+        # before the SDRAM is ready every record since arming may still wait in the record fifo
+        built, (_, high) = self.drop_range(60_000)
+        waiting = [frame for frame in built.frames if frame.drop == 0 and frame.end_ns + host.DRAIN_NS < 60_000]
+        self.assertGreater(len(waiting), 0)
+        self.assertGreaterEqual(high, len(waiting) + 1)
+        # once it is ready and its backlog drained a record leaves the fifo within Tstore
+        at_ns = host.SDRAM_READY_NS + host.BACKLOG_NS + host.STORE_NS
+        built, (_, high) = self.drop_range(at_ns)
+        recent = [frame for frame in built.frames if frame.drop != 2
+                  and at_ns - host.STORE_NS <= frame.end_ns + host.DRAIN_NS
+                  and frame.end_ns <= at_ns + 5000 + host.HOST_USB_NS + host.RESET_RECOVERY_NS]
+        self.assertGreater(len(recent), 0)
+        self.assertEqual(high, len(recent))
+
     def test_write_behind_other_commands_refused(self):
         with self.assertRaises(cases.CaseError):
             generate(TRAFFIC + '[[event]]\nkind = "reset"\ndomain = "rx0"\nat_ns = 2600\nduration_ns = 2000\n')
