@@ -400,6 +400,7 @@ module trace_capture
   logic         record_match;
   logic         fire;
   logic         last_record;
+  logic         refused;
   logic [9:0]   lost;
   logic [32:0]  drops_sum;
   trace_entry_t write_entry;
@@ -420,8 +421,11 @@ module trace_capture
   assign last_record  = (fire && pretrigger_full) || (triggered && write_index == stop_index) ||
                         (control[2] && write_index == ring_mask);
 
+  // the refusal by the fifo comes late in the cycle, so it enters the sum last
+  assign refused = taken && !fifo_ready;
+
   always_comb begin
-    lost = 10'(taken && !fifo_ready) + flush_lost;
+    lost = flush_lost;
     if (armed)
       lost += 10'(gate_lost);
     if (armed && ticked)
@@ -429,7 +433,7 @@ module trace_capture
         lost += 10'(overflow_seen[p]);
   end
 
-  assign drops_sum = {1'b0, drops} + 33'(lost);
+  assign drops_sum = {1'b0, drops} + 33'(lost) + 33'(refused);
 
   always_comb begin
     write_entry.index                       = write_index;
@@ -501,7 +505,7 @@ module trace_capture
           armed   <= 1'b0;
         end
       end
-      if (lost != '0)
+      if (lost != '0 || refused)
         drops <= drops_sum[32] ? '1 : drops_sum[31:0];
 
       // host writes, after the record of the same cycle

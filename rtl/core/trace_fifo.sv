@@ -214,18 +214,23 @@ module trace_fifo
     end
 
   // The taken count survives a fast reset for the write side's flush and is cleared by the
-  // link alone, through a synchronizer of its own. Its next value depends on take and its own
-  // state only, so a take cut by the reset's assertion changes one bit, and the count reads
-  // either before or after it.
-  logic link_clear_n;
+  // link alone, through a synchronizer of its own. Its next value depends on take and on flops
+  // that the fast reset does not clear, so a take cut by the reset's assertion changes one bit
+  // of read_gray, and the count reads either before or after it. taken_count may be left
+  // wrong by that edge, which is harmless because no take follows before the link clears it.
+  logic     link_clear_n;
+  pointer_t taken_count;
 
   cell_reset_sync u_link_clear (.clk(fast_clk), .rst_n_in(link_request), .rst_n_out(link_clear_n));
 
   always_ff @(posedge fast_clk or negedge link_clear_n)
-    if (!link_clear_n)
-      read_gray <= '0;
-    else if (take)
-      read_gray <= binary_to_gray(gray_to_binary(read_gray) + 1'b1);
+    if (!link_clear_n) begin
+      taken_count <= '0;
+      read_gray   <= '0;
+    end else if (take) begin
+      taken_count <= taken_count + 1'b1;
+      read_gray   <= binary_to_gray(taken_count + 1'b1);
+    end
 
   always_ff @(posedge fast_clk)
     if (advance)

@@ -16,7 +16,8 @@ RTL = ["rtl/core/trace_fifo.sv", "rtl/core/trace_capture.sv"]
 # each mutant changes one line of a copy of the rtl, and the testbench must fail on it
 MUTANTS = {
     "latency_saturation": ("rtl/core/trace_capture.sv", "16'd127 ? 7'd127", "16'd127 ? 7'd126"),
-    "fifo_drop_uncounted": ("rtl/core/trace_capture.sv", "lost = 10'(taken && !fifo_ready)", "lost = 10'(0)"),
+    "fifo_drop_uncounted": ("rtl/core/trace_capture.sv", "assign refused = taken && !fifo_ready;",
+                            "assign refused = 1'b0;"),
     "fifo_one_short": ("rtl/core/trace_fifo.sv", "used != pointer_t'(TRACE_FIFO_DEPTH)",
                        "used != pointer_t'(TRACE_FIFO_DEPTH - 1)"),
     "missed_result_joined": ("rtl/core/trace_capture.sv", "end_joins[p] = end_new[p] && (same_cycle || !result_missed);",

@@ -59,3 +59,28 @@ utilization EBR                 11 of    208   5.3%
 fmax clk                                         73.05 MHz target    67.00 MHz PASS
 fmax fast_clk                                   166.31 MHz target   133.01 MHz PASS
 ```
+
+## After the fast reset and gate rules
+
+The unit was placed and routed again with the same command (build folder `build/tr`) on the RTL that counts every record cut from the record FIFO by a fast reset and every end record lost to the gated clock. Seeds 2 and 3 were placed from the same netlist with the same nextpnr command and `--seed`.
+
+The first attempt failed both clocks on seed 1, at 66.02 MHz core and 117.23 MHz fast. The fast path was the read side's taken count, which then stepped its Gray code through a Gray-to-binary chain and an adder (8 LUT levels and a carry chain). The core path ran from the FIFO's fill count through the refusal of a record into the drop count, because the refusal now entered a 10-bit sum of every drop source before the 33-bit adder. The taken count now keeps a binary copy beside the Gray code, cleared by the same link reset, and the refusal enters the drop count's adder last, after the sum of the registered drop sources.
+
+| Seed | clk (67 MHz) | fast_clk (133 MHz) |
+|---|---|---|
+| 1, first attempt | 66.02 MHz | 117.23 MHz |
+| 1 | 73.00 MHz | 164.50 MHz |
+| 2 | 77.02 MHz | 165.92 MHz |
+| 3 | 71.27 MHz | 162.47 MHz |
+
+    Info: Max frequency for clock 'fast_clk': 164.50 MHz (PASS at 133.01 MHz)
+    Info: Max frequency for clock      'clk': 73.00 MHz (PASS at 67.00 MHz)
+
+| Run | LUT4 placed | FF | LUT RAM (DPR16X4) | EBR |
+|---|---|---|---|---|
+| commit 85bbad2 | 4,690 | 1,527 | | 11 |
+| fast reset and gate rules | 4,970 | 1,512 | 320 | 11 |
+
+Synthesis gives 2,200 LUT4, 316 CCU2C, 320 TRELLIS_DPR16X4, 11 DP16KD and 1,512 flops. The mark of missed results takes a 64 x 1 LUT RAM per port (32 DPR16X4), and the resync registers it replaced are gone. The core limit is again the merge loop (13.70 ns, 9.70 ns of it routing), and the fast limit the record memory's unregistered output (6.08 ns).
+
+The worst path from `clk` to `fast_clk` is 2.19 ns, from the link request flop through an inverter to the reset of the taken count's own reset synchronizer, and from `fast_clk` to `clk` 1.13 ns, the Gray taken count into its synchronizer. Hold slack and the crossing check of the full design were not run for this change.
