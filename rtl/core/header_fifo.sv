@@ -28,10 +28,23 @@ module header_fifo
 );
 
   logic unit_clk;
+  logic unit_run;
+  logic unit_busy;
   window_read_t    [ENGINES-1:0] request;
   window_release_t [ENGINES-1:0] releasing;
 
-  cell_clock_gate u_gate (.clk(clk), .enable(gate_enable), .test_enable(1'b0), .gated_clk(unit_clk));
+  // unit clock
+  // the clock stops only once the unit bit is clear, every slot is free and no read is in flight,
+  // because a take, read or release that meets a stopped clock is lost or repeated. no slot is
+  // offered while the bit is clear, so no window opens. the run flop sits on the ungated clock and
+  // drives the gate directly, as the fpga gate pass requires
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      unit_run <= 1'b1;
+    else
+      unit_run <= gate_enable || unit_busy;
+
+  cell_clock_gate u_gate (.clk(clk), .enable(unit_run), .test_enable(1'b0), .gated_clk(unit_clk));
 
   for (genvar engine = 0; engine < ENGINES; engine++) begin : g_request
     assign request[engine]   = rd_request[engine];
@@ -125,6 +138,7 @@ module header_fifo
   logic           read_closed [PORTS];
   slot_t          head_slot   [PORTS];
   logic [5:0]     used        [PORTS];
+  logic [PORTS-1:0] port_busy;
 
   for (genvar port = 0; port < PORTS; port++) begin : g_port
     logic [3:0] release_hit;
@@ -137,7 +151,9 @@ module header_fifo
       .clk(unit_clk),
       .rst_n(rst_n),
       .core_cycle(core_cycle),
+      .unit_on(gate_enable),
       .slot_free(hf_slot_free[port]),
+      .busy(port_busy[port]),
       .write(hf_write[port]),
       .word(hf_word[port]),
       .close(hf_close[port]),
@@ -256,11 +272,26 @@ module header_fifo
 
   assign rsp_valid = held_valid;
 
+  // reads in flight and event outputs not yet back to zero
+  assign unit_busy = |port_busy || |grant_valid || |held_valid || ecc_fixed_event != '0 ||
+                     ecc_fatal_event != '0 || ecc_inject_done;
+
   for (genvar engine = 0; engine < ENGINES; engine++) begin : g_response
     assign rsp[engine] = answer[engine];
   end
 
 `ifndef SYNTHESIS
+  always @(posedge clk or negedge rst_n)
+    if (rst_n && !unit_run) begin
+      assert (hf_write == '0 && hf_close == '0) else $error("header_fifo: window write while the clock is stopped");
+      assert (ticket_take == '0) else $error("header_fifo: ticket taken while the clock is stopped");
+      assert (rd_valid == '0 && release_valid == '0)
+        else $error("header_fifo: read or release while the clock is stopped");
+      assert (ticket_valid == '0 && rsp_valid == '0 && !ecc_inject_done && ecc_fixed_event == '0 &&
+              ecc_fatal_event == '0)
+        else $error("header_fifo: clock stopped with an output still asserted");
+    end
+
   logic [READ_LATENCY-1:0][ENGINES-1:0] granted;
 
   always @(posedge unit_clk or negedge rst_n)

@@ -6,7 +6,9 @@ module hfifo_port
   input  logic           clk,
   input  logic           rst_n,
   input  cycle_t         core_cycle,
+  input  logic           unit_on,
   output logic           slot_free,
+  output logic           busy,
   input  logic           write,
   input  window_word_t   word,
   input  logic           close,
@@ -50,7 +52,10 @@ module hfifo_port
 
   assign open       = write && word.first;
   assign write_word = word.first ? 5'd0 : open_words[4:0];
-  assign slot_free  = used != 6'(WINDOW_SLOTS);
+  assign slot_free  = unit_on && used != 6'(WINDOW_SLOTS);
+
+  // a word written now must still find the clock running in the next cycle
+  assign busy = used != 6'd0 || write;
 
   // encode, the decoder half is left open
   /* verilator lint_off PINCONNECTEMPTY */
