@@ -108,6 +108,28 @@ module deep_dispatch
           else $error("deep_dispatch: no single oldest ticket");
       assert ((ticket_take & ~ticket_valid) == 8'd0) else $error("deep_dispatch: ticket taken while not valid");
     end
+
+  // every ticket is taken once, in ring order, and the header fifo takes the ticket that was started
+  slot_t          expected_slot [8];
+  window_ticket_t started;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      for (int i = 0; i < 8; i++)
+        expected_slot[i] <= '0;
+    else begin
+      for (int i = 0; i < 8; i++)
+        if (ticket_take[i]) begin
+          assert (ticket[i].slot == expected_slot[i])
+            else $error("deep_dispatch: port %0d took slot %0d, slot %0d expected", i, ticket[i].slot,
+                        expected_slot[i]);
+          assert (ticket[i] == started)
+            else $error("deep_dispatch: port %0d takes slot %0d sequence %0d, but slot %0d sequence %0d was started",
+                        i, ticket[i].slot, ticket[i].seq, started.slot, started.seq);
+          expected_slot[i] <= ticket[i].slot == slot_t'(WINDOW_SLOTS - 1) ? '0 : ticket[i].slot + 1'b1;
+        end
+      started <= start_ticket;
+    end
 `endif
 
 endmodule
