@@ -15,6 +15,7 @@ BENCHES = [
     ("statistics", ["python3", "tests/units/statistics/run.py", "--build", "build/units/statistics"]),
     ("trace_capture", ["python3", "tests/units/trace_capture/run.py", "--build", "build/units/trace_capture"]),
     ("sdram_ctrl", ["python3", "tests/units/sdram_ctrl/run.py", "--build", "build/units/sdram_ctrl"]),
+    ("header_fifo_gate", ["python3", "tests/units/header_fifo_gate/run.py", "--build", "build/units/header_fifo_gate"]),
     ("pin models", ["python3", "tests/models/run.py", "--build", "build/units/models"]),
 ]
 
