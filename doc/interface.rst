@@ -836,7 +836,7 @@ read-only registers are ignored with status ``BAD_ADDRESS``.
      - ``UNIT_ENABLE``
      - RW
      - 0x7FFF
-     - clock gate enables: bits 0 to 7 port units, 8 header FIFOs, 9 to 12 engines, 13 rejoin, 14 trace
+     - clock gate enables: bits 0 to 7 port units, 8 header FIFOs, 9 to 12 engines, 13 rejoin, 14 trace. A clear bit 8 holds ``hf_slot_free`` low on every port, and the header FIFO clock stops once no slot is in use and no read is in flight. An engine's clock stops once its bit is clear and the engine is idle.
    * - 0x0008
      - ``MAC_ADDRESS_HIGH``
      - RW
@@ -1174,6 +1174,9 @@ Where requests meet
    * - window ticket
      - two ports with the same ``open_cycle``
      - the lower port is dispatched first
+   * - header FIFO clock
+     - ``UNIT_ENABLE`` bit 8 cleared while a window is open, tickets wait, or takes, reads or releases are in flight
+     - no new window opens, everything in flight completes, and the clock stops when no slot is in use; no ticket is taken twice and no word or release is lost
    * - SDRAM bank
      - a trace write burst and a readback burst
      - the write burst goes first: a readback burst starts only while the controller holds no record and the record FIFO held none in the previous cycle
