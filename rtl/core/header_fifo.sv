@@ -27,22 +27,32 @@ module header_fifo
   output logic [2:0]       ecc_fatal_event
 );
 
-  logic unit_clk;
-  logic unit_run;
-  logic unit_busy;
+  logic             unit_clk;
+  logic             unit_on;
+  logic             unit_on_late;
+  logic             unit_run;
+  logic             unit_busy;
+  logic [PORTS-1:0] port_busy;
+  logic [PORTS-1:0] port_busy_late;
   window_read_t    [ENGINES-1:0] request;
   window_release_t [ENGINES-1:0] releasing;
 
   // unit clock
   // the clock stops only once the unit bit is clear, every slot is free and no read is in flight,
   // because a take, read or release that meets a stopped clock is lost or repeated. no slot is
-  // offered while the bit is clear, so no window opens. the run flop sits on the ungated clock and
-  // drives the gate directly, as the fpga gate pass requires
+  // offered while the bit is clear, so no window opens. the port busy flags arrive a cycle late,
+  // so the bit is held one cycle longer here to cover a window opened as the bit clears. the run
+  // flop sits on the ungated clock and drives the gate directly, as the fpga gate pass requires
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      unit_run <= 1'b1;
-    else
-      unit_run <= gate_enable || unit_busy;
+    if (!rst_n) begin
+      unit_on      <= 1'b1;
+      unit_on_late <= 1'b1;
+      unit_run     <= 1'b1;
+    end else begin
+      unit_on      <= gate_enable;
+      unit_on_late <= unit_on;
+      unit_run     <= unit_on || unit_on_late || unit_busy;
+    end
 
   cell_clock_gate u_gate (.clk(clk), .enable(unit_run), .test_enable(1'b0), .gated_clk(unit_clk));
 
@@ -138,10 +148,22 @@ module header_fifo
   logic           read_closed [PORTS];
   slot_t          head_slot   [PORTS];
   logic [5:0]     used        [PORTS];
-  logic [PORTS-1:0] port_busy;
 
   for (genvar port = 0; port < PORTS; port++) begin : g_port
     logic [3:0] release_hit;
+
+    // each port keeps its own copy of the unit bit, so the slot offer to the lane starts at a flop
+    // beside the port, and its busy flag is registered there for the run flop in the middle
+    (* keep *) logic port_on;
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        port_on              <= 1'b1;
+        port_busy_late[port] <= 1'b0;
+      end else begin
+        port_on              <= gate_enable;
+        port_busy_late[port] <= port_busy[port];
+      end
 
     always_comb
       for (int engine = 0; engine < ENGINES; engine++)
@@ -151,7 +173,7 @@ module header_fifo
       .clk(unit_clk),
       .rst_n(rst_n),
       .core_cycle(core_cycle),
-      .unit_on(gate_enable),
+      .unit_on(port_on),
       .slot_free(hf_slot_free[port]),
       .busy(port_busy[port]),
       .write(hf_write[port]),
@@ -273,7 +295,7 @@ module header_fifo
   assign rsp_valid = held_valid;
 
   // reads in flight and event outputs not yet back to zero
-  assign unit_busy = |port_busy || |grant_valid || |held_valid || ecc_fixed_event != '0 ||
+  assign unit_busy = |port_busy_late || |grant_valid || |held_valid || ecc_fixed_event != '0 ||
                      ecc_fatal_event != '0 || ecc_inject_done;
 
   for (genvar engine = 0; engine < ENGINES; engine++) begin : g_response
