@@ -110,23 +110,27 @@ module deep_dispatch
     end
 
   // every ticket is taken once, in ring order, and the header fifo takes the ticket that was started
-  slot_t          expected_slot [8];
-  window_ticket_t started;
+  window_ticket_t [7:0] presented;
+  slot_t          [7:0] expected_slot;
+  window_ticket_t       started;
+
+  for (genvar i = 0; i < 8; i++) begin : g_presented
+    assign presented[i] = ticket[i];
+  end
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n)
-      for (int i = 0; i < 8; i++)
-        expected_slot[i] <= '0;
+      expected_slot <= '0;
     else begin
       for (int i = 0; i < 8; i++)
         if (ticket_take[i]) begin
-          assert (ticket[i].slot == expected_slot[i])
-            else $error("deep_dispatch: port %0d took slot %0d, slot %0d expected", i, ticket[i].slot,
+          assert (presented[i].slot == expected_slot[i])
+            else $error("deep_dispatch: port %0d took slot %0d, slot %0d expected", i, presented[i].slot,
                         expected_slot[i]);
-          assert (ticket[i] == started)
+          assert (presented[i] == started)
             else $error("deep_dispatch: port %0d takes slot %0d sequence %0d, but slot %0d sequence %0d was started",
-                        i, ticket[i].slot, ticket[i].seq, started.slot, started.seq);
-          expected_slot[i] <= ticket[i].slot == slot_t'(WINDOW_SLOTS - 1) ? '0 : ticket[i].slot + 1'b1;
+                        i, presented[i].slot, presented[i].seq, started.slot, started.seq);
+          expected_slot[i] <= presented[i].slot == slot_t'(WINDOW_SLOTS - 1) ? '0 : presented[i].slot + 1'b1;
         end
       started <= start_ticket;
     end
