@@ -16,8 +16,10 @@ SOURCES = ["rtl/core/parser_pkg.sv", "rtl/cells/generic/cell_clock_gate.sv", "rt
 # broken copies of the unit that the bench must catch: file, text, replacement
 BROKEN = {
     "clock stops with tickets pending": ("rtl/core/header_fifo.sv", ".enable(unit_run)", ".enable(gate_enable)"),
-    "slot offered while the bit is clear": ("rtl/core/header_fifo.sv", ".unit_on(gate_enable)", ".unit_on(1'b1)"),
+    "slot offered while the bit is clear": ("rtl/core/header_fifo.sv", ".unit_on(port_on)", ".unit_on(1'b1)"),
     "window word not counted as busy": ("rtl/core/hfifo_port.sv", "used != 6'd0 || write", "used != 6'd0"),
+    "bit not held for the late busy flags": ("rtl/core/header_fifo.sv", "unit_on || unit_on_late || unit_busy",
+                                             "unit_on || unit_busy"),
 }
 
 # variant, seed, cycles

@@ -89,6 +89,8 @@ module tb_header_fifo_gate;
   int          open_per_mille;
   bit          gate_wanted;
   bit          drop_on_open;
+  bit          drop_early;
+  bit          force_open [8];
   bit          lane_open [8];
   int          lane_words [8];
   int          lane_sent [8];
@@ -164,6 +166,7 @@ module tb_header_fifo_gate;
         hf_write[port] <= 1'b0;
         hf_close[port] <= 1'b0;
         lane_open[port] = 1'b0;
+        force_open[port] = 1'b0;
       end
       for (int engine = 0; engine < 4; engine++) begin
         rd_valid[engine] <= 1'b0;
@@ -263,6 +266,17 @@ module tb_header_fifo_gate;
           end
       end
 
+      // the bit clears one cycle before a lane that saw a free slot opens its window
+      if (drop_on_open && drop_early && gate_enable && traffic)
+        for (int port = 0; port < 8; port++)
+          if (!lane_open[port] && hf_slot_free[port]) begin
+            force_open[port] = 1'b1;
+            gate_enable  <= 1'b0;
+            gate_wanted  = 1'b0;
+            drop_on_open = 1'b0;
+            break;
+          end
+
       // window writes of this cycle, then the lanes' next cycle
       for (int port = 0; port < 8; port++) begin
         if (hf_write[port] && hf_word[port].first) begin
@@ -306,9 +320,10 @@ module tb_header_fifo_gate;
             lane_open[port] = 1'b0;
           end
         end else if (traffic && hf_slot_free[port] && opened[port] < MAX_WINDOWS - 1 &&
-                     $urandom_range(999) < open_per_mille) begin
+                     (force_open[port] || $urandom_range(999) < open_per_mille)) begin
           // the slot was offered in this cycle, the window opens in the next, as the lane does it,
           // and the bit may clear in that same cycle
+          force_open[port] = 1'b0;
           if (drop_on_open) begin
             gate_enable  <= 1'b0;
             gate_wanted  = 1'b0;
@@ -344,6 +359,7 @@ module tb_header_fifo_gate;
       open_per_mille = chance(40) ? 3 : 80;
       if (chance(15)) begin
         gate_wanted = 1'b1;
+        drop_early = chance(50);
         drop_on_open = 1'b1;
         phase = 0;
         while (drop_on_open && phase < 2000 && phase < left) begin
