@@ -122,25 +122,27 @@ read states, grant priority and slot release are given in the Parser
 prototype interface (Window tickets, read port and release).
 
 The header FIFOs have one clock gate, controlled by ``UNIT_ENABLE`` bit 8,
-which reaches the unit through a flop one core cycle after the register
-changes. While the bit is clear, ``hf_slot_free`` is low on every port. No lane opens a
-window, and no lane accepts the first word of a new frame, because a lane
-starts a frame only while a slot is free. A window that is already open is
-written to its close. A Deep frame that was accepted before the bit cleared
-waits for its slot, and its lane stalls once its ring is full. The stall
-backs up into the frame buffers, with PAUSE frames and admission drops as
-for any other lane stall. Windows already in the header FIFOs go on as
-usual: their tickets are offered and taken, their words are read and their
-slots are released and freed.
+which reaches the ports through two flops, two core cycles after the
+register changes. While the bit is clear, ``hf_slot_free`` is low on every
+port. No lane opens a window, and no lane accepts the first word of a new
+frame, because a lane starts a frame only while a slot is free. A window
+that is already open is written to its close. A Deep frame that was
+accepted before the bit cleared waits for its slot, and its lane stalls once
+its ring is full. The stall backs up into the frame buffers, with PAUSE
+frames and admission drops as for any other lane stall. Windows already in
+the header FIFOs go on as usual: their tickets are offered and taken, their
+words are read and their slots are released and freed.
 
-The unit clock stops only when the bit is clear, no slot of any port is in
-use, no window word is written in that cycle, no read is in flight and the
-ECC event outputs are zero. A ticket, take, read or release therefore never
-meets a stopped clock, and gating the header FIFOs at any cycle never
-repeats, loses or changes a ticket, a window word or a result. With the
-engines gated as well, waiting tickets keep the header FIFO clock running
-until the engines take them. When the bit is set again, slots are offered
-from the next cycle and the clock runs before the first word arrives.
+The unit clock stops only when the bit is clear and the unit is idle, that
+is no slot of any port is in use, no window word is written, no read is in
+flight and the ECC event outputs are zero. The bit and the idle flags reach
+the gate through flops, so the clock stops a few cycles after both hold. A
+ticket, take, read or release therefore never meets a stopped clock, and
+gating the header FIFOs at any cycle never repeats, loses or changes a
+ticket, a window word or a result. With the engines gated as well, waiting
+tickets keep the header FIFO clock running until the engines take them.
+When the bit is set again, slots are offered as soon as it reaches the
+ports, and the clock already runs when the first word arrives.
 
 Deep parser engines
 ~~~~~~~~~~~~~~~~~~~
