@@ -78,3 +78,22 @@ Same commands as above (flow script, heap placer, seeds 1 to 3 side by side, 67 
 The limiting path on seed 2 now runs from the crossbar register through a decoder into the registered count of uncorrectable words, 12.46 ns with 9.71 ns of routing. The placed LUT4 count rose by about 1,300 because the status and ticket memories take 216 LUT RAM slices and their reads. Where the logic goes is in `runs/area_core_units.md`.
 
 The paths between the ports and the middle are registered at both ends now, but an out-of-context run does not time its inputs and outputs, and the full place and route of this RTL was not run here.
+
+## Unit clock held until the unit is idle
+
+Clearing `UNIT_ENABLE` bit 8 stopped the unit clock at once, so a take, a read, a release or a window word that met the stopped clock was lost, and the dispatcher took the same ticket again. The gate is now driven by a run flop on the ungated clock, set while the bit is set or the unit is busy (a slot in use, a window word written, a read in flight, an ECC event output not zero). No slot is offered to the lanes while the bit is clear. Each port registers its own copy of the bit and its busy flag, so the slot offer and the inputs of the run flop start at flops beside the ports. The behaviour is checked by the unit bench in `tests/units/header_fifo_gate`.
+
+Same commands as above, with the flow script and the heap placer on seeds 1 to 3 at 67 MHz. The run before is the RTL of commit ca037fd, synthesized and placed here, because the block RAM cell has changed since the last row above.
+
+| Run | Seed | Fmax, MHz | LUT4 placed | FF |
+|---|---|---|---|---|
+| before (commit ca037fd) | 1 / 2 / 3 | 79.99 / 84.15 / 84.03 | 12,540 | 2,716 |
+| unit clock held until idle (commit 42e84e8) | 1 / 2 / 3 | 81.88 / 81.23 / 82.21 | 12,550 | 2,736 |
+
+    Info: Max frequency for clock 'clk': 81.23 MHz (PASS at 67.00 MHz)
+    Info:      setup  0.00  12.31 Source ecc_fixed_event_TRELLIS_FF_Q_2.DI
+    u_gate: 681 loads, 2388 enable sinks, 9 enable copies
+
+The limiting path is the same in every run, from the crossbar register through a decoder into the registered ECC event count, 12.16 to 12.31 ns with about 9.5 ns of routing. The gate pass now finds a flop behind the gate and makes 9 copies of it, where the port enable of the earlier runs needed none.
+
+The paths from the unit bit in `parser_core` to the port copies and from `hf_slot_free` to the lanes are inputs and outputs of this run and are not timed. The full place and route was not run with this change.
