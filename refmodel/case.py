@@ -27,8 +27,11 @@ STALL_DRAIN_NS = 200_000
 BUFFER_BYTES = 8192
 ADMIT_BYTES = 2000
 
-# UNIT_ENABLE bits of the four deep engines
+# UNIT_ENABLE bits that a case may clear
+FIFO_BIT = 0x0100
 ENGINE_BITS = 0x1E00
+TRACE_BIT = 0x4000
+GATE_BITS = FIFO_BIT | ENGINE_BITS | TRACE_BIT
 UNIT_BITS = 0x7FFF
 LATENCY_LIMIT = 100
 
@@ -77,6 +80,7 @@ class Case:
     timeout_ns: int = 0
     traffic_timeout_ns: int = 0
     stalls: list = field(default_factory=list)
+    trace_gates: list = field(default_factory=list)
     host_events: list = field(default_factory=list)
     program: object = None
 
@@ -372,13 +376,17 @@ def _windows(case):
                 windows.append((list(range(PORTS)), early, end + RESET_RECOVERY_NS, "trace", None))
         elif event["kind"] == "unit_enable":
             value = event["value"]
-            if not 0 <= value <= UNIT_BITS or value | ENGINE_BITS != UNIT_BITS:
-                raise CaseError("%s: unit_enable 0x%x gates more than the deep engines" % (case.name, value))
+            if not 0 <= value <= UNIT_BITS or value | GATE_BITS != UNIT_BITS:
+                raise CaseError("%s: unit_enable 0x%x gates more than the header FIFOs, the deep engines and "
+                                "the trace" % (case.name, value))
             begin = _event_time(case, event)
             case.host_events.append((begin, "unit_enable", "%04x" % value, event["duration_ns"]))
-            if value & ENGINE_BITS != ENGINE_BITS:
-                # the write that opens the gates again takes effect up to HOST_CORE_NS late
-                case.stalls.append((begin, begin + event["duration_ns"] + host.HOST_CORE_NS))
+            # the write that opens the gates again takes effect up to HOST_CORE_NS late
+            end = begin + event["duration_ns"] + host.HOST_CORE_NS
+            if value & (ENGINE_BITS | FIFO_BIT) != ENGINE_BITS | FIFO_BIT:
+                case.stalls.append((begin, end))
+            if not value & TRACE_BIT:
+                case.trace_gates.append((begin, end))
         elif event["kind"] != "pause":
             raise CaseError("%s: unknown event kind %r" % (case.name, event["kind"]))
 

@@ -403,6 +403,10 @@ class Planner:
         configure(self.program, group, self.config, self.config.control())
         self.arms.append(Arm(time_ns, self.config.control()))
 
+    def gated(self, frame):
+        first, last = self.bounds[frame.id]
+        return any(first <= end and begin <= last for begin, end in self.case.trace_gates)
+
     def _armed_at(self, frame):
         return any(arm.time_ns + HOST_CORE_NS <= self.bounds[frame.id][0] for arm in self.arms)
 
@@ -670,7 +674,8 @@ class Planner:
             if last < capture.time_ns:
                 frame.trace_drop = max(frame.trace_drop, 1)
                 continue
-            if first >= capture.time_ns + HOST_CORE_NS and frame.trace_drop == 0 and frame.drop == 0:
+            if (first >= capture.time_ns + HOST_CORE_NS and frame.trace_drop == 0 and frame.drop == 0
+                    and not self.gated(frame)):
                 members.append(frame)
             else:
                 frame.trace_drop = max(frame.trace_drop, 1)
@@ -711,7 +716,12 @@ class Planner:
             for frame in optional:
                 program.expect.append(("O", frame.port, frame.id))
             count = min(ring, len(members) + len(optional))
-        read_exact(program, status_group, "TRACE_DROPS", 0)
+        # a record released while the trace clock is gated may be counted instead of stored
+        gated = sum(1 for frame in optional if self.gated(frame))
+        if gated:
+            read_range(program, status_group, "TRACE_DROPS", 0, gated)
+        else:
+            read_exact(program, status_group, "TRACE_DROPS", 0)
         read_exact(program, status_group, "ECC_FIXED_COUNT", self.ecc["single"])
         read_exact(program, status_group, "ECC_FATAL_COUNT", self.ecc["double"])
 
