@@ -4,7 +4,7 @@ import os
 import sys
 
 from .case import CaseError, generate, summary
-from .check import check
+from .check import check, lose_last_record
 
 
 def main(argv=None):
@@ -18,7 +18,15 @@ def main(argv=None):
     every.add_argument("folder")
     host = commands.add_parser("check-host", help="check a simulated case's host responses, counters and trace")
     host.add_argument("folder")
+    lose = commands.add_parser("lose-record", help="change a passing run's logs so that its last trace record "
+                                                   "is lost uncounted, and print the mismatch to expect")
+    lose.add_argument("folder")
     arguments = parser.parse_args(argv)
+
+    if arguments.command == "lose-record":
+        message = lose_last_record(arguments.folder)
+        print(message or "no record to lose")
+        return 0 if message else 1
 
     if arguments.command == "check-host":
         good, verdict = check(arguments.folder)

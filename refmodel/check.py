@@ -8,7 +8,7 @@ from .host import BYTES, CLASS_BASE, END_RECORDS, LATE, MAX_LATENCY, RESULTS, ST
 LATENCY_LIMIT = hp.LATENCY_LIMIT
 
 SHOWN = 20
-STATUS_NAMES = ("TRACE_STATUS", "TRACE_WRITE_INDEX", "TRACE_TRIGGER_INDEX")
+STATUS_NAMES = ("TRACE_STATUS", "TRACE_WRITE_INDEX", "TRACE_TRIGGER_INDEX", "TRACE_DROPS")
 
 
 class Unreadable(Exception):
@@ -450,6 +450,7 @@ class Checker:
         triggered = status.get("TRACE_STATUS", 0) & hp.STATUS_TRIGGERED
         trigger_index = status.get("TRACE_TRIGGER_INDEX", -1)
         found = set()
+        stored = set()
         last_order = {}
         for index in range(write_index):
             record = records.get(index)
@@ -466,6 +467,7 @@ class Checker:
             if key in found:
                 self.fail("%s holds port %d frame %d a second time" % (where, *key))
             found.add(key)
+            stored.add(id(result))
             if last_order.get(result.port, -1) >= result.order:
                 self.fail("%s: port %d frame %d is out of release order" % (where, *key))
             last_order[result.port] = result.order
@@ -475,6 +477,40 @@ class Checker:
             if missing:
                 self.fail("%d frames of the capture have no trace record, the first port %d frame %d"
                           % (len(missing), *missing[0]))
+        self._account(status, stored, set(must) | may)
+
+    def _account(self, status, stored, capture):
+        """Every record released while the capture is armed is stored or
+        counted in TRACE_DROPS. On each port the armed records are a suffix of
+        the port's releases since the last core reset, which begins at or before
+        the first record read back and not before the first frame that the
+        model puts in the capture."""
+        drops = status.get("TRACE_DROPS")
+        if drops is None:
+            self.fail("TRACE_DROPS was not read before the records, so the records cannot be accounted")
+            return
+        if status.get("TRACE_STATUS", 0) & hp.STATUS_WRAPPED:
+            self.fail("the capture wrapped, so the records cannot be accounted")
+            return
+        first = self.seen.resets[-1][1] if self.seen.resets else 0
+        surely = possibly = 0
+        for port in range(hp.PORTS):
+            lines = [result for result in self.seen.results[first:] if result.port == port]
+            earliest = next((number for number, result in enumerate(lines)
+                             if (result.port, result.frame) in capture), len(lines))
+            latest = next((number for number, result in enumerate(lines) if id(result) in stored), len(lines))
+            surely += len(lines) - latest
+            possibly += len(lines) - min(earliest, latest)
+        total = status["TRACE_WRITE_INDEX"] + drops
+        if total < surely:
+            self.fail("%d records were released while the trace was armed, %d stored and %d counted in "
+                      "TRACE_DROPS, so %d were lost uncounted" % (surely, total - drops, drops, surely - total))
+        elif total > possibly:
+            self.fail("%d records stored and %d counted in TRACE_DROPS, more than the %d released while the "
+                      "trace was armed" % (total - drops, drops, possibly))
+        self.notes["accounted"] = total
+        if drops:
+            self.notes["dropped"] = drops
 
     def _mid_read(self, index, same, final):
         response = self._response(index)
@@ -615,3 +651,49 @@ def check(folder):
     checker = Checker(folder)
     good = checker.run()
     return good, checker.verdict()
+
+
+def lose_last_record(folder):
+    """Changes the logs of a passing run as a device would leave them that
+    lost the last record of its capture without counting it: the write index
+    reads one lower and the drop count is unchanged. host.expect lets the
+    frame be absent, so only the record accounting can find the loss.
+    Returns the mismatch that the checker must print, or None."""
+    checker = Checker(folder)
+    if not checker.run():
+        return None
+    reads = [sent.index for sent in checker.sent if sent.phase == "E" and sent.command.opcode == hp.READ
+             and hp.name_of(sent.command.address) == "TRACE_WRITE_INDEX"]
+    if not reads or checker.responses[reads[0]].data == 0:
+        return None
+    index = reads[0]
+    value = checker.responses[index].data - 1
+    records = {}
+    for fields in checker.expect.get("R", []):
+        response = checker.responses[int(fields[0])]
+        if fields[1] == "end":
+            for offset, record in enumerate(response.records):
+                records[response.command.first + offset] = record
+    result = checker.by_key.get((records[value].port, records[value].stamp)) if value in records else None
+    if result is None:
+        return None
+
+    lines = open(os.path.join(folder, "host.log")).read().splitlines()
+    sent = [number for number, line in enumerate(lines) if line.startswith("D ")]
+    start = checker.offsets[index] + 2
+    for offset, byte in enumerate(value.to_bytes(4, "big")):
+        fields = lines[sent[start + offset]].split()
+        lines[sent[start + offset]] = "D %s %02x" % (fields[1], byte)
+    with open(os.path.join(folder, "host.log"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    lines = open(os.path.join(folder, "host.expect")).read().splitlines()
+    for number, line in enumerate(lines):
+        fields = line.split()
+        if fields[0] == "V" and int(fields[1]) == index:
+            lines[number] = "V %d %d %s" % (index, min(int(fields[2]), value), fields[3])
+        elif fields[0] == "K" and (int(fields[1]), int(fields[2])) == (result.port, result.frame):
+            lines[number] = "O %d %d" % (result.port, result.frame)
+    with open(os.path.join(folder, "host.expect"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return "so 1 were lost uncounted"

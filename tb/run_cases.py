@@ -168,6 +168,11 @@ HOST_BAD_INPUTS = [
     ("smoke", "host_bad_record", change_record_class),
 ]
 
+# copies whose logs the reference model changes: the last trace record lost, the drop count unchanged
+HOST_BAD_LOGS = [
+    ("smoke", "host_lost_record", "lose-record"),
+]
+
 
 def make_bad_input(source_name, target_name, change):
     source = os.path.join(CASES_OUT, source_name)
@@ -221,6 +226,20 @@ def run_host_bad_input(source, target, change):
         return False, f"FAIL {target}: no line of {source} to change"
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
+    good, _, text = check_host(target, folder)
+    caught = not good and message in text
+    return caught, f"{'PASS' if caught else 'FAIL'} {target}: host checker {'caught' if caught else 'missed'} '{message}'"
+
+
+def run_host_bad_log(source, target, change):
+    folder = os.path.join(CASES_OUT, target)
+    shutil.rmtree(folder, ignore_errors=True)
+    shutil.copytree(os.path.join(CASES_OUT, source), folder)
+    completed = subprocess.run([sys.executable, "-m", "refmodel", change, folder], stdout=subprocess.PIPE,
+                               stderr=subprocess.STDOUT, text=True, timeout=CHECK_LIMIT)
+    message = completed.stdout.strip()
+    if completed.returncode != 0 or not message:
+        return False, f"FAIL {target}: the logs of {source} could not be changed ({message or 'no output'})"
     good, _, text = check_host(target, folder)
     caught = not good and message in text
     return caught, f"{'PASS' if caught else 'FAIL'} {target}: host checker {'caught' if caught else 'missed'} '{message}'"
@@ -307,6 +326,12 @@ def main():
     for source, target, change in HOST_BAD_INPUTS:
         if source in names:
             good, line = run_host_bad_input(source, target, change)
+            print(line, flush=True)
+            passed += good
+            failed += not good
+    for source, target, change in HOST_BAD_LOGS:
+        if source in names:
+            good, line = run_host_bad_log(source, target, change)
             print(line, flush=True)
             passed += good
             failed += not good

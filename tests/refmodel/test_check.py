@@ -11,7 +11,7 @@ import fake_device
 from parser_host import protocol as hp
 
 from refmodel import case as cases
-from refmodel.check import Checker, check, read_expect
+from refmodel.check import Checker, check, lose_last_record, read_expect
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(handmade.__file__))))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -156,6 +156,67 @@ class BadLogs(unittest.TestCase):
         index = int(first_expect(folder, "V")[0])
         patch_response(folder, index, 5, lambda byte: byte - 1)
         self.assertCaught(folder, "have no trace record")
+
+    def widen_drops(self, folder, high):
+        # TRACE_DROPS in a range, as the model gives it where the trace clock is gated
+        index = self.status_read(folder, "TRACE_DROPS")
+        lines = [line for line in read_lines(folder, "host.expect") if not line.startswith("A %d " % index)]
+        write_lines(folder, "host.expect", lines + ["V %d 0 %d" % (index, high)])
+        return index
+
+    def status_read(self, folder, name):
+        checker = responses(folder)
+        return next(sent.index for sent in checker.sent if sent.phase == "E"
+                    and sent.command.opcode == hp.READ and hp.name_of(sent.command.address) == name)
+
+    def test_record_lost_uncounted(self):
+        folder = simulated("smoke")
+        message = lose_last_record(folder)
+        good, verdict = check(folder)
+        self.assertFalse(good)
+        self.assertIn("20 records were released while the trace was armed, 19 stored and 0 counted in "
+                      "TRACE_DROPS, " + message, verdict)
+        self.assertIn("1 mismatches", verdict)
+
+    def test_record_lost_and_counted(self):
+        folder = simulated("smoke")
+        lose_last_record(folder)
+        index = self.widen_drops(folder, 1)
+        patch_response(folder, index, 5, lambda byte: byte + 1)
+        good, verdict = check(folder)
+        self.assertTrue(good, verdict)
+        self.assertIn("accounted 20, dropped 1", verdict)
+
+    def test_drops_counted_twice(self):
+        folder = simulated("smoke")
+        index = self.widen_drops(folder, 1)
+        patch_response(folder, index, 5, lambda byte: byte + 1)
+        self.assertCaught(folder, "20 records stored and 1 counted in TRACE_DROPS, more than the 20 released")
+
+    def test_record_lost_between_optional_frames(self):
+        # the model cannot tell which records a gated trace clock loses, so only the sum finds this one
+        folder = simulated("trace_gate_records")
+        message = lose_last_record(folder)
+        self.assertCaught(folder, message)
+
+    def test_accounting_without_drop_count(self):
+        checker = Checker(simulated("smoke"))
+        checker.run()
+        checker._account({"TRACE_WRITE_INDEX": 20, "TRACE_STATUS": hp.STATUS_ARMED}, set(), set())
+        self.assertIn("TRACE_DROPS was not read before the records, so the records cannot be accounted",
+                      checker.errors)
+
+    def test_accounting_of_a_wrapped_capture(self):
+        checker = Checker(simulated("smoke"))
+        checker.run()
+        status = {"TRACE_WRITE_INDEX": 4, "TRACE_DROPS": 0, "TRACE_STATUS": hp.STATUS_ARMED | hp.STATUS_WRAPPED}
+        checker._account(status, set(), set())
+        self.assertIn("the capture wrapped, so the records cannot be accounted", checker.errors)
+
+    def test_records_before_the_arming_not_counted(self):
+        # after a core reset the trace is armed again in traffic, so the first records of each port fall before it
+        good, verdict = check(simulated("reset_core"))
+        self.assertTrue(good, verdict)
 
     def test_exact_ring(self):
         folder = simulated("trace_wrap")

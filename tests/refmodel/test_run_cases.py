@@ -85,6 +85,10 @@ class Runner(unittest.TestCase):
             good, line = self.runner.run_host_bad_input(source, target, change)
             self.assertTrue(good, line)
             self.assertIn("caught", line)
+        for source, target, change in self.runner.HOST_BAD_LOGS:
+            good, line = self.runner.run_host_bad_log(source, target, change)
+            self.assertTrue(good, line)
+            self.assertIn("caught", line)
 
 
 if __name__ == "__main__":
