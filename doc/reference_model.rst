@@ -280,7 +280,7 @@ byte time of 8 ns / (1 + ppm / 10^6), and a preamble and SFD of 8 bytes.
    * - receive clock more than 500 ppm off
      - that port
      - up to Tdown ``drop`` 1, after Tdown ``drop`` 2
-   * - ``unit_enable`` with an engine bit clear, from Toff to Ton
+   * - ``unit_enable`` with an engine bit or bit 8 clear, from Toff to Ton
      - ports whose partner ignores PAUSE
      - Toff + Tfill to Ton + Tcore + Tstall
 
@@ -347,9 +347,10 @@ with a ``unit_enable`` event that clears bits 9 to 12 (``value`` 0x61FF), as
 the host would through ``UNIT_ENABLE``. The dispatcher then gives no window
 to an engine, each port's 48 header FIFO slots fill, the lane stalls on the
 next Deep frame, and the frame buffer fills from the wire until it passes
-``PAUSE_HIGH`` (3,072 bytes). The model accepts only values that clear
-engine bits, since the other gates stop units whose outcome it does not
-predict.
+``PAUSE_HIGH`` (3,072 bytes). Clearing bit 8 stalls the lanes in the same
+way, because no window can open while the header FIFOs are gated. The model
+accepts only values that clear engine bits, bit 8 or bit 14, since the other
+gates stop units whose outcome it does not predict.
 
 The stall must last until port 0 has sent a PAUSE frame. With the Deep
 frames of ``r2_giant_stalled`` and ``r14_pause_headroom`` at their tight
@@ -465,7 +466,11 @@ taken effect (Tcore after its line) and that may not be dropped must be in
 it, a frame released before the arming never is, and any other frame may be.
 A frame's record leaves between its end and its end plus Tdrain, or, when a
 Deep frame ahead of it on its port waits for gated engines, between Ton and
-Ton + Tcore + Tstall.
+Ton + Tcore + Tstall. A record that can leave while ``UNIT_ENABLE`` bit 14
+is clear, from the gating write to Tcore after the write that sets it again,
+may be stored or counted in ``TRACE_DROPS``, so its frame is one that may be
+in the capture, and the end phase reads ``TRACE_DROPS`` in the range 0 to the
+number of such frames.
 
 When the capture can neither fire the trigger nor fill the ring, the records
 form a set. Every record read back must then be a frame of the capture with
@@ -474,6 +479,20 @@ its port, and when every index below ``TRACE_WRITE_INDEX`` was read, every
 frame that must be in the capture must be found. The write index must lie
 between the number of frames that must be in the capture and the number that
 may be.
+
+Every record released while the capture is armed must be stored or counted,
+and the checker counts them from the ``Q`` lines since the last core reset.
+On each port the armed records are the port's releases from some point on,
+at or before the first record read back and not before the port's first
+frame that may be in the capture. ``TRACE_WRITE_INDEX`` plus ``TRACE_DROPS``
+must therefore lie between the releases from the first record read back on
+and the releases from the first frame of the capture on, summed over the
+ports. Both bounds are the same when the capture is armed before the traffic,
+so the sum is then checked exactly, and the records that were read back are
+each matched as above. The last capture never spans a fast reset, so none of
+its records keeps an index after being cut from the record FIFO. A wrapped capture or a missing ``TRACE_DROPS`` read
+fails, because its records cannot be counted. Exact captures need no count,
+since every index names its frame and ``TRACE_DROPS`` must read 0.
 
 When the capture can fire the trigger, wrap or stop, the model applies the
 capture rules of the Interface manual to the records in release order and
@@ -587,6 +606,8 @@ cut are failures. It checks, in order:
   ``Q`` line (class, length, latency up to 127, the six flags, and the
   trigger bit only at ``TRACE_TRIGGER_INDEX``) and against the model's class,
   length range and flags;
+* the count of records released while the capture was armed against the
+  records stored and ``TRACE_DROPS``, as under Trace capture;
 * records read during the capture against their ``Q`` lines, and against
   the same indices read at the end when no arming came between;
 * one ``U``, ``F`` or ``S`` line for every ``F`` line of ``host.expect``, as

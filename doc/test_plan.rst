@@ -46,7 +46,9 @@ Checks on every case
    * - trace records
      - every record read back belongs to a frame of the capture, at most once, in release order on its port, with the class, length, latency, flags and trigger bit of its released result, and every frame that must be in the capture is found
    * - trace registers
-     - ``TRACE_STATUS``, ``TRACE_TRIGGER_INDEX`` and ``TRACE_DROPS`` exact, ``TRACE_WRITE_INDEX`` in its range, no ECC count without an injection
+     - ``TRACE_STATUS``, ``TRACE_TRIGGER_INDEX`` and ``TRACE_DROPS`` exact (``TRACE_DROPS`` in a range where the trace clock is gated), ``TRACE_WRITE_INDEX`` in its range, no ECC count without an injection
+   * - record accounting
+     - every record released while the last capture is armed is stored or counted in ``TRACE_DROPS`` (see Record accounting)
    * - models
      - no SDRAM, USB FIFO or MDIO model error, and at least one SDRAM timing check
    * - first access
@@ -57,7 +59,7 @@ record per sequenced frame, per-port order, end record after result,
 consecutive sequence and frame numbers, stamp within -4 to +6 ticks, whole
 drops only where allowed, nothing for ``drop`` 2, ``header_cycle`` at the lane
 input, latency limit, counter ranges, PAUSE frame format and count, timeout.
-The last six rows are the host checker's (``python3 -m refmodel
+The last seven rows are the host checker's (``python3 -m refmodel
 check-host``), which ``tb/run_cases.py`` runs after every simulation. A case
 passes only when the simulator and the checker both pass.
 
@@ -174,6 +176,9 @@ Cases with ``ci = false`` run only with ``--all``. All the others run in CI.
    * - ``engine_gate_busy``
      - the engines gated off for 20 us and on again while they read deep windows, four ports at line rate
      - no frame lost or changed by a gate change in mid-read
+   * - ``fifo_gate_tickets``
+     - the header FIFOs gated off six times for 1.5 to 6 us in deep traffic on six ports at line rate, three of them 1.5 to 2.7 us after an engine stall of 12 to 15 us ends, so that window tickets wait
+     - no ticket taken twice and no window word lost, every result, order and counter unchanged
    * - ``registers``
      - every register read at reset before traffic, and in the end phase patterns in every writable register, ``TRACE_DEPTH`` out of range, receive and transmit domains held, undefined addresses, writes to read-only registers, a counter cleared, bad trace read counts, echoes and bad opcodes
      - reset values, read-back of the implemented bits, clamped depth, ``PORT_STATUS`` of held ports, ``BAD_ADDRESS`` with the value kept, ``BAD_OPCODE`` and the bytes behind it discarded
@@ -195,6 +200,12 @@ Cases with ``ci = false`` run only with ``--all``. All the others run in CI.
    * - ``trace_fast_drops``
      - the fast domain held for 20 us under minimum frames on four ports, a trace read inside the reset
      - ``TRACE_DROPS`` in its range with at least 56, BUSY to the trace read, a clean capture after re-arming
+   * - ``trace_fast_edge``
+     - two 15 us fast domain resets while minimum frames on all eight ports release a record every 84 ns
+     - ``TRACE_DROPS`` in its range after each reset, every record of the last capture stored or counted
+   * - ``trace_gate_records``
+     - the trace clock gated off four times for 1.5 to 6 us while mixed frames on all eight ports release records
+     - every record stored or counted in ``TRACE_DROPS``, the sum exact, the stored ones matched
    * - ``ecc_inject``
      - ``ECC_INJECT`` armed on idle ports before a Deep frame: single-bit on ports 0 and 2, double-bit on port 1
      - single: ``FLAG_ECC_FIXED``, every other field unchanged; double: class Error with ``FLAG_ECC_FATAL``; trace flag 6, both counters, order and latency kept
@@ -214,12 +225,16 @@ copy of ``smoke`` with the class of one frame changed, and by
 length range is raised by 4 bytes. Each runs with its source case and passes
 only when the mismatch is reported and the simulator exits with a failure.
 
-The host checker is shown to fail by two copies of ``smoke`` made after its
-run, without a new simulation. ``host_bad_counter`` raises the first exact
-counter range by one, and ``host_bad_record`` changes the class of the first
-frame that must be in the trace. Each passes only when the checker fails and
-names the changed counter or frame. The unit tests break the logs in 27 more
-ways (see the Reference model manual).
+The host checker is shown to fail by three copies of ``smoke`` made after
+its run, without a new simulation. ``host_bad_counter`` raises the first
+exact counter range by one, and ``host_bad_record`` changes the class of the
+first frame that must be in the trace. ``host_lost_record`` lowers the
+``TRACE_WRITE_INDEX`` read back by one and leaves ``TRACE_DROPS`` at 0, as a
+device would that lost the last record uncounted, and lets that frame be
+absent from the capture, so that only the record accounting can find the
+loss (``python3 -m refmodel lose-record``). Each passes only when the
+checker fails and names the changed counter, frame or lost record. The unit
+tests break the logs in 30 more ways (see the Reference model manual).
 
 ``r2_giant_stalled`` and ``r14_pause_headroom`` gate the engines off before
 traffic starts, while they are idle. ``engine_gate_busy`` gates them off in
@@ -229,6 +244,29 @@ window with a wrong word (port 0 frame 48 ended at ``header_last`` 41
 instead of 111 with no tunnel). Each engine's clock now stays on until the
 engine is idle, and the case passes. Its latency is not checked, because the
 engines are off for 20 us.
+
+``fifo_gate_tickets`` gates the header FIFOs with ``UNIT_ENABLE`` 0x7EFF,
+which the host may write at any time, and a write from the host must never
+corrupt the parse. A ticket waits only for a few cycles in free traffic, so
+the first two gates and the last fall at arbitrary phases, and the other
+three follow an engine stall (0x61FF for 12 to 15 us) by 1.5 to 2.7 us,
+while the backlog of windows is still being dispatched. Every partner
+honours PAUSE after 1,024 ns, so no frame may be lost. A monitor bound to
+the header FIFOs in a separate build, which is not part of the testbench,
+printed the offered tickets in the cycle in which each gate reached the
+unit. Tickets waited on all six ports at the third and fifth gates (59.37
+and 111.87 us), on ports 1, 3, 4 and 5 at the fourth (84.07 us), and on none
+at the other three.
+
+On the RTL of commit ``ca037fd`` the case stopped at 32.39 us, 2 us into the
+first gate, when no ticket waited, on the assertion "header_fifo port 3:
+word outside an open window", because a window word written while the FIFO
+clock was stopped was lost. A copy with only the gates that follow a stall
+stopped at 59.41 us on "deep_engine: response without a granted request",
+after the dispatcher had taken tickets of ports 1 to 3 while the FIFO was
+gated. With the header FIFO clock kept on until no slot is in use and no
+slot offered while bit 8 is clear (merged from commit ``56e4955``), the case
+passes with every one of its 900 frames, counters and records.
 
 Trace and host cases
 --------------------
@@ -248,6 +286,54 @@ that fires is known.
 in reset. After the reset the traffic stops for 30 us and the trace is armed
 again, so the records lost in the record FIFO and the SDRAM are not read
 back.
+
+``trace_fast_edge`` resets the fast domain twice, for 15 us each, while
+eight ports of minimum frames release a record every 84 ns, so records reach
+the trace unit in the cycles in which the reset is asserted but not yet seen
+by the core side. Each reset comes more than Tstore + Tbacklog (100 us)
+after the SDRAM is ready, so the drop count has an upper bound below every
+record since the arming. Traffic pauses for 180 us after the first reset and
+ends 20 us after the second re-arming, so that no more than 448 records of a
+capture wait for the SDRAM to initialize. An earlier version of the case,
+with its resets at 140 and 330 us, passed on the RTL of commit ``ca037fd``
+as well. There, the records that reached the trace unit in the two or three
+cycles before the core side saw the reset took an index and were lost
+uncounted, but that changes only how the records of the interrupted capture
+divide between ``TRACE_WRITE_INDEX`` and ``TRACE_DROPS``, and its stored
+records are lost with the SDRAM contents, so the pins cannot show the loss.
+The trace unit bench checks it cycle by cycle. With the trace fix (merged
+from commit ``049cabd``) ``TRACE_DROPS`` read 179 and 176 after the two
+resets, against ranges of 46 to 641 and 47 to 551, and the last capture
+stored 224 records with none dropped.
+
+``trace_gate_records`` clears ``UNIT_ENABLE`` bit 14 four times, for 1.5 to
+6 us, while mixed frames on all eight ports release records. A record
+released while the trace clock is stopped may be stored or counted, so its
+frame may be in the capture and ``TRACE_DROPS`` may count it, and the record
+accounting checks that the stored and the counted records add up to every
+release since the arming at 2.5 us, before the traffic. On the RTL of commit
+``ca037fd`` the check found 800 records released while the trace was armed,
+729 stored and none counted, so 71 were lost uncounted. With the trace fix,
+732 were stored and 68 counted, 800 in all.
+
+Record accounting
+~~~~~~~~~~~~~~~~~
+
+Every record released while the last capture is armed must be read back or
+counted in ``TRACE_DROPS``. The host checker takes the releases from the
+``Q`` lines since the last core reset, which the scoreboard writes in
+release order. On each port the armed releases run from some point to the
+end, which lies at or before the first record read back and not before the
+port's first frame that the model places in the capture.
+``TRACE_WRITE_INDEX`` plus ``TRACE_DROPS`` must lie between the two sums
+over the ports. When the capture is armed before the traffic, as in most
+cases, both sums are every release and the count is exact, while the stored
+records are matched one by one as before. The model arms the trace again
+after every fast reset, so no record of the last capture is cut from the
+record FIFO, and ``TRACE_WRITE_INDEX`` counts exactly the records stored.
+After a re-arming in traffic, a port whose first armed record is lost
+uncounted is not found. Exact captures are not counted, because each index
+names its frame and ``TRACE_DROPS`` must read 0.
 
 ``trace_line_rate`` simulates 10 ms and takes about 310 s at 32 us/s, more
 than the default wall-clock limit of ``tb/run_cases.py``, so it is run with
