@@ -476,9 +476,10 @@ def checks_for(path, scope):
     if scope == "constraints":
         return ["tb smoke,short_mix"]
     unit = os.path.splitext(os.path.basename(path))[0]
+    bench = [f"unit {UNIT_BENCHES[unit]}"] if unit in UNIT_BENCHES else []
     if unit in UNIT_CASES:
-        return ["lint", "tb " + UNIT_CASES[unit]]
-    return ["lint", "tb smoke,short_mix"]
+        return ["lint", "tb " + UNIT_CASES[unit]] + bench
+    return ["lint", "tb smoke,short_mix"] + bench
 
 
 # the host-side units are reached mainly through the register and trace cases
@@ -489,9 +490,17 @@ UNIT_CASES = {
     "register_block": "registers,mdio",
     "mdio_master": "mdio",
     "statistics": "smoke,short_mix",
-    "trace_capture": "smoke,trace_trigger_match,trace_wrap",
-    "trace_fifo": "smoke,trace_fast_drops",
+    "trace_capture": "smoke,trace_trigger_match,trace_wrap,trace_gate_records",
+    "trace_fifo": "smoke,trace_fast_drops,trace_fast_edge",
     "sdram_ctrl": "smoke,trace_readback_live",
+}
+
+# units whose own bench reaches cycles that the pins cannot, such as the edges of a fast reset
+UNIT_BENCHES = {
+    "trace_capture": "trace_capture",
+    "trace_fifo": "trace_capture",
+    "header_fifo": "header_fifo_gate",
+    "hfifo_port": "header_fifo_gate",
 }
 
 
@@ -857,6 +866,11 @@ def check_command(check):
         if not cases:
             raise MutantError("check tb names no case")
         return [sys.executable, "tb/run_cases.py", "-j", "3", "--timeout", "600"] + cases, 2400
+    if name == "unit":
+        if not os.path.isfile(os.path.join("tests", "units", argument, "run.py")):
+            raise MutantError(f"check unit names no bench: {argument}")
+        return [sys.executable, os.path.join("tests", "units", argument, "run.py"),
+                "--build", os.path.join("build", "units", argument)], 900
     if name == "pin_plan":
         return [sys.executable, "scripts/pin_plan.py", "--check"], 300
     if name == "pack":
