@@ -247,38 +247,137 @@ Because no figure comes from the routed design, the margins are the same on
 every seed. Read data of a READ launched on ``fast_clk`` edge ``n`` must be
 captured on edge ``n + CL + 1``.
 
-RGMII receive delay
--------------------
+RGMII receive budget
+--------------------
 
-The PHYs run in RGMII-ID mode, so the receive clock edge sits near the middle
-of each data bit at the FPGA pins (RGMII receiver setup and hold of 1.0 ns
-each, assumed). Inside the FPGA the clock reaches the IDDRX1F cells later than
-the data, through the PCLK pin, its DCC and a global network. The data pins
-therefore pass through DELAYG cells that add the difference.
+The PHYs run in RGMII-ID mode, so each PHY delays its own RXC and the clock
+edge sits near the middle of each data bit at the FPGA pins. Inside the FPGA
+the clock reaches the IDDRX1F cells later than the data, through the PCLK
+input, its DCC and a global network. The data pins therefore pass through
+DELAYG cells in the I/O logic, set to a fixed tap count (``RX_DELAY_TAPS`` in
+``fpga_top``, ``DEL_MODE`` ``USER_DEFINED``), because the open flow encodes
+no calibrated delay mode. Both edges are captured, and the window below
+applies to each edge. Times are in ns from an RXC edge at the FPGA pin.
 
-.. list-table:: Figures, all assumed
+``flow/budgets.py`` reads both paths from the routed design as sums of the
+database's pip delays. The clock path is the route from the ``rgmii_rxc_p``
+pad to its DCC (``t_pclk``) and the global network from the DCC to each
+IDDRX1F clock pin. The database has no pip at three joints of a global network
+(a quadrant clock to its row wire, a spine tap between rows, a branch driver
+to the branch wire in each tile), so the script steps across those joints to
+the nearest driver of the same network with no delay. The data path is the pad
+to the I/O logic (one pip) and the delay cell's output back to the IDDRX1F
+input (two pips). nextpnr reports that second route with its fixed 0.5 ns
+I/O logic clock-to-output added, and the script fails unless the report less
+0.5 ns equals the pip sum. The report gives nothing for the pad-to-DCC route,
+and it times every global network at 0 ns.
+
+Every pip on both paths is a database default of 0.05 ns, not a measured
+figure. The routed sums are the same on all eight ports and all four seeds of
+run B: ``t_pclk`` 0.25 ns (5 pips), DCC to IDDRX1F 0.30 ns (6 pips and 3
+bridged joints), data route 0.15 ns (3 pips). The DCC and the global network
+are therefore taken as ``t_tree``, the assumed figure of the other budgets,
+and the routed 0.30 ns is not added to it.
+
+.. list-table:: Figures
    :header-rows: 1
 
    * - Symbol
-     - Value
+     - Value, ns
+     - Source
      - Meaning
-   * - ``t_ins``
-     - 2.5
-     - PCLK pin to the IDDRX1F clock input
-   * - ``t_pad``
-     - 0.5
-     - data pin to the delay cell input
+   * - ``t_phy``
+     - 1.2 before, 1.2 after
+     - assumed, RGMII 2.0 figures for a source with internal delay
+     - RXD and RX_CTL valid around each RXC edge at the PHY pins
+   * - ``t_skew``
+     - 0.2
+     - assumed
+     - board skew between RXC and a data line
+   * - ``t_pclk``
+     - 0.25
+     - routed, database default pips
+     - ``rgmii_rxc_p`` pad to the CLKI pin of its DCC
+   * - ``t_tree``
+     - 1.2 to 2.0
+     - assumed
+     - DCC input to the IDDRX1F clock pin through a global network
+   * - ``t_data``
+     - 0.15
+     - routed, database default pips
+     - data pad to the IDDRX1F input, delay cell excluded
    * - tap
-     - 0.025
-     - DELAYG step
+     - 0.020 to 0.030
+     - assumed
+     - DELAYG step, 25 ps with 20% either way, uncalibrated
+   * - ``t_su(IOL)``, ``t_h(IOL)``
+     - 0.2, 0.0
+     - assumed
+     - IDDRX1F setup and hold
+   * - ``t_ibuf``
+     - equal on every pin
+     - assumed
+     - LVCMOS25 input buffer, cancels between clock and data
 
-The data delay is ``2.5 - 0.5 = 2.0`` ns, which is 80 taps
-(``RX_DELAY_TAPS`` in ``fpga_top``). The open flow encodes only the tap count
-of DELAYG (``DEL_MODE`` ``USER_DEFINED``), not the calibrated modes, and the
-timing database has no figures for DELAYG or for the PCLK path into the I/O
-logic, so nextpnr cannot check this capture. The 80 taps are an assumed value
-that must be confirmed against the device's data sheet figures before the
-design is used with PHYs.
+With ``n`` taps the clock reaches the IDDRX1F from 1.45 to 2.25 ns and the
+data is delayed by ``0.15 + 0.020n`` to ``0.15 + 0.030n``. Data is valid at
+the FPGA pin from 1.0 ns before the edge to 1.0 ns after it.
+
+- Setup: ``1.0 + 1.45 - (0.15 + 0.030n) - 0.2 >= 0``, so the margin is
+  ``2.10 - 0.030n`` and ``n <= 70``.
+- Hold: ``1.0 + 0.15 + 0.020n - 2.25 - 0.0 >= 0``, so the margin is
+  ``0.020n - 1.10`` and ``n >= 55``.
+
+Counts from 55 to 70 meet both. The margins are equal at ``n = 64``, which is
+the setting of every port, with 0.18 ns of setup and hold margin. Because the
+routed figures are the same on every port, no port needs its own count. The
+earlier setting of 80 taps, derived from an assumed 2.5 ns clock insertion
+and 0.5 ns data route, fails setup by 0.30 ns in this budget.
+
+.. list-table:: RGMII receive margins, every port of every seed of run B
+   :header-rows: 1
+
+   * - Taps
+     - Setup, ns
+     - Hold, ns
+     - Met
+   * - 80
+     - -0.30
+     - 0.50
+     - no
+   * - 64
+     - 0.18
+     - 0.18
+     - yes
+
+The budget rests on ``t_tree`` and the tap step. An uncertainty of 0.8 ns in
+``t_tree`` takes 0.8 ns of the 2.0 ns window, and a tap step outside 20 to
+30 ps moves the 64-tap sampling point by 0.32 ns per 5 ps. The delay cell's own
+delay at zero taps is taken as zero; a real value ``d0`` moves the best count
+down by ``d0`` over 25 ps. Duty-cycle distortion of RXC in the PHY and the
+global network is not covered. These figures must be confirmed against the
+device and PHY data sheets, or the count tuned on the board, before the design
+carries traffic.
+
+RGMII transmit budget
+---------------------
+
+TXC leaves the FPGA through an ODDRX1F on ``tx_clk`` with ``D0`` high and
+``D1`` low, and TXD and TX_CTL through ODDRX1F cells on the same edges, so
+TXC rises and falls with each data change at the pins. In RGMII-ID mode the
+PHY delays TXC internally, so the FPGA must hold TXC and the data edge-aligned.
+The skew between TXC and any data pin of the port must stay within 0.5 ns
+(assumed, the RGMII 2.0 transmitter skew limit). ``flow/budgets.py`` checks
+that TXC is launched high on the rising edge and that every transmit pin is
+driven by an ODDRX1F on ``tx_clk``, and adds the pip delays from the
+``tx_clk`` buffer to each ODDRX1F clock pin and from the ODDRX1F to its pad.
+
+On every port and seed of run B both sums are the same for TXC and for the
+data pins (0.30 ns to the clock pin through 6 default pips, 0.10 ns to the
+pad through 2), so the routed skew is 0.00 ns. An assumed mismatch of 0.1 ns
+between two ODDRX1F cells and their output buffers leaves 0.40 ns of margin.
+As on the receive side, the database describes these paths with default pips
+only, so the check finds a misplaced or misclocked cell but no real skew.
 
 USB FIFO budget
 ---------------
@@ -301,10 +400,11 @@ pip delays and fails unless its sum equals the report's delay on every
 the PLL and in the global networks a default of 0.05 ns per pip, which is not
 a measured figure. Eight of the 11 pips of ``t_ref`` are of that kind.
 
-Global networks are described only from the PLL to the global buffer
-(0.15 ns, all default pips) and from a branch to the register clock pins
-(0.10 to 0.14 ns), not through the spines, and nextpnr times a global net at
-0 ns. ``t_tree`` therefore stays assumed, and so do the buffers and the I/O
+The script walks each global network from the PLL to its buffer (0.15 ns)
+and on to every register clock pin (0.30 to 0.34 ns), across the joints that
+the database leaves without a pip (see the RGMII receive budget), and nextpnr
+times a global net at 0 ns. Every one of these pips is a database default
+but eight on ``usb_clk``, so ``t_tree`` stays assumed, and so do the buffers and the I/O
 logic registers, for the reasons given in the SDRAM budget. PLL C's own offset
 between CLKI and its outputs is not in the database either and is taken as
 zero.
@@ -426,6 +526,56 @@ the capture-to-launch paths inside the FPGA need up to 4.57 ns of the 5.0 ns
 between the two edges on the worst seed (see Crossings). ``usb_clk`` sits near
 the middle of its window. What ``usb_clk_launch`` launches is sampled by the
 chip on the second edge after the one that the phase counts from.
+
+MDIO budget
+-----------
+
+Each MDIO master divides ``core_clk`` by 24 (``HALF_PERIOD`` 12 in
+``mdio_master``), changes MDC and MDIO on the same ``core_clk`` edge at the
+falling edge of MDC, and samples MDIO through a two-flop ``cell_sync`` whose
+first flop takes the pad two ``core_clk`` cycles before the edge that raises
+MDC. The core clock is taken 100 ppm fast. The clause 22 limits are an MDC
+period of at least 400 ns, high and low times of at least 160 ns, MDIO setup
+and hold of 10 ns at the PHY, and a PHY output delay of 0 to 300 ns after the
+rising MDC edge. ``flow/budgets.py`` reads the divider and the synchronizer
+depth from the RTL and the arrivals at the ``mdc``, ``mdio`` data and
+``mdio`` enable pads and from the ``mdio`` pad to the synchronizer from the
+nextpnr report. The output buffer (``t_out``, 2.0 to 5.0 ns), input buffer
+(0.5 to 1.0 ns) and board trace (0.2 ns) are the assumed figures of the other
+budgets, and a difference of 3.0 ns between the rise and fall of the output
+buffer is taken off the high and low times.
+
+.. list-table:: MDIO margins, smallest over both masters and the four seeds of run B
+   :header-rows: 1
+
+   * - Check
+     - Figure, ns
+     - Limit, ns
+     - Margin, ns
+   * - MDC period
+     - 479.95
+     - 400
+     - 79.95
+   * - MDC high and low
+     - 239.98 less 3.0
+     - 160
+     - 76.98
+   * - MDIO setup to the PHY (write)
+     - 240 less the pad skew
+     - 10
+     - 225.71
+   * - MDIO hold at the PHY (write)
+     - 240 less the pad skew
+     - 10
+     - 226.60
+   * - read setup, PHY output by 300 ns
+     - 440 less the pad and route delays
+     - 300
+     - 128.97
+   * - read hold, PHY output after 0 ns
+     - 40 and the pad and route delays
+     - 0
+     - 45.56
 
 Global networks
 ---------------

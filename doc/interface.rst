@@ -71,6 +71,12 @@ plan.
      - 1
      - TX_EN on the rising edge, TX_EN xor TX_ER on the falling edge
 
+The PHYs run in RGMII-ID mode and delay both clocks themselves. RXD and
+RX_CTL must be valid at the FPGA pins from 1.0 ns before to 1.0 ns after each
+RXC edge. TXC leaves the FPGA edge-aligned with TXD and TX_CTL, each data
+change within 0.5 ns of a TXC edge. The clock and reset plan derives both
+from the routed design.
+
 .. list-table:: Other pins
    :header-rows: 1
 

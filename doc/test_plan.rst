@@ -527,7 +527,16 @@ These checks run on every routed seed of ``make -C flow seeds``, outside CI.
      - every routed crossing within its bound, reset synchronizer inputs within the reset filter's bound, and every path between ``usb_clk`` and ``usb_clk_launch`` within the actual edge separation for setup and hold, not the 16.7 ns period
    * - ``flow/budgets.py``
      - R12
-     - every SDRAM and USB pad register where the budgets expect it, the routed delays of ``usb_clkout`` to PLL C and of the ``usb_d`` pins to their capture flops, and every margin of both interface budgets
+     - every SDRAM and USB pad register where the budgets expect it, the routed delays of ``usb_clkout`` to PLL C and of the ``usb_d`` pins to their capture flops, every RGMII pin in an IDDRX1F or ODDRX1F on its clock with TXC launched high on the rising edge, the receive and transmit clock routes through the global networks, and every margin of the USB, SDRAM, RGMII receive, RGMII transmit and MDIO budgets
+   * - ``ecppack``, ``flow/seeds.py``
+     -
+     - the bitstream of every seed packs, and ``make -C flow seeds`` fails on any seed whose crossings, budgets or bitstream fail
+   * - ``flow/floorplan_png.py``
+     -
+     - every placed cell of every seed assigned to a unit, with the picture and the region table of each seed
+   * - ``make -C flow test-budgets``
+     -
+     - ``flow/budgets.py`` fails on nine bad inputs made from an excerpt of the committed seed's routed run (wrong tap counts, an inverted TXC, TXD on a receive clock, a fast MDC, a route that disagrees with the report, a missing arrival, a missing netlist)
 
 Four-state run
 --------------

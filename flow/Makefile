@@ -9,7 +9,7 @@ CELLS   := $(sort $(wildcard ../rtl/cells/ecp5/*.sv))
 # paths in FILES and rtl/files.f are relative to the repository root
 rooted = $(foreach f,$(1),$(if $(filter /%,$(f)),$(f),../$(f)))
 
-.PHONY: help plugin synth pack pnr seeds place-route ooc sta-crossings area test test-scripts test-globals check-settings
+.PHONY: help plugin synth pack pnr seeds place-route ooc sta-crossings area test test-scripts test-budgets test-globals check-settings
 
 SHELL := /bin/bash
 
@@ -21,11 +21,12 @@ help:
 	@echo "    CLOCKS=\"rx_clk=167 clk=67\" sets single clocks, FREQ applies to the others"
 	@echo "make -C flow synth          fpga_top from rtl/files.f to $(BUILD)/fpga_top.json"
 	@echo "make -C flow pack           nextpnr --pack-only on the synthesized netlist"
-	@echo "make -C flow pnr            full place and route on seed $(SEED), then report.py"
-	@echo "make -C flow seeds          place and route on seed $(SEED) and on $(OTHER_SEEDS), four at a time, one table"
+	@echo "make -C flow pnr            full place and route on seed $(SEED), report.py and the bitstream"
+	@echo "make -C flow seeds          place and route, crossings, budgets and bitstream on seed $(SEED) and on $(OTHER_SEEDS),"
+	@echo "                            four at a time, one table; fails if any step but a missed clock fails"
 	@echo "make -C flow sta-crossings  routed delay of every clock-domain crossing path, against its bound"
 	@echo "make -C flow area           each unit synthesized out of context, against the customer's estimates"
-	@echo "make -C flow test-scripts   crossings, area and seeds scripts on hand-made bad inputs"
+	@echo "make -C flow test-scripts   crossings, area, budgets and seeds scripts on bad inputs"
 	@echo "make -C flow test           gate pass test, with a broken pass that must fail"
 	@echo "make -C flow test-globals   global network test, a small design fails without clock_networks.py"
 	@echo "make -C flow check-settings device, seeds, forbidden options and clock pin constraints"
@@ -61,12 +62,22 @@ pack:
 pnr:
 	$(MAKE) place-route RUN_DIR=$(BUILD) RUN_SEED=$(SEED)
 
-# the committed seed and three others side by side, each nextpnr on one core
+# The committed seed and three others side by side, each nextpnr on one core. A seed that misses a
+# clock does not stop the others, because seeds.py applies the rule of the committed seed and one
+# other. Every other step runs on every seed, and the target fails after the table if any failed.
 seeds:
-	-$(MAKE) -j4 -k -Otarget pnr-seed-$(SEED) $(foreach s,$(OTHER_SEEDS),pnr-seed-$(s))
-	-$(foreach s,$(SEED) $(OTHER_SEEDS),python3 crossings.py $(BUILD)/seed_$(s)/report.json > $(BUILD)/seed_$(s)/crossings.txt;)
-	-$(foreach s,$(SEED) $(OTHER_SEEDS),python3 budgets.py $(BUILD)/seed_$(s) > $(BUILD)/seed_$(s)/budgets.txt;)
+	@rm -f $(BUILD)/seeds_failed
+	$(MAKE) -j4 -k -Otarget pnr-seed-$(SEED) $(foreach s,$(OTHER_SEEDS),pnr-seed-$(s)) || \
+	  echo "seeds: place and route failed on a seed, seeds.py applies the clock rule"
+	for seed in $(SEED) $(OTHER_SEEDS); do \
+	  python3 crossings.py $(BUILD)/seed_$$seed/report.json > $(BUILD)/seed_$$seed/crossings.txt || touch $(BUILD)/seeds_failed; \
+	  python3 budgets.py $(BUILD)/seed_$$seed > $(BUILD)/seed_$$seed/budgets.txt || touch $(BUILD)/seeds_failed; \
+	  python3 floorplan_png.py $(BUILD)/seed_$$seed/routed.json $(BUILD)/seed_$$seed/units.png --title "seed $$seed" \
+	    > $(BUILD)/seed_$$seed/units.txt || touch $(BUILD)/seeds_failed; \
+	done
 	python3 seeds.py $(BUILD) $(SEED) $(OTHER_SEEDS)
+	$(MAKE) test-budgets || touch $(BUILD)/seeds_failed
+	@test ! -f $(BUILD)/seeds_failed || { echo "seeds: a crossing, budget, floorplan or budget-test step failed"; exit 1; }
 
 OTHER_SEEDS := 2 3 4
 
@@ -74,19 +85,24 @@ pnr-seed-%:
 	@mkdir -p $(BUILD)/seed_$*
 	$(MAKE) place-route RUN_DIR=$(BUILD)/seed_$* RUN_SEED=$*
 
+# nextpnr writes its outputs before it fails on a missed clock, so that seed is packed as well
+PACK_BITSTREAM = ecppack --input $(RUN_DIR)/fpga_top.config --bit $(RUN_DIR)/fpga_top.bit
+
 place-route:
 	@test -f $(BUILD)/fpga_top.json || { echo "run make synth first"; exit 1; }
-	rm -f $(RUN_DIR)/report.json $(RUN_DIR)/routed.json $(RUN_DIR)/report.txt
+	rm -f $(RUN_DIR)/report.json $(RUN_DIR)/routed.json $(RUN_DIR)/report.txt $(RUN_DIR)/fpga_top.config $(RUN_DIR)/fpga_top.bit
 	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/fpga_top.json --lpf $(LPF) --pre-pack clock_networks.py \
 	  --placer $(PLACER) --seed $(RUN_SEED) $(if $(wildcard floorplan.py),--pre-place floorplan.py) \
 	  --report $(RUN_DIR)/report.json --detailed-timing-report \
-	  --placed-svg $(RUN_DIR)/placed.svg --write $(RUN_DIR)/routed.json \
+	  --placed-svg $(RUN_DIR)/placed.svg --write $(RUN_DIR)/routed.json --textcfg $(RUN_DIR)/fpga_top.config \
 	  --log $(RUN_DIR)/pnr.log -q \
 	  || { python3 report.py --full $(RUN_DIR) | tee $(RUN_DIR)/report.txt; \
 	       test ! -f $(RUN_DIR)/placed.svg || python3 placement_png.py $(RUN_DIR)/placed.svg $(RUN_DIR)/placed.png; \
+	       $(PACK_BITSTREAM); \
 	       exit 1; }
 	python3 placement_png.py $(RUN_DIR)/placed.svg $(RUN_DIR)/placed.png
-	python3 report.py --full $(RUN_DIR) | tee $(RUN_DIR)/report.txt; exit $${PIPESTATUS[0]}
+	python3 report.py --full $(RUN_DIR) | tee $(RUN_DIR)/report.txt; status=$${PIPESTATUS[0]}; \
+	  $(PACK_BITSTREAM) && exit $$status
 
 sta-crossings:
 	python3 crossings.py $(BUILD)/report.json
@@ -97,9 +113,19 @@ area: $(PLUGIN)
 	python3 area.py --build $(BUILD)/area --design $(BUILD)/fpga_top_utilization.txt --plugin $(PLUGIN) \
 	  --file-list $(FILE_LIST)
 
-# crossings, area and seeds scripts on hand-made bad inputs
+# crossings, area, budgets and seeds scripts on bad inputs
 test-scripts:
 	python3 ../tests/flow/run_tests.py
+
+# the budgets script's bad inputs, on an excerpt of the committed seed's routed run made here
+BUDGETS_FIXTURE = $(abspath $(BUILD))/budgets_fixture
+
+test-budgets:
+	@test -f $(BUILD)/seed_$(SEED)/routed.json || { echo "test-budgets: no routed run in $(BUILD)/seed_$(SEED)"; exit 1; }
+	rm -rf $(BUDGETS_FIXTURE)
+	cd .. && FIXTURE_RUN=$(abspath $(BUILD))/seed_$(SEED) FIXTURE_LABEL="seed $(SEED)" FIXTURE_OUT=$(BUDGETS_FIXTURE) \
+	  nextpnr-ecp5 $(DEVICE) --run tests/flow/budgets/make_fixture.py -q
+	python3 ../tests/flow/run_tests.py --budgets-fixture $(BUDGETS_FIXTURE)
 
 # one unit out of context
 OOC_DIR = $(BUILD)/ooc/$(UNIT)

@@ -2,6 +2,7 @@
 import argparse
 import json
 import os
+import re
 import subprocess
 import sys
 import tempfile
@@ -25,6 +26,30 @@ FABRIC_HOLD = 0.0
 
 CHIP_OUT = (1.0, 7.15)
 CHIP_SETUP, CHIP_HOLD = 8.0, 0.0
+
+# RGMII with the PHYs in RGMII-ID mode, assumed until the PHY and device data sheets are at hand: the
+# PHY's output window around each RXC edge and the TXC-to-TXD skew it accepts (the RGMII 2.0 figures for
+# a source with internal delay), the board skew of a port's traces, the mismatch of two ODDRX1F cells
+# and their buffers, and the DELAYG step of an uncalibrated delay line, 25 ps with 20% either way over
+# process, voltage and temperature. The delay cell's own delay at zero taps is taken as zero.
+PHY_RX_SETUP, PHY_RX_HOLD = 1.2, 1.2
+RGMII_BOARD_SKEW = 0.2
+TX_SKEW_LIMIT = 0.5
+ODDR_MISMATCH = 0.1
+TAP = (0.020, 0.030)
+TAP_BASE = 0.0
+TAPS = 128
+PORTS = 8
+
+# nextpnr's fixed clock-to-output of an I/O logic cell, which it adds to every net the cell drives
+ARCH_IOLOGIC_OUT = 0.5
+
+# MDIO, IEEE 802.3 clause 22, with the board oscillator's tolerance
+MDC_PERIOD_MIN, MDC_HIGH_MIN = 400.0, 160.0
+MDIO_SETUP, MDIO_HOLD = 10.0, 10.0
+PHY_MDIO_OUT = (0.0, 300.0)
+OSCILLATOR_PPM = 100
+RTL = FLOW.parent / "rtl"
 
 SDRAM_OUT = (2.0, 5.0)
 SDRAM_CK = (1.5, 2.5)
@@ -216,7 +241,8 @@ def route_delays(netlist, wanted):
         name = netlist.routed_name(bit)
         driver = netlist.driver[bit]
         entry = nets.setdefault(name, {"routing": netlist.netnames[name]["attributes"]["ROUTING"],
-                                       "driver": [driver[0], driver[1], netlist.bel(driver[0])], "sinks": []})
+                                       "driver": [driver[0], driver[1], netlist.bel(driver[0])], "sinks": [],
+                                       "bridge": netlist.cells[driver[0]]["type"] == "DCCA"})
         entry["sinks"].append([cell, port, netlist.bel(cell)])
 
     with tempfile.TemporaryDirectory() as folder:
@@ -251,6 +277,15 @@ def report_delays(report):
     return delays
 
 
+def report_arrivals(report):
+    """Arrival at every endpoint of the detailed net timings, by driver, endpoint cell and port."""
+    arrivals = {}
+    for net in report["detailed_net_timings"]:
+        for endpoint in net["endpoints"]:
+            arrivals[(net["driver"], endpoint["cell"], endpoint["port"])] = endpoint["delay"]
+    return arrivals
+
+
 def setup_times(report):
     times = {}
     for critical in report["critical_paths"]:
@@ -265,6 +300,13 @@ def default_pips(sink):
     return sum(1 for _, shortest, longest in sink["steps"] if shortest == longest == 50)
 
 
+def described(route):
+    text = f"{route['min']:.3f} to {route['max']:.3f} ns, {len(route['steps'])} pips, {default_pips(route)} at the default"
+    if route.get("bridges"):
+        text += f", {len(route['bridges'])} bridged joints"
+    return text
+
+
 def margin_line(kind, name, value, low, high, checks):
     verdicts = []
     failed = 0
@@ -273,6 +315,13 @@ def margin_line(kind, name, value, low, high, checks):
         failed += margin < 0
         verdicts.append(f"{label} {margin:.2f} {verdict}")
     print(f"window {kind} {low:.2f} to {high:.2f} ns, {name} at {value:.2f} ns: {', '.join(verdicts)}")
+    return failed
+
+
+def verdict_line(kind, subject, checks):
+    failed = sum(margin < 0 for _, margin in checks)
+    verdicts = ", ".join(f"{label} {margin:.2f} {'met' if margin >= 0 else 'FAILED'}" for label, margin in checks)
+    print(f"margin {kind}, {subject}: {verdicts}")
     return failed
 
 
@@ -306,12 +355,13 @@ def clock_pieces(netlist, registers):
     for clock, cells in sorted(registers.items()):
         feed = delays[(*buffers[clock], "CLKI")]
         taps = [delays[(netlist.bit(cell, "CLK"), cell, "CLK")] for cell in sorted(cells)]
-        if not feed["complete"] or any(tap["complete"] for tap in taps):
+        if not feed["complete"] or not all(tap["complete"] for tap in taps):
             raise BudgetError(f"{clock}: the global network is described differently than this script expects")
         print(f"clock {clock} pll to {buffers[clock][1]} {feed['max']:.3f} ns, {default_pips(feed)} of "
               f"{len(feed['steps'])} pips at the default; {len(taps)} register clock pins "
-              f"{min(tap['max'] for tap in taps):.3f} to {max(tap['max'] for tap in taps):.3f} ns from their "
-              f"branch wire; no pips from the buffer to the branches, t_tree stays assumed")
+              f"{min(tap['max'] for tap in taps):.3f} to {max(tap['max'] for tap in taps):.3f} ns from the "
+              f"buffer, {sum(default_pips(tap) for tap in taps)} of {sum(len(tap['steps']) for tap in taps)} "
+              f"pips at the default, t_tree stays assumed")
 
 
 def usb_budget(netlist, report, found, periods):
@@ -409,6 +459,230 @@ def sdram_budget(netlist, periods):
     return failed
 
 
+def pads(netlist):
+    found = {}
+    for name, cell in netlist.cells.items():
+        if cell["type"] == "TRELLIS_IO":
+            for pin in netlist.names.get(netlist.bit(name, "B"), []):
+                found[pin] = name
+    return found
+
+
+def pad_of(found, pin):
+    if pin not in found:
+        raise BudgetError(f"{pin} has no pad in the routed netlist")
+    return found[pin]
+
+
+def taps_of(netlist, cell):
+    value = netlist.cells[cell]["parameters"].get("DELAY.DEL_VALUE")
+    if value is None:
+        raise BudgetError(f"{cell} has no DELAY.DEL_VALUE")
+    try:
+        return number(value)
+    except ValueError:
+        raise BudgetError(f"{cell} has an unreadable DELAY.DEL_VALUE {value!r}")
+
+
+def check_report(arrivals, key, route, offset, label):
+    """Fail unless the report's arrival on a routed net, less what nextpnr adds at its driver, is the pip sum."""
+    if key not in arrivals:
+        return "not in the report"
+    told = arrivals[key][1] - offset
+    if abs(told - route["max"]) > TOLERANCE_NS:
+        raise BudgetError(f"{label}: pip delays add up to {route['max']:.3f} ns, the report gives {told:.3f} ns")
+    return "as the report"
+
+
+def rx_margins(clock, data, taps):
+    """Setup and hold margins at the IDDRX1F for a tap count, from the clock and data routes in ns."""
+    early = data["min"] + TAP_BASE + taps * TAP[0]
+    late = data["max"] + TAP_BASE + taps * TAP[1]
+    setup = PHY_RX_SETUP - RGMII_BOARD_SKEW + clock["min"] + TREE[0] - late - IO_SETUP
+    hold = PHY_RX_HOLD - RGMII_BOARD_SKEW + early - clock["max"] - TREE[1] - IO_HOLD
+    return setup, hold
+
+
+def rgmii_receive_budget(netlist, report, found):
+    arrivals = report_arrivals(report)
+    ports, wanted = [], []
+    for port in range(PORTS):
+        clock_pad = pad_of(found, f"rgmii_rxc_{port}")
+        clock_bit = netlist.bit(clock_pad, "O")
+        sinks = netlist.sinks.get(clock_bit, [])
+        if len(sinks) != 1 or netlist.cells[sinks[0][0]]["type"] != "DCCA" or sinks[0][1] != "CLKI":
+            raise BudgetError(f"rgmii_rxc_{port} does not reach a DCC alone, it drives {sinks}")
+        buffer = sinks[0][0]
+        network = netlist.bit(buffer, "CLKO")
+        wanted.append((clock_bit, buffer, "CLKI"))
+
+        cells = []
+        for pin in [f"rgmii_rxd_{port}[{bit}]" for bit in range(4)] + [f"rgmii_rx_ctl_{port}"]:
+            data_pad = pad_of(found, pin)
+            data_bit = netlist.bit(data_pad, "O")
+            sinks = netlist.sinks.get(data_bit, [])
+            if len(sinks) != 1 or sinks[0][1] != "PADDI":
+                raise BudgetError(f"{pin} does not reach its I/O logic alone, it drives {sinks}")
+            capture = sinks[0][0]
+            mode = str(netlist.cells[capture]["parameters"].get("MODE", ""))
+            if "IDDRX1" not in mode:
+                raise BudgetError(f"{pin} is not captured by an IDDRX1F ({capture} in mode {mode})")
+            if netlist.bit(capture, "CLK") != network:
+                raise BudgetError(f"{pin} is captured on {netlist.clock(capture)}, not on rgmii_rxc_{port}")
+            delayed = netlist.bit(capture, "INDD")
+            if delayed is None or (capture, "DI") not in netlist.sinks.get(delayed, []):
+                raise BudgetError(f"{pin}: the delay output of {capture} does not reach its own DI")
+            cells.append((pin, data_pad, capture))
+            wanted += [(data_bit, capture, "PADDI"), (delayed, capture, "DI"), (network, capture, "CLK")]
+        ports.append((port, clock_pad, clock_bit, buffer, network, cells))
+    delays = route_delays(netlist, wanted)
+
+    failed = 0
+    settings = {}
+    for port, clock_pad, clock_bit, buffer, network, cells in ports:
+        pclk = delays[(clock_bit, buffer, "CLKI")]
+        if not pclk["complete"]:
+            raise BudgetError(f"rgmii_rxc_{port} route to {buffer}.CLKI stops at {pclk['reached']}")
+        state = check_report(arrivals, (clock_pad, buffer, "CLKI"), pclk, 0.0, f"rgmii_rxc_{port}")
+        print(f"figure rgmii rx {port} t_pclk {described(pclk)}, rgmii_rxc_{port} to {buffer}, {state}")
+
+        worst = None
+        for pin, data_pad, capture in cells:
+            tree = delays[(network, capture, "CLK")]
+            if not tree["complete"]:
+                raise BudgetError(f"rgmii_rxc_{port} global route to {capture}.CLK stops at {tree['reached']}")
+            pad_route = delays[(netlist.bit(data_pad, "O"), capture, "PADDI")]
+            loop = delays[(netlist.bit(capture, "INDD"), capture, "DI")]
+            if not pad_route["complete"] or not loop["complete"]:
+                raise BudgetError(f"{pin}: the data route to {capture} is incomplete")
+            state = check_report(arrivals, (capture, capture, "DI"), loop, ARCH_IOLOGIC_OUT, pin)
+            data = {"min": pad_route["min"] + loop["min"], "max": pad_route["max"] + loop["max"],
+                    "steps": pad_route["steps"] + loop["steps"]}
+            taps = taps_of(netlist, capture)
+            settings.setdefault(port, set()).add(taps)
+            setup, hold = rx_margins(pclk, data, taps)
+            print(f"figure rgmii rx {pin} data {described(data)} ({state} at DI), delay {taps} taps, "
+                  f"global to {capture}.CLK {described(tree)}")
+            if worst is None or min(setup, hold) < min(worst[1], worst[2]):
+                worst = (pin, setup, hold, taps, data)
+
+        pin, setup, hold, taps, data = worst
+        failed += verdict_line(f"rgmii rx {port}", f"{pin} with {taps} taps", [("setup", setup), ("hold", hold)])
+        choices = [(min(rx_margins(pclk, data, count)), count) for count in range(TAPS)]
+        margin, count = max(choices)
+        low = min(count for value, count in choices if value >= 0) if margin >= 0 else None
+        high = max(count for value, count in choices if value >= 0) if margin >= 0 else None
+        if low is None:
+            print(f"taps rgmii rx {port}: no tap count meets setup and hold, best {count} with {margin:.2f} ns")
+        else:
+            print(f"taps rgmii rx {port}: {low} to {high} meet setup and hold, {count} leaves {margin:.2f} ns either way")
+        if setup < 0 or hold < 0:
+            print(f"fix rgmii rx {port}: set the data delay to {count} taps (RX_DELAY_TAPS)")
+    summary = ", ".join(f"{port} {'/'.join(str(value) for value in sorted(values))}" for port, values in settings.items())
+    print(f"rgmii rx taps by port: {summary}")
+    return failed
+
+
+def rgmii_transmit_budget(netlist, found):
+    ports, wanted = [], []
+    for port in range(PORTS):
+        cells = []
+        for pin in [f"rgmii_txc_{port}"] + [f"rgmii_txd_{port}[{bit}]" for bit in range(4)] + [f"rgmii_tx_ctl_{port}"]:
+            pad = pad_of(found, pin)
+            out = netlist.bit(pad, "IOLDO")
+            launch = netlist.driver.get(out, (None,))[0] if out is not None else None
+            if launch is None or netlist.cells[launch]["type"] not in ("IOLOGIC", "SIOLOGIC") or \
+                    "ODDRX1" not in str(netlist.cells[launch]["parameters"].get("MODE", "")):
+                raise BudgetError(f"{pin} is not driven by an ODDRX1F in its I/O logic")
+            if netlist.clock(launch) != "tx_clk":
+                raise BudgetError(f"{pin} is launched on {netlist.clock(launch)}, not on tx_clk")
+            cells.append((pin, pad, launch, out))
+            wanted += [(netlist.bit(launch, "CLK"), launch, "CLK"), (out, pad, "IOLDO")]
+
+        # TXC must rise with the data launched on the same tx_clk edge, so its D0 is high and D1 low
+        clock_cell = cells[0][2]
+        levels = [netlist.names.get(netlist.bit(clock_cell, port_name), []) for port_name in ("TXDATA0", "TXDATA1")]
+        if not any("VCC" in name for name in levels[0]) or not any("GND" in name for name in levels[1]):
+            raise BudgetError(f"rgmii_txc_{port} is not launched high on the rising edge of tx_clk "
+                              f"(TXDATA0 {levels[0]}, TXDATA1 {levels[1]})")
+        ports.append((port, cells))
+    delays = route_delays(netlist, wanted)
+
+    failed = 0
+    for port, cells in ports:
+        arrivals = {}
+        for pin, pad, launch, out in cells:
+            clock = delays[(netlist.bit(launch, "CLK"), launch, "CLK")]
+            route = delays[(out, pad, "IOLDO")]
+            if not clock["complete"] or not route["complete"]:
+                raise BudgetError(f"{pin}: the tx_clk or output route of {launch} is incomplete")
+            arrivals[pin] = (clock["min"] + route["min"], clock["max"] + route["max"])
+            print(f"figure rgmii tx {pin} tx_clk to {launch}.CLK {described(clock)}, to the pad {described(route)}")
+        reference = arrivals[cells[0][0]]
+        skews = [(pin, arrival[1] - reference[0], arrival[0] - reference[1])
+                 for pin, arrival in arrivals.items() if pin != cells[0][0]]
+        pin, late, early = max(skews, key=lambda skew: max(abs(skew[1]), abs(skew[2])))
+        skew = max(abs(late), abs(early))
+        failed += verdict_line(f"rgmii tx {port}", f"{pin} against rgmii_txc_{port} {skew:.3f} ns routed and "
+                               f"{ODDR_MISMATCH:.1f} ns between the cells", [("skew", TX_SKEW_LIMIT - skew - ODDR_MISMATCH)])
+    return failed
+
+
+def rtl_value(path, pattern):
+    if not path.is_file():
+        raise BudgetError(f"{path} is missing")
+    match = re.search(pattern, path.read_text())
+    if not match:
+        raise BudgetError(f"{path} has no {pattern}")
+    return int(match[1])
+
+
+def mdio_budget(netlist, report, found, periods):
+    half = rtl_value(RTL / "core" / "mdio_master.sv", r"localparam int HALF_PERIOD\s*=\s*(\d+);")
+    stages = rtl_value(RTL / "cells" / "ecp5" / "cell_sync.sv", r"parameter int STAGES\s*=\s*(\d+)")
+    if "u_core.core_clk" not in periods:
+        raise BudgetError("the report has no constraint for u_core.core_clk")
+    cycle = periods["u_core.core_clk"] * (1 - OSCILLATOR_PPM * 1e-6)
+    arrivals = report_arrivals(report)
+
+    def arrival(cell, port, label):
+        driver = netlist.driver.get(netlist.bit(cell, port), (None,))[0]
+        if (driver, cell, port) not in arrivals:
+            raise BudgetError(f"the report gives no arrival at {label}")
+        return arrivals[(driver, cell, port)]
+
+    failed = 0
+    for side in ("left", "right"):
+        clock_pad, data_pad = pad_of(found, f"mdc_{side}"), pad_of(found, f"mdio_{side}")
+        mdc = arrival(clock_pad, "I", f"mdc_{side}")
+        outputs = [arrival(data_pad, "I", f"mdio_{side} data"), arrival(data_pad, "T", f"mdio_{side} enable")]
+        mdio = (min(value[0] for value in outputs), max(value[1] for value in outputs))
+        sinks = netlist.sinks.get(netlist.bit(data_pad, "O"), [])
+        if len(sinks) != 1 or netlist.cells[sinks[0][0]]["type"] != "TRELLIS_FF":
+            raise BudgetError(f"mdio_{side} input drives {sinks}, not one synchronizer flop")
+        route = arrivals.get((data_pad, *sinks[0]))
+        if route is None:
+            raise BudgetError(f"the report gives no route from mdio_{side} to {sinks[0][0]}")
+        print(f"figure mdio {side} mdc at the pad {mdc[0]:.3f} to {mdc[1]:.3f} ns, mdio {mdio[0]:.3f} to "
+              f"{mdio[1]:.3f} ns, pad to {sinks[0][0]}.{sinks[0][1]} {route[0]:.3f} to {route[1]:.3f} ns")
+
+        # buffer rise and fall may differ by the whole spread of the output buffer
+        period = 2 * half * cycle
+        high = half * cycle - (PAD_OUT[1] - PAD_OUT[0])
+        write_setup = half * cycle + mdc[0] + PAD_OUT[0] - mdio[1] - PAD_OUT[1] - MDIO_SETUP
+        write_hold = half * cycle + mdio[0] + PAD_OUT[0] - mdc[1] - PAD_OUT[1] - MDIO_HOLD
+
+        # the pad is sampled by the synchronizer's first flop, stages cycles before the edge that raises mdc
+        read_setup = (period - stages * cycle - PHY_MDIO_OUT[1]
+                      - (mdc[1] + PAD_OUT[1] + 2 * BOARD + IBUF[1] + route[1] + IO_SETUP))
+        read_hold = stages * cycle + mdc[0] + PAD_OUT[0] + 2 * BOARD + IBUF[0] + route[0] + PHY_MDIO_OUT[0] - FABRIC_HOLD
+        failed += verdict_line(f"mdio {side}", f"mdc period {period:.1f} ns, high and low {half * cycle:.1f} ns",
+                               [("period", period - MDC_PERIOD_MIN), ("high and low", high - MDC_HIGH_MIN),
+                                ("write setup", write_setup), ("write hold", write_hold),
+                                ("read setup", read_setup), ("read hold", read_hold)])
+    return failed
+
+
 def check(run):
     report = load(run / "report.json", ("fmax", "critical_paths", "detailed_net_timings"))
     netlist = Netlist(load(run / "routed.json", ("modules",)))
@@ -425,14 +699,22 @@ def check(run):
         return len(faults)
     failed = len(faults)
     clock_pieces(netlist, registers)
-    failed += usb_budget(netlist, report, found, periods)
-    failed += sdram_budget(netlist, periods)
+    every_pad = pads(netlist)
+    budgets = [("usb", lambda: usb_budget(netlist, report, found, periods)),
+               ("sdram", lambda: sdram_budget(netlist, periods)),
+               ("rgmii_rx", lambda: rgmii_receive_budget(netlist, report, every_pad)),
+               ("rgmii_tx", lambda: rgmii_transmit_budget(netlist, every_pad)),
+               ("mdio", lambda: mdio_budget(netlist, report, every_pad, periods))]
+    for name, budget in budgets:
+        count = budget()
+        print(f"result {name} {'met' if count == 0 else f'{count} FAILED'}")
+        failed += count
     print(f"budgets {run}: {failed} failed")
     return failed
 
 
 def main():
-    parser = argparse.ArgumentParser(description="USB FIFO and SDRAM budgets from a routed run")
+    parser = argparse.ArgumentParser(description="interface budgets from a routed run")
     parser.add_argument("runs", nargs="+", help="run folders with routed.json and report.json")
     args = parser.parse_args()
 

@@ -271,7 +271,7 @@ module fpga_top
   assign rgmii_txc_7 = tx_clock_pins[7];
 
   // rgmii ddr cells
-  localparam int RX_DELAY_TAPS = 80;
+  localparam int RX_DELAY_TAPS = 64;
 
   logic [4:0] rx_rise [PORTS];
   logic [4:0] rx_fall [PORTS];

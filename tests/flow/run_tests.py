@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
+import argparse
 import json
+import re
 import shutil
 import subprocess
 import sys
@@ -97,12 +99,79 @@ def area_unparsed(folder):
     path.write_text(path.read_text().replace("     1210   LUT4", "     1210   LUT4 (with 4 from the gate pass)"))
 
 
+# budgets fixture edits, on an excerpt of a routed run that budgets/make_fixture.py makes at test time
+def module_of(design):
+    return next(module for module in design["modules"].values() if module.get("cells"))
+
+
+def set_taps(folder, taps):
+    design = netlist_of(folder)
+    for cell in module_of(design)["cells"].values():
+        if "DELAY.DEL_VALUE" in cell["parameters"] and cell["connections"].get("PADDI"):
+            cell["parameters"]["DELAY.DEL_VALUE"] = f"{taps:032b}"
+    save(folder, "routed.json", design)
+
+
+def committed_taps(folder):
+    match = re.search(r"localparam int RX_DELAY_TAPS = (\d+);", (ROOT / "rtl" / "fpga" / "fpga_top.sv").read_text())
+    if not match:
+        raise RuntimeError("fpga_top.sv has no RX_DELAY_TAPS")
+    set_taps(folder, int(match[1]))
+
+
+def invert_txc(folder):
+    committed_taps(folder)
+    design = netlist_of(folder)
+    connections = module_of(design)["cells"]["rgmii_txc_3$tr_io$IOL"]["connections"]
+    connections["TXDATA0"], connections["TXDATA1"] = connections["TXDATA1"], connections["TXDATA0"]
+    save(folder, "routed.json", design)
+
+
+def txd_on_receive_clock(folder):
+    committed_taps(folder)
+    design = netlist_of(folder)
+    cells = module_of(design)["cells"]
+    cells["rgmii_txd_5[2]$tr_io$IOL"]["connections"]["CLK"] = cells["rgmii_rxd_5[0]$tr_io$IOL"]["connections"]["CLK"]
+    save(folder, "routed.json", design)
+
+
+def fast_core_clock(folder):
+    committed_taps(folder)
+    report = report_of(folder)
+    report["fmax"]["$glbnet$u_core.core_clk"]["constraint"] = 70.0
+    save(folder, "report.json", report)
+
+
+def receive_route_disagrees(folder):
+    committed_taps(folder)
+    report = report_of(folder)
+    for net in report["detailed_net_timings"]:
+        for endpoint in net["endpoints"]:
+            if endpoint["cell"] == "rgmii_rxd_2[1]$tr_io$IOL" and endpoint["port"] == "DI":
+                endpoint["delay"] = [0.9, 0.9]
+    save(folder, "report.json", report)
+
+
+def no_mdc_arrival(folder):
+    committed_taps(folder)
+    report = report_of(folder)
+    report["detailed_net_timings"] = [net for net in report["detailed_net_timings"]
+                                      if all(endpoint["cell"] != "mdc_left$tr_io" for endpoint in net["endpoints"])]
+    save(folder, "report.json", report)
+
+
+# the head of an LFE5U-85F bitstream as ecppack writes it: comment, preamble, VERIFY_ID with the IDCODE
+BITSTREAM_HEAD = bytes.fromhex("ff00ffffffbdb3ffffffff3b000000e20000004111304322")
+
+
 def seed_folders(folder, seeds=("1", "2", "3", "4")):
     for seed in seeds:
         target = folder / f"seed_{seed}"
         target.mkdir()
         shutil.copy(folder / "report.txt", target)
         shutil.copy(folder / "crossings.txt", target)
+        shutil.copy(folder / "budgets.txt", target)
+        (target / "fpga_top.bit").write_bytes(BITSTREAM_HEAD + bytes(1024))
     (folder / "seed_1" / "placed.png").write_bytes(b"\x89PNG\r\n\x1a\n")
 
 
@@ -135,10 +204,43 @@ def seed_missing(folder):
     seed_folders(folder, ("1", "2", "4"))
 
 
+def seed_clock_one(folder):
+    seed_folders(folder)
+    edit(folder / "seed_3" / "report.txt", "50.41 MHz target    50.00 MHz PASS", "49.87 MHz target    50.00 MHz FAIL")
+
+
+def seed_crossing_other(folder):
+    seed_folders(folder)
+    edit(folder / "seed_3" / "crossings.txt", "; 0 failed", "; 1 failed")
+
+
+def seed_budget_failed(folder):
+    seed_folders(folder)
+    edit(folder / "seed_2" / "budgets.txt", "result rgmii_rx met", "result rgmii_rx 8 FAILED")
+    edit(folder / "seed_2" / "budgets.txt", ": 0 failed", ": 8 failed")
+
+
+def seed_budgets_missing(folder):
+    seed_folders(folder)
+    (folder / "seed_3" / "budgets.txt").unlink()
+
+
+def seed_pack_failed(folder):
+    seed_folders(folder)
+    (folder / "seed_4" / "fpga_top.bit").unlink()
+
+
+def seed_not_a_bitstream(folder):
+    seed_folders(folder)
+    (folder / "seed_2" / "fpga_top.bit").write_bytes(b"Failed to process input config\n")
+
+
 CROSSINGS = ["python3", str(FLOW / "crossings.py"), "{dir}/report.json"]
 AREA = ["python3", str(FLOW / "area.py"), "--no-synth", "--build", "{dir}/build",
         "--design", "{dir}/design_utilization.txt", "--file-list", "{dir}/files.f"]
 SEEDS = ["python3", str(FLOW / "seeds.py"), "{dir}", "1", "2", "3", "4"]
+SEEDS_TARGET = ["make", "--no-print-directory", "seeds", "BUILD={dir}"]
+BUDGETS = ["python3", str(FLOW / "budgets.py"), "{dir}"]
 
 # name, fixture, change, command, exit code, text the output must hold
 CASES = [
@@ -167,19 +269,49 @@ CASES = [
      "| RGMII MAC with speed bridge | 8 | 9,680 | 760 | 104 | 9,264 | 32 | 11,200 | 19,200 / 32 |"),
     ("area missing statistics", "area", area_missing, AREA, 2, "front_lane_utilization.txt is missing"),
     ("area unparsed statistics", "area", area_unparsed, AREA, 2, "unparsed line '1210   LUT4 (with 4"),
+    ("budgets good", "budgets", committed_taps, BUDGETS, 0, "result rgmii_rx met"),
+    ("budgets receive delay of 80 taps", "budgets", lambda folder: set_taps(folder, 80), BUDGETS, 1,
+     "margin rgmii rx 0, rgmii_rxd_0[0] with 80 taps: setup -0.30 FAILED, hold 0.50 met"),
+    ("budgets receive delay of 40 taps", "budgets", lambda folder: set_taps(folder, 40), BUDGETS, 1,
+     "margin rgmii rx 7, rgmii_rxd_7[0] with 40 taps: setup 0.90 met, hold -0.30 FAILED"),
+    ("budgets transmit clock inverted", "budgets", invert_txc, BUDGETS, 2,
+     "rgmii_txc_3 is not launched high on the rising edge of tx_clk"),
+    ("budgets transmit data on a receive clock", "budgets", txd_on_receive_clock, BUDGETS, 2,
+     "rgmii_txd_5[2] is launched on rgmii_rxc_5, not on tx_clk"),
+    ("budgets mdc too fast", "budgets", fast_core_clock, BUDGETS, 1,
+     "margin mdio right, mdc period 342.8 ns, high and low 171.4 ns: period -57.18 FAILED"),
+    ("budgets receive route disagrees", "budgets", receive_route_disagrees, BUDGETS, 2,
+     "rgmii_rxd_2[1]: pip delays add up to 0.100 ns, the report gives 0.400 ns"),
+    ("budgets no mdc arrival", "budgets", no_mdc_arrival, BUDGETS, 2, "the report gives no arrival at mdc_left"),
+    ("budgets missing netlist", "budgets", lambda folder: (folder / "routed.json").unlink(), BUDGETS, 2,
+     "routed.json is missing"),
     ("seeds good", "seeds", seed_folders, SEEDS, 0,
-     "seeds: committed seed 1 met, 3 of 3 other seeds met, crossings of seed 1 met"),
+     "seeds: committed seed 1 met, 3 of 3 other seeds met, crossings, budgets and bitstream met on every seed"),
     ("seeds hold on the committed seed", "seeds", seed_hold, SEEDS, 1, "seeds: committed seed 1 NOT met"),
-    ("seeds crossing failed", "seeds", seed_crossing, SEEDS, 1, "crossings of seed 1 NOT met"),
+    ("seeds crossing failed", "seeds", seed_crossing, SEEDS, 1, "crossings, budgets and bitstream NOT met on seed 1"),
+    ("seeds crossing failed on another seed", "seeds", seed_crossing_other, SEEDS, 1,
+     "seed 3 crossings FAILED: 1 crossing paths failed"),
     ("seeds no other seed met", "seeds", seed_clock, SEEDS, 1, "0 of 3 other seeds met"),
-    ("seeds one report missing", "seeds", seed_missing, SEEDS, 0, "seed 3 no report"),
+    ("seeds one other seed misses a clock", "seeds", seed_clock_one, SEEDS, 0,
+     "2 of 3 other seeds met, crossings, budgets and bitstream met on every seed"),
+    ("seeds one seed missing", "seeds", seed_missing, SEEDS, 1, "seed 3 no report"),
+    ("seeds budget failed", "seeds", seed_budget_failed, SEEDS, 1, "seed 2 budgets FAILED: 8 budget checks failed"),
+    ("seeds budgets missing", "seeds", seed_budgets_missing, SEEDS, 1, "seed_3/budgets.txt is missing"),
+    ("seeds pack failed", "seeds", seed_pack_failed, SEEDS, 1, "seed_4/fpga_top.bit is missing"),
+    ("seeds not a bitstream", "seeds", seed_not_a_bitstream, SEEDS, 1, "has no LFE5U-85F preamble and IDCODE"),
+    ("seeds target without a netlist", "seeds", None, SEEDS_TARGET, 2,
+     "crossings, budgets and bitstream NOT met on seed 1, 2, 3, 4"),
 ] + FLOORPLAN_CASES
+
+
+# fixtures made at test time from a routed run, by fixture name
+MADE = {}
 
 
 def run(name, fixture, change, command, code, text):
     with tempfile.TemporaryDirectory() as work:
         folder = Path(work) / fixture
-        shutil.copytree(HERE / fixture, folder)
+        shutil.copytree(MADE.get(fixture, HERE / fixture), folder)
         try:
             if change:
                 change(folder)
@@ -199,8 +331,24 @@ def run(name, fixture, change, command, code, text):
 
 
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--budgets-fixture", type=Path,
+                        help="excerpt of a routed run made by budgets/make_fixture.py; runs the budgets cases only")
+    options = parser.parse_args()
+    if options.budgets_fixture:
+        if not (options.budgets_fixture / "routed.json").is_file():
+            print(f"FAIL budgets fixture: {options.budgets_fixture / 'routed.json'} is missing")
+            print("0 passed, 1 failed")
+            return 1
+        MADE["budgets"] = options.budgets_fixture
+    # the budgets cases need an excerpt of a full routed run, which CI does not make
+    cases = [case for case in CASES if (case[1] == "budgets") == bool(options.budgets_fixture)]
+    if not options.budgets_fixture:
+        print(f"not run here: {len(CASES) - len(cases)} budgets cases, which make -C flow test-budgets runs "
+              f"on a routed seed")
+
     passed = failed = 0
-    for case in CASES:
+    for case in cases:
         good, line = run(*case)
         print(line, flush=True)
         passed += good

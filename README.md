@@ -168,8 +168,10 @@ that holds the figure, or CI where the check runs on every landing.
    networks, so those figures of the interface budgets stay assumed, and the
    SDRAM budget has no routed figure at all.
 9. **RGMII receive delay is an assumption.** The Trellis database has no
-   bits for the calibrated DELAYG modes, so the data delay is set to 80 taps
-   (about 2.0 ns) from assumed figures, and nextpnr does not time this path.
+   bits for the calibrated DELAYG modes, so the data delay is set to 64 taps,
+   the centre of a window derived from routed pip sums (all database
+   defaults) and assumed clock tree, tap step and PHY figures, with 0.18 ns of
+   margin each side, and nextpnr does not time this path.
 10. **Order models cut to fit five minutes.** The pipeline model covers one
     port with two engines, and the message model has no frame identity bit,
     no early window close and no reset (see the order models manual). The

@@ -1,4 +1,6 @@
-# USB FIFO and SDRAM budgets from the routed design
+# Interface budgets from the routed design
+
+The USB FIFO and SDRAM budgets came first and are recorded in the first part. The RGMII receive, RGMII transmit and MDIO budgets were added to `flow/budgets.py` later and ran on the same routed files of run B (RTL d19d0e6, build folder `flow4`), so every figure below names run B unless it says run A. The second part records them, the bitstream and the seeds table under the new checks.
 
 The two interface budgets of the clock and reset plan were recomputed from the routed runs of the complete design. The figures of the plan come from run B, the RTL of commit d19d0e6 synthesized with `make -C flow synth` and placed and routed on the committed seed 1 and on seeds 2 to 4 with the flow's `place-route` target (build folder `flow4`). Run A, the RTL of commit 0594453 recorded in `pnr_complete.md` (build folder `flow3`), was used to develop the method and is listed for comparison. No place and route was started for this record. The new script `flow/budgets.py` ran from the repository root on each seed folder, and `flow/crossings.py` on each report, as `make -C flow sta-crossings` runs it:
 
@@ -102,6 +104,83 @@ On every seed of both runs, `crossings.py` lists 16 paths from `usb_clk` to `usb
 
 The worst seed of run A, seed 2, needed 4.816 ns (`drive_q` reset pin, 4.060 + 0.356 + 0.40, slack 0.184 ns). `pnr_complete.md` gives 1.27 ns as the worst slack of these paths in run A, which is the figure of seed 3 only. Because the paths need up to 4.57 ns of the 5.0 ns in run B (4.82 ns in run A), `usb_clk_launch` cannot move much earlier in its launch window without moving `usb_clk` with it.
 
+## RGMII receive (run B)
+
+`flow/budgets.py` now also walks the global networks from the buffer to each register clock pin. The database has no pip at three joints of a global network (quadrant clock to row wire, spine tap between rows, branch driver to branch wire), and nextpnr binds those wires without one, so `flow/route_delays.py` steps across each joint to the nearest bound driver of the same network with no delay. With that, every IDDRX1F and ODDRX1F clock pin is reached from its DCC. The figures are the same on all 8 ports of all 4 seeds:
+
+    figure rgmii rx 0 t_pclk 0.250 to 0.250 ns, 5 pips, 5 at the default, rgmii_rxc_0 to $gbuf$rgmii_rxc_0, not in the report
+    figure rgmii rx rgmii_rxd_0[0] data 0.150 to 0.150 ns, 3 pips, 3 at the default (as the report at DI), delay 80 taps, global to rgmii_rxd_0[0]$tr_io$IOL.CLK 0.300 to 0.300 ns, 6 pips, 6 at the default, 3 bridged joints
+    margin rgmii rx 0, rgmii_rxd_0[0] with 80 taps: setup -0.30 FAILED, hold 0.50 met
+    taps rgmii rx 0: 55 to 70 meet setup and hold, 64 leaves 0.18 ns either way
+    fix rgmii rx 0: set the data delay to 64 taps (RX_DELAY_TAPS)
+
+The report times the delay cell's output back into the IDDRX1F (0.600 ns = nextpnr's fixed 0.5 ns I/O logic clock-to-output + 0.100 ns of pips), and the script matched it on all 160 data pins of the four seeds. The pad-to-DCC route is not in the report, and the report times every global network at 0 ns. Every pip on both paths is a 0.05 ns database default, so the budget takes the DCC and global network as the assumed `t_tree` of 1.2 to 2.0 ns and uses the routed `t_pclk` and data route beside it, with the PHY window, board skew, tap step and IDDRX1F setup and hold assumed (clock and reset plan, RGMII receive budget).
+
+Cause. The 80 taps came from an assumed clock insertion of 2.5 ns and a data route of 0.5 ns. The routed data route is 0.15 ns and the clock reaches the IDDRX1F 1.45 to 2.25 ns after the pin, so 80 taps (1.6 to 2.4 ns) sample 0.30 ns too late for setup with the largest tap step. Fix: `RX_DELAY_TAPS` 64 in `rtl/fpga/fpga_top.sv`, the centre of the 55-to-70 window, for every port, because the routed figures do not differ between ports. The setting changes no placement or routing, so run B was not placed and routed again. A synthesis of the new RTL (`make -C flow synth`, about 8 minutes) gives the same cell counts as run B's netlist with all 40 DELAYG cells at `DEL_VALUE` 64, and `tests/flow/budgets` checks the committed setting against an excerpt of run B's seed 1.
+
+| Receive capture, every port | setup, ns | hold, ns |
+|---|---|---|
+| run B, 80 taps | -0.30 FAILED | 0.50 |
+| 64 taps on run B's routing | 0.18 | 0.18 |
+
+| Run B | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| t_pclk, ns | 0.250 | 0.250 | 0.250 | 0.250 |
+| DCC to IDDRX1F, ns (not used) | 0.300 | 0.300 | 0.300 | 0.300 |
+| data route, ns | 0.150 | 0.150 | 0.150 | 0.150 |
+| 80 taps, setup / hold | -0.30 / 0.50 | -0.30 / 0.50 | -0.30 / 0.50 | -0.30 / 0.50 |
+| window, taps | 55 to 70 | 55 to 70 | 55 to 70 | 55 to 70 |
+| 64 taps, setup / hold | 0.18 / 0.18 | 0.18 / 0.18 | 0.18 / 0.18 | 0.18 / 0.18 |
+
+## RGMII transmit (run B)
+
+Every TXC is launched high on the rising edge of `tx_clk` (D0 high, D1 low) and every TXD and TX_CTL by an ODDRX1F on `tx_clk`, on all four seeds. The `tx_clk` route to each ODDRX1F clock pin is 0.300 ns (6 default pips, 3 bridged joints) and each ODDRX1F-to-pad route 0.100 ns (2 default pips), for TXC and data alike, so the routed skew is 0.000 ns:
+
+    margin rgmii tx 0, rgmii_txd_0[0] against rgmii_txc_0 0.000 ns routed and 0.1 ns between the cells: skew 0.40 met
+
+| Run B | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| routed skew, every port, ns | 0.000 | 0.000 | 0.000 | 0.000 |
+| margin against 0.5 ns with 0.1 ns assumed mismatch | 0.40 met | 0.40 met | 0.40 met | 0.40 met |
+
+## MDIO (run B)
+
+MDC is `core_clk` / 24 (`HALF_PERIOD` 12), 479.95 ns with the core clock 100 ppm fast, high and low 239.98 ns. Pad arrivals from the report, for example on seed 1:
+
+    figure mdio left mdc at the pad 2.013 to 2.094 ns, mdio 2.323 to 2.946 ns, pad to u_core.u_register_block.g_mdio[0].u_master.u_mdio_sync.stage_TRELLIS_FF_Q.M 1.787 to 1.787 ns
+    margin mdio left, mdc period 480.0 ns, high and low 240.0 ns: period 79.95 met, high and low 76.98 met, write setup 226.04 met, write hold 227.20 met, read setup 129.47 met, read hold 46.70 met
+
+| Run B, smallest of both masters, ns | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| MDC period margin (400) | 79.95 | 79.95 | 79.95 | 79.95 |
+| high and low margin (160), 3 ns buffer skew taken off | 76.98 | 76.98 | 76.98 | 76.98 |
+| write setup margin (10) | 226.04 | 226.11 | 225.71 | 226.07 |
+| write hold margin (10) | 226.74 | 226.80 | 226.60 | 226.86 |
+| read setup margin (PHY output 300) | 129.47 | 129.46 | 129.95 | 128.97 |
+| read hold margin (PHY output 0) | 45.69 | 45.72 | 45.56 | 46.04 |
+
+## Seeds table under the new checks (run B)
+
+`flow/seeds.py` now reads `budgets.txt` and the bitstream of each seed. On run B's files, with the budgets of this record, it reports every clock met on all four seeds, the crossings met, the RGMII receive budget failed on every seed (80 taps) and no bitstream, because run B's place and route wrote no configuration, and it exits 1:
+
+    | budget rgmii_rx | 8 FAILED | 8 FAILED | 8 FAILED | 8 FAILED |
+    | budgets | 8 failed | 8 failed | 8 failed | 8 failed |
+    | bitstream | NOT packed | NOT packed | NOT packed | NOT packed |
+    seeds: committed seed 1 met, 3 of 3 other seeds met, crossings, budgets and bitstream NOT met on seed 1, 2, 3, 4
+
+## Bitstream (run B, seed 1 again)
+
+Run B's place and route wrote no configuration, and nextpnr writes one only during a run (reloading `routed.json` packs the design again and fails to place the PLLs). Seed 1 was therefore placed and routed again in the build folder with run B's netlist, the `place-route` options and `--textcfg`, one core, 45 minutes (heap 323 s, annealing 630 s, router1 1674 s on a loaded machine). Placement, `routed.json` and `report.json` came out byte for byte the same as run B's, every clock met with the same figures (core_clk 53.91 MHz, fast_clk 119.01 MHz), and the crossings (1807 paths, 0 failed) and budgets repeat run B's. The configuration was then packed by hand:
+
+    ecppack --input fpga_top.config --bit fpga_top.bit      2.8 s, exit 0
+
+| Bitstream, seed 1 | Bytes |
+|---|---|
+| `fpga_top.bit`, 80 taps as routed | 2,268,471 |
+| the same configuration with `DEL_VALUE 1000000` (64 taps) in its 40 delay cells | 2,268,471, 48 bytes differ |
+
+The file starts with the part comment (`LFE5U-85F-7CABGA554`), the preamble `FF FF BD B3` at byte 29 and VERIFY_ID with IDCODE `41113043` at byte 41, which is what `flow/seeds.py` checks. `--compress` is not used, so the image is uncompressed, and its size still depends on the design (an empty configuration packs to 1,927,699 bytes). `--svf`, `--freq` and `--spimode` are left out, because the flow needs only the bitstream file and no flash image settings were chosen. With seed 1's bitstream beside run B's other three seeds, `flow/seeds.py` gives `| bitstream | 2,268,471 bytes | NOT packed | NOT packed | NOT packed |`. The `place-route` target now writes the configuration and packs on every seed, but `make -C flow seeds` was not run with it for this record.
+
 ## Checks on bad inputs
 
 Copies of run A's seed 1 files in `build/bu/` with one fault each:
@@ -116,6 +195,29 @@ Copies of run A's seed 1 files in `build/bu/` with one fault each:
 
 The fix for the SDRAM case lands on the committed setting of PLL A, 6.5 ns.
 
+The bad inputs of `flow/budgets.py` run on an excerpt of a routed seed (325 cells, the nets between them and their routing towards the kept sinks) that `tests/flow/budgets/make_fixture.py` makes at test time, because the excerpt is part of a routed netlist and is not committed. `make -C flow test-budgets` makes it from the committed seed and runs the budgets cases of `tests/flow/run_tests.py`, and `make seeds` runs that target after the table. On run B's seed 1 the excerpt gives the same output as the full files. The seeds cases below need no routed run and are part of `make -C flow test-scripts` in CI:
+
+| Case | Exit | Reported as |
+|---|---|---|
+| the committed `RX_DELAY_TAPS` | 0 | `result rgmii_rx met` |
+| run B's 80 taps | 1 | `setup -0.30 FAILED, hold 0.50 met` |
+| 40 taps | 1 | `setup 0.90 met, hold -0.30 FAILED` |
+| TXC of port 3 launched low on the rising edge | 2 | `rgmii_txc_3 is not launched high on the rising edge of tx_clk` |
+| TXD of port 5 clocked by `rgmii_rxc_5` | 2 | `rgmii_txd_5[2] is launched on rgmii_rxc_5, not on tx_clk` |
+| core clock constrained at 70 MHz | 1 | `mdc period 342.8 ns ... period -57.18 FAILED` |
+| report delay into `rgmii_rxd_2[1]` DI changed | 2 | `pip delays add up to 0.100 ns, the report gives 0.400 ns` |
+| no report arrival at `mdc_left` | 2 | `the report gives no arrival at mdc_left` |
+| `routed.json` missing | 2 | `routed.json is missing` |
+| seeds: budget failed on seed 2 | 1 | `seed 2 budgets FAILED: 8 budget checks failed` |
+| seeds: `budgets.txt` missing on seed 3 | 1 | `seed_3/budgets.txt is missing` |
+| seeds: bitstream missing on seed 4 | 1 | `seed_4/fpga_top.bit is missing` |
+| seeds: a file that is not a bitstream | 1 | `has no LFE5U-85F preamble and IDCODE` |
+| seeds: a crossing failed on seed 3 | 1 | `seed 3 crossings FAILED: 1 crossing paths failed` |
+| seeds: one other seed misses a clock | 0 | `2 of 3 other seeds met` |
+| seeds: seed 3 missing | 1 | `seed 3 no report` (exit 0 before, when only the committed seed's crossings counted) |
+| `make -C flow seeds` with no netlist | 2 | all four seeds in the table, `NOT met on seed 1, 2, 3, 4` |
+
+
 ## Not checked
 
 - `t_tree`, the input and output buffers, the I/O logic registers and the skew between the two SDRAM clocks are not in the timing database and stay assumed. The USB launch setup margin of 0.80 ns rests on them, above all on `t_ibuf` and `t_out`, either of which may exceed its assumed maximum by 0.80 ns before the margin is used up.
@@ -124,4 +226,7 @@ The fix for the SDRAM case lands on the committed setting of PLL A, 6.5 ns.
 - PLL C's own offset between CLKI and its outputs is not in the database and is taken as zero.
 - The hold time of the fabric capture flip-flop is assumed 0, because nextpnr reports no hold figure.
 - The minimum route delays are the database's minimum pip delays. nextpnr itself uses the maximum for both ends of a route.
-- `flow/budgets.py` is not part of a make target or of CI.
+- Every pip of the RGMII clock and data paths and of the global networks is a database default, so the routed RGMII figures show the structure of each path and not its delay. The receive budget rests on the assumed `t_tree` and tap step, the transmit skew on the assumed 0.1 ns cell mismatch, and neither can find a real skew between ports or pins.
+- The DELAYG delay at zero taps, the duty-cycle distortion of RXC and the PHYs' own data-sheet windows are not covered. The 64 taps must be confirmed against the device and PHY data sheets, or tuned on the board.
+- No place and route of the 64-tap RTL was run. The tap count is a configuration setting of the I/O logic and changes no placement or routing.
+- The PHY mode (RGMII-ID) is stated by the clock and reset plan and now by the interface manual; the specification does not state it.
