@@ -193,6 +193,8 @@ values are decimal.
      - exactly one ``U``, ``F`` or ``S`` line of ``results.log`` for the core, fast or usb reset that command ``begin`` ends (core, fast) or asks for (usb), whose release or edge lies between the times at which the device read the last byte of command ``begin`` and of command ``last``
    * - ``G <name> <low> <high>``
      - bounds on a ``P`` line of ``host.log``
+   * - ``W <port> <frames>``
+     - the port's ``Q`` lines of ``results.log``, with the admission drops and runts of its ``M`` line, add up to ``frames``, the frames sent on the port
 
 ``flags`` holds the ``TRACE_*`` bits of the record, bit 7 only for the
 trigger record.

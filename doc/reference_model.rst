@@ -90,7 +90,7 @@ dealt to the case's ports in turn.
      - random frames in the whole case
    * - ``mix``
      - none
-     - table of frame kind to weight
+     - table of frame kind to weight, or to a table of ``weight`` and options of the kind
    * - ``size``
      - [64, 1518]
      - frame size range in bytes with FCS, or ``"tight"`` for the smallest frame that holds the headers
@@ -112,6 +112,12 @@ dealt to the case's ports in turn.
    * - ``align``
      - false
      - random frames of one round share size and gap, so every port starts together
+   * - ``lockstep``
+     - false
+     - every port sends the same random frames at line rate, so the ports stay in step, and with ``deep_share`` the deep frame is the last of every block
+   * - ``overload``
+     - false
+     - the load may exceed the deep pool for the whole traffic span, so a port whose partner ignores PAUSE may lose any frame after its buffer can first fill, and every port gets a ``W`` line
    * - ``event``
      - none
      - ``reset`` (``domain``, ``at`` as a fraction of the traffic span or ``at_ns``, ``duration_ns``), ``pause`` (``port`` or ``"all"``, ``reaction_ns``) and ``unit_enable`` (``value``, ``at`` or ``at_ns``, ``duration_ns``)
@@ -139,6 +145,9 @@ dealt to the case's ports in turn.
    * - ``start_ns``, ``end_ns``, ``timeout_ns``
      - 20,000, 20,000, derived
      - time of the first gap, drain time after the last frame, simulation limit
+   * - ``wall_s``
+     - none
+     - wall-clock limit in seconds that ``tb/run_cases.py`` gives the simulation and the host check of this case when its ``--timeout`` is smaller
 
 A ``[[frame]]`` entry names a ``kind`` and may give ``port``, ``size``,
 ``gap``, ``first_gap`` (the gap before the first copy only), ``repeat``,
@@ -583,6 +592,8 @@ cut are failures. It checks, in order:
   the same indices read at the end when no arming came between;
 * one ``U``, ``F`` or ``S`` line for every ``F`` line of ``host.expect``, as
   under Host scripts;
+* for every ``W`` line, that each frame sent on the port was released or
+  counted as an admission drop or a runt;
 * the bounds on the ``P`` lines (no SDRAM, USB or MDIO model error, at least
   one SDRAM timing check).
 

@@ -36,7 +36,8 @@ DOMAINS = tuple("rx%d" % port for port in range(PORTS)) + ("core", "tx", "fast",
 
 SETTINGS = {"seed", "ci", "ports", "frames", "check_latency", "start_ns", "end_ns", "gap", "size",
             "small_share", "ppm", "align", "mix", "errors", "frame", "sweep", "event", "clock_stop",
-            "pause_expected", "timeout_ns", "deep_share", "trace", "host", "write_efficiency", "txe_stall"}
+            "pause_expected", "timeout_ns", "deep_share", "trace", "host", "write_efficiency", "txe_stall",
+            "lockstep", "overload", "wall_s"}
 FRAME_SETTINGS = {"port", "kind", "size", "gap", "bad_fcs", "er_at", "stop_at", "stop_ns", "runt", "repeat", "position", "first_gap"}
 
 
@@ -159,6 +160,25 @@ def _explicit(rng, entry, settings):
     return data, entry.get("er_at", -1)
 
 
+def _mix(name, mix):
+    """Weights and kind options of the mix, where an entry is a weight or a table
+    with weight and options of its kind."""
+    unknown = set(mix) - set(kinds.KINDS)
+    if unknown:
+        raise CaseError("%s: unknown kinds in mix: %s" % (name, ", ".join(sorted(unknown))))
+    weights, options = {}, {}
+    for kind, entry in mix.items():
+        if isinstance(entry, dict):
+            if not isinstance(entry.get("weight"), (int, float)):
+                raise CaseError("%s: mix entry %s needs a weight" % (name, kind))
+            options[kind] = {key: value for key, value in entry.items() if key != "weight"}
+            entry = entry["weight"]
+        if not isinstance(entry, (int, float)) or entry < 0:
+            raise CaseError("%s: mix weight of %s must be a number of at least 0" % (name, kind))
+        weights[kind] = entry
+    return weights, options
+
+
 def _sweep_entries(sweep, ports):
     """Every combination of the sweep's lists, spread over the ports in turn,
     or on every port when port is "each"."""
@@ -208,10 +228,7 @@ def build(name, settings):
             lists[port].append(frame)
 
     # random frames from the mix
-    mix = settings.get("mix", {})
-    unknown = set(mix) - set(kinds.KINDS)
-    if unknown:
-        raise CaseError("%s: unknown kinds in mix: %s" % (name, ", ".join(sorted(unknown))))
+    mix, kind_options = _mix(name, settings.get("mix", {}))
     count = settings.get("frames", 0)
     if count and not mix:
         raise CaseError("%s: frames without a mix" % name)
@@ -221,6 +238,10 @@ def build(name, settings):
     if share is not None and not (groups[True] and groups[False] and 0 < share < 1):
         raise CaseError("%s: deep_share needs deep and other kinds in the mix and a share below one" % name)
     align = settings.get("align", False)
+    lockstep = settings.get("lockstep", False)
+    if lockstep and (align or settings.get("errors") or settings.get("gap", "line") != "line"):
+        raise CaseError("%s: lockstep sends the same frame on every port and takes no align, errors or gap range"
+                        % name)
     shared = None
     block = round(1 / share) if share else 0
     deep_slot = {}
@@ -230,15 +251,21 @@ def build(name, settings):
         if align and port == ports[0]:
             low, high = settings.get("size", [64, 1518])
             shared = (rng.randint(low, high), _gap(rng, settings))
+        if lockstep and port != ports[0]:
+            # every port repeats the round's first frame, so the ports stay in step
+            kind, data = lists[ports[0]][-1].kind, lists[ports[0]][-1].data
+            lists[port].append(Frame(next(next_id), port, kind, data))
+            continue
         if share:
-            # one deep frame at a random place in every block of each port's frames
+            # one deep frame at a random place in every block of each port's frames, or the last
+            # place of every block in lockstep
             if round_index % block == 0:
-                deep_slot[port] = rng.randrange(block)
+                deep_slot[port] = block - 1 if lockstep else rng.randrange(block)
             names = groups[round_index % block == deep_slot[port]]
         else:
             names = sorted(mix)
         kind = rng.choices(names, [mix[name] for name in names])[0]
-        layer = kinds.build(kind, rng)
+        layer = kinds.build(kind, rng, kind_options.get(kind))
         if align:
             size, gap = shared
             size = max(size, frames.header_length(layer) + 4)
@@ -272,6 +299,9 @@ def build(name, settings):
         case.program, busy_until = host.plan(case)
     except host.HostError as error:
         raise CaseError("%s: %s" % (name, error))
+    if settings.get("overload"):
+        for port in ports:
+            case.program.expect.append(("W", port, len(case.port_frames(port))))
     # the end phase follows the traffic, every timed command and the SDRAM initialization
     traffic = max(case.traffic_timeout_ns, busy_until + 200_000, host.SDRAM_READY_NS + 200_000)
     case.timeout_ns = int(settings.get("timeout_ns", traffic + case.program.end_bound_ns()))
@@ -412,6 +442,13 @@ def _windows(case):
             if frame.drop == 0:
                 frame.drop = 1
 
+    # a load beyond the pool's rate may back up into the frame buffers for the whole traffic span
+    if settings.get("overload"):
+        if any(event["kind"] == "reset" for event in settings.get("event", [])) or settings.get("clock_stop"):
+            raise CaseError("%s: overload counts every lost frame, which a reset or clock stop would hide"
+                            % case.name)
+        case.stalls.append((min(frame.start_ns for frame in case.frames), case.last_end_ns))
+
     # engines gated off: a partner that ignores PAUSE may lose whole frames at admission
     case.pause = [-1] * PORTS
     for event in settings.get("event", []):
@@ -437,7 +474,8 @@ def _windows(case):
 
     settle = CLOCK_RECOVERY_NS if any(frame.stop_at >= 0 for frame in case.frames) else 0
     if settings.get("pause_expected") and not case.stalls:
-        raise CaseError("%s: pause_expected without a unit_enable event that stalls the engines" % case.name)
+        raise CaseError("%s: pause_expected without an overload or a unit_enable event that stalls the engines"
+                        % case.name)
 
     # a partner that honours PAUSE waits out the stall and the drain
     held = sum(end - begin + STALL_DRAIN_NS for begin, end in case.stalls)

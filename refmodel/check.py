@@ -173,6 +173,7 @@ class Checker:
         self.check_statistics()
         self.check_trace()
         self.check_first_cycle()
+        self.check_losses()
         self.check_summary()
         return not self.errors
 
@@ -586,6 +587,26 @@ class Checker:
                       % (command.describe(), raw.hex()))
             return
         self.distances.append("S first edge %d bytes" % count)
+
+    def check_losses(self):
+        """Every frame of a port that an overload may cut short is either
+        released or counted as an admission drop or a runt."""
+        lines = self.expect.get("W", [])
+        lost = 0
+        for fields in lines:
+            port, sent = int(fields[0]), int(fields[1])
+            mac = self.seen.mac.get(port)
+            if mac is None:
+                self.fail("results.log has no M line for port %d" % port)
+                continue
+            released = sum(1 for result in self.seen.results if result.port == port)
+            drops, runts = mac[5], mac[6]
+            lost += drops
+            if released + drops + runts != sent:
+                self.fail("port %d: %d results, %d admission drops and %d runts for %d frames sent"
+                          % (port, released, drops, runts, sent))
+        if lines:
+            self.notes["admission drops"] = lost
 
     def check_summary(self):
         for fields in self.expect.get("G", []):

@@ -8,7 +8,7 @@ import handmade
 
 from refmodel import case as cases
 from refmodel import host
-from refmodel.codes import COUNTERS, FLAG_ABORT, MAC_EVENTS
+from refmodel.codes import CLASS_DEEP, COUNTERS, FLAG_ABORT, MAC_EVENTS
 from refmodel.crc import fcs_ok
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(handmade.__file__))))
@@ -277,6 +277,64 @@ class Stall(unittest.TestCase):
     def test_pause_expected_needs_a_stall(self):
         with self.assertRaises(cases.CaseError):
             generate('seed = 1\nports = [0]\nframes = 3\npause_expected = [0]\n[mix]\nl2 = 1\n')
+
+
+class Lockstep(unittest.TestCase):
+
+    text = ('seed = 4\nports = [0, 2, 5]\nframes = 48\nsize = "tight"\ndeep_share = 0.25\nlockstep = true\n'
+            '[mix]\nl2 = 1\nipv4_udp = 1\n'
+            '[mix.vlan2]\nweight = 1\ninner = "ipv4"\ninner_transport = "udp"\n'
+            '[mix.gre]\nweight = 1\nover = "ipv4"\ninner = "ipv4"\ninner_transport = "none"\nbits = 0\ntags = 0\n')
+
+    def test_every_fourth_frame_deep(self):
+        built, _ = generate(self.text)
+        for port in (0, 2, 5):
+            deep = [index for index, frame in enumerate(built.port_frames(port))
+                    if frame.result.lane_class == CLASS_DEEP]
+            self.assertEqual(deep, [3, 7, 11, 15])
+
+    def test_ports_in_step(self):
+        built, _ = generate(self.text)
+        for first, *others in zip(*(built.port_frames(port) for port in (0, 2, 5))):
+            for other in others:
+                self.assertEqual(other.data, first.data)
+                self.assertAlmostEqual(other.start_ns, first.start_ns)
+
+    def test_mix_options_give_the_smallest_frame(self):
+        built, _ = generate(self.text)
+        self.assertEqual({len(frame.data) for frame in built.frames}, {64})
+
+    def test_mix_entry_needs_weight(self):
+        with self.assertRaises(cases.CaseError):
+            generate(self.text.replace("weight = 1\ninner = ", "inner = "))
+
+    def test_no_errors_in_lockstep(self):
+        with self.assertRaises(cases.CaseError):
+            generate(self.text + '[errors]\nbad_fcs = 0.1\n')
+
+
+class Overload(unittest.TestCase):
+
+    text = ('seed = 8\nports = [0, 1]\nframes = 200\nsize = "tight"\ndeep_share = 0.5\noverload = true\n'
+            'pause_expected = [1]\n[[event]]\nkind = "pause"\nport = 1\nreaction_ns = 1024\n'
+            '[mix]\nl2 = 1\nmpls = 1\n')
+
+    def test_only_the_ignoring_port_may_drop(self):
+        built, _ = generate(self.text)
+        self.assertTrue(any(frame.drop == 1 for frame in built.port_frames(0)))
+        self.assertTrue(all(frame.drop == 0 for frame in built.port_frames(1)))
+        table = cases.counters(built)
+        self.assertEqual(table[(1, "admission_drop")], [0, 0])
+        self.assertEqual(table[(1, "pause_sent")], [1, 100])
+
+    def test_loss_lines(self):
+        _, folder = generate(self.text)
+        self.assertEqual([row for row in lines(folder, "host.expect") if row[0] == "W"],
+                         [["W", "0", "100"], ["W", "1", "100"]])
+
+    def test_no_reset_in_an_overload(self):
+        with self.assertRaises(cases.CaseError):
+            generate(self.text + '[[event]]\nkind = "reset"\ndomain = "rx0"\nat = 0.5\nduration_ns = 1000\n')
 
 
 class BadInput(unittest.TestCase):

@@ -102,6 +102,21 @@ class BadLogs(unittest.TestCase):
         write_lines(folder, "host.expect", lines)
         self.assertCaught(folder, "read STAT[%s][frames_ok]) is" % fields[2])
 
+    def test_lost_frame_not_counted(self):
+        folder = tempfile.mkdtemp(prefix="check_overload_")
+        path = os.path.join(folder, "overload.toml")
+        with open(path, "w") as handle:
+            handle.write('# overload\nseed = 8\nports = [0, 1]\nframes = 40\nsize = "tight"\ndeep_share = 0.5\n'
+                         'overload = true\n[mix]\nl2 = 1\nmpls = 1\n')
+        built = cases.generate(path, os.path.join(folder, "out"))
+        fake_device.simulate(built, os.path.join(folder, "out"))
+        good, verdict = check(os.path.join(folder, "out"))
+        self.assertTrue(good, verdict)
+        lines = read_lines(os.path.join(folder, "out"), "results.log")
+        lost = next(number for number, line in enumerate(lines) if line.startswith("Q 1 "))
+        write_lines(os.path.join(folder, "out"), "results.log", lines[:lost] + lines[lost + 1:])
+        self.assertCaught(os.path.join(folder, "out"), "port 1: 19 results, 0 admission drops and 0 runts for 20 frames sent")
+
     def test_mac_line(self):
         folder = simulated("smoke")
         lines = read_lines(folder, "results.log")
