@@ -29,6 +29,8 @@ reference model judges what the testbench writes into ``host.log`` and
      - the MDIO side of four PHYs on one bus
    * - ``tb/scoreboard.sv``
      - matching of results and end records to stimulus, latency, counters, ``results.log``, the verdict
+   * - ``tb/pool_occupancy.sv``
+     - busy cycles of the deep engines and their contexts, bound into ``deep_pool``
    * - ``tb/tb_pkg.sv``
      - state shared by the PHY models, the scoreboard and the top
    * - ``tb/build.sh``
@@ -543,6 +545,19 @@ With eight ports, the whole core and the models, the simulator runs at 23 to
 receive clock or leave a port outside the monitor band run for about 3 ms,
 because the port must pass a full good check window, and take about two
 minutes each. The others take 10 to 40 s.
+
+Pool occupancy
+--------------
+
+``tb/pool_occupancy.sv`` is bound into ``deep_pool`` and counts, for each
+engine, the ``core_clk`` cycles with ``busy`` set and with each context not
+idle, from the first window start to the last busy cycle. At the end of the
+run it prints one line with the windows started per cycle, the busy fraction
+of each engine and their sum, and the sum of busy contexts, which compare
+with the pool load table of the specification (Rates). The line is a figure
+for the run record and is not checked. The monitor goes into the simulator
+with the RTL files, so the netlist and coverage builds, which replace those,
+leave it out.
 
 Model self-tests
 ----------------
