@@ -722,9 +722,9 @@ keeps the order of reads and answers that the checker relies on. It writes
 a ``U`` or ``F`` line for the first core or fast request that answers OK
 after the write that ends the reset, in cycle 1 at the earliest, and an
 ``S`` line after its answer to the write of bit 11, with the size of the
-command behind it. Every CI case passes the checker with it, and 27 logs
+command behind it. Every CI case passes the checker with it, and 28 logs
 broken by hand must each fail with the named message: a counter, its range
-or the ``M`` line, a record field, order, a missing record or response, a
+or the ``M`` line, a lost frame that no counter holds, a record field, order, a missing record or response, a
 record read during the capture, the exact ring, a register value, a late
 BUSY, lost echoes, a first-access line missing or doubled, a request of
 another command, a first usb read that is not one command or is answered

@@ -51,13 +51,15 @@ Checks on every case
      - no SDRAM, USB FIFO or MDIO model error, and at least one SDRAM timing check
    * - first access
      - after each reset stream, one ``U``, ``F`` or ``S`` line that belongs to the stream's first forwarded request or first read (see First access after a reset)
+   * - losses counted
+     - in a case with ``overload``, the results, admission drops and runts of each port add up to the frames sent on it
 
 The testbench's own checks, in one line: field match, one result and one end
 record per sequenced frame, per-port order, end record after result,
 consecutive sequence and frame numbers, stamp within -4 to +6 ticks, whole
 drops only where allowed, nothing for ``drop`` 2, ``header_cycle`` at the lane
 input, latency limit, counter ranges, PAUSE frame format and count, timeout.
-The last six rows are the host checker's (``python3 -m refmodel
+The last seven rows are the host checker's (``python3 -m refmodel
 check-host``), which ``tb/run_cases.py`` runs after every simulation. A case
 passes only when the simulator and the checker both pass.
 
@@ -207,6 +209,18 @@ Cases with ``ci = false`` run only with ``--all``. All the others run in CI.
    * - ``trace_line_rate``
      - 100,000 minimum frames on all eight ports at line rate (``ci = false``)
      - ``TRACE_DROPS`` 0, ``TRACE_WRITE_INDEX`` equal to the frame count, three samples of 1,024 records, SDRAM write efficiency 70% or more
+   * - ``trace_quarter_second``
+     - 3,000,000 minimum frames on all eight ports at line rate, 0.252 s of traffic, into the full 4,194,304-record ring (``ci = false``)
+     - the same as ``trace_line_rate`` over the quarter-second capture window, with 1,024 records read back from its start, middle and end and the refresh interval checked throughout
+   * - ``pool_quarter_deep``
+     - 80,000 minimum frames on all eight ports at line rate in lockstep, every fourth frame of each port deep at the smallest size of its kind (``ci = false``)
+     - no PAUSE and no drop, the 100-cycle latency limit, engine occupancy against the pool load table
+   * - ``pool_half_deep``
+     - 40,000 minimum frames on all eight ports at line rate in lockstep, every second frame deep, every engine on, partners of ports 0 to 3 honouring PAUSE and of ports 4 to 7 ignoring it (``ci = false``)
+     - no loss on ports 0 to 3, losses on ports 4 to 7 whole and each counted as an admission drop, every released frame exact and in order, engine occupancy
+   * - ``pool_one_engine``
+     - the traffic of ``pool_half_deep`` with 16,000 frames and engines 1 to 3 gated off, so engine 0 runs and falls behind (``ci = false``)
+     - PAUSE sent and counted on ports 0 to 3 with no loss there, losses on ports 4 to 7 whole and each counted as an admission drop, every released frame exact and in order
 
 The scoreboard is shown to fail on a bad input by ``scoreboard_bad_class``, a
 copy of ``smoke`` with the class of one frame changed, and by
@@ -218,7 +232,7 @@ The host checker is shown to fail by two copies of ``smoke`` made after its
 run, without a new simulation. ``host_bad_counter`` raises the first exact
 counter range by one, and ``host_bad_record`` changes the class of the first
 frame that must be in the trace. Each passes only when the checker fails and
-names the changed counter or frame. The unit tests break the logs in 27 more
+names the changed counter or frame. The unit tests break the logs in 28 more
 ways (see the Reference model manual).
 
 ``r2_giant_stalled`` and ``r14_pause_headroom`` gate the engines off before
@@ -254,6 +268,26 @@ than the default wall-clock limit of ``tb/run_cases.py``, so it is run with
 ``--timeout 900`` as ``make release`` does. Its traffic starts at 150 us,
 after the SDRAM has initialized, so the write efficiency counts only the
 record rate.
+
+The pool cases send every port the same frames in lockstep, and each deep
+frame is the smallest of its kind, so the deep windows of all eight ports
+reach the pool in the same frame slot. With a deep frame in exactly every
+fourth slot of every port this is the largest burst that a quarter deep
+allows (run record ``verif_pool_rate.md``). Beyond a quarter deep the
+reference model cannot tell which frames the pool will leave behind, so
+``overload`` lets a port whose partner ignores PAUSE lose any frame after its
+buffer could first fill, and the host checker requires every frame sent on a
+port to be released or counted as an admission drop or a runt. With all four
+engines on the pool keeps up even with every frame deep, so ``pool_half_deep``
+sends no PAUSE, and ``pool_one_engine`` leaves one engine running to make the
+pool fall behind with its clocks on.
+
+``trace_quarter_second`` fills 3,000,000 of the ring's 4,194,304 records, the
+0.25 s capture window at the worst-case packet rate with 0.8% to spare. The
+reference model writes its files in about 7 minutes with 4.3 GB of memory
+(918 MB of files), and the simulation takes two to three hours, so each case
+file of a full-length run names its own wall-clock limit (``wall_s``), which
+``tb/run_cases.py`` uses when its ``--timeout`` is smaller.
 
 ``registers`` and ``trace_readback_live`` run with the chip's transmit FIFO
 reported full for 600 ns of every 2 us, so the bridge must hold and retry

@@ -95,6 +95,15 @@ def case_in_ci(path):
     return all(table.get("ci", True) is not False for table in tables)
 
 
+def case_limit(name, limit):
+    # a full-length case names its own wall-clock limit, which a smaller --timeout does not cut
+    path = f"tests/cases/{name}.toml"
+    if not os.path.exists(path):
+        return limit
+    with open(path, "rb") as handle:
+        return max(limit, tomllib.load(handle).get("wall_s", 0))
+
+
 def select(names, everything):
     known = {os.path.splitext(os.path.basename(path))[0]: path
              for path in sorted(glob.glob("tests/cases/*.toml"))}
@@ -184,12 +193,12 @@ def make_bad_input(source_name, target_name, change):
     return True
 
 
-def check_host(name, folder=None):
+def check_host(name, folder=None, limit=CHECK_LIMIT):
     folder = folder or os.path.join(CASES_OUT, name)
     log = os.path.join(LOGS, name + ".host.log")
     try:
         completed = subprocess.run([sys.executable, "-m", "refmodel", "check-host", folder], stdout=subprocess.PIPE,
-                                   stderr=subprocess.STDOUT, text=True, timeout=CHECK_LIMIT)
+                                   stderr=subprocess.STDOUT, text=True, timeout=limit)
         text, code = completed.stdout, completed.returncode
     except subprocess.TimeoutExpired:
         text, code = "", None
@@ -260,7 +269,7 @@ def run_case(name, limit, expect_failure=None):
     good = verdict == "PASS" and code == 0
     if verdict == "PASS" and code != 0:
         detail += f", but exit code {code}"
-    host_good, host_detail, _ = check_host(name)
+    host_good, host_detail, _ = check_host(name, limit=max(CHECK_LIMIT, case_limit(name, 0)))
     good = good and host_good
     detail += f"; {host_detail}"
     return good, f"{'PASS' if good else 'FAIL'} {name}: {detail} ({elapsed:.0f} s{speed})"
@@ -298,7 +307,7 @@ def main():
 
     workers = max(1, options.jobs)
     with concurrent.futures.ThreadPoolExecutor(max_workers=workers) as pool:
-        futures = [pool.submit(run_case, name, options.timeout, bad) for name, bad in jobs]
+        futures = [pool.submit(run_case, name, case_limit(name, options.timeout), bad) for name, bad in jobs]
         for future in concurrent.futures.as_completed(futures):
             good, line = future.result()
             print(line, flush=True)
