@@ -535,13 +535,17 @@ One simulator runs a single case given by ``+case=build/cases/<name>``::
    build/tb/obj/Vtb_top +case=build/cases/smoke
 
 The build uses ``--binary --timing --assert`` and the C++ compiler at ``-O2``
-on three jobs and takes about a minute. It also uses ``--x-initial-edge``, so
+for the fast and slow files and for Verilator's runtime library, on three
+jobs, and takes about 80 s. Verilator's makefile would leave the slow files
+unoptimized, which made the simulator 14% slower, and two or four threads ran
+2.0 and 3.5 times slower than one (run record ``verif_tb_speed.md``). It also uses ``--x-initial-edge``, so
 that a reset held low from time zero acts at once, as it does in the device.
 Without it a flop with an asynchronous reset keeps the simulator's initial
 zero until its first clock edge, and a pad register on the same clock copies
 that zero to the pin, which the USB FIFO model then takes as a write strobe.
-With eight ports, the whole core and the models, the simulator runs at 23 to
-33 simulated microseconds per second on one core. The cases that stop a
+With eight ports, the whole core and the models, the simulator runs at 33 to
+44 simulated microseconds per second on one core, depending on the load of
+the machine (run records ``verif_tb_speed.md`` and ``verif_pool_rate.md``). The cases that stop a
 receive clock or leave a port outside the monitor band run for about 3 ms,
 because the port must pass a full good check window, and take about two
 minutes each. The others take 10 to 40 s.
@@ -555,9 +559,10 @@ idle, from the first window start to the last busy cycle. At the end of the
 run it prints one line with the windows started per cycle, the busy fraction
 of each engine and their sum, and the sum of busy contexts, which compare
 with the pool load table of the specification (Rates). The line is a figure
-for the run record and is not checked. The monitor goes into the simulator
-with the RTL files, so the netlist and coverage builds, which replace those,
-leave it out.
+for the run record and is not checked, and a failing run prints no line. The
+monitor goes into the simulator with the RTL files of ``tb/build.sh``, so the
+netlist and coverage builds, which list the design files themselves, leave it
+out.
 
 Model self-tests
 ----------------

@@ -15,10 +15,13 @@ rtl=$( (grep -v '^[[:space:]]*#' rtl/files.f; ls rtl/cells/generic/*.sv; echo rt
 # --x-initial-edge lets a reset that is low from time zero act at once, as it does in the device.
 # Without it a flop with an asynchronous reset keeps its zero until its first clock edge, and a pad
 # register on the same clock copies that zero.
+# The slow files and the runtime library are compiled at -O2 too. Verilator's makefile leaves the
+# slow files unoptimized, and a profile showed library helpers that were not inlined among the
+# hottest functions. --threads is left out, because 2 and 4 threads ran 2.0 and 3.5 times slower.
 mkdir -p "$obj"
 verilator --binary --timing --assert --x-initial-edge \
   --top-module tb_top --timescale 1ps/1ps --sched-zero-delay \
   -Wno-SYMRSVDWORD -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
-  -j 3 -MAKEFLAGS OPT_FAST=-O2 -Mdir "$obj" -o Vtb_top \
+  -j 3 -MAKEFLAGS OPT_FAST=-O2 -MAKEFLAGS OPT_SLOW=-O2 -MAKEFLAGS OPT_GLOBAL=-O2 -Mdir "$obj" -o Vtb_top \
   $rtl tb/tb_pkg.sv tb/rgmii_phy.sv tb/sdram_model.sv tb/usb_fifo_model.sv tb/mdio_phy.sv \
   tb/scoreboard.sv tb/tb_top.sv

@@ -104,10 +104,11 @@ module sdram_model #(
       $display("SDRAM ERROR [%0t ps] %s", $time, text);
   endfunction
 
-  function automatic void check(bit good, string text);
+  // the caller formats its message only on a failure, because formatting on every edge
+  // costs more than the model itself
+  function automatic bit passes(bit good);
     checks++;
-    if (!good)
-      error(text);
+    return good;
   endfunction
 
   function automatic int unsigned word_key(int bank, int row, int column);
@@ -162,34 +163,34 @@ module sdram_model #(
   always @(cke, cs_n, ras_n, cas_n, we_n) begin
     control_change_ps = $time;
     if (!in_reset && last_edge_ps >= 0)
-      check($time - last_edge_ps >= T_IH_PS, $sformatf("control pins change %0d ps after the clock edge, tIH %0d ps",
-                                                      $time - last_edge_ps, T_IH_PS));
+      if (!passes($time - last_edge_ps >= T_IH_PS))
+        error($sformatf("control pins change %0d ps after the clock edge, tIH %0d ps", $time - last_edge_ps, T_IH_PS));
   end
 
   always @(ba, a) begin
     address_change_ps = $time;
     if (!in_reset && hold_address)
-      check($time - last_edge_ps >= T_IH_PS, $sformatf("address pins change %0d ps after the clock edge, tIH %0d ps",
-                                                      $time - last_edge_ps, T_IH_PS));
+      if (!passes($time - last_edge_ps >= T_IH_PS))
+        error($sformatf("address pins change %0d ps after the clock edge, tIH %0d ps", $time - last_edge_ps, T_IH_PS));
   end
 
   always @(dqm) begin
     mask_change_ps = $time;
     if (!in_reset && last_edge_ps >= 0)
-      check($time - last_edge_ps >= T_IH_PS, $sformatf("dqm changes %0d ps after the clock edge, tIH %0d ps",
-                                                      $time - last_edge_ps, T_IH_PS));
+      if (!passes($time - last_edge_ps >= T_IH_PS))
+        error($sformatf("dqm changes %0d ps after the clock edge, tIH %0d ps", $time - last_edge_ps, T_IH_PS));
   end
 
   always @(dq_in, dq_in_driven) begin
     data_change_ps = $time;
     if (!in_reset && hold_data)
-      check($time - last_edge_ps >= T_IH_PS, $sformatf("write data changes %0d ps after the clock edge, tIH %0d ps",
-                                                      $time - last_edge_ps, T_IH_PS));
+      if (!passes($time - last_edge_ps >= T_IH_PS))
+        error($sformatf("write data changes %0d ps after the clock edge, tIH %0d ps", $time - last_edge_ps, T_IH_PS));
   end
 
   function automatic void check_setup(longint change_ps, string what);
-    check($time - change_ps >= T_IS_PS, $sformatf("%s change %0d ps before the clock edge, tIS %0d ps",
-                                                  what, $time - change_ps, T_IS_PS));
+    if (!passes($time - change_ps >= T_IS_PS))
+      error($sformatf("%s change %0d ps before the clock edge, tIS %0d ps", what, $time - change_ps, T_IS_PS));
   endfunction
 
   // bus contention, judged after every driver has settled
@@ -218,7 +219,8 @@ module sdram_model #(
     if (dqm == 2'b11)
       return;
     check_setup(data_change_ps, "write data");
-    check(dq_in_driven === 1'b1, "write beat with dq not driven by the controller");
+    if (!passes(dq_in_driven === 1'b1))
+      error("write beat with dq not driven by the controller");
     if (!dqm[0])
       word[7:0] = dq_in[7:0];
     if (!dqm[1])
@@ -247,11 +249,11 @@ module sdram_model #(
 
   function automatic void close_bank(int bank, longint now_ps);
     if (bank_open[bank] && bank_auto_precharge_edge[bank] < 0) begin
-      check(now_ps - bank_activate_ps[bank] >= T_RAS_MIN_PS,
-            $sformatf("tRAS: %s precharged %0d ps after activate", bank_name(bank), now_ps - bank_activate_ps[bank]));
-      check(edge_index - bank_write_edge[bank] >= T_WR_CYCLES,
-            $sformatf("tWR: %s precharged %0d cycles after the last write data", bank_name(bank),
-                      edge_index - bank_write_edge[bank]));
+      if (!passes(now_ps - bank_activate_ps[bank] >= T_RAS_MIN_PS))
+        error($sformatf("tRAS: %s precharged %0d ps after activate", bank_name(bank), now_ps - bank_activate_ps[bank]));
+      if (!passes(edge_index - bank_write_edge[bank] >= T_WR_CYCLES))
+        error($sformatf("tWR: %s precharged %0d cycles after the last write data", bank_name(bank),
+                        edge_index - bank_write_edge[bank]));
     end
     bank_open[bank] = 1'b0;
     bank_auto_precharge_edge[bank] = -1;
@@ -263,9 +265,10 @@ module sdram_model #(
 
   function automatic void all_banks_idle(string command, longint now_ps);
     for (int b = 0; b < 4; b++) begin
-      check(!bank_open[b], $sformatf("%s with %s open", command, bank_name(b)));
-      check(now_ps - bank_precharge_ps[b] >= T_RP_PS,
-            $sformatf("tRP: %s %0d ps after precharge of %s", command, now_ps - bank_precharge_ps[b], bank_name(b)));
+      if (!passes(!bank_open[b]))
+        error($sformatf("%s with %s open", command, bank_name(b)));
+      if (!passes(now_ps - bank_precharge_ps[b] >= T_RP_PS))
+        error($sformatf("tRP: %s %0d ps after precharge of %s", command, now_ps - bank_precharge_ps[b], bank_name(b)));
     end
   endfunction
 
@@ -302,8 +305,8 @@ module sdram_model #(
       error($sformatf("%s to %s during its auto precharge", what, bank_name(bank)));
       return;
     end
-    check(now_ps - bank_activate_ps[bank] >= T_RCD_PS,
-          $sformatf("tRCD: %s %0d ps after activate of %s", what, now_ps - bank_activate_ps[bank], bank_name(bank)));
+    if (!passes(now_ps - bank_activate_ps[bank] >= T_RCD_PS))
+      error($sformatf("tRCD: %s %0d ps after activate of %s", what, now_ps - bank_activate_ps[bank], bank_name(bank)));
 
     // a new read or write cuts the read burst in flight where its own data begins
     drop_reads(edge_index + (is_write ? 1 : cas_latency), -1);
@@ -379,27 +382,29 @@ module sdram_model #(
     hold_data = 1'b0;
 
     if (!cke) begin
-      check(cs_n || code == 3'b111, $sformatf("%s with cke low", name));
-      check(!write_active, "clock suspend during a write burst");
+      if (!passes(cs_n || code == 3'b111))
+        error($sformatf("%s with cke low", name));
+      if (!passes(!write_active))
+        error("clock suspend during a write burst");
       return;
     end
 
     if (command) begin
       if (hold_address)
         check_setup(address_change_ps, "address");
-      check(edge_index - last_mode_edge >= T_MRD_CYCLES,
-            $sformatf("tMRD: %s %0d cycles after load mode register", name, edge_index - last_mode_edge));
-      check(now_ps - last_refresh_ps >= T_RFC_PS,
-            $sformatf("tRFC: %s %0d ps after refresh", name, now_ps - last_refresh_ps));
+      if (!passes(edge_index - last_mode_edge >= T_MRD_CYCLES))
+        error($sformatf("tMRD: %s %0d cycles after load mode register", name, edge_index - last_mode_edge));
+      if (!passes(now_ps - last_refresh_ps >= T_RFC_PS))
+        error($sformatf("tRFC: %s %0d ps after refresh", name, now_ps - last_refresh_ps));
     end
 
     // initialization order
     case (init_state)
       POWER_UP:
         if (command) begin
-          check(now_ps - first_edge_ps >= T_INIT_PS,
-                $sformatf("initialization: %s after %0d ns of nop, 100 us required", name,
-                          (now_ps - first_edge_ps) / 1000));
+          if (!passes(now_ps - first_edge_ps >= T_INIT_PS))
+            error($sformatf("initialization: %s after %0d ns of nop, 100 us required", name,
+                            (now_ps - first_edge_ps) / 1000));
           if (code == 3'b010 && a[10])
             init_state = NEED_REFRESH;
           else
@@ -421,12 +426,12 @@ module sdram_model #(
           if (bank_open[bank]) begin
             error($sformatf("activate of %s, which is open", bank_name(bank)));
           end else begin
-            check(now_ps - bank_precharge_ps[bank] >= T_RP_PS,
-                  $sformatf("tRP: activate %0d ps after precharge of %s", now_ps - bank_precharge_ps[bank], bank_name(bank)));
-            check(now_ps - bank_activate_ps[bank] >= T_RC_PS,
-                  $sformatf("tRC: activate %0d ps after activate of %s", now_ps - bank_activate_ps[bank], bank_name(bank)));
-            check(now_ps - last_refresh_ps >= T_RC_PS,
-                  $sformatf("tRC: activate %0d ps after refresh", now_ps - last_refresh_ps));
+            if (!passes(now_ps - bank_precharge_ps[bank] >= T_RP_PS))
+              error($sformatf("tRP: activate %0d ps after precharge of %s", now_ps - bank_precharge_ps[bank], bank_name(bank)));
+            if (!passes(now_ps - bank_activate_ps[bank] >= T_RC_PS))
+              error($sformatf("tRC: activate %0d ps after activate of %s", now_ps - bank_activate_ps[bank], bank_name(bank)));
+            if (!passes(now_ps - last_refresh_ps >= T_RC_PS))
+              error($sformatf("tRC: activate %0d ps after refresh", now_ps - last_refresh_ps));
           end
           bank_open[bank] = 1'b1;
           bank_row[bank] = int'(a);
@@ -443,8 +448,8 @@ module sdram_model #(
         end
         3'b001: begin
           all_banks_idle("refresh", now_ps);
-          check(now_ps - last_refresh_ps >= T_RC_PS,
-                $sformatf("tRC: refresh %0d ps after refresh", now_ps - last_refresh_ps));
+          if (!passes(now_ps - last_refresh_ps >= T_RC_PS))
+            error($sformatf("tRC: refresh %0d ps after refresh", now_ps - last_refresh_ps));
           if (write_active)
             end_write_burst();
           last_refresh_ps = now_ps;

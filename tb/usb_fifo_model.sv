@@ -65,10 +65,11 @@ module usb_fifo_model #(
     return longint'($time) - then_ps;
   endfunction
 
-  function automatic void check(bit good, string text);
+  // the caller formats its message only on a failure, because formatting at every edge
+  // costs more than the model itself
+  function automatic bit passes(bit good);
     checks++;
-    if (!good)
-      error(text);
+    return good;
   endfunction
 
   // host.stim parsing
@@ -197,15 +198,15 @@ module usb_fifo_model #(
   always @(rd_n, wr_n, oe_n) begin
     control_change_ps = $time;
     if (edge_ps >= 0)
-      check(since(edge_ps) >= T_H_PS, $sformatf("strobes change %0d ps after the clock edge, hold %0d ps",
-                                                since(edge_ps), T_H_PS));
+      if (!passes(since(edge_ps) >= T_H_PS))
+        error($sformatf("strobes change %0d ps after the clock edge, hold %0d ps", since(edge_ps), T_H_PS));
   end
 
   always @(d_in, d_in_driven) begin
     data_change_ps = $time;
     if (hold_data)
-      check(since(edge_ps) >= T_H_PS, $sformatf("data changes %0d ps after the clock edge, hold %0d ps",
-                                                since(edge_ps), T_H_PS));
+      if (!passes(since(edge_ps) >= T_H_PS))
+        error($sformatf("data changes %0d ps after the clock edge, hold %0d ps", since(edge_ps), T_H_PS));
   end
 
   // contention, judged after every driver has settled
@@ -239,8 +240,8 @@ module usb_fifo_model #(
     data = d_in_driven ? d_in : (d_oe ? d_out : 8'hFF);
     edge_ps = $time;
     hold_data = 1'b0;
-    check(since(control_change_ps) >= T_SU_PS, $sformatf("strobes change %0d ps before the clock edge, setup %0d ps",
-                                                       since(control_change_ps), T_SU_PS));
+    if (!passes(since(control_change_ps) >= T_SU_PS))
+      error($sformatf("strobes change %0d ps before the clock edge, setup %0d ps", since(control_change_ps), T_SU_PS));
 
     if (read_strobe === 1'b0 && output_enable !== 1'b0)
       error("RD# low while OE# is high");
@@ -257,9 +258,10 @@ module usb_fifo_model #(
       transmit_count--;
     if (write_strobe === 1'b0 && txe_n === 1'b0) begin
       hold_data = 1'b1;
-      check(since(data_change_ps) >= T_SU_PS, $sformatf("data changes %0d ps before the clock edge, setup %0d ps",
-                                                        since(data_change_ps), T_SU_PS));
-      check(d_in_driven === 1'b1, "WR# low with usb_d not driven by the FPGA");
+      if (!passes(since(data_change_ps) >= T_SU_PS))
+        error($sformatf("data changes %0d ps before the clock edge, setup %0d ps", since(data_change_ps), T_SU_PS));
+      if (!passes(d_in_driven === 1'b1))
+        error("WR# low with usb_d not driven by the FPGA");
       transmit_count++;
       log_byte("D", data);
       bytes_written++;

@@ -170,6 +170,9 @@ def build_command(netlist, obj, jobs):
         elif word == "OPT_FAST=-O2" and previous == "-MAKEFLAGS":
             # gcc spends more than half an hour at -O2 on the largest evaluation functions of the netlist
             command.append("OPT_FAST=-O1")
+        elif word.startswith("OPT_SLOW=") and previous == "-MAKEFLAGS":
+            # the netlist's slow files hold its whole settle logic, so they stay unoptimized
+            command.append("OPT_SLOW=")
         elif "$" in word:
             raise Failure(f"tb/build.sh: unknown variable in '{word}'")
         else:
