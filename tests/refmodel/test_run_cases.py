@@ -86,6 +86,12 @@ class Runner(unittest.TestCase):
             self.assertTrue(good, line)
             self.assertIn("caught", line)
 
+    def test_case_names_its_own_limit(self):
+        self.assertEqual(self.runner.case_limit("trace_quarter_second", 900), 18000)
+        self.assertEqual(self.runner.case_limit("trace_quarter_second", 30000), 30000)
+        self.assertEqual(self.runner.case_limit("smoke", 300), 300)
+        self.assertEqual(self.runner.case_limit("scoreboard_bad_class", 300), 300)
+
 
 if __name__ == "__main__":
     unittest.main()
