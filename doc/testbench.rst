@@ -537,16 +537,17 @@ One simulator runs a single case given by ``+case=build/cases/<name>``::
 The build uses ``--binary --timing --assert`` and the C++ compiler at ``-O2``
 for the fast and slow files and for Verilator's runtime library, on three
 jobs, and takes about 80 s. Verilator's makefile would leave the slow files
-unoptimized, which made the simulator 14% slower, and two or four threads ran
-2.0 and 3.5 times slower than one (run record ``verif_tb_speed.md``). It also uses ``--x-initial-edge``, so
+unoptimized, and compiling them at ``-O2`` made the simulator 14% faster. Two
+and four threads ran 2.0 and 3.5 times slower than one (run record
+``verif_tb_speed.md``). It also uses ``--x-initial-edge``, so
 that a reset held low from time zero acts at once, as it does in the device.
 Without it a flop with an asynchronous reset keeps the simulator's initial
 zero until its first clock edge, and a pad register on the same clock copies
 that zero to the pin, which the USB FIFO model then takes as a write strobe.
 With eight ports, the whole core and the models, the simulator runs at 33 to
 44 simulated microseconds per second on one core, depending on the load of
-the machine (run records ``verif_tb_speed.md`` and ``verif_pool_rate.md``). The cases that stop a
-receive clock or leave a port outside the monitor band run for about 3 ms,
+the machine (run records ``verif_tb_speed.md`` and ``verif_pool_rate.md``).
+The cases that stop a receive clock or leave a port outside the monitor band run for about 3 ms,
 because the port must pass a full good check window, and take about two
 minutes each. The others take 10 to 40 s.
 
