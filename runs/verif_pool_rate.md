@@ -48,11 +48,24 @@ the RTL of commit ca037fd and the simulator of `tb/build.sh` on this branch, fro
 | PAUSE frames, drops, mismatches | 0, 0, 0 | none |
 | trace records read back and matched | 3,072 | |
 
-The pool ran 0.880 engines on average, 6% above the overlapped figure of the table and well below the
-figure with no overlap, so the two contexts of an engine overlap nearly as the table assumes. The
-dispatcher spread the windows evenly, and the eight windows of a burst each found a free context. The
-latency stayed at 45 cycles, the same as at the stated mix (46 cycles in `line_rate_mix_long`), although
-every deep window arrives in a burst of eight.
+The pool ran 0.880 engines on average, 6% above the overlapped figure of the table, because every burst
+fills both contexts of every engine. The dispatcher spread the windows evenly, and each of the eight
+windows of a burst found a free context.
+
+To compare, a scratch copy with `lockstep = false` (not committed) placed the deep frame at a random slot
+of every block of four on each port, with the ports out of step. It passed as well:
+
+    latency max 40 cycles, histogram by 10 cycles from 0 (last bin 100 and over): 9942 40112 12612 17333 1 0 0 0 0 0 0
+    pool occupancy over 336274 cycles: 20000 windows (0.0595 per cycle), engines busy 0.593 0.417 0.225 0.083 (sum 1.317), contexts busy 1.323
+
+| Placement | Largest latency | Frames at 40 cycles or more | Engines busy | Contexts busy |
+|---|---|---|---|---|
+| lockstep, every fourth frame (`pool_quarter_deep`) | 45 | 8,923 | 0.880 | 1.425 |
+| random slot per block, ports out of step | 40 | 1 | 1.317 | 1.323 |
+
+Windows that arrive one at a time go to the first free engine and run with no overlap, which gives the
+table's second figure (1.31). The bursts of the lockstep case make the contexts share their engines and
+wait longer, so it is the worse case for latency, as intended. Both stay far below the 100-cycle limit.
 
 ## Half deep with every engine on
 

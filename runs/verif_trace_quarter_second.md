@@ -1,0 +1,57 @@
+# Quarter-second capture window, trial run
+
+`trace_quarter_second` sends 3,000,000 minimum-size frames on all eight ports at line rate, 375,000 per
+port, after the SDRAM's initialization. The traffic lasts 252.0 ms, so the records stored cover the 0.25 s
+capture window at the worst-case packet rate with 0.8% to spare, in the full ring of 4,194,304 records
+(`TRACE_DEPTH` 22, 256 Mbit). At the end the host reads `TRACE_STATUS`, `TRACE_WRITE_INDEX` (exactly
+3,000,000), `TRACE_DROPS` (0), every statistics counter, and 1,024 records each from indices 0, 1,500,000
+and 2,998,976, which the host checker matches to the released results by port and start stamp. The SDRAM
+model checks the refresh interval and every other timing rule for the whole run.
+
+This record is of a trial on the branch, to learn the wall time, memory and failures before the release
+run. The figures of the release come from the run of the release commit.
+
+## Stimulus
+
+The reference model writes the case in 6 min 50 s with 4.27 GB of memory at its peak
+(`/usr/bin/time -v python3 -m refmodel gen`), into 918 MB of files.
+
+| File | Size |
+|---|---|
+| `port0.stim` to `port7.stim` | 80.9 MB each |
+| `expect.txt` | 158.6 MB |
+| `trace.txt` | 91.9 MB |
+| `host.expect` | 64.9 MB (3,000,194 lines) |
+
+This is workable on the build machine, so the generator and the testbench keep writing and reading every
+frame, and no repeating-traffic mode was added.
+
+## Trial
+
+The simulator was that of `tb/build.sh` before the speed change of `verif_tb_speed.md`, on the RTL of
+commit ca037fd, run as `build/long/Vtb_top_trial +case=cases/trace_quarter_second` from `build/long`.
+It was stopped for 399 s while another measurement needed the cores. The machine ran other jobs
+throughout (load 12 to 19 on 15 cores).
+
+| Time after start, the stop included | Frames released | Simulator memory |
+|---|---|---|
+| 10 min (3.5 min of CPU, stimulus loaded) | 32,037 | 970 MB |
+| 33 min | 480,355 | 1,100 MB |
+| 39 min | 596,658 | 1,134 MB |
+| 50 min | 818,772 | 1,198 MB |
+
+Between the last three rows it released 325 to 344 frames per second, 27.3 to 28.9 simulated us per
+second. At 28 us/s the whole run takes 2.5 hours with this simulator. The faster build of `tb/build.sh`
+ran the 2 ms scratch copy of `trace_line_rate` (3.44 ms simulated with the readback) at 43.6 simulated
+us per second, which gives 1.6 hours for the 252 ms of traffic on a quiet machine, plus about 2 minutes
+to load the stimulus. The case names a wall-clock limit of 18,000 s. The host checker took 1.1 s and
+98 MB on the 80,000 frames of `pool_quarter_deep`, which scales to well under the limit.
+
+A second run with the committed build of this branch was started through the case runner, as the
+release will run it, with `python3 tb/run_cases.py --build build/lr --all trace_quarter_second`. The
+reference model took 6 min, the simulator started at 6 min 10 s, and at 18 min it had released 244,106
+frames with 1,030 MB of memory. Side by side with the trial it released 366 to 373 frames per second
+(31 us/s) against 314 for the trial, so it should end about 2 h 15 min after its start.
+
+Not known from this trial: whether the run passes, the record FIFO peak and write efficiency over the
+window, and the final memory. Neither run had finished when this record was written.
