@@ -311,9 +311,12 @@ because the frame rate falls faster than the window grows.
      - 0.68 or less
      - 1.25 or less
 
-The pool needs fewer than two of its four engines at any frame size. Beyond
-a quarter deep the header FIFOs fill, the lanes stall, and the frame buffers
-send PAUSE frames and drop whole frames, each counted.
+The pool needs fewer than two of its four engines at any frame size. With
+overlapped windows it keeps up at the minimum size even when every frame is
+deep (0.83 x 4 = 3.32 engines), so PAUSE beyond a quarter deep appears only
+when the pool has fewer engines running or the windows overlap less than the
+table assumes. The header FIFOs then fill, the lanes stall, and the frame
+buffers send PAUSE frames and drop whole frames, each counted.
 
 Latency
 -------
