@@ -26,7 +26,7 @@ def parts(long_timeout):
     return {
         "model": ["make", "model"],
         "seeds": ["make", "seeds"],
-        "cases": [python, "tb/run_cases.py", "--build", os.path.join(WORK, "cases"), "-j", "5"],
+        "cases": [python, "tb/run_cases.py", "--build", os.path.join(WORK, "cases"), "-j", "4"],
         "long cases": [python, "tb/run_cases.py", "--build", os.path.join(WORK, "long"), "-j", str(len(names)),
                        "--timeout", str(long_timeout)] + names,
         "coverage": [python, "scripts/coverage.py", "-j", "2"],
