@@ -47,3 +47,28 @@ The complete design takes 50,873 LUTs against the 52,400 estimated and 147 block
 | commit 79cabb9, without the trace, SDRAM and host units | 52,694 | 680 | 30,757 | 156 |
 | commit 0594453, complete | 50,873 | 1,280 | 28,079 | 147 |
 | customer's estimate | 52,400 | | | 130 |
+| release 1.0, commit 637e2bb | 50,898 | 1,312 | 28,778 | 147 |
+
+## Release 1.0, commit 637e2bb
+
+The flat synthesis is that of the release run (`runs/release_1_0.md`), and the units were synthesized
+alone with `make -C flow area` from the same commit. Against the complete design above, the header FIFOs
+keep their clock until idle and offer no slot while gated (+10 LUTs out of context), the trace unit
+counts every record at a fast reset or a gated clock (+64 LUTs, +32 LUT RAM), and the eight per-port
+copies of the PAUSE and MAC address settings are now kept (the flat synthesis of commit ee110f9 had
+631 more flops than that of run B, which had merged the eight copies into one set).
+
+| Unit | Count | LUT4 | CCU2C | LUT RAM | FF | EBR | LUTs | Estimate, LUTs / EBR |
+|---|---|---|---|---|---|---|---|---|
+| RGMII MAC with speed bridge | 8 | 8,616 | 528 | 104 | 8,592 | 32 | 9,672 | 19,200 / 32 |
+| Front parser lane | 8 | 8,816 | 912 | 256 | 6,400 | 0 | 10,640 | 8,800 / 8 |
+| Header FIFOs with ECC | 1 | 10,552 | 214 | 216 | 2,736 | 72 | 10,980 | 3,200 / 48 |
+| Deep parser engine | 4 | 9,164 | 696 | 256 | 3,456 | 4 | 10,556 | 10,400 / 8 |
+| Class arbiter and in-order rejoin | 1 | 2,733 | 184 | 128 | 3,650 | 32 | 3,101 | 3,000 / 16 |
+| Trace trigger and capture | 1 | 2,200 | 316 | 320 | 1,512 | 11 | 2,832 | 3,500 / 12 |
+| SDR SDRAM controller | 1 | 472 | 41 | 0 | 447 | 0 | 554 | 1,500 / 2 |
+| Host bridge, register bus, statistics | 1 | 3,646 | 365 | 32 | 2,859 | 4 | 4,376 | 2,800 / 4 |
+| rest of the design |  | -2,695 | 441 | 0 | -874 | -8 | -1,813 |  |
+| whole design, one flat synthesis |  | 43,504 | 3,697 | 1,312 | 28,778 | 147 | 50,898 | 52,400 / 130 |
+
+The design takes 50,898 LUTs against the 52,400 estimated and 147 block RAMs against 130.
