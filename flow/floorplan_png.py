@@ -428,6 +428,89 @@ def print_rst(rows, run):
     rst_table(f"Block RAM sites, {run}", ("Unit", "Block RAMs", "Columns by row"), lines)
 
 
+def load(path, partial):
+    try:
+        design = json.loads(Path(path).read_text())
+    except (OSError, json.JSONDecodeError) as error:
+        raise InputError(f"cannot read {path}: {error}")
+    modules = design.get("modules", {})
+    if len(modules) != 1:
+        raise InputError(f"{path} holds {len(modules)} modules, one flattened top is expected")
+    cells = next(iter(modules.values())).get("cells", {})
+    if not cells:
+        raise InputError(f"{path} has no cells")
+    placed = {name: location(name, cell) for name, cell in cells.items()}
+    units, method, ties, overruled = assign(cells)
+    empty = [unit for unit in UNIT_NAMES if unit not in set(units.values())]
+    if empty and not partial:
+        raise InputError(f"no cell maps to {', '.join(empty)}")
+    return cells, placed, units, method, ties, overruled
+
+
+# groups of the seed comparison, the ports split by side
+GROUPS = []
+for kind, label in (("mac", "MACs"), ("lane", "lanes"), ("header fifo", "header FIFOs")):
+    for first, last in ((0, PORTS // 2), (PORTS // 2, PORTS)):
+        GROUPS.append((f"{label} {first} to {last - 1}", [f"{kind} {port}" for port in range(first, last)]))
+GROUPS += [
+    ("dispatcher and crossbar", ["dispatcher and crossbar"]),
+    ("engines", [unit for unit in UNIT_NAMES if kind_of(unit) == "engine"]),
+    ("rejoin", ["rejoin"]),
+    ("trace", ["trace"]),
+    ("SDRAM controller", ["sdram controller"]),
+    ("host bridge, registers, statistics", ["host bridge, registers, statistics"]),
+]
+
+SEED_FOLDER = re.compile(r"seed_(\d+)$")
+
+
+def group_columns(rows):
+    by_unit = {row[0]: row for row in rows}
+    values = []
+    for group, members in GROUPS:
+        found = [by_unit[unit] for unit in members if by_unit[unit][1]]
+        if not found:
+            values.append("no cells")
+            continue
+        count = sum(row[1] for row in found)
+        centroid = sum(row[4][0] * row[1] for row in found) / count
+        left = min(row[3][0] for row in found)
+        right = max(row[3][2] for row in found)
+        values.append(f"{centroid:.0f} ({left} to {right})")
+    return values
+
+
+def compare(paths, run, partial):
+    labels = []
+    columns = []
+    reference = None
+    for path in paths:
+        match = SEED_FOLDER.match(Path(path).resolve().parent.name)
+        if not match:
+            raise InputError(f"{path} is not in a seed_<n> folder, so its seed is unknown")
+        label = f"Seed {match[1]}"
+        if label in labels:
+            raise InputError(f"seed {match[1]} is given twice")
+        try:
+            cells, placed, units, method, ties, overruled = load(path, partial)
+        except InputError as error:
+            raise InputError(f"seed {match[1]}: {error}")
+
+        # nextpnr adds carry and constant cells of its own, but every flop comes from synthesis
+        flops = {name for name, cell in cells.items() if cell["type"] == "TRELLIS_FF"}
+        if reference is None:
+            reference = flops
+        elif flops != reference:
+            raise InputError(f"seed {match[1]} is another design than {labels[0].lower()} "
+                             f"(flop {min(flops ^ reference)} is in one only)")
+
+        labels.append(label)
+        columns.append(group_columns(table(placed, units)))
+
+    lines = [(group,) + tuple(column[index] for column in columns) for index, (group, members) in enumerate(GROUPS)]
+    rst_table(f"Columns by seed, {run}", ("Group",) + tuple(labels), lines)
+
+
 def main():
     parser = argparse.ArgumentParser(description="draw a placed nextpnr netlist coloured by unit")
     parser.add_argument("netlist", help="routed or placed nextpnr JSON")
@@ -435,24 +518,18 @@ def main():
     parser.add_argument("--title", default="")
     parser.add_argument("--partial", action="store_true", help="accept units without cells")
     parser.add_argument("--rst", metavar="RUN", help="print the tables as rst, captioned with the run name")
+    parser.add_argument("--compare", nargs="+", metavar="NETLIST",
+                        help="other seeds of the run, each in its seed_<n> folder; prints only the rst table of "
+                             "each group's columns on every seed")
     args = parser.parse_args()
+    if args.compare and (not args.rst or args.png):
+        parser.error("--compare needs --rst and draws no png")
 
     try:
-        try:
-            design = json.loads(Path(args.netlist).read_text())
-        except (OSError, json.JSONDecodeError) as error:
-            raise InputError(f"cannot read {args.netlist}: {error}")
-        modules = design.get("modules", {})
-        if len(modules) != 1:
-            raise InputError(f"{args.netlist} holds {len(modules)} modules, one flattened top is expected")
-        cells = next(iter(modules.values())).get("cells", {})
-        if not cells:
-            raise InputError(f"{args.netlist} has no cells")
-        placed = {name: location(name, cell) for name, cell in cells.items()}
-        units, method, ties, overruled = assign(cells)
-        empty = [unit for unit in UNIT_NAMES if unit not in set(units.values())]
-        if empty and not args.partial:
-            raise InputError(f"no cell maps to {', '.join(empty)}")
+        if args.compare:
+            compare([args.netlist] + args.compare, args.rst, args.partial)
+            return 0
+        cells, placed, units, method, ties, overruled = load(args.netlist, args.partial)
     except InputError as error:
         print(f"floorplan_png: {error}")
         return 2
