@@ -2,21 +2,23 @@ Floorplan
 =========
 
 The design is placed by nextpnr without region constraints. On the committed
-seed of complete-design run B (RTL d19d0e6, seed 1) each port's MAC sits at
-its own bank, ports 0 to 3 on the left side and ports 4 to 7 on the right,
-and each lane lies just inside its MAC. The dispatcher, the crossbar and the
-four deep engines fill the columns left of the centre, and the eight header
-FIFOs spread through the middle of the die, around and right of the engines.
-The trace unit and the SDRAM controller sit at the top, right of the centre.
-The rejoin stretches across the upper half, from the engines to the
-right side, and the host bridge with the register block and the statistics
-occupies most of the right half.
+seed of the release run (release 1.0, commit 637e2bb, seed 1) each port's MAC
+sits at its own bank, ports 0 to 3 on the left side and ports 4 to 7 on the
+right, and each lane lies beside its MAC, towards the centre. The dispatcher,
+the crossbar and the four deep engines fill columns 32 to 64, left of the
+centre, and the eight header FIFOs spread through the middle of the die,
+ports 0 to 3 around the engines and ports 4 to 7 right of them. The trace
+unit and the SDRAM controller sit at the top, right of the centre. The rejoin
+stretches across the upper half, from the engines to the right side. The host
+bridge and the statistics occupy the right half. The clock monitor belongs to
+the same group, and its counters run on the receive clocks, so part of it is
+placed beside the ports on both sides.
 
-.. figure:: ../runs/pnr_complete_b_units.png
+.. figure:: ../runs/release_1_0_units.png
 
-   Placed cells of complete-design run B, RTL d19d0e6, seed 1, coloured by
-   unit. Labels mark each unit's centroid, the black-edged squares are block
-   RAMs and the grey cells are I/O, clocks and reset.
+   Placed cells of the release run, release 1.0, commit 637e2bb, seed 1,
+   coloured by unit. Labels mark each unit's centroid, the black-edged squares
+   are block RAMs and the grey cells are I/O, clocks and reset.
 
 Device
 ------
@@ -62,7 +64,7 @@ figure. They are regenerated for another run with::
     python3 flow/floorplan_png.py <run>/routed.json runs/<name>_units.png --title "<run>"
     python3 flow/floorplan_png.py <run>/routed.json --rst "<run>"
 
-.. list-table:: Unit regions, complete-design run B, RTL d19d0e6, seed 1
+.. list-table:: Unit regions, release 1.0, commit 637e2bb, seed 1
    :header-rows: 1
 
    * - Unit
@@ -73,259 +75,259 @@ figure. They are regenerated for another run with::
      - All cells
      - Centroid
    * - mac 0
-     - 2,452
-     - 5 to 23
-     - 47 to 91
+     - 2,552
+     - 4 to 26
+     - 53 to 90
      - 7%
-     - 2 to 90, 27 to 93
-     - 15, 79
+     - 2 to 87, 28 to 92
+     - 16, 78
    * - mac 1
-     - 2,467
-     - 2 to 16
-     - 49 to 90
-     - 5%
-     - 2 to 112, 30 to 93
-     - 9, 71
-   * - mac 2
-     - 2,411
-     - 3 to 15
-     - 3 to 49
-     - 5%
-     - 2 to 113, 2 to 68
-     - 9, 25
-   * - mac 3
-     - 2,406
-     - 3 to 16
-     - 14 to 41
-     - 3%
-     - 2 to 112, 4 to 81
-     - 8, 26
-   * - mac 4
-     - 2,385
-     - 105 to 123
-     - 4 to 54
-     - 8%
-     - 10 to 124, 2 to 60
-     - 113, 30
-   * - mac 5
-     - 2,473
-     - 100 to 124
-     - 15 to 61
-     - 10%
-     - 76 to 124, 11 to 67
-     - 114, 38
-   * - mac 6
-     - 2,425
-     - 96 to 123
-     - 62 to 89
-     - 6%
-     - 80 to 124, 55 to 92
-     - 110, 79
-   * - mac 7
-     - 2,507
-     - 93 to 123
-     - 56 to 90
-     - 9%
-     - 63 to 124, 43 to 93
-     - 108, 79
-   * - lane 0
-     - 2,286
-     - 17 to 44
-     - 28 to 86
-     - 14%
-     - 15 to 46, 24 to 92
-     - 25, 67
-   * - lane 1
-     - 2,323
-     - 3 to 43
-     - 42 to 65
-     - 8%
-     - 2 to 69, 31 to 67
-     - 16, 55
-   * - lane 2
-     - 2,350
-     - 14 to 34
-     - 6 to 40
-     - 6%
-     - 11 to 92, 4 to 62
-     - 24, 20
-   * - lane 3
-     - 2,315
-     - 14 to 38
-     - 2 to 36
+     - 2,582
+     - 3 to 22
+     - 49 to 91
      - 7%
-     - 3 to 85, 2 to 60
-     - 23, 15
-   * - lane 4
-     - 2,320
-     - 68 to 109
-     - 25 to 53
+     - 2 to 29, 41 to 93
+     - 11, 76
+   * - mac 2
+     - 2,567
+     - 3 to 26
+     - 3 to 42
+     - 8%
+     - 2 to 29, 2 to 60
+     - 12, 22
+   * - mac 3
+     - 2,570
+     - 2 to 22
+     - 13 to 40
+     - 5%
+     - 2 to 31, 7 to 60
+     - 9, 24
+   * - mac 4
+     - 2,574
+     - 99 to 124
+     - 15 to 63
      - 10%
-     - 63 to 114, 20 to 65
-     - 95, 38
+     - 81 to 124, 13 to 66
+     - 114, 39
+   * - mac 5
+     - 2,614
+     - 99 to 123
+     - 3 to 53
+     - 10%
+     - 44 to 124, 2 to 57
+     - 115, 30
+   * - mac 6
+     - 2,508
+     - 100 to 122
+     - 62 to 90
+     - 5%
+     - 84 to 124, 50 to 93
+     - 111, 80
+   * - mac 7
+     - 2,607
+     - 92 to 123
+     - 60 to 91
+     - 8%
+     - 83 to 124, 53 to 93
+     - 109, 79
+   * - lane 0
+     - 2,415
+     - 14 to 67
+     - 39 to 80
+     - 19%
+     - 9 to 77, 3 to 83
+     - 27, 63
+   * - lane 1
+     - 2,294
+     - 2 to 29
+     - 41 to 67
+     - 6%
+     - 2 to 85, 2 to 69
+     - 12, 55
+   * - lane 2
+     - 2,266
+     - 18 to 33
+     - 2 to 40
+     - 5%
+     - 17 to 49, 2 to 50
+     - 25, 17
+   * - lane 3
+     - 2,262
+     - 13 to 31
+     - 13 to 41
+     - 5%
+     - 7 to 48, 3 to 49
+     - 21, 24
+   * - lane 4
+     - 2,262
+     - 73 to 112
+     - 33 to 71
+     - 13%
+     - 62 to 114, 21 to 73
+     - 96, 46
    * - lane 5
-     - 2,265
-     - 69 to 101
-     - 23 to 55
-     - 9%
-     - 62 to 112, 18 to 59
-     - 88, 39
+     - 2,251
+     - 69 to 113
+     - 26 to 57
+     - 12%
+     - 65 to 116, 21 to 65
+     - 95, 38
    * - lane 6
-     - 2,322
-     - 69 to 96
-     - 53 to 92
+     - 2,295
+     - 66 to 100
+     - 52 to 84
      - 9%
-     - 66 to 98, 47 to 92
-     - 85, 81
+     - 64 to 102, 44 to 86
+     - 89, 67
    * - lane 7
-     - 2,314
-     - 69 to 97
-     - 49 to 87
-     - 9%
-     - 67 to 99, 45 to 88
-     - 84, 74
+     - 2,238
+     - 75 to 97
+     - 49 to 91
+     - 8%
+     - 72 to 99, 43 to 92
+     - 90, 77
    * - header fifo 0
-     - 1,259
-     - 23 to 81
-     - 18 to 84
-     - 32%
-     - 20 to 87, 16 to 88
-     - 49, 59
+     - 1,141
+     - 24 to 76
+     - 19 to 86
+     - 30%
+     - 20 to 78, 15 to 88
+     - 45, 62
    * - header fifo 1
-     - 1,257
-     - 20 to 75
-     - 24 to 72
-     - 23%
-     - 18 to 77, 15 to 82
+     - 1,351
+     - 16 to 74
+     - 18 to 80
+     - 30%
+     - 13 to 80, 15 to 83
      - 47, 57
    * - header fifo 2
-     - 1,267
-     - 23 to 77
-     - 5 to 67
-     - 28%
-     - 19 to 85, 4 to 71
-     - 46, 41
+     - 1,301
+     - 19 to 74
+     - 7 to 69
+     - 29%
+     - 13 to 79, 7 to 73
+     - 46, 46
    * - header fifo 3
-     - 1,119
-     - 9 to 92
-     - 3 to 69
-     - 46%
-     - 6 to 95, 2 to 71
-     - 43, 39
+     - 1,288
+     - 9 to 73
+     - 6 to 73
+     - 36%
+     - 4 to 87, 5 to 74
+     - 44, 45
    * - header fifo 4
-     - 1,137
-     - 56 to 93
-     - 8 to 72
-     - 20%
-     - 42 to 97, 5 to 74
-     - 70, 48
+     - 1,333
+     - 58 to 81
+     - 11 to 74
+     - 13%
+     - 43 to 83, 8 to 78
+     - 70, 56
    * - header fifo 5
-     - 1,222
-     - 50 to 95
-     - 6 to 68
-     - 24%
-     - 47 to 96, 4 to 71
-     - 71, 47
-   * - header fifo 6
-     - 1,178
-     - 41 to 82
-     - 16 to 88
-     - 25%
-     - 39 to 87, 14 to 91
-     - 69, 66
-   * - header fifo 7
-     - 1,138
-     - 51 to 83
-     - 3 to 85
-     - 22%
-     - 49 to 100, 2 to 89
-     - 70, 63
-   * - dispatcher and crossbar
-     - 4,686
-     - 29 to 64
-     - 7 to 91
-     - 25%
-     - 25 to 72, 5 to 92
-     - 49, 52
-   * - engine 0
-     - 4,088
-     - 28 to 62
-     - 25 to 73
-     - 14%
-     - 24 to 82, 13 to 93
-     - 39, 45
-   * - engine 1
-     - 3,739
-     - 32 to 55
-     - 31 to 88
+     - 1,273
+     - 60 to 82
+     - 11 to 69
      - 11%
-     - 30 to 68, 17 to 92
-     - 39, 61
-   * - engine 2
-     - 4,017
-     - 45 to 64
-     - 27 to 90
-     - 10%
-     - 41 to 86, 14 to 92
-     - 55, 64
-   * - engine 3
-     - 3,620
-     - 47 to 61
-     - 25 to 78
-     - 7%
-     - 43 to 86, 13 to 87
-     - 54, 50
-   * - rejoin
-     - 6,820
-     - 32 to 121
-     - 4 to 68
-     - 48%
-     - 18 to 124, 2 to 83
-     - 77, 31
-   * - trace
-     - 6,507
-     - 66 to 109
-     - 3 to 29
-     - 10%
-     - 33 to 124, 2 to 48
-     - 85, 14
-   * - sdram controller
-     - 964
-     - 64 to 114
-     - 2 to 19
-     - 8%
-     - 60 to 124, 2 to 21
-     - 84, 5
-   * - host bridge, registers, statistics
-     - 8,426
-     - 41 to 122
+     - 39 to 87, 8 to 74
+     - 71, 52
+   * - header fifo 6
+     - 1,314
+     - 61 to 85
+     - 16 to 88
+     - 15%
+     - 48 to 93, 14 to 89
+     - 73, 70
+   * - header fifo 7
+     - 1,329
+     - 56 to 84
      - 9 to 91
-     - 56%
+     - 20%
+     - 54 to 100, 7 to 92
+     - 74, 73
+   * - dispatcher and crossbar
+     - 4,679
+     - 32 to 64
+     - 14 to 91
+     - 21%
+     - 27 to 82, 9 to 93
+     - 53, 58
+   * - engine 0
+     - 3,892
+     - 34 to 61
+     - 29 to 91
+     - 14%
+     - 32 to 77, 20 to 93
+     - 48, 61
+   * - engine 1
+     - 3,810
+     - 33 to 57
+     - 23 to 85
+     - 13%
+     - 31 to 74, 14 to 90
+     - 43, 53
+   * - engine 2
+     - 3,844
+     - 33 to 60
+     - 6 to 71
+     - 15%
+     - 31 to 77, 4 to 81
+     - 44, 39
+   * - engine 3
+     - 3,874
+     - 36 to 62
+     - 26 to 79
+     - 12%
+     - 33 to 83, 18 to 89
+     - 49, 55
+   * - rejoin
+     - 6,040
+     - 32 to 121
+     - 3 to 52
+     - 37%
+     - 10 to 124, 2 to 88
+     - 75, 27
+   * - trace
+     - 6,784
+     - 65 to 101
+     - 3 to 33
+     - 9%
+     - 40 to 117, 2 to 47
+     - 83, 16
+   * - sdram controller
+     - 941
+     - 61 to 111
+     - 2 to 9
+     - 3%
+     - 54 to 115, 2 to 12
+     - 82, 5
+   * - host bridge, registers, statistics
+     - 8,474
+     - 17 to 121
+     - 8 to 90
+     - 71%
      - 2 to 124, 2 to 93
-     - 97, 46
+     - 92, 43
    * - mdio 0
      - 201
-     - 4 to 116
-     - 60 to 71
-     - 11%
-     - 3 to 120, 59 to 80
-     - 69, 65
+     - 6 to 110
+     - 54 to 73
+     - 17%
+     - 5 to 114, 52 to 78
+     - 66, 63
    * - mdio 1
-     - 144
-     - 106 to 124
-     - 59 to 75
-     - 3%
-     - 100 to 124, 54 to 80
-     - 118, 69
+     - 142
+     - 103 to 116
+     - 55 to 74
+     - 2%
+     - 102 to 123, 54 to 75
+     - 111, 65
    * - i/o, clocks, reset
-     - 593
+     - 582
      - 0 to 126
      - 0 to 93
      - 98%
      - 0 to 126, 0 to 95
-     - 63, 45
+     - 61, 46
 
-.. list-table:: Block RAM sites, complete-design run B, RTL d19d0e6, seed 1
+.. list-table:: Block RAM sites, release 1.0, commit 637e2bb, seed 1
    :header-rows: 1
 
    * - Unit
@@ -333,22 +335,22 @@ figure. They are regenerated for another run with::
      - Columns by row
    * - mac 0
      - 4
-     - row 82: 15, 17, 19, 22
+     - row 82: 17, 19, 22, 24
    * - mac 1
      - 4
-     - row 70: 4; row 82: 8, 10, 13
+     - row 82: 8, 10, 13, 15
    * - mac 2
      - 4
-     - row 46: 8, 10, 13, 15
+     - row 46: 15, 17, 19, 22
    * - mac 3
      - 4
-     - row 22: 4; row 46: 6, 17, 19
+     - row 22: 4, 6, 8; row 46: 8
    * - mac 4
      - 4
-     - row 22: 10, 13, 15, 114
+     - row 46: 105, 107, 109, 111
    * - mac 5
      - 4
-     - row 46: 107, 109, 111, 114
+     - row 22: 44, 109, 111, 116
    * - mac 6
      - 4
      - row 70: 111, 114, 116, 118
@@ -357,58 +359,59 @@ figure. They are regenerated for another run with::
      - row 70: 102, 105, 107, 109
    * - header fifo 0
      - 9
-     - row 70: 42, 44, 53, 55, 58; row 82: 31, 33, 35, 37
+     - row 70: 40, 42, 44, 46; row 82: 28, 31, 33, 35, 37
    * - header fifo 1
      - 9
-     - row 70: 31, 33, 35, 37, 40, 46, 49, 51; row 82: 28
+     - row 22: 22; row 46: 28, 31; row 70: 26, 28, 31, 33, 35, 37
    * - header fifo 2
      - 9
-     - row 22: 19, 22, 28; row 46: 28; row 70: 19, 22, 24, 26, 28
+     - row 22: 13, 15, 69; row 70: 13, 15, 17, 19, 22, 24
    * - header fifo 3
      - 9
-     - row 22: 6, 8, 17; row 70: 6, 8, 10, 13, 15, 17
+     - row 22: 24, 84, 87; row 46: 10, 13; row 70: 4, 6, 8, 10
    * - header fifo 4
      - 9
-     - row 22: 42, 44, 78; row 70: 62, 73, 75, 80, 89, 91
+     - row 70: 49, 51, 53, 55, 58, 69, 71, 73, 75
    * - header fifo 5
      - 9
-     - row 22: 60, 84, 87; row 46: 60, 62; row 70: 60, 64, 69, 71
+     - row 46: 62, 69, 71, 73; row 70: 78, 80, 82, 84, 87
    * - header fifo 6
      - 9
-     - row 70: 78; row 82: 62, 64, 69, 75, 78, 80, 82, 84
+     - row 70: 60, 62, 64, 89, 91, 93; row 82: 71, 73, 75
    * - header fifo 7
      - 9
-     - row 70: 82, 84, 87, 93, 96, 98, 100; row 82: 71, 73
+     - row 70: 96, 98, 100; row 82: 78, 80, 82, 84, 87, 89
    * - engine 0
      - 1
-     - row 22: 69
+     - row 22: 37
    * - engine 1
      - 1
-     - row 22: 51
+     - row 22: 71
    * - engine 2
      - 1
-     - row 22: 71
+     - row 22: 73
    * - engine 3
      - 1
-     - row 22: 55
+     - row 46: 60
    * - rejoin
      - 24
-     - row 22: 24, 26, 31, 35, 53, 58, 75, 80, 82, 89, 91, 93, 105, 107, 109, 111; row 46: 33, 44, 46, 55, 58, 64, 96, 98
+     - row 22: 10, 17, 19, 26, 28, 31, 33, 35, 46, 51, 53, 55, 58, 78, 80, 82, 89, 91, 102, 105; row 46: 35, 37, 58, 64
    * - trace
      - 11
-     - row 22: 33, 37, 40, 46, 62, 64, 73, 96, 98, 100, 102
+     - row 22: 40, 42, 49, 60, 62, 75, 93, 96, 98, 100, 107
    * - host bridge, registers, statistics
      - 4
-     - row 22: 49, 116, 118, 120
+     - row 22: 64, 114, 118, 120
 
 A port's MAC takes four block RAMs (its frame buffer) and its header FIFO
 nine (six for header data with ECC and three for arrival cycles). The
 statistics take two of the four in the host group and the trace readback
-FIFO the other two. Three of the four frame buffer RAMs of port 4 were
-placed at columns 10 to 15 of row 22, on the left side, while its MAC lies
-on the right. The frame buffer is read and written on the core clock, so no
-receive-domain path crosses the die, and the core clock still meets its
-target on this seed.
+FIFO the other two. One frame buffer RAM of port 5 was placed at column 44 of
+row 22, left of the centre, while its MAC lies on the right. The arrival cycle
+RAMs of header FIFO 3 lie at columns 24, 84 and 87 of row 22, apart from its
+data RAMs at columns 4 to 13. Both memories are read and written on the core
+clock, so no receive-domain path crosses the die, and the core clock still
+meets its target on this seed.
 
 Other seeds
 -----------
@@ -496,7 +499,7 @@ SDRAM controller at the top, and the host bridge and statistics at the
 bottom beside bank 4 and PLL C. The placed design keeps the first part for
 the MACs and lanes only.
 
-.. list-table:: Planned and placed regions, seed 1
+.. list-table:: Planned and placed regions, release 1.0, commit 637e2bb, seed 1
    :header-rows: 1
 
    * - Unit
@@ -504,38 +507,48 @@ the MACs and lanes only.
      - Placed
    * - MACs
      - at their own bank
-     - at their own bank, columns 2 to 23 and 93 to 124
+     - at their own bank, columns 2 to 26 and 92 to 124
    * - lanes
      - at their own edge
-     - inside their MAC, columns 3 to 44 and 68 to 109
+     - beside their MAC, columns 2 to 67 and 66 to 113
    * - header FIFOs
      - at their own edge, left and right of the middle
-     - in the middle, columns 9 to 95, ports 0 to 3 left of ports 4 to 7
+     - in the middle, columns 9 to 85, ports 0 to 3 left of ports 4 to 7
    * - dispatcher, crossbar, engines
      - middle
-     - columns 28 to 64, left of the centre
+     - columns 32 to 64, left of the centre
    * - rejoin
      - middle, block RAM rows 46 and 70
      - upper half from column 32 to column 121, rows 22 and 46
    * - trace, SDRAM controller
      - top
-     - top right, rows 2 to 29
+     - top right, rows 2 to 33
    * - host bridge, registers, statistics
      - bottom
-     - right half, columns 41 to 122
+     - right half, clock monitor also beside the ports on the left
 
 The placer puts the header FIFOs next to the engines that read them rather
 than next to the lanes that write them, so the long wires are on the lane
 write side instead of the crossbar read side. Both sides run on the core
 clock at 50 MHz. The worst path of each receive domain on seed 1 lies within
-columns 2 to 16 on the left side and 105 to 124 on the right.
+columns 2 to 19 on the left side and 107 to 124 on the right.
 
-The core clock's worst path on seed 1 (18.55 ns, 15.64 ns of it routing)
-starts at the PAUSE and MAC address settings flops at column 113, row 65,
-reaches port 5's PAUSE image at column 112, row 18 and ends in port 1's MAC
-at column 6, row 81. Synthesis kept one set of these settings flops (90 of
-them, named for port 7) in place of a registered copy per port, so the
-settings still fan out across the die.
+The core clock's worst path on seed 1 (17.30 ns against the 20 ns period,
+13.23 ns of it routing) lies within deep engine 2. It starts at the engine's
+extracted header bytes (``b``) at column 35, row 59, climbs to the step
+decode at columns 36 to 42, rows 11 to 13, and returns through ``step_done``
+to the enable of a context register at column 57, row 44. The engine's central box
+spans rows 6 to 71, and the two long routes of the path (3.34 ns up and
+2.88 ns down) come from that spread. On seeds 2 to 4 the worst core path lies
+within one front lane, from its header word register to its decision or
+frame state flops (16.17, 17.22 and 16.22 ns).
+
+In complete-design run B (RTL d19d0e6) synthesis had merged the eight per-port
+copies of the PAUSE and MAC address settings into one set of 90 flops, and
+the worst core path started there. The release keeps the copies with a keep
+attribute on their process, and its netlist holds all 8 x 90 flops, each set
+placed beside its own MAC (columns 8 to 23 on the left, 99 to 122 on the
+right). No worst core path of the four release seeds starts at these flops.
 
 Region constraints
 ------------------
@@ -546,11 +559,11 @@ committed. Such a script would create rectangular regions
 (``ctx.createRectangularRegion``) and constrain cells to them by hierarchy
 name (``ctx.constrainCellToRegion``).
 
-Every clock, hold included, meets its target on all four seeds of run B
-with the tool's own placement, so no failure calls for a region. A region
-is added only where a run shows a failure that placement causes, such as a
-receive-domain path pulled away from its bank or a core clock path across
-the die, and the run after it records the effect.
+Every clock, hold included, meets its target on all four seeds of the
+release run with the tool's own placement, so no failure calls for a region.
+A region is added only where a run shows a failure that placement causes,
+such as a receive-domain path pulled away from its bank or a core clock path
+across the die, and the run after it records the effect.
 
 Unit assignment
 ---------------
@@ -567,25 +580,27 @@ clock buffers and PLLs are grey by type. A cell that no rule assigns, a
 source file that no unit contains, a cell without a placement or an
 unparsed bel stops the script with an error.
 
-.. list-table:: Assignment of the 91,403 cells, run B, seed 1
+.. list-table:: Assignment of the 92,450 cells, release 1.0, commit 637e2bb, seed 1
    :header-rows: 1
 
    * - Rule
      - Cells
    * - hierarchical name
-     - 85,095
+     - 85,536
    * - neighbours
-     - 4,551
+     - 4,656
    * - source file
-     - 1,301
+     - 1,748
    * - cell type
      - 334
    * - neighbours, against the source file
-     - 122
+     - 176
 
-For 947 cells the name's unit did not contain the cell's source file. Such
-cells are assigned from the source file, and 122 of them whose neighbours
-all belong to other units take the neighbours' unit (yosys keeps one source
-of logic that it merges). A name that passes the check can still point at
-another port's unit of the same kind, so single cells in the figure can
-belong elsewhere, which is why regions use the central nine tenths.
+For 1,322 cells the name's unit did not contain the cell's source file, and
+such cells are assigned from the source file or by their neighbours. The 176
+cells whose neighbours all belong to units other than those of their source
+take the neighbours' unit (yosys keeps one source of logic that it merges).
+In 14 votes two units had the same count, and the first unit in legend
+order was taken. A name that passes the check can still point at another
+port's unit of the same kind, so single cells in the figure can belong
+elsewhere, which is why regions use the central nine tenths.
