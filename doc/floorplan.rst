@@ -416,11 +416,17 @@ meets its target on this seed.
 Other seeds
 -----------
 
-The other three seeds of run B give the same arrangement. The table gives
-the column of each group's centroid and, in parentheses, the columns that
-the central boxes of its units cover.
+The other three seeds of the release run keep the arrangement of seed 1 for
+the MACs, the header FIFOs, the engines and the rejoin. On seeds 2 to 4 the
+trace unit and the SDRAM controller sit further left (centroids at columns
+64 to 76), and the engines reach columns 77 to 79. The
+table gives the column of each group's centroid and, in parentheses, the
+columns that the central boxes of its units cover. It is printed by::
 
-.. list-table:: Columns by seed, complete-design run B, RTL d19d0e6
+    python3 flow/floorplan_png.py <run>/seed_1/routed.json --rst "<run>" \
+        --compare <run>/seed_2/routed.json <run>/seed_3/routed.json <run>/seed_4/routed.json
+
+.. list-table:: Columns by seed, release 1.0, commit 637e2bb
    :header-rows: 1
 
    * - Group
@@ -429,65 +435,65 @@ the central boxes of its units cover.
      - Seed 3
      - Seed 4
    * - MACs 0 to 3
-     - 10 (2 to 23)
-     - 11 (2 to 24)
-     - 12 (2 to 27)
+     - 12 (2 to 26)
      - 12 (2 to 29)
+     - 11 (3 to 28)
+     - 12 (3 to 25)
    * - MACs 4 to 7
-     - 111 (93 to 124)
-     - 112 (94 to 123)
-     - 110 (94 to 123)
-     - 111 (95 to 123)
+     - 112 (92 to 124)
+     - 110 (95 to 123)
+     - 111 (94 to 123)
+     - 112 (98 to 123)
    * - lanes 0 to 3
-     - 22 (3 to 44)
-     - 21 (3 to 48)
-     - 20 (3 to 50)
-     - 19 (3 to 41)
+     - 21 (2 to 67)
+     - 23 (3 to 84)
+     - 23 (2 to 68)
+     - 21 (3 to 76)
    * - lanes 4 to 7
-     - 88 (68 to 109)
-     - 88 (59 to 111)
-     - 90 (65 to 109)
-     - 89 (63 to 109)
+     - 93 (66 to 113)
+     - 96 (70 to 120)
+     - 94 (71 to 114)
+     - 91 (67 to 109)
    * - header FIFOs 0 to 3
-     - 46 (9 to 92)
-     - 49 (13 to 81)
-     - 49 (20 to 82)
-     - 48 (18 to 81)
+     - 45 (9 to 76)
+     - 49 (9 to 88)
+     - 48 (14 to 90)
+     - 47 (19 to 82)
    * - header FIFOs 4 to 7
-     - 70 (41 to 95)
-     - 71 (51 to 89)
-     - 74 (51 to 90)
-     - 72 (53 to 87)
+     - 72 (56 to 85)
+     - 77 (42 to 96)
+     - 74 (36 to 91)
+     - 75 (46 to 91)
    * - dispatcher and crossbar
-     - 49 (29 to 64)
-     - 46 (27 to 66)
-     - 55 (41 to 65)
-     - 52 (37 to 64)
+     - 53 (32 to 64)
+     - 52 (33 to 73)
+     - 52 (40 to 65)
+     - 47 (29 to 65)
    * - engines
-     - 47 (28 to 64)
-     - 48 (32 to 71)
-     - 48 (33 to 65)
-     - 48 (32 to 64)
+     - 46 (33 to 62)
+     - 54 (31 to 78)
+     - 51 (33 to 77)
+     - 51 (30 to 79)
    * - rejoin
-     - 77 (32 to 121)
-     - 80 (28 to 120)
-     - 74 (21 to 119)
-     - 75 (25 to 120)
+     - 75 (32 to 121)
+     - 71 (28 to 114)
+     - 70 (20 to 120)
+     - 74 (32 to 120)
    * - trace
-     - 85 (66 to 109)
-     - 84 (66 to 108)
-     - 82 (59 to 108)
-     - 84 (66 to 108)
+     - 83 (65 to 101)
+     - 64 (36 to 102)
+     - 75 (33 to 105)
+     - 76 (48 to 104)
    * - SDRAM controller
-     - 84 (64 to 114)
-     - 77 (54 to 110)
-     - 81 (51 to 113)
-     - 86 (67 to 112)
+     - 82 (61 to 111)
+     - 67 (41 to 108)
+     - 71 (42 to 114)
+     - 72 (44 to 110)
    * - host bridge, registers, statistics
-     - 97 (41 to 122)
-     - 93 (24 to 122)
-     - 91 (12 to 123)
-     - 93 (24 to 123)
+     - 92 (17 to 121)
+     - 90 (15 to 122)
+     - 91 (10 to 122)
+     - 92 (17 to 121)
 
 Comparison with the planned floorplan
 -------------------------------------
@@ -533,19 +539,19 @@ write side instead of the crossbar read side. Both sides run on the core
 clock at 50 MHz. The worst path of each receive domain on seed 1 lies within
 columns 2 to 19 on the left side and 107 to 124 on the right.
 
-The core clock's worst path on seed 1 (17.30 ns against the 20 ns period,
-13.23 ns of it routing) lies within deep engine 2. It starts at the engine's
-extracted header bytes (``b``) at column 35, row 59, climbs to the step
-decode at columns 36 to 42, rows 11 to 13, and returns through ``step_done``
-to the enable of a context register at column 57, row 44. The engine's central box
-spans rows 6 to 71, and the two long routes of the path (3.34 ns up and
-2.88 ns down) come from that spread. On seeds 2 to 4 the worst core path lies
-within one front lane, from its header word register to its decision or
-frame state flops (16.17, 17.22 and 16.22 ns).
+The core clock's worst path in the report of seed 1 (17.30 ns against the
+20 ns period, 13.23 ns of it routing) lies within deep engine 2. It starts at
+the engine's extracted header bytes (``b``) at column 35, row 59, climbs to
+the step decode at columns 36 to 42, rows 11 to 13, and returns through
+``step_done`` to the enable of a context register at column 57, row 44. The
+engine's central box spans rows 6 to 71, and the two long routes of the path
+(3.34 ns up and 2.88 ns down) come from that spread. On seeds 2 to 4 the worst
+core path lies within one front lane, from its header word register to its
+decision or frame state flops (16.17, 17.22 and 16.22 ns).
 
 In complete-design run B (RTL d19d0e6) synthesis had merged the eight per-port
-copies of the PAUSE and MAC address settings into one set of 90 flops, and
-the worst core path started there. The release keeps the copies with a keep
+copies of the PAUSE and MAC address settings into one set of 90 flops, and the
+worst core path started there. The release keeps the copies with a keep
 attribute on their process, and its netlist holds all 8 x 90 flops, each set
 placed beside its own MAC (columns 8 to 23 on the left, 99 to 122 on the
 right). No worst core path of the four release seeds starts at these flops.
