@@ -61,8 +61,8 @@ enables.
 The tables are printed by ``flow/floorplan_png.py``, which also draws the
 figure. They are regenerated for another run with::
 
-    python3 flow/floorplan_png.py <run>/routed.json runs/<name>_units.png --title "<run>"
-    python3 flow/floorplan_png.py <run>/routed.json --rst "<run>"
+    python3 flow/floorplan_png.py <run>/seed_1/routed.json runs/<name>_units.png --title "<run>, seed 1"
+    python3 flow/floorplan_png.py <run>/seed_1/routed.json --rst "<run>, seed 1"
 
 .. list-table:: Unit regions, release 1.0, commit 637e2bb, seed 1
    :header-rows: 1
