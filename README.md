@@ -29,7 +29,7 @@ live in the FPGA top (`rtl/fpga`). `parser_host` is the host tool.
 | `doc/parse_rules.rst` | the header walk and the front lane's class table |
 | `doc/pin_plan.rst` | every pin with ball, bank, I/O standard and role (generated) |
 | `doc/clock_reset_plan.rst` | clocks, PLL settings, interface timing budgets, resets, clock monitor, crossings |
-| `doc/floorplan.rst` | floorplan intent |
+| `doc/floorplan.rst` | the placed floorplan of the release: unit regions, block RAM sites, seed comparison, region constraints |
 | `doc/design_review.rst` | review findings with the test or run that covers each |
 | `doc/order_models.rst` | the Murphi order models, what they cover and leave out |
 | `doc/reference_model.rst`, `doc/case_files.rst` | the reference model and the case file formats |
@@ -51,15 +51,15 @@ library only), GNU make and g++. `rumur` (Debian package) is needed for
 | `make cases` | the reference model writes every case into `build/cases` |
 | `make model` | both Murphi order models and their broken variants (outside CI) |
 | `make pnr` | full synthesis, place and route on the committed seed, about an hour (outside CI) |
-| `make seeds` | place and route on the committed seed and three others side by side, with the crossing check and one table (outside CI) |
-| `make release` | every full-size result from committed files, the netlist smoke case included |
+| `make seeds` | place and route on the committed seed and three others side by side, with crossings, budgets, bitstreams, unit pictures and one table (outside CI) |
+| `make release` | from a clean checkout with `build/` empty: the order models, `make seeds`, every case with the long rate runs, coverage, the four-state run and the netlist smoke case, side by side, failing if any part fails (about three hours) |
 | `make -C flow help` | the flow's targets, among them out-of-context runs of single units and the area table |
 
 `make test` (which `.ci/run` calls) runs, in order: the pin plan check against
 the Trellis database, the flow-settings check, the flow scripts' tests on
 bad inputs, the global-network test, lint, the reference model's and host
-tool's unit tests, the gated-clock pass test, the unit benches of the
-host-side units and the pin models' self-tests, the top-level testbench
+tool's unit tests, the gated-clock pass test, the unit benches (host-side
+units, trace unit, header FIFO gating) and the pin models' self-tests, the top-level testbench
 cases with the host checker, the four-state run on the RTL, full synthesis
 with `synth_ecp5`, packing for the device, and the planted-fault checks.
 Synthesis runs beside the simulations. From a clean checkout with an empty
@@ -92,39 +92,47 @@ that of the board's USB FIFO driver; `/dev/usbfifo0` is an example.
 
 ## Status
 
-The figures below are for the RTL of commit `d19d0e6`, except where a row's
-run record names another commit. Each row names the run record in `runs/`
-that holds the figure, or CI where the check runs on every landing.
+Release 1.0. The figures below come from the release run of commit
+`637e2bb` (`runs/release_1_0.md`: `make release` from a clean checkout with
+`build/` empty), except where a row names CI or another run record. CI rows
+are checked on every landing.
 
 | Target | Figure | Run record | State |
 |---|---|---|---|
-| Every clock met, hold included, on the committed seed and at least one of three others | seed 1: core_clk 53.91 MHz (50), fast_clk 119.01 (100), tx_clk 207.86 (125), receive clocks 155.01 to 181.55 (125.06), usb_clk 71.72 (60); seeds 2, 3 and 4 meet every clock as well (core_clk 54.86 to 58.12 MHz, fast_clk 109.61 to 121.09) | `runs/pnr_complete.md` (run B) | met |
-| Every clock on a global network, block RAM clocks on networks 0 to 7 (R11) | 14 clocks on globals, usb_clk, fast_clk and core_clk on 0 to 2, on every seed | `runs/pnr_complete.md` | met |
-| Every crossing listed, synchronized and bounded in routed delays, USB phase paths against the edge separation (S2) | 1,807 paths in 52 clock pairs within their bounds on every seed, the 16 USB capture-to-launch paths with at least 0.43 ns of setup slack (seed 3) against the 5.0 ns between the phases | `runs/pnr_complete.md`, `runs/flow_crossings.md` | met |
-| Interface timing budgets with assumed figures marked (USB FIFO, SDRAM) | USB, from the routed seed 1: capture setup 3.20 ns, capture hold 4.58, launch setup 0.80, launch hold 3.41, every margin met on all four seeds; SDRAM: 1.5, 2.2, 1.4 and 2.1 ns, from assumed figures only, because nextpnr does not time the I/O logic and pads | `runs/budget_interfaces.md` | met |
-| Unit timing out of context, a third above the clock | MAC 97.5 to 105.5 MHz core, 178.9 to 182.9 receive; lane 74.9 to 75.7; header FIFOs 80.3 to 82.3; deep engine 77.9 to 80.9; deep pool 73.6 to 74.2; rejoin 76.4 to 84.1; trace 73.1 to 79.7 core, 162 to 167 fast; SDRAM controller 148 to 160; host bridge 105 to 117 usb, 189 to 201 fast; statistics 79.3 to 83.1; register block 181 to 193 | `runs/ooc_*.md` | met |
-| Latency at the stated mix, 100 cycles after the last header byte | 46 cycles largest, 40,000 frames, a quarter deep, all ports at line rate | `runs/verif_line_rate.md` | met in simulation |
-| Trace at the worst-case packet rate, no record lost, SDRAM at 70% efficiency or better | 100,000 minimum frames on eight ports, 0 dropped, record FIFO peak 7 of 512, 84.6% of the cycles with a waiting record carried write data (98.4% with the FIFO kept full) | `runs/verif_trace_rate.md`, `runs/ooc_sdram_ctrl.md` | met in simulation |
-| Top-level testbench at the pins, every CI case, with the host checker | 45 passed, 0 failed: 41 cases and 4 copies with a broken expectation that must fail | CI | met |
+| Every clock met, hold included, on the committed seed and at least one of three others | seed 1: core_clk 57.80 MHz (50), fast_clk 114.34 (100), tx_clk 176.93 (125), receive clocks 151.42 to 181.46 (125.06), usb_clk 82.06 (60); seeds 2, 3 and 4 meet every clock as well (core_clk 58.06 to 61.84 MHz, fast_clk 101.02 to 110.22); no hold violation reported on any seed | `runs/release_1_0.md` | met |
+| Every clock on a global network, block RAM clocks on networks 0 to 7 (R11) | 14 clocks on globals, usb_clk, fast_clk and core_clk on 0 to 2, on every seed | `runs/release_1_0.md` | met |
+| Every crossing listed, synchronized and bounded in routed delays, USB phase paths against the edge separation (S2) | 1,809 paths in 52 clock pairs within their bounds on every seed, the USB phase paths with at least 0.60 ns of setup slack (seed 4) | `runs/release_1_0.md`, `runs/flow_crossings.md` | met |
+| Interface timing budgets with assumed figures marked | seed 1: USB capture setup 3.38 ns, hold 4.58, launch setup 0.80, hold 3.41; SDRAM 1.50, 2.20, 1.40 and 2.10 (assumed figures only); RGMII receive 0.18 setup and hold on every port with 64 taps; RGMII transmit skew margin 0.40; MDIO read hold 46.20, every other MDIO margin larger; every budget met on all four seeds | `runs/release_1_0.md`, `runs/budget_interfaces.md` | met, from assumed figures where nextpnr gives none |
+| The bitstream packs | 2,268,471 bytes on each of the four seeds | `runs/release_1_0.md` | met |
+| Unit timing out of context, a third above the clock | MAC 97.5 to 105.5 MHz core, 178.9 to 182.9 receive; lane 74.9 to 75.7; header FIFOs 81.2 to 82.2; deep engine 77.9 to 80.9; deep pool 73.6 to 74.2; rejoin 76.4 to 84.1; trace 71.3 to 77.0 core, 162.5 to 165.9 fast; SDRAM controller 148 to 160; host bridge 105 to 117 usb, 189 to 201 fast; statistics 79.3 to 83.1; register block 181 to 193 | `runs/ooc_*.md` | met |
+| Latency at the stated mix, 100 cycles after the last header byte | 46 cycles largest, 40,000 frames, a quarter deep, all ports at line rate (`line_rate_mix_long`) | `runs/release_1_0.md` | met in simulation |
+| Deep pool at its worst case, a quarter deep at minimum size | 80,000 frames, 0 PAUSE, 0 dropped, 45 cycles, engines busy 0.880 against 0.83 to 1.31 in the specification's table | `runs/release_1_0.md`, `runs/verif_pool_rate.md` | met in simulation |
+| Beyond a quarter deep: PAUSE sent and counted, whole losses counted, no frame corrupted, order kept | half deep with every engine on: no PAUSE needed (46 cycles); with three engines gated off: 112 PAUSE frames, 1,921 whole frames dropped and counted, 0 mismatches | `runs/release_1_0.md`, `runs/verif_pool_rate.md` | met, with engines gated (see known issues) |
+| Trace at the worst-case packet rate, no record lost, SDRAM at 70% efficiency or better | 100,000 minimum frames on eight ports, 0 dropped, record FIFO peak 7 of 512, 84.6% of the cycles with a waiting record carried write data (98.4% with the FIFO kept full) | `runs/release_1_0.md`, `runs/ooc_sdram_ctrl.md` | met in simulation |
+QUARTER_STATUS
+| Top-level testbench at the pins, every CI case, with the host checker | 53 passed, 0 failed: 46 cases and 7 copies with a broken expectation, a moved edge or a changed log that must fail | `runs/release_1_0.md`, CI | met |
+| First transfer after each domain's reset at the pins | receive: a frame at the first `rgmii_rxc` edge after the reset is received whole; transmit: the pending PAUSE request is taken at edge 160 (see known issues); usb at its first edge; core and fast in the unit benches | `runs/verif_first_cycle.md`, CI | met for receive and usb, see known issues |
+| A register write never corrupts the parse: header FIFOs gated in traffic with tickets pending | every result, order and counter checked (`fifo_gate_tickets`) | CI | met |
+| Every trace record stored or counted | the host checker accounts for every record released while armed; `trace_gate_records` 732 stored and 68 counted of 800 | CI, `tests/units/trace_capture` | met |
 | Statistics against the reference model, trace records matched by port and start stamp (R5) | every case reads all 176 counters and reads back its trace records through the USB pins | CI | met |
-| Unit benches of the host-side units, pin model self-tests | 139 passed, 0 failed, each model's checks failing on bad inputs | CI | met |
-| Reference model and host tool unit tests | 215 passed, 0 failed | CI | met |
-| Testbench line coverage of the RTL, 90% | 96.6% of 3,047 lines | `runs/verif_coverage.md` | met |
-| Four-state run on the RTL, no unknown control output after reset | 24 passed, 0 failed | `runs/verif_four_state.md` | met |
-| Smoke case on the synthesized netlist | passed, and its broken copy fails | `runs/verif_netlist_smoke.md` | met, in `make release` |
-| Planted faults caught by CI | 10 of 10 active rows caught (m001, m003 to m007, m009 to m012) | `runs/mutants_new_units.md`, CI | met |
-| Order models complete with no error, broken variants caught | message model 5,883,582 states in 289 s, pipeline model 6,750 states | `runs/model_order.md` | met |
-| Resources against the customer's estimates | 50,873 LUTs against 52,400 and 147 block RAMs against 130 (71% of 208) | `runs/area_design.md`, `runs/area_core_units.md` | estimates only, see known issues |
+| Unit benches, pin model self-tests | 174 passed, 0 failed, each model's checks failing on bad inputs | CI | met |
+| Reference model and host tool unit tests | 236 passed, 0 failed | CI | met |
+| Testbench line coverage of the RTL, 90% | 96.6% of 3,117 lines | `runs/release_1_0.md` | met |
+| Four-state run on the RTL, no unknown control output after reset | 24 passed, 0 failed | `runs/release_1_0.md` | met |
+| Smoke case on the synthesized netlist | passed, and its broken copy fails | `runs/release_1_0.md` | met |
+| Planted faults caught by CI | 11 of 11 active rows caught | CI, `doc/mutation.rst` | met |
+| Order models complete with no error, broken variants caught | message model 5,883,582 states in 229 s, pipeline model 6,750 states | `runs/release_1_0.md` | met |
+| Resources against the customer's estimates | 50,898 LUTs against 52,400 and 147 block RAMs against 130 (71% of 208) | `runs/area_design.md` | estimates only, see known issues |
 
 ## Known issues
 
-1. **Full place and route takes 30 to 90 minutes per seed, against a
-   40-minute aim.** On the complete design (73.6% of the logic cells, 71% of
-   the block RAMs) placement takes 12 to 18 minutes and router1 16 to 27
-   minutes on three seeds and 72 minutes on the fourth
-   (`runs/pnr_complete.md`). router2 did not converge on the earlier design
-   and the static placer stalls on the block RAM overlap, so the flow uses
-   the heap placer and router1.
+1. **Full place and route takes 36 to 48 minutes per seed, against a
+   40-minute aim.** In the release run placement took 15 to 17 minutes and
+   router1 21 to 31 minutes, with the four seeds side by side beside the
+   long simulations (`runs/release_1_0.md`); two of the four seeds went over
+   40 minutes. router2 did not converge on an earlier design and the static
+   placer stalls on the block RAM overlap, so the flow uses the heap placer
+   and router1.
 2. **Not every USB pin is in an I/O register.** An ECP5 I/O logic cell has
    one clock, so `usb_d` cannot be captured on `usb_clk` and launched on
    `usb_clk_launch` in the same cell. Its output and output-enable flops are
@@ -141,55 +149,95 @@ that holds the figure, or CI where the check runs on every landing.
    release (`reset_first_access`). The usb port is tested at its first edge
    at the pins, and the statistics, register block, trace unit and SDRAM
    controller benches drive and check the first edge themselves.
-5. **Resources above the customer's estimates**, which are estimates only:
-   147 block RAMs against 130. The header FIFOs take 10,970 LUTs and 72 block
+5. **A PAUSE request pending at a transmit-domain reset is taken 160
+   `tx_clk` edges after the release, not in the first cycle.** The reset
+   also restarts the PAUSE image handshake, and no PAUSE frame can be formed
+   before the image is rebuilt (63 core cycles and the crossing). The
+   request's own synchronizer alone would allow edge 3. `first_take_tx`
+   checks edge 160 (159 to 161 with the clock phases) and fails one edge
+   early. The receive side takes a frame at the first `rgmii_rxc` edge after
+   its reset (`first_edge_rx0`); both checks run on port 0 only.
+6. **Resources above the customer's estimates**, which are estimates only:
+   147 block RAMs against 130. The header FIFOs take 10,980 LUTs and 72 block
    RAMs against 3,200 and 48 (the 8-to-4 crossbar and the SECDED logic alone
    exceed the estimate, and the arrival cycles keep 32 bits per word because
    the lane can stall in mid-window), the rejoin 32 block RAMs against 16, and
    the host bridge, registers and statistics 4,376 LUTs against 2,800 (the
    lossless pending counts of the statistics). The design as a whole takes
-   50,873 LUTs against the 52,400 estimated.
-6. **Gating the header FIFOs while tickets are pending repeats a ticket.**
-   If the host clears `UNIT_ENABLE` bit 8 while a window ticket is waiting,
-   the dispatcher takes the same ticket again two cycles later, because the
-   gated FIFO cannot register the take. No case gates the header FIFOs in
-   traffic.
-7. **Trace records at the edges of a fast-domain reset or a gated trace
-   clock.** Records stored in the two or three core cycles before the core
-   side sees a fast reset take an index and are lost without being counted,
-   and end records released while the trace clock is gated are neither
-   stored nor counted. The record FIFO needs fast resets of about four core
-   cycles or more, which `reset_ctrl` always gives.
-8. **Hold is not reported on passing paths.** nextpnr 0.11 prints a hold
+   50,898 LUTs against the 52,400 estimated (`runs/area_design.md`).
+7. **Gating the header FIFOs stops every lane.** While `UNIT_ENABLE` bit 8
+   is clear no slot is offered, so every lane stops at its next frame start,
+   short frames included, and the stall backs up into PAUSE and admission
+   drops. Windows already open or queued complete unchanged
+   (`fifo_gate_tickets`). The reference model bounds the release times in
+   this case as loosely as for an engine stall, and its latency is not
+   checked.
+8. **The trace's fast-reset edge is reached only in the trace unit bench.**
+   Records cut from the record FIFO by a fast reset are counted (24 fast
+   resets at phases 0.83 ns apart, 397 records cut, every one counted). At
+   the pins the cut only moves records between `TRACE_WRITE_INDEX` and
+   `TRACE_DROPS` of a capture that the reset ends, and the testbench cannot
+   place the reset on a chosen cycle, so `trace_fast_edge` checks the drop
+   count against the model's range only. A cut record keeps its ring index,
+   and its slot is never written, so on the board that slot may hold a stale
+   record of an earlier capture, visible only as a jump in stamps.
+9. **Hold is not reported on passing paths.** nextpnr 0.11 prints a hold
    path only when hold fails, so no worst hold slack is available. The
    crossing check assumes 0.4 ns of skew and 0 ns of hold between the USB
    phases, because the report gives neither for unrelated clocks. nextpnr
    gives no timing for the I/O logic registers, the pads and the global
    networks, so those figures of the interface budgets stay assumed, and the
-   SDRAM budget has no routed figure at all.
-9. **RGMII receive delay is an assumption.** The Trellis database has no
-   bits for the calibrated DELAYG modes, so the data delay is set to 64 taps,
-   the centre of a window derived from routed pip sums (all database
-   defaults) and assumed clock tree, tap step and PHY figures, with 0.18 ns of
-   margin each side, and nextpnr does not time this path.
-10. **Order models cut to fit five minutes.** The pipeline model covers one
+   SDRAM budget has no routed figure at all. Every pip on the RGMII clock and
+   data routes is a database default of 50 ps, so the routed RGMII figures
+   show which cells, clocks and routes are used but not real delays, and the
+   transmit skew reads 0.000 ns on every port. The transmit check finds a
+   misplaced or misclocked cell, not skew.
+10. **RGMII receive delay is an assumption.** The Trellis database has no
+    bits for the calibrated DELAYG modes, so the data delay is set to 64
+    taps, the centre of a window derived from routed pip sums (all database
+    defaults) and assumed clock tree, tap step and PHY figures, with 0.18 ns
+    of margin each side, and nextpnr does not time this path. The previous
+    setting of 80 taps failed setup by 0.30 ns in the same budget.
+11. **The budgets script's bad inputs run outside CI.** They need an excerpt
+    of a routed run, which is part of a netlist and is not committed, so
+    `make -C flow test-budgets` makes it from the committed seed and
+    `make seeds` runs it after the table. CI runs the other flow-script
+    tests.
+12. **Beyond a quarter deep, PAUSE needs fewer engines.** With all four
+    engines the pool keeps up at the minimum size even with every frame
+    deep, so `pool_half_deep` (half deep, every engine on) sends no PAUSE
+    and drops nothing, with 46 cycles of latency. The requirement that the
+    bridges pause beyond that load is shown by `pool_one_engine`, with three
+    engines gated off (112 PAUSE frames, 1,921 whole frames dropped and
+    counted, no frame corrupted, order kept). In that case the reference
+    model's loss bound is loose and only each port's loss count is exact.
+13. **Order models cut to fit five minutes.** The pipeline model covers one
     port with two engines, and the message model has no frame identity bit,
     no early window close and no reset (see the order models manual). The
-    message model takes 289 s against the 300 s limit of `make model`.
-11. **Clock monitor start-up.** After a core reset every port starts up, so
+    message model took 229 s against the 300 s limit of `make model` in the
+    release run.
+14. **Clock monitor start-up.** After a core reset every port starts up, so
     a clock that is present but out of band passes frames for up to one
     1.31 ms window before it is taken down.
-12. **The SDRAM write-efficiency figure of the testbench understates the
+15. **The SDRAM write-efficiency figure of the testbench understates the
     controller** at low load: it counts write beats over the cycles in which
-    a record waited, so it reads 84.6% at the worst-case packet rate, where
-    the FIFO never held more than 7 records, against 98.4% with the FIFO
-    kept full in the unit bench.
-13. **Simulation speed** is 23 to 33 simulated microseconds per second with
-    the host-side units and pin models, so the long rate cases take 5 and 13
-    minutes and are outside CI.
-14. **Verilator lint waivers** are kept in `rtl/lint.vlt`, each with its
+    a record waited, so it reads EFFICIENCY at the worst-case packet rate in
+    the quarter-second run, where the record FIFO never held more than PEAK
+    records, against 98.4% with the FIFO kept full in the unit bench.
+16. **Simulation speed** is 28 to 30 simulated microseconds per second in
+    the release run, beside the place and route (43.6 on an idle machine for
+    a cut trace case), so the quarter-second window takes QUARTER_HOURS hours
+    and the other rate cases 3 to 13 minutes, all outside CI.
+17. **The floorplan picture assigns some cells by guesswork.** Yosys names
+    most flattened cells after a net, so the picture's script assigns a cell
+    by its name, its source file or its neighbours; about 9% of the checked
+    derived names pointed at the wrong kind of unit, and a mix-up between
+    ports or engines of one kind cannot be detected. The regions therefore
+    use the central nine tenths of each unit's cells.
+18. **Verilator lint waivers** are kept in `rtl/lint.vlt`, each with its
     reason; the synthesis netlist has no further waivers.
-15. **The planted-fault table was committed after its first run.** Its four
+19. **The planted-fault table was committed after its first run.** Its four
     first rows were drawn before that run and were not changed; the rows
-    added since were committed before they ran. Row m002 still does not
-    elaborate (an output port tied to a constant) and stays retired.
+    added since were committed before they ran. Rows m002 and m013 do not
+    elaborate (an output port tied to a constant), m011 was retired when its
+    line was deleted with the trace resync rule, and m008 is equivalent.

@@ -116,3 +116,11 @@ may lose no frame, and ports 4 to 7 may lose any frame that starts after their b
 49 us into the overload (7,708 of the 16,000 frames). Which frames are lost is not predicted, but the
 host checker requires the loss count of every port to be exact. Latency is not checked in this case, because
 three engines are off.
+
+## Release run
+
+The runs above used the RTL of commit ca037fd on the branch where the cases were written. The release run
+of commit 637e2bb (`release_1_0.md`) ran the three cases again and gave the same figures: 45 cycles,
+0.0595 windows per cycle and 0.880 engines busy for `pool_quarter_deep`, 46 cycles and 1.761 engines busy
+with no PAUSE for `pool_half_deep`, and 112 PAUSE frames with 1,921 counted admission drops for
+`pool_one_engine`.
