@@ -62,8 +62,9 @@ tool's unit tests, the gated-clock pass test, the unit benches (host-side
 units, trace unit, header FIFO gating) and the pin models' self-tests, the top-level testbench
 cases with the host checker, the four-state run on the RTL, full synthesis
 with `synth_ecp5`, packing for the device, and the planted-fault checks.
-Synthesis runs beside the simulations. From a clean checkout with an empty
-`HOME` it took 15 minutes and ended with `458 passed, 0 failed`.
+Synthesis runs beside the simulations. From a clean checkout of commit
+`ed24fb3` with an empty `HOME` it took 18 minutes and ended with
+`543 passed, 0 failed`.
 
 `build/` is a work folder and is not committed; it may be a link to a cache.
 
