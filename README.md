@@ -110,7 +110,7 @@ are checked on every landing.
 | Deep pool at its worst case, a quarter deep at minimum size | 80,000 frames, 0 PAUSE, 0 dropped, 45 cycles, engines busy 0.880 against 0.83 to 1.31 in the specification's table | `runs/release_1_0.md`, `runs/verif_pool_rate.md` | met in simulation |
 | Beyond a quarter deep: PAUSE sent and counted, whole losses counted, no frame corrupted, order kept | half deep with every engine on: no PAUSE needed (46 cycles); with three engines gated off: 112 PAUSE frames, 1,921 whole frames dropped and counted, 0 mismatches | `runs/release_1_0.md`, `runs/verif_pool_rate.md` | met, with engines gated (see known issues) |
 | Trace at the worst-case packet rate, no record lost, SDRAM at 70% efficiency or better | 100,000 minimum frames on eight ports, 0 dropped, record FIFO peak 7 of 512, 84.6% of the cycles with a waiting record carried write data (98.4% with the FIFO kept full) | `runs/release_1_0.md`, `runs/ooc_sdram_ctrl.md` | met in simulation |
-QUARTER_STATUS
+| Capture window of a quarter second at the worst-case packet rate | 3,000,000 records (252.0 ms of minimum frames on eight ports) stored with 0 dropped, refresh checked throughout (134,654,306 SDRAM checks, 0 errors), 3,072 records from the start, middle and end read back through the USB pins and matched; the full ring holds 352 ms at this rate | `runs/release_1_0.md`, `runs/verif_trace_quarter_second.md` | met in simulation |
 | Top-level testbench at the pins, every CI case, with the host checker | 53 passed, 0 failed: 46 cases and 7 copies with a broken expectation, a moved edge or a changed log that must fail | `runs/release_1_0.md`, CI | met |
 | First transfer after each domain's reset at the pins | receive: a frame at the first `rgmii_rxc` edge after the reset is received whole; transmit: the pending PAUSE request is taken at edge 160 (see known issues); usb at its first edge; core and fast in the unit benches | `runs/verif_first_cycle.md`, CI | met for receive and usb, see known issues |
 | A register write never corrupts the parse: header FIFOs gated in traffic with tickets pending | every result, order and counter checked (`fifo_gate_tickets`) | CI | met |
@@ -230,13 +230,13 @@ QUARTER_STATUS
     1.31 ms window before it is taken down.
 16. **The SDRAM write-efficiency figure of the testbench understates the
     controller** at low load: it counts write beats over the cycles in which
-    a record waited, so it reads EFFICIENCY at the worst-case packet rate in
-    the quarter-second run, where the record FIFO never held more than PEAK
+    a record waited, so it reads 84.6% at the worst-case packet rate in
+    the quarter-second run, where the record FIFO never held more than 7
     records, against 98.4% with the FIFO kept full in the unit bench.
-17. **Simulation speed** is 28 to 30 simulated microseconds per second in
-    the release run, beside the place and route (43.6 on an idle machine for
-    a cut trace case), so the quarter-second window takes QUARTER_HOURS hours
-    and the other rate cases 3 to 13 minutes, all outside CI.
+17. **Simulation speed** is 28 to 34 simulated microseconds per second in
+    the release run (43.6 on an idle machine for a cut trace case), so the
+    quarter-second window takes 2 hours 4 minutes and the other rate cases
+    3 to 13 minutes, all outside CI.
 18. **The floorplan picture assigns some cells by guesswork.** Yosys names
     most flattened cells after a net, so the picture's script assigns a cell
     by its name, its source file or its neighbours; about 9% of the checked

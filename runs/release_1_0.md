@@ -13,7 +13,11 @@ every CI case, the six long cases, coverage, the four-state run and the netlist 
     PASS netlist smoke: exit code 0, 21.8 min
     PASS coverage: exit code 0, 22.2 min
     PASS seeds: exit code 0, 60.4 min
-LONG_LINES
+    PASS long cases: exit code 0, 134.2 min
+    summary in build/release/summary.txt
+    7 passed, 0 failed
+
+The run took 2 h 18 min in all, most of it the quarter-second trace window.
 
 ## Place and route
 
@@ -80,7 +84,7 @@ The long cases, on the simulator of `tb/build.sh`, at 28 to 30 simulated microse
 | `pool_quarter_deep` | 80,000 minimum frames, every fourth deep, ports in lockstep | 0 PAUSE, 0 dropped, latency 45 cycles, 0.0595 windows per cycle, engines busy 0.880 in all |
 | `pool_half_deep` | 40,000 minimum frames, half deep, every engine on | 0 PAUSE, 0 dropped, latency 46 cycles, engines busy 1.761 in all |
 | `pool_one_engine` | 16,000 minimum frames, half deep, engines 1 to 3 gated off | 112 PAUSE frames, 1,921 whole frames dropped at admission and counted, 0 mismatches |
-QUARTER_ROW
+| `trace_quarter_second` | 3,000,000 minimum frames on 8 ports, 252.0 ms of traffic | 3,000,000 records stored, 0 dropped, record FIFO peak 7, write efficiency 84.6%, 134,654,306 SDRAM checks with 0 errors, 3,072 records read back from the start, middle and end and matched; the full ring holds 352 ms at this rate (`verif_trace_quarter_second.md`) |
 
 ## Not run or not met
 

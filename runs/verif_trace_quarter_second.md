@@ -1,4 +1,4 @@
-# Quarter-second capture window, trial run
+# Quarter-second capture window
 
 `trace_quarter_second` sends 3,000,000 minimum-size frames on all eight ports at line rate, 375,000 per
 port, after the SDRAM's initialization. The traffic lasts 252.0 ms, so the records stored cover the 0.25 s
@@ -8,8 +8,41 @@ capture window at the worst-case packet rate with 0.8% to spare, in the full rin
 and 2,998,976, which the host checker matches to the released results by port and start stamp. The SDRAM
 model checks the refresh interval and every other timing rule for the whole run.
 
-This record is of a trial on the branch, to learn the wall time, memory and failures before the release
-run. The figures of the release come from the run of the release commit.
+The run of the release commit is below, and the trial on the branch that wrote the case follows it.
+
+## Release run
+
+Commit 637e2bb, in the release run (`release_1_0.md`), with
+`python3 tb/run_cases.py --build build/release/long -j 6 --timeout 21600 ... trace_quarter_second` beside
+the other five long cases and, for its first hour, the four place and route seeds.
+
+    models: sdram 0 errors in 134654306 checks, usb 0 errors in 15317753 checks, mdio 0 errors in 0 checks
+    latency max 24 cycles, histogram by 10 cycles from 0 (last bin 100 and over): 750569 1498587 750844 0 0 0 0 0 0 0 0
+    PASS trace_quarter_second: frames 3000000 sequenced 3000000 results 3000000 ends 3000000 dropped 0 cut 0 runts 0 pauses 0 max_latency 24 mismatches 0 model_errors 0 sim_ns 253554682
+    - Verilator: $finish at 254ms; walltime 7442.938 s; speed 34.169 us/s
+    - Verilator: cpu 7420.550 s on 1 threads; allocated 1835 MB
+    P record_fifo_peak 7
+    P sdram_write_efficiency 0.8458
+    PASS host trace_quarter_second: commands 189, stats 176, records 3072, accounted 3000000
+
+| Figure | Value | Requirement |
+|---|---|---|
+| records stored | 3,000,000 (`TRACE_WRITE_INDEX`, exact) | one per frame for 0.25 s at the worst-case packet rate |
+| traffic stored | 252.0 ms, 375,000 minimum frames on each of 8 ports | 0.25 s |
+| records dropped | 0 (`TRACE_DROPS`), every released record accounted for | none |
+| record FIFO peak fill | 7 of 512 entries | |
+| SDRAM write efficiency | 84.6% of the cycles in which the record FIFO held a record | 70% |
+| SDRAM timing checks, refresh interval included | 134,654,306 evaluated, 0 errors | |
+| records read back through the USB pins and matched | 3,072 of 3,072, at indices 0, 1,500,000 and 2,998,976 | start, middle and end |
+| simulated time that the full ring holds | 4,194,304 records / 11.905 M records per second = 352 ms | 0.25 s |
+| wall time | 2 h 4 min of simulation after 7 min of stimulus generation, 1.8 GB | |
+
+The full ring of 4,194,304 records (`TRACE_DEPTH` 22) holds 352 ms of traffic at the worst-case packet
+rate, 41% more than the quarter second. The run stored 72% of it. The simulator ran at 34 simulated
+microseconds per second, faster than the trial because the faster build of `tb/build.sh` was used and
+the machine was idle after the place and route.
+
+## Trial on the branch
 
 ## Stimulus
 
