@@ -96,7 +96,8 @@ that of the board's USB FIFO driver; `/dev/usbfifo0` is an example.
 Release 1.0. The figures below come from the release run of commit
 `637e2bb` (`runs/release_1_0.md`: `make release` from a clean checkout with
 `build/` empty), except where a row names CI or another run record. CI rows
-are checked on every landing.
+are checked on every landing. Later commits change only documents, run
+records and the floorplan script's seed table.
 
 | Target | Figure | Run record | State |
 |---|---|---|---|

@@ -86,6 +86,10 @@ The long cases, on the simulator of `tb/build.sh`, at 28 to 30 simulated microse
 | `pool_one_engine` | 16,000 minimum frames, half deep, engines 1 to 3 gated off | 112 PAUSE frames, 1,921 whole frames dropped at admission and counted, 0 mismatches |
 | `trace_quarter_second` | 3,000,000 minimum frames on 8 ports, 252.0 ms of traffic | 3,000,000 records stored, 0 dropped, record FIFO peak 7, write efficiency 84.6%, 134,654,306 SDRAM checks with 0 errors, 3,072 records read back from the start, middle and end and matched; the full ring holds 352 ms at this rate (`verif_trace_quarter_second.md`) |
 
+Commits after 637e2bb add only run records, documents and the floorplan script's seed comparison
+(`--compare`), which drew the floorplan manual's tables from this run's routed seeds. The RTL, the
+testbench, the cases and the flow are those of 637e2bb.
+
 ## Not run or not met
 
 The release does not run CI's planted-fault checks, the gate-pass test, the unit benches or the
