@@ -114,8 +114,8 @@ records and the floorplan script's seed table.
 | Capture window of a quarter second at the worst-case packet rate | 3,000,000 records (252.0 ms of minimum frames on eight ports) stored with 0 dropped, refresh checked throughout (134,654,306 SDRAM checks, 0 errors), 3,072 records from the start, middle and end read back through the USB pins and matched; the full ring holds 352 ms at this rate | `runs/release_1_0.md`, `runs/verif_trace_quarter_second.md` | met in simulation |
 | Top-level testbench at the pins, every CI case, with the host checker | 53 passed, 0 failed: 46 cases and 7 copies with a broken expectation, a moved edge or a changed log that must fail | `runs/release_1_0.md`, CI | met |
 | First transfer after each domain's reset at the pins | receive: a frame at the first `rgmii_rxc` edge after the reset is received whole; transmit: the pending PAUSE request is taken at edge 160 (see known issues); usb at its first edge; core and fast in the unit benches | `runs/verif_first_cycle.md`, CI | met for receive and usb, see known issues |
-| A register write never corrupts the parse: header FIFOs gated in traffic with tickets pending | every result, order and counter checked (`fifo_gate_tickets`) | CI | met |
-| Every trace record stored or counted | the host checker accounts for every record released while armed; `trace_gate_records` 732 stored and 68 counted of 800 | CI, `tests/units/trace_capture` | met |
+| A register write never corrupts the parse: header FIFOs gated in traffic with tickets pending | every result, order and counter checked (`fifo_gate_tickets`, 900 frames, 0 mismatches) | `runs/release_1_0.md`, CI | met |
+| Every trace record stored or counted | the host checker accounts for every record released while armed; `trace_gate_records` 732 stored and 68 counted of 800; fast-reset cuts counted in the trace unit bench | `runs/release_1_0.md`, CI | met |
 | Statistics against the reference model, trace records matched by port and start stamp (R5) | every case reads all 176 counters and reads back its trace records through the USB pins | CI | met |
 | Unit benches, pin model self-tests | 174 passed, 0 failed, each model's checks failing on bad inputs | CI | met |
 | Reference model and host tool unit tests | 236 passed, 0 failed | CI | met |
