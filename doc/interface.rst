@@ -611,7 +611,7 @@ Parse result
    * - 6
      - Error
    * - 7
-     - reserved for the later short-header class
+     - L2 control
 
 .. list-table:: Flags
    :header-rows: 1
@@ -641,8 +641,33 @@ Parse result
      - ``FLAG_FRAGMENT``
      - an IPv4 or IPv6 fragment was seen
    * - 7
-     - ``FLAG_RESERVED``
-     - always zero
+     - ``FLAG_CRITICAL_OPTIONS``
+     - a GENEVE header of version 0 with the critical bit set was walked
+
+.. list-table:: Tunnel codes
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Tunnel
+   * - 0
+     - ``TUNNEL_NONE``
+     - none walked
+   * - 1
+     - ``TUNNEL_MPLS``
+     - MPLS label stack
+   * - 2
+     - ``TUNNEL_GRE``
+     - GRE
+   * - 3
+     - ``TUNNEL_IPIP``
+     - IPv4 or IPv6 in IP
+   * - 4
+     - ``TUNNEL_VXLAN``
+     - VXLAN, UDP port 4789
+   * - 5
+     - ``TUNNEL_GENEVE``
+     - GENEVE, UDP port 6081
 
 The parse rules that fill these fields are given in the specification, and
 the reference model implements them.

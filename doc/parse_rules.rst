@@ -59,7 +59,7 @@ EtherType dispatch, next header at ``n``:
    * - 0x8847, 0x8848
      - MPLS at ``n``
    * - 0x6558
-     - inner Ethernet at ``n``, only behind GRE; elsewhere it is an other EtherType
+     - inner Ethernet at ``n``, only behind GRE or GENEVE; elsewhere it is an other EtherType
    * - any other
      - end with ``header_last = n - 1``
 
@@ -115,7 +115,7 @@ Transport step for protocol ``t`` at ``p``:
    * - 6
      - TCP: 20 bytes must fit, record L4 ``LAYER_TCP``, end with ``header_last = p + 19``
    * - 17
-     - UDP: 8 bytes must fit, record L4 ``LAYER_UDP``; destination port 4789 continues with VXLAN at ``p + 8``; destination port 319 with one more byte fitting ends with ``header_last = p + 8``, setting ``FLAG_PTP_EVENT`` when ``b[p + 8] & 0x0F`` is 0 to 3; any other port ends with ``header_last = p + 7``
+     - UDP: 8 bytes must fit, record L4 ``LAYER_UDP``; destination port 4789 continues with VXLAN at ``p + 8`` and 6081 with GENEVE at ``p + 8``; destination port 319 with one more byte fitting ends with ``header_last = p + 8``, setting ``FLAG_PTP_EVENT`` when ``b[p + 8] & 0x0F`` is 0 to 3; any other port ends with ``header_last = p + 7``
    * - 1
      - ICMP: 8 bytes must fit, record L4 ``LAYER_ICMP``, end with ``header_last = p + 7``
    * - 58
@@ -132,8 +132,28 @@ Transport step for protocol ``t`` at ``p``:
      - record L4 ``LAYER_OTHER`` at ``p`` when ``p`` is below 256, and end with ``header_last = p - 1``
 
 For UDP destination port 319 whose extra byte does not fit, the walk ends as
-truncated. The VXLAN step needs its 8 bytes to fit, enters tunnel
-``TUNNEL_VXLAN`` and continues with inner Ethernet at ``p + 8``.
+truncated. Ports 4789 and 6081 are tunnels at any nesting level. The VXLAN
+step needs its 8 bytes to fit, enters tunnel ``TUNNEL_VXLAN`` and continues
+with inner Ethernet at ``p + 8``.
+
+GENEVE at ``p``:
+
+1. The 8 fixed bytes must fit. Enter tunnel ``TUNNEL_GENEVE``.
+2. A version ``b[p] >> 6`` other than 0 ends the walk with
+   ``header_last = p + 7``.
+3. When the critical bit ``b[p + 1] & 0x40`` is set, set
+   ``FLAG_CRITICAL_OPTIONS``.
+4. With ``opt_len = b[p] & 0x3F`` the header is ``8 + 4 * opt_len`` bytes,
+   and it must fit.
+5. Dispatch on the protocol type (the 16 bits at ``p + 2``) with the next
+   header at ``n = p + 8 + 4 * opt_len``, as behind GRE. An unknown type
+   therefore ends the walk with ``header_last = n - 1``, the last option
+   byte.
+
+The options are skipped as one block and their TLVs are not decoded. The
+critical bit is taken before the option block is checked, so a truncated
+GENEVE header of version 0 still carries it. GENEVE, like VXLAN, is not
+recorded as a layer.
 
 GRE at ``p``: 4 bytes must fit. Record L4 ``LAYER_GRE`` at ``p``, then enter
 tunnel ``TUNNEL_GRE``. With ``g`` the 16 bits at ``p``, a version
@@ -142,14 +162,17 @@ Otherwise the header size is 4, plus 4 for each of the C (0x8000), K (0x2000)
 and S (0x1000) bits, and it must fit. Dispatch on the protocol type (the 16
 bits at ``p + 2``) with the next header after the GRE header.
 
-MPLS at ``o``: record L3 ``LAYER_MPLS`` at ``o``, then enter tunnel
-``TUNNEL_MPLS``. Walk 4-byte label entries, each of which must fit, until one has the
-bottom-of-stack bit (``b[o + 2] & 0x01``). At the payload ``q`` one byte must
+MPLS at ``o``: the first 4-byte label entry must fit. Record L3
+``LAYER_MPLS`` at ``o``, then enter tunnel ``TUNNEL_MPLS``. Walk the label
+entries, each of which must fit, until one has the bottom-of-stack bit
+(``b[o + 2] & 0x01``). At the payload ``q`` one byte must
 fit. A first nibble of 4 continues with IPv4 at ``q``, 6 with IPv6 at ``q``,
 and any other value ends with ``header_last = q - 1``.
 
 Note that MPLS records its label stack as the outer L3 and enters its tunnel
-before the payload, so an IPv4 packet behind labels is the inner L3.
+before the payload, so an IPv4 packet behind labels is the inner L3. A stack
+that starts at byte 253 or later, as behind a GRE or GENEVE header near the
+window end, is not recorded, and its offset never wraps.
 
 The front lane's class
 ----------------------
@@ -177,23 +200,32 @@ first rule that applies gives the class.
      - at most two tags and ``FLAG_PTP_EVENT`` set by EtherType 0x88F7, or by UDP port 319 directly over IPv4 with IHL 5 or IPv6 with no extension header
      - PTP event
    * - 4
-     - MPLS, IPv4 with IHL above 5, IPv4 protocol 4, 41 or 47, an IPv6 next header of 0, 4, 41, 43, 44, 47, 51 or 60, or UDP destination port 4789
+     - MPLS, IPv4 with IHL above 5, IPv4 protocol 4, 41 or 47, an IPv6 next header of 0, 4, 41, 43, 44, 47, 51 or 60, or UDP destination port 4789 or 6081
      - Deep
    * - 5
      - two tags
      - Deep
    * - 6
+     - destination address 01-80-C2-00-00-00 to 01-80-C2-00-00-0F, or EtherType 0x8808, 0x8809, 0x888E or 0x88CC
+     - L2 control
+   * - 7
      - EtherType 0x0806
      - ARP
-   * - 7
+   * - 8
      - EtherType 0x0800
      - IPv4
-   * - 8
+   * - 9
      - EtherType 0x86DD
      - IPv6
-   * - 9
+   * - 10
      - any other frame
      - L2
+
+Rule 6 reads the destination address and the outer EtherType only. It comes
+after the Deep rules, so a frame to a control address that carries a tunnel,
+IPv4 options, an IPv6 extension header or two tags goes deep, and one that
+carries a PTP event message stays PTP event. A PTP general message to
+01-80-C2-00-00-0E is L2 control.
 
 For every class but Deep the lane fills the result from the walk itself, which
 never goes past the outer transport header for these frames. A frame of a

@@ -213,8 +213,8 @@ front lane's class), and an engine replaces it only for Deep frames.
      - Error
      - a bad version or an IHL below 5 at any level, or an uncorrectable header FIFO word
    * - 7
-     - reserved
-     - the later short-header class
+     - L2 control
+     - the lane, a bridge-filtered group address (01-80-C2-00-00-00 to 0F) or EtherType 0x8808, 0x8809, 0x888E or 0x88CC, with at most one VLAN tag and none of the Deep conditions
 
 An IPv4 header with an IHL below 5 is class Error in the lane and at every
 nesting level in the engines, and the walk ends there with a result (Parse
