@@ -50,6 +50,7 @@ synth: $(PLUGIN)
 	FILES="$(PACKAGE) $(CELLS) $(filter-out $(PACKAGE),$(call rooted,$(FILELIST)))" \
 	yosys -q -m $(PLUGIN) -l $(BUILD)/synth.log -c yosys/synth.tcl
 	@grep "gate_to_enable:" $(BUILD)/synth.log
+	python3 kept_copies.py $(BUILD)/fpga_top.json
 	@sed -n '/Number of cells\|cells$$/,$$p' $(BUILD)/fpga_top_utilization.txt | grep -E "cells|LUT4|TRELLIS|DP16KD|EHXPLLL|MULT|CCU2C|IOLOGIC|DDR"
 
 pack:

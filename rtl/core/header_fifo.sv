@@ -152,18 +152,20 @@ module header_fifo
   for (genvar port = 0; port < PORTS; port++) begin : g_port
     logic [3:0] release_hit;
 
-    // each port keeps its own copy of the unit bit, so the slot offer to the lane starts at a flop
-    // beside the port, and its busy flag is registered there for the run flop in the middle
-    (* keep *) logic port_on;
+    // Each port keeps its own copy of the unit bit, so the slot offer to the lane starts at a flop
+    // beside the port. The keep sits on the process, because Yosys merges equal flops even when
+    // their wires are kept.
+    logic port_on;
 
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) begin
-        port_on              <= 1'b1;
-        port_busy_late[port] <= 1'b0;
-      end else begin
-        port_on              <= gate_enable;
-        port_busy_late[port] <= port_busy[port];
-      end
+      if (!rst_n) port_on <= 1'b1;
+      else        port_on <= gate_enable;
+
+    // busy flag registered beside the port for the run flop in the middle
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) port_busy_late[port] <= 1'b0;
+      else        port_busy_late[port] <= port_busy[port];
 
     always_comb
       for (int engine = 0; engine < ENGINES; engine++)

@@ -99,6 +99,44 @@ def area_unparsed(folder):
     path.write_text(path.read_text().replace("     1210   LUT4", "     1210   LUT4 (with 4 from the gate pass)"))
 
 
+# kept copies netlist, written at test time: eight ports with their own flops for every copy
+KEPT_NETS = [("u_core.u_header_fifo.g_port[{port}].port_on", 1), ("u_core.g_port[{port}].port_pause_high", 13),
+             ("u_core.g_port[{port}].port_pause_low", 13), ("u_core.g_port[{port}].port_pause_quanta", 16),
+             ("u_core.g_port[{port}].port_mac_address", 48)]
+
+
+def make_kept_netlist(folder):
+    folder.mkdir(parents=True, exist_ok=True)
+    netnames, cells, bit = {}, {}, 2
+    for pattern, width in KEPT_NETS:
+        for port in range(8):
+            name = pattern.format(port=port)
+            bits = list(range(bit, bit + width))
+            bit += width
+            netnames[name] = {"bits": bits}
+            for index, net_bit in enumerate(bits):
+                cells[f"{name}_TRELLIS_FF_Q_{index}"] = {"type": "TRELLIS_FF", "connections": {"Q": [net_bit]}}
+    save(folder, "netlist.json", {"modules": {"fpga_top": {"netnames": netnames, "cells": cells}}})
+
+
+def merge_port_on(folder):
+    design = json.loads((folder / "netlist.json").read_text())
+    module = design["modules"]["fpga_top"]
+    kept = module["netnames"]["u_core.u_header_fifo.g_port[7].port_on"]["bits"]
+    for port in range(7):
+        name = f"u_core.u_header_fifo.g_port[{port}].port_on"
+        del module["cells"][f"{name}_TRELLIS_FF_Q_0"]
+        module["netnames"][name]["bits"] = kept
+    save(folder, "netlist.json", design)
+
+
+def port_on_from_logic(folder):
+    design = json.loads((folder / "netlist.json").read_text())
+    module = design["modules"]["fpga_top"]
+    module["cells"]["u_core.u_header_fifo.g_port[3].port_on_TRELLIS_FF_Q_0"]["type"] = "LUT4"
+    save(folder, "netlist.json", design)
+
+
 # budgets fixture edits, on an excerpt of a routed run that budgets/make_fixture.py makes at test time
 def module_of(design):
     return next(module for module in design["modules"].values() if module.get("cells"))
@@ -241,6 +279,7 @@ AREA = ["python3", str(FLOW / "area.py"), "--no-synth", "--build", "{dir}/build"
 SEEDS = ["python3", str(FLOW / "seeds.py"), "{dir}", "1", "2", "3", "4"]
 SEEDS_TARGET = ["make", "--no-print-directory", "seeds", "BUILD={dir}"]
 BUDGETS = ["python3", str(FLOW / "budgets.py"), "{dir}"]
+KEPT = ["python3", str(FLOW / "kept_copies.py"), "{dir}/netlist.json"]
 
 # name, fixture, change, command, exit code, text the output must hold
 CASES = [
@@ -269,6 +308,13 @@ CASES = [
      "| RGMII MAC with speed bridge | 8 | 9,680 | 760 | 104 | 9,264 | 32 | 11,200 | 19,200 / 32 |"),
     ("area missing statistics", "area", area_missing, AREA, 2, "front_lane_utilization.txt is missing"),
     ("area unparsed statistics", "area", area_unparsed, AREA, 2, "unparsed line '1210   LUT4 (with 4"),
+    ("kept copies good", "kept", None, KEPT, 0, "kept copies: every copy kept"),
+    ("kept copies merged unit bit", "kept", merge_port_on, KEPT, 1,
+     "kept copies: header FIFO unit bit, 8 copies of 1 bits, 1 flops, 7 bits shared with another port MERGED"),
+    ("kept copies driven by logic", "kept", port_on_from_logic, KEPT, 2,
+     "kept copies: header FIFO unit bit: u_core.u_header_fifo.g_port[3].port_on[0] is not driven by a flop"),
+    ("kept copies missing netlist", "kept", lambda folder: (folder / "netlist.json").unlink(), KEPT, 2,
+     "netlist.json is missing"),
     ("budgets good", "budgets", committed_taps, BUDGETS, 0, "result rgmii_rx met"),
     ("budgets receive delay of 80 taps", "budgets", lambda folder: set_taps(folder, 80), BUDGETS, 1,
      "margin rgmii rx 0, rgmii_rxd_0[0] with 80 taps: setup -0.30 FAILED, hold 0.50 met"),
@@ -341,6 +387,9 @@ def main():
             print("0 passed, 1 failed")
             return 1
         MADE["budgets"] = options.budgets_fixture
+    kept = Path(tempfile.mkdtemp()) / "kept"
+    make_kept_netlist(kept)
+    MADE["kept"] = kept
     # the budgets cases need an excerpt of a full routed run, which CI does not make
     cases = [case for case in CASES if (case[1] == "budgets") == bool(options.budgets_fixture)]
     if not options.budgets_fixture:
