@@ -107,3 +107,52 @@ requirement was missed and medium where one was at risk. Test cases are in
 Further figures of the plan were corrected while the specification was
 written. They are listed in the Parser prototype specification (Corrections
 to the architecture).
+
+Release 1.1 change
+------------------
+
+The plan for GENEVE in the deep engines and the L2 control class in the front
+lanes was reviewed in the same way, by arithmetic and worked cases across
+normal operation, window limits and the budgets. The pool load, the deep
+latency, the window sizes and the free codes held. The findings below were
+fixed in the plan before the specification was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 34 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - An untagged frame to 01-80-C2-00-00-00 carries IPv4, UDP to port 4789 or 6081, inner Ethernet, IPv4 and TCP. With the control rule ahead of the Deep rules the lane must give the result, but it holds bytes 0 to 70 and stops at the UDP header, while the walk gives inner layers and ``header_last`` 103. IPv4 with IHL 15 puts even the outer transport header past byte 70.
+     - high
+     - The L2 control rule is rule 6, after the Deep rules and before ARP, so such frames go deep.
+     - ``g1_control_deep``
+   * - G2
+     - GENEVE over IPv6 behind two tags, with the critical bit set and ``opt_len`` 63. The option block does not fit and the walk ends as truncated before the critical bit is read, so the result has no ``FLAG_CRITICAL_OPTIONS`` although the bit is in the fixed bytes.
+     - medium
+     - The flag is set once the fixed bytes fit and the version is 0, before the option block is checked.
+     - ``g2_critical_beyond``
+   * - G3
+     - GENEVE carrying EtherType 0x88F7 with a Pdelay_Req. Read as the EtherType dispatch it gives inner L3 ``LAYER_PTP`` and ``FLAG_PTP_EVENT``; read as a list of allowed types it ends without the flag, one byte earlier.
+     - medium
+     - The whole EtherType dispatch applies behind GENEVE, as behind GRE.
+     - ``g3_geneve_dispatch``
+   * - G4
+     - On the planned stacks every GENEVE header starts at an offset of 2 modulo 4, so an option block ends at byte 253 or 257 and never at 255, and cases asking for the block to end at the window's last byte cannot be built.
+     - medium
+     - The edge cases are named by offset: 253 and 257 behind IPv4 or IPv6 with up to two tags, 255 and 259 behind an inner Ethernet, and odd frame lengths for the one-past case at a short frame's end.
+     - ``g4_geneve_edges``
+   * - G5
+     - Untagged IPv4 GENEVE with ``opt_len`` 51 and protocol 0x8847 puts MPLS at byte 254, and behind an inner Ethernet at byte 256. The stack was recorded before its first label was checked, and at 256 the 8-bit offset wraps to 0. The same frame behind GRE failed in release 1.0.
+     - medium
+     - ``LAYER_MPLS`` is recorded, and the tunnel entered, only once the first label fits.
+     - ``g5_mpls_fit``
+   * - G6
+     - 2,639 x 1.1 is 2,902.9, so an engine of 2,903 LUTs would have grown by more than a tenth.
+     - low
+     - The allowance is 2,902 LUTs per engine and 1,463 per lane.
+     - ``make -C flow area`` on the release 1.0 and release 1.1 commits (Resources per unit run record)

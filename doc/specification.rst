@@ -902,17 +902,39 @@ written in the same cycle is undefined there. It accounts for 1,048 LUTs and
 1,872 flops of the header FIFOs and 1,072 LUTs and about 2,000 flops of the
 rejoin in the figures above.
 
-Later change
-------------
+Release 1.1
+-----------
 
-After the first release the deep engines gain one more nested encapsulation
-(GENEVE with options, UDP port 6081) and the front lanes one more
-short-header class. Each of those units may grow by no more than a tenth of
-its first-release size, and every target of this manual stays unchanged.
-Class code 7, layer kinds 14 and 15, tunnel codes 5 to 7 and flag bit 7 are
-kept free for the change. The window limit for GENEVE options is given under
-Window. A larger window would double the header FIFO data memories to 96
-block RAMs and does not fit beside the rest of the design.
+The second release adds GENEVE (UDP port 6081) to the deep engines and the L2
+control class (code 7) to the front lanes, as the Parse rules give them. No
+other unit changes, and every target of this manual holds unchanged. Each
+changed unit may grow by no more than a tenth of its release 1.0 size,
+measured by the same out-of-context synthesis on both releases with the same
+tools, and gains no block RAM or multiplier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.0, LUTs
+     - Limit, LUTs
+   * - front parser lane
+     - 1,330
+     - 1,463
+   * - deep parser engine
+     - 2,639
+     - 2,902
+
+The limit is the release 1.0 figure times 1.1, rounded down (2,639 x 1.1 =
+2,902.9). GENEVE takes tunnel code 5 and flag bit 7. Layer kinds 14 and 15
+and tunnel codes 6 and 7 stay free. The window limit for GENEVE options is
+given under Window. A larger window would double the header FIFO data
+memories to 96 block RAMs and does not fit beside the rest of the design.
+
+The L2 control rule reads the destination address and the outer EtherType,
+which the lane holds when it decides, so the lane's hold and latency do not
+change. A frame to a control address that needs more than the lane can walk
+meets a Deep rule first.
 
 Corrections to the architecture
 -------------------------------
