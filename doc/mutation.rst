@@ -89,7 +89,10 @@ Where faults are drawn
      - ``smoke``, ``trace_fast_drops``
 
 ``draw --file`` limits a draw to the named files of the scope, which is how
-each unit added after the first table gets its own rows.
+each unit added after the first table gets its own rows. ``draw --lines``
+limits it further to a line range of one file, which is how new code inside
+an existing unit gets its own rows (the GENEVE step and the L2 control rule
+of release 1.1).
 
 Comments, strings, block comments, declarations without an initial value,
 port and type declarations, and lines with assertions or system tasks are

@@ -671,7 +671,7 @@ def append_table(path, text):
 
 # draw
 
-def candidates(root, scope, taken, only=()):
+def candidates(root, scope, taken, only=(), span=None):
     found = []
     for path in design_files(root, scope):
         if only and path not in only:
@@ -682,6 +682,8 @@ def candidates(root, scope, taken, only=()):
         for index, line in enumerate(lines):
             code = line.strip()
             if not code or code.startswith(("//", "#")) or (path, code) in taken:
+                continue
+            if span and not span[0] <= index + 1 <= span[1]:
                 continue
             if file_kind(path) == "pin_table" and index == 0:
                 continue
@@ -694,14 +696,14 @@ def candidates(root, scope, taken, only=()):
     return found
 
 
-def draw(root, table_path, count, seed, scope_choice, only=()):
+def draw(root, table_path, count, seed, scope_choice, only=(), span=None):
     data = load_table(table_path)
     taken = {(row["file"], row["original"]) for row in data["mutant"]}
     numbers = [int(row["id"][1:]) for row in data["mutant"]]
     next_number = max(numbers, default=0) + 1
     scopes = [scope_choice] if scope_choice else list(SCOPES)
     generator = random.Random(f"{seed}:{scope_choice or 'all'}:{len(data['mutant'])}")
-    pool = [item + (scope,) for scope in scopes for item in candidates(root, scope, taken, only)]
+    pool = [item + (scope,) for scope in scopes for item in candidates(root, scope, taken, only, span)]
     if len(pool) < count:
         raise MutantError(f"only {len(pool)} lines can take a fault")
     text = []
@@ -1051,6 +1053,7 @@ def main():
     drawing.add_argument("--scope", choices=SCOPES)
     drawing.add_argument("--file", action="append", default=[],
                          help="draw only from this file of the scope, repeatable (new units)")
+    drawing.add_argument("--lines", help="draw only from lines START-END of the one --file (new code in a unit)")
     running = commands.add_parser("run", help="plant each row in its own copy and run its checks")
     running.add_argument("--ids", nargs="*", default=[])
     running.add_argument("--netlist", help="synthesized netlist of the unmutated design, for the pack check")
@@ -1065,7 +1068,12 @@ def main():
 
     try:
         if options.command == "draw":
-            draw(ROOT, options.table, options.count, options.seed, options.scope, tuple(options.file))
+            span = None
+            if options.lines:
+                if len(options.file) != 1 or not re.fullmatch(r"\d+-\d+", options.lines):
+                    raise MutantError("--lines needs START-END and exactly one --file")
+                span = tuple(int(number) for number in options.lines.split("-"))
+            draw(ROOT, options.table, options.count, options.seed, options.scope, tuple(options.file), span)
             return 0
         if options.command == "mark":
             mark(options.table, options.id, options.status, options.reason)

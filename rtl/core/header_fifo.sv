@@ -154,13 +154,14 @@ module header_fifo
 
     // Each port keeps its own copy of the unit bit, so the slot offer to the lane starts at a flop
     // beside the port. The keep sits on the process, because Yosys merges equal flops even when
-    // their wires are kept.
+    // their wires are kept, and the copy has no reset, because Yosys drops the keep when it slices
+    // a reset flop and then merges the eight. The copy follows gate_enable one cycle after reset
+    // starts, while the port is still held in reset.
     logic port_on;
 
     (* keep *)
-    always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) port_on <= 1'b1;
-      else        port_on <= gate_enable;
+    always_ff @(posedge clk)
+      port_on <= gate_enable;
 
     // busy flag registered beside the port for the run flop in the middle
     always_ff @(posedge clk or negedge rst_n)
