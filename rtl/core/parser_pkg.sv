@@ -25,14 +25,14 @@ package parser_pkg;
 
   // classes
   typedef enum logic [2:0] {
-    CLASS_L2    = 3'd0,
-    CLASS_ARP   = 3'd1,
-    CLASS_IPV4  = 3'd2,
-    CLASS_IPV6  = 3'd3,
-    CLASS_PTP   = 3'd4,
-    CLASS_DEEP  = 3'd5,
-    CLASS_ERROR = 3'd6,
-    CLASS_SPARE = 3'd7
+    CLASS_L2         = 3'd0,
+    CLASS_ARP        = 3'd1,
+    CLASS_IPV4       = 3'd2,
+    CLASS_IPV6       = 3'd3,
+    CLASS_PTP        = 3'd4,
+    CLASS_DEEP       = 3'd5,
+    CLASS_ERROR      = 3'd6,
+    CLASS_L2_CONTROL = 3'd7
   } frame_class_t;
 
   // layer kinds
@@ -58,7 +58,8 @@ package parser_pkg;
     TUNNEL_MPLS   = 3'd1,
     TUNNEL_GRE    = 3'd2,
     TUNNEL_IPIP   = 3'd3,
-    TUNNEL_VXLAN  = 3'd4
+    TUNNEL_VXLAN  = 3'd4,
+    TUNNEL_GENEVE = 3'd5
   } tunnel_t;
 
   typedef struct packed {
@@ -67,14 +68,14 @@ package parser_pkg;
   } layer_t;
 
   // result flags
-  localparam int FLAG_PTP_EVENT   = 0;
-  localparam int FLAG_TRUNCATED   = 1;
-  localparam int FLAG_ECC_FIXED   = 2;
-  localparam int FLAG_ECC_FATAL   = 3;
-  localparam int FLAG_ABORT       = 4;
-  localparam int FLAG_IPV6_EXT    = 5;
-  localparam int FLAG_FRAGMENT    = 6;
-  localparam int FLAG_RESERVED    = 7;
+  localparam int FLAG_PTP_EVENT        = 0;
+  localparam int FLAG_TRUNCATED        = 1;
+  localparam int FLAG_ECC_FIXED        = 2;
+  localparam int FLAG_ECC_FATAL        = 3;
+  localparam int FLAG_ABORT            = 4;
+  localparam int FLAG_IPV6_EXT         = 5;
+  localparam int FLAG_FRAGMENT         = 6;
+  localparam int FLAG_CRITICAL_OPTIONS = 7;
 
   typedef struct packed {
     frame_class_t cls;
