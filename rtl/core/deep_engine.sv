@@ -35,7 +35,8 @@ module deep_engine
     STEP_IPV6,
     STEP_EXT,
     STEP_UDP,
-    STEP_GRE
+    STEP_GRE,
+    STEP_GENEVE
   } step_t;
 
   typedef enum logic [2:0] {
@@ -61,6 +62,8 @@ module deep_engine
     logic       ptp_event;
     logic       ipv6_ext;
     logic       fragment;
+    logic       critical;
+    logic       in_stack;
   } walk_t;
 
   // what a context knows about its window
@@ -90,7 +93,6 @@ module deep_engine
   } transport_t;
 
   typedef struct packed {
-    logic       mpls;
     logic       finish;
     step_t      step;
     logic [8:0] cursor;
@@ -159,7 +161,6 @@ module deep_engine
 
   function automatic dispatch_t dispatch(logic [15:0] ethertype, logic [8:0] offset, logic bridged);
     dispatch_t d;
-    d.mpls = 1'b0;
     d.finish = 1'b0;
     d.step = STEP_TAG;
     d.cursor = offset;
@@ -168,18 +169,15 @@ module deep_engine
       16'h86DD: d.step = STEP_IPV6;
       16'h0806: d.step = STEP_ARP;
       16'h88F7: d.step = STEP_PTP;
-      16'h8847, 16'h8848: begin d.step = STEP_MPLS; d.mpls = 1'b1; end
+      16'h8847, 16'h8848: d.step = STEP_MPLS;
       16'h6558: if (bridged) d.cursor = offset + 9'd12; else d.finish = 1'b1;
       default: d.finish = 1'b1;
     endcase
     return d;
   endfunction
 
-  function automatic walk_t apply_dispatch(walk_t w, logic mpls, step_t step, logic [8:0] cursor,
-                                           logic [7:0] offset);
+  function automatic walk_t apply_dispatch(walk_t w, step_t step, logic [8:0] cursor);
     walk_t r = w;
-    if (mpls)
-      r = enter(record_l3(w, LAYER_MPLS, offset), TUNNEL_MPLS);
     r.step = step;
     r.cursor = cursor;
     return r;
@@ -541,7 +539,7 @@ module deep_engine
         end else begin
           d = dispatch(pair01, o + 9'd2, 1'b0);
           finish = d.finish;
-          wf = apply_dispatch(w, d.mpls, d.step, d.cursor, 8'(o + 9'd2));
+          wf = apply_dispatch(w, d.step, d.cursor);
         end
       end
 
@@ -565,6 +563,12 @@ module deep_engine
       STEP_MPLS: begin
         fit_a = fits[size_index(4)];
         hit_a = hits[size_index(4)];
+        // the stack is recorded only once its first label fits, so its offset never wraps
+        if (!w.in_stack)
+          wa = enter(record_l3(w, LAYER_MPLS, o[7:0]), TUNNEL_MPLS);
+        wa.in_stack = 1'b0;
+        wb = wa;
+        wf = wa;
         have_b = 1'b1;
         if (b[2][0]) begin
           fit_b = fits[size_index(5)];
@@ -594,7 +598,8 @@ module deep_engine
               wf.step = STEP_IPV6;
             else
               finish = 1'b1;
-          end
+          end else
+            wf.in_stack = 1'b1;
         end
       end
 
@@ -733,6 +738,13 @@ module deep_engine
           wf = enter(wa, TUNNEL_VXLAN);
           wf.step = STEP_TAG;
           wf.cursor = o + 9'd28;
+        end else if (pair23 == 16'd6081) begin
+          finish = 1'b0;
+          wf.step = STEP_GENEVE;
+          wf.cursor = o + 9'd8;
+          // 8 + 4 * opt_len is sized like an authentication header, so the extraction
+          // cycle prepares the option block's room as for one
+          wf.protocol = 8'd51;
         end else if (pair23 == 16'd319) begin
           have_b = 1'b1;
           fit_b = fits[size_index(9)];
@@ -765,7 +777,30 @@ module deep_engine
         d = dispatch(pair23, 9'(12'(o) + size), 1'b1);
         if (!stop_a)
           finish = d.finish;
-        wf = apply_dispatch(wa, d.mpls, d.step, d.cursor, 8'(12'(o) + size));
+        wf = apply_dispatch(wa, d.step, d.cursor);
+      end
+
+      // the critical bit is taken before the option block is checked
+      STEP_GENEVE: begin
+        fit_a = fits[size_index(8)];
+        hit_a = hits[size_index(8)];
+        wa = enter(w, TUNNEL_GENEVE);
+        stop_a = b[0][7:6] != 2'd0;
+        if (!stop_a && b[1][6])
+          wa.critical = 1'b1;
+        wb = wa;
+        size = {4'b0, b[0][5:0], 2'b00} + 12'd8;
+        last_offset = 8'd7;
+        reach_offset = 8'd7;
+        if (!stop_a)
+          last_size = {b[0][5:0], 2'b00};
+        have_b = 1'b1;
+        fit_b = $signed({7'b0, b[0][5:0]}) <= $signed(extension_room[0]);
+        hit_b = fatal_seen && $signed({7'b0, b[0][5:0]}) > $signed(extension_gap[0]);
+        d = dispatch(pair23, 9'(12'(o) + size), 1'b1);
+        if (!stop_a)
+          finish = d.finish;
+        wf = apply_dispatch(wa, d.step, d.cursor);
       end
 
       default: ;
@@ -978,6 +1013,7 @@ module deep_engine
           window[c].fixed_seen && window[c].fixed_word <= end_reach;
         result[c].parse.flags[FLAG_IPV6_EXT] <= walk[c].ipv6_ext;
         result[c].parse.flags[FLAG_FRAGMENT] <= walk[c].fragment;
+        result[c].parse.flags[FLAG_CRITICAL_OPTIONS] <= walk[c].critical;
         result[c].parse.header_cycle <= '0;
         result[c].parse.header_last <= end_last;
         result[c].parse.vlan_count <= walk[c].vlan_count;
