@@ -77,7 +77,7 @@ module lane_walk
           result.l4   = {LAYER_UDP, 8'(p)};
           result.last = 8'(p + 7);
           port_number = {b[p + 2], b[p + 3]};
-          if (port_number == 16'd4789)
+          if (port_number == 16'd4789 || port_number == 16'd6081)
             result.cls = CLASS_DEEP;
           else if (port_number == 16'd319) begin
             if (!fits(p + 9, count, closed))
@@ -103,6 +103,14 @@ module lane_walk
       end
     endcase
     return result;
+  endfunction
+
+  // a bridge-filtered group address or a link-local ethertype
+  function automatic logic control(input logic [71:0][7:0] b, input int n);
+    logic [15:0] ethertype;
+    ethertype = {b[n - 2], b[n - 1]};
+    return ({b[0], b[1], b[2], b[3], b[4]} == 40'h01_80_c2_00_00 && high_nibble(b[5]) == 4'd0) ||
+           ethertype == 16'h8808 || ethertype == 16'h8809 || ethertype == 16'h888e || ethertype == 16'h88cc;
   endfunction
 
   function automatic walk_t walk(input logic [71:0][7:0] b, input int tags,
@@ -183,6 +191,10 @@ module lane_walk
     // two tags leave only error and ptp event on the fast path
     if (tags == 2 && w.cls != CLASS_ERROR && w.cls != CLASS_PTP)
       w.cls = CLASS_DEEP;
+
+    // bridge control, after every deep rule
+    if (w.cls != CLASS_ERROR && w.cls != CLASS_PTP && w.cls != CLASS_DEEP && control(b, n))
+      w.cls = CLASS_L2_CONTROL;
     return w;
   endfunction
 
