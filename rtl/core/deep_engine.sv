@@ -464,7 +464,6 @@ module deep_engine
     OUT_WAIT,
     OUT_NEXT,
     OUT_DONE,
-    OUT_SOFT,
     OUT_SHORT,
     OUT_ECC,
     OUT_BAD
@@ -481,7 +480,7 @@ module deep_engine
     logic [8:0]  o;
     logic [11:0] size, scaled;
     logic        fit_a, fit_b, fit_c, hit_a, hit_b, hit_c;
-    logic        have_b, soft_b, have_c, bad, stop_a, finish;
+    logic        have_b, have_c, bad, stop_a, finish;
     logic [1:0]  status_a, status_b, status_c;
     logic        corrupt_a, corrupt_b, corrupt_c;
     logic [15:0] pair01, pair23;
@@ -505,7 +504,6 @@ module deep_engine
     fit_c = 1'b0;
     hit_c = 1'b0;
     have_b = 1'b0;
-    soft_b = 1'b0;
     have_c = 1'b0;
     bad = 1'b0;
     stop_a = 1'b0;
@@ -530,7 +528,6 @@ module deep_engine
         reach_offset = 8'd1;
         if (pair01 == 16'h8100 || pair01 == 16'h88A8 || pair01 == 16'h9100) begin
           have_b = 1'b1;
-          soft_b = 1'b1;
           fit_b = fits[size_index(4)];
           hit_b = hits[size_index(4)];
           wf.cursor = o + 9'd4;
@@ -836,10 +833,7 @@ module deep_engine
       next_walk = wa;
     end else if (status_b == FIT_UNKNOWN)
       outcome = OUT_WAIT;
-    else if (status_b == FIT_NO && soft_b && !fatal_seen) begin
-      outcome = OUT_SOFT;
-      next_walk = wa;
-    end else if (status_b == FIT_NO || corrupt_b) begin
+    else if (status_b == FIT_NO || corrupt_b) begin
       outcome = outcome_t'(corrupt_b ? OUT_ECC : OUT_SHORT);
       next_walk = wa;
     end else if (status_c == FIT_UNKNOWN)
@@ -991,7 +985,6 @@ module deep_engine
     case (final_outcome)
       OUT_SHORT: begin end_last = final_short; end_reach = final_short[7:3]; end
       OUT_ECC:   begin end_last = final_ecc; end_reach = final_ecc[7:3]; end
-      OUT_SOFT:  end_reach = final_short[7:3];
       default: ;
     endcase
   end
