@@ -1,11 +1,11 @@
 from dataclasses import dataclass, field
 
 from .codes import (
-    CLASS_ARP, CLASS_DEEP, CLASS_ERROR, CLASS_IPV4, CLASS_IPV6, CLASS_L2, CLASS_PTP,
-    FLAG_ABORT, FLAG_FRAGMENT, FLAG_IPV6_EXT, FLAG_PTP_EVENT, FLAG_TRUNCATED,
+    CLASS_ARP, CLASS_DEEP, CLASS_ERROR, CLASS_IPV4, CLASS_IPV6, CLASS_L2, CLASS_L2_CONTROL, CLASS_PTP,
+    FLAG_ABORT, FLAG_CRITICAL_OPTIONS, FLAG_FRAGMENT, FLAG_IPV6_EXT, FLAG_PTP_EVENT, FLAG_TRUNCATED,
     LAYER_ARP, LAYER_GRE, LAYER_ICMP, LAYER_ICMPV6, LAYER_IPV4, LAYER_IPV6, LAYER_MPLS,
     LAYER_NONE, LAYER_OTHER, LAYER_PTP, LAYER_TCP, LAYER_UDP,
-    TUNNEL_GRE, TUNNEL_IPIP, TUNNEL_MPLS, TUNNEL_NONE, TUNNEL_VXLAN, WINDOW_BYTES,
+    TUNNEL_GENEVE, TUNNEL_GRE, TUNNEL_IPIP, TUNNEL_MPLS, TUNNEL_NONE, TUNNEL_VXLAN, WINDOW_BYTES,
 )
 
 TPIDS = (0x8100, 0x88A8, 0x9100)
@@ -13,6 +13,7 @@ IPV4_MIN_IHL = 5
 PTP_EVENT_TYPES = range(0, 4)
 UDP_PTP_EVENT = 319
 UDP_VXLAN = 4789
+UDP_GENEVE = 6081
 LENGTH_EXTENSIONS = (0, 43, 60)
 FRAGMENT_EXTENSION = 44
 AH_EXTENSION = 51
@@ -22,11 +23,18 @@ VLAN_SATURATION = 3
 # lane rule 4 lists
 DEEP_IPV4_PROTOCOLS = (4, 41, 47)
 DEEP_IPV6_NEXT = (0, 4, 41, 43, 44, 47, 51, 60)
+TUNNEL_PORTS = (UDP_VXLAN, UDP_GENEVE)
+
+# lane rule 6
+CONTROL_PREFIX = bytes.fromhex("0180c20000")
+CONTROL_LAST = 0x0F
+CONTROL_ETHERTYPES = (0x8808, 0x8809, 0x888E, 0x88CC)
 
 
 @dataclass
 class Outer:
     """What the outer part of the walk saw, before any tunnel, for the lane."""
+    destination: bytes = b""
     ethertype: int = None
     ipv4_ihl: int = None
     ipv4_protocol: int = None
@@ -121,6 +129,8 @@ class Walk:
 
     def ethernet(self, start, outer):
         self.need(start, 14)
+        if outer:
+            self.result.outer.destination = self.data[start:start + 6]
         offset = start + 12
         while self.fits(offset, 2) and self.word(offset) in TPIDS:
             # a tag cut by the window end is a truncated header, not an unknown EtherType
@@ -132,9 +142,9 @@ class Walk:
         ethertype = self.word(offset)
         if outer:
             self.result.outer.ethertype = ethertype
-        self.dispatch(ethertype, offset + 2, behind_gre=False)
+        self.dispatch(ethertype, offset + 2, behind_tunnel=False)
 
-    def dispatch(self, ethertype, next_offset, behind_gre):
+    def dispatch(self, ethertype, next_offset, behind_tunnel):
         if ethertype == 0x0800:
             self.ipv4(next_offset)
         elif ethertype == 0x86DD:
@@ -151,7 +161,7 @@ class Walk:
             self.end(next_offset)
         elif ethertype in (0x8847, 0x8848):
             self.mpls(next_offset)
-        elif ethertype == 0x6558 and behind_gre:
+        elif ethertype == 0x6558 and behind_tunnel:
             self.ethernet(next_offset, outer=False)
         else:
             self.end(next_offset - 1)
@@ -217,6 +227,8 @@ class Walk:
                 self.result.outer.udp_port = port
             if port == UDP_VXLAN:
                 self.vxlan(position + 8)
+            if port == UDP_GENEVE:
+                self.geneve(position + 8)
             if port == UDP_PTP_EVENT:
                 self.need(position + 8, 1)
                 if self.byte(position + 8) & 0x0F in PTP_EVENT_TYPES:
@@ -251,6 +263,20 @@ class Walk:
         self.enter(TUNNEL_VXLAN)
         self.ethernet(position + 8, outer=False)
 
+    def geneve(self, position):
+        self.need(position, 8)
+        self.enter(TUNNEL_GENEVE)
+        if self.byte(position) >> 6:
+            self.end(position + 7)
+
+        # the critical bit sits in the fixed bytes, so it holds even when the options leave the window
+        if self.byte(position + 1) & 0x40:
+            self.result.flags |= FLAG_CRITICAL_OPTIONS
+
+        size = 8 + 4 * (self.byte(position) & 0x3F)
+        self.need(position, size)
+        self.dispatch(self.word(position + 2), position + size, behind_tunnel=True)
+
     def gre(self, position):
         self.need(position, 4)
         self.record_l4(LAYER_GRE, position)
@@ -260,9 +286,10 @@ class Walk:
             self.end(position + 3)
         size = 4 + 4 * sum(1 for bit in GRE_SIZE_BITS if flags & bit)
         self.need(position, size)
-        self.dispatch(self.word(position + 2), position + size, behind_gre=True)
+        self.dispatch(self.word(position + 2), position + size, behind_tunnel=True)
 
     def mpls(self, offset):
+        self.need(offset, 4)
         self.record_l3(LAYER_MPLS, offset)
         self.enter(TUNNEL_MPLS)
         entry = offset
@@ -289,6 +316,10 @@ class Walk:
         return self.result
 
 
+def is_control_address(address):
+    return len(address) == 6 and address[:5] == CONTROL_PREFIX and address[5] <= CONTROL_LAST
+
+
 def lane_class(result):
     """The front lane's class from the outer walk, first rule that applies."""
     outer = result.outer
@@ -311,10 +342,12 @@ def lane_class(result):
         return CLASS_DEEP
     if outer.ipv6_next is not None and outer.ipv6_next in DEEP_IPV6_NEXT:
         return CLASS_DEEP
-    if result.outer_l4[0] == LAYER_UDP and outer.udp_port == UDP_VXLAN:
+    if result.outer_l4[0] == LAYER_UDP and outer.udp_port in TUNNEL_PORTS:
         return CLASS_DEEP
     if tags == 2:
         return CLASS_DEEP
+    if is_control_address(outer.destination) or outer.ethertype in CONTROL_ETHERTYPES:
+        return CLASS_L2_CONTROL
     if outer.ethertype == 0x0806:
         return CLASS_ARP
     if outer.ethertype == 0x0800:

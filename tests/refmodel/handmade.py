@@ -8,9 +8,9 @@ DST = bytes.fromhex("021122334455")
 SRC = bytes.fromhex("0266778899aa")
 
 
-def ether(ethertype, *tags):
+def ether(ethertype, *tags, dst=DST):
     """Destination, source, then each (tpid, vid) tag, then the EtherType."""
-    header = DST + SRC
+    header = dst + SRC
     for tpid, vid in tags:
         header += struct.pack("!HH", tpid, vid)
     return header + struct.pack("!H", ethertype)
@@ -69,6 +69,16 @@ def gre(protocol_type, checksum=False, key=False, sequence=False, version=0):
 
 def vxlan():
     return struct.pack("!II", 0x08000000, 42 << 8)
+
+
+def geneve(protocol_type, opt_len=0, critical=False, version=0):
+    """Fixed header and opt_len words of options, which the walk skips unread."""
+    first = version << 6 | opt_len
+    return struct.pack("!BBHI", first, 0x40 if critical else 0, protocol_type, 77 << 8) + bytes([0xEE] * 4 * opt_len)
+
+
+def control(low):
+    return bytes.fromhex("0180c20000") + bytes([low])
 
 
 def pad(data, length=60):

@@ -1,14 +1,15 @@
+import struct
 import unittest
 
-from handmade import ah, ether, extension, fragment_header, gre, ipv4, ipv6, mpls, pad, ptp, tcp, udp, vxlan
+from handmade import ah, ether, extension, fragment_header, geneve, gre, ipv4, ipv6, mpls, pad, ptp, tcp, udp, vxlan
 
 from refmodel import walk
 from refmodel.codes import (
     CLASS_DEEP, CLASS_ERROR, CLASS_IPV4, CLASS_IPV6, CLASS_L2, CLASS_PTP,
-    FLAG_ABORT, FLAG_FRAGMENT, FLAG_IPV6_EXT, FLAG_PTP_EVENT, FLAG_TRUNCATED,
+    FLAG_ABORT, FLAG_CRITICAL_OPTIONS, FLAG_FRAGMENT, FLAG_IPV6_EXT, FLAG_PTP_EVENT, FLAG_TRUNCATED,
     LAYER_ARP, LAYER_GRE, LAYER_ICMP, LAYER_ICMPV6, LAYER_IPV4, LAYER_IPV6, LAYER_MPLS, LAYER_NONE,
     LAYER_OTHER, LAYER_PTP, LAYER_TCP, LAYER_UDP,
-    TUNNEL_GRE, TUNNEL_IPIP, TUNNEL_MPLS, TUNNEL_NONE, TUNNEL_VXLAN,
+    TUNNEL_GENEVE, TUNNEL_GRE, TUNNEL_IPIP, TUNNEL_MPLS, TUNNEL_NONE, TUNNEL_VXLAN,
 )
 
 IPV4 = 0x0800
@@ -16,6 +17,8 @@ IPV6 = 0x86DD
 C_TAG = (0x8100, 10)
 S_TAG = (0x88A8, 20)
 OLD_TAG = (0x9100, 30)
+CRITICAL = FLAG_CRITICAL_OPTIONS
+TRUNCATED = FLAG_TRUNCATED
 
 
 def parse(data, length=None, aborted=False):
@@ -271,6 +274,186 @@ class VxlanStep(unittest.TestCase):
                 + ipv6(17) + udp(53))
         result = parse(data, 160)
         self.assertEqual((result.tunnel, result.inner_l3, result.inner_l4), (TUNNEL_VXLAN, (LAYER_IPV6, 88), (LAYER_UDP, 128)))
+
+
+def fields(result):
+    return (result.cls, result.flags, result.header_last, result.tunnel, result.outer_l4, result.inner_l3,
+            result.inner_l4)
+
+
+# untagged IPv4 puts the GENEVE header at byte 42
+UDP_AT = 34
+GENEVE_AT = 42
+
+
+def over_ipv4(header, *tags):
+    return ether(IPV4, *tags) + ipv4(17) + udp(6081) + header
+
+
+class GeneveStep(unittest.TestCase):
+    """RFC 8926 section 3.4: version, option length in 4-byte words, critical bit, protocol type."""
+
+    def test_fixed_bytes_must_fit(self):
+        data = over_ipv4(geneve(0x88B5, critical=True))
+        cut = walk.Walk(pad(data), GENEVE_AT + 7).run()
+        self.assertEqual(fields(cut), (CLASS_L2, TRUNCATED, 48, TUNNEL_NONE, (LAYER_UDP, UDP_AT), (LAYER_NONE, 0),
+                                       (LAYER_NONE, 0)))
+        whole = walk.Walk(pad(data), GENEVE_AT + 8).run()
+        self.assertEqual((whole.flags, whole.header_last, whole.tunnel), (CRITICAL, 49, TUNNEL_GENEVE))
+
+    def test_version_other_than_zero_ends_the_walk(self):
+        for version in (1, 2, 3):
+            result = parse(over_ipv4(geneve(IPV4, opt_len=2, critical=True, version=version) + ipv4(6) + tcp()), 120)
+            self.assertEqual(fields(result), (CLASS_DEEP, 0, 49, TUNNEL_GENEVE, (LAYER_UDP, UDP_AT), (LAYER_NONE, 0),
+                                              (LAYER_NONE, 0)))
+
+    def test_critical_bit_and_options_skipped(self):
+        result = parse(over_ipv4(geneve(IPV4, opt_len=2, critical=True) + ipv4(6) + tcp()), 120)
+        self.assertEqual(fields(result), (CLASS_DEEP, CRITICAL, 97, TUNNEL_GENEVE, (LAYER_UDP, UDP_AT),
+                                          (LAYER_IPV4, 58), (LAYER_TCP, 78)))
+        plain = parse(over_ipv4(geneve(IPV4) + ipv4(6) + tcp()), 120)
+        self.assertEqual((plain.flags, plain.inner_l3, plain.header_last), (0, (LAYER_IPV4, 50), 89))
+
+    def test_critical_bit_kept_when_options_leave_the_window(self):
+        # IPv6 behind two tags puts GENEVE at 70, and 63 words of options end at byte 329
+        data = ether(IPV6, S_TAG, C_TAG) + ipv6(17) + udp(6081) + geneve(IPV6, opt_len=63, critical=True) + ipv6(6)
+        result = parse(data, 400)
+        self.assertEqual(fields(result), (CLASS_DEEP, CRITICAL | TRUNCATED, 255, TUNNEL_GENEVE, (LAYER_UDP, 62),
+                                          (LAYER_NONE, 0), (LAYER_NONE, 0)))
+
+    def test_options_ending_at_253_and_257(self):
+        stacks = [
+            (ether(IPV4) + ipv4(17) + udp(6081), 51),
+            (ether(IPV4, C_TAG) + ipv4(17) + udp(6081), 50),
+            (ether(IPV4, S_TAG, C_TAG) + ipv4(17) + udp(6081), 49),
+            (ether(IPV6) + ipv6(17) + udp(6081), 46),
+            (ether(IPV6, C_TAG) + ipv6(17) + udp(6081), 45),
+            (ether(IPV6, S_TAG, C_TAG) + ipv6(17) + udp(6081), 44),
+        ]
+        for outer, words in stacks:
+            inside = parse(outer + geneve(0x88B5, opt_len=words), 300)
+            self.assertEqual((inside.flags, inside.header_last, inside.tunnel), (0, 253, TUNNEL_GENEVE), words)
+            beyond = parse(outer + geneve(0x88B5, opt_len=words + 1), 300)
+            self.assertEqual((beyond.flags, beyond.header_last, beyond.tunnel), (TRUNCATED, 255, TUNNEL_GENEVE), words)
+
+    def test_options_ending_at_255_and_259_behind_inner_ethernet(self):
+        # VXLAN over untagged IPv4 puts the inner Ethernet at 50 and GENEVE at 92
+        outer = ether(IPV4) + ipv4(17) + udp(4789) + vxlan() + ether(IPV4) + ipv4(17) + udp(6081)
+        inside = parse(outer + geneve(0x88B5, opt_len=39), 300)
+        self.assertEqual(fields(inside), (CLASS_DEEP, 0, 255, TUNNEL_VXLAN, (LAYER_UDP, UDP_AT), (LAYER_IPV4, 64),
+                                          (LAYER_UDP, 84)))
+        beyond = parse(outer + geneve(0x88B5, opt_len=40), 300)
+        self.assertEqual((beyond.flags, beyond.header_last), (TRUNCATED, 255))
+
+    def test_options_one_past_a_short_frame(self):
+        # three words end at byte 61, so 61 delivered bytes (a 65-byte frame) miss the last one
+        data = over_ipv4(geneve(0x88B5, opt_len=3, critical=True))
+        self.assertEqual(len(data), 62)
+        short = walk.parse(data[:61])
+        self.assertEqual((short.cls, short.flags, short.header_last), (CLASS_DEEP, CRITICAL | TRUNCATED, 60))
+        exact = walk.parse(data)
+        self.assertEqual((exact.cls, exact.flags, exact.header_last), (CLASS_DEEP, CRITICAL, 61))
+
+    def test_protocol_types(self):
+        # two words of options put the next header at 58
+        cases = [
+            (0x0806, bytes(28), (0, 85, (LAYER_ARP, 58), (LAYER_NONE, 0))),
+            (0x88F7, ptp(2), (FLAG_PTP_EVENT, 58, (LAYER_PTP, 58), (LAYER_NONE, 0))),
+            (0x88F7, ptp(0xB), (0, 58, (LAYER_PTP, 58), (LAYER_NONE, 0))),
+            (0x8847, mpls(16, 17) + ipv4(6) + tcp(), (0, 105, (LAYER_IPV4, 66), (LAYER_TCP, 86))),
+            (IPV4, ipv4(17) + udp(53), (0, 85, (LAYER_IPV4, 58), (LAYER_UDP, 78))),
+            (IPV6, ipv6(6) + tcp(), (0, 117, (LAYER_IPV6, 58), (LAYER_TCP, 98))),
+            (0x6558, ether(IPV4, C_TAG) + ipv4(6) + tcp(), (0, 115, (LAYER_IPV4, 76), (LAYER_TCP, 96))),
+            (0x88B5, bytes(20), (0, 57, (LAYER_NONE, 0), (LAYER_NONE, 0))),
+        ]
+        for protocol_type, body, expected in cases:
+            result = parse(over_ipv4(geneve(protocol_type, opt_len=2) + body), 160)
+            self.assertEqual((result.flags, result.header_last, result.inner_l3, result.inner_l4), expected,
+                             hex(protocol_type))
+            self.assertEqual((result.cls, result.vlan_count, result.tunnel), (CLASS_DEEP, 0, TUNNEL_GENEVE))
+
+    def test_ptp_event_behind_geneve_stays_deep(self):
+        result = parse(over_ipv4(geneve(0x88F7) + ptp(2)), 100)
+        self.assertEqual((result.lane_class, result.cls, result.flags, result.inner_l3),
+                         (CLASS_DEEP, CLASS_DEEP, FLAG_PTP_EVENT, (LAYER_PTP, 50)))
+
+    def test_ipv6_underlay_and_tags(self):
+        data = ether(IPV6, C_TAG) + ipv6(17) + udp(6081) + geneve(IPV6, opt_len=1) + ipv6(17) + udp(53)
+        result = parse(data, 160)
+        self.assertEqual((result.vlan_count,) + fields(result),
+                         (1, CLASS_DEEP, 0, 125, TUNNEL_GENEVE, (LAYER_UDP, 58), (LAYER_IPV6, 78), (LAYER_UDP, 118)))
+
+    def test_any_nesting_level(self):
+        in_vxlan = (ether(IPV4) + ipv4(17) + udp(4789) + vxlan() + ether(IPV4) + ipv4(17) + udp(6081)
+                    + geneve(IPV6) + ipv6(6) + tcp())
+        self.assertEqual(fields(parse(in_vxlan, 200))[1:], (0, 159, TUNNEL_VXLAN, (LAYER_UDP, UDP_AT),
+                                                            (LAYER_IPV6, 100), (LAYER_TCP, 140)))
+        in_gre = ether(IPV4) + ipv4(47) + gre(IPV4) + ipv4(17) + udp(6081) + geneve(IPV4, opt_len=1) + ipv4(6) + tcp()
+        self.assertEqual(fields(parse(in_gre, 200))[1:], (0, 117, TUNNEL_GRE, (LAYER_GRE, UDP_AT), (LAYER_IPV4, 78),
+                                                          (LAYER_TCP, 98)))
+        in_mpls = ether(0x8847) + mpls(16) + ipv4(17) + udp(6081) + geneve(0x6558) + ether(0x88B5)
+        result = parse(in_mpls, 100)
+        self.assertEqual((result.tunnel, result.outer_l3, result.inner_l3, result.inner_l4, result.header_last),
+                         (TUNNEL_MPLS, (LAYER_MPLS, 14), (LAYER_IPV4, 18), (LAYER_UDP, 38), 67))
+
+    def test_tunnels_inside_geneve(self):
+        vxlan_inside = over_ipv4(geneve(IPV4) + ipv4(17) + udp(4789) + vxlan() + ether(IPV4) + ipv4(6) + tcp())
+        self.assertEqual(fields(parse(vxlan_inside, 200))[1:], (0, 139, TUNNEL_GENEVE, (LAYER_UDP, UDP_AT),
+                                                                (LAYER_IPV4, 100), (LAYER_TCP, 120)))
+        gre_inside = over_ipv4(geneve(IPV6) + ipv6(47) + gre(IPV4, key=True) + ipv4(6) + tcp())
+        self.assertEqual(fields(parse(gre_inside, 200))[1:], (0, 137, TUNNEL_GENEVE, (LAYER_UDP, UDP_AT),
+                                                              (LAYER_IPV4, 98), (LAYER_TCP, 118)))
+
+    def test_only_the_destination_port(self):
+        data = ether(IPV4) + ipv4(17) + struct.pack("!HHHH", 6081, 53, 8, 0) + geneve(IPV4)
+        result = parse(data)
+        self.assertEqual((result.cls, result.tunnel, result.header_last), (CLASS_IPV4, TUNNEL_NONE, 41))
+
+    def test_teb_only_behind_gre_or_geneve(self):
+        outer = parse(ether(0x6558) + ether(IPV4), 80)
+        self.assertEqual((outer.cls, outer.header_last), (CLASS_L2, 13))
+        behind_vxlan = parse(ether(IPV4) + ipv4(17) + udp(4789) + vxlan() + ether(0x6558) + ether(IPV4), 120)
+        self.assertEqual((behind_vxlan.inner_l3, behind_vxlan.header_last), ((LAYER_NONE, 0), 63))
+
+
+class MplsFit(unittest.TestCase):
+    """A label stack is recorded and its tunnel entered only once its first label fits."""
+
+    def test_at_254_behind_geneve(self):
+        # 51 words of options end at 253
+        result = parse(over_ipv4(geneve(0x8847, opt_len=51) + mpls(16) + ipv4(6)), 300)
+        self.assertEqual(fields(result), (CLASS_DEEP, TRUNCATED, 255, TUNNEL_GENEVE, (LAYER_UDP, UDP_AT),
+                                          (LAYER_NONE, 0), (LAYER_NONE, 0)))
+
+    def test_at_256_behind_inner_ethernet(self):
+        # 48 words put the inner Ethernet at 242, so its EtherType ends at 255
+        data = over_ipv4(geneve(0x6558, opt_len=48) + ether(0x8847) + mpls(16) + ipv4(6))
+        result = parse(data, 300)
+        self.assertEqual(fields(result), (CLASS_DEEP, TRUNCATED, 255, TUNNEL_GENEVE, (LAYER_UDP, UDP_AT),
+                                          (LAYER_NONE, 0), (LAYER_NONE, 0)))
+        in_vxlan = (ether(IPV4) + ipv4(17) + udp(4789) + vxlan() + ether(IPV4) + ipv4(17) + udp(6081)
+                    + geneve(0x8847, opt_len=39) + mpls(16) + ipv4(6))
+        result = parse(in_vxlan, 300)
+        self.assertEqual((result.flags, result.header_last, result.tunnel, result.inner_l3),
+                         (TRUNCATED, 255, TUNNEL_VXLAN, (LAYER_IPV4, 64)))
+
+    def test_at_252_is_recorded(self):
+        # 47 words put the inner Ethernet at 238 and the first label at 252 to 255
+        data = over_ipv4(geneve(0x6558, opt_len=47) + ether(0x8847) + mpls(16, 17) + ipv4(6))
+        result = parse(data, 300)
+        self.assertEqual((result.flags, result.header_last, result.inner_l3), (TRUNCATED, 255, (LAYER_MPLS, 252)))
+
+    def test_at_254_behind_gre(self):
+        # IPv6 with 128 bytes of Hop-by-Hop and a 68-byte AH puts GRE at 250
+        data = ether(IPV6) + ipv6(0) + extension(51, 15) + ah(47, 15) + gre(0x8847) + mpls(16) + ipv4(6)
+        result = parse(data, 300)
+        self.assertEqual(fields(result), (CLASS_DEEP, FLAG_IPV6_EXT | TRUNCATED, 255, TUNNEL_GRE, (LAYER_GRE, 250),
+                                          (LAYER_NONE, 0), (LAYER_NONE, 0)))
+
+    def test_outer_stack_cut_by_a_short_frame(self):
+        result = walk.Walk(ether(0x8847) + mpls(16), 17).run()
+        self.assertEqual((result.flags, result.header_last, result.tunnel, result.outer_l3),
+                         (TRUNCATED, 16, TUNNEL_NONE, (LAYER_NONE, 0)))
 
 
 class Truncation(unittest.TestCase):
