@@ -289,12 +289,12 @@ class TraceRecord:
     def describe(self):
         names = [name for bit, name in enumerate(TRACE_FLAG_NAMES) if self.flags >> bit & 1]
         latency = "%d+" % self.latency if self.latency == 127 else str(self.latency)
-        return "stamp %10d port %d class %-5s length %4d latency %4s flags %s" % (
+        return "stamp %10d port %d class %-6s length %4d latency %4s flags %s" % (
             self.stamp, self.port, CLASS_NAMES.get(self.cls, str(self.cls)), self.length, latency,
             ",".join(names) or "-")
 
 
-CLASS_NAMES = {0: "L2", 1: "ARP", 2: "IPv4", 3: "IPv6", 4: "PTP", 5: "Deep", 6: "Error", 7: "spare"}
+CLASS_NAMES = {0: "L2", 1: "ARP", 2: "IPv4", 3: "IPv6", 4: "PTP", 5: "Deep", 6: "Error", 7: "L2ctrl"}
 TRACE_FLAG_NAMES = ("fcs", "rx_error", "giant", "abort", "ptp", "truncated", "ecc", "trigger")
 
 

@@ -216,12 +216,26 @@ def trace_config(settings):
         raise HostError("unknown trace settings %s" % ", ".join(sorted(unknown)))
     match = table.get("match", 0)
     if isinstance(match, dict):
-        match = hp.match_word(_mask(match.get("ports", [])), _mask(match.get("classes", [])),
+        match = hp.match_word(_mask(match.get("ports", [])), _mask(_class_codes(match.get("classes", []))),
                               _mask(match.get("flags", [])))
     times = table.get("trigger_now_ns", [])
     return TraceConfig(table.get("depth", 22), table.get("pretrigger", 1024), match,
                        table.get("stop_when_full", False), table.get("arm_ns", SETUP_NS),
                        times if isinstance(times, list) else [times], table.get("readback", "all"))
+
+
+def _class_codes(items):
+    """Class codes from a list of codes or the host tool's class names."""
+    codes = {name.lower(): code for code, name in hp.CLASS_NAMES.items()}
+    found = []
+    for item in items:
+        if isinstance(item, str):
+            if item.lower() not in codes:
+                raise HostError("unknown class %r in the trace match, not one of %s"
+                                % (item, ", ".join(hp.CLASS_NAMES.values())))
+            item = codes[item.lower()]
+        found.append(item)
+    return found
 
 
 def _mask(bits):

@@ -214,6 +214,13 @@ class Ring(unittest.TestCase):
         with self.assertRaises(cases.CaseError):
             generate(TRAFFIC + '[trace]\nmatch = { ports = [0, 1], classes = [0, 2] }\n')
 
+    def test_match_by_class_name(self):
+        text = 'seed = 3\nports = [0]\nframes = 20\n[mix]\nl2_control = 1\n[trace]\n'
+        _, folder = generate(text + 'match = { ports = [0], classes = ["L2ctrl", 5] }\n')
+        self.assertIn(0xA001, [data for _, data in writes(folder, "TRACE_MATCH")])
+        with self.assertRaises(cases.CaseError):
+            generate(text + 'match = { ports = [0], classes = ["spare"] }\n')
+
     def test_trigger_now_in_traffic_refused(self):
         with self.assertRaises(cases.CaseError):
             generate('seed = 1\nports = [0]\n[trace]\ndepth = 4\ntrigger_now_ns = 25000\n'

@@ -1,3 +1,4 @@
+import argparse
 import contextlib
 import io
 import os
@@ -87,6 +88,11 @@ class Records(unittest.TestCase):
         text = record.describe()
         for word in ("Deep", "1518", "127+", "fcs", "truncated", "trigger"):
             self.assertIn(word, text)
+
+    def test_class_names(self):
+        self.assertEqual(list(hp.CLASS_NAMES.values()), ["L2", "ARP", "IPv4", "IPv6", "PTP", "Deep", "Error", "L2ctrl"])
+        record = hp.TraceRecord(0, 1, 7, 64, 3, 0)
+        self.assertIn("class L2ctrl length   64", record.describe())
 
 
 class Stream(unittest.TestCase):
@@ -195,11 +201,19 @@ class CommandLine(unittest.TestCase):
         self.assertIn("write_index", text)
         self.assertIn("armed triggered", text)
 
+    def test_arm_on_l2_control(self):
+        self.run_command("arm", "--ports", "2", "--classes", "L2ctrl")
+        self.assertIn((0x41, 0x8004), self.bridge.written)
+
+    def test_old_name_of_class_7_refused(self):
+        with self.assertRaises(argparse.ArgumentTypeError):
+            self.run_command("arm", "--ports", "2", "--classes", "spare")
+
     def test_dump_decodes(self):
         lines = self.run_command("dump", "2", "3").splitlines()
         self.assertEqual(len(lines), 3)
         self.assertTrue(lines[0].split()[0] == "2")
-        self.assertIn("port 3 class IPv4  length   64", lines[0])
+        self.assertIn("port 3 class IPv4   length   64", lines[0])
 
     def test_echo(self):
         self.assertIn("echo 0x5a", self.run_command("echo", "0x5a"))
