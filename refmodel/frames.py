@@ -32,9 +32,11 @@ EXT_DEST = 60
 PORT_PTP_EVENT = 319
 PORT_PTP_GENERAL = 320
 PORT_VXLAN = 4789
+PORT_GENEVE = 6081
 
 DEFAULT_DST = bytes.fromhex("021122334455")
 DEFAULT_SRC = bytes.fromhex("0266778899aa")
+CONTROL_DST = bytes.fromhex("0180c2000000")
 
 
 class Layer:
@@ -72,6 +74,22 @@ def ethernet(inner, tags=(), ethertype=None, dst=DEFAULT_DST, src=DEFAULT_SRC):
         return dst + src + tag_bytes + struct.pack("!H", kind) + _body(inner, payload)
 
     return Layer(render, ethertype=ETHERTYPE_TEB)
+
+
+def control_address(low):
+    """Bridge-filtered group address 01-80-C2-00-00-xx."""
+    return CONTROL_DST[:5] + bytes([low])
+
+
+def readdress(layer, dst):
+    """The same frame sent to another destination address."""
+    return Layer(lambda payload: bytes(dst) + layer.render(payload)[6:], ethertype=layer.ethertype,
+                 protocol=layer.protocol)
+
+
+def cut(layer, length):
+    """The first `length` header bytes, with no payload behind them."""
+    return Layer(lambda payload: layer.render(b"")[:length], ethertype=layer.ethertype, protocol=layer.protocol)
 
 
 def tag_list(count, vid=100, tpids=None):
@@ -235,6 +253,29 @@ def vxlan(inner_ethernet, vni=5000):
         return header.render(b"") + inner_ethernet.render(payload)
 
     return udp(PORT_VXLAN, Layer(render))
+
+
+def geneve_options(length, critical=False):
+    """`length` 4-byte words of option TLVs, each at most 32 words. The first
+    option's type carries the critical bit when the header has it."""
+    data = b""
+    while length:
+        words = min(length, 32)
+        kind = 0x10 + len(data) % 0x70 | (0x80 if critical and not data else 0)
+        data += struct.pack("!HBB", 0x0103, kind, words - 1) + bytes(range(4 * (words - 1)))
+        length -= words
+    return data
+
+
+def geneve(inner, opt_len=0, critical=False, version=0, vni=6000, protocol_type=None):
+    kind = protocol_type if protocol_type is not None else inner.ethertype
+
+    def render(payload):
+        first = (version & 3) << 6 | (opt_len & 0x3F)
+        header = struct.pack("!BBHI", first, 0x40 if critical else 0, kind, vni << 8)
+        return header + geneve_options(opt_len, critical) + _body(inner, payload)
+
+    return udp(PORT_GENEVE, Layer(render))
 
 
 # whole frames

@@ -1,6 +1,11 @@
 from . import frames as f
 
-OTHER_ETHERTYPES = (0x88B5, 0x88B6, 0x88CC, 0x0842, 0x22F0)
+# the plain L2 kinds draw neither a control EtherType nor a control address
+OTHER_ETHERTYPES = (0x88B5, 0x88B6, 0x88E5, 0x0842, 0x22F0)
+CONTROL_ETHERTYPES = (0x8808, 0x8809, 0x888E, 0x88CC)
+STP_LENGTH = 0x0027
+PTP_GENERAL_TYPES = (8, 9, 0xA, 0xB, 0xC, 0xD)
+GENEVE_OPTION_WORDS = (0, 0, 1, 2, 3, 5, 8)
 OTHER_PROTOCOLS = (2, 50, 103, 132)
 PLAIN_PORTS = (53, 123, 161, 5000, 8080)
 ALL_TPIDS = (f.TPID_C, f.TPID_S, f.TPID_OLD)
@@ -74,11 +79,51 @@ def payload(rng, name, options):
     raise ValueError("unknown payload %r" % name)
 
 
+def geneve_payload(rng, name, options):
+    """A GENEVE payload by name, which also gives its protocol type."""
+    transport = options.get("inner_transport")
+    if name == "ethernet":
+        inner = {key: value for key, value in options.items() if key != "inner"}
+        if "inner_payload" in options:
+            inner["inner"] = options["inner_payload"]
+        return inner_ethernet(rng, inner)
+    if name in ("ipv4", "ipv6", "mpls"):
+        return payload(rng, name, options)
+    if name == "arp":
+        return f.arp(rng.choice((1, 2)))
+    if name == "ptp_event":
+        return f.ptp(options.get("message", rng.randrange(0, 4)))
+    if name == "ptp_general":
+        return f.ptp(options.get("message", rng.choice(PTP_GENERAL_TYPES)))
+    if name == "other":
+        return f.raw(ethertype=rng.choice(OTHER_ETHERTYPES), data=bytes(8))
+    if name == "vxlan":
+        tunnel = f.vxlan(f.ethernet(packet(rng, "ipv4", transport)), vni=rng.randrange(1, 1 << 24))
+        return f.ipv4(tunnel)
+    if name == "gre":
+        return f.ipv4(f.gre(packet(rng, rng.choice(("ipv4", "ipv6")), transport), key=rng.random() < 0.5))
+    raise ValueError("unknown GENEVE payload %r" % name)
+
+
 # short classes
 
 def l2(rng, options):
     ethertype = _pick(rng, options, "ethertype", OTHER_ETHERTYPES)
     return f.ethernet(f.raw(data=bytes(8)), tags=_tags(rng, options), ethertype=ethertype)
+
+
+def l2_control(rng, options):
+    address = options.get("address", rng.choice(list(range(16)) + ["unicast"] * 4))
+    message = options.get("message")
+    if message is not None:
+        body = f.ptp(message)
+        address = options.get("address", 0x0E)
+    else:
+        ethertypes = CONTROL_ETHERTYPES if address == "unicast" else CONTROL_ETHERTYPES + (STP_LENGTH, 0x88B5)
+        ethertype = _pick(rng, options, "ethertype", ethertypes)
+        body = f.raw(ethertype=ethertype, data=bytes(8))
+    dst = f.DEFAULT_DST if address == "unicast" else f.control_address(address)
+    return f.ethernet(body, tags=_tags(rng, options), dst=dst)
 
 
 def arp(rng, options):
@@ -190,7 +235,10 @@ def gre(rng, options):
     version = options.get("version", 0)
     body = payload(rng, inner, options)
     tunnel = f.gre(body, checksum=bool(bits & 4), key=bool(bits & 2), sequence=bool(bits & 1), version=version)
-    outer = f.ipv4(tunnel) if over == "ipv4" else f.ipv6(tunnel)
+    chain = [f.extension(kind, length=length) for kind, length in options.get("chain", [])]
+    if chain and over != "ipv6":
+        raise ValueError("an extension chain in front of GRE needs IPv6")
+    outer = f.ipv4(tunnel) if over == "ipv4" else f.ipv6(tunnel, extensions=chain)
     return f.ethernet(outer, tags=_tags(rng, options))
 
 
@@ -207,6 +255,60 @@ def vxlan(rng, options):
     tunnel = f.vxlan(inner_ethernet(rng, options), vni=rng.randrange(1, 1 << 24))
     outer = f.ipv4(tunnel) if over == "ipv4" else f.ipv6(tunnel)
     return f.ethernet(outer, tags=_tags(rng, options))
+
+
+def geneve(rng, options):
+    over = _pick(rng, options, "over", ("ipv4", "ipv6"))
+    within = options.get("within", "none")
+    name = _pick(rng, options, "inner", ("ipv4", "ipv6", "ethernet"))
+    critical = options.get("critical", rng.random() < 0.25)
+    version = options.get("version", 0)
+    tags = _tags(rng, options, (0, 1, 2))
+    labels = rng.randrange(1, 3)
+    vni = rng.randrange(1, 1 << 24)
+    body = geneve_payload(rng, name, options)
+
+    def stack(udp):
+        network = f.ipv4 if over == "ipv4" else f.ipv6
+        if within == "none":
+            layer = network(udp)
+        elif within == "vxlan":
+            layer = network(f.vxlan(f.ethernet(f.ipv4(udp))))
+        elif within == "gre":
+            layer = network(f.gre(f.ipv4(udp)))
+        elif within == "mpls":
+            layer = f.mpls(network(udp), labels=labels)
+        else:
+            raise ValueError("unknown GENEVE carrier %r" % within)
+        return f.ethernet(layer, tags=tags)
+
+    # an option block ends at byte start + 8 + 4 * opt_len - 1
+    start = f.header_length(stack(f.udp(f.PORT_GENEVE)))
+    if "options_end" in options:
+        words, rest = divmod(options["options_end"] + 1 - start - 8, 4)
+        if rest or not 0 <= words <= 63:
+            raise ValueError("GENEVE options at byte %d cannot end at byte %d" % (start + 8, options["options_end"]))
+    else:
+        words = _pick(rng, options, "opt_len", GENEVE_OPTION_WORDS)
+    layer = stack(f.geneve(body, opt_len=words, critical=critical, version=version, vni=vni))
+    if "cut" in options:
+        if options["cut"] < 60:
+            raise ValueError("a GENEVE frame cut at %d bytes would be padded" % options["cut"])
+        layer = f.cut(layer, options["cut"])
+    return layer
+
+
+def control_deep(rng, options):
+    """Frames to a control address that the lane must still send deep."""
+    carry = _pick(rng, options, "carry", ("vxlan", "geneve", "gre", "ipv4_options", "ipv6_ext", "tags"))
+    address = options.get("address", rng.randrange(16))
+    others = {key: value for key, value in options.items() if key not in ("carry", "address")}
+    if carry == "tags":
+        return l2_control(rng, dict(others, address=address, tags=2))
+    builders = {"vxlan": vxlan, "geneve": geneve, "gre": gre, "ipv4_options": ipv4_options, "ipv6_ext": ipv6_ext}
+    if carry not in builders:
+        raise ValueError("unknown control_deep carry %r" % carry)
+    return f.readdress(builders[carry](rng, others), f.control_address(address))
 
 
 def _nest(rng, body, depth):
@@ -283,6 +385,7 @@ def tunnel_ihl_error(rng, options):
 
 SHORT = {
     "l2": l2,
+    "l2_control": l2_control,
     "arp": arp,
     "ipv4_tcp": _ip_kind("ipv4", "tcp"),
     "ipv4_udp": _ip_kind("ipv4", "udp"),
@@ -314,6 +417,8 @@ DEEP = {
     "gre": gre,
     "ipip": ipip,
     "vxlan": vxlan,
+    "geneve": geneve,
+    "control_deep": control_deep,
     "nested": nested,
     "long_header": long_header,
     "ptp_deep": ptp_deep,
