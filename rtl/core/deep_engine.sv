@@ -35,7 +35,8 @@ module deep_engine
     STEP_IPV6,
     STEP_EXT,
     STEP_UDP,
-    STEP_GRE
+    STEP_GRE,
+    STEP_GENEVE
   } step_t;
 
   typedef enum logic [2:0] {
@@ -61,6 +62,8 @@ module deep_engine
     logic       ptp_event;
     logic       ipv6_ext;
     logic       fragment;
+    logic       critical;
+    logic       in_stack;
   } walk_t;
 
   // what a context knows about its window
@@ -90,7 +93,6 @@ module deep_engine
   } transport_t;
 
   typedef struct packed {
-    logic       mpls;
     logic       finish;
     step_t      step;
     logic [8:0] cursor;
@@ -159,7 +161,6 @@ module deep_engine
 
   function automatic dispatch_t dispatch(logic [15:0] ethertype, logic [8:0] offset, logic bridged);
     dispatch_t d;
-    d.mpls = 1'b0;
     d.finish = 1'b0;
     d.step = STEP_TAG;
     d.cursor = offset;
@@ -168,18 +169,15 @@ module deep_engine
       16'h86DD: d.step = STEP_IPV6;
       16'h0806: d.step = STEP_ARP;
       16'h88F7: d.step = STEP_PTP;
-      16'h8847, 16'h8848: begin d.step = STEP_MPLS; d.mpls = 1'b1; end
+      16'h8847, 16'h8848: d.step = STEP_MPLS;
       16'h6558: if (bridged) d.cursor = offset + 9'd12; else d.finish = 1'b1;
       default: d.finish = 1'b1;
     endcase
     return d;
   endfunction
 
-  function automatic walk_t apply_dispatch(walk_t w, logic mpls, step_t step, logic [8:0] cursor,
-                                           logic [7:0] offset);
+  function automatic walk_t apply_dispatch(walk_t w, step_t step, logic [8:0] cursor);
     walk_t r = w;
-    if (mpls)
-      r = enter(record_l3(w, LAYER_MPLS, offset), TUNNEL_MPLS);
     r.step = step;
     r.cursor = cursor;
     return r;
@@ -466,7 +464,6 @@ module deep_engine
     OUT_WAIT,
     OUT_NEXT,
     OUT_DONE,
-    OUT_SOFT,
     OUT_SHORT,
     OUT_ECC,
     OUT_BAD
@@ -483,7 +480,7 @@ module deep_engine
     logic [8:0]  o;
     logic [11:0] size, scaled;
     logic        fit_a, fit_b, fit_c, hit_a, hit_b, hit_c;
-    logic        have_b, soft_b, have_c, bad, stop_a, finish;
+    logic        have_b, have_c, bad, stop_a, finish;
     logic [1:0]  status_a, status_b, status_c;
     logic        corrupt_a, corrupt_b, corrupt_c;
     logic [15:0] pair01, pair23;
@@ -507,7 +504,6 @@ module deep_engine
     fit_c = 1'b0;
     hit_c = 1'b0;
     have_b = 1'b0;
-    soft_b = 1'b0;
     have_c = 1'b0;
     bad = 1'b0;
     stop_a = 1'b0;
@@ -532,7 +528,6 @@ module deep_engine
         reach_offset = 8'd1;
         if (pair01 == 16'h8100 || pair01 == 16'h88A8 || pair01 == 16'h9100) begin
           have_b = 1'b1;
-          soft_b = 1'b1;
           fit_b = fits[size_index(4)];
           hit_b = hits[size_index(4)];
           wf.cursor = o + 9'd4;
@@ -541,7 +536,7 @@ module deep_engine
         end else begin
           d = dispatch(pair01, o + 9'd2, 1'b0);
           finish = d.finish;
-          wf = apply_dispatch(w, d.mpls, d.step, d.cursor, 8'(o + 9'd2));
+          wf = apply_dispatch(w, d.step, d.cursor);
         end
       end
 
@@ -565,6 +560,12 @@ module deep_engine
       STEP_MPLS: begin
         fit_a = fits[size_index(4)];
         hit_a = hits[size_index(4)];
+        // the stack is recorded only once its first label fits, so its offset never wraps
+        if (!w.in_stack)
+          wa = enter(record_l3(w, LAYER_MPLS, o[7:0]), TUNNEL_MPLS);
+        wa.in_stack = 1'b0;
+        wb = wa;
+        wf = wa;
         have_b = 1'b1;
         if (b[2][0]) begin
           fit_b = fits[size_index(5)];
@@ -594,7 +595,8 @@ module deep_engine
               wf.step = STEP_IPV6;
             else
               finish = 1'b1;
-          end
+          end else
+            wf.in_stack = 1'b1;
         end
       end
 
@@ -733,6 +735,13 @@ module deep_engine
           wf = enter(wa, TUNNEL_VXLAN);
           wf.step = STEP_TAG;
           wf.cursor = o + 9'd28;
+        end else if (pair23 == 16'd6081) begin
+          finish = 1'b0;
+          wf.step = STEP_GENEVE;
+          wf.cursor = o + 9'd8;
+          // 8 + 4 * opt_len is sized like an authentication header, so the extraction
+          // cycle prepares the option block's room as for one
+          wf.protocol = 8'd51;
         end else if (pair23 == 16'd319) begin
           have_b = 1'b1;
           fit_b = fits[size_index(9)];
@@ -765,7 +774,30 @@ module deep_engine
         d = dispatch(pair23, 9'(12'(o) + size), 1'b1);
         if (!stop_a)
           finish = d.finish;
-        wf = apply_dispatch(wa, d.mpls, d.step, d.cursor, 8'(12'(o) + size));
+        wf = apply_dispatch(wa, d.step, d.cursor);
+      end
+
+      // the critical bit is taken before the option block is checked
+      STEP_GENEVE: begin
+        fit_a = fits[size_index(8)];
+        hit_a = hits[size_index(8)];
+        wa = enter(w, TUNNEL_GENEVE);
+        stop_a = b[0][7:6] != 2'd0;
+        if (!stop_a && b[1][6])
+          wa.critical = 1'b1;
+        wb = wa;
+        size = {4'b0, b[0][5:0], 2'b00} + 12'd8;
+        last_offset = 8'd7;
+        reach_offset = 8'd7;
+        if (!stop_a)
+          last_size = {b[0][5:0], 2'b00};
+        have_b = 1'b1;
+        fit_b = $signed({7'b0, b[0][5:0]}) <= $signed(extension_room[0]);
+        hit_b = fatal_seen && $signed({7'b0, b[0][5:0]}) > $signed(extension_gap[0]);
+        d = dispatch(pair23, 9'(12'(o) + size), 1'b1);
+        if (!stop_a)
+          finish = d.finish;
+        wf = apply_dispatch(wa, d.step, d.cursor);
       end
 
       default: ;
@@ -801,10 +833,7 @@ module deep_engine
       next_walk = wa;
     end else if (status_b == FIT_UNKNOWN)
       outcome = OUT_WAIT;
-    else if (status_b == FIT_NO && soft_b && !fatal_seen) begin
-      outcome = OUT_SOFT;
-      next_walk = wa;
-    end else if (status_b == FIT_NO || corrupt_b) begin
+    else if (status_b == FIT_NO || corrupt_b) begin
       outcome = outcome_t'(corrupt_b ? OUT_ECC : OUT_SHORT);
       next_walk = wa;
     end else if (status_c == FIT_UNKNOWN)
@@ -956,7 +985,6 @@ module deep_engine
     case (final_outcome)
       OUT_SHORT: begin end_last = final_short; end_reach = final_short[7:3]; end
       OUT_ECC:   begin end_last = final_ecc; end_reach = final_ecc[7:3]; end
-      OUT_SOFT:  end_reach = final_short[7:3];
       default: ;
     endcase
   end
@@ -978,6 +1006,7 @@ module deep_engine
           window[c].fixed_seen && window[c].fixed_word <= end_reach;
         result[c].parse.flags[FLAG_IPV6_EXT] <= walk[c].ipv6_ext;
         result[c].parse.flags[FLAG_FRAGMENT] <= walk[c].fragment;
+        result[c].parse.flags[FLAG_CRITICAL_OPTIONS] <= walk[c].critical;
         result[c].parse.header_cycle <= '0;
         result[c].parse.header_last <= end_last;
         result[c].parse.vlan_count <= walk[c].vlan_count;
