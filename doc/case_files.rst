@@ -201,7 +201,8 @@ values are decimal.
      - the port's ``Q`` lines of ``results.log``, with the admission drops and runts of its ``M`` line, add up to ``frames``, the frames sent on the port
 
 ``flags`` holds the ``TRACE_*`` bits of the record, bit 7 only for the
-trigger record.
+trigger record. ``FLAG_CRITICAL_OPTIONS`` has no trace bit, so it is checked
+in the result alone.
 
 The request of a ``U`` or ``F`` line must be that of the first command after
 ``begin`` that answered OK, between the device's read of that command and

@@ -43,7 +43,7 @@ Package
    * - ``crc``
      - CRC-32 of IEEE 802.3 (reflected polynomial 0xEDB88320), table driven
    * - ``frames``
-     - header builders (Ethernet with tags, ARP, PTP, MPLS, IPv4, IPv6 and its extension headers, TCP, UDP, ICMP, ICMPv6, GRE, VXLAN) and ``frame_bytes``, which fills and pads a frame to its size and appends the FCS
+     - header builders (Ethernet with tags, ARP, PTP, MPLS, IPv4, IPv6 and its extension headers, TCP, UDP, ICMP, ICMPv6, GRE, VXLAN, GENEVE with option TLVs) and ``frame_bytes``, which fills and pads a frame to its size and appends the FCS
    * - ``kinds``
      - named frame kinds, each drawing its free parameters from the case's generator
    * - ``mac``
@@ -123,7 +123,7 @@ dealt to the case's ports in turn.
      - ``reset`` (``domain``, ``at`` as a fraction of the traffic span or ``at_ns``, ``duration_ns``, and for the one transmit reset of a case ``pause_pending``, the ports of ``pause_expected`` with a PAUSE request pending when it ends), ``pause`` (``port`` or ``"all"``, ``reaction_ns``) and ``unit_enable`` (``value``, ``at`` or ``at_ns``, ``duration_ns``)
    * - ``trace``
      - see below
-     - ``depth`` (22), ``pretrigger`` (1024), ``match`` (a number, or ``ports``, ``classes`` and ``flags`` as lists of bit numbers), ``stop_when_full`` (false), ``arm_ns`` (2,500), ``trigger_now_ns``, ``readback`` (``"all"``, or a list of [first, count] read from the records that must be there)
+     - ``depth`` (22), ``pretrigger`` (1024), ``match`` (a number, or ``ports``, ``classes`` and ``flags`` as lists of bit numbers, where a class may also be given by its host tool name such as ``"L2ctrl"``), ``stop_when_full`` (false), ``arm_ns`` (2,500), ``trigger_now_ns``, ``readback`` (``"all"``, or a list of [first, count] read from the records that must be there)
    * - ``host``
      - none
      - host scripts, each with ``script``, ``at`` or ``at_ns`` and its options (see Host scripts)
@@ -169,7 +169,9 @@ frames go to the case's ports in turn, or to every port when ``port`` is
    * - Kind
      - Frames
    * - ``l2``, ``arp``
-     - other EtherTypes, ARP, behind 0 or 1 tag
+     - other EtherTypes to a unicast address, never a control EtherType, and ARP, behind 0 or 1 tag
+   * - ``l2_control``
+     - a control address 01-80-C2-00-00-00 to 0F (``address``, its last byte, or ``"unicast"``) or a control EtherType (``ethertype``), behind 0 or 1 tag (``tags``, 2 goes Deep), or an IEEE 1588 message over L2 (``message``) to 01-80-C2-00-00-0E
    * - ``ipv4_tcp``, ``ipv4_udp``, ``ipv4_icmp``, ``ipv4_other``, ``ipv4_fragment``
      - IPv4 with IHL 5
    * - ``ipv6_tcp``, ``ipv6_udp``, ``ipv6_icmpv6``, ``ipv6_no_next``, ``ipv6_other``
@@ -191,11 +193,24 @@ frames go to the case's ports in turn, or to every port when ``port`` is
    * - ``mpls``
      - 1 to 6 labels over IPv4, IPv6 or a control word
    * - ``gre``
-     - C, K and S bits (``bits``), versions, IPv4, IPv6, Ethernet or MPLS payload, over IPv4 or IPv6
+     - C, K and S bits (``bits``), versions, IPv4, IPv6, Ethernet or MPLS payload, over IPv4 or IPv6, behind an IPv6 extension chain (``chain``, as for ``ipv6_ext``)
+   * - ``geneve``
+     - UDP port 6081 over IPv4 or IPv6 (``over``) behind 0 to 2 tags, ``opt_len`` words of options or the block's last byte (``options_end``), ``critical``, ``version``, a payload (``inner``: ``ipv4``, ``ipv6``, ``ethernet`` with ``inner_payload``, ``mpls``, ``arp``, ``ptp_event``, ``ptp_general``, ``other``, ``vxlan`` or ``gre``), the GENEVE IPv4 packet carried inside GRE, MPLS or VXLAN (``within``), and the frame cut after ``cut`` bytes
+   * - ``control_deep``
+     - a control address in front of VXLAN, GENEVE, GRE, IPv4 options, IPv6 extension headers or two tags (``carry``)
    * - ``ipip``, ``vxlan``
      - protocols 4 and 41, and VXLAN over IPv4 or IPv6 with inner frames behind 0 to 2 tags
    * - ``nested``, ``long_header``, ``ptp_deep``
      - two or three nested tunnels, header chains longer than 256 bytes, PTP events that the lane must class Deep
+
+``options_end`` must be reachable, which means that it lies 4 ``opt_len`` + 7
+bytes behind the GENEVE header for an ``opt_len`` of 0 to 63, and the kind
+refuses it otherwise. Every plain stack puts the header at an offset of 2
+modulo 4, so a block ends at 253 or 257 but never at 255, which needs the
+inner Ethernet of ``within = "vxlan"``. A frame with ``cut`` keeps exactly
+that many bytes and has no payload, so ``cut`` equal to ``options_end`` leaves
+the last option byte one past the frame's end, in a frame of odd length. A
+``cut`` below 60 is refused, since the frame would be padded.
 
 Expected outcome
 ----------------
@@ -735,6 +750,22 @@ are reported for a decision.
     bits as written.
 22. The checker compares every counter with the scoreboard's ``M`` and ``Q``
     lines, in every case, not only after a core reset.
+23. The outer EtherType that lane rule 6 reads is the one behind the outer
+    tags, so LLDP behind one tag is L2 control. Read as bytes 12 and 13 it
+    would be the TPID and no tagged frame could match.
+24. GENEVE enters its tunnel only once the 8 fixed bytes fit, and a header
+    of a version other than 0 never sets ``FLAG_CRITICAL_OPTIONS``, because
+    step 2 ends the walk before step 3. A frame whose fixed bytes are cut
+    therefore has neither the tunnel nor the flag.
+25. Rule 4 counts UDP port 6081, like 4789, only when the outer UDP header
+    was walked, and only the destination port.
+26. An MPLS stack is not recorded when its first label entry does not fit
+    in ``L`` bytes, which is from byte 253 on in a full window and from byte
+    ``L - 3`` on in a shorter frame. The note of the parse rules names 253
+    only.
+27. A frame to a control address carrying IPv4, IPv6 or ARP with nothing
+    that rule 4 or 5 sends deep is L2 control, not IPv4, IPv6 or ARP, because
+    rule 6 comes first.
 
 Unit tests
 ----------
@@ -743,7 +774,14 @@ Unit tests
 CRC-32 check value and residue, the end status rules, every walk step, every
 row of the lane's class table in rule order, truncation and abort at the
 256-byte window, the IHL rule at every nesting level, the runt rule, the case
-writers, timelines and drop windows, and every named case.
+writers, timelines and drop windows, and every named case. Each numbered
+GENEVE step has its own test (``test_walk``), with the option block ending
+at 253, 255, 257 and 259 and one byte past a 65-byte frame, and so does the
+MPLS fit rule at 252, 254 and 256 behind GENEVE and at 254 behind GRE.
+Rule 6 is tested against every address and EtherType and against rules 1 to
+5 and 7 to 9 (``test_lane_class``). ``test_kinds`` shows that the generator
+builds what the GENEVE and L2 control cases name, and that ``l2`` never
+draws a control frame.
 
 The host suites cover the command codec, the register table, trace record
 fields and the stream decoder (``test_host_protocol``, with the command line

@@ -92,7 +92,7 @@ Cases with ``ci = false`` run only with ``--all``. All the others run in CI.
      - twenty frames of every class on port 0 at line rate
      - the complete path of each class, latency
    * - ``short_mix``
-     - 200 frames of every class on all eight ports with random gaps of 12 to 100 bytes
+     - 200 frames of every class, L2 control and GENEVE among them, on all eight ports with random gaps of 12 to 100 bytes
      - fields and order with all ports active, latency
    * - ``deep_mix``
      - every deep encapsulation on four ports: VXLAN, GRE with each key, checksum and sequence bit and versions 1 and 7, MPLS stacks, IP-in-IP, IPv6 extension chains and IPv4 options
@@ -104,7 +104,7 @@ Cases with ``ci = false`` run only with ``--all``. All the others run in CI.
      - all ports at line rate with offsets from -100 to +100 ppm, a quarter deep
      - no loss or reorder across drifting receive clocks, latency
    * - ``line_rate_mix``
-     - all eight ports at line rate, sizes 64 to 1,518 bytes, a quarter deep
+     - all eight ports at line rate, sizes 64 to 1,518 bytes, a quarter deep with GENEVE and its options among the deep kinds, L2 control among the short ones
      - the 100-cycle latency limit at the stated mix
    * - ``line_rate_mix_long``
      - the stated mix with 40,000 frames (``ci = false``)
@@ -139,6 +139,27 @@ Cases with ``ci = false`` run only with ``--all``. All the others run in CI.
    * - ``r4_window_status``
      - back-to-back deep windows of 69 to 261 bytes on port 0, and a deep window on port 1 aborted by a clock stop at byte 150
      - window ends that are not word multiples, the aborted window flagged, the next windows intact
+   * - ``geneve_kinds``
+     - GENEVE over IPv4 and IPv6 behind 0 to 2 tags with 0 to 8 words of options and the critical bit, versions 1 to 3, every protocol type, GENEVE inside GRE, MPLS and VXLAN and carrying VXLAN and GRE, on four ports among short frames
+     - the GENEVE step in the engines, the tunnel kept first, the inner layers, latency
+   * - ``l2_control_kinds``
+     - every address 01-80-C2-00-00-00 to 0F untagged and once tagged, each control EtherType behind 0, 1 and 2 tags, Pdelay_Req, Sync and two general messages to 01-80-C2-00-00-0E, on port 0, trace match on class 7 (``L2ctrl``)
+     - class 7 from the lane, two tags Deep, event messages PTP event and general ones L2 control, counter 18, the trigger on the first L2 control record
+   * - ``g1_control_deep``
+     - control addresses carrying VXLAN, GENEVE, GRE, IPv4 options (IHL 15 among them), IPv6 extension headers and two tags
+     - class Deep with the engine's whole walk for each, never L2 control
+   * - ``g2_critical_beyond``
+     - GENEVE over IPv6 behind two tags with 63 words of options, with and without the critical bit, option blocks ending at 253 and 257 with the bit, and the fixed bytes or the last option byte one past a short frame's end
+     - ``FLAG_CRITICAL_OPTIONS`` with and without ``FLAG_TRUNCATED``, and neither the flag nor the tunnel when the fixed bytes are cut
+   * - ``g3_geneve_dispatch``
+     - GENEVE carrying ARP, PTP messages 0 to 3, a general message, MPLS, IPv4, IPv6, an inner Ethernet and an unknown type, and PTP over UDP port 319 inside it
+     - the whole EtherType dispatch behind GENEVE, inner ``LAYER_PTP`` with ``FLAG_PTP_EVENT`` in a Deep result
+   * - ``g4_geneve_edges``
+     - option blocks ending at 253 and 257 on six plain stacks, at 255 and 259 behind the inner Ethernet of VXLAN, and one byte past or at the end of frames of 65 to 106 bytes
+     - the window edge and the frame end named by offset, truncation exactly one byte past each, latency
+   * - ``g5_mpls_fit``
+     - MPLS stacks at 250 and 254 behind GENEVE, at 252 and 256 behind an inner Ethernet, at 256 behind GENEVE inside VXLAN, and at 254 behind GRE with and without a key
+     - ``LAYER_MPLS`` at 250 and 252 only, no stack recorded or wrapped to 0 from 253 on
    * - ``r6_ptp_tags``
      - PTP messages 0 to 3 and general messages 8 to 12 behind 0, 1 and 2 tags over L2, IPv4 and IPv6, and PTP behind deep headers
      - PTP event class on the fast path for event messages, deep results flagged
@@ -299,6 +320,19 @@ after the dispatcher had taken tickets of ports 1 to 3 while the FIFO was
 gated. With the header FIFO clock kept on until no slot is in use and no
 slot offered while bit 8 is clear (merged from commit ``56e4955``), the case
 passes with every one of its 900 frames, counters and records.
+
+Release 1.1 cases
+-----------------
+
+``geneve_kinds`` and ``l2_control_kinds`` exercise every GENEVE and L2
+control kind of the generator, and each ``g*`` case brings one finding of
+the release 1.1 design review to the pins with the frame that showed it. The
+option ends of ``g2_critical_beyond`` and ``g4_geneve_edges`` are named by
+offset, because every plain stack puts the GENEVE header at an offset of 2
+modulo 4. ``l2_control_kinds`` runs on one port so that its capture is exact,
+with seven frames of other classes ahead of the first L2 control record that
+fires the trigger. The statistics read at the end of every case check
+counter 18 (class 7) against the model.
 
 Trace and host cases
 --------------------

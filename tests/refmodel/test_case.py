@@ -22,7 +22,8 @@ REQUIRED = [
     "r14_pause_headroom", "s1_ihl_below_five", "s3_runt_between_frames",
     "registers", "reset_first_access", "trace_trigger_match", "trace_stop_when_full", "trace_wrap",
     "trace_trigger_now", "trace_fast_drops", "ecc_inject", "mdio", "trace_readback_live", "trace_line_rate",
-    "first_edge_rx0", "first_take_tx",
+    "first_edge_rx0", "first_take_tx", "geneve_kinds", "l2_control_kinds", "g1_control_deep", "g2_critical_beyond",
+    "g3_geneve_dispatch", "g4_geneve_edges", "g5_mpls_fit",
 ]
 
 
