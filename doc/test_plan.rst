@@ -257,8 +257,11 @@ Cases with ``ci = false`` run only with ``--all``. All the others run in CI.
      - 3,000,000 minimum frames on all eight ports at line rate, 0.252 s of traffic, into the full 4,194,304-record ring (``ci = false``)
      - the same as ``trace_line_rate`` over the quarter-second capture window, with 1,024 records read back from its start, middle and end and the refresh interval checked throughout
    * - ``pool_quarter_deep``
-     - 80,000 minimum frames on all eight ports at line rate in lockstep, every fourth frame of each port deep at the smallest size of its kind (``ci = false``)
+     - 80,000 frames on all eight ports at line rate in lockstep, the short ones of minimum size, every fourth frame of each port deep with the longest walk its window holds, three in four a stack of 60 tags (262 bytes) and one in four GENEVE with 16 bytes of options and an inner Ethernet of 32 tags (248 bytes) (``ci = false``)
      - no PAUSE and no drop, the 100-cycle latency limit, engine occupancy against the pool load table
+   * - ``pool_deep_pairs``
+     - 768 frames on all eight ports at line rate in lockstep, one deep frame in every block of four, placed so that deep frames come in pairs, each a stack of 61 tags cut at the window end (266 bytes) (``ci = false``)
+     - the 100-cycle latency limit with the second window of each pair waiting for a context, every frame released in order with its exact result
    * - ``pool_half_deep``
      - 40,000 minimum frames on all eight ports at line rate in lockstep, every second frame deep, every engine on, partners of ports 0 to 3 honouring PAUSE and of ports 4 to 7 ignoring it (``ci = false``)
      - no loss on ports 0 to 3, losses on ports 4 to 7 whole and each counted as an admission drop, every released frame exact and in order, engine occupancy
@@ -407,17 +410,22 @@ than the default wall-clock limit of ``tb/run_cases.py``, so it is run with
 after the SDRAM has initialized, so the write efficiency counts only the
 record rate.
 
-The pool cases send every port the same frames in lockstep, and each deep
-frame is the smallest of its kind, so the deep windows of all eight ports
-reach the pool in the same frame slot. With a deep frame in exactly every
-fourth slot of every port this is the largest burst that a quarter deep
-allows (run record ``verif_pool_rate.md``). Beyond a quarter deep the
+The pool cases send every port the same frames in lockstep, so the deep
+windows of all eight ports reach the pool in the same frame slot. With a deep
+frame in exactly every fourth slot of every port this is the largest burst
+that a quarter deep allows. In ``pool_quarter_deep`` each deep frame carries
+the longest walk that its window holds, which loads the pool most (Parser
+prototype specification, Rates), and the short frames are of minimum size.
+``pool_deep_pairs`` keeps the quarter but places the deep frame last in one
+block and first in the next, which the random placement of ``deep_share``
+also produces, so that each port has two windows in the pool at once and the
+second waits for a context. Beyond a quarter deep the
 reference model cannot tell which frames the pool will leave behind, so
 ``overload`` lets a port whose partner ignores PAUSE lose any frame after its
 buffer could first fill, and the host checker requires every frame sent on a
 port to be released or counted as an admission drop or a runt. With all four
-engines on the pool keeps up even with every frame deep, so ``pool_half_deep``
-sends no PAUSE, and ``pool_one_engine`` leaves one engine running to make the
+engines on the pool keeps up even with every frame deep when each deep frame
+is the smallest of its kind, so ``pool_half_deep`` sends no PAUSE, and ``pool_one_engine`` leaves one engine running to make the
 pool fall behind with its clocks on.
 
 ``trace_quarter_second`` fills 3,000,000 of the ring's 4,194,304 records, the
