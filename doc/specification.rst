@@ -356,7 +356,7 @@ in 262 bytes, then comes at 0.0375 windows per cycle and keeps
 two windows on an engine. Each context keeps its own step phase, so a walk
 loses no cycle to sharing, and 4.99 of the eight contexts are busy. This is
 the traffic of ``pool_quarter_deep``. GENEVE with options and an inner
-Ethernet of 32 tags (248 bytes) loads the pool with 2.2 engines in the same
+Ethernet of 32 tags (248 bytes) loads the pool with 2.11 engines in the same
 arrangement, and the heaviest chains without a tag stack (53 MPLS labels,
 25 extension headers, GENEVE over IPv6 with 104 bytes of options) with 1.8
 or less.

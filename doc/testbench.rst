@@ -37,6 +37,8 @@ reference model judges what the testbench writes into ``host.log`` and
      - the Verilator build
    * - ``tb/run_cases.py``
      - build when needed, case generation, parallel runs, host checks, the summary
+   * - ``tb/pool_walks.py``
+     - engine cycles per deep window and latency of the longest walks, from short cases written into its build folder
    * - ``tests/models/``
      - a bench of its own for each of the SDRAM, USB and MDIO models, with good and bad inputs
 
@@ -604,6 +606,21 @@ for the run record and is not checked, and a failing run prints no line. The
 monitor goes into the simulator with the RTL files of ``tb/build.sh``, so the
 netlist and coverage builds, which list the design files themselves, leave it
 out.
+
+``python3 tb/pool_walks.py`` measures the engine cycles of the pool load
+table. For each walk in its list it writes two short cases into its build
+folder (``build/walks`` unless ``--build`` names another) and runs them with
+the testbench, five at a time. In the first, 40 deep frames of the walk are
+sent on port 0 with 400 bytes between them, so every window has an engine to
+itself. In the second, all eight ports send 512 frames in lockstep with every
+fourth frame deep, so the eight windows of a round share the four engines.
+The engine cycles per window are the busy cycles of the occupancy line over
+the windows started. The script prints one row for each walk, with the frame
+size, both figures, both largest latencies and the load with every frame of
+the walk's size or with minimum short frames around the deep ones. It exits
+with an error when a walk name is unknown, a case cannot be generated or
+fails, or a run prints no occupancy or latency line. Names on the command
+line select walks.
 
 Model self-tests
 ----------------
