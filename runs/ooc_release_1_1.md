@@ -1,0 +1,45 @@
+# Front lane and deep engine for release 1.1
+
+The deep engine gained the GENEVE step, and the front lane gained UDP port 6081 among its Deep rules and the L2 control class. Each unit was synthesized alone with the flow script and the gate pass with port enables, and placed and routed alone at 67 MHz on seeds 1, 2 and 3 side by side:
+
+    make -C flow ooc UNIT=front_lane FREQ=67 SEED=<1..3> FILES="rtl/core/lane_walk.sv rtl/core/front_lane.sv"
+    make -C flow ooc UNIT=deep_engine FREQ=67 SEED=<1..3> FILES="rtl/core/deep_engine.sv"
+
+"Before" is the RTL of commit f2c430c (release 1.0 with the release 1.1 documents), "after" that of commit 2937a01, run with the same tools. The area LUTs are counted as in the area script, LUT4 plus two per CCU2C of the synthesized unit. The allowance is a tenth above release 1.0, so 1,463 LUTs per lane and 2,902 per engine.
+
+## Results
+
+| Unit | LUT4 | CCU2C | Area LUTs | Allowed | LUT RAM | FF | EBR | MULT18 |
+|---|---|---|---|---|---|---|---|---|
+| front lane, before | 1,102 | 114 | 1,330 | | 32 | 800 | 0 | 0 |
+| front lane, after | 1,166 | 114 | 1,394 (+4.8%) | 1,463 | 32 | 844 | 0 | 0 |
+| deep engine, before | 2,291 | 174 | 2,639 | | 64 | 864 | 1 | 0 |
+| deep engine, after | 2,436 | 192 | 2,820 (+6.9%) | 2,902 | 64 | 871 | 1 | 0 |
+
+| Unit | Seed 1, MHz | Seed 2, MHz | Seed 3, MHz | Placed LUT4 |
+|---|---|---|---|---|
+| front lane, before | 75.57 | 74.85 | 75.69 | 1,632 |
+| front lane, after | 70.08 | 69.19 | 70.92 | 1,696 |
+| deep engine, before | 80.93 | 80.02 | 77.91 | 3,213 |
+| deep engine, after | 79.35 | 75.93 | 77.12 | 3,410 |
+
+    fmax clk                                         69.19 MHz target    67.00 MHz PASS
+    fmax clk                                         75.93 MHz target    67.00 MHz PASS
+
+The "before" runs repeat the figures of the release 1.0 records exactly. No block RAM or multiplier was added.
+
+## What grew
+
+The lane keeps 44 more flops because the L2 control rule reads the destination address (bytes 0 to 4 and the high nibble of byte 5), which no rule read before, so synthesis no longer drops those header bits. The rule itself is a compare of those bits and four EtherType compares per tag count. The lane's lowest figure falls by 5.7 MHz and stays 2.2 MHz above the target. Its limiting path is the same kind as before, from the held header bytes through the walk's `need` and its compare with the byte count into the decision registers, 14.45 ns on seed 2 with 9.81 ns of routing. The class rule is not on that path, because it does not feed `need`, so the fall comes from placement of the larger unit, which was not traced further. The lane holds and decides in the same cycles as before.
+
+The engine's walk register has two more bits, one for the critical-options flag and one that marks a label stack already recorded. The GENEVE step reuses the room that the extraction cycle prepares for an authentication header, because a GENEVE header of `8 + 4 * opt_len` bytes has the same form, so the option block costs no new compare chain. The MPLS layer is now recorded in the label step, and the dispatch lost its record path.
+
+## Engine fix beside the GENEVE step
+
+The engine ended a walk at a VLAN tag cut by the end of the header bytes as if the tag were an unknown EtherType (`header_last` at the tag's second byte, no flag). The parse rules end it as truncated with `header_last = L - 1`. The case is reachable only behind an inner Ethernet (VXLAN, GRE and now GENEVE), and no release 1.0 case had one. The special outcome was removed, so the tag's fit check ends the walk like any other header that does not fit.
+
+## Checks
+
+A development testbench (not kept in the repository) drove the engine alone with random grants and compared every result field with the reference walk extended by the release 1.1 rules: 25,000 random frames over GENEVE, VXLAN, GRE, IP-in-IP and MPLS nesting with cut lengths, and 23,962 frames built around the window edge (option blocks ending near bytes 253 to 259, MPLS behind GENEVE, GENEVE inside VXLAN and GRE with keys, at lengths 60 to 260). Every field matched. With the critical bit taken only after the option block fits, 52 of 10,000 random frames differed, and with the MPLS layer recorded before its first label is checked, 98 random and 132 edge frames differed. Before the tag fix, 3 of 3,000 random frames differed on the truncated flag.
+
+`make lint` passes with no new waiver.
