@@ -43,3 +43,19 @@ The engine ended a walk at a VLAN tag cut by the end of the header bytes as if t
 A development testbench (not kept in the repository) drove the engine alone with random grants and compared every result field with the reference walk extended by the release 1.1 rules: 25,000 random frames over GENEVE, VXLAN, GRE, IP-in-IP and MPLS nesting with cut lengths, and 23,962 frames built around the window edge (option blocks ending near bytes 253 to 259, MPLS behind GENEVE, GENEVE inside VXLAN and GRE with keys, at lengths 60 to 260). Every field matched. With the critical bit taken only after the option block fits, 52 of 10,000 random frames differed, and with the MPLS layer recorded before its first label is checked, 98 random and 132 edge frames differed. Before the tag fix, 3 of 3,000 random frames differed on the truncated flag.
 
 `make lint` passes with no new waiver.
+
+At the top level, with the release 1.0 reference model, the 24 CI cases that failed did so only because LLDP frames (EtherType 0x88CC) now get class 7 instead of L2, with the class counters and trace records that follow. With the release 1.1 model and cases merged, all 60 checks of `tb/run_cases.py` passed, among them the seven new cases:
+
+| Case | Largest latency, cycles |
+|---|---|
+| geneve_kinds | 35 |
+| l2_control_kinds | 42 |
+| g1_control_deep | 42 |
+| g2_critical_beyond | 31 |
+| g3_geneve_dispatch | 37 |
+| g4_geneve_edges | 31 |
+| g5_mpls_fit | 24 |
+| line_rate_mix | 45 |
+| deep_mix | 43 |
+
+The four-state run passed (24 checks). Not run here: the whole-design synthesis and place and route, the planted faults, coverage and the cases outside CI.
