@@ -808,8 +808,10 @@ that a host mismatch or missing logs fail the case and that the two host bad
 inputs are caught.
 
 ``test_mutation`` breaks the model on purpose (the IHL limit, the TPID list,
-the runt limit, the Deep next-header list, the CRC polynomial, the window
-size, the trace flags used by the trigger) and the checker (the record flags
+the runt limit, the Deep next-header list, the tunnel ports of rule 4, the
+GENEVE port, the control EtherTypes and address range of rule 6, LLDP among
+the plain L2 EtherTypes, the CRC polynomial, the window size, the trace flags
+used by the trigger) and the checker (the record flags
 it expects) with ``unittest.mock`` and checks that the matching suite fails
 each time.
 ``scripts/run_unit_tests.py`` discovers every folder under ``tests/`` that

@@ -3,11 +3,12 @@ from unittest import mock
 
 import test_check
 import test_host_plan
+import test_kinds
 import test_lane_class
 import test_mac
 import test_walk
 
-from refmodel import check, crc, host, mac, walk
+from refmodel import check, crc, host, kinds, mac, walk
 
 
 def run(case_class):
@@ -36,7 +37,8 @@ class WrongModel(unittest.TestCase):
     def test_correct_model_passes(self):
         for case_class in (test_walk.Ipv4Step, test_walk.EthernetStep, test_mac.EndStatus,
                            test_mac.FrameCheckSequence, test_lane_class.ClassTable, test_host_plan.Ring,
-                           test_check.CommittedCases):
+                           test_check.CommittedCases, test_walk.GeneveStep, test_walk.MplsFit,
+                           test_kinds.PlainL2):
             result = run(case_class)
             self.assertEqual((result.failures, result.errors), ([], []), case_class.__name__)
 
@@ -67,6 +69,26 @@ class WrongModel(unittest.TestCase):
     def test_trace_flags(self):
         with mock.patch.object(host, "trace_flags", lambda frame: 0):
             self.assertCaught(test_host_plan.Ring)
+
+    def test_tunnel_ports(self):
+        with mock.patch.object(walk, "TUNNEL_PORTS", (walk.UDP_VXLAN,)):
+            self.assertCaught(test_lane_class.ClassTable)
+
+    def test_control_ethertypes(self):
+        with mock.patch.object(walk, "CONTROL_ETHERTYPES", (0x8808, 0x8809, 0x888E)):
+            self.assertCaught(test_lane_class.ClassTable)
+
+    def test_control_address_range(self):
+        with mock.patch.object(walk, "CONTROL_LAST", 0x1F):
+            self.assertCaught(test_lane_class.ClassTable)
+
+    def test_geneve_port(self):
+        with mock.patch.object(walk, "UDP_GENEVE", 6080):
+            self.assertCaught(test_walk.GeneveStep)
+
+    def test_plain_l2_draws_lldp(self):
+        with mock.patch.object(kinds, "OTHER_ETHERTYPES", (0x88CC,) * 5):
+            self.assertCaught(test_kinds.PlainL2)
 
     def test_checker_record_flags(self):
         with mock.patch.object(check.Result, "record_flags", lambda result: 0):
