@@ -124,3 +124,90 @@ of commit 637e2bb (`release_1_0.md`) ran the three cases again and gave the same
 0.0595 windows per cycle and 0.880 engines busy for `pool_quarter_deep`, 46 cycles and 1.761 engines busy
 with no PAUSE for `pool_half_deep`, and 112 PAUSE frames with 1,921 counted admission drops for
 `pool_one_engine`.
+
+## Release 1.1: the longest walk
+
+The table above sized the pool with the smallest frame of each deep kind. Release 1.1 sizes it with
+the longest walk that a window of each size can hold, which is a stack of VLAN tags. An engine context
+takes one step every second cycle, and a tag is one step of 4 bytes, so a tag stack advances 2 bytes per
+cycle while its window arrives at 2.5. Every other header takes 8 bytes or more per step, and those
+chains finish a few cycles after their last byte arrives. A GENEVE chain costs one step more than the
+same chain in VXLAN.
+
+`tb/pool_walks.py` ran 17 walks, each alone on port 0 with 400-byte gaps and in a 512-frame lockstep
+burst with every fourth frame deep, on the RTL of commit 2386a78 (the deep engine and lane of
+2937a01 on the `rtl` branch). Some of its rows:
+
+    walk size alone burst latency_alone latency_burst windows engines_burst engines_alone mixed_windows mixed_engines_burst mixed_contexts
+    tags10* 64 33.7 18.7 44 51 0.0595 1.12 2.00 0.0595 1.12 2.00
+    tags60* 262 133.1 69.8 64 74 0.0177 1.24 2.36 0.0375 2.61 4.99
+    tags61 266 135.5 70.7 67 76 0.0175 1.24 2.37 0.0372 2.63 5.04
+    vlan3_udp 64 25.7 15.0 36 43 0.0595 0.89 1.53 0.0595 0.89 1.53
+    mpls53 258 92.5 47.2 25 30 0.0180 0.85 1.66 0.0377 1.78 3.49
+    vxlan 96 29.4 19.8 27 40 0.0431 0.85 1.27 0.0543 1.07 1.60
+    geneve_ethernet 96 31.4 19.8 29 40 0.0431 0.85 1.35 0.0543 1.07 1.71
+    geneve_ipv6_104 246 77.4 40.8 19 28 0.0188 0.77 1.45 0.0386 1.57 2.99
+    geneve_tags 248 100.5 54.8 37 48 0.0187 1.02 1.88 0.0385 2.11 3.87
+    34 probes, 0 failed
+
+The first attempt at the burst cases started the traffic at 20 us, and the reference model refused them
+because 512 records could wait for the SDRAM to initialize. The script now starts the bursts at 150 us,
+as the pool cases do. The nested walk is drawn at random, so its size column is one draw.
+
+| Figure | Release 1.0 table | Release 1.1 table |
+|---|---|---|
+| walk at 64 bytes | three tags, IPv4, UDP | ten tags, 11 steps |
+| engine cycles per window at 64 bytes, burst and alone | 14 and 22 | 18.7 and 33.7 |
+| engines busy at 64 bytes, overlapped and no overlap | 0.83 and 1.31 | 1.11 and 2.00 |
+| engines busy at 262 bytes and above | 0.68 and 1.25 or less | 1.24 and 2.36 or less |
+| worst case, minimum short frames around the deep ones | 64 bytes, 0.83 | 60 tags at 262 bytes, 2.61 (4.99 contexts) |
+
+`pool_quarter_deep` now sends 60-tag frames of 262 bytes and GENEVE frames with 16 bytes of options and
+an inner Ethernet of 32 tags (248 bytes), three to one, as every fourth frame of each port. The full
+case passed on commit 2386a78, from `python3 tb/run_cases.py --build build/full --all --timeout 3600
+pool_quarter_deep`:
+
+    latency max 74 cycles, histogram by 10 cycles from 0 (last bin 100 and over): 5993 24964 13488 5519 11732 3328 7863 7113 0 0 0
+    PASS pool_quarter_deep: frames 80000 sequenced 80000 results 80000 ends 80000 dropped 0 cut 0 runts 0 pauses 0 max_latency 74 mismatches 0 model_errors 0 sim_ns 12164305
+    pool occupancy over 530390 cycles: 20000 windows (0.0377 per cycle), engines busy 0.622 0.622 0.622 0.622 (sum 2.488), contexts busy 4.783
+    PASS host pool_quarter_deep: commands 189, stats 176, records 3072, accounted 80000
+
+| Figure | Run | From the table |
+|---|---|---|
+| deep windows per cycle | 0.0377 | 8 / (3 x 33.6 + 0.75 x 112.8 + 0.25 x 107.2) = 0.0377 |
+| engines busy, sum of the four | 2.488 | 0.0377 x (0.75 x 69.8 + 0.25 x 54.8) = 2.49 |
+| contexts busy, sum of the eight | 4.783 | 0.0377 x (0.75 x 133.1 + 0.25 x 100.5) = 4.71 |
+| largest latency | 74 cycles | 74 for 60 tags in a burst, 100 limit |
+| PAUSE frames, drops, mismatches | 0, 0, 0 | none |
+
+The simulation took 271 s at 45 us/s for 12.2 ms of traffic.
+
+## Back-to-back deep pairs
+
+A quarter deep with one deep frame in every block of four still lets a port send two deep frames in a
+row, the last of one block and the first of the next, as `deep_share` without lockstep draws them. With
+the longest walk the first window of a pair holds its context for 133 cycles, longer than the
+112.8-cycle slot of its 262-byte frame, so the second window waits for a context and its walk ends
+later by as much. `pool_deep_pairs` sends that pattern on all eight ports in lockstep with 61-tag frames
+cut at the window end, and it fails on the same RTL:
+
+    MISMATCH [184542000 ps] port 7 seq 28: latency 101 cycles over the limit of 100
+    MISMATCH [227582000 ps] port 7 seq 4: latency 101 cycles over the limit of 100
+    FAIL pool_deep_pairs: frames 768 sequenced 768 results 768 ends 768 dropped 0 cut 0 runts 0 pauses 0 max_latency 101 mismatches 2 model_errors 0 sim_ns 735295
+
+Scratch copies of the same pattern (not committed) gave these largest latencies:
+
+| Deep frame | Size | Largest latency |
+|---|---|---|
+| 10 tags | 64 | 53 |
+| 26 tags | 126 | 71 |
+| 42 tags | 190 | 84 |
+| 60 tags | 262 | 98 |
+| 61 tags, cut at the window end | 266 | 101 |
+| GENEVE with an inner Ethernet of 36 tags | 248 | 56 |
+| GENEVE over IPv6, two tags, 104 bytes of options, inner IPv6 and TCP | 246 | 28 |
+
+The 100-cycle limit is therefore not met for the longest tag stacks in back-to-back pairs. A tag step
+that takes two tags at once, as the MPLS step takes two labels, would let a tag stack keep up with its
+bytes. It has not been made or run. `pool_half_deep` and `pool_one_engine` were not run again with
+the longest walks.
