@@ -425,10 +425,10 @@ one deep frame in every block of four on every port, and two of its frames
 are released 101 cycles after their header cycle. A faster tag step in the
 engine is needed to meet the limit there. With a deep frame in every fourth
 slot, as in ``pool_quarter_deep``, no window waits for a context and the
-longest walk took 74 cycles (60 tags) and 76 (61 tags). Chains paced by the
-arrival of their bytes took at most 56 cycles in back-to-back pairs (GENEVE
-with an inner Ethernet of 36 tags), and GENEVE over IPv6 behind two tags with
-104 bytes of options and inner IPv6 and TCP took 28.
+longest walk took 74 cycles (60 tags) and 76 (61 tags). In back-to-back
+pairs, GENEVE with an inner Ethernet of 36 tags took 56 cycles, and GENEVE
+over IPv6 behind two tags with 104 bytes of options and inner IPv6 and TCP,
+whose walk keeps up with its bytes, took 28.
 
 A short frame behind a deep frame on the same port waits only for that frame,
 whose header ended at least 34 byte times (13.6 cycles) earlier. A frame
