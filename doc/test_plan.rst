@@ -92,7 +92,7 @@ Cases with ``ci = false`` run only with ``--all``. All the others run in CI.
      - twenty frames of every class on port 0 at line rate
      - the complete path of each class, latency
    * - ``short_mix``
-     - 200 frames of every class on all eight ports with random gaps of 12 to 100 bytes
+     - 200 frames of every class, L2 control and GENEVE among them, on all eight ports with random gaps of 12 to 100 bytes
      - fields and order with all ports active, latency
    * - ``deep_mix``
      - every deep encapsulation on four ports: VXLAN, GRE with each key, checksum and sequence bit and versions 1 and 7, MPLS stacks, IP-in-IP, IPv6 extension chains and IPv4 options
@@ -104,7 +104,7 @@ Cases with ``ci = false`` run only with ``--all``. All the others run in CI.
      - all ports at line rate with offsets from -100 to +100 ppm, a quarter deep
      - no loss or reorder across drifting receive clocks, latency
    * - ``line_rate_mix``
-     - all eight ports at line rate, sizes 64 to 1,518 bytes, a quarter deep
+     - all eight ports at line rate, sizes 64 to 1,518 bytes, a quarter deep with GENEVE and its options among the deep kinds, L2 control among the short ones
      - the 100-cycle latency limit at the stated mix
    * - ``line_rate_mix_long``
      - the stated mix with 40,000 frames (``ci = false``)
@@ -139,6 +139,27 @@ Cases with ``ci = false`` run only with ``--all``. All the others run in CI.
    * - ``r4_window_status``
      - back-to-back deep windows of 69 to 261 bytes on port 0, and a deep window on port 1 aborted by a clock stop at byte 150
      - window ends that are not word multiples, the aborted window flagged, the next windows intact
+   * - ``geneve_kinds``
+     - GENEVE over IPv4 and IPv6 behind 0 to 2 tags with 0 to 8 words of options and the critical bit, versions 1 to 3, every protocol type, GENEVE inside GRE, MPLS and VXLAN and carrying VXLAN and GRE, on four ports among short frames
+     - the GENEVE step in the engines, the tunnel kept first, the inner layers, latency
+   * - ``l2_control_kinds``
+     - every address 01-80-C2-00-00-00 to 0F untagged and once tagged, each control EtherType behind 0, 1 and 2 tags, Pdelay_Req, Sync and two general messages to 01-80-C2-00-00-0E, on port 0, trace match on class 7 (``L2ctrl``)
+     - class 7 from the lane, two tags Deep, event messages PTP event and general ones L2 control, counter 18, the trigger on the first L2 control record
+   * - ``g1_control_deep``
+     - control addresses carrying VXLAN, GENEVE, GRE, IPv4 options (IHL 15 among them), IPv6 extension headers and two tags
+     - class Deep with the engine's whole walk for each, never L2 control
+   * - ``g2_critical_beyond``
+     - GENEVE over IPv6 behind two tags with 63 words of options, with and without the critical bit, option blocks ending at 253 and 257 with the bit, and the fixed bytes or the last option byte one past a short frame's end
+     - ``FLAG_CRITICAL_OPTIONS`` with and without ``FLAG_TRUNCATED``, and neither the flag nor the tunnel when the fixed bytes are cut
+   * - ``g3_geneve_dispatch``
+     - GENEVE carrying ARP, PTP messages 0 to 3, a general message, MPLS, IPv4, IPv6, an inner Ethernet and an unknown type, and PTP over UDP port 319 inside it
+     - the whole EtherType dispatch behind GENEVE, inner ``LAYER_PTP`` with ``FLAG_PTP_EVENT`` in a Deep result
+   * - ``g4_geneve_edges``
+     - option blocks ending at 253 and 257 on six plain stacks, at 255 and 259 behind the inner Ethernet of VXLAN, and one byte past or at the end of frames of 65 to 106 bytes
+     - the window edge and the frame end named by offset, truncation exactly one byte past each, latency
+   * - ``g5_mpls_fit``
+     - MPLS stacks at 250 and 254 behind GENEVE, at 252 and 256 behind an inner Ethernet, at 256 behind GENEVE inside VXLAN, and at 254 behind GRE with and without a key
+     - ``LAYER_MPLS`` at 250 and 252 only, no stack recorded or wrapped to 0 from 253 on
    * - ``r6_ptp_tags``
      - PTP messages 0 to 3 and general messages 8 to 12 behind 0, 1 and 2 tags over L2, IPv4 and IPv6, and PTP behind deep headers
      - PTP event class on the fast path for event messages, deep results flagged
@@ -236,8 +257,11 @@ Cases with ``ci = false`` run only with ``--all``. All the others run in CI.
      - 3,000,000 minimum frames on all eight ports at line rate, 0.252 s of traffic, into the full 4,194,304-record ring (``ci = false``)
      - the same as ``trace_line_rate`` over the quarter-second capture window, with 1,024 records read back from its start, middle and end and the refresh interval checked throughout
    * - ``pool_quarter_deep``
-     - 80,000 minimum frames on all eight ports at line rate in lockstep, every fourth frame of each port deep at the smallest size of its kind (``ci = false``)
+     - 80,000 frames on all eight ports at line rate in lockstep, the short ones of minimum size, every fourth frame of each port deep with the longest walk its window holds, three in four a stack of 60 tags (262 bytes) and one in four GENEVE with 16 bytes of options and an inner Ethernet of 32 tags (248 bytes) (``ci = false``)
      - no PAUSE and no drop, the 100-cycle latency limit, engine occupancy against the pool load table
+   * - ``pool_deep_pairs``
+     - 768 frames on all eight ports at line rate in lockstep, one deep frame in every block of four, placed so that deep frames come in pairs, each a stack of 61 tags cut at the window end (266 bytes) (``ci = false``)
+     - the 100-cycle latency limit with the second window of each pair waiting for a context, every frame released in order with its exact result
    * - ``pool_half_deep``
      - 40,000 minimum frames on all eight ports at line rate in lockstep, every second frame deep, every engine on, partners of ports 0 to 3 honouring PAUSE and of ports 4 to 7 ignoring it (``ci = false``)
      - no loss on ports 0 to 3, losses on ports 4 to 7 whole and each counted as an admission drop, every released frame exact and in order, engine occupancy
@@ -299,6 +323,19 @@ after the dispatcher had taken tickets of ports 1 to 3 while the FIFO was
 gated. With the header FIFO clock kept on until no slot is in use and no
 slot offered while bit 8 is clear (merged from commit ``56e4955``), the case
 passes with every one of its 900 frames, counters and records.
+
+Release 1.1 cases
+-----------------
+
+``geneve_kinds`` and ``l2_control_kinds`` exercise every GENEVE and L2
+control kind of the generator, and each ``g*`` case brings one finding of
+the release 1.1 design review to the pins with the frame that showed it. The
+option ends of ``g2_critical_beyond`` and ``g4_geneve_edges`` are named by
+offset, because every plain stack puts the GENEVE header at an offset of 2
+modulo 4. ``l2_control_kinds`` runs on one port so that its capture is exact,
+with seven frames of other classes ahead of the first L2 control record that
+fires the trigger. The statistics read at the end of every case check
+counter 18 (class 7) against the model.
 
 Trace and host cases
 --------------------
@@ -373,17 +410,22 @@ than the default wall-clock limit of ``tb/run_cases.py``, so it is run with
 after the SDRAM has initialized, so the write efficiency counts only the
 record rate.
 
-The pool cases send every port the same frames in lockstep, and each deep
-frame is the smallest of its kind, so the deep windows of all eight ports
-reach the pool in the same frame slot. With a deep frame in exactly every
-fourth slot of every port this is the largest burst that a quarter deep
-allows (run record ``verif_pool_rate.md``). Beyond a quarter deep the
+The pool cases send every port the same frames in lockstep, so the deep
+windows of all eight ports reach the pool in the same frame slot. With a deep
+frame in exactly every fourth slot of every port this is the largest burst
+that a quarter deep allows. In ``pool_quarter_deep`` each deep frame carries
+the longest walk that its window holds, which loads the pool most (Parser
+prototype specification, Rates), and the short frames are of minimum size.
+``pool_deep_pairs`` keeps the quarter but places the deep frame last in one
+block and first in the next, which the random placement of ``deep_share``
+also produces, so that each port has two windows in the pool at once and the
+second waits for a context. Beyond a quarter deep the
 reference model cannot tell which frames the pool will leave behind, so
 ``overload`` lets a port whose partner ignores PAUSE lose any frame after its
 buffer could first fill, and the host checker requires every frame sent on a
 port to be released or counted as an admission drop or a runt. With all four
-engines on the pool keeps up even with every frame deep, so ``pool_half_deep``
-sends no PAUSE, and ``pool_one_engine`` leaves one engine running to make the
+engines on the pool keeps up even with every frame deep when each deep frame
+is the smallest of its kind, so ``pool_half_deep`` sends no PAUSE, and ``pool_one_engine`` leaves one engine running to make the
 pool fall behind with its clocks on.
 
 ``trace_quarter_second`` fills 3,000,000 of the ring's 4,194,304 records, the
