@@ -59,7 +59,7 @@ Where faults are drawn
      - Checks run on the mutant
    * - ``rtl``
      - ``rtl/core/*.sv`` without ``parser_pkg.sv``, and ``rtl/fpga/fpga_top.sv`` except its PLL parameters
-     - ``lint``, then ``tb smoke,short_mix``, or for a host-side unit the cases that reach it (below)
+     - ``lint``, then ``tb smoke,short_mix``, or for a host-side unit and the release 1.1 parse code the cases that reach it (below)
    * - ``constraints``
      - ``constraints/fpga_top.lpf``, ``scripts/pin_table.csv`` and the ``EHXPLLL`` divider and phase parameters of ``fpga_top.sv``
      - ``pin_plan`` for the LPF and the pin table, ``tb smoke,short_mix`` for the PLLs
@@ -67,12 +67,16 @@ Where faults are drawn
      - settings of ``flow/Makefile`` whose value is neither a path nor a make expression (``DEVICE``, ``PLACER``, ``OTHER_SEEDS``)
      - ``pack``
 
-.. list-table:: Cases of the host-side units
+.. list-table:: Cases of the host-side units and the release 1.1 parse code
    :header-rows: 1
    :widths: 30 70
 
    * - Unit
      - Cases
+   * - ``deep_engine``
+     - ``smoke``, ``short_mix``, ``geneve_kinds``
+   * - ``lane_walk``
+     - ``smoke``, ``short_mix``, ``l2_control_kinds``
    * - ``host_bridge``, ``reg_crossing``
      - ``smoke``, ``registers``
    * - ``host_readback``, ``sdram_ctrl``

@@ -171,7 +171,7 @@ frames go to the case's ports in turn, or to every port when ``port`` is
    * - ``l2``, ``arp``
      - other EtherTypes to a unicast address, never a control EtherType, and ARP, behind 0 or 1 tag
    * - ``l2_control``
-     - a control address 01-80-C2-00-00-00 to 0F (``address``, its last byte, or ``"unicast"``) or a control EtherType (``ethertype``), behind 0 or 1 tag (``tags``, 2 goes Deep), or an IEEE 1588 message over L2 (``message``) to 01-80-C2-00-00-0E
+     - a control address 01-80-C2-00-00-00 to 0F (``address``, its last byte, which may also lie past 0F for a near miss, or ``"unicast"``) or a control EtherType (``ethertype``), behind 0 or 1 tag (``tags``, 2 goes Deep), or an IEEE 1588 message over L2 (``message``) to 01-80-C2-00-00-0E
    * - ``ipv4_tcp``, ``ipv4_udp``, ``ipv4_icmp``, ``ipv4_other``, ``ipv4_fragment``
      - IPv4 with IHL 5
    * - ``ipv6_tcp``, ``ipv6_udp``, ``ipv6_icmpv6``, ``ipv6_no_next``, ``ipv6_other``

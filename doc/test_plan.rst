@@ -143,7 +143,7 @@ Cases with ``ci = false`` run only with ``--all``. All the others run in CI.
      - GENEVE over IPv4 and IPv6 behind 0 to 2 tags with 0 to 8 words of options and the critical bit, versions 1 to 3, every protocol type, GENEVE inside GRE, MPLS and VXLAN and carrying VXLAN and GRE, on four ports among short frames
      - the GENEVE step in the engines, the tunnel kept first, the inner layers, latency
    * - ``l2_control_kinds``
-     - every address 01-80-C2-00-00-00 to 0F untagged and once tagged, each control EtherType behind 0, 1 and 2 tags, Pdelay_Req, Sync and two general messages to 01-80-C2-00-00-0E, on port 0, trace match on class 7 (``L2ctrl``)
+     - every address 01-80-C2-00-00-00 to 0F untagged and once tagged, the same prefix with 10, 1F, 20, 8E and FF as plain L2, each control EtherType behind 0, 1 and 2 tags, Pdelay_Req, Sync and two general messages to 01-80-C2-00-00-0E, on port 0, trace match on class 7 (``L2ctrl``)
      - class 7 from the lane, two tags Deep, event messages PTP event and general ones L2 control, counter 18, the trigger on the first L2 control record
    * - ``g1_control_deep``
      - control addresses carrying VXLAN, GENEVE, GRE, IPv4 options (IHL 15 among them), IPv6 extension headers and two tags

@@ -484,6 +484,8 @@ def checks_for(path, scope):
 
 # the host-side units are reached mainly through the register and trace cases
 UNIT_CASES = {
+    "deep_engine": "smoke,short_mix,geneve_kinds",
+    "lane_walk": "smoke,short_mix,l2_control_kinds",
     "host_bridge": "smoke,registers",
     "reg_crossing": "smoke,registers",
     "host_readback": "smoke,trace_readback_live",
