@@ -130,6 +130,17 @@ module deep_engine
     return r;
   endfunction
 
+  function automatic logic vlan_tag(logic [15:0] ethertype);
+    return ethertype == 16'h8100 || ethertype == 16'h88A8 || ethertype == 16'h9100;
+  endfunction
+
+  function automatic walk_t count_tag(walk_t w);
+    walk_t r = w;
+    if (!w.tunneled && w.vlan_count != 2'd3)
+      r.vlan_count = w.vlan_count + 2'd1;
+    return r;
+  endfunction
+
   function automatic logic extension(logic [7:0] next_header);
     return next_header == 8'd0 || next_header == 8'd43 || next_header == 8'd44 ||
            next_header == 8'd51 || next_header == 8'd60;
@@ -358,9 +369,9 @@ module deep_engine
 
   // header sizes are checked against the room left behind the cursor before the step, for
   // every fixed size a step can ask for, so the step itself only selects flags
-  localparam int SIZES = 13;
+  localparam int SIZES = 14;
   localparam logic [6*SIZES-1:0] SIZE = {6'd60, 6'd48, 6'd40, 6'd28, 6'd20, 6'd16, 6'd12, 6'd9,
-                                         6'd8, 6'd5, 6'd4, 6'd2, 6'd1};
+                                         6'd8, 6'd6, 6'd5, 6'd4, 6'd2, 6'd1};
 
   // a variable size n * 2^k is checked as n against the room shifted down by k, which is
   // exact for a negative room too because the shift rounds down
@@ -386,7 +397,6 @@ module deep_engine
   logic        decode_context;
   walk_t       decode_walk;
   logic [8:0][7:0] b;
-  logic        unused_byte;
   logic [SIZES-1:0] fits, hits;
   logic [1:0]  payload_fits, payload_hits;
   logic signed [12:0] ihl_room, ihl_gap;
@@ -394,9 +404,6 @@ module deep_engine
   logic        extension_fragment;
   logic        complete, aborted, fatal_seen;
   logic [7:0]  ecc_last, short_last;
-
-  // no step reads byte 5 of its view
-  assign unused_byte = ^b[5];
 
   always_ff @(posedge unit_clk or negedge rst_n)
     if (!rst_n) begin
@@ -483,7 +490,7 @@ module deep_engine
     logic        have_b, have_c, bad, stop_a, finish;
     logic [1:0]  status_a, status_b, status_c;
     logic        corrupt_a, corrupt_b, corrupt_c;
-    logic [15:0] pair01, pair23;
+    logic [15:0] pair01, pair23, pair45;
     logic [13:0] fragment;
     logic [1:0]  gre_words;
     logic        tcp;
@@ -514,6 +521,7 @@ module deep_engine
     reach_offset = 8'd0;
     pair01 = {b[0], b[1]};
     pair23 = {b[2], b[3]};
+    pair45 = {b[4], b[5]};
     fragment = {b[6][5:0], b[7]};
     gre_words = 2'(b[0][7]) + 2'(b[0][5]) + 2'(b[0][4]);
     t = transport(8'd0);
@@ -521,18 +529,32 @@ module deep_engine
     d = dispatch(16'h0000, o, 1'b0);
 
     case (w.step)
+      // two tags per step, or one tag and the ethertype behind it
       STEP_TAG: begin
         fit_a = fits[size_index(2)];
         hit_a = hits[size_index(2)];
         last_offset = 8'd1;
         reach_offset = 8'd1;
-        if (pair01 == 16'h8100 || pair01 == 16'h88A8 || pair01 == 16'h9100) begin
+        if (vlan_tag(pair01)) begin
           have_b = 1'b1;
           fit_b = fits[size_index(4)];
           hit_b = hits[size_index(4)];
-          wf.cursor = o + 9'd4;
-          if (!w.tunneled && w.vlan_count != 2'd3)
-            wf.vlan_count = w.vlan_count + 2'd1;
+          wb = count_tag(w);
+          have_c = 1'b1;
+          last_offset = 8'd5;
+          reach_offset = 8'd5;
+          if (vlan_tag(pair45)) begin
+            fit_c = fits[size_index(8)];
+            hit_c = hits[size_index(8)];
+            wf = count_tag(wb);
+            wf.cursor = o + 9'd8;
+          end else begin
+            fit_c = fits[size_index(6)];
+            hit_c = hits[size_index(6)];
+            d = dispatch(pair45, o + 9'd6, 1'b0);
+            finish = d.finish;
+            wf = apply_dispatch(wb, d.step, d.cursor);
+          end
         end else begin
           d = dispatch(pair01, o + 9'd2, 1'b0);
           finish = d.finish;
