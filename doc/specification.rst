@@ -273,8 +273,8 @@ core cycle.
      - 2.98 Mframes/s
      - 11.90 / 4, one per engine every 67.2 cycles
    * - engine cycles, deep window of 64 bytes
-     - 19, at most 34
-     - ten VLAN tags in 11 walk steps of 2 cycles, measured with two windows on an engine or one alone
+     - 16, at most 25
+     - four MPLS labels or ten VLAN tags, measured with two windows on an engine or one alone
 
 The receive clocks may run 100 ppm fast and the core clock 100 ppm slow,
 which raises every frame rate by 0.02% (33.6 cycles become 33.59). Every
@@ -285,18 +285,22 @@ at most ``n / 4 + 2`` cycles against its slot of ``(n + 24) x 0.4`` cycles.
 The lane therefore keeps up with any frame size, runts included.
 
 An engine walks each of its two contexts one step every second cycle. A step
-takes a VLAN tag or the EtherType behind the tags, two MPLS labels, an IPv6
-header or extension header, a UDP header with the VXLAN header behind it, a
-GRE or GENEVE header with its options, or half of an IPv4 header. The window
-arrives at 2.5 bytes per cycle. A tag takes 4 bytes per step, 2 bytes per
-cycle, and a stack of tags falls behind its bytes. The other headers take 8
-bytes or more per step, apart from a GRE header without options and the PTP
-byte, so every chain without a tag stack is paced by the arrival of its
-bytes. A tag stack therefore holds a context longest for its frame size, and
-the longest walk that a window can hold is the longest tag stack that fits
-in it. A GENEVE chain takes one step more than the same chain in VXLAN (a
-96-byte frame with inner Ethernet, IPv4 and UDP kept an engine 31.4 cycles
-against 29.4).
+takes two VLAN tags, one tag and the EtherType behind it, or the EtherType
+alone, two MPLS labels, an IPv6 header or extension header, a UDP header with
+the VXLAN header behind it, a GRE or GENEVE header with its options, or half
+of an IPv4 header. The window arrives at 2.5 bytes per cycle. Tag stacks,
+label stacks and chains of 8-byte extension headers take 8 bytes per step, 4
+bytes per cycle. The shorter steps (the EtherType behind an even number of
+tags, the last label of a stack, a GRE header without options and the PTP
+byte) come at most once per header, and the shortest chain that repeats, an
+MPLS label, an IPv4 header and a GRE header without options in turn, takes
+28 bytes in 4 steps. Every chain therefore keeps up with the arrival of its
+bytes, and a context is held about as long as its header bytes take to
+arrive. The longest walk that a window can hold is any chain that reaches
+its last bytes, and tag stacks, label stacks and extension chains of one
+frame size load an engine within 2 cycles of each other. A GENEVE chain
+takes one step more than the same chain in VXLAN (a 96-byte frame with
+inner Ethernet, IPv4 and UDP kept an engine 31.4 cycles against 29.4).
 
 The pool load is the engine cycles per deep window times the deep windows
 per cycle. With every frame of ``n`` bytes and a quarter of them deep, the
@@ -316,56 +320,58 @@ the eight windows of a lockstep burst on the four engines, two to an engine
      - Engines busy, overlapped
      - Engines busy, no overlap
    * - 64
-     - 10 tags, 11 steps
-     - 18.7, 33.7
+     - 4 MPLS labels or 10 tags
+     - 15.7, 24.4
      - 0.0595
-     - 1.11
-     - 2.00
+     - 0.93
+     - 1.45
    * - 126
-     - 26 tags, 27 steps
-     - 35.7, 65.5
+     - 20 MPLS labels or 26 tags
+     - 23.8, 42.5
      - 0.0342
-     - 1.22
-     - 2.24
+     - 0.81
+     - 1.45
    * - 190
-     - 42 tags, 43 steps
-     - 51.7, 97.3
+     - 36 MPLS labels or 42 tags
+     - 34.7, 64.6
      - 0.0238
-     - 1.23
-     - 2.32
+     - 0.83
+     - 1.54
    * - 262 and above
-     - 60 tags, 61 steps
-     - 69.8, 133.1
+     - 60 tags or 54 MPLS labels
+     - 48.0, 94.9
      - 0.0177 or less
-     - 1.24 or less
-     - 2.36 or less
+     - 0.85 or less
+     - 1.68 or less
 
-A frame longer than 262 bytes has the same 256-byte window and no longer
-walk, so its load falls with its rate. A stack of 61 tags cut at the window
-end (266 bytes) takes one step more and gives the same load within 1%.
-Release 1.0 sized the pool with the shortest deep kinds at 64 bytes (three
-tags with IPv4 and UDP), which take 15.0 and 25.7 cycles and load the pool
-with 0.89 and 1.53 engines.
+Each figure is the larger of the two walks named in its row. Chains of
+extension headers of nearly the same size take no more (22.6 and 39.0
+cycles at 122 bytes, 33.2 and 62.5 at 186 bytes). A frame longer than 262
+bytes has the same 256-byte window and no longer walk, so its load falls
+with its rate. A stack of 61 tags cut at the window end (266 bytes) gives
+the same load within 1%. Release 1.0 sized the pool with the shortest deep
+kinds at 64 bytes (three tags with IPv4 and UDP), which take 15.0 and 22.3
+cycles and load the pool with 0.89 and 1.33 engines.
 
 The worst case at a quarter deep mixes sizes. With the short frames at the
 minimum size and every deep frame at ``n`` bytes, the pool receives
 8 / (3 x 33.6 + 0.4 x (n + 20)) windows per cycle. The longest walk, 60 tags
 in 262 bytes, then comes at 0.0375 windows per cycle and keeps
-0.0375 x 69.8 = 2.61 engines busy overlapped. Alone, these windows would need
-0.0375 x 133.1 = 4.99 engines, more than the pool has, so the dispatcher puts
-two windows on an engine. Each context keeps its own step phase, so a walk
-loses no cycle to sharing, and 4.99 of the eight contexts are busy. This is
-the traffic of ``pool_quarter_deep``. GENEVE with options and an inner
-Ethernet of 32 tags (248 bytes) loads the pool with 2.11 engines in the same
-arrangement, and the heaviest chains without a tag stack (53 MPLS labels,
-25 extension headers, GENEVE over IPv6 with 104 bytes of options) with 1.8
-or less.
+0.0375 x 48.0 = 1.80 engines busy overlapped and 0.0375 x 94.9 = 3.56 of
+the eight contexts. In lockstep bursts the dispatcher puts two windows on
+every engine, and each context keeps its own step phase, so a walk loses no
+cycle to sharing. This is the traffic of ``pool_quarter_deep``. A stack of
+54 MPLS labels cut at the window end loads the pool as much (1.80 engines,
+3.49 contexts), and 25 extension headers, GENEVE with options and an inner
+Ethernet of 32 tags (248 bytes) and GENEVE over IPv6 with 104 bytes of
+options load it with 1.77, 1.73 and 1.57 engines.
 
 The pool keeps up at a quarter deep with any frame size and chain. With
-every frame deep at 64 bytes and ten tags it would need 0.238 x 18.7 = 4.45
-engines, so beyond a quarter deep the pool can fall behind with all four
-engines running. The header FIFOs then fill, the lanes stall, and the frame
-buffers send PAUSE frames and drop whole frames, each counted.
+every frame deep at 64 bytes and four labels it would need
+0.238 x 15.7 = 3.74 of its four engines, which leaves no room for bursts,
+so beyond a quarter deep the pool can fall behind. The header FIFOs then
+fill, the lanes stall, and the frame buffers send PAUSE frames and drop
+whole frames, each counted.
 
 Latency
 -------
@@ -377,64 +383,46 @@ must not exceed 100 cycles at the stated mix: all ports at line rate, frames
 of any size, a quarter of them deep. Counter 20 of the statistics counts
 results over the limit, and counter 21 keeps the largest latency seen.
 
-The budget has two columns. The first holds for a header that ends inside
-the first 60 bytes, the second for the longest walk that a window holds, 60
-VLAN tags with ``header_last`` 253, whose walk is paced by the engine's steps
-and not by the arrival of its bytes.
+The budget holds for a header that ends inside the first 60 bytes.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - Short header
-     - Longest walk
+     - Cycles
      - Arithmetic
    * - lane hold to 60 delivered bytes
      - 18
-     - 0
-     - ``header_last`` is at least 13, so the word of bytes 12 to 15 is accepted first, and bytes 16 to 59 take 44 x 8 ns = 352 ns = 17.6 cycles, while the longest walk ends after the hold
+     - ``header_last`` is at least 13, so the word of bytes 12 to 15 is accepted first, and bytes 16 to 59 take 44 x 8 ns = 352 ns = 17.6 cycles
    * - class decision and lane result
      - 3
-     - 0
-     - decision register, header cycle fetch, result handshake, all before the longest walk's header ends
+     - decision register, header cycle fetch, result handshake
    * - wait for a context
      - 37
-     - 24
-     - one stored window of 32 words read at one word per cycle, with the 4-cycle response, and one cycle for the ticket copy in the dispatcher, or, for the second of two deep frames in a row on every port, the 133 cycles in which the first window holds its context less the 112.8-cycle slot of a 262-byte frame, and the result handshake
+     - one stored window of 32 words read at one word per cycle, with the 4-cycle response, and one cycle for the ticket copy in the dispatcher
    * - walk tail and context sharing
      - 13
-     - 65
-     - last words of the chain with the datapath shared by two contexts, with the 4-cycle response, or 61 steps of 2 cycles from the window start about 32 cycles after byte 0, against 101.6 cycles for bytes 0 to 253 to arrive, with 3 cycles to finish (55), and 10 cycles in which the dispatcher starts the eight windows of a burst one per cycle and two contexts share each read port
+     - last words of the chain with the datapath shared by two contexts, with the 4-cycle response
    * - class arbiter
-     - 5
      - 5
      - per port
    * - rejoin release
      - 4
-     - 4
      - per port
 
-A short frame takes 18 + 3 + 5 + 4 = 30 cycles. A deep frame whose header
-ends inside the first 60 bytes takes at most 18 + 3 + 37 + 13 + 5 + 4 = 80
-cycles. The longest walk takes 24 + 65 + 5 + 4 = 98 cycles, which leaves 2
-cycles of margin. A stack of 61 tags cut at the window end (266 bytes) walks
-one step more and takes 101 cycles, so the 100-cycle limit is not met for
-the longest walk when every port sends two such frames in a row. The case
-``pool_deep_pairs`` gives exactly that traffic. It is a quarter deep, with
-one deep frame in every block of four on every port, and two of its frames
-are released 101 cycles after their header cycle. A faster tag step in the
-engine is needed to meet the limit there. With a deep frame in every fourth
-slot, as in ``pool_quarter_deep``, no window waits for a context and the
-longest walk took 74 cycles (60 tags) and 76 (61 tags). In back-to-back
-pairs, GENEVE with an inner Ethernet of 36 tags took 56 cycles, and GENEVE
-over IPv6 behind two tags with 104 bytes of options and inner IPv6 and TCP,
-whose walk keeps up with its bytes, took 28.
+A short frame takes 18 + 3 + 5 + 4 = 30 cycles, and a deep frame at most
+18 + 3 + 37 + 13 + 5 + 4 = 80 cycles.
+
+Every walk keeps up with the arrival of its bytes (Rates). A frame whose
+header ends after byte 59 therefore has its last window word written within
+two cycles of ``header_cycle``, its walk ends a few steps later, and the
+budget covers it. A walk also ends a few cycles after its own last header
+byte, or when its window closes at 256 bytes, before the next frame of its
+port delivers its first byte, so the second of two deep frames in a row on a
+port never waits for the first to free a context.
 
 A short frame behind a deep frame on the same port waits only for that frame,
-whose header ended at least 34 byte times (13.6 cycles) earlier. A frame
-whose header ends after byte 59 and whose walk keeps up with its bytes has
-its last window word written within two cycles of ``header_cycle``, so the
-first column covers it.
+whose header ended at least 34 byte times (13.6 cycles) earlier.
 
 Every path between the header FIFOs at the side edges and the pool in the
 middle has a register at both ends, which sets the cycles below.
@@ -468,12 +456,12 @@ The rejoin drives ``lane_res_ready`` from the flop of its lane input buffer,
 so a lane hands over at most one result every second cycle, against one
 short frame every 16 cycles at most.
 
-The short-header rows are allowances, not measurements. In simulation the
+The budget rows are allowances, not measurements. In simulation the
 largest latency at the stated mix was 46 cycles over 40,000 frames (the case
 ``line_rate_mix_long``), with the four-cycle header FIFO response and the
-ticket copy. The longest-walk rows are taken from the engine's measured
-cycles, 64 for a 60-tag frame alone at line rate and 74 in a lockstep burst
-of eight.
+ticket copy. The 23 walks measured for the pool load table took at most 44
+cycles in lockstep bursts of eight, and the longest walks took 33 cycles in
+``pool_quarter_deep`` and 32 in ``pool_deep_pairs``.
 
 Buffers and flow control
 ------------------------
@@ -1007,6 +995,9 @@ The limit is the release 1.0 figure times 1.1, rounded down (2,639 x 1.1 =
 and tunnel codes 6 and 7 stay free. The window limit for GENEVE options is
 given under Window. A larger window would double the header FIFO data
 memories to 96 block RAMs and does not fit beside the rest of the design.
+
+The deep engine's tag step takes two tags per step, so that a tag stack
+keeps up with its window as the other chains do (Rates).
 
 The L2 control rule reads the destination address and the outer EtherType,
 which the lane holds when it decides, so the lane's hold and latency do not

@@ -261,7 +261,7 @@ Cases with ``ci = false`` run only with ``--all``. All the others run in CI.
      - no PAUSE and no drop, the 100-cycle latency limit, engine occupancy against the pool load table
    * - ``pool_deep_pairs``
      - 768 frames on all eight ports at line rate in lockstep, one deep frame in every block of four, placed so that deep frames come in pairs, each a stack of 61 tags cut at the window end (266 bytes) (``ci = false``)
-     - the 100-cycle latency limit with the second window of each pair waiting for a context, every frame released in order with its exact result
+     - the 100-cycle latency limit for the second window of each pair, which starts as the first walk ends, every frame released in order with its exact result
    * - ``pool_half_deep``
      - 40,000 minimum frames on all eight ports at line rate in lockstep, every second frame deep, every engine on, partners of ports 0 to 3 honouring PAUSE and of ports 4 to 7 ignoring it (``ci = false``)
      - no loss on ports 0 to 3, losses on ports 4 to 7 whole and each counted as an admission drop, every released frame exact and in order, engine occupancy
@@ -418,8 +418,8 @@ the longest walk that its window holds, which loads the pool most (Parser
 prototype specification, Rates), and the short frames are of minimum size.
 ``pool_deep_pairs`` keeps the quarter but places the deep frame last in one
 block and first in the next, which the random placement of ``deep_share``
-also produces, so that each port has two windows in the pool at once and the
-second waits for a context. Beyond a quarter deep the
+also produces, so that the second window of each port starts as the first
+walk ends at the window's last byte. Beyond a quarter deep the
 reference model cannot tell which frames the pool will leave behind, so
 ``overload`` lets a port whose partner ignores PAUSE lose any frame after its
 buffer could first fill, and the host checker requires every frame sent on a

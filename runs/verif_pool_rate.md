@@ -211,3 +211,97 @@ The 100-cycle limit is therefore not met for the longest tag stacks in back-to-b
 that takes two tags at once, as the MPLS step takes two labels, would let a tag stack keep up with its
 bytes. It has not been made or run. `pool_half_deep` and `pool_one_engine` were not run again with
 the longest walks.
+
+## Two tags per step
+
+The tag step of the deep engine now takes two tags, or one tag and the EtherType behind it, in one step
+(commit 5889d71, `ooc_release_1_1.md`). A tag stack walks 8 bytes per step, 4 bytes per cycle against
+the 2.5 that arrive, as label stacks and extension chains already did, so every chain keeps up with its
+bytes and a context is held about as long as its header bytes take to arrive.
+
+`tb/pool_walks.py` of commit a0e2719 measured 23 walks on the RTL of 5889d71, the 17 above and MPLS
+stacks and extension chains of the sizes of the table, so that each row compares the chains that fill
+its window. Some of its rows:
+
+    walk size alone burst latency_alone latency_burst windows engines_burst engines_alone mixed_windows mixed_engines_burst mixed_contexts
+    tags10* 64 24.4 15.0 35 43 0.0595 0.89 1.45 0.0595 0.89 1.45
+    mpls4* 64 23.6 15.7 33 44 0.0595 0.94 1.41 0.0595 0.94 1.41
+    tags26* 126 40.6 23.8 27 37 0.0342 0.81 1.39 0.0503 1.19 2.04
+    mpls20* 126 42.5 23.8 28 36 0.0342 0.81 1.46 0.0503 1.19 2.14
+    tags60* 262 94.9 48.0 26 33 0.0177 0.85 1.68 0.0375 1.80 3.56
+    mpls54* 262 93.1 48.0 24 32 0.0177 0.85 1.65 0.0375 1.80 3.49
+    ext25 258 92.5 47.0 25 30 0.0180 0.85 1.66 0.0377 1.77 3.49
+    geneve_tags 248 90.6 45.0 27 30 0.0187 0.84 1.69 0.0385 1.73 3.49
+    nested3 226 55.2 31.5 30 44 0.0203 0.64 1.12 0.0402 1.27 2.22
+    46 probes, 0 failed
+
+| Walk | Size | Engine cycles, burst | Engine cycles, alone | Latency in a burst |
+|---|---|---|---|---|
+| 10 tags | 64 | 18.7, now 15.0 | 33.7, now 24.4 | 51, now 43 |
+| 60 tags | 262 | 69.8, now 48.0 | 133.1, now 94.9 | 74, now 33 |
+| 61 tags, cut at the window end | 266 | 70.7, now 48.2 | 135.5, now 94.7 | 76, now 32 |
+| GENEVE, inner Ethernet of 32 tags | 248 | 54.8, now 45.0 | 100.5, now 90.6 | 48, now 30 |
+| 53 MPLS labels | 258 | 47.2, unchanged | 92.5, unchanged | 30, unchanged |
+
+The other walks that the earlier rows list (53 labels, VXLAN, GENEVE with an inner Ethernet, GENEVE over
+IPv6 with 104 bytes of options) gave the same figures as before. The tag stack is no longer the slowest chain of
+its size but remains level with the label stack, within 2 cycles alone and 1 in a burst at every size,
+and the worst case at a quarter deep stays at 60 tags in 262 bytes, now 1.80 engines overlapped and 3.56
+contexts, with 54 labels cut at the window end level at 1.80 engines. The specification's table and
+latency budget were redone from these rows.
+
+| Figure | One tag per step | Two tags per step |
+|---|---|---|
+| walk at 64 bytes | ten tags, 11 steps | four MPLS labels overlapped, ten tags alone |
+| engine cycles per window at 64 bytes, burst and alone | 18.7 and 33.7 | 15.7 and 24.4 |
+| engines busy at 64 bytes, overlapped and no overlap | 1.11 and 2.00 | 0.93 and 1.45 |
+| engines busy at 262 bytes and above | 1.24 and 2.36 or less | 0.85 and 1.68 or less |
+| worst case, minimum short frames around the deep ones | 60 tags, 2.61 engines (4.99 contexts) | 60 tags or 54 labels, 1.80 engines (3.56 contexts) |
+
+Because the heaviest walk at a quarter deep did not change, `pool_quarter_deep` keeps its traffic (60
+tags and GENEVE with options and 32 inner tags, three to one). Its full run on the RTL of 5889d71, from
+`python3 tb/run_cases.py --build build/full --all --timeout 3600 pool_quarter_deep`:
+
+    latency max 33 cycles, histogram by 10 cycles from 0 (last bin 100 and over): 8544 33992 30991 6473 0 0 0 0 0 0 0
+    PASS pool_quarter_deep: frames 80000 sequenced 80000 results 80000 ends 80000 dropped 0 cut 0 runts 0 pauses 0 max_latency 33 mismatches 0 model_errors 0 sim_ns 12164305
+    pool occupancy over 530371 cycles: 20000 windows (0.0377 per cycle), engines busy 0.459 0.453 0.442 0.427 (sum 1.781), contexts busy 3.428
+    PASS host pool_quarter_deep: commands 189, stats 176, records 3072, accounted 80000
+
+| Figure | Run | From the table |
+|---|---|---|
+| deep windows per cycle | 0.0377 | 0.0377 |
+| engines busy, sum of the four | 1.781 (2.488 before) | 0.0377 x (0.75 x 48.0 + 0.25 x 45.0) = 1.78 |
+| contexts busy, sum of the eight | 3.428 (4.783 before) | 0.0377 x (0.75 x 94.9 + 0.25 x 90.6) = 3.54 |
+| largest latency | 33 cycles (74 before) | 100 limit |
+| PAUSE frames, drops, mismatches | 0, 0, 0 | none |
+
+The contexts ran 3% below the figure from the walks measured alone. The four engines were no longer
+equally busy (0.427 to 0.459), which was not traced further. The simulation took 281 s.
+
+`pool_deep_pairs` passes on the same RTL, 101 cycles before:
+
+    latency max 32 cycles, histogram by 10 cycles from 0 (last bin 100 and over): 0 0 706 62 0 0 0 0 0 0 0
+    PASS pool_deep_pairs: frames 768 sequenced 768 results 768 ends 768 dropped 0 cut 0 runts 0 pauses 0 max_latency 32 mismatches 0 model_errors 0 sim_ns 735295
+    pool occupancy over 4949 cycles: 192 windows (0.0388 per cycle), engines busy 0.475 0.473 0.462 0.453 (sum 1.863), contexts busy 3.601
+
+The first walk of each pair ends at the window's last byte, before the second frame delivers its
+first byte, so the second window no longer waits for a context. Scratch copies of the case with other
+deep frames in the pairs (not committed) gave:
+
+| Deep frame | Size | Largest latency, one tag per step | Largest latency, two tags per step |
+|---|---|---|---|
+| 10 tags | 64 | 53 | 44 |
+| 60 tags | 262 | 98 | 33 |
+| 61 tags, cut at the window end | 266 | 101 | 32 |
+| 53 MPLS labels | 258 | | 30 |
+| 54 MPLS labels, cut at the window end | 262 | | 32 |
+| 25 extension headers | 258 | | 30 |
+| GENEVE, two tags, 16 bytes of options, inner Ethernet of 36 tags, cut at the window end | 264 | | 33 |
+| GENEVE over IPv6, two tags, 104 bytes of options, inner IPv6 and TCP | 246 | 28 | 28 |
+
+The copy with 61 tags repeated `pool_deep_pairs` exactly. The GENEVE frame with 36 inner tags is not
+the one of the earlier table, whose options were not recorded, so it has no earlier figure.
+
+Not run again: `pool_half_deep`, `pool_one_engine` and `line_rate_mix_long`, which the faster tag step
+can only relieve, and the release runs.
+
