@@ -86,4 +86,4 @@ A development testbench (not kept in the repository) drove the engine alone with
 
 The bench found one difference that the change does not cause and that is not fixed here. A window aborted after 249 to 255 bytes ends with `FLAG_TRUNCATED` where the parse rules give `FLAG_ABORT` (26 to 28 frames of every 30,000, on both commits). Its last word is word 31 and reads `READ_DATA`, and the read port has no word past it that could read `READ_ABORT`, so the engine never learns of the abort. The fix needs the read response to carry the abort bit with the closed length, in the header FIFO and the interface.
 
-`make lint` passes with no new waiver, and all 60 checks of `tb/run_cases.py` pass on commit 5889d71, among them `deep_mix` (41 cycles largest), `geneve_kinds` (35), `g1_control_deep` (40), `g2_critical_beyond` (31), `g3_geneve_dispatch` (37), `g4_geneve_edges` (31), `g5_mpls_fit` (24), `r3_vxlan_window` (45), `r6_ptp_tags` (42), `short_mix` (41), `line_rate_mix` (41) and `ecc_inject` (43). The whole-design synthesis, place and route and the planted faults were not run.
+`make lint` passes with no new waiver, and all 60 checks of `tb/run_cases.py` pass on commit 5889d71, among them `deep_mix` (41 cycles largest), `geneve_kinds` (35), `g1_control_deep` (40), `g2_critical_beyond` (31), `g3_geneve_dispatch` (37), `g4_geneve_edges` (31), `g5_mpls_fit` (24), `r3_vxlan_window` (45), `r6_ptp_tags` (42), `short_mix` (41), `line_rate_mix` (41) and `ecc_inject` (43). The four-state run passed (24 checks), and the planted fault of the engine (m001, which follows its line from 557 to 607 in the label step) was caught by `smoke` and `short_mix`. The whole-design synthesis, place and route, the other planted faults and coverage were not run.
