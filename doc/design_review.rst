@@ -156,3 +156,21 @@ fixed in the plan before the specification was written.
      - low
      - The allowance is 2,902 LUTs per engine and 1,463 per lane.
      - ``make -C flow area`` on the release 1.0 and release 1.1 commits (Resources per unit run record)
+
+One more fault was found after the review, when the pool load and the
+latency budget were recomputed with the longest walk that each window holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 34 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A context takes one step every second cycle and a tag step covered 4 bytes, so a stack of VLAN tags walked 2 bytes per cycle while its window arrived at 2.5. Every port sending two 61-tag frames in a row, one deep frame in every four, kept the second window waiting for a context, and two results left 101 cycles after their header cycle.
+     - high
+     - The engine's tag step takes two tags, or a tag and the EtherType behind it, so every chain keeps up with its bytes. The pool load table and the latency budget were redone with the new step.
+     - ``pool_deep_pairs`` and ``pool_quarter_deep`` (release run)
