@@ -72,3 +72,35 @@ copies of the PAUSE and MAC address settings are now kept (the flat synthesis of
 | whole design, one flat synthesis |  | 43,504 | 3,697 | 1,312 | 28,778 | 147 | 50,898 | 52,400 / 130 |
 
 The design takes 50,898 LUTs against the 52,400 estimated and 147 block RAMs against 130.
+
+## Release 1.1, RTL of commit 11a2ac1
+
+The GENEVE step and the two-tag step in the deep engines, the L2 control rule in the lanes and the
+header FIFOs' per-port unit-bit flops. The release 1.0 table above was made again from a clean checkout
+of commit 637e2bb with the same Yosys (0.69) as this one, and every figure matched. Both tables come from
+`make -C flow synth` and `make -C flow area`.
+
+| Unit | Count | LUT4 | CCU2C | LUT RAM | FF | EBR | LUTs | Estimate, LUTs / EBR |
+|---|---|---|---|---|---|---|---|---|
+| RGMII MAC with speed bridge | 8 | 8,616 | 528 | 104 | 8,592 | 32 | 9,672 | 19,200 / 32 |
+| Front parser lane | 8 | 9,328 | 912 | 256 | 6,752 | 0 | 11,152 | 8,800 / 8 |
+| Header FIFOs with ECC | 1 | 10,517 | 215 | 216 | 2,744 | 72 | 10,947 | 3,200 / 48 |
+| Deep parser engine | 4 | 9,960 | 784 | 256 | 3,540 | 4 | 11,528 | 10,400 / 8 |
+| Class arbiter and in-order rejoin | 1 | 2,733 | 184 | 128 | 3,650 | 32 | 3,101 | 3,000 / 16 |
+| Trace trigger and capture | 1 | 2,200 | 316 | 320 | 1,512 | 11 | 2,832 | 3,500 / 12 |
+| SDR SDRAM controller | 1 | 472 | 41 | 0 | 447 | 0 | 554 | 1,500 / 2 |
+| Host bridge, register bus, statistics | 1 | 3,646 | 365 | 32 | 2,859 | 4 | 4,376 | 2,800 / 4 |
+| rest of the design |  | -2,948 | 436 | 0 | -870 | -8 | -2,076 |  |
+| whole design, one flat synthesis |  | 44,524 | 3,781 | 1,312 | 29,226 | 147 | 52,086 | 52,400 / 130 |
+
+| Unit, each | Release 1.0 LUTs | Release 1.1 LUTs | Growth | Limit | Block RAM, multipliers |
+|---|---|---|---|---|---|
+| front parser lane | 1,330 | 1,394 | 4.8% | 1,463 | 0 and 0, unchanged |
+| deep parser engine | 2,639 | 2,882 | 9.2% | 2,902 | 1 and 0, unchanged |
+
+The lane keeps 44 more flops for the destination address bytes that rule 6 reads. The engine grew by
+181 LUTs for the GENEVE step and the MPLS fit rule and by 62 more for the two-tag step, which leaves 20
+LUTs below its limit. Three other codings of the two-tag step came out at 2,884 to 2,923 LUTs
+(`runs/ooc_release_1_1.md`). The header FIFOs lost 33 LUTs, and the flat design gained 448 flops, of
+which 7 are the unit-bit copies and the rest the lanes' and engines'. The design takes 52,086 LUTs
+against the 52,400 estimated and 147 block RAMs against 130.
