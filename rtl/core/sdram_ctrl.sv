@@ -189,6 +189,17 @@ module sdram_ctrl
   logic        issue_refresh;
   logic        issue_mode;
   logic        issue_any;
+  logic        select_write;
+  logic        select_read;
+  logic        select_column;
+  logic        select_activate;
+  logic        select_precharge;
+  logic        select_precharge_all;
+  logic        select_refresh;
+  logic        select_mode;
+  logic        address_column;
+  logic        address_row;
+  logic        address_all;
 
   // Writes go first: a read waits for an empty holding register, and for a fifo that was empty in
   // the previous cycle. The fifo's output is taken from a register so that its route across the die
@@ -203,8 +214,11 @@ module sdram_ctrl
     plan_activate_go  = plan_go && plan_activate && plan_ready;
     plan_precharge_go = plan_go && plan_precharge && plan_ready && plan_precharge_free;
 
-    // open the next row in a command slot that the candidate leaves free
-    ahead_go = plan_go && !(issue_write || issue_read || plan_activate_go || plan_precharge_go) &&
+    // Open the next row in a command slot that the candidate leaves free. The slot test is written
+    // from the plan flops, not from the issue terms above, so that it does not add to their depth.
+    ahead_go = plan_go &&
+               !(plan_burst && burst_free && (plan_write ? write_turn_free : read_ready)) &&
+               !(plan_ready && (plan_activate || (plan_precharge && plan_precharge_free))) &&
                (ahead_activate || (ahead_precharge && ahead_precharge_free));
 
     issue_activate  = plan_activate_go || (ahead_go && ahead_activate);
@@ -221,33 +235,35 @@ module sdram_ctrl
     issue_any = issue_write || issue_read || issue_activate || issue_precharge || issue_precharge_all ||
                 issue_refresh || issue_mode;
 
+    // The later decision wins. Each one masks the earlier ones and the command is an or of the
+    // selected codes, so the selection is two levels deep rather than a chain of seven muxes.
+    select_mode          = issue_mode;
+    select_refresh       = issue_refresh && !issue_mode;
+    select_precharge_all = issue_precharge_all && !issue_refresh && !issue_mode;
+    select_precharge     = issue_precharge && !issue_precharge_all && !issue_refresh && !issue_mode;
+    select_activate      = issue_activate && !issue_precharge && !issue_precharge_all && !issue_refresh &&
+                           !issue_mode;
+    select_column        = (issue_write || issue_read) && !issue_activate && !issue_precharge &&
+                           !issue_precharge_all && !issue_refresh && !issue_mode;
+    select_read          = issue_read && select_column;
+    select_write         = issue_write && !issue_read && select_column;
+    address_all          = issue_precharge_all && !issue_mode;
+    address_row          = issue_activate && !issue_precharge_all && !issue_mode;
+    address_column       = (issue_write || issue_read) && !issue_activate && !issue_precharge_all &&
+                           !issue_mode;
+
     // a10 selects precharge all, so a single bank precharge drives it low
-    next_command = COMMAND_INHIBIT;
-    next_bank    = ahead_go ? ahead_bank : plan_bank;
-    next_address = '0;
-    if (issue_write || issue_read)
-      next_address = {4'b0000, plan_column};
-    if (issue_write)
-      next_command = COMMAND_WRITE;
-    if (issue_read)
-      next_command = COMMAND_READ;
-    if (issue_activate) begin
-      next_command = COMMAND_ACTIVATE;
-      next_address = ahead_go ? ahead_row : plan_row;
-    end
-    if (issue_precharge)
-      next_command = COMMAND_PRECHARGE;
-    if (issue_precharge_all) begin
-      next_command = COMMAND_PRECHARGE;
-      next_address = 13'h0400;
-    end
-    if (issue_refresh)
-      next_command = COMMAND_REFRESH;
-    if (issue_mode) begin
-      next_command = COMMAND_MODE;
-      next_bank    = '0;
-      next_address = MODE_REGISTER;
-    end
+    next_command = command_t'(({4{select_write}} & COMMAND_WRITE) | ({4{select_read}} & COMMAND_READ) |
+                              ({4{select_activate}} & COMMAND_ACTIVATE) |
+                              ({4{select_precharge || select_precharge_all}} & COMMAND_PRECHARGE) |
+                              ({4{select_refresh}} & COMMAND_REFRESH) | ({4{select_mode}} & COMMAND_MODE) |
+                              ({4{!issue_any}} & COMMAND_INHIBIT));
+    next_bank    = select_mode ? 2'b00 : ahead_go ? ahead_bank : plan_bank;
+
+    // a single bank precharge and a refresh leave the address of the decision before them
+    next_address = ({13{address_column}} & {4'b0000, plan_column}) |
+                   ({13{address_row}} & (ahead_go ? ahead_row : plan_row)) |
+                   ({13{address_all}} & 13'h0400) | ({13{issue_mode}} & MODE_REGISTER);
   end
 
   always_ff @(posedge clk or negedge rst_n)

@@ -7,7 +7,10 @@ that classifies every frame start by short-header class. Frames with long or
 nested headers go through SECDED-protected header FIFOs to a pool of four
 two-context deep parser engines, and a per-port class arbiter and in-order
 rejoin release each port's results and end records in frame order. IEEE 1588
-event messages get a class of their own on the fast path. A trace unit writes
+event messages get a class of their own on the fast path, and so do L2
+control frames (bridge-filtered group addresses, MAC control, slow protocols,
+EAPOL and LLDP). The engines walk VLAN stacks, MPLS, IPv6 extension chains,
+GRE, IP-in-IP, VXLAN and GENEVE with options. A trace unit writes
 one 8-byte record per frame into a 16-bit SDR SDRAM, statistics counters in
 block RAM count every event per port, and a host bridge on a synchronous USB
 FIFO carries register accesses, trace readback and two MDIO masters.
@@ -174,15 +177,7 @@ records and the floorplan script's seed table.
    (`fifo_gate_tickets`). The reference model bounds the release times in
    this case as loosely as for an engine stall, and its latency is not
    checked.
-8. **The header FIFOs' per-port copies of the unit bit are one flop.** The
-   RTL gives each port its own registered copy of `UNIT_ENABLE` bit 8, so
-   that the slot offer to each lane starts beside the port, but the `keep`
-   sits on the copies' wires, and Yosys merges the eight equal flops into
-   one (seen in the release netlist). The offer therefore fans out from one
-   flop across the die. The core clock meets its target on all four seeds
-   with it (57.80 to 61.84 MHz). The keep belongs on the process, as for
-   the per-port settings copies.
-9. **The trace's fast-reset edge is reached only in the trace unit bench.**
+8. **The trace's fast-reset edge is reached only in the trace unit bench.**
    Records cut from the record FIFO by a fast reset are counted (24 fast
    resets at phases 0.83 ns apart, 397 records cut, every one counted). At
    the pins the cut only moves records between `TRACE_WRITE_INDEX` and
@@ -191,7 +186,7 @@ records and the floorplan script's seed table.
    count against the model's range only. A cut record keeps its ring index,
    and its slot is never written, so on the board that slot may hold a stale
    record of an earlier capture, visible only as a jump in stamps.
-10. **Hold is not reported on passing paths.** nextpnr 0.11 prints a hold
+9. **Hold is not reported on passing paths.** nextpnr 0.11 prints a hold
    path only when hold fails, so no worst hold slack is available. The
    crossing check assumes 0.4 ns of skew and 0 ns of hold between the USB
    phases, because the report gives neither for unrelated clocks. nextpnr
@@ -202,18 +197,18 @@ records and the floorplan script's seed table.
    show which cells, clocks and routes are used but not real delays, and the
    transmit skew reads 0.000 ns on every port. The transmit check finds a
    misplaced or misclocked cell, not skew.
-11. **RGMII receive delay is an assumption.** The Trellis database has no
+10. **RGMII receive delay is an assumption.** The Trellis database has no
     bits for the calibrated DELAYG modes, so the data delay is set to 64
     taps, the centre of a window derived from routed pip sums (all database
     defaults) and assumed clock tree, tap step and PHY figures, with 0.18 ns
     of margin each side, and nextpnr does not time this path. The previous
     setting of 80 taps failed setup by 0.30 ns in the same budget.
-12. **The budgets script's bad inputs run outside CI.** They need an excerpt
+11. **The budgets script's bad inputs run outside CI.** They need an excerpt
     of a routed run, which is part of a netlist and is not committed, so
     `make -C flow test-budgets` makes it from the committed seed and
     `make seeds` runs it after the table. CI runs the other flow-script
     tests.
-13. **Beyond a quarter deep, PAUSE needs fewer engines.** With all four
+12. **Beyond a quarter deep, PAUSE needs fewer engines.** With all four
     engines the pool keeps up at the minimum size even with every frame
     deep, so `pool_half_deep` (half deep, every engine on) sends no PAUSE
     and drops nothing, with 46 cycles of latency. The requirement that the
@@ -221,33 +216,53 @@ records and the floorplan script's seed table.
     engines gated off (112 PAUSE frames, 1,921 whole frames dropped and
     counted, no frame corrupted, order kept). In that case the reference
     model's loss bound is loose and only each port's loss count is exact.
-14. **Order models cut to fit five minutes.** The pipeline model covers one
+13. **Order models cut to fit five minutes.** The pipeline model covers one
     port with two engines, and the message model has no frame identity bit,
     no early window close and no reset (see the order models manual). The
     message model took 229 s against the 300 s limit of `make model` in the
     release run.
-15. **Clock monitor start-up.** After a core reset every port starts up, so
+14. **Clock monitor start-up.** After a core reset every port starts up, so
     a clock that is present but out of band passes frames for up to one
     1.31 ms window before it is taken down.
-16. **The SDRAM write-efficiency figure of the testbench understates the
+15. **The SDRAM write-efficiency figure of the testbench understates the
     controller** at low load: it counts write beats over the cycles in which
     a record waited, so it reads 84.6% at the worst-case packet rate in
     the quarter-second run, where the record FIFO never held more than 7
     records, against 98.4% with the FIFO kept full in the unit bench.
-17. **Simulation speed** is 28 to 34 simulated microseconds per second in
+16. **Simulation speed** is 28 to 34 simulated microseconds per second in
     the release run (43.6 on an idle machine for a cut trace case), so the
     quarter-second window takes 2 hours 4 minutes and the other rate cases
     3 to 13 minutes, all outside CI.
-18. **The floorplan picture assigns some cells by guesswork.** Yosys names
+17. **The floorplan picture assigns some cells by guesswork.** Yosys names
     most flattened cells after a net, so the picture's script assigns a cell
     by its name, its source file or its neighbours; about 9% of the checked
     derived names pointed at the wrong kind of unit, and a mix-up between
     ports or engines of one kind cannot be detected. The regions therefore
     use the central nine tenths of each unit's cells.
-19. **Verilator lint waivers** are kept in `rtl/lint.vlt`, each with its
+18. **Verilator lint waivers** are kept in `rtl/lint.vlt`, each with its
     reason; the synthesis netlist has no further waivers.
-20. **The planted-fault table was committed after its first run.** Its four
+19. **The planted-fault table was committed after its first run.** Its four
     first rows were drawn before that run and were not changed; the rows
     added since were committed before they ran. Rows m002 and m013 do not
     elaborate (an output port tied to a constant), m011 was retired when its
-    line was deleted with the trace resync rule, and m008 is equivalent.
+    line was deleted with the trace resync rule, and m008 and m016 are
+   equivalent (m016 changes a walk state that the GENEVE step never reads).
+20. **A window aborted after byte 248 ends as truncated, not aborted.** When
+   a frame is cut after 249 to 255 delivered bytes, its last window word
+   (bytes 248 to 255) reads as data, and the engine has no later word that
+   could return the abort, so the result carries `FLAG_TRUNCATED` where the
+   parse rules give `FLAG_ABORT`. The frame's end record carries the
+   abort, and the fields that follow from the walk were not compared for
+   these frames one by one. An engine-level check with
+   random frames against the reference model found it in 26 to 28 of every
+   30,000 frames, in release 1.0 as well. The fix needs the header FIFO's
+   read response to carry the abort with the closed length, and the header
+   FIFOs keep their release 1.0 RTL in this release. No top-level case
+   was written for it.
+21. **The second tag's fit check of the two-tag step is tested only in
+   part.** A planted change that checks 6 bytes instead of 8 for the second
+   tag passed the engine-level random check, because the two sizes differ
+   only for a window cut inside the first 60 bytes, which only an abort
+   gives, or for an uncorrectable word at that place, and that check
+   injects no ECC errors. The engine-level check is a scratch bench kept
+   outside the repository.
