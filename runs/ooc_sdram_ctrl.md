@@ -44,3 +44,22 @@ utilization FF                 447 of  83640   0.5%
 utilization EBR                  0 of    208   0.0%
 fmax clk                                        152.07 MHz target   133.00 MHz PASS
 ```
+
+## Release 1.1: the command decision as masked selections
+
+Release run A of release 1.1 missed `fast_clk` on its committed seed (96.55 MHz) on an 11-LUT path from
+the record FIFO's output register through the look-ahead slot test and the command's priority chain
+(`runs/release_1_1.md`). The look-ahead slot test is now written from the plan flops, and the command
+and address are an or of masked selections, with the same priority. Yosys proved the new RTL
+equivalent to the old (`equiv_make`, `equiv_simple -seq 2`, `equiv_induct -seq 2`: 522 of 522 cells
+proven), and a copy with one command code changed left one cell unproven. In the whole-design synthesis
+the deepest path into a fabric flop on `fast_clk` fell from 11 LUTs to 9 (the command's output
+registers keep 10, and nextpnr does not time them in the I/O cells).
+
+    make -C flow ooc UNIT=sdram_ctrl FREQ=133 FILES="rtl/core/sdram_ctrl.sv" SEED=<n>
+
+| Seed | 1 | 2 | 3 |
+|---|---|---|---|
+| Fmax, target 133 MHz | 161.16 MHz | 161.47 MHz | 153.70 MHz |
+
+The unit takes 572 LUT4 after packing and 447 flops on every seed.
