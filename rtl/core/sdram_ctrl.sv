@@ -181,25 +181,25 @@ module sdram_ctrl
   logic        ahead_go;
   logic        plan_activate_go;
   logic        plan_precharge_go;
-  logic        issue_write;
-  logic        issue_read;
-  logic        issue_activate;
-  logic        issue_precharge;
-  logic        issue_precharge_all;
-  logic        issue_refresh;
-  logic        issue_mode;
+  (* keep *) logic issue_write;
+  (* keep *) logic issue_read;
+  (* keep *) logic issue_activate;
+  (* keep *) logic issue_precharge;
+  (* keep *) logic issue_precharge_all;
+  (* keep *) logic issue_refresh;
+  (* keep *) logic issue_mode;
   logic        issue_any;
-  logic        select_write;
-  logic        select_read;
-  logic        select_column;
-  logic        select_activate;
-  logic        select_precharge;
-  logic        select_precharge_all;
-  logic        select_refresh;
-  logic        select_mode;
-  logic        address_column;
-  logic        address_row;
-  logic        address_all;
+  (* keep *) logic select_write;
+  (* keep *) logic select_read;
+  (* keep *) logic select_column;
+  (* keep *) logic select_activate;
+  (* keep *) logic select_precharge;
+  (* keep *) logic select_precharge_all;
+  (* keep *) logic select_refresh;
+  (* keep *) logic select_mode;
+  (* keep *) logic address_column;
+  (* keep *) logic address_row;
+  (* keep *) logic address_all;
 
   // Writes go first: a read waits for an empty holding register, and for a fifo that was empty in
   // the previous cycle. The fifo's output is taken from a register so that its route across the die
