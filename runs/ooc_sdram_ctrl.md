@@ -50,16 +50,19 @@ fmax clk                                        152.07 MHz target   133.00 MHz P
 Release run A of release 1.1 missed `fast_clk` on its committed seed (96.55 MHz) on an 11-LUT path from
 the record FIFO's output register through the look-ahead slot test and the command's priority chain
 (`runs/release_1_1.md`). The look-ahead slot test is now written from the plan flops, and the command
-and address are an or of masked selections, with the same priority. Yosys proved the new RTL
-equivalent to the old (`equiv_make`, `equiv_simple -seq 2`, `equiv_induct -seq 2`: 522 of 522 cells
-proven), and a copy with one command code changed left one cell unproven. In the whole-design synthesis
-the deepest path into a fabric flop on `fast_clk` fell from 11 LUTs to 9 (the command's output
-registers keep 10, and nextpnr does not time them in the I/O cells).
+and address are an or of masked selections, with the same priority. Written that way alone (commit
+a63270a), the deepest path into a fabric flop on `fast_clk` fell to 10 LUTs, because synthesis still
+folded the selections into the command's output logic. With `keep` on the issue, selection and address
+nets (commit fe9b2aa) it is 9, counted over the whole-design netlist of `make -C flow synth` by LUT4
+levels between flops. Yosys proved both versions equivalent to the release 1.0 RTL (`equiv_make`,
+`equiv_simple -seq 2`, `equiv_induct -seq 2`: 522 of 522 cells proven), and a copy with one command code
+changed left one cell unproven. The sdram_ctrl unit bench (15 checks) and the trace cases passed.
 
     make -C flow ooc UNIT=sdram_ctrl FREQ=133 FILES="rtl/core/sdram_ctrl.sv" SEED=<n>
 
-| Seed | 1 | 2 | 3 |
-|---|---|---|---|
-| Fmax, target 133 MHz | 161.16 MHz | 161.47 MHz | 153.70 MHz |
+| Commit | Seed 1 | Seed 2 | Seed 3 | LUT4 after packing |
+|---|---|---|---|---|
+| a63270a, rewrite | 161.16 MHz | 161.47 MHz | 153.70 MHz | 572 |
+| fe9b2aa, rewrite and keep | 154.99 MHz | 155.64 MHz | 161.24 MHz | 591 |
 
-The unit takes 572 LUT4 after packing and 447 flops on every seed.
+The target is 133 MHz, and the unit keeps 447 flops.
