@@ -54,7 +54,7 @@ and address are an or of masked selections, with the same priority. Written that
 a63270a), the deepest path into a fabric flop on `fast_clk` fell to 10 LUTs, because synthesis still
 folded the selections into the command's output logic. With `keep` on the issue, selection and address
 nets (commit fe9b2aa) it is 9, counted over the whole-design netlist of `make -C flow synth` by LUT4
-levels between flops. Yosys proved both versions equivalent to the release 1.0 RTL (`equiv_make`,
+levels between flops with a scratch script that is not in the repository. Yosys proved both versions equivalent to the release 1.0 RTL (`equiv_make`,
 `equiv_simple -seq 2`, `equiv_induct -seq 2`: 522 of 522 cells proven), and a copy with one command code
 changed left one cell unproven. The sdram_ctrl unit bench (15 checks) and the trace cases passed.
 
