@@ -89,7 +89,9 @@ python3 -m parser_host --device /dev/usbfifo0 stats 3             # the 22 count
 ```
 
 `arm` sets the trigger match (ports, classes and flags; no flags matches any
-record), the pre-trigger count and the ring depth, and arms the trace. When
+record), the pre-trigger count and the ring depth, and arms the trace. The
+class names are `L2`, `ARP`, `IPv4`, `IPv6`, `PTP`, `Deep`, `Error` and
+`L2ctrl`. When
 the trigger has fired and the capture has stopped, `status` gives the
 trigger index, and `dump` reads the records around it. The device path is
 that of the board's USB FIFO driver; `/dev/usbfifo0` is an example.
