@@ -104,3 +104,19 @@ LUTs below its limit. Three other codings of the two-tag step came out at 2,884 
 (`runs/ooc_release_1_1.md`). The header FIFOs lost 33 LUTs, and the flat design gained 448 flops, of
 which 7 are the unit-bit copies and the rest the lanes' and engines'. The design takes 52,086 LUTs
 against the 52,400 estimated and 147 block RAMs against 130.
+
+## Release 1.1, commit fe9b2aa
+
+The release commit differs from 11a2ac1 only in the SDRAM controller's command decision (the same
+function, with `keep` on its decision nets, `ooc_sdram_ctrl.md`). `make -C flow area` ran in the clone of
+release run C on that run's flat synthesis. The lane, engine and every other unit match the table above,
+and the SDRAM controller row and the totals change:
+
+| Unit | Count | LUT4 | CCU2C | LUT RAM | FF | EBR | LUTs | Estimate, LUTs / EBR |
+|---|---|---|---|---|---|---|---|---|
+| SDR SDRAM controller | 1 | 483 | 41 | 0 | 447 | 0 | 565 | 1,500 / 2 |
+| rest of the design |  | -2,899 | 433 | 0 | -870 | -8 | -2,033 |  |
+| whole design, one flat synthesis |  | 44,584 | 3,778 | 1,312 | 29,226 | 147 | 52,140 | 52,400 / 130 |
+
+The release takes 52,140 LUTs against the 52,400 estimated and 147 block RAMs against 130, with the lane
+at 1,394 LUTs (limit 1,463) and the engine at 2,882 (limit 2,902).
