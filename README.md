@@ -133,13 +133,14 @@ records and the floorplan script's seed table.
 
 ## Known issues
 
-1. **Full place and route takes 36 to 48 minutes per seed, against a
-   40-minute aim.** In the release run placement took 15 to 17 minutes and
-   router1 21 to 31 minutes, with the four seeds side by side beside the
-   long simulations (`runs/release_1_0.md`); two of the four seeds went over
-   40 minutes. router2 did not converge on an earlier design and the static
-   placer stalls on the block RAM overlap, so the flow uses the heap placer
-   and router1.
+1. **Full place and route takes up to 52 minutes per seed, against a
+   40-minute aim.** In release run C placement took 10 to 12 minutes and
+   router1 17 to 23 minutes (28 to 35 minutes per seed), with the four
+   seeds side by side beside the long simulations, but in release run A
+   router1 took 40 minutes on seeds 2 and 4, which then took 50 and 52
+   minutes (`runs/release_1_1.md`). router2 did not converge on an earlier
+   design and the static placer stalls on the block RAM overlap, so the
+   flow uses the heap placer and router1.
 2. **Not every USB pin is in an I/O register.** An ECP5 I/O logic cell has
    one clock, so `usb_d` cannot be captured on `usb_clk` and launched on
    `usb_clk_launch` in the same cell. Its output and output-enable flops are
@@ -165,13 +166,15 @@ records and the floorplan script's seed table.
    early. The receive side takes a frame at the first `rgmii_rxc` edge after
    its reset (`first_edge_rx0`); both checks run on port 0 only.
 6. **Resources above the customer's estimates**, which are estimates only:
-   147 block RAMs against 130. The header FIFOs take 10,980 LUTs and 72 block
+   147 block RAMs against 130. The header FIFOs take 10,947 LUTs and 72 block
    RAMs against 3,200 and 48 (the 8-to-4 crossbar and the SECDED logic alone
    exceed the estimate, and the arrival cycles keep 32 bits per word because
    the lane can stall in mid-window), the rejoin 32 block RAMs against 16, and
    the host bridge, registers and statistics 4,376 LUTs against 2,800 (the
-   lossless pending counts of the statistics). The design as a whole takes
-   50,898 LUTs against the 52,400 estimated (`runs/area_design.md`).
+   lossless pending counts of the statistics). The front lanes take 11,152
+   LUTs against 8,800 and the deep engines 11,528 against 10,400. The design
+   as a whole takes 52,140 LUTs against the 52,400 estimated
+   (`runs/area_design.md`).
 7. **Gating the header FIFOs stops every lane.** While `UNIT_ENABLE` bit 8
    is clear no slot is offered, so every lane stops at its next frame start,
    short frames included, and the stall backs up into PAUSE and admission
@@ -210,19 +213,22 @@ records and the floorplan script's seed table.
     `make -C flow test-budgets` makes it from the committed seed and
     `make seeds` runs it after the table. CI runs the other flow-script
     tests.
-12. **Beyond a quarter deep, PAUSE needs fewer engines.** With all four
-    engines the pool keeps up at the minimum size even with every frame
-    deep, so `pool_half_deep` (half deep, every engine on) sends no PAUSE
-    and drops nothing, with 46 cycles of latency. The requirement that the
-    bridges pause beyond that load is shown by `pool_one_engine`, with three
-    engines gated off (112 PAUSE frames, 1,921 whole frames dropped and
-    counted, no frame corrupted, order kept). In that case the reference
-    model's loss bound is loose and only each port's loss count is exact.
+12. **Beyond a quarter deep, PAUSE is shown with engines gated off.** With
+    all four engines the pool keeps up at half deep with the smallest frame
+    of each short deep kind and GENEVE with 8 bytes of options, so
+    `pool_half_deep` sends no PAUSE and drops nothing, with 46 cycles of
+    latency. The specification puts every frame
+    deep at 64 bytes with four labels at 3.74 of the four engines, and no
+    case runs that load. The requirement that the bridges pause beyond a
+    quarter deep is shown by `pool_one_engine`, with three engines gated
+    off (120 PAUSE frames, 2,037 whole frames dropped and counted, no frame
+    corrupted, order kept). In that case the reference model's loss bound
+    is loose and only each port's loss count is exact.
 13. **Order models cut to fit five minutes.** The pipeline model covers one
     port with two engines, and the message model has no frame identity bit,
     no early window close and no reset (see the order models manual). The
-    message model took 229 s against the 300 s limit of `make model` in the
-    release run.
+    message model took 186 s against the 300 s limit of `make model` in
+    release run C.
 14. **Clock monitor start-up.** After a core reset every port starts up, so
     a clock that is present but out of band passes frames for up to one
     1.31 ms window before it is taken down.
@@ -231,10 +237,9 @@ records and the floorplan script's seed table.
     a record waited, so it reads 84.6% at the worst-case packet rate in
     the quarter-second run, where the record FIFO never held more than 7
     records, against 98.4% with the FIFO kept full in the unit bench.
-16. **Simulation speed** is 28 to 34 simulated microseconds per second in
-    the release run (43.6 on an idle machine for a cut trace case), so the
-    quarter-second window takes 2 hours 4 minutes and the other rate cases
-    3 to 13 minutes, all outside CI.
+16. **Simulation speed** is 45 to 49 simulated microseconds per second in
+    the release runs of release 1.1, so the quarter-second window takes
+    TQT and the other rate cases 1 to 9 minutes, all outside CI.
 17. **The floorplan picture assigns some cells by guesswork.** Yosys names
     most flattened cells after a net, so the picture's script assigns a cell
     by its name, its source file or its neighbours; about 9% of the checked
@@ -248,7 +253,8 @@ records and the floorplan script's seed table.
     added since were committed before they ran. Rows m002 and m013 do not
     elaborate (an output port tied to a constant), m011 was retired when its
     line was deleted with the trace resync rule, and m008 and m016 are
-   equivalent (m016 changes a walk state that the GENEVE step never reads).
+    equivalent (m016 changes a walk state that the GENEVE step never
+    reads).
 20. **A window aborted after byte 248 ends as truncated, not aborted.** When
    a frame is cut after 249 to 255 delivered bytes, its last window word
    (bytes 248 to 255) reads as data, and the engine has no later word that
