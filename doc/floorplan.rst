@@ -2,21 +2,24 @@ Floorplan
 =========
 
 The design is placed by nextpnr without region constraints. On the committed
-seed of the release run (release 1.0, commit 637e2bb, seed 1) each port's MAC
-sits at its own bank, ports 0 to 3 on the left side and ports 4 to 7 on the
-right, and each lane lies beside its MAC, towards the centre. The dispatcher,
-the crossbar and the four deep engines fill columns 32 to 64, left of the
-centre, and the eight header FIFOs spread through the middle of the die,
-ports 0 to 3 around the engines and ports 4 to 7 right of them. The trace
-unit and the SDRAM controller sit at the top, right of the centre. The rejoin
-stretches across the upper half, from the engines to the right side. The host
-bridge and the statistics occupy the right half. The clock monitor belongs to
-the same group, and its counters run on the receive clocks, so part of it is
-placed beside the ports on both sides.
+seed of the release run (release 1.1, commit fe9b2aa, seed 1) each port's MAC
+sits at its own bank, ports 0 to 3 on the left side (columns 3 to 29) and
+ports 4 to 7 on the right (columns 94 to 123), and each lane lies beside its
+MAC, towards the centre. The dispatcher and the crossbar fill columns 34 to
+63, and the four deep engines columns 25 to 65, left of the centre. The eight
+header FIFOs spread through the middle of the die, ports 0 to 3 around the
+engines and ports 4 to 7 right of them. The trace unit (columns 67 to 106)
+and the SDRAM controller sit at the top, right of the centre, in rows 2 to
+28. The rejoin stretches across the upper half, from column 29 to the right
+side. The host bridge and the statistics occupy the right half. The clock
+monitor belongs to the same group, and its counters run on the receive
+clocks, so part of it is placed beside the left ports (354 of its 680 cells
+in columns 0 to 29) and most of the rest in columns 80 to 99, towards the
+right ports.
 
-.. figure:: ../runs/release_1_0_units.png
+.. figure:: ../runs/release_1_1_units.png
 
-   Placed cells of the release run, release 1.0, commit 637e2bb, seed 1,
+   Placed cells of the release run, release 1.1, commit fe9b2aa, seed 1,
    coloured by unit. Labels mark each unit's centroid, the black-edged squares
    are block RAMs and the grey cells are I/O, clocks and reset.
 
@@ -64,7 +67,7 @@ figure. They are regenerated for another run with::
     python3 flow/floorplan_png.py <run>/seed_1/routed.json runs/<name>_units.png --title "<run>, seed 1"
     python3 flow/floorplan_png.py <run>/seed_1/routed.json --rst "<run>, seed 1"
 
-.. list-table:: Unit regions, release 1.0, commit 637e2bb, seed 1
+.. list-table:: Unit regions, release 1.1, commit fe9b2aa, seed 1
    :header-rows: 1
 
    * - Unit
@@ -75,259 +78,259 @@ figure. They are regenerated for another run with::
      - All cells
      - Centroid
    * - mac 0
-     - 2,552
-     - 4 to 26
+     - 2,535
+     - 3 to 29
      - 53 to 90
-     - 7%
-     - 2 to 87, 28 to 92
-     - 16, 78
+     - 8%
+     - 2 to 86, 29 to 93
+     - 16, 80
    * - mac 1
-     - 2,582
-     - 3 to 22
-     - 49 to 91
-     - 7%
-     - 2 to 29, 41 to 93
-     - 11, 76
-   * - mac 2
-     - 2,567
-     - 3 to 26
-     - 3 to 42
-     - 8%
-     - 2 to 29, 2 to 60
-     - 12, 22
-   * - mac 3
-     - 2,570
-     - 2 to 22
-     - 13 to 40
-     - 5%
-     - 2 to 31, 7 to 60
-     - 9, 24
-   * - mac 4
-     - 2,574
-     - 99 to 124
-     - 15 to 63
-     - 10%
-     - 81 to 124, 13 to 66
-     - 114, 39
-   * - mac 5
-     - 2,614
-     - 99 to 123
-     - 3 to 53
-     - 10%
-     - 44 to 124, 2 to 57
-     - 115, 30
-   * - mac 6
-     - 2,508
-     - 100 to 122
-     - 62 to 90
-     - 5%
-     - 84 to 124, 50 to 93
-     - 111, 80
-   * - mac 7
-     - 2,607
-     - 92 to 123
-     - 60 to 91
-     - 8%
-     - 83 to 124, 53 to 93
-     - 109, 79
-   * - lane 0
-     - 2,415
-     - 14 to 67
-     - 39 to 80
-     - 19%
-     - 9 to 77, 3 to 83
-     - 27, 63
-   * - lane 1
-     - 2,294
-     - 2 to 29
-     - 41 to 67
+     - 2,531
+     - 4 to 21
+     - 53 to 92
      - 6%
-     - 2 to 85, 2 to 69
-     - 12, 55
-   * - lane 2
-     - 2,266
-     - 18 to 33
-     - 2 to 40
+     - 2 to 30, 47 to 93
+     - 13, 80
+   * - mac 2
+     - 2,473
+     - 3 to 18
+     - 3 to 52
+     - 7%
+     - 2 to 33, 2 to 71
+     - 10, 26
+   * - mac 3
+     - 2,561
+     - 3 to 14
+     - 14 to 45
+     - 3%
+     - 2 to 40, 11 to 71
+     - 8, 27
+   * - mac 4
+     - 2,488
+     - 102 to 123
+     - 3 to 67
+     - 12%
+     - 81 to 124, 2 to 71
+     - 112, 35
+   * - mac 5
+     - 2,610
+     - 105 to 123
+     - 16 to 66
+     - 8%
+     - 79 to 124, 7 to 70
+     - 114, 41
+   * - mac 6
+     - 2,589
+     - 94 to 123
+     - 69 to 86
+     - 4%
+     - 76 to 124, 65 to 92
+     - 111, 78
+   * - mac 7
+     - 2,499
+     - 99 to 122
+     - 69 to 93
      - 5%
-     - 17 to 49, 2 to 50
+     - 92 to 124, 65 to 93
+     - 110, 85
+   * - lane 0
+     - 2,392
+     - 15 to 34
+     - 44 to 77
+     - 6%
+     - 10 to 50, 16 to 83
+     - 25, 64
+   * - lane 1
+     - 2,433
+     - 2 to 40
+     - 40 to 69
+     - 10%
+     - 2 to 89, 13 to 75
+     - 14, 58
+   * - lane 2
+     - 2,445
+     - 16 to 38
+     - 2 to 44
+     - 8%
+     - 10 to 48, 2 to 53
      - 25, 17
    * - lane 3
-     - 2,262
-     - 13 to 31
-     - 13 to 41
-     - 5%
-     - 7 to 48, 3 to 49
-     - 21, 24
+     - 2,361
+     - 13 to 37
+     - 12 to 43
+     - 7%
+     - 7 to 48, 8 to 47
+     - 22, 22
    * - lane 4
-     - 2,262
-     - 73 to 112
-     - 33 to 71
-     - 13%
-     - 62 to 114, 21 to 73
-     - 96, 46
+     - 2,436
+     - 74 to 100
+     - 30 to 59
+     - 7%
+     - 66 to 108, 23 to 61
+     - 88, 43
    * - lane 5
-     - 2,251
-     - 69 to 113
-     - 26 to 57
+     - 2,333
+     - 73 to 110
+     - 29 to 67
      - 12%
-     - 65 to 116, 21 to 65
-     - 95, 38
+     - 68 to 115, 25 to 69
+     - 96, 43
    * - lane 6
-     - 2,295
-     - 66 to 100
-     - 52 to 84
-     - 9%
-     - 64 to 102, 44 to 86
-     - 89, 67
-   * - lane 7
-     - 2,238
-     - 75 to 97
-     - 49 to 91
+     - 2,320
+     - 73 to 99
+     - 52 to 89
      - 8%
-     - 72 to 99, 43 to 92
-     - 90, 77
-   * - header fifo 0
-     - 1,141
-     - 24 to 76
-     - 19 to 86
-     - 30%
-     - 20 to 78, 15 to 88
-     - 45, 62
-   * - header fifo 1
-     - 1,351
-     - 16 to 74
-     - 18 to 80
-     - 30%
-     - 13 to 80, 15 to 83
-     - 47, 57
-   * - header fifo 2
-     - 1,301
-     - 19 to 74
-     - 7 to 69
-     - 29%
-     - 13 to 79, 7 to 73
-     - 46, 46
-   * - header fifo 3
-     - 1,288
-     - 9 to 73
-     - 6 to 73
-     - 36%
-     - 4 to 87, 5 to 74
-     - 44, 45
-   * - header fifo 4
-     - 1,333
-     - 58 to 81
-     - 11 to 74
-     - 13%
-     - 43 to 83, 8 to 78
-     - 70, 56
-   * - header fifo 5
-     - 1,273
-     - 60 to 82
-     - 11 to 69
+     - 69 to 105, 43 to 90
+     - 88, 75
+   * - lane 7
+     - 2,435
+     - 67 to 99
+     - 52 to 92
      - 11%
-     - 39 to 87, 8 to 74
-     - 71, 52
+     - 63 to 102, 47 to 93
+     - 89, 73
+   * - header fifo 0
+     - 1,349
+     - 20 to 75
+     - 14 to 85
+     - 33%
+     - 4 to 77, 12 to 86
+     - 46, 60
+   * - header fifo 1
+     - 1,333
+     - 16 to 74
+     - 17 to 80
+     - 31%
+     - 7 to 78, 13 to 83
+     - 47, 59
+   * - header fifo 2
+     - 1,325
+     - 21 to 73
+     - 3 to 74
+     - 31%
+     - 18 to 77, 2 to 78
+     - 47, 47
+   * - header fifo 3
+     - 1,395
+     - 15 to 77
+     - 9 to 69
+     - 32%
+     - 8 to 77, 7 to 78
+     - 46, 43
+   * - header fifo 4
+     - 1,317
+     - 57 to 82
+     - 6 to 71
+     - 14%
+     - 52 to 94, 3 to 73
+     - 72, 54
+   * - header fifo 5
+     - 1,355
+     - 60 to 81
+     - 6 to 74
+     - 12%
+     - 53 to 101, 4 to 77
+     - 71, 55
    * - header fifo 6
-     - 1,314
-     - 61 to 85
-     - 16 to 88
-     - 15%
-     - 48 to 93, 14 to 89
-     - 73, 70
+     - 1,326
+     - 63 to 84
+     - 11 to 87
+     - 14%
+     - 50 to 100, 8 to 89
+     - 74, 70
    * - header fifo 7
-     - 1,329
-     - 56 to 84
+     - 1,315
+     - 52 to 83
+     - 7 to 92
+     - 23%
+     - 50 to 90, 4 to 93
+     - 70, 74
+   * - dispatcher and crossbar
+     - 4,672
+     - 34 to 63
      - 9 to 91
      - 20%
-     - 54 to 100, 7 to 92
-     - 74, 73
-   * - dispatcher and crossbar
-     - 4,679
-     - 32 to 64
-     - 14 to 91
-     - 21%
-     - 27 to 82, 9 to 93
-     - 53, 58
+     - 30 to 83, 6 to 93
+     - 51, 58
    * - engine 0
-     - 3,892
-     - 34 to 61
-     - 29 to 91
-     - 14%
-     - 32 to 77, 20 to 93
-     - 48, 61
-   * - engine 1
-     - 3,810
-     - 33 to 57
-     - 23 to 85
-     - 13%
-     - 31 to 74, 14 to 90
-     - 43, 53
-   * - engine 2
-     - 3,844
-     - 33 to 60
-     - 6 to 71
-     - 15%
-     - 31 to 77, 4 to 81
-     - 44, 39
-   * - engine 3
-     - 3,874
-     - 36 to 62
-     - 26 to 79
-     - 12%
-     - 33 to 83, 18 to 89
-     - 49, 55
-   * - rejoin
-     - 6,040
-     - 32 to 121
-     - 3 to 52
-     - 37%
-     - 10 to 124, 2 to 88
-     - 75, 27
-   * - trace
-     - 6,784
-     - 65 to 101
-     - 3 to 33
-     - 9%
-     - 40 to 117, 2 to 47
-     - 83, 16
-   * - sdram controller
-     - 941
-     - 61 to 111
-     - 2 to 9
-     - 3%
-     - 54 to 115, 2 to 12
-     - 82, 5
-   * - host bridge, registers, statistics
-     - 8,474
-     - 17 to 121
-     - 8 to 90
-     - 71%
-     - 2 to 124, 2 to 93
-     - 92, 43
-   * - mdio 0
-     - 201
-     - 6 to 110
-     - 54 to 73
+     - 4,367
+     - 35 to 61
+     - 17 to 92
      - 17%
-     - 5 to 114, 52 to 78
-     - 66, 63
+     - 30 to 74, 3 to 93
+     - 47, 56
+   * - engine 1
+     - 4,108
+     - 35 to 58
+     - 11 to 78
+     - 13%
+     - 33 to 74, 2 to 93
+     - 44, 48
+   * - engine 2
+     - 3,876
+     - 25 to 58
+     - 9 to 62
+     - 15%
+     - 23 to 76, 2 to 76
+     - 37, 39
+   * - engine 3
+     - 4,127
+     - 51 to 65
+     - 5 to 84
+     - 10%
+     - 49 to 77, 2 to 90
+     - 58, 52
+   * - rejoin
+     - 5,796
+     - 29 to 120
+     - 8 to 45
+     - 29%
+     - 21 to 124, 2 to 51
+     - 77, 26
+   * - trace
+     - 6,713
+     - 67 to 106
+     - 3 to 28
+     - 9%
+     - 46 to 124, 2 to 48
+     - 85, 14
+   * - sdram controller
+     - 990
+     - 49 to 114
+     - 2 to 11
+     - 5%
+     - 33 to 124, 2 to 19
+     - 82, 6
+   * - host bridge, registers, statistics
+     - 8,491
+     - 23 to 122
+     - 12 to 91
+     - 66%
+     - 2 to 124, 2 to 93
+     - 95, 45
+   * - mdio 0
+     - 195
+     - 5 to 117
+     - 50 to 73
+     - 22%
+     - 4 to 121, 49 to 75
+     - 70, 61
    * - mdio 1
      - 142
-     - 103 to 116
-     - 55 to 74
-     - 2%
-     - 102 to 123, 54 to 75
-     - 111, 65
+     - 107 to 124
+     - 50 to 74
+     - 4%
+     - 104 to 124, 49 to 74
+     - 119, 64
    * - i/o, clocks, reset
-     - 582
+     - 583
      - 0 to 126
      - 0 to 93
      - 98%
      - 0 to 126, 0 to 95
-     - 61, 46
+     - 64, 47
 
-.. list-table:: Block RAM sites, release 1.0, commit 637e2bb, seed 1
+.. list-table:: Block RAM sites, release 1.1, commit fe9b2aa, seed 1
    :header-rows: 1
 
    * - Unit
@@ -335,98 +338,106 @@ figure. They are regenerated for another run with::
      - Columns by row
    * - mac 0
      - 4
-     - row 82: 17, 19, 22, 24
+     - row 82: 19, 22, 24, 26
    * - mac 1
      - 4
      - row 82: 8, 10, 13, 15
    * - mac 2
      - 4
-     - row 46: 15, 17, 19, 22
+     - row 46: 10, 13, 15, 33
    * - mac 3
      - 4
-     - row 22: 4, 6, 8; row 46: 8
+     - row 22: 4, 6; row 46: 8, 40
    * - mac 4
      - 4
-     - row 46: 105, 107, 109, 111
+     - row 46: 102, 105; row 70: 111, 114
    * - mac 5
      - 4
-     - row 22: 44, 109, 111, 116
+     - row 46: 114; row 70: 116, 118, 120
    * - mac 6
      - 4
-     - row 70: 111, 114, 116, 118
+     - row 70: 102, 105, 107, 109
    * - mac 7
      - 4
-     - row 70: 102, 105, 107, 109
+     - row 82: 102, 105, 107, 109
    * - header fifo 0
      - 9
-     - row 70: 40, 42, 44, 46; row 82: 28, 31, 33, 35, 37
+     - row 70: 4, 6, 8, 10, 17, 19, 40, 42, 44
    * - header fifo 1
      - 9
-     - row 22: 22; row 46: 28, 31; row 70: 26, 28, 31, 33, 35, 37
+     - row 46: 24, 26; row 70: 13, 15, 22, 24, 46, 49, 51
    * - header fifo 2
      - 9
-     - row 22: 13, 15, 69; row 70: 13, 15, 17, 19, 22, 24
+     - row 22: 33; row 46: 35, 37; row 70: 26, 28, 31, 33, 35, 37
    * - header fifo 3
      - 9
-     - row 22: 24, 84, 87; row 46: 10, 13; row 70: 4, 6, 8, 10
+     - row 22: 8, 10, 13, 15, 17, 19, 24; row 46: 28, 31
    * - header fifo 4
      - 9
-     - row 70: 49, 51, 53, 55, 58, 69, 71, 73, 75
+     - row 46: 62, 64, 69; row 70: 53, 55, 58, 82, 84, 87
    * - header fifo 5
      - 9
-     - row 46: 62, 69, 71, 73; row 70: 78, 80, 82, 84, 87
+     - row 22: 53, 80; row 46: 71; row 70: 60, 62, 73, 75, 78, 80
    * - header fifo 6
      - 9
-     - row 70: 60, 62, 64, 89, 91, 93; row 82: 71, 73, 75
+     - row 70: 89, 91, 93, 96, 98, 100; row 82: 69, 71, 73
    * - header fifo 7
      - 9
-     - row 70: 96, 98, 100; row 82: 78, 80, 82, 84, 87, 89
+     - row 70: 64, 69, 71; row 82: 53, 55, 58, 60, 62, 64
    * - engine 0
      - 1
-     - row 22: 37
+     - row 22: 51
    * - engine 1
      - 1
-     - row 22: 71
+     - row 22: 46
    * - engine 2
      - 1
-     - row 22: 73
+     - row 22: 44
    * - engine 3
      - 1
-     - row 46: 60
+     - row 22: 69
    * - rejoin
      - 24
-     - row 22: 10, 17, 19, 26, 28, 31, 33, 35, 46, 51, 53, 55, 58, 78, 80, 82, 89, 91, 102, 105; row 46: 35, 37, 58, 64
+     - row 22: 22, 26, 28, 31, 35, 40, 42, 58, 60, 62, 73, 78, 82, 84, 87, 89, 91, 96, 105, 109, 114; row 46: 49, 51, 100
    * - trace
      - 11
-     - row 22: 40, 42, 49, 60, 62, 75, 93, 96, 98, 100, 107
+     - row 22: 49, 55, 64, 71, 75, 93, 98, 100, 102, 107, 111
    * - host bridge, registers, statistics
      - 4
-     - row 22: 64, 114, 118, 120
+     - row 22: 37, 116, 118, 120
 
 A port's MAC takes four block RAMs (its frame buffer) and its header FIFO
 nine (six for header data with ECC and three for arrival cycles). The
 statistics take two of the four in the host group and the trace readback
-FIFO the other two. One frame buffer RAM of port 5 was placed at column 44 of
-row 22, left of the centre, while its MAC lies on the right. The arrival cycle
-RAMs of header FIFO 3 lie at columns 24, 84 and 87 of row 22, apart from its
-data RAMs at columns 4 to 13. Both memories are read and written on the core
-clock, so no receive-domain path crosses the die, and the core clock still
-meets its target on this seed.
+FIFO the other two. Each engine's RAM sits in row 22, and the trace unit's
+eleven (eight result RAMs and three for the record FIFO) lie in row 22
+between columns 49 and 111.
+
+One frame buffer RAM of port 2 was placed at column 33 of row 46 and one of
+port 3 at column 40, away from the other three of each port at columns 4 to
+15. Header FIFO 0 keeps its data RAMs at columns 4 to 19 of row 70 and its
+arrival cycle RAMs at columns 40 to 44, and header FIFO 5 has arrival cycle
+RAMs at columns 53 and 80 of row 22, far from its data RAMs in row 70. One
+statistics RAM lies at column 37 of row 22, left of the centre, while the
+other is at column 120. Every one of these memories is read and written on
+the core clock, so no receive-domain path crosses the die, and the core clock
+still meets its target on this seed.
 
 Other seeds
 -----------
 
 The other three seeds of the release run keep the arrangement of seed 1 for
-the MACs, the header FIFOs, the engines and the rejoin. On seeds 2 to 4 the
-trace unit and the SDRAM controller sit further left (centroids at columns
-64 to 76), and the engines reach columns 77 to 79. The
+the MACs, the lanes, the header FIFOs, the SDRAM controller and the rejoin.
+On seeds 2 and 3 the trace unit sits further left (centroids at columns 71
+and 75 against 85), and the engines reach columns 83 and 77. On seed 4 the
+central box of the host group starts at column 66 instead of 23. The
 table gives the column of each group's centroid and, in parentheses, the
 columns that the central boxes of its units cover. It is printed by::
 
     python3 flow/floorplan_png.py <run>/seed_1/routed.json --rst "<run>" \
         --compare <run>/seed_2/routed.json <run>/seed_3/routed.json <run>/seed_4/routed.json
 
-.. list-table:: Columns by seed, release 1.0, commit 637e2bb
+.. list-table:: Columns by seed, release 1.1, commit fe9b2aa
    :header-rows: 1
 
    * - Group
@@ -435,65 +446,65 @@ columns that the central boxes of its units cover. It is printed by::
      - Seed 3
      - Seed 4
    * - MACs 0 to 3
-     - 12 (2 to 26)
-     - 12 (2 to 29)
-     - 11 (3 to 28)
-     - 12 (3 to 25)
+     - 12 (3 to 29)
+     - 12 (2 to 24)
+     - 12 (3 to 24)
+     - 11 (2 to 26)
    * - MACs 4 to 7
-     - 112 (92 to 124)
-     - 110 (95 to 123)
-     - 111 (94 to 123)
-     - 112 (98 to 123)
+     - 112 (94 to 123)
+     - 114 (97 to 124)
+     - 113 (97 to 124)
+     - 110 (92 to 123)
    * - lanes 0 to 3
-     - 21 (2 to 67)
-     - 23 (3 to 84)
-     - 23 (2 to 68)
-     - 21 (3 to 76)
+     - 21 (2 to 40)
+     - 20 (3 to 36)
+     - 19 (2 to 48)
+     - 21 (2 to 41)
    * - lanes 4 to 7
-     - 93 (66 to 113)
-     - 96 (70 to 120)
-     - 94 (71 to 114)
-     - 91 (67 to 109)
+     - 90 (67 to 110)
+     - 93 (71 to 112)
+     - 95 (66 to 122)
+     - 90 (70 to 114)
    * - header FIFOs 0 to 3
-     - 45 (9 to 76)
-     - 49 (9 to 88)
-     - 48 (14 to 90)
-     - 47 (19 to 82)
+     - 47 (15 to 77)
+     - 50 (16 to 92)
+     - 50 (21 to 93)
+     - 46 (11 to 76)
    * - header FIFOs 4 to 7
-     - 72 (56 to 85)
-     - 77 (42 to 96)
-     - 74 (36 to 91)
-     - 75 (46 to 91)
+     - 72 (52 to 84)
+     - 76 (55 to 94)
+     - 74 (42 to 95)
+     - 72 (57 to 84)
    * - dispatcher and crossbar
-     - 53 (32 to 64)
-     - 52 (33 to 73)
-     - 52 (40 to 65)
-     - 47 (29 to 65)
+     - 51 (34 to 63)
+     - 52 (34 to 70)
+     - 52 (36 to 65)
+     - 46 (28 to 61)
    * - engines
-     - 46 (33 to 62)
-     - 54 (31 to 78)
-     - 51 (33 to 77)
-     - 51 (30 to 79)
+     - 46 (25 to 65)
+     - 52 (32 to 83)
+     - 50 (32 to 77)
+     - 47 (29 to 64)
    * - rejoin
-     - 75 (32 to 121)
-     - 71 (28 to 114)
-     - 70 (20 to 120)
-     - 74 (32 to 120)
+     - 77 (29 to 120)
+     - 73 (26 to 121)
+     - 73 (24 to 120)
+     - 76 (34 to 117)
    * - trace
-     - 83 (65 to 101)
-     - 64 (36 to 102)
-     - 75 (33 to 105)
-     - 76 (48 to 104)
+     - 85 (67 to 106)
+     - 71 (38 to 105)
+     - 75 (49 to 105)
+     - 85 (66 to 106)
    * - SDRAM controller
-     - 82 (61 to 111)
-     - 67 (41 to 108)
-     - 71 (42 to 114)
-     - 72 (44 to 110)
+     - 82 (49 to 114)
+     - 85 (68 to 110)
+     - 87 (71 to 111)
+     - 83 (65 to 115)
    * - host bridge, registers, statistics
-     - 92 (17 to 121)
-     - 90 (15 to 122)
-     - 91 (10 to 122)
-     - 92 (17 to 121)
+     - 95 (23 to 122)
+     - 87 (23 to 118)
+     - 91 (43 to 116)
+     - 101 (66 to 123)
 
 Comparison with the planned floorplan
 -------------------------------------
@@ -503,9 +514,9 @@ and header FIFO at its own edge, the dispatcher, crossbar, engines and
 rejoin in the middle between two groups of header FIFOs, the trace unit and
 SDRAM controller at the top, and the host bridge and statistics at the
 bottom beside bank 4 and PLL C. The placed design keeps the first part for
-the MACs and lanes only.
+the MACs and lanes only, as release 1.0 did.
 
-.. list-table:: Planned and placed regions, release 1.0, commit 637e2bb, seed 1
+.. list-table:: Planned and placed regions, release 1.1, commit fe9b2aa, seed 1
    :header-rows: 1
 
    * - Unit
@@ -513,22 +524,22 @@ the MACs and lanes only.
      - Placed
    * - MACs
      - at their own bank
-     - at their own bank, columns 2 to 26 and 92 to 124
+     - at their own bank, columns 3 to 29 and 94 to 123
    * - lanes
      - at their own edge
-     - beside their MAC, columns 2 to 67 and 66 to 113
+     - beside their MAC, columns 2 to 40 and 67 to 110
    * - header FIFOs
      - at their own edge, left and right of the middle
-     - in the middle, columns 9 to 85, ports 0 to 3 left of ports 4 to 7
+     - in the middle, columns 15 to 84, ports 0 to 3 left of ports 4 to 7
    * - dispatcher, crossbar, engines
      - middle
-     - columns 32 to 64, left of the centre
+     - columns 25 to 65, left of the centre
    * - rejoin
      - middle, block RAM rows 46 and 70
-     - upper half from column 32 to column 121, rows 22 and 46
+     - upper half from column 29 to column 120, rows 22 and 46
    * - trace, SDRAM controller
      - top
-     - top right, rows 2 to 33
+     - top right, rows 2 to 28
    * - host bridge, registers, statistics
      - bottom
      - right half, clock monitor also beside the ports on the left
@@ -536,25 +547,96 @@ the MACs and lanes only.
 The placer puts the header FIFOs next to the engines that read them rather
 than next to the lanes that write them, so the long wires are on the lane
 write side instead of the crossbar read side. Both sides run on the core
-clock at 50 MHz. The worst path of each receive domain on seed 1 lies within
-columns 2 to 19 on the left side and 107 to 124 on the right.
+clock at 50 MHz.
 
-The core clock's worst path in the report of seed 1 (17.30 ns against the
-20 ns period, 13.23 ns of it routing) lies within deep engine 2. It starts at
-the engine's extracted header bytes (``b``) at column 35, row 59, climbs to
-the step decode at columns 36 to 42, rows 11 to 13, and returns through
-``step_done`` to the enable of a context register at column 57, row 44. The
-engine's central box spans rows 6 to 71, and the two long routes of the path
-(3.34 ns up and 2.88 ns down) come from that spread. On seeds 2 to 4 the worst
-core path lies within one front lane, from its header word register to its
-decision or frame state flops (16.17, 17.22 and 16.22 ns).
+Worst paths
+-----------
 
-In complete-design run B (RTL d19d0e6) synthesis had merged the eight per-port
-copies of the PAUSE and MAC address settings into one set of 90 flops, and the
-worst core path started there. The release keeps the copies with a keep
-attribute on their process, and its netlist holds all 8 x 90 flops, each set
-placed beside its own MAC (columns 8 to 23 on the left, 99 to 122 on the
-right). No worst core path of the four release seeds starts at these flops.
+The worst path of each clock on seed 1 was read from the critical path
+reports in the nextpnr log of the run, and each cell's unit was taken from
+the assignment of ``flow/floorplan_png.py``. Logic cells are the logic steps
+of the report, carry halves included. Because a LUT keeps the name of a net,
+the unit of a LUT whose only source is a yosys library follows its name.
+
+.. list-table:: Worst paths, release 1.1, commit fe9b2aa, seed 1
+   :header-rows: 1
+
+   * - Clock
+     - Delay
+     - Routing
+     - Logic cells
+     - Unit
+     - Columns
+     - Rows
+   * - core clock
+     - 17.19 ns
+     - 14.23 ns
+     - 12
+     - rejoin, engine 3
+     - 52 to 65
+     - 17 to 48
+   * - ``fast_clk``
+     - 8.37 ns
+     - 6.04 ns
+     - 9
+     - SDRAM controller
+     - 66 to 70
+     - 2 to 6
+   * - ``usb_clk``
+     - 14.00 ns
+     - 10.63 ns
+     - 14
+     - host bridge
+     - 119 to 122
+     - 48 to 67
+   * - ``tx_clk``
+     - 4.81 ns
+     - 3.31 ns
+     - 5
+     - MAC 0
+     - 3 to 4
+     - 74 to 76
+   * - receive clocks, ports 0 to 3
+     - 5.53 to 5.92 ns
+     - 3.05 to 3.47 ns
+     - 6 to 8
+     - own MAC
+     - 2 to 21
+     - 44 to 92
+   * - receive clocks, ports 4 to 7
+     - 5.62 to 6.79 ns
+     - 3.18 to 5.29 ns
+     - 5 to 8
+     - own MAC
+     - 104 to 124
+     - 61 to 92
+
+The core clock's worst path (58.18 MHz) starts at a held flag of the
+rejoin's input buffers at column 63, row 48. It passes eight LUTs named after
+the rejoin's port 3 store at columns 64 and 65, which climb from row 48 to
+row 17, then four LUTs named after the ``step_done`` net of engine 3 at
+columns 52 to 65, rows 27 to 38, and ends at the clock enable of an engine
+result buffer flop of the rejoin (``eng_buf``) at column 64, row 45. Four
+routes carry 7.70 ns of its 14.23 ns of routing: 1.86 ns up to row 17,
+1.73 ns back to row 38, and 1.92 ns and 2.19 ns through column 52, row 27.
+On seed 3 the worst core path is of the same kind, from a held flag to an
+``eng_buf`` clock enable (18.67 ns, with a 3.67 ns route to column 44,
+row 9). On seed 2 it lies
+in the statistics, from a flop at column 111, row 32 down to row 92 and back
+to a sample flop at column 47, row 7 (18.53 ns), and on seed 4 within deep
+engine 3, from its header byte register ``b`` at row 75 to its ``walk``
+register at row 57, through a LUT at row 21 (17.21 ns).
+
+The ``fast_clk`` path (119.47 MHz) lies within the SDRAM controller and is
+described under region constraints below. Each receive-clock path stays in
+the receive logic of its own MAC, beside its bank. The worst of them, port 7 (147.25 MHz), spans rows 74 to 87. The
+``usb_clk_launch`` path is 2.42 ns from a host bridge flop at column 110,
+row 92 to its pad register.
+
+The per-port PAUSE and MAC address settings are kept as eight copies of 90
+flops each, and every set is placed beside its own MAC (columns 2 to 29 on
+the left, 101 to 120 on the right). No worst core path of the four seeds
+starts at these flops.
 
 Region constraints
 ------------------
@@ -571,6 +653,51 @@ A region is added only where a run shows a failure that placement causes,
 such as a receive-domain path pulled away from its bank or a core clock path
 across the die, and the run after it records the effect.
 
+Release run A (commit 2722c13, same placement flow) missed ``fast_clk`` on
+seed 1 at 96.55 MHz. Its worst path ran through 11 LUTs from the record
+FIFO's output register through the SDRAM controller's command decision,
+spread over columns 56 to 70 of rows 2 to 4, with 2.75 ns of logic and
+7.61 ns of routing. The cause was the depth of the path and not its
+placement. On seed 3 of the same run the same path from the record FIFO to
+the command met at 8.83 ns, and on seed 4 of the release 1.0 run at 9.90 ns,
+each through 10 LUTs. At that depth the routing of each seed decides whether
+the 10 ns period is met, and a region would only move the routing. The
+command decision of the SDRAM controller was therefore rewritten to a depth
+of 9 LUTs rather than given a region, and the release run shows the effect.
+
+.. list-table:: ``fast_clk`` by seed, target 100 MHz
+   :header-rows: 1
+
+   * - Run
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - release 1.0, commit 637e2bb
+     - 114.34 MHz
+     - 110.22 MHz
+     - 109.72 MHz
+     - 101.02 MHz
+   * - release 1.1 run A, commit 2722c13
+     - 96.55 MHz
+     - 117.61 MHz
+     - 113.20 MHz
+     - 105.08 MHz
+   * - release 1.1, commit fe9b2aa
+     - 119.47 MHz
+     - 121.11 MHz
+     - 112.88 MHz
+     - 115.04 MHz
+
+On seed 1 of the release run the ``fast_clk`` critical path is 8.37 ns
+through 9 LUTs (2.33 ns of logic, 6.04 ns of routing). It starts at a bank
+state flop of the SDRAM controller at column 67, row 5 and runs through the
+precharge-all issue, the row address select and the command selection to
+the plan flag (``plan_fresh``) at column 70, row 4, all within columns 66 to
+70 of rows 2 to 6. On seeds 2 and 3 the path starts at flops named after
+the record FIFO at columns 111 and 110 and has 9 LUTs (8.26 and 8.86 ns), and on seed 4 it has
+8 LUTs (8.69 ns).
+
 Unit assignment
 ---------------
 
@@ -586,27 +713,27 @@ clock buffers and PLLs are grey by type. A cell that no rule assigns, a
 source file that no unit contains, a cell without a placement or an
 unparsed bel stops the script with an error.
 
-.. list-table:: Assignment of the 92,450 cells, release 1.0, commit 637e2bb, seed 1
+.. list-table:: Assignment of the 94,216 cells, release 1.1, commit fe9b2aa, seed 1
    :header-rows: 1
 
    * - Rule
      - Cells
    * - hierarchical name
-     - 85,536
+     - 87,648
    * - neighbours
-     - 4,656
+     - 4,405
    * - source file
-     - 1,748
+     - 1,681
    * - cell type
      - 334
    * - neighbours, against the source file
-     - 176
+     - 148
 
-For 1,322 cells the name's unit did not contain the cell's source file, and
-such cells are assigned from the source file or by their neighbours. The 176
+For 1,040 cells the name's unit did not contain the cell's source file, and
+such cells are assigned from the source file or by their neighbours. The 148
 cells whose neighbours all belong to units other than those of their source
 take the neighbours' unit (yosys keeps one source of logic that it merges).
-In 14 votes two units had the same count, and the first unit in legend
+In 38 votes two units had the same count, and the first unit in legend
 order was taken. A name that passes the check can still point at another
 port's unit of the same kind, so single cells in the figure can belong
 elsewhere, which is why regions use the central nine tenths.
