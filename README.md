@@ -65,9 +65,10 @@ tool's unit tests, the gated-clock pass test, the unit benches (host-side
 units, trace unit, header FIFO gating) and the pin models' self-tests, the top-level testbench
 cases with the host checker, the four-state run on the RTL, full synthesis
 with `synth_ecp5`, packing for the device, and the planted-fault checks.
-Synthesis runs beside the simulations. From a clean checkout of commit
-`ed24fb3` with an empty `HOME` it took 18 minutes and ended with
-`543 passed, 0 failed`.
+Synthesis runs beside the simulations, and the synthesis step checks that
+every per-port copy kept its own flops (`flow/kept_copies.py`). From a clean
+checkout of commit `99ccd7e` with an empty `HOME` it took 16 minutes and
+ended with `605 passed, 0 failed`.
 
 `build/` is a work folder and is not committed; it may be a link to a cache.
 
@@ -98,38 +99,45 @@ that of the board's USB FIFO driver; `/dev/usbfifo0` is an example.
 
 ## Status
 
-Release 1.0. The figures below come from the release run of commit
-`637e2bb` (`runs/release_1_0.md`: `make release` from a clean checkout with
-`build/` empty), except where a row names CI or another run record. CI rows
-are checked on every landing. Later commits change only documents, run
-records and the floorplan script's seed table.
+Release 1.1: GENEVE with options in the deep engines and the L2 control
+class in the front lanes, over release 1.0. The figures below come from
+release run C of commit `fe9b2aa` (`runs/release_1_1.md`: `make release`
+from a clean checkout with `build/` empty), except where a row names CI or
+another run record. CI rows are checked on every landing. Later commits
+change only documents and run records. Release run A of commit `2722c13`
+missed `fast_clk` on the committed seed (96.55 MHz), and the SDRAM
+controller's command decision was rewritten without a change of function
+before run C (see the run record).
 
 | Target | Figure | Run record | State |
 |---|---|---|---|
-| Every clock met, hold included, on the committed seed and at least one of three others | seed 1: core_clk 57.80 MHz (50), fast_clk 114.34 (100), tx_clk 176.93 (125), receive clocks 151.42 to 181.46 (125.06), usb_clk 82.06 (60); seeds 2, 3 and 4 meet every clock as well (core_clk 58.06 to 61.84 MHz, fast_clk 101.02 to 110.22); no hold violation reported on any seed | `runs/release_1_0.md` | met |
-| Every clock on a global network, block RAM clocks on networks 0 to 7 (R11) | 14 clocks on globals, usb_clk, fast_clk and core_clk on 0 to 2, on every seed | `runs/release_1_0.md` | met |
-| Every crossing listed, synchronized and bounded in routed delays, USB phase paths against the edge separation (S2) | 1,809 paths in 52 clock pairs within their bounds on every seed, the USB phase paths with at least 0.60 ns of setup slack (seed 4) | `runs/release_1_0.md`, `runs/flow_crossings.md` | met |
-| Interface timing budgets with assumed figures marked | seed 1: USB capture setup 3.38 ns, hold 4.58, launch setup 0.80, hold 3.41; SDRAM 1.50, 2.20, 1.40 and 2.10 (assumed figures only); RGMII receive 0.18 setup and hold on every port with 64 taps; RGMII transmit skew margin 0.40; MDIO read hold 46.20, every other MDIO margin larger; every budget met on all four seeds | `runs/release_1_0.md`, `runs/budget_interfaces.md` | met, from assumed figures where nextpnr gives none |
-| The bitstream packs | 2,268,471 bytes on each of the four seeds | `runs/release_1_0.md` | met |
-| Unit timing out of context, a third above the clock | MAC 97.5 to 105.5 MHz core, 178.9 to 182.9 receive; lane 74.9 to 75.7; header FIFOs 81.2 to 82.2; deep engine 77.9 to 80.9; deep pool 73.6 to 74.2; rejoin 76.4 to 84.1; trace 71.3 to 77.0 core, 162.5 to 165.9 fast; SDRAM controller 148 to 160; host bridge 105 to 117 usb, 189 to 201 fast; statistics 79.3 to 83.1; register block 181 to 193 | `runs/ooc_*.md` | met |
-| Latency at the stated mix, 100 cycles after the last header byte | 46 cycles largest, 40,000 frames, a quarter deep, all ports at line rate (`line_rate_mix_long`) | `runs/release_1_0.md` | met in simulation |
-| Deep pool at its worst case, a quarter deep at minimum size | 80,000 frames, 0 PAUSE, 0 dropped, 45 cycles, engines busy 0.880 against 0.83 to 1.31 in the specification's table | `runs/release_1_0.md`, `runs/verif_pool_rate.md` | met in simulation |
-| Beyond a quarter deep: PAUSE sent and counted, whole losses counted, no frame corrupted, order kept | half deep with every engine on: no PAUSE needed (46 cycles); with three engines gated off: 112 PAUSE frames, 1,921 whole frames dropped and counted, 0 mismatches | `runs/release_1_0.md`, `runs/verif_pool_rate.md` | met, with engines gated (see known issues) |
-| Trace at the worst-case packet rate, no record lost, SDRAM at 70% efficiency or better | 100,000 minimum frames on eight ports, 0 dropped, record FIFO peak 7 of 512, 84.6% of the cycles with a waiting record carried write data (98.4% with the FIFO kept full) | `runs/release_1_0.md`, `runs/ooc_sdram_ctrl.md` | met in simulation |
-| Capture window of a quarter second at the worst-case packet rate | 3,000,000 records (252.0 ms of minimum frames on eight ports) stored with 0 dropped, refresh checked throughout (134,654,306 SDRAM checks, 0 errors), 3,072 records from the start, middle and end read back through the USB pins and matched; the full ring holds 352 ms at this rate | `runs/release_1_0.md`, `runs/verif_trace_quarter_second.md` | met in simulation |
-| Top-level testbench at the pins, every CI case, with the host checker | 53 passed, 0 failed: 46 cases and 7 copies with a broken expectation, a moved edge or a changed log that must fail | `runs/release_1_0.md`, CI | met |
+| Every clock met, hold included, on the committed seed and at least one of three others | seed 1: core_clk 58.18 MHz (50), fast_clk 119.47 (100), tx_clk 207.99 (125), receive clocks 147.25 to 180.90 (125.06), usb_clk 71.42 (60); seeds 2, 3 and 4 meet every clock as well (core_clk 53.56 to 58.11 MHz, fast_clk 112.88 to 121.11); no hold violation reported on any seed | `runs/release_1_1.md` | met |
+| Every clock on a global network, block RAM clocks on networks 0 to 7 (R11) | 14 clocks on globals, usb_clk, fast_clk and core_clk on 0 to 2, on every seed | `runs/release_1_1.md` | met |
+| Every crossing listed, synchronized and bounded in routed delays, USB phase paths against the edge separation (S2) | 1,809 paths in 52 clock pairs within their bounds on every seed, the USB phase paths with at least 0.92 ns of setup slack (seed 2) | `runs/release_1_1.md`, `runs/flow_crossings.md` | met |
+| Interface timing budgets with assumed figures marked | seed 1: USB capture setup 2.93 ns, hold 4.58, launch setup 0.80, hold 3.41; SDRAM 1.50, 2.20, 1.40 and 2.10 (assumed figures only); RGMII receive 0.18 setup and hold on every port with 64 taps; RGMII transmit skew margin 0.40; MDIO read hold 46.44, every other MDIO margin larger; every budget met on all four seeds | `runs/release_1_1.md`, `runs/budget_interfaces.md` | met, from assumed figures where nextpnr gives none |
+| The bitstream packs | 2,268,471 bytes on each of the four seeds | `runs/release_1_1.md` | met |
+| Each changed unit grows by no more than a tenth, no block RAM or multiplier added | lane 1,394 LUTs against 1,330 in release 1.0 (limit 1,463), engine 2,882 against 2,639 (limit 2,902), both from `make -C flow area` with the same tools on both commits | `runs/area_design.md` | met |
+| Unit timing out of context, a third above the clock | lane 69.19 to 70.92 MHz, deep engine 74.75 to 76.65 (release 1.1); MAC 97.5 to 105.5 MHz core, 178.9 to 182.9 receive; header FIFOs 81.2 to 82.2; deep pool 73.6 to 74.2; rejoin 76.4 to 84.1; trace 71.3 to 77.0 core, 162.5 to 165.9 fast; SDRAM controller 155.0 to 161.2 (release 1.1); host bridge 105 to 117 usb, 189 to 201 fast; statistics 79.3 to 83.1; register block 181 to 193 | `runs/ooc_release_1_1.md`, `runs/ooc_*.md` | met |
+| Latency at the stated mix, 100 cycles after the last header byte | 43 cycles largest, 40,000 frames, a quarter deep with GENEVE among the deep kinds and L2 control among the short ones, all ports at line rate (`line_rate_mix_long`) | `runs/release_1_1.md` | met in simulation |
+| Deep pool at its worst case, a quarter deep with the longest walk | 80,000 frames with 60-tag stacks and GENEVE with options and an inner tag stack as the deep quarter: 0 PAUSE, 0 dropped, 33 cycles, engines busy 1.781 against 1.80 in the specification's table; back-to-back deep pairs of 61-tag frames on every port: 32 cycles (`pool_deep_pairs`, 101 before the two-tag step) | `runs/release_1_1.md`, `runs/verif_pool_rate.md` | met in simulation |
+| Beyond a quarter deep: PAUSE sent and counted, whole losses counted, no frame corrupted, order kept | half deep with every engine on: no PAUSE needed (46 cycles); with three engines gated off: 120 PAUSE frames, 2,037 whole frames dropped and counted, 0 mismatches | `runs/release_1_1.md`, `runs/verif_pool_rate.md` | met, with engines gated (see known issues) |
+| Trace at the worst-case packet rate, no record lost, SDRAM at 70% efficiency or better | 100,000 minimum frames on eight ports, 0 dropped, record FIFO peak 7 of 512, 84.6% of the cycles with a waiting record carried write data (98.4% with the FIFO kept full) | `runs/release_1_1.md`, `runs/ooc_sdram_ctrl.md` | met in simulation |
+| Capture window of a quarter second at the worst-case packet rate | 3,000,000 records (252.0 ms of minimum frames on eight ports) stored with 0 dropped, refresh checked throughout (134,654,306 SDRAM checks, 0 errors), 3,072 records from the start, middle and end read back through the USB pins and matched; the full ring holds 352 ms at this rate | `runs/release_1_1.md`, `runs/verif_trace_quarter_second.md` | met in simulation |
+| GENEVE and L2 control at the pins, with the host checker, statistics and a trace trigger on class 7 | every GENEVE and L2 control kind of the parse rules, among them option blocks ending at bytes 253, 257, 255 and 259, the critical bit inside and beyond the window, MPLS at bytes 254 and 256, and control addresses that must go deep (`geneve_kinds`, `l2_control_kinds`, `g1_control_deep` to `g5_mpls_fit`) | `runs/release_1_1.md`, CI | met |
+| Top-level testbench at the pins, every CI case, with the host checker | 60 passed, 0 failed: 53 cases and 7 copies with a broken expectation, a moved edge or a changed log that must fail | `runs/release_1_1.md`, CI | met |
 | First transfer after each domain's reset at the pins | receive: a frame at the first `rgmii_rxc` edge after the reset is received whole; transmit: the pending PAUSE request is taken at edge 160 (see known issues); usb at its first edge; core and fast in the unit benches | `runs/verif_first_cycle.md`, CI | met for receive and usb, see known issues |
-| A register write never corrupts the parse: header FIFOs gated in traffic with tickets pending | every result, order and counter checked (`fifo_gate_tickets`, 900 frames, 0 mismatches) | `runs/release_1_0.md`, CI | met |
-| Every trace record stored or counted | the host checker accounts for every record released while armed; `trace_gate_records` 732 stored and 68 counted of 800; fast-reset cuts counted in the trace unit bench | `runs/release_1_0.md`, CI | met |
+| A register write never corrupts the parse: header FIFOs gated in traffic with tickets pending | every result, order and counter checked (`fifo_gate_tickets`, 900 frames, 0 mismatches) | CI | met |
+| Every trace record stored or counted | the host checker accounts for every record released while armed; `trace_gate_records` 732 stored and 68 counted of 800; fast-reset cuts counted in the trace unit bench | CI | met |
+| Per-port copies kept apart by synthesis | the header FIFOs' unit bit and the PAUSE and MAC address settings: 8 flops for each copied bit in the whole-design netlist (`flow/kept_copies.py` after every synthesis) | `runs/release_1_1.md`, CI | met |
 | Statistics against the reference model, trace records matched by port and start stamp (R5) | every case reads all 176 counters and reads back its trace records through the USB pins | CI | met |
 | Unit benches, pin model self-tests | 174 passed, 0 failed, each model's checks failing on bad inputs | CI | met |
-| Reference model and host tool unit tests | 236 passed, 0 failed | CI | met |
-| Testbench line coverage of the RTL, 90% | 96.6% of 3,117 lines | `runs/release_1_0.md` | met |
-| Four-state run on the RTL, no unknown control output after reset | 24 passed, 0 failed | `runs/release_1_0.md` | met |
-| Smoke case on the synthesized netlist | passed, and its broken copy fails | `runs/release_1_0.md` | met |
-| Planted faults caught by CI | 11 of 11 active rows caught | CI, `doc/mutation.rst` | met |
-| Order models complete with no error, broken variants caught | message model 5,883,582 states in 229 s, pipeline model 6,750 states | `runs/release_1_0.md` | met |
-| Resources against the customer's estimates | 50,898 LUTs against 52,400 and 147 block RAMs against 130 (71% of 208) | `runs/area_design.md` | estimates only, see known issues |
+| Reference model and host tool unit tests | 284 passed, 0 failed | CI | met |
+| Testbench line coverage of the RTL, 90% | 97.0% of 3,160 lines | `runs/release_1_1.md` | met |
+| Four-state run on the RTL, no unknown control output after reset | 24 passed, 0 failed | `runs/release_1_1.md` | met |
+| Smoke case on the synthesized netlist | passed, and its broken copy fails | `runs/release_1_1.md` | met |
+| Planted faults caught by CI | 14 of 14 active rows caught, among them m017 and m019 on the GENEVE step and m018 on the L2 control rule | CI, `doc/mutation.rst` | met |
+| Order models complete with no error, broken variants caught | message model 5,883,582 states in 186 s, pipeline model 6,750 states | `runs/release_1_1.md` | met |
+| Resources against the customer's estimates | 52,140 LUTs against 52,400 and 147 block RAMs against 130 (71% of 208) | `runs/area_design.md` | estimates only, see known issues |
 
 ## Known issues
 
@@ -239,7 +247,7 @@ records and the floorplan script's seed table.
     records, against 98.4% with the FIFO kept full in the unit bench.
 16. **Simulation speed** is 45 to 49 simulated microseconds per second in
     the release runs of release 1.1, so the quarter-second window takes
-    TQT and the other rate cases 1 to 9 minutes, all outside CI.
+    1 hour 34 minutes and the other rate cases 1 to 9 minutes, all outside CI.
 17. **The floorplan picture assigns some cells by guesswork.** Yosys names
     most flattened cells after a net, so the picture's script assigns a cell
     by its name, its source file or its neighbours; about 9% of the checked

@@ -9,7 +9,17 @@ machine (15 cores).
 ## Release run C, commit fe9b2aa
 
     release run of fe9b2aabf5929d49ad039cc896b6fca5686487cb, build/ empty
-RUN_C_LOG
+    PASS model: exit code 0, 3.4 min
+    PASS four-state: exit code 0, 0.1 min
+    PASS cases: exit code 0, 5.0 min
+    PASS netlist smoke: exit code 0, 14.6 min
+    PASS coverage: exit code 0, 14.9 min
+    PASS seeds: exit code 0, 43.0 min
+    PASS long cases: exit code 0, 100.6 min
+    summary in build/release/summary.txt
+    7 passed, 0 failed
+
+The run took 1 h 44 min in all, most of it the quarter-second trace window.
 
 `make seeds` synthesized the design (44,584 LUT4, 3,778 CCU2C, 1,312 TRELLIS_DPR16X4, 29,226
 TRELLIS_FF, 147 DP16KD) and placed and routed seeds 1 to 4 side by side with the heap placer and router1.
@@ -39,8 +49,9 @@ The synthesis log shows the per-port copies kept:
 Every seed uses 63,290 LUT4 (75.7%), 29,135 flops (34.8%), 147 block RAMs (70.7%), 3 PLLs, 14 DCCs and
 175 I/O, with the 14 clocks on global networks 0 to 13 and usb_clk, fast_clk and core_clk on 0 to 2. The
 worst `fast_clk` path of seed 1 is 8.37 ns (2.33 ns logic, 6.04 ns routing) inside the SDRAM controller,
-against 10.36 ns in run A. The worst core path of seed 1 is 17.19 ns (2.96 ns logic, 14.23 ns routing)
-inside deep engine 0. The budgets of seed 1 keep the release 1.0 margins except the USB capture setup
+against 10.36 ns in run A. The worst core path of seed 1 is 17.19 ns (2.96 ns logic, 14.23 ns routing),
+from a held flag of the rejoin's input buffers through logic named after the rejoin's port 3 store and
+an engine's `step_done` to a clock enable of the rejoin's engine buffer (see the floorplan manual). The budgets of seed 1 keep the release 1.0 margins except the USB capture setup
 (2.93 ns against 3.38): SDRAM 1.50, 2.20, 1.40 and 2.10 ns (assumed figures only), RGMII receive 0.18 ns
 each side with 64 taps, RGMII transmit skew 0.40 ns, MDIO read hold 46.44 ns. The budgets script's bad
 inputs gave 9 passed, 0 failed. The unit picture of seed 1 is `release_1_1_units.png`, and the floorplan manual
@@ -54,7 +65,17 @@ describes it.
 | four-state run (`tests/xcheck/run.py`) | 24 passed, 0 failed |
 | netlist smoke (`tests/netlist/run.py`) | smoke passed on the synthesized netlist, its broken copy caught |
 
-LONG_CASES
+The long cases, on the simulator of `tb/build.sh`, at 45 to 49 simulated microseconds per second:
+
+| Case | Frames | Result |
+|---|---|---|
+| `line_rate_mix_long` | 40,000, stated mix with GENEVE among the deep kinds and L2 control among the short ones, all ports at line rate, a quarter deep | 0 dropped, 0 PAUSE, latency 43 cycles largest |
+| `pool_quarter_deep` | 80,000, every fourth frame deep with 60-tag stacks (262 bytes) and GENEVE with 16 bytes of options and an inner Ethernet of 32 tags (248 bytes), three to one, the short ones at 64 bytes, ports in lockstep | 0 PAUSE, 0 dropped, latency 33 cycles, 0.0377 windows per cycle, engines busy 1.781 in all (1.80 in the specification's table), contexts busy 3.428 |
+| `pool_deep_pairs` | 768, back-to-back pairs of 61-tag frames cut at the window end on every port, a quarter deep, ports in lockstep | 0 dropped, latency 32 cycles (101 before the two-tag step) |
+| `pool_half_deep` | 40,000 minimum frames, half deep, every engine on | 0 PAUSE, 0 dropped, latency 46 cycles, engines busy 1.787 in all |
+| `pool_one_engine` | 16,000 minimum frames, half deep, engines 1 to 3 gated off | 120 PAUSE frames, 2,037 whole frames dropped at admission and counted, 0 mismatches |
+| `trace_line_rate` | 100,000 minimum frames on 8 ports | 100,000 records, 0 dropped, record FIFO peak 7, write efficiency 84.6%, 4,956,402 SDRAM checks with 0 errors |
+| `trace_quarter_second` | 3,000,000 minimum frames on 8 ports, 252.0 ms of traffic | 3,000,000 records stored, 0 dropped, record FIFO peak 7, write efficiency 84.6%, 134,654,306 SDRAM checks with 0 errors, 3,072 records read back from the start, middle and end and matched, 1 h 34 min of simulation at 44.9 microseconds per second (`verif_trace_quarter_second.md`) |
 
 ## Against release 1.0
 
@@ -71,7 +92,11 @@ LONG_CASES
 | place and route per seed | 36 to 48 min | 28 to 35 min (run A: 31 to 52 min) |
 | CI cases | 53 | 60 |
 | coverage | 96.6% of 3,117 lines | 97.0% of 3,160 lines |
-BEFORE_AFTER_LONG
+| `line_rate_mix_long`, largest latency | 46 cycles | 43 cycles |
+| pool at a quarter deep, worst case | minimum-size deep kinds: 45 cycles, 0.880 engines | longest walks: 33 cycles, 1.781 engines |
+| back-to-back deep pairs, 61 tags | not run | 32 cycles (101 before the two-tag step) |
+| `pool_one_engine` | 112 PAUSE, 1,921 counted drops | 120 PAUSE, 2,037 counted drops |
+| quarter-second window | 3,000,000 records, 0 dropped | 3,000,000 records, 0 dropped |
 | message model | 229 s | 186 s |
 | planted faults, active rows caught | 11 of 11 | 14 of 14 |
 
@@ -117,8 +142,8 @@ Seed 1 missed `fast_clk` by 0.36 ns:
 
 The path ran from the record FIFO's output register through the SDRAM controller's look-ahead slot test
 and the seven-step priority chain of the command into the write holding register, 11 LUTs between flops,
-spread over columns 56 to 70 of rows 2 to 4. Seed 3 had the same path at 8.83 ns, and seed 4 of
-release 1.0 at 9.90 ns, so the path had been at the edge since release 1.0 and the larger placement of
+spread over columns 56 to 70 of rows 2 to 4. Seed 3 had a path of the same kind, 10 LUTs long, at
+8.83 ns, and seed 4 of release 1.0 at 9.90 ns, so the path had been at the edge since release 1.0 and the larger placement of
 release 1.1 pushed it over. The SDRAM controller was rewritten without a change of function (see
 `ooc_sdram_ctrl.md`): the look-ahead slot test from the plan flops and the command as an or of masked
 selections, with `keep` on the issue and selection nets. Yosys proved it equivalent to the previous RTL

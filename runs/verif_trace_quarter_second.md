@@ -10,6 +10,14 @@ model checks the refresh interval and every other timing rule for the whole run.
 
 The run of the release commit is below, and the trial on the branch that wrote the case follows it.
 
+## Release 1.1
+
+Release run C of commit fe9b2aa (`release_1_1.md`) ran the case again beside the other six long cases.
+Every figure of the table below matched the release 1.0 run: 3,000,000 records stored, none dropped,
+record FIFO peak 7, write efficiency 84.6%, 134,654,306 SDRAM checks without an error, 3,072 records read
+back and matched. The simulation took 5,662 s at 44.9 simulated microseconds per second. Release run A of
+commit 2722c13, with the SDRAM controller before its rewrite, gave the same figures in 5,672 s.
+
 ## Release run
 
 Commit 637e2bb, in the release run (`release_1_0.md`), with
