@@ -51,11 +51,13 @@ Every seed uses 63,290 LUT4 (75.7%), 29,135 flops (34.8%), 147 block RAMs (70.7%
 worst `fast_clk` path of seed 1 is 8.37 ns (2.33 ns logic, 6.04 ns routing) inside the SDRAM controller,
 against 10.36 ns in run A. The worst core path of seed 1 is 17.19 ns (2.96 ns logic, 14.23 ns routing),
 from a held flag of the rejoin's input buffers through logic named after the rejoin's port 3 store and
-an engine's `step_done` to a clock enable of the rejoin's engine buffer (see the floorplan manual). The budgets of seed 1 keep the release 1.0 margins except the USB capture setup
-(2.93 ns against 3.38): SDRAM 1.50, 2.20, 1.40 and 2.10 ns (assumed figures only), RGMII receive 0.18 ns
-each side with 64 taps, RGMII transmit skew 0.40 ns, MDIO read hold 46.44 ns. The budgets script's bad
-inputs gave 9 passed, 0 failed. The unit picture of seed 1 is `release_1_1_units.png`, and the floorplan manual
-describes it.
+an engine's `step_done` to a clock enable of the rejoin's engine buffer (see the floorplan manual).
+
+The budgets of seed 1 give USB capture setup 2.93 ns (3.38 in release 1.0) and hold 4.58, USB launch
+setup 0.80 and hold 3.41, SDRAM 1.50, 2.20, 1.40 and 2.10 ns (assumed figures only), RGMII receive 0.18 ns
+each side with 64 taps, RGMII transmit skew 0.40 ns and MDIO read hold 46.44 ns. The budgets script's bad
+inputs gave 9 passed, 0 failed. The unit picture of seed 1 is `release_1_1_units.png`, and the floorplan
+manual describes it.
 
 | Part | Result |
 |---|---|
@@ -116,6 +118,9 @@ rejoin's engine buffer (seed 3), with 15.99 and 15.71 ns of routing.
     PASS coverage: exit code 0, 15.0 min
     PASS netlist smoke: exit code 0, 15.1 min
     FAIL seeds: exit code 2, 60.2 min
+    PASS long cases: exit code 0, 101.3 min
+    6 passed, 1 failed
+
     seeds: committed seed 1 NOT met, 3 of 3 other seeds met, crossings, budgets and bitstream met on every seed
 
 | | seed 1 | seed 2 | seed 3 | seed 4 |
