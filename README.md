@@ -282,3 +282,10 @@ before run C (see the run record).
    gives, or for an uncorrectable word at that place, and that check
    injects no ECC errors. The engine-level check is a scratch bench kept
    outside the repository.
+22. **Little margin is left in the changed units.** The deep engine is 20
+    LUTs below its growth limit of 2,902 (three other codings of the
+    two-tag step were larger), and the front lane's lowest out-of-context
+    Fmax fell from 74.85 to 69.19 MHz, 2.2 MHz above the 67 MHz target, on
+    a path from the held header bytes through the walk's byte need into the
+    decision registers, which the new rule does not feed
+    (`runs/ooc_release_1_1.md`).

@@ -82,7 +82,7 @@ A stack of VLAN tags was the one chain that fell behind its bytes, so back-to-ba
 
 The engine keeps 20 LUTs of its allowance. Three other codings of the same step came out larger: 2,884 LUTs with one dispatch shared by both EtherType positions, 2,921 with the count of two tags in one saturating add, and 2,923 with the 6-byte hit taken from the 5-byte one. The mapping of the whole step shifts by tens of LUTs with such small changes. The lowest figure falls by 1.1 MHz and stays 7.7 MHz above the target. The limiting path on seed 1 is the IPv4 step, from the byte register `b[0]` through the IHL room compare and the step outcome into the walk register, 13.38 ns with 10.42 ns of routing, and not the tag step.
 
-A development testbench (not kept in the repository) drove the engine alone with random grants, random result stalls, words arriving at random rates and windows closed at random times, with random bytes and TPID-like patterns past the window length. It compared every result field except `header_cycle` with the reference walk on 120,000 frames over four seeds: tag stacks of 0 to 69 tags with every TPID before every EtherType kind, tunnels with inner tag stacks of up to 49 tags behind VXLAN, GRE and GENEVE, and every deep kind, 40% of them cut at a random length and some of those aborted. Every field matched, on this RTL and on the RTL of ee6fa7f. Three broken copies of the step were caught: the EtherType behind one tag checked for 4 bytes instead of 6 (2,853 of 10,000 frames differed, because the walk read bytes that had not arrived), the second tag left uncounted (2,333), and inner tags counted (1,236). Checking a second tag for 6 bytes instead of 8 was not caught, because it changes only `vlan_count` of a walk cut inside its first two tags, which needs fewer than 60 header bytes, and the ECC hit of the last two bytes, which the bench does not inject. The same 120,000 frames took 2,656,659 engine cycles against 2,862,847 before.
+A development testbench (not kept in the repository) drove the engine alone with random grants, random result stalls, words arriving at random rates and windows closed at random times, with random bytes and TPID-like patterns past the window length. It compared every result field except `header_cycle` with the reference walk on 120,000 frames over four seeds: tag stacks of 0 to 69 tags with every TPID before every EtherType kind, tunnels with inner tag stacks of up to 49 tags behind VXLAN, GRE and GENEVE, and every deep kind, 40% of them cut at a random length and some of those aborted. Every field matched, on this RTL and on the RTL of ee6fa7f, except the flag of windows aborted after 249 to 255 bytes, described below. Three broken copies of the step were caught: the EtherType behind one tag checked for 4 bytes instead of 6 (2,853 of 10,000 frames differed, because the walk read bytes that had not arrived), the second tag left uncounted (2,333), and inner tags counted (1,236). Checking a second tag for 6 bytes instead of 8 was not caught, because it changes only `vlan_count` of a walk cut inside its first two tags, which needs fewer than 60 header bytes, and the ECC hit of the last two bytes, which the bench does not inject. The same 120,000 frames took 2,656,659 engine cycles against 2,862,847 before.
 
 The bench found one difference that the change does not cause and that is not fixed here. A window aborted after 249 to 255 bytes ends with `FLAG_TRUNCATED` where the parse rules give `FLAG_ABORT` (26 to 28 frames of every 30,000, on both commits). Its last word is word 31 and reads `READ_DATA`, and the read port has no word past it that could read `READ_ABORT`, so the engine never learns of the abort. The fix needs the read response to carry the abort bit with the closed length, in the header FIFO and the interface.
 
