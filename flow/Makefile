@@ -43,10 +43,20 @@ LPF       := ../constraints/fpga_top.lpf
 PLACER    ?= heap
 FILE_LIST ?= ../rtl/files.f
 
+# Modules of a faster clock mapped on their own and inserted after the design's mapping, because ABC
+# maps against the depth of the design's deepest path (yosys/synth_own.tcl). Each is one file that
+# needs only the package.
+OWN_MAPPING := sdram_ctrl
+
 synth: $(PLUGIN)
 	@test -f $(FILE_LIST) || { echo "$(FILE_LIST) is missing"; exit 1; }
 	@mkdir -p $(BUILD)
+	for module in $(OWN_MAPPING); do \
+	  MODULE=$$module OUT=$(BUILD)/own_$$module FILES="$(PACKAGE) ../rtl/core/$$module.sv" \
+	  yosys -q -l $(BUILD)/own_$$module.log -c yosys/synth_own.tcl || exit 1; \
+	done
 	TOP=fpga_top OUT=$(BUILD)/fpga_top GATE_OPTIONS= \
+	OWN_MAPPED="$(foreach m,$(OWN_MAPPING),$(m)=$(BUILD)/own_$(m).json)" \
 	FILES="$(PACKAGE) $(CELLS) $(filter-out $(PACKAGE),$(call rooted,$(FILELIST)))" \
 	yosys -q -m $(PLUGIN) -l $(BUILD)/synth.log -c yosys/synth.tcl
 	@grep "gate_to_enable:" $(BUILD)/synth.log

@@ -19,6 +19,7 @@ CHECKS = [
     ("reference model", ["python3", "scripts/run_unit_tests.py"], 600, True),
     ("gate pass", ["make", "-C", "flow", "test"], 900, False),
     ("unit benches", ["python3", "scripts/run_unit_benches.py"], 1200, True),
+    ("formal proofs", ["python3", "tests/formal/sdram_issue/run.py"], 600, True),
     ("engine check", ["python3", "tests/engine/run.py", "--seed", "1", "--count", "60000", "--chunks", "4",
                       "--jobs", "2"], 120, True),
     ("testbench", ["python3", "tb/run_cases.py"], 3600, True),

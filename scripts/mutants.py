@@ -22,6 +22,9 @@ GENERATED = "rows are appended by scripts/mutants.py draw and verdicts by script
 
 SCOPES = ("rtl", "constraints", "flow")
 STATUSES = ("equivalent", "not built", "deleted")
+# Each row's copy holds the repository and the builds of its checks, and five run side by side, so
+# a run needs this much free space (GB) to start; --free-gb changes it.
+FREE_GB_NEEDED = 8
 CONTEXT_LINES = 2
 FOLLOW_RATIO = 0.6
 
@@ -1000,7 +1003,7 @@ def table_rule(active):
     return problems
 
 
-def run(root, table_path, ids, netlist, keep):
+def run(root, table_path, ids, netlist, keep, free_gb=FREE_GB_NEEDED):
     passed = failed = 0
     try:
         data = load_table(os.path.join(root, table_path))
@@ -1039,12 +1042,25 @@ def run(root, table_path, ids, netlist, keep):
         print(f"netlist {netlist} is missing")
         print(f"{passed} passed, {failed + max(1, len(selected))} failed")
         return 1
+    if selected:
+        os.makedirs(os.path.join(root, WORK), exist_ok=True)
+        free = shutil.disk_usage(os.path.join(root, WORK)).free / 1024 ** 3
+        if free < free_gb:
+            print(f"disk: {free:.1f} GB free under {WORK}, {free_gb:g} GB needed for the copies")
+            print(f"{passed} passed, {failed + len(selected)} failed")
+            return 1
     broken, netlist = baseline(root, files, selected, netlist, logs) if selected else ({}, netlist)
 
-    # each row has its own copy and build folder, so the rows run side by side
+    # Each row has its own copy and build folder, so the rows run side by side. A caught row's copy
+    # is removed as soon as it is judged; a write that fails in a row (a full disk) makes it an ERROR.
     def timed(row):
         started = time.time()
-        state, detail = judge(root, files, row, netlist, broken, logs)
+        try:
+            state, detail = judge(root, files, row, netlist, broken, logs)
+        except OSError as error:
+            state, detail = "ERROR", f"{type(error).__name__}: {error}"
+        if state == "caught" and not keep:
+            shutil.rmtree(os.path.join(root, WORK, row["id"]), ignore_errors=True)
         return state, detail, time.time() - started
 
     workers = max(1, min(len(selected), (os.cpu_count() or 1) // 3, 5))
@@ -1056,10 +1072,10 @@ def run(root, table_path, ids, netlist, keep):
             print(f"{state:10s} {label}: {detail} ({elapsed:.0f} s)", flush=True)
             if state == "caught":
                 passed += 1
-                if not keep:
-                    shutil.rmtree(os.path.join(root, WORK, row["id"]), ignore_errors=True)
             else:
                 failed += 1
+    if not keep:
+        shutil.rmtree(os.path.join(root, WORK, "base"), ignore_errors=True)
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 and passed > 0 else 1
 
@@ -1088,6 +1104,8 @@ def main():
     running.add_argument("--ids", nargs="*", default=[])
     running.add_argument("--netlist", help="synthesized netlist of the unmutated design, for the pack check")
     running.add_argument("--keep", action="store_true", help="keep the copies of caught mutants")
+    running.add_argument("--free-gb", type=float, default=FREE_GB_NEEDED,
+                         help="free space needed to start, in GB (default %(default)s)")
     marking = commands.add_parser("mark", help="record that a row is equivalent, does not build or is deleted")
     marking.add_argument("--id", required=True)
     marking.add_argument("--status", choices=STATUSES, required=True)
@@ -1112,7 +1130,7 @@ def main():
         print(f"mutants: {error}", file=sys.stderr)
         return 1
     netlist = os.path.abspath(options.netlist) if options.netlist else None
-    return run(ROOT, options.table, options.ids, netlist, options.keep)
+    return run(ROOT, options.table, options.ids, netlist, options.keep, options.free_gb)
 
 
 if __name__ == "__main__":

@@ -32,7 +32,12 @@ module sdram_ctrl
   // cycles each, which holds because no command in the run state follows another in the next
   // cycle. A refresh is due 761 cycles after the last one and waits at most 6 more (tRAS or tWR,
   // then tRP), so refreshes are at most 767 cycles apart against 781 (7,812 ns).
+`ifdef FORMAL
+  // the proof's base case reaches the run state within its depth; no assertion depends on this count
+  localparam logic [13:0] INIT_CYCLES     = 14'd4;
+`else
   localparam logic [13:0] INIT_CYCLES     = 14'd10_240;
+`endif
   localparam logic [9:0]  REFRESH_DUE     = 10'd760;
   localparam logic [2:0]  WAIT_RAS        = 3'd4;
   localparam logic [2:0]  WAIT_WRITE_PRE  = 3'd4;
@@ -181,25 +186,14 @@ module sdram_ctrl
   logic        ahead_go;
   logic        plan_activate_go;
   logic        plan_precharge_go;
-  (* keep *) logic issue_write;
-  (* keep *) logic issue_read;
-  (* keep *) logic issue_activate;
-  (* keep *) logic issue_precharge;
-  (* keep *) logic issue_precharge_all;
-  (* keep *) logic issue_refresh;
-  (* keep *) logic issue_mode;
+  logic        issue_write;
+  logic        issue_read;
+  logic        issue_activate;
+  logic        issue_precharge;
+  logic        issue_precharge_all;
+  logic        issue_refresh;
+  logic        issue_mode;
   logic        issue_any;
-  (* keep *) logic select_write;
-  (* keep *) logic select_read;
-  (* keep *) logic select_column;
-  (* keep *) logic select_activate;
-  (* keep *) logic select_precharge;
-  (* keep *) logic select_precharge_all;
-  (* keep *) logic select_refresh;
-  (* keep *) logic select_mode;
-  (* keep *) logic address_column;
-  (* keep *) logic address_row;
-  (* keep *) logic address_all;
 
   // Writes go first: a read waits for an empty holding register, and for a fifo that was empty in
   // the previous cycle. The fifo's output is taken from a register so that its route across the die
@@ -208,6 +202,18 @@ module sdram_ctrl
   assign plan_go    = running && !refresh_due && plan_fresh && command_free;
   assign plan_ready = plan_write || read_ready;
 
+  // At most one issue term is true in any cycle, so the command, bank and address are ors of the
+  // terms with no priority among them:
+  // - a write or read needs plan_burst, an activate or precharge of the plan needs plan_activate or
+  //   plan_precharge, and the plan flops take at most one of the three;
+  // - the look-ahead slot goes only when the plan's own burst, activate or precharge does not, and
+  //   takes an activate or a precharge by ahead_activate;
+  // - the plan goes only while running and no refresh is due, the refresh steps only in an init
+  //   state or with a refresh due, and running is set with the run state (one flop each, set in the
+  //   same cycle); precharge all, refresh and mode need different states, or in the run state an
+  //   open and a closed set of banks.
+  // tests/formal/sdram_issue proves this on the RTL by induction, which lets the command skip the
+  // masks of a priority chain and keeps the decision at a depth of 6 LUTs in the whole design.
   always_comb begin
     issue_write     = plan_go && plan_burst && plan_write && burst_free && write_turn_free;
     issue_read      = plan_go && plan_burst && !plan_write && burst_free && read_ready;
@@ -235,36 +241,66 @@ module sdram_ctrl
     issue_any = issue_write || issue_read || issue_activate || issue_precharge || issue_precharge_all ||
                 issue_refresh || issue_mode;
 
-    // The later decision wins. Each one masks the earlier ones and the command is an or of the
-    // selected codes, so the selection is two levels deep rather than a chain of seven muxes.
-    select_mode          = issue_mode;
-    select_refresh       = issue_refresh && !issue_mode;
-    select_precharge_all = issue_precharge_all && !issue_refresh && !issue_mode;
-    select_precharge     = issue_precharge && !issue_precharge_all && !issue_refresh && !issue_mode;
-    select_activate      = issue_activate && !issue_precharge && !issue_precharge_all && !issue_refresh &&
-                           !issue_mode;
-    select_column        = (issue_write || issue_read) && !issue_activate && !issue_precharge &&
-                           !issue_precharge_all && !issue_refresh && !issue_mode;
-    select_read          = issue_read && select_column;
-    select_write         = issue_write && !issue_read && select_column;
-    address_all          = issue_precharge_all && !issue_mode;
-    address_row          = issue_activate && !issue_precharge_all && !issue_mode;
-    address_column       = (issue_write || issue_read) && !issue_activate && !issue_precharge_all &&
-                           !issue_mode;
+    // each pin of the command is low for the commands whose code has a zero there
+    next_command = command_t'({!issue_any,
+                               !(issue_mode || issue_refresh || issue_precharge || issue_precharge_all ||
+                                 issue_activate),
+                               !(issue_mode || issue_refresh || issue_write || issue_read),
+                               !(issue_mode || issue_precharge || issue_precharge_all || issue_write)});
+    next_bank    = issue_mode ? 2'b00 : ahead_go ? ahead_bank : plan_bank;
 
-    // a10 selects precharge all, so a single bank precharge drives it low
-    next_command = command_t'(({4{select_write}} & COMMAND_WRITE) | ({4{select_read}} & COMMAND_READ) |
-                              ({4{select_activate}} & COMMAND_ACTIVATE) |
-                              ({4{select_precharge || select_precharge_all}} & COMMAND_PRECHARGE) |
-                              ({4{select_refresh}} & COMMAND_REFRESH) | ({4{select_mode}} & COMMAND_MODE) |
-                              ({4{!issue_any}} & COMMAND_INHIBIT));
-    next_bank    = select_mode ? 2'b00 : ahead_go ? ahead_bank : plan_bank;
-
-    // a single bank precharge and a refresh leave the address of the decision before them
-    next_address = ({13{address_column}} & {4'b0000, plan_column}) |
-                   ({13{address_row}} & (ahead_go ? ahead_row : plan_row)) |
-                   ({13{address_all}} & 13'h0400) | ({13{issue_mode}} & MODE_REGISTER);
+    // a10 selects precharge all; a single bank precharge, a refresh and no command drive zero
+    next_address = ({13{issue_write || issue_read}} & {4'b0000, plan_column}) |
+                   ({13{issue_activate}} & (ahead_go ? ahead_row : plan_row)) |
+                   ({13{issue_precharge_all}} & 13'h0400) | ({13{issue_mode}} & MODE_REGISTER);
   end
+
+`ifdef FORMAL
+  // tests/formal/sdram_issue: in every state reachable from reset, the issue terms exclude each other,
+  // running is set exactly in the run state, and the command, bank and address are those of the
+  // priority chain in which the later decision wins (mode, refresh, precharge all, precharge,
+  // activate, then the column command), the form of this decision before release 1.2.
+  logic        chain_mode, chain_refresh, chain_precharge_all, chain_precharge, chain_activate;
+  logic        chain_column, chain_read, chain_write, chain_address_all, chain_address_row;
+  logic        chain_address_column;
+  command_t    chain_command;
+  logic [1:0]  chain_bank;
+  logic [12:0] chain_address;
+
+  always_comb begin
+    chain_mode           = issue_mode;
+    chain_refresh        = issue_refresh && !issue_mode;
+    chain_precharge_all  = issue_precharge_all && !issue_refresh && !issue_mode;
+    chain_precharge      = issue_precharge && !issue_precharge_all && !issue_refresh && !issue_mode;
+    chain_activate       = issue_activate && !issue_precharge && !issue_precharge_all && !issue_refresh &&
+                           !issue_mode;
+    chain_column         = (issue_write || issue_read) && !issue_activate && !issue_precharge &&
+                           !issue_precharge_all && !issue_refresh && !issue_mode;
+    chain_read           = issue_read && chain_column;
+    chain_write          = issue_write && !issue_read && chain_column;
+    chain_address_all    = issue_precharge_all && !issue_mode;
+    chain_address_row    = issue_activate && !issue_precharge_all && !issue_mode;
+    chain_address_column = (issue_write || issue_read) && !issue_activate && !issue_precharge_all &&
+                           !issue_mode;
+    chain_command = command_t'(({4{chain_write}} & COMMAND_WRITE) | ({4{chain_read}} & COMMAND_READ) |
+                               ({4{chain_activate}} & COMMAND_ACTIVATE) |
+                               ({4{chain_precharge || chain_precharge_all}} & COMMAND_PRECHARGE) |
+                               ({4{chain_refresh}} & COMMAND_REFRESH) | ({4{chain_mode}} & COMMAND_MODE) |
+                               ({4{!issue_any}} & COMMAND_INHIBIT));
+    chain_bank    = chain_mode ? 2'b00 : ahead_go ? ahead_bank : plan_bank;
+    chain_address = ({13{chain_address_column}} & {4'b0000, plan_column}) |
+                    ({13{chain_address_row}} & (ahead_go ? ahead_row : plan_row)) |
+                    ({13{chain_address_all}} & 13'h0400) | ({13{issue_mode}} & MODE_REGISTER);
+    if (rst_n) begin
+      assert (3'(issue_write) + 3'(issue_read) + 3'(issue_activate) + 3'(issue_precharge) +
+              3'(issue_precharge_all) + 3'(issue_refresh) + 3'(issue_mode) <= 3'd1);
+      assert (running == (state == STATE_RUN));
+      assert (next_command == chain_command);
+      assert (next_bank == chain_bank);
+      assert (next_address == chain_address);
+    end
+  end
+`endif
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
