@@ -137,6 +137,14 @@ the netlist of the unmutated design rather than paying for a synthesis per
 mutant. The netlist comes from ``--netlist`` or, without it, from one
 synthesis of the unmutated copy.
 
+A run starts only with at least 8 GB free under ``build/mutants``
+(``--free-gb`` changes it), because five copies are judged side by side, each
+with the builds of its checks; with less it fails every selected row before
+any copy is made. A caught row's copy is removed as soon as the row is judged,
+the unmutated copy at the end (both kept with ``--keep``), and a write that
+fails inside a row, a full disk among them, makes that row ``ERROR`` instead
+of stopping the run.
+
 Before the first mutant, every build probe and check named by the selected
 rows is run on an unmutated copy. A check that fails there cannot tell a
 caught fault from a broken design, so each row that uses it is reported as

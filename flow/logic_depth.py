@@ -110,6 +110,14 @@ def main():
         return 2
     names = net_names(module)
     driver, endpoints, unknown = analyse(module)
+    # the cell behind each path start, for its name and RTL source
+    starts = {}
+    for name, cell in module["cells"].items():
+        if cell["type"] not in COMBINATIONAL:
+            for port, direction in cell.get("port_directions", {}).items():
+                if direction == "output":
+                    for bit in port_bits(cell, port):
+                        starts.setdefault(bit, name)
     if unknown:
         print(f"logic_depth: cell types not known to the script: {' '.join(sorted(unknown))}")
         return 2
@@ -174,7 +182,12 @@ def main():
             chain.append((cell_name, current))
             current = depth[current][1]
         start = names.get(current, current)
-        print(f"    from {start}")
+        if current in starts:
+            source = cells[starts[current]].get("attributes", {}).get("src", "")
+            source = source.split("|")[0].rsplit("/", 1)[-1]
+            print(f"    from {cells[starts[current]]['type']} {starts[current]}  [{source}]")
+        else:
+            print(f"    from {start}")
         for cell_name, out_bit in reversed(chain):
             source = cells[cell_name].get("attributes", {}).get("src", "")
             source = source.split("|")[0].rsplit("/", 1)[-1]

@@ -42,9 +42,9 @@ live in the FPGA top (`rtl/fpga`). `parser_host` is the host tool.
 ## Build and test
 
 The tools are those of the build machine: Yosys with `read_slang`,
-nextpnr-ecp5 and ecppack, Verilator 5, Icarus Verilog, Python 3.11 (standard
-library only), GNU make and g++. `rumur` (Debian package) is needed for
-`make model` only.
+nextpnr-ecp5 and ecppack, Verilator 5, Icarus Verilog, SymbiYosys with
+Yices, Python 3.11 (standard library only), GNU make and g++. `rumur`
+(Debian package) is needed for `make model` only.
 
 | Command | What it does |
 |---|---|
@@ -65,14 +65,19 @@ the Trellis database, the flow-settings check, the flow scripts' tests on
 bad inputs, the global-network test, lint, the reference model's and host
 tool's unit tests, the gated-clock pass test, the unit benches (host-side
 units, trace unit, header FIFO gating, receive delay controller) and the pin
-models' self-tests, the engine-level check of the header FIFOs and deep pool
+models' self-tests, the proof of the SDRAM controller's command decision by
+k-induction with two broken copies that must fail, the engine-level check of the header FIFOs and deep pool
 against the reference model (60,000 windows with aborts at every length and
 bit errors in every word), the top-level testbench cases with the host
 checker (the eye scan among them, driven live by the host tool through the
 USB pins), the four-state run on the RTL, full synthesis
 with `synth_ecp5`, packing for the device, and the planted-fault checks.
 Synthesis runs beside the simulations, and the synthesis step checks that
-every per-port copy kept its own flops (`flow/kept_copies.py`). From a clean
+every per-port copy kept its own flops (`flow/kept_copies.py`). Synthesis maps
+the SDRAM controller on its own and inserts it after the design's mapping
+(`flow/yosys/synth_own.tcl`), because ABC maps the flat design against the
+depth of its slowest clock's paths; `flow/logic_depth.py` counts the LUT
+levels between flops of a synthesized netlist (`runs/sdram_decision.md`). From a clean
 checkout of commit `da7d3b0` with an empty `HOME` it took 18 minutes, beside
 a release run, and ended with `697 passed, 0 failed`.
 
