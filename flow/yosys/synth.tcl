@@ -40,6 +40,9 @@ if {[llength $own]} {
     select -assert-count 1 t:$module
     delete =$module
     read_json $netlist
+    # flatten would add the instance's source to every cell of the module, which then names two
+    # units (flow/floorplan_png.py); the instance's source is dropped first
+    setattr -unset src t:$module
   }
   hierarchy -top $top
   flatten -noscopeinfo
