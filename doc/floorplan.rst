@@ -1,33 +1,38 @@
 Floorplan
 =========
 
-The design is placed by nextpnr without region constraints. On the committed
-seed of the release 1.2 run (commit e0a75e4, seed 1) each port's MAC sits at
-its own bank, ports 0 to 3 on the left side (columns 2 to 28) and ports 4 to
-7 on the right (columns 97 to 124), and each lane lies beside its MAC,
-towards the centre. The dispatcher and the crossbar fill columns 31 to 69,
-and the four deep engines lie in the middle and lower half of the die
-between columns 31 and 84. The eight header FIFOs spread through the middle,
-ports 0 to 3 around the engines and ports 4 to 7 right of them. The trace
-unit and the SDRAM controller sit at the top centre (columns 43 to 109, rows
-2 to 25), and the rejoin stretches across the upper half from column 29 to
-the right side.
+The design is placed by nextpnr without region constraints. The pre-place
+script binds only the flops and LUTs that drive the receive delay controls
+(Receive delay controllers below). On the committed seed of release 1.2 run D
+(commit 5b418a8, seed 1) each port's MAC sits at its own bank, ports 0 to 3
+on the left side (columns 2 to 28) and ports 4 to 7 on the right (columns 96
+to 123), and each lane lies beside its MAC, towards the centre. The
+dispatcher and the crossbar fill columns 30 to 64, and the four deep engines
+lie in the middle of the die between columns 29 and 64. The eight header
+FIFOs spread through the middle, ports 0 to 3 around the engines and ports 4
+to 7 right of them. The trace unit and the SDRAM controller sit at the top
+right of the centre (columns 66 to 112, rows 2 to 30), and the rejoin
+stretches across the upper half from column 33 to the right side.
 
 The host bridge, the registers and the statistics occupy most of the right
-half, and the group's central box reaches left to column 17. The register
-block lies at columns 88 to 117, rows 51 to 65. The clock monitor belongs to
-the same group, and its counters run on the receive clocks, so 426 of its
-680 cells are placed beside the left ports (columns 0 to 29) and 150 in
-columns 80 to 99, towards the right ports. MDIO master 1 sits at the right
-edge, while the cells of master 0 spread from column 3 to 120 between rows
-52 and 71. The receive delay controllers are not beside their banks (see
-Receive delay controllers below).
+half, and the group's central box reaches left to column 27. The clock
+monitor belongs to the same group, and its counters run on the receive
+clocks; 33 of the 80 cells named after it lie in columns 0 to 29, beside the
+left ports. MDIO master 1 sits
+at the right edge, while the cells of master 0 spread from column 12 to 123
+between rows 54 and 72. The receive delay controllers of ports 4 to 7 and of
+ports 0 and 3 sit beside their banks; the central boxes of ports 1 and 2
+reach column 107 because register block LUTs named after their nets are
+counted with them (see Unit assignment), while their bound flops are beside
+their pins.
 
-.. figure:: ../runs/release_1_2_units.png
+.. figure:: ../runs/release_1_2_run_d_units.png
 
-   Placed cells of the release 1.2 run, commit e0a75e4, seed 1, coloured by
+   Placed cells of release 1.2 run D, commit 5b418a8, seed 1, coloured by
    unit. Labels mark each unit's centroid, the black-edged squares are block
-   RAMs and the grey cells are I/O, clocks and reset.
+   RAMs and the grey cells are I/O, clocks and reset. The picture of release
+   1.2 run A (commit e0a75e4, without the binding) is
+   ``runs/release_1_2_units.png``.
 
 Device
 ------
@@ -73,7 +78,7 @@ figure. They are regenerated for another run with::
     python3 flow/floorplan_png.py <run>/seed_1/routed.json runs/<name>_units.png --title "<run>, seed 1"
     python3 flow/floorplan_png.py <run>/seed_1/routed.json --rst "<run>, seed 1"
 
-.. list-table:: Unit regions, release 1.2, commit e0a75e4, seed 1
+.. list-table:: Unit regions, release 1.2 run D, commit 5b418a8, seed 1
    :header-rows: 1
 
    * - Unit
@@ -84,315 +89,315 @@ figure. They are regenerated for another run with::
      - All cells
      - Centroid
    * - mac 0
-     - 2,520
-     - 3 to 28
-     - 47 to 90
-     - 9%
-     - 2 to 105, 35 to 93
-     - 16, 78
+     - 2,539
+     - 4 to 28
+     - 54 to 92
+     - 8%
+     - 2 to 108, 37 to 93
+     - 17, 83
    * - mac 1
-     - 2,528
-     - 3 to 21
-     - 44 to 92
-     - 8%
-     - 2 to 31, 38 to 93
-     - 13, 80
+     - 2,550
+     - 3 to 20
+     - 54 to 86
+     - 5%
+     - 2 to 104, 42 to 91
+     - 12, 75
    * - mac 2
-     - 2,618
-     - 3 to 21
-     - 3 to 37
-     - 5%
-     - 2 to 35, 2 to 49
-     - 11, 19
+     - 2,568
+     - 2 to 24
+     - 9 to 45
+     - 7%
+     - 2 to 103, 6 to 70
+     - 10, 28
    * - mac 3
-     - 2,522
-     - 2 to 18
-     - 13 to 44
-     - 4%
-     - 2 to 37, 9 to 57
-     - 8, 28
-   * - mac 4
-     - 2,515
-     - 102 to 124
-     - 4 to 43
-     - 8%
-     - 81 to 124, 2 to 52
-     - 117, 23
-   * - mac 5
-     - 2,526
-     - 104 to 123
-     - 8 to 39
-     - 5%
-     - 51 to 124, 5 to 64
-     - 114, 21
-   * - mac 6
-     - 2,651
-     - 97 to 123
-     - 53 to 91
-     - 9%
-     - 74 to 124, 47 to 93
-     - 110, 78
-   * - mac 7
-     - 2,526
-     - 105 to 123
-     - 51 to 91
-     - 6%
-     - 97 to 124, 47 to 93
-     - 113, 78
-   * - lane 0
-     - 2,407
-     - 3 to 33
-     - 32 to 68
-     - 9%
-     - 2 to 37, 27 to 73
-     - 16, 59
-   * - lane 1
-     - 2,430
-     - 3 to 34
-     - 27 to 73
-     - 12%
-     - 2 to 69, 24 to 76
-     - 15, 51
-   * - lane 2
-     - 2,319
-     - 15 to 41
-     - 2 to 39
-     - 8%
-     - 11 to 44, 2 to 48
-     - 26, 14
-   * - lane 3
-     - 2,445
-     - 15 to 35
-     - 11 to 41
-     - 5%
-     - 7 to 39, 7 to 45
-     - 23, 22
-   * - lane 4
-     - 2,443
-     - 81 to 109
-     - 21 to 45
-     - 6%
-     - 67 to 112, 7 to 57
-     - 95, 31
-   * - lane 5
-     - 2,525
-     - 82 to 99
-     - 9 to 51
-     - 6%
-     - 76 to 111, 6 to 71
-     - 91, 24
-   * - lane 6
-     - 2,300
-     - 68 to 102
-     - 50 to 93
-     - 13%
-     - 66 to 104, 41 to 93
-     - 92, 82
-   * - lane 7
-     - 2,441
-     - 74 to 109
-     - 48 to 86
-     - 12%
-     - 67 to 110, 44 to 88
-     - 97, 65
-   * - header fifo 0
-     - 1,354
-     - 20 to 78
-     - 29 to 78
-     - 24%
-     - 10 to 82, 25 to 79
-     - 47, 59
-   * - header fifo 1
-     - 1,332
-     - 20 to 77
-     - 28 to 82
-     - 26%
-     - 14 to 84, 26 to 85
-     - 48, 62
-   * - header fifo 2
-     - 1,318
-     - 21 to 94
-     - 15 to 69
-     - 33%
-     - 15 to 95, 11 to 72
-     - 52, 44
-   * - header fifo 3
-     - 1,312
-     - 14 to 90
-     - 17 to 75
-     - 37%
-     - 4 to 93, 15 to 76
-     - 48, 46
-   * - header fifo 4
-     - 1,399
-     - 44 to 97
-     - 19 to 73
-     - 24%
-     - 32 to 105, 9 to 75
-     - 80, 51
-   * - header fifo 5
-     - 1,273
-     - 42 to 96
-     - 19 to 71
-     - 24%
-     - 39 to 118, 18 to 76
-     - 80, 50
-   * - header fifo 6
-     - 1,393
-     - 57 to 89
-     - 26 to 89
-     - 17%
-     - 54 to 97, 24 to 91
-     - 74, 71
-   * - header fifo 7
-     - 1,331
-     - 59 to 90
-     - 29 to 87
-     - 15%
-     - 57 to 100, 25 to 90
-     - 75, 70
-   * - dispatcher and crossbar
-     - 4,587
-     - 31 to 69
-     - 24 to 92
-     - 22%
-     - 29 to 93, 19 to 93
-     - 49, 61
-   * - engine 0
-     - 4,190
-     - 51 to 74
-     - 43 to 91
-     - 10%
-     - 43 to 83, 20 to 93
-     - 62, 67
-   * - engine 1
-     - 4,058
-     - 33 to 78
-     - 42 to 85
-     - 17%
-     - 30 to 83, 37 to 91
-     - 49, 62
-   * - engine 2
-     - 4,163
-     - 31 to 71
-     - 35 to 79
-     - 15%
-     - 29 to 84, 25 to 89
-     - 47, 53
-   * - engine 3
-     - 4,145
-     - 45 to 84
-     - 40 to 80
-     - 13%
-     - 39 to 87, 36 to 89
-     - 58, 60
-   * - rejoin
-     - 5,779
-     - 29 to 119
-     - 3 to 44
-     - 31%
-     - 22 to 124, 2 to 55
-     - 74, 24
-   * - trace
-     - 6,784
-     - 43 to 102
+     - 2,604
      - 3 to 25
-     - 11%
-     - 31 to 118, 2 to 55
-     - 69, 13
-   * - sdram controller
-     - 941
-     - 44 to 109
-     - 2 to 15
+     - 3 to 42
      - 8%
-     - 37 to 116, 2 to 18
-     - 72, 4
-   * - host bridge, registers, statistics
-     - 8,689
-     - 17 to 121
-     - 14 to 91
-     - 67%
-     - 3 to 124, 2 to 93
-     - 86, 50
-   * - mdio 0
-     - 200
-     - 3 to 120
-     - 52 to 71
-     - 19%
-     - 3 to 124, 51 to 78
-     - 68, 63
-   * - mdio 1
-     - 142
-     - 104 to 124
-     - 57 to 83
+     - 2 to 32, 2 to 51
+     - 11, 20
+   * - mac 4
+     - 2,386
+     - 110 to 123
+     - 4 to 43
      - 5%
-     - 103 to 124, 56 to 83
-     - 118, 72
-   * - rx delay 0
-     - 103
-     - 15 to 97
-     - 57 to 69
+     - 31 to 124, 2 to 54
+     - 118, 24
+   * - mac 5
+     - 2,595
+     - 105 to 123
+     - 16 to 53
+     - 6%
+     - 78 to 124, 6 to 61
+     - 116, 34
+   * - mac 6
+     - 2,610
+     - 96 to 122
+     - 57 to 93
+     - 8%
+     - 69 to 124, 51 to 93
+     - 107, 85
+   * - mac 7
+     - 2,524
+     - 100 to 123
+     - 57 to 88
+     - 6%
+     - 88 to 124, 52 to 92
+     - 111, 78
+   * - lane 0
+     - 2,426
+     - 3 to 32
+     - 33 to 77
+     - 11%
+     - 2 to 50, 7 to 81
+     - 17, 59
+   * - lane 1
+     - 2,477
+     - 3 to 33
+     - 39 to 67
+     - 7%
+     - 2 to 76, 25 to 90
+     - 16, 52
+   * - lane 2
+     - 2,381
+     - 6 to 41
+     - 12 to 39
+     - 8%
+     - 2 to 76, 4 to 64
+     - 19, 24
+   * - lane 3
+     - 2,380
+     - 18 to 40
+     - 2 to 33
+     - 6%
+     - 16 to 50, 2 to 53
+     - 25, 12
+   * - lane 4
+     - 2,563
+     - 69 to 111
+     - 25 to 50
      - 9%
-     - 14 to 111, 38 to 71
-     - 53, 66
-   * - rx delay 1
-     - 90
-     - 15 to 64
-     - 65 to 69
-     - 2%
-     - 15 to 88, 51 to 71
-     - 49, 66
-   * - rx delay 2
-     - 112
-     - 16 to 100
-     - 64 to 69
-     - 4%
-     - 14 to 112, 59 to 69
-     - 53, 67
-   * - rx delay 3
-     - 89
-     - 12 to 64
-     - 66 to 71
-     - 3%
-     - 12 to 106, 57 to 71
-     - 53, 68
-   * - rx delay 4
-     - 96
-     - 97 to 111
-     - 66 to 71
-     - 1%
-     - 64 to 111, 65 to 75
-     - 101, 68
-   * - rx delay 5
-     - 98
-     - 99 to 111
-     - 67 to 72
-     - 1%
-     - 64 to 112, 65 to 72
-     - 104, 70
-   * - rx delay 6
-     - 95
-     - 98 to 104
-     - 68 to 77
-     - 1%
-     - 98 to 104, 68 to 77
-     - 101, 74
-   * - rx delay 7
-     - 106
-     - 98 to 109
-     - 68 to 74
-     - 1%
-     - 63 to 114, 56 to 75
-     - 101, 71
-   * - i/o, clocks, reset
-     - 586
-     - 0 to 126
-     - 0 to 93
-     - 98%
-     - 0 to 126, 0 to 95
+     - 64 to 124, 20 to 65
+     - 89, 35
+   * - lane 5
+     - 2,427
+     - 75 to 110
+     - 28 to 60
+     - 10%
+     - 70 to 113, 23 to 67
+     - 95, 44
+   * - lane 6
+     - 2,335
+     - 66 to 96
+     - 49 to 92
+     - 11%
+     - 63 to 102, 44 to 93
+     - 87, 77
+   * - lane 7
+     - 2,427
+     - 69 to 106
+     - 52 to 86
+     - 11%
+     - 66 to 108, 44 to 88
+     - 93, 68
+   * - header fifo 0
+     - 1,396
+     - 21 to 77
+     - 8 to 84
+     - 36%
+     - 6 to 79, 7 to 85
+     - 48, 59
+   * - header fifo 1
+     - 1,282
+     - 18 to 75
+     - 14 to 86
+     - 35%
+     - 10 to 76, 12 to 90
+     - 44, 58
+   * - header fifo 2
+     - 1,309
+     - 18 to 78
+     - 6 to 69
+     - 32%
+     - 13 to 80, 5 to 72
+     - 46, 42
+   * - header fifo 3
+     - 1,353
+     - 28 to 74
+     - 3 to 73
+     - 27%
+     - 24 to 80, 2 to 79
+     - 50, 43
+   * - header fifo 4
+     - 1,359
+     - 60 to 84
+     - 5 to 69
+     - 13%
+     - 44 to 89, 2 to 79
      - 70, 46
+   * - header fifo 5
+     - 1,267
+     - 65 to 96
+     - 12 to 71
+     - 16%
+     - 53 to 105, 9 to 74
+     - 77, 55
+   * - header fifo 6
+     - 1,413
+     - 58 to 83
+     - 3 to 91
+     - 19%
+     - 31 to 90, 2 to 93
+     - 70, 70
+   * - header fifo 7
+     - 1,327
+     - 57 to 83
+     - 3 to 88
+     - 19%
+     - 46 to 96, 2 to 90
+     - 72, 66
+   * - dispatcher and crossbar
+     - 4,695
+     - 30 to 64
+     - 6 to 90
+     - 24%
+     - 27 to 84, 4 to 93
+     - 51, 54
+   * - engine 0
+     - 4,163
+     - 34 to 63
+     - 19 to 91
+     - 18%
+     - 31 to 72, 7 to 93
+     - 45, 51
+   * - engine 1
+     - 4,072
+     - 29 to 62
+     - 25 to 84
+     - 17%
+     - 27 to 75, 21 to 90
+     - 41, 59
+   * - engine 2
+     - 4,080
+     - 37 to 56
+     - 23 to 79
+     - 9%
+     - 33 to 74, 18 to 83
+     - 46, 53
+   * - engine 3
+     - 4,176
+     - 48 to 64
+     - 21 to 91
+     - 10%
+     - 40 to 75, 15 to 93
+     - 56, 59
+   * - rejoin
+     - 5,795
+     - 33 to 122
+     - 4 to 51
+     - 35%
+     - 4 to 124, 2 to 57
+     - 76, 26
+   * - trace
+     - 6,755
+     - 67 to 108
+     - 3 to 30
+     - 10%
+     - 31 to 118, 2 to 65
+     - 86, 14
+   * - sdram controller
+     - 1,016
+     - 66 to 112
+     - 2 to 12
+     - 4%
+     - 65 to 114, 2 to 14
+     - 85, 6
+   * - host bridge, registers, statistics
+     - 8,496
+     - 27 to 119
+     - 11 to 91
+     - 62%
+     - 2 to 124, 2 to 93
+     - 92, 53
+   * - mdio 0
+     - 199
+     - 12 to 123
+     - 54 to 72
+     - 17%
+     - 3 to 124, 53 to 73
+     - 73, 65
+   * - mdio 1
+     - 153
+     - 105 to 124
+     - 53 to 74
+     - 4%
+     - 103 to 124, 53 to 74
+     - 117, 66
+   * - rx delay 0
+     - 99
+     - 2 to 26
+     - 48 to 55
+     - 2%
+     - 2 to 27, 48 to 55
+     - 17, 52
+   * - rx delay 1
+     - 107
+     - 2 to 106
+     - 48 to 56
+     - 8%
+     - 2 to 119, 48 to 61
+     - 36, 54
+   * - rx delay 2
+     - 100
+     - 3 to 107
+     - 38 to 55
+     - 16%
+     - 2 to 119, 38 to 56
+     - 29, 49
+   * - rx delay 3
+     - 99
+     - 2 to 29
+     - 37 to 54
+     - 4%
+     - 2 to 117, 37 to 55
+     - 23, 49
+   * - rx delay 4
+     - 107
+     - 107 to 124
+     - 38 to 59
+     - 3%
+     - 22 to 124, 37 to 60
+     - 120, 52
+   * - rx delay 5
+     - 131
+     - 102 to 124
+     - 41 to 64
+     - 5%
+     - 28 to 124, 37 to 66
+     - 116, 53
+   * - rx delay 6
+     - 112
+     - 104 to 124
+     - 53 to 61
+     - 2%
+     - 28 to 124, 42 to 61
+     - 118, 58
+   * - rx delay 7
+     - 83
+     - 120 to 124
+     - 52 to 61
+     - 0%
+     - 118 to 124, 52 to 61
+     - 122, 57
+   * - i/o, clocks, reset
+     - 578
+     - 0 to 126
+     - 0 to 94
+     - 99%
+     - 0 to 126, 0 to 95
+     - 62, 45
 
-.. list-table:: Block RAM sites, release 1.2, commit e0a75e4, seed 1
+.. list-table:: Block RAM sites, release 1.2 run D, commit 5b418a8, seed 1
    :header-rows: 1
 
    * - Unit
@@ -400,111 +405,90 @@ figure. They are regenerated for another run with::
      - Columns by row
    * - mac 0
      - 4
-     - row 82: 19, 22, 24, 26
+     - row 82: 17, 19, 22, 24
    * - mac 1
      - 4
-     - row 82: 10, 13, 15, 17
+     - row 82: 8, 10, 13, 15
    * - mac 2
      - 4
-     - row 22: 8; row 46: 10, 13, 15
+     - row 46: 15; row 70: 4, 6, 8
    * - mac 3
      - 4
-     - row 22: 4, 6; row 46: 6, 8
+     - row 46: 8, 10, 13, 17
    * - mac 4
      - 4
-     - row 22: 102, 105, 111, 120
+     - row 22: 31, 116, 118; row 46: 111
    * - mac 5
      - 4
-     - row 22: 51, 114, 116, 118
+     - row 22: 120; row 46: 96, 98, 114
    * - mac 6
      - 4
-     - row 82: 98, 100, 102, 105
+     - row 82: 96, 98, 100, 102
    * - mac 7
      - 4
-     - row 70: 109, 111, 114; row 82: 107
+     - row 70: 107, 109, 111, 114
    * - header fifo 0
      - 9
-     - row 70: 10, 13, 22, 24, 31, 33, 35, 44, 46
+     - row 22: 6, 8, 10; row 70: 37; row 82: 28, 31, 33, 35, 37
    * - header fifo 1
      - 9
-     - row 70: 28, 42, 49, 51, 53, 55; row 82: 28, 31, 33
+     - row 46: 19, 22, 24; row 70: 10, 13, 28, 31, 33, 35
    * - header fifo 2
      - 9
-     - row 22: 17, 19, 73; row 70: 15, 17, 19, 26, 37, 40
+     - row 22: 13, 15, 17; row 70: 15, 17, 19, 22, 24, 26
    * - header fifo 3
      - 9
-     - row 22: 10, 13, 15; row 46: 24, 26, 28; row 70: 4, 6, 8
+     - row 22: 24, 26, 80; row 70: 40, 42, 44, 46, 49, 51
    * - header fifo 4
      - 9
-     - row 46: 64, 69, 71; row 70: 93, 96, 98, 100, 102, 105
+     - row 22: 44, 46, 75, 78; row 46: 62, 69, 71; row 70: 60, 62
    * - header fifo 5
      - 9
-     - row 22: 58, 78; row 46: 73; row 70: 87, 89, 91, 107, 116, 118
+     - row 46: 75; row 70: 89, 91, 93, 96, 98, 100, 102, 105
    * - header fifo 6
      - 9
-     - row 70: 58, 60, 62; row 82: 60, 64, 69, 71, 73, 75
+     - row 70: 53, 55, 58, 69; row 82: 60, 62, 64, 69, 71
    * - header fifo 7
      - 9
-     - row 70: 64, 69, 71, 73, 75, 78, 80, 82, 84
+     - row 70: 64, 71, 73, 75, 78, 80, 82, 84, 87
    * - engine 0
      - 1
-     - row 46: 55
+     - row 22: 35
    * - engine 1
      - 1
-     - row 46: 51
+     - row 22: 69
    * - engine 2
      - 1
-     - row 46: 49
+     - row 22: 49
    * - engine 3
      - 1
-     - row 46: 53
+     - row 22: 51
    * - rejoin
      - 24
-     - row 22: 22, 24, 26, 28, 31, 33, 40, 42, 44, 46, 49, 53, 55, 60, 75, 80, 82, 84, 98, 100; row 46: 22, 40, 96, 100
+     - row 22: 4, 19, 22, 28, 37, 40, 53, 55, 60, 82, 84, 87, 89, 91, 105, 109, 111, 114; row 46: 46, 49, 51, 58, 64, 100
    * - trace
      - 11
-     - row 22: 35, 37, 62, 64, 69, 71, 87, 89, 91, 93, 96
+     - row 22: 33, 42, 58, 71, 73, 93, 96, 98, 100, 102, 107
    * - host bridge, registers, statistics
      - 4
-     - row 22: 107, 109; row 46: 93, 120
-
-A port's MAC takes four block RAMs (its frame buffer) and its header FIFO
-nine (six for header data with ECC and three for arrival cycles). The
-statistics counters take two of the four in the host group (row 46, columns
-93 and 120) and the readback record FIFO the other two (row 22, columns 107
-and 109). The four engine RAMs sit side by side in row 46 (columns 49 to
-55). The rejoin keeps 20 of its 24 in row 22 between columns 22 and 100, and
-the trace unit's eleven (eight result RAMs and three for the record FIFO)
-lie in row 22 between columns 35 and 96.
-
-Frame buffer RAM 1 of port 5 was placed at column 51 of row 22, 63 columns
-from the other three at columns 114 to 118. Header FIFO 2 keeps its data
-RAMs in row 70 (columns 15 to 40) and two arrival cycle RAMs at columns 17
-and 19 of row 22, but the third at column 73. The arrival cycle RAMs of
-header FIFO 5 lie at columns 58 and 78 of row 22 and column 73 of row 46,
-while its data RAMs are at columns 87 to 118 of row 70. Every one of these
-memories is read and written on the core clock, so no receive-domain path
-crosses the die, and the core clock meets its target on this seed.
+     - row 22: 62, 64; row 70: 116, 118
 
 Other seeds
 -----------
 
-The other three seeds of the release 1.2 run keep the arrangement of seed 1
-for the MACs, the lanes, the header FIFOs, the dispatcher and the rejoin,
-with group centroids within 8 columns of each other. The trace unit and the
-SDRAM controller lie at the centre on seeds 1 and 4 (centroids at columns 69
-to 72) and right of it on seeds 2 and 3 (81 to 83). The engines reach
-column 84 on seed 1 and 82 on seed 4, but only 64 and 65 on seeds 2 and 3.
-On seed 2 the central box of the host group starts at column 66 instead of
-15 to 26. The receive delay controllers move the most, and on seed 4 the
-right ones sit beside their pins. The table gives the column of each group's
-centroid and, in parentheses, the columns that the central boxes of its
+The other three seeds of release 1.2 run D keep the arrangement of seed 1
+for every group. The centroids of each group lie within 5 columns of each
+other on the four seeds, except those of the receive delay controllers of
+ports 0 to 3 (columns 17 to 26). The engines' central boxes reach column 78
+on seed 3 and 64 to 68 on the others, and on seed 3 the central box of the
+host group starts at column 62 instead of 27 to 29. The table gives the column of each group's centroid and,
+in parentheses, the columns that the central boxes of its
 units cover. It is printed by::
 
     python3 flow/floorplan_png.py <run>/seed_1/routed.json --rst "<run>" \
         --compare <run>/seed_2/routed.json <run>/seed_3/routed.json <run>/seed_4/routed.json
 
-.. list-table:: Columns by seed, release 1.2, commit e0a75e4
+.. list-table:: Columns by seed, release 1.2 run D, commit 5b418a8
    :header-rows: 1
 
    * - Group
@@ -513,75 +497,75 @@ units cover. It is printed by::
      - Seed 3
      - Seed 4
    * - MACs 0 to 3
+     - 13 (2 to 28)
      - 12 (2 to 28)
      - 12 (2 to 28)
-     - 11 (2 to 25)
-     - 11 (2 to 26)
+     - 11 (2 to 24)
    * - MACs 4 to 7
-     - 114 (97 to 124)
-     - 112 (86 to 123)
-     - 114 (87 to 124)
-     - 113 (91 to 123)
+     - 113 (96 to 123)
+     - 113 (98 to 124)
+     - 113 (98 to 124)
+     - 113 (97 to 123)
    * - lanes 0 to 3
-     - 20 (3 to 41)
-     - 19 (2 to 41)
-     - 21 (3 to 51)
-     - 21 (3 to 39)
+     - 19 (3 to 41)
+     - 21 (3 to 38)
+     - 20 (3 to 44)
+     - 21 (3 to 41)
    * - lanes 4 to 7
-     - 94 (68 to 109)
-     - 92 (64 to 123)
-     - 93 (64 to 117)
-     - 92 (70 to 109)
+     - 91 (66 to 111)
+     - 90 (63 to 109)
+     - 90 (62 to 111)
+     - 90 (66 to 116)
    * - header FIFOs 0 to 3
-     - 49 (14 to 94)
-     - 47 (14 to 84)
-     - 46 (19 to 82)
-     - 49 (17 to 87)
+     - 47 (18 to 78)
+     - 46 (17 to 81)
+     - 46 (17 to 79)
+     - 46 (19 to 80)
    * - header FIFOs 4 to 7
-     - 77 (42 to 97)
-     - 74 (52 to 97)
-     - 72 (54 to 92)
-     - 79 (50 to 102)
+     - 72 (57 to 96)
+     - 71 (42 to 91)
+     - 70 (49 to 88)
+     - 71 (49 to 95)
    * - dispatcher and crossbar
-     - 49 (31 to 69)
-     - 46 (30 to 63)
-     - 41 (27 to 57)
-     - 49 (28 to 71)
+     - 51 (30 to 64)
+     - 49 (33 to 61)
+     - 48 (33 to 62)
+     - 49 (28 to 64)
    * - engines
-     - 54 (31 to 84)
-     - 46 (24 to 64)
-     - 48 (25 to 65)
-     - 52 (31 to 82)
+     - 47 (29 to 64)
+     - 47 (28 to 68)
+     - 47 (27 to 78)
+     - 48 (31 to 64)
    * - rejoin
-     - 74 (29 to 119)
-     - 77 (42 to 110)
-     - 78 (37 to 108)
-     - 72 (26 to 108)
+     - 76 (33 to 122)
+     - 79 (33 to 121)
+     - 80 (44 to 122)
+     - 78 (33 to 121)
    * - trace
-     - 69 (43 to 102)
-     - 83 (66 to 106)
-     - 82 (66 to 102)
-     - 71 (43 to 103)
+     - 86 (67 to 108)
+     - 84 (66 to 106)
+     - 85 (67 to 106)
+     - 86 (66 to 107)
    * - SDRAM controller
-     - 72 (44 to 109)
-     - 81 (57 to 111)
-     - 81 (61 to 110)
-     - 70 (43 to 115)
+     - 85 (66 to 112)
+     - 83 (66 to 111)
+     - 86 (68 to 113)
+     - 88 (67 to 112)
    * - host bridge, registers, statistics
-     - 86 (17 to 121)
-     - 95 (66 to 120)
-     - 92 (26 to 121)
-     - 88 (15 to 122)
+     - 92 (27 to 119)
+     - 92 (27 to 120)
+     - 94 (62 to 120)
+     - 93 (29 to 120)
    * - receive delay controllers 0 to 3
-     - 52 (12 to 100)
-     - 60 (14 to 103)
-     - 61 (15 to 103)
-     - 83 (23 to 111)
+     - 26 (2 to 107)
+     - 20 (2 to 108)
+     - 17 (2 to 107)
+     - 21 (2 to 103)
    * - receive delay controllers 4 to 7
-     - 102 (97 to 111)
-     - 104 (99 to 113)
-     - 108 (104 to 111)
-     - 117 (112 to 124)
+     - 119 (102 to 124)
+     - 118 (105 to 124)
+     - 116 (103 to 124)
+     - 114 (99 to 124)
 
 Comparison with the planned floorplan
 -------------------------------------
@@ -591,10 +575,10 @@ and header FIFO at its own edge, each receive delay controller beside its
 port's bank, the dispatcher, crossbar, engines and rejoin in the middle
 between two groups of header FIFOs, the trace unit and SDRAM controller at
 the top, and the host bridge and statistics at the bottom beside bank 4 and
-PLL C. The placed design keeps the first part for the MACs and lanes only,
-as releases 1.0 and 1.1 did.
+PLL C. The placed design keeps the first part for the MACs and lanes, and
+since the binding of release 1.2 run D for the receive delay controls.
 
-.. list-table:: Planned and placed regions, release 1.2, commit e0a75e4, seed 1
+.. list-table:: Planned and placed regions, release 1.2 run D, commit 5b418a8, seed 1
    :header-rows: 1
 
    * - Unit
@@ -602,28 +586,28 @@ as releases 1.0 and 1.1 did.
      - Placed
    * - MACs
      - at their own bank
-     - at their own bank, columns 2 to 28 and 97 to 124
+     - at their own bank, columns 2 to 28 and 96 to 123
    * - lanes
      - at their own edge
-     - beside their MAC, columns 3 to 41 and 68 to 109
+     - beside their MAC, columns 3 to 41 and 66 to 111
    * - header FIFOs
      - at their own edge, left and right of the middle
-     - in the middle, columns 14 to 97, ports 0 to 3 left of ports 4 to 7
+     - in the middle, columns 18 to 96, ports 0 to 3 left of ports 4 to 7
    * - dispatcher, crossbar, engines
      - middle
-     - middle and lower half, columns 31 to 84
+     - middle, columns 29 to 64
    * - rejoin
      - middle, block RAM rows 46 and 70
-     - upper half from column 29 to column 119, block RAM rows 22 and 46
+     - upper half from column 33 to column 122, block RAM rows 22 and 46
    * - trace, SDRAM controller
      - top
-     - top centre, rows 2 to 25
+     - top, right of the centre, columns 66 to 112, rows 2 to 30
    * - host bridge, registers, statistics
      - bottom
      - right half, clock monitor also beside the ports on the left
    * - receive delay controllers
      - beside their bank
-     - left ones in the middle of the die, right ones below the register block
+     - bound flops beside their pins on every port; central boxes at the edge for ports 0, 3 and 4 to 7
 
 The placer puts the header FIFOs next to the engines that read them rather
 than next to the lanes that write them, so the long wires are on the lane
@@ -639,7 +623,7 @@ of ``flow/floorplan_png.py``. Logic cells are the logic steps of the report,
 carry halves included. Because a LUT keeps the name of a net, the unit of a
 LUT whose only source is a yosys library follows its name.
 
-.. list-table:: Worst paths, release 1.2, commit e0a75e4, seed 1
+.. list-table:: Worst paths, release 1.2 run D, commit 5b418a8, seed 1
    :header-rows: 1
 
    * - Clock
@@ -650,74 +634,72 @@ LUT whose only source is a yosys library follows its name.
      - Columns
      - Rows
    * - core clock
-     - 17.95 ns
-     - 13.63 ns
-     - 16
-     - statistics
-     - 18 to 95
-     - 56 to 62
+     - 17.12 ns
+     - 13.75 ns
+     - 14
+     - header FIFOs, deep engine 0
+     - 43 to 63
+     - 35 to 87
    * - ``fast_clk``
-     - 9.22 ns
-     - 6.47 ns
-     - 11
-     - host bridge, trace, SDRAM controller
-     - 53 to 97
-     - 2 to 3
+     - 8.67 ns
+     - 7.65 ns
+     - 1
+     - board reset filter, host bridge
+     - 35 to 120
+     - 57 to 93
    * - ``usb_clk``
-     - 12.58 ns
-     - 9.21 ns
+     - 12.25 ns
+     - 8.88 ns
      - 14
      - host bridge
-     - 115 to 123
-     - 56 to 68
+     - 112 to 119
+     - 67 to 74
    * - ``tx_clk``
-     - 4.94 ns
-     - 3.44 ns
+     - 4.66 ns
+     - 3.16 ns
      - 5
-     - MAC 1
+     - MAC 0
      - 2 to 4
-     - 84 to 86
+     - 85 to 87
    * - receive clocks, ports 0 to 3
-     - 5.72 to 6.59 ns
-     - 3.35 to 5.09 ns
-     - 5 to 8
+     - 5.26 to 6.12 ns
+     - 2.81 to 3.67 ns
+     - 7
      - own MAC
-     - 2 to 23
-     - 27 to 92
+     - 2 to 19
+     - 28 to 93
    * - receive clocks, ports 4 to 7
-     - 5.74 to 6.62 ns
-     - 3.26 to 5.12 ns
+     - 5.38 to 6.77 ns
+     - 2.93 to 5.27 ns
      - 5 to 8
      - own MAC
-     - 109 to 123
-     - 21 to 90
+     - 104 to 123
+     - 43 to 91
 
-The core clock's worst path (55.70 MHz) lies in the statistics. It starts at
-a ``sample`` flop at column 77, row 61, runs 3.39 ns left to nine LUTs named
-after the pending counts (``now_seen``) at columns 18 to 20, rows 59 to 62,
-and then 4.04 ns back to a carry chain and two LUTs at columns 94 and 95. It
-ends at a ``sum_difference`` flop at column 94, row 59. These two routes
-carry 7.43 ns of its 13.63 ns of routing.
+The core clock's worst path (58.41 MHz) starts at a header FIFO flop that
+holds the 72-bit code word of a window word read for an engine
+(``engine_code``), passes the SECDED decoder, and ends at the clock enable of
+a flop of deep engine 0 (``ecc_last``), between rows 35 and 87 of
+columns 43 to 63, with 13.75 ns of its 17.12 ns in routing. The worst paths of
+seeds 2 and 3 start at a deep engine 1 step flop and end in the rejoin's
+release decision of ports 4 and 2, and that of seed 4 stays inside deep
+engine 1, from its byte register to its walk register. No worst core path of
+run D lies in the statistics, where those of seeds 1 and 4 of run A lay.
 
 Each receive-clock path stays in the receive logic of its own MAC, beside its
-bank. The worst of them, port 6 (151.15 MHz), spans rows 63 to 86. The
-``usb_clk_launch`` path is 2.55 ns from a host bridge flop at column 116,
-row 77 to its pad register at the bottom edge.
+bank. The worst of them, port 6 (147.69 MHz), spans columns 104 to 123 and
+rows 76 to 87. The ``usb_clk_launch`` path is 2.58 ns from a host bridge flop
+to a ``usb_d`` pad register at the bottom edge.
 
-The worst core and ``fast_clk`` paths of every seed are listed below. On
-seed 4 the core path is of the same kind as on seed 1, through the
-statistics from column 75 to LUTs at columns 25 to 29 and back to column 94,
-with a 4.39 ns route. On seed 2 it starts at a rejoin flop named after a
-deep engine 0 net at column 61, row 48, passes LUTs of engine 0, a LUT at
-column 86, row 26, the rejoin's port 6 store and engine 2, and ends at the
-clock enable of an engine result buffer flop of the rejoin (``eng_buf``) at
-column 62, row 47. The worst core paths of seeds 1 and 3 of release 1.1 were
-of this kind (17.19 ns on seed 1). On seed 3 the core path lies within lane
-5, from a flop named after the lane's write pointer to the reset input of a
-decision register, in columns 105 to 111. The ``fast_clk`` paths are
-described under region constraints below.
+The worst ``fast_clk`` path of every seed of run D is the board reset into the
+host readback: from the ``core_board_rst_n`` flop of the FPGA top (named
+after ``board_state``, the net at its input) through one LUT to the reset
+input of the readback's board reset synchronizer at the right edge, with 7.59
+to 8.17 ns of routing across the die. The SDRAM controller's command
+decision, which set the worst ``fast_clk`` path of seeds 1, 3 and 4 in run A,
+is not the worst path on any seed (Region constraints below).
 
-.. list-table:: Worst core and fast paths by seed, release 1.2, commit e0a75e4
+.. list-table:: Worst core and fast paths by seed, release 1.2 run D, commit 5b418a8
    :header-rows: 1
 
    * - Seed
@@ -730,73 +712,74 @@ described under region constraints below.
      - Rows
    * - 1
      - core clock
-     - 17.95 ns
-     - 13.63 ns
-     - 16
-     - statistics
-     - 18 to 95
-     - 56 to 62
+     - 17.12 ns
+     - 13.75 ns
+     - 14
+     - header FIFOs, deep engine 0
+     - 43 to 63
+     - 35 to 87
    * - 2
      - core clock
-     - 17.41 ns
-     - 14.46 ns
-     - 12
-     - rejoin, engines 0 and 2
-     - 50 to 86
-     - 26 to 48
+     - 17.68 ns
+     - 14.23 ns
+     - 16
+     - deep engine 1, rejoin
+     - 58 to 107
+     - 9 to 55
    * - 3
      - core clock
-     - 15.96 ns
-     - 11.05 ns
-     - 29
-     - lane 5
-     - 105 to 111
-     - 21 to 39
+     - 17.43 ns
+     - 13.83 ns
+     - 15
+     - deep engine 1, rejoin
+     - 57 to 83
+     - 18 to 53
    * - 4
      - core clock
-     - 17.17 ns
-     - 13.31 ns
-     - 13
-     - statistics
-     - 25 to 94
-     - 25 to 38
+     - 17.27 ns
+     - 13.90 ns
+     - 14
+     - deep engine 1
+     - 43 to 52
+     - 16 to 71
    * - 1
      - ``fast_clk``
-     - 9.22 ns
-     - 6.47 ns
-     - 11
-     - host bridge, trace, SDRAM controller
-     - 53 to 97
-     - 2 to 3
-   * - 2
-     - ``fast_clk``
-     - 9.31 ns
-     - 8.29 ns
+     - 8.67 ns
+     - 7.65 ns
      - 1
      - board reset filter, host bridge
-     - 24 to 112
-     - 52 to 93
+     - 35 to 120
+     - 57 to 93
+   * - 2
+     - ``fast_clk``
+     - 8.61 ns
+     - 7.59 ns
+     - 1
+     - board reset filter, host bridge
+     - 32 to 118
+     - 57 to 93
    * - 3
      - ``fast_clk``
-     - 9.53 ns
-     - 6.79 ns
-     - 11
-     - host bridge, trace, SDRAM controller
-     - 68 to 98
-     - 2 to 4
+     - 9.19 ns
+     - 8.17 ns
+     - 1
+     - board reset filter, host bridge
+     - 38 to 119
+     - 50 to 93
    * - 4
      - ``fast_clk``
-     - 9.68 ns
-     - 6.93 ns
-     - 11
-     - host bridge, trace, SDRAM controller
-     - 54 to 89
-     - 2 to 4
+     - 9.18 ns
+     - 8.16 ns
+     - 1
+     - board reset filter, host bridge
+     - 29 to 116
+     - 54 to 93
 
 The per-port PAUSE and MAC address settings are kept as eight copies of 90
-flops each, and on every seed each set is placed beside its own MAC (columns
-3 to 29 on the left, 98 to 123 on the right). No worst core path of the four
-seeds starts at these flops.
+flops each. In release 1.2 run A each set was placed beside its own MAC
+(columns 3 to 29 on the left, 98 to 123 on the right); their placement was
+not measured on run D. No worst core path of the four seeds of run D starts
+at these flops.
 
 Receive delay controllers
 -------------------------
@@ -889,24 +872,26 @@ clock met its target on that run. Without binding (run A) the worst
 ``MOVE`` or ``DIRECTION`` arrival was 5.74 ns. Run C is not a release run,
 and the other seeds have not been placed with the bound cells.
 
-The release 1.2 run (commit e0a75e4) had no binding, and the
-placer did not put the controllers beside their banks. The register block reads 15 bits of each
+Release 1.2 run A (commit e0a75e4) had no binding, and the placer pulled
+the controllers towards the register block, which reads 15 bits of each
 controller and writes its target, while only three nets lead to the pins. On
-every seed of the release 1.2 run the controllers lie between their pins and
-the register block.
+its seed 1 the left controllers lay in the middle of the die and the right
+ones 15 to 29 columns from their pins, and over its four seeds the worst
+``MOVE`` or ``DIRECTION`` arrival was 5.92 ns and the worst ``LOADN``
+arrival 8.63 ns (``runs/release_1_2.md``).
 
-On seed 1 the right controllers (rows ``rx delay 4`` to ``rx delay 7`` of
-the unit region table) sit just below the register block at columns 97 to
-111, 15 to 29 columns from their pins. The left ones lie in the middle of
-the die, with centroids at columns 49 to 53. The central boxes of ports 0
-and 2 reach columns 97 and 100, because LUTs of the register block that are
-named after a controller's nets are counted with it (see Unit assignment),
-while the 84 controller flops assigned to ports 0 to 3 lie at columns 12 to
-64. The ``delay_rst_n`` flop was placed at column 40, row 51. The table
+Release 1.2 run D (commit 5b418a8) places with the binding on every seed.
+The bound flops sit beside their pins on all four seeds, and the worst
+``MOVE`` or ``DIRECTION`` arrival is 1.99 ns on every seed. The other
+controller flops are not bound; on seed 1 the central boxes of the
+controllers of ports 0, 3 and 4 to 7 lie at their edges, and those of ports
+1 and 2 reach column 107 because register block LUTs named after their nets
+are counted with them (Unit assignment). The ``delay_rst_n`` flop was placed
+at column 8, row 69, so ``LOADN`` is longest on the right side. The table
 gives the pins of each port and the worst arrivals of its control pins from
-the crossing check of the same run.
+the crossing check of seed 1.
 
-.. list-table:: Receive delay controls, release 1.2, commit e0a75e4, seed 1
+.. list-table:: Receive delay controls, release 1.2 run D, commit 5b418a8, seed 1
    :header-rows: 1
 
    * - Port
@@ -915,47 +900,43 @@ the crossing check of the same run.
      - ``LOADN``, worst
    * - 0
      - 0, 50 to 56
-     - 3.67 ns
-     - 3.26 ns
+     - 1.64 ns
+     - 2.46 ns
    * - 1
      - 0, 50 to 56
-     - 3.27 ns
-     - 3.26 ns
+     - 1.94 ns
+     - 2.50 ns
    * - 2
      - 0, 35 to 41
-     - 3.48 ns
-     - 3.79 ns
+     - 1.93 ns
+     - 3.25 ns
    * - 3
      - 0, 35 to 41
-     - 4.72 ns
-     - 3.79 ns
+     - 1.93 ns
+     - 3.25 ns
    * - 4
      - 126, 35 to 41
-     - 4.13 ns
-     - 5.69 ns
+     - 1.98 ns
+     - 7.89 ns
    * - 5
      - 126, 35 to 41
-     - 4.45 ns
-     - 5.80 ns
+     - 1.65 ns
+     - 8.01 ns
    * - 6
      - 126, 50 to 56
-     - 3.46 ns
-     - 5.31 ns
+     - 1.65 ns
+     - 7.29 ns
    * - 7
      - 126, 50 to 56
-     - 3.33 ns
-     - 5.13 ns
+     - 1.99 ns
+     - 7.29 ns
 
-Seeds 2 and 3 place the controllers as seed 1 does. On seed 4 the right
-controllers sit beside their pins at columns 112 to 124, the left ones have
-their centroid at column 83, right of the centre, and the ``delay_rst_n``
-flop is at column 107, row 67, so ``LOADN`` is longest on the left side
-there. Over the four seeds the worst ``MOVE`` or ``DIRECTION`` arrival is
-5.92 ns (seed 4, port 3) and the worst ``LOADN`` arrival 8.63 ns (seed 2,
-port 4). Every arrival stays inside the bounds of the clock and reset plan
-(9.6 ns, ``LOADN`` 49.6 ns), with 3.68 ns left at the worst, and every
-clock meets its target on every seed, so no failure calls for a region under
-the rule below.
+Over the four seeds of run D the worst ``MOVE`` or ``DIRECTION`` arrival is
+1.99 ns and the worst ``LOADN`` arrival 8.01 ns (seed 1, port 5); on seed 3
+``LOADN`` is longest on the left side (7.88 ns) and at most 2.51 ns on the
+right. Every arrival stays inside the bounds of the clock and reset
+plan (9.6 ns, ``LOADN`` 49.6 ns), and every clock meets its target on every
+seed.
 
 Regions were tried all the same on routed run A of the receive delay RTL
 (commit 6dac8f6, seed 1, not a release run), with a pre-place script that
@@ -978,9 +959,9 @@ region script would create rectangular regions
 (``ctx.createRectangularRegion``) and constrain cells to them by hierarchy
 name (``ctx.constrainCellToRegion``).
 
-Every clock, hold included, meets its target on all four seeds of the
-release 1.2 run with the tool's own placement and no binding, so no
-failure calls for a region. A region is added only where a run shows a failure that placement
+Every clock, hold included, meets its target on all four seeds of release
+1.2 run D with the tool's own placement and the binding of the receive
+delay controls, so no failure calls for a region. A region is added only where a run shows a failure that placement
 causes, such as a receive-domain path pulled away from its bank or a core
 clock path across the die, and the run after it records the effect.
 
@@ -1020,32 +1001,43 @@ of 9 LUTs rather than given a region, and release 1.1 (commit fe9b2aa) met
      - 121.11 MHz
      - 112.88 MHz
      - 115.04 MHz
-   * - release 1.2, commit e0a75e4
+   * - release 1.2 run A, commit e0a75e4
      - 108.44 MHz
      - 107.37 MHz
      - 104.88 MHz
      - 103.36 MHz
+   * - release 1.2 seeds run B, commit fb7a8f3
+     - 103.20 MHz
+     - 99.61 MHz
+     - 102.18 MHz
+     - 112.04 MHz
+   * - release 1.2 run D, commit 5b418a8
+     - 115.34 MHz
+     - 116.06 MHz
+     - 108.77 MHz
+     - 108.92 MHz
 
-In release 1.2 the ``fast_clk`` margin is smaller than in release 1.1, and
-its slack is the smallest of any clock on every seed. On seed 1 the critical
-path is 9.22 ns through 11 LUTs (2.75 ns of logic, 6.47 ns of routing), the
-depth of the path that missed on seed 1 of release 1.1 run A. It starts at a
-readback control flop of the host bridge (from ``host_readback.sv``, named
-after the record FIFO's ``take``) at column 97, row 3, runs 1.41 ns to a LUT
-at column 75 and 1.40 ns on to the SDRAM controller's command decision at
-columns 53 to 55, and ends at the ``sdram_we_n`` flop at column 55, row 2.
-Seeds 3 and 4 have the same kind of path through 11 LUTs from the readback
-flop at columns 98 and 89 (9.53 and 9.68 ns, the latter 0.32 ns inside the
-period). In release 1.1 the worst paths of seeds 2 and 3 started at flops of
-the same name and passed 9 LUTs. The SDRAM controller, the readback and the
-record FIFO did not change between the two releases, and the extra depth was
-not traced further.
+In release 1.2 run A the ``fast_clk`` margin was smaller than in release
+1.1, and its slack was the smallest of any clock on every seed. On seed 1 the
+critical path was 9.22 ns through 11 LUTs (2.75 ns of logic, 6.47 ns of
+routing), from a readback control flop of the host bridge through the SDRAM
+controller's command decision to the ``sdram_we_n`` flop, and seeds 3 and 4
+had the same kind of path (9.53 and 9.68 ns). The controller had not changed.
+Counting LUT levels in the synthesized netlist (``flow/logic_depth.py``)
+showed that ABC maps the flat design against the depth of its deepest core
+path, so the twice faster ``fast_clk`` logic was mapped up to 11 levels deep
+against 6 for the controller synthesized alone. The command decision was
+written without the masks of its priority chain, proven equal to it by
+induction, and the controller is now mapped on its own and inserted after the
+design's mapping, which brings its command flops to 5 and 6 levels
+(``runs/sdram_decision.md``). Seeds run B, with the binding of the receive
+delay controls and the old decision, missed ``fast_clk`` on seed 2.
 
-On seed 2 the worst ``fast_clk`` path runs from the board reset filter's
-state flop at column 24, row 52 through one LUT to the reset input of the
-readback's board reset synchronizer at column 112, row 75, with a 6.68 ns
-route across the die (9.31 ns). No path misses its target, so no path is
-given a region.
+In run D the worst ``fast_clk`` path of every seed is the board reset into the
+host readback's board reset synchronizer, one LUT and 7.59 to 8.17 ns of
+routing across the die (Worst paths), and it met with 0.81 ns of slack at the
+least (seed 3). A region would only move that route; a copy of the reset flop
+beside the readback would shorten it, and is not made while the path meets.
 
 Unit assignment
 ---------------
@@ -1062,36 +1054,41 @@ clock buffers and PLLs are grey by type. A cell that no rule assigns, a
 source file that no unit contains, a cell without a placement or an
 unparsed bel stops the script with an error.
 
-.. list-table:: Assignment of the 95,481 cells, release 1.2, commit e0a75e4, seed 1
+.. list-table:: Assignment of the 95,514 cells, release 1.2 run D, commit 5b418a8, seed 1
    :header-rows: 1
 
    * - Rule
      - Cells
    * - hierarchical name
-     - 88,765
+     - 88,202
    * - neighbours
-     - 4,582
+     - 5,040
    * - source file
-     - 1,688
+     - 1,842
    * - cell type
      - 334
    * - neighbours, against the source file
-     - 112
+     - 96
 
-For 1,079 cells the name's unit did not contain the cell's source file, and
-such cells are assigned from the source file or by their neighbours. The 112
+For 972 cells the name's unit did not contain the cell's source file, and
+such cells are assigned from the source file or by their neighbours. The 96
 cells whose neighbours all belong to units other than those of their source
 take the neighbours' unit (yosys keeps one source of logic that it merges).
-In 18 votes two units had the same count, and the first unit in legend
+In 78 votes two units had the same count, and the first unit in legend
 order was taken. A name that passes the check can still point at another
 port's unit of the same kind, so single cells in the figure can belong
-elsewhere, which is why regions use the central nine tenths.
+elsewhere, which is why regions use the central nine tenths. A cell whose
+source names files of two units stops the script; the SDRAM controller,
+mapped on its own and flattened into the design after mapping, carried the
+source line of its instance in ``parser_core`` on every cell until that
+attribute was dropped (release 1.2 run C, ``runs/release_1_2.md``).
 
 Each receive delay controller is a unit of its own (``rx delay 0`` to
 ``rx delay 7``, cells named after ``g_delay[p]``). Yosys names some register
 block LUTs after nets that start in a controller, and the script gives those
 with only a library source to that controller. Each controller therefore
-has 89 to 112 cells in the release 1.2 run, against 73 (52 LUTs and 21 flops)
+has 83 to 131 cells in release 1.2 run D, against 73 (52 LUTs and 21 flops)
 for one controller synthesized alone. The 168 controller flops all come from
 ``rx_delay_ctrl.sv``, but their names do not give the port exactly either,
-because the script puts 14 to 26 of them with each controller.
+because in release 1.2 run A the script put 14 to 26 of them with each
+controller (not counted on run D).

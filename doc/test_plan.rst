@@ -732,6 +732,20 @@ A check held at "does not fit" is caught by any two-tag frame, and a check
 that misses an uncorrectable word is caught by a two-tag frame with a double
 error in word 2, which holds the second outer tag.
 
+Proof of the SDRAM command decision
+-----------------------------------
+
+``tests/formal/sdram_issue/run.py`` runs in CI. SymbiYosys proves by
+k-induction, with every input of the SDRAM controller free and the reset free
+after the first cycle, that at most one of the decision's issue terms is true
+in any state reached from the reset, that ``running`` is set exactly in the
+run state, and that the command, bank and address equal those of the priority
+chain that the decision had before release 1.2 run C. Two broken copies of the
+controller must fail with a counterexample: the look-ahead slot test without
+the plan's own activate or precharge, and the write command without its
+write-enable term. A proof that ends other than PASS, or a broken copy that
+ends other than FAIL, fails the check.
+
 Place and route checks
 ----------------------
 

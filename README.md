@@ -78,8 +78,8 @@ the SDRAM controller on its own and inserts it after the design's mapping
 (`flow/yosys/synth_own.tcl`), because ABC maps the flat design against the
 depth of its slowest clock's paths; `flow/logic_depth.py` counts the LUT
 levels between flops of a synthesized netlist (`runs/sdram_decision.md`). From a clean
-checkout of commit `da7d3b0` with an empty `HOME` it took 18 minutes, beside
-a release run, and ended with `697 passed, 0 failed`.
+checkout of commit `5b418a8` with an empty `HOME` it took 23 minutes, beside
+a release run, and ended with `700 passed, 0 failed`.
 
 `build/` is a work folder and is not committed; it may be a link to a cache.
 
@@ -130,59 +130,60 @@ FIFO driver; `/dev/usbfifo0` is an example.
 Release 1.2: every deep result matches the parse rules on windows cut by an
 abort, the pool is shown with every frame deep and every engine on, and each
 port's receive data delay is set from the host, over release 1.1. The
-figures below come from release run A of commit `e0a75e4`
+figures below come from release run D of commit `5b418a8`
 (`runs/release_1_2.md`: `make release` from a clean checkout with `build/`
 empty), except where a row names CI or another run record. CI rows are
-checked on every landing. Later commits change documents and run records,
-and add the pre-place script that binds the receive delay controls beside
-their pins (`flow/floorplan.py`); `make seeds` of that commit (fb7a8f3,
-seeds run B in the same record) met every clock on the committed seed and
-on seeds 3 and 4, and seed 2 missed `fast_clk` at 99.61 MHz (see known
-issues). `VERSION` reads 0x00010002 in release 1.2; 0x00010000 covers
-releases 1.0 and 1.1.
+checked on every landing. Run D has the RTL of release run A (commit
+`e0a75e4`, which passed every part) but for the SDRAM controller's command
+decision, written without its priority masks and proven equal to them, and
+its flow binds the receive delay controls beside their pins and maps the
+SDRAM controller on its own (`runs/sdram_decision.md`). Later commits change
+documents and run records only. `VERSION` reads 0x00010002 in release 1.2;
+0x00010000 covers releases 1.0 and 1.1.
 
 | Target | Figure | Run record | State |
 |---|---|---|---|
-| Every clock met, hold included, on the committed seed and at least one of three others | seed 1: core_clk 55.70 MHz (50), fast_clk 108.44 (100), tx_clk 202.55 (125), receive clocks 151.15 to 174.95 (125.06), usb_clk 79.47 (60); seeds 2, 3 and 4 meet every clock as well (core_clk 57.43 to 62.67 MHz, fast_clk 103.36 to 107.37); no hold violation reported on any seed | `runs/release_1_2.md` | met |
+| Every clock met, hold included, on the committed seed and at least one of three others | seed 1: core_clk 58.41 MHz (50), fast_clk 115.34 (100), tx_clk 214.68 (125), receive clocks 147.69 to 190.04 (125.06), usb_clk 81.60 (60); seeds 2, 3 and 4 meet every clock as well (core_clk 56.56 to 57.91 MHz, fast_clk 108.77 to 116.06); no hold violation reported on any seed | `runs/release_1_2.md` | met |
 | Every clock on a global network, block RAM clocks on networks 0 to 7 (R11) | 14 clocks on globals, usb_clk, fast_clk and core_clk on 0 to 2, on every seed | `runs/release_1_2.md` | met |
-| Every crossing listed, synchronized and bounded in routed delays, USB phase paths against the edge separation (S2), receive delay controls as a class of their own (T3) | 1,963 paths in 52 clock pairs within their bounds on every seed, among them the 120 receive delay controls (worst `MOVE` 4.06 ns and `DIRECTION` 5.92 ns against 9.6, `LOADN` 8.63 ns against 49.6), the USB phase paths with at least 0.81 ns of setup slack (seed 3) | `runs/release_1_2.md`, `runs/flow_rx_delay.md` | met |
-| Interface timing budgets with assumed figures marked | seed 1: USB capture setup 3.32 ns, hold 4.58, launch setup 0.80, hold 3.41; SDRAM 1.50, 2.20, 1.40 and 2.10 (assumed figures only); RGMII receive 0.18 setup and hold on every port at 64 taps, 55 to 70 taps meeting both; RGMII transmit skew margin 0.40; MDIO read hold 45.23, every other MDIO margin larger; every budget met on all four seeds | `runs/release_1_2.md`, `runs/budget_interfaces.md` | met, from assumed figures where nextpnr gives none |
+| Every crossing listed, synchronized and bounded in routed delays, USB phase paths against the edge separation (S2), receive delay controls as a class of their own (T3) | 1,963 paths in 52 clock pairs within their bounds on every seed, among them the 120 receive delay controls (worst `MOVE` 1.99 ns and `DIRECTION` 1.98 ns against 9.6, `LOADN` 8.01 ns against 49.6), the USB phase paths with at least 0.96 ns of setup slack (seed 2) | `runs/release_1_2.md`, `runs/flow_rx_delay.md` | met |
+| Interface timing budgets with assumed figures marked | seed 1: USB capture setup 2.94 ns, hold 4.58, launch setup 0.80, hold 3.41; SDRAM 1.50, 2.20, 1.40 and 2.10 (assumed figures only); RGMII receive 0.18 setup and hold on every port at 64 taps, 55 to 70 taps meeting both; RGMII transmit skew margin 0.40; MDIO read hold 46.24, every other MDIO margin larger; every budget met on all four seeds | `runs/release_1_2.md`, `runs/budget_interfaces.md` | met, from assumed figures where nextpnr gives none |
 | The bitstream packs | 2,268,471 bytes on each of the four seeds | `runs/release_1_2.md` | met |
 | Each changed unit stays within the release 1.1 allowance, no block RAM or multiplier added | lane 1,394 LUTs (limit 1,463), engine 2,878 (limit 2,902), from `make -C flow area` on the release commit | `runs/area_design.md` | met |
-| Unit timing out of context, a third above the clock | deep engine 74.91 to 77.48 MHz, lane 69.19 to 70.92, header FIFOs 77.54 to 83.44 (release 1.2); MAC 174.25 to 183.45 MHz receive, 101.90 to 111.35 core; statistics 80.15 to 82.62; register block 182.48 to 187.23; receive delay controller 240.96 to 259.94 (release 1.2); deep pool 73.6 to 74.2; rejoin 76.4 to 84.1; trace 71.3 to 77.0 core, 162.5 to 165.9 fast; SDRAM controller 155.0 to 161.2; host bridge 105 to 117 usb, 189 to 201 fast | `runs/ooc_release_1_2.md`, `runs/ooc_rx_delay.md`, `runs/ooc_*.md` | met |
+| Unit timing out of context, a third above the clock | deep engine 74.91 to 77.48 MHz, lane 69.19 to 70.92, header FIFOs 77.54 to 83.44 (release 1.2); MAC 174.25 to 183.45 MHz receive, 101.90 to 111.35 core; statistics 80.15 to 82.62; register block 182.48 to 187.23; receive delay controller 240.96 to 259.94 (release 1.2); SDRAM controller 152.49 to 160.28 (release 1.2, at 133 MHz); deep pool 73.6 to 74.2; rejoin 76.4 to 84.1; trace 71.3 to 77.0 core, 162.5 to 165.9 fast; host bridge 105 to 117 usb, 189 to 201 fast | `runs/ooc_release_1_2.md`, `runs/ooc_rx_delay.md`, `runs/sdram_decision.md`, `runs/ooc_*.md` | met |
 | Deep results on windows cut by an abort match the parse rules (T4) | frames aborted after 248, 252 and 256 delivered bytes with a header of every deep chain across the cut, at the pins (`abort_cut_248`, `abort_cut_252`, `abort_cut_256`; 252 fails on release 1.1); the engine-level check: 1,000,000 windows with aborts at every length from 60 to 263 and single and double bit errors in every word, 0 mismatched | `runs/release_1_2.md`, `runs/verif_abort_cases.md`, `runs/verif_engine_check.md` | met |
 | Latency at the stated mix, 100 cycles after the last header byte | 43 cycles largest, 40,000 frames, a quarter deep with GENEVE among the deep kinds and L2 control among the short ones, all ports at line rate (`line_rate_mix_long`) | `runs/release_1_2.md` | met in simulation |
 | Deep pool at its worst case, a quarter deep with the longest walk | 80,000 frames with 60-tag stacks and GENEVE with options and an inner tag stack as the deep quarter: 0 PAUSE, 0 dropped, 33 cycles, engines busy 1.781; back-to-back deep pairs of 61-tag frames: 32 cycles | `runs/release_1_2.md` | met in simulation |
 | Every frame deep on all eight ports at line rate, every engine on (T1) | 64 bytes: 240,000 frames, 0 PAUSE, 0 dropped, 43 cycles, 5.893 contexts busy (5.8 in the specification); 262 bytes with 60 tags: 72,000 frames, 0 PAUSE, 0 dropped, 33 cycles, 6.550 contexts busy (6.7) | `runs/release_1_2.md`, `runs/verif_pool_all_deep.md` | met in simulation |
 | Beyond a quarter deep: PAUSE sent and counted, whole losses counted, no frame corrupted, order kept | with three engines gated off: 120 PAUSE frames, 2,037 whole frames dropped and counted, 0 mismatches; with every engine on the pool keeps up at any deep share | `runs/release_1_2.md` | met, with engines gated (see known issues) |
-| Trace at the worst-case packet rate, no record lost, SDRAM at 70% efficiency or better | 100,000 minimum frames on eight ports, 0 dropped, largest latency 24 cycles (record FIFO peak and write efficiency 84.6% from release 1.1; the SDRAM controller and trace unit are unchanged) | `runs/release_1_2.md`, `runs/ooc_sdram_ctrl.md` | met in simulation |
+| Trace at the worst-case packet rate, no record lost, SDRAM at 70% efficiency or better | 100,000 minimum frames on eight ports, 0 dropped, largest latency 24 cycles, record FIFO peak 7, SDRAM write efficiency 84.6% | `runs/release_1_2.md`, `runs/ooc_sdram_ctrl.md` | met in simulation |
 | Capture window of a quarter second at the worst-case packet rate | 3,000,000 records (253.6 ms of simulated traffic, minimum frames on eight ports) stored with 0 dropped, 3,072 records read back through the USB pins and matched, 7,173 s of simulation | `runs/release_1_2.md`, `runs/verif_trace_quarter_second.md` | met in simulation |
 | Receive delay set from the host while traffic runs, eye scan through the USB pins (T2) | the host tool's own scan drives the simulation live: port 2 with its eye at counts 20 to 60, 16 steps, clean run 24 to 56, centre 40 written and read back, other ports unchanged; a port with its clock stopped gives no clean step and no stuck busy bit; each domain reset alone during a move leaves the count at its target; lost starts counted in counter 22 | `runs/verif_eye_scan.md`, CI | met in simulation |
 | Top-level testbench at the pins, every CI case, with the host checker | 68 passed, 0 failed: 59 cases and 9 copies with a broken expectation, a moved edge, a changed log, a garbled frame kept or a planted eye that must fail | `runs/release_1_2.md`, CI | met |
 | First transfer after each domain's reset at the pins | receive: a frame at the first `rgmii_rxc` edge after the reset is received whole; transmit: the pending PAUSE request is taken at edge 160 (see known issues); usb at its first edge; core and fast in the unit benches | `runs/verif_first_cycle.md`, CI | met for receive and usb, see known issues |
 | A register write never corrupts the parse: header FIFOs gated in traffic with tickets pending | every result, order and counter checked (`fifo_gate_tickets`, 900 frames, 0 mismatches) | CI | met |
 | Every trace record stored or counted | the host checker accounts for every record released while armed; `trace_gate_records` 732 stored and 68 counted of 800; fast-reset cuts counted in the trace unit bench | CI | met |
+| The SDRAM command decision equals its former priority chain in every reachable state, its issue terms excluding each other | proven by k-induction from the reset (SymbiYosys, Yices), two broken copies fail with a trace from the reset; the command and address flops 5 to 6 LUT levels deep in the whole-design netlist | `runs/sdram_decision.md`, CI | met |
 | Per-port copies kept apart by synthesis | the header FIFOs' unit bit and the PAUSE and MAC address settings: 8 flops for each copied bit in the whole-design netlist (`flow/kept_copies.py` after every synthesis) | `runs/release_1_2.md`, CI | met |
 | Statistics against the reference model, trace records matched by port and start stamp (R5) | every case reads all 184 counters and reads back its trace records through the USB pins | CI | met |
 | Unit benches, pin model self-tests | 189 passed, 0 failed, each model's checks failing on bad inputs | CI | met |
 | Reference model and host tool unit tests | 329 passed, 0 failed | CI | met |
-| Testbench line coverage of the RTL, 90% | 97.1% of 3,224 lines | `runs/release_1_2.md` | met |
+| Testbench line coverage of the RTL, 90% | 97.1% of 3,213 lines | `runs/release_1_2.md` | met |
 | Four-state run on the RTL, no unknown control output after reset | 24 passed, 0 failed | `runs/release_1_2.md` | met |
 | Smoke case on the synthesized netlist | passed, and its broken copy fails | `runs/release_1_2.md` | met |
 | Planted faults caught by CI | 23 of 23 active rows caught, among them m020 to m022 and m029 on the two-tag step and m023 to m027 on the abort path; m028 (a size change of the second tag's fit check) is equivalent | CI, `doc/mutation.rst` | met |
-| Order models complete with no error, broken variants caught | message model 5,883,582 states in 172 s, pipeline model 6,750 states | `runs/release_1_2.md` | met |
-| Resources against the customer's estimates | 52,895 LUTs against 52,400 and 147 block RAMs against 130 (71% of 208) | `runs/area_design.md` | estimates only, see known issues |
+| Order models complete with no error, broken variants caught | message model 5,883,582 states in 188 s, pipeline model 6,750 states | `runs/release_1_2.md` | met |
+| Resources against the customer's estimates | 52,943 LUTs against 52,400 and 147 block RAMs against 130 (71% of 208) | `runs/area_design.md` | estimates only, see known issues |
 
 ## Known issues
 
-1. **Full place and route takes up to 52 minutes per seed, against a
-   40-minute aim.** In release 1.2 run A placement took 12 to 14 minutes and
-   router1 15 to 29 minutes (28 to 43 minutes per seed, seed 3 the longest),
+1. **Full place and route takes up to 59 minutes per seed, against a
+   40-minute aim.** In release 1.2 run D placement took 16 to 21 minutes and
+   router1 17 to 40 minutes (33 to 59 minutes per seed, seed 4 the longest),
    with the four seeds side by side beside the long simulations
-   (`runs/release_1_2.md`); in release 1.1 run A seeds 2 and 4 took 50 and
-   52 minutes. router2 did not converge on an earlier design and the static
-   placer stalls on the block RAM overlap, so the flow uses the heap placer
-   and router1.
+   (`runs/release_1_2.md`); in run A it took 28 to 43 minutes per seed.
+   router2 did not converge on an earlier design and the static placer
+   stalls on the block RAM overlap, so the flow uses the heap placer and
+   router1.
 2. **Not every USB pin is in an I/O register.** An ECP5 I/O logic cell has
    one clock, so `usb_d` cannot be captured on `usb_clk` and launched on
    `usb_clk_launch` in the same cell. Its output and output-enable flops are
@@ -208,8 +209,8 @@ releases 1.0 and 1.1.
    early. The receive side takes a frame at the first `rgmii_rxc` edge after
    its reset (`first_edge_rx0`); both checks run on port 0 only.
 6. **Resources above the customer's estimates**, which are estimates only:
-   52,895 LUTs against the 52,400 estimated and 147 block RAMs against 130
-   (`runs/area_design.md`, release commit). The header FIFOs take 10,988
+   52,943 LUTs against the 52,400 estimated and 147 block RAMs against 130
+   (`runs/area_design.md`, release run D). The header FIFOs take 10,988
    LUTs and 72 block RAMs against 3,200 and 48 (the 8-to-4 crossbar and the
    SECDED logic alone exceed the estimate, and the arrival cycles keep 32
    bits per word because the lane can stall in mid-window), the rejoin 32
@@ -283,8 +284,8 @@ releases 1.0 and 1.1.
 13. **Order models cut to fit five minutes.** The pipeline model covers one
     port with two engines, and the message model has no frame identity bit,
     no early window close and no reset (see the order models manual). The
-    message model took 172 s against the 300 s limit of `make model` in
-    release 1.2 run A.
+    message model took 188 s against the 300 s limit of `make model` in
+    release 1.2 run D (172 s in run A).
 14. **Clock monitor start-up.** After a core reset every port starts up, so
     a clock that is present but out of band passes frames for up to one
     1.31 ms window before it is taken down.
@@ -343,25 +344,28 @@ releases 1.0 and 1.1.
     between the clear and the read with 2 us of slack at each end, so a
     count off by one or two frames passes. After a busy timeout the tool
     leaves the count where the scan stopped.
-24. **The receive delay controllers were not beside their banks in the
-    release run.** In release 1.2 run A the placer pulled them towards the
-    register block, which reads 15 bits of each (floorplan manual, Receive
-    delay controllers). Regions around whole controllers did not complete
-    in the heap placer (three versions). The pre-place script added after
-    the release binds each port's `MOVE` and `DIRECTION` flops with their
-    LUTs beside its pins, and the other controller flops followed on the
-    seeds run; the binding depends on nextpnr placing a flop with the LUT at
-    its input, and its bad-input cases run outside CI because each needs a
-    pack of the whole design (`runs/flow_rx_delay.md`). The full release has
-    not been repeated with it.
-25. **fast_clk lost margin in release 1.2 without a change to its units.**
-    It met on every seed at 103.36 to 108.44 MHz against 112.88 to 121.11
-    in release 1.1. The worst path of seeds 1 and 4 runs from the trace
-    record FIFO's take flag to the SDRAM write-enable pad register, with
-    6.47 and 6.93 ns of its 9.22 and 9.68 ns in routing, through 11 LUTs on
-    seeds 1, 3 and 4, the depth that missed fast_clk in release 1.1 run A
-    (9 in release 1.1 run C). Seed 4 keeps 0.32 ns of slack. Where the extra
-    depth comes from was not traced (`runs/release_1_2.md`, floorplan
-    manual, Worst paths). On seeds run B of commit fb7a8f3 (the release RTL
-    with the controller binding) seed 2 missed `fast_clk` at 99.61 MHz; the
-    committed seed and two others met (`runs/release_1_2.md`).
+24. **Only the receive delay controls are bound beside their pins.** The
+    pre-place script binds each port's `MOVE` and `DIRECTION` flops with
+    their LUTs beside its pins; the other 19 flops of each controller are
+    left to the placer. In release 1.2 run D the worst `MOVE` or
+    `DIRECTION` arrival is 1.99 ns on every seed (5.92 ns in run A without
+    the binding), and on seed 1 the central boxes of the controllers of
+    ports 1 and 2 reach column 107 through register block LUTs named after
+    their nets. The binding depends on nextpnr placing a flop with the LUT
+    at its input, and its bad-input cases run outside CI because each needs
+    a pack of the whole design (`runs/flow_rx_delay.md`).
+25. **fast_clk is limited by one reset route, and the SDRAM controller is
+    mapped apart from the design.** In release 1.2 run D `fast_clk` meets
+    at 108.77 to 116.06 MHz; on every seed its worst path is the board
+    reset into the host readback's reset synchronizer, one LUT and up to
+    8.17 ns of routing across the die (0.81 ns of slack on seed 3). The
+    SDRAM command decision, 11 LUT levels deep in run A because ABC mapped
+    the flat design against its deepest core path, is now 5 to 6 levels:
+    the controller is synthesized on its own and inserted after the
+    design's mapping (`runs/sdram_decision.md`), which the flow does for
+    this one module only; the trace FIFO's Gray decode of the write pointer
+    stays 9 levels deep. The decision without its priority masks rests on a
+    proof by induction that its issue terms exclude each other
+    (`tests/formal/sdram_issue`, in CI). A cell whose source names two
+    units stops the unit picture script, which runs only in `make seeds`;
+    release run C failed there on the first form of the own mapping.

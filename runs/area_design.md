@@ -190,3 +190,20 @@ delay controllers fall into the rest of the design.
 
 The design takes 52,895 LUTs against the 52,400 estimated and 147 block RAMs against 130. The front lane
 is 1,394 LUTs (limit 1,463) and the deep engine 2,878 (limit 2,902), as in the separate runs above.
+
+## Release 1.2 run D, commit 5b418a8
+
+The SDRAM controller's command decision without its priority masks, and the controller mapped on its own
+in the whole-design synthesis (`sdram_decision.md`). `make -C flow area`'s script (`flow/area.py`) ran
+with the synthesis report of release run D (`--design` set to that run's `fpga_top_utilization.txt`).
+Only two rows changed against commit e0a75e4:
+
+| Unit | Count | LUT4 | CCU2C | LUT RAM | FF | EBR | LUTs | Estimate, LUTs / EBR |
+|---|---|---|---|---|---|---|---|---|
+| SDR SDRAM controller | 1 | 463 | 41 | 0 | 447 | 0 | 545 | 1,500 / 2 |
+| whole design, one flat synthesis |  | 45,219 | 3,862 | 1,312 | 29,633 | 147 | 52,943 | 52,400 / 130 |
+
+The design takes 52,943 LUTs against the 52,400 estimated and 147 block RAMs against 130: 48 LUTs more
+than at commit e0a75e4, although the controller synthesized alone is 20 smaller, because mapped apart it
+no longer shares logic with its neighbours in the flat mapping. The front lane and the deep engine are
+unchanged (1,394 and 2,878 LUTs).
