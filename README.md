@@ -57,7 +57,7 @@ Yices, Python 3.11 (standard library only), GNU make and g++. `rumur`
 | `make engine-check-long` | the same with 1,000,000 windows in 20 seeds (release) |
 | `make pnr` | full synthesis, place and route on the committed seed, about an hour (outside CI) |
 | `make seeds` | place and route on the committed seed and three others side by side, with crossings, budgets, bitstreams, unit pictures and one table (outside CI) |
-| `make release` | from a clean checkout with `build/` empty: the order models, `make seeds`, every case with the long rate runs, the engine-level check's long count, coverage, the four-state run and the netlist smoke case, side by side, failing if any part fails (about three hours) |
+| `make release` | from a clean checkout with `build/` empty: the order models, `make seeds`, every case with the long rate runs, the engine-level check's long count, coverage, the four-state run and the netlist smoke case, side by side, failing if any part fails (2 h 14 min in release 1.2 run D) |
 | `make -C flow help` | the flow's targets, among them out-of-context runs of single units and the area table |
 
 `make test` (which `.ci/run` calls) runs, in order: the pin plan check against
@@ -135,7 +135,7 @@ figures below come from release run D of commit `5b418a8`
 empty), except where a row names CI or another run record. CI rows are
 checked on every landing. Run D has the RTL of release run A (commit
 `e0a75e4`, which passed every part) but for the SDRAM controller's command
-decision, written without its priority masks and proven equal to them, and
+decision, written without its priority masks and proven equal to the masked form, and
 its flow binds the receive delay controls beside their pins and maps the
 SDRAM controller on its own (`runs/sdram_decision.md`). Later commits change
 documents and run records only. `VERSION` reads 0x00010002 in release 1.2;
@@ -156,7 +156,7 @@ documents and run records only. `VERSION` reads 0x00010002 in release 1.2;
 | Every frame deep on all eight ports at line rate, every engine on (T1) | 64 bytes: 240,000 frames, 0 PAUSE, 0 dropped, 43 cycles, 5.893 contexts busy (5.8 in the specification); 262 bytes with 60 tags: 72,000 frames, 0 PAUSE, 0 dropped, 33 cycles, 6.550 contexts busy (6.7) | `runs/release_1_2.md`, `runs/verif_pool_all_deep.md` | met in simulation |
 | Beyond a quarter deep: PAUSE sent and counted, whole losses counted, no frame corrupted, order kept | with three engines gated off: 120 PAUSE frames, 2,037 whole frames dropped and counted, 0 mismatches; with every engine on the pool keeps up at any deep share | `runs/release_1_2.md` | met, with engines gated (see known issues) |
 | Trace at the worst-case packet rate, no record lost, SDRAM at 70% efficiency or better | 100,000 minimum frames on eight ports, 0 dropped, largest latency 24 cycles, record FIFO peak 7, SDRAM write efficiency 84.6% | `runs/release_1_2.md`, `runs/ooc_sdram_ctrl.md` | met in simulation |
-| Capture window of a quarter second at the worst-case packet rate | 3,000,000 records (253.6 ms of simulated traffic, minimum frames on eight ports) stored with 0 dropped, 3,072 records read back through the USB pins and matched, 7,173 s of simulation | `runs/release_1_2.md`, `runs/verif_trace_quarter_second.md` | met in simulation |
+| Capture window of a quarter second at the worst-case packet rate | 3,000,000 records (253.6 ms of simulated traffic, minimum frames on eight ports) stored with 0 dropped, 3,072 records read back through the USB pins and matched, 6,748 s of simulation | `runs/release_1_2.md`, `runs/verif_trace_quarter_second.md` | met in simulation |
 | Receive delay set from the host while traffic runs, eye scan through the USB pins (T2) | the host tool's own scan drives the simulation live: port 2 with its eye at counts 20 to 60, 16 steps, clean run 24 to 56, centre 40 written and read back, other ports unchanged; a port with its clock stopped gives no clean step and no stuck busy bit; each domain reset alone during a move leaves the count at its target; lost starts counted in counter 22 | `runs/verif_eye_scan.md`, CI | met in simulation |
 | Top-level testbench at the pins, every CI case, with the host checker | 68 passed, 0 failed: 59 cases and 9 copies with a broken expectation, a moved edge, a changed log, a garbled frame kept or a planted eye that must fail | `runs/release_1_2.md`, CI | met |
 | First transfer after each domain's reset at the pins | receive: a frame at the first `rgmii_rxc` edge after the reset is received whole; transmit: the pending PAUSE request is taken at edge 160 (see known issues); usb at its first edge; core and fast in the unit benches | `runs/verif_first_cycle.md`, CI | met for receive and usb, see known issues |
@@ -294,10 +294,10 @@ documents and run records only. `VERSION` reads 0x00010002 in release 1.2;
     a record waited, so it reads 84.6% at the worst-case packet rate in
     the quarter-second run, where the record FIFO never held more than 7
     records, against 98.4% with the FIFO kept full in the unit bench.
-16. **Simulation speed** is 24 to 35 simulated microseconds per second in
-    the release 1.2 run, with nine long cases beside place and route (45 to
-    49 in release 1.1), so the quarter-second window took 2 hours and the
-    other rate cases 1 to 13 minutes, all outside CI.
+16. **Simulation speed** is 24 to 38 simulated microseconds per second in
+    release 1.2 run D, with nine long cases beside place and route (45 to
+    49 in release 1.1), so the quarter-second window took 1 h 52 min and
+    the other rate cases half a minute to 15 minutes, all outside CI.
 17. **The floorplan picture assigns some cells by guesswork.** Yosys names
     most flattened cells after a net, so the picture's script assigns a cell
     by its name, its source file or its neighbours; about 9% of the checked
