@@ -856,11 +856,11 @@ byte address 0. Record ``i`` of the ring lies at byte address ``8 i``.
    * - Event
      - Effect
    * - write to ``TRACE_CONTROL`` with bit 0 set
-     - a new capture starts: write index, trigger index and drop count are cleared, triggered, stopped and wrapped are cleared, and armed is set
+     - a new capture starts: write index, trigger index, drop count and valid count are cleared, triggered, stopped, wrapped and memory reset are cleared, and armed is set
    * - write with bit 0 clear
      - armed is cleared and the capture stops; the status bits and indices keep their values
    * - a record while armed
-     - it is stored at the write index, which then advances by one modulo the ring size; an advance to 0 sets wrapped
+     - it is stored at the write index, which then advances by one modulo the ring size; an advance to 0 sets wrapped, and the valid count advances by one unless it equals the ring size
    * - a record that cannot be stored
      - it is counted in ``TRACE_DROPS`` as the table of dropped records below states
    * - trigger
@@ -873,6 +873,10 @@ byte address 0. Record ``i`` of the ring lies at byte address ``8 i``.
      - stopped is set and armed is cleared
    * - records while not armed
      - ignored and not counted
+   * - the core side sees the ``fast_clk`` domain in reset, armed or not
+     - memory reset is set and the valid count is cleared; it stays 0 until the record FIFO is linked again
+   * - core reset
+     - every register of the trace unit returns to its reset value, so the capture is lost
 
 Flag bit 7 of ``TRACE_MATCH``'s flag mask never matches.
 ``TRACE_CONTROL`` reads back bits 2:0 as written. ``TRACE_PRETRIGGER`` is used modulo the ring size. ``TRACE_DEPTH`` must be
@@ -915,6 +919,40 @@ records written by the number cut. The records that the controller had
 already taken, one of which may still be in its write path, are lost with the
 SDRAM contents and are not counted. The FIFO takes a ``fast_clk`` reset of any
 length.
+
+Valid records
+~~~~~~~~~~~~~
+
+``TRACE_VALID`` counts the records stored into the record FIFO since the
+later of the last arming and the last relink of the record FIFO after a
+``fast_clk`` reset, up to the ring size. The valid records are the
+``TRACE_VALID`` records before the write index, from ring index
+``(TRACE_WRITE_INDEX - TRACE_VALID) mod 2^TRACE_DEPTH`` up to
+``TRACE_WRITE_INDEX - 1``. Every other slot of the ring holds either a
+record of an earlier capture, a record that the SDRAM lost in a ``fast_clk``
+reset, or the contents that the memory had after its initialization, and
+must not be decoded. A stored record stays in the record FIFO for at most a
+few microseconds before it reaches the SDRAM, so a valid record can be read
+back once the capture has stopped and the FIFO has drained.
+
+The count and the memory reset bit live in the core beside the write index,
+so they need no crossing of their own. The core side sees a ``fast_clk``
+reset as the flush of the record FIFO, at most 9 cycles after the reset is
+asserted, and the relink once both sides are out of reset. Records that
+waited in the FIFO at the flush were counted as stored and keep their
+indices, but the count restarts at 0, so they fall outside the valid range.
+A reset after the capture has stopped clears the count and sets memory reset
+as well, because the SDRAM contents are lost either way.
+
+``TRACE_TRIGGER_INDEX`` and triggered keep their values when the trigger
+record is lost. The trigger record is in the memory only while its index is
+within the valid range. The stop that the trigger started still comes after
+``2^TRACE_DEPTH - TRACE_PRETRIGGER - 1`` more stored records, counted across
+the reset.
+
+A core reset clears the write index, the valid count and the status bits,
+so the host can no longer find the capture in the SDRAM, and it is lost even
+though the memory keeps being refreshed.
 
 While the trace clock is gated, the records inside the trace unit wait, and
 none of them is lost. An end record whose result was released before the gap
@@ -992,13 +1030,18 @@ read-only registers are ignored with status ``BAD_ADDRESS``.
    * - 0x0001
      - ``VERSION``
      - RO
-     - 0x00010002
-     - release number, major in bits 31:16 and minor in bits 15:0. Releases 1.0 and 1.1 both read 0x00010000.
+     - 0x00010003
+     - release number, major in bits 31:16 and minor in bits 15:0. Releases 1.0 and 1.1 both read 0x00010000, release 1.2 reads 0x00010002.
    * - 0x0002
      - ``SCRATCH``
      - RW
      - 0
      - free for the host, cleared by a usb reset
+   * - 0x0003
+     - ``HOST_CONTROL``
+     - RW
+     - 0
+     - bit 0 paced writing (one response byte every three usb cycles); only the board reset clears it
    * - 0x0004
      - ``DOMAIN_RESET``
      - RW
@@ -1014,6 +1057,11 @@ read-only registers are ignored with status ``BAD_ADDRESS``.
      - RW
      - 0x7FFF
      - clock gate enables: bits 0 to 7 port units, 8 header FIFOs, 9 to 12 engines, 13 rejoin, 14 trace. A clear bit 8 holds ``hf_slot_free`` low on every port, and the header FIFO clock stops once no slot is in use and no read is in flight. An engine's clock stops once its bit is clear and the engine is idle.
+   * - 0x0007
+     - ``ORDER_ERRORS``
+     - RO, write clears
+     - 0
+     - bits 15:0, response bytes that the USB FIFO chip took out of order (see Response streaming), saturating at 65,535; a write of any value clears it, and only the board reset clears it otherwise
    * - 0x0008
      - ``MAC_ADDRESS_HIGH``
      - RW
@@ -1093,7 +1141,7 @@ read-only registers are ignored with status ``BAD_ADDRESS``.
      - ``TRACE_STATUS``
      - RO
      - 0
-     - bit 0 armed, bit 1 triggered, bit 2 stopped, bit 3 wrapped; a ``fast_clk`` reset or a gated trace clock changes none of them
+     - bit 0 armed, bit 1 triggered, bit 2 stopped, bit 3 wrapped, bit 4 memory reset; a ``fast_clk`` reset sets bit 4 and changes none of the others, and a gated trace clock changes none of them
    * - 0x0044
      - ``TRACE_WRITE_INDEX``
      - RO
@@ -1114,6 +1162,11 @@ read-only registers are ignored with status ``BAD_ADDRESS``.
      - RW
      - 22
      - bits 4:0, the ring holds ``2^TRACE_DEPTH`` records; values below 4 are taken as 4 and above 22 as 22, and read back as taken
+   * - 0x0048
+     - ``TRACE_VALID``
+     - RO
+     - 0
+     - bits 22:0, records of the ring that hold this capture's data (see Valid records)
    * - 0x0050 + p
      - ``RX_DELAY[p]``
      - RW
@@ -1297,18 +1350,16 @@ is ``BUSY``, with no records, while the ``fast_clk`` domain is in reset. When
 the fast domain is reset after an ``OK`` status, the records still owed are
 sent as zeros, so the response keeps its length.
 
-The bridge writes at most one byte every three usb cycles (20 MB/s), because
-the transmit flag it sees is three chip edges old and a byte may be refused
-at any edge. Reads of a command's bytes never run ahead of that command, so
-bytes queued behind a reset request or a bad opcode are not lost.
+Reads of a command's bytes never run ahead of that command, so bytes queued
+behind a reset request or a bad opcode are not lost.
 
 Statistics writes and clears answer with data 0, and counters 22 to 63 of a
 port answer ``BAD_ADDRESS``. Registers that the register block does not
 define answer ``BAD_ADDRESS``, unused bits of defined registers read 0, and
 writes to them are ignored.
 
-``ID``, ``VERSION``, ``SCRATCH`` and ``DOMAIN_RESET`` are in the usb domain
-and always answer. Every other register is behind the core domain and
+``ID``, ``VERSION``, ``SCRATCH``, ``HOST_CONTROL``, ``DOMAIN_RESET`` and
+``ORDER_ERRORS`` are in the usb domain and always answer. Every other register is behind the core domain and
 answers ``BUSY`` while the core is in reset.
 
 USB FIFO protocol
@@ -1343,7 +1394,59 @@ nor hold ``usb_oe_n`` low while it drives, and it must count a byte only
 when the chip transferred it. Because of the pad registers and the phase of
 ``usb_clk_launch``, several cycles pass between a flag change and the
 bridge's reaction, so it must keep unread and unwritten bytes and try them
-again.
+again. Response streaming gives the write rules.
+
+Response streaming
+~~~~~~~~~~~~~~~~~~
+
+The bridge learns whether the chip took a byte from ``usb_txe_n`` as
+captured at the edge that sampled the write, which reaches the bridge three
+edges after it launched the write. By then two later writes are already on
+their way and cannot be recalled. Streaming therefore rests on an assumed
+part figure: once ``usb_txe_n`` goes high it stays high for at least three
+rising edges of ``usb_clkout`` (assumed, as a chip that frees its transmit
+buffer one USB packet at a time behaves). Under it, the two writes that
+follow a refused byte are refused as well.
+
+.. list-table:: Write modes
+   :header-rows: 1
+
+   * - Mode
+     - Writes
+   * - streaming, no refusal seen
+     - a new byte at every usb cycle while ``usb_txe_n`` was low at the last edge the bridge saw
+   * - after a refusal
+     - only the first refused byte, with one write in flight, until that byte is seen taken; then streaming again from the next byte
+   * - paced (``HOST_CONTROL`` bit 0)
+     - one write in flight at any time, a byte every three usb cycles at most (20 MB/s)
+
+A refusal costs about six cycles besides the refused run. A take seen for a
+byte while an earlier byte of the same response has been seen refused and
+not yet seen taken is an order error: the chip holds the bytes in a
+different order from the response. Each such take adds one to
+``ORDER_ERRORS``. The byte counts as written and is never sent again, and
+the refused byte is still sent, so the response keeps its length with its
+bytes in the order in which the chip took them. Paced
+writing never has more than one write in flight and cannot make an order
+error. The host reads ``ORDER_ERRORS`` after every trace read, and when it
+has changed it reads that range again paced and keeps paced writing for the
+rest of the session.
+
+A trace read of 4,096 records while the trace is not armed sends its 32,770
+bytes in at most 34,000 usb cycles, counted from the edge at which the chip
+takes the first byte of the response to the edge at which it takes the
+last, as long as ``usb_txe_n`` stays low. While the trace is armed, record
+writes keep their priority in the SDRAM and no record is lost to readback,
+and the readback rate is the one that the specification derives from the
+controller's rules.
+
+A usb reset discards the bytes in the bridge, those in flight and those not
+yet written, together with the rest of the response, as for every command
+in flight. A ``fast_clk`` reset during a trace read leaves the bytes already
+in the bridge unchanged and the record being sent whole, and every record
+still owed after it is sent as eight zero bytes, so the response keeps its
+length. A stored record is never all zero, because its length is at least
+60, so the host treats every zero record of a response as lost.
 
 Core register bus
 ~~~~~~~~~~~~~~~~~
@@ -1405,6 +1508,18 @@ Where requests meet
    * - SDRAM bank
      - refresh and a pending burst
      - refresh goes first when it is due
+   * - SDRAM ring slot
+     - a trace read of a slot that a record write of the armed capture is about to fill
+     - the order is free: the read returns either the slot's old contents or the new record; the slot lies outside the valid range until the write index has passed it, which the host reads after the trace read
+   * - trace read
+     - a ``fast_clk`` reset while the response is sent
+     - the records read before the reset are sent, every record still owed is sent as eight zero bytes, and memory reset is set in ``TRACE_STATUS``
+   * - trace read
+     - a ``fast_clk`` reset before the response has started
+     - status ``BUSY`` and no records, when the bridge sees the reset before it starts the read; otherwise as above
+   * - response byte
+     - a refusal shorter than three edges
+     - the chip may take a later byte first; the take is counted in ``ORDER_ERRORS`` and the response keeps its length, with its bytes in the order the chip took them
    * - statistics counter
      - increments of one counter in consecutive cycles
      - each is counted

@@ -863,13 +863,13 @@ reset together.
    * - ``rx_clk(p)``
      - The core side of port ``p`` aborts the frame in progress, and the lane closes its open window with abort. Frames that start on port ``p`` are lost whole. The monitor's decision for port ``p`` is suspended. Other ports are not affected.
    * - core
-     - Every MAC drops frames whole at their start. The transmit side sends no PAUSE frame. The host bridge answers BUSY for registers behind the core. The trace gets no records and the SDRAM keeps being refreshed. After the reset ``core_cycle``, sequence numbers and frame numbers start from zero and every port starts up.
+     - Every MAC drops frames whole at their start. The transmit side sends no PAUSE frame. The host bridge answers BUSY for registers behind the core. The trace gets no records and the SDRAM keeps being refreshed, but the capture is lost, because the write index and the valid count read 0 afterwards. After the reset ``core_cycle``, sequence numbers and frame numbers start from zero and every port starts up.
    * - ``tx_clk``
      - No PAUSE frame is sent, and a PAUSE frame in progress is cut, which the partner discards for its FCS. Overload drops whole frames at admission. The start stamp counter keeps running.
    * - ``fast_clk``
-     - Trace records are dropped and counted in ``TRACE_DROPS``. Accesses behind the fast domain answer BUSY. The SDRAM is not refreshed, so the stored trace is lost. The core clock keeps running.
+     - Trace records are dropped and counted in ``TRACE_DROPS``. Accesses behind the fast domain answer BUSY. The SDRAM is not refreshed, so the stored trace is lost, and the trace unit sets memory reset and restarts its valid count, armed or not. The core clock keeps running.
    * - usb
-     - Commands in flight are discarded. A request already passed to the core completes there, and its response is discarded. A reset asked for through ``DOMAIN_RESET`` bit 11 is answered before it takes effect. Bits 0 to 10 of ``DOMAIN_RESET`` keep their values, so a domain held by the host stays held.
+     - Commands in flight are discarded, with the response bytes held in the bridge. A request already passed to the core completes there, and its response is discarded. ``HOST_CONTROL`` and ``ORDER_ERRORS`` keep their values. A reset asked for through ``DOMAIN_RESET`` bit 11 is answered before it takes effect. Bits 0 to 10 of ``DOMAIN_RESET`` keep their values, so a domain held by the host stays held.
    * - board
      - Every domain and the start stamp counter are reset, and every receive delay returns to 64 taps.
 
@@ -1108,6 +1108,69 @@ The L2 control rule reads the destination address and the outer EtherType,
 which the lane holds when it decides, so the lane's hold and latency do not
 change. A frame to a control address that needs more than the lane can walk
 meets a Deep rule first.
+
+Release 1.3
+-----------
+
+The fourth release reads the trace back at the rate of the USB FIFO chip and
+tells the host which records of the ring are valid. Every target of this
+manual holds unchanged, no block RAM is added, and ``VERSION`` reads
+0x00010003.
+
+Readback rate
+~~~~~~~~~~~~~
+
+The bridge streams a response byte at every usb cycle and rests on an
+assumed part figure, that the chip's ``usb_txe_n`` stays high for at least
+three edges once it rises. The Parser prototype interface (Response
+streaming) gives the write rules. The flag that tells the bridge whether a
+byte was taken is three edges old, so a refused byte is followed by two more
+writes that the assumption makes refused as well. The bridge then needs one
+edge to see the refusal, three for the refused byte's single write to be
+seen taken and one to start streaming again, about six edges in all besides
+the refused run. A chip that holds its flag high for one or two edges breaks
+the assumption, and the order check counts every byte that it takes early.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Arithmetic
+   * - bytes of a 4,096-record trace read
+     - 32,770
+     - 2 header bytes and 8 x 4,096
+   * - usb cycles allowed, trace not armed
+     - 34,000
+     - at least 57.8 MB/s at 60 MHz
+   * - cycles left for the start and the gaps
+     - 1,230
+     - 34,000 - 32,770
+   * - records needed from the SDRAM
+     - 7.5 M/s
+     - one record every 8 usb cycles
+   * - records the SDRAM gives with no writes
+     - up to 25 M/s
+     - one burst of four beats per record at 100 MHz
+
+The SDRAM therefore keeps up while the trace is not armed, with rows changed
+every 128 records and refreshes every 7.8 us. The usb side must take one
+record from the readback FIFO every 8 cycles without a gap between records.
+
+Trace validity
+~~~~~~~~~~~~~~
+
+The SDRAM is initialized again after a ``fast_clk`` reset, so every record
+stored before it is lost, and the slots of records cut from the record FIFO
+are never written. The trace unit therefore keeps a valid count beside its
+write index in the core, with a memory reset bit in ``TRACE_STATUS``, as the
+Parser prototype interface (Valid records) defines them. Both are kept in
+the core because the write index is, so a core reset clears both together
+and the two can never disagree. The core side already sees the record FIFO's
+flush and relink, so no new crossing is needed. A count kept on the fast
+side would survive a core reset that clears the write index, and would count
+records of an old capture that waited in the record FIFO through the SDRAM's
+start-up.
 
 Corrections to the architecture
 -------------------------------
