@@ -113,6 +113,32 @@ prints the `VERSION` it reads and the release that value names; 0x00010000
 covers releases 1.0 and 1.1, and class code 7 is decoded as `L2ctrl` on
 every image, because release 1.0 never produced it.
 
+`status` prints the state bits (`armed`, `triggered`, `stopped`, `wrapped`,
+`memory-reset`, or `idle` when none is set), then one line per figure:
+`write_index`, `trigger_index`, `drops`, `depth`, `valid` (`TRACE_VALID`)
+and `order_errors` (`ORDER_ERRORS`), each as the name and a decimal value.
+
+`dump FIRST COUNT` reads `TRACE_VALID`, `TRACE_STATUS` and
+`TRACE_WRITE_INDEX` before its first trace read and again after its last.
+The valid range is the `valid` records before the write index (modulo
+2^`depth`), as read before the dump. Each record prints one line, its ring
+index and then either the raw 64-bit value and the decoded fields, or
+`lost` and the reason:
+
+| Reason | When |
+|---|---|
+| `changed` | the valid count, the memory reset bit or the write index differed between the reads before and after the dump; every record of the dump gets it |
+| `invalid` | the index lies outside the valid range |
+| `zero` | the record arrived as eight zero bytes, as the bridge sends records owed after a `fast_clk` reset |
+
+The first reason that applies is printed. A last line gives
+`records N decoded N lost N`. `dump` reads `ORDER_ERRORS` after every trace
+read of up to 4,096 records. When it has changed, the tool sets paced
+writing (`HOST_CONTROL` bit 0), reads the same range again, uses the second
+copy, and prints `order errors N, range FIRST to LAST read again paced` on
+standard error. Paced writing then stays on until the board is reset. A
+change of `ORDER_ERRORS` during a paced read is an error (exit status 1).
+
 `eye-scan` steps one port's receive delay over a range of tap counts with
 traffic arriving. At each count it clears and, after a dwell, reads the
 port's counters of good frames, FCS errors, receive errors, runts and lost
