@@ -1157,6 +1157,54 @@ The SDRAM therefore keeps up while the trace is not armed, with rows changed
 every 128 records and refreshes every 7.8 us. The usb side must take one
 record from the readback FIFO every 8 cycles without a gap between records.
 
+While the trace is armed at the worst-case packet rate, record writes take
+47.6% of the SDRAM data cycles (11.90 M records/s x 4 beats) and keep their
+priority. A read burst starts only while no record waits, and a write
+follows a read by at least 8 cycles, so each read that a record meets costs
+that record up to 8 cycles. Reads and writes also meet in one bank at
+different rows, and each such meeting costs a precharge and an activate. The
+readback rate therefore depends on how the records of the eight ports are
+spread in time. ``scripts/readback_rate.py`` models the controller's command
+rules cycle by cycle (bursts, the read-to-write gap, row changes, the
+look-ahead activate, refresh and the rule that reads wait for an empty
+record FIFO) with reads started far from the write index, and gives the
+figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Records of the eight ports
+     - Readback, records/s
+     - Readback, MB/s
+     - With the usb side's limit, MB/s
+   * - evenly spread, one every 8.4 cycles
+     - 5.09 M
+     - 40.7
+     - 40.7
+   * - in pairs of ports
+     - 5.32 M
+     - 42.6
+     - 42.6
+   * - in fours
+     - 8.81 M
+     - 70.4
+     - 61.0
+   * - all eight together
+     - 10.82 M
+     - 86.6
+     - 61.0
+   * - random phases (three draws)
+     - 7.28 M to 8.07 M
+     - 58.2 to 64.6
+     - 57.8 to 60.1
+
+Evenly spread records leave the fewest gaps, so the readback rate while
+armed at the worst-case packet rate is at least 40.7 MB/s, and a trace read
+of 4,096 records takes at most about 48,300 usb cycles. Ports whose frames
+drift against each other, as on a board, give about 58 MB/s. No record is
+lost at any of these rates, because reads never delay a record by more than
+one read burst and its gap.
+
 Trace validity
 ~~~~~~~~~~~~~~
 
