@@ -85,13 +85,10 @@ class Device:
 
     def records(self, first, count):
         out = []
-        while count > 0:
-            chunk = min(count, protocol.MAX_TRACE_COUNT)
-            response = self.transact(protocol.trace_read(first, chunk))
+        for start, size in protocol.trace_spans(first, count):
+            response = self.transact(protocol.trace_read(start, size))
             self._check(response)
             out.extend(response.records)
-            first = (first + chunk) % protocol.MEMORY_RECORDS
-            count -= chunk
         return out
 
     @staticmethod

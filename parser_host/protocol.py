@@ -30,14 +30,18 @@ class Register:
     domain: str
 
 
+WRITE_CLEARS = "RO, write clears"
+
 # name, address, access, reset, implemented bits, domain behind the register
 REGISTERS = [Register(*row) for row in (
     ("ID", 0x0000, "RO", 0x50415253, 0xFFFFFFFF, "usb"),
-    ("VERSION", 0x0001, "RO", 0x00010002, 0xFFFFFFFF, "usb"),
+    ("VERSION", 0x0001, "RO", 0x00010003, 0xFFFFFFFF, "usb"),
     ("SCRATCH", 0x0002, "RW", 0, 0xFFFFFFFF, "usb"),
+    ("HOST_CONTROL", 0x0003, "RW", 0, 0x1, "usb"),
     ("DOMAIN_RESET", 0x0004, "RW", 0, 0x7FF, "usb"),
     ("PORT_STATUS", 0x0005, "RO", 0, 0xFFFF, "core"),
     ("UNIT_ENABLE", 0x0006, "RW", 0x7FFF, 0x7FFF, "core"),
+    ("ORDER_ERRORS", 0x0007, WRITE_CLEARS, 0, 0xFFFF, "usb"),
     ("MAC_ADDRESS_HIGH", 0x0008, "RW", 0x00000200, 0xFFFF, "core"),
     ("MAC_ADDRESS_LOW", 0x0009, "RW", 0x00000000, 0xFFFFFFFF, "core"),
     ("PAUSE_QUANTA", 0x0010, "RW", 0xFFFF, 0xFFFF, "core"),
@@ -53,15 +57,19 @@ REGISTERS = [Register(*row) for row in (
     ("TRACE_CONTROL", 0x0040, "RW", 0, 0x7, "core"),
     ("TRACE_MATCH", 0x0041, "RW", 0, 0xFFFFFF, "core"),
     ("TRACE_PRETRIGGER", 0x0042, "RW", 1024, 0x3FFFFF, "core"),
-    ("TRACE_STATUS", 0x0043, "RO", 0, 0xF, "core"),
+    ("TRACE_STATUS", 0x0043, "RO", 0, 0x1F, "core"),
     ("TRACE_WRITE_INDEX", 0x0044, "RO", 0, 0x3FFFFF, "core"),
     ("TRACE_TRIGGER_INDEX", 0x0045, "RO", 0, 0x3FFFFF, "core"),
     ("TRACE_DROPS", 0x0046, "RO", 0, 0xFFFFFFFF, "core"),
     ("TRACE_DEPTH", 0x0047, "RW", 22, 0x1F, "core"),
+    ("TRACE_VALID", 0x0048, "RO", 0, 0x7FFFFF, "core"),
 )]
 
 # release 1.1 kept the VERSION value of release 1.0
-RELEASES = {0x00010000: "1.0 or 1.1", 0x00010002: "1.2"}
+RELEASES = {0x00010000: "1.0 or 1.1", 0x00010002: "1.2", 0x00010003: "1.3"}
+
+# images without HOST_CONTROL, ORDER_ERRORS and TRACE_VALID
+BEFORE_VALIDITY = (0x00010000, 0x00010002)
 
 BY_NAME = {register.name: register for register in REGISTERS}
 BY_ADDRESS = {register.address: register for register in REGISTERS}
@@ -119,8 +127,14 @@ STATUS_ARMED = 1 << 0
 STATUS_TRIGGERED = 1 << 1
 STATUS_STOPPED = 1 << 2
 STATUS_WRAPPED = 1 << 3
+STATUS_MEMORY_RESET = 1 << 4
+TRACE_STATUS_NAMES = ("armed", "triggered", "stopped", "wrapped", "memory-reset")
 DEPTH_MIN = 4
 DEPTH_MAX = 22
+
+# HOST_CONTROL and ORDER_ERRORS
+CONTROL_PACED = 1 << 0
+ORDER_ERRORS_FULL = 0xFFFF
 
 # MDIO register fields
 MDIO_READ = 1 << 26
@@ -194,6 +208,12 @@ def release_of(version):
     return RELEASES.get(version, "unknown")
 
 
+def has_validity(version):
+    """Whether an image with this VERSION has the registers of release 1.3.
+    Only the values of earlier releases lack them."""
+    return version not in BEFORE_VALIDITY
+
+
 def mdio_word(phy, register, data=0, read=False):
     return (int(read) << 26) | (phy & 0x1F) << 21 | (register & 0x1F) << 16 | (data & 0xFFFF)
 
@@ -204,6 +224,27 @@ def match_word(ports=0, classes=0, flags=0):
 
 def depth_taken(value):
     return min(max(value & 0x1F, DEPTH_MIN), DEPTH_MAX)
+
+
+def trace_spans(first, count):
+    """(first, count) of each trace read that covers count records from
+    first, wrapping at the end of the memory."""
+    spans = []
+    while count > 0:
+        size = min(count, MAX_TRACE_COUNT)
+        spans.append((first % MEMORY_RECORDS, size))
+        first += size
+        count -= size
+    return spans
+
+
+def valid_index(index, write_index, valid, depth):
+    """Whether ring index holds a record of the capture: one of the valid
+    records before the write index, in a ring of 2^depth records."""
+    ring = 1 << depth
+    if index >= ring:
+        return False
+    return (write_index - 1 - index) % ring < min(valid, ring)
 
 
 # commands

@@ -484,7 +484,7 @@ class Planner:
 
         # undefined addresses, read-only registers, a statistics clear and bad trace read counts
         group = program.end("bad addresses", GROUP_GAP_NS, late=True)
-        for address in (0x0003, 0x0007, 0x0013, 0x0023, 0x0034, 0x0048, 0x004F, 0x0100, 0x1017, 0x103F,
+        for address in (0x000A, 0x000F, 0x0013, 0x0023, 0x0034, 0x0049, 0x004F, 0x0100, 0x1017, 0x103F,
                         0x11FF, 0x1200, 0x2000, 0xFFFF):
             read_exact(program, group, address, 0, hp.BAD_ADDRESS)
             write_ok(program, group, address, 0xFFFFFFFF, hp.BAD_ADDRESS)
