@@ -1,7 +1,7 @@
 import argparse
 import sys
 
-from . import eyescan, protocol
+from . import eyescan, protocol, readback
 from .device import Device, DeviceError
 
 NO_CLEAN_STEP = 2
@@ -51,8 +51,13 @@ def parse_arguments(argv):
     one.add_argument("--depth", type=number, help="the ring holds 2^depth records, 4 to 22")
     one.add_argument("--stop-when-full", action="store_true")
     one.add_argument("--trigger-now", action="store_true", help="the first record fires the trigger")
-    commands.add_parser("status", help="image version, trace status, indices and drops")
-    one = commands.add_parser("dump", help="read trace records and print them decoded")
+    commands.add_parser("status", help="image version, trace status, indices, drops, valid count and order errors")
+    one = commands.add_parser(
+        "dump", help="read trace records and print them decoded, or lost",
+        description="A record is printed as lost, with the reason, when the valid count, the memory reset bit or "
+                    "the write index changed during the dump (changed), when it lies outside the valid range "
+                    "(invalid), or when it arrived as eight zero bytes (zero). A range read while ORDER_ERRORS "
+                    "moved is read again with paced writing, which stays on.")
     one.add_argument("first", type=number)
     one.add_argument("count", type=number)
     one = commands.add_parser("stats", help="statistics counters of one port")
@@ -83,25 +88,30 @@ def parse_arguments(argv):
 
 
 def print_registers(out):
-    out.write("%-7s %-20s %-6s %s\n" % ("address", "name", "access", "reset"))
+    out.write("%-7s %-20s %-16s %s\n" % ("address", "name", "access", "reset"))
     for register in protocol.REGISTERS:
-        out.write("0x%04x  %-20s %-6s 0x%08x\n" % (register.address, register.name, register.access, register.reset))
-    out.write("0x%04x  RX_DELAY[p]          RW     0x%08x, p 0 to 7; write bits 6:0 target, read 6:0 count, "
-              "14:8 target, 16 busy\n" % (protocol.RX_DELAY_BASE, protocol.RX_DELAY_RESET))
-    out.write("0x%04x  STAT[p][n]           RO     0, p 0 to 7 at a stride of %d, n 0 to %d (%s)\n" % (
-        protocol.STAT_BASE, protocol.STAT_STRIDE, len(protocol.STAT_COUNTERS) - 1,
-        ", ".join(protocol.STAT_COUNTERS)))
+        out.write("0x%04x  %-20s %-16s 0x%08x\n" % (register.address, register.name, register.access,
+                                                   register.reset))
+    out.write("0x%04x  %-20s %-16s 0x%08x, p 0 to 7; write bits 6:0 target, read 6:0 count, 14:8 target, "
+              "16 busy\n" % (protocol.RX_DELAY_BASE, "RX_DELAY[p]", "RW", protocol.RX_DELAY_RESET))
+    out.write("0x%04x  %-20s %-16s 0, p 0 to 7 at a stride of %d, n 0 to %d (%s)\n" % (
+        protocol.STAT_BASE, "STAT[p][n]", protocol.WRITE_CLEARS, protocol.STAT_STRIDE,
+        len(protocol.STAT_COUNTERS) - 1, ", ".join(protocol.STAT_COUNTERS)))
 
 
-def trace_status(device, out):
-    status = device.read("TRACE_STATUS")
-    bits = [name for bit, name in enumerate(("armed", "triggered", "stopped", "wrapped")) if status >> bit & 1]
+def trace_status(device, out, version):
+    status = device.read(protocol.address_of("TRACE_STATUS"))
+    bits = [name for bit, name in enumerate(protocol.TRACE_STATUS_NAMES) if status >> bit & 1]
     out.write("status %s\n" % (" ".join(bits) or "idle"))
-    for name in ("TRACE_WRITE_INDEX", "TRACE_TRIGGER_INDEX", "TRACE_DROPS", "TRACE_DEPTH"):
-        out.write("%-20s %d\n" % (name.lower()[6:], device.read(name)))
+    names = ["TRACE_WRITE_INDEX", "TRACE_TRIGGER_INDEX", "TRACE_DROPS", "TRACE_DEPTH"]
+    if protocol.has_validity(version):
+        names += ["TRACE_VALID", "ORDER_ERRORS"]
+    for name in names:
+        out.write("%-20s %d\n" % (name.lower().removeprefix("trace_"), device.read(protocol.address_of(name))))
 
 
-def run(arguments, device, out):
+def run(arguments, device, out, errors=None):
+    errors = errors or sys.stderr
     command = arguments.command
     if command == "read":
         address = protocol.address_of(arguments.register)
@@ -130,15 +140,16 @@ def run(arguments, device, out):
         control |= protocol.CONTROL_STOP_WHEN_FULL if arguments.stop_when_full else 0
         control |= protocol.CONTROL_TRIGGER_NOW if arguments.trigger_now else 0
         device.write("TRACE_CONTROL", control)
-        trace_status(device, out)
+        trace_status(device, out, device.read(protocol.address_of("VERSION")))
     elif command == "status":
-        version = device.read("VERSION")
+        version = device.read(protocol.address_of("VERSION"))
         out.write("version 0x%08x release %s\n" % (version, protocol.release_of(version)))
-        trace_status(device, out)
+        trace_status(device, out, version)
     elif command == "dump":
-        for offset, record in enumerate(device.records(arguments.first, arguments.count)):
-            index = (arguments.first + offset) % protocol.MEMORY_RECORDS
-            out.write("%8d  %016x  %s\n" % (index, record.to_int(), record.describe()))
+        lines = readback.dump(device, arguments.first, arguments.count, errors)
+        for line in lines:
+            out.write(line.describe() + "\n")
+        out.write(readback.summary(lines))
     elif command == "stats":
         for counter, name in enumerate(protocol.STAT_COUNTERS):
             value = device.read(protocol.stat_address(arguments.port, counter))
@@ -172,13 +183,13 @@ def main(argv=None, out=sys.stdout, errors=None, device=None):
     try:
         if device is None:
             with Device.open(arguments.device, arguments.timeout) as opened:
-                run(arguments, opened, out)
+                run(arguments, opened, out, errors)
         else:
-            run(arguments, device, out)
+            run(arguments, device, out, errors)
     except eyescan.NoCleanStep as error:
         print("error: %s" % error, file=errors)
         return NO_CLEAN_STEP
-    except (DeviceError, eyescan.ScanError, ValueError) as error:
+    except (DeviceError, eyescan.ScanError, readback.OrderError, ValueError) as error:
         print("error: %s" % error, file=errors)
         return 1
     return 0

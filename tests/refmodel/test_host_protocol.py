@@ -215,7 +215,7 @@ class CommandLine(unittest.TestCase):
 
     def test_dump_decodes(self):
         lines = self.run_command("dump", "2", "3").splitlines()
-        self.assertEqual(len(lines), 3)
+        self.assertEqual(len(lines), 4)
         self.assertTrue(lines[0].split()[0] == "2")
         self.assertIn("port 3 class IPv4   length   64", lines[0])
 
@@ -232,7 +232,7 @@ class CommandLine(unittest.TestCase):
         self.assertIn("port 1 class L2ctrl length   64", self.run_command("dump", "0", "1"))
 
     def test_unknown_version(self):
-        self.registers[0x0001] = 0x00020000
+        self.registers.update({0x0001: 0x00020000, 0x0007: 0, 0x0048: 0})
         self.assertIn("version 0x00020000 release unknown", self.run_command("status"))
 
     def test_echo(self):
