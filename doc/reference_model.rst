@@ -747,7 +747,12 @@ decodes every response, including trace records.
 
 ``arm`` disarms the trace, writes the depth and pre-trigger count when given
 and the match, and arms it. ``dump`` prints each record's index, its 64 bits
-in hex and its fields. A status other than OK or a silent device (2 s,
+in hex and its fields, or marks the record lost when ``TRACE_VALID``, the
+memory reset bit or ``TRACE_WRITE_INDEX`` changed during the dump, when it
+lies outside the valid range, or when it arrived as eight zero bytes. It
+reads ``ORDER_ERRORS`` after every trace read and reads a range again with
+paced writing when the count has moved. The exact output is given in the
+README, section Host tool. A status other than OK or a silent device (2 s,
 ``--timeout``) ends the command with an error.
 
 .. code-block:: sh

@@ -95,8 +95,8 @@ python3 -m parser_host registers                                  # the register
 python3 -m parser_host --device /dev/usbfifo0 read ID             # a register by name or address
 python3 -m parser_host --device /dev/usbfifo0 write SCRATCH 0x1234
 python3 -m parser_host --device /dev/usbfifo0 arm --ports 0,3 --classes IPv4 --flags fcs --pretrigger 64
-python3 -m parser_host --device /dev/usbfifo0 status              # armed, triggered, indices, drops
-python3 -m parser_host --device /dev/usbfifo0 dump 0 32           # 32 records from index 0, decoded
+python3 -m parser_host --device /dev/usbfifo0 status              # state bits, indices, drops, valid count, order errors
+python3 -m parser_host --device /dev/usbfifo0 dump 0 32           # 32 records from index 0, decoded or marked lost
 python3 -m parser_host --device /dev/usbfifo0 stats 3             # the 23 counters of port 3
 python3 -m parser_host --device /dev/usbfifo0 rx-delay 3          # port 3's receive delay: count, target, busy
 python3 -m parser_host --device /dev/usbfifo0 rx-delay 3 40       # move it to 40 taps and wait for busy to clear
@@ -117,13 +117,19 @@ every image, because release 1.0 never produced it.
 `memory-reset`, or `idle` when none is set), then one line per figure:
 `write_index`, `trigger_index`, `drops`, `depth`, `valid` (`TRACE_VALID`)
 and `order_errors` (`ORDER_ERRORS`), each as the name and a decimal value.
+`arm` ends with the same lines, without the version.
 
-`dump FIRST COUNT` reads `TRACE_VALID`, `TRACE_STATUS` and
-`TRACE_WRITE_INDEX` before its first trace read and again after its last.
-The valid range is the `valid` records before the write index (modulo
-2^`depth`), as read before the dump. Each record prints one line, its ring
-index and then either the raw 64-bit value and the decoded fields, or
-`lost` and the reason:
+`dump FIRST COUNT` reads `VERSION` and `TRACE_DEPTH`, then `TRACE_VALID`,
+`TRACE_STATUS` and `TRACE_WRITE_INDEX`, then `HOST_CONTROL` and
+`ORDER_ERRORS`, in this order, before its first trace read. After its last
+trace read it reads `TRACE_VALID`, `TRACE_STATUS` and `TRACE_WRITE_INDEX`
+again. The valid range is the `valid` records before the write index
+(modulo 2^`depth`), as read before the dump. Ring index `i` lies in it when
+`i` is below 2^`depth` and `(write_index - 1 - i) mod 2^depth` is below
+`valid`, so an index at or above the ring size is always outside it. Each
+record prints one line with its ring index in decimal (modulo 2^22,
+right-aligned in eight characters), then either the raw 64-bit value in hex
+and the decoded fields, or `lost` and the reason (`      37  lost zero`):
 
 | Reason | When |
 |---|---|
@@ -132,12 +138,28 @@ index and then either the raw 64-bit value and the decoded fields, or
 | `zero` | the record arrived as eight zero bytes, as the bridge sends records owed after a `fast_clk` reset |
 
 The first reason that applies is printed. A last line gives
-`records N decoded N lost N`. `dump` reads `ORDER_ERRORS` after every trace
-read of up to 4,096 records. When it has changed, the tool sets paced
-writing (`HOST_CONTROL` bit 0), reads the same range again, uses the second
-copy, and prints `order errors N, range FIRST to LAST read again paced` on
-standard error. Paced writing then stays on until the board is reset. A
-change of `ORDER_ERRORS` during a paced read is an error (exit status 1).
+`records N decoded N lost N`. Lost records do not change the exit status,
+which is 0. `dump` reads `ORDER_ERRORS` after every trace read of up to 4,096
+records and compares it with the value read last. When it has changed, the
+tool prints `order errors N, range FIRST to LAST read again paced` on
+standard error, with the value just read as N and the first and last ring
+index of that trace read. It then sets paced writing (`HOST_CONTROL` bit 0),
+reads `ORDER_ERRORS` again, because the response to the write may itself be
+taken out of order, reads the same range again and uses the second copy.
+Paced writing then stays on until the board is reset. A read is paced when
+the tool has set the bit or `HOST_CONTROL` read it set before the dump. A
+change of `ORDER_ERRORS` during a paced read is an error (exit status 1),
+and no record is printed. A count that reads 65,535 before the first trace
+read is saturated and cannot show a change, so the tool then sets paced
+writing before its first trace read and prints `order errors 65535
+saturated, every range read paced` on standard error.
+
+Images of releases 1.0 to 1.2 (`VERSION` 0x00010000 or 0x00010002) have no
+`HOST_CONTROL`, `ORDER_ERRORS` or `TRACE_VALID`, and their bridge always
+writes paced. On them `status` leaves out the `valid` and `order_errors`
+lines, and `dump` reads only `VERSION` before its trace reads and marks only
+`zero` records. Any other `VERSION`, an unknown one included, is taken to
+have the registers of release 1.3.
 
 `eye-scan` steps one port's receive delay over a range of tap counts with
 traffic arriving. At each count it clears and, after a dwell, reads the
