@@ -37,6 +37,7 @@ module trace_capture
   localparam logic [3:0]  TRIGGER_INDEX = 4'h5;
   localparam logic [3:0]  DROPS         = 4'h6;
   localparam logic [3:0]  DEPTH         = 4'h7;
+  localparam logic [3:0]  VALID         = 4'h8;
 
   typedef struct packed {
     seq_t       seq;
@@ -408,6 +409,11 @@ module trace_capture
   logic [9:0]   flushed_count;
   logic [9:0]   recent;
   logic [9:0]   flush_lost;
+  logic         fifo_linked;
+  logic         fast_reset;
+  logic         memory_reset;
+  logic [22:0]  valid_count;
+  logic         valid_full;
 
   assign pretrigger_index = pretrigger[TRACE_INDEX_BITS-1:0] & ring_mask;
   assign pretrigger_full  = pretrigger_index == ring_mask;
@@ -435,6 +441,9 @@ module trace_capture
 
   assign drops_sum = {1'b0, drops} + 33'(lost) + 33'(refused);
 
+  // the count never exceeds the ring size, so any bit above the ring mask means full
+  assign valid_full = (valid_count & ~{1'b0, ring_mask}) != '0;
+
   always_comb begin
     write_entry.index                       = write_index;
     write_entry.record                      = record;
@@ -449,8 +458,8 @@ module trace_capture
 
   assign in_range  = req.address[15:4] == REGISTER_BASE;
   assign offset    = req.address[3:0];
-  assign read_only = offset >= STATUS && offset <= DROPS;
-  assign accepted  = req_valid && in_range && offset <= DEPTH && !(req.write && read_only);
+  assign read_only = (offset >= STATUS && offset <= DROPS) || offset == VALID;
+  assign accepted  = req_valid && in_range && offset <= VALID && !(req.write && read_only);
 
   function automatic logic [4:0] clamp_depth(logic [4:0] value);
     if (value < 5'd4)
@@ -481,6 +490,8 @@ module trace_capture
       drops         <= '0;
       recent        <= '0;
       flush_lost    <= '0;
+      valid_count   <= '0;
+      memory_reset  <= 1'b0;
     end else begin
       // Records that a fast reset cut from the record fifo count for the capture that stored
       // them, so the count is limited to the records stored since the last arming.
@@ -508,6 +519,15 @@ module trace_capture
       if (lost != '0 || refused)
         drops <= drops_sum[32] ? '1 : drops_sum[31:0];
 
+      // The valid count restarts at the flush and stays 0 until the relink, because the sdram
+      // is initialized again and the records cut from the fifo never reach it.
+      if (!fifo_linked)
+        valid_count <= '0;
+      else if (store && !valid_full)
+        valid_count <= valid_count + 1'b1;
+      if (fast_reset)
+        memory_reset <= 1'b1;
+
       // host writes, after the record of the same cycle
       if (accepted && req.write)
         case (offset)
@@ -520,6 +540,8 @@ module trace_capture
               drops         <= '0;
               recent        <= '0;
               flush_lost    <= '0;
+              valid_count   <= '0;
+              memory_reset  <= 1'b0;
               triggered     <= 1'b0;
               stopped       <= 1'b0;
               wrapped       <= 1'b0;
@@ -550,10 +572,11 @@ module trace_capture
           CONTROL:       rsp.data <= 32'(control);
           MATCH:         rsp.data <= 32'(match_masks);
           PRETRIGGER:    rsp.data <= pretrigger;
-          STATUS:        rsp.data <= {28'd0, wrapped, stopped, triggered, armed};
+          STATUS:        rsp.data <= {27'd0, memory_reset, wrapped, stopped, triggered, armed};
           WRITE_INDEX:   rsp.data <= 32'(write_index);
           TRIGGER_INDEX: rsp.data <= 32'(trigger_index);
           DROPS:         rsp.data <= drops;
+          VALID:         rsp.data <= 32'(valid_count);
           default:       rsp.data <= 32'(depth);
         endcase
     end
@@ -572,7 +595,9 @@ module trace_capture
     .entry_ready(entry_ready),
     .entry_count(entry_count),
     .lost_valid(flushed),
-    .lost_count(flushed_count)
+    .lost_count(flushed_count),
+    .linked(fifo_linked),
+    .fast_reset(fast_reset)
   );
 
   // fields that the record does not carry

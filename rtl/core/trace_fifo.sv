@@ -13,7 +13,9 @@ module trace_fifo
   input  logic         entry_ready,
   output logic [9:0]   entry_count,
   output logic         lost_valid,
-  output logic [9:0]   lost_count
+  output logic [9:0]   lost_count,
+  output logic         linked,
+  output logic         fast_reset
 );
 
   localparam int ADDRESS_BITS = $clog2(TRACE_FIFO_DEPTH);
@@ -113,6 +115,25 @@ module trace_fifo
           end
       endcase
     end
+
+  // A fast reset is reported only once the fast domain has been seen up since the core reset,
+  // because fast_up reads its reset value for two cycles. A fast reset still asserted when a
+  // core reset ends, as in a board reset, is therefore not reported.
+  logic [1:0] sampled;
+  logic       fast_seen;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      sampled   <= '0;
+      fast_seen <= 1'b0;
+    end else begin
+      sampled <= {sampled[0], 1'b1};
+      if (sampled[1] && fast_up)
+        fast_seen <= 1'b1;
+    end
+
+  assign linked     = state == RUN;
+  assign fast_reset = fast_seen && !fast_up && (state == RUN || state == LINK);
 
   // write side
   cell_sync #(.WIDTH(POINTER_BITS)) u_read_sync (
