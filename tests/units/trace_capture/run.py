@@ -32,6 +32,12 @@ MUTANTS = {
                                "fast_rst_n & link_rst_n"),
     "merge_fixed_priority": ("rtl/core/trace_capture.sv", "after_last <= ~(grant | (grant - 1'b1));",
                              "after_last <= '0;"),
+    "valid_kept_at_flush": ("rtl/core/trace_capture.sv", "if (!fifo_linked)", "if (1'b0)"),
+    "valid_not_saturated": ("rtl/core/trace_capture.sv", "else if (store && !valid_full)", "else if (store)"),
+    "memory_reset_never_set": ("rtl/core/trace_capture.sv", "if (fast_reset)", "if (1'b0)"),
+    "memory_reset_kept_at_arming": ("rtl/core/trace_capture.sv", "memory_reset  <= 1'b0;\n              triggered",
+                                    "memory_reset  <= memory_reset;\n              triggered"),
+    "board_reset_reported": ("rtl/core/trace_fifo.sv", "if (sampled[1] && fast_up)", "if (fast_up)"),
 }
 
 

@@ -11,6 +11,7 @@ module tb_trace_capture;
   localparam int REG_TRIGGER_INDEX = 16'h0045;
   localparam int REG_DROPS         = 16'h0046;
   localparam int REG_DEPTH         = 16'h0047;
+  localparam int REG_VALID         = 16'h0048;
 
   // clocks, the fast clock drifts against the core clock
   logic clk = 1'b0;
@@ -274,6 +275,8 @@ module tb_trace_capture;
   bit          model_wrapped;
   int          model_trigger_index;
   int          model_after;
+  bit          model_memory_reset;
+  int          model_valid;
   int          stored;
   int          skipped;
   int          skipped_allowed;
@@ -297,6 +300,8 @@ module tb_trace_capture;
     model_wrapped       = 1'b0;
     model_trigger_index = 0;
     model_after         = 0;
+    model_memory_reset  = 1'b0;
+    model_valid         = 0;
     stored              = 0;
     skipped             = 0;
     skipped_allowed     = 0;
@@ -362,6 +367,8 @@ module tb_trace_capture;
     end
     if (control[2] && int'(e.index) == ring_mask())
       model_stopped = 1'b1;
+    if (model_valid <= ring_mask())
+      model_valid++;
     stored++;
     entry_ports.push_back(e.record.port);
   endfunction
@@ -378,6 +385,14 @@ module tb_trace_capture;
   always @(posedge fast_clk)
     if (!fast_rst_n && entry_valid)
       fail("entry_valid while the fast domain is in reset");
+
+  // Every record that the reader takes after a fast reset was stored after the relink, so the
+  // valid count restarts at the reset. A fast reset that overlaps a core reset is not reported.
+  always @(negedge fast_rst_n)
+    if (rst_n) begin
+      model_memory_reset = 1'b1;
+      model_valid        = 0;
+    end
 
   // fast edges since the release, the ready at the first one and the first entry offered
   int  fast_edges = 0;
@@ -545,11 +560,13 @@ module tb_trace_capture;
 
   task automatic check_capture(int drops, bit host_armed);
     logic [31:0] status;
-    status = {28'd0, model_wrapped, model_stopped, model_triggered, host_armed && !model_stopped};
+    status = {27'd0, model_memory_reset, model_wrapped, model_stopped, model_triggered,
+              host_armed && !model_stopped};
     expect_register(REG_STATUS, status);
     expect_register(REG_WRITE_INDEX, model_next);
     expect_register(REG_TRIGGER_INDEX, model_trigger_index);
     expect_register(REG_DROPS, drops);
+    expect_register(REG_VALID, model_valid);
     if (armed != status[0] || triggered != status[1])
       fail($sformatf("leds armed %0d triggered %0d, expected %0d %0d", armed, triggered, status[0], status[1]));
   endtask
@@ -649,21 +666,24 @@ module tb_trace_capture;
     expect_register(REG_TRIGGER_INDEX, 0);
     expect_register(REG_DROPS, 0);
     expect_register(REG_DEPTH, 22);
+    expect_register(REG_VALID, 0);
     end_test("reset_values");
   endtask
 
   task automatic test_addresses();
     begin_test();
-    for (int a = 16'h0048; a <= 16'h004F; a++) begin
+    for (int a = 16'h0049; a <= 16'h004F; a++) begin
       expect_status(1'b0, a, STATUS_BAD_ADDRESS, 1'b1);
       expect_status(1'b1, a, STATUS_BAD_ADDRESS, 1'b1);
     end
     for (int a = REG_STATUS; a <= REG_DROPS; a++)
       expect_status(1'b1, a, STATUS_BAD_ADDRESS, 1'b1);
+    expect_status(1'b1, REG_VALID, STATUS_BAD_ADDRESS, 1'b1);
     expect_register(REG_STATUS, 0);
     expect_register(REG_WRITE_INDEX, 0);
     expect_register(REG_TRIGGER_INDEX, 0);
     expect_register(REG_DROPS, 0);
+    expect_register(REG_VALID, 0);
     expect_status(1'b0, 16'h003F, STATUS_OK, 1'b0);
     expect_status(1'b0, 16'h0050, STATUS_OK, 1'b0);
     expect_status(1'b1, 16'h1040, STATUS_OK, 1'b0);
@@ -923,6 +943,57 @@ module tb_trace_capture;
     end_test("fast_reset_after_rearm");
   endtask
 
+  // a fast reset after the capture stopped clears the valid count and sets memory reset alone
+  task automatic test_memory_reset_after_stop();
+    begin_test();
+    configure(4, 0, '0);
+    arm(3'b101);
+    plan_traffic(3, 30, 40, 1, 10, 1'b0);
+    drain();
+    if (stored != 16 || model_valid != 16)
+      fail($sformatf("reset after stop: %0d stored, valid count %0d in the model", stored, model_valid));
+    check_capture(0, 1'b1);
+    @(negedge fast_clk);
+    fast_rst_n <= 1'b0;
+    cycles(30);
+    check_capture(0, 1'b1);
+    fast_rst_n <= 1'b1;
+    cycles(100);
+    check_capture(0, 1'b1);
+    arm(3'b001);
+    check_capture(0, 1'b1);
+    write_register(REG_CONTROL, 0);
+    end_test("memory_reset_after_stop");
+  endtask
+
+  // Arming while the fast domain is held in reset clears memory reset. Records are refused
+  // until the relink, and the valid count starts there.
+  task automatic test_arm_during_fast_reset();
+    logic [31:0]  drops;
+    host_status_t status;
+    bit           answered;
+    begin_test();
+    allow_skip = 1'b1;
+    configure(22, 1024, '0);
+    @(negedge fast_clk);
+    fast_rst_n <= 1'b0;
+    cycles(20);
+    arm(3'b001);
+    plan_traffic(40, 20, 30, 1, 10, 1'b0);
+    cycles(300);
+    expect_register(REG_STATUS, 1);
+    expect_register(REG_VALID, 0);
+    fast_rst_n <= 1'b1;
+    drain();
+    access(1'b0, REG_DROPS, '0, status, drops, answered);
+    if (drops == 0 || stored == 0 || skipped + remaining() != int'(drops) || stored + int'(drops) != released_ends)
+      fail($sformatf("arm during fast reset: %0d stored and %0d dropped of %0d, %0d missing", stored, drops,
+                     released_ends, skipped + remaining()));
+    check_capture(int'(drops), 1'b1);
+    allow_skip = 1'b0;
+    end_test("arm_during_fast_reset");
+  endtask
+
   // Gate pulses of one to five cycles in traffic whose end records lag their results by up to
   // 30 cycles, so that results and end records fall on both sides of every gap.
   task automatic test_gate_edges();
@@ -1001,6 +1072,39 @@ module tb_trace_capture;
     end_test("core_reset_mid_traffic");
   endtask
 
+  // Core and fast resets together, the fast one released from one cycle before the core reset to
+  // 30 cycles after it, as a board reset can be. Memory reset stays clear and a capture follows.
+  task automatic test_board_reset();
+    int offsets [5] = '{-1, 0, 1, 3, 30};
+    foreach (offsets[i]) begin
+      begin_test();
+      core_reset();
+      fast_rst_n <= 1'b0;
+      cycles(3);
+      if (offsets[i] < 0) begin
+        fast_rst_n <= 1'b1;
+        cycles(-offsets[i]);
+        rst_n <= 1'b1;
+      end else begin
+        rst_n <= 1'b1;
+        cycles(offsets[i]);
+        fast_rst_n <= 1'b1;
+      end
+      cycles(40);
+      expect_register(REG_STATUS, 0);
+      expect_register(REG_VALID, 0);
+      released_ends = 0;
+      configure(22, 1024, '0);
+      arm(3'b001);
+      plan_traffic(10, 30, 40, 1, 10, 1'b0);
+      drain();
+      if (stored != released_ends || remaining() != 0)
+        fail($sformatf("board reset: %0d stored of %0d, %0d left", stored, released_ends, remaining()));
+      check_capture(0, 1'b1);
+      end_test($sformatf("board_reset_fast_offset_%0d", offsets[i]));
+    end
+  endtask
+
   task automatic test_gate();
     begin_test();
     configure(22, 1024, '0);
@@ -1070,7 +1174,10 @@ module tb_trace_capture;
     test_fast_reset();
     test_fast_reset_edges();
     test_fast_reset_after_rearm();
+    test_memory_reset_after_stop();
+    test_arm_during_fast_reset();
     test_core_reset();
+    test_board_reset();
     test_gate();
     test_gate_edges();
     test_fairness();
