@@ -942,7 +942,10 @@ asserted, and the relink once both sides are out of reset. Records that
 waited in the FIFO at the flush were counted as stored and keep their
 indices, but the count restarts at 0, so they fall outside the valid range.
 A reset after the capture has stopped clears the count and sets memory reset
-as well, because the SDRAM contents are lost either way.
+as well, because the SDRAM contents are lost either way. A ``fast_clk`` reset
+that the core side still sees in the first cycle after a core reset ends, as
+after a board reset, does not set memory reset, because the core reset has
+already lost the capture. The count still stays 0 until the relink.
 
 ``TRACE_TRIGGER_INDEX`` and triggered keep their values when the trigger
 record is lost. The trigger record is in the memory only while its index is

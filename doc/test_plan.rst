@@ -472,6 +472,14 @@ After a re-arming in traffic, a port whose first armed record is lost
 uncounted is not found. Exact captures are not counted, because each index
 names its frame and ``TRACE_DROPS`` must read 0.
 
+The trace unit bench reads ``TRACE_VALID`` and memory reset in every capture
+that it checks, against a model that counts the records taken by the reader
+since the arming or the last ``fast_clk`` reset, up to the ring size. It
+resets the fast domain after a capture has stopped, arms while the fast domain
+is held in reset, and releases a core and a fast reset held together with the
+fast one from one cycle before the core one to 30 cycles after it, where
+memory reset must stay clear.
+
 ``trace_line_rate`` simulates 10 ms and takes about 310 s at 32 us/s, more
 than the default wall-clock limit of ``tb/run_cases.py``, so it is run with
 ``--timeout 900`` as ``make release`` does. Its traffic starts at 150 us,
