@@ -84,3 +84,21 @@ The first attempt failed both clocks on seed 1, at 66.02 MHz core and 117.23 MHz
 Synthesis gives 2,200 LUT4, 316 CCU2C, 320 TRELLIS_DPR16X4, 11 DP16KD and 1,512 flops. The mark of missed results takes a 64 x 1 LUT RAM per port (32 DPR16X4), and the resync registers it replaced are gone. The core limit is again the merge loop (13.70 ns, 9.70 ns of it routing), and the fast limit the record memory's unregistered output (6.08 ns).
 
 The worst path from `clk` to `fast_clk` is 2.19 ns, from the link request flop through an inverter to the reset of the taken count's own reset synchronizer, and from `fast_clk` to `clk` 1.13 ns, the Gray taken count into its synchronizer. Hold slack and the crossing check of the full design were not run for this change.
+
+## Valid count and memory reset
+
+The unit was placed and routed again with the same command on the RTL of commit 7835ce5, which adds `TRACE_VALID` (a 23-bit count beside the write index), the memory reset bit of `TRACE_STATUS` and three flops in `trace_fifo` that tell a fast reset from one that outlasts a core reset. Seed 1 and seed 2 were each synthesized and placed in their own build folder (`build/new1`, `build/new2`), with `SEED=1` or `SEED=2` added to the command. The RTL of commit af49b6a, before the change, was run the same way (`build/base`, `build/base2`) for the comparison.
+
+| Run | Seed | clk (67 MHz) | fast_clk (133 MHz) | LUT4 placed | FF |
+|---|---|---|---|---|---|
+| af49b6a | 1 | 73.00 MHz | 164.50 MHz | 4,970 | 1,512 |
+| af49b6a | 2 | 77.02 MHz | 165.92 MHz | 4,970 | 1,512 |
+| 7835ce5 | 1 | 78.32 MHz | 165.81 MHz | 5,031 | 1,539 |
+| 7835ce5 | 2 | 78.70 MHz | 162.42 MHz | 5,031 | 1,539 |
+
+    Info: Max frequency for clock 'fast_clk': 165.81 MHz (PASS at 133.01 MHz)
+    Info: Max frequency for clock      'clk': 78.32 MHz (PASS at 67.00 MHz)
+
+Synthesis gives 2,223 LUT4 (2,200 before), 331 CCU2C (316), 320 TRELLIS_DPR16X4, 11 DP16KD and 1,539 flops (1,512). The 27 new flops are the count, the bit and the three in the FIFO. The count advances on the store that advances the write index, so the record FIFO's late refusal now also reaches its 23 flops, and its saturation test masks the count's flops with the ring mask's. Neither seed's worst path ends there, but the LUT levels of the count's flops were not traced in the netlist, because the mapped flops lose their names. The core limit on both seeds is still the merge loop from a queue pointer to the merge registers (12.77 ns and 12.71 ns, against 13.69 ns and 12.98 ns before), and the fast limit the record memory's unregistered output. The worst crossing paths are 1.75 ns from `clk` to `fast_clk` on seed 1 (link request into the read side's reset) and 1.31 ns from `fast_clk` to `clk` on seed 2 (Gray taken count).
+
+Seed 3, hold slack and the crossing check of the full design were not run for this change.
