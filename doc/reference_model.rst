@@ -566,7 +566,7 @@ A case adds host commands with ``[[host]]`` entries, each naming a script.
    * - Script
      - Commands and expected responses
    * - ``registers``
-     - at ``at_ns``, every register read at its reset value; in the end phase, after the trace and the counters, two patterns and the reset value written to every writable register that has no effect on an idle core and read back, ``TRACE_DEPTH`` written below 4, above 22 and between, ``DOMAIN_RESET`` with receive domains and the transmit domain held and ``PORT_STATUS`` showing them, reads and writes of 14 undefined addresses, writes to every read-only register (``BAD_ADDRESS``, value unchanged), a write that clears a statistics counter, trace reads of 0 and 4,097 records (``BAD_ADDRESS``), six echoes and six bad opcodes, each bad opcode on its own line, the last one followed by bytes that the bridge must discard
+     - at ``at_ns``, every register read at its reset value; in the end phase, after the trace and the counters, two patterns and the reset value written to every writable register that has no effect on an idle core and read back, ``TRACE_DEPTH`` written below 4, above 22 and between, ``DOMAIN_RESET`` with receive domains and the transmit domain held and ``PORT_STATUS`` showing them, reads and writes of 14 undefined addresses, writes to every read-only register (``BAD_ADDRESS``, value unchanged), a write that clears a statistics counter and one that clears ``ORDER_ERRORS``, trace reads of 0 and 4,097 records (``BAD_ADDRESS``), six echoes and six bad opcodes, each bad opcode on its own line, the last one followed by bytes that the bridge must discard
    * - ``identity``
      - ``ID`` and ``VERSION`` read at ``at`` or ``at_ns``, each against its reset value in the register table of ``parser_host``
    * - ``reset_stream``

@@ -30,14 +30,18 @@ class Register:
     domain: str
 
 
+WRITE_CLEARS = "RO, write clears"
+
 # name, address, access, reset, implemented bits, domain behind the register
 REGISTERS = [Register(*row) for row in (
     ("ID", 0x0000, "RO", 0x50415253, 0xFFFFFFFF, "usb"),
-    ("VERSION", 0x0001, "RO", 0x00010002, 0xFFFFFFFF, "usb"),
+    ("VERSION", 0x0001, "RO", 0x00010003, 0xFFFFFFFF, "usb"),
     ("SCRATCH", 0x0002, "RW", 0, 0xFFFFFFFF, "usb"),
+    ("HOST_CONTROL", 0x0003, "RW", 0, 0x1, "usb"),
     ("DOMAIN_RESET", 0x0004, "RW", 0, 0x7FF, "usb"),
     ("PORT_STATUS", 0x0005, "RO", 0, 0xFFFF, "core"),
     ("UNIT_ENABLE", 0x0006, "RW", 0x7FFF, 0x7FFF, "core"),
+    ("ORDER_ERRORS", 0x0007, WRITE_CLEARS, 0, 0xFFFF, "usb"),
     ("MAC_ADDRESS_HIGH", 0x0008, "RW", 0x00000200, 0xFFFF, "core"),
     ("MAC_ADDRESS_LOW", 0x0009, "RW", 0x00000000, 0xFFFFFFFF, "core"),
     ("PAUSE_QUANTA", 0x0010, "RW", 0xFFFF, 0xFFFF, "core"),
@@ -53,15 +57,16 @@ REGISTERS = [Register(*row) for row in (
     ("TRACE_CONTROL", 0x0040, "RW", 0, 0x7, "core"),
     ("TRACE_MATCH", 0x0041, "RW", 0, 0xFFFFFF, "core"),
     ("TRACE_PRETRIGGER", 0x0042, "RW", 1024, 0x3FFFFF, "core"),
-    ("TRACE_STATUS", 0x0043, "RO", 0, 0xF, "core"),
+    ("TRACE_STATUS", 0x0043, "RO", 0, 0x1F, "core"),
     ("TRACE_WRITE_INDEX", 0x0044, "RO", 0, 0x3FFFFF, "core"),
     ("TRACE_TRIGGER_INDEX", 0x0045, "RO", 0, 0x3FFFFF, "core"),
     ("TRACE_DROPS", 0x0046, "RO", 0, 0xFFFFFFFF, "core"),
     ("TRACE_DEPTH", 0x0047, "RW", 22, 0x1F, "core"),
+    ("TRACE_VALID", 0x0048, "RO", 0, 0x7FFFFF, "core"),
 )]
 
 # release 1.1 kept the VERSION value of release 1.0
-RELEASES = {0x00010000: "1.0 or 1.1", 0x00010002: "1.2"}
+RELEASES = {0x00010000: "1.0 or 1.1", 0x00010002: "1.2", 0x00010003: "1.3"}
 
 BY_NAME = {register.name: register for register in REGISTERS}
 BY_ADDRESS = {register.address: register for register in REGISTERS}

@@ -451,6 +451,7 @@ class Planner:
         # patterns in every writable register that has no side effect on an idle core
         patterns = {
             "SCRATCH": (0xA5A5A5A5, 0x5A5A5A5A, 0xFFFFFFFF, 0x00000001),
+            "HOST_CONTROL": (0xFFFFFFFE, 0xFFFFFFFF),
             "UNIT_ENABLE": (0x5555, 0x2AAA),
             "MAC_ADDRESS_HIGH": (0xA55A, 0x5AA5),
             "MAC_ADDRESS_LOW": (0xA5C3E1F0, 0x5A3C1E0F),
@@ -484,7 +485,7 @@ class Planner:
 
         # undefined addresses, read-only registers, a statistics clear and bad trace read counts
         group = program.end("bad addresses", GROUP_GAP_NS, late=True)
-        for address in (0x0003, 0x0007, 0x0013, 0x0023, 0x0034, 0x0048, 0x004F, 0x0100, 0x1017, 0x103F,
+        for address in (0x000A, 0x000F, 0x0013, 0x0023, 0x0034, 0x0049, 0x004F, 0x0100, 0x1017, 0x103F,
                         0x11FF, 0x1200, 0x2000, 0xFFFF):
             read_exact(program, group, address, 0, hp.BAD_ADDRESS)
             write_ok(program, group, address, 0xFFFFFFFF, hp.BAD_ADDRESS)
@@ -493,7 +494,7 @@ class Planner:
                 write_ok(program, group, register.address, ~register.reset, hp.BAD_ADDRESS)
                 read_exact(program, group, register.address, register.reset)
         for name in ("PORT_STATUS", "ECC_FIXED_COUNT", "ECC_FATAL_COUNT", "PHY_INTERRUPT", "TRACE_STATUS",
-                     "TRACE_WRITE_INDEX", "TRACE_TRIGGER_INDEX", "TRACE_DROPS"):
+                     "TRACE_WRITE_INDEX", "TRACE_TRIGGER_INDEX", "TRACE_DROPS", "TRACE_VALID"):
             before = group.add(hp.read(name))
             program.exact(before, response_hex(0x82, hp.OK, size=4))
             write_ok(program, group, name, 0xFFFFFFFF, hp.BAD_ADDRESS)
@@ -501,6 +502,8 @@ class Planner:
             program.expect.append(("N", item, before))
         write_ok(program, group, hp.stat_address(3, RESULTS), 0x1234)
         read_exact(program, group, hp.stat_address(3, RESULTS), 0)
+        write_ok(program, group, "ORDER_ERRORS", 0xFFFFFFFF)
+        read_exact(program, group, "ORDER_ERRORS", 0)
         for count in (0, hp.MAX_TRACE_COUNT + 1):
             item = group.add(hp.trace_read(0, count), 2)
             program.exact(item, response_hex(0x83, hp.BAD_ADDRESS))

@@ -121,6 +121,8 @@ class Device:
                 return hp.BUSY
             self.delays[address - hp.RX_DELAY_BASE] = value & 0x7F
             return hp.OK
+        if name == "ORDER_ERRORS":
+            return hp.OK
         if address not in self.registers:
             return hp.BAD_ADDRESS
         if hp.domain_of(address) == "core" and self.core_held():

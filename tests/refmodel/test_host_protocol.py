@@ -45,17 +45,20 @@ class Registers(unittest.TestCase):
     def test_table_against_the_manual(self):
         rows = {register.name: (register.address, register.access, register.reset) for register in hp.REGISTERS}
         self.assertEqual(rows["ID"], (0x0000, "RO", 0x50415253))
-        self.assertEqual(rows["VERSION"], (0x0001, "RO", 0x00010002))
+        self.assertEqual(rows["VERSION"], (0x0001, "RO", 0x00010003))
+        self.assertEqual(rows["HOST_CONTROL"], (0x0003, "RW", 0))
         self.assertEqual(rows["DOMAIN_RESET"], (0x0004, "RW", 0))
         self.assertEqual(rows["UNIT_ENABLE"], (0x0006, "RW", 0x7FFF))
+        self.assertEqual(rows["ORDER_ERRORS"], (0x0007, "RO, write clears", 0))
         self.assertEqual(rows["MAC_ADDRESS_HIGH"], (0x0008, "RW", 0x200))
         self.assertEqual(rows["PAUSE_HIGH"], (0x0011, "RW", 3072))
         self.assertEqual(rows["ECC_FATAL_COUNT"], (0x0022, "RO", 0))
         self.assertEqual(rows["PHY_INTERRUPT"], (0x0033, "RO", 0))
         self.assertEqual(rows["TRACE_PRETRIGGER"], (0x0042, "RW", 1024))
         self.assertEqual(rows["TRACE_DEPTH"], (0x0047, "RW", 22))
-        self.assertEqual(len(rows), 26)
-        self.assertEqual(len({register.address for register in hp.REGISTERS}), 26)
+        self.assertEqual(rows["TRACE_VALID"], (0x0048, "RO", 0))
+        self.assertEqual(len(rows), 29)
+        self.assertEqual(len({register.address for register in hp.REGISTERS}), 29)
 
     def test_names_and_addresses(self):
         self.assertEqual(hp.address_of("trace_status"), 0x43)
@@ -63,7 +66,7 @@ class Registers(unittest.TestCase):
         self.assertEqual(hp.address_of("stat[7][max_latency]"), 0x1000 + 7 * 64 + 21)
         self.assertEqual(hp.address_of("0x1234"), 0x1234)
         self.assertEqual(hp.name_of(0x10D3), "STAT[3][bytes]")
-        self.assertEqual(hp.name_of(0x0003), "0x0003")
+        self.assertEqual(hp.name_of(0x000A), "0x000a")
         self.assertIsNone(hp.stat_of(0x1017))
         for text in ("NOPE", "STAT[8][0]", "STAT[0][23]", "0x10000"):
             with self.assertRaises(ValueError):
