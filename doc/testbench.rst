@@ -264,6 +264,43 @@ the directive ``#! txe_stall <period_ns> <busy_ns>`` in ``host.stim``.
 precedence over the directive. ``busy_ns`` must be below ``period_ns``. Every
 other line that starts with ``#`` is a comment.
 
+Two more refusal patterns count chip edges instead of time. Each draws from
+its own xorshift generator and seed, so a seed gives the same edges on every
+run, and each has a plusarg that takes precedence over its directive.
+
+.. list-table:: Refusal patterns
+   :header-rows: 1
+
+   * - Directive, plusarg
+     - Refusals
+   * - ``#! txe_runs <seed> <shortest> <longest> <gap_low> <gap_high>``, ``+txe_runs=`` the same with commas
+     - runs of ``shortest`` to ``longest`` edges with ``usb_txe_n`` high, separated by ``gap_low`` to ``gap_high`` accepting edges, over the whole run. A run length is ``shortest`` plus a number below 2^k, with k drawn evenly from 0 to the bits of the range, so short runs are common and runs near ``longest`` occur.
+   * - ``#! txe_glitch <seed> <edges> <streak_low> <streak_high>``, ``+txe_glitch=`` the same with commas
+     - in the live session only, ``usb_txe_n`` high for ``edges`` edges after a streak of ``streak_low`` to ``streak_high`` consecutive edges at which the chip took a byte. Only a long streamed response has such a streak, so the refusals fall inside trace reads, and paced writing never triggers one.
+
+With ``txe_runs`` the model follows every refusal run that held back at
+least one write of the bridge. It counts the runs by length (up to 64 edges),
+the spacing of the bridge's writes inside runs, and the edges from a run's
+last refused write to the first edge that accepts again. The write spacing
+of the bridge is taken as the most frequent spacing, and the phase of a run
+is that distance modulo the spacing, so a run that ends at the edge of a
+retried write has phase 0. At the end of the run the model prints the runs
+by phase and by length and writes them as ``P`` lines (``txe_runs``,
+``txe_write_spacing``, ``txe_phase_<n>`` and ``txe_glitches``, the last also
+for ``txe_glitch``). It adds an error for every phase that no run reached,
+for every length from ``shortest`` to ``shortest`` + 5 that no run had, and,
+when ``longest`` is 32 or more, when no run reached 32 edges.
+
+A DOMAIN_RESET write is answered only after the response before it, so no
+host command can reset a domain in the middle of a response. The directive
+``#! reset_at <usb|fast> <byte> <ns>`` therefore makes the model raise
+``usb_reset_force`` or ``fast_reset_force`` for ``ns`` at the edge at which
+the chip takes byte ``byte`` of the file's responses (counted from 1, live
+bytes not counted), and the testbench forces the bridge's
+``host_reset_request`` bit of that domain (``RESET_USB`` or ``RESET_FAST``)
+high while it is raised. The reset then reaches ``reset_ctrl`` exactly as
+one asked for by ``DOMAIN_RESET`` would.
+
 .. list-table:: USB checks
    :header-rows: 1
 
@@ -413,7 +450,7 @@ simulator updates registers on the rising edge.
    * - ``port_down``
      - printed when traffic starts
    * - ``host_reset_request``
-     - a transmit domain reset, after which PAUSE frames are not compared
+     - a transmit domain reset, after which PAUSE frames are not compared; the usb and fast bits are forced by ``reset_at``
    * - ``rx_rst_n``, ``tx_rst_n``
      - the release edges of the receive and transmit resets of each port, for the first-transfer checks and the PHY model's ``first_edge`` frame
    * - ``reg_req_valid``
@@ -428,9 +465,10 @@ simulator updates registers on the rising edge.
 The receive path can only be timed from inside the core. A result carries the
 stamp of its frame but no frame identifier, and its ``header_cycle`` can be
 checked only against the cycle in which the lane really accepted the byte
-``header_last``. No core signal is forced. Resets of every domain other than
-the board, and changes of ``UNIT_ENABLE``, reach the core as register writes
-from ``host.stim``.
+``header_last``. No core signal is forced except the usb and fast bits of
+``host_reset_request`` for ``reset_at``. Resets of every domain other than
+the board, and changes of ``UNIT_ENABLE``, otherwise reach the core as
+register writes from ``host.stim``.
 
 Matching
 --------
@@ -721,7 +759,7 @@ SDRAM, USB FIFO and MDIO models and the DELAYF model under Verilator (into ``bui
 the folder given with ``--build``) and runs its scenarios, four at a time.
 The SDRAM bench plays commands from a controller clock with the SDRAM clock
 half a period later. The USB bench is a loopback device that writes back
-every byte it reads, with a turnaround cycle before it drives. The MDIO bench
+every byte it reads, with a turnaround cycle before it drives, and in the paced scenarios writes at every third edge only. The MDIO bench
 is a master on both buses. The DELAYF bench drives one cell's control inputs
 with the controller's spacing. A good scenario must finish with no model error
 and no mismatch in the data read back, and for the USB model ``host.log``
@@ -741,8 +779,8 @@ most of it in the builds.
      - bursts with masks and wrapping, auto precharge, CAS latency 3 with burst length 8, 3,000 write beats with refresh every 7 us, a controller reset with the contents lost and a new initialization
      - tRCD, tRP, tRAS minimum and maximum, tRC, tRFC, tWR, tMRD, refresh interval, initialization wait, initialization order, ACTIVE before the mode register, read of a closed bank, ACTIVE of an open bank, CAS latency code 1, setup, hold, bus contention, undriven write data
    * - USB FIFO
-     - five groups at 7.15 ns and at 1.0 ns clock-to-output, 600 bytes with a stall from ``host.stim`` and from the plusarg, a live session after the ``T`` lines in which 7 bytes come back in order, ``W 2500`` moves time by exactly 2,500 ns and an ``R`` for more bytes than are owed returns after its timeout
-     - setup, bus contention, RD# low with OE# high, undriven write data, missing ``host.stim``, unreadable line, bad directive, unknown live directive
+     - five groups at 7.15 ns and at 1.0 ns clock-to-output, 600 bytes with a stall from ``host.stim`` and from the plusarg, 2,400 bytes with refusal runs of 3 to 40 edges for a writer at every edge and for one at every third edge, whose runs end at all three phases, a live session after the ``T`` lines in which 7 bytes come back in order, ``W 2500`` moves time by exactly 2,500 ns and an ``R`` for more bytes than are owed returns after its timeout
+     - setup, bus contention, RD# low with OE# high, undriven write data, missing ``host.stim``, unreadable line, bad directive, unknown live directive, runs of 9 edges every 15 edges that all end at one phase, runs too rare to reach every length
    * - MDIO
      - reads of the identifiers and reset contents on both buses, writes and read-backs, a write to a read-only register, absent PHYs, a PHY in reset, a slower MDC with a late change
      - short preamble, start bits, opcode, MDC period, MDC high time, write turnaround, read turnaround driven, bus contention, setup, hold, address bits not driven

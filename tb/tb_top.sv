@@ -218,6 +218,8 @@ module tb_top #(
   logic       host_traffic_done = 1'b0;
   logic       host_timed_done;
   logic       host_done;
+  logic       usb_reset_force;
+  logic       fast_reset_force;
 
   // the chip's side starts idle, as the pins are before the strobe pad registers are loaded
   always @(usb_rd_n, usb_wr_n, usb_oe_n)
@@ -242,8 +244,24 @@ module tb_top #(
     .oe_n         (usb_chip_strobes[0]),
     .traffic_done (host_traffic_done),
     .timed_done   (host_timed_done),
-    .host_done    (host_done)
+    .host_done    (host_done),
+    .usb_reset_force  (usb_reset_force),
+    .fast_reset_force (fast_reset_force)
   );
+
+  // A DOMAIN_RESET write is answered only after the response before it, so it can never reset a domain in
+  // the middle of a response. The model's reset_at directive forces the bridge's reset request instead.
+  always @(usb_reset_force)
+    if (usb_reset_force)
+      force u_dut.u_core.host_reset_request[RESET_USB] = 1'b1;
+    else
+      release u_dut.u_core.host_reset_request[RESET_USB];
+
+  always @(fast_reset_force)
+    if (fast_reset_force)
+      force u_dut.u_core.host_reset_request[RESET_FAST] = 1'b1;
+    else
+      release u_dut.u_core.host_reset_request[RESET_FAST];
 
   // mdio phys, addresses 0 to 3 on the left bus and 4 to 7 on the right
   logic [1:0] phy_mdio_out;
@@ -457,6 +475,7 @@ module tb_top #(
     real efficiency;
 
     u_sdram.finish($time);
+    u_usb.finish();
     model_errors = u_sdram.errors + u_usb.errors + u_mdio_left.errors + u_mdio_right.errors + delay_violations();
     $display("models: sdram %0d errors in %0d checks, usb %0d errors in %0d checks, mdio %0d errors in %0d checks",
              u_sdram.errors, u_sdram.checks, u_usb.errors, u_usb.checks, u_mdio_left.errors + u_mdio_right.errors,

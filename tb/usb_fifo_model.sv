@@ -19,7 +19,9 @@ module usb_fifo_model #(
   input  logic       oe_n,
   input  logic       traffic_done,
   output logic       timed_done,
-  output logic       host_done
+  output logic       host_done,
+  output logic       usb_reset_force,
+  output logic       fast_reset_force
 );
 
   localparam int DETAILED = 20;
@@ -44,6 +46,35 @@ module usb_fifo_model #(
   longint clock_to_output_ps = T_CO_PS;
   longint stall_period_ns;
   longint stall_busy_ns;
+
+  // random refusal runs over the whole run, and refusals of a few edges inside long streams of the live session
+  bit          runs_on;
+  longint      runs_seed;
+  longint      runs_shortest, runs_longest, runs_gap_low, runs_gap_high;
+  bit          glitch_on;
+  longint      glitch_seed;
+  longint      glitch_edges, glitch_streak_low, glitch_streak_high;
+  longint unsigned runs_state, glitch_state;
+  longint      refuse_left, accept_left;
+  longint      glitch_left, streak, streak_target;
+  longint      glitches;
+
+  // refusal runs as the pins show them, for the runs that held back a write
+  localparam int LONGEST_COUNTED = 64;
+  localparam int LONG_RUN = 32;
+  localparam int GAPS_COUNTED = 16;
+  longint edge_count;
+  bit     in_run;
+  longint run_edges, run_writes, run_last_write;
+  longint runs_with_writes;
+  longint run_lengths [LONGEST_COUNTED + 1];
+  longint write_spacings [GAPS_COUNTED + 1];
+  longint end_gaps [GAPS_COUNTED + 1];
+
+  // domain resets forced in the middle of a response, each when the chip has taken a given byte
+  string  reset_domain [$];
+  longint reset_byte [$];
+  longint reset_ns [$];
 
   // live host on two named pipes, host.in and host.out of the +host_pipe folder
   string      pipe_dir;
@@ -133,6 +164,144 @@ module usb_fifo_model #(
       words.push_back(word);
   endfunction
 
+  function automatic bit decimals(ref string words [$], input int first, ref longint values [$]);
+    values.delete();
+    for (int i = first; i < words.size(); i++) begin
+      longint value;
+      if (!to_decimal(words[i], value))
+        return 1'b0;
+      values.push_back(value);
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit comma_list(string text, int count, ref longint values [$]);
+    int start = 0;
+    values.delete();
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        longint value;
+        if (i == start || !to_decimal(text.substr(start, i - 1), value))
+          return 1'b0;
+        values.push_back(value);
+        start = i + 1;
+      end
+    return values.size() == count;
+  endfunction
+
+  // seed, shortest and longest run in edges, fewest and most accepting edges between runs
+  function automatic bit set_runs(ref longint values [$]);
+    if (values.size() != 5 || values[1] < 1 || values[2] < values[1] || values[3] < 1 || values[4] < values[3])
+      return 1'b0;
+    runs_on = 1'b1;
+    runs_seed = values[0];
+    runs_shortest = values[1];
+    runs_longest = values[2];
+    runs_gap_low = values[3];
+    runs_gap_high = values[4];
+    runs_state = 64'h9E3779B97F4A7C15 ^ longint'(runs_seed);
+    return 1'b1;
+  endfunction
+
+  // seed, refused edges, fewest and most edges with a take before each refusal
+  function automatic bit set_glitch(ref longint values [$]);
+    if (values.size() != 4 || values[1] < 1 || values[2] < 1 || values[3] < values[2])
+      return 1'b0;
+    glitch_on = 1'b1;
+    glitch_seed = values[0];
+    glitch_edges = values[1];
+    glitch_streak_low = values[2];
+    glitch_streak_high = values[3];
+    glitch_state = 64'hD1B54A32D192ED03 ^ longint'(glitch_seed);
+    streak_target = 0;
+    return 1'b1;
+  endfunction
+
+  // xorshift, so a seed gives the same pattern on every simulator
+  function automatic longint below(ref longint unsigned state, input longint limit);
+    longint unsigned range = limit;
+    if (state == 0)
+      state = 1;
+    state ^= state << 13;
+    state ^= state >> 7;
+    state ^= state << 17;
+    return longint'(state % range);
+  endfunction
+
+  function automatic longint between(ref longint unsigned state, input longint low, input longint high);
+    return low + below(state, high - low + 1);
+  endfunction
+
+  // run lengths spread over every power of two up to the longest, so short runs are common and long ones occur
+  function automatic longint run_length();
+    int     bits = $clog2(runs_longest - runs_shortest + 1);
+    longint span = longint'(1) << below(runs_state, bits + 1);
+    longint length = runs_shortest + below(runs_state, span);
+    return length > runs_longest ? runs_longest : length;
+  endfunction
+
+  // the flag for the next edge, one call per edge
+  function automatic bit next_refusal(bit take);
+    bit refuse = 1'b0;
+    if (runs_on) begin
+      if (refuse_left > 0) begin
+        refuse_left--;
+        refuse = 1'b1;
+      end else if (accept_left > 0) begin
+        accept_left--;
+      end else begin
+        refuse_left = run_length() - 1;
+        accept_left = between(runs_state, runs_gap_low, runs_gap_high);
+        refuse = 1'b1;
+      end
+    end
+    if (glitch_on && live) begin
+      if (glitch_left == 0) begin
+        streak = take ? streak + 1 : 0;
+        if (streak_target == 0)
+          streak_target = between(glitch_state, glitch_streak_low, glitch_streak_high);
+        if (streak >= streak_target) begin
+          glitch_left = glitch_edges;
+          glitches++;
+          streak = 0;
+          streak_target = 0;
+        end
+      end
+      if (glitch_left > 0) begin
+        glitch_left--;
+        refuse = 1'b1;
+      end
+    end
+    return refuse;
+  endfunction
+
+  // each run that held back a write: its length, the spacing of its writes, and the edges from its last
+  // write to the first edge that accepts again
+  function automatic void count_run(bit refused, bit write);
+    if (refused) begin
+      if (!in_run) begin
+        in_run = 1'b1;
+        run_edges = 0;
+        run_writes = 0;
+      end
+      run_edges++;
+      if (write) begin
+        if (run_writes > 0)
+          write_spacings[edge_count - run_last_write > GAPS_COUNTED ? GAPS_COUNTED : edge_count - run_last_write]++;
+        run_writes++;
+        run_last_write = edge_count;
+      end
+    end else if (in_run) begin
+      in_run = 1'b0;
+      if (run_writes > 0) begin
+        runs_with_writes++;
+        run_lengths[run_edges > LONGEST_COUNTED ? LONGEST_COUNTED : run_edges]++;
+        end_gaps[edge_count - run_last_write > GAPS_COUNTED ? GAPS_COUNTED : edge_count - run_last_write]++;
+      end
+    end
+    edge_count++;
+  endfunction
+
   task automatic load_stimulus();
     string path = {case_dir, "/host.stim"};
     string line;
@@ -153,10 +322,31 @@ module usb_fifo_model #(
       if (words.size() == 0)
         continue;
       if (words[0] == "#!") begin
-        if (words.size() == 4 && words[1] == "txe_stall" && to_decimal(words[2], stall_period_ns)
-            && to_decimal(words[3], stall_busy_ns) && stall_period_ns > 0 && stall_busy_ns < stall_period_ns)
-          continue;
-        $fatal(1, "%s line %0d: unknown directive", path, number);
+        longint values [$];
+        bit     known = 1'b0;
+        // each directive is parsed only once its name has matched, because the simulator evaluates every
+        // operand of && that calls a function with an output
+        if (words.size() > 2 && decimals(words, 2, values)) begin
+          if (words[1] == "txe_stall" && values.size() == 2 && values[0] > 0 && values[1] < values[0]) begin
+            stall_period_ns = values[0];
+            stall_busy_ns = values[1];
+            known = 1'b1;
+          end else if (words[1] == "txe_runs") begin
+            known = set_runs(values);
+          end else if (words[1] == "txe_glitch") begin
+            known = set_glitch(values);
+          end
+        end
+        if (words.size() == 5 && words[1] == "reset_at" && (words[2] == "usb" || words[2] == "fast")
+            && decimals(words, 3, values) && values[1] > 0) begin
+          reset_domain.push_back(words[2]);
+          reset_byte.push_back(values[0]);
+          reset_ns.push_back(values[1]);
+          known = 1'b1;
+        end
+        if (!known)
+          $fatal(1, "%s line %0d: unknown directive", path, number);
+        continue;
       end
       if (words[0][0] == "#")
         continue;
@@ -242,6 +432,7 @@ module usb_fifo_model #(
     logic       read_strobe, write_strobe, output_enable;
     logic [7:0] data;
     logic       next_rxf_n, next_txe_n;
+    bit         refuse;
 
     read_strobe = rd_n;
     write_strobe = wr_n;
@@ -263,6 +454,7 @@ module usb_fifo_model #(
       end
     end
 
+    count_run(txe_n === 1'b1, write_strobe === 1'b0);
     if (transmit_count > 0)
       transmit_count--;
     if (write_strobe === 1'b0 && txe_n === 1'b0) begin
@@ -277,17 +469,84 @@ module usb_fifo_model #(
         live_answers.push_back(data);
       bytes_written++;
       last_write_ps = $time;
+      if (!live)
+        for (int i = 0; i < reset_byte.size(); i++)
+          if (reset_byte[i] == bytes_written)
+            fork
+              force_reset(reset_domain[i], reset_ns[i]);
+            join_none
     end
 
     if (receive_fifo.size() > 0)
       last_head = receive_fifo[0];
     next_rxf_n = receive_fifo.size() == 0;
-    next_txe_n = transmit_count >= TX_DEPTH || stalled($time);
+    refuse = next_refusal(write_strobe === 1'b0 && txe_n === 1'b0);
+    next_txe_n = transmit_count >= TX_DEPTH || stalled($time) || refuse;
     if (next_rxf_n != rxf_n || next_txe_n != txe_n || last_head != d_out || (output_enable === 1'b0) != d_oe)
       fork
         update_outputs(next_rxf_n, next_txe_n, last_head, output_enable === 1'b0);
       join_none
   endtask
+
+  task automatic force_reset(string domain, longint length_ns);
+    $display("[%0t ps] usb fifo model: %s domain reset forced for %0d ns after byte %0d", $time, domain,
+             length_ns, bytes_written);
+    if (domain == "usb")
+      usb_reset_force = 1'b1;
+    else
+      fast_reset_force = 1'b1;
+    #(length_ns * 1000);
+    if (domain == "usb")
+      usb_reset_force = 1'b0;
+    else
+      fast_reset_force = 1'b0;
+  endtask
+
+  // The refusal runs must end at every phase of the bridge's writes. The phase of a run is the number of
+  // edges from its last refused write to the first edge that accepts, modulo the spacing of the bridge's
+  // writes inside runs (the most frequent one), so a run that ends at a write is phase 0.
+  function automatic void finish();
+    longint spacing = 1;
+    longint phases [GAPS_COUNTED];
+    string  text = "";
+    if (!runs_on && !glitch_on)
+      return;
+    for (int gap = 2; gap <= GAPS_COUNTED; gap++)
+      if (write_spacings[gap] > write_spacings[spacing])
+        spacing = gap;
+    for (int gap = 1; gap <= GAPS_COUNTED; gap++)
+      phases[gap % spacing] += end_gaps[gap];
+    for (int phase = 0; phase < spacing; phase++)
+      text = {text, $sformatf(" %0d:%0d", phase, phases[phase])};
+    $display("usb fifo model: %0d refusal runs held back a write, write spacing %0d edges, runs by phase%s", runs_with_writes,
+             spacing, text);
+    text = "";
+    for (int length = 1; length <= LONGEST_COUNTED; length++)
+      if (run_lengths[length] > 0)
+        text = {text, $sformatf(" %0d", length), length == LONGEST_COUNTED ? "+" : "",
+                $sformatf(":%0d", run_lengths[length])};
+    $display("usb fifo model: runs by length%s; %0d refusals in the live session", text, glitches);
+    summary("txe_runs", $sformatf("%0d", runs_with_writes));
+    summary("txe_write_spacing", $sformatf("%0d", spacing));
+    for (int phase = 0; phase < spacing; phase++)
+      summary($sformatf("txe_phase_%0d", phase), $sformatf("%0d", phases[phase]));
+    summary("txe_glitches", $sformatf("%0d", glitches));
+    if (!runs_on)
+      return;
+    for (int phase = 0; phase < spacing; phase++)
+      if (phases[phase] == 0)
+        error($sformatf("no refusal run ended at phase %0d of the %0d-edge write spacing", phase, spacing));
+    for (longint length = runs_shortest; length < runs_shortest + 6 && length <= runs_longest; length++)
+      if (run_lengths[length] == 0)
+        error($sformatf("no refusal run of %0d edges held back a write", length));
+    begin
+      longint long_runs = 0;
+      for (int length = LONG_RUN; length <= LONGEST_COUNTED; length++)
+        long_runs += run_lengths[length];
+      if (runs_longest >= LONG_RUN && long_runs == 0)
+        error($sformatf("no refusal run of %0d edges or more held back a write", LONG_RUN));
+    end
+  endfunction
 
   // an edge at time zero is the start of the simulation, not a clock edge
   always @(posedge clkout)
@@ -400,6 +659,8 @@ module usb_fifo_model #(
     d_oe = 1'b0;
     timed_done = 1'b0;
     host_done = 1'b0;
+    usb_reset_force = 1'b0;
+    fast_reset_force = 1'b0;
     if (!$value$plusargs("case=%s", case_dir))
       $fatal(1, "no +case=<directory>");
     if ($value$plusargs("usb_tco_ps=%d", clock_to_output_ps) && (clock_to_output_ps < 0 || clock_to_output_ps >= HALF_PERIOD_PS * 2))
@@ -414,6 +675,16 @@ module usb_fifo_model #(
       if (comma < 1 || !to_decimal(text.substr(0, comma - 1), stall_period_ns)
           || !to_decimal(text.substr(comma + 1, text.len() - 1), stall_busy_ns) || stall_busy_ns >= stall_period_ns)
         $fatal(1, "+txe_stall=<period_ns>,<busy_ns> expected, got '%s'", text);
+    end
+    if ($value$plusargs("txe_runs=%s", text)) begin
+      longint values [$];
+      if (!comma_list(text, 5, values) || !set_runs(values))
+        $fatal(1, "+txe_runs=<seed>,<shortest>,<longest>,<gap_low>,<gap_high> expected, got '%s'", text);
+    end
+    if ($value$plusargs("txe_glitch=%s", text)) begin
+      longint values [$];
+      if (!comma_list(text, 4, values) || !set_glitch(values))
+        $fatal(1, "+txe_glitch=<seed>,<edges>,<streak_low>,<streak_high> expected, got '%s'", text);
     end
     log_fd = $fopen({case_dir, "/host.log"}, "w");
     if (log_fd == 0)

@@ -30,6 +30,7 @@ E 0 1 cc
 """
 
 LONG_STIM = "T 2000 600 " + " ".join(f"{value % 256:02x}" for value in range(600)) + "\nE 50 4 de ad be ef\n"
+RUNS_STIM = "T 2000 2400 " + " ".join(f"{value % 256:02x}" for value in range(2400)) + "\n"
 
 # bench, scenario, expected error text (None for a good run), plusargs, host.stim text
 SCENARIOS = [
@@ -58,6 +59,11 @@ SCENARIOS = [
     ("usb", "good_fast_output", None, ["+usb_tco_ps=1000"], GOOD_STIM),
     ("usb", "good_stall", None, [], "#! txe_stall 300 120\n" + LONG_STIM),
     ("usb", "good_stall_plusarg", None, ["+txe_stall=500,300", "+usb_tco_ps=1000"], LONG_STIM),
+    ("usb", "good_runs", None, [], "#! txe_runs 7 3 40 1 30\n" + RUNS_STIM),
+    ("usb", "paced_runs", None, ["+txe_runs=7,3,40,1,30"], RUNS_STIM),
+    ("usb", "paced_one_phase", "no refusal run ended at phase", ["+txe_runs=7,9,9,6,6"], RUNS_STIM),
+    ("usb", "paced_short_runs", "no refusal run of 5 edges held back a write", ["+txe_runs=7,3,40,5000,5000"],
+     RUNS_STIM),
     ("usb", "setup", "strobes change 6666 ps before the clock edge, setup 8000 ps", [], GOOD_STIM),
     ("usb", "contention", "bus contention: usb_d driven by the FPGA while the chip drives it", [], GOOD_STIM),
     ("usb", "read_without_oe", "RD# low while OE# is high", [], GOOD_STIM),
@@ -193,7 +199,7 @@ def run(binary, folder, bench, scenario, expected, plusargs, stim):
             problems.append(problem)
         if result.get("done") != 1:
             problems.append("end phase not finished")
-        if "stall" in scenario and result.get("stalled_edges", 0) == 0:
+        if ("stall" in scenario or "runs" in scenario) and result.get("stalled_edges", 0) == 0:
             problems.append("TXE# never high")
     summary = " ".join(f"{key} {value}" for key, value in result.items())
     if problems:

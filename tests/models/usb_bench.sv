@@ -13,6 +13,7 @@ module usb_bench;
   logic       oe_n = 1'b1;
   logic       traffic_done = 1'b0;
   logic       timed_done, host_done;
+  logic       usb_reset_force, fast_reset_force;
 
   usb_fifo_model u_chip (
     .clkout       (clkout),
@@ -27,12 +28,15 @@ module usb_bench;
     .oe_n         (oe_n),
     .traffic_done (traffic_done),
     .timed_done   (timed_done),
-    .host_done    (host_done)
+    .host_done    (host_done),
+    .usb_reset_force  (usb_reset_force),
+    .fast_reset_force (fast_reset_force)
   );
 
   string  scenario;
   longint launch_ps = 4_000;
   int     stalled_edges;
+  longint edges;
   logic [7:0] loop [$];
 
   typedef enum int {READING, TURNAROUND, WRITING} mode_t;
@@ -52,6 +56,7 @@ module usb_bench;
     logic  read, enable, write, drive;
     mode_t previous;
 
+    edges++;
     if (txe_n)
       stalled_edges++;
     if (!rd_n && !oe_n && !rxf_n)
@@ -81,7 +86,8 @@ module usb_bench;
         mode = READING;
         enable = 1'b1;
       end else begin
-        write = 1'b1;
+        // a paced writer strobes every third edge only, and retries a refused byte at its next one
+        write = !scenario.substr(0, 4).compare("paced") ? edges % 3 == 0 : 1'b1;
         drive = scenario != "undriven";
       end
     end
@@ -104,6 +110,7 @@ module usb_bench;
       #5_000_000_000;
     join_any
     #2_000_000;
+    u_chip.finish();
     u_chip.summary("usb_errors", $sformatf("%0d", u_chip.errors));
     u_chip.close_log();
     $display("RESULT errors %0d checks %0d read %0d written %0d expected %0d stalled_edges %0d done %0d",
