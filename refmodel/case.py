@@ -41,7 +41,7 @@ DOMAINS = tuple("rx%d" % port for port in range(PORTS)) + ("core", "tx", "fast",
 SETTINGS = {"seed", "ci", "ports", "frames", "check_latency", "start_ns", "end_ns", "gap", "size",
             "small_share", "ppm", "align", "mix", "errors", "frame", "sweep", "event", "clock_stop",
             "pause_expected", "timeout_ns", "deep_share", "trace", "host", "write_efficiency", "txe_stall",
-            "lockstep", "overload", "wall_s", "live", "eye"}
+            "lockstep", "overload", "wall_s", "live", "eye", "txe_runs", "txe_glitch"}
 FRAME_SETTINGS = {"port", "kind", "size", "gap", "bad_fcs", "er_at", "stop_at", "stop_ns", "runt", "repeat", "position", "first_gap",
                   "first_edge"}
 

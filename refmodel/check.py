@@ -9,6 +9,7 @@ from .host import BYTES, CLASS_BASE, END_RECORDS, LATE, LOST_STARTS, MAX_LATENCY
 LATENCY_LIMIT = hp.LATENCY_LIMIT
 
 SHOWN = 20
+USB_MHZ = 60
 STATUS_NAMES = ("TRACE_STATUS", "TRACE_WRITE_INDEX", "TRACE_TRIGGER_INDEX", "TRACE_DROPS")
 
 
@@ -182,6 +183,10 @@ class Checker:
         self.check_responses()
         self.check_statistics()
         self.check_trace()
+        self.check_cut_reads()
+        self.check_zero_filled()
+        self.check_dumps()
+        self.check_rates()
         self.check_first_cycle()
         self.check_losses()
         self.check_summary()
@@ -203,8 +208,11 @@ class Checker:
         data = bytes(byte for _, byte in self.seen.written)
         runs = {int(fields[0]): (int(fields[1]), int(fields[2])) for fields in self.expect.get("L", [])}
         resync = {int(fields[0]) for fields in self.expect.get("J", [])}
+        cuts = {int(fields[0]): (int(fields[1]), int(fields[2])) for fields in self.expect.get("C", [])}
         self.responses = {}
         self.offsets = {}
+        self.cut = {}
+        self.cut_edges = {}
         offset = 0
         index = 0
         while index < len(self.sent):
@@ -220,6 +228,15 @@ class Checker:
             if offset + 2 > len(data):
                 self.fail("no response to command %d (%s) after %d bytes" % (index, sent.command.describe(), offset))
                 return
+            if index in cuts:
+                size = self._cut_size(index, data, offset, *cuts[index])
+                if size is None:
+                    return
+                self.cut[index] = data[offset:offset + size]
+                self.offsets[index] = offset
+                offset += size
+                index += 1
+                continue
             if index in resync:
                 size = 2
             else:
@@ -240,6 +257,23 @@ class Checker:
             index += 1
         if offset != len(data):
             self.fail("%d bytes from the device after the last response" % (len(data) - offset))
+
+    def _cut_size(self, index, data, offset, low, high):
+        """Bytes of a response that a usb reset cut: those the device sent
+        before the first edge of the bridge after the reset (the S line that
+        follows the response's first byte)."""
+        begin = self.seen.written[offset][0]
+        edges = sorted(values[0] for values in self.seen.first_cycle.get("S", []) if values[0] > begin)
+        if not edges:
+            self.fail("command %d (%s): no usb reset after its response began at %d ns"
+                      % (index, self.sent[index].command.describe(), begin))
+            return None
+        size = sum(1 for time_ns, _ in self.seen.written[offset:] if time_ns < edges[0])
+        if not low <= size <= high:
+            self.fail("command %d (%s): %d bytes before the usb reset, expected %d to %d"
+                      % (index, self.sent[index].command.describe(), size, low, high))
+        self.cut_edges[index] = [values for values in self.seen.first_cycle["S"] if values[0] == edges[0]][0]
+        return size
 
     @staticmethod
     def _echo_run(data, offset, limit):
@@ -318,6 +352,13 @@ class Checker:
                 self.fail("command %d: resynchronizing response %s" % (index, raw.hex()))
         for first, last in ((int(fields[0]), int(fields[1])) for fields in self.expect.get("L", [])):
             checked.update(range(first, last + 1))
+        for kind in ("E", "T"):
+            for fields in self.expect.get(kind, []):
+                checked.add(int(fields[0]))
+                response = self._response(int(fields[0]))
+                if response is not None and response.status != hp.OK:
+                    self.fail("command %d (%s): status %s" % (int(fields[0]), response.command.describe(),
+                                                              hp.STATUS_NAMES.get(response.status, response.status)))
         for fields in self.expect.get("R", []):
             checked.add(int(fields[0]))
             response = self._response(int(fields[0]))
@@ -548,6 +589,110 @@ class Checker:
             if same and position in final and final[position] != record:
                 self.fail("%s differs from the same index read at the end" % where)
 
+    # reads cut or zero-filled by a reset, readback rates
+
+    def _released_records(self, where, records, first):
+        """Records that must each stand for a released result, in release
+        order on every port."""
+        last_order = {}
+        for offset, record in enumerate(records):
+            place = "%s, index %d" % (where, first + offset)
+            result = self.by_key.get((record.port, record.stamp))
+            if result is None:
+                self.fail("%s: no released result of port %d has stamp %d" % (place, record.port, record.stamp))
+                continue
+            if last_order.get(result.port, -1) >= result.order:
+                self.fail("%s: port %d frame %d is out of release order" % (place, result.port, result.frame))
+            last_order[result.port] = result.order
+            self._compare(place, record, result)
+
+    def check_cut_reads(self):
+        """A trace read cut by a usb reset: the records it sent whole are
+        right, and the first command read after the reset is answered."""
+        for index, raw in self.cut.items():
+            command = self.sent[index].command
+            where = "trace read %d cut by the usb reset" % index
+            if len(raw) >= 2 and raw[:2] != bytes([0x83, hp.OK]):
+                self.fail("%s: response starts %s" % (where, raw[:2].hex()))
+                continue
+            whole = max(0, (len(raw) - 2) // hp.RECORD_BYTES)
+            records = [hp.TraceRecord.from_bytes(raw[2 + hp.RECORD_BYTES * i:2 + hp.RECORD_BYTES * (i + 1)])
+                       for i in range(whole)]
+            self._released_records(where, records, command.first)
+            self._first_read(self.cut_edges[index], index)
+            self.notes["cut after bytes"] = len(raw)
+
+    def check_zero_filled(self):
+        """A trace read met by a fast reset: the records sent before the
+        first zero one are right, and every record from it on is zero."""
+        for fields in self.expect.get("E", []):
+            index, low, high = (int(value) for value in fields[:3])
+            response = self._response(index)
+            if response is None or response.status != hp.OK:
+                continue
+            where = "trace read %d with the fast reset" % index
+            zero = bytes(hp.RECORD_BYTES)
+            sent = [record for record in response.records if record.to_bytes() != zero]
+            if any(record.to_bytes() == zero for record in response.records[:len(sent)]):
+                first_zero = next(number for number, record in enumerate(response.records)
+                                  if record.to_bytes() == zero)
+                self.fail("%s: record %d is zero, but a record after it is not" % (where, first_zero))
+                continue
+            if not low <= len(sent) <= high:
+                self.fail("%s: %d records before the zero ones, expected %d to %d" % (where, len(sent), low, high))
+            self._released_records(where, sent, response.command.first)
+            self.notes["records before the zeros"] = len(sent)
+
+    def check_dumps(self):
+        """Every record that a live dump printed is decoded and stands for a
+        released result, and the dump covers its range in order."""
+        if not os.path.exists(os.path.join(self.folder, "live.stim")):
+            return
+        try:
+            commands, _ = live.read_log(self.folder)
+            dumps, _ = live.read_dumps(self.folder)
+        except (live.LiveError, OSError, ValueError) as error:
+            self.fail("live session: %s" % error)
+            return
+        for index, (first, count) in sorted(dumps.items()):
+            where = "live dump %d" % index
+            if index >= len(commands):
+                self.fail("%s never ran" % where)
+                continue
+            found, _ = live.dump_lines(commands[index]["out"])
+            wanted = [(first + offset) % hp.MEMORY_RECORDS for offset in range(count)]
+            if [entry[0] for entry in found] != wanted:
+                self.fail("%s printed %d record lines, not indices %d to %d in order" % (where, len(found), wanted[0],
+                                                                                        wanted[-1]))
+                continue
+            lost = [entry for entry in found if entry[1] is None]
+            if lost:
+                self.fail("%s marked %d records lost, the first index %d (%s)" % (where, len(lost), lost[0][0],
+                                                                                  lost[0][2]))
+                continue
+            self._released_records(where, [entry[1] for entry in found], first)
+            self.notes["dumped"] = self.notes.get("dumped", 0) + count
+
+    def check_rates(self):
+        """Trace reads whose whole response is timed from the chip's take of
+        its first byte to the take of its last, in usb cycles."""
+        self.rates = []
+        for fields in self.expect.get("T", []):
+            index, limit = int(fields[0]), int(fields[1])
+            response = self._response(index)
+            if response is None:
+                continue
+            offset = self.offsets[index]
+            first = self.seen.written[offset][0]
+            last = self.seen.written[offset + len(response.raw) - 1][0]
+            cycles = round((last - first) * USB_MHZ / 1000)
+            rate = len(response.raw) * USB_MHZ / max(cycles, 1)
+            self.rates.append("command %d: %d bytes in %d usb cycles, %.1f MB/s" % (index, len(response.raw),
+                                                                                    cycles, rate))
+            if limit and cycles > limit:
+                self.fail("command %d (%s): %d bytes took %d usb cycles from the first take to the last, more "
+                          "than %d" % (index, response.command.describe(), len(response.raw), cycles, limit))
+
     # live host and garbled frames
 
     def check_live(self):
@@ -716,6 +861,8 @@ class Checker:
                    for name, value in sorted(self.seen.summary.items())]
         if self.distances:
             parts.append("first access " + ", ".join(self.distances))
+        for rate in getattr(self, "rates", []):
+            parts.append("readback " + rate)
         return "\n".join(summary + ["PASS host %s: %s" % (self.name, ", ".join(parts))])
 
 

@@ -22,6 +22,9 @@ RECORD_FIFO_BUDGET = 448
 STORE_NS = 20_000
 BACKLOG_NS = 80_000
 LOST_ECHO_BYTES = 16
+USB_RESET_NS = 267
+CUT_SLACK_BYTES = 8
+READBACK_FIFO_RECORDS = 512
 DRAIN_NS = 10_000
 RESET_RECOVERY_NS = 10_000
 STALL_DRAIN_NS = 200_000
@@ -33,8 +36,10 @@ RESULTS, END_RECORDS, CLASS_BASE, BYTES, LATE, MAX_LATENCY, LOST_STARTS = 9, 10,
 STAT_OF_EVENT = dict({name: index for index, name in enumerate(MAC_COUNTERS)}, lost_start=LOST_STARTS)
 STAT_COUNT = len(hp.STAT_COUNTERS)
 
-HOST_SCRIPTS = {"registers", "identity", "reset_stream", "mdio", "ecc", "readback", "rx_delay"}
-TRACE_SETTINGS = {"depth", "pretrigger", "match", "stop_when_full", "arm_ns", "trigger_now_ns", "readback"}
+HOST_SCRIPTS = {"registers", "identity", "reset_stream", "mdio", "ecc", "readback", "rx_delay", "order_errors",
+                "mid_reset"}
+TRACE_SETTINGS = {"depth", "pretrigger", "match", "stop_when_full", "arm_ns", "trigger_now_ns", "readback", "disarm",
+                  "readback_cycles"}
 
 
 class HostError(Exception):
@@ -101,6 +106,8 @@ class Program:
         self.ending = []
         self.late = []
         self.expect = []
+        self.directives = []
+        self.resets = []
 
     def at(self, time_ns, label, timed=False):
         group = Group("T", int(round(time_ns)), label, timed=timed)
@@ -139,11 +146,32 @@ class Program:
         # the register bus allows 300 cycles for every answer
         return sum(group.duration_ns(COMMAND_NS + BUS_NS) + group.time_ns for group in self.ending + self.late)
 
+    def reset_directives(self):
+        """reset_at directives, each at a byte of an item's response counted
+        from the first response of the file, which needs every response
+        before it to have a known length."""
+        offset = 0
+        found = {id(item): (domain, byte, length_ns) for domain, item, byte, length_ns in self.resets}
+        for group in self.ordered():
+            for item in group.items:
+                if id(item) in found:
+                    domain, byte, length_ns = found.pop(id(item))
+                    self.directives.append("reset_at %s %d %d" % (domain, offset + byte, length_ns))
+                full = hp.response_length(item.command, bytes([0, hp.OK]))
+                if found and item.response_min != full:
+                    raise HostError("the %s response of %s may be cut or BUSY, so a later reset_at has no known "
+                                    "byte" % (group.label, item.command.describe()))
+                offset += item.response_min
+        if found:
+            raise HostError("a reset_at item is in no group")
+
     def write(self, folder, stall=None):
         self.number()
         with open(os.path.join(folder, "host.stim"), "w") as handle:
             if stall:
                 handle.write("#! txe_stall %d %d\n" % tuple(stall))
+            for directive in self.directives:
+                handle.write("#! %s\n" % directive)
             for group in self.ordered():
                 handle.write("# %s\n" % group.label)
                 data = " ".join("%02x" % byte for byte in group.data())
@@ -194,6 +222,8 @@ class TraceConfig:
     arm_ns: int = SETUP_NS
     trigger_now_ns: list = field(default_factory=list)
     readback: object = "all"
+    disarm: bool = False
+    readback_cycles: int = None
 
     @property
     def ring(self):
@@ -222,7 +252,8 @@ def trace_config(settings):
     times = table.get("trigger_now_ns", [])
     return TraceConfig(table.get("depth", 22), table.get("pretrigger", 1024), match,
                        table.get("stop_when_full", False), table.get("arm_ns", SETUP_NS),
-                       times if isinstance(times, list) else [times], table.get("readback", "all"))
+                       times if isinstance(times, list) else [times], table.get("readback", "all"),
+                       table.get("disarm", False), table.get("readback_cycles"))
 
 
 def _class_codes(items):
@@ -326,6 +357,17 @@ class Planner:
         self.longest = max((8 + len(frame.data)) * 8 * 1.0001 for frame in case.frames) if case.frames else 0
 
     def run(self):
+        seed = self.settings["seed"]
+        runs = self.settings.get("txe_runs")
+        if runs is not None:
+            if len(runs) != 4 or not 1 <= runs[0] <= runs[1] or not 1 <= runs[2] <= runs[3]:
+                raise HostError("txe_runs needs [shortest, longest, gap_low, gap_high], each pair in order")
+            self.program.directives.append("txe_runs %d %d %d %d %d" % (seed, *runs))
+        glitch = self.settings.get("txe_glitch")
+        if glitch is not None:
+            if len(glitch) != 3 or not 1 <= glitch[0] or not 1 <= glitch[1] <= glitch[2]:
+                raise HostError("txe_glitch needs [edges, streak_low, streak_high]")
+            self.program.directives.append("txe_glitch %d %d %d %d" % (seed, *glitch))
         self.setup()
         self.events()
         for time_ns in self.config.trigger_now_ns:
@@ -339,6 +381,7 @@ class Planner:
                 raise HostError("unknown host script %r" % script)
             getattr(self, "script_" + script)(entry)
         busy_until = self.program.check_timing()
+        self.program.reset_directives()
         self.finish()
         return busy_until
 
@@ -682,6 +725,13 @@ class Planner:
             item = group.add(hp.trace_read(first, count), 2)
             self.program.exact(item, response_hex(0x83, hp.BUSY))
             return
+        self.surely_stored(first, count, time_ns)
+        item = group.add(hp.trace_read(first, count))
+        self.readbacks.append((item, time_ns))
+        if "cycles" in entry:
+            self.program.expect.append(("T", item, entry["cycles"]))
+
+    def surely_stored(self, first, count, time_ns):
         arm = max((arm for arm in self.arms if arm.time_ns <= time_ns), key=lambda arm: arm.time_ns)
         stored = sum(1 for frame in self.case.frames
                      if frame.drop == 0 and frame.trace_drop == 0
@@ -690,8 +740,56 @@ class Planner:
         if first + count > stored or time_ns < SDRAM_READY_NS:
             raise HostError("readback of records %d to %d at %d ns, when only %d are surely stored"
                             % (first, first + count - 1, time_ns, stored))
+
+    def script_mid_reset(self, entry):
+        """A trace read whose response a usb or fast domain reset meets at the
+        byte given as a fraction of the response (cut). A usb reset cuts the
+        response, and the commands queued behind it must be answered as usual;
+        after a fast reset every record still owed arrives as zeros."""
+        program = self.program
+        time_ns = self._time(entry)
+        domain, first, count = entry["domain"], entry.get("first", 0), entry["count"]
+        if domain not in ("usb", "fast"):
+            raise HostError("mid_reset needs domain usb or fast, not %r" % domain)
+        self.surely_stored(first, count, time_ns)
+        size = 2 + hp.RECORD_BYTES * count
+        byte = max(3, int(size * entry.get("cut", 0.5)))
+        group = program.at(time_ns, "trace read with a %s reset in its response" % domain)
+        if domain == "usb":
+            item = group.add(hp.trace_read(first, count), byte)
+            program.expect.append(("C", item, byte, byte + CUT_SLACK_BYTES))
+            program.resets.append(("usb", item, byte, USB_RESET_NS))
+            for value in (0x3C, 0xC3):
+                program.exact(group.add(hp.echo(value)), "84%02x" % value)
+            read_exact(program, group, "ID", hp.BY_NAME["ID"].reset)
+            read_exact(program, group, "VERSION", hp.BY_NAME["VERSION"].reset)
+            return
+
+        # the records already in the readback FIFO may still be sent after the reset
+        whole = (byte - 2) // hp.RECORD_BYTES
         item = group.add(hp.trace_read(first, count))
-        self.readbacks.append((item, time_ns))
+        program.expect.append(("E", item, whole, min(count - 1, whole + READBACK_FIFO_RECORDS + 1)))
+        length_ns = entry.get("duration_ns", 2_000)
+        program.resets.append(("fast", item, byte, length_ns))
+        end = time_ns + group.duration_ns() + length_ns
+        for frame in self.case.frames:
+            if self.bounds[frame.id][1] + STORE_NS >= time_ns and frame.start_ns <= end + RESET_RECOVERY_NS:
+                raise HostError("mid_reset of the fast domain at %d ns while records of port %d frame %d may "
+                                "still be written" % (time_ns, frame.port, frame.id))
+        self.fast.append(FastReset(time_ns, end))
+        self.after_fast(time_ns, end)
+
+    def script_order_errors(self, entry):
+        """ORDER_ERRORS and the paced bit of HOST_CONTROL in the end phase,
+        after the live session: a count above 0 and paced writing when the
+        chip took bytes out of order, both clear otherwise."""
+        group = self.program.end("order errors", GROUP_GAP_NS)
+        if entry.get("expected", False):
+            read_range(self.program, group, "ORDER_ERRORS", 1, 0xFFFF)
+            read_exact(self.program, group, "HOST_CONTROL", 1)
+        else:
+            read_exact(self.program, group, "ORDER_ERRORS", 0)
+            read_exact(self.program, group, "HOST_CONTROL", 0)
 
     def fast_resets(self):
         return self.fast + [FastReset(begin, begin + duration) for begin, kind, argument, duration
@@ -738,9 +836,13 @@ class Planner:
                             % (sorted(ports), len(optional)))
 
         status_group = program.end("trace status and counters", 1_000)
+        # a stop by the host clears armed and keeps every other status bit
+        kept = ~hp.STATUS_ARMED if config.disarm else ~0
+        if config.disarm:
+            write_ok(program, status_group, "TRACE_CONTROL", 0)
         if exact:
             state = simulate(members, config, trigger_now)
-            read_exact(program, status_group, "TRACE_STATUS", state.status)
+            read_exact(program, status_group, "TRACE_STATUS", state.status & kept)
             read_exact(program, status_group, "TRACE_WRITE_INDEX", state.write_index)
             read_exact(program, status_group, "TRACE_TRIGGER_INDEX", state.trigger_index)
             for index, (frame, trigger) in sorted(state.ring.items()):
@@ -749,7 +851,7 @@ class Planner:
                                        flags | (0x80 if trigger else 0)))
             count = ring if state.status & hp.STATUS_WRAPPED or state.full else state.write_index
         else:
-            read_exact(program, status_group, "TRACE_STATUS", hp.STATUS_ARMED)
+            read_exact(program, status_group, "TRACE_STATUS", hp.STATUS_ARMED & kept)
             read_range(program, status_group, "TRACE_WRITE_INDEX", len(members), len(members) + len(optional))
             read_exact(program, status_group, "TRACE_TRIGGER_INDEX", 0)
             for frame in members:
@@ -786,6 +888,8 @@ class Planner:
             group = program.end("trace records %d to %d" % (first, first + size - 1))
             item = group.add(hp.trace_read(first, size))
             program.expect.append(("R", item, "end", 0))
+            if config.readback_cycles is not None and size == hp.MAX_TRACE_COUNT:
+                program.expect.append(("T", item, config.readback_cycles))
 
         for name in ("sdram_errors", "usb_errors", "mdio_errors", "delay_errors"):
             program.expect.append(("G", name, 0, 0))

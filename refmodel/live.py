@@ -21,6 +21,8 @@ class Command:
     exit: int
     lines: list
     start_ns: int = 0
+    dump: tuple = None
+    errors: list = None
 
 
 def eyes(case):
@@ -50,8 +52,8 @@ def program(case):
     for entry in case.settings.get("live", []):
         text = entry.get("command", "")
         words = shlex.split(text)
-        if not words or words[0] not in ("rx-delay", "eye-scan", "read", "stats"):
-            raise LiveError("live command %r is not rx-delay, eye-scan, read or stats" % text)
+        if not words or words[0] not in ("rx-delay", "eye-scan", "read", "stats", "dump"):
+            raise LiveError("live command %r is not rx-delay, eye-scan, read, stats or dump" % text)
         try:
             _, parsed = parse_arguments(words)
         except SystemExit:
@@ -86,7 +88,14 @@ def program(case):
                 lines.append("port %d: count %d written" % (port, centre))
             else:
                 lines.append("port %d: count %d restored" % (port, start))
-        commands.append(Command(text, words, code, lines, int(entry.get("at_ns", 0))))
+        dump, errors = None, []
+        if words[0] == "dump":
+            dump = (parsed.first, parsed.count)
+            # the tool rereads a range paced when ORDER_ERRORS moved during its streamed read
+            if entry.get("order_errors", False):
+                last = (parsed.first + parsed.count - 1) % hp.MEMORY_RECORDS
+                errors.append("range %d to %d read again paced" % (parsed.first, last))
+        commands.append(Command(text, words, code, lines, int(entry.get("at_ns", 0)), dump, errors))
     return commands
 
 
@@ -114,6 +123,10 @@ def write(case, folder):
         for index, command in enumerate(commands):
             for line in command.lines:
                 handle.write("O %d %s\n" % (index, line))
+            if command.dump:
+                handle.write("D %d %d %d\n" % (index, *command.dump))
+            for line in command.errors:
+                handle.write("W %d %s\n" % (index, line))
         for port, eye in sorted(known.items()):
             handle.write("E %d %s\n" % (port, NO_LINK if eye is None else "%d %d" % eye))
         for frame in case.frames:
@@ -194,9 +207,43 @@ def read_expect(folder):
                 eyes_found[int(fields[1])] = None if fields[2] == NO_LINK else (int(fields[2]), int(fields[3]))
             elif fields[0] == "F":
                 frames.setdefault(int(fields[1]), []).append(tuple(int(value) for value in fields[3:6]))
+            elif fields[0] in ("D", "W"):
+                continue
             else:
                 raise LiveError("live.expect line %r cannot be parsed" % line.strip())
     return outputs, eyes_found, frames
+
+
+def read_dumps(folder):
+    """The dump commands of live.expect, each with its first index and count,
+    and the lines that commands must print on standard error."""
+    dumps, errors = {}, {}
+    with open(os.path.join(folder, "live.expect")) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields[0] == "D":
+                dumps[int(fields[1])] = (int(fields[2]), int(fields[3]))
+            elif fields[0] == "W":
+                errors.setdefault(int(fields[1]), []).append(line.split(None, 2)[2].rstrip("\n"))
+    return dumps, errors
+
+
+def dump_lines(lines):
+    """(index, record or None, reason) of each record line that dump printed,
+    and the lines that are not record lines."""
+    found, other = [], []
+    for line in lines:
+        fields = line.split()
+        if len(fields) >= 3 and fields[0].isdigit() and fields[1] == "lost":
+            found.append((int(fields[0]), None, fields[2]))
+        elif len(fields) >= 2 and fields[0].isdigit() and len(fields[1]) == 16:
+            try:
+                found.append((int(fields[0]), hp.TraceRecord.from_int(int(fields[1], 16)), None))
+            except ValueError:
+                other.append(line)
+        else:
+            other.append(line)
+    return found, other
 
 
 class SessionCheck:
@@ -219,8 +266,12 @@ class SessionCheck:
         except (LiveError, OSError, ValueError) as error:
             self.fail("live session: %s" % error)
             return
+        _, errors = read_dumps(self.folder)
         for index, command in enumerate(commands):
             self.check_command(index, command, outputs.get(index, []))
+            for text in errors.get(index, []):
+                if not any(text in line for line in command["errors"]):
+                    self.fail("live command %d (%s) printed no error line with %r" % (index, command["text"], text))
         for access in accesses:
             if access.response.status != hp.OK:
                 self.fail("live %s: status %s" % (access.command.describe(), hp.STATUS_NAMES.get(

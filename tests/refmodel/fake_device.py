@@ -37,6 +37,8 @@ class Device:
         self.core_holds = []
         self.released = {}
         self.now = 0
+        self.sent = 0
+        self.resets = []
 
     # trace unit
 
@@ -247,14 +249,32 @@ class Device:
                     for index in range(first, first + count):
                         out += self.sdram.get(index % hp.MEMORY_RECORDS, bytes(8))
                 self.first_request("F", True, out)
+                out, cut = self.forced_reset(out)
                 self.log_bytes("D", out)
+                if cut and offset < len(data):
+                    self.results.append("S %d %d" % (self.now, hp.COMMAND_BYTES.get(data[offset], len(data) - offset)))
             else:
                 self.log_bytes("D", bytes([0x84, body[0]]))
+
+    def forced_reset(self, out):
+        """A reset_at directive met inside this response: a usb reset cuts it
+        after the byte, a fast reset sends every record after the one being
+        sent as zeros."""
+        for domain, byte in self.resets:
+            if self.sent < byte <= self.sent + len(out):
+                taken = byte - self.sent
+                if domain == "usb":
+                    return out[:taken], True
+                whole = 2 + -(-(taken - 2) // 8) * 8 if taken > 2 else 2
+                return out[:whole] + bytes(len(out) - whole), False
+        return out, False
 
     def log_bytes(self, kind, data):
         for byte in data:
             self.host_lines.append("%s %d %02x" % (kind, self.now, byte))
             self.now += 1
+        if kind == "D":
+            self.sent += len(data)
 
     def first_request(self, kind, forwarded, out):
         """The first request forwarded after a core or fast reset, one cycle
@@ -309,6 +329,8 @@ class Device:
         with open(os.path.join(self.folder, "host.stim")) as handle:
             for line in handle:
                 fields = line.split()
+                if fields[:2] == ["#!", "reset_at"]:
+                    self.resets.append((fields[2], int(fields[3])))
                 if not fields or fields[0].startswith("#"):
                     continue
                 data = bytes(int(byte, 16) for byte in fields[3:])

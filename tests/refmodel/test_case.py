@@ -398,9 +398,13 @@ class CommittedCases(unittest.TestCase):
             self.assertTrue(first.startswith("# ") and len(first) > 20, path)
             with open(path, "rb") as handle:
                 settings = tomllib.load(handle)
-            # a live session needs traffic for its whole length
+            # a live session needs traffic for its whole length, and a timed readback of 4,096 records needs as
+            # many stored, or traffic for the length of the read
+            timed = settings.get("trace", {}).get("readback_cycles") is not None or any(
+                "cycles" in entry for entry in settings.get("host", []))
             if settings.get("ci", True):
-                self.assertLessEqual(settings.get("frames", 0), 2000 if settings.get("live") else 1000, path)
+                limit = 13000 if timed else 2000 if settings.get("live") else 1000
+                self.assertLessEqual(settings.get("frames", 0), limit, path)
 
     def test_long_case_outside_ci(self):
         with open(os.path.join(CASES, "line_rate_mix_long.toml"), "rb") as handle:
