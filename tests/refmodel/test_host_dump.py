@@ -320,6 +320,10 @@ class ValidRange(Session):
         self.assertEqual(self.check(depth=14, write_index=1000, valid=12000, first=0, count=16384),
                          (12000, 4384))
 
+    def test_across_the_end_of_the_memory(self):
+        self.assertEqual(self.check(depth=22, write_index=4, valid=10, first=MEMORY_RECORDS - 8, count=16),
+                         (10, 6))
+
     def test_slots_past_the_ring(self):
         # memory slots 16 and 17 lie outside a ring of 16 records
         board = Board()
