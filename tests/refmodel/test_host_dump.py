@@ -75,7 +75,7 @@ class Board:
         return self.memory.get(index, stale(index))
 
     def paced(self):
-        return bool(self.registers["HOST_CONTROL"] & PACED)
+        return bool(self.registers.get("HOST_CONTROL", PACED) & PACED)
 
     def answer(self, command):
         opcode = command[0]
@@ -445,6 +445,7 @@ class OrderErrors(Session):
 
     def test_range_read_again_paced(self):
         board = self.board()
+        board.registers["ORDER_ERRORS"] = 5
         board.unpaced_disorder = {5000}
         code, lines, errors = self.dump(board, 0, 10000)
         self.assertEqual(code, 0)
@@ -467,7 +468,7 @@ class OrderErrors(Session):
         self.assertTrue(board.registers["HOST_CONTROL"] & PACED)
 
         self.assertEqual(errors.splitlines(),
-                         ["order errors 1, range %d to %d read again paced" % (start, start + size - 1)])
+                         ["order errors 6, range %d to %d read again paced" % (start, start + size - 1)])
         self.assertEqual(self.assertDump(lines, 0, 10000, lambda index: (None, board.stored(index))), (10000, 0))
 
     def test_range_read_again_in_a_short_dump(self):
@@ -487,6 +488,7 @@ class OrderErrors(Session):
         code, lines, errors = self.dump(board, 0, 10000)
         self.assertEqual(code, 1)
         self.assertTrue(errors)
+        self.assertEqual(lines, [])
 
     def test_change_with_pacing_already_on(self):
         board = self.board()
@@ -495,6 +497,43 @@ class OrderErrors(Session):
         code, lines, errors = self.dump(board, 0, 10000)
         self.assertEqual(code, 1)
         self.assertTrue(errors)
+        self.assertEqual(lines, [])
+
+    def test_saturated_count(self):
+        board = self.board()
+        board.registers["ORDER_ERRORS"] = ORDER_ERRORS_FULL
+        code, lines, errors = self.dump(board, 0, 10000)
+        self.assertEqual(code, 0)
+        self.assertCovered(board, 0, 10000)
+        self.assertTrue(all(paced for _, _, _, paced in board.trace_reads()))
+        self.assertEqual(errors.splitlines(), ["order errors 65535 saturated, every range read paced"])
+
+
+class EarlierImages(Session):
+    """Images of release 1.2 and before have no HOST_CONTROL, ORDER_ERRORS or
+    TRACE_VALID, and their bridge always writes paced."""
+
+    def board(self):
+        board = Board()
+        board.capture(depth=4, write_index=12, valid=0, status=TRIGGERED | STOPPED)
+        for name in ("HOST_CONTROL", "ORDER_ERRORS", "TRACE_VALID"):
+            del board.registers[name]
+        board.registers["VERSION"] = 0x00010002
+        return board
+
+    def test_status(self):
+        code, text, errors = self.run_tool(self.board(), "status")
+        self.assertEqual((code, errors), (0, ""))
+        names = [line.split()[0] for line in text.splitlines()]
+        self.assertEqual(names, ["version", "status", "write_index", "trigger_index", "drops", "depth"])
+
+    def test_dump_marks_only_zero_records(self):
+        board = self.board()
+        board.memory[6] = 0
+        code, lines, errors = self.dump(board, 0, 16)
+        self.assertEqual((code, errors), (0, ""))
+        self.assertEqual(self.assertDump(lines, 0, 16, self.ranged(board, set(range(16)))), (15, 1))
+        self.assertFalse([entry for entry in board.log if entry[0] == "write"])
 
 
 if __name__ == "__main__":
