@@ -20,6 +20,7 @@ CHECKS = [
     ("gate pass", ["make", "-C", "flow", "test"], 900, False),
     ("unit benches", ["python3", "scripts/run_unit_benches.py"], 1200, True),
     ("formal proofs", ["python3", "tests/formal/sdram_issue/run.py"], 600, True),
+    ("codec proof", ["python3", "tests/formal/secded/run.py"], 600, True),
     ("engine check", ["python3", "tests/engine/run.py", "--seed", "1", "--count", "60000", "--chunks", "4",
                       "--jobs", "2"], 120, True),
     ("testbench", ["python3", "tb/run_cases.py"], 3600, True),
