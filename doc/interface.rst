@@ -589,7 +589,7 @@ Each engine has one read port into all eight header FIFOs, through the
    * - ``state``
      - ``READ_DATA`` the word is present; ``READ_WAIT`` it is not written yet and the window is open; ``READ_END`` the window is closed and the word lies past its length; ``READ_ABORT`` the window was closed with abort and the word lies past its length
    * - ``data``
-     - the corrected word, valid with ``READ_DATA``
+     - the corrected word, valid with ``READ_DATA``. With ``ecc_fatal`` it is the stored data bits as read, with no bit flipped
    * - ``cycle_high``, ``cycle_low``
      - the arrival cycles written with the word, valid with ``READ_DATA``
    * - ``length``, ``closed``

@@ -746,6 +746,53 @@ the plan's own activate or precharge, and the write command without its
 write-enable term. A proof that ends other than PASS, or a broken copy that
 ends other than FAIL, fails the check.
 
+Proof of the SECDED codec
+-------------------------
+
+``tests/formal/secded/run.py`` runs in CI as "codec proof". SymbiYosys
+checks ``secded_72_64`` on a free data word and two free, distinct bit
+positions among the 72 (anyconst values). The word is encoded by the codec
+itself, with the check bits above the data bits, and decoded as encoded,
+with the first position flipped, and with both flipped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word decoded
+     - ``decode_data``
+     - ``decode_fixed``
+     - ``decode_fatal``
+   * - as encoded
+     - the data word
+     - 0
+     - 0
+   * - one bit flipped
+     - the data word
+     - 1
+     - 0
+   * - two bits flipped
+     - bits 63:0 of the flipped word
+     - 0
+     - 1
+
+A double error cannot be corrected, and the engine ends its walk with class
+Error on ``ecc_fatal``, so the proof requires that the decoder flips no data
+bit of such a word. The data bits leave it as they were read, which is the
+rule for ``data`` in the Parser prototype interface (Window tickets, read
+port and release), and a miscorrection fails the proof. The codec has no
+state, so a bounded check of depth 1 (ABC ``bmc3``) covers every data word
+and every pair of positions. The proof does not fix the column set: any
+set of distinct odd-weight columns passes, and the 26 data bits per check
+row are not checked.
+
+Three broken copies must fail with a counterexample: data bit 63 given the
+column of bit 0, the double-error flag tied low, and a check-bit error no
+longer taken as corrected. The last fails only at positions 64 to 71, so a
+proof that left out the check bits would let it pass. A proof that ends
+other than PASS, or a broken copy that ends other than FAIL, fails the
+check. On commit ``164d268`` the check took 6 s, the proof itself about
+3 s.
+
 Place and route checks
 ----------------------
 

@@ -43,8 +43,8 @@ live in the FPGA top (`rtl/fpga`). `parser_host` is the host tool.
 
 The tools are those of the build machine: Yosys with `read_slang`,
 nextpnr-ecp5 and ecppack, Verilator 5, Icarus Verilog, SymbiYosys with
-Yices, Python 3.11 (standard library only), GNU make and g++. `rumur`
-(Debian package) is needed for `make model` only.
+Yices and Yosys's ABC, Python 3.11 (standard library only), GNU make and
+g++. `rumur` (Debian package) is needed for `make model` only.
 
 | Command | What it does |
 |---|---|
@@ -66,7 +66,9 @@ bad inputs, the global-network test, lint, the reference model's and host
 tool's unit tests, the gated-clock pass test, the unit benches (host-side
 units, trace unit, header FIFO gating, receive delay controller) and the pin
 models' self-tests, the proof of the SDRAM controller's command decision by
-k-induction with two broken copies that must fail, the engine-level check of the header FIFOs and deep pool
+k-induction with two broken copies that must fail, the proof of the header
+FIFO's SECDED codec at every bit with three broken copies that must fail,
+the engine-level check of the header FIFOs and deep pool
 against the reference model (60,000 windows with aborts at every length and
 bit errors in every word), the top-level testbench cases with the host
 checker (the eye scan among them, driven live by the host tool through the
@@ -163,6 +165,7 @@ documents and run records only. `VERSION` reads 0x00010002 in release 1.2;
 | A register write never corrupts the parse: header FIFOs gated in traffic with tickets pending | every result, order and counter checked (`fifo_gate_tickets`, 900 frames, 0 mismatches) | CI | met |
 | Every trace record stored or counted | the host checker accounts for every record released while armed; `trace_gate_records` 732 stored and 68 counted of 800; fast-reset cuts counted in the trace unit bench | CI | met |
 | The SDRAM command decision equals its former priority chain in every reachable state, its issue terms excluding each other | proven by k-induction from the reset (SymbiYosys, Yices), two broken copies fail with a trace from the reset; the command and address flops 5 to 6 LUT levels deep in the whole-design netlist | `runs/sdram_decision.md`, CI | met |
+| The SECDED codec corrects every single-bit error and flags every double-bit error, at every bit of the 72 and for every data word | proven by SymbiYosys (ABC `bmc3`, depth 1 of the stateless codec) in about 3 s, three broken copies fail with a counterexample | CI | met |
 | Per-port copies kept apart by synthesis | the header FIFOs' unit bit and the PAUSE and MAC address settings: 8 flops for each copied bit in the whole-design netlist (`flow/kept_copies.py` after every synthesis) | `runs/release_1_2.md`, CI | met |
 | Statistics against the reference model, trace records matched by port and start stamp (R5) | every case reads all 184 counters and reads back its trace records through the USB pins | CI | met |
 | Unit benches, pin model self-tests | 189 passed, 0 failed, each model's checks failing on bad inputs | CI | met |
@@ -321,15 +324,22 @@ documents and run records only. `VERSION` reads 0x00010002 in release 1.2;
     own byte count rather than the whole words delivered (the window length
     is correct); the reference model does not cover it and no case reaches
     it.
-21. **The engine-level check never gates or resets the units, and its
-    injected errors reach data bits 0 and 1 only**, which is all the header
-    FIFO's injection port reaches. The ECC event counts and the latency are
-    not checked there (the top-level cases check them). A size change of
-    the second tag's fit check (row m028, 9 bytes for 8) is listed as
-    equivalent, because the sizes differ only for a window that ends 8
-    bytes past the step's cursor, where both end the walk with the same
-    result fields; a stuck fault on the two-tag step (m029) is caught by
-    the engine-level check.
+21. **The engine-level check never gates or resets the units, and injected
+    errors reach data bits 0 and 1 only.** The header FIFO's injection port
+    (`ECC_INJECT`) flips bit 0 of the stored 72-bit word for a single error
+    and bits 0 and 1 for a double error, both of them data bits, in the next
+    word written on the armed port. No case and no window of the
+    engine-level check has a check bit or another data bit in error, and the
+    engine-level check's injected errors are unchanged. The codec itself is
+    proven at every bit instead (`tests/formal/secded`, in CI): for every
+    data word, every single flipped bit of the 72 is corrected and every
+    pair of flipped bits is flagged fatal. The ECC event counts and the
+    latency are not checked in the engine-level check (the top-level cases
+    check them). A size change of the second tag's fit check (row m028, 9
+    bytes for 8) is listed as equivalent, because the sizes differ only for
+    a window that ends 8 bytes past the step's cursor, where both end the
+    walk with the same result fields; a stuck fault on the two-tag step
+    (m029) is caught by the engine-level check.
 22. **Little margin is left in the changed units.** The deep engine is 24
     LUTs below its growth limit of 2,902 (2,878 LUTs in release 1.2, the
     smallest of five codings of the abort latch). The front lane's lowest
