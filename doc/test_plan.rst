@@ -472,6 +472,14 @@ After a re-arming in traffic, a port whose first armed record is lost
 uncounted is not found. Exact captures are not counted, because each index
 names its frame and ``TRACE_DROPS`` must read 0.
 
+The trace unit bench reads ``TRACE_VALID`` and memory reset in every capture
+that it checks, against a model that counts the records taken by the reader
+since the arming or the last ``fast_clk`` reset, up to the ring size. It
+resets the fast domain after a capture has stopped, arms while the fast domain
+is held in reset, and releases a core and a fast reset held together with the
+fast one from one cycle before the core one to 30 cycles after it, where
+memory reset must stay clear.
+
 ``trace_line_rate`` simulates 10 ms and takes about 310 s at 32 us/s, more
 than the default wall-clock limit of ``tb/run_cases.py``, so it is run with
 ``--timeout 900`` as ``make release`` does. Its traffic starts at 150 us,
@@ -745,6 +753,53 @@ controller must fail with a counterexample: the look-ahead slot test without
 the plan's own activate or precharge, and the write command without its
 write-enable term. A proof that ends other than PASS, or a broken copy that
 ends other than FAIL, fails the check.
+
+Proof of the SECDED codec
+-------------------------
+
+``tests/formal/secded/run.py`` runs in CI as "codec proof". SymbiYosys
+checks ``secded_72_64`` on a free data word and two free, distinct bit
+positions among the 72 (anyconst values). The word is encoded by the codec
+itself, with the check bits above the data bits, and decoded as encoded,
+with the first position flipped, and with both flipped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word decoded
+     - ``decode_data``
+     - ``decode_fixed``
+     - ``decode_fatal``
+   * - as encoded
+     - the data word
+     - 0
+     - 0
+   * - one bit flipped
+     - the data word
+     - 1
+     - 0
+   * - two bits flipped
+     - bits 63:0 of the flipped word
+     - 0
+     - 1
+
+A double error cannot be corrected, and the engine ends its walk with class
+Error on ``ecc_fatal``, so the proof requires that the decoder flips no data
+bit of such a word. The data bits leave it as they were read, which is the
+rule for ``data`` in the Parser prototype interface (Window tickets, read
+port and release), and a miscorrection fails the proof. The codec has no
+state, so a bounded check of depth 1 (ABC ``bmc3``) covers every data word
+and every pair of positions. The proof does not fix the column set: any
+set of distinct odd-weight columns passes, and the 26 data bits per check
+row are not checked.
+
+Three broken copies must fail with a counterexample: data bit 63 given the
+column of bit 0, the double-error flag tied low, and a check-bit error no
+longer taken as corrected. The last fails only at positions 64 to 71, so a
+proof that left out the check bits would let it pass. A proof that ends
+other than PASS, or a broken copy that ends other than FAIL, fails the
+check. On commit ``164d268`` the check took 6 s, the proof itself about
+3 s.
 
 Place and route checks
 ----------------------

@@ -68,6 +68,9 @@ REGISTERS = [Register(*row) for row in (
 # release 1.1 kept the VERSION value of release 1.0
 RELEASES = {0x00010000: "1.0 or 1.1", 0x00010002: "1.2", 0x00010003: "1.3"}
 
+# images without HOST_CONTROL, ORDER_ERRORS and TRACE_VALID
+BEFORE_VALIDITY = (0x00010000, 0x00010002)
+
 BY_NAME = {register.name: register for register in REGISTERS}
 BY_ADDRESS = {register.address: register for register in REGISTERS}
 
@@ -124,8 +127,14 @@ STATUS_ARMED = 1 << 0
 STATUS_TRIGGERED = 1 << 1
 STATUS_STOPPED = 1 << 2
 STATUS_WRAPPED = 1 << 3
+STATUS_MEMORY_RESET = 1 << 4
+TRACE_STATUS_NAMES = ("armed", "triggered", "stopped", "wrapped", "memory-reset")
 DEPTH_MIN = 4
 DEPTH_MAX = 22
+
+# HOST_CONTROL and ORDER_ERRORS
+CONTROL_PACED = 1 << 0
+ORDER_ERRORS_FULL = 0xFFFF
 
 # MDIO register fields
 MDIO_READ = 1 << 26
@@ -199,6 +208,12 @@ def release_of(version):
     return RELEASES.get(version, "unknown")
 
 
+def has_validity(version):
+    """Whether an image with this VERSION has the registers of release 1.3.
+    Only the values of earlier releases lack them."""
+    return version not in BEFORE_VALIDITY
+
+
 def mdio_word(phy, register, data=0, read=False):
     return (int(read) << 26) | (phy & 0x1F) << 21 | (register & 0x1F) << 16 | (data & 0xFFFF)
 
@@ -209,6 +224,27 @@ def match_word(ports=0, classes=0, flags=0):
 
 def depth_taken(value):
     return min(max(value & 0x1F, DEPTH_MIN), DEPTH_MAX)
+
+
+def trace_spans(first, count):
+    """(first, count) of each trace read that covers count records from
+    first, wrapping at the end of the memory."""
+    spans = []
+    while count > 0:
+        size = min(count, MAX_TRACE_COUNT)
+        spans.append((first % MEMORY_RECORDS, size))
+        first += size
+        count -= size
+    return spans
+
+
+def valid_index(index, write_index, valid, depth):
+    """Whether ring index holds a record of the capture: one of the valid
+    records before the write index, in a ring of 2^depth records."""
+    ring = 1 << depth
+    if index >= ring:
+        return False
+    return (write_index - 1 - index) % ring < min(valid, ring)
 
 
 # commands

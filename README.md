@@ -43,8 +43,8 @@ live in the FPGA top (`rtl/fpga`). `parser_host` is the host tool.
 
 The tools are those of the build machine: Yosys with `read_slang`,
 nextpnr-ecp5 and ecppack, Verilator 5, Icarus Verilog, SymbiYosys with
-Yices, Python 3.11 (standard library only), GNU make and g++. `rumur`
-(Debian package) is needed for `make model` only.
+Yices and Yosys's ABC, Python 3.11 (standard library only), GNU make and
+g++. `rumur` (Debian package) is needed for `make model` only.
 
 | Command | What it does |
 |---|---|
@@ -66,7 +66,9 @@ bad inputs, the global-network test, lint, the reference model's and host
 tool's unit tests, the gated-clock pass test, the unit benches (host-side
 units, trace unit, header FIFO gating, receive delay controller) and the pin
 models' self-tests, the proof of the SDRAM controller's command decision by
-k-induction with two broken copies that must fail, the engine-level check of the header FIFOs and deep pool
+k-induction with two broken copies that must fail, the proof of the header
+FIFO's SECDED codec at every bit with three broken copies that must fail,
+the engine-level check of the header FIFOs and deep pool
 against the reference model (60,000 windows with aborts at every length and
 bit errors in every word), the top-level testbench cases with the host
 checker (the eye scan among them, driven live by the host tool through the
@@ -95,8 +97,8 @@ python3 -m parser_host registers                                  # the register
 python3 -m parser_host --device /dev/usbfifo0 read ID             # a register by name or address
 python3 -m parser_host --device /dev/usbfifo0 write SCRATCH 0x1234
 python3 -m parser_host --device /dev/usbfifo0 arm --ports 0,3 --classes IPv4 --flags fcs --pretrigger 64
-python3 -m parser_host --device /dev/usbfifo0 status              # armed, triggered, indices, drops
-python3 -m parser_host --device /dev/usbfifo0 dump 0 32           # 32 records from index 0, decoded
+python3 -m parser_host --device /dev/usbfifo0 status              # state bits, indices, drops, valid count, order errors
+python3 -m parser_host --device /dev/usbfifo0 dump 0 32           # 32 records from index 0, decoded or marked lost
 python3 -m parser_host --device /dev/usbfifo0 stats 3             # the 23 counters of port 3
 python3 -m parser_host --device /dev/usbfifo0 rx-delay 3          # port 3's receive delay: count, target, busy
 python3 -m parser_host --device /dev/usbfifo0 rx-delay 3 40       # move it to 40 taps and wait for busy to clear
@@ -117,13 +119,19 @@ every image, because release 1.0 never produced it.
 `memory-reset`, or `idle` when none is set), then one line per figure:
 `write_index`, `trigger_index`, `drops`, `depth`, `valid` (`TRACE_VALID`)
 and `order_errors` (`ORDER_ERRORS`), each as the name and a decimal value.
+`arm` ends with the same lines, without the version.
 
-`dump FIRST COUNT` reads `TRACE_VALID`, `TRACE_STATUS` and
-`TRACE_WRITE_INDEX` before its first trace read and again after its last.
-The valid range is the `valid` records before the write index (modulo
-2^`depth`), as read before the dump. Each record prints one line, its ring
-index and then either the raw 64-bit value and the decoded fields, or
-`lost` and the reason:
+`dump FIRST COUNT` reads `VERSION` and `TRACE_DEPTH`, then `TRACE_VALID`,
+`TRACE_STATUS` and `TRACE_WRITE_INDEX`, then `HOST_CONTROL` and
+`ORDER_ERRORS`, in this order, before its first trace read. After its last
+trace read it reads `TRACE_VALID`, `TRACE_STATUS` and `TRACE_WRITE_INDEX`
+again. The valid range is the `valid` records before the write index
+(modulo 2^`depth`), as read before the dump. Ring index `i` lies in it when
+`i` is below 2^`depth` and `(write_index - 1 - i) mod 2^depth` is below
+`valid`, so an index at or above the ring size is always outside it. Each
+record prints one line with its ring index in decimal (modulo 2^22,
+right-aligned in eight characters), then either the raw 64-bit value in hex
+and the decoded fields, or `lost` and the reason (`      37  lost zero`):
 
 | Reason | When |
 |---|---|
@@ -132,12 +140,28 @@ index and then either the raw 64-bit value and the decoded fields, or
 | `zero` | the record arrived as eight zero bytes, as the bridge sends records owed after a `fast_clk` reset |
 
 The first reason that applies is printed. A last line gives
-`records N decoded N lost N`. `dump` reads `ORDER_ERRORS` after every trace
-read of up to 4,096 records. When it has changed, the tool sets paced
-writing (`HOST_CONTROL` bit 0), reads the same range again, uses the second
-copy, and prints `order errors N, range FIRST to LAST read again paced` on
-standard error. Paced writing then stays on until the board is reset. A
-change of `ORDER_ERRORS` during a paced read is an error (exit status 1).
+`records N decoded N lost N`. Lost records do not change the exit status,
+which is 0. `dump` reads `ORDER_ERRORS` after every trace read of up to 4,096
+records and compares it with the value read last. When it has changed, the
+tool prints `order errors N, range FIRST to LAST read again paced` on
+standard error, with the value just read as N and the first and last ring
+index of that trace read. It then sets paced writing (`HOST_CONTROL` bit 0),
+reads `ORDER_ERRORS` again, because the response to the write may itself be
+taken out of order, reads the same range again and uses the second copy.
+Paced writing then stays on until the board is reset. A read is paced when
+the tool has set the bit or `HOST_CONTROL` read it set before the dump. A
+change of `ORDER_ERRORS` during a paced read is an error (exit status 1),
+and no record is printed. A count that reads 65,535 before the first trace
+read is saturated and cannot show a change, so the tool then sets paced
+writing before its first trace read and prints `order errors 65535
+saturated, every range read paced` on standard error.
+
+Images of releases 1.0 to 1.2 (`VERSION` 0x00010000 or 0x00010002) have no
+`HOST_CONTROL`, `ORDER_ERRORS` or `TRACE_VALID`, and their bridge always
+writes paced. On them `status` leaves out the `valid` and `order_errors`
+lines, and `dump` reads only `VERSION` before its trace reads and marks only
+`zero` records. Any other `VERSION`, an unknown one included, is taken to
+have the registers of release 1.3.
 
 `eye-scan` steps one port's receive delay over a range of tap counts with
 traffic arriving. At each count it clears and, after a dwell, reads the
@@ -189,6 +213,7 @@ documents and run records only. `VERSION` reads 0x00010002 in release 1.2;
 | A register write never corrupts the parse: header FIFOs gated in traffic with tickets pending | every result, order and counter checked (`fifo_gate_tickets`, 900 frames, 0 mismatches) | CI | met |
 | Every trace record stored or counted | the host checker accounts for every record released while armed; `trace_gate_records` 732 stored and 68 counted of 800; fast-reset cuts counted in the trace unit bench | CI | met |
 | The SDRAM command decision equals its former priority chain in every reachable state, its issue terms excluding each other | proven by k-induction from the reset (SymbiYosys, Yices), two broken copies fail with a trace from the reset; the command and address flops 5 to 6 LUT levels deep in the whole-design netlist | `runs/sdram_decision.md`, CI | met |
+| The SECDED codec corrects every single-bit error and flags every double-bit error, at every bit of the 72 and for every data word | proven by SymbiYosys (ABC `bmc3`, depth 1 of the stateless codec) in about 3 s, three broken copies fail with a counterexample | CI | met |
 | Per-port copies kept apart by synthesis | the header FIFOs' unit bit and the PAUSE and MAC address settings: 8 flops for each copied bit in the whole-design netlist (`flow/kept_copies.py` after every synthesis) | `runs/release_1_2.md`, CI | met |
 | Statistics against the reference model, trace records matched by port and start stamp (R5) | every case reads all 184 counters and reads back its trace records through the USB pins | CI | met |
 | Unit benches, pin model self-tests | 189 passed, 0 failed, each model's checks failing on bad inputs | CI | met |
@@ -347,15 +372,22 @@ documents and run records only. `VERSION` reads 0x00010002 in release 1.2;
     own byte count rather than the whole words delivered (the window length
     is correct); the reference model does not cover it and no case reaches
     it.
-21. **The engine-level check never gates or resets the units, and its
-    injected errors reach data bits 0 and 1 only**, which is all the header
-    FIFO's injection port reaches. The ECC event counts and the latency are
-    not checked there (the top-level cases check them). A size change of
-    the second tag's fit check (row m028, 9 bytes for 8) is listed as
-    equivalent, because the sizes differ only for a window that ends 8
-    bytes past the step's cursor, where both end the walk with the same
-    result fields; a stuck fault on the two-tag step (m029) is caught by
-    the engine-level check.
+21. **The engine-level check never gates or resets the units, and injected
+    errors reach data bits 0 and 1 only.** The header FIFO's injection port
+    (`ECC_INJECT`) flips bit 0 of the stored 72-bit word for a single error
+    and bits 0 and 1 for a double error, both of them data bits, in the next
+    word written on the armed port. No case and no window of the
+    engine-level check has a check bit or another data bit in error, and the
+    engine-level check's injected errors are unchanged. The codec itself is
+    proven at every bit instead (`tests/formal/secded`, in CI): for every
+    data word, every single flipped bit of the 72 is corrected and every
+    pair of flipped bits is flagged fatal. The ECC event counts and the
+    latency are not checked in the engine-level check (the top-level cases
+    check them). A size change of the second tag's fit check (row m028, 9
+    bytes for 8) is listed as equivalent, because the sizes differ only for
+    a window that ends 8 bytes past the step's cursor, where both end the
+    walk with the same result fields; a stuck fault on the two-tag step
+    (m029) is caught by the engine-level check.
 22. **Little margin is left in the changed units.** The deep engine is 24
     LUTs below its growth limit of 2,902 (2,878 LUTs in release 1.2, the
     smallest of five codings of the abort latch). The front lane's lowest
