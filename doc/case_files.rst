@@ -183,6 +183,8 @@ values are decimal.
      - a read of ``STAT[port][counter]``, OK, in the range and equal to the scoreboard's count
    * - ``N <cmd> <earlier>``
      - the same response as command ``earlier``
+   * - ``B <cmd> <mask> <value>``
+     - a read answering OK whose data, masked with ``mask``, equals ``value``
    * - ``Y <cmd> <hex>``
      - BUSY, or the response given
    * - ``Z <first> <last>``
@@ -229,6 +231,29 @@ none) and the host tool's arguments. ``live.expect`` holds ``O <command>
 and ``F <port> <id> <start_ns> <end_ns> <good>`` for each frame of such a
 port, ``good`` being 1 for a frame that the MAC counts as good inside the
 eye.
+
+A line ``reset <usb|fast> <read> <byte> <ns>`` in ``live.stim`` belongs to
+the command on the next line. The testbench forces that domain's reset for
+``ns`` when the chip takes byte ``byte`` (counted from 1) of the response to
+the command's trace read ``read`` (counted from 0). The ``status`` and
+``dump`` commands of an exact capture add the lines below to
+``live.expect``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``P <command> <text>``
+     - a line that the command must print exactly, runs of spaces taken as one
+   * - ``V <command> before|after <valid> <memory_reset> <write_index>``
+     - ``TRACE_VALID``, bit 4 of ``TRACE_STATUS`` and ``TRACE_WRITE_INDEX`` as the dump must read them before its first trace read or after its last
+   * - ``R <command> <index> <line>``
+     - the dump's line for ring index ``index``: ``decoded``, ``changed``, ``invalid`` or ``zero``
+   * - ``H <command> <index> <port> <id> <class> <length_min> <length_max> <flags>``
+     - the record that the SDRAM holds at the index, as on an ``X`` line of ``host.expect``
+   * - ``Z <command> <read> <low> <high>``
+     - the trace read turns to zero records at a record from ``low`` to ``high`` and stays zero
 
 Run outputs
 -----------

@@ -120,7 +120,7 @@ dealt to the case's ports in turn.
      - the load may exceed the deep pool for the whole traffic span, so a port whose partner ignores PAUSE may lose any frame after its buffer can first fill, and every port gets a ``W`` line
    * - ``event``
      - none
-     - ``reset`` (``domain``, ``at`` as a fraction of the traffic span or ``at_ns``, ``duration_ns``, and for the one transmit reset of a case ``pause_pending``, the ports of ``pause_expected`` with a PAUSE request pending when it ends), ``pause`` (``port`` or ``"all"``, ``reaction_ns``) and ``unit_enable`` (``value``, ``at`` or ``at_ns``, ``duration_ns``)
+     - ``reset`` (``domain``, ``at`` as a fraction of the traffic span or ``at_ns``, ``duration_ns``, ``rearm = false`` for a core or fast reset after which the trace is not armed again, and for the one transmit reset of a case ``pause_pending``, the ports of ``pause_expected`` with a PAUSE request pending when it ends), ``pause`` (``port`` or ``"all"``, ``reaction_ns``) and ``unit_enable`` (``value``, ``at`` or ``at_ns``, ``duration_ns``)
    * - ``trace``
      - see below
      - ``depth`` (22), ``pretrigger`` (1024), ``match`` (a number, or ``ports``, ``classes`` and ``flags`` as lists of bit numbers, where a class may also be given by its host tool name such as ``"L2ctrl"``), ``stop_when_full`` (false), ``arm_ns`` (2,500), ``trigger_now_ns``, ``readback`` (``"all"``, or a list of [first, count] read from the records that must be there)
@@ -462,11 +462,11 @@ firmware share one codec.
    * - a ``unit_enable`` event
      - ``UNIT_ENABLE`` with the value at T0, the previous value at T1
    * - 2 us after a core reset (3 us after a board reset)
-     - the trace set up and armed again, since the reset clears it
+     - ``TRACE_STATUS``, ``TRACE_WRITE_INDEX`` and ``TRACE_VALID`` read as 0, then the trace set up and armed again, since the reset clears it
    * - Tusb + 2 us after a fast reset
-     - ``TRACE_DROPS`` read, then the trace armed again
+     - ``TRACE_DROPS`` read, ``TRACE_STATUS`` with memory reset set, ``TRACE_VALID``, then the trace armed again
    * - end phase
-     - ``TRACE_STATUS``, ``TRACE_WRITE_INDEX``, ``TRACE_TRIGGER_INDEX``, ``TRACE_DROPS``, ``ECC_FIXED_COUNT``, ``ECC_FATAL_COUNT``, the 8 x 22 statistics counters, then the trace records from index 0
+     - ``TRACE_STATUS``, ``TRACE_WRITE_INDEX``, ``TRACE_TRIGGER_INDEX``, ``TRACE_VALID``, ``TRACE_DROPS``, ``ECC_FIXED_COUNT``, ``ECC_FATAL_COUNT``, the 8 x 23 statistics counters, then the valid trace records
 
 The setup at 2.5 us follows the release of the board reset (1 us) and of the
 core reset (about 1.3 us). Every later arming writes ``TRACE_CONTROL`` 0
@@ -484,6 +484,29 @@ release window, from its end to its end plus Tdrain, lies inside T0 + Tusb to
 T1) and those that could be refused or waiting (a release window that meets
 T0 - Tstore to T1 + Tusb + Treset). A reset less than Tstore + Tbacklog after
 the SDRAM becomes ready may count every record since the arming.
+
+The same read finds memory reset set in ``TRACE_STATUS`` (the other bits
+are not compared there) and ``TRACE_VALID`` between 0 and the records whose
+release window meets T1 to the read plus Tcore, because the count restarts
+at the relink. A core or board reset returns the trace unit to its reset
+values, and no record is stored until the next arming, so the re-arm after
+it first reads ``TRACE_STATUS``, ``TRACE_WRITE_INDEX`` and ``TRACE_VALID``
+as 0. In the end phase ``TRACE_VALID`` is exact wherever the ring is, and
+otherwise must equal the ``TRACE_WRITE_INDEX`` just read (an ``N`` line),
+since no reset came after the last arming.
+
+A ``reset`` event of the core or fast domain with ``rearm = false`` is not
+followed by a new arming, so the capture keeps what the reset left of it. A
+core reset then loses the capture: every trace register reads its reset
+value, ``TRACE_DEPTH`` 22 included, while the SDRAM keeps the records. A
+fast reset loses the records stored before it, and the capture goes on with
+the valid count started again, as the Interface manual gives. The model
+places such a capture exactly, so it must be on one port, and it refuses the
+case unless every record before the reset reached the SDRAM at least Tstore
+before T0 and no record is released from then until T1 + Tusb + Treset, when
+the record FIFO is linked again. No record is then cut from the record FIFO,
+``TRACE_DROPS`` reads 0, and the count after the reset is the number of
+records stored since T1, up to the ring size.
 
 Commands of one line reach the chip's receive FIFO together and are answered
 in order. A timed write (an event, a re-arm, an ``ECC_INJECT``) is refused
@@ -535,9 +558,15 @@ its records keeps an index after being cut from the record FIFO. A wrapped captu
 fails, because its records cannot be counted. Exact captures need no count,
 since every index names its frame and ``TRACE_DROPS`` must read 0.
 
-When the capture can fire the trigger, wrap or stop, the model applies the
-capture rules of the Interface manual to the records in release order and
-writes the exact ring contents and the four trace registers. Release order
+When the capture can fire the trigger, wrap or stop, or a fast reset is
+kept in it, the model applies the capture rules of the Interface manual to
+the records in release order and writes the exact ring contents and the five
+trace registers. A kept fast reset sets memory reset, empties the ring that
+the SDRAM holds and restarts the valid count, and the write index, the
+trigger index, triggered and the stop count go on across it. The end phase
+reads only the valid range, from ``(TRACE_WRITE_INDEX - TRACE_VALID) mod
+2^TRACE_DEPTH``, split at the end of the ring, because the other slots hold
+what the memory lost. Release order
 is known only for the records of one port, so such a case must have its
 traffic on one port, every record certain, and its ``trigger_now_ns`` write
 in a pause of the traffic.
@@ -674,7 +703,8 @@ cut are failures. It checks, in order:
   counted as an admission drop or a runt;
 * the bounds on the ``P`` lines (no SDRAM, USB or MDIO model error, at least
   one SDRAM timing check).
-* for a case with a live session, the session as under Live sessions;
+* for a case with a live session, the session as under Live sessions,
+  with the ``dump`` commands of an exact capture;
 * every ``G`` line of ``results.log``: the result fields must be those of
   the walk of the bytes that reached the lane, as the scoreboard wrote them.
 
@@ -726,6 +756,46 @@ The host checker then requires:
 The 2 us cover the bridge's forwarding of a command (Tusb) and the MAC's
 event at the frame end. Counters that the session cleared are held to their
 ranges only at the end of the run, not to the scoreboard's count.
+
+``status`` and ``dump`` commands are predicted from the capture that the
+model places exactly (see Trace capture), or from the reset values after a
+kept core reset, and a case with either command needs such a capture. Every
+command with ``at_ns`` must then start after the traffic, once every record
+has reached the SDRAM. ``status`` must print the ``VERSION`` of the register
+table and its release, the status bits, the write and trigger indices, the
+drop count, the depth, the valid count and, without a refusal setting, no
+order error, each line exactly. For ``dump FIRST COUNT`` the model writes the
+values of ``TRACE_VALID``, memory reset and ``TRACE_WRITE_INDEX`` that the
+tool must read before its first trace read and after its last, the line of
+every record (decoded, or lost as ``changed``, ``invalid`` or ``zero`` by the
+README's rule), the record that the SDRAM holds at each index where it holds
+one of the capture, and the summary line.
+
+A dump entry may give ``fast_reset = { record = k, duration_ns = n }``
+(2,000 ns by default). The testbench then forces a fast reset for ``n`` ns
+when the chip takes the first byte of record ``k`` of the dump's trace read,
+which must be the only one and leave two records after ``k``. The model
+follows the capture through it: the dump reads the count and memory reset
+changed, so it marks every record ``changed``, and later commands and the
+end phase find memory reset set, ``TRACE_VALID`` 0 and no record to read
+back. The bridge sees the reset while it still sends record ``k`` or record
+``k`` + 1, so the response must turn to zero records at record ``k`` + 1 or
+``k`` + 2 and stay zero to its end. The records before the zeros must be
+those that the SDRAM held.
+
+For the dumps the host checker further requires:
+
+* the validity registers read by the dump before its first trace read and
+  after its last, found in the session's bytes, to equal the model's;
+* the record lines to cover the dump's indices in order, each decoded or
+  lost with the model's reason, and the summary line;
+* every decoded record to be printed as it arrived, at an index where the
+  model places a record;
+* every record that arrived at an index where the model places one, lost or
+  not, to stand for that frame's released result, with the class, length,
+  latency, flags and trigger bit of its ``Q`` line and the model's fields;
+* a trace read met by a forced reset to turn to zero records where the model
+  gives, and to stay zero.
 
 Host tool
 ---------

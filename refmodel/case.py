@@ -89,6 +89,7 @@ class Case:
     host_events: list = field(default_factory=list)
     program: object = None
     first_take: list = field(default_factory=list)
+    capture: object = None
 
     def port_frames(self, port):
         return [frame for frame in self.frames if frame.port == port]
@@ -415,7 +416,10 @@ def _windows(case):
             else:
                 # the host's write takes effect up to HOST_USB_NS after its time
                 end = begin + event["duration_ns"] + host.HOST_USB_NS
-                case.host_events.append((begin, "reset", domain, event["duration_ns"]))
+                rearm = event.get("rearm", True)
+                if rearm is not True and (rearm is not False or domain not in ("core", "fast")):
+                    raise CaseError("%s: rearm = false is taken by core and fast resets only" % case.name)
+                case.host_events.append((begin, "reset", domain, event["duration_ns"], rearm))
             early = begin - longest - DRAIN_NS
             if domain.startswith("rx"):
                 # a frame that starts at the first edge after the release must arrive whole
@@ -440,7 +444,7 @@ def _windows(case):
                 raise CaseError("%s: unit_enable 0x%x gates more than the header FIFOs, the deep engines and "
                                 "the trace" % (case.name, value))
             begin = _event_time(case, event)
-            case.host_events.append((begin, "unit_enable", "%04x" % value, event["duration_ns"]))
+            case.host_events.append((begin, "unit_enable", "%04x" % value, event["duration_ns"], True))
             # the write that opens the gates again takes effect up to HOST_CORE_NS late
             end = begin + event["duration_ns"] + host.HOST_CORE_NS
             if value & (ENGINE_BITS | FIFO_BIT) != ENGINE_BITS | FIFO_BIT:

@@ -186,6 +186,7 @@ class Checker:
         self.check_cut_reads()
         self.check_zero_filled()
         self.check_dumps()
+        self.check_validity_dumps()
         self.check_rates()
         self.check_first_cycle()
         self.check_losses()
@@ -321,8 +322,21 @@ class Checker:
             checked.add(index)
             response, earlier = self._response(index), self._response(other)
             if response is not None and earlier is not None and response.raw != earlier.raw:
-                self.fail("command %d (%s): %s after a refused write, %s before it" % (
-                    index, response.command.describe(), response.raw.hex(), earlier.raw.hex()))
+                self.fail("command %d (%s): %s, where command %d (%s) answered %s" % (
+                    index, response.command.describe(), response.raw.hex(), other, earlier.command.describe(),
+                    earlier.raw.hex()))
+        for fields in self.expect.get("B", []):
+            index, mask, value = (int(field) for field in fields)
+            checked.add(index)
+            response = self._response(index)
+            if response is None:
+                continue
+            if response.status != hp.OK:
+                self.fail("command %d (%s): status %s" % (index, response.command.describe(),
+                                                           hp.STATUS_NAMES.get(response.status, response.status)))
+            elif response.data & mask != value:
+                self.fail("command %d (%s) is 0x%x, expected 0x%x under the mask 0x%x" % (
+                    index, response.command.describe(), response.data, value, mask))
         busy = {}
         for fields in self.expect.get("Y", []):
             index = int(fields[0])
@@ -673,6 +687,110 @@ class Checker:
             self._released_records(where, [entry[1] for entry in found], first)
             self.notes["dumped"] = self.notes.get("dumped", 0) + count
 
+    def check_validity_dumps(self):
+        """Each live dump of an exact capture: the validity registers it read
+        before and after its trace reads, the line it printed for every
+        record, every record that the memory holds as it arrived, and the
+        zero records of a response that a forced fast reset met."""
+        if not os.path.exists(os.path.join(self.folder, "live.stim")):
+            return
+        try:
+            expected = live.read_validity(self.folder)
+            if not expected:
+                return
+            commands, _ = live.read_log(self.folder)
+            accesses = live.transcript(self.seen.live_read, self.seen.live_written)
+        except (live.LiveError, OSError, ValueError) as error:
+            self.fail("live session: %s" % error)
+            return
+        for index, entry in sorted(expected.items()):
+            if index >= len(commands):
+                self.fail("live command %d never ran" % index)
+                continue
+            command = commands[index]
+            mine = [access for access in accesses if command["begin"] <= access.read_ns <= command["end"]]
+            if entry["V"]:
+                self._dump_registers(index, mine, entry["V"])
+            if entry["R"]:
+                self._dump_lines(index, command, mine, entry)
+
+    def _dump_registers(self, index, accesses, wanted):
+        reads = [access.command.opcode for access in accesses]
+        if hp.TRACE_READ not in reads:
+            self.fail("live dump %d made no trace read" % index)
+            return
+        first = reads.index(hp.TRACE_READ)
+        last = len(reads) - 1 - reads[::-1].index(hp.TRACE_READ)
+        for name, part in (("before", accesses[:first]), ("after", accesses[last + 1:])):
+            values = {}
+            for access in part:
+                if access.command.opcode == hp.READ:
+                    values[hp.name_of(access.command.address)] = access.response.data
+            if not all(register in values for register in ("TRACE_VALID", "TRACE_STATUS", "TRACE_WRITE_INDEX")):
+                self.fail("live dump %d did not read TRACE_VALID, TRACE_STATUS and TRACE_WRITE_INDEX %s its trace "
+                          "reads" % (index, name))
+                continue
+            seen = (values["TRACE_VALID"], values["TRACE_STATUS"] >> 4 & 1, values["TRACE_WRITE_INDEX"])
+            if seen != wanted[name]:
+                self.fail("live dump %d read valid %d, memory reset %d, write index %d %s its trace reads, expected "
+                          "%d, %d, %d" % (index, *seen, name, *wanted[name]))
+
+    def _dump_lines(self, index, command, accesses, entry):
+        where = "live dump %d" % index
+        reads = [access.response for access in accesses if access.command.opcode == hp.TRACE_READ]
+        arrived, zero_from = {}, {}
+        for number, response in enumerate(reads):
+            records = response.records if response.status == hp.OK else []
+            zeros = [offset for offset, record in enumerate(records) if record.to_int() == 0]
+            for offset, record in enumerate(records):
+                if not zeros or offset < zeros[0]:
+                    arrived[(response.command.first + offset) % hp.MEMORY_RECORDS] = record
+            zero_from[number] = (zeros, len(records))
+        for number, low, high in entry["Z"]:
+            zeros, size = zero_from.get(number, ([], 0))
+            if not zeros:
+                self.fail("%s: trace read %d has no zero record after the forced fast reset" % (where, number))
+            elif zeros != list(range(zeros[0], size)):
+                self.fail("%s: trace read %d has a record after its first zero one at %d" % (where, number, zeros[0]))
+            elif not low <= zeros[0] <= high:
+                self.fail("%s: trace read %d turns to zeros at record %d, expected %d to %d"
+                          % (where, number, zeros[0], low, high))
+            else:
+                self.notes["zero from"] = zeros[0]
+
+        found, _ = live.dump_lines(command["out"])
+        wanted = entry["R"]
+        if [line[0] for line in found] != [line[0] for line in wanted]:
+            self.fail("%s printed %d record lines, not the indices %d to %d in order"
+                      % (where, len(found), wanted[0][0], wanted[-1][0]))
+            return
+        mismatched = [(position, record, reason, printed) for (position, record, reason), (_, printed)
+                      in zip(found, wanted) if (reason or "decoded") != printed]
+        if mismatched:
+            position, _, reason, printed = mismatched[0]
+            self.fail("%s printed %d records other than the model, the first index %d as %s, expected %s"
+                      % (where, len(mismatched), position, reason or "decoded", printed))
+        for position, record, reason in found:
+            held = entry["H"].get(position)
+            if reason is None and held is None:
+                self.fail("%s decoded index %d, which holds no record of the capture" % (where, position))
+            if reason is None and arrived.get(position) != record:
+                self.fail("%s printed index %d as %016x, which is not the record read" % (where, position,
+                                                                                      record.to_int()))
+        for position, (port, frame, cls, low, high, flags) in sorted(entry["H"].items()):
+            record = arrived.get(position)
+            if record is None:
+                continue
+            result = self.by_key.get((record.port, record.stamp))
+            if result is None or (result.port, result.frame) != (port, frame):
+                self.fail("%s: index %d holds %s, expected port %d frame %d" % (
+                    where, position, "no released result" if result is None else
+                    "port %d frame %d" % (result.port, result.frame), port, frame))
+                continue
+            self._compare("%s, index %d" % (where, position), record, result, (cls, low, high, flags),
+                          trigger=bool(flags & 0x80))
+        self.notes["dump lines"] = self.notes.get("dump lines", 0) + len(found)
+
     def check_rates(self):
         """Trace reads whose whole response is timed from the chip's take of
         its first byte to the take of its last, in usb cycles."""
@@ -897,12 +1015,16 @@ def lose_last_record(folder):
     if result is None:
         return None
 
+    # the record never stored is not counted in TRACE_VALID either
     lines = open(os.path.join(folder, "host.log")).read().splitlines()
     sent = [number for number, line in enumerate(lines) if line.startswith("D ")]
-    start = checker.offsets[index] + 2
-    for offset, byte in enumerate(value.to_bytes(4, "big")):
-        fields = lines[sent[start + offset]].split()
-        lines[sent[start + offset]] = "D %s %02x" % (fields[1], byte)
+    valid = [entry.index for entry in checker.sent if entry.phase == "E" and entry.command.opcode == hp.READ
+             and hp.name_of(entry.command.address) == "TRACE_VALID"]
+    for changed in [index] + valid[:1]:
+        start = checker.offsets[changed] + 2
+        for offset, byte in enumerate(value.to_bytes(4, "big")):
+            fields = lines[sent[start + offset]].split()
+            lines[sent[start + offset]] = "D %s %02x" % (fields[1], byte)
     with open(os.path.join(folder, "host.log"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
 

@@ -3,6 +3,8 @@ from dataclasses import dataclass, field
 
 from parser_host import protocol as hp
 
+from . import live
+
 from .codes import (
     CLASS_DEEP, CLASS_ERROR, FLAG_ECC_FATAL, FLAG_ECC_FIXED, LAYER_NONE, TUNNEL_NONE, WINDOW_BYTES,
 )
@@ -211,6 +213,12 @@ def read_range(program, group, address, low, high):
     return item
 
 
+def read_masked(program, group, address, mask, value):
+    item = group.add(hp.read(address))
+    program.expect.append(("B", item, mask, value))
+    return item
+
+
 # trace configuration and capture
 
 @dataclass
@@ -298,12 +306,14 @@ class Clear:
     begin_ns: float
     end_ns: float
     board: bool = False
+    kept: bool = False
 
 
 @dataclass
 class FastReset:
     begin_ns: float
     end_ns: float
+    kept: bool = False
 
 
 def trace_flags(frame):
@@ -399,18 +409,18 @@ class Planner:
 
     def events(self):
         changes = []
-        for begin, kind, argument, duration in self.case.host_events:
+        for begin, kind, argument, duration, rearm in self.case.host_events:
             if kind == "reset":
                 bit = hp.DOMAIN_BITS[argument]
                 if argument == "usb":
-                    changes.append((begin, 0, "usb", bit, duration))
+                    changes.append((begin, 0, "usb", bit, duration, rearm))
                 else:
-                    changes.append((begin, 0, "set", bit, duration))
-                    changes.append((begin + duration, 1, "clear", bit, duration))
+                    changes.append((begin, 0, "set", bit, duration, rearm))
+                    changes.append((begin + duration, 1, "clear", bit, duration, rearm))
             else:
-                changes.append((begin, 0, "unit", int(argument, 16), duration))
+                changes.append((begin, 0, "unit", int(argument, 16), duration, rearm))
         unit = 0x7FFF
-        for time_ns, _, action, value, duration in sorted(changes, key=lambda change: change[:2]):
+        for time_ns, _, action, value, duration, rearm in sorted(changes, key=lambda change: change[:2]):
             if action == "unit":
                 group = self.program.at(time_ns, "unit enable 0x%04x" % value, timed=True)
                 write_ok(self.program, group, "UNIT_ENABLE", value)
@@ -424,21 +434,29 @@ class Planner:
             else:
                 self.held &= ~(1 << value)
                 self.domain_write(time_ns, self.held, "domain reset clear 0x%03x" % self.held)
-                if value == hp.RESET_CORE:
+                if value == hp.RESET_CORE and rearm:
                     self.clears.append(Clear(time_ns - duration, time_ns))
-                    self.rearm(time_ns + REARM_NS, "trace re-arm after the core reset")
-                elif value == hp.RESET_FAST:
+                    self.rearm(time_ns + REARM_NS, "trace re-arm after the core reset", cleared=True)
+                elif value == hp.RESET_CORE:
+                    self.clears.append(Clear(time_ns - duration, time_ns, kept=True))
+                elif value == hp.RESET_FAST and rearm:
                     self.fast.append(FastReset(time_ns - duration, time_ns))
                     self.after_fast(time_ns - duration, time_ns)
+                elif value == hp.RESET_FAST:
+                    self.fast.append(FastReset(time_ns - duration, time_ns, kept=True))
         for begin, kind, argument, duration in self.case.events:
             if kind == "reset" and argument == "board":
                 if self.held:
                     raise HostError("a board reset while the host holds domains 0x%x" % self.held)
                 self.clears.append(Clear(begin, begin + duration, board=True))
-                self.rearm(begin + duration + BOARD_REARM_NS, "trace re-arm after the board reset")
+                self.rearm(begin + duration + BOARD_REARM_NS, "trace re-arm after the board reset", cleared=True)
 
-    def rearm(self, time_ns, label):
+    def rearm(self, time_ns, label, cleared=False):
         group = self.program.at(time_ns, label, timed=True)
+        # a core or board reset returns the trace unit to its reset values, and records find it disarmed
+        if cleared:
+            for name in ("TRACE_STATUS", "TRACE_WRITE_INDEX", "TRACE_VALID"):
+                read_exact(self.program, group, name, 0)
         configure(self.program, group, self.config, self.config.control())
         self.arms.append(Arm(time_ns, self.config.control()))
         return group
@@ -464,6 +482,12 @@ class Planner:
         time_ns = end + HOST_USB_NS + REARM_NS
         group = self.program.at(time_ns, "trace drops after the fast reset", timed=True)
         read_range(self.program, group, "TRACE_DROPS", low, high)
+
+        # the valid count restarts at the relink and counts only records stored since then
+        stored = sum(1 for frame in self.case.frames if frame.drop != 2 and self._armed_at(frame)
+                     and self.bounds[frame.id][1] >= end and self.bounds[frame.id][0] <= time_ns + HOST_CORE_NS)
+        read_masked(self.program, group, "TRACE_STATUS", hp.STATUS_MEMORY_RESET, hp.STATUS_MEMORY_RESET)
+        read_range(self.program, group, "TRACE_VALID", 0, stored)
         configure(self.program, group, self.config, self.config.control())
         self.arms.append(Arm(time_ns, self.config.control()))
 
@@ -619,7 +643,7 @@ class Planner:
         if domain == "core":
             self.clears.append(Clear(time_ns, clear_ns))
             self.reset_window(time_ns, clear_ns, "frame")
-            self.rearm(end + REARM_NS, "trace re-arm after the core stream")
+            self.rearm(end + REARM_NS, "trace re-arm after the core stream", cleared=True)
         else:
             self.fast.append(FastReset(time_ns, clear_ns))
             self.reset_window(time_ns, clear_ns, "trace")
@@ -792,7 +816,7 @@ class Planner:
             read_exact(self.program, group, "HOST_CONTROL", 0)
 
     def fast_resets(self):
-        return self.fast + [FastReset(begin, begin + duration) for begin, kind, argument, duration
+        return self.fast + [FastReset(begin, begin + duration) for begin, kind, argument, duration, _
                             in self.case.host_events if kind == "reset" and argument == "fast"]
 
     # the end phase
@@ -805,13 +829,18 @@ class Planner:
             same = int(all(arm.time_ns <= time_ns for arm in self.arms))
             program.expect.append(("R", item, "mid", same))
 
+        # a core reset kept without a new arming loses the capture, a kept fast reset its memory
+        lost = next((clear for clear in self.clears if clear.kept and clear.begin_ns >= capture.time_ns), None)
+        kept = [reset for reset in self.fast if reset.kept and reset.begin_ns >= capture.time_ns]
+        live_resets = live.fast_reset_times(case)
+
         # frames of the last capture
         members, optional = [], []
         for frame in case.frames:
             if frame.drop == 2:
                 continue
             first, last = self.bounds[frame.id]
-            if last < capture.time_ns:
+            if last < capture.time_ns or (lost and first >= lost.begin_ns):
                 frame.trace_drop = max(frame.trace_drop, 1)
                 continue
             if (first >= capture.time_ns + HOST_CORE_NS and frame.trace_drop == 0 and frame.drop == 0
@@ -821,6 +850,12 @@ class Planner:
                 frame.trace_drop = max(frame.trace_drop, 1)
                 optional.append(frame)
         self.check_record_fifo(members + optional)
+        for reset in kept:
+            self.check_quiet(reset.begin_ns, reset.end_ns + HOST_USB_NS + RESET_RECOVERY_NS, "fast")
+        if lost:
+            self.check_quiet(lost.begin_ns, float("inf"), "core")
+        for time_ns in live_resets:
+            self.check_quiet(time_ns, float("inf"), "live fast")
 
         config = self.config
         ring = config.ring
@@ -829,37 +864,51 @@ class Planner:
         may_trigger = trigger_now or any(config.matches(frame.port, frame.result.cls, trace_flags(frame))
                                          for frame in members + optional)
         may_fill = len(members) + len(optional) >= ring
-        exact = may_trigger or may_fill
-        if exact and (len(ports) > 1 or optional):
-            raise HostError("the capture may trigger, wrap or stop, which needs every record on one port "
-                            "and none uncertain, but it has ports %s and %d uncertain frames"
-                            % (sorted(ports), len(optional)))
+        single = len(ports) <= 1 and not optional
+        exact = may_trigger or may_fill or bool(kept) or bool(live_resets)
+        if exact and not single:
+            raise HostError("the capture may trigger, wrap or stop, or a fast reset leaves it in place, which needs "
+                            "every record on one port and none uncertain, but it has ports %s and %d uncertain "
+                            "frames" % (sorted(ports), len(optional)))
+
+        # the capture as the live session and the end phase find it
+        view = None
+        if exact or (lost and single):
+            breaks = [sum(1 for frame in members if self.bounds[frame.id][0] < reset.begin_ns) for reset in kept]
+            state = simulate(members, config, trigger_now, breaks)
+            view = Capture(state.status, state.write_index, state.trigger_index, 0, state.valid,
+                           hp.depth_taken(config.depth), dict(state.ring))
+        if lost:
+            memory = view.memory if view else {}
+            view = Capture(0, 0, 0, 0, 0, hp.depth_taken(hp.BY_NAME["TRACE_DEPTH"].reset), memory, lost=True)
+        case.capture = view
+        final = view
+        if view and live_resets:
+            final = view.fast_reset()
 
         status_group = program.end("trace status and counters", 1_000)
         # a stop by the host clears armed and keeps every other status bit
-        kept = ~hp.STATUS_ARMED if config.disarm else ~0
+        kept_bits = ~hp.STATUS_ARMED if config.disarm else ~0
         if config.disarm:
             write_ok(program, status_group, "TRACE_CONTROL", 0)
-        if exact:
-            state = simulate(members, config, trigger_now)
-            read_exact(program, status_group, "TRACE_STATUS", state.status & kept)
-            read_exact(program, status_group, "TRACE_WRITE_INDEX", state.write_index)
-            read_exact(program, status_group, "TRACE_TRIGGER_INDEX", state.trigger_index)
-            for index, (frame, trigger) in sorted(state.ring.items()):
-                cls, low, high, flags = expected_fields(frame)
-                program.expect.append(("X", index, frame.port, frame.id, cls, low, high,
-                                       flags | (0x80 if trigger else 0)))
-            count = ring if state.status & hp.STATUS_WRAPPED or state.full else state.write_index
+        if final:
+            read_exact(program, status_group, "TRACE_STATUS", final.status & kept_bits)
+            read_exact(program, status_group, "TRACE_WRITE_INDEX", final.write_index)
+            read_exact(program, status_group, "TRACE_TRIGGER_INDEX", final.trigger_index)
+            read_exact(program, status_group, "TRACE_VALID", final.valid)
         else:
-            read_exact(program, status_group, "TRACE_STATUS", hp.STATUS_ARMED & kept)
-            read_range(program, status_group, "TRACE_WRITE_INDEX", len(members), len(members) + len(optional))
+            read_exact(program, status_group, "TRACE_STATUS", hp.STATUS_ARMED & kept_bits)
+            index_item = read_range(program, status_group, "TRACE_WRITE_INDEX", len(members),
+                                    len(members) + len(optional))
             read_exact(program, status_group, "TRACE_TRIGGER_INDEX", 0)
+            # no reset since the arming, so every record stored since then is valid
+            item = status_group.add(hp.read("TRACE_VALID"))
+            program.expect.append(("N", item, index_item))
             for frame in members:
                 cls, low, high, flags = expected_fields(frame)
                 program.expect.append(("K", frame.port, frame.id, cls, low, high, flags))
             for frame in optional:
                 program.expect.append(("O", frame.port, frame.id))
-            count = min(ring, len(members) + len(optional))
         # a record released while the trace clock is gated may be counted instead of stored
         gated = sum(1 for frame in optional if self.gated(frame))
         if gated:
@@ -877,12 +926,24 @@ class Planner:
                 low, high = ranges[port][counter]
                 program.expect.append(("S", item, port, counter, low, high))
 
-        if config.readback == "all":
+        # only the valid records are read back, since the other slots hold what the memory lost
+        if final:
+            for index, (frame, trigger) in sorted(final.memory.items()):
+                if final.lost or not final.valid_index(index):
+                    continue
+                cls, low, high, flags = expected_fields(frame)
+                program.expect.append(("X", index, frame.port, frame.id, cls, low, high,
+                                       flags | (0x80 if trigger else 0)))
+            spans = [] if final.lost else final.valid_spans()
+            if config.readback != "all":
+                raise HostError("a sampled readback needs a capture without trigger, wrap, stop or reset")
+        elif config.readback == "all":
+            count = min(ring, len(members) + len(optional))
             spans = [(first, min(hp.MAX_TRACE_COUNT, count - first))
                      for first in range(0, count, hp.MAX_TRACE_COUNT)]
         else:
             spans = [tuple(span) for span in config.readback]
-            if any(first + size > len(members) for first, size in spans) or exact:
+            if any(first + size > len(members) for first, size in spans):
                 raise HostError("a sampled readback must lie inside the %d records that are sure" % len(members))
         for first, size in spans:
             group = program.end("trace records %d to %d" % (first, first + size - 1))
@@ -897,6 +958,27 @@ class Planner:
         bound = self.settings.get("write_efficiency")
         if bound is not None:
             program.expect.append(("G", "sdram_write_efficiency", bound, 1))
+
+    def sdram_ready(self, time_ns):
+        """When the SDRAM that holds the records before time_ns became ready."""
+        ready = [SDRAM_READY_NS]
+        ready += [reset.end_ns + HOST_USB_NS + SDRAM_READY_NS for reset in self.fast if reset.end_ns < time_ns]
+        ready += [clear.end_ns + SDRAM_READY_NS for clear in self.clears if clear.board and clear.end_ns < time_ns]
+        return max(ready)
+
+    def check_quiet(self, begin, end, label):
+        """A reset whose records the model places exactly: every record before
+        it has reached the SDRAM, and none is released until the record FIFO
+        is linked again at end."""
+        ready = self.sdram_ready(begin)
+        for frame in self.case.frames:
+            if frame.drop == 2:
+                continue
+            first, last = self.bounds[frame.id]
+            if max(last, ready) + STORE_NS > begin and first < end:
+                raise HostError("the %s reset at %d ns meets the record of port %d frame %d, released %d to %d ns; "
+                                "keep the traffic quiet from Tstore before it to Treset after it"
+                                % (label, begin, frame.port, frame.id, first, last))
 
     def check_record_fifo(self, frames):
         """Records wait in the record FIFO while the SDRAM initializes, after
@@ -920,15 +1002,65 @@ class TraceState:
     trigger_index: int = 0
     ring: dict = field(default_factory=dict)
     full: bool = False
+    valid: int = 0
+
+    def fast_reset(self):
+        self.status |= hp.STATUS_MEMORY_RESET
+        self.valid = 0
+        self.ring = {}
 
 
-def simulate(frames, config, trigger_now):
-    """The capture rules applied to the records of one port in release order."""
+@dataclass
+class Capture:
+    """The trace registers and the records that the SDRAM holds, by ring
+    index, as the host finds them after the traffic."""
+    status: int
+    write_index: int
+    trigger_index: int
+    drops: int
+    valid: int
+    depth: int
+    memory: dict
+    lost: bool = False
+
+    @property
+    def ring(self):
+        return 1 << self.depth
+
+    def valid_index(self, index):
+        return index < self.ring and (self.write_index - 1 - index) % self.ring < self.valid
+
+    def valid_spans(self):
+        """Trace reads of the valid records, split at the end of the ring."""
+        spans = []
+        first = (self.write_index - self.valid) % self.ring
+        left = self.valid
+        while left:
+            size = min(left, self.ring - first, hp.MAX_TRACE_COUNT)
+            spans.append((first, size))
+            first = (first + size) % self.ring
+            left -= size
+        return spans
+
+    def fast_reset(self):
+        """The capture after a fast reset with no record in flight."""
+        return Capture(self.status | hp.STATUS_MEMORY_RESET, self.write_index, self.trigger_index, self.drops, 0,
+                       self.depth, {}, self.lost)
+
+
+def simulate(frames, config, trigger_now, breaks=()):
+    """The capture rules applied to the records of one port in release order.
+    breaks gives, for each fast reset, the number of records stored before
+    it."""
     ring_size = config.ring
     after = ring_size - config.pretrigger % ring_size - 1
     state = TraceState(status=hp.STATUS_ARMED)
     remaining = None
-    for frame in sorted(frames, key=lambda frame: frame.start_ns):
+    breaks = sorted(breaks)
+    for number, frame in enumerate(sorted(frames, key=lambda frame: frame.start_ns)):
+        while breaks and breaks[0] <= number:
+            breaks.pop(0)
+            state.fast_reset()
         if not state.status & hp.STATUS_ARMED:
             break
         index = state.write_index
@@ -942,6 +1074,7 @@ def simulate(frames, config, trigger_now):
         elif remaining is not None:
             remaining -= 1
         state.ring[index] = (frame, trigger)
+        state.valid = min(state.valid + 1, ring_size)
         state.write_index = (index + 1) % ring_size
         if state.write_index == 0 and not config.stop_when_full:
             state.status |= hp.STATUS_WRAPPED
@@ -949,6 +1082,8 @@ def simulate(frames, config, trigger_now):
         state.full = state.full or stop
         if stop or remaining == 0:
             state.status = (state.status & ~hp.STATUS_ARMED) | hp.STATUS_STOPPED
+    if breaks:
+        state.fast_reset()
     return state
 
 

@@ -8,6 +8,11 @@ from parser_host.__main__ import NO_CLEAN_STEP, parse_arguments
 
 START_COUNT = hp.RX_DELAY_RESET & 0x7F
 NO_LINK = "none"
+STATUS_BITS = ("armed", "triggered", "stopped", "wrapped", "memory-reset")
+REFUSAL_SETTINGS = ("txe_stall", "txe_runs", "txe_glitch")
+
+# a reset forced at the first byte of record k is seen by the bridge while it still sends that record or the next
+ZERO_SLACK = 2
 
 
 class LiveError(Exception):
@@ -23,6 +28,7 @@ class Command:
     start_ns: int = 0
     dump: tuple = None
     errors: list = None
+    reset: tuple = None
 
 
 def eyes(case):
@@ -52,8 +58,8 @@ def program(case):
     for entry in case.settings.get("live", []):
         text = entry.get("command", "")
         words = shlex.split(text)
-        if not words or words[0] not in ("rx-delay", "eye-scan", "read", "stats", "dump"):
-            raise LiveError("live command %r is not rx-delay, eye-scan, read, stats or dump" % text)
+        if not words or words[0] not in ("rx-delay", "eye-scan", "read", "stats", "dump", "status"):
+            raise LiveError("live command %r is not rx-delay, eye-scan, read, stats, dump or status" % text)
         try:
             _, parsed = parse_arguments(words)
         except SystemExit:
@@ -95,8 +101,90 @@ def program(case):
             if entry.get("order_errors", False):
                 last = (parsed.first + parsed.count - 1) % hp.MEMORY_RECORDS
                 errors.append("range %d to %d read again paced" % (parsed.first, last))
-        commands.append(Command(text, words, code, lines, int(entry.get("at_ns", 0)), dump, errors))
+        reset = forced_reset(entry, words, dump)
+        commands.append(Command(text, words, code, lines, int(entry.get("at_ns", 0)), dump, errors, reset))
     return commands
+
+
+def forced_reset(entry, words, dump):
+    """(domain, trace read, byte, ns) of a fast reset forced in the response
+    of a dump's trace read, at the first byte of record ``record``."""
+    if "fast_reset" not in entry:
+        return None
+    table = entry["fast_reset"]
+    record, length_ns = table.get("record"), table.get("duration_ns", 2_000)
+    if words[0] != "dump" or not entry.get("at_ns"):
+        raise LiveError("fast_reset needs a dump command with at_ns")
+    first, count = dump
+    if count > hp.MAX_TRACE_COUNT or first + count > hp.MEMORY_RECORDS:
+        raise LiveError("fast_reset needs a dump of a single trace read")
+    if not isinstance(record, int) or not 0 <= record <= count - 1 - ZERO_SLACK:
+        raise LiveError("fast_reset record must leave %d records of the dump after it" % ZERO_SLACK)
+    return ("fast", 0, 2 + hp.RECORD_BYTES * record + 1, int(length_ns))
+
+
+def fast_reset_times(case):
+    """Earliest start of each live dump that a fast reset meets."""
+    return [int(entry["at_ns"]) for entry in case.settings.get("live", []) if "fast_reset" in entry]
+
+
+def status_lines(case, state):
+    version = hp.BY_NAME["VERSION"].reset
+    bits = [name for bit, name in enumerate(STATUS_BITS) if state.status >> bit & 1]
+    lines = ["version 0x%08x release %s" % (version, hp.release_of(version)),
+             "status %s" % (" ".join(bits) or "idle")]
+    for name, value in (("write_index", state.write_index), ("trigger_index", state.trigger_index),
+                        ("drops", state.drops), ("depth", state.depth), ("valid", state.valid)):
+        lines.append("%s %d" % (name, value))
+    if not any(name in case.settings for name in REFUSAL_SETTINGS):
+        lines.append("order_errors 0")
+    return lines
+
+
+def validity(case, commands):
+    """Lines that the status and dump commands must print, from the capture
+    that the model places exactly, followed through the fast resets that
+    the session forces: for a dump, the validity registers it reads before
+    and after its trace reads, the line of each record, the records that the
+    memory holds, and where a forced reset turns the response to zeros."""
+    from .host import expected_fields
+
+    state = case.capture
+    found = {}
+    for index, command in enumerate(commands):
+        lines = found.setdefault(index, [])
+        if command.arguments[0] == "status":
+            lines += [("P", line) for line in status_lines(case, state)]
+        if not command.dump:
+            continue
+        first, count = command.dump
+        after = state.fast_reset() if command.reset else state
+        reads = [(name, capture.valid, int(bool(capture.status & hp.STATUS_MEMORY_RESET)), capture.write_index)
+                 for name, capture in (("before", state), ("after", after))]
+        lines += [("V", "%s %d %d %d" % read) for read in reads]
+        changed = reads[0][1:] != reads[1][1:]
+        decoded = 0
+        for offset in range(count):
+            position = (first + offset) % hp.MEMORY_RECORDS
+            if changed:
+                printed = "changed"
+            elif not state.valid_index(position):
+                printed = "invalid"
+            else:
+                printed = "decoded"
+                decoded += 1
+            lines.append(("R", "%d %s" % (position, printed)))
+            if position in state.memory:
+                frame, trigger = state.memory[position]
+                cls, low, high, flags = expected_fields(frame)
+                lines.append(("H", "%d %d %d %d %d %d %d" % (position, frame.port, frame.id, cls, low, high,
+                                                             flags | (0x80 if trigger else 0))))
+        if command.reset:
+            record = (command.reset[2] - 3) // hp.RECORD_BYTES
+            lines.append(("Z", "%d %d %d" % (command.reset[1], record + 1, record + ZERO_SLACK)))
+        lines.append(("P", "records %d decoded %d lost %d" % (count, decoded, count - decoded)))
+        state = after
+    return found
 
 
 def moving_ports(case):
@@ -116,14 +204,21 @@ def write(case, folder):
         return
     with open(os.path.join(folder, "live.stim"), "w") as handle:
         for command in commands:
+            if command.reset:
+                handle.write("reset %s %d %d %d\n" % command.reset)
             handle.write("%d %d %s\n" % (command.exit, command.start_ns,
                                           " ".join(shlex.quote(word) for word in command.arguments)))
     known = eyes(case)
+    exact = validity(case, commands) if case.capture else {}
+    if not exact and any(command.arguments[0] == "status" or command.reset for command in commands):
+        raise LiveError("status and a forced reset need a capture that the model places exactly")
     with open(os.path.join(folder, "live.expect"), "w") as handle:
         for index, command in enumerate(commands):
             for line in command.lines:
                 handle.write("O %d %s\n" % (index, line))
-            if command.dump:
+            for kind, line in exact.get(index, []):
+                handle.write("%s %d %s\n" % (kind, index, line))
+            if command.dump and not exact:
                 handle.write("D %d %d %d\n" % (index, *command.dump))
             for line in command.errors:
                 handle.write("W %d %s\n" % (index, line))
@@ -201,17 +296,40 @@ def read_expect(folder):
     with open(os.path.join(folder, "live.expect")) as handle:
         for line in handle:
             fields = line.split()
-            if fields[0] == "O":
-                outputs.setdefault(int(fields[1]), []).append(line.split(None, 2)[2].rstrip("\n"))
+            if fields[0] in ("O", "P"):
+                outputs.setdefault(int(fields[1]), []).append((line.split(None, 2)[2].rstrip("\n"), fields[0] == "P"))
             elif fields[0] == "E":
                 eyes_found[int(fields[1])] = None if fields[2] == NO_LINK else (int(fields[2]), int(fields[3]))
             elif fields[0] == "F":
                 frames.setdefault(int(fields[1]), []).append(tuple(int(value) for value in fields[3:6]))
-            elif fields[0] in ("D", "W"):
+            elif fields[0] in ("D", "W", "V", "R", "H", "Z"):
                 continue
             else:
                 raise LiveError("live.expect line %r cannot be parsed" % line.strip())
     return outputs, eyes_found, frames
+
+
+def read_validity(folder):
+    """The validity lines of live.expect by command: the registers a dump
+    reads before and after its trace reads (V), the line of each record (R),
+    the records that the memory holds (H) and the trace reads that a forced
+    reset turns to zeros (Z)."""
+    found = {}
+    with open(os.path.join(folder, "live.expect")) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields[0] not in ("V", "R", "H", "Z"):
+                continue
+            entry = found.setdefault(int(fields[1]), dict(V={}, R=[], H={}, Z=[]))
+            if fields[0] == "V":
+                entry["V"][fields[2]] = tuple(int(value) for value in fields[3:6])
+            elif fields[0] == "R":
+                entry["R"].append((int(fields[2]), fields[3]))
+            elif fields[0] == "H":
+                entry["H"][int(fields[2])] = tuple(int(value) for value in fields[3:9])
+            else:
+                entry["Z"].append(tuple(int(value) for value in fields[2:5]))
+    return found
 
 
 def read_dumps(folder):
@@ -289,8 +407,10 @@ class SessionCheck:
         if command["code"] != command["expected"]:
             self.fail("live command %d (%s) exited %s, expected %d: %s" % (
                 index, command["text"], command["code"], command["expected"], " ".join(command["errors"])))
-        for line in lines:
-            if not any(out.startswith(line) for out in command["out"]):
+        printed = [" ".join(out.split()) for out in command["out"]]
+        for line, whole in lines:
+            wanted = " ".join(line.split())
+            if not any(out == wanted if whole else out.startswith(wanted) for out in printed):
                 self.fail("live command %d (%s) printed no line %r" % (index, command["text"], line))
 
     def steps(self, accesses):

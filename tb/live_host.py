@@ -8,6 +8,7 @@ import time
 
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
+from parser_host import protocol  # noqa: E402
 from parser_host.__main__ import main as host_main  # noqa: E402
 from parser_host.device import Device, DeviceError  # noqa: E402
 
@@ -118,11 +119,27 @@ class SimulatedDevice(Device):
         self.timeout_ns = timeout_ns
         self.pending = b""
         self.late = b""
+        self.reset = None
+        self.trace_reads = 0
 
     def close(self):
         pass
 
+    def force_reset(self, domain, read, byte, length_ns):
+        """Has the model force a domain reset when the chip takes byte
+        ``byte`` (from 1) of the response to trace read ``read`` (from 0) of
+        the next command."""
+        self.reset = (domain, read, byte, length_ns)
+        self.trace_reads = 0
+
     def _write(self, data):
+        if self.reset and data[:1] == bytes([protocol.TRACE_READ]):
+            domain, read, byte, length_ns = self.reset
+            if self.trace_reads == read:
+                # the tool waits for every response, so the next one starts after the bytes answered so far
+                self.link.send("F %s %d %d" % (domain, self.link.answered + byte, length_ns))
+                self.reset = None
+            self.trace_reads += 1
         self.link.write(bytes(data))
 
     def _read(self, size):
@@ -145,16 +162,26 @@ class SimulatedDevice(Device):
 
 def read_program(folder):
     """Commands of live.stim: the expected exit status, the earliest start in
-    ns, then the arguments."""
+    ns, the arguments, and the reset forced in the command's responses."""
     program = []
+    reset = None
     with open(os.path.join(folder, "live.stim")) as handle:
         for number, line in enumerate(handle, 1):
             words = shlex.split(line, comments=True)
             if not words:
                 continue
+            if words[0] == "reset":
+                if (len(words) != 5 or words[1] not in ("usb", "fast") or not all(word.isdigit() for word in words[2:])
+                        or int(words[3]) < 1):
+                    raise LinkError("live.stim line %d: reset usb|fast <read> <byte> <ns> expected" % number)
+                reset = (words[1], *(int(word) for word in words[2:]))
+                continue
             if len(words) < 3 or not words[0].isdigit() or not words[1].isdigit():
                 raise LinkError("live.stim line %d: exit status, start and command expected" % number)
-            program.append((int(words[0]), int(words[1]), words[2:]))
+            program.append((int(words[0]), int(words[1]), words[2:], reset))
+            reset = None
+    if reset:
+        raise LinkError("live.stim ends with a reset line and no command")
     return program
 
 
@@ -167,9 +194,11 @@ def run_session(folder, process):
         link = PipeLink(folder, process)
         link.directive("W 0")
         device = SimulatedDevice(link)
-        for expected, start_ns, arguments in program:
+        for expected, start_ns, arguments, reset in program:
             if start_ns > link.now_ns:
                 link.directive("W %d" % (start_ns - link.now_ns))
+            if reset:
+                device.force_reset(*reset)
             out, errors = io.StringIO(), io.StringIO()
             begin = link.now_ns
             code = host_main(arguments, out, errors, device=device)
@@ -180,6 +209,8 @@ def run_session(folder, process):
             log.append("= %d %d" % (code, expected))
             if device.pending:
                 raise LinkError("%d bytes after the answer to %s" % (len(device.pending), arguments))
+            if device.reset:
+                raise LinkError("%s made no trace read %d for its forced reset" % (arguments, device.reset[1]))
         trailing = link.close()
         if trailing:
             raise LinkError("%d bytes from the device after the last command" % len(trailing))

@@ -83,6 +83,9 @@ module usb_fifo_model #(
   bit         live;
   longint     live_base;
   logic [7:0] live_answers [$];
+  string      live_reset_domain [$];
+  longint     live_reset_byte [$];
+  longint     live_reset_ns [$];
 
   // chip state
   logic [7:0] receive_fifo [$];
@@ -475,6 +478,12 @@ module usb_fifo_model #(
             fork
               force_reset(reset_domain[i], reset_ns[i]);
             join_none
+      if (live)
+        for (int i = 0; i < live_reset_byte.size(); i++)
+          if (live_reset_byte[i] == bytes_written - live_base)
+            fork
+              force_reset(live_reset_domain[i], live_reset_ns[i]);
+            join_none
     end
 
     if (receive_fifo.size() > 0)
@@ -611,6 +620,16 @@ module usb_fifo_model #(
             $fatal(1, "%s/host.in: W <ns> expected, got '%s'", pipe_dir, line);
           #(value * 1000);
           live_reply();
+        end
+        "F": begin
+          longint length_ns;
+          if (words.size() != 4 || (words[1] != "usb" && words[1] != "fast") || !to_decimal(words[2], value)
+              || !to_decimal(words[3], length_ns) || value <= bytes_written - live_base)
+            $fatal(1, "%s/host.in: F <usb|fast> <byte> <ns> for a byte still to come expected, got '%s'",
+                   pipe_dir, line);
+          live_reset_domain.push_back(words[1]);
+          live_reset_byte.push_back(value);
+          live_reset_ns.push_back(length_ns);
         end
         "Q": quit = 1'b1;
         default: $fatal(1, "%s/host.in: unknown directive '%s'", pipe_dir, words[0]);

@@ -44,7 +44,13 @@ class Device:
 
     def reset_trace(self):
         self.trace = dict(armed=False, triggered=False, stopped=False, wrapped=False, write_index=0,
-                          trigger_index=0, drops=0, now=False, remaining=None)
+                          trigger_index=0, drops=0, now=False, remaining=None, valid=0, memory_reset=False)
+
+    def fast_reset(self):
+        """The SDRAM is initialized again, and the count restarts at once,
+        since this device has no record FIFO to relink."""
+        self.sdram = {}
+        self.trace.update(valid=0, memory_reset=True)
 
     def control(self, value):
         trace = self.trace
@@ -75,6 +81,7 @@ class Device:
         elif trace["remaining"] is not None:
             trace["remaining"] -= 1
         self.sdram[index] = record.to_bytes()
+        trace["valid"] = min(trace["valid"] + 1, ring)
         stop_full = self.registers[hp.BY_NAME["TRACE_CONTROL"].address] & hp.CONTROL_STOP_WHEN_FULL
         trace["write_index"] = (index + 1) % ring
         if trace["write_index"] == 0 and not stop_full:
@@ -85,7 +92,7 @@ class Device:
     def trace_status(self):
         trace = self.trace
         return (int(trace["armed"]) | int(trace["triggered"]) << 1 | int(trace["stopped"]) << 2 |
-                int(trace["wrapped"]) << 3)
+                int(trace["wrapped"]) << 3 | int(trace["memory_reset"]) << 4)
 
     # register access
 
@@ -137,6 +144,8 @@ class Device:
                 self.core_holds.append([time_ns, None])
             if before >> hp.RESET_CORE & 1 and not self.held >> hp.RESET_CORE & 1:
                 self.core_holds[-1][1] = time_ns
+            if self.held >> hp.RESET_FAST & 1 and not before >> hp.RESET_FAST & 1:
+                self.fast_reset()
             return hp.OK
         if name in ("MDIO_LEFT", "MDIO_RIGHT"):
             bus = 0 if name == "MDIO_LEFT" else 1
@@ -181,6 +190,7 @@ class Device:
             "TRACE_WRITE_INDEX": self.trace["write_index"],
             "TRACE_TRIGGER_INDEX": self.trace["trigger_index"],
             "TRACE_DROPS": self.trace["drops"],
+            "TRACE_VALID": self.trace["valid"],
         }
         if name in ("MDIO_LEFT", "MDIO_RIGHT"):
             bus = 0 if name == "MDIO_LEFT" else 1
@@ -266,6 +276,7 @@ class Device:
                 if domain == "usb":
                     return out[:taken], True
                 whole = 2 + -(-(taken - 2) // 8) * 8 if taken > 2 else 2
+                self.fast_reset()
                 return out[:whole] + bytes(len(out) - whole), False
         return out, False
 

@@ -138,9 +138,9 @@ class Stimulus(unittest.TestCase):
     def test_end_phase(self):
         built, folder = generate(TRAFFIC)
         ending = [entry for entry in commands(folder) if entry.phase == "E"]
-        names = [hp.name_of(entry.command.address) for entry in ending[:6]]
-        self.assertEqual(names, ["TRACE_STATUS", "TRACE_WRITE_INDEX", "TRACE_TRIGGER_INDEX", "TRACE_DROPS",
-                                 "ECC_FIXED_COUNT", "ECC_FATAL_COUNT"])
+        names = [hp.name_of(entry.command.address) for entry in ending[:7]]
+        self.assertEqual(names, ["TRACE_STATUS", "TRACE_WRITE_INDEX", "TRACE_TRIGGER_INDEX", "TRACE_VALID",
+                                 "TRACE_DROPS", "ECC_FIXED_COUNT", "ECC_FATAL_COUNT"])
         stats = [entry for entry in ending if entry.command.opcode == hp.READ and hp.stat_of(entry.command.address)]
         self.assertEqual(len(stats), 8 * 23)
         reads = [entry.command for entry in ending if entry.command.opcode == hp.TRACE_READ]
