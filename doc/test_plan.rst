@@ -46,7 +46,7 @@ Checks on every case
    * - trace records
      - every record read back belongs to a frame of the capture, at most once, in release order on its port, with the class, length, latency, flags and trigger bit of its released result, and every frame that must be in the capture is found
    * - trace registers
-     - ``TRACE_STATUS``, ``TRACE_TRIGGER_INDEX`` and ``TRACE_DROPS`` exact (``TRACE_DROPS`` in a range where the trace clock is gated), ``TRACE_WRITE_INDEX`` in its range, no ECC count without an injection
+     - ``TRACE_STATUS`` with its memory reset bit, ``TRACE_TRIGGER_INDEX`` and ``TRACE_DROPS`` exact (``TRACE_DROPS`` in a range where the trace clock is gated), ``TRACE_WRITE_INDEX`` in its range, ``TRACE_VALID`` exact or equal to the write index, memory reset and ``TRACE_VALID`` after every fast reset and zeros after every core reset, no ECC count without an injection
    * - record accounting
      - every record released while the last capture is armed is stored or counted in ``TRACE_DROPS`` (see Record accounting)
    * - models
@@ -521,6 +521,56 @@ the bytes it could not write.
 frame and 7 us before the next, so the error lands in the first word of that
 frame's window. ``ECC_INJECT`` holds one injection at a time, so the three
 are 30 us apart.
+
+Trace validity cases
+--------------------
+
+The valid count and the memory reset bit of release 1.3 are shown by four
+cases on one port, each with a live session in which the host tool's own
+``status`` and ``dump`` run against the pins (Testbench manual, Live host).
+The reference model places every record of these captures, so it predicts
+each line of ``status`` and, for every record of a dump, whether the tool
+decodes it or marks it lost and for which reason. The checker also compares
+every record that arrives, lost or decoded, with the record that the SDRAM
+must hold at its index (Reference model manual, Live sessions).
+
+A reset of these cases falls in a pause of the traffic, from Tstore before
+it to Treset after it, and is not followed by a new arming, so the capture
+keeps what the reset left of it. The traffic starts at 150 us, after the
+SDRAM has initialized, and the live session starts once every record is in
+the SDRAM.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Case
+     - Drives
+     - Checks in particular
+   * - ``valid_fast_before_wrap``
+     - 20 records into a ring of 64, a 2 us fast reset, 15 more records; ``status`` and ``dump 0 64``
+     - memory reset set and armed, write index 35, ``TRACE_VALID`` 15, indices 20 to 34 decoded with their frames' records, 0 to 19 and 35 to 63 ``lost invalid``
+   * - ``valid_fast_wrapped_trigger``
+     - a ring of 16, pre-trigger 1, 20 records with the PTP trigger record as the 19th, a 2 us fast reset, 18 more records; ``status``, ``dump 0 16`` and ``dump 14 4``
+     - the stop 14 records after the trigger, counted across the reset, so 13 valid records, from index 4 across the end of the ring to index 0; triggered and trigger index 2 kept while index 2 is ``lost invalid``; wrapped, stopped and memory reset; indices 16 and 17 invalid because they lie past the ring
+   * - ``valid_dump_fast_reset``
+     - a ring of 16 filled and stopped by a PTP trigger (``TRACE_VALID`` 16); ``status``, ``dump 0 16`` with a fast reset forced at the first byte of record 5 of its response, ``status``, ``dump 0 16``
+     - the response zero from record 6 or 7 to its end, the records before it those of the ring, every record of that dump ``lost changed``, the dump's reads of ``TRACE_VALID`` (16, then 0) and memory reset (0, then 1); then memory reset set, ``TRACE_VALID`` 0, the indices and triggered kept, and every record ``lost invalid``
+   * - ``valid_core_reset``
+     - a ring of 16 filled with stop when full, then a 2 us core reset; ``status`` and ``dump 0 16``
+     - every trace register at its reset value (status idle, write index and ``TRACE_VALID`` 0, depth 22), every record ``lost invalid``, while the SDRAM still holds the 16 records of the capture
+
+The cases fail on four scratch copies that are not kept: an RTL copy whose
+valid count is not cleared by a fast reset (the three fast cases, and
+``reset_fast`` on its ``TRACE_VALID`` range), one that never sets memory
+reset (the three fast cases, ``reset_fast`` and ``r8_domain_resets``), one
+whose core reset leaves the valid count (``valid_core_reset`` and
+``reset_core``), and a host tool whose ``dump`` skips its reads after the
+trace reads (``valid_dump_fast_reset`` and ``valid_fast_before_wrap``). The
+runs are in ``runs/verif_trace_validity.md``. Two copies made from the run
+folders, ``host_late_zeros`` and ``host_moved_record``, show that the checker
+catches zeros where the model does not place them and a record that the
+memory does not hold.
 
 First access after a reset
 --------------------------

@@ -344,10 +344,12 @@ stands still while it waits for the next one.
      - simulation runs until the device has sent ``bytes`` bytes since the session began, or for ``timeout_ns``
    * - ``W <ns>``
      - simulation runs for ``ns``
+   * - ``F <usb|fast> <byte> <ns>``
+     - the domain's reset is forced for ``ns``, as ``reset_at`` forces it, when the chip takes byte ``byte`` of the session's responses (counted from 1); no answer
    * - ``Q``
      - simulation runs until the device has read every byte sent, and the session ends
 
-Every directive but ``B`` is answered with one line on ``host.out``: the
+Every directive but ``B`` and ``F`` is answered with one line on ``host.out``: the
 simulated time in ns, the bytes the device has sent in the session, and the
 new ones in hex (``-`` for none). An unknown directive, an unreadable byte
 and a pipe closed before ``Q`` stop the run with ``$fatal``. The bytes of
@@ -362,7 +364,12 @@ time. A response that does not arrive within 200 us of simulated time is a
 ``DeviceError``, as a silent board would be. ``run_session`` runs the
 commands of ``live.stim`` through the tool's own ``main`` on that device and
 writes ``live.log`` (see the Case files manual). The eye scan therefore runs
-the same code against the simulated pins as against the board.
+the same code against the simulated pins as against the board. For a command
+with a ``reset`` line the device sends an ``F`` directive just before the
+bytes of the trace read that the line names, with the byte counted from the
+responses the session has received, because the tool reads every response
+before it sends the next command. The tool itself does not know of the
+reset, as on a board whose fast domain is reset by another cause.
 
 MDIO PHY model
 --------------
@@ -652,9 +659,10 @@ them.
 
 Three copies of cases with one expected value broken show that the scoreboard
 fails on a bad input. Each runs with its source case and passes only when the
-scoreboard reports the named mismatch and the simulator fails. Three more
-copies, made from the folders of ``smoke`` and ``eye_scan_offset`` after
-their runs with only ``host.expect`` or ``live.expect`` changed, show the
+scoreboard reports the named mismatch and the simulator fails. Five more
+copies, made from the folders of ``smoke``, ``eye_scan_offset``,
+``valid_dump_fast_reset`` and ``valid_core_reset`` after their runs with
+only ``host.expect`` or ``live.expect`` changed, show the
 same for the host checker without a new simulation. Each passes only when the checker fails and its output names
 the changed counter or frame. Two unchanged copies run with a plusarg that
 moves a first transfer or its expected edge by one, and pass only when the
@@ -700,6 +708,14 @@ among those selected.
      - ``eye_scan_offset``
      - the eye in ``live.expect`` moved 8 counts up, with the clean run and centre that it gives
      - ``printed no line 'port 2: clean run 32 to 64 (5 steps), centre 48'``
+   * - ``host_late_zeros``
+     - ``valid_dump_fast_reset``
+     - the zero records of the response that the forced fast reset meets expected two records later
+     - ``live dump 1: trace read 0 turns to zeros at record``
+   * - ``host_moved_record``
+     - ``valid_core_reset``
+     - the record that the SDRAM still holds at the first index of the dump expected from the next frame
+     - ``index 0 holds port 0 frame 0, expected port 0 frame 1``
 
 One simulator runs a single case given by ``+case=build/cases/<name>``::
 

@@ -210,11 +210,36 @@ def plant_eye(lines):
     return None
 
 
+def later_zeros(lines):
+    # the zero records of a response cut by a forced fast reset expected two records later
+    for index, line in enumerate(lines):
+        fields = line.split()
+        if fields[0] == "Z":
+            low, high = int(fields[3]) + 2, int(fields[4]) + 2
+            lines[index] = "Z %s %s %d %d" % (fields[1], fields[2], low, high)
+            return "live dump %s: trace read %s turns to zeros at record" % (fields[1], fields[2])
+    return None
+
+
+def move_held_record(lines):
+    # the record that the memory still holds at an index expected from the next frame
+    for index, line in enumerate(lines):
+        fields = line.split()
+        if fields[0] == "H":
+            fields[4] = str(int(fields[4]) + 1)
+            lines[index] = " ".join(fields)
+            return "index %s holds port %s frame %d, expected port %s frame %s" % (
+                fields[2], fields[3], int(fields[4]) - 1, fields[3], fields[4])
+    return None
+
+
 # copies of a simulated case with one expected value broken, checked without a new simulation
 HOST_BAD_INPUTS = [
     ("smoke", "host_bad_counter", raise_counter, "host.expect"),
     ("smoke", "host_bad_record", change_record_class, "host.expect"),
     ("eye_scan_offset", "host_planted_eye", plant_eye, "live.expect"),
+    ("valid_dump_fast_reset", "host_late_zeros", later_zeros, "live.expect"),
+    ("valid_core_reset", "host_moved_record", move_held_record, "live.expect"),
 ]
 
 # copies whose logs the reference model changes: the last trace record lost, the drop count unchanged
