@@ -279,17 +279,18 @@ run, and each has a plusarg that takes precedence over its directive.
      - in the live session only, ``usb_txe_n`` high for ``edges`` edges after a streak of ``streak_low`` to ``streak_high`` consecutive edges at which the chip took a byte. Only a long streamed response has such a streak, so the refusals fall inside trace reads, and paced writing never triggers one.
 
 With ``txe_runs`` the model follows every refusal run that held back at
-least one write of the bridge. It counts the runs by length (up to 64 edges),
-the spacing of the bridge's writes inside runs, and the edges from a run's
-last refused write to the first edge that accepts again. The write spacing
-of the bridge is taken as the most frequent spacing, and the phase of a run
-is that distance modulo the spacing, so a run that ends at the edge of a
-retried write has phase 0. At the end of the run the model prints the runs
-by phase and by length and writes them as ``P`` lines (``txe_runs``,
-``txe_write_spacing``, ``txe_phase_<n>`` and ``txe_glitches``, the last also
-for ``txe_glitch``). It adds an error for every phase that no run reached,
-for every length from ``shortest`` to ``shortest`` + 5 that no run had, and,
-when ``longest`` is 32 or more, when no run reached 32 edges.
+least one write of the bridge, and counts the runs by length (up to 64
+edges) and by phase. The bridge learns of a write's refusal three edges
+after the edge that sampled it, so the phase of a run is the number of edges
+from the last write refused in it to the first edge that accepts again: 1,
+2 or 3 while writes that the bridge launched without knowing of the refusal
+are still in flight, and 4 or more once it has seen the refusal. At the end
+of the run the model prints the runs by phase and by length and writes them
+as ``P`` lines (``txe_runs``, ``txe_phase_1`` to ``txe_phase_3``,
+``txe_phase_4_or_more`` and ``txe_glitches``, the last also for
+``txe_glitch``). It adds an error for each of the phases 1 to 3 that no run
+had, for every length from ``shortest`` to ``shortest`` + 5 that no run had,
+and, when ``longest`` is 32 or more, when no run reached 32 edges.
 
 A DOMAIN_RESET write is answered only after the response before it, so no
 host command can reset a domain in the middle of a response. The directive
@@ -779,8 +780,8 @@ most of it in the builds.
      - bursts with masks and wrapping, auto precharge, CAS latency 3 with burst length 8, 3,000 write beats with refresh every 7 us, a controller reset with the contents lost and a new initialization
      - tRCD, tRP, tRAS minimum and maximum, tRC, tRFC, tWR, tMRD, refresh interval, initialization wait, initialization order, ACTIVE before the mode register, read of a closed bank, ACTIVE of an open bank, CAS latency code 1, setup, hold, bus contention, undriven write data
    * - USB FIFO
-     - five groups at 7.15 ns and at 1.0 ns clock-to-output, 600 bytes with a stall from ``host.stim`` and from the plusarg, 2,400 bytes with refusal runs of 3 to 40 edges for a writer at every edge and for one at every third edge, whose runs end at all three phases, a live session after the ``T`` lines in which 7 bytes come back in order, ``W 2500`` moves time by exactly 2,500 ns and an ``R`` for more bytes than are owed returns after its timeout
-     - setup, bus contention, RD# low with OE# high, undriven write data, missing ``host.stim``, unreadable line, bad directive, unknown live directive, runs of 9 edges every 15 edges that all end at one phase, runs too rare to reach every length
+     - five groups at 7.15 ns and at 1.0 ns clock-to-output, 600 bytes with a stall from ``host.stim`` and from the plusarg, 2,400 bytes with refusal runs of 3 to 40 edges from ``host.stim`` and from the plusarg for a writer at every third edge, whose runs end at all three phases, a live session after the ``T`` lines in which 7 bytes come back in order, ``W 2500`` moves time by exactly 2,500 ns and an ``R`` for more bytes than are owed returns after its timeout
+     - setup, bus contention, RD# low with OE# high, undriven write data, missing ``host.stim``, unreadable line, bad directive, unknown live directive, runs of 9 edges every 15 edges that all end at one phase, runs against a writer that learns of a refusal at once and so always writes into the last refused edge, runs too rare to reach every length
    * - MDIO
      - reads of the identifiers and reset contents on both buses, writes and read-backs, a write to a read-only register, absent PHYs, a PHY in reset, a slower MDC with a late change
      - short preamble, start bits, opcode, MDC period, MDC high time, write turnaround, read turnaround driven, bus contention, setup, hold, address bits not driven

@@ -63,12 +63,12 @@ module usb_fifo_model #(
   localparam int LONGEST_COUNTED = 64;
   localparam int LONG_RUN = 32;
   localparam int GAPS_COUNTED = 16;
+  localparam int FLAG_EDGES = 3;
   longint edge_count;
   bit     in_run;
   longint run_edges, run_writes, run_last_write;
   longint runs_with_writes;
   longint run_lengths [LONGEST_COUNTED + 1];
-  longint write_spacings [GAPS_COUNTED + 1];
   longint end_gaps [GAPS_COUNTED + 1];
 
   // domain resets forced in the middle of a response, each when the chip has taken a given byte
@@ -275,8 +275,8 @@ module usb_fifo_model #(
     return refuse;
   endfunction
 
-  // each run that held back a write: its length, the spacing of its writes, and the edges from its last
-  // write to the first edge that accepts again
+  // each run that held back a write: its length, and the edges from its last write to the first edge that
+  // accepts again
   function automatic void count_run(bit refused, bit write);
     if (refused) begin
       if (!in_run) begin
@@ -286,8 +286,6 @@ module usb_fifo_model #(
       end
       run_edges++;
       if (write) begin
-        if (run_writes > 0)
-          write_spacings[edge_count - run_last_write > GAPS_COUNTED ? GAPS_COUNTED : edge_count - run_last_write]++;
         run_writes++;
         run_last_write = edge_count;
       end
@@ -502,24 +500,20 @@ module usb_fifo_model #(
       fast_reset_force = 1'b0;
   endtask
 
-  // The refusal runs must end at every phase of the bridge's writes. The phase of a run is the number of
-  // edges from its last refused write to the first edge that accepts, modulo the spacing of the bridge's
-  // writes inside runs (the most frequent one), so a run that ends at a write is phase 0.
+  // The flag of a write reaches the bridge three edges after the write, so a run can end one, two or three
+  // edges after the last write that the bridge launched into it, with two, one or no such write still in
+  // flight. That distance is the phase of the run, and every one of the three must occur.
   function automatic void finish();
-    longint spacing = 1;
-    longint phases [GAPS_COUNTED];
-    string  text = "";
+    string text = "";
+    longint later = 0;
     if (!runs_on && !glitch_on)
       return;
-    for (int gap = 2; gap <= GAPS_COUNTED; gap++)
-      if (write_spacings[gap] > write_spacings[spacing])
-        spacing = gap;
-    for (int gap = 1; gap <= GAPS_COUNTED; gap++)
-      phases[gap % spacing] += end_gaps[gap];
-    for (int phase = 0; phase < spacing; phase++)
-      text = {text, $sformatf(" %0d:%0d", phase, phases[phase])};
-    $display("usb fifo model: %0d refusal runs held back a write, write spacing %0d edges, runs by phase%s", runs_with_writes,
-             spacing, text);
+    for (int gap = FLAG_EDGES + 1; gap <= GAPS_COUNTED; gap++)
+      later += end_gaps[gap];
+    for (int phase = 1; phase <= FLAG_EDGES; phase++)
+      text = {text, $sformatf(" %0d:%0d", phase, end_gaps[phase])};
+    $display("usb fifo model: %0d refusal runs held back a write, by edges from the last write to the end%s %0d+:%0d",
+             runs_with_writes, text, FLAG_EDGES + 1, later);
     text = "";
     for (int length = 1; length <= LONGEST_COUNTED; length++)
       if (run_lengths[length] > 0)
@@ -527,15 +521,15 @@ module usb_fifo_model #(
                 $sformatf(":%0d", run_lengths[length])};
     $display("usb fifo model: runs by length%s; %0d refusals in the live session", text, glitches);
     summary("txe_runs", $sformatf("%0d", runs_with_writes));
-    summary("txe_write_spacing", $sformatf("%0d", spacing));
-    for (int phase = 0; phase < spacing; phase++)
-      summary($sformatf("txe_phase_%0d", phase), $sformatf("%0d", phases[phase]));
+    for (int phase = 1; phase <= FLAG_EDGES; phase++)
+      summary($sformatf("txe_phase_%0d", phase), $sformatf("%0d", end_gaps[phase]));
+    summary($sformatf("txe_phase_%0d_or_more", FLAG_EDGES + 1), $sformatf("%0d", later));
     summary("txe_glitches", $sformatf("%0d", glitches));
     if (!runs_on)
       return;
-    for (int phase = 0; phase < spacing; phase++)
-      if (phases[phase] == 0)
-        error($sformatf("no refusal run ended at phase %0d of the %0d-edge write spacing", phase, spacing));
+    for (int phase = 1; phase <= FLAG_EDGES; phase++)
+      if (end_gaps[phase] == 0)
+        error($sformatf("no refusal run ended %0d edges after the last write in it", phase));
     for (longint length = runs_shortest; length < runs_shortest + 6 && length <= runs_longest; length++)
       if (run_lengths[length] == 0)
         error($sformatf("no refusal run of %0d edges held back a write", length));
