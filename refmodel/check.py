@@ -863,6 +863,13 @@ class Checker:
             parts.append("first access " + ", ".join(self.distances))
         for rate in getattr(self, "rates", []):
             parts.append("readback " + rate)
+        summary_of = self.seen.summary
+        if summary_of.get("txe_runs"):
+            parts.append("refusal runs %d ending 1, 2, 3 and 4+ edges after their last write %s" % (
+                summary_of["txe_runs"], "/".join("%d" % summary_of.get(name, 0) for name in
+                                                 ("txe_phase_1", "txe_phase_2", "txe_phase_3", "txe_phase_4_or_more"))))
+        if summary_of.get("txe_glitches"):
+            parts.append("refusals in the live session %d" % summary_of["txe_glitches"])
         return "\n".join(summary + ["PASS host %s: %s" % (self.name, ", ".join(parts))])
 
 

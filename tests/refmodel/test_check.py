@@ -264,6 +264,42 @@ class BadLogs(unittest.TestCase):
         patch_response(folder, index, 2 + 8 * 10 + 5, lambda byte: byte ^ 0x80)
         self.assertCaught(folder, "readback during capture")
 
+    def test_readback_too_slow(self):
+        folder = simulated("readback_stopped")
+        lines = read_lines(folder, "host.expect")
+        lines = ["T %s 100" % line.split()[1] if line.startswith("T ") else line for line in lines]
+        write_lines(folder, "host.expect", lines)
+        self.assertCaught(folder, "usb cycles from the first take to the last, more than 100")
+
+    def test_record_before_the_usb_reset(self):
+        folder = simulated("readback_usb_reset")
+        index = int(first_expect(folder, "C")[0])
+        patch_response(folder, index, 2 + 8 * 20 + 7, lambda byte: byte ^ 0x01)
+        self.assertCaught(folder, "trace read %d cut by the usb reset, index 20" % index)
+
+    def test_cut_too_late(self):
+        folder = simulated("readback_usb_reset")
+        lines = read_lines(folder, "host.expect")
+        for number, line in enumerate(lines):
+            fields = line.split()
+            if fields[0] == "C":
+                lines[number] = "C %s %d %d" % (fields[1], int(fields[2]) - 40, int(fields[2]) - 30)
+        write_lines(folder, "host.expect", lines)
+        self.assertCaught(folder, "bytes before the usb reset, expected")
+
+    def test_record_after_the_zero_ones(self):
+        folder = simulated("readback_fast_reset")
+        index = int(first_expect(folder, "E")[0])
+        patch_response(folder, index, 2 + 8 * 600 + 3, lambda byte: 0x11)
+        self.assertCaught(folder, "is zero, but a record after it is not")
+
+    def test_no_zero_records(self):
+        folder = simulated("readback_fast_reset")
+        lines = read_lines(folder, "host.expect")
+        lines = ["E %s 300 400" % line.split()[1] if line.startswith("E ") else line for line in lines]
+        write_lines(folder, "host.expect", lines)
+        self.assertCaught(folder, "records before the zero ones, expected 300 to 400")
+
     def test_wrong_register_value(self):
         folder = simulated("registers")
         index = int(first_expect(folder, "A", lambda fields: fields[1] == "820050415253")[0])
