@@ -41,7 +41,7 @@ DOMAINS = tuple("rx%d" % port for port in range(PORTS)) + ("core", "tx", "fast",
 SETTINGS = {"seed", "ci", "ports", "frames", "check_latency", "start_ns", "end_ns", "gap", "size",
             "small_share", "ppm", "align", "mix", "errors", "frame", "sweep", "event", "clock_stop",
             "pause_expected", "timeout_ns", "deep_share", "trace", "host", "write_efficiency", "txe_stall",
-            "lockstep", "overload", "wall_s", "live", "eye", "txe_runs", "txe_glitch"}
+            "lockstep", "overload", "wall_s", "live", "eye", "txe_runs", "txe_glitch", "sdram_fill"}
 FRAME_SETTINGS = {"port", "kind", "size", "gap", "bad_fcs", "er_at", "stop_at", "stop_ns", "runt", "repeat", "position", "first_gap",
                   "first_edge"}
 
@@ -636,6 +636,8 @@ def write(case, folder):
         handle.write("check_latency %d\n" % case.settings.get("check_latency", 0))
         handle.write("timeout_ns %d\n" % case.timeout_ns)
         handle.write("start_ns %d\n" % case.settings.get("start_ns", START_NS))
+        if case.settings.get("sdram_fill"):
+            handle.write("sdram_fill 1\n")
 
     case.program.write(folder, case.settings.get("txe_stall"))
     live.write(case, folder)

@@ -145,6 +145,18 @@ def read_observed(folder):
     return seen
 
 
+def fill_record(index):
+    """The record that the SDRAM model's fill pattern gives ring index index:
+    word k of it at bank index[8:7], row index[21:9], column 4 index[6:0] + k
+    reads as bits 23:8 of the word key times 40,503."""
+    bank, row, column = index >> 7 & 3, index >> 9 & 0x1FFF, 4 * (index & 127)
+    value = 0
+    for beat in range(4):
+        key = bank << 22 | row << 9 | column + beat
+        value |= (key * 40503 >> 8 & 0xFFFF) << 16 * beat
+    return value
+
+
 def pattern_matches(pattern, raw):
     text = pattern.replace(" ", "").lower()
     if len(text) != 2 * len(raw):
@@ -444,6 +456,8 @@ class Checker:
             self._exact_ring(records)
         elif "K" in self.expect or "O" in self.expect or end_reads:
             self._record_set(records, status)
+        if "M" in self.expect:
+            self._fill_pattern(records, status)
         for fields in self.expect.get("R", []):
             if fields[1] == "mid":
                 self._mid_read(int(fields[0]), fields[2] == "1", records)
@@ -480,6 +494,29 @@ class Checker:
             if record.flags != flags:
                 self.fail("%s: record of port %d frame %d has flags 0x%02x, expected 0x%02x"
                           % (where, result.port, result.frame, record.flags, flags))
+
+    def _fill_pattern(self, records, status):
+        """Every slot read back at or above the write index holds the SDRAM
+        model's fill pattern, since the capture never wrote it."""
+        write_index = status.get("TRACE_WRITE_INDEX")
+        if write_index is None:
+            self.fail("TRACE_WRITE_INDEX was not read before the records")
+            return
+        compared = wrong = 0
+        for index, record in records.items():
+            if index < write_index:
+                continue
+            compared += 1
+            if record.to_int() != fill_record(index):
+                wrong += 1
+                if wrong <= 5:
+                    self.fail("trace index %d holds %016x, the fill pattern is %016x" % (index, record.to_int(),
+                                                                                       fill_record(index)))
+        if wrong > 5:
+            self.fail("%d slots in all differ from the fill pattern" % wrong)
+        if not compared:
+            self.fail("no slot above the write index was read, so the fill pattern was not compared")
+        self.notes["fill records"] = compared
 
     def _exact_ring(self, records):
         for fields in self.expect["X"]:
@@ -677,6 +714,7 @@ class Checker:
         """Trace reads whose whole response is timed from the chip's take of
         its first byte to the take of its last, in usb cycles."""
         self.rates = []
+        timed = []
         for fields in self.expect.get("T", []):
             index, limit = int(fields[0]), int(fields[1])
             response = self._response(index)
@@ -687,11 +725,20 @@ class Checker:
             last = self.seen.written[offset + len(response.raw) - 1][0]
             cycles = round((last - first) * USB_MHZ / 1000)
             rate = len(response.raw) * USB_MHZ / max(cycles, 1)
+            timed.append((index, len(response.raw), cycles, first, last))
             self.rates.append("command %d: %d bytes in %d usb cycles, %.1f MB/s" % (index, len(response.raw),
                                                                                     cycles, rate))
             if limit and cycles > limit:
                 self.fail("command %d (%s): %d bytes took %d usb cycles from the first take to the last, more "
                           "than %d" % (index, response.command.describe(), len(response.raw), cycles, limit))
+        # many reads in a row are reported together, with the time from the first take of the first to the
+        # last take of the last
+        if len(timed) > 4:
+            total = sum(size for _, size, _, _, _ in timed)
+            span_ns = timed[-1][4] - timed[0][3]
+            self.rates = ["%d reads of %d bytes in all, each within %d usb cycles, %.3f ms from the first take to "
+                          "the last, %.1f MB/s" % (len(timed), total, max(cycles for _, _, cycles, _, _ in timed),
+                                                   span_ns / 1e6, total * 1000 / max(span_ns, 1))]
 
     # live host and garbled frames
 

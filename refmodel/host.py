@@ -880,6 +880,12 @@ class Planner:
         if config.readback == "all":
             spans = [(first, min(hp.MAX_TRACE_COUNT, count - first))
                      for first in range(0, count, hp.MAX_TRACE_COUNT)]
+        elif config.readback == "ring":
+            # every slot of the ring, the ones the capture never wrote holding the SDRAM model's fill pattern
+            if not self.settings.get("sdram_fill") or exact:
+                raise HostError("readback of the whole ring needs sdram_fill and a capture that cannot fill it")
+            spans = [(first, min(hp.MAX_TRACE_COUNT, ring - first)) for first in range(0, ring, hp.MAX_TRACE_COUNT)]
+            program.expect.append(("M",))
         else:
             spans = [tuple(span) for span in config.readback]
             if any(first + size > len(members) for first, size in spans) or exact:

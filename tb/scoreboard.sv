@@ -227,13 +227,15 @@ module scoreboard
       longint number;
       if ($fscanf(fd, "%s", value) != 1)
         $fatal(1, "%s: no value for %s", path, name);
-      if (name inside {"latency_limit", "check_latency", "timeout_ns", "start_ns"} && !parse_decimal(value, number))
+      if (name inside {"latency_limit", "check_latency", "timeout_ns", "start_ns", "sdram_fill"}
+          && !parse_decimal(value, number))
         $fatal(1, "%s: cannot parse %s", path, name);
       case (name)
         "latency_limit": begin latency_limit = int'(number); have_limit = 1'b1; end
         "check_latency": begin check_latency = int'(number); have_check = 1'b1; end
         "timeout_ns":    begin timeout_ns = number; have_timeout = 1'b1; end
         "start_ns":      start_ns = number;
+        "sdram_fill":    sdram_fill = number != 0;
         default: ;
       endcase
     end

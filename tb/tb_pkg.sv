@@ -7,6 +7,7 @@ package tb_pkg;
   string  case_dir;
   longint start_ns = 1_500_000;
   bit     traffic_started;
+  bit     sdram_fill;
 
   // phy controls set from events.stim
   real    port_ppm [PORTS];

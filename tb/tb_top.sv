@@ -439,6 +439,7 @@ module tb_top #(
   initial begin
     bit timed_out;
     #1;
+    u_sdram.fill_unwritten = sdram_fill;
     fork
       run_events();
     join_none
