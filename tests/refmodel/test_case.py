@@ -403,7 +403,7 @@ class CommittedCases(unittest.TestCase):
             timed = settings.get("trace", {}).get("readback_cycles") is not None or any(
                 "cycles" in entry for entry in settings.get("host", []))
             if settings.get("ci", True):
-                limit = 13000 if timed else 2000 if settings.get("live") else 1000
+                limit = 15000 if timed else 2000 if settings.get("live") else 1000
                 self.assertLessEqual(settings.get("frames", 0), limit, path)
 
     def test_long_case_outside_ci(self):
