@@ -290,7 +290,7 @@ class BadLogs(unittest.TestCase):
     def test_record_after_the_zero_ones(self):
         folder = simulated("readback_fast_reset")
         index = int(first_expect(folder, "E")[0])
-        patch_response(folder, index, 2 + 8 * 600 + 3, lambda byte: 0x11)
+        patch_response(folder, index, 2 + 8 * 400 + 3, lambda byte: 0x11)
         self.assertCaught(folder, "is zero, but a record after it is not")
 
     def test_no_zero_records(self):
