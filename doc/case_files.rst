@@ -160,7 +160,10 @@ within 4 bytes after byte 2,000, where the giant cut and the abort meet.
 
 ``case.txt`` repeats the case's settings that the testbench needs, one
 ``<name> <value>`` per line: ``seed``, ``ports``, ``latency_limit`` (100),
-``check_latency`` (1 when the case is at the stated mix) and ``timeout_ns``.
+``check_latency`` (1 when the case is at the stated mix) and ``timeout_ns``,
+and ``sdram_fill 1`` when the SDRAM model reads every word never written as
+its fill pattern (bits 23:8 of the word key times 40,503, the key being
+bank x 2^22 + row x 2^9 + column).
 
 Host expectations
 -----------------
@@ -205,6 +208,14 @@ values are decimal.
      - bounds on a ``P`` line of ``host.log``
    * - ``W <port> <frames>``
      - the port's ``Q`` lines of ``results.log``, with the admission drops and runts of its ``M`` line, add up to ``frames``, the frames sent on the port
+   * - ``T <cmd> <cycles>``
+     - a trace read answering OK whose response took at most ``cycles`` usb cycles from the chip's take of its first byte to the take of its last, 0 for no limit; the figure is printed either way
+   * - ``C <cmd> <low> <high>``
+     - a trace read cut by a usb reset after ``low`` to ``high`` of its bytes, its whole records right, and the first command after the reset read and answered
+   * - ``E <cmd> <low> <high>``
+     - a trace read met by a fast reset: ``low`` to ``high`` right records, then only records of eight zero bytes
+   * - ``M``
+     - every trace slot read back at or above ``TRACE_WRITE_INDEX`` holds the SDRAM model's fill pattern
 
 ``flags`` holds the ``TRACE_*`` bits of the record, bit 7 only for the
 trigger record. ``FLAG_CRITICAL_OPTIONS`` has no trace bit, so it is checked
@@ -228,7 +239,9 @@ none) and the host tool's arguments. ``live.expect`` holds ``O <command>
 ``E <port> <low> <high>`` or ``E <port> none`` for the eye of a moving port,
 and ``F <port> <id> <start_ns> <end_ns> <good>`` for each frame of such a
 port, ``good`` being 1 for a frame that the MAC counts as good inside the
-eye.
+eye. ``D <command> <first> <count>`` names a ``dump`` whose records must
+stand for released results, and ``W <command> <text>`` a text that one of
+the command's lines on standard error must hold.
 
 Run outputs
 -----------

@@ -123,7 +123,7 @@ dealt to the case's ports in turn.
      - ``reset`` (``domain``, ``at`` as a fraction of the traffic span or ``at_ns``, ``duration_ns``, and for the one transmit reset of a case ``pause_pending``, the ports of ``pause_expected`` with a PAUSE request pending when it ends), ``pause`` (``port`` or ``"all"``, ``reaction_ns``) and ``unit_enable`` (``value``, ``at`` or ``at_ns``, ``duration_ns``)
    * - ``trace``
      - see below
-     - ``depth`` (22), ``pretrigger`` (1024), ``match`` (a number, or ``ports``, ``classes`` and ``flags`` as lists of bit numbers, where a class may also be given by its host tool name such as ``"L2ctrl"``), ``stop_when_full`` (false), ``arm_ns`` (2,500), ``trigger_now_ns``, ``readback`` (``"all"``, or a list of [first, count] read from the records that must be there)
+     - ``depth`` (22), ``pretrigger`` (1024), ``match`` (a number, or ``ports``, ``classes`` and ``flags`` as lists of bit numbers, where a class may also be given by its host tool name such as ``"L2ctrl"``), ``stop_when_full`` (false), ``arm_ns`` (2,500), ``trigger_now_ns``, ``readback`` (``"all"``, ``"ring"`` for every slot of the ring, or a list of [first, count] read from the records that must be there), ``disarm`` (false, true stops the capture in the end phase before the status is read), ``readback_cycles`` (none, the usb cycles allowed to each end-phase read of 4,096 records)
    * - ``host``
      - none
      - host scripts, each with ``script``, ``at`` or ``at_ns`` and its options (see Host scripts)
@@ -139,6 +139,15 @@ dealt to the case's ports in turn.
    * - ``txe_stall``
      - none
      - [period, busy] in ns, written as the ``txe_stall`` line of ``host.stim``
+   * - ``txe_runs``
+     - none
+     - [shortest, longest, gap_low, gap_high] in edges, written with the case's seed as the ``txe_runs`` line of ``host.stim``
+   * - ``txe_glitch``
+     - none
+     - [edges, streak_low, streak_high], written with the case's seed as the ``txe_glitch`` line of ``host.stim``
+   * - ``sdram_fill``
+     - false
+     - true writes ``sdram_fill 1`` to ``case.txt``, so the SDRAM model reads every word never written as its fill pattern
    * - ``clock_stop``
      - none
      - ``port``, ``frame`` (index on that port), ``stop_at``, ``stop_ns`` for a random frame
@@ -576,9 +585,38 @@ A case adds host commands with ``[[host]]`` entries, each naming a script.
    * - ``ecc``
      - ``ECC_INJECT`` armed for ``port`` (``double`` for two flipped bits) while the port is idle, read back after the next Deep frame has started, with the arm bit cleared
    * - ``readback``
-     - a trace read of ``count`` records from ``first`` during the capture, or with ``busy`` while the fast domain is held in reset
+     - a trace read of ``count`` records from ``first`` during the capture, or with ``busy`` while the fast domain is held in reset; ``cycles`` times the response at the pins and, when not 0, is the most usb cycles it may take
+   * - ``mid_reset``
+     - a trace read of ``count`` records from ``first`` at ``at_ns``, and a usb or fast reset (``domain``) forced at the byte ``cut`` (a fraction) of its response; for usb two echoes and reads of ``ID`` and ``VERSION`` are queued behind the read, for fast the reset lasts ``duration_ns`` (2,000) and the trace is armed again as after every fast reset
+   * - ``order_errors``
+     - in the end phase, ``ORDER_ERRORS`` and ``HOST_CONTROL`` read: 1 to 65,535 and 1 with ``expected``, otherwise both 0
    * - ``rx_delay``
      - ``RX_DELAY[port]`` written with ``target``, and read back ``read_after_ns`` later with the count and target equal to ``target`` and busy clear
+
+A ``mid_reset`` needs every response before its read to have a known
+length, because the reset is placed by the count of response bytes, and it
+writes the ``reset_at`` directive with that count (Top-level testbench
+manual, USB FIFO model). After a usb reset the read's response is cut, and
+its line declares only the bytes before the reset. The checker takes the
+bytes that the device sent before the first ``usb_clk`` edge after the
+reset (the ``S`` line that follows the response's first byte) as the cut
+response, which must hold between the cut byte and 8 bytes more, and whose
+whole records must each stand for a released result. The ``S`` line must
+also show the first command after the reset read and answered. After a fast
+reset the response keeps its length. The records before the first zero
+record must stand for released results, every record from it on must be
+zero, and their number must lie between the records wholly sent before the
+cut byte and that number plus 513, the 512 records of the readback FIFO and
+the one being sent. A fast ``mid_reset`` is refused while any record of the
+case may still be written, because the model places the reset only by
+byte. The testbench cannot place a usb or fast reset in a response by a
+``DOMAIN_RESET`` write, which waits for the response before it.
+
+A timed read (``T`` line) is measured from the chip edge that took its first
+byte to the edge that took its last, in 16.67 ns cycles, from the ``D``
+times of ``host.log``. The checker prints each figure in its pass line, and
+more than four timed reads together, with the time and rate from the first
+take of the first to the last take of the last.
 
 For the core and fast streams every read must answer OK, then BUSY, then OK,
 with at least one BUSY and a final OK, and the OK data must be right. The
@@ -675,6 +713,10 @@ cut are failures. It checks, in order:
 * the bounds on the ``P`` lines (no SDRAM, USB or MDIO model error, at least
   one SDRAM timing check).
 * for a case with a live session, the session as under Live sessions;
+* the readback rate of every timed read (``T``), a read cut by a usb reset
+  (``C``) and a read met by a fast reset (``E``), as under Host scripts;
+* with ``readback = "ring"``, every slot read back at or above
+  ``TRACE_WRITE_INDEX`` against the SDRAM model's fill pattern (``M``);
 * every ``G`` line of ``results.log``: the result fields must be those of
   the walk of the bytes that reached the lane, as the scoreboard wrote them.
 
@@ -699,7 +741,11 @@ The model writes ``live.stim`` with each command and the exit status it
 expects, and ``live.expect`` with the lines each command must print. It
 follows the count of every port from 64 through the commands. An
 ``rx-delay`` command must print the count and target it left and ``idle``.
-For an ``eye-scan`` the clean steps are the scanned counts inside the eye,
+A ``dump`` command must exit with status 0 and print every index of its
+range, in order, with a record that stands for a released result, none of
+them lost. With ``order_errors = true`` in its entry it must also print the
+host tool's line that it read the range again paced. For an ``eye-scan``
+the clean steps are the scanned counts inside the eye,
 from which the model takes the run and the centre by the tool's own rule
 and expects the ``clean run`` or ``no clean step`` line, the count written
 or restored, and exit status 2 when no step is clean.

@@ -222,7 +222,7 @@ Cases with ``ci = false`` run only with ``--all``. All the others run in CI.
      - the header FIFOs gated off six times for 1.5 to 6 us in deep traffic on six ports at line rate, three of them 1.5 to 2.7 us after an engine stall of 12 to 15 us ends, so that window tickets wait
      - no ticket taken twice and no window word lost, every result, order and counter unchanged
    * - ``registers``
-     - every register read at reset before traffic, and in the end phase patterns in every writable register, ``TRACE_DEPTH`` out of range, receive and transmit domains held, undefined addresses, writes to read-only registers, a counter cleared, bad trace read counts, echoes and bad opcodes
+     - every register read at reset before traffic, and in the end phase patterns in every writable register (``HOST_CONTROL`` among them), ``TRACE_DEPTH`` out of range, receive and transmit domains held, undefined addresses, writes to read-only registers, a counter and ``ORDER_ERRORS`` cleared, bad trace read counts, echoes and bad opcodes
      - reset values, read-back of the implemented bits, clamped depth, ``PORT_STATUS`` of held ports, ``BAD_ADDRESS`` with the value kept, ``BAD_OPCODE`` and the bytes behind it discarded
    * - ``reset_first_access``
      - core, usb and fast domain resets through ``DOMAIN_RESET`` at 60, 140 and 200 us, each with commands queued across it, while four ports carry traffic from 24 us to 439 us
@@ -521,6 +521,127 @@ the bytes it could not write.
 frame and 7 us before the next, so the error lands in the first word of that
 frame's window. ``ECC_INJECT`` holds one injection at a time, so the three
 are 30 us apart.
+
+Readback cases
+--------------
+
+The readback cases read the trace back through the USB pins at the rate of
+release 1.3 and hold the bridge to the write rules of the interface manual
+(Response streaming). Each runs minimum frames on all eight ports from
+80 us, so the records reach the SDRAM fastest, and each is judged by the
+host checker as every case is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Case
+     - Drives
+     - Checks in particular
+   * - ``readback_stopped``
+     - 4,096 records, then the end phase stops the trace and reads them in one trace read with the chip accepting every byte
+     - the read's 32,770 bytes within 34,000 usb cycles from the chip's first take to its last, the figure printed, every record right
+   * - ``readback_line_rate``
+     - 14,400 frames from 80 us, a trace read of 4,096 records at 470 us while the armed trace keeps storing a record every 84 ns, long enough for the specification's slowest derived rate
+     - ``TRACE_DROPS`` 0 and every record stored, every record of the read right, the read within the specification's 48,300 usb cycles, the figure printed
+   * - ``readback_refusals``
+     - 1,000 records, seeded refusal runs of 3 to 150 edges separated by 1 to 64 accepting edges through two trace reads of 1,000 records and every other response
+     - every byte once and in order, runs ending 1, 2 and 3 edges after the last write refused in them, lengths 3 to 8 and 32 or more, ``ORDER_ERRORS`` 0 and streaming kept
+   * - ``readback_order_error``
+     - 512 records, a live ``dump 0 256`` of the host tool with the chip refusing single edges after 200 to 600 edges of takes in a row
+     - ``ORDER_ERRORS`` above 0, ``HOST_CONTROL`` paced afterwards, the tool's reread line, and every record it printed right
+   * - ``readback_usb_reset``
+     - a trace read of 1,000 records with the usb domain reset forced at its 4,001st byte, and two echoes and reads of ``ID`` and ``VERSION`` queued behind it
+     - the response cut within 8 bytes of the reset, its whole records right, the queued commands answered, a later trace read right
+   * - ``readback_fast_reset``
+     - a trace read of 500 records with the fast domain reset forced for 2 us at its 1,000th byte, after the traffic
+     - the records before the first zero one right, between 124 and 499 of them, every later record eight zero bytes, the response whole
+   * - ``readback_full_ring``
+     - 64 records, the trace stopped, every one of the 4,194,304 slots of the ring read in 1,024 trace reads, the slots never written holding the SDRAM model's fill pattern (``ci = false``)
+     - each read within 34,000 usb cycles, the whole read's time and rate printed, every slot above the write index equal to the pattern
+
+A refusal run of ``readback_refusals`` has its phase in the edges from the
+last write refused in it to the first edge that accepts again. Since the
+bridge learns of a refusal three edges after the write, phases 1 to 3 are
+those in which writes launched without that knowledge are still in flight,
+and the USB FIFO model fails the case when one of them never occurs (see
+the Top-level testbench manual). ``readback_order_error`` refuses inside the
+live session only, after a long run of takes, so that the refusals fall in
+the streamed trace response of the dump and never in a short register
+response, and the paced reread meets none. Its end phase runs paced.
+
+A ``DOMAIN_RESET`` write is answered only after the response before it, so
+no command can reset the usb or fast domain in the middle of a response.
+The two reset cases therefore force the bridge's reset request of that
+domain through the USB FIFO model's ``reset_at`` directive, at a chosen
+byte of the response. This is the only place where the testbench forces a
+core signal. The usb reset takes 16 cycles, as one from ``DOMAIN_RESET``
+does, and the fast reset 2 us.
+
+``readback_full_ring`` reads 33.5 MB through the pins, which takes about
+0.56 s of simulated time. The ring is not filled by traffic, because filling
+it at the worst-case packet rate would add 0.35 s of simulation. The SDRAM
+model instead reads every word that the capture never wrote as a pattern of
+its address, which the checker computes for each slot.
+
+Each case was seen to fail on a bad input. On the bridge of release 1.2
+(commit 707cb4a), ``readback_stopped`` and ``readback_line_rate`` failed on
+their limits, the reads taking 98,312 and 98,328 usb cycles. ``readback_refusals`` run with
+``+txe_runs=72,1,150,1,64``, which allows runs of one and two edges, failed
+with 148 mismatches, records out of order and records that stand for no
+frame. ``readback_order_error`` on a copy of the streaming bridge whose
+order-error count never increments failed with 12 mismatches: no reread
+line, ``ORDER_ERRORS`` 0, ``HOST_CONTROL`` not paced and wrong records in
+the dump. ``readback_fast_reset`` with its ``reset_at`` line removed failed
+with 1,000 records before the zero ones. ``readback_usb_reset`` fails on the
+streaming bridge itself (see below). The host checker's unit tests break the
+logs of these cases for a read over its limit, a wrong record before a usb
+reset, a cut too long, a record after the zero ones and no zero record, and
+the USB FIFO model's bench fails on refusal runs locked to one phase, on a
+writer that learns of a refusal at once and on runs too rare to reach every
+length.
+
+.. list-table:: Readback figures, the cases of commit b6b4523 with the streaming bridge of commit d66fabb merged in
+   :header-rows: 1
+
+   * - Case
+     - Result
+     - Figure
+   * - ``readback_stopped``
+     - pass
+     - 32,770 bytes in 32,782 usb cycles, 60.0 MB/s
+   * - ``readback_line_rate``
+     - pass
+     - 32,770 bytes in 32,801 usb cycles, 59.9 MB/s, 14,400 records stored and none dropped
+   * - ``readback_refusals``
+     - pass
+     - 630 runs held back a write, ending 1, 2, 3 and 4 or more edges after their last write 148, 81, 37 and 364 times
+   * - ``readback_order_error``
+     - pass
+     - 4 refusals of one edge, ``ORDER_ERRORS`` 8, the range read again paced
+   * - ``readback_usb_reset``
+     - fail
+     - the trace read after the reset returned records 992 to 999 of the cut read at its indices 0 to 7, then its own records from index 0
+   * - ``readback_fast_reset``
+     - pass
+     - 126 records before the zero ones
+   * - ``readback_full_ring``
+     - not run whole
+     - the same case at ``TRACE_DEPTH`` 16: 16 reads of 4,096 records in 8.747 ms, 59.9 MB/s, each within 32,781 usb cycles, 227 s of simulation at 39.9 us/s
+
+In ``readback_line_rate`` the eight ports send in step, so the records of
+all eight come together, the case that the specification gives 61.0 MB/s
+with the usb side's limit, and the read ran at the usb side's rate. Evenly
+spread records, which the specification bounds at 40.7 MB/s, are not made
+by any case.
+
+At the ring of 2^16 records the full-ring case simulated at 39.9 us/s, so
+the whole ring, 64 times as long, takes about 0.56 s of simulated time and
+3.9 hours, and its host check reads a ``host.log`` of about 435 MB in about
+a minute with about 6 GB of memory, scaled from 0.84 s and 91 MB at 2^16.
+It has a wall-clock limit of 30,000 s and runs with the release's long
+cases. It was not run whole. The runs are recorded in
+``runs/verif_readback.md``.
 
 First access after a reset
 --------------------------

@@ -189,6 +189,9 @@ terminate, self refresh and a command with CKE low are errors. The mode
 register takes burst lengths 1, 2, 4 and 8, sequential or interleaved order,
 CAS latency 2 or 3 and the single-location write mode. Other codes and
 reserved bits set are errors.
+When ``case.txt`` gives ``sdram_fill 1``, a word never written reads as a
+pattern of its address instead (Case files manual), so a trace read of slots
+that no capture wrote returns data that the host checker can compare.
 
 Write data is taken at the WRITE edge and the edges after it, with DQM
 masking bytes on the same edge. Read data for an edge is driven from tAC
@@ -999,7 +1002,9 @@ for each of them that carries its model's ``count`` and ``violations``. The
 script stops when the testbench reads a name that the views do not
 provide. The run takes about 15 minutes, most of it the C++ build at
 ``-O1``, so it belongs to ``make release`` and not to CI. ``--no-synth``
-reuses an earlier netlist.
+reuses an earlier netlist. The forces of ``reset_at`` reach only the view's
+copy of ``host_reset_request`` there, so no case with that directive can run
+on the netlist.
 
 Line coverage
 -------------

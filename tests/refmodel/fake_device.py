@@ -4,6 +4,7 @@ from parser_host import protocol as hp
 
 from refmodel import host
 from refmodel.case import trace_record
+from refmodel.check import fill_record
 from refmodel.codes import CLASS_DEEP
 
 LATENCY = 20
@@ -247,7 +248,7 @@ class Device:
                 else:
                     out = bytes([0x83, hp.OK])
                     for index in range(first, first + count):
-                        out += self.sdram.get(index % hp.MEMORY_RECORDS, bytes(8))
+                        out += self.sdram.get(index % hp.MEMORY_RECORDS, self.unwritten(index % hp.MEMORY_RECORDS))
                 self.first_request("F", True, out)
                 out, cut = self.forced_reset(out)
                 self.log_bytes("D", out)
@@ -268,6 +269,11 @@ class Device:
                 whole = 2 + -(-(taken - 2) // 8) * 8 if taken > 2 else 2
                 return out[:whole] + bytes(len(out) - whole), False
         return out, False
+
+    def unwritten(self, index):
+        if self.case.settings.get("sdram_fill"):
+            return fill_record(index).to_bytes(8, "big")
+        return bytes(8)
 
     def log_bytes(self, kind, data):
         for byte in data:

@@ -300,6 +300,21 @@ class BadLogs(unittest.TestCase):
         write_lines(folder, "host.expect", lines)
         self.assertCaught(folder, "records before the zero ones, expected 300 to 400")
 
+    def test_fill_pattern(self):
+        folder = tempfile.mkdtemp(prefix="check_fill_")
+        path = os.path.join(folder, "fill.toml")
+        with open(path, "w") as handle:
+            handle.write("# a short ring read whole\nseed = 3\nports = [0]\nframes = 5\nsize = [64, 64]\n"
+                         "sdram_fill = true\n[trace]\ndepth = 13\nreadback = \"ring\"\n[mix]\nl2 = 1\n")
+        built = cases.generate(path, os.path.join(folder, "out"))
+        fake_device.simulate(built, os.path.join(folder, "out"))
+        good, verdict = check(os.path.join(folder, "out"))
+        self.assertTrue(good, verdict)
+        self.assertIn("fill records 8187", verdict)
+        index = int(read_expect(os.path.join(folder, "out"))["R"][1][0])
+        patch_response(os.path.join(folder, "out"), index, 2 + 8 * 5 + 1, lambda byte: byte ^ 0x10)
+        self.assertCaught(os.path.join(folder, "out"), "trace index 4101 holds")
+
     def test_wrong_register_value(self):
         folder = simulated("registers")
         index = int(first_expect(folder, "A", lambda fields: fields[1] == "820050415253")[0])

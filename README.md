@@ -427,3 +427,11 @@ documents and run records only. `VERSION` reads 0x00010002 in release 1.2;
     (`tests/formal/sdram_issue`, in CI). A cell whose source names two
     units stops the unit picture script, which runs only in `make seeds`;
     release run C failed there on the first form of the own mapping.
+26. **A usb reset in a response leaves the rest of a trace read in the
+    readback path.** `readback_usb_reset` forces the usb reset request in the
+    middle of the response to a trace read of 1,000 records. On the streaming
+    bridge of commit d66fabb the response is cut and the queued commands are
+    answered, but the next trace read returns records 992 to 999 of the cut
+    read before its own, where the interface manual discards the rest of the
+    response (`runs/verif_readback.md`). A `DOMAIN_RESET` write waits for the
+    response before it, so only the forced reset of the testbench reaches this.
