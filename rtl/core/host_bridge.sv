@@ -31,12 +31,14 @@ module host_bridge
 );
 
   localparam logic [31:0] ID_VALUE      = 32'h5041_5253;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0002;
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0003;
 
   localparam logic [15:0] ADDRESS_ID           = 16'h0000;
   localparam logic [15:0] ADDRESS_VERSION      = 16'h0001;
   localparam logic [15:0] ADDRESS_SCRATCH      = 16'h0002;
+  localparam logic [15:0] ADDRESS_HOST_CONTROL = 16'h0003;
   localparam logic [15:0] ADDRESS_DOMAIN_RESET = 16'h0004;
+  localparam logic [15:0] ADDRESS_ORDER_ERRORS = 16'h0007;
 
   localparam logic [7:0] OP_WRITE = 8'h01;
   localparam logic [7:0] OP_READ  = 8'h02;
@@ -75,13 +77,18 @@ module host_bridge
   assign address    = is_write ? fields[47:32] : fields[15:0];
   assign write_data = fields[31:0];
 
-  // domain reset register, cleared by the board reset alone
+  // registers cleared by the board reset alone
   logic        board_usb_rst_n;
   logic        domain_write;
+  logic        control_write;
+  logic        order_clear;
+  logic        order_error;
   logic        usb_reset_go;
   logic [10:0] held_resets;
   logic        usb_reset;
   logic [3:0]  usb_reset_count;
+  logic        paced;
+  logic [15:0] order_errors;
 
   cell_reset_sync u_board_sync (
     .clk       (usb_clk),
@@ -94,9 +101,17 @@ module host_bridge
       held_resets     <= '0;
       usb_reset       <= 1'b0;
       usb_reset_count <= '0;
+      paced           <= 1'b0;
+      order_errors    <= '0;
     end else begin
       if (domain_write)
         held_resets <= write_data[RESET_FAST:0];
+      if (control_write)
+        paced <= write_data[0];
+      if (order_clear)
+        order_errors <= '0;
+      else if (order_error && !(&order_errors))
+        order_errors <= order_errors + 1'b1;
       if (usb_reset_go) begin
         usb_reset       <= 1'b1;
         usb_reset_count <= '0;
@@ -188,16 +203,98 @@ module host_bridge
   assign read_issue = receive_next && !oe_n_q && !usb_rxf_n &&
                       (state == DISCARD ? reads_open == '0 : {1'b0, reads_open} < need_after);
 
-  // writes, one in flight, so a refused byte is never overtaken
-  logic [1:0][7:0] queue;
-  logic [1:0]      queue_count;
-  logic [7:0]      send_byte;
-  logic            send_valid;
-  logic            write_issue;
+  // replay buffer, from the oldest byte not seen taken to the newest from the source
+  localparam int REPLAY_BITS  = 2;
+  localparam int REPLAY_DEPTH = 1 << REPLAY_BITS;
 
-  assign send_byte   = byte_written ? queue[1] : queue[0];
-  assign send_valid  = byte_written ? queue_count == 2'd2 : queue_count != '0;
-  assign write_issue = transmit_next && drive_q && !write_open && send_valid && !usb_txe_n;
+  typedef logic [REPLAY_BITS:0] replay_pointer_t;
+
+  logic [REPLAY_DEPTH-1:0][7:0] replay;
+  replay_pointer_t oldest;
+  replay_pointer_t stream;
+  replay_pointer_t fill;
+  replay_pointer_t front_pointer;
+  replay_pointer_t send_pointer;
+  logic            replay_full;
+  logic            replay_room;
+  logic            push;
+  logic [7:0]      push_byte;
+
+  // Three bytes in flight and the one to send fill the buffer, so a byte seen taken frees its
+  // entry for the source in the same cycle.
+  assign replay_full = fill == (oldest ^ replay_pointer_t'(REPLAY_DEPTH));
+  assign replay_room = !replay_full || byte_written;
+
+  // writes: a new byte at every cycle while streaming, one in flight while paced or recovering
+  logic       recovering;
+  logic       second_refused;
+  logic       single;
+  logic       single_q;
+  logic [1:0] single_age;
+  logic       byte_refused;
+  logic       front_taken;
+  logic       send_valid;
+  logic       write_issue;
+  logic [7:0] send_byte;
+
+  // Streaming assumes that usb_txe_n stays high for at least three edges once it rises, so the two
+  // writes launched behind a refused byte are refused too. A take of one of them is an order error.
+  assign byte_refused  = write_age[1] && usb_txe_n;
+  assign order_error   = byte_written && recovering && !single_age[1];
+  assign front_taken   = byte_written && !order_error;
+  assign single        = paced || recovering;
+  assign front_pointer = oldest + replay_pointer_t'(front_taken);
+  assign send_pointer  = single ? front_pointer : stream;
+  assign send_byte     = replay[send_pointer[REPLAY_BITS-1:0]];
+  assign send_valid    = send_pointer != fill;
+  assign write_issue   = transmit_next && drive_q && !usb_txe_n && send_valid && !(single && write_open);
+
+  // An order error removes the taken byte and moves the one or two refused bytes before it up by
+  // one entry, so the response keeps its length with the bytes in the order the chip took them.
+  logic [REPLAY_DEPTH-1:0] move;
+
+  always_comb
+    for (int i = 0; i < REPLAY_DEPTH; i++)
+      move[i] = order_error &&
+                (REPLAY_BITS'(i) == REPLAY_BITS'(oldest + 1'b1) ||
+                 (second_refused && REPLAY_BITS'(i) == REPLAY_BITS'(oldest + 2'd2)));
+
+  always_ff @(posedge usb_clk)
+    for (int i = 0; i < REPLAY_DEPTH; i++)
+      if (move[i])
+        replay[i] <= replay[(i + REPLAY_DEPTH - 1) % REPLAY_DEPTH];
+      else if (push && REPLAY_BITS'(i) == fill[REPLAY_BITS-1:0])
+        replay[i] <= push_byte;
+
+  always_ff @(posedge usb_clk or negedge usb_rst_n)
+    if (!usb_rst_n) begin
+      oldest         <= '0;
+      stream         <= '0;
+      fill           <= '0;
+      recovering     <= 1'b0;
+      second_refused <= 1'b0;
+      single_q       <= 1'b0;
+      single_age     <= '0;
+    end else begin
+      oldest <= oldest + replay_pointer_t'(byte_written);
+      fill   <= fill + replay_pointer_t'(push);
+      if (single)
+        stream <= oldest + replay_pointer_t'(byte_written) + replay_pointer_t'(write_issue);
+      else
+        stream <= stream + replay_pointer_t'(write_issue);
+
+      if (byte_refused && !single) begin
+        recovering     <= 1'b1;
+        second_refused <= 1'b0;
+      end else if (byte_refused && recovering && !single_age[1]) begin
+        second_refused <= 1'b1;
+      end else if (front_taken && recovering) begin
+        recovering <= 1'b0;
+      end
+
+      single_q   <= write_issue && single;
+      single_age <= {single_age[0], single_q};
+    end
 
   always_ff @(posedge usb_clk or negedge usb_rst_n)
     if (!usb_rst_n) begin
@@ -295,45 +392,55 @@ module host_bridge
   host_status_t local_status;
   logic [31:0]  local_data;
 
-  assign local_address = address == ADDRESS_ID || address == ADDRESS_VERSION ||
-                         address == ADDRESS_SCRATCH || address == ADDRESS_DOMAIN_RESET;
+  assign local_address = address == ADDRESS_ID || address == ADDRESS_VERSION || address == ADDRESS_SCRATCH ||
+                         address == ADDRESS_HOST_CONTROL || address == ADDRESS_DOMAIN_RESET ||
+                         address == ADDRESS_ORDER_ERRORS;
 
   always_comb begin
     local_status = STATUS_OK;
     case (address)
-      ADDRESS_ID:      local_data = ID_VALUE;
-      ADDRESS_VERSION: local_data = VERSION_VALUE;
-      ADDRESS_SCRATCH: local_data = scratch;
-      default:         local_data = 32'(host_reset_request);
+      ADDRESS_ID:           local_data = ID_VALUE;
+      ADDRESS_VERSION:      local_data = VERSION_VALUE;
+      ADDRESS_SCRATCH:      local_data = scratch;
+      ADDRESS_HOST_CONTROL: local_data = 32'(paced);
+      ADDRESS_ORDER_ERRORS: local_data = 32'(order_errors);
+      default:              local_data = 32'(host_reset_request);
     endcase
     if (is_write && (address == ADDRESS_ID || address == ADDRESS_VERSION))
       local_status = STATUS_BAD_ADDRESS;
   end
 
-  // response source
+  // response source, with the next record held in the fifo's output register
   logic [47:0] header;
   logic [2:0]  header_bytes;
   logic [12:0] records_left;
+  logic [12:0] takes_left;
+  logic        record_held;
   logic [63:0] record_data;
   logic [3:0]  record_bytes;
-  logic        record_fetch;
+  logic        record_push;
+  logic        record_load;
   logic        trace_lost;
   logic        lost_now;
-  logic        push;
-  logic [7:0]  push_byte;
   logic        response_done;
 
-  // a fast reset during the stream fills the rest of the promised records with zeros
-  assign lost_now  = trace_lost || !readback_ready;
-  assign fifo_take = !record_fetch && records_left != '0 && record_bytes == '0 && !lost_now && !fifo_empty;
-  assign push      = queue_count != 2'd2 && (header_bytes != '0 || record_bytes != '0);
-  assign push_byte = header_bytes != '0 ? header[47:40] : record_data[63:56];
+  // A fast reset during the stream fills the rest of the promised records with zeros, the held
+  // record included, and leaves the record being sent whole.
+  assign lost_now    = trace_lost || !readback_ready;
+  assign push        = replay_room && (header_bytes != '0 || record_bytes != '0);
+  assign push_byte   = header_bytes != '0 ? header[47:40] : record_data[63:56];
+  assign record_push = push && header_bytes == '0;
+  assign record_load = records_left != '0 && (record_held || lost_now) &&
+                       (record_bytes == '0 || (record_bytes == 4'd1 && record_push));
+  assign fifo_take   = !record_held && takes_left != '0 && !lost_now && !fifo_empty;
 
-  assign response_done = header_bytes == '0 && records_left == '0 && record_bytes == '0 && !record_fetch &&
-                         queue_count == '0 && wr_n_q && write_age == '0;
+  assign response_done = header_bytes == '0 && records_left == '0 && record_bytes == '0 && fill == oldest &&
+                         wr_n_q && write_age == '0;
 
-  assign domain_write = state == EXECUTE && is_write && address == ADDRESS_DOMAIN_RESET;
-  assign usb_reset_go = state == RESPOND && response_done && reset_pending;
+  assign domain_write  = state == EXECUTE && is_write && address == ADDRESS_DOMAIN_RESET;
+  assign control_write = state == EXECUTE && is_write && address == ADDRESS_HOST_CONTROL;
+  assign order_clear   = state == EXECUTE && is_write && address == ADDRESS_ORDER_ERRORS;
+  assign usb_reset_go  = state == RESPOND && response_done && reset_pending;
 
   // command decoder
   logic need_one;
@@ -348,21 +455,11 @@ module host_bridge
     if (state == OPCODE && byte_arrived)
       opcode <= usb_d_in;
 
-  always_ff @(posedge usb_clk) begin
-    if (record_fetch)
+  always_ff @(posedge usb_clk)
+    if (record_load)
       record_data <= lost_now ? '0 : fifo_record;
-    else if (records_left != '0 && record_bytes == '0 && lost_now)
-      record_data <= '0;
-    else if (push && header_bytes == '0)
+    else if (record_push)
       record_data <= record_data << 8;
-
-    case ({push, byte_written})
-      2'b10:   queue[queue_count[0]] <= push_byte;
-      2'b01:   queue[0] <= queue[1];
-      2'b11:   queue[0] <= push_byte;
-      default: ;
-    endcase
-  end
 
   always_ff @(posedge usb_clk or negedge usb_rst_n)
     if (!usb_rst_n) begin
@@ -374,34 +471,31 @@ module host_bridge
       header        <= '0;
       header_bytes  <= '0;
       records_left  <= '0;
+      takes_left    <= '0;
+      record_held   <= 1'b0;
       record_bytes  <= '0;
-      record_fetch  <= 1'b0;
       trace_lost    <= 1'b0;
-      queue_count   <= '0;
     end else begin
-      // byte source and queue
-      if (push) begin
-        if (header_bytes != '0) begin
-          header       <= header << 8;
-          header_bytes <= header_bytes - 1'b1;
-        end else begin
-          record_bytes <= record_bytes - 1'b1;
-        end
+      // header bytes
+      if (push && header_bytes != '0) begin
+        header       <= header << 8;
+        header_bytes <= header_bytes - 1'b1;
       end
-
-      case ({push, byte_written})
-        2'b10:   queue_count <= queue_count + 1'b1;
-        2'b01:   queue_count <= queue_count - 1'b1;
-        default: ;
-      endcase
 
       // records
       if (records_left != '0 && !readback_ready)
         trace_lost <= 1'b1;
-      record_fetch <= fifo_take;
-      if (record_fetch || (records_left != '0 && record_bytes == '0 && lost_now)) begin
+      if (fifo_take) begin
+        record_held <= 1'b1;
+        takes_left  <= takes_left - 1'b1;
+      end else if (record_load) begin
+        record_held <= 1'b0;
+      end
+      if (record_load) begin
         record_bytes <= 4'd8;
         records_left <= records_left - 1'b1;
+      end else if (record_push) begin
+        record_bytes <= record_bytes - 1'b1;
       end
 
       case (state)
@@ -493,6 +587,7 @@ module host_bridge
             header       <= answer(opcode, STATUS_OK, '0);
             header_bytes <= 3'd2;
             records_left <= fields[12:0];
+            takes_left   <= fields[12:0];
             trace_lost   <= 1'b0;
           end
 
