@@ -1423,7 +1423,9 @@ follow a refused byte are refused as well.
    * - paced (``HOST_CONTROL`` bit 0)
      - one write in flight at any time, a byte every three usb cycles at most (20 MB/s)
 
-A refusal costs about six cycles besides the refused run. A take seen for a
+A refusal run of n edges costs n + 5 edges, because the refused byte reaches
+the chip at the fourth edge after the run and the next byte three edges
+later. A take seen for a
 byte while an earlier byte of the same response has been seen refused and
 not yet seen taken is an order error: the chip holds the bytes in a
 different order from the response. Each such take adds one to
@@ -1433,7 +1435,9 @@ bytes in the order in which the chip took them. Paced
 writing never has more than one write in flight and cannot make an order
 error. The host reads ``ORDER_ERRORS`` after every trace read, and when it
 has changed it reads that range again paced and keeps paced writing for the
-rest of the session.
+rest of the session. A write to ``HOST_CONTROL`` applies from its own
+response on, and a read of ``ORDER_ERRORS`` returns the count before its own
+response is sent.
 
 A trace read of 4,096 records while the trace is not armed sends its 32,770
 bytes in at most 34,000 usb cycles, counted from the edge at which the chip
@@ -1516,13 +1520,16 @@ Where requests meet
      - the order is free: the read returns either the slot's old contents or the new record; the slot lies outside the valid range until the write index has passed it, which the host reads after the trace read
    * - trace read
      - a ``fast_clk`` reset while the response is sent
-     - the records read before the reset are sent, every record still owed is sent as eight zero bytes, and memory reset is set in ``TRACE_STATUS``
+     - the record being sent when the bridge sees the reset is sent whole, every record after it is sent as eight zero bytes, and memory reset is set in ``TRACE_STATUS``
    * - trace read
      - a ``fast_clk`` reset before the response has started
      - status ``BUSY`` and no records, when the bridge sees the reset before it starts the read; otherwise as above
    * - response byte
      - a refusal shorter than three edges
      - the chip may take a later byte first; the take is counted in ``ORDER_ERRORS`` and the response keeps its length, with its bytes in the order the chip took them
+   * - ``ORDER_ERRORS``
+     - a host write and an order error
+     - never in one cycle, because the bridge executes a command only after every byte of the previous response has been seen taken
    * - statistics counter
      - increments of one counter in consecutive cycles
      - each is counted

@@ -1125,11 +1125,23 @@ assumed part figure, that the chip's ``usb_txe_n`` stays high for at least
 three edges once it rises. The Parser prototype interface (Response
 streaming) gives the write rules. The flag that tells the bridge whether a
 byte was taken is three edges old, so a refused byte is followed by two more
-writes that the assumption makes refused as well. The bridge then needs one
-edge to see the refusal, three for the refused byte's single write to be
-seen taken and one to start streaming again, about six edges in all besides
-the refused run. A chip that holds its flag high for one or two edges breaks
-the assumption, and the order check counts every byte that it takes early.
+writes that the assumption makes refused as well. The bridge launches the
+refused byte again when it sees the flag low, and that write reaches the chip
+at the fourth edge after the refused run. The next byte is launched when
+that take is seen and reaches the chip three edges later, so a run of n
+refused edges leaves n + 5 edges without a take. A chip that holds its flag
+high for one or two edges breaks the assumption, and the order check counts
+every byte that it takes early.
+
+The bridge keeps every byte from the oldest one not seen taken in a replay
+buffer of four bytes, which holds the three writes in flight and the byte
+presented next. A byte seen taken frees its entry for the source in the same
+cycle. Each write carries a flag that tells whether it was launched alone,
+and while the bridge recovers from a refusal, a take of a write launched
+without it is an order error. The taken byte then leaves the buffer, and the
+one or two refused bytes ahead of it move up by one entry, so the byte that
+is launched alone is still the oldest one not taken. A usb reset empties the
+buffer, and a ``fast_clk`` reset leaves it unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -1155,7 +1167,10 @@ the assumption, and the order check counts every byte that it takes early.
 
 The SDRAM therefore keeps up while the trace is not armed, with rows changed
 every 128 records and refreshes every 7.8 us. The usb side must take one
-record from the readback FIFO every 8 cycles without a gap between records.
+record from the readback FIFO every 8 cycles without a gap between records,
+so the next record waits in the FIFO's output register while the bridge sends
+the current one. A ``fast_clk`` reset turns that waiting record into eight
+zero bytes like every other record still owed.
 
 While the trace is armed at the worst-case packet rate, record writes take
 47.6% of the SDRAM data cycles (11.90 M records/s x 4 beats) and keep their
