@@ -59,3 +59,34 @@ Each of the twelve launch flops takes its D input straight from the Q output of 
 ## Open points
 
 The reset of the four launch strobe flops comes from the `usb_clk` reset synchronizer and is not timed against `usb_clk_launch`. In the cycle in which the reset is released, each of these flops copies a register that is still at its reset value, so a late or early release changes nothing. nextpnr reports no hold slack for passing paths. Only the unit was placed, so the delays between the bridge and the pad registers of the top are not in these figures.
+
+## Release 1.3, streaming writes and the held record
+
+The bridge of commit 9932233 (streaming writes with a four-entry replay buffer, `HOST_CONTROL`, `ORDER_ERRORS` and the next record held in the readback FIFO's output register) was run with the same flow on seeds 1 to 3, side by side:
+
+    make -C flow ooc BUILD=../build/hb_s<n> UNIT=host_bridge FREQ=80 CLOCKS="usb_clk=80 usb_clk_launch=80 core_clk=67 fast_clk=133" FILES="rtl/core/reg_crossing.sv rtl/core/host_readback.sv rtl/core/host_bridge.sv" SEED=<n>
+
+The release 1.2 bridge of commit af49b6a was run again with the same command on the same seeds for the comparison.
+
+| Seed | usb_clk, af49b6a | usb_clk, 9932233 | fast_clk, af49b6a | fast_clk, 9932233 | core_clk, af49b6a | core_clk, 9932233 |
+|---|---|---|---|---|---|---|
+| 1 | 116.01 MHz | 119.33 MHz | 195.69 MHz | 204.79 MHz | 369.14 MHz | 382.41 MHz |
+| 2 | 115.21 MHz | 120.02 MHz | 190.69 MHz | 194.48 MHz | 370.78 MHz | 372.30 MHz |
+| 3 | 117.91 MHz | 122.37 MHz | 204.21 MHz | 195.50 MHz | 371.61 MHz | 375.38 MHz |
+
+    Info: Max frequency for clock 'core_clk': 382.41 MHz (PASS at 67.00 MHz)
+    Info: Max frequency for clock 'fast_clk': 204.79 MHz (PASS at 133.01 MHz)
+    Info: Max frequency for clock  'usb_clk': 119.33 MHz (PASS at 80.00 MHz)
+
+| Figure | af49b6a | 9932233 |
+|---|---|---|
+| LUT4 sites after packing | 759 | 924 |
+| FF | 686 | 744 |
+| LUT4 and CCU2C from synthesis | 671 and 31 | 798 and 46 |
+| EBR | 2 | 2 |
+
+The worst usb_clk path still starts at `opcode` or `fields` and runs through the address decode, now with two more local addresses, over 9 LUTs on every seed. The growth comes from the replay buffer with its order-error moves, the 16-bit saturating `ORDER_ERRORS` count, the count of records still to take from the FIFO and the wider local read multiplexer.
+
+An eight-entry replay buffer, which the source could fill from registered pointers alone, was tried first and not committed. It gave 1,004 LUT4 sites, 779 flops and 105.97 MHz on usb_clk on seed 1, because its 8-to-1 read multiplexer and write decode took 106 more LUT4s in synthesis than the same logic with four entries (878 against 772), the flow mapping without wide LUTs. Four entries hold the three writes in flight and the byte presented next, so the committed buffer lets a byte seen taken free its entry for the source in the same cycle. That adds `usb_txe_n` to the push decision and keeps one byte per cycle.
+
+The twelve launch flops still take their D input straight from the Q output of a `usb_clk` flop. A scratch script read this from the synthesized netlist, and it found the one launch flop fed through a LUT in a copy with `usb_wr_n <= wr_n_q && oe_n_q`. The worst capture-to-launch paths were 1.29, 1.32 and 1.09 ns on seeds 1 to 3, against the bound of 3.9 ns. Seed 4, hold slack and the delays between the bridge and the top's pad registers were not checked in this run.
