@@ -1193,30 +1193,30 @@ figures below.
      - Readback, MB/s
      - With the usb side's limit, MB/s
    * - evenly spread, one every 8.4 cycles
-     - 5.09 M
-     - 40.7
-     - 40.7
+     - 5.11 M
+     - 40.9
+     - 40.9
    * - in pairs of ports
-     - 5.32 M
+     - 5.33 M
      - 42.6
      - 42.6
    * - in fours
-     - 8.81 M
-     - 70.4
-     - 61.0
+     - 8.82 M
+     - 70.6
+     - 60.0
    * - all eight together
-     - 10.82 M
-     - 86.6
-     - 61.0
+     - 10.81 M
+     - 86.5
+     - 60.0
    * - random phases (three draws)
-     - 7.28 M to 8.07 M
-     - 58.2 to 64.6
-     - 57.8 to 60.1
+     - 7.16 M to 7.94 M
+     - 57.3 to 63.5
+     - 55.3 to 57.9
 
 Evenly spread records leave the fewest gaps, so the readback rate while
-armed at the worst-case packet rate is at least 40.7 MB/s, and a trace read
-of 4,096 records takes at most about 48,300 usb cycles. Ports whose frames
-drift against each other, as on a board, give about 58 MB/s. No record is
+armed at the worst-case packet rate is at least 40.9 MB/s, and a trace read
+of 4,096 records takes at most about 48,100 usb cycles. Ports whose frames
+drift against each other, as on a board, give 55 to 58 MB/s. No record is
 lost at any of these rates, because reads never delay a record by more than
 one read burst and its gap.
 

@@ -31,6 +31,7 @@ def simulate(arrivals, cycles, write_start, read_start, usb_period=None):
     last_burst = last_read = -100
     issued_before = False
     reads = writes = 0
+    counted_from = cycles // 4
     write_index, read_index = write_start, read_start
     bank_open = [False] * 4
     bank_row = [0] * 4
@@ -42,7 +43,10 @@ def simulate(arrivals, cycles, write_start, read_start, usb_period=None):
     for cycle in range(cycles):
         issue = None
         if usb_period:
+            # the usb side takes a record every usb_period cycles while the readback FIFO holds one
             credit += 1.0 / usb_period
+            if room == READBACK_FIFO:
+                credit = min(credit, 1.0)
             if credit >= 1 and room < READBACK_FIFO:
                 room += 1
                 credit -= 1
@@ -96,7 +100,7 @@ def simulate(arrivals, cycles, write_start, read_start, usb_period=None):
         if issue == "write":
             bank = bank_of(write_index)
             holding_next = False
-            writes += 1
+            writes += cycle >= counted_from
             last_burst = cycle
             precharge_from[bank] = max(precharge_from[bank], cycle + WRITE_TO_PRECHARGE)
             following = (row_of(write_index) << 2 | bank) + 1
@@ -104,7 +108,7 @@ def simulate(arrivals, cycles, write_start, read_start, usb_period=None):
             write_index = (write_index + 1) % RING
         elif issue == "read":
             bank = bank_of(read_index)
-            reads += 1
+            reads += cycle >= counted_from
             last_burst = last_read = cycle
             precharge_from[bank] = max(precharge_from[bank], cycle + READ_TO_PRECHARGE)
             read_index = (read_index + 1) % RING
@@ -138,9 +142,14 @@ def random_arrivals(seed, cycles, period):
     return times
 
 
+def per_cycle(count, cycles):
+    # the first quarter fills the readback FIFO and is left out
+    return count / (cycles - cycles // 4)
+
+
 def main():
     parser = argparse.ArgumentParser(description="readback rate while records are written at the worst-case packet rate")
-    parser.add_argument("--cycles", type=int, default=400_000, help="fast_clk cycles modelled")
+    parser.add_argument("--cycles", type=int, default=1_600_000, help="fast_clk cycles modelled")
     arguments = parser.parse_args()
 
     record_rate = 11.904e6
@@ -158,10 +167,10 @@ def main():
     for name, arrivals in rows:
         reads, writes = simulate(arrivals, arguments.cycles, write_start, read_start)
         limited, _ = simulate(arrivals, arguments.cycles, write_start, read_start, usb_period)
-        if abs(writes / arguments.cycles * 100 - record_rate / 1e6) > 0.05:
+        if abs(per_cycle(writes, arguments.cycles) * 100 - record_rate / 1e6) > 0.05:
             raise SystemExit("records fell behind in the model (%s)" % name)
-        print("%-32s %10.3f %8.1f %12.1f" % (name, reads / arguments.cycles * 100, reads / arguments.cycles * 800,
-                                              limited / arguments.cycles * 800))
+        rate = per_cycle(reads, arguments.cycles)
+        print("%-32s %10.3f %8.1f %12.1f" % (name, rate * 100, rate * 800, per_cycle(limited, arguments.cycles) * 800))
 
 
 if __name__ == "__main__":
