@@ -490,7 +490,7 @@ def checks_for(path, scope):
 UNIT_CASES = {
     "deep_engine": "smoke,short_mix,geneve_kinds",
     "lane_walk": "smoke,short_mix,l2_control_kinds",
-    "host_bridge": "smoke,registers",
+    "host_bridge": "smoke,registers,readback_refusals,readback_order_error",
     "reg_crossing": "smoke,registers",
     "host_readback": "smoke,trace_readback_live",
     "register_block": "registers,mdio",
@@ -506,6 +506,7 @@ ENGINE_UNITS = ("deep_engine", "deep_pool", "deep_dispatch", "header_fifo", "hfi
 
 # units whose own bench reaches cycles that the pins cannot, such as the edges of a fast reset
 UNIT_BENCHES = {
+    "host_bridge": "host_bridge",
     "trace_capture": "trace_capture",
     "trace_fifo": "trace_capture",
     "header_fifo": "header_fifo_gate",
