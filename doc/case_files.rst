@@ -106,12 +106,12 @@ with reason ``runt`` or ``admission``.
 
 ``G <port> <id>`` marks a frame with ``drop`` 1 on a port whose receive delay
 the host moves. Its start may be lost before the SFD, which the MAC counts as
-a lost start, or its bytes may be garbled after the SFD. A garbled frame ends
-with ``fcs_error`` in its end record and the length, ``rx_error``, ``giant``
-and ``abort`` of its ``R`` line, and its result is that of the bytes
-received, which the scoreboard writes to ``results.log``. A frame without a
-``G`` line that ends with an FCS error its ``R`` line does not give is a
-mismatch, as on every other port.
+a lost start, or its bytes or RX_CTL may be garbled after the SFD. A garbled
+frame ends with ``fcs_error`` in its end record, with no ``giant`` or
+``abort`` and no more than the length of its ``R`` line, and it may carry
+``rx_error``. Its result is that of the bytes received, which the scoreboard
+writes to ``results.log``. A frame without a ``G`` line that ends with an FCS
+error its ``R`` line does not give is a mismatch, as on every other port.
 
 ``counters.txt`` holds the expected MAC and lane event counts per port:
 
@@ -196,6 +196,8 @@ values are decimal.
      - a frame whose record must be in the capture, with the expected fields
    * - ``O <port> <id>``
      - a frame whose record may be in the capture
+   * - ``B <port> <outcome>``
+     - at least one frame of the port shows the outcome of a garbled RX_CTL: ``ended_early`` (a ``Q`` line shorter than its ``R`` line, with ``fcs_error`` and no ``abort``), ``rx_error`` (a ``Q`` line with ``rx_error`` where its ``R`` line has none) or ``lost_start`` (a lost start in the port's ``M`` line)
    * - ``F U|F|S <begin> <last>``
      - exactly one ``U``, ``F`` or ``S`` line of ``results.log`` for the core, fast or usb reset that command ``begin`` ends (core, fast) or asks for (usb), whose release or edge lies between the times at which the device read the last byte of command ``begin`` and of command ``last``
    * - ``G <name> <low> <high>``

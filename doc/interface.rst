@@ -1212,7 +1212,10 @@ a frame in flight on that port can be garbled. Garbled preamble or SFD bytes
 lose the start, which counts in counter 22 of the port and produces no result
 and no end record. A frame garbled after its SFD is an ordinary bad-FCS
 frame: its result is released from the bytes as received, and its end record
-carries ``fcs_error`` (counter 1). Other ports are not affected.
+carries ``fcs_error`` (counter 1). A garbled RX_CTL can also end a frame
+early, set ``rx_error`` (counter 2) or start a frame inside another, as the
+Parser prototype specification gives (MAC and speed bridge). Other ports are
+not affected.
 
 MDIO
 ----

@@ -132,7 +132,7 @@ dealt to the case's ports in turn.
      - host tool commands run against the simulation, each with ``command`` and optionally ``at_ns`` (see Live sessions)
    * - ``eye``
      - none
-     - per port, ``low`` and ``high`` of the PHY model's eye, or ``link = false`` (see Live sessions)
+     - per port, ``low`` and ``high`` of the PHY model's eye, or ``link = false``, and optionally ``outcomes``, a list of ``ended_early``, ``rx_error`` and ``lost_start`` that the port must show (see Live sessions)
    * - ``write_efficiency``
      - none
      - lowest ``sdram_write_efficiency`` the run may report
@@ -676,7 +676,11 @@ cut are failures. It checks, in order:
   one SDRAM timing check).
 * for a case with a live session, the session as under Live sessions;
 * every ``G`` line of ``results.log``: the result fields must be those of
-  the walk of the bytes that reached the lane, as the scoreboard wrote them.
+  the walk of the bytes that reached the lane, as the scoreboard wrote them;
+* for every ``B`` line, that the port shows the outcome at least once.
+
+A trace record of a frame started inside another (frame ``-1``) is taken
+as one that may be in the capture.
 
 On a pass it prints the ``P`` lines of the run, among them the SDRAM write
 efficiency and the record FIFO peak, before the ``PASS`` line, which ends
@@ -705,9 +709,24 @@ and expects the ``clean run`` or ``no clean step`` line, the count written
 or restored, and exit status 2 when no step is clean.
 
 Every frame of a moving port gets ``drop`` 1 and a ``G`` line in
-``expect.txt``, since its start may be lost before the SFD or its bytes may
-be garbled after it, and it may add one lost start to the port's counters.
-These frames are listed in ``live.expect`` with their start and end times.
+``expect.txt``, since its start may be lost before the SFD, or its bytes or
+RX_CTL may be garbled after it, so that it ends early or carries
+``rx_error``. Each such frame may add one FCS error, receive error, runt and
+lost start to the port's counters. The model also follows the port's count
+through every ``rx-delay`` and ``eye-scan`` command and every ``rx_delay``
+host script, in order from 64, and counts the passes across an edge of the
+eye (the default 55 to 70 for a port without an ``[[eye]]`` entry). Each pass
+may add one more sampled RX_DV rise (Testbench manual, Receive eye), so the
+upper bounds of those four counters and of the results, end records, class
+counts and bytes (with the port's longest frame) grow by the number of
+passes. A port moved by both live commands and host scripts is refused,
+because their moves have no order. These frames are listed in
+``live.expect`` with their start and end times.
+
+An ``[[eye]]`` entry with ``outcomes`` writes a ``B`` line to ``host.expect``
+for each, which requires the run to show that outcome on the port at least
+once. This keeps a case whose moves must cross the eye from passing when no
+frame was garbled.
 
 The host checker then requires:
 

@@ -101,15 +101,38 @@ count is chosen on the board by an eye scan, because the 64-tap setting
 rests on assumed figures (Clock and reset plan, RGMII receive budget).
 
 A move on port ``p`` while a frame arrives can garble that frame, because the
-sampling point moves under it. A garbled preamble or SFD byte makes the MAC
-discard the start up to the next idle byte, and the start is counted as a
-lost start (``lost_start``, counter 22), with no result and no end record. A
-frame garbled after its SFD is an ordinary frame with a bad FCS: its result
-is released from the bytes as received, and its end record carries
-``fcs_error``. When RX_CTL is garbled as well, the frame can also end early or
-carry ``rx_error``, as the same fault on the line would give. The other ports
-are not affected. Outside a move, a count outside the eye gives the same
-outcomes on every frame of the port.
+sampling point moves under it. The other ports are not affected. Outside a
+move, a count outside the eye garbles every frame of the port in the same
+way. A garbled data nibble changes the byte, and a frame garbled after its SFD
+is an ordinary frame with a bad FCS: its result is released from the bytes as
+received, and its end record carries ``fcs_error``. A garbled preamble or SFD
+byte makes the MAC discard the start up to the next byte with RX_DV low, and
+the start is counted as a lost start (``lost_start``, counter 22), with no
+result and no end record.
+
+RX_CTL passes through the port's fifth delay cell and is garbled in the same
+way. The MAC takes RX_DV from the sample at the rising edge and RX_ER as the
+exclusive or of the two samples of a byte, so a garbled RX_CTL gives the
+outcomes below. They are those of the same fault on the line.
+
+.. list-table:: Outcomes of a garbled RX_CTL
+   :header-rows: 1
+
+   * - RX_CTL as sampled
+     - Outcome
+   * - RX_DV low inside a frame
+     - the frame ends at that byte with the bytes received so far as its length and ``fcs_error`` (counter 1), unless its last four bytes happen to be a right FCS. A frame that ends below 64 bytes is a runt (counter 6) with no result and no end record
+   * - the two samples of a byte inside a frame differ
+     - the frame carries ``rx_error`` (counter 2)
+   * - RX_DV high between frames on a byte that is neither preamble nor SFD, or low inside the preamble
+     - a lost start (counter 22), and the MAC discards bytes up to the next byte with RX_DV low
+   * - RX_DV high again inside a frame, on a byte 0xD5 or on bytes 0x55 followed by 0xD5
+     - a frame starts there and carries the rest of the frame, with ``fcs_error`` unless its last four bytes happen to be a right FCS
+
+A sample near an edge of the eye may read either way, so any row can occur
+on any byte of a frame that arrives during a move, and a frame can show
+several of them. A count far outside the eye garbles every byte, so the MAC
+loses every start (Clock and reset plan, RGMII receive budget).
 
 Front parser lane
 ~~~~~~~~~~~~~~~~~

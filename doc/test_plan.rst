@@ -60,7 +60,7 @@ Checks on every case
    * - losses counted
      - in a case with ``overload``, the results, admission drops and runts of each port add up to the frames sent on it
    * - garbled frames
-     - a frame that ends with an unexpected FCS error is accepted only with a ``G`` line, on a port whose receive delay moves, and its result equals the walk of the bytes that reached the lane
+     - a frame that ends with an unexpected FCS error, early or with ``rx_error``, is accepted only with a ``G`` line, on a port whose receive delay moves, and its result equals the walk of the bytes that reached the lane; a frame started inside another is accepted only on such a port and only with an FCS error
    * - live session
      - each host tool command of the session exits with the status and prints the lines that the eye predicts, and every counter that an eye scan read lies in the range given by the frames of its port (see the reference model manual, Live sessions)
 
@@ -400,10 +400,20 @@ for it.
    * - ``rx_delay_resets``
      - five moves of port 1's receive delay (to 0, 127, 20, 100 and 64), each with one domain reset 1.5 us after the write (rx1, core, tx, fast, usb) while the cells step, on four ports
      - each move read back with count and target at its target and busy clear, ports 0, 2 and 3 unchanged outside the core reset's drop window
+   * - ``eye_edge_rx_ctl``
+     - port 1, 120 ppm fast and with the default eye of 55 to 70, moved 24 times between counts 64 and 74 by ``RX_DELAY[1]`` writes 7 us apart while frames of 64 to 600 bytes arrive on ports 0 to 3 at line rate, so RX_CTL is garbled with the data
+     - each move read back at its target, frames of port 1 that end early, carry ``rx_error`` or lose their start (each outcome at least once), every counter of port 1 within the bounds of the 24 passes, garbled results parsed again, ports 0, 2 and 3 unchanged
 
 A move of 64 taps takes 10.2 us, so every reset of ``rx_delay_resets``
 begins while the cells still step. No domain reset changes the controller's
 count or target, so the outcome is the same for every domain.
+
+The DELAYF models change their count on a ``core_clk`` edge, which keeps
+two phases against a receive clock of exactly 125 MHz. Port 1 of
+``eye_edge_rx_ctl`` therefore runs 120 ppm fast, so the passes fall at every
+phase of a byte. In its CI run 10 frames of port 1 ended early, 5 of them
+with ``rx_error``, and 40 starts were lost. At 0 ppm all 10 early ends carried
+``rx_error``.
 
 Trace and host cases
 --------------------

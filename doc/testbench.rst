@@ -160,15 +160,26 @@ events set a port's eye from their time on.
 
 The testbench top reads each cell's tap count through a hierarchical
 reference to the DELAYF models of the FPGA top
-(``u_dut.g_port[p].g_bit[b].u_delay.count``) and passes the counts of the
-four data cells to the port's PHY model. When the count of data bit
-``b`` is outside the eye, the model inverts RXD bit ``b`` on the pin, so with
-all four cells outside every captured nibble is the complement of the one
-sent. The pin follows the count at once, so a move takes effect on the next
-nibble captured. The first preamble byte of a frame that starts outside the
-eye arrives as 0xAA, so the MAC loses the start (``lost_start``), and a frame
-that leaves the eye after its SFD ends with a bad FCS. RX_CTL is never
-garbled, so frame boundaries, RX_DV and RX_ER stay as sent.
+(``u_dut.g_port[p].g_bit[b].u_delay.count``) and passes the counts of all
+five cells to the port's PHY model. When the count of cell ``b`` is outside
+the eye, the model inverts RXD bit ``b`` on the pin, or RX_CTL for cell 4, so
+with all five cells outside every captured nibble is the complement of the
+one sent and RX_DV reads low inside a frame and high in the idle between
+frames. The pin follows the count at once, so a move takes effect on the next
+edge's sample.
+
+The outcomes are those of the specification's table for a garbled RX_CTL.
+A frame that starts outside the eye shows no carrier, and the idle bytes after
+it read as a carrier of 0xFF bytes, which the MAC counts as one lost start. A
+frame that leaves the eye after its SFD ends early at that byte with a bad
+FCS, and with ``rx_error`` when the count changed between the byte's rising
+and falling samples. A frame that enters the eye after its SFD gives a lost
+start, or a frame of its own when the first byte sampled inside is 0xD5 or a
+run of 0x55 ending in 0xD5. The bytes that an early end delivers are those
+sent, because the data and RX_CTL are garbled from the same sample on. Each
+sampled RX_DV rise is either the start of a frame sent inside the eye, the end
+of one sent outside, or a pass of an edge, so a port gets at most one lost
+start or received frame per frame sent and one per pass.
 
 The testbench checks that the five cells of each port always hold the same
 count, one picosecond after any of them changes, and adds the DELAYF models'
@@ -447,13 +458,18 @@ receive clock cycles after the SFD edge (the DDR cell, nibble pairing, SFD
 detection and the capture register), which moves it up to 6 ticks later.
 
 Frames skipped by the forward search must carry ``drop`` 1 or 2. A frame
-with a ``G`` line that ends with ``fcs_error`` where its ``R`` line has none,
-and with no ``giant`` or ``abort``, is taken as garbled by a move of its
-port's receive delay. Its length and ``rx_error`` must match, its other
-fields are not compared, and a ``G`` line with its result and the first 256
-bytes it delivered to the lane goes to ``results.log`` for the host checker.
-The run prints the number of such frames as ``garbled``. On every other port
-an FCS error or a changed field is a mismatch. A frame sent
+with a ``G`` line that ends with ``fcs_error`` and with no ``giant`` or
+``abort``, where its ``R`` line has neither, is taken as garbled by a move of
+its port's receive delay. Its length must not exceed the expected one (a
+shorter frame ended early), the bytes it delivered to the lane must be its
+length less the 4 FCS bytes, and ``rx_error`` and its other fields are not
+compared. A ``G`` line with its result and the first 256 bytes it delivered
+goes to ``results.log`` for the host checker. On a port with ``G`` lines, a
+result that matches no frame is taken as a frame started inside another. Its
+end record must carry ``fcs_error``, and it gets a ``Q`` and a ``G`` line with
+frame ``-1``. The run prints the number of garbled frames as ``garbled``,
+with those that ended early, those with ``rx_error`` and those started inside
+another. On every other port an FCS error or a changed field is a mismatch. A frame sent
 before a board reset is never matched after it, since the stamp counter
 restarts. End records are matched to the results of their port in release
 order and must carry the same sequence number.

@@ -318,6 +318,9 @@ def build(name, settings):
     if settings.get("overload"):
         for port in ports:
             case.program.expect.append(("W", port, len(case.port_frames(port))))
+    for entry in settings.get("eye", []):
+        for outcome in entry.get("outcomes", []):
+            case.program.expect.append(("B", entry["port"], outcome))
     # the end phase follows the traffic, every timed command and the SDRAM initialization
     traffic = max(case.traffic_timeout_ns, busy_until + 200_000, host.SDRAM_READY_NS + 200_000)
     case.timeout_ns = int(settings.get("timeout_ns", traffic + case.program.end_bound_ns()))
@@ -540,7 +543,8 @@ def counters(case):
         names = frame.status.events() + (["runt"] if frame.status.runt else [])
         if frame.in_window:
             # a frame in a window may vanish, or be cut into an aborted frame or a runt
-            for name in set(names) | {"abort", "fcs_error", "runt"} | ({"lost_start"} if frame.garble else set()):
+            garbled = {"lost_start", "rx_error"} if frame.garble else set()
+            for name in set(names) | {"abort", "fcs_error", "runt"} | garbled:
                 table[(frame.port, name)][1] += 1
         elif frame.admission:
             for name in names:
@@ -549,6 +553,11 @@ def counters(case):
             for name in names:
                 table[(frame.port, name)][0] += 1
                 table[(frame.port, name)][1] += 1
+    # each pass of the eye's edge can add one sampled RX_DV rise, so one more lost start or one more
+    # frame ended early or started inside another
+    for port, count in live.crossings(case).items():
+        for name in ("fcs_error", "rx_error", "runt", "lost_start"):
+            table[(port, name)][1] += count
     if case.stalls:
         for port in case.settings["ports"]:
             lost = sum(1 for frame in case.port_frames(port) if frame.admission)

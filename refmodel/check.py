@@ -186,6 +186,7 @@ class Checker:
         self.check_losses()
         self.check_summary()
         self.check_garbled()
+        self.check_outcomes()
         return not self.errors
 
     def check_bytes_read(self):
@@ -479,7 +480,7 @@ class Checker:
                 self.fail("%s: no released result of port %d has stamp %d" % (where, record.port, record.stamp))
                 continue
             key = (result.port, result.frame)
-            if key not in must and key not in may:
+            if key not in must and key not in may and result.frame >= 0:
                 self.fail("%s holds port %d frame %d, which is outside the capture" % (where, *key))
             if key in found:
                 self.fail("%s holds port %d frame %d a second time" % (where, *key))
@@ -582,6 +583,34 @@ class Checker:
                           % (port, frame, names[wrong], got[wrong], want[wrong]))
         if self.seen.garbled:
             self.notes["garbled"] = len(self.seen.garbled)
+
+    def check_outcomes(self):
+        """Each outcome of a garbled RX_CTL that the case asks for is seen at
+        least once on its port."""
+        lines = self.expect.get("B", [])
+        if not lines:
+            return
+        expected = {}
+        for _, fields in _lines(os.path.join(self.folder, "expect.txt")):
+            if fields[0] == "R":
+                expected[(int(fields[1]), int(fields[2]))] = (int(fields[16]), int(fields[18]))
+        for fields in lines:
+            port, outcome = int(fields[0]), fields[1]
+            results = [(result, expected.get((result.port, result.frame))) for result in self.seen.results
+                       if result.port == port]
+            if outcome == "ended_early":
+                count = sum(1 for result, want in results if want and result.length < want[0]
+                            and result.end_flags & 0x8 and not result.end_flags & 0x1)
+            elif outcome == "rx_error":
+                count = sum(1 for result, want in results if want and result.end_flags & 0x4 and not want[1])
+            elif outcome == "lost_start":
+                count = (self.seen.mac.get(port) or [0] * 10)[9]
+            else:
+                self.fail("host.expect asks for an unknown outcome %r" % outcome)
+                continue
+            if count == 0:
+                self.fail("port %d: no frame shows the outcome %s" % (port, outcome))
+            self.notes[outcome.replace("_", " ")] = count
 
     # testbench reports
 

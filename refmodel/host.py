@@ -3,6 +3,7 @@ from dataclasses import dataclass, field
 
 from parser_host import protocol as hp
 
+from . import live
 from .codes import (
     CLASS_DEEP, CLASS_ERROR, FLAG_ECC_FATAL, FLAG_ECC_FIXED, LAYER_NONE, TUNNEL_NONE, WINDOW_BYTES,
 )
@@ -869,7 +870,7 @@ def stat_ranges(case, clears, longest):
         names = frame.status.events() + (["runt"] if frame.status.runt else [])
         counted = not optional and not frame.admission
         if optional:
-            names = set(names) | {"abort", "fcs_error", "runt"} | ({"lost_start"} if frame.garble else set())
+            names = set(names) | {"abort", "fcs_error", "runt"} | ({"lost_start", "rx_error"} if frame.garble else set())
         for name in names:
             add(frame.port, STAT_OF_EVENT[name], int(counted), 1)
         if frame.drop == 2 and not optional:
@@ -884,6 +885,14 @@ def stat_ranges(case, clears, longest):
             for cls in range(8):
                 add(frame.port, CLASS_BASE + cls, 0, 1)
             add(frame.port, BYTES, 0, frame.status.length)
+
+    # a pass of the eye's edge can add a lost start, or a frame started inside another
+    for port, count in live.crossings(case).items():
+        for name in ("fcs_error", "rx_error", "runt", "lost_start"):
+            add(port, STAT_OF_EVENT[name], 0, count)
+        for counter in [RESULTS, END_RECORDS] + [CLASS_BASE + cls for cls in range(8)]:
+            add(port, counter, 0, count)
+        add(port, BYTES, 0, count * max((len(frame.data) for frame in case.port_frames(port)), default=0))
 
     from .case import counters
     whole = counters(case)

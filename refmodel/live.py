@@ -8,6 +8,8 @@ from parser_host.__main__ import NO_CLEAN_STEP, parse_arguments
 
 START_COUNT = hp.RX_DELAY_RESET & 0x7F
 NO_LINK = "none"
+DEFAULT_EYE = (55, 70)
+OUTCOMES = ("ended_early", "rx_error", "lost_start")
 
 
 class LiveError(Exception):
@@ -21,6 +23,7 @@ class Command:
     exit: int
     lines: list
     start_ns: int = 0
+    moves: list = None
 
 
 def eyes(case):
@@ -34,6 +37,8 @@ def eyes(case):
         if entry.get("link", True) is False:
             found[port] = None
             continue
+        if not set(entry.get("outcomes", [])) <= set(OUTCOMES):
+            raise LiveError("eye of port %d: outcomes must be among %s" % (port, ", ".join(OUTCOMES)))
         low, high = entry.get("low"), entry.get("high")
         if not (isinstance(low, int) and isinstance(high, int) and 0 <= low <= high < hp.TAPS):
             raise LiveError("eye of port %d needs 0 <= low <= high <= 127" % port)
@@ -57,6 +62,7 @@ def program(case):
         except SystemExit:
             raise LiveError("live command %r does not parse" % text) from None
         lines = []
+        moves = []
         code = 0
         port = getattr(parsed, "port", None)
         if words[0] in ("rx-delay", "eye-scan") and port not in known:
@@ -64,6 +70,7 @@ def program(case):
         if words[0] == "rx-delay":
             if parsed.count is not None:
                 counts[port] = parsed.count
+                moves.append(parsed.count)
             count = counts.get(port, START_COUNT)
             lines.append("RX_DELAY[%d] count %d target %d idle" % (port, count, count))
         elif words[0] == "eye-scan":
@@ -75,6 +82,8 @@ def program(case):
             run = eyescan.widest_run(steps)
             centre = eyescan.centre_of(run)
             start = counts.get(port, START_COUNT)
+            moves += [step.count for step in steps]
+            moves.append(centre if centre is not None and parsed.write else start)
             if centre is None:
                 code = NO_CLEAN_STEP
                 lines.append("port %d: no clean step" % port)
@@ -86,7 +95,7 @@ def program(case):
                 lines.append("port %d: count %d written" % (port, centre))
             else:
                 lines.append("port %d: count %d restored" % (port, start))
-        commands.append(Command(text, words, code, lines, int(entry.get("at_ns", 0))))
+        commands.append(Command(text, words, code, lines, int(entry.get("at_ns", 0)), moves))
     return commands
 
 
@@ -95,6 +104,37 @@ def moving_ports(case):
     ports = {int(command.arguments[1]) for command in program(case) if command.arguments[0] in ("rx-delay", "eye-scan")}
     ports |= {entry["port"] for entry in case.settings.get("host", []) if entry.get("script") == "rx_delay"}
     return sorted(ports)
+
+
+def crossings(case):
+    """Times that each moving port's count passes an edge of its eye, from
+    the start count through every count that a command or a planned write
+    moves it to."""
+    known = eyes(case)
+    paths = {}
+    for command in program(case):
+        if command.moves:
+            paths.setdefault(int(command.arguments[1]), []).extend(command.moves)
+    planned = sorted((entry.get("at_ns", 0), entry["port"], entry["target"]) for entry in case.settings.get("host", [])
+                     if entry.get("script") == "rx_delay")
+    if {port for _, port, _ in planned} & set(paths):
+        raise LiveError("a port is moved by both live commands and planned writes, so its moves have no order")
+    for _, port, target in planned:
+        paths.setdefault(port, []).append(target)
+
+    found = {}
+    for port, path in paths.items():
+        eye = known.get(port, DEFAULT_EYE)
+        found[port] = 0
+        if eye is None:
+            continue
+        inside = [eye[0] <= tap <= eye[1] for tap in range(hp.TAPS)]
+        previous = START_COUNT
+        for target in path:
+            low, high = sorted((previous, target))
+            found[port] += sum(1 for tap in range(low, high) if inside[tap] != inside[tap + 1])
+            previous = target
+    return found
 
 
 def write(case, folder):

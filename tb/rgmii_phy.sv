@@ -15,7 +15,7 @@ module rgmii_phy
   input  stamp_t     stamp_count,
   input  logic       rx_rst_n,
   input  int         first_edge_frame,
-  input  int         data_taps [4]
+  input  int         taps [5]
 );
 
   localparam real NOMINAL_HALF_PS = 4000.0;
@@ -33,16 +33,19 @@ module rgmii_phy
   real    edge_ps;
   longint pause_until_ps;
 
-  // Outside the eye every RXD bit is captured inverted, so every nibble is wrong and a frame
-  // start is lost in its first preamble byte. RX_CTL is always captured correctly.
+  // Outside the eye every pin is captured inverted, RX_CTL included, so a nibble is wrong, RX_DV
+  // reads low inside a frame and high in the idle between frames, and a move across the edge
+  // between the two halves of a byte flips RX_ER for that byte.
   logic [3:0] line_rxd;
-  logic [3:0] outside;
+  logic       line_ctl;
+  logic [4:0] outside;
 
   always_comb
-    for (int i = 0; i < 4; i++)
-      outside[i] = data_taps[i] < eye_low[PORT] || data_taps[i] > eye_high[PORT];
+    for (int i = 0; i < 5; i++)
+      outside[i] = taps[i] < eye_low[PORT] || taps[i] > eye_high[PORT];
 
-  assign rxd = line_rxd ^ outside;
+  assign rxd    = line_rxd ^ outside[3:0];
+  assign rx_ctl = line_ctl ^ outside[4];
 
   function automatic int read_int(int fd, string what);
     return int'(read_decimal(fd, $sformatf("port%0d.stim", PORT), what));
@@ -91,7 +94,7 @@ module rgmii_phy
 
     wait_until(edge_ps - half / 2.0);
     line_rxd = data[3:0];
-    rx_ctl   = dv;
+    line_ctl = dv;
 
     wait_until(edge_ps);
     rxc = 1'b1;
@@ -102,7 +105,7 @@ module rgmii_phy
 
     wait_until(edge_ps + half / 2.0);
     line_rxd = data[7:4];
-    rx_ctl   = dv ^ er;
+    line_ctl = dv ^ er;
 
     wait_until(edge_ps + half);
     rxc = 1'b0;
@@ -134,7 +137,7 @@ module rgmii_phy
   initial begin
     rxc    = 1'b0;
     line_rxd = 4'h0;
-    rx_ctl   = 1'b0;
+    line_ctl = 1'b0;
     pause_until_ps = 0;
     edge_ps = 2000.0 + 517.0 * PORT;
 
@@ -160,7 +163,7 @@ module rgmii_phy
           automatic real half = NOMINAL_HALF_PS / (1.0 + port_ppm[PORT] * 1.0e-6);
           wait_until(edge_ps - half / 2.0);
           line_rxd = 4'h0;
-          rx_ctl   = 1'b0;
+          line_ctl = 1'b0;
           wait_until(real'($time) + 1000.0 * real'(frame_stop_ns[f]));
           edge_ps = real'($time) + half / 2.0;
           break;

@@ -47,6 +47,7 @@ module scoreboard
   localparam int MATCH_RANGE = 40;
   localparam int DETAILED    = 20;
   localparam int BINS        = 11;
+  localparam int FCS_BYTES   = 4;
 
   class lane_frame;
     int         bytes;
@@ -72,6 +73,7 @@ module scoreboard
     int abort;
     int drop;
     bit garble;
+    bit spurious;
 
     bit      matched;
     bit      skipped;
@@ -120,6 +122,10 @@ module scoreboard
   int dropped;
   int cut_frames;
   int garbled;
+  int spurious;
+  bit moving [PORTS];
+  int ended_early;
+  int garbled_rx_error;
   int latency_max;
   int latency_bins [BINS];
   int stamp_offset_min = 1 << 30;
@@ -172,6 +178,7 @@ module scoreboard
         if (!by_id.exists(id) || by_id[id].port != port || by_id[id].drop != 1)
           $fatal(1, "%s: bad G record for frame %0d", path, id);
         by_id[id].garble = 1'b1;
+        moving[port] = 1'b1;
       end else if (tag == "N") begin
         string reason;
         int port = read_int(fd, path, "port");
@@ -374,6 +381,16 @@ module scoreboard
     lane = measure_latency(p, r, release_cycle);
 
     e = match_result(p, r);
+    // where the sampling comes back inside a frame of a moving port, a byte 0xD5 of that frame can
+    // start a frame of its own
+    if (e == null && moving[p]) begin
+      e = new;
+      e.id       = -1;
+      e.port     = p;
+      e.drop     = 1;
+      e.garble   = 1'b1;
+      e.spurious = 1'b1;
+    end
     if (e == null) begin
       mismatch($sformatf("port %0d seq %0d: result with stamp %0d matches no frame", p, r.seq, r.stamp));
       return;
@@ -416,11 +433,16 @@ module scoreboard
         mismatch($sformatf("%s: cut frame length %0d above %0d", frame_name(e), rec.status.length, e.length));
       return;
     end
-    // A frame of a port whose receive delay moves may be garbled after its SFD. It then ends with
-    // an FCS error and its result follows the bytes received, which the host checker parses again.
-    if (e.garble && rec.status.fcs_error && !e.fcs_error && !e.giant && !e.abort) begin
+    // A frame of a port whose receive delay moves may be garbled after its SFD, or end early where
+    // RX_DV reads low. It then ends with an FCS error and its result follows the bytes received,
+    // which the host checker parses again.
+    if (e.garble && rec.status.fcs_error && !rec.status.giant && !rec.status.abort && !e.giant && !e.abort) begin
       garble_line(e, rec);
       e.lane = null;
+      return;
+    end
+    if (e.spurious) begin
+      mismatch($sformatf("port %0d seq %0d: a frame started inside another ends with no FCS error", p, rec.seq));
       return;
     end
     e.lane = null;
@@ -436,12 +458,21 @@ module scoreboard
     parse_t r = e.got.parse;
     string text = "";
     garbled++;
-    check_field(e, "length", int'(rec.status.length), e.length);
-    check_field(e, "rx_error", int'(rec.status.rx_error), e.rx_error);
+    if (e.spurious)
+      spurious++;
+    else if (int'(rec.status.length) < e.length)
+      ended_early++;
+    else
+      check_field(e, "length", int'(rec.status.length), e.length);
+    if (rec.status.rx_error && !e.rx_error && !e.spurious)
+      garbled_rx_error++;
     if (e.lane == null) begin
       mismatch($sformatf("%s: garbled frame with no bytes at the lane", frame_name(e)));
       return;
     end
+    if (e.lane.bytes != int'(rec.status.length) - FCS_BYTES)
+      mismatch($sformatf("%s: garbled frame of length %0d delivered %0d bytes", frame_name(e), rec.status.length,
+                         e.lane.bytes));
     foreach (e.lane.window[k])
       text = {text, $sformatf("%02h", e.lane.window[k])};
     $fdisplay(results_fd, "G %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %s", e.port, e.id,
@@ -837,7 +868,8 @@ module scoreboard
              mismatches == 0 && model_errors == 0 ? "PASS" : "FAIL", case_name, by_id.size(), sequenced,
              results_seen, ends_seen, dropped, cut_frames, runts, pauses, latency_max, mismatches, model_errors,
              sim_ns, first_cycle == "" ? "" : {" first_edge", first_cycle},
-             garbled == 0 ? "" : $sformatf(" garbled %0d", garbled));
+             garbled == 0 ? "" : $sformatf(" garbled %0d ended_early %0d rx_error %0d spurious %0d", garbled,
+                                           ended_early, garbled_rx_error, spurious));
   endfunction
 
 endmodule

@@ -123,7 +123,7 @@ module tb_top #(
       .stamp_count      (u_dut.u_core.stamp_count),
       .rx_rst_n         (u_dut.u_core.rx_rst_n[p]),
       .first_edge_frame (rx_first_edge_frame[p]),
-      .data_taps        (rx_taps[p][0:3])
+      .taps             (rx_taps[p])
     );
   end
 

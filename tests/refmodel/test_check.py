@@ -68,14 +68,58 @@ class CommittedCases(unittest.TestCase):
 
     def test_fake_device_passes_every_ci_case(self):
         for path in sorted(glob.glob(os.path.join(CASES, "*.toml"))):
-            # the fake device has no live host, so cases with a live session run only in the testbench
+            # the fake device has no live host and garbles no frame, so cases with a live session or
+            # with outcomes of a garbled RX_CTL run only in the testbench
             with open(path, "rb") as handle:
                 settings = tomllib.load(handle)
                 if not settings.get("ci", True) or settings.get("live"):
                     continue
+                if any(entry.get("outcomes") for entry in settings.get("eye", [])):
+                    continue
             name = os.path.splitext(os.path.basename(path))[0]
             good, verdict = check(simulated(name))
             self.assertTrue(good, "%s: %s" % (name, verdict))
+
+
+class GarbledOutcomes(unittest.TestCase):
+
+    def outcomes(self, folder):
+        checker = Checker(folder)
+        checker.run()
+        return [text for text in checker.errors if "outcome" in text]
+
+    def test_none_seen(self):
+        self.assertEqual(self.outcomes(simulated("eye_edge_rx_ctl")), [
+            "port 1: no frame shows the outcome ended_early", "port 1: no frame shows the outcome rx_error",
+            "port 1: no frame shows the outcome lost_start"])
+
+    def test_each_seen(self):
+        folder = simulated("eye_edge_rx_ctl")
+        lines = read_lines(folder, "results.log")
+        ports = [number for number, line in enumerate(lines) if line.startswith("Q 1 ")]
+        # one frame ended early with an FCS error, another kept its length with rx_error
+        fields = lines[ports[0]].split()
+        fields[9:11] = [str(int(fields[9]) - 40), "8"]
+        lines[ports[0]] = " ".join(fields)
+        fields = lines[ports[1]].split()
+        fields[10] = "12"
+        lines[ports[1]] = " ".join(fields)
+        mac = next(number for number, line in enumerate(lines) if line.startswith("M 1 "))
+        fields = lines[mac].split()
+        fields[11] = "3"
+        lines[mac] = " ".join(fields)
+        write_lines(folder, "results.log", lines)
+        self.assertEqual(self.outcomes(folder), [])
+
+    def test_early_abort_is_not_an_early_end(self):
+        folder = simulated("eye_edge_rx_ctl")
+        lines = read_lines(folder, "results.log")
+        number = next(number for number, line in enumerate(lines) if line.startswith("Q 1 "))
+        fields = lines[number].split()
+        fields[9:11] = [str(int(fields[9]) - 40), "9"]
+        lines[number] = " ".join(fields)
+        write_lines(folder, "results.log", lines)
+        self.assertIn("port 1: no frame shows the outcome ended_early", self.outcomes(folder))
 
 
 class BadLogs(unittest.TestCase):

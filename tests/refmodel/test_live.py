@@ -64,6 +64,33 @@ class Program(unittest.TestCase):
         self.assertTrue(all(frame.garble and frame.drop == 1 for frame in case.port_frames(2)))
         self.assertFalse(any(frame.garble or frame.drop for frame in case.port_frames(0)))
 
+    def test_passes_of_the_edges(self):
+        # 64 to 0 and 0 to 127 pass both edges, the scan from 127 down to 0 and up to 124 both again,
+        # and the centre written from 124 the upper edge once
+        case = build(BASE + command("rx-delay 2 0") + command("rx-delay 2 127") +
+                     command("eye-scan 2 --from 0 --to 124 --step 4 --write"))
+        self.assertEqual(live.crossings(case), {2: 9})
+        table = cases.counters(case)
+        frames = len(case.port_frames(2))
+        for name in ("fcs_error", "rx_error", "runt", "lost_start"):
+            self.assertEqual(table[(2, name)], [0, frames + 9])
+        self.assertEqual(table[(0, "rx_error")], [0, 0])
+
+    def test_passes_of_planned_writes(self):
+        # the default eye of 55 to 70 for a port without an eye entry
+        writes = "".join('\n[[host]]\nscript = "rx_delay"\nport = 0\ntarget = %d\nat_ns = %d\nread_after_ns = 5000\n'
+                         % (target, at_ns) for target, at_ns in ((74, 30000), (64, 40000), (10, 50000)))
+        case = build(BASE + writes)
+        self.assertEqual(live.crossings(case), {0: 3})
+
+    def test_outcomes_of_the_eye(self):
+        case = build(BASE.replace("high = 60", 'high = 60\noutcomes = ["ended_early", "lost_start"]') +
+                     command("rx-delay 2 0"))
+        self.assertIn(("B", 2, "ended_early"), case.program.expect)
+        self.assertIn(("B", 2, "lost_start"), case.program.expect)
+        with self.assertRaises(cases.CaseError):
+            build(BASE.replace("high = 60", 'high = 60\noutcomes = ["late"]'))
+
     def test_port_without_an_eye(self):
         with self.assertRaises(cases.CaseError):
             build(BASE + command("rx-delay 0 5"))

@@ -258,9 +258,15 @@ documents and run records only. `VERSION` reads 0x00010002 in release 1.2;
     `DIRECTION` setup and hold are assumed, and the direction and the
     falling-edge move follow the vendor's simulation model, because the
     technical note gives no figures. The testbench's PHY model has a sharp
-    eye that inverts every data nibble outside it and never garbles
-    `RX_CTL`, and a move that garbles `RX_CTL` is specified but not
-    simulated.
+    eye that inverts every pin outside it, `RX_CTL` included, while a real
+    eye's edge reads either way. In `eye_edge_rx_ctl` 24 moves across the
+    eye's edge ended 10 frames of the moving port early, 5 of them with
+    `rx_error`, and lost 40 starts, with the other ports unchanged. The
+    model bounds the moving port's counters by its frames and the passes of
+    the edge rather than predicting them, and the case requires each outcome
+    only once. A frame started inside another by a byte 0xD5 after the
+    sampling point re-enters the eye is accepted but was not reached in any
+    run.
 11. **The budgets script's bad inputs run outside CI.** They need an excerpt
     of a routed run, which is part of a netlist and is not committed, so
     `make -C flow test-budgets` makes it from the committed seed and
