@@ -155,6 +155,28 @@ exactly ``length`` delivered bytes with no FCS, and the walk takes them as
 the Parse rules give (Header bytes). The reference model refuses a stop
 within 4 bytes after byte 2,000, where the giant cut and the abort meet.
 
+Counted in rising edges, the word of bytes 4w to 4w + 3 enters the write
+stage at the edge of byte 4w + 10 and the crossing FIFO at the edge of byte
+4w + 11. A delivered length L (a multiple of 4) therefore comes from a stop
+after byte L + 7 to L + 10, and from no other. At L + 7 the word of bytes
+L - 4 to L - 1 is written at the last edge. At L + 10 the word of bytes L to
+L + 3 waits in the write stage with no edge to write it.
+
+A receive domain reset (``reset_at`` of a ``[[frame]]`` entry) cuts a frame
+with its clock running. It asserts at once, so ``mac_rx`` starts no further
+entry, but the entry in the write stage is still written at the next edge.
+The core side sees the reset and the FIFO's write pointer through two-flop
+synchronizers of equal depth and ends the frame when the reset arrives, even
+in a cycle where a word arrives with it. A word written a whole ``core_clk``
+cycle (20 ns) or more before the reset is therefore taken, a word written
+after it is lost, and one written less than 20 ns before it may go either
+way. The reference model places the reset 4 ns after the rising edge of byte
+``reset_at`` and accepts only ``reset_at`` = L + 10. The last word kept is
+then written at the edge of byte L + 7, 28 ns before the reset, and the next
+at the edge of byte L + 11, 4 ns after it, so the length is L, the bytes
+before the cut. The rest of the frame is discarded in the receive domain
+without a count.
+
 ``case.txt`` repeats the case's settings that the testbench needs, one
 ``<name> <value>`` per line: ``seed``, ``ports``, ``latency_limit`` (100),
 ``check_latency`` (1 when the case is at the stated mix) and ``timeout_ns``.

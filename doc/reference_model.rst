@@ -157,14 +157,30 @@ dealt to the case's ports in turn.
 
 A ``[[frame]]`` entry names a ``kind`` and may give ``port``, ``size``,
 ``gap``, ``first_gap`` (the gap before the first copy only), ``repeat``,
-``bad_fcs``, ``er_at``, ``stop_at``, ``stop_ns``, ``runt`` (a runt of that
-many bytes), ``first_edge`` and any option of its kind. A ``first_edge``
+``bad_fcs``, ``er_at``, ``stop_at``, ``stop_ns``, ``reset_at``, ``reset_ns``
+(2,000), ``runt`` (a runt of that many bytes), ``first_edge`` and any option
+of its kind. A list of ``stop_at`` values sends one frame per value, the first
+behind ``first_gap``. A ``first_edge``
 frame starts at the first receive clock edge after the release of its
 port's receive reset, which must be the case's only reset of that domain and
 be given with ``at_ns``. The model places its start at the latest release,
 keeps it out of the reset's drop window with ``drop`` 0, and refuses the case
 when the frames before it reach the line less than 1 us before the earliest
-release. A ``[[sweep]]`` entry has the same
+release.
+
+A frame with ``reset_at`` is cut by a reset of its port's receive domain
+that the host holds for ``reset_ns``. The model computes the rising edge of
+byte ``reset_at`` from the PHY model's edges (2,000 + 517 p ps plus whole
+8 ns bytes, at 0 ppm only) and writes ``DOMAIN_RESET`` at a whole ns so that
+the reset asserts 2.5 to 5.5 ns after that edge. The bridge asserts the reset
+226,658 ps after the first ``usb_clk`` rising edge that follows the command's
+arrival in the chip's FIFO (8,333 ps plus whole periods of 16,666 ps), a
+figure measured in the testbench (``runs/verif_abort_offsets.md``), and the
+command must arrive at least 1 ns from an edge. Because those times lie on a
+16.67 ns grid, the model adds up to 63 idle bytes to the frame's gap until one
+fits. The frame keeps ``drop`` 0 with the status under Aborted frames of the
+Case files manual, and only the other frames of its port fall in the reset's
+drop window. A ``[[sweep]]`` entry has the same
 keys, and every key given as a list is swept, one frame per combination. Its
 frames go to the case's ports in turn, or to every port when ``port`` is
 ``"each"``.
@@ -255,6 +271,10 @@ The MAC's end status follows from the wire bytes and the stimulus fields.
      - ``stop_at`` - 7 rounded down to a multiple of 4
      - length
      - ``abort``
+   * - receive domain reset after byte ``reset_at``, which must be 2 modulo 4
+     - ``reset_at`` - 10
+     - length
+     - ``abort``
 
 The length of an aborted frame is derived under Aborted frames in the Case
 files manual.
@@ -318,6 +338,9 @@ byte time of 8 ns / (1 + ppm / 10^6), and a preamble and SFD of 8 bytes.
    * - clock stop after byte ``stop_at``
      - that port
      - Tstop - Tlong to Tstop + ``stop_ns`` + Tclock
+   * - receive reset of a frame with ``reset_at``
+     - that port
+     - T0 - Tlong - Tdrain to T1 + Tusb + Treset
    * - receive clock more than 500 ppm off
      - that port
      - up to Tdown ``drop`` 1, after Tdown ``drop`` 2
@@ -329,8 +352,8 @@ T0 and T1 are the start and end of the reset, and Tstop the end of the last
 byte sent before the clock stops. Resets other than ``board`` and every
 ``unit_enable`` event are register writes of the host (see Host program),
 which take effect up to Tusb or Tcore after their time, so only the end of
-their windows moves. The frame cut by the stop is not in its own
-window. It must appear, once, with ``abort`` set.
+their windows moves. The frame cut by the stop or by a ``reset_at`` reset is
+not in its own window. It must appear, once, with ``abort`` set.
 
 The terms are derived as follows.
 

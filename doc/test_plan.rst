@@ -165,13 +165,13 @@ Cases with ``ci = false`` run only with ``--all``. All the others run in CI.
      - MPLS stacks at 250 and 254 behind GENEVE, at 252 and 256 behind an inner Ethernet, at 256 behind GENEVE inside VXLAN, and at 254 behind GRE with and without a key
      - ``LAYER_MPLS`` at 250 and 252 only, no stack recorded or wrapped to 0 from 253 on
    * - ``abort_cut_248``
-     - on each port a deep frame sent whole, then one of the same shape aborted after 248 delivered bytes: a header across byte 248 behind a VLAN stack, an MPLS stack, an IPv6 extension chain, GRE, VXLAN and GENEVE options, an inner EtherType at byte 248, and GENEVE options ending at byte 247
+     - on each port a deep frame sent whole, then five of the same shape aborted after 248 delivered bytes, by clock stops after bytes 258, 255, 256 and 257 and by a receive reset after byte 258: a header across byte 248 behind a VLAN stack, an MPLS stack, an IPv6 extension chain, GRE, VXLAN and GENEVE options, an inner EtherType at byte 248, and GENEVE options ending at byte 247
      - ``FLAG_ABORT`` where a header does not fit, ``FLAG_TRUNCATED`` in the whole frames, neither flag for the walk that ends at byte 247, end records of 248 bytes with ``abort``
    * - ``abort_cut_252``
-     - the same chains aborted after 252 bytes, so that window word 31 is half present, with an inner IPv4 header starting inside that word at byte 250 and GENEVE options ending at byte 251
+     - the same chains aborted five times each after 252 bytes (clock stops after bytes 262, 259, 260 and 261, a receive reset after byte 262), so that window word 31 is half present, with an inner IPv4 header starting inside that word at byte 250 and GENEVE options ending at byte 251
      - ``FLAG_ABORT`` where a header does not fit, neither flag for the walk that ends at byte 251, end records of 252 bytes
    * - ``abort_cut_256``
-     - the same chains aborted after 256 bytes, GENEVE options across byte 256 behind IPv6 and two tags with the critical bit, and options ending at byte 255
+     - the same chains aborted five times each after 256 bytes (clock stops after bytes 266, 263, 264 and 265, a receive reset after byte 266), GENEVE options across byte 256 behind IPv6 and two tags with the critical bit, and options ending at byte 255
      - ``FLAG_TRUNCATED`` and never ``FLAG_ABORT``, because the window is full before the abort arrives, end records of 256 bytes
    * - ``r6_ptp_tags``
      - PTP messages 0 to 3 and general messages 8 to 12 behind 0, 1 and 2 tags over L2, IPv4 and IPv6, and PTP behind deep headers
@@ -359,11 +359,18 @@ counter 18 (class 7) against the model.
 Release 1.2 cases
 -----------------
 
-The abort cases stop a receive clock 10 bytes past the intended cut
-(``stop_at`` 258, 262 and 266), so the MAC delivers exactly 248, 252 or 256
-bytes, ``stop_at`` - 7 rounded down to a whole word. A port that loses
-its clock is down for up to 2.63 ms, so each port takes one stop, and each
-cut has its own case on all eight ports, which keeps every case near 5 s.
+The abort cases cut a frame of every chain at 248, 252 or 256 delivered
+bytes, each case on all eight ports. A length L comes from a clock stop after
+byte L + 7 to L + 10 (Case files manual, Aborted frames), and each port
+stops its clock after each of the four, in that order: L + 10, which release
+1.2 ran alone, then L + 7, L + 8 and L + 9. A port that loses its clock is
+down for up to 2.63 ms, so the stops of a port are 330,000 idle bytes
+(2.64 ms) apart and every stopped frame keeps ``drop`` 0. Between the first
+two stops each port's frame is also cut by a reset of its own receive domain
+after byte L + 10, which delivers L as well. The resets of the eight ports
+are 8 us apart, and each lands 2.5 to 5.4 ns after the rising edge of byte
+L + 10 in the run of ``runs/verif_abort_offsets.md``. A case simulates
+8.26 ms and takes about 200 s, against 7 s with one stop per port.
 Every frame that must be cut inside a header names that byte with the
 ``across`` option, and the generator refuses the frame when no header of
 its shape starts before the byte and ends after it. The frame sent whole
@@ -411,9 +418,9 @@ count or target, so the outcome is the same for every domain.
 The DELAYF models change their count on a ``core_clk`` edge, which keeps
 two phases against a receive clock of exactly 125 MHz. Port 1 of
 ``eye_edge_rx_ctl`` therefore runs 120 ppm fast, so the passes fall at every
-phase of a byte. In its CI run 10 frames of port 1 ended early, 5 of them
-with ``rx_error``, and 40 starts were lost. At 0 ppm all 10 early ends carried
-``rx_error``.
+phase of a byte. In the run of ``runs/verif_eye_edge_rx_ctl.md`` 10 frames
+of port 1 ended early, 5 of them with ``rx_error``, and 40 starts were lost.
+At 0 ppm all 10 early ends carried ``rx_error``.
 
 Trace and host cases
 --------------------

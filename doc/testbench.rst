@@ -132,7 +132,10 @@ of its ``gap``, seven bytes 0x55, the SFD 0xD5 and its bytes. At ``er_at`` that
 one byte is sent with RX_ER set. After byte ``stop_at`` the data lines go idle
 and the clock stays low for ``stop_ns``, and the rest of the frame is not
 sent. Between frames and after the last one the clock keeps running with the
-lines idle.
+lines idle. When the port's ``rx_rst_n`` falls during a frame, the model
+prints the time since the last rising edge and the frame and byte that edge
+carried (byte -8 to -1 for the preamble and SFD), which shows where a reset or
+a clock monitor's port-down cut the frame.
 
 Before a frame named by an ``rx_first_edge`` event the model sends idle bytes
 until it has seen the port's ``rx_rst_n`` fall after the traffic started and

@@ -43,7 +43,7 @@ SETTINGS = {"seed", "ci", "ports", "frames", "check_latency", "start_ns", "end_n
             "pause_expected", "timeout_ns", "deep_share", "trace", "host", "write_efficiency", "txe_stall",
             "lockstep", "overload", "wall_s", "live", "eye"}
 FRAME_SETTINGS = {"port", "kind", "size", "gap", "bad_fcs", "er_at", "stop_at", "stop_ns", "runt", "repeat", "position", "first_gap",
-                  "first_edge"}
+                  "first_edge", "reset_at", "reset_ns"}
 
 
 class CaseError(Exception):
@@ -60,6 +60,9 @@ class Frame:
     er_at: int = -1
     stop_at: int = -1
     stop_ns: int = 0
+    reset_at: int = -1
+    reset_ns: int = 0
+    reset_write_ns: int = 0
     start_ns: float = 0.0
     end_ns: float = 0.0
     drop: int = 0
@@ -217,6 +220,13 @@ def build(name, settings):
     entries = []
     for entry in settings.get("frame", []):
         first = dict(entry, gap=entry["first_gap"]) if "first_gap" in entry else entry
+        if isinstance(entry.get("stop_at"), list):
+            # one frame per stop, the first behind first_gap
+            if entry.get("repeat", 1) != 1 or not entry["stop_at"]:
+                raise CaseError("%s: a list of stops takes no repeat and needs one stop at least" % name)
+            entries.extend(dict(first if index == 0 else entry, stop_at=stop)
+                           for index, stop in enumerate(entry["stop_at"]))
+            continue
         entries.extend([first] + [entry] * (entry.get("repeat", 1) - 1))
     for sweep in settings.get("sweep", []):
         entries.extend(_sweep_entries(sweep, ports))
@@ -231,9 +241,10 @@ def build(name, settings):
         data, er_at = _explicit(rng, entry, settings)
         frame = Frame(next(next_id), port, entry["kind"], data, gap=entry.get("gap", _gap(rng, settings)),
                       er_at=er_at, stop_at=entry.get("stop_at", -1), stop_ns=entry.get("stop_ns", 0),
+                      reset_at=entry.get("reset_at", -1), reset_ns=entry.get("reset_ns", 2000),
                       first_edge=entry.get("first_edge", False))
-        if frame.first_edge and entry.get("repeat", 1) != 1:
-            raise CaseError("%s: a first_edge frame cannot repeat" % name)
+        if (frame.first_edge or frame.reset_at >= 0) and entry.get("repeat", 1) != 1:
+            raise CaseError("%s: a first_edge frame or one cut by a reset cannot repeat" % name)
         if "position" in entry:
             placed.append((entry["position"], frame))
         else:
@@ -305,6 +316,7 @@ def build(name, settings):
         target.stop_at, target.stop_ns, target.er_at = stop["stop_at"], stop["stop_ns"], -1
 
     _timeline(case)
+    _place_resets(case)
     _expect(case)
     _windows(case)
     try:
@@ -379,12 +391,52 @@ def _timeline(case):
         case.last_end_ns = max(case.last_end_ns, now)
 
 
+def _line_offset_ps(case, port):
+    """Time from the start of the traffic, as the model counts it, to the
+    PHY model's first rising edge of the port, for a port at 0 ppm. The PHY
+    sends idle bytes on edges 2,000 + 517 p ps + 8 ns k and starts its
+    stimulus at the edge after the first byte that ends with the traffic
+    started."""
+    start_ps = case.settings.get("start_ns", START_NS) * 1000
+    base = 2000 + 517 * port
+    waited = start_ps - 4000 - base
+    if waited % 8000 == 0:
+        raise CaseError("%s: the traffic of port %d starts on the end of an idle byte" % (case.name, port))
+    return base + 8000 * (waited // 8000 + 2) - start_ps
+
+
+def _place_resets(case):
+    """Host writes of the receive domain resets that cut frames. The reset
+    must assert 4 ns after the rising edge of byte reset_at, half a byte from
+    either edge. Its time follows the first usb_clk rising edge after the
+    write reaches the chip's FIFO by the bridge's own forwarding time, on a
+    16.67 ns grid, so the frame is moved by whole idle bytes until the grid
+    meets it within 1.5 ns."""
+    for frame in case.frames:
+        if frame.reset_at < 0:
+            continue
+        if case.ppm[frame.port]:
+            raise CaseError("%s: frame %d is cut by a reset on a port off 0 ppm" % (case.name, frame.id))
+        offset = _line_offset_ps(case, frame.port)
+        for extra in range(64):
+            edge = round(frame.start_ns * 1000) + offset + 8000 * (PREAMBLE_BYTES + frame.reset_at + extra)
+            found = host.reset_write_ns(edge + 4000, 1500)
+            if found is not None:
+                break
+        else:
+            raise CaseError("%s: no host write time cuts frame %d after byte %d" % (case.name, frame.id, frame.reset_at))
+        frame.gap += extra
+        _timeline(case)
+        frame.reset_write_ns = found
+        case.host_events.append((found, "reset", "rx%d" % frame.port, frame.reset_ns))
+
+
 # expected outcome
 
 def _expect(case):
     for frame in case.frames:
         try:
-            status = mac.receive(frame.data, frame.er_at, frame.stop_at)
+            status = mac.receive(frame.data, frame.er_at, frame.stop_at, frame.reset_at)
         except ValueError as error:
             raise CaseError("%s: frame %d: %s" % (case.name, frame.id, error))
         frame.status = status
@@ -452,6 +504,13 @@ def _windows(case):
                 case.trace_gates.append((begin, end))
         elif event["kind"] != "pause":
             raise CaseError("%s: unknown event kind %r" % (case.name, event["kind"]))
+
+    # receive resets that cut a frame
+    for frame in case.frames:
+        if frame.reset_at >= 0:
+            end = frame.reset_write_ns + frame.reset_ns + host.HOST_USB_NS
+            windows.append(([frame.port], frame.reset_write_ns - longest - DRAIN_NS, end + RESET_RECOVERY_NS, "frame",
+                            frame))
 
     # clock stops
     for frame in case.frames:

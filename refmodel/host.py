@@ -13,6 +13,13 @@ BYTE_NS = 1000 / 60
 HOST_USB_NS = 1_000
 BUS_NS = 300 * 20
 HOST_CORE_NS = HOST_USB_NS + BUS_NS
+
+# usb_clk of the chip model and the bridge's forwarding of a DOMAIN_RESET write, measured in the
+# testbench: the reset asserts this long after the first rising edge that follows the command's
+# arrival in the chip's FIFO
+USB_FIRST_RISE_PS = 8_333
+USB_PERIOD_PS = 16_666
+RESET_FORWARD_PS = 226_658
 COMMAND_NS = 1_000
 
 SETUP_NS = 2_500
@@ -40,6 +47,25 @@ TRACE_SETTINGS = {"depth", "pretrigger", "match", "stop_when_full", "arm_ns", "t
 
 class HostError(Exception):
     pass
+
+
+def reset_assert_ps(time_ns):
+    """Time at which a domain reset written at time_ns asserts, and the lead
+    of the usb_clk edge that takes the command over its arrival."""
+    arrival = time_ns * 1000
+    edge = USB_FIRST_RISE_PS + USB_PERIOD_PS * ((arrival - USB_FIRST_RISE_PS) // USB_PERIOD_PS + 1)
+    return edge + RESET_FORWARD_PS, edge - arrival
+
+
+def reset_write_ns(target_ps, tolerance_ps):
+    """A write time in whole ns whose domain reset asserts within tolerance_ps
+    of target_ps, with the command at least 1 ns from a usb_clk edge, or None."""
+    first = (target_ps - RESET_FORWARD_PS - USB_PERIOD_PS) // 1000 - 1
+    for time_ns in range(first, first + USB_PERIOD_PS // 1000 + 3):
+        asserted, lead = reset_assert_ps(time_ns)
+        if 1000 <= lead <= USB_PERIOD_PS - 1000 and abs(asserted - target_ps) <= tolerance_ps:
+            return time_ns
+    return None
 
 
 def phy_register(bus, address, register):

@@ -8,6 +8,10 @@ CAPTURE_BYTES = 3
 ABORT_LOSS_MIN = CAPTURE_BYTES + FCS_BYTES + 1
 WORD_BYTES = 4
 
+# a receive reset between the rising edges of bytes k and k + 1 keeps the words written to the
+# crossing fifo by the edge of byte k - 3, derived in the case files manual
+RESET_LOSS = 10
+
 
 @dataclass
 class EndStatus:
@@ -32,12 +36,22 @@ class EndStatus:
         return names
 
 
-def receive(frame, er_at=-1, stop_at=-1):
+def receive(frame, er_at=-1, stop_at=-1, reset_at=-1):
     """End status and delivered bytes of a frame as the MAC hands it to the lane.
 
     frame holds every byte from the destination address to the last FCS byte.
-    stop_at is the last byte sent before the receive clock stops. An aborted
-    frame delivers exactly its length in bytes, a whole number of words."""
+    stop_at is the last byte sent before the receive clock stops, and reset_at
+    the last byte whose rising edge comes before the port's receive domain
+    reset. An aborted frame delivers exactly its length in bytes, a whole
+    number of words."""
+    if reset_at >= 0:
+        if stop_at >= 0 or er_at >= 0:
+            raise ValueError("a frame cut by a receive reset takes no clock stop and no receive error")
+        if reset_at % WORD_BYTES != 2 or not RESET_LOSS <= reset_at < min(len(frame) - 1, MAX_FRAME):
+            raise ValueError("a receive reset after byte %d does not leave whole words in a known state" % reset_at)
+        length = reset_at - RESET_LOSS
+        return EndStatus(length, 0, 0, 0, 1, bytes(frame[:length]))
+
     aborted = 0 <= stop_at < len(frame) - 1
     sent = frame[:stop_at + 1] if aborted else frame
     rx_error = int(0 <= er_at < min(len(sent), MAX_FRAME))

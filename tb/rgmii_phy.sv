@@ -33,6 +33,13 @@ module rgmii_phy
   real    edge_ps;
   longint pause_until_ps;
 
+  // frame and byte of the last rising edge, for the report of a receive reset
+  int     sending_id = -1;
+  int     sending_byte;
+  int     rise_id = -1;
+  int     rise_byte;
+  longint rise_ps;
+
   // Outside the eye every pin is captured inverted, RX_CTL included, so a nibble is wrong, RX_DV
   // reads low inside a frame and high in the idle between frames, and a move across the edge
   // between the two halves of a byte flips RX_ER for that byte.
@@ -98,6 +105,9 @@ module rgmii_phy
 
     wait_until(edge_ps);
     rxc = 1'b1;
+    rise_id   = sending_id;
+    rise_byte = sending_byte;
+    rise_ps   = $time;
     if (sfd_id >= 0) begin
       sfd_stamp[sfd_id] = stamp_count;
       sfd_time[sfd_id]  = $time;
@@ -121,8 +131,12 @@ module rgmii_phy
   bit reset_seen;
 
   always @(negedge rx_rst_n)
-    if (traffic_started)
+    if (traffic_started) begin
       reset_seen = 1'b1;
+      if (rise_id >= 0)
+        $display("[%0t] port %0d: receive reset %0d ps after the rising edge of byte %0d of frame %0d", $time, PORT,
+                 $time - rise_ps, rise_byte, rise_id);
+    end
 
   task automatic wait_for_release();
     while (!reset_seen)
@@ -153,11 +167,16 @@ module rgmii_phy
       if (frame_id[f] == first_edge_frame)
         wait_for_release();
 
-      repeat (7)
+      sending_id = frame_id[f];
+      for (int i = -8; i < -1; i++) begin
+        sending_byte = i;
         send_byte(1'b1, 1'b0, 8'h55, -1);
+      end
+      sending_byte = -1;
       send_byte(1'b1, 1'b0, 8'hD5, frame_id[f]);
 
       for (int i = 0; i < frame_length[f]; i++) begin
+        sending_byte = i;
         send_byte(1'b1, i == frame_er_at[f], frame_bytes[frame_offset[f] + i], -1);
         if (i == frame_stop_at[f]) begin
           automatic real half = NOMINAL_HALF_PS / (1.0 + port_ppm[PORT] * 1.0e-6);
@@ -169,6 +188,7 @@ module rgmii_phy
           break;
         end
       end
+      sending_id = -1;
     end
 
     phy_done[PORT] = 1'b1;

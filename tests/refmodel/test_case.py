@@ -240,6 +240,46 @@ class DropWindows(unittest.TestCase):
         self.assertEqual([row[0] for row in rows], ["R"])
         self.assertEqual((rows[0][16], rows[0][20]), ("192", "1"))
 
+    def test_list_of_stops(self):
+        built, folder = generate('seed = 3\nports = [1]\n'
+                                 '[[frame]]\nport = 1\nkind = "ipv4_tcp"\nsize = 400\nfirst_gap = 20\ngap = 330000\n'
+                                 'stop_at = [255, 256, 257]\nstop_ns = 5000\n')
+        self.assertEqual([(frame.gap, frame.stop_at, frame.drop, frame.status.length) for frame in built.frames],
+                         [(20, 255, 0, 248), (330000, 256, 0, 248), (330000, 257, 0, 248)])
+
+    RESET = ('seed = 3\nports = [0, 1]\n'
+             '[[frame]]\nport = 1\nkind = "ipv4_tcp"\nsize = 400\nrepeat = 3\n'
+             '[[frame]]\nport = 1\nkind = "ipv4_tcp"\nsize = 400\ngap = 2000\nreset_at = 258\n'
+             '[[frame]]\nport = 1\nkind = "ipv4_tcp"\nsize = 400\ngap = 3000\n')
+
+    def test_reset_placed_on_a_byte(self):
+        built, folder = generate(self.RESET)
+        cut = built.frames[3]
+        self.assertEqual((cut.drop, cut.status.abort, cut.status.length), (0, 1, 248))
+        self.assertTrue(2000 <= cut.gap < 2064)
+        edge = round(cut.start_ns * 1000) + cases._line_offset_ps(built, 1) + 8000 * (8 + 258)
+        asserted, lead = host.reset_assert_ps(cut.reset_write_ns)
+        self.assertTrue(2500 <= asserted - edge <= 5500)
+        self.assertTrue(1000 <= lead <= host.USB_PERIOD_PS - 1000)
+        self.assertEqual([frame.drop for frame in built.frames], [0, 0, 0, 0, 0])
+        stimulus = [row for row in lines(folder, "host.stim") if row[0] == "T"]
+        self.assertIn(["T", str(cut.reset_write_ns), "2", "01", "00", "04", "00", "00", "00", "02"], stimulus)
+        self.assertIn(["T", str(cut.reset_write_ns + 2000), "2", "01", "00", "04", "00", "00", "00", "00"], stimulus)
+
+    def test_reset_window_of_the_port(self):
+        # a frame 1 us behind the cut frame falls in the reset's window
+        built, _ = generate(self.RESET.replace("gap = 3000", "gap = 125"))
+        self.assertEqual([frame.drop for frame in built.frames], [0, 0, 0, 0, 1])
+        with self.assertRaises(cases.CaseError):
+            generate(self.RESET.replace("ports = [0, 1]", "ports = [0, 1]\nppm = [0, 50, 0, 0, 0, 0, 0, 0]"))
+
+    def test_line_offset(self):
+        # traffic at 20 us: port 0's idle byte on the edge at 19,994,000 ps ends before it and the one on
+        # 20,002,000 ps after it, so the stimulus starts on the edge at 20,010,000 ps
+        built, _ = generate(self.RESET)
+        self.assertEqual(cases._line_offset_ps(built, 0), 10000)
+        self.assertEqual(cases._line_offset_ps(built, 1), 10517)
+
     def test_abort_into_the_walk(self):
         # the walk runs into the abort, so header_last follows the length
         built, _ = generate('seed = 5\nports = [0]\n'
@@ -431,35 +471,39 @@ class AbortCuts(unittest.TestCase):
         ports = {frame.port for frame in built.frames}
         self.assertEqual(ports, set(range(8)))
         for port in ports:
-            whole, aborted = built.port_frames(port)
-            self.assertEqual((whole.kind, whole.status.abort, aborted.status.abort), (aborted.kind, 0, 1), port)
-            self.assertEqual(whole.result.fields()[3:], aborted.result.fields()[3:], port)
-            self.assertEqual((whole.drop, aborted.drop), (0, 0), port)
-
-            self.assertEqual((aborted.status.length, len(aborted.status.delivered)), (cut, cut), port)
-
-            # a header that does not fit gives FLAG_ABORT only in a window closed with abort
-            short = kinds.header_across(aborted.data[:-4], cut)
-            flags = aborted.result.flags & (FLAG_ABORT | FLAG_TRUNCATED)
-            if short is None:
-                expected = 0
-            else:
-                expected = FLAG_ABORT if cut < 256 else FLAG_TRUNCATED
-            self.assertEqual(flags, expected, port)
+            whole, *cuts = built.port_frames(port)
+            # the stop of release 1.2, the receive reset, then the other three stops that round to the cut
+            self.assertEqual([(frame.stop_at, frame.reset_at) for frame in cuts],
+                             [(cut + 10, -1), (-1, cut + 10), (cut + 7, -1), (cut + 8, -1), (cut + 9, -1)], port)
+            self.assertEqual(whole.drop, 0, port)
             self.assertEqual(whole.result.flags & FLAG_ABORT, 0, port)
+            for aborted in cuts:
+                self.assertEqual((whole.kind, whole.status.abort, aborted.status.abort), (aborted.kind, 0, 1), port)
+                self.assertEqual(whole.result.fields()[3:], aborted.result.fields()[3:], port)
+                self.assertEqual(aborted.drop, 0, port)
+                self.assertEqual((aborted.status.length, len(aborted.status.delivered)), (cut, cut), port)
+
+                # a header that does not fit gives FLAG_ABORT only in a window closed with abort
+                short = kinds.header_across(aborted.data[:-4], cut)
+                flags = aborted.result.flags & (FLAG_ABORT | FLAG_TRUNCATED)
+                if short is None:
+                    expected = 0
+                else:
+                    expected = FLAG_ABORT if cut < 256 else FLAG_TRUNCATED
+                self.assertEqual(flags, expected, port)
         return built
 
     def test_248(self):
         built = self.check_cut(248)
-        self.assertEqual(sum(1 for frame in built.frames if frame.result.flags & FLAG_ABORT), 7)
+        self.assertEqual(sum(1 for frame in built.frames if frame.result.flags & FLAG_ABORT), 35)
 
     def test_252(self):
         built = self.check_cut(252)
-        self.assertEqual(sum(1 for frame in built.frames if frame.result.flags & FLAG_ABORT), 7)
+        self.assertEqual(sum(1 for frame in built.frames if frame.result.flags & FLAG_ABORT), 35)
 
     def test_256(self):
         built = self.check_cut(256)
-        self.assertEqual(sum(1 for frame in built.frames if frame.result.flags & FLAG_TRUNCATED), 14)
+        self.assertEqual(sum(1 for frame in built.frames if frame.result.flags & FLAG_TRUNCATED), 42)
 
 
 if __name__ == "__main__":

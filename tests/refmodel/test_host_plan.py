@@ -351,3 +351,26 @@ class Statistics(unittest.TestCase):
 
 if __name__ == "__main__":
     unittest.main()
+
+
+class ResetForwarding(unittest.TestCase):
+
+    def test_measured_assertions(self):
+        # DOMAIN_RESET writes of the forwarding run and the times their requests rose, in ps
+        for time_ns, rose in ((40243, 40483381), (48606, 48833047), (120067, 120296855), (224856, 225092663)):
+            self.assertEqual(host.reset_assert_ps(time_ns)[0], rose)
+
+    def test_write_time_found(self):
+        # a target on the 16.67 ns grid of a single byte time is met only now and then, and some whole
+        # number of 8 ns bytes later always
+        found = 0
+        for target in range(3_000_000, 3_050_000, 777):
+            times = [host.reset_write_ns(target + 8000 * extra, 1500) for extra in range(64)]
+            self.assertTrue(any(time_ns is not None for time_ns in times))
+            found += times[0] is not None
+            for extra, time_ns in enumerate(times):
+                if time_ns is not None:
+                    asserted, lead = host.reset_assert_ps(time_ns)
+                    self.assertLessEqual(abs(asserted - target - 8000 * extra), 1500)
+                    self.assertTrue(1000 <= lead <= host.USB_PERIOD_PS - 1000)
+        self.assertTrue(0 < found < 65)

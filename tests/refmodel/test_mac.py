@@ -61,6 +61,21 @@ class EndStatus(unittest.TestCase):
         self.assertEqual((status.giant, status.length, len(status.delivered), status.fcs_error), (1, 2000, 1996, 0))
         self.assertEqual(status.events(), ["giant"])
 
+    def test_stops_that_deliver_one_length(self):
+        # stops after bytes L + 7 to L + 10 deliver L, and the bytes on either side do not
+        lengths = [mac.receive(self.frame(400), stop_at=stop).length for stop in range(254, 260)]
+        self.assertEqual(lengths, [244, 248, 248, 248, 248, 252])
+
+    def test_receive_reset(self):
+        status = mac.receive(self.frame(400), reset_at=262)
+        self.assertEqual((status.abort, status.length, status.fcs_error, status.rx_error), (1, 252, 0, 0))
+        self.assertEqual(status.delivered, self.frame(400)[:252])
+        for reset_at in (261, 263, 264, 6, 402):
+            with self.assertRaises(ValueError):
+                mac.receive(self.frame(400), reset_at=reset_at)
+        with self.assertRaises(ValueError):
+            mac.receive(self.frame(400), er_at=10, reset_at=262)
+
     def test_abort_loses_the_receive_pipeline(self):
         # 300 bytes sent: 3 in capture, 4 held and 1 to 4 in the packing word or the write stage
         status = mac.receive(self.frame(1000), stop_at=299)

@@ -319,10 +319,20 @@ documents and run records only. `VERSION` reads 0x00010002 in release 1.2;
     line was deleted with the trace resync rule, and m008, m016 and m028
     are equivalent (m016 changes a walk state that the GENEVE step never
     reads, m028 is the size change of item 21).
-20. **The abort cases cut at one stop offset each.** `abort_cut_248`,
-    `abort_cut_252` and `abort_cut_256` stop the receive clock 10 bytes past
-    the cut. The other offsets that round to the same word, and aborts by a
-    receive-domain reset at these lengths, were not run. When the MAC's
+20. **The abort cases cut by a receive reset at one offset, from a measured
+    forwarding time.** `abort_cut_248`, `abort_cut_252` and `abort_cut_256`
+    stop the receive clock after each of the four bytes that deliver the cut
+    length L (bytes L + 7 to L + 10) and cut the same chain once more by a
+    reset of the port's receive domain after byte L + 10, on all eight
+    chains, with all 120 aborted frames compared exactly
+    (`runs/verif_abort_offsets.md`). The model places each reset 2.5 to 5.5
+    ns after that byte's rising edge from the bridge's forwarding time
+    measured in the testbench (226,658 ps after a `usb_clk` edge), so a
+    change of the bridge's timing fails these cases until the figure is
+    measured again. A reset less than 20 ns after the write of a word may
+    or may not keep that word, so the other reset offsets are not run. A
+    port stays down 2.64 ms after each stop, so each case now simulates
+    8.26 ms and takes about 200 s instead of 7 s. When the MAC's
     receive crossing FIFO overflows, an end record's length is the MAC's
     own byte count rather than the whole words delivered (the window length
     is correct); the reference model does not cover it and no case reaches
