@@ -309,9 +309,15 @@ documents and run records only. `VERSION` reads 0x00010002 in release 1.2;
     `DIRECTION` setup and hold are assumed, and the direction and the
     falling-edge move follow the vendor's simulation model, because the
     technical note gives no figures. The testbench's PHY model has a sharp
-    eye that inverts every data nibble outside it and never garbles
-    `RX_CTL`, and a move that garbles `RX_CTL` is specified but not
-    simulated.
+    eye that inverts every pin outside it, `RX_CTL` included, while a real
+    eye's edge reads either way. In `eye_edge_rx_ctl` 24 moves across the
+    eye's edge ended 10 frames of the moving port early, 5 of them with
+    `rx_error`, and lost 40 starts, with the other ports unchanged. The
+    model bounds the moving port's counters by its frames and the passes of
+    the edge rather than predicting them, and the case requires each outcome
+    only once. A frame started inside another by a byte 0xD5 after the
+    sampling point re-enters the eye is accepted but was not reached in any
+    run.
 11. **The budgets script's bad inputs run outside CI.** They need an excerpt
     of a routed run, which is part of a netlist and is not committed, so
     `make -C flow test-budgets` makes it from the committed seed and
@@ -364,10 +370,20 @@ documents and run records only. `VERSION` reads 0x00010002 in release 1.2;
     line was deleted with the trace resync rule, and m008, m016 and m028
     are equivalent (m016 changes a walk state that the GENEVE step never
     reads, m028 is the size change of item 21).
-20. **The abort cases cut at one stop offset each.** `abort_cut_248`,
-    `abort_cut_252` and `abort_cut_256` stop the receive clock 10 bytes past
-    the cut. The other offsets that round to the same word, and aborts by a
-    receive-domain reset at these lengths, were not run. When the MAC's
+20. **The abort cases cut by a receive reset at one offset, from a measured
+    forwarding time.** `abort_cut_248`, `abort_cut_252` and `abort_cut_256`
+    stop the receive clock after each of the four bytes that deliver the cut
+    length L (bytes L + 7 to L + 10) and cut the same chain once more by a
+    reset of the port's receive domain after byte L + 10, on all eight
+    chains, with all 120 aborted frames compared exactly
+    (`runs/verif_abort_offsets.md`). The model places each reset 2.5 to 5.5
+    ns after that byte's rising edge from the bridge's forwarding time
+    measured in the testbench (226,658 ps after a `usb_clk` edge), so a
+    change of the bridge's timing fails these cases until the figure is
+    measured again. A reset less than 20 ns after the write of a word may
+    or may not keep that word, so the other reset offsets are not run. A
+    port stays down 2.64 ms after each stop, so each case now simulates
+    8.26 ms and takes about 200 s instead of 7 s. When the MAC's
     receive crossing FIFO overflows, an end record's length is the MAC's
     own byte count rather than the whole words delivered (the window length
     is correct); the reference model does not cover it and no case reaches
