@@ -438,7 +438,7 @@ four received bytes back, so the FCS never reaches the lane.
      - Meaning
    * - ``length``
      - 11
-     - bytes received from the destination address to the end of the FCS, at most 2,000
+     - bytes received from the destination address to the end of the FCS, at most 2,000, and for an aborted frame the bytes delivered
    * - ``fcs_error``
      - 1
      - the frame ended normally and its FCS did not match; never set with ``giant`` or ``abort``
@@ -450,16 +450,49 @@ four received bytes back, so the FCS never reaches the lane.
      - the frame passed 2,000 bytes and was ended at 2,000
    * - ``abort``
      - 1
-     - the receive clock was lost or the receive domain was reset during the frame
+     - the receive clock was lost, the receive domain was reset or the crossing FIFO was full during the frame
 
 Only frames that the MAC admitted reach the lane, and every admitted frame
 ends with exactly one ``eof`` word. A giant delivers 1,996 bytes and an
 ``eof`` with ``length`` 2,000 and ``giant`` set. An aborted frame delivers
 whole words only, so its delivered byte count is a multiple of four. Its last
-word carries ``eof``, ``abort`` and the bytes received so far in ``length``,
-and a frame aborted before its first word ends with an ``eof`` word of
-``count`` 0. A frame with fewer than 60 delivered bytes is a
-runt whatever its status.
+word carries ``eof``, ``abort`` and that count in ``length``, and a frame
+aborted before its first word ends with an ``eof`` word of ``count`` 0 and
+``length`` 0. A frame with fewer than 60 delivered bytes is a runt whatever
+its status.
+
+A frame is cut by a full crossing FIFO when the receive side completes a
+word and the FIFO has no room for it, which happens only while the port's
+``UNIT_ENABLE`` bit is clear (Parser prototype specification, MAC and speed
+bridge). Word ``w`` of a frame, counted from 0, holds bytes 4 ``w`` to
+4 ``w`` + 3 from the destination address and is completed by byte
+4 ``w`` + 7, because the last four bytes received are held back. When word ``w`` does not fit,
+the MAC takes no byte from byte 4 ``w`` + 7 on, and the frame delivers its
+first ``w`` words. Its end status is:
+
+.. list-table:: End status of a frame cut by a full crossing FIFO
+   :header-rows: 1
+
+   * - Field
+     - Value
+   * - ``length``
+     - 4 ``w``, the bytes delivered to the lane, equal to the window length below 256
+   * - ``abort``
+     - 1
+   * - ``rx_error``
+     - 1 when RX_ER was seen on one of bytes 0 to ``length`` + 6
+   * - ``fcs_error``, ``giant``
+     - 0
+
+The frame pulses ``abort``, and ``rx_error`` when it is set, and never
+``frame_ok``. With 60 or more bytes delivered it gets a result and an end
+record like any aborted frame, counted in ``STAT`` counters 4 (and 2 with
+``rx_error``), 9, 10 and the counter of its class, and its ``length`` is
+added to counter 19. With fewer it is a runt, counted in counters 4 and 6
+with no result and no end record. A frame that ends, or reaches 2,000
+bytes, before a word fails to fit keeps its normal end status, because the
+FIFO always keeps an entry for the end. A frame whose SFD arrives while the
+FIFO is full pulses no event and is not counted.
 
 MAC events and PAUSE
 --------------------
@@ -1013,7 +1046,7 @@ read-only registers are ignored with status ``BAD_ADDRESS``.
      - ``UNIT_ENABLE``
      - RW
      - 0x7FFF
-     - clock gate enables: bits 0 to 7 port units, 8 header FIFOs, 9 to 12 engines, 13 rejoin, 14 trace. A clear bit 8 holds ``hf_slot_free`` low on every port, and the header FIFO clock stops once no slot is in use and no read is in flight. An engine's clock stops once its bit is clear and the engine is idle.
+     - clock gate enables: bits 0 to 7 port units, 8 header FIFOs, 9 to 12 engines, 13 rejoin, 14 trace. A clear port bit stops the core side of that port's MAC and its lane at once while the receive side runs on, so frames arriving meanwhile fill the crossing FIFO and are cut or lost (Bridge word). A clear bit 8 holds ``hf_slot_free`` low on every port, and the header FIFO clock stops once no slot is in use and no read is in flight. An engine's clock stops once its bit is clear and the engine is idle.
    * - 0x0008
      - ``MAC_ADDRESS_HIGH``
      - RW

@@ -93,6 +93,24 @@ A frame that loses its receive clock, or whose receive domain is reset,
 ends with an ``eof`` word that carries ``abort`` and the bytes received so
 far. Only whole words of an aborted frame are delivered.
 
+The core side reads the crossing FIFO on the port's gated core clock, which
+``UNIT_ENABLE`` bit ``p`` controls with no idle condition, and the frame
+buffer never refuses a word of an admitted frame. Clearing the bit while
+frames arrive is therefore the only way to fill the FIFO. A core reset, a
+port marked down and a receive reset all hold the receive side in reset
+instead, and otherwise the core side takes an entry in every core cycle,
+faster than the receive side writes them. The receive side writes a data word
+only while the FIFO has room for it and still keeps an entry for the frame's
+end. When a word does not fit, the MAC ends the frame with an aborted end
+entry in its place and discards the rest of the frame up to RX_DV low. A
+frame whose SFD arrives while the FIFO is full is discarded whole, with no
+event. Once the bit is set again the core side takes the waiting entries,
+and the cut frame ends like any other aborted frame, with the whole words
+that crossed. The FIFO holds too few words for 60 bytes, so a frame must
+have crossed some words before the clock stopped to reach the lane as more
+than a runt. The end status of such a frame is defined in the Parser
+prototype interface (Bridge word).
+
 The receive data and control pins of each port pass through DELAYF cells
 that start at 64 taps. The host sets each port's count at run time through
 ``RX_DELAY[p]``, and a controller in the FPGA top steps the port's five
