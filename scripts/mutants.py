@@ -510,6 +510,8 @@ UNIT_BENCHES = {
     "trace_fifo": "trace_capture",
     "header_fifo": "header_fifo_gate",
     "hfifo_port": "header_fifo_gate",
+    "mac_buffer": "mac_fifo_full",
+    "mac_rx": "mac_fifo_full",
 }
 
 

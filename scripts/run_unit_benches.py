@@ -8,7 +8,8 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
 
-# unit benches of the host-side units, the receive delay control and the pin models' self-tests
+# unit benches of the host-side units, the receive delay control, the MAC with its core side gated and the
+# pin models' self-tests
 BENCHES = [
     ("host_bridge", ["python3", "tests/units/host_bridge/run.py", "--build", "build/units/host_bridge"]),
     ("register_block", ["python3", "tests/units/register_block/run.py", "--build", "build/units/register_block"]),
@@ -17,6 +18,7 @@ BENCHES = [
     ("sdram_ctrl", ["python3", "tests/units/sdram_ctrl/run.py", "--build", "build/units/sdram_ctrl"]),
     ("header_fifo_gate", ["python3", "tests/units/header_fifo_gate/run.py", "--build", "build/units/header_fifo_gate"]),
     ("rx_delay", ["python3", "tests/units/rx_delay/run.py", "--build", "build/units/rx_delay"]),
+    ("mac_fifo_full", ["python3", "tests/units/mac_fifo_full/run.py", "--build", "build/units/mac_fifo_full"]),
     ("pin models", ["python3", "tests/models/run.py", "--build", "build/units/models"]),
 ]
 

@@ -174,6 +174,10 @@ module mac_buffer import parser_pkg::*; (
           buffer_write = frame_state == ACCEPT;
         default:
           if (frame_state == ACCEPT) begin
+            // an end entry with abort comes from a full fifo and carries the receive side's byte
+            // count, which runs 7 bytes past the words that crossed
+            if (entry.status.abort)
+              end_status.length = frame_length;
             buffer_write = 1'b1;
             // a partial last word goes first and the end word follows in the next cycle
             if (entry.count != 3'd0)
