@@ -255,9 +255,21 @@ The MAC's end status follows from the wire bytes and the stimulus fields.
      - ``stop_at`` - 7 rounded down to a multiple of 4
      - length
      - ``abort``
+   * - crossing FIFO full from byte ``full_at``, cut at byte ``c``
+     - ``c`` - 7
+     - length
+     - ``abort``, ``rx_error`` when ``er_at`` is below ``c``
 
 The length of an aborted frame is derived under Aborted frames in the Case
-files manual.
+files manual. A full crossing FIFO cuts the frame at ``c``, the first byte
+from ``full_at`` on that completes a word (7, 11, 15 and so on), as the
+Interface manual gives it (Bridge word). A frame that ends, or reaches
+2,000 bytes, before ``c`` keeps its normal status. ``mac.receive`` takes
+``full_at`` as an argument, but no case setting gives it yet, because the
+byte at which the FIFO fills depends on when the host's write of
+``UNIT_ENABLE`` reaches the port, which the model bounds only to Tcore
+(Drop windows). The model refuses a frame with both a clock stop and a
+full FIFO.
 
 A frame with fewer than 60 delivered bytes is a runt. It gets ``drop`` 2 and
 an ``N`` line. Every other frame is parsed from its first
@@ -892,7 +904,10 @@ Frames cut by a clock stop go through the MAC's length and the walk
 ``FLAG_ABORT`` after 248 and 252 delivered bytes and with ``FLAG_TRUNCATED``
 one header later after 256, and walks that end before the cut carry neither
 flag. ``test_mac`` checks that a stop after any byte from 20 to 1,989 gives
-the one whole word in the loss range.
+the one whole word in the loss range, and that a full crossing FIFO from any
+byte of a 2,000-byte frame cuts it at the next completed word, with
+``rx_error`` on either side of the cut byte, the runt limit, the first word,
+a frame that ends first and the giant cut.
 Rule 6 is tested against every address and EtherType and against rules 1 to
 5 and 7 to 9 (``test_lane_class``). ``test_kinds`` shows that the generator
 builds what the GENEVE and L2 control cases name, and that ``l2`` never
@@ -923,7 +938,7 @@ that a host mismatch or missing logs fail the case and that the two host bad
 inputs are caught.
 
 ``test_mutation`` breaks the model on purpose (the IHL limit, the TPID list,
-the runt limit, the Deep next-header list, the tunnel ports of rule 4, the
+the runt limit, the held bytes of a full FIFO cut, the Deep next-header list, the tunnel ports of rule 4, the
 GENEVE port, the control EtherTypes and address range of rule 6, LLDP among
 the plain L2 EtherTypes, the CRC polynomial, the window size, the trace flags
 used by the trigger) and the checker (the record flags

@@ -8,6 +8,9 @@ CAPTURE_BYTES = 3
 ABORT_LOSS_MIN = CAPTURE_BYTES + FCS_BYTES + 1
 WORD_BYTES = 4
 
+# word w of a frame is completed by byte 4 w + 7, behind the bytes held back as the possible FCS
+WORD_DONE_BYTES = FCS_BYTES + WORD_BYTES - 1
+
 
 @dataclass
 class EndStatus:
@@ -32,12 +35,35 @@ class EndStatus:
         return names
 
 
-def receive(frame, er_at=-1, stop_at=-1):
+def full_cut(frame, full_at):
+    """The byte at which a full crossing FIFO cuts the frame, or -1 when the frame
+    ends or reaches 2,000 bytes first. full_at is the first byte that the MAC
+    receives while the FIFO has no room, and the cut comes at the first byte from
+    there on that completes a word."""
+    if full_at < 0:
+        return -1
+    cut = max(full_at, WORD_DONE_BYTES)
+    cut += (WORD_DONE_BYTES - cut) % WORD_BYTES
+    return cut if cut < min(len(frame), MAX_FRAME) else -1
+
+
+def receive(frame, er_at=-1, stop_at=-1, full_at=-1):
     """End status and delivered bytes of a frame as the MAC hands it to the lane.
 
     frame holds every byte from the destination address to the last FCS byte.
-    stop_at is the last byte sent before the receive clock stops. An aborted
-    frame delivers exactly its length in bytes, a whole number of words."""
+    stop_at is the last byte sent before the receive clock stops. full_at is
+    the first byte received while the crossing FIFO is full, for a frame whose
+    start found room. An aborted frame delivers exactly its length in bytes, a
+    whole number of words."""
+    if stop_at >= 0 and full_at >= 0:
+        raise ValueError("a clock stop and a full crossing FIFO in one frame are not modelled")
+
+    cut = full_cut(frame, full_at)
+    if cut >= 0:
+        # the word completed by the cut byte and the three bytes behind it never cross
+        length = cut - WORD_DONE_BYTES
+        return EndStatus(length, 0, int(0 <= er_at < cut), 0, 1, bytes(frame[:length]))
+
     aborted = 0 <= stop_at < len(frame) - 1
     sent = frame[:stop_at + 1] if aborted else frame
     rx_error = int(0 <= er_at < min(len(sent), MAX_FRAME))

@@ -97,5 +97,62 @@ class EndStatus(unittest.TestCase):
         self.assertEqual(mac.receive(self.frame(2100), stop_at=2004).giant, 1)
 
 
+class FullCrossingFifo(unittest.TestCase):
+
+    def frame(self, size):
+        return crc.append_fcs(pad(ether(0x88B5), size - 4))
+
+    def test_cut_at_the_next_completed_word(self):
+        # word w is completed by byte 4 w + 7, so a fifo full from byte 300 cuts at 303
+        status = mac.receive(self.frame(1000), full_at=300)
+        self.assertEqual((status.length, status.abort, status.fcs_error, status.giant), (296, 1, 0, 0))
+        self.assertEqual(status.delivered, self.frame(1000)[:296])
+        self.assertEqual(status.events(), ["abort"])
+
+    def test_length_is_the_whole_words_delivered(self):
+        data = self.frame(2000)
+        for full_at in range(0, 2000):
+            status = mac.receive(data, full_at=full_at)
+            cut = status.length + 7
+            self.assertEqual(status.length % 4, 0)
+            self.assertTrue(full_at <= cut < full_at + 4 or (full_at < 7 and cut == 7))
+            self.assertEqual((status.abort, len(status.delivered)), (1, status.length))
+            self.assertEqual(status.delivered, data[:status.length])
+
+    def test_receive_error_covers_the_bytes_before_the_cut(self):
+        # cut at byte 303, 296 delivered: RX_ER on bytes 0 to 302 counts, on 303 it does not
+        for er_at, flag in ((0, 1), (295, 1), (296, 1), (302, 1), (303, 0), (500, 0)):
+            status = mac.receive(self.frame(1000), er_at=er_at, full_at=301)
+            self.assertEqual((status.length, status.rx_error), (296, flag), er_at)
+
+    def test_first_word(self):
+        status = mac.receive(self.frame(1000), full_at=0)
+        self.assertEqual((status.length, status.abort, status.delivered), (0, 1, b""))
+        self.assertEqual(mac.receive(self.frame(1000), full_at=8).length, 4)
+
+    def test_cut_before_sixty_delivered_is_a_runt(self):
+        # a cut at byte 63 delivers 56 bytes, the next one at 67 delivers 60
+        self.assertTrue(mac.receive(self.frame(1000), full_at=63).runt)
+        self.assertFalse(mac.receive(self.frame(1000), full_at=64).runt)
+
+    def test_frame_that_ends_first_keeps_its_status(self):
+        # the last word of a 100-byte frame is completed by byte 99, and the fifo keeps room for the end
+        data = self.frame(100)
+        self.assertEqual(mac.receive(data, full_at=99).length, 92)
+        status = mac.receive(data, full_at=100)
+        self.assertEqual((status.length, status.abort, status.fcs_error), (100, 0, 0))
+
+    def test_giant_cut_first(self):
+        # byte 1,999 still completes a word, byte 2,000 is the giant cut
+        status = mac.receive(self.frame(2100), full_at=1999)
+        self.assertEqual((status.length, status.abort, status.giant), (1992, 1, 0))
+        status = mac.receive(self.frame(2100), full_at=2000)
+        self.assertEqual((status.length, status.abort, status.giant), (2000, 0, 1))
+
+    def test_clock_stop_with_a_full_fifo_refused(self):
+        with self.assertRaises(ValueError):
+            mac.receive(self.frame(1000), stop_at=400, full_at=300)
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -36,7 +36,7 @@ class WrongModel(unittest.TestCase):
 
     def test_correct_model_passes(self):
         for case_class in (test_walk.Ipv4Step, test_walk.EthernetStep, test_mac.EndStatus,
-                           test_mac.FrameCheckSequence, test_lane_class.ClassTable, test_host_plan.Ring,
+                           test_mac.FullCrossingFifo, test_mac.FrameCheckSequence, test_lane_class.ClassTable, test_host_plan.Ring,
                            test_check.CommittedCases, test_walk.GeneveStep, test_walk.MplsFit,
                            test_kinds.PlainL2):
             result = run(case_class)
@@ -53,6 +53,10 @@ class WrongModel(unittest.TestCase):
     def test_runt_threshold(self):
         with mock.patch.object(mac, "HOLD_BYTES", 64):
             self.assertCaught(test_mac.EndStatus)
+
+    def test_full_fifo_cut_without_the_held_bytes(self):
+        with mock.patch.object(mac, "WORD_DONE_BYTES", 3):
+            self.assertCaught(test_mac.FullCrossingFifo)
 
     def test_deep_next_headers(self):
         with mock.patch.object(walk, "DEEP_IPV6_NEXT", (0, 4, 41, 43, 44, 47, 51)):
