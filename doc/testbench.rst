@@ -459,7 +459,9 @@ restarts. End records are matched to the results of their port in release
 order and must carry the same sequence number.
 
 Every field of a result and an end record is compared exactly, the length
-of a frame aborted by a clock stop included.
+of a frame aborted by a clock stop included. The length of every end record
+with ``abort``, a frame cut in a reset window included, must also equal the
+number of bytes that reached the lane for that frame.
 
 A frame with ``drop`` 1 that is cut by a reset rather than dropped ends with
 ``abort`` in its end record although the model expected none. Only its port,

@@ -382,9 +382,8 @@ module scoreboard
       mismatch($sformatf("%s: must not appear, got a result", frame_name(e)));
     e.matched = 1'b1;
     e.got     = r;
-    // only a frame that may be garbled keeps its bytes, since a long run holds millions of frames
-    if (e.garble)
-      e.lane = lane;
+    // the lane's byte count is kept until the end record
+    e.lane = lane;
     e.release_cycle = release_cycle;
     pending_end[p].push_back(e);
   endfunction
@@ -407,9 +406,15 @@ module scoreboard
               e.got.parse.flags, rec.status.length,
               {rec.status.fcs_error, rec.status.rx_error, rec.status.giant, rec.status.abort});
 
+    // every abort, a cut in a reset window too, gives the bytes that reached the lane as its length
+    if (rec.status.abort && e.lane != null && e.lane.bytes != int'(rec.status.length))
+      mismatch($sformatf("%s: aborted with length %0d, %0d bytes reached the lane", frame_name(e),
+                         rec.status.length, e.lane.bytes));
+
     // a frame inside a reset window may be cut rather than dropped, and then only its port,
     // order and a shortened length can be predicted
     if (e.drop == 1 && rec.status.abort && e.abort == 0) begin
+      e.lane = null;
       e.cut = 1'b1;
       cut_frames++;
       if (int'(rec.status.length) > e.length)
