@@ -64,7 +64,8 @@ Yices, Python 3.11 (standard library only), GNU make and g++. `rumur`
 the Trellis database, the flow-settings check, the flow scripts' tests on
 bad inputs, the global-network test, lint, the reference model's and host
 tool's unit tests, the gated-clock pass test, the unit benches (host-side
-units, trace unit, header FIFO gating, receive delay controller) and the pin
+units, trace unit, header FIFO gating, receive delay controller, MAC with
+its core side gated) and the pin
 models' self-tests, the proof of the SDRAM controller's command decision by
 k-induction with two broken copies that must fail, the engine-level check of the header FIFOs and deep pool
 against the reference model (60,000 windows with aborts at every length and
@@ -316,11 +317,15 @@ documents and run records only. `VERSION` reads 0x00010002 in release 1.2;
 20. **The abort cases cut at one stop offset each.** `abort_cut_248`,
     `abort_cut_252` and `abort_cut_256` stop the receive clock 10 bytes past
     the cut. The other offsets that round to the same word, and aborts by a
-    receive-domain reset at these lengths, were not run. When the MAC's
-    receive crossing FIFO overflows, an end record's length is the MAC's
-    own byte count rather than the whole words delivered (the window length
-    is correct); the reference model does not cover it and no case reaches
-    it.
+    receive-domain reset at these lengths, were not run. A frame cut by a
+    full receive crossing FIFO, which only a cleared port bit of
+    `UNIT_ENABLE` brings about, ends with the whole words delivered as its
+    length. The unit bench `tests/units/mac_fifo_full` shows it under
+    random gating, the reference model gives it (`mac.receive` with
+    `full_at`), and the scoreboard compares every aborted length with the
+    bytes that reached the lane, but no top-level case reaches it: a case
+    cannot clear a port bit, and the model knows the moment the write takes
+    effect only to within 7 us (`runs/ooc_mac_port.md`).
 21. **The engine-level check never gates or resets the units, and its
     injected errors reach data bits 0 and 1 only**, which is all the header
     FIFO's injection port reaches. The ECC event counts and the latency are
@@ -369,3 +374,12 @@ documents and run records only. `VERSION` reads 0x00010002 in release 1.2;
     (`tests/formal/sdram_issue`, in CI). A cell whose source names two
     units stops the unit picture script, which runs only in `make seeds`;
     release run C failed there on the first form of the own mapping.
+26. **A port's clock gate stops its units with no idle condition.** While
+    a port bit of `UNIT_ENABLE` is clear, a frame whose SFD meets the full
+    crossing FIFO is lost with no event or counter. A pulse that the MAC
+    or the lane raised in the cycle before the clock stopped stays high
+    until it restarts: the MAC bench saw event bits held for up to 259
+    ungated core cycles in one seed, and the statistics count one event
+    per cycle. By reading of `front_lane`, the lane's window write, close,
+    sequence and end-record pulses are held the same way, and a credit
+    that the rejoin returns meanwhile is lost; this was not simulated.

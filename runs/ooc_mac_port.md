@@ -97,3 +97,34 @@ The timing was run again with the flow's clock option in place of the pre-pack s
 The MAC uses 1,392 LUT4, 1,159 FF, 13 LUT RAM slices and 4 EBR after the change (1,395 LUT4 and 1,158 FF before). The receive logic is unchanged. The core clock on seed 3 fell to 97.48 MHz, which is still 30 MHz above its target, and its path was not traced.
 
 The reference model sets `rx_error` on an aborted frame whenever RX_ER lies among the bytes sent before the clock stopped, including the few bytes that never cross. No run here put RX_ER in that range, so the difference was not exercised.
+
+## End status of a frame cut by a full crossing FIFO
+
+The crossing FIFO fills only while the port's core side is stopped, which only a clear port bit of `UNIT_ENABLE` does. The receive side then ends the frame with an end entry carrying `abort` in place of the word that does not fit, and that entry carried the receive side's byte count, 7 bytes past the words that had crossed (the word that did not fit and three bytes held behind it). The lane saw the whole words, so the window length was right and the end record's length was not.
+
+`mac_buffer` now takes the length of an end entry with `abort` from its own count of the data words taken, as the clock-loss and receive-reset aborts already did. The receive side is unchanged. The new unit bench `tests/units/mac_fifo_full` drives line-rate frames into `mac_port` and closes its gate for 0.1 to 4 us at random, and it checks every frame against the bytes sent, the length and flags of every cut against the bytes the lane took, the `rx_error` rule on either side of the cut byte, the events, and that frames are lost whole only around a gate.
+
+| Bench run, seed 1 | Result |
+|---|---|
+| previous `mac_buffer` | FAIL, 658 failures, one per cut, "frame 7: aborted with length 687, 680 bytes delivered" |
+| fixed | PASS, 1,166 whole, 658 cut (0 to 1,984 bytes delivered), 176 lost at their SFD |
+| fixed, length check removed (`if (1'b0)`) | caught, 659 failures |
+| fixed, `rx_error` of the crossed words only | caught, 44 failures at bytes `length` + 3 to + 6 |
+| `mac_rx` room check at 15 entries | caught, 140 failures and FIFO overflow assertions |
+
+With the room check at 14 entries the bench saw no overflow, so the check keeps at least one entry more than the end entry needs. A frame that starts while the gate is closed delivers at most 52 bytes (13 words) and is a runt on every seed. The bench also counts cycles of the ungated clock in which an event bit stays high while the gate is closed: 259, 4, 69 and 62 on seeds 1 to 4.
+
+A copy of the tree, with the model's refusal of port bits lifted and not committed, ran a case with 1,518-byte frames on ports 0 and 1 and `UNIT_ENABLE` 0x7FFE written at 40 us for 3 us. Frame 1 of port 0 ended with `abort` after 1,028 bytes and an end record of length 1,035 before the fix and 1,028 after, and port 1 was unchanged. The scoreboard's new comparison of every aborted length with the bytes that reached the lane failed on the first and passed on the second. In CI it is exercised by the clock-loss and reset cuts, and with the clock-loss length raised by 4 in `mac_buffer` it alone failed `reset_rx0` and `r8_domain_resets`.
+
+The MAC was placed out of context with the flow's clock option as above:
+
+| Seed | clk before | clk after | rx_clk before | rx_clk after | tx_clk before | tx_clk after |
+|---|---|---|---|---|---|---|
+| 1 | 107.30 MHz | 101.68 MHz | 176.40 MHz | 182.08 MHz | 218.91 MHz | 226.81 MHz |
+| 2 | 111.35 MHz | 105.11 MHz | 183.45 MHz | 175.44 MHz | 229.57 MHz | 238.89 MHz |
+| 3 | 101.90 MHz | 102.61 MHz | 174.25 MHz | 183.18 MHz | 234.91 MHz | 228.62 MHz |
+
+    fmax clk                                        101.68 MHz target    67.00 MHz PASS
+    fmax rx_clk                                     182.08 MHz target   167.00 MHz PASS
+
+The MAC uses 1,398 LUT4 after the change against 1,375 before, with 1,093 FF both times. `flow/logic_depth.py` on the seed 1 netlists gives 5 LUT levels on `rx_clk` (the CRC) and 9 on the core clock (the crossing FIFO read into the frame buffer's write data) both before and after. The receive logic is unchanged, so its figures move with placement only. No top-level case reaches the cut, and the lane's outputs under a closed port gate were not simulated.
