@@ -18,7 +18,7 @@ Checks on every case
    * - result fields
      - class, flags, ``header_last``, ``vlan_count``, ``tunnel`` and the four layers (kind and offset) equal the expected line
    * - end record fields
-     - length, ``fcs_error``, ``rx_error``, ``giant`` and ``abort`` equal the expected line
+     - length, ``fcs_error``, ``rx_error``, ``giant`` and ``abort`` equal the expected line, and the length of every end record with ``abort`` equals the bytes that reached the lane for that frame
    * - one of each
      - every frame with ``drop`` 0 gets exactly one result and exactly one end record, and no frame gets a second one
    * - order
@@ -593,6 +593,39 @@ request came 22 cycles (440 ns) and the readback start 48 cycles
 edge. The first trace read that the bridge forwards after the fast reset
 waits for the SDRAM to initialize again, and its record is not compared,
 because the stored trace is lost in a fast reset.
+
+Full crossing FIFO
+------------------
+
+No case clears a port bit of ``UNIT_ENABLE``, so the cut by a full crossing
+FIFO is tested in the unit bench ``tests/units/mac_fifo_full``. It drives
+frames of 64 to 2,010 bytes at line rate into ``mac_port``, with RX_ER on
+one frame in ten, and closes the port's gate for 0.1 to 4 us at random
+times. While the gate is closed it often puts RX_ER 44 to 80 bytes ahead of
+the byte on the line, so that it falls on both sides of the cut. Three
+seeds of 2,000 frames run in CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Passes when
+   * - delivered bytes
+     - every frame reaches the lane as the bytes sent, whole or cut, in order
+   * - whole frames
+     - the length, ``giant`` and ``rx_error`` follow the end status table of the Interface manual, ``fcs_error`` clear
+   * - cut frames
+     - whole words only, ``length`` equal to the bytes delivered, ``rx_error`` set exactly when RX_ER was on bytes 0 to ``length`` + 6, ``fcs_error`` and ``giant`` clear, and a gate closed during the frame
+   * - lost frames
+     - a frame that never reaches the lane has its SFD while a gate is closed or within 1 us after it opens
+   * - events
+     - ``abort``, ``frame_ok``, ``rx_error`` and ``giant`` counted once per cycle of the unit's clock equal the frames that carry them, with no ``fcs_error``, ``admission_drop`` or ``lost_start``
+   * - reach
+     - cut frames below 60, below 256 and from 256 delivered bytes, a frame that starts while gated delivering at most 52 bytes, and RX_ER both at bytes ``length`` + 3 to + 6 and at ``length`` + 7
+
+Three broken copies must fail: the length taken from the receive side, the
+``rx_error`` of the crossed words alone, and the room check raised to 15
+entries, which overflows the FIFO.
 
 Receive delay control
 ---------------------

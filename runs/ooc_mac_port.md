@@ -107,12 +107,12 @@ The crossing FIFO fills only while the port's core side is stopped, which only a
 | Bench run, seed 1 | Result |
 |---|---|
 | previous `mac_buffer` | FAIL, 658 failures, one per cut, "frame 7: aborted with length 687, 680 bytes delivered" |
-| fixed | PASS, 1,166 whole, 658 cut (0 to 1,984 bytes delivered), 176 lost at their SFD |
+| fixed | PASS, 1,165 whole, 659 cut (0 to 1,984 bytes delivered), 176 lost at their SFD |
 | fixed, length check removed (`if (1'b0)`) | caught, 659 failures |
 | fixed, `rx_error` of the crossed words only | caught, 44 failures at bytes `length` + 3 to + 6 |
 | `mac_rx` room check at 15 entries | caught, 140 failures and FIFO overflow assertions |
 
-With the room check at 14 entries the bench saw no overflow, so the check keeps at least one entry more than the end entry needs. A frame that starts while the gate is closed delivers at most 52 bytes (13 words) and is a runt on every seed. The bench also counts cycles of the ungated clock in which an event bit stays high while the gate is closed: 259, 4, 69 and 62 on seeds 1 to 4.
+The first row comes from the bench built by hand without the run script's random initial values, which moves one cut. With the room check at 14 entries the bench saw no overflow, so the check keeps at least one entry more than the end entry needs. A frame that starts while the gate is closed delivers at most 52 bytes (13 words) and is a runt on every seed. The bench also counts cycles of the ungated clock in which an event bit stays high while the gate is closed: 259, 4 and 69 on seeds 1 to 3.
 
 A copy of the tree, with the model's refusal of port bits lifted and not committed, ran a case with 1,518-byte frames on ports 0 and 1 and `UNIT_ENABLE` 0x7FFE written at 40 us for 3 us. Frame 1 of port 0 ended with `abort` after 1,028 bytes and an end record of length 1,035 before the fix and 1,028 after, and port 1 was unchanged. The scoreboard's new comparison of every aborted length with the bytes that reached the lane failed on the first and passed on the second. In CI it is exercised by the clock-loss and reset cuts, and with the clock-loss length raised by 4 in `mac_buffer` it alone failed `reset_rx0` and `r8_domain_resets`.
 
