@@ -132,7 +132,7 @@ dealt to the case's ports in turn.
      - host tool commands run against the simulation, each with ``command`` and optionally ``at_ns`` (see Live sessions)
    * - ``eye``
      - none
-     - per port, ``low`` and ``high`` of the PHY model's eye, or ``link = false`` (see Live sessions)
+     - per port, ``low`` and ``high`` of the PHY model's eye, or ``link = false``, and optionally ``outcomes``, a list of ``ended_early``, ``rx_error`` and ``lost_start`` that the port must show (see Live sessions)
    * - ``write_efficiency``
      - none
      - lowest ``sdram_write_efficiency`` the run may report
@@ -166,14 +166,30 @@ dealt to the case's ports in turn.
 
 A ``[[frame]]`` entry names a ``kind`` and may give ``port``, ``size``,
 ``gap``, ``first_gap`` (the gap before the first copy only), ``repeat``,
-``bad_fcs``, ``er_at``, ``stop_at``, ``stop_ns``, ``runt`` (a runt of that
-many bytes), ``first_edge`` and any option of its kind. A ``first_edge``
+``bad_fcs``, ``er_at``, ``stop_at``, ``stop_ns``, ``reset_at``, ``reset_ns``
+(2,000), ``runt`` (a runt of that many bytes), ``first_edge`` and any option
+of its kind. A list of ``stop_at`` values sends one frame per value, the first
+behind ``first_gap``. A ``first_edge``
 frame starts at the first receive clock edge after the release of its
 port's receive reset, which must be the case's only reset of that domain and
 be given with ``at_ns``. The model places its start at the latest release,
 keeps it out of the reset's drop window with ``drop`` 0, and refuses the case
 when the frames before it reach the line less than 1 us before the earliest
-release. A ``[[sweep]]`` entry has the same
+release.
+
+A frame with ``reset_at`` is cut by a reset of its port's receive domain
+that the host holds for ``reset_ns``. The model computes the rising edge of
+byte ``reset_at`` from the PHY model's edges (2,000 + 517 p ps plus whole
+8 ns bytes, at 0 ppm only) and writes ``DOMAIN_RESET`` at a whole ns so that
+the reset asserts 2.5 to 5.5 ns after that edge. The bridge asserts the reset
+226,658 ps after the first ``usb_clk`` rising edge that follows the command's
+arrival in the chip's FIFO (8,333 ps plus whole periods of 16,666 ps), a
+figure measured in the testbench (``runs/verif_abort_offsets.md``), and the
+command must arrive at least 1 ns from an edge. Because those times lie on a
+16.67 ns grid, the model adds up to 63 idle bytes to the frame's gap until one
+fits. The frame keeps ``drop`` 0 with the status under Aborted frames of the
+Case files manual, and only the other frames of its port fall in the reset's
+drop window. A ``[[sweep]]`` entry has the same
 keys, and every key given as a list is swept, one frame per combination. Its
 frames go to the case's ports in turn, or to every port when ``port`` is
 ``"each"``.
@@ -264,9 +280,25 @@ The MAC's end status follows from the wire bytes and the stimulus fields.
      - ``stop_at`` - 7 rounded down to a multiple of 4
      - length
      - ``abort``
+   * - receive domain reset after byte ``reset_at``, which must be 2 modulo 4
+     - ``reset_at`` - 10
+     - length
+     - ``abort``
+   * - crossing FIFO full from byte ``full_at``, cut at byte ``c``
+     - ``c`` - 7
+     - length
+     - ``abort``, ``rx_error`` when ``er_at`` is below ``c``
 
 The length of an aborted frame is derived under Aborted frames in the Case
-files manual.
+files manual. A full crossing FIFO cuts the frame at ``c``, the first byte
+from ``full_at`` on that completes a word (7, 11, 15 and so on), as the
+Interface manual gives it (Bridge word). A frame that ends, or reaches
+2,000 bytes, before ``c`` keeps its normal status. ``mac.receive`` takes
+``full_at`` as an argument, but no case setting gives it yet, because the
+byte at which the FIFO fills depends on when the host's write of
+``UNIT_ENABLE`` reaches the port, which the model bounds only to Tcore
+(Drop windows). The model refuses a frame with both a clock stop and a
+full FIFO.
 
 A frame with fewer than 60 delivered bytes is a runt. It gets ``drop`` 2 and
 an ``N`` line. Every other frame is parsed from its first
@@ -327,6 +359,9 @@ byte time of 8 ns / (1 + ppm / 10^6), and a preamble and SFD of 8 bytes.
    * - clock stop after byte ``stop_at``
      - that port
      - Tstop - Tlong to Tstop + ``stop_ns`` + Tclock
+   * - receive reset of a frame with ``reset_at``
+     - that port
+     - T0 - Tlong - Tdrain to T1 + Tusb + Treset
    * - receive clock more than 500 ppm off
      - that port
      - up to Tdown ``drop`` 1, after Tdown ``drop`` 2
@@ -338,8 +373,8 @@ T0 and T1 are the start and end of the reset, and Tstop the end of the last
 byte sent before the clock stops. Resets other than ``board`` and every
 ``unit_enable`` event are register writes of the host (see Host program),
 which take effect up to Tusb or Tcore after their time, so only the end of
-their windows moves. The frame cut by the stop is not in its own
-window. It must appear, once, with ``abort`` set.
+their windows moves. The frame cut by the stop or by a ``reset_at`` reset is
+not in its own window. It must appear, once, with ``abort`` set.
 
 The terms are derived as follows.
 
@@ -718,7 +753,11 @@ cut are failures. It checks, in order:
 * with ``readback = "ring"``, every slot read back at or above
   ``TRACE_WRITE_INDEX`` against the SDRAM model's fill pattern (``M``);
 * every ``G`` line of ``results.log``: the result fields must be those of
-  the walk of the bytes that reached the lane, as the scoreboard wrote them.
+  the walk of the bytes that reached the lane, as the scoreboard wrote them;
+* for every ``B`` line, that the port shows the outcome at least once.
+
+A trace record of a frame started inside another (frame ``-1``) is taken
+as one that may be in the capture.
 
 On a pass it prints the ``P`` lines of the run, among them the SDRAM write
 efficiency and the record FIFO peak, before the ``PASS`` line, which ends
@@ -751,9 +790,24 @@ and expects the ``clean run`` or ``no clean step`` line, the count written
 or restored, and exit status 2 when no step is clean.
 
 Every frame of a moving port gets ``drop`` 1 and a ``G`` line in
-``expect.txt``, since its start may be lost before the SFD or its bytes may
-be garbled after it, and it may add one lost start to the port's counters.
-These frames are listed in ``live.expect`` with their start and end times.
+``expect.txt``, since its start may be lost before the SFD, or its bytes or
+RX_CTL may be garbled after it, so that it ends early or carries
+``rx_error``. Each such frame may add one FCS error, receive error, runt and
+lost start to the port's counters. The model also follows the port's count
+through every ``rx-delay`` and ``eye-scan`` command and every ``rx_delay``
+host script, in order from 64, and counts the passes across an edge of the
+eye (the default 55 to 70 for a port without an ``[[eye]]`` entry). Each pass
+may add one more sampled RX_DV rise (Testbench manual, Receive eye), so the
+upper bounds of those four counters and of the results, end records, class
+counts and bytes (with the port's longest frame) grow by the number of
+passes. A port moved by both live commands and host scripts is refused,
+because their moves have no order. These frames are listed in
+``live.expect`` with their start and end times.
+
+An ``[[eye]]`` entry with ``outcomes`` writes a ``B`` line to ``host.expect``
+for each, which requires the run to show that outcome on the port at least
+once. This keeps a case whose moves must cross the eye from passing when no
+frame was garbled.
 
 The host checker then requires:
 
@@ -943,7 +997,10 @@ Frames cut by a clock stop go through the MAC's length and the walk
 ``FLAG_ABORT`` after 248 and 252 delivered bytes and with ``FLAG_TRUNCATED``
 one header later after 256, and walks that end before the cut carry neither
 flag. ``test_mac`` checks that a stop after any byte from 20 to 1,989 gives
-the one whole word in the loss range.
+the one whole word in the loss range, and that a full crossing FIFO from any
+byte of a 2,000-byte frame cuts it at the next completed word, with
+``rx_error`` on either side of the cut byte, the runt limit, the first word,
+a frame that ends first and the giant cut.
 Rule 6 is tested against every address and EtherType and against rules 1 to
 5 and 7 to 9 (``test_lane_class``). ``test_kinds`` shows that the generator
 builds what the GENEVE and L2 control cases name, and that ``l2`` never
@@ -974,7 +1031,7 @@ that a host mismatch or missing logs fail the case and that the two host bad
 inputs are caught.
 
 ``test_mutation`` breaks the model on purpose (the IHL limit, the TPID list,
-the runt limit, the Deep next-header list, the tunnel ports of rule 4, the
+the runt limit, the held bytes of a full FIFO cut, the Deep next-header list, the tunnel ports of rule 4, the
 GENEVE port, the control EtherTypes and address range of rule 6, LLDP among
 the plain L2 EtherTypes, the CRC polynomial, the window size, the trace flags
 used by the trigger) and the checker (the record flags

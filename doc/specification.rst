@@ -93,6 +93,24 @@ A frame that loses its receive clock, or whose receive domain is reset,
 ends with an ``eof`` word that carries ``abort`` and the bytes received so
 far. Only whole words of an aborted frame are delivered.
 
+The core side reads the crossing FIFO on the port's gated core clock, which
+``UNIT_ENABLE`` bit ``p`` controls with no idle condition, and the frame
+buffer never refuses a word of an admitted frame. Clearing the bit while
+frames arrive is therefore the only way to fill the FIFO. A core reset, a
+port marked down and a receive reset all hold the receive side in reset
+instead, and otherwise the core side takes an entry in every core cycle,
+faster than the receive side writes them. The receive side writes a data word
+only while the FIFO has room for it and still keeps an entry for the frame's
+end. When a word does not fit, the MAC ends the frame with an aborted end
+entry in its place and discards the rest of the frame up to RX_DV low. A
+frame whose SFD arrives while the FIFO is full is discarded whole, with no
+event. Once the bit is set again the core side takes the waiting entries,
+and the cut frame ends like any other aborted frame, with the whole words
+that crossed. The FIFO holds too few words for 60 bytes, so a frame must
+have crossed some words before the clock stopped to reach the lane as more
+than a runt. The end status of such a frame is defined in the Parser
+prototype interface (Bridge word).
+
 The receive data and control pins of each port pass through DELAYF cells
 that start at 64 taps. The host sets each port's count at run time through
 ``RX_DELAY[p]``, and a controller in the FPGA top steps the port's five
@@ -101,15 +119,38 @@ count is chosen on the board by an eye scan, because the 64-tap setting
 rests on assumed figures (Clock and reset plan, RGMII receive budget).
 
 A move on port ``p`` while a frame arrives can garble that frame, because the
-sampling point moves under it. A garbled preamble or SFD byte makes the MAC
-discard the start up to the next idle byte, and the start is counted as a
-lost start (``lost_start``, counter 22), with no result and no end record. A
-frame garbled after its SFD is an ordinary frame with a bad FCS: its result
-is released from the bytes as received, and its end record carries
-``fcs_error``. When RX_CTL is garbled as well, the frame can also end early or
-carry ``rx_error``, as the same fault on the line would give. The other ports
-are not affected. Outside a move, a count outside the eye gives the same
-outcomes on every frame of the port.
+sampling point moves under it. The other ports are not affected. Outside a
+move, a count outside the eye garbles every frame of the port in the same
+way. A garbled data nibble changes the byte, and a frame garbled after its SFD
+is an ordinary frame with a bad FCS: its result is released from the bytes as
+received, and its end record carries ``fcs_error``. A garbled preamble or SFD
+byte makes the MAC discard the start up to the next byte with RX_DV low, and
+the start is counted as a lost start (``lost_start``, counter 22), with no
+result and no end record.
+
+RX_CTL passes through the port's fifth delay cell and is garbled in the same
+way. The MAC takes RX_DV from the sample at the rising edge and RX_ER as the
+exclusive or of the two samples of a byte, so a garbled RX_CTL gives the
+outcomes below. They are those of the same fault on the line.
+
+.. list-table:: Outcomes of a garbled RX_CTL
+   :header-rows: 1
+
+   * - RX_CTL as sampled
+     - Outcome
+   * - RX_DV low inside a frame
+     - the frame ends at that byte with the bytes received so far as its length and ``fcs_error`` (counter 1), unless its last four bytes happen to be a right FCS. A frame that ends below 64 bytes is a runt (counter 6) with no result and no end record
+   * - the two samples of a byte inside a frame differ
+     - the frame carries ``rx_error`` (counter 2)
+   * - RX_DV high between frames on a byte that is neither preamble nor SFD, or low inside the preamble
+     - a lost start (counter 22), and the MAC discards bytes up to the next byte with RX_DV low
+   * - RX_DV high again inside a frame, on a byte 0xD5 or on bytes 0x55 followed by 0xD5
+     - a frame starts there and carries the rest of the frame, with ``fcs_error`` unless its last four bytes happen to be a right FCS
+
+A sample near an edge of the eye may read either way, so any row can occur
+on any byte of a frame that arrives during a move, and a frame can show
+several of them. A count far outside the eye garbles every byte, so the MAC
+loses every start (Clock and reset plan, RGMII receive budget).
 
 Front parser lane
 ~~~~~~~~~~~~~~~~~
@@ -1125,11 +1166,23 @@ assumed part figure, that the chip's ``usb_txe_n`` stays high for at least
 three edges once it rises. The Parser prototype interface (Response
 streaming) gives the write rules. The flag that tells the bridge whether a
 byte was taken is three edges old, so a refused byte is followed by two more
-writes that the assumption makes refused as well. The bridge then needs one
-edge to see the refusal, three for the refused byte's single write to be
-seen taken and one to start streaming again, about six edges in all besides
-the refused run. A chip that holds its flag high for one or two edges breaks
-the assumption, and the order check counts every byte that it takes early.
+writes that the assumption makes refused as well. The bridge launches the
+refused byte again when it sees the flag low, and that write reaches the chip
+at the fourth edge after the refused run. The next byte is launched when
+that take is seen and reaches the chip three edges later, so a run of n
+refused edges leaves n + 5 edges without a take. A chip that holds its flag
+high for one or two edges breaks the assumption, and the order check counts
+every byte that it takes early.
+
+The bridge keeps every byte from the oldest one not seen taken in a replay
+buffer of four bytes, which holds the three writes in flight and the byte
+presented next. A byte seen taken frees its entry for the source in the same
+cycle. Each write carries a flag that tells whether it was launched alone,
+and while the bridge recovers from a refusal, a take of a write launched
+without it is an order error. The taken byte then leaves the buffer, and the
+one or two refused bytes ahead of it move up by one entry, so the byte that
+is launched alone is still the oldest one not taken. A usb reset empties the
+buffer, and a ``fast_clk`` reset leaves it unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -1155,7 +1208,10 @@ the assumption, and the order check counts every byte that it takes early.
 
 The SDRAM therefore keeps up while the trace is not armed, with rows changed
 every 128 records and refreshes every 7.8 us. The usb side must take one
-record from the readback FIFO every 8 cycles without a gap between records.
+record from the readback FIFO every 8 cycles without a gap between records,
+so the next record waits in the FIFO's output register while the bridge sends
+the current one. A ``fast_clk`` reset turns that waiting record into eight
+zero bytes like every other record still owed.
 
 While the trace is armed at the worst-case packet rate, record writes take
 47.6% of the SDRAM data cycles (11.90 M records/s x 4 beats) and keep their
@@ -1178,30 +1234,30 @@ figures below.
      - Readback, MB/s
      - With the usb side's limit, MB/s
    * - evenly spread, one every 8.4 cycles
-     - 5.09 M
-     - 40.7
-     - 40.7
+     - 5.11 M
+     - 40.9
+     - 40.9
    * - in pairs of ports
-     - 5.32 M
+     - 5.33 M
      - 42.6
      - 42.6
    * - in fours
-     - 8.81 M
-     - 70.4
-     - 61.0
+     - 8.82 M
+     - 70.6
+     - 60.0
    * - all eight together
-     - 10.82 M
-     - 86.6
-     - 61.0
+     - 10.81 M
+     - 86.5
+     - 60.0
    * - random phases (three draws)
-     - 7.28 M to 8.07 M
-     - 58.2 to 64.6
-     - 57.8 to 60.1
+     - 7.16 M to 7.94 M
+     - 57.3 to 63.5
+     - 55.3 to 57.9
 
 Evenly spread records leave the fewest gaps, so the readback rate while
-armed at the worst-case packet rate is at least 40.7 MB/s, and a trace read
-of 4,096 records takes at most about 48,300 usb cycles. Ports whose frames
-drift against each other, as on a board, give about 58 MB/s. No record is
+armed at the worst-case packet rate is at least 40.9 MB/s, and a trace read
+of 4,096 records takes at most about 48,100 usb cycles. Ports whose frames
+drift against each other, as on a board, give 55 to 58 MB/s. No record is
 lost at any of these rates, because reads never delay a record by more than
 one read burst and its gap.
 

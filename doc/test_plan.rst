@@ -18,7 +18,7 @@ Checks on every case
    * - result fields
      - class, flags, ``header_last``, ``vlan_count``, ``tunnel`` and the four layers (kind and offset) equal the expected line
    * - end record fields
-     - length, ``fcs_error``, ``rx_error``, ``giant`` and ``abort`` equal the expected line
+     - length, ``fcs_error``, ``rx_error``, ``giant`` and ``abort`` equal the expected line, and the length of every end record with ``abort`` equals the bytes that reached the lane for that frame
    * - one of each
      - every frame with ``drop`` 0 gets exactly one result and exactly one end record, and no frame gets a second one
    * - order
@@ -60,7 +60,7 @@ Checks on every case
    * - losses counted
      - in a case with ``overload``, the results, admission drops and runts of each port add up to the frames sent on it
    * - garbled frames
-     - a frame that ends with an unexpected FCS error is accepted only with a ``G`` line, on a port whose receive delay moves, and its result equals the walk of the bytes that reached the lane
+     - a frame that ends with an unexpected FCS error, early or with ``rx_error``, is accepted only with a ``G`` line, on a port whose receive delay moves, and its result equals the walk of the bytes that reached the lane; a frame started inside another is accepted only on such a port and only with an FCS error
    * - live session
      - each host tool command of the session exits with the status and prints the lines that the eye predicts, and every counter that an eye scan read lies in the range given by the frames of its port (see the reference model manual, Live sessions)
 
@@ -165,13 +165,13 @@ Cases with ``ci = false`` run only with ``--all``. All the others run in CI.
      - MPLS stacks at 250 and 254 behind GENEVE, at 252 and 256 behind an inner Ethernet, at 256 behind GENEVE inside VXLAN, and at 254 behind GRE with and without a key
      - ``LAYER_MPLS`` at 250 and 252 only, no stack recorded or wrapped to 0 from 253 on
    * - ``abort_cut_248``
-     - on each port a deep frame sent whole, then one of the same shape aborted after 248 delivered bytes: a header across byte 248 behind a VLAN stack, an MPLS stack, an IPv6 extension chain, GRE, VXLAN and GENEVE options, an inner EtherType at byte 248, and GENEVE options ending at byte 247
+     - on each port a deep frame sent whole, then five of the same shape aborted after 248 delivered bytes, by clock stops after bytes 258, 255, 256 and 257 and by a receive reset after byte 258: a header across byte 248 behind a VLAN stack, an MPLS stack, an IPv6 extension chain, GRE, VXLAN and GENEVE options, an inner EtherType at byte 248, and GENEVE options ending at byte 247
      - ``FLAG_ABORT`` where a header does not fit, ``FLAG_TRUNCATED`` in the whole frames, neither flag for the walk that ends at byte 247, end records of 248 bytes with ``abort``
    * - ``abort_cut_252``
-     - the same chains aborted after 252 bytes, so that window word 31 is half present, with an inner IPv4 header starting inside that word at byte 250 and GENEVE options ending at byte 251
+     - the same chains aborted five times each after 252 bytes (clock stops after bytes 262, 259, 260 and 261, a receive reset after byte 262), so that window word 31 is half present, with an inner IPv4 header starting inside that word at byte 250 and GENEVE options ending at byte 251
      - ``FLAG_ABORT`` where a header does not fit, neither flag for the walk that ends at byte 251, end records of 252 bytes
    * - ``abort_cut_256``
-     - the same chains aborted after 256 bytes, GENEVE options across byte 256 behind IPv6 and two tags with the critical bit, and options ending at byte 255
+     - the same chains aborted five times each after 256 bytes (clock stops after bytes 266, 263, 264 and 265, a receive reset after byte 266), GENEVE options across byte 256 behind IPv6 and two tags with the critical bit, and options ending at byte 255
      - ``FLAG_TRUNCATED`` and never ``FLAG_ABORT``, because the window is full before the abort arrives, end records of 256 bytes
    * - ``r6_ptp_tags``
      - PTP messages 0 to 3 and general messages 8 to 12 behind 0, 1 and 2 tags over L2, IPv4 and IPv6, and PTP behind deep headers
@@ -359,11 +359,18 @@ counter 18 (class 7) against the model.
 Release 1.2 cases
 -----------------
 
-The abort cases stop a receive clock 10 bytes past the intended cut
-(``stop_at`` 258, 262 and 266), so the MAC delivers exactly 248, 252 or 256
-bytes, ``stop_at`` - 7 rounded down to a whole word. A port that loses
-its clock is down for up to 2.63 ms, so each port takes one stop, and each
-cut has its own case on all eight ports, which keeps every case near 5 s.
+The abort cases cut a frame of every chain at 248, 252 or 256 delivered
+bytes, each case on all eight ports. A length L comes from a clock stop after
+byte L + 7 to L + 10 (Case files manual, Aborted frames), and each port
+stops its clock after each of the four, in that order: L + 10, which release
+1.2 ran alone, then L + 7, L + 8 and L + 9. A port that loses its clock is
+down for up to 2.63 ms, so the stops of a port are 330,000 idle bytes
+(2.64 ms) apart and every stopped frame keeps ``drop`` 0. Between the first
+two stops each port's frame is also cut by a reset of its own receive domain
+after byte L + 10, which delivers L as well. The resets of the eight ports
+are 8 us apart, and each lands 2.5 to 5.4 ns after the rising edge of byte
+L + 10 in the run of ``runs/verif_abort_offsets.md``. A case simulates
+8.26 ms and takes about 200 s, against 7 s with one stop per port.
 Every frame that must be cut inside a header names that byte with the
 ``across`` option, and the generator refuses the frame when no header of
 its shape starts before the byte and ends after it. The frame sent whole
@@ -400,10 +407,20 @@ for it.
    * - ``rx_delay_resets``
      - five moves of port 1's receive delay (to 0, 127, 20, 100 and 64), each with one domain reset 1.5 us after the write (rx1, core, tx, fast, usb) while the cells step, on four ports
      - each move read back with count and target at its target and busy clear, ports 0, 2 and 3 unchanged outside the core reset's drop window
+   * - ``eye_edge_rx_ctl``
+     - port 1, 120 ppm fast and with the default eye of 55 to 70, moved 24 times between counts 64 and 74 by ``RX_DELAY[1]`` writes 7 us apart while frames of 64 to 600 bytes arrive on ports 0 to 3 at line rate, so RX_CTL is garbled with the data
+     - each move read back at its target, frames of port 1 that end early, carry ``rx_error`` or lose their start (each outcome at least once), every counter of port 1 within the bounds of the 24 passes, garbled results parsed again, ports 0, 2 and 3 unchanged
 
 A move of 64 taps takes 10.2 us, so every reset of ``rx_delay_resets``
 begins while the cells still step. No domain reset changes the controller's
 count or target, so the outcome is the same for every domain.
+
+The DELAYF models change their count on a ``core_clk`` edge, which keeps
+two phases against a receive clock of exactly 125 MHz. Port 1 of
+``eye_edge_rx_ctl`` therefore runs 120 ppm fast, so the passes fall at every
+phase of a byte. In the run of ``runs/verif_eye_edge_rx_ctl.md`` 10 frames
+of port 1 ended early, 5 of them with ``rx_error``, and 40 starts were lost.
+At 0 ppm all 10 early ends carried ``rx_error``.
 
 Trace and host cases
 --------------------
@@ -722,6 +739,39 @@ request came 22 cycles (440 ns) and the readback start 48 cycles
 edge. The first trace read that the bridge forwards after the fast reset
 waits for the SDRAM to initialize again, and its record is not compared,
 because the stored trace is lost in a fast reset.
+
+Full crossing FIFO
+------------------
+
+No case clears a port bit of ``UNIT_ENABLE``, so the cut by a full crossing
+FIFO is tested in the unit bench ``tests/units/mac_fifo_full``. It drives
+frames of 64 to 2,010 bytes at line rate into ``mac_port``, with RX_ER on
+one frame in ten, and closes the port's gate for 0.1 to 4 us at random
+times. While the gate is closed it often puts RX_ER 44 to 80 bytes ahead of
+the byte on the line, so that it falls on both sides of the cut. Three
+seeds of 2,000 frames run in CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Passes when
+   * - delivered bytes
+     - every frame reaches the lane as the bytes sent, whole or cut, in order
+   * - whole frames
+     - the length, ``giant`` and ``rx_error`` follow the end status table of the Interface manual, ``fcs_error`` clear
+   * - cut frames
+     - whole words only, ``length`` equal to the bytes delivered, ``rx_error`` set exactly when RX_ER was on bytes 0 to ``length`` + 6, ``fcs_error`` and ``giant`` clear, and a gate closed during the frame
+   * - lost frames
+     - a frame that never reaches the lane has its SFD while a gate is closed or within 1 us after it opens
+   * - events
+     - ``abort``, ``frame_ok``, ``rx_error`` and ``giant`` counted once per cycle of the unit's clock equal the frames that carry them, with no ``fcs_error``, ``admission_drop`` or ``lost_start``
+   * - reach
+     - cut frames below 60, below 256 and from 256 delivered bytes, a frame that starts while gated delivering at most 52 bytes, and RX_ER both at bytes ``length`` + 3 to + 6 and at ``length`` + 7
+
+Three broken copies must fail: the length taken from the receive side, the
+``rx_error`` of the crossed words alone, and the room check raised to 15
+entries, which overflows the FIFO.
 
 Receive delay control
 ---------------------
