@@ -10,7 +10,9 @@ main at the time.
 
 Every run used `python3 tb/run_cases.py -j 3` with the named cases. The streaming bridge run used the cases of
 commit b6b4523, the release 1.2 bridge run those of commit 707cb4a, which differ only in starting the traffic
-at 150 us instead of 80 us and sending 12,800 frames in `readback_line_rate`.
+at 150 us instead of 80 us and sending 12,800 frames in `readback_line_rate`. After the bridge branch was
+rebased (commit e486ca8, the same `host_bridge.sv`) and main merged in (commit 8a52caa), the six cases and
+`registers` and `smoke` were run again and gave the same figures and verdicts.
 
 | Case | Release 1.2 bridge | Streaming bridge | Wall time |
 |---|---|---|---|
