@@ -22,15 +22,24 @@ CONFIGS = [
                 "+tout_control=5000", "+tout_data=2000"]),
 ]
 
-# each planted fault must make the spread run fail
+# Each planted fault must make the spread run fail. A fault replaces one term of one line of the
+# bridge, and all of them go into a single copy, each switched on by +planted=<its position>, so
+# the faults cost one build between them.
+PLANTED_FILE = "rtl/core/host_bridge.sv"
 PLANTED = [
-    ("early_resolve", "rtl/core/host_bridge.sv",
-     "assign byte_arrived = read_age[1] && !usb_rxf_n;",
-     "assign byte_arrived = read_age[0] && !usb_rxf_n;"),
-    ("no_turnaround", "rtl/core/host_bridge.sv",
-     "    else if (settled) begin",
-     "    else begin"),
+    ("early_resolve", "assign byte_arrived = read_age[1] && !usb_rxf_n;", "read_age[1]", "read_age[0]"),
+    ("no_turnaround", "    else if (settled) begin", "settled", "1'b1"),
+    ("order_never_counted", "order_errors <= order_errors + 1'b1;", "order_errors + 1'b1", "order_errors"),
+    ("order_count_wraps", "else if (order_error && !(&order_errors))", "!(&order_errors)", "1'b1"),
+    ("replay_move_off_by_one", "replay[i] <= replay[(i + REPLAY_DEPTH - 1) % REPLAY_DEPTH];",
+     "REPLAY_DEPTH - 1", "REPLAY_DEPTH - 2"),
+    ("paced_ignored", "assign single        = paced || recovering;", "paced", "1'b0"),
+    ("slow_recovery", "assign write_open   = !wr_n_q || write_age[0];", "write_age[0]",
+     "write_age[0] || write_age[1]"),
 ]
+
+# the run with saturation; the others leave it out to save time
+SATURATION_CONFIG = "spread"
 
 RESULT = re.compile(r"^(\d+) passed, (\d+) failed$")
 CHECK = re.compile(r"^check (\S+)\s+(pass|FAIL)")
@@ -71,14 +80,19 @@ def simulate(binary, arguments, log):
     return (int(totals[0][1]), int(totals[0][2])), checks
 
 
-def planted_copy(directory, name, path, old, new):
-    text = (ROOT / path).read_text()
-    if text.count(old) != 1:
-        raise RuntimeError(f"planted fault {name}: the line to change is not found once in {path}")
-    copy = directory / Path(path).name
+def planted_copy(directory):
+    text = (ROOT / PLANTED_FILE).read_text()
+    for position, (name, line, term, fault) in enumerate(PLANTED):
+        if text.count(line) != 1 or line.count(term) != 1:
+            raise RuntimeError(f"planted fault {name}: its line or term is not found once in {PLANTED_FILE}")
+        text = text.replace(line, line.replace(term, f"(planted == {position} ? ({fault}) : ({term}))"))
+    header = text.index("\n);\n") + len("\n);\n")
+    text = (text[:header] + "\n  int planted;\n\n  initial\n    if (!$value$plusargs(\"planted=%d\", planted))\n"
+            "      planted = -1;\n" + text[header:])
     directory.mkdir(parents=True, exist_ok=True)
-    copy.write_text(text.replace(old, new))
-    return {path: copy}
+    copy = directory / Path(PLANTED_FILE).name
+    copy.write_text(text)
+    return {PLANTED_FILE: copy}
 
 
 def main():
@@ -91,18 +105,23 @@ def main():
 
     jobs = [("design", {})]
     if not args.no_planted:
-        for name, path, old, new in PLANTED:
-            jobs.append((name, planted_copy(build_root / f"planted_{name}", name, path, old, new)))
+        jobs.append(("planted", planted_copy(build_root / "planted_copy")))
 
     with ThreadPoolExecutor(max_workers=len(jobs)) as pool:
         binaries = dict(zip([name for name, _ in jobs],
                             pool.map(lambda job: build(build_root / job[0], job[1]), jobs)))
 
-    runs = [(config, "design", arguments) for config, arguments in CONFIGS]
-    runs += [("spread", name, CONFIGS[0][1]) for name, _ in jobs[1:]]
+    runs = [(config, "design", arguments + ([] if config == SATURATION_CONFIG else ["+no_saturation"]))
+            for config, arguments in CONFIGS]
+    # the copy with no fault switched on must pass, or a catch could come from the rewrite itself
+    if not args.no_planted:
+        runs += [("spread", "unplanted", CONFIGS[0][1])]
+        runs += [("spread", name, CONFIGS[0][1] + [f"+planted={position}"])
+                 for position, (name, _, _, _) in enumerate(PLANTED)]
     with ThreadPoolExecutor(max_workers=len(runs)) as pool:
         results = list(pool.map(
-            lambda run: simulate(binaries[run[1]], run[2], build_root / f"{run[1]}_{run[0]}.log"), runs))
+            lambda run: simulate(binaries["design" if run[1] == "design" else "planted"], run[2],
+                                 build_root / f"{run[1]}_{run[0]}.log"), runs))
 
     passed = failed = 0
     for (config, variant, _), (totals, checks) in zip(runs, results):
@@ -115,6 +134,11 @@ def main():
                 print(f"{config} {name} {verdict}")
             passed += totals[0]
             failed += totals[1]
+        elif variant == "unplanted":
+            clean = totals is not None and totals[1] == 0
+            print(f"planted copy with no fault: {'pass' if clean else 'FAIL'}")
+            passed += clean
+            failed += not clean
         else:
             caught = totals is not None and totals[1] > 0
             named = ", ".join(name for name, verdict in checks if verdict == "FAIL")

@@ -25,6 +25,7 @@ module tb_host_bridge;
   int tout_control;
   int tout_data;
   int random_commands;
+  bit saturation;
   bit debug;
 
   // random numbers, xorshift64*
@@ -195,7 +196,6 @@ module tb_host_bridge;
 
   // chip
   byte unsigned rx_fifo [$];
-  byte unsigned tx_fifo [$];
   logic       chip_rxf_n = 1'b1;
   logic       chip_txe_n = 1'b0;
   logic       chip_drive = 1'b0;
@@ -205,14 +205,52 @@ module tb_host_bridge;
   logic       seen_drive  = 1'b0;
   logic [7:0] seen_data   = 8'hEE;
   bit         previous_oe = 1'b0;
-  int         tx_capacity = 4;
-  int         drain_percent = 50;
   int         feed_percent = 50;
   int         burst_percent = 20;
   bit         feed_enable = 1'b1;
   int         popped = 0;
   int         refused_writes = 0;
   int         empty_reads = 0;
+
+  // chip transmit flag: refusal runs, random or planned
+  localparam int HISTORY = 16;
+
+  int  edge_now = HISTORY;
+  bit  edge_write [HISTORY];
+  bit  edge_taken [HISTORY];
+  bit  edge_high [HISTORY];
+  int  edge_byte [HISTORY];
+  int  run_percent = 4;
+  int  short_percent = 0;
+  bit  short_runs = 1'b0;
+  bit  saturating = 1'b0;
+  int  run_left = 0;
+  int  run_edges = 0;
+  int  run_writes = 0;
+  int  run_last_write = 0;
+  bit  run_paced = 1'b0;
+  int  planned_lengths [$];
+  int  planned_after [$];
+  int  run_starts [$];
+  int  run_lengths [$];
+
+  // the response being sent, as the bridge sees it: bytes not yet seen taken, in send order
+  bit          response_open = 1'b0;
+  bit          response_paced = 1'b0;
+  int          response_size = -1;
+  int          response_errors = 0;
+  int          took = 0;
+  int          owed [$];
+  int          next_new = 0;
+  int          stream_at = 0;
+  bit          recovering = 1'b0;
+  bit          seen_refused [int];
+  logic [7:0]  sent_data [int];
+  logic [7:0]  got_data [int];
+  int          took_at [int];
+  bit          rate_probe = 1'b0;
+  bit          control_model = 1'b0;
+  longint      order_total = 0;
 
   always @(pin_d_oe or chip_drive)
     if (pin_d_oe === 1'b1 && chip_drive === 1'b1)
@@ -297,7 +335,7 @@ module tb_host_bridge;
   int           reset_command = -1;
 
   function automatic bit local_address(logic [15:0] address);
-    return address == 16'h0000 || address == 16'h0001 || address == 16'h0002 || address == 16'h0004;
+    return address <= 16'h0004 || address == 16'h0007;
   endfunction
 
   function automatic logic [63:0] record_of(logic [21:0] index);
@@ -331,16 +369,13 @@ module tb_host_bridge;
       empty_reads++;
     end
 
-    if (wr_n === 1'b0 && !chip_txe_n) begin
-      if (drive !== 1'b1 || $isunknown(data))
-        fail("bus_protocol", "byte written from an undriven bus");
-      tx_fifo.push_back(data);
-      if (debug)
-        $display("%0t write %02x", $time, data);
-      response_byte(data);
-    end else if (wr_n === 1'b0) begin
+    if (wr_n === 1'b0 && !chip_txe_n && (drive !== 1'b1 || $isunknown(data)))
+      fail("bus_protocol", "byte written from an undriven bus");
+    if (wr_n === 1'b0 && chip_txe_n)
       refused_writes++;
-    end
+    if (debug && wr_n === 1'b0)
+      $display("%0t write %02x %s", $time, data, chip_txe_n ? "refused" : "taken");
+    transmit_edge(wr_n === 1'b0, data);
     previous_oe = oe_n === 1'b0;
 
     host_step();
@@ -348,9 +383,10 @@ module tb_host_bridge;
     output_delay = between(tco_min, tco_max);
     input_delay  = between(0, tin_max);
     next_rxf_n   = rx_fifo.size() == 0;
-    next_txe_n   = tx_fifo.size() >= tx_capacity;
+    next_txe_n   = refusal_next();
     next_drive   = oe_n === 1'b0;
     next_data    = rx_fifo.size() != 0 ? rx_fifo[0] : 8'hEE;
+    edge_now++;
   endtask
 
   task automatic pop_byte();
@@ -369,12 +405,9 @@ module tb_host_bridge;
     popped++;
   endtask
 
-  // host: feed the receive fifo, drain the transmit fifo
+  // host: feed the receive fifo
   task automatic host_step();
     int total;
-
-    if (tx_fifo.size() != 0 && chance(drain_percent))
-      void'(tx_fifo.pop_front());
 
     if (!feed_enable || moved_commands >= command_total)
       return;
@@ -504,33 +537,318 @@ module tb_host_bridge;
       if (commands[i].core_seen)
         commands[i].core_cut = 1'b1;
 
-  // responses, parsed as the chip takes them
-  function automatic int response_length(int index);
+  // responses, put together by byte index as the chip takes them
+  function automatic int response_length(int index, logic [7:0] status);
     case (commands[index].kind)
       KIND_READ:  return 6;
-      KIND_TRACE: return response.size() >= 2 && response[1] == 8'h00 ? 2 + 8 * int'(commands[index].count) : 2;
+      KIND_TRACE: return status == 8'h00 ? 2 + 8 * int'(commands[index].count) : 2;
       default:    return 2;
     endcase
   endfunction
 
-  task automatic response_byte(byte unsigned value);
-    if ($time < discard_until)
+  function automatic int history(int back);
+    return (edge_now - back) % HISTORY;
+  endfunction
+
+  function automatic bit took_write(int back);
+    return edge_write[history(back)] && edge_taken[history(back)];
+  endfunction
+
+  function automatic bit steady(int edges);
+    for (int i = 0; i < edges; i++)
+      if (!took_write(i))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // a HOST_CONTROL write applies from its own response on
+  function automatic bit paced_for(int index);
+    if (commands[index].kind == KIND_WRITE && commands[index].address == 16'h0003)
+      return commands[index].data[0];
+    return control_model;
+  endfunction
+
+  function automatic void forget_writes();
+    for (int i = 0; i < HISTORY; i++) begin
+      edge_write[i] = 1'b0;
+      edge_taken[i] = 1'b0;
+    end
+    response_open = 1'b0;
+  endfunction
+
+  task automatic open_response();
+    if (edge_write[history(1)] || edge_write[history(2)])
+      fail("order", "a response started before the previous one was seen taken");
+    response_open   = 1'b1;
+    response_paced  = paced_for(answer_index);
+    response_size   = commands[answer_index].kind == KIND_TRACE ? -1 : response_length(answer_index, 8'h00);
+    response_errors = 0;
+    took            = 0;
+    next_new        = 0;
+    stream_at       = 0;
+    recovering      = 1'b0;
+    owed.delete();
+    seen_refused.delete();
+    sent_data.delete();
+    got_data.delete();
+    took_at.delete();
+  endtask
+
+  // the outcome of a write reaches the bridge three edges after the chip sampled it
+  task automatic bridge_sees();
+    int slot = history(3);
+    int index;
+    int position = -1;
+    bit overtaken = 1'b0;
+
+    if (!edge_write[slot])
       return;
+    index = edge_byte[slot];
+    foreach (owed[i])
+      if (owed[i] == index)
+        position = i;
+    if (position < 0) begin
+      fail("order", $sformatf("byte %0d seen after it was seen taken", index));
+      return;
+    end
+
+    if (!edge_taken[slot]) begin
+      seen_refused[index] = 1'b1;
+      if (!response_paced)
+        recovering = 1'b1;
+      return;
+    end
+
+    for (int i = 0; i < position; i++)
+      if (seen_refused.exists(owed[i]))
+        overtaken = 1'b1;
+    if (overtaken) begin
+      response_errors++;
+      order_total++;
+      note("order_error");
+      if (debug)
+        $display("%0t order error, byte %0d taken before byte %0d", $time, index, owed[0]);
+      if (!response_open)
+        fail("order", "an order error seen after the response was complete");
+      if (!short_runs)
+        fail("order", $sformatf("byte %0d taken before byte %0d with refusals of three edges or more", index,
+                                owed[0]));
+    end
+    owed.delete(position);
+    seen_refused.delete(index);
+    if (position < stream_at)
+      stream_at--;
+    if (recovering && !overtaken && position == 0) begin
+      recovering = 1'b0;
+      stream_at  = 0;
+    end
+  endtask
+
+  // which byte a write carries follows from the write modes alone
+  task automatic transmit_write(logic [7:0] data, bit taken);
+    int slot = history(0);
+    int index;
+
     while (answer_index < command_total && commands[answer_index].lost)
       answer_index++;
     if (answer_index >= command_total) begin
-      fail("responses", $sformatf("byte %02x with no command outstanding", value));
+      fail("responses", $sformatf("byte %02x with no command outstanding", data));
       return;
     end
-    response.push_back(value);
-    if (response.size() == response_length(answer_index)) begin
-      if (debug)
-        $display("%0t command %0d answered with %0d bytes", $time, answer_index, response.size());
-      check_response(answer_index);
-      commands[answer_index].answered = 1'b1;
-      response.delete();
-      answer_index++;
+    if (!response_open)
+      open_response();
+
+    if (response_paced || recovering) begin
+      if (edge_write[history(1)] || edge_write[history(2)]) begin
+        if (response_paced)
+          fail("order", "a second write in flight while paced");
+        else
+          fail("order", "a second write in flight while recovering from a refusal");
+      end
+      if (owed.size() == 0)
+        owed.push_back(next_new++);
+      index = owed[0];
+    end else begin
+      if (edge_high[history(3)])
+        fail("order", "a byte streamed after a refusal that the bridge had seen");
+      if (stream_at == owed.size())
+        owed.push_back(next_new++);
+      index = owed[stream_at++];
     end
+
+    edge_write[slot] = 1'b1;
+    edge_taken[slot] = taken;
+    edge_byte[slot]  = index;
+    if (response_size >= 0 && index >= response_size)
+      fail("order", $sformatf("byte %0d written beyond the response of %0d bytes", index, response_size));
+    if (sent_data.exists(index) && sent_data[index] != data)
+      fail("order", $sformatf("byte %0d sent again as %02x, first sent as %02x", index, data, sent_data[index]));
+    sent_data[index] = data;
+    if (!taken)
+      return;
+
+    if (got_data.exists(index))
+      fail("order", $sformatf("byte %0d taken twice", index));
+    if ((!short_runs || response_paced) && index != took)
+      fail("order", $sformatf("byte %0d taken as byte %0d of the response", index, took));
+    got_data[index] = data;
+    took_at[index]  = edge_now;
+    took++;
+    if (index == 1 && commands[answer_index].kind == KIND_TRACE)
+      response_size = response_length(answer_index, data);
+    if (response_size >= 0 && took == response_size)
+      response_complete();
+  endtask
+
+  task automatic response_complete();
+    response.delete();
+    for (int i = 0; i < response_size; i++)
+      if (got_data.exists(i)) begin
+        response.push_back(got_data[i]);
+      end else begin
+        fail("order", $sformatf("byte %0d of %0d never taken", i, response_size));
+        response.push_back(8'h00);
+      end
+    if (debug)
+      $display("%0t command %0d answered with %0d bytes, %0d order errors", $time, answer_index, response_size,
+               response_errors);
+    check_response(answer_index);
+    if (rate_probe)
+      check_rate(answer_index);
+    commands[answer_index].answered = 1'b1;
+    response_open = 1'b0;
+    response.delete();
+    answer_index++;
+  endtask
+
+  task automatic transmit_edge(bit write, logic [7:0] data);
+    int slot = history(0);
+
+    bridge_sees();
+    edge_write[slot] = 1'b0;
+    edge_taken[slot] = 1'b0;
+    edge_high[slot]  = chip_txe_n;
+    if (write && $time >= discard_until)
+      transmit_write(data, !chip_txe_n);
+
+    // where each refusal run ends against the writes it refused
+    if (chip_txe_n) begin
+      if (run_edges == 0)
+        run_writes = 0;
+      run_edges++;
+      if (write) begin
+        if (run_writes == 0)
+          run_paced = response_paced;
+        run_writes++;
+        run_last_write = edge_now;
+      end
+    end else if (run_edges != 0) begin
+      if (run_writes != 0 && run_edges >= 3) begin
+        int phase = edge_now - 1 - run_last_write < 3 ? edge_now - 1 - run_last_write : 3;
+        if (run_paced)
+          note($sformatf("run_end_paced_%0d", phase));
+        else
+          note($sformatf("run_end_%0d", phase));
+      end
+      if (run_writes != 0 && run_edges < 3 && run_paced)
+        note("short_refusal_paced");
+      else if (run_writes != 0 && run_edges < 3)
+        note("short_refusal");
+      run_edges = 0;
+    end
+  endtask
+
+  function automatic int run_length();
+    int pick = below(100);
+    if (pick < 60)
+      return between(3, 6);
+    if (pick < 95)
+      return between(7, 24);
+    return between(25, 80);
+  endfunction
+
+  // flag for the next edge
+  function automatic bit refusal_next();
+    if (run_left > 0) begin
+      run_left--;
+      return 1'b1;
+    end
+
+    if (planned_lengths.size() != 0 && response_open && took >= planned_after[0] && steady(8)) begin
+      run_left = planned_lengths[0] - 1;
+      run_starts.push_back(edge_now + 1);
+      run_lengths.push_back(planned_lengths[0]);
+      void'(planned_lengths.pop_front());
+      void'(planned_after.pop_front());
+      return 1'b1;
+    end
+
+    // one-edge refusals aimed at the first streamed write, for the most order errors per edge
+    if (saturating)
+      return steady(3) || (took_write(2) && !edge_write[history(1)] && !edge_write[history(0)]);
+
+    if (run_percent != 0 && chance(run_percent)) begin
+      run_left = (chance(short_percent) ? between(1, 2) : run_length()) - 1;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // streaming rate with no refusal, and the cost of each planned refusal run
+  task automatic check_rate(int index);
+    bit taken_edge [int];
+    int first;
+    int last;
+    int missing;
+
+    first = took_at[0];
+    last  = took_at[response_size - 1];
+    if (commands[index].kind != KIND_TRACE || response_size == 2) begin
+      note("rate_response");
+      if (last - first != response_size - 1)
+        fail("stream_rate", $sformatf("command %0d sent %0d bytes in %0d edges", index, response_size,
+                                      last - first + 1));
+      return;
+    end
+
+    if (took_at[1] != first + 1)
+      fail("stream_rate", $sformatf("command %0d header bytes %0d edges apart", index, took_at[1] - first));
+    if (run_starts.size() == 0) begin
+      note("rate_full");
+      for (int i = 3; i < response_size; i++)
+        if (took_at[i] != took_at[i - 1] + 1) begin
+          fail("stream_rate", $sformatf("command %0d byte %0d taken %0d edges after the one before", index, i,
+                                        took_at[i] - took_at[i - 1]));
+          break;
+        end
+      $display("rate: %0d bytes taken in %0d edges, %0d edges between the header and the first record",
+               response_size, last - first + 1, took_at[2] - took_at[1] - 1);
+      if (response_size == 32770 && last - first + 1 > 34000)
+        fail("stream_rate", $sformatf("4,096 records took %0d edges", last - first + 1));
+      return;
+    end
+
+    foreach (took_at[i])
+      taken_edge[took_at[i]] = 1'b1;
+    foreach (run_starts[k]) begin
+      int start  = run_starts[k];
+      int length = run_lengths[k];
+      note("refusal_cost");
+      missing = 0;
+      for (int edge_index = start; edge_index < start + length + 14; edge_index++)
+        missing += !taken_edge.exists(edge_index);
+      $display("rate: refusal run of %0d edges left %0d edges without a take", length, missing);
+      if (missing != length + 5 || !taken_edge.exists(start + length + 3))
+        fail("stream_rate", $sformatf("refusal run of %0d edges left %0d edges without a take", length, missing));
+      for (int edge_index = start + length + 6; edge_index < start + length + 14; edge_index++)
+        if (!taken_edge.exists(edge_index)) begin
+          fail("stream_rate", $sformatf("refusal run of %0d edges, no take %0d edges after it", length,
+                                        edge_index - start - length));
+          break;
+        end
+    end
+    run_starts.delete();
+    run_lengths.delete();
   endtask
 
   task automatic check_response(int index);
@@ -624,27 +942,44 @@ module tb_host_bridge;
   task automatic check_local(command_t command, logic [7:0] status, logic [31:0] data, string where);
     logic [7:0]  expect_status;
     logic [31:0] expect_data;
+    longint      order_before;
 
+    // a read of ORDER_ERRORS returns the count from before its own response
+    order_before  = order_total - response_errors;
     expect_status = 8'h00;
     expect_data   = '0;
     case (command.address)
       16'h0000: expect_data = 32'h5041_5253;
-      16'h0001: expect_data = 32'h0001_0002;
+      16'h0001: expect_data = 32'h0001_0003;
       16'h0002: expect_data = scratch_model;
+      16'h0003: expect_data = {31'd0, control_model};
+      16'h0007: expect_data = order_before > 65535 ? 32'd65535 : 32'(order_before);
       default:  expect_data = {21'd0, domain_model};
     endcase
+
     if (command.kind == KIND_WRITE) begin
       expect_data = '0;
-      if (command.address <= 16'h0001)
-        expect_status = 8'h02;
-      else if (command.address == 16'h0002)
-        scratch_model = command.data;
-      else begin
-        domain_model = command.data[10:0];
-        if (command.data[RESET_USB])
-          reset_command = int'(answer_index);
-      end
+      case (command.address)
+        16'h0000, 16'h0001: expect_status = 8'h02;
+        16'h0002:           scratch_model = command.data;
+        16'h0003:           control_model = command.data[0];
+        16'h0007:           order_total = response_errors;
+        default: begin
+          domain_model = command.data[10:0];
+          if (command.data[RESET_USB])
+            reset_command = int'(answer_index);
+        end
+      endcase
+    end else if (command.address == 16'h0007) begin
+      note("order_read");
+      if (order_before > 65535)
+        note("order_saturated");
+      if (status != expect_status || data != expect_data)
+        fail("order_errors", $sformatf("%s ORDER_ERRORS read %0d %0d, expected %0d", where, status, data,
+                                       expect_data));
+      return;
     end
+
     note("local_register");
     if (status != expect_status || data != expect_data)
       fail("local_registers", $sformatf("%s address %04x gave %0d %08x, expected %0d %08x", where,
@@ -716,6 +1051,7 @@ module tb_host_bridge;
   int          source_left;
   int          burst_left;
   int          source_percent = 70;
+  int          burst_percent_source = 40;
 
   always @(posedge fast_clk or negedge fast_rst_n)
     if (!fast_rst_n) begin
@@ -745,7 +1081,7 @@ module tb_host_bridge;
         source_left   = int'(readback_count);
         burst_left    = 0;
       end else if (source_active) begin
-        if (burst_left == 0 && readback_room && chance(40))
+        if (burst_left == 0 && readback_room && chance(burst_percent_source))
           burst_left = source_left < 32 ? source_left : 32;
         if (burst_left > 0 && chance(source_percent)) begin
           readback_valid  <= 1'b1;
@@ -810,7 +1146,7 @@ module tb_host_bridge;
     end
 
   always @(posedge host_reset_request[RESET_USB]) begin
-    if (reset_command < 0 || !commands[reset_command].answered || response.size() != 0)
+    if (reset_command < 0 || !commands[reset_command].answered || response_open)
       fail("domain_reset", "usb reset before its response was sent");
     reset_command = -1;
     scratch_model = '0;
@@ -823,6 +1159,8 @@ module tb_host_bridge;
       fail("readback", "record fifo overfilled");
 
   // test sequence
+  bit run_over = 1'b0;
+
   task automatic wait_answered(time limit);
     time start = $time;
     while (answer_index < command_total && $time - start < limit) begin
@@ -833,7 +1171,8 @@ module tb_host_bridge;
     // a hang ends the run, since every later phase would wait out its limit too
     if (answer_index < command_total) begin
       fail("completion", $sformatf("command %0d of %0d unanswered", answer_index, command_total));
-      finish_run();
+      run_over = 1'b1;
+      wait (!run_over);
     end
     repeat (20) @(posedge chip_clk);
   endtask
@@ -844,28 +1183,32 @@ module tb_host_bridge;
   endtask
 
   task automatic wait_for_response(int size);
-    while (response.size() <= size)
+    while (!response_open || took <= size)
       @(posedge chip_clk);
   endtask
 
   task automatic settle_chip();
-    tx_capacity   = 1 + below(3) + (chance(30) ? 60 : 0);
-    drain_percent = between(10, 100);
+    run_percent   = chance(20) ? 0 : between(1, 12);
     feed_percent  = between(20, 100);
     burst_percent = between(0, 60);
   endtask
 
-  task automatic random_command();
-    logic [15:0] core_addresses [6] = '{16'h0003, 16'h0005, 16'h0010, 16'h0041, 16'h1234, 16'h8001};
+  task automatic random_command(bit control_writes);
+    logic [15:0] core_addresses [6] = '{16'h0006, 16'h0005, 16'h0010, 16'h0041, 16'h1234, 16'h8001};
+    logic [15:0] local_addresses [6] = '{16'h0000, 16'h0001, 16'h0002, 16'h0003, 16'h0004, 16'h0007};
     int choice = below(100);
     if (choice < 20)
       send_write(core_addresses[below(6)], random32());
     else if (choice < 40)
       send_read(core_addresses[below(6)]);
-    else if (choice < 48)
+    else if (choice < 45)
       send_write(16'(below(3)), random32());
+    else if (choice < 47)
+      send_write(16'h0007, random32(), 0);
+    else if (choice < 49 && control_writes)
+      send_write(16'h0003, random32(), 0);
     else if (choice < 58)
-      send_read(chance(80) ? 16'(below(3)) : 16'h0004);
+      send_read(local_addresses[below(6)]);
     else if (choice < 75)
       send_trace(random32(), chance(10) ? 16'(chance(50) ? 0 : between(4097, 65535)) : 16'(between(1, 40)));
     else if (choice < 92)
@@ -874,10 +1217,12 @@ module tb_host_bridge;
       send_bad(8'(chance(50) ? between(5, 255) : 0), below(6));
   endtask
 
+  // Run it with refusals of three edges or more only, because an order error seen in the
+  // cycles around the reset may or may not be counted.
   task automatic force_usb_reset(time duration);
     // the command being answered is lost, and bytes already on their way to the chip are dropped
     commands[answer_index].lost = 1'b1;
-    response.delete();
+    forget_writes();
     discard_until = $time + 6 * CHIP_PERIOD;
     scratch_model = '0;
     force_usb = 1'b1;
@@ -889,11 +1234,11 @@ module tb_host_bridge;
     for (int i = 0; i < count; i++) begin
       if (i % 40 == 0)
         settle_chip();
-      random_command();
+      random_command(1'b1);
       if (chance(10))
-        wait_answered(20_000 * US);
+        wait_answered(5_000 * US);
     end
-    wait_answered(20_000 * US);
+    wait_answered(5_000 * US);
   endtask
 
   task automatic phase_host_resets();
@@ -1006,6 +1351,155 @@ module tb_host_bridge;
     wait_answered(5_000 * US);
   endtask
 
+  task automatic short_commands(int count);
+    for (int i = 0; i < count; i++) begin
+      if (i % 40 == 0) begin
+        settle_chip();
+        run_percent += 3;
+      end
+      random_command(1'b0);
+      if (commands[command_total - 1].kind == KIND_TRACE)
+        send_read(16'h0007, 0);
+      if (chance(10))
+        wait_answered(5_000 * US);
+    end
+    wait_answered(5_000 * US);
+  endtask
+
+  task automatic phase_short_refusals(int count);
+    // streaming with runs of one and two edges among longer ones
+    send_write(16'h0003, 32'h0000_0000, 0);
+    wait_answered(5_000 * US);
+    short_runs    = 1'b1;
+    short_percent = 50;
+    short_commands(count);
+    $display("short refusals while streaming: %0d order errors", order_total);
+
+    // fast resets in the middle of record streams
+    for (int i = 0; i < 4; i++) begin
+      send_trace(random32(), 16'(between(20, 120)));
+      send_read(16'h0007, 0);
+      #(between(0, 20000) * 1000);
+      force_fast = 1'b1;
+      #(between(20, 1500) * 1000);
+      force_fast = 1'b0;
+      wait_answered(5_000 * US);
+    end
+
+    // count and paced bit kept through a usb reset by bit 11
+    if (order_total == 0)
+      fail("order_errors", "no order error counted before the usb resets");
+    send_write(16'h0003, 32'hFFFF_FFFF, 0);
+    send_write(16'h0004, 32'h0000_0800, 0);
+    send_read(16'h0003, 0);
+    send_read(16'h0007, 0);
+    wait_answered(5_000 * US);
+
+    // and through a forced usb reset in the middle of a paced record stream
+    short_runs    = 1'b0;
+    short_percent = 0;
+    run_percent   = 5;
+    send_trace(32'h0000_5000, 16'd200);
+    send_read(16'h0003, 0);
+    send_read(16'h0007, 0);
+    wait_for_response(100);
+    force_usb_reset(1_000_000);
+    wait_answered(10_000 * US);
+
+    // paced writing never makes an order error
+    short_runs    = 1'b1;
+    short_percent = 60;
+    short_commands(count / 2);
+    send_write(16'h0003, 32'h0000_0000, 0);
+    wait_answered(5_000 * US);
+    short_runs    = 1'b0;
+    short_percent = 0;
+  endtask
+
+  task automatic phase_rate();
+    run_percent          = 0;
+    source_percent       = 100;
+    burst_percent_source = 100;
+    wait_answered(5_000 * US);
+
+    // no refusal: a byte at every edge
+    rate_probe = 1'b1;
+    send_echo(8'h3C);
+    send_read(16'h0002, 0);
+    send_read(16'h0010, 0);
+    send_write(16'h0011, 32'h0000_0ABC, 0);
+    send_trace(32'h0010_0000, 16'd4096, 0);
+    wait_answered(5_000 * US);
+
+    // refusal runs placed in a steady record stream
+    planned_lengths = '{3, 4, 6, 10};
+    planned_after   = '{1000, 2500, 4000, 5500};
+    send_trace(32'h0020_0000, 16'd1024, 0);
+    wait_answered(5_000 * US);
+    if (planned_lengths.size() != 0)
+      fail("stream_rate", $sformatf("%0d planned refusal runs never started", planned_lengths.size()));
+    planned_lengths.delete();
+    planned_after.delete();
+    rate_probe           = 1'b0;
+    source_percent       = 70;
+    burst_percent_source = 40;
+  endtask
+
+  task automatic phase_saturation();
+    run_percent = 0;
+    short_runs  = 1'b1;
+    saturating  = 1'b1;
+    send_write(16'h0007, 32'h0000_0000, 0);
+    wait_answered(5_000 * US);
+    for (int i = 0; i < 5 && order_total < 65535; i++) begin
+      send_trace(32'h0030_0000 + 32'(i) * 4096, 16'd4096, 0);
+      send_read(16'h0007, 0);
+      wait_answered(5_000 * US);
+    end
+
+    // more errors at the limit
+    send_trace(32'h0034_0000, 16'd64, 0);
+    send_read(16'h0007, 0);
+    wait_answered(5_000 * US);
+    $display("saturation: %0d order errors made", order_total);
+    if (order_total <= 65535)
+      fail("order_errors", $sformatf("only %0d order errors made for the saturation", order_total));
+    saturating = 1'b0;
+    short_runs = 1'b0;
+  endtask
+
+  task automatic phase_board_reset();
+    // a count and the paced bit for the board reset to clear
+    run_percent = 0;
+    short_runs  = 1'b1;
+    saturating  = 1'b1;
+    send_trace(32'h0035_0000, 16'd64, 0);
+    wait_answered(5_000 * US);
+    saturating = 1'b0;
+    short_runs = 1'b0;
+    if (order_total == 0)
+      fail("order_errors", "no order error counted before the board reset");
+    run_percent = 4;
+    send_write(16'h0003, 32'h0000_0001, 0);
+    send_write(16'h0002, 32'h5555_AAAA, 0);
+    wait_answered(5_000 * US);
+    board_rst_n = 1'b0;
+    #1_000_000;
+    note("board_reset");
+    forget_writes();
+    scratch_model = '0;
+    domain_model  = '0;
+    control_model = 1'b0;
+    order_total   = 0;
+    board_rst_n   = 1'b1;
+    #500_000;
+    send_read(16'h0003, 0);
+    send_read(16'h0007, 0);
+    send_read(16'h0002, 0);
+    send_read(16'h0004, 0);
+    wait_answered(5_000 * US);
+  endtask
+
   initial begin
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
@@ -1017,6 +1511,7 @@ module tb_host_bridge;
       tin_max = 2000;
     if (!$value$plusargs("commands=%d", random_commands))
       random_commands = 300;
+    saturation = !$test$plusargs("no_saturation");
     debug = $test$plusargs("debug");
     rng = 64'h9E37_79B9_7F4A_7C15 ^ (seed * 64'hD1B5_4A32_D192_ED03);
     if (!$value$plusargs("tout_control=%d", tout_control))
@@ -1027,7 +1522,8 @@ module tb_host_bridge;
              seed, tco_min, tco_max, tin_max, tout_control, tout_data);
 
     check_names = '{"pin_timing", "bus_protocol", "bus_turnaround", "reset_idle", "first_cycle", "responses",
-                    "local_registers", "core_requests", "readback", "domain_reset", "completion"};
+                    "local_registers", "core_requests", "readback", "domain_reset", "order", "order_errors",
+                    "stream_rate", "completion"};
     foreach (check_names[i]) begin
       failures[check_names[i]] = 0;
       events[check_names[i]]   = 0;
@@ -1037,17 +1533,33 @@ module tb_host_bridge;
     board_rst_n = 1'b1;
     #500_000;
 
+    // reset values of the usb-domain registers
+    send_read(16'h0003, 0);
+    send_read(16'h0007, 0);
+    send_read(16'h0001, 0);
+    wait_answered(5_000 * US);
+
     phase_random(random_commands);
     phase_host_resets();
     phase_forced_resets();
+    phase_short_refusals(random_commands / 2);
+    phase_rate();
+    if (saturation)
+      phase_saturation();
+    phase_board_reset();
     phase_random(random_commands / 2);
-
-    finish_run();
+    run_over = 1'b1;
   end
 
   initial begin
     #(200_000 * US);
     fail("completion", "simulation time limit");
+    run_over = 1'b1;
+  end
+
+  // one process ends the run, so the summary is built once
+  initial begin
+    wait (run_over);
     finish_run();
   end
 
@@ -1066,9 +1578,27 @@ module tb_host_bridge;
     if (events["bad_opcode"] == 0)     fail("responses", "no bad opcode");
     if (events["usb_self_reset"] == 0) fail("domain_reset", "no usb reset by bit 11");
     if (events["first_cycle"] == 0)    fail("first_cycle", "no usb reset ended with bytes waiting");
+    for (int i = 0; i < 4; i++)
+      if (events[$sformatf("run_end_%0d", i)] == 0)
+        fail("order", $sformatf("no run of three edges or more ended %0d edges after its last write", i));
+    if (events["short_refusal"] == 0)       fail("order", "no streamed write refused by a short run");
+    if (events["short_refusal_paced"] == 0) fail("order", "no paced write refused by a short run");
+    if (events["order_error"] == 0)         fail("order", "no order error made");
+    if (events["order_read"] == 0)          fail("order_errors", "ORDER_ERRORS never read");
+    if (saturation && events["order_saturated"] == 0) fail("order_errors", "ORDER_ERRORS never read saturated");
+    if (events["board_reset"] == 0)         fail("local_registers", "no board reset");
+    if (events["rate_full"] == 0)           fail("stream_rate", "no trace read timed");
+    if (events["rate_response"] == 0)       fail("stream_rate", "no short response timed");
+    if (events["refusal_cost"] != 4)        fail("stream_rate", "not every planned refusal run timed");
 
     $display("commands %0d, bytes read %0d, refused writes %0d, empty reads %0d, core requests %0d, starts %0d",
              command_total, popped, refused_writes, empty_reads, events["core_request"], events["readback_start"]);
+    $display("runs of three edges or more ending 0, 1, 2 and 3+ edges after their last write: %0d %0d %0d %0d, %s",
+             events["run_end_0"], events["run_end_1"], events["run_end_2"], events["run_end_3"],
+             $sformatf("paced %0d %0d %0d %0d", events["run_end_paced_0"], events["run_end_paced_1"],
+                       events["run_end_paced_2"], events["run_end_paced_3"]));
+    $display("short refusals %0d streamed, %0d paced; order errors %0d, ORDER_ERRORS reads %0d",
+             events["short_refusal"], events["short_refusal_paced"], events["order_error"], events["order_read"]);
     foreach (check_names[i]) begin
       if (failures[check_names[i]] == 0) begin
         passed++;
