@@ -647,6 +647,101 @@ and reads counter 22 of every port, which must be zero. The testbench checks
 on every case that the five cells of a port hold one count and that no DELAYF
 model counted a control timing violation.
 
+Host bridge bench
+-----------------
+
+The host bridge is tested in the unit bench ``tests/units/host_bridge``. It
+holds ``host_bridge``, ``reg_crossing`` and ``host_readback`` with a model of
+the USB FIFO chip at the pins, a register target on the core bus and a record
+source on the fast side, and runs in four pin timing configurations (spread,
+fastest, slowest and skewed, seeds 1 to 4).
+
+The chip model raises ``usb_txe_n`` in refusal runs that start at random
+edges. A run lasts 3 to 80 edges, most of them 3 to 6, so runs end at every
+phase against the writes that they refused. In the short-refusal phases half
+of the runs (60% while paced) last one or two edges instead. The bench works
+out which byte of the response each write carries from the write modes in
+the Interface manual (Response streaming), with the outcome of an edge known
+to the bridge three edges later, and applies the order error rule to the same
+sequence. The response is put together by byte index, so the checks on its
+contents see it as the bridge built it, whatever the order in which the chip
+took the bytes.
+
+.. list-table:: Host bridge bench
+   :header-rows: 1
+
+   * - Check
+     - Passes when
+   * - order
+     - every write carries the byte that the write modes give: while paced or recovering, the oldest byte not seen taken with no other write in flight, and while streaming, the next byte in send order, written only if the flag was low at the edge three back. A byte written again has its first value, every byte of a response is taken exactly once, in order while paced or with runs of three edges or more, and no order error arises with runs of three edges or more. Runs of three edges or more end 0, 1, 2 and more edges after the last write they refused, and short runs refuse both streamed and paced writes
+   * - order_errors
+     - every read of ``ORDER_ERRORS`` returns the predicted count from before its own response, saturated at 65,535, a write of any value clears it, a usb reset by bit 11 and a forced one keep it, and the board reset clears it
+   * - local_registers
+     - ``ID``, ``VERSION`` (0x00010003), ``SCRATCH``, ``HOST_CONTROL`` and ``DOMAIN_RESET`` answer in the usb domain from their reset values, writes to ``ID`` and ``VERSION`` answer ``BAD_ADDRESS``, and ``HOST_CONTROL`` keeps bit 0 alone, applies from its own response, outlives a usb reset and is cleared by the board reset
+   * - stream_rate
+     - with no refusal, an echo, register reads and writes and a trace read take a byte at every edge, apart from the gap between the trace header and its first record, and 4,096 records take at most 34,000 edges. Refusal runs of 3, 4, 6 and 10 edges in a steady record stream each leave exactly n + 5 edges without a take, with the refused byte taken at the fourth edge after the run and a take at every edge from the seventh on
+   * - pin_timing, bus_protocol, bus_turnaround, reset_idle, first_cycle, responses, core_requests, readback, domain_reset, completion
+     - as in release 1.2, with the responses now put together by byte index
+
+Order errors are predicted exactly in the short-refusal phases, which stream
+random commands, cut four trace reads with a ``fast_clk`` reset and then
+repeat the commands paced. The forced usb reset runs with refusals of three
+edges or more only, because a take seen in the cycles around the reset may or
+may not be counted, so the count is shown to survive that reset only while
+no order error can arise. For the saturation the chip refuses one edge at the
+first streamed write after every recovery, which gives two order errors every
+eight edges and 21,845 in a trace read of 4,096 records. Three such reads and
+a short one take about 3 s, so the saturation runs in the spread
+configuration alone. The paced rate is checked only as one write in flight.
+
+.. list-table:: Figures of the spread run (seed 1)
+   :header-rows: 1
+
+   * - Quantity
+     - Result
+   * - 4,096 records with no refusal
+     - 32,770 bytes in 32,776 edges, 6 of them between the header and the first record
+   * - refusal runs of 3, 4, 6 and 10 edges
+     - 8, 9, 11 and 15 edges without a take
+   * - short refusals while streaming
+     - 285 order errors predicted and read back
+   * - saturation
+     - 65,876 order errors made, ``ORDER_ERRORS`` read 65,535
+
+Each planted fault changes one term of ``host_bridge.sv``. All of them go
+into one copy, switched on one at a time by ``+planted``, and each must make
+the spread run fail. The copy with no fault switched on must pass. The bench
+takes about 13 s with its two builds, against 16 s for the release 1.2
+bench with three.
+
+.. list-table:: Planted faults of the host bridge bench
+   :header-rows: 1
+
+   * - Fault
+     - Change
+     - Failed checks (spread run)
+   * - ``early_resolve``
+     - a read resolved one edge early
+     - first_cycle, responses, local_registers, core_requests, readback, domain_reset, order, order_errors, stream_rate, completion
+   * - ``no_turnaround``
+     - no idle cycles between bus directions
+     - bus_turnaround
+   * - ``order_never_counted``
+     - ``ORDER_ERRORS`` never increments
+     - order_errors
+   * - ``order_count_wraps``
+     - ``ORDER_ERRORS`` does not saturate
+     - order_errors
+   * - ``replay_move_off_by_one``
+     - after an order error the refused bytes move up from two entries back
+     - responses, core_requests, readback, order, order_errors
+   * - ``paced_ignored``
+     - ``HOST_CONTROL`` bit 0 has no effect
+     - first_cycle, responses, local_registers, core_requests, readback, domain_reset, order, order_errors, stream_rate, completion
+   * - ``slow_recovery``
+     - a write in flight blocks a paced or recovering write one cycle longer
+     - order_errors, stream_rate
+
 Order model cases
 -----------------
 
