@@ -199,8 +199,11 @@ module host_readback
       fast_link <= link_fast && hold_down == 4'd15;
     end
 
-  // busy_fast is remaining != 0, registered
-  assign fifo_write = readback_valid && fast_link && busy_fast;
+  // busy_fast is remaining != 0, registered. A read started before the link last fell is drained
+  // without writes, so its tail never lands in front of the next response.
+  logic read_owned;
+
+  assign fifo_write = readback_valid && fast_link && busy_fast && read_owned;
   assign write_next = write_binary + 1'b1;
 
   always_ff @(posedge fast_clk)
@@ -238,6 +241,7 @@ module host_readback
       start_seen     <= 1'b0;
       remaining      <= '0;
       busy_fast      <= 1'b0;
+      read_owned     <= 1'b0;
       readback_start <= 1'b0;
       readback_first <= '0;
       readback_count <= '0;
@@ -254,7 +258,8 @@ module host_readback
       end
       remaining     <= remaining_next;
       busy_fast     <= start_take || (busy_fast && !(readback_valid && remaining == 13'd1));
-      readback_room <= fast_link ? (used < pointer_t'(TRACE_FIFO_DEPTH - ROOM_RECORDS)) : busy_fast;
+      read_owned    <= start_take || (read_owned && fast_link);
+      readback_room <= fast_link && read_owned ? (used < pointer_t'(TRACE_FIFO_DEPTH - ROOM_RECORDS)) : busy_fast;
     end
 
   // record memory

@@ -455,11 +455,3 @@ documents and run records only. `VERSION` reads 0x00010002 in release 1.2;
     per cycle. By reading of `front_lane`, the lane's window write, close,
     sequence and end-record pulses are held the same way, and a credit
     that the rejoin returns meanwhile is lost; this was not simulated.
-27. **A usb reset in a response leaves the rest of a trace read in the
-    readback path.** `readback_usb_reset` forces the usb reset request in the
-    middle of the response to a trace read of 1,000 records. On the streaming
-    bridge of commit d66fabb (rebased as e486ca8) the response is cut and the queued commands are
-    answered, but the next trace read returns records 992 to 999 of the cut
-    read before its own, where the interface manual discards the rest of the
-    response (`runs/verif_readback.md`). A `DOMAIN_RESET` write waits for the
-    response before it, so only the forced reset of the testbench reaches this.

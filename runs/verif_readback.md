@@ -49,10 +49,14 @@ records from index 0:
 
 The interface manual says that a usb reset discards the rest of the response. The tail of the cut read stayed
 in the readback path and was sent as the start of the next read, which shifts every record of that read by
-eight. The bridge was not changed here. A `DOMAIN_RESET` write is answered after the response before it, so
-the testbench reaches this only by forcing the reset request, and on the board only the board reset, which
-resets the fast domain as well, can meet a response. The case stays in CI and fails until the bridge discards
-the rest of the read or the interface manual says otherwise.
+eight. The cause was in `host_readback`, unchanged since release 1.2: after the usb reset the link comes up
+again while the fast side still delivers the old read, which it must finish before a new read can start, and
+those records were written into the readback FIFO under the new link. A flag now marks the read as started
+under the current link, and a read whose link fell is drained without writes. With that fix the case passes:
+
+    PASS readback_usb_reset: ..., records 256, accounted 1000, cut after bytes 4002, first access S first edge 2 bytes
+
+`reset_usb`, `readback_fast_reset`, `trace_readback_live` and `readback_stopped` pass on the fixed RTL as well.
 
 ## Bad inputs
 
