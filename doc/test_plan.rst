@@ -560,7 +560,7 @@ host checker as every case is.
      - the read's 32,770 bytes within 34,000 usb cycles from the chip's first take to its last, the figure printed, every record right
    * - ``readback_line_rate``
      - 14,400 frames from 80 us, a trace read of 4,096 records at 470 us while the armed trace keeps storing a record every 84 ns, long enough for the specification's slowest derived rate
-     - ``TRACE_DROPS`` 0 and every record stored, every record of the read right, the read within the specification's 48,300 usb cycles, the figure printed
+     - ``TRACE_DROPS`` 0 and every record stored, every record of the read right, the read within the specification's 48,100 usb cycles, the figure printed
    * - ``readback_refusals``
      - 1,000 records, seeded refusal runs of 3 to 150 edges separated by 1 to 64 accepting edges through two trace reads of 1,000 records and every other response
      - every byte once and in order, runs ending 1, 2 and 3 edges after the last write refused in them, lengths 3 to 8 and 32 or more, ``ORDER_ERRORS`` 0 and streaming kept
@@ -649,7 +649,7 @@ length.
 In ``readback_line_rate`` the eight ports send in step, so the records of
 all eight come together, the case that the specification gives 61.0 MB/s
 with the usb side's limit, and the read ran at the usb side's rate. Evenly
-spread records, which the specification bounds at 40.7 MB/s, are not made
+spread records, which the specification bounds at 40.9 MB/s, are not made
 by any case.
 
 At the ring of 2^16 records the full-ring case simulated at 39.9 us/s, so
