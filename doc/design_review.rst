@@ -218,3 +218,38 @@ at risk.
      - low
      - ``VERSION`` reads 0x00010002 from release 1.2 on. The host tool decodes code 7 as L2 control on every image and prints the version it reads.
      - the host tool's status tests, the ``identity`` read in ``smoke``
+
+The plan for readback at the chip's rate and for a trace that reports what
+the memory lost was reviewed in the same way, with the built design's
+manuals. The findings below were fixed in the plan before the specification
+was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 34 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - The bridge learns at edge n + 3 that the chip refused byte b0, but b1 and b2 are already launched. With ``usb_txe_n`` high only before edge n + 3 the chip takes b1 and b2 first and the replayed b0 after them, so the host reads b1 b2 b0 b1 b2. A long refusal run that ends on the wrong phase lets b1 overtake b0 the same way, and every response is corrupted silently.
+     - high
+     - Streaming rests on an assumed part figure, a refusal of at least three edges. After a refusal one write stays in flight until the refused byte is seen taken. A take that overtakes a refused byte is counted in ``ORDER_ERRORS``, and the host tool reads that range again with paced writing (``HOST_CONTROL`` bit 0), the release 1.2 scheme.
+     - ``readback_refusals``, ``readback_order_error``, the host tool's dump tests
+   * - U2
+     - At the worst-case packet rate record writes take 47.6% of the SDRAM data cycles. A read starts only while no record waits and a write follows a read by 8 cycles, so 57 MB/s of readback does not fit beside the writes, and a 4,096-record read would take more than the 34,000 usb cycles planned.
+     - high
+     - The 34,000-cycle figure holds while the trace is not armed. While it is armed, writes keep their priority, no record is lost, and the specification derives the readback rate from the controller's rules (at least 40.9 MB/s, 55 to 58 MB/s with drifting ports).
+     - ``readback_stopped``, ``readback_line_rate``
+   * - U3
+     - A capture stores records 0 to 999,999 and stops, then the core is reset, so ``TRACE_WRITE_INDEX`` reads 0 while a valid count kept on the fast side still reads 1,000,000, and the host decodes slots that the capture never wrote. In a second case 512 records of an old capture wait in the record FIFO through the SDRAM's start-up after a ``fast_clk`` reset and are counted into a new capture.
+     - medium
+     - ``TRACE_VALID`` is kept in the core beside the write index, counts records stored since the later of the arming and the record FIFO's relink, and is cleared by arming and by a core reset. The specification states that a core reset loses the capture.
+     - VALIDITY_CASES_U3, the trace unit bench
+   * - U4
+     - A stopped capture reads a full valid count with no reset reported. During the 300th of 1,024 trace reads the fast domain is reset, the rest of that response arrives as zeros, and later reads return the newly initialized memory, all decoded as records, because the count was read before the reset.
+     - medium
+     - Memory reset (``TRACE_STATUS`` bit 4) is set by any ``fast_clk`` reset since the last arming, also after the stop. ``dump`` reads the count, the bit and the write index before its first read and after its last, marks every record lost when any changed, and marks zero records lost.
+     - VALIDITY_CASES_U4, ``readback_fast_reset``, the host tool's dump tests

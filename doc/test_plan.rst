@@ -647,7 +647,7 @@ length.
      - the same case at ``TRACE_DEPTH`` 16: 16 reads of 4,096 records in 8.747 ms, 59.9 MB/s, each within 32,781 usb cycles, 227 s of simulation at 39.9 us/s
 
 In ``readback_line_rate`` the eight ports send in step, so the records of
-all eight come together, the case that the specification gives 61.0 MB/s
+all eight come together, the case that the specification gives 60.0 MB/s
 with the usb side's limit, and the read ran at the usb side's rate. Evenly
 spread records, which the specification bounds at 40.9 MB/s, are not made
 by any case.
