@@ -109,12 +109,12 @@ with reason ``runt`` or ``admission``.
 
 ``G <port> <id>`` marks a frame with ``drop`` 1 on a port whose receive delay
 the host moves. Its start may be lost before the SFD, which the MAC counts as
-a lost start, or its bytes may be garbled after the SFD. A garbled frame ends
-with ``fcs_error`` in its end record and the length, ``rx_error``, ``giant``
-and ``abort`` of its ``R`` line, and its result is that of the bytes
-received, which the scoreboard writes to ``results.log``. A frame without a
-``G`` line that ends with an FCS error its ``R`` line does not give is a
-mismatch, as on every other port.
+a lost start, or its bytes or RX_CTL may be garbled after the SFD. A garbled
+frame ends with ``fcs_error`` in its end record, with no ``giant`` or
+``abort`` and no more than the length of its ``R`` line, and it may carry
+``rx_error``. Its result is that of the bytes received, which the scoreboard
+writes to ``results.log``. A frame without a ``G`` line that ends with an FCS
+error its ``R`` line does not give is a mismatch, as on every other port.
 
 ``counters.txt`` holds the expected MAC and lane event counts per port:
 
@@ -158,9 +158,34 @@ exactly ``length`` delivered bytes with no FCS, and the walk takes them as
 the Parse rules give (Header bytes). The reference model refuses a stop
 within 4 bytes after byte 2,000, where the giant cut and the abort meet.
 
+Counted in rising edges, the word of bytes 4w to 4w + 3 enters the write
+stage at the edge of byte 4w + 10 and the crossing FIFO at the edge of byte
+4w + 11. A delivered length L (a multiple of 4) therefore comes from a stop
+after byte L + 7 to L + 10, and from no other. At L + 7 the word of bytes
+L - 4 to L - 1 is written at the last edge. At L + 10 the word of bytes L to
+L + 3 waits in the write stage with no edge to write it.
+
+A receive domain reset (``reset_at`` of a ``[[frame]]`` entry) cuts a frame
+with its clock running. It asserts at once, so ``mac_rx`` starts no further
+entry, but the entry in the write stage is still written at the next edge.
+The core side sees the reset and the FIFO's write pointer through two-flop
+synchronizers of equal depth and ends the frame when the reset arrives, even
+in a cycle where a word arrives with it. A word written a whole ``core_clk``
+cycle (20 ns) or more before the reset is therefore taken, a word written
+after it is lost, and one written less than 20 ns before it may go either
+way. The reference model places the reset 4 ns after the rising edge of byte
+``reset_at`` and accepts only ``reset_at`` = L + 10. The last word kept is
+then written at the edge of byte L + 7, 28 ns before the reset, and the next
+at the edge of byte L + 11, 4 ns after it, so the length is L, the bytes
+before the cut. The rest of the frame is discarded in the receive domain
+without a count.
+
 ``case.txt`` repeats the case's settings that the testbench needs, one
 ``<name> <value>`` per line: ``seed``, ``ports``, ``latency_limit`` (100),
-``check_latency`` (1 when the case is at the stated mix) and ``timeout_ns``.
+``check_latency`` (1 when the case is at the stated mix) and ``timeout_ns``,
+and ``sdram_fill 1`` when the SDRAM model reads every word never written as
+its fill pattern (bits 23:8 of the word key times 40,503, the key being
+bank x 2^22 + row x 2^9 + column).
 
 Host expectations
 -----------------
@@ -183,7 +208,7 @@ values are decimal.
      - a read of ``STAT[port][counter]``, OK, in the range and equal to the scoreboard's count
    * - ``N <cmd> <earlier>``
      - the same response as command ``earlier``
-   * - ``B <cmd> <mask> <value>``
+   * - ``I <cmd> <mask> <value>``
      - a read answering OK whose data, masked with ``mask``, equals ``value``
    * - ``Y <cmd> <hex>``
      - BUSY, or the response given
@@ -201,12 +226,22 @@ values are decimal.
      - a frame whose record must be in the capture, with the expected fields
    * - ``O <port> <id>``
      - a frame whose record may be in the capture
+   * - ``B <port> <outcome>``
+     - at least one frame of the port shows the outcome of a garbled RX_CTL: ``ended_early`` (a ``Q`` line shorter than its ``R`` line, with ``fcs_error`` and no ``abort``), ``rx_error`` (a ``Q`` line with ``rx_error`` where its ``R`` line has none) or ``lost_start`` (a lost start in the port's ``M`` line)
    * - ``F U|F|S <begin> <last>``
      - exactly one ``U``, ``F`` or ``S`` line of ``results.log`` for the core, fast or usb reset that command ``begin`` ends (core, fast) or asks for (usb), whose release or edge lies between the times at which the device read the last byte of command ``begin`` and of command ``last``
    * - ``G <name> <low> <high>``
      - bounds on a ``P`` line of ``host.log``
    * - ``W <port> <frames>``
      - the port's ``Q`` lines of ``results.log``, with the admission drops and runts of its ``M`` line, add up to ``frames``, the frames sent on the port
+   * - ``T <cmd> <cycles>``
+     - a trace read answering OK whose response took at most ``cycles`` usb cycles from the chip's take of its first byte to the take of its last, 0 for no limit; the figure is printed either way
+   * - ``C <cmd> <low> <high>``
+     - a trace read cut by a usb reset after ``low`` to ``high`` of its bytes, its whole records right, and the first command after the reset read and answered
+   * - ``E <cmd> <low> <high>``
+     - a trace read met by a fast reset: ``low`` to ``high`` right records, then only records of eight zero bytes
+   * - ``M``
+     - every trace slot read back at or above ``TRACE_WRITE_INDEX`` holds the SDRAM model's fill pattern
 
 ``flags`` holds the ``TRACE_*`` bits of the record, bit 7 only for the
 trigger record. ``FLAG_CRITICAL_OPTIONS`` has no trace bit, so it is checked
@@ -230,7 +265,9 @@ none) and the host tool's arguments. ``live.expect`` holds ``O <command>
 ``E <port> <low> <high>`` or ``E <port> none`` for the eye of a moving port,
 and ``F <port> <id> <start_ns> <end_ns> <good>`` for each frame of such a
 port, ``good`` being 1 for a frame that the MAC counts as good inside the
-eye.
+eye. ``D <command> <first> <count>`` names a ``dump`` whose records must
+stand for released results, and ``W <command> <text>`` a text that one of
+the command's lines on standard error must hold.
 
 A line ``reset <usb|fast> <read> <byte> <ns>`` in ``live.stim`` belongs to
 the command on the next line. The testbench forces that domain's reset for

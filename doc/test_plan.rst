@@ -18,7 +18,7 @@ Checks on every case
    * - result fields
      - class, flags, ``header_last``, ``vlan_count``, ``tunnel`` and the four layers (kind and offset) equal the expected line
    * - end record fields
-     - length, ``fcs_error``, ``rx_error``, ``giant`` and ``abort`` equal the expected line
+     - length, ``fcs_error``, ``rx_error``, ``giant`` and ``abort`` equal the expected line, and the length of every end record with ``abort`` equals the bytes that reached the lane for that frame
    * - one of each
      - every frame with ``drop`` 0 gets exactly one result and exactly one end record, and no frame gets a second one
    * - order
@@ -60,7 +60,7 @@ Checks on every case
    * - losses counted
      - in a case with ``overload``, the results, admission drops and runts of each port add up to the frames sent on it
    * - garbled frames
-     - a frame that ends with an unexpected FCS error is accepted only with a ``G`` line, on a port whose receive delay moves, and its result equals the walk of the bytes that reached the lane
+     - a frame that ends with an unexpected FCS error, early or with ``rx_error``, is accepted only with a ``G`` line, on a port whose receive delay moves, and its result equals the walk of the bytes that reached the lane; a frame started inside another is accepted only on such a port and only with an FCS error
    * - live session
      - each host tool command of the session exits with the status and prints the lines that the eye predicts, and every counter that an eye scan read lies in the range given by the frames of its port (see the reference model manual, Live sessions)
 
@@ -165,13 +165,13 @@ Cases with ``ci = false`` run only with ``--all``. All the others run in CI.
      - MPLS stacks at 250 and 254 behind GENEVE, at 252 and 256 behind an inner Ethernet, at 256 behind GENEVE inside VXLAN, and at 254 behind GRE with and without a key
      - ``LAYER_MPLS`` at 250 and 252 only, no stack recorded or wrapped to 0 from 253 on
    * - ``abort_cut_248``
-     - on each port a deep frame sent whole, then one of the same shape aborted after 248 delivered bytes: a header across byte 248 behind a VLAN stack, an MPLS stack, an IPv6 extension chain, GRE, VXLAN and GENEVE options, an inner EtherType at byte 248, and GENEVE options ending at byte 247
+     - on each port a deep frame sent whole, then five of the same shape aborted after 248 delivered bytes, by clock stops after bytes 258, 255, 256 and 257 and by a receive reset after byte 258: a header across byte 248 behind a VLAN stack, an MPLS stack, an IPv6 extension chain, GRE, VXLAN and GENEVE options, an inner EtherType at byte 248, and GENEVE options ending at byte 247
      - ``FLAG_ABORT`` where a header does not fit, ``FLAG_TRUNCATED`` in the whole frames, neither flag for the walk that ends at byte 247, end records of 248 bytes with ``abort``
    * - ``abort_cut_252``
-     - the same chains aborted after 252 bytes, so that window word 31 is half present, with an inner IPv4 header starting inside that word at byte 250 and GENEVE options ending at byte 251
+     - the same chains aborted five times each after 252 bytes (clock stops after bytes 262, 259, 260 and 261, a receive reset after byte 262), so that window word 31 is half present, with an inner IPv4 header starting inside that word at byte 250 and GENEVE options ending at byte 251
      - ``FLAG_ABORT`` where a header does not fit, neither flag for the walk that ends at byte 251, end records of 252 bytes
    * - ``abort_cut_256``
-     - the same chains aborted after 256 bytes, GENEVE options across byte 256 behind IPv6 and two tags with the critical bit, and options ending at byte 255
+     - the same chains aborted five times each after 256 bytes (clock stops after bytes 266, 263, 264 and 265, a receive reset after byte 266), GENEVE options across byte 256 behind IPv6 and two tags with the critical bit, and options ending at byte 255
      - ``FLAG_TRUNCATED`` and never ``FLAG_ABORT``, because the window is full before the abort arrives, end records of 256 bytes
    * - ``r6_ptp_tags``
      - PTP messages 0 to 3 and general messages 8 to 12 behind 0, 1 and 2 tags over L2, IPv4 and IPv6, and PTP behind deep headers
@@ -222,7 +222,7 @@ Cases with ``ci = false`` run only with ``--all``. All the others run in CI.
      - the header FIFOs gated off six times for 1.5 to 6 us in deep traffic on six ports at line rate, three of them 1.5 to 2.7 us after an engine stall of 12 to 15 us ends, so that window tickets wait
      - no ticket taken twice and no window word lost, every result, order and counter unchanged
    * - ``registers``
-     - every register read at reset before traffic, and in the end phase patterns in every writable register, ``TRACE_DEPTH`` out of range, receive and transmit domains held, undefined addresses, writes to read-only registers, a counter cleared, bad trace read counts, echoes and bad opcodes
+     - every register read at reset before traffic, and in the end phase patterns in every writable register (``HOST_CONTROL`` among them), ``TRACE_DEPTH`` out of range, receive and transmit domains held, undefined addresses, writes to read-only registers, a counter and ``ORDER_ERRORS`` cleared, bad trace read counts, echoes and bad opcodes
      - reset values, read-back of the implemented bits, clamped depth, ``PORT_STATUS`` of held ports, ``BAD_ADDRESS`` with the value kept, ``BAD_OPCODE`` and the bytes behind it discarded
    * - ``reset_first_access``
      - core, usb and fast domain resets through ``DOMAIN_RESET`` at 60, 140 and 200 us, each with commands queued across it, while four ports carry traffic from 24 us to 439 us
@@ -359,11 +359,18 @@ counter 18 (class 7) against the model.
 Release 1.2 cases
 -----------------
 
-The abort cases stop a receive clock 10 bytes past the intended cut
-(``stop_at`` 258, 262 and 266), so the MAC delivers exactly 248, 252 or 256
-bytes, ``stop_at`` - 7 rounded down to a whole word. A port that loses
-its clock is down for up to 2.63 ms, so each port takes one stop, and each
-cut has its own case on all eight ports, which keeps every case near 5 s.
+The abort cases cut a frame of every chain at 248, 252 or 256 delivered
+bytes, each case on all eight ports. A length L comes from a clock stop after
+byte L + 7 to L + 10 (Case files manual, Aborted frames), and each port
+stops its clock after each of the four, in that order: L + 10, which release
+1.2 ran alone, then L + 7, L + 8 and L + 9. A port that loses its clock is
+down for up to 2.63 ms, so the stops of a port are 330,000 idle bytes
+(2.64 ms) apart and every stopped frame keeps ``drop`` 0. Between the first
+two stops each port's frame is also cut by a reset of its own receive domain
+after byte L + 10, which delivers L as well. The resets of the eight ports
+are 8 us apart, and each lands 2.5 to 5.4 ns after the rising edge of byte
+L + 10 in the run of ``runs/verif_abort_offsets.md``. A case simulates
+8.26 ms and takes about 200 s, against 7 s with one stop per port.
 Every frame that must be cut inside a header names that byte with the
 ``across`` option, and the generator refuses the frame when no header of
 its shape starts before the byte and ends after it. The frame sent whole
@@ -400,10 +407,20 @@ for it.
    * - ``rx_delay_resets``
      - five moves of port 1's receive delay (to 0, 127, 20, 100 and 64), each with one domain reset 1.5 us after the write (rx1, core, tx, fast, usb) while the cells step, on four ports
      - each move read back with count and target at its target and busy clear, ports 0, 2 and 3 unchanged outside the core reset's drop window
+   * - ``eye_edge_rx_ctl``
+     - port 1, 120 ppm fast and with the default eye of 55 to 70, moved 24 times between counts 64 and 74 by ``RX_DELAY[1]`` writes 7 us apart while frames of 64 to 600 bytes arrive on ports 0 to 3 at line rate, so RX_CTL is garbled with the data
+     - each move read back at its target, frames of port 1 that end early, carry ``rx_error`` or lose their start (each outcome at least once), every counter of port 1 within the bounds of the 24 passes, garbled results parsed again, ports 0, 2 and 3 unchanged
 
 A move of 64 taps takes 10.2 us, so every reset of ``rx_delay_resets``
 begins while the cells still step. No domain reset changes the controller's
 count or target, so the outcome is the same for every domain.
+
+The DELAYF models change their count on a ``core_clk`` edge, which keeps
+two phases against a receive clock of exactly 125 MHz. Port 1 of
+``eye_edge_rx_ctl`` therefore runs 120 ppm fast, so the passes fall at every
+phase of a byte. In the run of ``runs/verif_eye_edge_rx_ctl.md`` 10 frames
+of port 1 ended early, 5 of them with ``rx_error``, and 40 starts were lost.
+At 0 ppm all 10 early ends carried ``rx_error``.
 
 Trace and host cases
 --------------------
@@ -521,6 +538,127 @@ the bytes it could not write.
 frame and 7 us before the next, so the error lands in the first word of that
 frame's window. ``ECC_INJECT`` holds one injection at a time, so the three
 are 30 us apart.
+
+Readback cases
+--------------
+
+The readback cases read the trace back through the USB pins at the rate of
+release 1.3 and hold the bridge to the write rules of the interface manual
+(Response streaming). Each runs minimum frames on all eight ports from
+80 us, so the records reach the SDRAM fastest, and each is judged by the
+host checker as every case is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Case
+     - Drives
+     - Checks in particular
+   * - ``readback_stopped``
+     - 4,096 records, then the end phase stops the trace and reads them in one trace read with the chip accepting every byte
+     - the read's 32,770 bytes within 34,000 usb cycles from the chip's first take to its last, the figure printed, every record right
+   * - ``readback_line_rate``
+     - 14,400 frames from 80 us, a trace read of 4,096 records at 470 us while the armed trace keeps storing a record every 84 ns, long enough for the specification's slowest derived rate
+     - ``TRACE_DROPS`` 0 and every record stored, every record of the read right, the read within the specification's 48,100 usb cycles, the figure printed
+   * - ``readback_refusals``
+     - 1,000 records, seeded refusal runs of 3 to 150 edges separated by 1 to 64 accepting edges through two trace reads of 1,000 records and every other response
+     - every byte once and in order, runs ending 1, 2 and 3 edges after the last write refused in them, lengths 3 to 8 and 32 or more, ``ORDER_ERRORS`` 0 and streaming kept
+   * - ``readback_order_error``
+     - 512 records, a live ``dump 0 256`` of the host tool with the chip refusing single edges after 200 to 600 edges of takes in a row
+     - ``ORDER_ERRORS`` above 0, ``HOST_CONTROL`` paced afterwards, the tool's reread line, and every record it printed right
+   * - ``readback_usb_reset``
+     - a trace read of 1,000 records with the usb domain reset forced at its 4,001st byte, and two echoes and reads of ``ID`` and ``VERSION`` queued behind it
+     - the response cut within 8 bytes of the reset, its whole records right, the queued commands answered, a later trace read right
+   * - ``readback_fast_reset``
+     - a trace read of 500 records with the fast domain reset forced for 2 us at its 1,000th byte, after the traffic
+     - the records before the first zero one right, between 124 and 499 of them, every later record eight zero bytes, the response whole
+   * - ``readback_full_ring``
+     - 64 records, the trace stopped, every one of the 4,194,304 slots of the ring read in 1,024 trace reads, the slots never written holding the SDRAM model's fill pattern (``ci = false``)
+     - each read within 34,000 usb cycles, the whole read's time and rate printed, every slot above the write index equal to the pattern
+
+A refusal run of ``readback_refusals`` has its phase in the edges from the
+last write refused in it to the first edge that accepts again. Since the
+bridge learns of a refusal three edges after the write, phases 1 to 3 are
+those in which writes launched without that knowledge are still in flight,
+and the USB FIFO model fails the case when one of them never occurs (see
+the Top-level testbench manual). ``readback_order_error`` refuses inside the
+live session only, after a long run of takes, so that the refusals fall in
+the streamed trace response of the dump and never in a short register
+response, and the paced reread meets none. Its end phase runs paced.
+
+A ``DOMAIN_RESET`` write is answered only after the response before it, so
+no command can reset the usb or fast domain in the middle of a response.
+The two reset cases therefore force the bridge's reset request of that
+domain through the USB FIFO model's ``reset_at`` directive, at a chosen
+byte of the response. This is the only place where the testbench forces a
+core signal. The usb reset takes 16 cycles, as one from ``DOMAIN_RESET``
+does, and the fast reset 2 us.
+
+``readback_full_ring`` reads 33.5 MB through the pins, which takes about
+0.56 s of simulated time. The ring is not filled by traffic, because filling
+it at the worst-case packet rate would add 0.35 s of simulation. The SDRAM
+model instead reads every word that the capture never wrote as a pattern of
+its address, which the checker computes for each slot.
+
+Each case was seen to fail on a bad input. On the bridge of release 1.2
+(commit 707cb4a), ``readback_stopped`` and ``readback_line_rate`` failed on
+their limits, the reads taking 98,312 and 98,328 usb cycles. ``readback_refusals`` run with
+``+txe_runs=72,1,150,1,64``, which allows runs of one and two edges, failed
+with 148 mismatches, records out of order and records that stand for no
+frame. ``readback_order_error`` on a copy of the streaming bridge whose
+order-error count never increments failed with 12 mismatches: no reread
+line, ``ORDER_ERRORS`` 0, ``HOST_CONTROL`` not paced and wrong records in
+the dump. ``readback_fast_reset`` with its ``reset_at`` line removed failed
+with 1,000 records before the zero ones. ``readback_usb_reset`` fails on the
+streaming bridge itself (see below). The host checker's unit tests break the
+logs of these cases for a read over its limit, a wrong record before a usb
+reset, a cut too long, a record after the zero ones and no zero record, and
+the USB FIFO model's bench fails on refusal runs locked to one phase, on a
+writer that learns of a refusal at once and on runs too rare to reach every
+length.
+
+.. list-table:: Readback figures, the cases of commit b6b4523 with the streaming bridge of commit d66fabb merged in
+   :header-rows: 1
+
+   * - Case
+     - Result
+     - Figure
+   * - ``readback_stopped``
+     - pass
+     - 32,770 bytes in 32,782 usb cycles, 60.0 MB/s
+   * - ``readback_line_rate``
+     - pass
+     - 32,770 bytes in 32,801 usb cycles, 59.9 MB/s, 14,400 records stored and none dropped
+   * - ``readback_refusals``
+     - pass
+     - 630 runs held back a write, ending 1, 2, 3 and 4 or more edges after their last write 148, 81, 37 and 364 times
+   * - ``readback_order_error``
+     - pass
+     - 4 refusals of one edge, ``ORDER_ERRORS`` 8, the range read again paced
+   * - ``readback_usb_reset``
+     - fail
+     - the trace read after the reset returned records 992 to 999 of the cut read at its indices 0 to 7, then its own records from index 0
+   * - ``readback_fast_reset``
+     - pass
+     - 126 records before the zero ones
+   * - ``readback_full_ring``
+     - not run whole
+     - the same case at ``TRACE_DEPTH`` 16: 16 reads of 4,096 records in 8.747 ms, 59.9 MB/s, each within 32,781 usb cycles, 227 s of simulation at 39.9 us/s
+
+In ``readback_line_rate`` the eight ports send in step, so the records of
+all eight come together, the case that the specification gives 60.0 MB/s
+with the usb side's limit, and the read ran at the usb side's rate. Evenly
+spread records, which the specification bounds at 40.9 MB/s, are not made
+by any case.
+
+At the ring of 2^16 records the full-ring case simulated at 39.9 us/s, so
+the whole ring, 64 times as long, takes about 0.56 s of simulated time and
+3.9 hours, and its host check reads a ``host.log`` of about 435 MB in about
+a minute with about 6 GB of memory, scaled from 0.84 s and 91 MB at 2^16.
+It has a wall-clock limit of 30,000 s and runs with the release's long
+cases. It was not run whole. The runs are recorded in
+``runs/verif_readback.md``.
 
 Trace validity cases
 --------------------
@@ -652,6 +790,39 @@ edge. The first trace read that the bridge forwards after the fast reset
 waits for the SDRAM to initialize again, and its record is not compared,
 because the stored trace is lost in a fast reset.
 
+Full crossing FIFO
+------------------
+
+No case clears a port bit of ``UNIT_ENABLE``, so the cut by a full crossing
+FIFO is tested in the unit bench ``tests/units/mac_fifo_full``. It drives
+frames of 64 to 2,010 bytes at line rate into ``mac_port``, with RX_ER on
+one frame in ten, and closes the port's gate for 0.1 to 4 us at random
+times. While the gate is closed it often puts RX_ER 44 to 80 bytes ahead of
+the byte on the line, so that it falls on both sides of the cut. Three
+seeds of 2,000 frames run in CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Passes when
+   * - delivered bytes
+     - every frame reaches the lane as the bytes sent, whole or cut, in order
+   * - whole frames
+     - the length, ``giant`` and ``rx_error`` follow the end status table of the Interface manual, ``fcs_error`` clear
+   * - cut frames
+     - whole words only, ``length`` equal to the bytes delivered, ``rx_error`` set exactly when RX_ER was on bytes 0 to ``length`` + 6, ``fcs_error`` and ``giant`` clear, and a gate closed during the frame
+   * - lost frames
+     - a frame that never reaches the lane has its SFD while a gate is closed or within 1 us after it opens
+   * - events
+     - ``abort``, ``frame_ok``, ``rx_error`` and ``giant`` counted once per cycle of the unit's clock equal the frames that carry them, with no ``fcs_error``, ``admission_drop`` or ``lost_start``
+   * - reach
+     - cut frames below 60, below 256 and from 256 delivered bytes, a frame that starts while gated delivering at most 52 bytes, and RX_ER both at bytes ``length`` + 3 to + 6 and at ``length`` + 7
+
+Three broken copies must fail: the length taken from the receive side, the
+``rx_error`` of the crossed words alone, and the room check raised to 15
+entries, which overflows the FIFO.
+
 Receive delay control
 ---------------------
 
@@ -696,6 +867,101 @@ At the top level every case keeps the default eye and the start count of 64,
 and reads counter 22 of every port, which must be zero. The testbench checks
 on every case that the five cells of a port hold one count and that no DELAYF
 model counted a control timing violation.
+
+Host bridge bench
+-----------------
+
+The host bridge is tested in the unit bench ``tests/units/host_bridge``. It
+holds ``host_bridge``, ``reg_crossing`` and ``host_readback`` with a model of
+the USB FIFO chip at the pins, a register target on the core bus and a record
+source on the fast side, and runs in four pin timing configurations (spread,
+fastest, slowest and skewed, seeds 1 to 4).
+
+The chip model raises ``usb_txe_n`` in refusal runs that start at random
+edges. A run lasts 3 to 80 edges, most of them 3 to 6, so runs end at every
+phase against the writes that they refused. In the short-refusal phases half
+of the runs (60% while paced) last one or two edges instead. The bench works
+out which byte of the response each write carries from the write modes in
+the Interface manual (Response streaming), with the outcome of an edge known
+to the bridge three edges later, and applies the order error rule to the same
+sequence. The response is put together by byte index, so the checks on its
+contents see it as the bridge built it, whatever the order in which the chip
+took the bytes.
+
+.. list-table:: Host bridge bench
+   :header-rows: 1
+
+   * - Check
+     - Passes when
+   * - order
+     - every write carries the byte that the write modes give: while paced or recovering, the oldest byte not seen taken with no other write in flight, and while streaming, the next byte in send order, written only if the flag was low at the edge three back. A byte written again has its first value, every byte of a response is taken exactly once, in order while paced or with runs of three edges or more, and no order error arises with runs of three edges or more. Runs of three edges or more end 0, 1, 2 and more edges after the last write they refused, and short runs refuse both streamed and paced writes
+   * - order_errors
+     - every read of ``ORDER_ERRORS`` returns the predicted count from before its own response, saturated at 65,535, a write of any value clears it, a usb reset by bit 11 and a forced one keep it, and the board reset clears it
+   * - local_registers
+     - ``ID``, ``VERSION`` (0x00010003), ``SCRATCH``, ``HOST_CONTROL`` and ``DOMAIN_RESET`` answer in the usb domain from their reset values, writes to ``ID`` and ``VERSION`` answer ``BAD_ADDRESS``, and ``HOST_CONTROL`` keeps bit 0 alone, applies from its own response, outlives a usb reset and is cleared by the board reset
+   * - stream_rate
+     - with no refusal, an echo, register reads and writes and a trace read take a byte at every edge, apart from the gap between the trace header and its first record, and 4,096 records take at most 34,000 edges. Refusal runs of 3, 4, 6 and 10 edges in a steady record stream each leave exactly n + 5 edges without a take, with the refused byte taken at the fourth edge after the run and a take at every edge from the seventh on
+   * - pin_timing, bus_protocol, bus_turnaround, reset_idle, first_cycle, responses, core_requests, readback, domain_reset, completion
+     - as in release 1.2, with the responses now put together by byte index
+
+Order errors are predicted exactly in the short-refusal phases, which stream
+random commands, cut four trace reads with a ``fast_clk`` reset and then
+repeat the commands paced. The forced usb reset runs with refusals of three
+edges or more only, because a take seen in the cycles around the reset may or
+may not be counted, so the count is shown to survive that reset only while
+no order error can arise. For the saturation the chip refuses one edge at the
+first streamed write after every recovery, which gives two order errors every
+eight edges and 21,845 in a trace read of 4,096 records. Three such reads and
+a short one take about 3 s, so the saturation runs in the spread
+configuration alone. The paced rate is checked only as one write in flight.
+
+.. list-table:: Figures of the spread run (seed 1)
+   :header-rows: 1
+
+   * - Quantity
+     - Result
+   * - 4,096 records with no refusal
+     - 32,770 bytes in 32,776 edges, 6 of them between the header and the first record
+   * - refusal runs of 3, 4, 6 and 10 edges
+     - 8, 9, 11 and 15 edges without a take
+   * - short refusals while streaming
+     - 285 order errors predicted and read back
+   * - saturation
+     - 65,876 order errors made, ``ORDER_ERRORS`` read 65,535
+
+Each planted fault changes one term of ``host_bridge.sv``. All of them go
+into one copy, switched on one at a time by ``+planted``, and each must make
+the spread run fail. The copy with no fault switched on must pass. The bench
+takes about 13 s with its two builds, against 16 s for the release 1.2
+bench with three.
+
+.. list-table:: Planted faults of the host bridge bench
+   :header-rows: 1
+
+   * - Fault
+     - Change
+     - Failed checks (spread run)
+   * - ``early_resolve``
+     - a read resolved one edge early
+     - first_cycle, responses, local_registers, core_requests, readback, domain_reset, order, order_errors, stream_rate, completion
+   * - ``no_turnaround``
+     - no idle cycles between bus directions
+     - bus_turnaround
+   * - ``order_never_counted``
+     - ``ORDER_ERRORS`` never increments
+     - order_errors
+   * - ``order_count_wraps``
+     - ``ORDER_ERRORS`` does not saturate
+     - order_errors
+   * - ``replay_move_off_by_one``
+     - after an order error the refused bytes move up from two entries back
+     - responses, core_requests, readback, order, order_errors
+   * - ``paced_ignored``
+     - ``HOST_CONTROL`` bit 0 has no effect
+     - first_cycle, responses, local_registers, core_requests, readback, domain_reset, order, order_errors, stream_rate, completion
+   * - ``slow_recovery``
+     - a write in flight blocks a paced or recovering write one cycle longer
+     - order_errors, stream_rate
 
 Order model cases
 -----------------

@@ -132,7 +132,10 @@ of its ``gap``, seven bytes 0x55, the SFD 0xD5 and its bytes. At ``er_at`` that
 one byte is sent with RX_ER set. After byte ``stop_at`` the data lines go idle
 and the clock stays low for ``stop_ns``, and the rest of the frame is not
 sent. Between frames and after the last one the clock keeps running with the
-lines idle.
+lines idle. When the port's ``rx_rst_n`` falls during a frame, the model
+prints the time since the last rising edge and the frame and byte that edge
+carried (byte -8 to -1 for the preamble and SFD), which shows where a reset or
+a clock monitor's port-down cut the frame.
 
 Before a frame named by an ``rx_first_edge`` event the model sends idle bytes
 until it has seen the port's ``rx_rst_n`` fall after the traffic started and
@@ -160,15 +163,26 @@ events set a port's eye from their time on.
 
 The testbench top reads each cell's tap count through a hierarchical
 reference to the DELAYF models of the FPGA top
-(``u_dut.g_port[p].g_bit[b].u_delay.count``) and passes the counts of the
-four data cells to the port's PHY model. When the count of data bit
-``b`` is outside the eye, the model inverts RXD bit ``b`` on the pin, so with
-all four cells outside every captured nibble is the complement of the one
-sent. The pin follows the count at once, so a move takes effect on the next
-nibble captured. The first preamble byte of a frame that starts outside the
-eye arrives as 0xAA, so the MAC loses the start (``lost_start``), and a frame
-that leaves the eye after its SFD ends with a bad FCS. RX_CTL is never
-garbled, so frame boundaries, RX_DV and RX_ER stay as sent.
+(``u_dut.g_port[p].g_bit[b].u_delay.count``) and passes the counts of all
+five cells to the port's PHY model. When the count of cell ``b`` is outside
+the eye, the model inverts RXD bit ``b`` on the pin, or RX_CTL for cell 4, so
+with all five cells outside every captured nibble is the complement of the
+one sent and RX_DV reads low inside a frame and high in the idle between
+frames. The pin follows the count at once, so a move takes effect on the next
+edge's sample.
+
+The outcomes are those of the specification's table for a garbled RX_CTL.
+A frame that starts outside the eye shows no carrier, and the idle bytes after
+it read as a carrier of 0xFF bytes, which the MAC counts as one lost start. A
+frame that leaves the eye after its SFD ends early at that byte with a bad
+FCS, and with ``rx_error`` when the count changed between the byte's rising
+and falling samples. A frame that enters the eye after its SFD gives a lost
+start, or a frame of its own when the first byte sampled inside is 0xD5 or a
+run of 0x55 ending in 0xD5. The bytes that an early end delivers are those
+sent, because the data and RX_CTL are garbled from the same sample on. Each
+sampled RX_DV rise is either the start of a frame sent inside the eye, the end
+of one sent outside, or a pass of an edge, so a port gets at most one lost
+start or received frame per frame sent and one per pass.
 
 The testbench checks that the five cells of each port always hold the same
 count, one picosecond after any of them changes, and adds the DELAYF models'
@@ -189,6 +203,9 @@ terminate, self refresh and a command with CKE low are errors. The mode
 register takes burst lengths 1, 2, 4 and 8, sequential or interleaved order,
 CAS latency 2 or 3 and the single-location write mode. Other codes and
 reserved bits set are errors.
+When ``case.txt`` gives ``sdram_fill 1``, a word never written reads as a
+pattern of its address instead (Case files manual), so a trace read of slots
+that no capture wrote returns data that the host checker can compare.
 
 Write data is taken at the WRITE edge and the edges after it, with DQM
 masking bytes on the same edge. Read data for an edge is driven from tAC
@@ -279,17 +296,18 @@ run, and each has a plusarg that takes precedence over its directive.
      - in the live session only, ``usb_txe_n`` high for ``edges`` edges after a streak of ``streak_low`` to ``streak_high`` consecutive edges at which the chip took a byte. Only a long streamed response has such a streak, so the refusals fall inside trace reads, and paced writing never triggers one.
 
 With ``txe_runs`` the model follows every refusal run that held back at
-least one write of the bridge. It counts the runs by length (up to 64 edges),
-the spacing of the bridge's writes inside runs, and the edges from a run's
-last refused write to the first edge that accepts again. The write spacing
-of the bridge is taken as the most frequent spacing, and the phase of a run
-is that distance modulo the spacing, so a run that ends at the edge of a
-retried write has phase 0. At the end of the run the model prints the runs
-by phase and by length and writes them as ``P`` lines (``txe_runs``,
-``txe_write_spacing``, ``txe_phase_<n>`` and ``txe_glitches``, the last also
-for ``txe_glitch``). It adds an error for every phase that no run reached,
-for every length from ``shortest`` to ``shortest`` + 5 that no run had, and,
-when ``longest`` is 32 or more, when no run reached 32 edges.
+least one write of the bridge, and counts the runs by length (up to 64
+edges) and by phase. The bridge learns of a write's refusal three edges
+after the edge that sampled it, so the phase of a run is the number of edges
+from the last write refused in it to the first edge that accepts again: 1,
+2 or 3 while writes that the bridge launched without knowing of the refusal
+are still in flight, and 4 or more once it has seen the refusal. At the end
+of the run the model prints the runs by phase and by length and writes them
+as ``P`` lines (``txe_runs``, ``txe_phase_1`` to ``txe_phase_3``,
+``txe_phase_4_or_more`` and ``txe_glitches``, the last also for
+``txe_glitch``). It adds an error for each of the phases 1 to 3 that no run
+had, for every length from ``shortest`` to ``shortest`` + 5 that no run had,
+and, when ``longest`` is 32 or more, when no run reached 32 edges.
 
 A DOMAIN_RESET write is answered only after the response before it, so no
 host command can reset a domain in the middle of a response. The directive
@@ -492,19 +510,26 @@ receive clock cycles after the SFD edge (the DDR cell, nibble pairing, SFD
 detection and the capture register), which moves it up to 6 ticks later.
 
 Frames skipped by the forward search must carry ``drop`` 1 or 2. A frame
-with a ``G`` line that ends with ``fcs_error`` where its ``R`` line has none,
-and with no ``giant`` or ``abort``, is taken as garbled by a move of its
-port's receive delay. Its length and ``rx_error`` must match, its other
-fields are not compared, and a ``G`` line with its result and the first 256
-bytes it delivered to the lane goes to ``results.log`` for the host checker.
-The run prints the number of such frames as ``garbled``. On every other port
-an FCS error or a changed field is a mismatch. A frame sent
+with a ``G`` line that ends with ``fcs_error`` and with no ``giant`` or
+``abort``, where its ``R`` line has neither, is taken as garbled by a move of
+its port's receive delay. Its length must not exceed the expected one (a
+shorter frame ended early), the bytes it delivered to the lane must be its
+length less the 4 FCS bytes, and ``rx_error`` and its other fields are not
+compared. A ``G`` line with its result and the first 256 bytes it delivered
+goes to ``results.log`` for the host checker. On a port with ``G`` lines, a
+result that matches no frame is taken as a frame started inside another. Its
+end record must carry ``fcs_error``, and it gets a ``Q`` and a ``G`` line with
+frame ``-1``. The run prints the number of garbled frames as ``garbled``,
+with those that ended early, those with ``rx_error`` and those started inside
+another. On every other port an FCS error or a changed field is a mismatch. A frame sent
 before a board reset is never matched after it, since the stamp counter
 restarts. End records are matched to the results of their port in release
 order and must carry the same sequence number.
 
 Every field of a result and an end record is compared exactly, the length
-of a frame aborted by a clock stop included.
+of a frame aborted by a clock stop included. The length of every end record
+with ``abort``, a frame cut in a reset window included, must also equal the
+number of bytes that reached the lane for that frame.
 
 A frame with ``drop`` 1 that is cut by a reset rather than dropped ends with
 ``abort`` in its end record although the model expected none. Only its port,
@@ -795,8 +820,8 @@ most of it in the builds.
      - bursts with masks and wrapping, auto precharge, CAS latency 3 with burst length 8, 3,000 write beats with refresh every 7 us, a controller reset with the contents lost and a new initialization
      - tRCD, tRP, tRAS minimum and maximum, tRC, tRFC, tWR, tMRD, refresh interval, initialization wait, initialization order, ACTIVE before the mode register, read of a closed bank, ACTIVE of an open bank, CAS latency code 1, setup, hold, bus contention, undriven write data
    * - USB FIFO
-     - five groups at 7.15 ns and at 1.0 ns clock-to-output, 600 bytes with a stall from ``host.stim`` and from the plusarg, 2,400 bytes with refusal runs of 3 to 40 edges for a writer at every edge and for one at every third edge, whose runs end at all three phases, a live session after the ``T`` lines in which 7 bytes come back in order, ``W 2500`` moves time by exactly 2,500 ns and an ``R`` for more bytes than are owed returns after its timeout
-     - setup, bus contention, RD# low with OE# high, undriven write data, missing ``host.stim``, unreadable line, bad directive, unknown live directive, runs of 9 edges every 15 edges that all end at one phase, runs too rare to reach every length
+     - five groups at 7.15 ns and at 1.0 ns clock-to-output, 600 bytes with a stall from ``host.stim`` and from the plusarg, 2,400 bytes with refusal runs of 3 to 40 edges from ``host.stim`` and from the plusarg for a writer at every third edge, whose runs end at all three phases, a live session after the ``T`` lines in which 7 bytes come back in order, ``W 2500`` moves time by exactly 2,500 ns and an ``R`` for more bytes than are owed returns after its timeout
+     - setup, bus contention, RD# low with OE# high, undriven write data, missing ``host.stim``, unreadable line, bad directive, unknown live directive, runs of 9 edges every 15 edges that all end at one phase, runs against a writer that learns of a refusal at once and so always writes into the last refused edge, runs too rare to reach every length
    * - MDIO
      - reads of the identifiers and reset contents on both buses, writes and read-backs, a write to a read-only register, absent PHYs, a PHY in reset, a slower MDC with a late change
      - short preamble, start bits, opcode, MDC period, MDC high time, write turnaround, read turnaround driven, bus contention, setup, hold, address bits not driven
@@ -1014,7 +1039,9 @@ for each of them that carries its model's ``count`` and ``violations``. The
 script stops when the testbench reads a name that the views do not
 provide. The run takes about 15 minutes, most of it the C++ build at
 ``-O1``, so it belongs to ``make release`` and not to CI. ``--no-synth``
-reuses an earlier netlist.
+reuses an earlier netlist. The forces of ``reset_at`` reach only the view's
+copy of ``host_reset_request`` there, so no case with that directive can run
+on the netlist.
 
 Line coverage
 -------------

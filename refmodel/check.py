@@ -145,6 +145,18 @@ def read_observed(folder):
     return seen
 
 
+def fill_record(index):
+    """The record that the SDRAM model's fill pattern gives ring index index:
+    word k of it at bank index[8:7], row index[21:9], column 4 index[6:0] + k
+    reads as bits 23:8 of the word key times 40,503."""
+    bank, row, column = index >> 7 & 3, index >> 9 & 0x1FFF, 4 * (index & 127)
+    value = 0
+    for beat in range(4):
+        key = bank << 22 | row << 9 | column + beat
+        value |= (key * 40503 >> 8 & 0xFFFF) << 16 * beat
+    return value
+
+
 def pattern_matches(pattern, raw):
     text = pattern.replace(" ", "").lower()
     if len(text) != 2 * len(raw):
@@ -192,6 +204,7 @@ class Checker:
         self.check_losses()
         self.check_summary()
         self.check_garbled()
+        self.check_outcomes()
         return not self.errors
 
     def check_bytes_read(self):
@@ -325,7 +338,7 @@ class Checker:
                 self.fail("command %d (%s): %s, where command %d (%s) answered %s" % (
                     index, response.command.describe(), response.raw.hex(), other, earlier.command.describe(),
                     earlier.raw.hex()))
-        for fields in self.expect.get("B", []):
+        for fields in self.expect.get("I", []):
             index, mask, value = (int(field) for field in fields)
             checked.add(index)
             response = self._response(index)
@@ -458,6 +471,8 @@ class Checker:
             self._exact_ring(records)
         elif "K" in self.expect or "O" in self.expect or end_reads:
             self._record_set(records, status)
+        if "M" in self.expect:
+            self._fill_pattern(records, status)
         for fields in self.expect.get("R", []):
             if fields[1] == "mid":
                 self._mid_read(int(fields[0]), fields[2] == "1", records)
@@ -494,6 +509,29 @@ class Checker:
             if record.flags != flags:
                 self.fail("%s: record of port %d frame %d has flags 0x%02x, expected 0x%02x"
                           % (where, result.port, result.frame, record.flags, flags))
+
+    def _fill_pattern(self, records, status):
+        """Every slot read back at or above the write index holds the SDRAM
+        model's fill pattern, since the capture never wrote it."""
+        write_index = status.get("TRACE_WRITE_INDEX")
+        if write_index is None:
+            self.fail("TRACE_WRITE_INDEX was not read before the records")
+            return
+        compared = wrong = 0
+        for index, record in records.items():
+            if index < write_index:
+                continue
+            compared += 1
+            if record.to_int() != fill_record(index):
+                wrong += 1
+                if wrong <= 5:
+                    self.fail("trace index %d holds %016x, the fill pattern is %016x" % (index, record.to_int(),
+                                                                                       fill_record(index)))
+        if wrong > 5:
+            self.fail("%d slots in all differ from the fill pattern" % wrong)
+        if not compared:
+            self.fail("no slot above the write index was read, so the fill pattern was not compared")
+        self.notes["fill records"] = compared
 
     def _exact_ring(self, records):
         for fields in self.expect["X"]:
@@ -534,7 +572,7 @@ class Checker:
                 self.fail("%s: no released result of port %d has stamp %d" % (where, record.port, record.stamp))
                 continue
             key = (result.port, result.frame)
-            if key not in must and key not in may:
+            if key not in must and key not in may and result.frame >= 0:
                 self.fail("%s holds port %d frame %d, which is outside the capture" % (where, *key))
             if key in found:
                 self.fail("%s holds port %d frame %d a second time" % (where, *key))
@@ -795,6 +833,7 @@ class Checker:
         """Trace reads whose whole response is timed from the chip's take of
         its first byte to the take of its last, in usb cycles."""
         self.rates = []
+        timed = []
         for fields in self.expect.get("T", []):
             index, limit = int(fields[0]), int(fields[1])
             response = self._response(index)
@@ -805,11 +844,20 @@ class Checker:
             last = self.seen.written[offset + len(response.raw) - 1][0]
             cycles = round((last - first) * USB_MHZ / 1000)
             rate = len(response.raw) * USB_MHZ / max(cycles, 1)
+            timed.append((index, len(response.raw), cycles, first, last))
             self.rates.append("command %d: %d bytes in %d usb cycles, %.1f MB/s" % (index, len(response.raw),
                                                                                     cycles, rate))
             if limit and cycles > limit:
                 self.fail("command %d (%s): %d bytes took %d usb cycles from the first take to the last, more "
                           "than %d" % (index, response.command.describe(), len(response.raw), cycles, limit))
+        # many reads in a row are reported together, with the time from the first take of the first to the
+        # last take of the last
+        if len(timed) > 4:
+            total = sum(size for _, size, _, _, _ in timed)
+            span_ns = timed[-1][4] - timed[0][3]
+            self.rates = ["%d reads of %d bytes in all, each within %d usb cycles, %.3f ms from the first take to "
+                          "the last, %.1f MB/s" % (len(timed), total, max(cycles for _, _, cycles, _, _ in timed),
+                                                   span_ns / 1e6, total * 1000 / max(span_ns, 1))]
 
     # live host and garbled frames
 
@@ -845,6 +893,34 @@ class Checker:
                           % (port, frame, names[wrong], got[wrong], want[wrong]))
         if self.seen.garbled:
             self.notes["garbled"] = len(self.seen.garbled)
+
+    def check_outcomes(self):
+        """Each outcome of a garbled RX_CTL that the case asks for is seen at
+        least once on its port."""
+        lines = self.expect.get("B", [])
+        if not lines:
+            return
+        expected = {}
+        for _, fields in _lines(os.path.join(self.folder, "expect.txt")):
+            if fields[0] == "R":
+                expected[(int(fields[1]), int(fields[2]))] = (int(fields[16]), int(fields[18]))
+        for fields in lines:
+            port, outcome = int(fields[0]), fields[1]
+            results = [(result, expected.get((result.port, result.frame))) for result in self.seen.results
+                       if result.port == port]
+            if outcome == "ended_early":
+                count = sum(1 for result, want in results if want and result.length < want[0]
+                            and result.end_flags & 0x8 and not result.end_flags & 0x1)
+            elif outcome == "rx_error":
+                count = sum(1 for result, want in results if want and result.end_flags & 0x4 and not want[1])
+            elif outcome == "lost_start":
+                count = (self.seen.mac.get(port) or [0] * 10)[9]
+            else:
+                self.fail("host.expect asks for an unknown outcome %r" % outcome)
+                continue
+            if count == 0:
+                self.fail("port %d: no frame shows the outcome %s" % (port, outcome))
+            self.notes[outcome.replace("_", " ")] = count
 
     # testbench reports
 
@@ -981,6 +1057,13 @@ class Checker:
             parts.append("first access " + ", ".join(self.distances))
         for rate in getattr(self, "rates", []):
             parts.append("readback " + rate)
+        summary_of = self.seen.summary
+        if summary_of.get("txe_runs"):
+            parts.append("refusal runs %d ending 1, 2, 3 and 4+ edges after their last write %s" % (
+                summary_of["txe_runs"], "/".join("%d" % summary_of.get(name, 0) for name in
+                                                 ("txe_phase_1", "txe_phase_2", "txe_phase_3", "txe_phase_4_or_more"))))
+        if summary_of.get("txe_glitches"):
+            parts.append("refusals in the live session %d" % summary_of["txe_glitches"])
         return "\n".join(summary + ["PASS host %s: %s" % (self.name, ", ".join(parts))])
 
 

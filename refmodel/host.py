@@ -4,7 +4,6 @@ from dataclasses import dataclass, field
 from parser_host import protocol as hp
 
 from . import live
-
 from .codes import (
     CLASS_DEEP, CLASS_ERROR, FLAG_ECC_FATAL, FLAG_ECC_FIXED, LAYER_NONE, TUNNEL_NONE, WINDOW_BYTES,
 )
@@ -14,6 +13,13 @@ BYTE_NS = 1000 / 60
 HOST_USB_NS = 1_000
 BUS_NS = 300 * 20
 HOST_CORE_NS = HOST_USB_NS + BUS_NS
+
+# usb_clk of the chip model and the bridge's forwarding of a DOMAIN_RESET write, measured in the
+# testbench: the reset asserts this long after the first rising edge that follows the command's
+# arrival in the chip's FIFO
+USB_FIRST_RISE_PS = 8_333
+USB_PERIOD_PS = 16_666
+RESET_FORWARD_PS = 226_658
 COMMAND_NS = 1_000
 
 SETUP_NS = 2_500
@@ -46,6 +52,25 @@ TRACE_SETTINGS = {"depth", "pretrigger", "match", "stop_when_full", "arm_ns", "t
 
 class HostError(Exception):
     pass
+
+
+def reset_assert_ps(time_ns):
+    """Time at which a domain reset written at time_ns asserts, and the lead
+    of the usb_clk edge that takes the command over its arrival."""
+    arrival = time_ns * 1000
+    edge = USB_FIRST_RISE_PS + USB_PERIOD_PS * ((arrival - USB_FIRST_RISE_PS) // USB_PERIOD_PS + 1)
+    return edge + RESET_FORWARD_PS, edge - arrival
+
+
+def reset_write_ns(target_ps, tolerance_ps):
+    """A write time in whole ns whose domain reset asserts within tolerance_ps
+    of target_ps, with the command at least 1 ns from a usb_clk edge, or None."""
+    first = (target_ps - RESET_FORWARD_PS - USB_PERIOD_PS) // 1000 - 1
+    for time_ns in range(first, first + USB_PERIOD_PS // 1000 + 3):
+        asserted, lead = reset_assert_ps(time_ns)
+        if 1000 <= lead <= USB_PERIOD_PS - 1000 and abs(asserted - target_ps) <= tolerance_ps:
+            return time_ns
+    return None
 
 
 def phy_register(bus, address, register):
@@ -215,7 +240,7 @@ def read_range(program, group, address, low, high):
 
 def read_masked(program, group, address, mask, value):
     item = group.add(hp.read(address))
-    program.expect.append(("B", item, mask, value))
+    program.expect.append(("I", item, mask, value))
     return item
 
 
@@ -941,6 +966,12 @@ class Planner:
             count = min(ring, len(members) + len(optional))
             spans = [(first, min(hp.MAX_TRACE_COUNT, count - first))
                      for first in range(0, count, hp.MAX_TRACE_COUNT)]
+        elif config.readback == "ring":
+            # every slot of the ring, the ones the capture never wrote holding the SDRAM model's fill pattern
+            if not self.settings.get("sdram_fill") or exact:
+                raise HostError("readback of the whole ring needs sdram_fill and a capture that cannot fill it")
+            spans = [(first, min(hp.MAX_TRACE_COUNT, ring - first)) for first in range(0, ring, hp.MAX_TRACE_COUNT)]
+            program.expect.append(("M",))
         else:
             spans = [tuple(span) for span in config.readback]
             if any(first + size > len(members) for first, size in spans):
@@ -1111,7 +1142,7 @@ def stat_ranges(case, clears, longest):
         names = frame.status.events() + (["runt"] if frame.status.runt else [])
         counted = not optional and not frame.admission
         if optional:
-            names = set(names) | {"abort", "fcs_error", "runt"} | ({"lost_start"} if frame.garble else set())
+            names = set(names) | {"abort", "fcs_error", "runt"} | ({"lost_start", "rx_error"} if frame.garble else set())
         for name in names:
             add(frame.port, STAT_OF_EVENT[name], int(counted), 1)
         if frame.drop == 2 and not optional:
@@ -1126,6 +1157,14 @@ def stat_ranges(case, clears, longest):
             for cls in range(8):
                 add(frame.port, CLASS_BASE + cls, 0, 1)
             add(frame.port, BYTES, 0, frame.status.length)
+
+    # a pass of the eye's edge can add a lost start, or a frame started inside another
+    for port, count in live.crossings(case).items():
+        for name in ("fcs_error", "rx_error", "runt", "lost_start"):
+            add(port, STAT_OF_EVENT[name], 0, count)
+        for counter in [RESULTS, END_RECORDS] + [CLASS_BASE + cls for cls in range(8)]:
+            add(port, counter, 0, count)
+        add(port, BYTES, 0, count * max((len(frame.data) for frame in case.port_frames(port)), default=0))
 
     from .case import counters
     whole = counters(case)

@@ -68,14 +68,58 @@ class CommittedCases(unittest.TestCase):
 
     def test_fake_device_passes_every_ci_case(self):
         for path in sorted(glob.glob(os.path.join(CASES, "*.toml"))):
-            # the fake device has no live host, so cases with a live session run only in the testbench
+            # the fake device has no live host and garbles no frame, so cases with a live session or
+            # with outcomes of a garbled RX_CTL run only in the testbench
             with open(path, "rb") as handle:
                 settings = tomllib.load(handle)
                 if not settings.get("ci", True) or settings.get("live"):
                     continue
+                if any(entry.get("outcomes") for entry in settings.get("eye", [])):
+                    continue
             name = os.path.splitext(os.path.basename(path))[0]
             good, verdict = check(simulated(name))
             self.assertTrue(good, "%s: %s" % (name, verdict))
+
+
+class GarbledOutcomes(unittest.TestCase):
+
+    def outcomes(self, folder):
+        checker = Checker(folder)
+        checker.run()
+        return [text for text in checker.errors if "outcome" in text]
+
+    def test_none_seen(self):
+        self.assertEqual(self.outcomes(simulated("eye_edge_rx_ctl")), [
+            "port 1: no frame shows the outcome ended_early", "port 1: no frame shows the outcome rx_error",
+            "port 1: no frame shows the outcome lost_start"])
+
+    def test_each_seen(self):
+        folder = simulated("eye_edge_rx_ctl")
+        lines = read_lines(folder, "results.log")
+        ports = [number for number, line in enumerate(lines) if line.startswith("Q 1 ")]
+        # one frame ended early with an FCS error, another kept its length with rx_error
+        fields = lines[ports[0]].split()
+        fields[9:11] = [str(int(fields[9]) - 40), "8"]
+        lines[ports[0]] = " ".join(fields)
+        fields = lines[ports[1]].split()
+        fields[10] = "12"
+        lines[ports[1]] = " ".join(fields)
+        mac = next(number for number, line in enumerate(lines) if line.startswith("M 1 "))
+        fields = lines[mac].split()
+        fields[11] = "3"
+        lines[mac] = " ".join(fields)
+        write_lines(folder, "results.log", lines)
+        self.assertEqual(self.outcomes(folder), [])
+
+    def test_early_abort_is_not_an_early_end(self):
+        folder = simulated("eye_edge_rx_ctl")
+        lines = read_lines(folder, "results.log")
+        number = next(number for number, line in enumerate(lines) if line.startswith("Q 1 "))
+        fields = lines[number].split()
+        fields[9:11] = [str(int(fields[9]) - 40), "9"]
+        lines[number] = " ".join(fields)
+        write_lines(folder, "results.log", lines)
+        self.assertIn("port 1: no frame shows the outcome ended_early", self.outcomes(folder))
 
 
 class BadLogs(unittest.TestCase):
@@ -263,6 +307,57 @@ class BadLogs(unittest.TestCase):
         index = int(first_expect(folder, "R", lambda fields: fields[1] == "mid")[0])
         patch_response(folder, index, 2 + 8 * 10 + 5, lambda byte: byte ^ 0x80)
         self.assertCaught(folder, "readback during capture")
+
+    def test_readback_too_slow(self):
+        folder = simulated("readback_stopped")
+        lines = read_lines(folder, "host.expect")
+        lines = ["T %s 100" % line.split()[1] if line.startswith("T ") else line for line in lines]
+        write_lines(folder, "host.expect", lines)
+        self.assertCaught(folder, "usb cycles from the first take to the last, more than 100")
+
+    def test_record_before_the_usb_reset(self):
+        folder = simulated("readback_usb_reset")
+        index = int(first_expect(folder, "C")[0])
+        patch_response(folder, index, 2 + 8 * 20 + 7, lambda byte: byte ^ 0x01)
+        self.assertCaught(folder, "trace read %d cut by the usb reset, index 20" % index)
+
+    def test_cut_too_late(self):
+        folder = simulated("readback_usb_reset")
+        lines = read_lines(folder, "host.expect")
+        for number, line in enumerate(lines):
+            fields = line.split()
+            if fields[0] == "C":
+                lines[number] = "C %s %d %d" % (fields[1], int(fields[2]) - 40, int(fields[2]) - 30)
+        write_lines(folder, "host.expect", lines)
+        self.assertCaught(folder, "bytes before the usb reset, expected")
+
+    def test_record_after_the_zero_ones(self):
+        folder = simulated("readback_fast_reset")
+        index = int(first_expect(folder, "E")[0])
+        patch_response(folder, index, 2 + 8 * 400 + 3, lambda byte: 0x11)
+        self.assertCaught(folder, "is zero, but a record after it is not")
+
+    def test_no_zero_records(self):
+        folder = simulated("readback_fast_reset")
+        lines = read_lines(folder, "host.expect")
+        lines = ["E %s 300 400" % line.split()[1] if line.startswith("E ") else line for line in lines]
+        write_lines(folder, "host.expect", lines)
+        self.assertCaught(folder, "records before the zero ones, expected 300 to 400")
+
+    def test_fill_pattern(self):
+        folder = tempfile.mkdtemp(prefix="check_fill_")
+        path = os.path.join(folder, "fill.toml")
+        with open(path, "w") as handle:
+            handle.write("# a short ring read whole\nseed = 3\nports = [0]\nframes = 5\nsize = [64, 64]\n"
+                         "sdram_fill = true\n[trace]\ndepth = 13\nreadback = \"ring\"\n[mix]\nl2 = 1\n")
+        built = cases.generate(path, os.path.join(folder, "out"))
+        fake_device.simulate(built, os.path.join(folder, "out"))
+        good, verdict = check(os.path.join(folder, "out"))
+        self.assertTrue(good, verdict)
+        self.assertIn("fill records 8187", verdict)
+        index = int(read_expect(os.path.join(folder, "out"))["R"][1][0])
+        patch_response(os.path.join(folder, "out"), index, 2 + 8 * 5 + 1, lambda byte: byte ^ 0x10)
+        self.assertCaught(os.path.join(folder, "out"), "trace index 4101 holds")
 
     def test_wrong_register_value(self):
         folder = simulated("registers")

@@ -64,7 +64,8 @@ g++. `rumur` (Debian package) is needed for `make model` only.
 the Trellis database, the flow-settings check, the flow scripts' tests on
 bad inputs, the global-network test, lint, the reference model's and host
 tool's unit tests, the gated-clock pass test, the unit benches (host-side
-units, trace unit, header FIFO gating, receive delay controller) and the pin
+units, trace unit, header FIFO gating, receive delay controller, MAC with
+its core side gated) and the pin
 models' self-tests, the proof of the SDRAM controller's command decision by
 k-induction with two broken copies that must fail, the proof of the header
 FIFO's SECDED codec at every bit with three broken copies that must fail,
@@ -309,9 +310,15 @@ documents and run records only. `VERSION` reads 0x00010002 in release 1.2;
     `DIRECTION` setup and hold are assumed, and the direction and the
     falling-edge move follow the vendor's simulation model, because the
     technical note gives no figures. The testbench's PHY model has a sharp
-    eye that inverts every data nibble outside it and never garbles
-    `RX_CTL`, and a move that garbles `RX_CTL` is specified but not
-    simulated.
+    eye that inverts every pin outside it, `RX_CTL` included, while a real
+    eye's edge reads either way. In `eye_edge_rx_ctl` 24 moves across the
+    eye's edge ended 10 frames of the moving port early, 5 of them with
+    `rx_error`, and lost 40 starts, with the other ports unchanged. The
+    model bounds the moving port's counters by its frames and the passes of
+    the edge rather than predicting them, and the case requires each outcome
+    only once. A frame started inside another by a byte 0xD5 after the
+    sampling point re-enters the eye is accepted but was not reached in any
+    run.
 11. **The budgets script's bad inputs run outside CI.** They need an excerpt
     of a routed run, which is part of a netlist and is not committed, so
     `make -C flow test-budgets` makes it from the committed seed and
@@ -364,14 +371,26 @@ documents and run records only. `VERSION` reads 0x00010002 in release 1.2;
     line was deleted with the trace resync rule, and m008, m016 and m028
     are equivalent (m016 changes a walk state that the GENEVE step never
     reads, m028 is the size change of item 21).
-20. **The abort cases cut at one stop offset each.** `abort_cut_248`,
-    `abort_cut_252` and `abort_cut_256` stop the receive clock 10 bytes past
-    the cut. The other offsets that round to the same word, and aborts by a
-    receive-domain reset at these lengths, were not run. When the MAC's
-    receive crossing FIFO overflows, an end record's length is the MAC's
-    own byte count rather than the whole words delivered (the window length
-    is correct); the reference model does not cover it and no case reaches
-    it.
+20. **The abort cases cut by a receive reset at one offset, from a measured
+    forwarding time.** `abort_cut_248`, `abort_cut_252` and `abort_cut_256`
+    stop the receive clock after each of the four bytes that deliver the cut
+    length L (bytes L + 7 to L + 10) and cut the same chain once more by a
+    reset of the port's receive domain after byte L + 10, on all eight
+    chains, with all 120 aborted frames compared exactly
+    (`runs/verif_abort_offsets.md`). The model places each reset 2.5 to 5.5
+    ns after that byte's rising edge from the bridge's forwarding time
+    measured in the testbench (226,658 ps after a `usb_clk` edge), so a
+    change of the bridge's timing fails these cases until the figure is
+    measured again. A reset less than 20 ns after the write of a word may
+    or may not keep that word, so the other reset offsets are not run. A
+    port stays down 2.64 ms after each stop, so each case now simulates
+    8.26 ms and takes about 200 s instead of 7 s. A frame cut by
+    a full receive crossing FIFO, which only a cleared port bit of
+    `UNIT_ENABLE` brings about, ends with the whole words delivered as its
+    length. The unit bench `tests/units/mac_fifo_full` shows it under
+    random gating, the reference model gives it (`mac.receive` with
+    `full_at`), and the scoreboard compares every aborted length with the
+    bytes that reached the lane.
 21. **The engine-level check never gates or resets the units, and injected
     errors reach data bits 0 and 1 only.** The header FIFO's injection port
     (`ECC_INJECT`) flips bit 0 of the stored 72-bit word for a single error
@@ -427,3 +446,12 @@ documents and run records only. `VERSION` reads 0x00010002 in release 1.2;
     (`tests/formal/sdram_issue`, in CI). A cell whose source names two
     units stops the unit picture script, which runs only in `make seeds`;
     release run C failed there on the first form of the own mapping.
+26. **A port's clock gate stops its units with no idle condition.** While
+    a port bit of `UNIT_ENABLE` is clear, a frame whose SFD meets the full
+    crossing FIFO is lost with no event or counter. A pulse that the MAC
+    or the lane raised in the cycle before the clock stopped stays high
+    until it restarts: the MAC bench saw event bits held for up to 259
+    ungated core cycles in one seed, and the statistics count one event
+    per cycle. By reading of `front_lane`, the lane's window write, close,
+    sequence and end-record pulses are held the same way, and a credit
+    that the rejoin returns meanwhile is lost; this was not simulated.
