@@ -704,7 +704,7 @@ valid count is not cleared by a fast reset (the three fast cases, and
 reset (the three fast cases, ``reset_fast`` and ``r8_domain_resets``), one
 whose core reset leaves the valid count (``valid_core_reset`` and
 ``reset_core``), and a host tool whose ``dump`` skips its reads after the
-trace reads (``valid_dump_fast_reset`` and ``valid_fast_before_wrap``). The
+trace reads (all four, and ``valid_dump_fast_reset`` on its lines too). The
 runs are in ``runs/verif_trace_validity.md``. Two copies made from the run
 folders, ``host_late_zeros`` and ``host_moved_record``, show that the checker
 catches zeros where the model does not place them and a record that the
