@@ -12,9 +12,14 @@ RTL = ["rtl/core/reg_crossing.sv", "rtl/core/host_readback.sv", "rtl/core/host_b
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
 
 
-def build(directory, readback):
+def build(directory, replacements):
+    copies = {Path(copy).name: Path(copy).resolve() for copy in replacements}
+    unknown = set(copies) - {Path(name).name for name in RTL}
+    if unknown:
+        print(f"no design file is named {', '.join(sorted(unknown))}")
+        return None
     sources = [ROOT / "rtl/core/parser_pkg.sv"] + sorted((ROOT / "rtl/cells/generic").glob("*.sv"))
-    sources += [Path(readback) if readback and name.endswith("host_readback.sv") else ROOT / name for name in RTL]
+    sources += [copies.get(Path(name).name, ROOT / name) for name in RTL]
     sources += [ROOT / "tb/sdram_model.sv", HERE / "tb_readback_ring.sv"]
     directory.mkdir(parents=True, exist_ok=True)
     # the same scheduling and optimization options as the top-level testbench
@@ -37,13 +42,14 @@ def main():
     parser.add_argument("--build", default=str(ROOT / "build/units/readback_ring"), help="build folder")
     parser.add_argument("--reads", type=int, default=1024, help="trace reads of 4,096 records")
     parser.add_argument("--first-read", type=int, default=0, help="number of the first read")
-    parser.add_argument("--readback", help="host_readback source to use instead of the design's")
+    parser.add_argument("--replace", action="append", default=[],
+                        help="a copy of one of the design files, used in its place (same file name)")
     parser.add_argument("--timeout", type=int, default=3600, help="wall-clock seconds for the simulation")
     args = parser.parse_args()
     directory = Path(args.build)
     started = time.time()
 
-    binary = build(directory, args.readback)
+    binary = build(directory, args.replace)
     if binary is None:
         print("0 passed, 1 failed")
         return 1

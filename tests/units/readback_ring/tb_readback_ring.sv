@@ -474,8 +474,8 @@ module tb_readback_ring;
     verdict(mismatches == 0, $sformatf("records: %0d records from index %0d, %0d bytes differ from the header or the fill pattern",
                                        reads * READ_RECORDS, first_read * READ_RECORDS, mismatches));
     verdict(response_number == reads && over_limit == 0,
-            $sformatf("read_limit: slowest read %0d usb cycles (read from index %0d), limit %0d, %0d reads over it",
-                      slowest, slowest_read * READ_RECORDS, CYCLE_LIMIT, over_limit));
+            $sformatf("read_limit: %0d whole reads, the slowest %0d usb cycles (from index %0d), limit %0d, %0d reads over it",
+                      response_number, slowest, slowest_read * READ_RECORDS, CYCLE_LIMIT, over_limit));
     verdict(u_sdram.errors == 0 && u_sdram.checks > 0,
             $sformatf("sdram_model: %0d errors in %0d checks", u_sdram.errors, u_sdram.checks));
     if (response_number > 0) begin
