@@ -33,6 +33,7 @@ def parts(long_timeout):
         "four-state": [python, "tests/xcheck/run.py"],
         "netlist smoke": [python, "tests/netlist/run.py", "-j", "2"],
         "engine check": ["make", "engine-check-long", f"BUILD={WORK}"],
+        "readback ring": [python, "tests/units/readback_ring/run.py", "--build", os.path.join(WORK, "readback_ring")],
     }
 
 
