@@ -574,7 +574,7 @@ host checker as every case is.
      - a trace read of 500 records with the fast domain reset forced for 2 us at its 1,000th byte, after the traffic
      - the records before the first zero one right, between 124 and 499 of them, every later record eight zero bytes, the response whole
    * - ``readback_full_ring``
-     - 64 records, the trace stopped, every one of the 4,194,304 slots of the ring read in 1,024 trace reads, the slots never written holding the SDRAM model's fill pattern (``ci = false``)
+     - 64 records, the trace stopped, every one of the 262,144 slots of a ring of ``TRACE_DEPTH`` 18 read in 64 trace reads, the slots never written holding the SDRAM model's fill pattern (``ci = false``)
      - each read within 34,000 usb cycles, the whole read's time and rate printed, every slot above the write index equal to the pattern
 
 A refusal run of ``readback_refusals`` has its phase in the edges from the
@@ -595,11 +595,13 @@ byte of the response. This is the only place where the testbench forces a
 core signal. The usb reset takes 16 cycles, as one from ``DOMAIN_RESET``
 does, and the fast reset 2 us.
 
-``readback_full_ring`` reads 33.5 MB through the pins, which takes about
-0.56 s of simulated time. The ring is not filled by traffic, because filling
-it at the worst-case packet rate would add 0.35 s of simulation. The SDRAM
+``readback_full_ring`` reads 2.1 MB through the pins, which takes about
+35 ms of simulated time. The ring is not filled by traffic, because filling
+it at the worst-case packet rate would take longer than reading it. The SDRAM
 model instead reads every word that the capture never wrote as a pattern of
-its address, which the checker computes for each slot.
+its address, which the checker computes for each slot. The ring of 2^22
+records, 33.5 MB and 0.56 s of simulated time, is read by the readback ring
+bench (below), because the top level would need about 3.9 hours for it.
 
 Each case was seen to fail on a bad input. On the bridge of release 1.2
 (commit 707cb4a), ``readback_stopped`` and ``readback_line_rate`` failed on
@@ -653,12 +655,75 @@ spread records, which the specification bounds at 40.9 MB/s, are not made
 by any case.
 
 At the ring of 2^16 records the full-ring case simulated at 39.9 us/s, so
-the whole ring, 64 times as long, takes about 0.56 s of simulated time and
-3.9 hours, and its host check reads a ``host.log`` of about 435 MB in about
-a minute with about 6 GB of memory, scaled from 0.84 s and 91 MB at 2^16.
-It has a wall-clock limit of 30,000 s and runs with the release's long
-cases. It was not run whole. The runs are recorded in
+the ring of 2^18 records takes about 15 minutes, and the whole ring of 2^22
+records would take about 3.9 hours, with a ``host.log`` of about 435 MB for
+the host check. The case runs at ``TRACE_DEPTH`` 18 with the release's long
+cases, with a wall-clock limit of 3,000 s. The runs are recorded in
 ``runs/verif_readback.md``.
+
+Readback ring bench
+-------------------
+
+The unit bench ``tests/units/readback_ring`` reads the whole ring of 2^22
+records through the USB pins with the trace stopped, at the rate of the
+device. It holds ``host_bridge`` with ``reg_crossing`` and
+``host_readback``, ``sdram_ctrl``, the generic cells and the SDRAM model of
+the top-level testbench with the fill pattern on. The core side of the
+bridge and the record input of the controller are idle. The pad registers
+of ``fpga_top`` are reproduced as the Interface manual (Pad registers)
+gives them, with the clock phases of the device (``usb_clk`` 10.0 ns and
+``usb_clk_launch`` 15.0 ns after the chip's edge, the SDRAM clock 6.5 ns
+after ``fast_clk``) and the board delays of the top-level testbench. The
+chip model accepts every byte, answers the bridge's reads of the command
+bytes and counts the edge of every take.
+
+The host sends 1,024 trace reads of 4,096 records, first index 0 to
+4,190,208 in order, each once the last byte of the response before it has
+been taken, as the end phase of ``readback_full_ring`` does.
+
+.. list-table:: Readback ring bench
+   :header-rows: 1
+
+   * - Check
+     - Passes when
+   * - lengths
+     - every read gets exactly 32,770 bytes, and no byte follows the last response
+   * - records
+     - every response starts 0x83 0x00 and every record equals the fill pattern of its index, the value that the host checker expects
+   * - read_limit
+     - every read takes at most 34,000 usb cycles from the chip's first take to its last
+   * - sdram_model
+     - the SDRAM model reports no timing or protocol error in a nonzero number of checks
+
+A response that stops for 50 us fails the run. The bench prints the usb
+cycles and the time from the first take of the first read to the last take
+of the last, the rate in MB/s and the slowest read. ``python3
+tests/units/readback_ring/run.py`` runs it whole. ``--reads`` and
+``--first-read`` select fewer reads, and ``--replace`` builds a copy of a
+design file in its place. The whole run takes about 6 minutes of wall-clock
+time, so it runs with the release (``scripts/release.py``) and not in CI.
+
+.. list-table:: Figures of the readback ring bench, commit c59838b
+   :header-rows: 1
+
+   * - Quantity
+     - Result
+   * - reads, bytes
+     - 1,024 reads of 32,770 bytes, 33,556,480 bytes and 4,194,304 records, none wrong
+   * - first take of the first read to the last take of the last
+     - 33,591,722 usb cycles, 559.87 ms
+   * - rate
+     - 59.9 MB/s
+   * - slowest read
+     - 32,782 usb cycles (first index 8,192), against 34,000
+   * - reads over 34,000 usb cycles
+     - 0
+
+It was seen to fail on two broken copies. A copy of ``host_readback`` that
+drops the record written while 100 remain in each read gave 792 wrong bytes
+in the first read, which then stopped 8 bytes short, so the lengths, records
+and read_limit checks failed. A copy of ``host_bridge`` that always writes
+paced took 98,315 usb cycles for a read and failed read_limit.
 
 First access after a reset
 --------------------------

@@ -205,7 +205,9 @@ CAS latency 2 or 3 and the single-location write mode. Other codes and
 reserved bits set are errors.
 When ``case.txt`` gives ``sdram_fill 1``, a word never written reads as a
 pattern of its address instead (Case files manual), so a trace read of slots
-that no capture wrote returns data that the host checker can compare.
+that no capture wrote returns data that the host checker can compare. The
+readback ring bench uses the model with the pattern on, and compares every
+record of the ring with it (Test plan, Readback ring bench).
 
 Write data is taken at the WRITE edge and the edges after it, with DQM
 masking bytes on the same edge. Read data for an edge is driven from tAC

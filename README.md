@@ -57,7 +57,7 @@ g++. `rumur` (Debian package) is needed for `make model` only.
 | `make engine-check-long` | the same with 1,000,000 windows in 20 seeds (release) |
 | `make pnr` | full synthesis, place and route on the committed seed, about an hour (outside CI) |
 | `make seeds` | place and route on the committed seed and three others side by side, with crossings, budgets, bitstreams, unit pictures and one table (outside CI) |
-| `make release` | from a clean checkout with `build/` empty: the order models, `make seeds`, every case with the long rate runs, the engine-level check's long count, coverage, the four-state run and the netlist smoke case, side by side, failing if any part fails (2 h 14 min in release 1.2 run D) |
+| `make release` | from a clean checkout with `build/` empty: the order models, `make seeds`, every case with the long rate runs, the engine-level check's long count, the readback of the whole trace ring on its unit bench, coverage, the four-state run and the netlist smoke case, side by side, failing if any part fails (2 h 14 min in release 1.2 run D) |
 | `make -C flow help` | the flow's targets, among them out-of-context runs of single units and the area table |
 
 `make test` (which `.ci/run` calls) runs, in order: the pin plan check against
