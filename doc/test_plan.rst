@@ -645,8 +645,8 @@ length.
      - pass
      - 126 records before the zero ones
    * - ``readback_full_ring``
-     - not run whole
-     - the same case at ``TRACE_DEPTH`` 16: 16 reads of 4,096 records in 8.747 ms, 59.9 MB/s, each within 32,781 usb cycles, 227 s of simulation at 39.9 us/s
+     - pass
+     - at ``TRACE_DEPTH`` 18 (commit 8c20907): 64 reads of 4,096 records in 34.990 ms, 59.9 MB/s, each within 32,781 usb cycles, 1,026 s of simulation at 34 us/s on a shared machine
 
 In ``readback_line_rate`` the eight ports send in step, so the records of
 all eight come together, the case that the specification gives 60.0 MB/s
@@ -654,10 +654,10 @@ with the usb side's limit, and the read ran at the usb side's rate. Evenly
 spread records, which the specification bounds at 40.9 MB/s, are not made
 by any case.
 
-At the ring of 2^16 records the full-ring case simulated at 39.9 us/s, so
-the ring of 2^18 records takes about 15 minutes, and the whole ring of 2^22
-records would take about 3.9 hours, with a ``host.log`` of about 435 MB for
-the host check. The case runs at ``TRACE_DEPTH`` 18 with the release's long
+At the ring of 2^16 records the full-ring case simulated at 39.9 us/s, and
+at 2^18 records it took 1,026 s at 34 us/s on a machine shared with other
+runs. The whole ring of 2^22 records would take about 3.9 hours, with a
+``host.log`` of about 435 MB for the host check. The case runs at ``TRACE_DEPTH`` 18 with the release's long
 cases, with a wall-clock limit of 3,000 s. The runs are recorded in
 ``runs/verif_readback.md``.
 

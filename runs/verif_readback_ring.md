@@ -36,6 +36,29 @@ The whole read took 35,242 usb cycles more than one byte per cycle. With no read
 include the 7 command bytes that the host sends only after the response before it. The slowest read matches the 32,782 usb cycles of `readback_stopped` at the top
 level, and the reads at `TRACE_DEPTH` 16 on the top level took at most 32,781.
 
+## readback_full_ring at TRACE_DEPTH 18
+
+Commit 8c20907, the case as on main apart from its comment and a wall-clock limit of 3,600 s instead of 3,000 s,
+on the same shared machine:
+
+    python3 tb/run_cases.py --build build/long -j 1 --timeout 3600 readback_full_ring
+
+    build: simulator built in 70 s
+    PASS readback_full_ring: ... sim_ns 35225116; host commands 259, stats 184, records 262144, accounted 64,
+      fill records 262080, readback 64 reads of 2097280 bytes in all, each within 32781 usb cycles, 34.990 ms
+      from the first take to the last, 59.9 MB/s (1026 s, 34 us/s)
+    1 passed, 0 failed
+
+The run took 18 min 20 s of wall time with the build and 706 MB of peak memory. The 15 minutes planned for it
+assume the 39.9 us/s of the run at `TRACE_DEPTH` 16. The device-level figures agree with the bench: 59.9 MB/s
+over the whole read, and 32,781 usb cycles for the slowest read against the bench's 32,782.
+
+| Run | Records | Slowest read, usb cycles | Rate | Wall time |
+|---|---|---|---|---|
+| `readback_full_ring`, `TRACE_DEPTH` 16 (earlier run) | 65,536 | 32,781 | 59.9 MB/s | 227 s of simulation |
+| `readback_full_ring`, `TRACE_DEPTH` 18 | 262,144 | 32,781 | 59.9 MB/s | 18 min 20 s |
+| `readback_ring` bench, whole ring | 4,194,304 | 32,782 | 59.9 MB/s | 6 min 3 s |
+
 ## Bad inputs
 
 Both were run with `--reads 3` on scratch copies, which were not committed:
