@@ -241,10 +241,22 @@ documents and run records only. `VERSION` reads 0x00010002 in release 1.2;
    `usb_clk_launch` in the same cell. Its output and output-enable flops are
    in the I/O logic, and its capture flop is in the fabric beside the pin,
    with a routed pin-to-flop delay that the USB budget uses (R12).
-3. **The host bridge writes at most 20 MB/s** (one byte every three usb
-   cycles), because the transmit flag it sees is three chip edges old and a
-   byte may be refused at any edge. A full 32 MiB trace takes about 1.7 s to
-   read back.
+3. **Readback streaming rests on an assumed refusal of three edges.** The
+   bridge writes a byte at every usb cycle (4,096 records in 32,782 usb
+   cycles in `readback_stopped`, 60.0 MB/s), which holds only while the
+   chip keeps `usb_txe_n` high for at least three edges once it refuses,
+   as a chip that frees its buffer a USB packet at a time does; no part
+   data sheet was read for it. A shorter refusal makes the chip take bytes
+   out of order. The bridge counts each in `ORDER_ERRORS` and the host
+   tool reads the range again paced (`readback_order_error`), but a board
+   whose chip refuses for one or two edges reads at the paced 20 MB/s. A
+   full 32 MiB trace reads back in 0.56 s while the trace is stopped (the
+   readback bench, `runs/verif_readback_ring.md`). While the trace is armed at the worst-case packet rate the
+   readback rate depends on how the ports' records are spread: the
+   specification derives 40.9 MB/s for evenly spread records from a cycle
+   model of the SDRAM controller's rules, and `readback_line_rate`, whose
+   ports send in step, measures 59.9 MB/s. No case makes evenly spread
+   records, so the 40.9 MB/s floor is the model's alone.
 4. **The first-cycle access after a core or fast domain reset is shown only
    in the unit benches.** At the pins the host bridge forwards a request
    only after it has seen the domain out of reset, so the first request
