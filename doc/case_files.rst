@@ -98,11 +98,15 @@ Expected outcome
 Kinds and codes are the numeric values of the interface's types, and
 ``flags`` is the result's flag byte. The end fields are those of the frame's
 end record. ``drop`` is 0 when the frame must appear, 1 when it may be
-dropped whole because it overlaps a reset or clock-loss window, and 2 when it
-must not appear at all (a runt, or a frame that the MAC drops).
+dropped whole because it overlaps a reset, clock-loss or port gate window,
+and 2 when it must not appear at all (a runt, or a frame that the MAC drops).
+A frame cut by a full crossing FIFO keeps its fields as sent with ``drop`` 1,
+because the model knows its length only as a range, and a ``C`` line of
+``host.expect`` holds what the cut must give.
 
 ``N <port> <id> <reason>`` lines list frames that get no sequence number,
-with reason ``runt`` or ``admission``.
+with reason ``runt`` or ``admission``. A frame lost at a full crossing FIFO
+or on a port marked down gets no ``N`` line.
 
 ``G <port> <id>`` marks a frame with ``drop`` 1 on a port whose receive delay
 the host moves. Its start may be lost before the SFD, which the MAC counts as
@@ -226,6 +230,8 @@ values are decimal.
      - bounds on a ``P`` line of ``host.log``
    * - ``W <port> <frames>``
      - the port's ``Q`` lines of ``results.log``, with the admission drops and runts of its ``M`` line, add up to ``frames``, the frames sent on the port
+   * - ``C <port> <id> <class> <flags> <length_min> <length_max> <end_flags>``
+     - a frame that a port gate must cut has exactly one ``Q`` line, with the class, result flags and ``end_flags`` given (``abort`` set) and a length that is a multiple of 4 in the range
 
 ``flags`` holds the ``TRACE_*`` bits of the record, bit 7 only for the
 trigger record. ``FLAG_CRITICAL_OPTIONS`` has no trace bit, so it is checked

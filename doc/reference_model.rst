@@ -284,12 +284,11 @@ The length of an aborted frame is derived under Aborted frames in the Case
 files manual. A full crossing FIFO cuts the frame at ``c``, the first byte
 from ``full_at`` on that completes a word (7, 11, 15 and so on), as the
 Interface manual gives it (Bridge word). A frame that ends, or reaches
-2,000 bytes, before ``c`` keeps its normal status. ``mac.receive`` takes
-``full_at`` as an argument, but no case setting gives it yet, because the
-byte at which the FIFO fills depends on when the host's write of
-``UNIT_ENABLE`` reaches the port, which the model bounds only to Tcore
-(Drop windows). The model refuses a frame with both a clock stop and a
-full FIFO.
+2,000 bytes, before ``c`` keeps its normal status. A ``unit_enable`` event
+that clears a port bit gives ``full_at`` only as a range, because the host's
+write reaches the port up to Tcore after its time, so the model computes the
+status at both ends of the range (Port gates). The model refuses a frame
+with both a clock stop and a full FIFO.
 
 A frame with fewer than 60 delivered bytes is a runt. It gets ``drop`` 2 and
 an ``N`` line. Every other frame is parsed from its first
@@ -304,7 +303,8 @@ every runt. Runts are counted by the MAC as well (``frame_ok`` or
 ``fcs_error``) because the MAC ends them like any other frame. A frame that may
 be dropped adds to the maximum only, and adds to the maxima of ``abort``,
 ``fcs_error`` and ``runt`` too, since a reset can cut it into an aborted frame
-or a runt. Frames on a port that the monitor has marked down count nothing.
+or a runt. Frames on a port that the monitor has marked down, and frames
+whose SFD meets a full crossing FIFO, count nothing.
 
 ``trace.txt`` holds one line per frame that gets a sequence number::
 
@@ -359,6 +359,9 @@ byte time of 8 ns / (1 + ppm / 10^6), and a preamble and SFD of 8 bytes.
    * - ``unit_enable`` with an engine bit or bit 8 clear, from Toff to Ton
      - ports whose partner ignores PAUSE
      - Toff + Tfill to Ton + Tcore + Tstall
+   * - ``unit_enable`` with port bit ``p`` clear, from Toff to Ton
+     - p
+     - the end of the cut frame to Ton + Tcore + 1 us (see Port gates)
 
 T0 and T1 are the start and end of the reset, and Tstop the end of the last
 byte sent before the clock stops. Resets other than ``board`` and every
@@ -425,8 +428,9 @@ to an engine, each port's 48 header FIFO slots fill, the lane stalls on the
 next Deep frame, and the frame buffer fills from the wire until it passes
 ``PAUSE_HIGH`` (3,072 bytes). Clearing bit 8 stalls the lanes in the same
 way, because no window can open while the header FIFOs are gated. The model
-accepts only values that clear engine bits, bit 8 or bit 14, since the other
-gates stop units whose outcome it does not predict.
+accepts only values that clear engine bits, bit 8 or bit 14, or port bits
+alone (Port gates), since the rejoin's gate stops a unit whose outcome it
+does not predict.
 
 The stall must last until port 0 has sent a PAUSE frame. With the Deep
 frames of ``r2_giant_stalled`` and ``r14_pause_headroom`` at their tight
@@ -472,6 +476,62 @@ reaction of 1,024 ns is two pause quanta of 512 bit times, the limit for
 grows by Tstall, since the backlog may still be in the pool when the last
 frame ends. Latency is not checked in these cases, because the Deep frames
 wait out the stall.
+
+Port gates
+----------
+
+A ``unit_enable`` event that clears port bits, and no other bit, stops the
+core side of each such port's MAC and its lane, so the port's crossing FIFO
+fills from the line (Parser prototype specification, MAC and speed bridge).
+The write that clears the bit takes effect between Toff and Toff + Tcore, and
+the FIFO's 16 entries hold 64 bytes, so the FIFO is full by Toff + Tcore + 64
+byte times at the latest. The model requires a frame of the port on the line
+from Toff to that time, and a gate that stays closed until then (Ton no
+earlier), so that this frame is cut whatever the delay of either write. Its
+``full_at`` lies between the byte on the line at Toff and the byte on the
+line at that latest time, and ``mac.receive`` gives the end status at both.
+
+.. list-table:: Frames of a gated port
+   :header-rows: 1
+
+   * - Frame
+     - ``drop``
+     - Outcome
+   * - the cut frame
+     - 1
+     - released once, with its result, ``abort`` and a length of whole words between the two cuts, checked by a ``C`` line of ``host.expect``
+   * - SFD after the cut frame's end and no later than Ton
+     - 2
+     - lost at the full FIFO with no event, no ``N`` line
+   * - any other start up to Ton + Tcore + 1 us
+     - 1
+     - lost with no event, or received whole
+   * - later frames
+     - 0
+     - unchanged
+
+The expected line of the cut frame keeps its status as sent, with ``drop``
+1, so the scoreboard checks it under its cut rule (a length no larger and
+equal to the bytes that reached the lane). Its events are those of both cut
+statuses, exact when they agree, and its trace record must be in the capture
+with the length range and the cut's flags. The last 1 us covers the core
+side emptying the FIFO behind its pointer synchronizer (16 entries in 16
+cycles, 320 ns). A frame that may be lost
+adds its events to the counters' maxima only.
+
+A pulse that the MAC or the lane raises in the cycle before the clock stops
+is held until it restarts and counted in every core cycle meanwhile, and a
+credit that the rejoin returns to a stopped lane is lost (README, Known
+issues). The model therefore refuses a gate that can meet either, rather
+than widening the port's counters. It requires that the frame before the cut
+frame ended at least Tdrain before Toff, so that its end record has left,
+that the cut frame is not Deep and that its result has left by Toff (its
+byte ``header_last`` plus 11 bytes of the receive pipeline, then the
+100-cycle limit). It also refuses RX_ER between the two cuts, where
+``rx_error`` would be unknown, a cut that may leave a runt, a cut frame in
+another event's drop window, and a port bit cleared together with another
+unit's bit. The end records of the gated port's frames leave up to Ton +
+Tcore + Tdrain.
 
 Host program
 ------------
@@ -954,7 +1014,10 @@ flag. ``test_mac`` checks that a stop after any byte from 20 to 1,989 gives
 the one whole word in the loss range, and that a full crossing FIFO from any
 byte of a 2,000-byte frame cuts it at the next completed word, with
 ``rx_error`` on either side of the cut byte, the runt limit, the first word,
-a frame that ends first and the giant cut.
+a frame that ends first and the giant cut. ``PortGate`` in ``test_case``
+checks a port gate's cut frame, its range of lengths and its ``C`` and
+``K`` lines, the frames lost behind it, the counters and statistics ranges,
+and the refusal of each gate that the model cannot predict.
 Rule 6 is tested against every address and EtherType and against rules 1 to
 5 and 7 to 9 (``test_lane_class``). ``test_kinds`` shows that the generator
 builds what the GENEVE and L2 control cases name, and that ``l2`` never
@@ -972,9 +1035,12 @@ keeps the order of reads and answers that the checker relies on. It writes
 a ``U`` or ``F`` line for the first core or fast request that answers OK
 after the write that ends the reset, in cycle 1 at the earliest, and an
 ``S`` line after its answer to the write of bit 11, with the size of the
-command behind it. Every CI case passes the checker with it, and 28 logs
+command behind it. A frame that a port gate cuts ends with the shorter of
+its two cuts. Every CI case passes the checker with it, and 33 logs
 broken by hand must each fail with the named message: a counter, its range
-or the ``M`` line, a lost frame that no counter holds, a record field, order, a missing record or response, a
+or the ``M`` line, a lost frame that no counter holds, a cut frame with the
+receive side's byte count, uncut, too long, with another class or not
+released, a record field, order, a missing record or response, a
 record read during the capture, the exact ring, a register value, a late
 BUSY, lost echoes, a first-access line missing or doubled, a request of
 another command, a first usb read that is not one command or is answered

@@ -6,8 +6,8 @@ from dataclasses import dataclass, field
 
 from . import frames, host, kinds, live, mac, walk
 from .codes import (
-    CLASS_DEEP, COUNTERS, FLAG_ABORT, FLAG_ECC_FATAL, FLAG_ECC_FIXED, FLAG_PTP_EVENT, FLAG_TRUNCATED, HOLD_BYTES,
-    MAX_FRAME, TRACE_ABORT, TRACE_ECC_ERROR, TRACE_FCS_ERROR, TRACE_GIANT, TRACE_PTP_EVENT, TRACE_RX_ERROR,
+    CLASS_DEEP, COUNTERS, FCS_BYTES, FLAG_ABORT, FLAG_ECC_FATAL, FLAG_ECC_FIXED, FLAG_PTP_EVENT, FLAG_TRUNCATED,
+    HOLD_BYTES, MAX_FRAME, TRACE_ABORT, TRACE_ECC_ERROR, TRACE_FCS_ERROR, TRACE_GIANT, TRACE_PTP_EVENT, TRACE_RX_ERROR,
     TRACE_TRUNCATED,
 )
 
@@ -29,12 +29,19 @@ BUFFER_BYTES = 8192
 ADMIT_BYTES = 2000
 
 # UNIT_ENABLE bits that a case may clear
+PORT_BITS = 0x00FF
 FIFO_BIT = 0x0100
 ENGINE_BITS = 0x1E00
 TRACE_BIT = 0x4000
 GATE_BITS = FIFO_BIT | ENGINE_BITS | TRACE_BIT
 UNIT_BITS = 0x7FFF
 LATENCY_LIMIT = 100
+CORE_CYCLE_NS = 20
+
+# a port gate fills the crossing fifo, whose 16 entries hold 64 bytes, and once the gate opens the core
+# side empties it in 16 cycles behind its pointer synchronizer, well within 1 us
+FIFO_BYTES = 64
+FIFO_DRAIN_NS = 1_000
 
 DOMAINS = tuple("rx%d" % port for port in range(PORTS)) + ("core", "tx", "fast", "usb", "board")
 
@@ -44,6 +51,10 @@ SETTINGS = {"seed", "ci", "ports", "frames", "check_latency", "start_ns", "end_n
             "lockstep", "overload", "wall_s", "live", "eye"}
 FRAME_SETTINGS = {"port", "kind", "size", "gap", "bad_fcs", "er_at", "stop_at", "stop_ns", "runt", "repeat", "position", "first_gap",
                   "first_edge", "reset_at", "reset_ns"}
+
+
+# frames that never reach the MAC's counters: a port marked down, and a start that meets a full crossing fifo
+UNCOUNTED = ("down", "full")
 
 
 class CaseError(Exception):
@@ -74,6 +85,8 @@ class Frame:
     in_window: bool = False
     first_edge: bool = False
     garble: bool = False
+    cut: tuple = None
+    gate_lost: bool = False
 
 
 @dataclass
@@ -92,6 +105,7 @@ class Case:
     host_events: list = field(default_factory=list)
     program: object = None
     first_take: list = field(default_factory=list)
+    port_gates: list = field(default_factory=list)
 
     def port_frames(self, port):
         return [frame for frame in self.frames if frame.port == port]
@@ -333,6 +347,11 @@ def build(name, settings):
     for entry in settings.get("eye", []):
         for outcome in entry.get("outcomes", []):
             case.program.expect.append(("B", entry["port"], outcome))
+    for frame in case.frames:
+        if frame.cut:
+            low, high = frame.cut
+            case.program.expect.append(("C", frame.port, frame.id, frame.result.cls, frame.result.flags, low.length,
+                                        high.length, low.rx_error << 2 | low.abort))
     # the end phase follows the traffic, every timed command and the SDRAM initialization
     traffic = max(case.traffic_timeout_ns, busy_until + 200_000, host.SDRAM_READY_NS + 200_000)
     case.timeout_ns = int(settings.get("timeout_ns", traffic + case.program.end_bound_ns()))
@@ -456,6 +475,7 @@ def _windows(case):
     settings = case.settings
     longest = max((PREAMBLE_BYTES + len(frame.data)) * NOMINAL_BYTE_NS * 1.0001 for frame in case.frames)
     windows = []
+    gates = []
 
     # host resets
     for event in settings.get("event", []):
@@ -491,11 +511,13 @@ def _windows(case):
                 windows.append((list(range(PORTS)), early, end + RESET_RECOVERY_NS, "trace", None))
         elif event["kind"] == "unit_enable":
             value = event["value"]
-            if not 0 <= value <= UNIT_BITS or value | GATE_BITS != UNIT_BITS:
+            ports = [port for port in range(PORTS) if not value >> port & 1]
+            if not 0 <= value <= UNIT_BITS or value | (PORT_BITS if ports else GATE_BITS) != UNIT_BITS:
                 raise CaseError("%s: unit_enable 0x%x gates more than the header FIFOs, the deep engines and "
-                                "the trace" % (case.name, value))
+                                "the trace, or ports together with another unit" % (case.name, value))
             begin = _event_time(case, event)
             case.host_events.append((begin, "unit_enable", "%04x" % value, event["duration_ns"]))
+            gates.extend((port, begin, begin + event["duration_ns"]) for port in ports)
             # the write that opens the gates again takes effect up to HOST_CORE_NS late
             end = begin + event["duration_ns"] + host.HOST_CORE_NS
             if value & (ENGINE_BITS | FIFO_BIT) != ENGINE_BITS | FIFO_BIT:
@@ -542,6 +564,9 @@ def _windows(case):
             if frame.drop == 0:
                 frame.drop = 1
 
+    for port, begin, end in gates:
+        _port_gate(case, port, begin, end)
+
     # a load beyond the pool's rate may back up into the frame buffers for the whole traffic span
     if settings.get("overload"):
         if any(event["kind"] == "reset" for event in settings.get("event", [])) or settings.get("clock_stop"):
@@ -569,8 +594,9 @@ def _windows(case):
                     if frame.drop == 0:
                         frame.drop = 1
 
+    # a cut frame's record is certain, with the cut's flags and a range of lengths
     for frame in case.frames:
-        frame.trace_drop = max(frame.trace_drop, frame.drop)
+        frame.trace_drop = max(frame.trace_drop, 0 if frame.cut else frame.drop)
 
     settle = CLOCK_RECOVERY_NS if any(frame.stop_at >= 0 for frame in case.frames) else 0
     if settings.get("pause_expected") and not case.stalls:
@@ -580,6 +606,70 @@ def _windows(case):
     # a partner that honours PAUSE waits out the stall and the drain
     held = sum(end - begin + STALL_DRAIN_NS for begin, end in case.stalls)
     case.traffic_timeout_ns = int(case.last_end_ns + settings.get("end_ns", END_NS) + settle + 200_000 + 2 * held)
+
+
+def _port_gate(case, port, begin, end):
+    """Frames of a port whose UNIT_ENABLE bit the host clears at begin and sets
+    again at end. Each write takes effect up to Tcore after its time, and the
+    crossing FIFO is full once 64 more bytes have arrived. The frame on the line
+    is then cut with the whole words that crossed, and a frame whose SFD arrives
+    while the FIFO is full is lost with no event."""
+    byte_ns = NOMINAL_BYTE_NS / (1 + case.ppm[port] * 1e-6)
+    full = begin + host.HOST_CORE_NS + FIFO_BYTES * byte_ns
+    if end < full:
+        raise CaseError("%s: the gate of port %d may open at %.0f ns, before its crossing FIFO is surely full at "
+                        "%.0f ns" % (case.name, port, end, full))
+    frames = case.port_frames(port)
+    cut = next((frame for frame in frames if frame.start_ns <= begin < frame.end_ns), None)
+    if cut is None or cut.end_ns < full:
+        raise CaseError("%s: no frame of port %d is on the line from the gate at %.0f ns until its crossing FIFO is "
+                        "surely full at %.0f ns" % (case.name, port, begin, full))
+
+    # a pulse raised just before the clock stops is held until it restarts, so the port must be quiet:
+    # the end record before the cut frame and the cut frame's result have left, and no window is open
+    earlier = [frame for frame in frames if frame.end_ns <= begin]
+    if earlier and earlier[-1].end_ns + DRAIN_NS > begin:
+        raise CaseError("%s: the end record of frame %d may still be in the core when port %d is gated at %.0f ns"
+                        % (case.name, earlier[-1].id, port, begin))
+    if cut.result.lane_class == CLASS_DEEP:
+        raise CaseError("%s: frame %d, which port %d's gate cuts, is Deep" % (case.name, cut.id, port))
+    behind = mac.CAPTURE_BYTES + FCS_BYTES + mac.WORD_BYTES
+    released = (cut.start_ns + (PREAMBLE_BYTES + cut.result.header_last + 1 + behind) * byte_ns
+                + LATENCY_LIMIT * CORE_CYCLE_NS)
+    if begin < released:
+        raise CaseError("%s: the result of frame %d may still be in the core when port %d is gated at %.0f ns"
+                        % (case.name, cut.id, port, begin))
+
+    # the fifo fills from the byte on the line at the write to 64 bytes past the latest effect
+    first = int((begin - cut.start_ns) / byte_ns) - PREAMBLE_BYTES
+    last = int((full - cut.start_ns) / byte_ns) - PREAMBLE_BYTES + 1
+    try:
+        statuses = tuple(mac.receive(cut.data, cut.er_at, cut.stop_at, cut.reset_at, full_at=at)
+                         for at in (first, last))
+    except ValueError as error:
+        raise CaseError("%s: frame %d: %s" % (case.name, cut.id, error))
+    if not all(status.abort for status in statuses) or statuses[0].runt:
+        raise CaseError("%s: frame %d is not surely cut to 60 bytes or more by port %d's gate"
+                        % (case.name, cut.id, port))
+    if statuses[0].rx_error != statuses[1].rx_error:
+        raise CaseError("%s: RX_ER at byte %d of frame %d lies where port %d's gate may cut it"
+                        % (case.name, cut.er_at, cut.id, port))
+    if cut.drop or cut.in_window:
+        raise CaseError("%s: frame %d, which port %d's gate cuts, lies in another drop window"
+                        % (case.name, cut.id, port))
+    cut.cut = statuses
+    cut.drop = 1
+
+    # behind the cut frame the fifo stays full until the gate opens, up to Tcore after its write
+    for frame in frames:
+        if not cut.end_ns <= frame.start_ns <= end + host.HOST_CORE_NS + FIFO_DRAIN_NS:
+            continue
+        if frame.start_ns + PREAMBLE_BYTES * byte_ns <= end and not frame.in_window:
+            frame.drop, frame.reason = 2, "full"
+        else:
+            frame.gate_lost = True
+            frame.drop = max(frame.drop, 1)
+    case.port_gates.append((port, begin, end))
 
 
 def _moving(case):
@@ -594,23 +684,30 @@ def _moving(case):
             frame.trace_drop = max(frame.trace_drop, 1)
 
 
+def frame_events(frame):
+    """Events that the frame pulses for certain and those that it may pulse,
+    which differ for a frame cut by a port gate."""
+    sets = [set(status.events()) | ({"runt"} if status.runt else set()) for status in frame.cut or (frame.status,)]
+    return set.intersection(*sets), set.union(*sets)
+
+
 def counters(case):
     table = {(port, name): [0, 0] for port in range(PORTS) for name in COUNTERS}
     for frame in case.frames:
-        if frame.reason == "down":
+        if frame.reason in UNCOUNTED:
             continue
-        names = frame.status.events() + (["runt"] if frame.status.runt else [])
+        certain, names = frame_events(frame)
         if frame.in_window:
             # a frame in a window may vanish, or be cut into an aborted frame or a runt
             garbled = {"lost_start", "rx_error"} if frame.garble else set()
-            for name in set(names) | {"abort", "fcs_error", "runt"} | garbled:
+            for name in names | {"abort", "fcs_error", "runt"} | garbled:
                 table[(frame.port, name)][1] += 1
-        elif frame.admission:
+        elif frame.admission or frame.gate_lost:
             for name in names:
                 table[(frame.port, name)][1] += 1
         else:
             for name in names:
-                table[(frame.port, name)][0] += 1
+                table[(frame.port, name)][0] += int(name in certain)
                 table[(frame.port, name)][1] += 1
     # each pass of the eye's edge can add one sampled RX_DV rise, so one more lost start or one more
     # frame ended early or started inside another
@@ -631,8 +728,8 @@ def counters(case):
 
 # writers
 
-def trace_record(frame):
-    result, status = frame.result, frame.status
+def trace_record(frame, status=None):
+    result, status = frame.result, status or frame.status
     flags = 0
     flags |= TRACE_FCS_ERROR if status.fcs_error else 0
     flags |= TRACE_RX_ERROR if status.rx_error else 0
@@ -677,9 +774,10 @@ def write(case, folder):
             handle.write("R %d %d %s %d %d %d %d %d %d\n" % (
                 frame.port, frame.id, " ".join(str(value) for value in frame.result.fields()),
                 status.length, status.fcs_error, status.rx_error, status.giant, status.abort, frame.drop))
-        # a frame on a port marked down has no reason of the case file format, so it gets no N line
+        # a frame on a port marked down or lost at a full crossing fifo has no reason of the case file
+        # format, so it gets no N line
         for frame in ordered:
-            if frame.drop == 2 and frame.reason != "down":
+            if frame.drop == 2 and frame.reason not in UNCOUNTED:
                 handle.write("N %d %d %s\n" % (frame.port, frame.id, frame.reason))
         for frame in ordered:
             if frame.garble:

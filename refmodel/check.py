@@ -187,6 +187,7 @@ class Checker:
         self.check_summary()
         self.check_garbled()
         self.check_outcomes()
+        self.check_cuts()
         return not self.errors
 
     def check_bytes_read(self):
@@ -611,6 +612,28 @@ class Checker:
             if count == 0:
                 self.fail("port %d: no frame shows the outcome %s" % (port, outcome))
             self.notes[outcome.replace("_", " ")] = count
+
+    def check_cuts(self):
+        """Each frame that a port gate must cut is released once, with its
+        result, abort and a length of whole words in the model's range."""
+        lines = self.expect.get("C", [])
+        for fields in lines:
+            port, frame, cls, flags, low, high, end_flags = (int(value) for value in fields)
+            found = [result for result in self.seen.results if (result.port, result.frame) == (port, frame)]
+            if len(found) != 1:
+                self.fail("port %d frame %d: %d released results, expected one cut by a full crossing FIFO"
+                          % (port, frame, len(found)))
+                continue
+            result = found[0]
+            if (result.cls, result.result_flags) != (cls, flags):
+                self.fail("port %d frame %d: class %d flags 0x%02x, expected class %d flags 0x%02x"
+                          % (port, frame, result.cls, result.result_flags, cls, flags))
+            if result.end_flags != end_flags or result.length % 4 or not low <= result.length <= high:
+                self.fail("port %d frame %d: length %d and end flags %d, expected a cut by a full crossing FIFO "
+                          "with whole words from %d to %d and end flags %d"
+                          % (port, frame, result.length, result.end_flags, low, high, end_flags))
+        if lines:
+            self.notes["cut"] = len(lines)
 
     # testbench reports
 

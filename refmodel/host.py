@@ -304,12 +304,12 @@ class FastReset:
 
 def trace_flags(frame):
     from .case import trace_record
-    return int(trace_record(frame)[8:], 16) & 0x7F
+    return int(trace_record(frame, (frame.cut or (frame.status,))[0])[8:], 16) & 0x7F
 
 
 def expected_fields(frame):
-    status = frame.status
-    return frame.result.cls, status.length, status.length, trace_flags(frame)
+    low, high = frame.cut or (frame.status, frame.status)
+    return frame.result.cls, low.length, high.length, trace_flags(frame)
 
 
 def release_bounds(case):
@@ -332,6 +332,14 @@ def release_bounds(case):
                     blocked = True
                 if blocked and frame.start_ns < end:
                     bounds[frame.id][0] = max(bounds[frame.id][0], end)
+    # a gated port holds its frames until the gate opens, and a cut frame ends only then
+    for port, begin, end in case.port_gates:
+        opened = end + HOST_CORE_NS
+        for frame in case.port_frames(port):
+            if frame.end_ns > begin and frame.start_ns <= opened:
+                bounds[frame.id][1] = max(bounds[frame.id][1], opened + DRAIN_NS)
+            if frame.cut:
+                bounds[frame.id][0] = max(bounds[frame.id][0], end)
     return bounds
 
 
@@ -740,7 +748,7 @@ class Planner:
             if last < capture.time_ns:
                 frame.trace_drop = max(frame.trace_drop, 1)
                 continue
-            if (first >= capture.time_ns + HOST_CORE_NS and frame.trace_drop == 0 and frame.drop == 0
+            if (first >= capture.time_ns + HOST_CORE_NS and frame.trace_drop == 0 and (frame.drop == 0 or frame.cut)
                     and not self.gated(frame)):
                 members.append(frame)
             else:
@@ -885,28 +893,30 @@ def stat_ranges(case, clears, longest):
         table[port][counter][0] += low
         table[port][counter][1] += high
 
+    from .case import UNCOUNTED, counters, frame_events
     for frame in case.frames:
-        if frame.reason == "down":
+        if frame.reason in UNCOUNTED:
             continue
         optional = frame.in_window
         if last:
             if frame.start_ns < window[0]:
                 continue
             optional = optional or frame.start_ns <= window[1]
-        names = frame.status.events() + (["runt"] if frame.status.runt else [])
-        counted = not optional and not frame.admission
+        must, names = frame_events(frame)
+        counted = not optional and not frame.admission and not frame.gate_lost
         if optional:
-            names = set(names) | {"abort", "fcs_error", "runt"} | ({"lost_start", "rx_error"} if frame.garble else set())
+            names = names | {"abort", "fcs_error", "runt"} | ({"lost_start", "rx_error"} if frame.garble else set())
         for name in names:
-            add(frame.port, STAT_OF_EVENT[name], int(counted), 1)
+            add(frame.port, STAT_OF_EVENT[name], int(counted and name in must), 1)
         if frame.drop == 2 and not optional:
             continue
-        certain = int(frame.drop == 0 and not optional)
+        certain = int((frame.drop == 0 or bool(frame.cut)) and not optional)
+        low, high = frame.cut or (frame.status, frame.status)
         for counter in (RESULTS, END_RECORDS):
             add(frame.port, counter, certain, 1)
         if certain:
             add(frame.port, CLASS_BASE + frame.result.cls, 1, 1)
-            add(frame.port, BYTES, frame.status.length, frame.status.length)
+            add(frame.port, BYTES, low.length, high.length)
         else:
             for cls in range(8):
                 add(frame.port, CLASS_BASE + cls, 0, 1)
@@ -920,7 +930,6 @@ def stat_ranges(case, clears, longest):
             add(port, counter, 0, count)
         add(port, BYTES, 0, count * max((len(frame.data) for frame in case.port_frames(port)), default=0))
 
-    from .case import counters
     whole = counters(case)
     for port in range(hp.PORTS):
         for name in ("admission_drop", "pause_sent", "zero_pause_sent"):

@@ -3,7 +3,7 @@ import os
 from parser_host import protocol as hp
 
 from refmodel import host
-from refmodel.case import trace_record
+from refmodel.case import UNCOUNTED, trace_record
 from refmodel.codes import CLASS_DEEP
 
 LATENCY = 20
@@ -267,7 +267,8 @@ class Device:
     # frames
 
     def release(self, time_ns, frame):
-        result, status = frame.result, frame.status
+        # a frame that a port gate cuts ends with the shortest cut
+        result, status = frame.result, (frame.cut or (frame.status,))[0]
         port = frame.port
         counts = self.stats[port]
         counts[host.RESULTS] += 1
@@ -283,11 +284,12 @@ class Device:
             port, frame.id, self.sequence[port], stamp, int(time_ns / 20) & 0xFFFF, LATENCY, result.cls,
             result.flags, status.length, end_flags))
         self.sequence[port] = (self.sequence[port] + 1) % 64
-        low = int(trace_record(frame)[8:], 16) | min(LATENCY, 127) << 8
+        low = int(trace_record(frame, status)[8:], 16) | min(LATENCY, 127) << 8
         self.record(frame, hp.TraceRecord.from_int(stamp << 32 | low))
 
     def ended(self, frame):
-        names = frame.status.events() + (["runt"] if frame.status.runt else [])
+        status = (frame.cut or (frame.status,))[0]
+        names = status.events() + (["runt"] if status.runt else [])
         for name in names:
             counter = host.MAC_COUNTERS.index(name)
             self.stats[frame.port][counter] += 1
@@ -297,7 +299,7 @@ class Device:
         events = []
         bounds = host.release_bounds(self.case)
         for frame in self.case.frames:
-            if frame.reason == "down":
+            if frame.reason in UNCOUNTED:
                 continue
             events.append((frame.end_ns, 1, "end", frame))
             if frame.drop != 2:

@@ -410,6 +410,91 @@ class Overload(unittest.TestCase):
             generate(self.text + '[[event]]\nkind = "reset"\ndomain = "rx0"\nat = 0.5\nduration_ns = 1000\n')
 
 
+class PortGate(unittest.TestCase):
+
+    # the gate closes 3 us into the 1,518-byte frame of port 0 and opens 12 us later
+    text = ('seed = 3\nports = [0, 1]\n'
+            '[[frame]]\nport = 0\nkind = "ipv4_tcp"\nsize = 200\n'
+            '[[frame]]\nport = 0\nkind = "ipv4_udp"\nsize = 1518\ngap = 1500\ner_at = 100\n'
+            '[[frame]]\nport = 0\nkind = "l2"\nsize = 300\nrepeat = 12\n'
+            '[[frame]]\nport = 1\nkind = "ipv4_tcp"\nsize = 500\nrepeat = 40\n'
+            '[[event]]\nkind = "unit_enable"\nvalue = 0x7FFE\nat_ns = 36760\nduration_ns = 12000\n')
+
+    def test_cut_frame(self):
+        built, folder = generate(self.text)
+        cut = built.port_frames(0)[1]
+        self.assertEqual((cut.start_ns, cut.drop, cut.trace_drop), (33_760, 1, 0))
+        low, high = cut.cut
+        # bytes 367 and 1,307 complete words 90 and 325
+        self.assertEqual([(status.length, status.rx_error, status.abort) for status in cut.cut],
+                         [(360, 1, 1), (1300, 1, 1)])
+        self.assertEqual((cut.status.length, cut.status.abort), (1518, 0))
+        rows = lines(folder, "host.expect")
+        self.assertIn(["C", "0", str(cut.id), str(cut.result.cls), str(cut.result.flags), "360", "1300", "5"], rows)
+        self.assertIn(["K", "0", str(cut.id), str(cut.result.cls), "360", "1300", "10"], rows)
+
+    def test_frames_behind_the_cut(self):
+        built, folder = generate(self.text)
+        behind = built.port_frames(0)[2:]
+        self.assertEqual([(frame.drop, frame.reason, frame.gate_lost) for frame in behind[:6]],
+                         [(2, "full", False)] * 2 + [(1, "", True)] * 3 + [(0, "", False)])
+        self.assertTrue(all(frame.drop == 0 for frame in behind[5:] + built.port_frames(1)))
+        self.assertEqual([row for row in lines(folder, "expect.txt") if row[0] == "N"], [])
+        self.assertNotIn(str(behind[0].id), [row[2] for row in lines(folder, "trace.txt")])
+
+    def test_counters(self):
+        built, _ = generate(self.text)
+        table = cases.counters(built)
+        self.assertEqual(table[(0, "frame_ok")], [8, 11])
+        for name in ("abort", "rx_error"):
+            self.assertEqual(table[(0, name)], [1, 1])
+        for name in ("fcs_error", "runt", "giant", "lost_start"):
+            self.assertEqual(table[(0, name)], [0, 0])
+        self.assertEqual(table[(1, "frame_ok")], [40, 40])
+        ranges = host.stat_ranges(built, [], 0)
+        self.assertEqual(ranges[0][host.STAT_OF_EVENT["abort"]], [1, 1])
+        self.assertEqual(ranges[0][host.RESULTS], [9, 12])
+        whole = 200 + 7 * 300
+        self.assertEqual(ranges[0][host.BYTES], [whole + 360, whole + 3 * 300 + 1300])
+
+    def test_writes(self):
+        _, folder = generate(self.text)
+        stimulus = [row for row in lines(folder, "host.stim") if row[0] == "T"]
+        self.assertIn(["T", "36760", "2", "01", "00", "06", "00", "00", "7f", "fe"], stimulus)
+        self.assertIn(["T", "48760", "2", "01", "00", "06", "00", "00", "7f", "ff"], stimulus)
+
+    def refused(self, message, *changes):
+        text = self.text
+        for old, new in changes:
+            text = text.replace(old, new)
+        with self.assertRaises(cases.CaseError) as caught:
+            generate(text)
+        self.assertIn(message, str(caught.exception))
+
+    def test_gate_too_short(self):
+        self.refused("before its crossing FIFO is surely full", ("duration_ns = 12000", "duration_ns = 7000"))
+
+    def test_no_frame_on_the_line(self):
+        self.refused("no frame of port 0 is on the line", ("at_ns = 36760", "at_ns = 30000"))
+
+    def test_end_record_before_the_gate(self):
+        # the cut frame starts at 25,760 ns, less than Tdrain after the frame before it
+        self.refused("the end record of frame 0 may still be in the core", ("gap = 1500", "gap = 500"),
+                     ("at_ns = 36760", "at_ns = 29000"))
+
+    def test_result_before_the_gate(self):
+        self.refused("the result of frame 1 may still be in the core", ("at_ns = 36760", "at_ns = 35000"))
+
+    def test_deep_frame_refused(self):
+        self.refused("is Deep", ('kind = "ipv4_udp"', 'kind = "vxlan"'))
+
+    def test_receive_error_where_the_cut_may_fall(self):
+        self.refused("RX_ER at byte 500 of frame 1", ("er_at = 100", "er_at = 500"))
+
+    def test_port_with_another_unit_refused(self):
+        self.refused("or ports together with another unit", ("0x7FFE", "0x7EFE"))
+
+
 class BadInput(unittest.TestCase):
 
     def test_unknown_setting(self):
