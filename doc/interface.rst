@@ -390,6 +390,9 @@ The testbench observes the core through the following signals of
    * - ``runt_event[p]``
      - logic
      - a runt was discarded by lane ``p``
+   * - ``lane_gate[p]``
+     - logic
+     - clock gate enable of lane ``p`` and of its MAC's core side, ``UNIT_ENABLE`` bit ``p`` one cycle later
    * - ``port_down``
      - logic [7:0]
      - receive clock monitor decision, core domain

@@ -403,7 +403,12 @@ The scoreboard reads the observation signals of ``parser_core`` named in the
 interface manual, through the instance path ``u_dut.u_core``. They are sampled
 on the falling edge of ``core_clk``, when every core register and handshake of
 the cycle has settled, so the sample does not depend on the order in which the
-simulator updates registers on the rising edge.
+simulator updates registers on the rising edge. While a port bit of
+``UNIT_ENABLE`` is clear, the MAC and the lane of that port hold the
+bridge word handshake with their clock stopped. A word is therefore counted
+only when ``lane_gate`` is high at the falling edge, which is the enable that
+the lane's clock gate latches for the next rising edge. Event pulses are
+counted in every cycle, as the statistics unit counts them.
 
 .. list-table:: Use of the observation signals
    :header-rows: 1
@@ -416,8 +421,8 @@ simulator updates registers on the rising edge.
      - sampling clock, and the core reset that restarts sequence and frame numbers
    * - ``core_cycle``
      - the cycle of a lane transfer and of a release
-   * - ``bw_valid``, ``bw_ready``, ``bw``
-     - delivered bytes of each frame at the lane input and the cycle each byte was accepted, keyed by the ``sof`` word's stamp
+   * - ``bw_valid``, ``bw_ready``, ``bw``, ``lane_gate``
+     - delivered bytes of each frame at the lane input and the cycle each byte was accepted, keyed by the ``sof`` word's stamp, counted only in cycles whose edge the lane's gated clock takes
    * - ``result_valid``, ``result``
      - released results
    * - ``end_valid``, ``end_rec``

@@ -17,6 +17,7 @@ module scoreboard
   input  end_record_t  end_rec [PORTS],
   input  mac_events_t  mac_events [PORTS],
   input  logic [7:0]   runt_event,
+  input  logic [7:0]   lane_gate,
   input  logic         reg_req_valid,
   input  logic         fast_clk,
   input  logic         fast_rst_n,
@@ -486,10 +487,12 @@ module scoreboard
               r.inner_l4.offset, e.lane.bytes, text == "" ? "-" : text);
   endfunction
 
-  // sampled mid-cycle, so every core register and handshake has settled
+  // sampled mid-cycle, so every core register and handshake has settled. A gated port holds its
+  // handshake, and the enable that the lane's clock gate latches in this half cycle says whether the
+  // next edge takes the word.
   always @(negedge core_clk) begin
     for (int p = 0; p < PORTS; p++) begin
-      if (bw_valid[p] && bw_ready[p]) begin
+      if (bw_valid[p] && bw_ready[p] && lane_gate[p]) begin
         if (bw[p].sof) begin
           lane_current[p] = new;
           lanes[{29'd0, 3'(p), bw[p].stamp}] = lane_current[p];

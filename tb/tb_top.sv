@@ -283,6 +283,7 @@ module tb_top #(
   end_record_t  obs_end_rec [PORTS];
   mac_events_t  obs_mac_events [PORTS];
   logic [7:0]   obs_runt_event;
+  logic [7:0]   obs_lane_gate;
 
   assign obs_core_clk     = u_dut.u_core.core_clk;
   assign obs_core_rst_n   = u_dut.u_core.core_rst_n;
@@ -296,6 +297,7 @@ module tb_top #(
   assign obs_end_rec      = u_dut.u_core.end_rec;
   assign obs_mac_events   = u_dut.u_core.mac_events;
   assign obs_runt_event   = u_dut.u_core.runt_event;
+  assign obs_lane_gate    = u_dut.u_core.lane_gate;
 
   scoreboard u_scoreboard (
     .core_clk        (obs_core_clk),
@@ -311,6 +313,7 @@ module tb_top #(
     .end_rec         (obs_end_rec),
     .mac_events      (obs_mac_events),
     .runt_event      (obs_runt_event),
+    .lane_gate       (obs_lane_gate),
     .reg_req_valid   (u_dut.u_core.reg_req_valid),
     .fast_clk        (u_dut.u_core.fast_clk),
     .fast_rst_n      (u_dut.u_core.fast_rst_n),

@@ -24,6 +24,7 @@ module core_view
   input logic [PORTS*$bits(end_record_t)-1:0]      end_rec_net,
   input logic [PORTS*$bits(mac_events_t)-1:0]      mac_events_net,
   input logic [7:0]                                runt_event_net,
+  input logic [7:0]                                lane_gate_net,
   input logic [7:0]                                port_down_net,
   input logic [RESET_DOMAINS-1:0]                  host_reset_request_net,
   input logic [14:0]                               unit_enable_net,
@@ -53,6 +54,7 @@ module core_view
   end_record_t              end_rec [PORTS];
   mac_events_t              mac_events [PORTS];
   logic [7:0]               runt_event;
+  logic [7:0]               lane_gate;
   logic [7:0]               port_down;
   logic [RESET_DOMAINS-1:0] host_reset_request;
   logic [14:0]              unit_enable;
@@ -77,6 +79,7 @@ module core_view
   assign result_valid       = result_valid_net;
   assign end_valid          = end_valid_net;
   assign runt_event         = runt_event_net;
+  assign lane_gate          = lane_gate_net;
   assign port_down          = port_down_net;
   assign host_reset_request = host_reset_request_net;
   assign unit_enable        = unit_enable_net;

@@ -25,6 +25,7 @@ module core_observe
   (* keep *) input end_record_t              end_rec [PORTS],
   (* keep *) input mac_events_t              mac_events [PORTS],
   (* keep *) input logic [7:0]               runt_event,
+  (* keep *) input logic [7:0]               lane_gate,
   (* keep *) input logic [7:0]               port_down,
   (* keep *) input logic [RESET_DOMAINS-1:0] host_reset_request,
   (* keep *) input logic [14:0]              unit_enable,

@@ -20,8 +20,8 @@ from run_cases import RESULT, change_class  # noqa: E402
 # observation signals of parser_core that the testbench reads, kept by the bound core_observe
 OBSERVED = ["core_clk", "core_rst_n", "fast_clk", "fast_rst_n", "usb_clk", "usb_rst_n", "usb_rd_n", "usb_oe_n",
             "reg_req_valid", "readback_start", "entry_count", "core_cycle", "stamp_count", "bw_valid", "bw_ready",
-            "bw", "result_valid", "result", "end_valid", "end_rec", "mac_events", "runt_event", "port_down",
-            "host_reset_request", "unit_enable", "rx_rst_n", "tx_rst_n"]
+            "bw", "result_valid", "result", "end_valid", "end_rec", "mac_events", "runt_event", "lane_gate",
+            "port_down", "host_reset_request", "unit_enable", "rx_rst_n", "tx_rst_n"]
 CORE_REFERENCE = re.compile(r"\bu_dut\.u_core\.(\w+)")
 TOP_REFERENCE = re.compile(r"\bu_dut\.(\w+)")
 PAD = re.compile(r"^(?P<scope>\w+)\[(?P<index>\d+)\]\.(?P<instance>\w+)$")
