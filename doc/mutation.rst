@@ -96,7 +96,7 @@ A row in a unit with a bench of its own runs that bench after the cases:
 ``tests/units/trace_capture`` for ``trace_capture`` and ``trace_fifo``,
 ``tests/units/header_fifo_gate`` for ``header_fifo`` and ``hfifo_port``,
 and ``tests/units/mac_fifo_full`` for ``mac_buffer`` and ``mac_rx``, whose
-cut by a full crossing FIFO no case reaches.
+cut by a full crossing FIFO ``smoke`` and ``short_mix`` do not reach.
 
 ``draw --file`` limits a draw to the named files of the scope, which is how
 each unit added after the first table gets its own rows. ``draw --lines``

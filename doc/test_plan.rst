@@ -63,6 +63,8 @@ Checks on every case
      - a frame that ends with an unexpected FCS error, early or with ``rx_error``, is accepted only with a ``G`` line, on a port whose receive delay moves, and its result equals the walk of the bytes that reached the lane; a frame started inside another is accepted only on such a port and only with an FCS error
    * - live session
      - each host tool command of the session exits with the status and prints the lines that the eye predicts, and every counter that an eye scan read lies in the range given by the frames of its port (see the reference model manual, Live sessions)
+   * - cut by a port gate
+     - a frame that a cleared port bit of ``UNIT_ENABLE`` must cut is released once, with its result, ``abort``, the ``rx_error`` of the bytes before the cut and a length of whole words in the model's range (``C`` line)
 
 The testbench's own checks, in one line: field match, one result and one end
 record per sequenced frame, per-port order, end record after result,
@@ -71,9 +73,11 @@ drops only where allowed, nothing for ``drop`` 2, ``header_cycle`` at the lane
 input, latency limit, counter ranges, PAUSE frame format and count, first
 transfer after a receive or transmit reset, no frame start on the transmit
 pins in reset, timeout.
-The last seven rows are the host checker's (``python3 -m refmodel
-check-host``), which ``tb/run_cases.py`` runs after every simulation. A case
-passes only when the simulator and the checker both pass.
+The rows from host responses to first access, and losses counted, garbled
+frames, live session and cut by a port gate, are the host checker's
+(``python3 -m refmodel check-host``), which ``tb/run_cases.py`` runs after
+every simulation. A case passes only when the simulator and the checker both
+pass.
 
 Every case sets up and arms the trace before its traffic, through the USB
 FIFO pins, and reads the trace registers, the counters and the records at
@@ -221,6 +225,9 @@ Cases with ``ci = false`` run only with ``--all``. All the others run in CI.
    * - ``fifo_gate_tickets``
      - the header FIFOs gated off six times for 1.5 to 6 us in deep traffic on six ports at line rate, three of them 1.5 to 2.7 us after an engine stall of 12 to 15 us ends, so that window tickets wait
      - no ticket taken twice and no window word lost, every result, order and counter unchanged
+   * - ``fifo_full_cut``
+     - port 2's ``UNIT_ENABLE`` bit cleared for 12 us from 2.8 us into a 1,518-byte IPv4/UDP frame with RX_ER on byte 200, which follows the frame before it after 8 us, while all eight ports carry frames of 64 to 600 bytes at line rate, a quarter deep
+     - the frame cut by the full crossing FIFO, with ``abort``, ``rx_error`` and whole words as its length, equal to the bytes that reached the lane; the next frame lost at its SFD with no event; port 2 back in service; every other port exact; latency
    * - ``registers``
      - every register read at reset before traffic, and in the end phase patterns in every writable register, ``TRACE_DEPTH`` out of range, receive and transmit domains held, undefined addresses, writes to read-only registers, a counter cleared, bad trace read counts, echoes and bad opcodes
      - reset values, read-back of the implemented bits, clamped depth, ``PORT_STATUS`` of held ports, ``BAD_ADDRESS`` with the value kept, ``BAD_OPCODE`` and the bytes behind it discarded
@@ -622,8 +629,9 @@ because the stored trace is lost in a fast reset.
 Full crossing FIFO
 ------------------
 
-No case clears a port bit of ``UNIT_ENABLE``, so the cut by a full crossing
-FIFO is tested in the unit bench ``tests/units/mac_fifo_full``. It drives
+The cut by a full crossing FIFO is tested under random gating in the unit
+bench ``tests/units/mac_fifo_full``, and at the pins by ``fifo_full_cut``
+(below). The bench drives
 frames of 64 to 2,010 bytes at line rate into ``mac_port``, with RX_ER on
 one frame in ten, and closes the port's gate for 0.1 to 4 us at random
 times. While the gate is closed it often puts RX_ER 44 to 80 bytes ahead of
@@ -651,6 +659,30 @@ seeds of 2,000 frames run in CI.
 Three broken copies must fail: the length taken from the receive side, the
 ``rx_error`` of the crossed words alone, and the room check raised to 15
 entries, which overflows the FIFO.
+
+``fifo_full_cut`` clears bit 2 of ``UNIT_ENABLE`` (0x7FFB) while port 2
+receives a 1,518-byte IPv4/UDP frame and sets it again 12 us later. The
+reference model knows the moment the write reaches the port only to within
+Tcore (7 us), so it builds the case such that every delay in that bound gives
+the same outcome (Reference model manual, Port gates). The write comes
+2.8 us into the frame, after its result and 10.8 us after the end of the
+frame before it, so no pulse of the port is raised when its clock stops and
+no credit is returned while it is stopped. The frame lasts until the FIFO
+must be full, so it is cut at a length between 336 and 1,276 bytes, and
+RX_ER on byte 200 lies before every such cut. The frame behind it starts
+after its end and before the second write, so its SFD meets the full FIFO.
+The other seven ports carry the same mix and are checked exactly, and so are
+port 2's frames from 8 us after the second write on.
+
+In the run of ``runs/verif_fifo_full_cut.md`` the gate closed 364 ns after
+each write (``lane_gate`` fell at 76,212 ns and rose at 88,212 ns). The
+frame ended with ``abort``, ``rx_error`` and a length of 428 bytes, the bytes
+that reached the lane, and the frame behind it was lost with no event. Port
+2 counted 29 good frames, one ``rx_error`` and one ``abort``, and no event
+pulse was high in a cycle with its clock stopped. On the release 1.2
+``mac_buffer`` (commit ``a81724d``) the same frame ended with length 435,
+the receive side's byte count, which the scoreboard (428 bytes reached the
+lane) and the ``C`` line (not whole words) both report.
 
 Receive delay control
 ---------------------

@@ -122,6 +122,59 @@ class GarbledOutcomes(unittest.TestCase):
         self.assertIn("port 1: no frame shows the outcome ended_early", self.outcomes(folder))
 
 
+class PortGateCut(unittest.TestCase):
+
+    def cut_line(self, folder, change):
+        """The results.log line of the frame that the port gate must cut,
+        changed by change, or left out when it returns None."""
+        fields = first_expect(folder, "C")
+        lines = read_lines(folder, "results.log")
+        number = next(number for number, line in enumerate(lines)
+                      if line.split()[:3] == ["Q", fields[0], fields[1]])
+        changed = change(lines[number].split())
+        lines[number:number + 1] = [" ".join(changed)] if changed else []
+        write_lines(folder, "results.log", lines)
+        return fields
+
+    def caught(self, folder, message):
+        checker = Checker(folder)
+        self.assertFalse(checker.run())
+        self.assertTrue(any(message in text for text in checker.errors), checker.errors)
+
+    def test_cut_passes(self):
+        good, verdict = check(simulated("fifo_full_cut"))
+        self.assertTrue(good, verdict)
+        self.assertIn("cut 1", verdict)
+
+    def test_receive_byte_count(self):
+        # the length of release 1.2, the receive side's count 7 bytes past the words that crossed
+        folder = simulated("fifo_full_cut")
+        fields = self.cut_line(folder, lambda line: line[:9] + [str(int(line[9]) + 7)] + line[10:])
+        self.caught(folder, "port %s frame %s: length %d and end flags 5, expected a cut"
+                    % (fields[0], fields[1], int(fields[4]) + 7))
+
+    def test_not_cut(self):
+        folder = simulated("fifo_full_cut")
+        self.cut_line(folder, lambda line: line[:9] + ["1518", "4"])
+        self.caught(folder, "length 1518 and end flags 4, expected a cut by a full crossing FIFO")
+
+    def test_longer_than_the_range(self):
+        folder = simulated("fifo_full_cut")
+        fields = self.cut_line(folder, lambda line: line[:9] + [str(int(first_expect(folder, "C")[5]) + 4)] + line[10:])
+        self.caught(folder, "expected a cut by a full crossing FIFO with whole words from %s to %s"
+                    % (fields[4], fields[5]))
+
+    def test_result_class(self):
+        folder = simulated("fifo_full_cut")
+        self.cut_line(folder, lambda line: line[:7] + [str(int(line[7]) ^ 1)] + line[8:])
+        self.caught(folder, "expected class")
+
+    def test_not_released(self):
+        folder = simulated("fifo_full_cut")
+        self.cut_line(folder, lambda line: None)
+        self.caught(folder, "0 released results, expected one cut by a full crossing FIFO")
+
+
 class BadLogs(unittest.TestCase):
 
     def assertCaught(self, folder, message):

@@ -390,7 +390,13 @@ documents and run records only. `VERSION` reads 0x00010002 in release 1.2;
     length. The unit bench `tests/units/mac_fifo_full` shows it under
     random gating, the reference model gives it (`mac.receive` with
     `full_at`), and the scoreboard compares every aborted length with the
-    bytes that reached the lane.
+    bytes that reached the lane. At the pins `fifo_full_cut` reaches it once,
+    on port 2 with the other ports at line rate, and fails on the release
+    1.2 `mac_buffer` (`runs/verif_fifo_full_cut.md`). The model knows when
+    the write of `UNIT_ENABLE` reaches the port only to within 7 us, so the
+    case's gate lasts 12 us, its cut is checked against a range of 336 to
+    1,276 bytes, and the top level reaches no other cut length or RX_ER
+    position.
 21. **The engine-level check never gates or resets the units, and injected
     errors reach data bits 0 and 1 only.** The header FIFO's injection port
     (`ECC_INJECT`) flips bit 0 of the stored 72-bit word for a single error
@@ -452,6 +458,17 @@ documents and run records only. `VERSION` reads 0x00010002 in release 1.2;
     or the lane raised in the cycle before the clock stopped stays high
     until it restarts: the MAC bench saw event bits held for up to 259
     ungated core cycles in one seed, and the statistics count one event
-    per cycle. By reading of `front_lane`, the lane's window write, close,
-    sequence and end-record pulses are held the same way, and a credit
-    that the rejoin returns meanwhile is lost; this was not simulated.
+    per cycle. A credit that the rejoin returns meanwhile is lost, so the
+    lane keeps one of its 64 sequence numbers in use for good and would
+    stall after 64 such losses. A scratch trial at the top level showed both
+    (`runs/verif_fifo_full_cut.md`): a gate that closed in the cycle after
+    a `frame_ok` pulse held it for the gate's 600 cycles and
+    `STAT[2][frames_ok]` read 630 for 30 frames, and a gate that closed at
+    the credit's cycle left the lane's in-flight count at 1 with the port
+    idle. By reading of `front_lane`, the lane's window write, close,
+    sequence and end-record pulses are held the same way; this was not
+    simulated. `fifo_full_cut` gates port 2 only where no pulse of the port
+    can be raised and no credit returned, and the reference model refuses
+    a port gate that could meet either. In its run the frame behind the cut
+    one was lost at its SFD with no event, and no event pulse of port 2 was
+    high while its clock was stopped.
