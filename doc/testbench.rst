@@ -487,9 +487,11 @@ of a frame aborted by a clock stop included. The length of every end record
 with ``abort``, a frame cut in a reset window included, must also equal the
 number of bytes that reached the lane for that frame.
 
-A frame with ``drop`` 1 that is cut by a reset rather than dropped ends with
-``abort`` in its end record although the model expected none. Only its port,
-order, sequence and a length no larger than the expected one are checked. A
+A frame with ``drop`` 1 that is cut by a reset rather than dropped, or by the
+full crossing FIFO of a gated port, ends with ``abort`` in its end record
+although the model expected none. Only its port, order, sequence and a length
+no larger than the expected one are checked here, and the host checker checks
+the rest of a port gate's cut (``C`` line). A
 core reset clears the core, so a result whose end record was still held at
 that moment counts as cut for a frame with ``drop`` 1 and as a mismatch
 otherwise. After a core reset the next sequence number may take any value and
