@@ -90,6 +90,6 @@ count, no cut, a length above the range, another class, no release).
 
 `python3 tests/netlist/run.py -j 3`, which reads the new observation signal through the netlist views, passed
 `smoke` and its broken copy on the synthesized netlist in 12 min 44 s, but `fifo_full_cut` itself was not run on
-the netlist, and line coverage was not measured again. The top
-level reaches one cut length (428 bytes) with RX_ER before the cut, and no cut with RX_ER on bytes `length` + 3 to
-+ 6 or a frame that starts while the port is gated, which the unit bench `tests/units/mac_fifo_full` covers.
+the netlist, and line coverage was not measured again. The top level reaches one cut length (428 bytes) with RX_ER
+before the cut, and no cut with RX_ER on bytes `length` + 3 to + 6 or a frame that starts while the port is gated,
+which the unit bench `tests/units/mac_fifo_full` covers.
