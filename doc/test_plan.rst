@@ -63,6 +63,8 @@ Checks on every case
      - a frame that ends with an unexpected FCS error, early or with ``rx_error``, is accepted only with a ``G`` line, on a port whose receive delay moves, and its result equals the walk of the bytes that reached the lane; a frame started inside another is accepted only on such a port and only with an FCS error
    * - live session
      - each host tool command of the session exits with the status and prints the lines that the eye predicts, and every counter that an eye scan read lies in the range given by the frames of its port (see the reference model manual, Live sessions)
+   * - cut by a port gate
+     - a frame that a cleared port bit of ``UNIT_ENABLE`` must cut is released once, with its result, ``abort``, the ``rx_error`` of the bytes before the cut and a length of whole words in the model's range (``P`` line)
 
 The testbench's own checks, in one line: field match, one result and one end
 record per sequenced frame, per-port order, end record after result,
@@ -71,9 +73,11 @@ drops only where allowed, nothing for ``drop`` 2, ``header_cycle`` at the lane
 input, latency limit, counter ranges, PAUSE frame format and count, first
 transfer after a receive or transmit reset, no frame start on the transmit
 pins in reset, timeout.
-The last seven rows are the host checker's (``python3 -m refmodel
-check-host``), which ``tb/run_cases.py`` runs after every simulation. A case
-passes only when the simulator and the checker both pass.
+The rows from host responses to first access, and losses counted, garbled
+frames, live session and cut by a port gate, are the host checker's
+(``python3 -m refmodel check-host``), which ``tb/run_cases.py`` runs after
+every simulation. A case passes only when the simulator and the checker both
+pass.
 
 Every case sets up and arms the trace before its traffic, through the USB
 FIFO pins, and reads the trace registers, the counters and the records at
@@ -221,6 +225,9 @@ Cases with ``ci = false`` run only with ``--all``. All the others run in CI.
    * - ``fifo_gate_tickets``
      - the header FIFOs gated off six times for 1.5 to 6 us in deep traffic on six ports at line rate, three of them 1.5 to 2.7 us after an engine stall of 12 to 15 us ends, so that window tickets wait
      - no ticket taken twice and no window word lost, every result, order and counter unchanged
+   * - ``fifo_full_cut``
+     - port 2's ``UNIT_ENABLE`` bit cleared for 12 us from 2.8 us into a 1,518-byte IPv4/UDP frame with RX_ER on byte 200, which follows the frame before it after 8 us, while all eight ports carry frames of 64 to 600 bytes at line rate, a quarter deep
+     - the frame cut by the full crossing FIFO, with ``abort``, ``rx_error`` and whole words as its length, equal to the bytes that reached the lane; the next frame lost at its SFD with no event; port 2 back in service; every other port exact; latency
    * - ``registers``
      - every register read at reset before traffic, and in the end phase patterns in every writable register (``HOST_CONTROL`` among them), ``TRACE_DEPTH`` out of range, receive and transmit domains held, undefined addresses, writes to read-only registers, a counter and ``ORDER_ERRORS`` cleared, bad trace read counts, echoes and bad opcodes
      - reset values, read-back of the implemented bits, clamped depth, ``PORT_STATUS`` of held ports, ``BAD_ADDRESS`` with the value kept, ``BAD_OPCODE`` and the bytes behind it discarded
@@ -574,7 +581,7 @@ host checker as every case is.
      - a trace read of 500 records with the fast domain reset forced for 2 us at its 1,000th byte, after the traffic
      - the records before the first zero one right, between 124 and 499 of them, every later record eight zero bytes, the response whole
    * - ``readback_full_ring``
-     - 64 records, the trace stopped, every one of the 4,194,304 slots of the ring read in 1,024 trace reads, the slots never written holding the SDRAM model's fill pattern (``ci = false``)
+     - 64 records, the trace stopped, every one of the 262,144 slots of a ring of ``TRACE_DEPTH`` 18 read in 64 trace reads, the slots never written holding the SDRAM model's fill pattern (``ci = false``)
      - each read within 34,000 usb cycles, the whole read's time and rate printed, every slot above the write index equal to the pattern
 
 A refusal run of ``readback_refusals`` has its phase in the edges from the
@@ -595,11 +602,13 @@ byte of the response. This is the only place where the testbench forces a
 core signal. The usb reset takes 16 cycles, as one from ``DOMAIN_RESET``
 does, and the fast reset 2 us.
 
-``readback_full_ring`` reads 33.5 MB through the pins, which takes about
-0.56 s of simulated time. The ring is not filled by traffic, because filling
-it at the worst-case packet rate would add 0.35 s of simulation. The SDRAM
+``readback_full_ring`` reads 2.1 MB through the pins, which takes about
+35 ms of simulated time. The ring is not filled by traffic, because filling
+it at the worst-case packet rate would take longer than reading it. The SDRAM
 model instead reads every word that the capture never wrote as a pattern of
-its address, which the checker computes for each slot.
+its address, which the checker computes for each slot. The ring of 2^22
+records, 33.5 MB and 0.56 s of simulated time, is read by the readback ring
+bench (below), because the top level would need about 3.9 hours for it.
 
 Each case was seen to fail on a bad input. On the bridge of release 1.2
 (commit 707cb4a), ``readback_stopped`` and ``readback_line_rate`` failed on
@@ -643,8 +652,8 @@ length.
      - pass
      - 126 records before the zero ones
    * - ``readback_full_ring``
-     - not run whole
-     - the same case at ``TRACE_DEPTH`` 16: 16 reads of 4,096 records in 8.747 ms, 59.9 MB/s, each within 32,781 usb cycles, 227 s of simulation at 39.9 us/s
+     - pass
+     - at ``TRACE_DEPTH`` 18 (commit 8c20907): 64 reads of 4,096 records in 34.990 ms, 59.9 MB/s, each within 32,781 usb cycles, 1,026 s of simulation at 34 us/s on a shared machine
 
 In ``readback_line_rate`` the eight ports send in step, so the records of
 all eight come together, the case that the specification gives 60.0 MB/s
@@ -652,13 +661,76 @@ with the usb side's limit, and the read ran at the usb side's rate. Evenly
 spread records, which the specification bounds at 40.9 MB/s, are not made
 by any case.
 
-At the ring of 2^16 records the full-ring case simulated at 39.9 us/s, so
-the whole ring, 64 times as long, takes about 0.56 s of simulated time and
-3.9 hours, and its host check reads a ``host.log`` of about 435 MB in about
-a minute with about 6 GB of memory, scaled from 0.84 s and 91 MB at 2^16.
-It has a wall-clock limit of 30,000 s and runs with the release's long
-cases. It was not run whole. The runs are recorded in
+At the ring of 2^16 records the full-ring case simulated at 39.9 us/s, and
+at 2^18 records it took 1,026 s at 34 us/s on a machine shared with other
+runs. The whole ring of 2^22 records would take about 3.9 hours, with a
+``host.log`` of about 435 MB for the host check. The case runs at ``TRACE_DEPTH`` 18 with the release's long
+cases, with a wall-clock limit of 3,000 s. The runs are recorded in
 ``runs/verif_readback.md``.
+
+Readback ring bench
+-------------------
+
+The unit bench ``tests/units/readback_ring`` reads the whole ring of 2^22
+records through the USB pins with the trace stopped, at the rate of the
+device. It holds ``host_bridge`` with ``reg_crossing`` and
+``host_readback``, ``sdram_ctrl``, the generic cells and the SDRAM model of
+the top-level testbench with the fill pattern on. The core side of the
+bridge and the record input of the controller are idle. The pad registers
+of ``fpga_top`` are reproduced as the Interface manual (Pad registers)
+gives them, with the clock phases of the device (``usb_clk`` 10.0 ns and
+``usb_clk_launch`` 15.0 ns after the chip's edge, the SDRAM clock 6.5 ns
+after ``fast_clk``) and the board delays of the top-level testbench. The
+chip model accepts every byte, answers the bridge's reads of the command
+bytes and counts the edge of every take.
+
+The host sends 1,024 trace reads of 4,096 records, first index 0 to
+4,190,208 in order, each once the last byte of the response before it has
+been taken, as the end phase of ``readback_full_ring`` does.
+
+.. list-table:: Readback ring bench
+   :header-rows: 1
+
+   * - Check
+     - Passes when
+   * - lengths
+     - every read gets exactly 32,770 bytes, and no byte follows the last response
+   * - records
+     - every response starts 0x83 0x00 and every record equals the fill pattern of its index, the value that the host checker expects
+   * - read_limit
+     - every read takes at most 34,000 usb cycles from the chip's first take to its last
+   * - sdram_model
+     - the SDRAM model reports no timing or protocol error in a nonzero number of checks
+
+A response that stops for 50 us fails the run. The bench prints the usb
+cycles and the time from the first take of the first read to the last take
+of the last, the rate in MB/s and the slowest read. ``python3
+tests/units/readback_ring/run.py`` runs it whole. ``--reads`` and
+``--first-read`` select fewer reads, and ``--replace`` builds a copy of a
+design file in its place. The whole run takes about 6 minutes of wall-clock
+time, so it runs with the release (``scripts/release.py``) and not in CI.
+
+.. list-table:: Figures of the readback ring bench, commit c59838b
+   :header-rows: 1
+
+   * - Quantity
+     - Result
+   * - reads, bytes
+     - 1,024 reads of 32,770 bytes, 33,556,480 bytes and 4,194,304 records, none wrong
+   * - first take of the first read to the last take of the last
+     - 33,591,722 usb cycles, 559.87 ms
+   * - rate
+     - 59.9 MB/s
+   * - slowest read
+     - 32,782 usb cycles (first index 8,192), against 34,000
+   * - reads over 34,000 usb cycles
+     - 0
+
+It was seen to fail on two broken copies. A copy of ``host_readback`` that
+drops the record written while 100 remain in each read gave 792 wrong bytes
+in the first read, which then stopped 8 bytes short, so the lengths, records
+and read_limit checks failed. A copy of ``host_bridge`` that always writes
+paced took 98,315 usb cycles for a read and failed read_limit.
 
 Trace validity cases
 --------------------
@@ -793,8 +865,9 @@ because the stored trace is lost in a fast reset.
 Full crossing FIFO
 ------------------
 
-No case clears a port bit of ``UNIT_ENABLE``, so the cut by a full crossing
-FIFO is tested in the unit bench ``tests/units/mac_fifo_full``. It drives
+The cut by a full crossing FIFO is tested under random gating in the unit
+bench ``tests/units/mac_fifo_full``, and at the pins by ``fifo_full_cut``
+(below). The bench drives
 frames of 64 to 2,010 bytes at line rate into ``mac_port``, with RX_ER on
 one frame in ten, and closes the port's gate for 0.1 to 4 us at random
 times. While the gate is closed it often puts RX_ER 44 to 80 bytes ahead of
@@ -822,6 +895,30 @@ seeds of 2,000 frames run in CI.
 Three broken copies must fail: the length taken from the receive side, the
 ``rx_error`` of the crossed words alone, and the room check raised to 15
 entries, which overflows the FIFO.
+
+``fifo_full_cut`` clears bit 2 of ``UNIT_ENABLE`` (0x7FFB) while port 2
+receives a 1,518-byte IPv4/UDP frame and sets it again 12 us later. The
+reference model knows the moment the write reaches the port only to within
+Tcore (7 us), so it builds the case such that every delay in that bound gives
+the same outcome (Reference model manual, Port gates). The write comes
+2.8 us into the frame, after its result and 10.8 us after the end of the
+frame before it, so no pulse of the port is raised when its clock stops and
+no credit is returned while it is stopped. The frame lasts until the FIFO
+must be full, so it is cut at a length between 336 and 1,276 bytes, and
+RX_ER on byte 200 lies before every such cut. The frame behind it starts
+after its end and before the second write, so its SFD meets the full FIFO.
+The other seven ports carry the same mix and are checked exactly, and so are
+port 2's frames from 8 us after the second write on.
+
+In the run of ``runs/verif_fifo_full_cut.md`` the gate closed 364 ns after
+each write (``lane_gate`` fell at 76,212 ns and rose at 88,212 ns). The
+frame ended with ``abort``, ``rx_error`` and a length of 428 bytes, the bytes
+that reached the lane, and the frame behind it was lost with no event. Port
+2 counted 29 good frames, one ``rx_error`` and one ``abort``, and no event
+pulse was high in a cycle with its clock stopped. On the release 1.2
+``mac_buffer`` (commit ``a81724d``) the same frame ended with length 435,
+the receive side's byte count, which the scoreboard (428 bytes reached the
+lane) and the ``P`` line (not whole words) both report.
 
 Receive delay control
 ---------------------

@@ -205,7 +205,9 @@ CAS latency 2 or 3 and the single-location write mode. Other codes and
 reserved bits set are errors.
 When ``case.txt`` gives ``sdram_fill 1``, a word never written reads as a
 pattern of its address instead (Case files manual), so a trace read of slots
-that no capture wrote returns data that the host checker can compare.
+that no capture wrote returns data that the host checker can compare. The
+readback ring bench uses the model with the pattern on, and compares every
+record of the ring with it (Test plan, Readback ring bench).
 
 Write data is taken at the WRITE edge and the edges after it, with DQM
 masking bytes on the same edge. Read data for an edge is driven from tAC
@@ -451,7 +453,12 @@ The scoreboard reads the observation signals of ``parser_core`` named in the
 interface manual, through the instance path ``u_dut.u_core``. They are sampled
 on the falling edge of ``core_clk``, when every core register and handshake of
 the cycle has settled, so the sample does not depend on the order in which the
-simulator updates registers on the rising edge.
+simulator updates registers on the rising edge. While a port bit of
+``UNIT_ENABLE`` is clear, the MAC and the lane of that port hold the
+bridge word handshake with their clock stopped. A word is therefore counted
+only when ``lane_gate`` is high at the falling edge, which is the enable that
+the lane's clock gate latches for the next rising edge. Event pulses are
+counted in every cycle, as the statistics unit counts them.
 
 .. list-table:: Use of the observation signals
    :header-rows: 1
@@ -464,8 +471,8 @@ simulator updates registers on the rising edge.
      - sampling clock, and the core reset that restarts sequence and frame numbers
    * - ``core_cycle``
      - the cycle of a lane transfer and of a release
-   * - ``bw_valid``, ``bw_ready``, ``bw``
-     - delivered bytes of each frame at the lane input and the cycle each byte was accepted, keyed by the ``sof`` word's stamp
+   * - ``bw_valid``, ``bw_ready``, ``bw``, ``lane_gate``
+     - delivered bytes of each frame at the lane input and the cycle each byte was accepted, keyed by the ``sof`` word's stamp, counted only in cycles whose edge the lane's gated clock takes
    * - ``result_valid``, ``result``
      - released results
    * - ``end_valid``, ``end_rec``
@@ -531,9 +538,11 @@ of a frame aborted by a clock stop included. The length of every end record
 with ``abort``, a frame cut in a reset window included, must also equal the
 number of bytes that reached the lane for that frame.
 
-A frame with ``drop`` 1 that is cut by a reset rather than dropped ends with
-``abort`` in its end record although the model expected none. Only its port,
-order, sequence and a length no larger than the expected one are checked. A
+A frame with ``drop`` 1 that is cut by a reset rather than dropped, or by the
+full crossing FIFO of a gated port, ends with ``abort`` in its end record
+although the model expected none. Only its port, order, sequence and a length
+no larger than the expected one are checked here, and the host checker checks
+the rest of a port gate's cut (``P`` line). A
 core reset clears the core, so a result whose end record was still held at
 that moment counts as cut for a frame with ``drop`` 1 and as a mismatch
 otherwise. After a core reset the next sequence number may take any value and

@@ -57,7 +57,7 @@ g++. `rumur` (Debian package) is needed for `make model` only.
 | `make engine-check-long` | the same with 1,000,000 windows in 20 seeds (release) |
 | `make pnr` | full synthesis, place and route on the committed seed, about an hour (outside CI) |
 | `make seeds` | place and route on the committed seed and three others side by side, with crossings, budgets, bitstreams, unit pictures and one table (outside CI) |
-| `make release` | from a clean checkout with `build/` empty: the order models, `make seeds`, every case with the long rate runs, the engine-level check's long count, coverage, the four-state run and the netlist smoke case, side by side, failing if any part fails (2 h 14 min in release 1.2 run D) |
+| `make release` | from a clean checkout with `build/` empty: the order models, `make seeds`, every case with the long rate runs, the engine-level check's long count, the readback of the whole trace ring on its unit bench, coverage, the four-state run and the netlist smoke case, side by side, failing if any part fails (2 h 14 min in release 1.2 run D) |
 | `make -C flow help` | the flow's targets, among them out-of-context runs of single units and the area table |
 
 `make test` (which `.ci/run` calls) runs, in order: the pin plan check against
@@ -241,10 +241,22 @@ documents and run records only. `VERSION` reads 0x00010002 in release 1.2;
    `usb_clk_launch` in the same cell. Its output and output-enable flops are
    in the I/O logic, and its capture flop is in the fabric beside the pin,
    with a routed pin-to-flop delay that the USB budget uses (R12).
-3. **The host bridge writes at most 20 MB/s** (one byte every three usb
-   cycles), because the transmit flag it sees is three chip edges old and a
-   byte may be refused at any edge. A full 32 MiB trace takes about 1.7 s to
-   read back.
+3. **Readback streaming rests on an assumed refusal of three edges.** The
+   bridge writes a byte at every usb cycle (4,096 records in 32,782 usb
+   cycles in `readback_stopped`, 60.0 MB/s), which holds only while the
+   chip keeps `usb_txe_n` high for at least three edges once it refuses,
+   as a chip that frees its buffer a USB packet at a time does; no part
+   data sheet was read for it. A shorter refusal makes the chip take bytes
+   out of order. The bridge counts each in `ORDER_ERRORS` and the host
+   tool reads the range again paced (`readback_order_error`), but a board
+   whose chip refuses for one or two edges reads at the paced 20 MB/s. A
+   full 32 MiB trace reads back in 0.56 s while the trace is stopped (the
+   readback bench, `runs/verif_readback_ring.md`). While the trace is armed at the worst-case packet rate the
+   readback rate depends on how the ports' records are spread: the
+   specification derives 40.9 MB/s for evenly spread records from a cycle
+   model of the SDRAM controller's rules, and `readback_line_rate`, whose
+   ports send in step, measures 59.9 MB/s. No case makes evenly spread
+   records, so the 40.9 MB/s floor is the model's alone.
 4. **The first-cycle access after a core or fast domain reset is shown only
    in the unit benches.** At the pins the host bridge forwards a request
    only after it has seen the domain out of reset, so the first request
@@ -390,7 +402,13 @@ documents and run records only. `VERSION` reads 0x00010002 in release 1.2;
     length. The unit bench `tests/units/mac_fifo_full` shows it under
     random gating, the reference model gives it (`mac.receive` with
     `full_at`), and the scoreboard compares every aborted length with the
-    bytes that reached the lane.
+    bytes that reached the lane. At the pins `fifo_full_cut` reaches it once,
+    on port 2 with the other ports at line rate, and fails on the release
+    1.2 `mac_buffer` (`runs/verif_fifo_full_cut.md`). The model knows when
+    the write of `UNIT_ENABLE` reaches the port only to within 7 us, so the
+    case's gate lasts 12 us, its cut is checked against a range of 336 to
+    1,276 bytes, and the top level reaches no other cut length or RX_ER
+    position.
 21. **The engine-level check never gates or resets the units, and injected
     errors reach data bits 0 and 1 only.** The header FIFO's injection port
     (`ECC_INJECT`) flips bit 0 of the stored 72-bit word for a single error
@@ -452,6 +470,17 @@ documents and run records only. `VERSION` reads 0x00010002 in release 1.2;
     or the lane raised in the cycle before the clock stopped stays high
     until it restarts: the MAC bench saw event bits held for up to 259
     ungated core cycles in one seed, and the statistics count one event
-    per cycle. By reading of `front_lane`, the lane's window write, close,
-    sequence and end-record pulses are held the same way, and a credit
-    that the rejoin returns meanwhile is lost; this was not simulated.
+    per cycle. A credit that the rejoin returns meanwhile is lost, so the
+    lane keeps one of its 64 sequence numbers in use for good and would
+    stall after 64 such losses. A scratch trial at the top level showed both
+    (`runs/verif_fifo_full_cut.md`): a gate that closed in the cycle after
+    a `frame_ok` pulse held it for the gate's 600 cycles and
+    `STAT[2][frames_ok]` read 630 for 30 frames, and a gate that closed at
+    the credit's cycle left the lane's in-flight count at 1 with the port
+    idle. By reading of `front_lane`, the lane's window write, close,
+    sequence and end-record pulses are held the same way; this was not
+    simulated. `fifo_full_cut` gates port 2 only where no pulse of the port
+    can be raised and no credit returned, and the reference model refuses
+    a port gate that could meet either. In its run the frame behind the cut
+    one was lost at its SFD with no event, and no event pulse of port 2 was
+    high while its clock was stopped.
