@@ -247,9 +247,9 @@ was written.
      - A capture stores records 0 to 999,999 and stops, then the core is reset, so ``TRACE_WRITE_INDEX`` reads 0 while a valid count kept on the fast side still reads 1,000,000, and the host decodes slots that the capture never wrote. In a second case 512 records of an old capture wait in the record FIFO through the SDRAM's start-up after a ``fast_clk`` reset and are counted into a new capture.
      - medium
      - ``TRACE_VALID`` is kept in the core beside the write index, counts records stored since the later of the arming and the record FIFO's relink, and is cleared by arming and by a core reset. The specification states that a core reset loses the capture.
-     - VALIDITY_CASES_U3, the trace unit bench
+     - ``valid_fast_before_wrap``, ``valid_fast_wrapped_trigger``, ``valid_core_reset``, the trace unit bench
    * - U4
      - A stopped capture reads a full valid count with no reset reported. During the 300th of 1,024 trace reads the fast domain is reset, the rest of that response arrives as zeros, and later reads return the newly initialized memory, all decoded as records, because the count was read before the reset.
      - medium
      - Memory reset (``TRACE_STATUS`` bit 4) is set by any ``fast_clk`` reset since the last arming, also after the stop. ``dump`` reads the count, the bit and the write index before its first read and after its last, marks every record lost when any changed, and marks zero records lost.
-     - VALIDITY_CASES_U4, ``readback_fast_reset``, the host tool's dump tests
+     - ``valid_dump_fast_reset``, ``readback_fast_reset``, the host tool's dump tests
