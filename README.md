@@ -293,13 +293,20 @@ documents and run records only. `VERSION` reads 0x00010002 in release 1.2;
    checked.
 8. **The trace's fast-reset edge is reached only in the trace unit bench.**
    Records cut from the record FIFO by a fast reset are counted (24 fast
-   resets at phases 0.83 ns apart, 397 records cut, every one counted). At
-   the pins the cut only moves records between `TRACE_WRITE_INDEX` and
-   `TRACE_DROPS` of a capture that the reset ends, and the testbench cannot
-   place the reset on a chosen cycle, so `trace_fast_edge` checks the drop
-   count against the model's range only. A cut record keeps its ring index,
-   and its slot is never written, so on the board that slot may hold a stale
-   record of an earlier capture, visible only as a jump in stamps.
+   resets at phases 0.83 ns apart, 397 records cut, every one counted), and
+   the bench checks `TRACE_VALID` and the memory reset bit at every reset.
+   At the pins the testbench cannot place a fast reset on a chosen cycle,
+   so `trace_fast_edge` checks the drop count against the model's range
+   only, and the four validity cases (`valid_fast_before_wrap`,
+   `valid_fast_wrapped_trigger`, `valid_dump_fast_reset`,
+   `valid_core_reset`, `runs/verif_trace_validity.md`) place their resets
+   in pauses of the traffic, so that the model knows every lost record. A
+   cut record keeps its ring index and its slot is never written, but it
+   now lies outside the valid range that `TRACE_VALID` gives, and the host
+   tool prints it as lost rather than decoding a stale record. A fast reset
+   with records in flight bounds the valid count only by range at the
+   pins, and one still seen at the end of a core reset, which must not set
+   memory reset, is reached in the unit bench alone.
 9. **Hold is not reported on passing paths.** nextpnr 0.11 prints a hold
    path only when hold fails, so no worst hold slack is available. The
    crossing check assumes 0.4 ns of skew and 0 ns of hold between the USB
