@@ -26,7 +26,8 @@ the response was zero from record 6 on:
 ## Results
 
 `python3 tb/run_cases.py -j 3` (every CI case) on `e9e5fe7`: 81 passed, 0 failed, about 13 minutes with the
-build. The new cases:
+build. After main was merged again (`68bdf6e`, with `fifo_full_cut`) the same run gave 82 passed, 0 failed, and the
+four cases took 10 to 13 s. The new cases on `e9e5fe7`:
 
 | Case | Simulated | Wall time | Result |
 |---|---|---|---|
