@@ -281,14 +281,15 @@ row m037, the floorplan manual and documents; the RTL is that of run E.
    early. The receive side takes a frame at the first `rgmii_rxc` edge after
    its reset (`first_edge_rx0`); both checks run on port 0 only.
 6. **Resources above the customer's estimates**, which are estimates only:
-   52,943 LUTs against the 52,400 estimated and 147 block RAMs against 130
-   (`runs/area_design.md`, release run D). The header FIFOs take 10,988
+   53,204 LUTs against the 52,400 estimated and 147 block RAMs against 130
+   (`runs/area_design.md`, release 1.3 run E). The header FIFOs take 10,988
    LUTs and 72 block RAMs against 3,200 and 48 (the 8-to-4 crossbar and the
    SECDED logic alone exceed the estimate, and the arrival cycles keep 32
    bits per word because the lane can stall in mid-window), the rejoin 32
    block RAMs against 16, and the host bridge, registers and statistics
-   4,570 LUTs against 2,800 (the lossless pending counts of the statistics
-   and the receive delay registers). The front lanes take 11,152 LUTs
+   4,760 LUTs against 2,800 (the lossless pending counts of the statistics,
+   the receive delay registers and, since release 1.3, the bridge's replay
+   buffer). The front lanes take 11,152 LUTs
    against 8,800 and the deep engines 11,512 against 10,400. The eight
    receive delay controllers, which the estimate does not list, take 52 LUTs
    each out of context.
@@ -457,18 +458,21 @@ row m037, the floorplan manual and documents; the RTL is that of run E.
 24. **Only the receive delay controls are bound beside their pins.** The
     pre-place script binds each port's `MOVE` and `DIRECTION` flops with
     their LUTs beside its pins; the other 19 flops of each controller are
-    left to the placer. In release 1.2 run D the worst `MOVE` or
-    `DIRECTION` arrival is 1.99 ns on every seed (5.92 ns in run A without
-    the binding), and on seed 1 the central boxes of the controllers of
-    ports 1 and 2 reach column 107 through register block LUTs named after
-    their nets. The binding depends on nextpnr placing a flop with the LUT
+    left to the placer. In release 1.3 run E the worst `MOVE` or
+    `DIRECTION` arrival is 1.99 ns on every seed (5.92 ns in release 1.2
+    run A without the binding), and on seed 1 the controller of port 0 is
+    counted with 330 register block LUTs at columns 100 to 119 named after
+    its nets (`doc/floorplan.rst`). The binding depends on nextpnr placing a flop with the LUT
     at its input, and its bad-input cases run outside CI because each needs
     a pack of the whole design (`runs/flow_rx_delay.md`).
 25. **fast_clk is limited by one reset route, and the SDRAM controller is
-    mapped apart from the design.** In release 1.2 run D `fast_clk` meets
-    at 108.77 to 116.06 MHz; on every seed its worst path is the board
+    mapped apart from the design.** In release 1.3 run E `fast_clk` meets
+    at 101.02 to 114.97 MHz; on seeds 1 to 3 its worst path is the board
     reset into the host readback's reset synchronizer, one LUT and up to
-    8.17 ns of routing across the die (0.81 ns of slack on seed 3). The
+    8.88 ns of routing across the die, with only 0.10 ns of slack on seed 2
+    (0.81 ns at worst in release 1.2 run D), and on seed 4 a trace FIFO
+    path to a block RAM placed 46 columns from its logic. A local copy of
+    the board reset beside the readback was not tried. The
     SDRAM command decision, 11 LUT levels deep in run A because ABC mapped
     the flat design against its deepest core path, is now 5 to 6 levels:
     the controller is synthesized on its own and inserted after the

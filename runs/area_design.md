@@ -207,3 +207,25 @@ The design takes 52,943 LUTs against the 52,400 estimated and 147 block RAMs aga
 than at commit e0a75e4, although the controller synthesized alone is 20 smaller, because mapped apart it
 no longer shares logic with its neighbours in the flat mapping. The front lane and the deep engine are
 unchanged (1,394 and 2,878 LUTs).
+
+## Release 1.3 run E, commit a86971e
+
+`make -C flow area` in the release run's clean clone after its seeds part, with that run's synthesis report:
+
+| Unit | Count | LUT4 | CCU2C | LUT RAM | FF | EBR | LUTs | Estimate, LUTs / EBR |
+|---|---|---|---|---|---|---|---|---|
+| RGMII MAC with speed bridge | 8 | 9,040 | 528 | 104 | 8,744 | 32 | 10,096 | 19,200 / 32 |
+| Front parser lane | 8 | 9,328 | 912 | 256 | 6,752 | 0 | 11,152 | 8,800 / 8 |
+| Header FIFOs with ECC | 1 | 10,562 | 213 | 216 | 2,756 | 72 | 10,988 | 3,200 / 48 |
+| Deep parser engine | 4 | 9,952 | 780 | 256 | 3,540 | 4 | 11,512 | 10,400 / 8 |
+| Class arbiter and in-order rejoin | 1 | 2,733 | 184 | 128 | 3,650 | 32 | 3,101 | 3,000 / 16 |
+| Trace trigger and capture | 1 | 2,223 | 331 | 320 | 1,539 | 11 | 2,885 | 3,500 / 12 |
+| SDR SDRAM controller | 1 | 463 | 41 | 0 | 447 | 0 | 545 | 1,500 / 2 |
+| Host bridge, register bus, statistics | 1 | 3,998 | 381 | 32 | 2,990 | 4 | 4,760 | 2,800 / 4 |
+| rest of the design |  | -2,887 | 526 | 0 | -700 | -8 | -1,835 |  |
+| whole design, one flat synthesis |  | 45,412 | 3,896 | 1,312 | 29,718 | 147 | 53,204 | 52,400 / 130 |
+
+The design takes 53,204 LUTs and 147 block RAMs, 261 LUTs and no block RAM more than release 1.2 run D. The
+host group grew by 190 LUTs (the bridge's replay buffer and order count), the trace unit by 53 (the valid
+count and the memory reset bit) and the MACs by 184 (the length of a cut frame taken from the core side's
+word count). The front lane is 1,394 LUTs (limit 1,463) and the deep engine 2,878 (limit 2,902), unchanged.
