@@ -95,8 +95,10 @@ Where faults are drawn
 A row in a unit with a bench of its own runs that bench after the cases:
 ``tests/units/trace_capture`` for ``trace_capture`` and ``trace_fifo``,
 ``tests/units/header_fifo_gate`` for ``header_fifo`` and ``hfifo_port``,
-and ``tests/units/mac_fifo_full`` for ``mac_buffer`` and ``mac_rx``, whose
-cut by a full crossing FIFO ``smoke`` and ``short_mix`` do not reach.
+``tests/units/mac_fifo_full`` for ``mac_buffer`` and ``mac_rx``, whose
+cut by a full crossing FIFO ``smoke`` and ``short_mix`` do not reach,
+and ``tests/units/host_bridge`` for ``host_bridge``, whose rows also run
+the refusal and order-error cases.
 
 ``draw --file`` limits a draw to the named files of the scope, which is how
 each unit added after the first table gets its own rows. ``draw --lines``
@@ -109,6 +111,16 @@ response's ``aborted`` bit or its use in the engine and none on the
 neighbouring lines of the same blocks. A size change of the second tag's fit
 check would be listed as equivalent with the argument under Engine-level
 check in the Test plan. None has been drawn.
+
+In release 1.3 the bridge's replay and order logic was drawn as one line
+range (m030, m031, and m037 in place of m030), its order count as another
+(m032), and the trace unit's valid count first as a wide range, which gave
+two rows on neighbouring logic (m033, m034), and then on its own four lines
+(m035, m036). m030 changes the reset value of ``single_q``, which is loaded
+at every edge and read only two edges later together with ``write_age[1]``,
+which is still low then, so no write can be judged by it and the row is
+equivalent. m036 is caught only by the trace unit bench, because none of the
+trace cases that the row runs resets the fast domain.
 
 Comments, strings, block comments, declarations without an initial value,
 port and type declarations, and lines with assertions or system tasks are
