@@ -156,7 +156,7 @@ mutant. The netlist comes from ``--netlist`` or, without it, from one
 synthesis of the unmutated copy.
 
 A run starts only with at least 8 GB free under ``build/mutants``
-(``--free-gb`` changes it), because five copies are judged side by side, each
+(``--free-gb`` changes it), because up to seven copies (half the cores) are judged side by side, each
 with the builds of its checks; with less it fails every selected row before
 any copy is made. A caught row's copy is removed as soon as the row is judged,
 the unmutated copy at the end (both kept with ``--keep``), and a write that

@@ -22,7 +22,7 @@ GENERATED = "rows are appended by scripts/mutants.py draw and verdicts by script
 
 SCOPES = ("rtl", "constraints", "flow")
 STATUSES = ("equivalent", "not built", "deleted")
-# Each row's copy holds the repository and the builds of its checks, and five run side by side, so
+# Each row's copy holds the repository and the builds of its checks, and seven run side by side, so
 # a run needs this much free space (GB) to start; --free-gb changes it.
 FREE_GB_NEEDED = 8
 CONTEXT_LINES = 2
@@ -1066,7 +1066,7 @@ def run(root, table_path, ids, netlist, keep, free_gb=FREE_GB_NEEDED):
             shutil.rmtree(os.path.join(root, WORK, row["id"]), ignore_errors=True)
         return state, detail, time.time() - started
 
-    workers = max(1, min(len(selected), (os.cpu_count() or 1) // 3, 5))
+    workers = max(1, min(len(selected), (os.cpu_count() or 1) // 2, 7))
     with concurrent.futures.ThreadPoolExecutor(max_workers=workers) as pool:
         futures = [(row, pool.submit(timed, row)) for row in selected]
         for row, future in futures:

@@ -20,7 +20,12 @@ RTL, while the last cases were still being written; they ran in CI afterwards.
     PASS netlist smoke: exit code 0, 21.2 min
     PASS coverage: exit code 0, 30.1 min
     PASS seeds: exit code 0, 48.3 min
-LONG_CASES_LINES
+    PASS long cases: exit code 0, 119.8 min
+    summary in build/release/summary.txt
+    8 passed, 0 failed
+
+The run took 2 h 6 min in all, most of it the quarter-second trace window, which started with the other
+parts.
 
 `make seeds` synthesized the design (45,412 LUT4, 3,896 CCU2C, 1,312 TRELLIS_DPR16X4, 29,718 TRELLIS_FF,
 147 DP16KD; `kept copies: every copy kept`) and placed and routed seeds 1 to 4 side by side with the heap
@@ -73,7 +78,20 @@ was 97.3% of 3,271 lines.
 
 ## Long cases
 
-LONG_CASES_TABLE
+Every long case passed at full length, ten side by side:
+
+| Case | Frames | Figure | Wall time |
+|---|---|---|---|
+| `trace_quarter_second` | 3,000,000 | 252.7 ms of traffic, 3,000,000 records stored, 0 dropped, 3,072 read back and matched | 6,753 s |
+| `trace_line_rate` | 100,000 | 0 dropped, largest latency 24 cycles, record FIFO peak 7, SDRAM write efficiency 84.6% | 492 s |
+| `line_rate_mix_long` | 40,000 | largest latency 43 cycles, 0 PAUSE, 0 dropped | 897 s |
+| `pool_all_deep_64` | 240,000 | 0 PAUSE, 0 dropped, 43 cycles, 5.893 contexts busy | 920 s |
+| `pool_all_deep_262` | 72,000 | 0 PAUSE, 0 dropped, 33 cycles, 6.550 contexts busy | 917 s |
+| `pool_quarter_deep` | 80,000 | 0 PAUSE, 0 dropped, 33 cycles, engines busy 1.781 | 553 s |
+| `pool_half_deep` | 40,000 | 0 dropped, 46 cycles | 225 s |
+| `pool_one_engine` | 16,000 | 120 PAUSE frames, 2,037 whole frames dropped and counted, 0 mismatches | 247 s |
+| `pool_deep_pairs` | 768 | 32 cycles | 22 s |
+| `readback_full_ring` | 64 | see below | 1,356 s |
 
 `readback_full_ring` read a ring of 2^18 records at the device level (the whole 2^22 ring takes about 3.9
 hours there): 64 reads of 2,097,280 bytes, each within 32,781 usb cycles, 34.990 ms from the first take to
