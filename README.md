@@ -370,8 +370,8 @@ row m037, the floorplan manual and documents; the RTL is that of run E.
 13. **Order models cut to fit five minutes.** The pipeline model covers one
     port with two engines, and the message model has no frame identity bit,
     no early window close and no reset (see the order models manual). The
-    message model took 188 s against the 300 s limit of `make model` in
-    release 1.2 run D (172 s in run A).
+    message model took 171 s against the 300 s limit of `make model` in
+    release 1.3 run E (188 s in release 1.2 run D).
 14. **Clock monitor start-up.** After a core reset every port starts up, so
     a clock that is present but out of band passes frames for up to one
     1.31 ms window before it is taken down.
@@ -380,10 +380,12 @@ row m037, the floorplan manual and documents; the RTL is that of run E.
     a record waited, so it reads 84.6% at the worst-case packet rate in
     the quarter-second run, where the record FIFO never held more than 7
     records, against 98.4% with the FIFO kept full in the unit bench.
-16. **Simulation speed** is 24 to 38 simulated microseconds per second in
-    release 1.2 run D, with nine long cases beside place and route (45 to
-    49 in release 1.1), so the quarter-second window took 1 h 52 min and
-    the other rate cases half a minute to 15 minutes, all outside CI.
+16. **Simulation speed** is 19 to 37 simulated microseconds per second in
+    release 1.3 run E, with ten long cases beside place and route (45 to
+    49 in release 1.1), so the quarter-second window took 1 h 53 min and
+    the other rate cases half a minute to 23 minutes, all outside CI. The
+    whole trace ring would take about 3.9 hours at the device level, so it
+    is read on the readback bench.
 17. **The floorplan picture assigns some cells by guesswork.** Yosys names
     most flattened cells after a net, so the picture's script assigns a cell
     by its name, its source file or its neighbours; about 9% of the checked
