@@ -48,8 +48,9 @@ def run(name, command, limit):
 def main():
     only = set(sys.argv[1:])
     passed = failed = 0
-    # synthesis runs beside the simulations once the gate pass has built the flow's plugin
-    background = concurrent.futures.ThreadPoolExecutor(max_workers=1)
+    # synthesis runs beside the simulations once the gate pass has built the flow's plugin, and the
+    # testbench beside the unit benches, proofs and engine check, whose cores its longest cases leave idle
+    background = concurrent.futures.ThreadPoolExecutor(max_workers=2)
     early = {}
     for name, command, limit, counted in CHECKS:
         if only and name not in only:
@@ -60,7 +61,7 @@ def main():
             output, code, elapsed = run(name, command, limit)
         if name == "gate pass":
             for other, other_command, other_limit, _ in CHECKS:
-                if other == "synthesis" and (not only or other in only):
+                if other in ("synthesis", "testbench") and (not only or other in only):
                     early[other] = background.submit(run, other, other_command, other_limit)
         log = os.path.join(ROOT, "build", "ci", name.replace(" ", "_") + ".log")
         os.makedirs(os.path.dirname(log), exist_ok=True)

@@ -75,7 +75,8 @@ bit errors in every word), the top-level testbench cases with the host
 checker (the eye scan among them, driven live by the host tool through the
 USB pins), the four-state run on the RTL, full synthesis
 with `synth_ecp5`, packing for the device, and the planted-fault checks.
-Synthesis runs beside the simulations, and the synthesis step checks that
+Synthesis runs beside the simulations, the testbench beside the unit benches,
+proofs and engine check, and the synthesis step checks that
 every per-port copy kept its own flops (`flow/kept_copies.py`). Synthesis maps
 the SDRAM controller on its own and inserts it after the design's mapping
 (`flow/yosys/synth_own.tcl`), because ABC maps the flat design against the
