@@ -82,8 +82,10 @@ the SDRAM controller on its own and inserts it after the design's mapping
 (`flow/yosys/synth_own.tcl`), because ABC maps the flat design against the
 depth of its slowest clock's paths; `flow/logic_depth.py` counts the LUT
 levels between flops of a synthesized netlist (`runs/sdram_decision.md`). From a clean
-checkout of commit `5b418a8` with an empty `HOME` it took 23 minutes, beside
-a release run, and ended with `700 passed, 0 failed`.
+checkout of commit `6ddf76c` with an empty `HOME`, on its own on the build
+machine (15 cores), it took 1,058 s (17.6 minutes) and ended with
+`845 passed, 0 failed`; before the testbench was moved beside the unit
+benches it took 1,200 and 1,204 s.
 
 `build/` is a work folder and is not committed; it may be a link to a cache.
 

@@ -141,6 +141,21 @@ These come from the CI cases of the commits after run E, which have its RTL (`ve
 | message model | 188 s | 171 s |
 | planted faults, active rows caught | 23 of 23 (m028 equivalent) | 30 of 30 (m028 and m030 equivalent), CI |
 
+## CI
+
+Clean-clone runs of `.ci/run` with an empty `HOME` on the build machine:
+
+| Commit | Beside | Wall time | Result |
+|---|---|---|---|
+| 5b71cc0 | release run E | 1,207 s | 844 passed, 1 failed: planted-fault row m030 survived |
+| 81d0ab0 | the last 16 minutes of run E's quarter-second case | 1,200 s | 845 passed, 0 failed (m030 marked equivalent, m037 drawn and caught) |
+| ff3ba7c | nothing | 1,204 s | 845 passed, 0 failed, seven planted-fault rows side by side |
+| 6ddf76c | nothing | 1,058 s | 845 passed, 0 failed, the testbench beside the unit benches |
+
+m030 changes the reset value of a flop that is loaded at every edge and read only two edges after the
+reset, when no write can resolve, so it was marked equivalent with that argument and m037 was drawn in its
+place. The planted-fault stage takes 641 s of the 1,058, the testbench 349 s beside the unit benches.
+
 ## Not checked
 
 The readback rate while the trace is armed was measured only with the eight ports in step; the
