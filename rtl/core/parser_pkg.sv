@@ -245,6 +245,7 @@ package parser_pkg;
     logic pause_sent;
     logic zero_pause_sent;
     logic lost_start;
+    logic disabled_drop;
   } mac_events_t;
 
   // domain reset request bits
