@@ -34,7 +34,7 @@ Units
    * - RGMII MAC with speed bridge
      - 8
      - rx_clk(p), core, tx_clk
-     - DDR capture, SFD and start stamp, crossing FIFO, frame buffer with admission, FCS and length check, 2,000-byte cut, clock-loss abort, PAUSE
+     - DDR capture, SFD and start stamp, admission gate, crossing FIFO, frame buffer with admission, FCS and length check, 2,000-byte cut, clock-loss abort, PAUSE
    * - Front parser lane
      - 8
      - core
@@ -93,23 +93,22 @@ A frame that loses its receive clock, or whose receive domain is reset,
 ends with an ``eof`` word that carries ``abort`` and the bytes received so
 far. Only whole words of an aborted frame are delivered.
 
-The core side reads the crossing FIFO on the port's gated core clock, which
-``UNIT_ENABLE`` bit ``p`` controls with no idle condition, and the frame
-buffer never refuses a word of an admitted frame. Clearing the bit while
-frames arrive is therefore the only way to fill the FIFO. A core reset, a
-port marked down and a receive reset all hold the receive side in reset
-instead, and otherwise the core side takes an entry in every core cycle,
-faster than the receive side writes them. The receive side writes a data word
-only while the FIFO has room for it and still keeps an entry for the frame's
-end. When a word does not fit, the MAC ends the frame with an aborted end
-entry in its place and discards the rest of the frame up to RX_DV low. A
-frame whose SFD arrives while the FIFO is full is discarded whole, with no
-event. Once the bit is set again the core side takes the waiting entries,
-and the cut frame ends like any other aborted frame, with the whole words
-that crossed. The FIFO holds too few words for 60 bytes, so a frame must
-have crossed some words before the clock stopped to reach the lane as more
-than a runt. The end status of such a frame is defined in the Parser
-prototype interface (Bridge word).
+The core side reads the crossing FIFO on the port's gated core clock and
+takes an entry in every core cycle, faster than the receive side writes
+them, and the frame buffer never refuses a word of an admitted frame. A
+cleared port bit of ``UNIT_ENABLE`` stops admission at the receive side
+before the port's gate closes (Release 1.4, Port gate), and a core reset, a
+port marked down and a receive reset hold the receive side in reset instead,
+so no register setting fills the FIFO. The receive side still writes a data
+word only while the FIFO has room for it and keeps an entry for the frame's
+end. This check is kept as a defensive path, which the MAC unit bench
+(``tests/units/mac_fifo_full``) reaches below the register level. When a
+word does not fit, the MAC ends the frame with an aborted end entry in its
+place and discards the rest of the frame up to RX_DV low, and the frame ends
+like any other aborted frame, with the whole words that crossed. A frame
+whose SFD arrives while the FIFO is full is discarded whole, with no event.
+The end status of a cut frame is defined in the Parser prototype interface
+(Bridge word).
 
 The receive data and control pins of each port pass through DELAYF cells
 that start at 64 taps. The host sets each port's count at run time through
@@ -164,8 +163,9 @@ word with the arrival cycles of its bytes. The end record of every sequenced
 frame follows from the ``eof`` word in frame order.
 
 The lane stalls, and the stall backs up into the frame buffer, when it needs
-a window slot and none is free, or when its port has 64 frames in flight in
-the rejoin.
+a window slot and none is free, when its port has 64 frames in flight in
+the rejoin, or at a frame start while ``UNIT_ENABLE`` bit 13 is clear
+(Release 1.4, Rejoin gate).
 
 Header FIFOs
 ~~~~~~~~~~~~
@@ -245,8 +245,10 @@ Host bridge, registers and statistics
 The host bridge decodes the host command protocol, drives the register bus
 and returns one response per command in order. Statistics counters live in
 block RAM and are updated from the MAC events, the runt signal and the
-released results and end records. Two MDIO masters serve the left and right
-PHYs.
+released results and end records. Each port has 24 counters, so the fold
+sweep has 192 slots, and the fold interval and pending-count width are
+derived under Release 1.4 (Statistics fold). Two MDIO masters serve the left
+and right PHYs.
 
 Classes
 -------
@@ -904,7 +906,7 @@ reset together.
    * - ``rx_clk(p)``
      - The core side of port ``p`` aborts the frame in progress, and the lane closes its open window with abort. Frames that start on port ``p`` are lost whole. The monitor's decision for port ``p`` is suspended. Other ports are not affected.
    * - core
-     - Every MAC drops frames whole at their start. The transmit side sends no PAUSE frame. The host bridge answers BUSY for registers behind the core. The trace gets no records and the SDRAM keeps being refreshed, but the capture is lost, because the write index and the valid count read 0 afterwards. After the reset ``core_cycle``, sequence numbers and frame numbers start from zero and every port starts up.
+     - Every MAC drops frames whole at their start. The transmit side sends no PAUSE frame. The host bridge answers BUSY for registers behind the core. The trace gets no records and the SDRAM keeps being refreshed, but the capture is lost, because the write index and the valid count read 0 afterwards. After the reset ``core_cycle``, sequence numbers and frame numbers start from zero and every port starts up. ``UNIT_ENABLE`` reads 0x7FFF and every clock gate is open.
    * - ``tx_clk``
      - No PAUSE frame is sent, and a PAUSE frame in progress is cut, which the partner discards for its FCS. Overload drops whole frames at admission. The start stamp counter keeps running.
    * - ``fast_clk``
@@ -1012,7 +1014,9 @@ Crossings
 
 Every crossing between clock domains, its synchronizer and its routed-delay
 bound are listed in the Clock and reset plan. All crossings are treated as
-asynchronous except the paths between the two phases of PLL C.
+asynchronous except the paths between the two phases of PLL C. Release 1.4
+adds three per port: the admission request into ``rx_clk(p)``, and its echo
+and the Gray count of frames dropped while disabled back into the core.
 
 The capture (``usb_clk``) and launch (``usb_clk_launch``) phases of PLL C
 have a fixed phase relation, and the FREQUENCY constraint does not express
@@ -1275,6 +1279,328 @@ flush and relink, so no new crossing is needed. A count kept on the fast
 side would survive a core reset that clears the write index, and would count
 records of an old capture that waited in the record FIFO through the SDRAM's
 start-up.
+
+Release 1.4
+-----------
+
+The fifth release lets the host turn ports and units off and on through
+``UNIT_ENABLE`` while traffic runs. Every gate stops its unit only at an
+idle point, so a write of ``UNIT_ENABLE`` in any cycle loses, repeats or
+changes no frame, result, credit, event or counter. The only frames that a
+gate costs are those that arrive at a stopped port, which are dropped whole
+and counted in statistics counter 23 (frames dropped while disabled). Every
+target of this manual holds unchanged, no block RAM is added, and
+``VERSION`` reads 0x00010004.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+
+   * - Unit
+     - ``UNIT_ENABLE`` bit
+     - The clock stops when
+   * - port ``p``, the MAC core side and the lane
+     - ``p``
+     - the bit is clear, the receive side admits no frame and the port is idle (Port gate)
+   * - header FIFOs
+     - 8
+     - the bit is clear, no slot is in use, no window word is written, no read is in flight and the ECC outputs are zero (Header FIFOs)
+   * - engine ``e``
+     - 9 + ``e``
+     - the bit is clear and neither context of the engine holds a window, and no read is in flight
+   * - rejoin
+     - 13
+     - the bit is clear, no lane holds a frame that is started and not yet sequenced or a frame in flight, and nothing is in flight inside the rejoin (Rejoin gate)
+   * - trace
+     - 14
+     - the bit is clear, at once; records that the stopped unit misses are counted in ``TRACE_DROPS`` (Trace)
+
+Each gate is driven by a flop on the ungated core clock, and each clock
+runs again as soon as its bit is set. The Parser prototype interface gives
+the cycles (Gate stop sequence) and the register that shows each gate
+(``GATE_STATUS``).
+
+Port gate
+~~~~~~~~~
+
+Each port has a gate controller in ``mac_port`` on the ungated core clock.
+Its gate flop ``unit_run`` enables the clock of the MAC's core side and of
+the port's lane, so the bridge words between the two never cross a gate.
+``enable`` is the port's registered copy of its ``UNIT_ENABLE`` bit, and
+``unit_clocked`` is ``unit_run`` one cycle late, high in every cycle whose
+starting edge clocked the port.
+
+A cleared bit is a stop request. The controller passes it to the receive
+side as the admission request ``admit``, a core flop that follows
+``enable && unit_run``. The receive side takes ``admit`` through a two-flop
+synchronizer on ``rx_clk(p)``, reset to 0 by ``link_rst_n``, and looks at it
+at each SFD. A frame whose SFD arrives while the synchronized request is low
+is discarded whole (state ``DISCARD``) and counted in a 4-bit Gray count
+``drop_gray``, which ``link_rst_n`` resets like ``lost_gray``. A frame
+already in progress is received to its end. The receive side returns the
+request that it uses through three ``rx_clk`` flops (``admit_echo``), and the
+core takes the echo through a two-flop synchronizer (``echo_sync``).
+``admit`` changes only while ``echo_sync`` equals it or ``link_enable`` is
+low. The request and its echo thus form a four-phase handshake, and no
+level is missed however briefly a bit is cleared or set. The three echo
+flops delay the echo past the write-pointer update of the start entry of
+every frame that was admitted under the old request, so a frame admitted
+before the stop is visible in the core, as an entry of the crossing FIFO or
+as a frame in progress, by the time ``echo_sync`` reads 0.
+
+``stop_ready`` is a flop on the ungated clock. It is set at the edge after a
+cycle in which all of the following hold:
+
+* ``enable`` and ``admit`` are low, and ``echo_sync`` or ``link_enable`` is
+  low, so the receive side admits no frame;
+* the crossing FIFO is empty or ``link_enable`` is low;
+* the frame writer waits for a start (``WAIT_START``) with no end pending,
+  the frame buffer and the bridge output queue are empty, and no frame event
+  of ``mac_buffer`` is high;
+* the lane is idle (``lane_idle``).
+
+``lane_idle`` is a combination of the lane's flops. It holds when the lane
+has no frame (``frame_valid`` and ``in_frame`` low), its deep queue holds no
+window and no window word or close waits in its output flops, its in-flight
+count is 0, and no allocation, decision, result (``res_valid`` or the skid
+register), end record stage or runt pulse is set. The window terms are
+needed because an engine may finish a short header chain, and the frame's
+credit return, while the rest of a 256-byte window that waited for a slot is
+still being written. An in-flight count of 0 means that every credit has
+returned, so no frame of the port is left in the engines or the rejoin.
+
+``unit_run`` follows ``enable || !stop_ready``. The gate therefore closes
+one cycle after ``stop_ready`` is set, and the last edge that it lets
+through finds the port idle, so the port changes nothing while it is closed.
+Setting the bit opens the gate at the next edge, because ``unit_run``
+follows ``enable`` directly, and ``admit`` rises a cycle later, once the gate
+is open. Admission resumes at the first SFD after the receive side sees it.
+A bit set again before the gate has closed cancels the stop. ``unit_run``
+never fell, and ``admit`` rises again as soon as its handshake allows, so a
+frame whose SFD arrives in between is dropped whole and counted like any
+frame that meets a stopped port.
+
+A port that is down, or whose receive domain is held in reset, has
+``link_enable`` low, so its receive side admits nothing and the echo and
+FIFO terms of the stop condition hold. Its gate closes once the core side
+and the lane are idle. The link restart (``rx_seen``, the settle count,
+``link_enable`` and their synchronizers), the crossing FIFO's read pointer
+(``read_binary``, ``read_gray``) and write-pointer synchronizer, the
+synchronizers and catch-up counts of ``lost_gray`` and ``drop_gray``, and the
+synchronizers of the PAUSE toggles from ``tx_clk`` run on the ungated core
+clock. The read pointer returns to 0 while ``link_enable`` is low and
+advances with ``take`` only at an edge that the gate lets through. A port
+gated while down therefore restarts its crossing FIFO as soon as its clock
+returns, counts every frame that then arrives as dropped while disabled, and
+receives again once its bit is set. ``admit`` may change freely while
+``link_enable`` is low, because the receive side's synchronizer and echo are
+held at 0, and the handshake starts again from 0 after the restart. The
+receive side takes a request of 1 two ``rx_clk`` edges after ``link_rst_n``
+ends, before it can take the first preamble byte (Resets), so the first
+frame after a restart is admitted.
+
+A port whose frames cannot complete stays stopping. With bit 8 clear its
+lane starts no frame and a Deep frame waits for a slot, with every engine
+gated its Deep windows wait for a context, and with bit 13 clear its lane
+starts no frame. The frame buffer, the lane or the in-flight count then keeps
+the stop condition false until the unit is enabled again, and
+``GATE_STATUS`` shows the port as stopping. Other ports are not affected,
+because each controller reads only its own port.
+
+A core reset sets ``UNIT_ENABLE`` to 0x7FFF and resets ``unit_run``,
+``unit_clocked`` and ``admit`` to 1, so every gate is open after it, whether
+the port was stopping or gated, and ``GATE_STATUS`` reads 0.
+
+Rejoin gate
+~~~~~~~~~~~
+
+Each lane takes its own registered copy ``rejoin_open`` of the registered
+bit 13 and accepts the first word of a frame only while it is high, besides
+``hf_slot_free`` and the in-flight bound. With bit 13 clear the lanes
+therefore stall at their next frame start as they do with bit 8 clear, and
+the stall backs up into PAUSE frames and counted admission drops. Every
+frame already started completes: it is sequenced, its result and end record
+are released in order and its credit returns.
+
+A lane allocates a frame's sequence number only once 60 bytes are held, up
+to about 24 cycles after the frame's first word, so the rejoin's own state
+cannot show that an allocation is coming. Each lane therefore reports
+``sequence_busy``, a combination of flops that holds while a frame is
+started and not yet sequenced (``frame_valid && !decided``), while its
+in-flight count is not 0, and while an allocation, decision, result or end
+record is in its output registers. The rejoin's run flop, on the ungated
+clock and reset to 1, follows
+
+``run <= gate_enable || on_1 || on_2 || busy_reg``
+
+where ``on_1`` and ``on_2`` are ``gate_enable`` one and two cycles late, and
+``busy_reg`` is a flop of any lane's ``sequence_busy`` or of anything in
+flight inside the rejoin (held lane or engine results, ``read_valid``,
+``result_valid``, a non-empty end queue, ``end_pipe_valid``, ``end_valid``
+and ``credit``). ``rejoin_clocked`` is ``run`` one cycle late.
+
+A lane's copy of the bit falls a cycle after ``gate_enable``, so a lane can
+accept a frame start in the cycle in which ``gate_enable`` falls. That frame
+sets ``sequence_busy`` in the next cycle and reaches the run flop through
+``busy_reg`` one cycle later, and ``on_1`` and ``on_2`` keep the clock
+running over exactly those two cycles. Once no lane can start a frame and
+none holds one, the edges that the closing gate still lets through change
+nothing. When the bit is set, ``run`` rises at the next edge, a cycle before
+any lane's ``rejoin_open``. A lane needs at least 15 cycles from a frame's
+first word to its allocation (15 bridge words for 60 bytes), so the rejoin
+clock runs long before anything can reach it. The gate opens from the bit
+itself and never from an allocation, because an allocation seen through a
+registered enable would come a cycle too late.
+
+Every gate boundary
+~~~~~~~~~~~~~~~~~~~
+
+Each signal below leaves a gated unit for logic on another clock or another
+gate. A pulse can still rise at the last edge that a closing gate lets
+through (a synchronizer's second flop, a toggle from ``tx_clk``), so an idle
+check alone cannot keep every pulse low. Each signal is therefore made safe
+in one of three ways: it is qualified at its consumer with the clocked flag
+of its gate, so that a value held over a closed gate is taken once; it is
+made on the ungated clock; or the gate cannot close while the signal can be
+high, by a term of the gate's idle condition. ``unit_clocked[p]`` is the
+clocked flag of port ``p``, ``rejoin_clocked`` that of the rejoin and
+``ticked`` that of the trace unit.
+
+.. list-table:: Signals that leave a gated unit
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Signal
+     - From, to
+     - Why it is neither held nor lost
+   * - ``frame_ok``, ``fcs_error``, ``rx_error``, ``giant``, ``abort``, ``admission_drop``
+     - MAC core side (port ``p``), statistics
+     - qualified with ``unit_clocked[p]`` at the statistics input, and the stop condition waits until no frame event is high
+   * - ``runt_event``
+     - lane ``p``, statistics
+     - qualified with ``unit_clocked[p]``, and ``lane_idle`` waits for the runt pulse
+   * - ``lost_start``
+     - ``lost_gray`` from ``rx_clk(p)``, statistics
+     - made on the ungated core clock, which synchronizes the Gray count and catches up one event per cycle
+   * - ``disabled_drop``
+     - ``drop_gray`` from ``rx_clk(p)``, statistics
+     - made on the ungated core clock like ``lost_start``, so the count is caught up however long the gate stays closed
+   * - ``pause_sent``, ``zero_pause_sent``
+     - PAUSE toggles from ``tx_clk``, statistics
+     - made on the ungated core clock from the synchronized toggles
+   * - ``xoff``
+     - frame buffer (port ``p``), transmit side
+     - a level; the frame buffer is empty when the gate closes, so the held value is the one that the empty buffer gives
+   * - PAUSE image publish and image fields
+     - MAC core side (port ``p``), transmit side
+     - a toggle handshake; a closed gate only delays the next publish, and the transmit side keeps the last image it copied
+   * - ``read_gray``
+     - crossing FIFO read pointer, receive side
+     - made on the ungated core clock, advanced by ``take`` only at an edge that the gate lets through
+   * - bridge words (``bw_valid``, ``bw``, ``bw_ready``)
+     - MAC core side, lane
+     - both sides are on the same gate (``unit_run[p]``), so every edge clocks both or neither
+   * - ``hf_write``, ``hf_word``, ``hf_close``
+     - lane ``p``, header FIFOs
+     - the port gate cannot close while the lane holds a window (``lane_idle``), and the header FIFO gate cannot close while a slot of the port is in use or a word is written
+   * - ``alloc_valid``, ``alloc``
+     - lane ``p``, rejoin
+     - qualified with ``unit_clocked[p]`` at the rejoin; ``sequence_busy`` holds from the frame's start, so the rejoin runs
+   * - ``lane_res_valid``, ``lane_res``, ``lane_res_ready``
+     - lane ``p``, rejoin, both ways
+     - the transfer counts only when both edges pass: the rejoin takes ``lane_res_valid && unit_run[p]``, the lane sees ``lane_res_ready && run``
+   * - ``lane_end_valid``, ``lane_end``
+     - lane ``p``, rejoin
+     - qualified with ``unit_clocked[p]``; the frame is in flight, so ``sequence_busy`` keeps the rejoin running
+   * - ``credit``
+     - rejoin, lane ``p``
+     - the lane counts it only with ``rejoin_clocked``; ``lane_idle`` needs an in-flight count of 0, so the port gate is open whenever a credit can come, and ``busy_reg`` keeps the rejoin running while one is set
+   * - ``ticket_valid``, ``ticket``
+     - header FIFOs, dispatcher (ungated)
+     - a ticket exists only for a slot in use, and the header FIFO gate cannot close while a slot is in use
+   * - ``rd_valid``, ``rd_request``; ``rsp_valid``, ``rsp``
+     - engine ``e``, header FIFOs, both ways
+     - an engine reads only a window it has taken, whose slot is in use, and the header FIFO gate cannot close while a read is in flight (grant pipeline and held response); the engine gate cannot close while a request or response is outstanding (``busy``)
+   * - ``eng_res_valid``, ``eng_res``, ``eng_res_ready``
+     - engine ``e``, rejoin, both ways
+     - a context that holds a result keeps its engine busy, and its frame is in flight at its lane, so ``sequence_busy`` keeps the rejoin running
+   * - ``release_valid``, ``release_slot``
+     - engine ``e``, header FIFOs
+     - the release leaves while its context is finishing (``busy``), for a slot that is still in use
+   * - ``hf_slot_free``
+     - header FIFOs, lane ``p``
+     - a level from the port's own copy of bit 8 and its ring fill; it is low while the header FIFO clock is stopped, and a freed slot shows as soon as the clock runs
+   * - ``result_valid``, ``result``, ``end_valid``, ``end_rec``
+     - rejoin, statistics and trace
+     - the statistics take them only with ``rejoin_clocked``; the trace unit judges repeats by sequence number on the ungated clock (Trace); ``busy_reg`` keeps the rejoin running while either is set
+   * - trace records
+     - trace unit, record FIFO write side (ungated)
+     - qualified with ``ticked``; a record that the gated unit misses is counted in ``TRACE_DROPS``
+   * - ``ecc_fixed_event``, ``ecc_fatal_event``, ``ecc_inject_done``
+     - header FIFOs, register block (ungated)
+     - the header FIFO gate cannot close while any of them is set
+
+A pulse that the last edge of a closing gate raises is counted in the cycle
+after that edge, the one cycle in which the clocked flag is high, and never
+again while it is held.
+
+Statistics fold
+~~~~~~~~~~~~~~~
+
+Every counter has a free-running pending count, and a sweep folds each into
+its block RAM word in turn. The word keeps the pending value seen at the
+last fold, so the difference is what was added. Counter 23 takes the sweep
+from 184 to 192 slots. Event counts and class counts are kept as LFSR
+states, so a count costs one LUT instead of a carry chain, and the
+difference is taken modulo the number of states. The pending counts widen
+from 8 bits to a 9-bit LFSR (x^9 + x^5 + 1) for every event count and every
+class count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Arithmetic
+   * - sweep slots
+     - 192
+     - 8 ports x 24 counters
+   * - host accesses
+     - at most one fold slot in four cycles
+     - one request outstanding, and each takes one slot
+   * - fold interval
+     - at most 256 cycles
+     - 192 x 4 / 3
+   * - events per fold, one count
+     - at most 256
+     - one event per cycle
+   * - 8-bit LFSR, release 1.3
+     - resolves 254
+     - 255 states, too few
+   * - 9-bit LFSR
+     - resolves 510
+     - 511 states, 254 to spare
+   * - bytes per fold
+     - at most 512,000
+     - 2,000 bytes per cycle x 256, within the 20-bit byte count (1,048,576)
+   * - counter words
+     - 192 of 256
+     - the same block RAM
+
+Lost starts and drops while disabled are caught up at one per cycle, the
+fastest any count moves, so they fit the same bound. The clearing pass after
+a core reset takes 192 cycles.
+
+The full crossing FIFO
+~~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.3 cut of a frame by a full crossing FIFO is kept as a
+defensive path (MAC and speed bridge) and covered by the MAC unit bench
+(``tests/units/mac_fifo_full``). No register setting reaches it now, because
+a port stops admission before its gate closes and the gate opens before
+admission resumes. The case ``fifo_full_cut`` keeps its traffic, and its
+expectation follows this release: the frame in progress when port 2's bit is
+cleared completes whole, and later frames of port 2 are dropped and counted
+as dropped while disabled until the bit is set again.
 
 Corrections to the architecture
 -------------------------------
