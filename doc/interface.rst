@@ -453,7 +453,7 @@ four received bytes back, so the FCS never reaches the lane.
      - the frame passed 2,000 bytes and was ended at 2,000
    * - ``abort``
      - 1
-     - the receive clock was lost, the receive domain was reset or the crossing FIFO was full during the frame
+     - the receive clock was lost, the receive domain was reset, or the crossing FIFO was full during the frame (a defensive path, see below)
 
 Only frames that the MAC admitted reach the lane, and every admitted frame
 ends with exactly one ``eof`` word. A giant delivers 1,996 bytes and an
@@ -465,9 +465,11 @@ aborted before its first word ends with an ``eof`` word of ``count`` 0 and
 its status.
 
 A frame is cut by a full crossing FIFO when the receive side completes a
-word and the FIFO has no room for it, which happens only while the port's
-``UNIT_ENABLE`` bit is clear (Parser prototype specification, MAC and speed
-bridge). Word ``w`` of a frame, counted from 0, holds bytes 4 ``w`` to
+word and the FIFO has no room for it. No register setting reaches this from
+release 1.4 on, because a port stops admission at the receive side before
+its gate closes (Parser prototype specification, Release 1.4). The check is
+kept as a defensive path, and the rules below hold wherever it is reached,
+as on the MAC unit bench. Word ``w`` of a frame, counted from 0, holds bytes 4 ``w`` to
 4 ``w`` + 3 from the destination address and is completed by byte
 4 ``w`` + 7, because the last four bytes received are held back. When word ``w`` does not fit,
 the MAC takes no byte from byte 4 ``w`` + 7 on, and the frame delivers its
@@ -525,15 +527,24 @@ Each MAC pulses one bit of ``mac_events_t`` for one core cycle per event.
      - a PAUSE frame with quanta zero left the transmit side
    * - ``lost_start``
      - a receive start was lost before its SFD
+   * - ``disabled_drop``
+     - a frame was dropped whole at its SFD because the port's admission request was low (Gate stop sequence)
 
-A frame with several error flags pulses each of them once. A start is lost
+A frame with several error flags pulses each of them once. The bits
+``frame_ok`` to ``admission_drop`` come from the port's gated core side, and
+a pulse is one event only in a cycle in which ``unit_clocked[p]`` is high
+(Clock gates). ``pause_sent``, ``zero_pause_sent``, ``lost_start`` and
+``disabled_drop`` are made on the ungated core clock and are never held by
+the gate. A start is lost
 when the MAC, waiting for a frame, sees a byte with RX_DV high that is
 neither preamble (0x55) nor SFD (0xD5), or sees RX_DV fall after preamble
 bytes and before an SFD. The MAC then discards the bytes up to the next
 RX_DV low, and nothing reaches the lane. A byte with RX_ER in the preamble
 also loses the start. ``mac_rx`` counts lost starts in a 4-bit Gray count on
 ``rx_clk``, reset with the crossing FIFO's pointers, and the core side pulses
-``lost_start`` once for every step of that count. The frame buffer
+``lost_start`` once for every step of that count. Frames dropped while
+disabled are counted in a second such count and pulse ``disabled_drop`` in
+the same way. The frame buffer
 fill level, in bytes, is compared with ``PAUSE_HIGH`` and ``PAUSE_LOW``. A
 rise above the high mark requests a PAUSE frame, and a fall below the low
 mark after a PAUSE requests a zero-quanta PAUSE frame. A request that meets a
@@ -701,6 +712,51 @@ per cycle, with no backpressure:
 
 ``result.frame_number`` counts the port's released results from zero after a
 core reset. ``result.stamp`` is the allocation's stamp.
+
+Clock gates
+-----------
+
+Every gate flop runs on the ungated core clock, and the signals below cross
+the unit boundaries for the gates of the ports and the rejoin. A unit's
+clocked flag is its gate flop one cycle late. It is high in a cycle whose
+starting edge clocked the unit, and a pulse from a gated unit is one event
+only in such a cycle. The conditions under which each gate closes are given
+in the Parser prototype specification (Release 1.4).
+
+.. list-table:: Gate signals, per port unless named otherwise
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``unit_run``
+     - ``mac_port``, lane and core
+     - the port's gate flop; it enables the clocks of the MAC core side and of the lane
+   * - ``unit_clocked``
+     - ``mac_port``, rejoin and statistics
+     - ``unit_run`` one cycle late
+   * - ``stopping``
+     - ``mac_port``, registers
+     - ``!enable && unit_run``: the port's bit is clear and its gate is still open
+   * - ``lane_idle``
+     - lane, ``mac_port``
+     - the lane holds no frame, window, allocation, decision, result, end record or runt pulse and has no frame in flight
+   * - ``sequence_busy``
+     - lane, rejoin
+     - a frame is started and not yet sequenced, a frame is in flight, or an allocation, decision, result or end record is in the lane's output registers
+   * - ``run``
+     - rejoin, lanes and registers
+     - the rejoin's gate flop
+   * - ``rejoin_clocked``
+     - rejoin, lanes and statistics
+     - ``run`` one cycle late
+
+The rejoin takes ``alloc_valid`` and ``lane_end_valid`` of port ``p`` only
+with ``unit_clocked[p]``, and a lane result only with ``unit_run[p]``. A lane
+sees its result taken only with ``lane_res_ready`` and ``run``, and counts a
+credit only with ``rejoin_clocked``. The statistics take the frame events
+and ``runt_event`` of port ``p`` with ``unit_clocked[p]``, and
+``result_valid`` and ``end_valid`` with ``rejoin_clocked``.
 
 Parse result
 ------------
@@ -1069,8 +1125,8 @@ read-only registers are ignored with status ``BAD_ADDRESS``.
    * - 0x0001
      - ``VERSION``
      - RO
-     - 0x00010003
-     - release number, major in bits 31:16 and minor in bits 15:0. Releases 1.0 and 1.1 both read 0x00010000, release 1.2 reads 0x00010002.
+     - 0x00010004
+     - release number, major in bits 31:16 and minor in bits 15:0. Releases 1.0 and 1.1 both read 0x00010000, release 1.2 reads 0x00010002 and release 1.3 0x00010003.
    * - 0x0002
      - ``SCRATCH``
      - RW
@@ -1095,7 +1151,7 @@ read-only registers are ignored with status ``BAD_ADDRESS``.
      - ``UNIT_ENABLE``
      - RW
      - 0x7FFF
-     - clock gate enables: bits 0 to 7 port units, 8 header FIFOs, 9 to 12 engines, 13 rejoin, 14 trace. A clear port bit stops the core side of that port's MAC and its lane at once while the receive side runs on, so frames arriving meanwhile fill the crossing FIFO and are cut or lost (Bridge word). A clear bit 8 holds ``hf_slot_free`` low on every port, and the header FIFO clock stops once no slot is in use and no read is in flight. An engine's clock stops once its bit is clear and the engine is idle.
+     - clock gate enables: bits 0 to 7 port units, 8 header FIFOs, 9 to 12 engines, 13 rejoin, 14 trace. A clear port bit is a stop request: the receive side drops every frame whose SFD arrives from then on, counting it in ``STAT[p][23]``, and the gate of the MAC core side and the lane closes once the port is idle (Gate stop sequence). A clear bit 8 holds ``hf_slot_free`` low on every port, and the header FIFO clock stops once no slot is in use and no read is in flight. An engine's clock stops once its bit is clear and the engine is idle. A clear bit 13 stops every lane at its next frame start, and the rejoin clock stops once every started frame has been released. A clear bit 14 stops the trace clock at once. Setting a bit opens its gate. ``GATE_STATUS`` shows each gate.
    * - 0x0007
      - ``ORDER_ERRORS``
      - RO, write clears
@@ -1111,6 +1167,11 @@ read-only registers are ignored with status ``BAD_ADDRESS``.
      - RW
      - 0x00000000
      - PAUSE source address bytes 2 to 5, the port number added to byte 5
+   * - 0x000A
+     - ``GATE_STATUS``
+     - RO
+     - 0
+     - clock gates closed and stopping; see below
    * - 0x0010
      - ``PAUSE_QUANTA``
      - RW
@@ -1254,19 +1315,48 @@ read-only registers are ignored with status ``BAD_ADDRESS``.
      - largest latency seen, write clears
    * - 22
      - receive starts lost before the SFD
+   * - 23
+     - frames dropped whole while the port's ``UNIT_ENABLE`` bit was clear
 
-Counters 0 to 8 and 22 count the MAC events and ``runt_event`` of the port,
-one per pulse. Counters 9 to 18, 20 and 21 are updated when the rejoin releases a
+Counters 0 to 8, 22 and 23 count the MAC events and ``runt_event`` of the
+port, one per event (MAC events and PAUSE). Counters 0 to 6 come from the
+port's gated units and are counted only in a cycle in which
+``unit_clocked[p]`` is high, and counters 7, 8, 22 and 23 from the ungated
+core clock. Counters 9 to 18, 20 and 21 are updated when the rejoin releases a
 result and counter 10 and 19 when it releases an end record. The latency of
 a result is the release cycle minus ``header_cycle``, modulo 2^16. Every
 counter saturates at 2^32 - 1 except counter 19, which wraps.
 
-The counters are in block RAM in the core domain. A core reset clears them
-all. The clearing takes at most 256 cycles after the reset ends, a request
+The counters are in block RAM in the core domain, 24 per port. A core reset
+clears them all. The clearing takes at most 256 cycles after the reset ends, a request
 that arrives meanwhile is answered when it ends, and events of those cycles
 are counted. A read returns the value that includes every event
 released up to a cycle between the request and the response, and a write of
 any value clears the counter without losing an event that comes after it.
+
+.. list-table:: GATE_STATUS fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 14:0
+     - closed
+     - bit ``u`` set: the clock of unit ``u``, numbered as in ``UNIT_ENABLE``, is stopped now
+   * - 23:16
+     - port stopping
+     - bit 16 + ``p`` set: the ``UNIT_ENABLE`` bit of port ``p`` is clear and its gate has not closed yet
+   * - 24
+     - rejoin stopping
+     - ``UNIT_ENABLE`` bit 13 is clear and the rejoin gate has not closed yet
+   * - 15, 31:25
+     - none
+     - read as zero
+
+A core reset sets ``UNIT_ENABLE`` to 0x7FFF and opens every gate, so
+``GATE_STATUS`` reads 0 after it. A port whose frames cannot complete, with
+bit 8, bit 13 or every engine bit clear while its frames wait, reads as
+stopping until they complete.
 
 ``RX_DELAY[p]`` sets and reads the tap count of port ``p``'s five receive
 delay cells. A write takes bits 6:0 as the new target (0 to 127) and ignores
@@ -1308,6 +1398,98 @@ carries ``fcs_error`` (counter 1). A garbled RX_CTL can also end a frame
 early, set ``rx_error`` (counter 2) or start a frame inside another, as the
 Parser prototype specification gives (MAC and speed bridge). Other ports are
 not affected.
+
+Gate stop sequence
+~~~~~~~~~~~~~~~~~~
+
+Edges are core clock edges, counted from edge ``W`` at which ``UNIT_ENABLE``
+takes the host's write. The steps below are those of an idle port whose
+admission handshake is at rest. With frames in the port, the gate closes
+one cycle after the later of the idle point and the echo.
+
+.. list-table:: Stop of port p
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - ``W``
+     - bit ``p`` of ``UNIT_ENABLE`` clears
+   * - ``W`` + 1
+     - ``enable`` falls, and ``GATE_STATUS`` bit 16 + ``p`` reads 1
+   * - ``W`` + 2
+     - ``admit`` falls
+   * - second or third ``rx_clk(p)`` edge after ``W`` + 2
+     - the receive side's synchronized request falls, and every frame whose SFD it takes from then on is dropped whole and counted in ``STAT[p][23]``
+   * - three ``rx_clk(p)`` edges later
+     - ``admit_echo`` falls
+   * - second or third edge after that
+     - ``echo_sync`` falls, at edge ``W`` + 5 to ``W`` + 7
+   * - next edge
+     - ``stop_ready`` is set
+   * - next edge, ``W`` + 7 to ``W`` + 9
+     - ``unit_run`` falls and the clock stops; ``GATE_STATUS`` bit ``p`` reads 1 and bit 16 + ``p`` reads 0
+   * - next edge
+     - ``unit_clocked`` falls
+
+.. list-table:: Opening of port p
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - ``W``
+     - bit ``p`` of ``UNIT_ENABLE`` is set
+   * - ``W`` + 1
+     - ``enable`` rises
+   * - ``W`` + 2
+     - ``unit_run`` rises and ``GATE_STATUS`` bit ``p`` reads 0
+   * - ``W`` + 3
+     - the first edge through the gate; ``unit_clocked`` and ``admit`` rise
+   * - second or third ``rx_clk(p)`` edge after ``W`` + 3
+     - the synchronized request rises, and frames whose SFD the receive side takes from then on are admitted
+
+The receive side's state machine takes the byte on the pins at ``rx_clk``
+edge ``n`` at its edge ``n`` + 3 (Parser prototype specification, Resets).
+While a handshake is in progress, ``admit`` waits until ``echo_sync`` equals
+it, three to five edges after its last change, so a bit that is
+cleared and set again within a few cycles still drops the frames whose SFD
+arrives in between.
+
+.. list-table:: Outcomes of a gate write
+   :header-rows: 1
+   :widths: 40 60
+
+   * - The write meets
+     - Outcome
+   * - a frame whose SFD the receive side takes near the edge at which ``admit`` falls
+     - taken at the first ``rx_clk(p)`` edge after that core edge, the frame is admitted and received whole; at the second, it is either admitted or dropped and counted in ``STAT[p][23]``, because the synchronizer's first flop may resolve either way; from the third on, it is dropped and counted
+   * - a frame whose SFD is taken near the edge at which ``admit`` rises
+     - the same with admitted and dropped exchanged
+   * - a frame in progress when the bit clears
+     - received whole, with its events, result and end record as usual; the gate closes after it
+   * - its own bit set again before the gate closed
+     - the gate never closes; frames whose SFD the receive side takes while its synchronized request is low are dropped and counted, and admission resumes when the handshake allows
+   * - a credit returned to the port
+     - counted once by the lane: the gate stays open while the port has a frame in flight, and the lane takes a credit only with ``rejoin_clocked``
+   * - a frame event or ``runt_event`` pulse
+     - counted once: the gate stays open while a frame event is high, and the statistics take the pulse only with ``unit_clocked[p]``
+   * - a lost start or a PAUSE frame sent at the gate's last edge or while it is closed
+     - counted once, on the ungated core clock
+   * - a result transfer between the lane and the rejoin
+     - counted only at an edge that clocks both; the gate stays open while the lane holds a result
+   * - a port that is down or whose receive domain is in reset
+     - the gate closes once the core side and the lane are idle; once the clock returns, every frame is counted in ``STAT[p][23]`` until the bit is set, and the port receives again after it
+   * - bit 8, bit 13 or every engine bit clear, with frames of the port waiting
+     - the port stays stopping until the unit is enabled and the frames complete; other ports are not affected
+   * - bit 13 cleared in the cycle in which a lane accepts a frame start
+     - the frame is sequenced, its result and end record are released in order and its credit returns, and the rejoin clock then stops
+   * - bit 13 cleared while allocations, results, releases or credits are in flight
+     - each completes before the rejoin clock stops; no result is released twice or lost
+   * - bit 13 set
+     - the rejoin clock runs a cycle before any lane can accept a frame start
+   * - a core reset while a port is stopping or gated
+     - ``UNIT_ENABLE`` reads 0x7FFF, every gate is open, ``GATE_STATUS`` reads 0 and every port receives
+   * - a read of ``GATE_STATUS``
+     - the state of one cycle between the request and the response
 
 MDIO
 ----
@@ -1548,6 +1730,12 @@ Where requests meet
    * - header FIFO clock
      - ``UNIT_ENABLE`` bit 8 cleared while a window is open, tickets wait, or takes, reads or releases are in flight
      - no new window opens, everything in flight completes, and the clock stops when no slot is in use; no ticket is taken twice and no word or release is lost
+   * - port clock
+     - ``UNIT_ENABLE`` bit ``p`` cleared or set while frames arrive, credits return or events pulse
+     - as the outcomes of a gate write give: every frame is received whole or dropped whole and counted once, and no credit, result or event is lost or repeated
+   * - rejoin clock
+     - ``UNIT_ENABLE`` bit 13 cleared while lanes start frames, allocate, or results, releases and credits are in flight
+     - every started frame completes in order before the clock stops; the clock runs again before any lane can start a frame
    * - SDRAM bank
      - a trace write burst and a readback burst
      - the write burst goes first: a readback burst starts only while the controller holds no record and the record FIFO held none in the previous cycle
