@@ -51,7 +51,8 @@ def parse_arguments(argv):
     one.add_argument("--depth", type=number, help="the ring holds 2^depth records, 4 to 22")
     one.add_argument("--stop-when-full", action="store_true")
     one.add_argument("--trigger-now", action="store_true", help="the first record fires the trigger")
-    commands.add_parser("status", help="image version, trace status, indices, drops, valid count and order errors")
+    commands.add_parser("status", help="image version, trace status, indices, drops, valid count, order errors "
+                                       "and clock gates")
     one = commands.add_parser(
         "dump", help="read trace records and print them decoded, or lost",
         description="A record is printed as lost, with the reason, when the valid count, the memory reset bit or "
@@ -145,13 +146,17 @@ def run(arguments, device, out, errors=None):
         version = device.read(protocol.address_of("VERSION"))
         out.write("version 0x%08x release %s\n" % (version, protocol.release_of(version)))
         trace_status(device, out, version)
+        if protocol.has_gates(version):
+            gates = protocol.GateStatus.decode(device.read(protocol.address_of("GATE_STATUS")))
+            out.write("".join(line + "\n" for line in gates.lines()))
     elif command == "dump":
         lines = readback.dump(device, arguments.first, arguments.count, errors)
         for line in lines:
             out.write(line.describe() + "\n")
         out.write(readback.summary(lines))
     elif command == "stats":
-        for counter, name in enumerate(protocol.STAT_COUNTERS):
+        version = device.read(protocol.address_of("VERSION"))
+        for counter, name in enumerate(protocol.stat_counters(version)):
             value = device.read(protocol.stat_address(arguments.port, counter))
             out.write("%2d %-16s %d\n" % (counter, name, value))
     elif command == "rx-delay":

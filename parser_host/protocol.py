@@ -35,7 +35,7 @@ WRITE_CLEARS = "RO, write clears"
 # name, address, access, reset, implemented bits, domain behind the register
 REGISTERS = [Register(*row) for row in (
     ("ID", 0x0000, "RO", 0x50415253, 0xFFFFFFFF, "usb"),
-    ("VERSION", 0x0001, "RO", 0x00010003, 0xFFFFFFFF, "usb"),
+    ("VERSION", 0x0001, "RO", 0x00010004, 0xFFFFFFFF, "usb"),
     ("SCRATCH", 0x0002, "RW", 0, 0xFFFFFFFF, "usb"),
     ("HOST_CONTROL", 0x0003, "RW", 0, 0x1, "usb"),
     ("DOMAIN_RESET", 0x0004, "RW", 0, 0x7FF, "usb"),
@@ -44,6 +44,7 @@ REGISTERS = [Register(*row) for row in (
     ("ORDER_ERRORS", 0x0007, WRITE_CLEARS, 0, 0xFFFF, "usb"),
     ("MAC_ADDRESS_HIGH", 0x0008, "RW", 0x00000200, 0xFFFF, "core"),
     ("MAC_ADDRESS_LOW", 0x0009, "RW", 0x00000000, 0xFFFFFFFF, "core"),
+    ("GATE_STATUS", 0x000A, "RO", 0, 0x1FF7FFF, "core"),
     ("PAUSE_QUANTA", 0x0010, "RW", 0xFFFF, 0xFFFF, "core"),
     ("PAUSE_HIGH", 0x0011, "RW", 3072, 0x1FFF, "core"),
     ("PAUSE_LOW", 0x0012, "RW", 1024, 0x1FFF, "core"),
@@ -66,10 +67,13 @@ REGISTERS = [Register(*row) for row in (
 )]
 
 # release 1.1 kept the VERSION value of release 1.0
-RELEASES = {0x00010000: "1.0 or 1.1", 0x00010002: "1.2", 0x00010003: "1.3"}
+RELEASES = {0x00010000: "1.0 or 1.1", 0x00010002: "1.2", 0x00010003: "1.3", 0x00010004: "1.4"}
 
 # images without HOST_CONTROL, ORDER_ERRORS and TRACE_VALID
 BEFORE_VALIDITY = (0x00010000, 0x00010002)
+
+# images without GATE_STATUS and statistics counter 23
+BEFORE_GATES = BEFORE_VALIDITY + (0x00010003,)
 
 BY_NAME = {register.name: register for register in REGISTERS}
 BY_ADDRESS = {register.address: register for register in REGISTERS}
@@ -80,9 +84,35 @@ STAT_BASE = 0x1000
 STAT_STRIDE = 64
 STAT_COUNTERS = ("frames_ok", "fcs_errors", "rx_errors", "giants", "aborts", "admission_drops", "runts",
                  "pause_sent", "zero_pause_sent", "results", "end_records") + \
-    tuple("class_%d" % cls for cls in range(8)) + ("bytes", "late_results", "max_latency", "lost_starts")
+    tuple("class_%d" % cls for cls in range(8)) + ("bytes", "late_results", "max_latency", "lost_starts",
+                                                   "disabled_drops")
 STAT_WRAPS = {STAT_COUNTERS.index("bytes")}
 LATENCY_LIMIT = 100
+
+# GATE_STATUS fields, units numbered as the bits of UNIT_ENABLE
+GATE_UNITS = tuple("port%d" % port for port in range(8)) + ("header_fifos",) + \
+    tuple("engine%d" % engine for engine in range(4)) + ("rejoin", "trace")
+GATE_STOPPING_BASE = 16
+GATE_REJOIN_STOPPING = 24
+
+
+@dataclass(frozen=True)
+class GateStatus:
+    closed: tuple
+    stopping: tuple
+    rejoin_stopping: bool
+
+    @classmethod
+    def decode(cls, value):
+        closed = tuple(name for bit, name in enumerate(GATE_UNITS) if value >> bit & 1)
+        stopping = tuple(port for port in range(PORTS) if value >> (GATE_STOPPING_BASE + port) & 1)
+        return cls(closed, stopping, bool(value >> GATE_REJOIN_STOPPING & 1))
+
+    def lines(self):
+        return ["gates_closed %s" % (" ".join(self.closed) or "none"),
+                "ports_stopping %s" % (" ".join(str(port) for port in self.stopping) or "none"),
+                "rejoin_stopping %s" % ("yes" if self.rejoin_stopping else "no")]
+
 
 # receive delay of each port
 RX_DELAY_BASE = 0x0050
@@ -212,6 +242,17 @@ def has_validity(version):
     """Whether an image with this VERSION has the registers of release 1.3.
     Only the values of earlier releases lack them."""
     return version not in BEFORE_VALIDITY
+
+
+def has_gates(version):
+    """Whether an image with this VERSION has GATE_STATUS and counter 23, as
+    every image from release 1.4 on and any unknown one."""
+    return version not in BEFORE_GATES
+
+
+def stat_counters(version):
+    """The names of the counters that an image with this VERSION has."""
+    return STAT_COUNTERS if has_gates(version) else STAT_COUNTERS[:STAT_COUNTERS.index("disabled_drops")]
 
 
 def mdio_word(phy, register, data=0, read=False):

@@ -20,7 +20,7 @@ MEMORY_RECORDS = 1 << 22
 
 ADDRESSES = {
     "ID": 0x0000, "VERSION": 0x0001, "SCRATCH": 0x0002, "HOST_CONTROL": 0x0003, "DOMAIN_RESET": 0x0004,
-    "PORT_STATUS": 0x0005, "UNIT_ENABLE": 0x0006, "ORDER_ERRORS": 0x0007,
+    "PORT_STATUS": 0x0005, "UNIT_ENABLE": 0x0006, "ORDER_ERRORS": 0x0007, "GATE_STATUS": 0x000A,
     "TRACE_CONTROL": 0x0040, "TRACE_MATCH": 0x0041, "TRACE_PRETRIGGER": 0x0042, "TRACE_STATUS": 0x0043,
     "TRACE_WRITE_INDEX": 0x0044, "TRACE_TRIGGER_INDEX": 0x0045, "TRACE_DROPS": 0x0046, "TRACE_DEPTH": 0x0047,
     "TRACE_VALID": 0x0048,
@@ -274,6 +274,38 @@ class Status(Session):
         self.assertEqual(lines[1].split(), ["status", "memory-reset"])
         self.assertEqual(figures["valid"], ["0"])
         self.assertEqual(figures["order_errors"], ["0"])
+
+    def test_gates_of_release_1_4(self):
+        board = Board()
+        board.registers["VERSION"] = 0x00010004
+        board.capture(depth=4, write_index=5, valid=16, status=TRIGGERED | STOPPED | WRAPPED)
+        # port 1 and engines 2 and 3 closed, port 6 and the rejoin stopping
+        board.registers["GATE_STATUS"] = 1 << 1 | 1 << 11 | 1 << 12 | 1 << 22 | 1 << 24
+        lines, figures = self.status(board)
+        self.assertEqual(board.log[-1], ("read", "GATE_STATUS"))
+        self.assertEqual(lines[0], "version 0x00010004 release 1.4")
+        self.assertEqual(figures["gates_closed"], ["port1", "engine2", "engine3"])
+        self.assertEqual(figures["ports_stopping"], ["6"])
+        self.assertEqual(figures["rejoin_stopping"], ["yes"])
+        self.assertEqual(figures["valid"], ["16"])
+
+    def test_every_gate_open(self):
+        board = Board()
+        board.registers["VERSION"] = 0x00010004
+        board.capture(depth=4, write_index=0, valid=0, status=0)
+        lines, figures = self.status(board)
+        self.assertEqual(lines[1:2], ["status idle"])
+        self.assertEqual(lines[-3:], ["gates_closed none", "ports_stopping none", "rejoin_stopping no"])
+
+    def test_release_1_3_prints_no_gates(self):
+        board = Board()
+        board.capture(depth=4, write_index=5, valid=16)
+        board.registers["GATE_STATUS"] = 0x1FF7FFF
+        lines, figures = self.status(board)
+        self.assertNotIn(("read", "GATE_STATUS"), board.log)
+        self.assertNotIn("gates_closed", figures)
+        self.assertNotIn("ports_stopping", figures)
+        self.assertNotIn("rejoin_stopping", figures)
 
     def test_no_memory_reset(self):
         board = Board()

@@ -45,17 +45,19 @@ class Registers(unittest.TestCase):
     def test_table_against_the_manual(self):
         rows = {register.name: (register.address, register.access, register.reset) for register in hp.REGISTERS}
         self.assertEqual(rows["ID"], (0x0000, "RO", 0x50415253))
-        self.assertEqual(rows["VERSION"], (0x0001, "RO", 0x00010003))
+        self.assertEqual(rows["VERSION"], (0x0001, "RO", 0x00010004))
         self.assertEqual(rows["DOMAIN_RESET"], (0x0004, "RW", 0))
         self.assertEqual(rows["UNIT_ENABLE"], (0x0006, "RW", 0x7FFF))
         self.assertEqual(rows["MAC_ADDRESS_HIGH"], (0x0008, "RW", 0x200))
+        self.assertEqual(rows["GATE_STATUS"], (0x000A, "RO", 0))
+        self.assertEqual(hp.BY_NAME["GATE_STATUS"].bits, 0x01FF7FFF)
         self.assertEqual(rows["PAUSE_HIGH"], (0x0011, "RW", 3072))
         self.assertEqual(rows["ECC_FATAL_COUNT"], (0x0022, "RO", 0))
         self.assertEqual(rows["PHY_INTERRUPT"], (0x0033, "RO", 0))
         self.assertEqual(rows["TRACE_PRETRIGGER"], (0x0042, "RW", 1024))
         self.assertEqual(rows["TRACE_DEPTH"], (0x0047, "RW", 22))
-        self.assertEqual(len(rows), 29)
-        self.assertEqual(len({register.address for register in hp.REGISTERS}), 29)
+        self.assertEqual(len(rows), 30)
+        self.assertEqual(len({register.address for register in hp.REGISTERS}), 30)
 
     def test_names_and_addresses(self):
         self.assertEqual(hp.address_of("trace_status"), 0x43)
@@ -63,9 +65,12 @@ class Registers(unittest.TestCase):
         self.assertEqual(hp.address_of("stat[7][max_latency]"), 0x1000 + 7 * 64 + 21)
         self.assertEqual(hp.address_of("0x1234"), 0x1234)
         self.assertEqual(hp.name_of(0x10D3), "STAT[3][bytes]")
-        self.assertEqual(hp.name_of(0x000A), "0x000a")
-        self.assertIsNone(hp.stat_of(0x1017))
-        for text in ("NOPE", "STAT[8][0]", "STAT[0][23]", "0x10000"):
+        self.assertEqual(hp.name_of(0x000A), "GATE_STATUS")
+        self.assertEqual(hp.name_of(0x000B), "0x000b")
+        self.assertEqual(hp.address_of("STAT[2][disabled_drops]"), 0x1000 + 2 * 64 + 23)
+        self.assertEqual(hp.name_of(0x1017), "STAT[0][disabled_drops]")
+        self.assertIsNone(hp.stat_of(0x1018))
+        for text in ("NOPE", "STAT[8][0]", "STAT[0][24]", "0x10000"):
             with self.assertRaises(ValueError):
                 hp.address_of(text)
 
@@ -75,6 +80,42 @@ class Registers(unittest.TestCase):
         self.assertEqual(hp.depth_taken(0x29), 9)
         self.assertEqual(hp.match_word(0x01, 0x04, 0x01), 0x010401)
         self.assertEqual(hp.mdio_word(6, 20, 0x6A6A, read=True), 1 << 26 | 6 << 21 | 20 << 16 | 0x6A6A)
+
+
+class Gates(unittest.TestCase):
+
+    def test_counters_by_release(self):
+        self.assertEqual(len(hp.STAT_COUNTERS), 24)
+        self.assertEqual(hp.STAT_COUNTERS[23], "disabled_drops")
+        for version in (0x00010000, 0x00010002, 0x00010003):
+            self.assertFalse(hp.has_gates(version))
+            self.assertEqual(hp.stat_counters(version), hp.STAT_COUNTERS[:23])
+        for version in (0x00010004, 0x00020000):
+            self.assertTrue(hp.has_gates(version))
+            self.assertEqual(hp.stat_counters(version), hp.STAT_COUNTERS)
+        self.assertEqual(hp.release_of(0x00010004), "1.4")
+
+    def test_gate_status_fields(self):
+        # port 3, the header FIFOs, engine 1 and the trace closed, ports 0 and 5 and the rejoin stopping
+        value = 1 << 3 | 1 << 8 | 1 << 10 | 1 << 14 | 1 << 16 | 1 << 21 | 1 << 24
+        gates = hp.GateStatus.decode(value)
+        self.assertEqual(gates.closed, ("port3", "header_fifos", "engine1", "trace"))
+        self.assertEqual(gates.stopping, (0, 5))
+        self.assertTrue(gates.rejoin_stopping)
+        self.assertEqual(gates.lines(), ["gates_closed port3 header_fifos engine1 trace", "ports_stopping 0 5",
+                                         "rejoin_stopping yes"])
+
+    def test_every_unit_bit(self):
+        names = [hp.GateStatus.decode(1 << bit).closed for bit in range(15)]
+        self.assertEqual(names, [("port%d" % port,) for port in range(8)] + [("header_fifos",)] +
+                         [("engine%d" % engine,) for engine in range(4)] + [("rejoin",), ("trace",)])
+        for port in range(8):
+            self.assertEqual(hp.GateStatus.decode(1 << 16 + port), hp.GateStatus((), (port,), False))
+
+    def test_all_open(self):
+        # bits 15 and 25 to 31 read as zero, and set they name nothing
+        gates = hp.GateStatus.decode(1 << 15 | 0xFE000000)
+        self.assertEqual(gates.lines(), ["gates_closed none", "ports_stopping none", "rejoin_stopping no"])
 
 
 class Records(unittest.TestCase):
@@ -232,8 +273,44 @@ class CommandLine(unittest.TestCase):
         self.assertIn("port 1 class L2ctrl length   64", self.run_command("dump", "0", "1"))
 
     def test_unknown_version(self):
-        self.registers.update({0x0001: 0x00020000, 0x0007: 0, 0x0048: 0})
+        self.registers.update({0x0001: 0x00020000, 0x0007: 0, 0x0048: 0, 0x000A: 0})
         self.assertIn("version 0x00020000 release unknown", self.run_command("status"))
+
+    def test_status_shows_the_gates(self):
+        self.registers.update({0x0001: 0x00010004, 0x0007: 0, 0x0048: 12, 0x000A: 1 << 2 | 1 << 13 | 1 << 23})
+        lines = self.run_command("status").splitlines()
+        self.assertEqual(lines[0], "version 0x00010004 release 1.4")
+        self.assertEqual(lines[-3:], ["gates_closed port2 rejoin", "ports_stopping 7", "rejoin_stopping no"])
+
+    def test_status_of_release_1_3_reads_no_gates(self):
+        # the bridge answers BAD_ADDRESS for GATE_STATUS, so a read of it would fail the command
+        self.registers.update({0x0001: 0x00010003, 0x0007: 0, 0x0048: 12})
+        lines = self.run_command("status").splitlines()
+        self.assertEqual(lines[0], "version 0x00010003 release 1.3")
+        self.assertFalse([line for line in lines if "gates" in line or "stopping" in line])
+
+    def test_stats_names_disabled_drops(self):
+        self.registers.update({0x0001: 0x00010004})
+        self.registers.update({0x1000 + 3 * 64 + counter: 100 + counter for counter in range(24)})
+        lines = self.run_command("stats", "3").splitlines()
+        self.assertEqual(len(lines), 24)
+        self.assertEqual(lines[22].split(), ["22", "lost_starts", "122"])
+        self.assertEqual(lines[23].split(), ["23", "disabled_drops", "123"])
+
+    def test_stats_of_release_1_3(self):
+        # counter 23 is not in the bridge's map, as on an image of release 1.3
+        self.registers.update({0x0001: 0x00010003})
+        self.registers.update({0x1000 + 3 * 64 + counter: 100 + counter for counter in range(23)})
+        lines = self.run_command("stats", "3").splitlines()
+        self.assertEqual(len(lines), 23)
+        self.assertEqual(lines[-1].split(), ["22", "lost_starts", "122"])
+
+    def test_register_list_names_the_new_entries(self):
+        out = io.StringIO()
+        self.assertEqual(main(["registers"], out=out), 0)
+        self.assertIn("0x000a  GATE_STATUS", out.getvalue())
+        self.assertIn("n 0 to 23 (", out.getvalue())
+        self.assertIn("lost_starts, disabled_drops)", out.getvalue())
 
     def test_echo(self):
         self.assertIn("echo 0x5a", self.run_command("echo", "0x5a"))
