@@ -390,9 +390,9 @@ The testbench observes the core through the following signals of
    * - ``runt_event[p]``
      - logic
      - a runt was discarded by lane ``p``
-   * - ``lane_gate[p]``
-     - logic
-     - clock gate enable of lane ``p`` and of its MAC's core side, ``UNIT_ENABLE`` bit ``p`` one cycle later
+   * - ``unit_run[p]``, ``unit_clocked[p]``
+     - logic, logic
+     - gate flop of lane ``p`` and of its MAC's core side, and the same one cycle later; a frame event or runt pulse is one event only while ``unit_clocked[p]`` is high (Clock gates)
    * - ``port_down``
      - logic [7:0]
      - receive clock monitor decision, core domain
