@@ -1,5 +1,7 @@
 module mac_buffer import parser_pkg::*; (
   input  logic         clk,
+  input  logic         unit_clk,
+  input  logic         unit_run,
   input  logic         rst_n,
   input  logic         rx_rst_n,
   input  logic         port_down,
@@ -15,7 +17,8 @@ module mac_buffer import parser_pkg::*; (
   output logic         bw_valid,
   input  logic         bw_ready,
   output bridge_word_t bw,
-  output mac_events_t  events
+  output mac_events_t  events,
+  output logic         idle
 );
 
   localparam logic [1:0] KIND_DATA  = 2'd0;
@@ -45,7 +48,8 @@ module mac_buffer import parser_pkg::*; (
       gray_to_binary[i] = ^(gray >> i);
   endfunction
 
-  // crossing fifo reset sequence
+  // crossing fifo reset sequence and read pointer, on the ungated clock so that a port gated
+  // while down restarts its link as soon as its clock returns
   logic       rx_up;
   logic       rx_link_up;
   logic       rx_seen;
@@ -105,7 +109,7 @@ module mac_buffer import parser_pkg::*; (
     end else if (!link_enable) begin
       read_binary <= '0;
       read_gray   <= '0;
-    end else if (take) begin
+    end else if (take && unit_run) begin
       read_binary <= read_next;
       read_gray   <= read_next ^ (read_next >> 1);
     end
@@ -195,7 +199,7 @@ module mac_buffer import parser_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge unit_clk or negedge rst_n)
     if (!rst_n) begin
       frame_state   <= WAIT_START;
       end_pending   <= 1'b0;
@@ -232,13 +236,13 @@ module mac_buffer import parser_pkg::*; (
       end
     end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge unit_clk)
     if (take)
       pending_status <= entry.status;
 
   // rx_error of the words taken so far, for an abort that gets no end entry. a start entry
   // still carries the previous frame's flag, so it clears the flag instead
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge unit_clk or negedge rst_n)
     if (!rst_n)
       frame_rx_error <= 1'b0;
     else if (take && entry.kind == KIND_START)
@@ -246,7 +250,7 @@ module mac_buffer import parser_pkg::*; (
     else if (take && entry.kind == KIND_DATA)
       frame_rx_error <= frame_rx_error | entry.status.rx_error;
 
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge unit_clk or negedge rst_n)
     if (!rst_n)
       events <= '0;
     else begin
@@ -266,7 +270,7 @@ module mac_buffer import parser_pkg::*; (
   buffer_word_t read_word;
 
   cell_sram_2p #(.WIDTH(36), .DEPTH(BUFFER_WORDS)) u_buffer (
-    .clk(clk),
+    .clk(unit_clk),
     .wr_en(buffer_write), .wr_addr(write_pointer[10:0]), .wr_data(write_word),
     .rd_en(fetch), .rd_addr(read_pointer[10:0]), .rd_data(read_word)
   );
@@ -318,7 +322,7 @@ module mac_buffer import parser_pkg::*; (
       endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge unit_clk or negedge rst_n)
     if (!rst_n) begin
       read_pointer  <= '0;
       inflight      <= 1'b0;
@@ -345,7 +349,7 @@ module mac_buffer import parser_pkg::*; (
         endcase
     end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge unit_clk)
     if (inflight) begin
       if (read_word.kind == KIND_START)
         frame_stamp <= read_word.data;
@@ -355,7 +359,7 @@ module mac_buffer import parser_pkg::*; (
       end
     end
 
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge unit_clk or negedge rst_n)
     if (!rst_n) begin
       head_valid <= 1'b0;
       tail_valid <= 1'b0;
@@ -366,7 +370,7 @@ module mac_buffer import parser_pkg::*; (
       tail_valid <= 1'b1;
     end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge unit_clk)
     if (!head_valid || pop) begin
       head <= tail_valid ? tail : push_word;
       if (push)
@@ -383,7 +387,7 @@ module mac_buffer import parser_pkg::*; (
 
   assign fill = {used, 2'b00};
 
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge unit_clk or negedge rst_n)
     if (!rst_n)
       xoff <= 1'b0;
     else if (!xoff && fill > {1'b0, pause_high})
@@ -391,12 +395,38 @@ module mac_buffer import parser_pkg::*; (
     else if (xoff && fill < {1'b0, pause_low})
       xoff <= 1'b0;
 
+  // idle point for the port gate, with no frame open, nothing buffered and no event high
+  logic frame_idle;
+
+  assign frame_idle = frame_state == WAIT_START && !end_pending && read_pointer == write_pointer &&
+                      !inflight && !held_valid && !first_pending && !head_valid && !tail_valid &&
+                      events == '0;
+  assign idle       = (fifo_empty || !link_enable) && frame_idle;
+
 `ifndef SYNTHESIS
+  logic       read_stopped;
+  logic [4:0] read_held;
+
+  always_ff @(posedge clk) begin
+    read_stopped <= !unit_run && link_enable;
+    read_held    <= read_binary;
+  end
+
+  always @(posedge clk or negedge rst_n)
+    if (rst_n) begin
+      if (!unit_run) begin
+        assert (fifo_empty || !link_enable) else $error("mac_buffer: crossing fifo entry while the clock is stopped");
+        assert (frame_idle) else $error("mac_buffer: clock stopped away from an idle point");
+      end
+      if (read_stopped)
+        assert (read_binary == read_held) else $error("mac_buffer: read pointer moved while the clock is stopped");
+    end
+
   logic         bw_open;
   logic         bw_stalled;
   bridge_word_t bw_last;
 
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge unit_clk or negedge rst_n)
     if (!rst_n) begin
       bw_open    <= 1'b0;
       bw_stalled <= 1'b0;
@@ -406,10 +436,10 @@ module mac_buffer import parser_pkg::*; (
         bw_open <= !bw.eof;
     end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge unit_clk)
     bw_last <= bw;
 
-  always @(posedge clk or negedge rst_n)
+  always @(posedge unit_clk or negedge rst_n)
     if (rst_n) begin
       if (buffer_write)
         assert (used != 12'(BUFFER_WORDS)) else $error("mac_buffer: frame buffer overrun");

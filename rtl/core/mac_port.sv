@@ -2,7 +2,7 @@ module mac_port import parser_pkg::*; #(
   parameter int PORT = 0
 ) (
   input  logic         clk,
-  input  logic         gate_enable,
+  input  logic         enable,
   input  logic         rst_n,
   input  logic         rx_clk,
   // the core samples rx_rst_n through a synchronizer to learn of an rx reset
@@ -21,22 +21,57 @@ module mac_port import parser_pkg::*; #(
   input  logic [12:0]  pause_high,
   input  logic [12:0]  pause_low,
   input  logic [47:0]  mac_address,
+  input  logic         lane_idle,
   output logic         bw_valid,
   input  logic         bw_ready,
   output bridge_word_t bw,
-  output mac_events_t  events
+  output mac_events_t  events,
+  output logic         unit_run,
+  output logic         unit_clocked,
+  output logic         stopping
 );
 
   logic unit_clk;
+  logic buffer_idle;
+  logic admit;
+  logic admit_echo;
+  logic echo_sync;
+  logic stop_ready;
 
-  cell_clock_gate u_gate (.clk(clk), .enable(gate_enable), .test_enable(1'b0), .gated_clk(unit_clk));
+  // both crossing fifo resets are also sampled as data on the far side, through synchronizers
+  /* verilator lint_off SYNCASYNCNET */
+  logic link_enable;
+  logic link_rst_n;
+  /* verilator lint_on SYNCASYNCNET */
+
+  // port gate
+  // the gate closes only once the receive side has confirmed that it admits no frame, every frame
+  // admitted before has left the crossing fifo and the buffer, and the lane is idle. admit follows
+  // a four-phase handshake with the receive side, so it changes only once its last level has come
+  // back. the run flop sits on the ungated clock and drives the gate directly, as the fpga gate
+  // pass requires, and it gates the lane as well
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      admit <= 1'b1;
+    else if (echo_sync == admit || !link_enable)
+      admit <= enable && unit_run;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      stop_ready   <= 1'b0;
+      unit_run     <= 1'b1;
+      unit_clocked <= 1'b1;
+    end else begin
+      stop_ready   <= !enable && !admit && (!echo_sync || !link_enable) && buffer_idle && lane_idle;
+      unit_run     <= enable || !stop_ready;
+      unit_clocked <= unit_run;
+    end
+
+  assign stopping = !enable && unit_run;
+
+  cell_clock_gate u_gate (.clk(clk), .enable(unit_run), .test_enable(1'b0), .gated_clk(unit_clk));
 
   // crossing fifo, reset as one unit from the core side
-  // both fifo resets are also sampled as data on the far side, through synchronizers
-  /* verilator lint_off SYNCASYNCNET */
-  logic        link_enable;
-  logic        link_rst_n;
-  /* verilator lint_on SYNCASYNCNET */
   logic        fifo_write;
   logic [3:0]  fifo_write_address;
   logic [51:0] fifo_write_data;
@@ -45,6 +80,7 @@ module mac_port import parser_pkg::*; #(
   logic [4:0]  write_gray;
   logic [4:0]  read_gray;
   logic [3:0]  lost_gray;
+  logic [3:0]  drop_gray;
 
   cell_reset_sync u_link_reset (.clk(rx_clk), .rst_n_in(link_enable), .rst_n_out(link_rst_n));
 
@@ -56,21 +92,25 @@ module mac_port import parser_pkg::*; #(
   mac_rx u_rx (
     .rx_clk(rx_clk), .rx_rst_n(rx_rst_n), .link_rst_n(link_rst_n),
     .rx_rise(rx_rise), .rx_fall(rx_fall), .stamp_gray(stamp_gray), .read_gray(read_gray),
+    .admit(admit), .admit_echo(admit_echo),
     .fifo_write(fifo_write), .fifo_address(fifo_write_address), .fifo_data(fifo_write_data),
-    .write_gray(write_gray), .lost_gray(lost_gray)
+    .write_gray(write_gray), .lost_gray(lost_gray), .drop_gray(drop_gray)
   );
+
+  cell_sync u_echo_sync (.clk(clk), .rst_n(link_enable), .d(admit_echo), .q(echo_sync));
 
   // frame buffer
   logic        xoff;
   mac_events_t frame_events;
 
   mac_buffer u_buffer (
-    .clk(unit_clk), .rst_n(rst_n), .rx_rst_n(rx_rst_n), .port_down(port_down),
+    .clk(clk), .unit_clk(unit_clk), .unit_run(unit_run), .rst_n(rst_n), .rx_rst_n(rx_rst_n),
+    .port_down(port_down),
     .link_enable(link_enable), .link_rst_n(link_rst_n),
     .write_gray(write_gray), .read_gray(read_gray),
     .fifo_address(fifo_read_address), .fifo_data(fifo_read_data),
     .pause_high(pause_high), .pause_low(pause_low), .xoff(xoff),
-    .bw_valid(bw_valid), .bw_ready(bw_ready), .bw(bw), .events(frame_events)
+    .bw_valid(bw_valid), .bw_ready(bw_ready), .bw(bw), .events(frame_events), .idle(buffer_idle)
   );
 
   // pause images, a reset of either side restarts the handshake on both
@@ -113,15 +153,16 @@ module mac_port import parser_pkg::*; #(
     .tx_rise(tx_rise), .tx_fall(tx_fall)
   );
 
-  // pause events
+  // pause events, and below the counts of the receive side, on the ungated clock so that a
+  // closed gate never holds one high
   logic [1:0] toggle_sync;
   logic [1:0] toggle_seen;
 
   cell_sync #(.WIDTH(2)) u_toggle_sync (
-    .clk(unit_clk), .rst_n(rst_n), .d({pause_toggle, zero_toggle}), .q(toggle_sync)
+    .clk(clk), .rst_n(rst_n), .d({pause_toggle, zero_toggle}), .q(toggle_sync)
   );
 
-  always_ff @(posedge unit_clk or negedge rst_n)
+  always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       toggle_seen <= '0;
     else
@@ -137,7 +178,7 @@ module mac_port import parser_pkg::*; #(
   logic       lost_pending;
 
   cell_sync #(.WIDTH(4)) u_lost_sync (
-    .clk(unit_clk), .rst_n(link_enable), .d(lost_gray), .q(lost_gray_sync)
+    .clk(clk), .rst_n(link_enable), .d(lost_gray), .q(lost_gray_sync)
   );
 
   always_comb
@@ -146,7 +187,7 @@ module mac_port import parser_pkg::*; #(
 
   assign lost_pending = lost_arrived != lost_seen;
 
-  always_ff @(posedge unit_clk or negedge rst_n)
+  always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       lost_seen <= '0;
     else if (!link_enable)
@@ -154,11 +195,45 @@ module mac_port import parser_pkg::*; #(
     else if (lost_pending)
       lost_seen <= lost_seen + 1'b1;
 
+  // frames dropped while disabled, caught up in the same way
+  logic [3:0] drop_gray_sync;
+  logic [3:0] drop_arrived;
+  logic [3:0] drop_seen;
+  logic       drop_pending;
+
+  cell_sync #(.WIDTH(4)) u_drop_sync (
+    .clk(clk), .rst_n(link_enable), .d(drop_gray), .q(drop_gray_sync)
+  );
+
+  always_comb
+    for (int i = 0; i < 4; i++)
+      drop_arrived[i] = ^(drop_gray_sync >> i);
+
+  assign drop_pending = drop_arrived != drop_seen;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      drop_seen <= '0;
+    else if (!link_enable)
+      drop_seen <= '0;
+    else if (drop_pending)
+      drop_seen <= drop_seen + 1'b1;
+
   always_comb begin
     events                 = frame_events;
     events.pause_sent      = toggle_sync[1] != toggle_seen[1];
     events.zero_pause_sent = toggle_sync[0] != toggle_seen[0];
     events.lost_start      = lost_pending;
+    events.disabled_drop   = drop_pending;
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk or negedge rst_n)
+    if (rst_n && !unit_run) begin
+      assert (!admit && (!echo_sync || !link_enable))
+        else $error("mac_port: gate closed while the receive side may admit a frame");
+      assert (lane_idle) else $error("mac_port: gate closed while the lane is busy");
+    end
+`endif
 
 endmodule

@@ -6,11 +6,14 @@ module mac_rx import parser_pkg::*; (
   input  logic [4:0]  rx_fall,
   input  stamp_t      stamp_gray,
   input  logic [4:0]  read_gray,
+  input  logic        admit,
+  output logic        admit_echo,
   output logic        fifo_write,
   output logic [3:0]  fifo_address,
   output logic [51:0] fifo_data,
   output logic [4:0]  write_gray,
-  output logic [3:0]  lost_gray
+  output logic [3:0]  lost_gray,
+  output logic [3:0]  drop_gray
 );
 
   localparam logic [1:0]  KIND_DATA  = 2'd0;
@@ -67,6 +70,21 @@ module mac_rx import parser_pkg::*; (
     .clk(rx_clk), .rst_n(link_rst_n), .d(read_gray), .q(read_gray_sync)
   );
 
+  // admission, echoed back three flops late so that the write pointer of every frame admitted
+  // before a stop reaches the core ahead of the echo
+  logic       admit_sync;
+  logic [2:0] echo;
+
+  cell_sync u_admit_sync (.clk(rx_clk), .rst_n(link_rst_n), .d(admit), .q(admit_sync));
+
+  always_ff @(posedge rx_clk or negedge link_rst_n)
+    if (!link_rst_n)
+      echo <= '0;
+    else
+      echo <= {echo[1:0], admit_sync};
+
+  assign admit_echo = echo[2];
+
   // crossing fifo room, registered and one entry short, since an entry may be added meanwhile
   logic       stage_valid;
   logic [4:0] write_binary;
@@ -95,12 +113,16 @@ module mac_rx import parser_pkg::*; (
 
   logic at_limit;
   logic frame_start;
+  logic frame_take;
+  logic frame_drop;
   logic frame_byte;
   logic frame_cut;
   logic frame_end;
   logic word_done;
 
   assign frame_start = (state == IDLE || state == PREAMBLE) && line_sfd;
+  assign frame_take  = frame_start && admit_sync && room;
+  assign frame_drop  = frame_start && !admit_sync;
   assign frame_byte  = state == FRAME && line_dv && !at_limit;
   assign frame_cut   = state == FRAME && line_dv && at_limit;
   assign frame_end   = state == FRAME && !line_dv;
@@ -126,7 +148,7 @@ module mac_rx import parser_pkg::*; (
     end else begin
       case (state)
         IDLE, PREAMBLE:
-          if (frame_start && room)
+          if (frame_take)
             state <= FRAME;
           else if (frame_start)
             state <= DISCARD;
@@ -193,6 +215,21 @@ module mac_rx import parser_pkg::*; (
       lost_gray   <= lost_next ^ (lost_next >> 1);
     end
 
+  // frames dropped whole at their sfd while admission is off, counted the same way
+  logic [3:0] drop_binary;
+  logic [3:0] drop_next;
+
+  assign drop_next = drop_binary + 1'b1;
+
+  always_ff @(posedge rx_clk or negedge link_rst_n)
+    if (!link_rst_n) begin
+      drop_binary <= '0;
+      drop_gray   <= '0;
+    end else if (frame_drop) begin
+      drop_binary <= drop_next;
+      drop_gray   <= drop_next ^ (drop_next >> 1);
+    end
+
   // fifo entries, one per line cycle at most
   logic        emit;
   logic        emit_check;
@@ -216,7 +253,7 @@ module mac_rx import parser_pkg::*; (
   assign overflow = line_dv && !at_limit;
 
   always_comb begin
-    emit              = (frame_start && room) || (in_frame && (word_done || at_limit || !line_dv));
+    emit              = frame_take || (in_frame && (word_done || at_limit || !line_dv));
     emit_check        = !line_dv;
     emit_entry.kind   = !in_frame ? KIND_START : overflow && room ? KIND_DATA : KIND_END;
     emit_entry.count  = !in_frame || !overflow ? {1'b0, pack_count} : room ? 3'd4 : 3'd0;
