@@ -169,6 +169,8 @@ module mac_port import parser_pkg::*; #(
       toggle_seen <= toggle_sync;
 
   // lost starts, one event per cycle until the count seen catches up
+  // The link enable resets the synchronizer at once and the count seen only at the next edge, so
+  // the compare is held off while it is low to keep that cycle from raising a false event.
   // A lost start needs a byte with rx_dv high and one with it low, so they can come every 16 ns
   // against one count per 20 ns. The 4-bit count loses counts only after about 50 such one-byte
   // bursts in a row, and a garbled frame gives one lost start per frame.
@@ -185,7 +187,7 @@ module mac_port import parser_pkg::*; #(
     for (int i = 0; i < 4; i++)
       lost_arrived[i] = ^(lost_gray_sync >> i);
 
-  assign lost_pending = lost_arrived != lost_seen;
+  assign lost_pending = link_enable && lost_arrived != lost_seen;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -209,7 +211,7 @@ module mac_port import parser_pkg::*; #(
     for (int i = 0; i < 4; i++)
       drop_arrived[i] = ^(drop_gray_sync >> i);
 
-  assign drop_pending = drop_arrived != drop_seen;
+  assign drop_pending = link_enable && drop_arrived != drop_seen;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
