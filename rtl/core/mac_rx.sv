@@ -85,19 +85,26 @@ module mac_rx import parser_pkg::*; (
 
   assign admit_echo = echo[2];
 
-  // crossing fifo room, registered and one entry short, since an entry may be added meanwhile
+  // crossing fifo room, registered and one entry short, since an entry may be added meanwhile.
+  // the entries emitted are counted apart from the write pointer, so that the count already
+  // holds the entry in the write stage and the check needs one subtraction
+  logic       emit;
   logic       stage_valid;
   logic [4:0] write_binary;
+  logic [4:0] emitted;
   logic [4:0] read_binary;
   logic       room;
 
   always_ff @(posedge rx_clk or negedge link_rst_n)
     if (!link_rst_n) begin
+      emitted     <= '0;
       read_binary <= '0;
       room        <= 1'b0;
     end else begin
+      if (emit)
+        emitted <= emitted + 1'b1;
       read_binary <= gray_to_binary(read_gray_sync);
-      room        <= write_binary - read_binary + {4'd0, stage_valid} <= 5'd13;
+      room        <= emitted - read_binary <= 5'd13;
     end
 
   // frame state
@@ -231,7 +238,6 @@ module mac_rx import parser_pkg::*; (
     end
 
   // fifo entries, one per line cycle at most
-  logic        emit;
   logic        emit_check;
   entry_t      emit_entry;
   logic [31:0] tail_word;
@@ -308,8 +314,11 @@ module mac_rx import parser_pkg::*; (
 
 `ifndef SYNTHESIS
   always @(posedge rx_clk or negedge link_rst_n)
-    if (link_rst_n && stage_valid)
-      assert (write_binary - read_binary != 5'd16) else $error("mac_rx: crossing fifo overflow");
+    if (link_rst_n) begin
+      if (stage_valid)
+        assert (write_binary - read_binary != 5'd16) else $error("mac_rx: crossing fifo overflow");
+      assert (emitted == write_binary + {4'd0, stage_valid}) else $error("mac_rx: emitted count out of step");
+    end
 `endif
 
 endmodule
