@@ -6,44 +6,48 @@ module statistics
   input  cycle_t        core_cycle,
   input  mac_events_t   mac_events [PORTS],
   input  logic [7:0]    runt_event,
+  input  logic [7:0]    port_clocked,
   input  logic [7:0]    result_valid,
   input  result_t       result [PORTS],
   input  logic [7:0]    end_valid,
   input  end_record_t   end_rec [PORTS],
+  input  logic          rejoin_clocked,
   input  logic          req_valid,
   input  reg_request_t  req,
   output logic          rsp_valid,
   output reg_response_t rsp
 );
 
-  localparam int COUNTERS      = 23;
+  localparam int COUNTERS      = 24;
   localparam int COUNT_CLASS   = 11;
   localparam int COUNT_BYTES   = 19;
   localparam int COUNT_LATE    = 20;
   localparam int COUNT_PEAK    = 21;
   localparam int COUNT_LOST    = 22;
+  localparam int COUNT_DROPPED = 23;
   localparam int LATENCY_LIMIT = 100;
 
   // Every counter has a free-running pending count that the sweep folds into block RAM. The
   // word keeps the pending value seen at the last fold, so the difference is what was added.
-  // A counter is folded at least every 246 cycles (184 sweep slots, one in four cycles taken by
-  // a host access), so the 255 states of an 8-bit lfsr cover one event per cycle and 20 bits
-  // cover 2,000 bytes per cycle.
-  localparam int PENDING_BITS = 8;
+  // A counter is folded at least every 256 cycles (192 sweep slots, one in four cycles taken by
+  // a host access), so the 511 states of a 9-bit lfsr cover one event per cycle with a few
+  // cycles of pipeline skew, and 20 bits cover 2,047 bytes per cycle.
+  localparam int PENDING_BITS = 9;
   localparam int BYTE_BITS    = 20;
-  localparam int UNITS        = 13;
+  localparam int UNITS        = 14;
   localparam int UNIT_LATE    = 11;
   localparam int UNIT_LOST    = 12;
-  localparam int LFSR_STATES  = 255;
+  localparam int UNIT_DROPPED = 13;
+  localparam int LFSR_STATES  = 511;
 
   typedef logic [PENDING_BITS-1:0] pending_t;
-  typedef logic [256*PENDING_BITS-1:0] index_table_t;
+  typedef logic [512*PENDING_BITS-1:0] index_table_t;
 
-  localparam pending_t LFSR_START = 8'h01;
+  localparam pending_t LFSR_START = 9'h001;
 
-  // x^8 + x^6 + x^5 + x^4 + 1, so a count costs one lut instead of a carry chain
+  // x^9 + x^5 + 1, so a count costs one lut instead of a carry chain
   function automatic pending_t step(pending_t state);
-    return {state[6:0], state[7] ^ state[5] ^ state[4] ^ state[3]};
+    return {state[7:0], state[8] ^ state[4]};
   endfunction
 
   // The table is one flat vector, because Icarus has neither unpacked array parameters nor
@@ -91,7 +95,7 @@ module statistics
   end
 
   // input registers
-  logic [9:0]  event_in [PORTS];
+  logic [10:0] event_in [PORTS];
   logic [7:0]  result_in;
   logic [2:0]  class_in [PORTS];
   cycle_t      header_in [PORTS];
@@ -99,6 +103,8 @@ module statistics
   logic [10:0] length_in [PORTS];
   cycle_t      release_cycle;
 
+  // A pulse from a gated unit counts only after an edge that clocked the unit, because a pulse
+  // raised at the last edge before its gate closes stays high until the gate opens again.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       result_in <= '0;
@@ -106,13 +112,15 @@ module statistics
       for (int p = 0; p < PORTS; p++)
         event_in[p] <= '0;
     end else begin
-      result_in <= result_valid;
-      end_in    <= end_valid;
+      result_in <= result_valid & {PORTS{rejoin_clocked}};
+      end_in    <= end_valid & {PORTS{rejoin_clocked}};
       for (int p = 0; p < PORTS; p++)
-        event_in[p] <= {events_packed[p].lost_start,
-                        events_packed[p].zero_pause_sent, events_packed[p].pause_sent, runt_event[p],
-                        events_packed[p].admission_drop, events_packed[p].abort, events_packed[p].giant,
-                        events_packed[p].rx_error, events_packed[p].fcs_error, events_packed[p].frame_ok};
+        event_in[p] <= {events_packed[p].disabled_drop, events_packed[p].lost_start,
+                        events_packed[p].zero_pause_sent, events_packed[p].pause_sent,
+                        runt_event[p] && port_clocked[p],
+                        {events_packed[p].admission_drop, events_packed[p].abort, events_packed[p].giant,
+                         events_packed[p].rx_error, events_packed[p].fcs_error, events_packed[p].frame_ok} &
+                        {6{port_clocked[p]}}};
     end
 
   always_ff @(posedge clk) begin
@@ -142,12 +150,12 @@ module statistics
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     cycle_t      latency;
     logic        late;
-    logic [12:0] bump;
+    logic [13:0] bump;
     logic        peak_fold;
 
     assign latency   = release_cycle - header_in[p];
     assign late      = |latency[15:7] || latency[6:0] > 7'(LATENCY_LIMIT);
-    assign bump      = {event_in[p][9], result_in[p] && late, end_in[p], result_in[p], event_in[p][8:0]};
+    assign bump      = {event_in[p][10:9], result_in[p] && late, end_in[p], result_in[p], event_in[p][8:0]};
     assign peak_fold = fold_select.valid && fold_select.counter.port == port_t'(p) &&
                        fold_select.counter.index == 5'(COUNT_PEAK);
 
@@ -280,6 +288,8 @@ module statistics
       selected = BYTE_BITS'(unit_pending[port][UNIT_LATE]);
     else if (index == 5'(COUNT_LOST))
       selected = BYTE_BITS'(unit_pending[port][UNIT_LOST]);
+    else if (index == 5'(COUNT_DROPPED))
+      selected = BYTE_BITS'(unit_pending[port][UNIT_DROPPED]);
     else
       selected = BYTE_BITS'(peak_pending[port]);
   end
@@ -323,9 +333,9 @@ module statistics
   logic [31:0]          read_count;
 
   // step number of every lfsr state
-  pending_t step_table [256];
+  pending_t step_table [512];
 
-  for (genvar state = 0; state < 256; state++) begin : g_steps
+  for (genvar state = 0; state < 512; state++) begin : g_steps
     assign step_table[state] = STEPS[PENDING_BITS*state +: PENDING_BITS];
   end
 
@@ -340,7 +350,7 @@ module statistics
     else
       seen = read_word.seen;
 
-    // lfsr states become step numbers, and their difference is taken modulo 255
+    // lfsr states become step numbers, and their difference is taken modulo 511
     sample_steps = step_table[sample[PENDING_BITS-1:0]];
     unit_steps   = sample_steps - pending_t'(seen);
     if (sample_steps < pending_t'(seen))

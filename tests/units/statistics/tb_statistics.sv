@@ -3,7 +3,7 @@
 module tb_statistics;
   import parser_pkg::*;
 
-  localparam int COUNTERS = 23;
+  localparam int COUNTERS = 24;
   localparam longint LIMIT = 64'hFFFF_FFFF;
 
   logic          clk = 1'b0;
@@ -11,6 +11,8 @@ module tb_statistics;
   cycle_t        core_cycle;
   mac_events_t   mac_events [PORTS];
   logic [7:0]    runt_event;
+  logic [7:0]    port_clocked = '1;
+  logic          rejoin_clocked = 1'b1;
   logic [7:0]    result_valid;
   result_t       result [PORTS];
   logic [7:0]    end_valid;
@@ -85,7 +87,8 @@ module tb_statistics;
       mac_events[p] = '{frame_ok: chance(density), fcs_error: chance(density), rx_error: chance(density),
                         giant: chance(density), abort: chance(density),
                         admission_drop: chance(density), pause_sent: chance(density),
-                        zero_pause_sent: chance(density), lost_start: chance(density)};
+                        zero_pause_sent: chance(density), lost_start: chance(density),
+                        disabled_drop: chance(density)};
       runt_event[p]   = chance(density);
       result_valid[p] = chance(density);
       end_valid[p]    = chance(density);
@@ -209,6 +212,8 @@ module tb_statistics;
             model[p][n] = saturate(model[p][n] + 1);
         if (mac_events[p].lost_start)
           model[p][22] = saturate(model[p][22] + 1);
+        if (mac_events[p].disabled_drop)
+          model[p][23] = saturate(model[p][23] + 1);
         if (result_valid[p]) begin
           latency = core_cycle - result[p].parse.header_cycle;
           model[p][9] = saturate(model[p][9] + 1);
@@ -226,7 +231,7 @@ module tb_statistics;
     end
   end
 
-  // fold spacing, against the 246 cycles that the pending widths are sized for
+  // fold spacing, against the 256 cycles that the pending widths are sized for
   longint last_fold [256];
   longint widest_gap;
   int     widest_difference;
@@ -421,7 +426,7 @@ module tb_statistics;
     check(expected.size() == 0, "requests left without a response");
     $display("longest response %0d cycles", longest);
     $display("widest fold gap %0d cycles, largest folded count %0d", widest_gap, widest_difference);
-    check(widest_gap <= 246, "fold gap beyond the sized 246 cycles");
+    check(widest_gap <= 256, "fold gap beyond the sized 256 cycles");
     check(releases == 3 && first_requests == 3, $sformatf("%0d first requests after %0d releases",
                                                           first_requests, releases));
     $display("first request at the first edge after %0d of %0d releases", on_time, releases);
