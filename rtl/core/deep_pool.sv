@@ -6,7 +6,8 @@ module deep_pool
   output logic [3:0] rd_valid, output window_read_t rd_request [4], input logic [3:0] rd_grant,
   input  logic [3:0] rsp_valid, input window_response_t rsp [4],
   output logic [3:0] release_valid, output window_release_t release_slot [4],
-  output logic [3:0] eng_res_valid, output parse_result_t eng_res [4], input logic [3:0] eng_res_ready
+  output logic [3:0] eng_res_valid, output parse_result_t eng_res [4], input logic [3:0] eng_res_ready,
+  output logic [3:0] engine_closed
 );
 
   logic [1:0]     context_free [4];
@@ -25,6 +26,8 @@ module deep_pool
       engine_run <= '1;
     else
       engine_run <= gate_enable | engine_busy;
+
+  assign engine_closed = ~engine_run;
 
   // a window goes only to an engine whose bit is set and whose clock already runs
   deep_dispatch u_dispatch (

@@ -24,7 +24,8 @@ module header_fifo
   output logic             ecc_inject_done,
   // corrected and uncorrectable words among the responses of the previous cycle, 0 to 4 each
   output logic [2:0]       ecc_fixed_event,
-  output logic [2:0]       ecc_fatal_event
+  output logic [2:0]       ecc_fatal_event,
+  output logic             gate_closed
 );
 
   logic             unit_clk;
@@ -55,6 +56,8 @@ module header_fifo
     end
 
   cell_clock_gate u_gate (.clk(clk), .enable(unit_run), .test_enable(1'b0), .gated_clk(unit_clk));
+
+  assign gate_closed = !unit_run;
 
   for (genvar engine = 0; engine < ENGINES; engine++) begin : g_request
     assign request[engine]   = rd_request[engine];

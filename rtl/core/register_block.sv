@@ -14,6 +14,7 @@ module register_block
   input  logic          stats_rsp_valid,
   input  reg_response_t stats_rsp,
   output logic [14:0]   unit_enable,
+  input  logic [24:0]   gate_status,
   output logic [15:0]   pause_quanta,
   output logic [12:0]   pause_high,
   output logic [12:0]   pause_low,
@@ -43,6 +44,7 @@ module register_block
   localparam logic [15:0] UNIT_ENABLE      = 16'h0006;
   localparam logic [15:0] MAC_ADDRESS_HIGH = 16'h0008;
   localparam logic [15:0] MAC_ADDRESS_LOW  = 16'h0009;
+  localparam logic [15:0] GATE_STATUS      = 16'h000A;
   localparam logic [15:0] PAUSE_QUANTA     = 16'h0010;
   localparam logic [15:0] PAUSE_HIGH       = 16'h0011;
   localparam logic [15:0] PAUSE_LOW        = 16'h0012;
@@ -137,6 +139,10 @@ module register_block
       UNIT_ENABLE:      read_value = 32'(unit_enable);
       MAC_ADDRESS_HIGH: read_value = 32'(mac_address[47:32]);
       MAC_ADDRESS_LOW:  read_value = mac_address[31:0];
+      GATE_STATUS: begin
+        read_only  = 1'b1;
+        read_value = 32'(gate_status);
+      end
       PAUSE_QUANTA:     read_value = 32'(pause_quanta);
       PAUSE_HIGH:       read_value = 32'(pause_high);
       PAUSE_LOW:        read_value = 32'(pause_low);

@@ -20,6 +20,7 @@ module tb_register_block;
   logic          stats_rsp_valid;
   reg_response_t stats_rsp;
   logic [14:0]   unit_enable;
+  logic [24:0]   gate_status;
   logic [15:0]   pause_quanta;
   logic [12:0]   pause_high;
   logic [12:0]   pause_low;
@@ -129,6 +130,10 @@ module tb_register_block;
       16'h0006: value = 32'(unit_enable_model);
       16'h0008: value = 32'(mac_model[47:32]);
       16'h0009: value = mac_model[31:0];
+      16'h000A: begin
+        read_only = 1'b1;
+        value = 32'(gate_status);
+      end
       16'h0010: value = 32'(quanta_model);
       16'h0011: value = 32'(high_model);
       16'h0012: value = 32'(low_model);
@@ -459,6 +464,7 @@ module tb_register_block;
     ecc_fixed_event = '0;
     ecc_fatal_event = '0;
     port_down = '0;
+    gate_status = '0;
     host_hold = '0;
     phy_int_n = '1;
     hold_history = '{default: '0};
@@ -487,6 +493,8 @@ module tb_register_block;
       ecc_inject_done = ecc_inject[4] && chance(5);
       if (chance(3))
         port_down = 8'($urandom);
+      if (chance(3))
+        gate_status = 25'($urandom);
       if (chance(3))
         host_hold = 8'($urandom);
       if (chance(3))
