@@ -11,6 +11,9 @@ module front_lane
   output logic           bw_ready,
   input  bridge_word_t   bw,
   input  logic           hf_slot_free,
+  input  logic           rejoin_open,
+  input  logic           rejoin_run,
+  input  logic           rejoin_clocked,
   output logic           hf_write,
   output window_word_t   hf_word,
   output logic           hf_close,
@@ -23,7 +26,9 @@ module front_lane
   output logic           end_valid,
   output end_record_t    end_rec,
   input  logic           credit,
-  output logic           runt_event
+  output logic           runt_event,
+  output logic           sequence_busy,
+  output logic           idle
 );
 
   localparam int HEADER_BYTES = 72;
@@ -115,7 +120,7 @@ module front_lane
   assign ring_used       = write_pointer - read_pointer;
   assign in_flight_bound = in_flight + 7'(frame_valid && !decided);
   assign bw_ready        = ring_used != 5'(RING_DEPTH) && !skid_valid &&
-                           (in_frame || (hf_slot_free && in_flight_bound < 7'(IN_FLIGHT)));
+                           (in_frame || (hf_slot_free && rejoin_open && in_flight_bound < 7'(IN_FLIGHT)));
 
   assign accept        = bw_valid && bw_ready;
   assign word_in_frame = accept && !bw.sof;
@@ -329,6 +334,13 @@ module front_lane
     hf_status.abort    <= deep_abort[deep_head];
   end
 
+  // rejoin handshakes, taken only at an edge that also reaches the rejoin
+  logic result_taken;
+  logic credit_taken;
+
+  assign result_taken = res_ready && rejoin_run;
+  assign credit_taken = credit && rejoin_clocked;
+
   // allocation, runts and in-flight count
   always_ff @(posedge unit_clk or negedge rst_n)
     if (!rst_n) begin
@@ -340,7 +352,7 @@ module front_lane
       alloc_valid <= sequenced;
       runt_event  <= runt;
       next_seq    <= next_seq + SEQ_BITS'(sequenced);
-      in_flight   <= in_flight + 7'(sequenced) - 7'(credit);
+      in_flight   <= in_flight + 7'(sequenced) - 7'(credit_taken);
     end
 
   always_ff @(posedge unit_clk)
@@ -401,17 +413,17 @@ module front_lane
       skid_valid <= 1'b0;
     end else begin
       if (decision_valid) begin
-        if (!res_valid || (res_ready && !skid_valid)) begin
+        if (!res_valid || (result_taken && !skid_valid)) begin
           res_valid <= 1'b1;
           res       <= incoming;
-        end else if (res_ready) begin
+        end else if (result_taken) begin
           res        <= skid;
           skid       <= incoming;
         end else begin
           skid_valid <= 1'b1;
           skid       <= incoming;
         end
-      end else if (res_valid && res_ready) begin
+      end else if (res_valid && result_taken) begin
         res_valid  <= skid_valid;
         res        <= skid;
         skid_valid <= 1'b0;
@@ -435,6 +447,13 @@ module front_lane
       end_rec <= end_stage;
   end
 
+  // gate status for the port and the rejoin
+  assign sequence_busy = (frame_valid && !decided) || in_flight != 7'd0 || alloc_valid || decision_valid ||
+                         res_valid || skid_valid || end_stage_valid || end_valid;
+  assign idle          = !frame_valid && !in_frame && in_flight == 7'd0 && !alloc_valid && !decision_valid &&
+                         !res_valid && !skid_valid && !end_stage_valid && !end_valid && !runt_event &&
+                         !hf_write && !hf_close;
+
 `ifndef SYNTHESIS
   always @(posedge unit_clk or negedge rst_n)
     if (rst_n) begin
@@ -444,11 +463,23 @@ module front_lane
         assert (bw.count == 3'd4) else $error("front_lane %0d: short word inside a frame", PORT);
       if (deep_push)
         assert (deep_count != 2'd2 || deep_pop) else $error("front_lane %0d: deep queue overflow", PORT);
-      if (decision_valid && res_valid && !res_ready)
+      if (decision_valid && res_valid && !result_taken)
         assert (!skid_valid) else $error("front_lane %0d: result overflow", PORT);
       assert (in_flight <= 7'(IN_FLIGHT)) else $error("front_lane %0d: more than 64 frames in flight", PORT);
-      if (credit)
+      if (credit_taken)
         assert (in_flight != 7'd0 || sequenced) else $error("front_lane %0d: credit without a frame in flight", PORT);
+    end
+
+  // a credit that meets a closed gate is lost, so the gate closes only with none to come
+  logic gate_was_open;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      gate_was_open <= 1'b1;
+    else begin
+      gate_was_open <= gate_enable;
+      if (gate_was_open && !gate_enable)
+        assert (in_flight == 7'd0) else $error("front_lane %0d: gate closed with %0d frames in flight", PORT, in_flight);
     end
 `endif
 

@@ -129,7 +129,6 @@ module parser_core
 
   // gate enables, registered so the fpga flow can duplicate them
   logic [7:0] port_gate;
-  logic [7:0] lane_gate;
   logic       fifo_gate;
   logic [3:0] engine_gate;
   logic       rejoin_gate;
@@ -138,19 +137,28 @@ module parser_core
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
       port_gate   <= '1;
-      lane_gate   <= '1;
       fifo_gate   <= 1'b1;
       engine_gate <= '1;
       rejoin_gate <= 1'b1;
       trace_gate  <= 1'b1;
     end else begin
       port_gate   <= unit_enable[7:0];
-      lane_gate   <= unit_enable[7:0];
       fifo_gate   <= unit_enable[8];
       engine_gate <= unit_enable[12:9];
       rejoin_gate <= unit_enable[13];
       trace_gate  <= unit_enable[14];
     end
+
+  // gate states, the lane runs on its port's gate
+  logic [7:0] lane_gate;
+  logic [7:0] port_clocked;
+  logic [7:0] port_stopping;
+  logic [7:0] lane_idle;
+  logic [7:0] sequence_busy;
+  logic       rejoin_run;
+  logic       rejoin_clocked;
+  logic       fifo_closed;
+  logic [3:0] engine_closed;
 
   // ports
   logic [7:0]       bw_valid;
@@ -182,6 +190,7 @@ module parser_core
     logic [12:0] port_pause_high;
     logic [12:0] port_pause_low;
     logic [47:0] port_mac_address;
+    logic        port_rejoin_open;
 
     (* keep *)
     always_ff @(posedge core_clk) begin
@@ -189,12 +198,17 @@ module parser_core
       port_pause_high   <= pause_high;
       port_pause_low    <= pause_low;
       port_mac_address  <= mac_address;
+      port_rejoin_open  <= rejoin_gate;
     end
 
     mac_port #(.PORT(p)) u_mac (
       .clk          (core_clk),
-      .gate_enable  (port_gate[p]),
+      .enable       (port_gate[p]),
       .rst_n        (core_rst_n),
+      .lane_idle    (lane_idle[p]),
+      .unit_run     (lane_gate[p]),
+      .unit_clocked (port_clocked[p]),
+      .stopping     (port_stopping[p]),
       .rx_clk       (rx_clk[p]),
       .rx_rst_n     (rx_rst_n[p]),
       .tx_clk       (tx_clk),
@@ -216,27 +230,32 @@ module parser_core
     );
 
     front_lane #(.PORT(p)) u_lane (
-      .clk          (core_clk),
-      .gate_enable  (lane_gate[p]),
-      .rst_n        (core_rst_n),
-      .core_cycle   (core_cycle),
-      .bw_valid     (bw_valid[p]),
-      .bw_ready     (bw_ready[p]),
-      .bw           (bw[p]),
-      .hf_slot_free (hf_slot_free[p]),
-      .hf_write     (hf_write[p]),
-      .hf_word      (hf_word[p]),
-      .hf_close     (hf_close[p]),
-      .hf_status    (hf_status[p]),
-      .alloc_valid  (alloc_valid[p]),
-      .alloc        (alloc[p]),
-      .res_valid    (lane_res_valid[p]),
-      .res          (lane_res[p]),
-      .res_ready    (lane_res_ready[p]),
-      .end_valid    (lane_end_valid[p]),
-      .end_rec      (lane_end[p]),
-      .credit       (credit[p]),
-      .runt_event   (runt_event[p])
+      .clk            (core_clk),
+      .gate_enable    (lane_gate[p]),
+      .rst_n          (core_rst_n),
+      .core_cycle     (core_cycle),
+      .bw_valid       (bw_valid[p]),
+      .bw_ready       (bw_ready[p]),
+      .bw             (bw[p]),
+      .hf_slot_free   (hf_slot_free[p]),
+      .rejoin_open    (port_rejoin_open),
+      .rejoin_run     (rejoin_run),
+      .rejoin_clocked (rejoin_clocked),
+      .hf_write       (hf_write[p]),
+      .hf_word        (hf_word[p]),
+      .hf_close       (hf_close[p]),
+      .hf_status      (hf_status[p]),
+      .alloc_valid    (alloc_valid[p]),
+      .alloc          (alloc[p]),
+      .res_valid      (lane_res_valid[p]),
+      .res            (lane_res[p]),
+      .res_ready      (lane_res_ready[p]),
+      .end_valid      (lane_end_valid[p]),
+      .end_rec        (lane_end[p]),
+      .credit         (credit[p]),
+      .runt_event     (runt_event[p]),
+      .sequence_busy  (sequence_busy[p]),
+      .idle           (lane_idle[p])
     );
   end
 
@@ -278,7 +297,8 @@ module parser_core
     .ecc_inject      (ecc_inject),
     .ecc_inject_done (ecc_inject_done),
     .ecc_fixed_event (ecc_fixed_event),
-    .ecc_fatal_event (ecc_fatal_event)
+    .ecc_fatal_event (ecc_fatal_event),
+    .gate_closed     (fifo_closed)
   );
 
   // deep engines
@@ -302,7 +322,8 @@ module parser_core
     .release_slot  (release_slot),
     .eng_res_valid (eng_res_valid),
     .eng_res       (eng_res),
-    .eng_res_ready (eng_res_ready)
+    .eng_res_ready (eng_res_ready),
+    .engine_closed (engine_closed)
   );
 
   // class arbiter and rejoin
@@ -316,6 +337,11 @@ module parser_core
     .gate_enable    (rejoin_gate),
     .rst_n          (core_rst_n),
     .core_cycle     (core_cycle),
+    .run            (rejoin_run),
+    .clocked        (rejoin_clocked),
+    .lane_run       (lane_gate),
+    .lane_clocked   (port_clocked),
+    .lane_busy      (sequence_busy),
     .alloc_valid    (alloc_valid),
     .alloc          (alloc),
     .lane_res_valid (lane_res_valid),
@@ -332,6 +358,16 @@ module parser_core
     .end_valid      (end_valid),
     .end_rec        (end_rec)
   );
+
+  // gate status, registered because its sources are spread over the die
+  logic [24:0] gate_status;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n)
+      gate_status <= '0;
+    else
+      gate_status <= {!rejoin_gate && rejoin_run, port_stopping, 1'b0, !trace_gate, !rejoin_run, engine_closed,
+                      fifo_closed, ~lane_gate};
 
   // host bridge
   logic          reg_req_valid;
@@ -397,6 +433,7 @@ module parser_core
     .stats_rsp_valid (stats_rsp_valid),
     .stats_rsp       (stats_rsp),
     .unit_enable     (unit_enable),
+    .gate_status     (gate_status),
     .pause_quanta    (pause_quanta),
     .pause_high      (pause_high),
     .pause_low       (pause_low),
@@ -423,19 +460,21 @@ module parser_core
 
   // statistics
   statistics u_statistics (
-    .clk          (core_clk),
-    .rst_n        (core_rst_n),
-    .core_cycle   (core_cycle),
-    .mac_events   (mac_events),
-    .runt_event   (runt_event),
-    .result_valid (result_valid),
-    .result       (result),
-    .end_valid    (end_valid),
-    .end_rec      (end_rec),
-    .req_valid    (stats_req_valid),
-    .req          (reg_req),
-    .rsp_valid    (stats_rsp_valid),
-    .rsp          (stats_rsp)
+    .clk            (core_clk),
+    .rst_n          (core_rst_n),
+    .core_cycle     (core_cycle),
+    .mac_events     (mac_events),
+    .runt_event     (runt_event),
+    .port_clocked   (port_clocked),
+    .result_valid   (result_valid),
+    .result         (result),
+    .end_valid      (end_valid),
+    .end_rec        (end_rec),
+    .rejoin_clocked (rejoin_clocked),
+    .req_valid      (stats_req_valid),
+    .req            (reg_req),
+    .rsp_valid      (stats_rsp_valid),
+    .rsp            (stats_rsp)
   );
 
   // trace

@@ -5,6 +5,11 @@ module rejoin
   input  logic          gate_enable,
   input  logic          rst_n,
   input  cycle_t        core_cycle,
+  output logic          run,
+  output logic          clocked,
+  input  logic [7:0]    lane_run,
+  input  logic [7:0]    lane_clocked,
+  input  logic [7:0]    lane_busy,
   input  logic [7:0]    alloc_valid,
   input  alloc_t        alloc [8],
   input  logic [7:0]    lane_res_valid,
@@ -22,9 +27,44 @@ module rejoin
   output end_record_t   end_rec [8]
 );
 
-  logic unit_clk;
+  logic             unit_clk;
+  logic             on_1;
+  logic             on_2;
+  logic             busy_reg;
+  logic             inside_busy;
+  logic [PORTS-1:0] port_busy;
 
-  cell_clock_gate u_gate (.clk(clk), .enable(gate_enable), .test_enable(1'b0), .gated_clk(unit_clk));
+  // unit clock
+  // The clock stops only once the bit is clear, no lane holds a frame that is started and not yet
+  // sequenced and nothing is in flight here, because an allocation, result, release or credit that
+  // meets a stopped clock is lost. A lane may accept a start in the cycle its copy of the bit falls
+  // and shows it busy two edges later, which the two late copies of the bit cover. The run flop
+  // sits on the ungated clock and drives the gate directly, as the fpga gate pass requires.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      on_1     <= 1'b1;
+      on_2     <= 1'b1;
+      busy_reg <= 1'b0;
+      run      <= 1'b1;
+      clocked  <= 1'b1;
+    end else begin
+      on_1     <= gate_enable;
+      on_2     <= on_1;
+      busy_reg <= |lane_busy || inside_busy;
+      run      <= gate_enable || on_1 || on_2 || busy_reg;
+      clocked  <= run;
+    end
+
+  cell_clock_gate u_gate (.clk(clk), .enable(run), .test_enable(1'b0), .gated_clk(unit_clk));
+
+  // lane pulses count only after an edge that clocked the lane, and a result moves only at an
+  // edge that clocks both sides
+  logic [PORTS-1:0] alloc_take;
+  logic [PORTS-1:0] end_take;
+  logic [PORTS-1:0] lane_take;
+
+  assign alloc_take = alloc_valid & lane_clocked;
+  assign end_take   = lane_end_valid & lane_clocked;
 
   // port arrays as packed copies
   alloc_t        [PORTS-1:0]   alloc_in;
@@ -58,19 +98,20 @@ module rejoin
   // engine beside the arbiter may refill its buffer in the cycle the buffer is written
   assign lane_res_ready = ~lane_held;
   assign eng_res_ready  = ~eng_held | eng_grant;
+  assign lane_take      = lane_res_valid & lane_res_ready & lane_run;
 
   always_ff @(posedge unit_clk or negedge rst_n)
     if (!rst_n) begin
       lane_held <= '0;
       eng_held  <= '0;
     end else begin
-      lane_held <= (lane_res_valid & lane_res_ready) | (lane_held & ~lane_grant);
+      lane_held <= lane_take | (lane_held & ~lane_grant);
       eng_held  <= (eng_res_valid & eng_res_ready) | (eng_held & ~eng_grant);
     end
 
   always_ff @(posedge unit_clk) begin
     for (int p = 0; p < PORTS; p++)
-      if (lane_res_valid[p] && lane_res_ready[p])
+      if (lane_take[p])
         lane_buf[p] <= lane_in[p];
     for (int e = 0; e < ENGINES; e++)
       if (eng_res_valid[e] && eng_res_ready[e])
@@ -167,7 +208,7 @@ module rejoin
 
     cell_sram_2p #(.WIDTH($bits(stamp_t)), .DEPTH(IN_FLIGHT)) u_stamp (
       .clk(unit_clk),
-      .wr_en(alloc_valid[p]),
+      .wr_en(alloc_take[p]),
       .wr_addr(alloc_in[p].seq),
       .wr_data(alloc_in[p].stamp),
       .rd_en(release_now),
@@ -214,7 +255,7 @@ module rejoin
 
     cell_lutram #(.WIDTH($bits(end_status_t)), .DEPTH(IN_FLIGHT)) u_end (
       .wr_clk(unit_clk),
-      .wr_en(lane_end_valid[p]),
+      .wr_en(end_take[p]),
       .wr_addr(end_in[p].seq),
       .wr_data(end_in[p].status),
       .rd_addr(end_read[SEQ_BITS-1:0]),
@@ -229,7 +270,7 @@ module rejoin
         end_valid[p]   <= 1'b0;
         credit[p]      <= 1'b0;
       end else begin
-        if (lane_end_valid[p])
+        if (end_take[p])
           end_write <= end_write + 1'b1;
         if (end_now)
           end_read <= end_read + 1'b1;
@@ -245,6 +286,9 @@ module rejoin
       if (end_pipe_valid)
         end_out[p] <= end_pipe;
     end
+
+    assign port_busy[p] = read_valid || result_valid[p] || end_write != end_read || end_pipe_valid ||
+                          end_valid[p] || credit[p];
 
 `ifndef SYNTHESIS
     // sequence checks
@@ -272,7 +316,7 @@ module rejoin
             else $error("rejoin port %0d: result for sequence number %0d not allocated or already released", p, write_seq);
           awaiting[write_seq] <= 1'b0;
         end
-        if (lane_end_valid[p]) begin
+        if (end_take[p]) begin
           assert (end_expected[end_seq])
             else $error("rejoin port %0d: end record for sequence number %0d not allocated", p, end_seq);
           assert (end_seq == end_write[SEQ_BITS-1:0])
@@ -281,12 +325,12 @@ module rejoin
             else $error("rejoin port %0d: end queue overflow", p);
           end_expected[end_seq] <= 1'b0;
         end
-        if (alloc_valid[p]) begin
+        if (alloc_take[p]) begin
           assert (alloc_seq == alloc_next)
             else $error("rejoin port %0d: allocation %0d out of sequence order", p, alloc_seq);
           assert (!awaiting[alloc_seq] && !(alloc_present && !(release_now && head[SEQ_BITS-1:0] == alloc_seq)))
             else $error("rejoin port %0d: reorder store overflow at sequence number %0d", p, alloc_seq);
-          assert (!end_expected[alloc_seq] || (lane_end_valid[p] && end_seq == alloc_seq))
+          assert (!end_expected[alloc_seq] || (end_take[p] && end_seq == alloc_seq))
             else $error("rejoin port %0d: sequence number %0d allocated before its end record", p, alloc_seq);
           awaiting[alloc_seq]     <= 1'b1;
           end_expected[alloc_seq] <= 1'b1;
@@ -296,6 +340,20 @@ module rejoin
 `endif
 
   end
+
+  assign inside_busy = |lane_held || |eng_held || |port_busy;
+
+`ifndef SYNTHESIS
+  // nothing arrives or waits while the clock is stopped
+  always @(posedge clk or negedge rst_n)
+    if (rst_n && !run) begin
+      assert (!inside_busy) else $error("rejoin: clock stopped with a result, release or credit in flight");
+      assert ((alloc_valid & lane_clocked) == '0) else $error("rejoin: allocation while the clock is stopped");
+      assert ((lane_end_valid & lane_clocked) == '0) else $error("rejoin: end record while the clock is stopped");
+      assert (lane_res_valid == '0 && eng_res_valid == '0)
+        else $error("rejoin: result offered while the clock is stopped");
+    end
+`endif
 
   // core_cycle is not needed, the header cycle arrives in every result
   logic unused_cycle;
