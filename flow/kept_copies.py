@@ -12,6 +12,7 @@ GROUPS = [
     ("PAUSE low watermark", "u_core.g_port[{port}].port_pause_low", 8),
     ("PAUSE quanta", "u_core.g_port[{port}].port_pause_quanta", 8),
     ("MAC address", "u_core.g_port[{port}].port_mac_address", 8),
+    ("rejoin gate bit", "u_core.g_port[{port}].port_rejoin_open", 8),
 ]
 FLOPS = re.compile(r"^(TRELLIS_FF|\$_DFF|\$_SDFF|\$_DFFE|\$dff|\$adff)")
 

@@ -452,7 +452,7 @@ module front_lane
                          res_valid || skid_valid || end_stage_valid || end_valid;
   assign idle          = !frame_valid && !in_frame && in_flight == 7'd0 && !alloc_valid && !decision_valid &&
                          !res_valid && !skid_valid && !end_stage_valid && !end_valid && !runt_event &&
-                         !hf_write && !hf_close;
+                         deep_count == 2'd0 && !deep_open && !hf_write && !hf_close;
 
 `ifndef SYNTHESIS
   always @(posedge unit_clk or negedge rst_n)

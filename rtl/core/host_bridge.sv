@@ -31,7 +31,7 @@ module host_bridge
 );
 
   localparam logic [31:0] ID_VALUE      = 32'h5041_5253;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0003;
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0004;
 
   localparam logic [15:0] ADDRESS_ID           = 16'h0000;
   localparam logic [15:0] ADDRESS_VERSION      = 16'h0001;

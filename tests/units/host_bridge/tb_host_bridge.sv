@@ -950,7 +950,7 @@ module tb_host_bridge;
     expect_data   = '0;
     case (command.address)
       16'h0000: expect_data = 32'h5041_5253;
-      16'h0001: expect_data = 32'h0001_0003;
+      16'h0001: expect_data = 32'h0001_0004;
       16'h0002: expect_data = scratch_model;
       16'h0003: expect_data = {31'd0, control_model};
       16'h0007: expect_data = order_before > 65535 ? 32'd65535 : 32'(order_before);
