@@ -231,11 +231,17 @@ module tb_statistics;
   longint widest_gap;
   int     widest_difference;
 
+  longint worst_gap;
+  bit     worst_phase;
+
   always @(posedge clk)
     if (rst_n && !dut.first_pass) begin
       if (last_fold[dut.fold_select.counter] > 0 &&
           cycle_number - last_fold[dut.fold_select.counter] > widest_gap)
         widest_gap = cycle_number - last_fold[dut.fold_select.counter];
+      if (worst_phase && last_fold[dut.fold_select.counter] > 0 &&
+          cycle_number - last_fold[dut.fold_select.counter] > worst_gap)
+        worst_gap = cycle_number - last_fold[dut.fold_select.counter];
       last_fold[dut.fold_select.counter] = cycle_number;
       if (dut.fold_sum.counter.index != 5'd19 && dut.fold_sum.counter.index != 5'd21 &&
           int'(dut.sum_difference) > widest_difference)
@@ -310,6 +316,26 @@ module tb_statistics;
     end
   endtask
 
+  // The worst pattern for the pending counts: a read in every fourth cycle, the most that one
+  // outstanding request allows, always of the same counter, so the sweep of every other counter
+  // stalls for a quarter of the time while each of them counts an event in every cycle.
+  task automatic worst_pattern(int length);
+    density = 100;
+    worst_phase = 1'b1;
+    repeat (length) begin
+      @(negedge clk);
+      drive_events();
+      req_valid = 1'b0;
+      if (outstanding == 0 || (outstanding == 1 && rsp_valid)) begin
+        req_valid   = 1'b1;
+        req.write   = 1'b0;
+        req.address = 16'h1000;
+        outstanding++;
+      end
+    end
+    worst_phase = 1'b0;
+  endtask
+
   task automatic drain();
     @(negedge clk);
     quiet_events();
@@ -356,6 +382,8 @@ module tb_statistics;
     longest = 0;
     widest_gap = 0;
     widest_difference = 0;
+    worst_gap = 0;
+    worst_phase = 1'b0;
     cycle_number = 0;
     releases = 0;
     first_requests = 0;
@@ -401,6 +429,11 @@ module tb_statistics;
     core_reset();
     run_phase(cycles / 4, 70, 1);
 
+    // a read every four cycles and an event on every counter in every cycle, so that every
+    // counter but the one read folds 256 events at a time
+    drain();
+    worst_pattern(1200);
+
     // sparse traffic, reading back every counter at the end
     run_phase(2000, 2, 5);
     drain();
@@ -422,6 +455,8 @@ module tb_statistics;
     $display("longest response %0d cycles", longest);
     $display("widest fold gap %0d cycles, largest folded count %0d", widest_gap, widest_difference);
     check(widest_gap <= 246, "fold gap beyond the sized 246 cycles");
+    $display("worst pattern fold gap %0d cycles", worst_gap);
+    check(worst_gap >= 256, $sformatf("worst access pattern reached a fold gap of %0d cycles, not 256", worst_gap));
     check(releases == 3 && first_requests == 3, $sformatf("%0d first requests after %0d releases",
                                                           first_requests, releases));
     $display("first request at the first edge after %0d of %0d releases", on_time, releases);
