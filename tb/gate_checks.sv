@@ -7,8 +7,9 @@
 // port gate, one per port
 module port_gate_checks #(
   parameter int PORT = 0,
-  // the statistics' registered inputs are compared when set
-  parameter bit COUNTED = 1'b1
+  // the statistics' registered inputs are compared when set, and the unit's state when the gate closes
+  parameter bit COUNTED = 1'b1,
+  parameter bit CLOSURE = 1'b1
 ) (
   input logic       clk,
   input logic       rst_n,
@@ -50,13 +51,13 @@ module port_gate_checks #(
         else $error("gate check port %0d: lane gate %b, mac gate %b", PORT, lane_gate_enable, gate_enable);
 
       // first cycle with the gate closed
-      if (was_open && !gate_enable)
+      if (CLOSURE && was_open && !gate_enable)
         assert (in_flight == '0 && fifo_empty && !bw_valid)
           else $error("gate check port %0d: gate closed with %0d frames in flight, fifo empty %b, bridge valid %b",
                       PORT, in_flight, fifo_empty, bw_valid);
 
       // the lane would miss it
-      if (!gate_enable)
+      if (CLOSURE && !gate_enable)
         assert (!credit) else $error("gate check port %0d: credit into a closed gate", PORT);
     end
 
@@ -64,7 +65,8 @@ endmodule
 
 // rejoin gate
 module rejoin_gate_checks #(
-  parameter bit COUNTED = 1'b1
+  parameter bit COUNTED = 1'b1,
+  parameter bit CLOSURE = 1'b1
 ) (
   input logic       clk,
   input logic       rst_n,
@@ -113,13 +115,13 @@ module rejoin_gate_checks #(
                       counted_ends, qualified_results, qualified_ends);
 
       // nothing may arrive at an edge that the gate holds back
-      if (!gate_enable)
+      if (CLOSURE && !gate_enable)
         assert ((alloc_valid & lane_clocked) == '0 && (lane_end_valid & lane_clocked) == '0 &&
                 (eng_res_valid & eng_res_ready) == '0)
           else $error("gate check rejoin: closed with allocations %b, end records %b, engine results %b",
                       alloc_valid & lane_clocked, lane_end_valid & lane_clocked, eng_res_valid & eng_res_ready);
 
-      if (was_open && !gate_enable) begin
+      if (CLOSURE && was_open && !gate_enable) begin
         assert (credit == '0 && result_valid == '0 && end_valid == '0 && lane_held == '0 && eng_held == '0)
           else $error("gate check rejoin: closed with credits %b, results %b, ends %b, held %b %b", credit,
                       result_valid, end_valid, lane_held, eng_held);

@@ -11,8 +11,8 @@ module tb_statistics;
   cycle_t        core_cycle;
   mac_events_t   mac_events [PORTS];
   logic [7:0]    runt_event;
-  logic [7:0]    port_clocked = '1;
-  logic          rejoin_clocked = 1'b1;
+  logic [7:0]    port_clocked;
+  logic          rejoin_clocked;
   logic [7:0]    result_valid;
   result_t       result [PORTS];
   logic [7:0]    end_valid;
@@ -25,6 +25,58 @@ module tb_statistics;
   always #10 clk = ~clk;
 
   statistics dut (.*);
+
+  // Gate enables as at the gate cells, and the clocked flags one cycle behind them. While gating is
+  // set they open and close at random, with the events driven regardless, as a held pulse would be.
+  logic [7:0] port_gate = '1;
+  logic       rejoin_gate = 1'b1;
+  bit         gating;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      port_clocked   <= '1;
+      rejoin_clocked <= 1'b1;
+    end else begin
+      port_clocked   <= port_gate;
+      rejoin_clocked <= rejoin_gate;
+    end
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_gate_check
+    port_gate_checks #(.PORT(p), .CLOSURE(1'b0)) u_check (
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .gate_enable      (port_gate[p]),
+      .lane_gate_enable (port_gate[p]),
+      .gated_events     ({runt_event[p], mac_events[p].admission_drop, mac_events[p].abort, mac_events[p].giant,
+                          mac_events[p].rx_error, mac_events[p].fcs_error, mac_events[p].frame_ok}),
+      .counted_events   (dut.event_in[p][6:0]),
+      .in_flight        (7'd0),
+      .fifo_empty       (1'b1),
+      .credit           (1'b0),
+      .bw_valid         (1'b0)
+    );
+  end
+
+  logic [6:0] no_frames [8] = '{default: '0};
+
+  rejoin_gate_checks #(.CLOSURE(1'b0)) u_rejoin_check (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .gate_enable      (rejoin_gate),
+    .lane_gate_enable (port_gate),
+    .alloc_valid      (8'd0),
+    .lane_end_valid   (8'd0),
+    .eng_res_valid    (4'd0),
+    .eng_res_ready    (4'd0),
+    .credit           (8'd0),
+    .result_valid     (result_valid),
+    .end_valid        (end_valid),
+    .lane_held        (8'd0),
+    .eng_held         (4'd0),
+    .in_flight        (no_frames),
+    .counted_results  (dut.result_in),
+    .counted_ends     (dut.end_in)
+  );
 
   // run settings
   int     seed;
@@ -83,6 +135,12 @@ module tb_statistics;
   endfunction
 
   task automatic drive_events();
+    if (gating && chance(20))
+      rejoin_gate = !rejoin_gate;
+    if (!gating) begin
+      port_gate   = '1;
+      rejoin_gate = 1'b1;
+    end
     for (int p = 0; p < PORTS; p++) begin
       mac_events[p] = '{frame_ok: chance(density), fcs_error: chance(density), rx_error: chance(density),
                         giant: chance(density), abort: chance(density),
@@ -90,6 +148,8 @@ module tb_statistics;
                         zero_pause_sent: chance(density), lost_start: chance(density),
                         disabled_drop: chance(density)};
       runt_event[p]   = chance(density);
+      if (gating && chance(20))
+        port_gate[p] = !port_gate[p];
       result_valid[p] = chance(density);
       end_valid[p]    = chance(density);
       result[p] = result_t'({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom});
@@ -206,7 +266,8 @@ module tb_statistics;
         cycle_t latency;
         bits = {mac_events[p].zero_pause_sent, mac_events[p].pause_sent, runt_event[p],
                 mac_events[p].admission_drop, mac_events[p].abort, mac_events[p].giant,
-                mac_events[p].rx_error, mac_events[p].fcs_error, mac_events[p].frame_ok};
+                mac_events[p].rx_error, mac_events[p].fcs_error, mac_events[p].frame_ok} &
+               {2'b11, {7{port_clocked[p]}}};
         for (int n = 0; n < 9; n++)
           if (bits[n])
             model[p][n] = saturate(model[p][n] + 1);
@@ -214,7 +275,7 @@ module tb_statistics;
           model[p][22] = saturate(model[p][22] + 1);
         if (mac_events[p].disabled_drop)
           model[p][23] = saturate(model[p][23] + 1);
-        if (result_valid[p]) begin
+        if (result_valid[p] && rejoin_clocked) begin
           latency = core_cycle - result[p].parse.header_cycle;
           model[p][9] = saturate(model[p][9] + 1);
           model[p][11 + int'(result[p].parse.cls)] = saturate(model[p][11 + int'(result[p].parse.cls)] + 1);
@@ -223,7 +284,7 @@ module tb_statistics;
           if (longint'(latency) > model[p][21])
             model[p][21] = longint'(latency);
         end
-        if (end_valid[p]) begin
+        if (end_valid[p] && rejoin_clocked) begin
           model[p][10] = saturate(model[p][10] + 1);
           model[p][19] = (model[p][19] + longint'(end_rec[p].status.length)) & LIMIT;
         end
@@ -433,6 +494,11 @@ module tb_statistics;
     run_phase(cycles / 4, 20, 20);
     core_reset();
     run_phase(cycles / 4, 70, 1);
+
+    // gates opening and closing at random under every event
+    gating = 1'b1;
+    run_phase(cycles / 8, 80, 1);
+    gating = 1'b0;
 
     // a read every four cycles and an event on every counter in every cycle, so that every
     // counter but the one read folds 256 events at a time
