@@ -47,13 +47,31 @@ module tb_mac_fifo_full;
 
   assign stamp_gray = stamp_count ^ (stamp_count >> 1);
 
+  logic         unit_run;
+  logic         unit_clocked;
+  logic         stopping;
+
   mac_port #(.PORT(0)) dut (
-    .clk(clk), .gate_enable(gate_enable), .rst_n(rst_n), .rx_clk(rx_clk), .rx_rst_n(rx_rst_n),
+    .clk(clk), .enable(1'b1), .rst_n(rst_n), .rx_clk(rx_clk), .rx_rst_n(rx_rst_n),
     .tx_clk(tx_clk), .tx_rst_n(tx_rst_n), .rx_rise(rx_rise), .rx_fall(rx_fall), .tx_rise(tx_rise),
     .tx_fall(tx_fall), .stamp_gray(stamp_gray), .port_down(1'b0), .pause_quanta(16'hFFFF),
-    .pause_high(13'd3072), .pause_low(13'd1024), .mac_address(48'h020000000000), .bw_valid(bw_valid),
-    .bw_ready(bw_ready), .bw(bw), .events(events)
+    .pause_high(13'd3072), .pause_low(13'd1024), .mac_address(48'h020000000000), .lane_idle(1'b1),
+    .bw_valid(bw_valid), .bw_ready(bw_ready), .bw(bw), .events(events), .unit_run(unit_run),
+    .unit_clocked(unit_clocked), .stopping(stopping)
   );
+
+  // No register setting can fill the crossing fifo, because the port gate closes only once the
+  // receive side admits nothing. The bench stops the core side as a stuck gate would instead: the
+  // unit clock is held low and the fifo reads as empty, so that nothing is taken from it. Both
+  // change while clk is low, where the gate cell's latch would take its enable.
+  always @(negedge clk)
+    if (!gate_enable) begin
+      force dut.unit_clk = 1'b0;
+      force dut.u_buffer.fifo_empty = 1'b1;
+    end else begin
+      release dut.unit_clk;
+      release dut.u_buffer.fifo_empty;
+    end
 
   // the lane runs on the same gate
   cell_clock_gate u_lane_gate (.clk(clk), .enable(gate_enable), .test_enable(1'b0), .gated_clk(lane_clk));
@@ -340,8 +358,13 @@ module tb_mac_fifo_full;
       abort_events    += int'(events.abort);
       rx_error_events += int'(events.rx_error);
       giant_events    += int'(events.giant);
-      other_events    += int'(events.fcs_error) + int'(events.admission_drop) + int'(events.lost_start);
+      other_events    += int'(events.fcs_error) + int'(events.admission_drop);
     end
+
+  // ungated events, counted on the core clock
+  always @(posedge clk)
+    if (rst_n)
+      other_events += int'(events.lost_start) + int'(events.disabled_drop);
 
   always @(posedge clk)
     if (rst_n && !gate_enable && (events.frame_ok || events.abort || events.rx_error || events.giant))
@@ -380,7 +403,8 @@ module tb_mac_fifo_full;
                                                          rx_error_events, status_rx_errors));
     check(giant_events == status_giants, $sformatf("%0d giant events for %0d giants", giant_events,
                                                    status_giants));
-    check(other_events == 0, $sformatf("%0d fcs_error, admission_drop or lost_start events", other_events));
+    check(other_events == 0, $sformatf("%0d fcs_error, admission_drop, lost_start or disabled_drop events",
+                                       other_events));
     check(cut_long > 0 && cut_short > 0 && cut_runts > 0,
           $sformatf("cuts not spread: %0d runts, %0d below 256 bytes, %0d at 256 or more", cut_runts, cut_short,
                     cut_long));
