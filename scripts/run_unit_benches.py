@@ -19,6 +19,7 @@ BENCHES = [
     ("header_fifo_gate", ["python3", "tests/units/header_fifo_gate/run.py", "--build", "build/units/header_fifo_gate"]),
     ("rx_delay", ["python3", "tests/units/rx_delay/run.py", "--build", "build/units/rx_delay"]),
     ("mac_fifo_full", ["python3", "tests/units/mac_fifo_full/run.py", "--build", "build/units/mac_fifo_full"]),
+    ("mac_gate", ["python3", "tests/units/mac_gate/run.py", "--build", "build/units/mac_gate"]),
     ("pin models", ["python3", "tests/models/run.py", "--build", "build/units/models"]),
 ]
 
