@@ -11,8 +11,8 @@ module tb_statistics;
   cycle_t        core_cycle;
   mac_events_t   mac_events [PORTS];
   logic [7:0]    runt_event;
-  logic [7:0]    port_clocked = '1;
-  logic          rejoin_clocked = 1'b1;
+  logic [7:0]    port_clocked;
+  logic          rejoin_clocked;
   logic [7:0]    result_valid;
   result_t       result [PORTS];
   logic [7:0]    end_valid;
@@ -25,6 +25,58 @@ module tb_statistics;
   always #10 clk = ~clk;
 
   statistics dut (.*);
+
+  // Gate enables as at the gate cells, and the clocked flags one cycle behind them. While gating is
+  // set they open and close at random, with the events driven regardless, as a held pulse would be.
+  logic [7:0] port_gate = '1;
+  logic       rejoin_gate = 1'b1;
+  bit         gating;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      port_clocked   <= '1;
+      rejoin_clocked <= 1'b1;
+    end else begin
+      port_clocked   <= port_gate;
+      rejoin_clocked <= rejoin_gate;
+    end
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_gate_check
+    port_gate_checks #(.PORT(p), .CLOSURE(1'b0)) u_check (
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .gate_enable      (port_gate[p]),
+      .lane_gate_enable (port_gate[p]),
+      .gated_events     ({runt_event[p], mac_events[p].admission_drop, mac_events[p].abort, mac_events[p].giant,
+                          mac_events[p].rx_error, mac_events[p].fcs_error, mac_events[p].frame_ok}),
+      .counted_events   (dut.event_in[p][6:0]),
+      .in_flight        (7'd0),
+      .fifo_empty       (1'b1),
+      .credit           (1'b0),
+      .bw_valid         (1'b0)
+    );
+  end
+
+  logic [6:0] no_frames [8] = '{default: '0};
+
+  rejoin_gate_checks #(.CLOSURE(1'b0)) u_rejoin_check (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .gate_enable      (rejoin_gate),
+    .lane_gate_enable (port_gate),
+    .alloc_valid      (8'd0),
+    .lane_end_valid   (8'd0),
+    .eng_res_valid    (4'd0),
+    .eng_res_ready    (4'd0),
+    .credit           (8'd0),
+    .result_valid     (result_valid),
+    .end_valid        (end_valid),
+    .lane_held        (8'd0),
+    .eng_held         (4'd0),
+    .in_flight        (no_frames),
+    .counted_results  (dut.result_in),
+    .counted_ends     (dut.end_in)
+  );
 
   // run settings
   int     seed;
@@ -83,6 +135,12 @@ module tb_statistics;
   endfunction
 
   task automatic drive_events();
+    if (gating && chance(20))
+      rejoin_gate = !rejoin_gate;
+    if (!gating) begin
+      port_gate   = '1;
+      rejoin_gate = 1'b1;
+    end
     for (int p = 0; p < PORTS; p++) begin
       mac_events[p] = '{frame_ok: chance(density), fcs_error: chance(density), rx_error: chance(density),
                         giant: chance(density), abort: chance(density),
@@ -90,6 +148,8 @@ module tb_statistics;
                         zero_pause_sent: chance(density), lost_start: chance(density),
                         disabled_drop: chance(density)};
       runt_event[p]   = chance(density);
+      if (gating && chance(20))
+        port_gate[p] = !port_gate[p];
       result_valid[p] = chance(density);
       end_valid[p]    = chance(density);
       result[p] = result_t'({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom});
@@ -206,7 +266,8 @@ module tb_statistics;
         cycle_t latency;
         bits = {mac_events[p].zero_pause_sent, mac_events[p].pause_sent, runt_event[p],
                 mac_events[p].admission_drop, mac_events[p].abort, mac_events[p].giant,
-                mac_events[p].rx_error, mac_events[p].fcs_error, mac_events[p].frame_ok};
+                mac_events[p].rx_error, mac_events[p].fcs_error, mac_events[p].frame_ok} &
+               {2'b11, {7{port_clocked[p]}}};
         for (int n = 0; n < 9; n++)
           if (bits[n])
             model[p][n] = saturate(model[p][n] + 1);
@@ -214,7 +275,7 @@ module tb_statistics;
           model[p][22] = saturate(model[p][22] + 1);
         if (mac_events[p].disabled_drop)
           model[p][23] = saturate(model[p][23] + 1);
-        if (result_valid[p]) begin
+        if (result_valid[p] && rejoin_clocked) begin
           latency = core_cycle - result[p].parse.header_cycle;
           model[p][9] = saturate(model[p][9] + 1);
           model[p][11 + int'(result[p].parse.cls)] = saturate(model[p][11 + int'(result[p].parse.cls)] + 1);
@@ -223,7 +284,7 @@ module tb_statistics;
           if (longint'(latency) > model[p][21])
             model[p][21] = longint'(latency);
         end
-        if (end_valid[p]) begin
+        if (end_valid[p] && rejoin_clocked) begin
           model[p][10] = saturate(model[p][10] + 1);
           model[p][19] = (model[p][19] + longint'(end_rec[p].status.length)) & LIMIT;
         end
@@ -236,11 +297,17 @@ module tb_statistics;
   longint widest_gap;
   int     widest_difference;
 
+  longint worst_gap;
+  bit     worst_phase;
+
   always @(posedge clk)
     if (rst_n && !dut.first_pass) begin
       if (last_fold[dut.fold_select.counter] > 0 &&
           cycle_number - last_fold[dut.fold_select.counter] > widest_gap)
         widest_gap = cycle_number - last_fold[dut.fold_select.counter];
+      if (worst_phase && last_fold[dut.fold_select.counter] > 0 &&
+          cycle_number - last_fold[dut.fold_select.counter] > worst_gap)
+        worst_gap = cycle_number - last_fold[dut.fold_select.counter];
       last_fold[dut.fold_select.counter] = cycle_number;
       if (dut.fold_sum.counter.index != 5'd19 && dut.fold_sum.counter.index != 5'd21 &&
           int'(dut.sum_difference) > widest_difference)
@@ -315,6 +382,26 @@ module tb_statistics;
     end
   endtask
 
+  // The worst pattern for the pending counts: a read in every fourth cycle, the most that one
+  // outstanding request allows, always of the same counter, so the sweep of every other counter
+  // stalls for a quarter of the time while each of them counts an event in every cycle.
+  task automatic worst_pattern(int length);
+    density = 100;
+    worst_phase = 1'b1;
+    repeat (length) begin
+      @(negedge clk);
+      drive_events();
+      req_valid = 1'b0;
+      if (outstanding == 0 || (outstanding == 1 && rsp_valid)) begin
+        req_valid   = 1'b1;
+        req.write   = 1'b0;
+        req.address = 16'h1000;
+        outstanding++;
+      end
+    end
+    worst_phase = 1'b0;
+  endtask
+
   task automatic drain();
     @(negedge clk);
     quiet_events();
@@ -361,6 +448,8 @@ module tb_statistics;
     longest = 0;
     widest_gap = 0;
     widest_difference = 0;
+    worst_gap = 0;
+    worst_phase = 1'b0;
     cycle_number = 0;
     releases = 0;
     first_requests = 0;
@@ -406,6 +495,16 @@ module tb_statistics;
     core_reset();
     run_phase(cycles / 4, 70, 1);
 
+    // gates opening and closing at random under every event
+    gating = 1'b1;
+    run_phase(cycles / 8, 80, 1);
+    gating = 1'b0;
+
+    // a read every four cycles and an event on every counter in every cycle, so that every
+    // counter but the one read folds 256 events at a time
+    drain();
+    worst_pattern(1200);
+
     // sparse traffic, reading back every counter at the end
     run_phase(2000, 2, 5);
     drain();
@@ -427,6 +526,8 @@ module tb_statistics;
     $display("longest response %0d cycles", longest);
     $display("widest fold gap %0d cycles, largest folded count %0d", widest_gap, widest_difference);
     check(widest_gap <= 256, "fold gap beyond the sized 256 cycles");
+    $display("worst pattern fold gap %0d cycles", worst_gap);
+    check(worst_gap >= 256, $sformatf("worst access pattern reached a fold gap of %0d cycles, not 256", worst_gap));
     check(releases == 3 && first_requests == 3, $sformatf("%0d first requests after %0d releases",
                                                           first_requests, releases));
     $display("first request at the first edge after %0d of %0d releases", on_time, releases);
