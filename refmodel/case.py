@@ -32,29 +32,30 @@ ADMIT_BYTES = 2000
 PORT_BITS = 0x00FF
 FIFO_BIT = 0x0100
 ENGINE_BITS = 0x1E00
+REJOIN_BIT = 0x2000
 TRACE_BIT = 0x4000
-GATE_BITS = FIFO_BIT | ENGINE_BITS | TRACE_BIT
+GATE_BITS = FIFO_BIT | ENGINE_BITS | REJOIN_BIT | TRACE_BIT
 UNIT_BITS = 0x7FFF
 LATENCY_LIMIT = 100
 CORE_CYCLE_NS = 20
 
-# a port gate fills the crossing fifo, whose 16 entries hold 64 bytes, and once the gate opens the core
-# side empties it in 16 cycles behind its pointer synchronizer, well within 1 us
-FIFO_BYTES = 64
-FIFO_DRAIN_NS = 1_000
+# a port write reaches the admission flop within HOST_CORE_NS, and the receive side follows within a handshake
+# round trip (two rx_clk synchronizer flops, three echo flops, two core synchronizer flops and the admit flop,
+# about 120 ns) and three more rx_clk cycles, so 400 ns bounds the rest of the stop or reopen
+GATE_SYNC_NS = 400
 
 DOMAINS = tuple("rx%d" % port for port in range(PORTS)) + ("core", "tx", "fast", "usb", "board")
 
 SETTINGS = {"seed", "ci", "ports", "frames", "check_latency", "start_ns", "end_ns", "gap", "size",
             "small_share", "ppm", "align", "mix", "errors", "frame", "sweep", "event", "clock_stop",
             "pause_expected", "timeout_ns", "deep_share", "trace", "host", "write_efficiency", "txe_stall",
-            "lockstep", "overload", "wall_s", "live", "eye", "txe_runs", "txe_glitch", "sdram_fill"}
+            "lockstep", "overload", "wall_s", "live", "eye", "txe_runs", "txe_glitch", "sdram_fill", "gate_steps"}
 FRAME_SETTINGS = {"port", "kind", "size", "gap", "bad_fcs", "er_at", "stop_at", "stop_ns", "runt", "repeat", "position", "first_gap",
                   "first_edge", "reset_at", "reset_ns"}
 
 
-# frames that never reach the MAC's counters: a port marked down, and a start that meets a full crossing fifo
-UNCOUNTED = ("down", "full")
+# frames that never reach the MAC's counters: a port marked down
+UNCOUNTED = ("down",)
 
 
 class CaseError(Exception):
@@ -85,8 +86,8 @@ class Frame:
     in_window: bool = False
     first_edge: bool = False
     garble: bool = False
-    cut: tuple = None
     gate_lost: bool = False
+    sfd_ns: float = 0.0
 
 
 @dataclass
@@ -104,6 +105,8 @@ class Case:
     trace_gates: list = field(default_factory=list)
     host_events: list = field(default_factory=list)
     program: object = None
+    status_reads: list = field(default_factory=list)
+    lost_starts: dict = field(default_factory=dict)
     first_take: list = field(default_factory=list)
     port_gates: list = field(default_factory=list)
     capture: object = None
@@ -342,17 +345,18 @@ def build(name, settings):
         case.program, busy_until = host.plan(case)
     except host.HostError as error:
         raise CaseError("%s: %s" % (name, error))
+    core_reset = any(event["kind"] == "reset" and event.get("domain") in ("core", "board")
+                     for event in settings.get("event", []))
     if settings.get("overload"):
         for port in ports:
             case.program.expect.append(("W", port, len(case.port_frames(port))))
     for entry in settings.get("eye", []):
         for outcome in entry.get("outcomes", []):
             case.program.expect.append(("B", entry["port"], outcome))
-    for frame in case.frames:
-        if frame.cut:
-            low, high = frame.cut
-            case.program.expect.append(("P", frame.port, frame.id, frame.result.cls, frame.result.flags, low.length,
-                                        high.length, low.rx_error << 2 | low.abort))
+    # every frame of a gated port is received whole or counted, unless another window may lose it uncounted
+    for port in sorted({port for port, _, _ in case.port_gates}):
+        if not any(frame.in_window or frame.reason == "down" for frame in case.port_frames(port)) and not core_reset:
+            case.program.expect.append(("W", port, len(case.port_frames(port))))
     # the end phase follows the traffic, every timed command and the SDRAM initialization
     traffic = max(case.traffic_timeout_ns, busy_until + 200_000, host.SDRAM_READY_NS + 200_000)
     case.timeout_ns = int(settings.get("timeout_ns", traffic + case.program.end_bound_ns()))
@@ -477,9 +481,12 @@ def _windows(case):
     longest = max((PREAMBLE_BYTES + len(frame.data)) * NOMINAL_BYTE_NS * 1.0001 for frame in case.frames)
     windows = []
     gates = []
+    events = list(settings.get("event", [])) + _gate_steps(case, settings.get("gate_steps", []))
+    core_resets = [(_event_time(case, event), _event_time(case, event) + event["duration_ns"] + host.HOST_USB_NS)
+                   for event in events if event["kind"] == "reset" and event.get("domain") == "core"]
 
-    # host resets
-    for event in settings.get("event", []):
+    # host resets and gates
+    for event in events:
         if event["kind"] == "reset":
             domain = event["domain"]
             if domain not in DOMAINS:
@@ -515,19 +522,24 @@ def _windows(case):
                 windows.append((list(range(PORTS)), early, end + RESET_RECOVERY_NS, "trace", None))
         elif event["kind"] == "unit_enable":
             value = event["value"]
-            ports = [port for port in range(PORTS) if not value >> port & 1]
-            if not 0 <= value <= UNIT_BITS or value | (PORT_BITS if ports else GATE_BITS) != UNIT_BITS:
-                raise CaseError("%s: unit_enable 0x%x gates more than the header FIFOs, the deep engines and "
-                                "the trace, or ports together with another unit" % (case.name, value))
+            if not 0 <= value <= UNIT_BITS or value | PORT_BITS | GATE_BITS != UNIT_BITS:
+                raise CaseError("%s: unit_enable 0x%x sets a bit outside UNIT_ENABLE" % (case.name, value))
             begin = _event_time(case, event)
+            end = begin + event["duration_ns"]
             case.host_events.append((begin, "unit_enable", "%04x" % value, event["duration_ns"], True))
-            gates.extend((port, begin, begin + event["duration_ns"]) for port in ports)
+            # a core reset sets every bit again, so the gate opens when it ends
+            for reset_begin, reset_end in core_resets:
+                if begin <= reset_begin < end:
+                    end = min(end, reset_end)
+            gates.extend((port, begin, end) for port in range(PORTS) if not value >> port & 1)
             # the write that opens the gates again takes effect up to HOST_CORE_NS late
-            end = begin + event["duration_ns"] + host.HOST_CORE_NS
-            if value & (ENGINE_BITS | FIFO_BIT) != ENGINE_BITS | FIFO_BIT:
-                case.stalls.append((begin, end))
+            if value & (ENGINE_BITS | FIFO_BIT | REJOIN_BIT) != ENGINE_BITS | FIFO_BIT | REJOIN_BIT:
+                case.stalls.append((begin, end + host.HOST_CORE_NS))
             if not value & TRACE_BIT:
-                case.trace_gates.append((begin, end))
+                case.trace_gates.append((begin, end + host.HOST_CORE_NS))
+        elif event["kind"] == "gate_status":
+            time_ns = _event_time(case, event) if ("at_ns" in event or "at" in event) else None
+            case.status_reads.append((time_ns, event["mask"], event["value"]))
         elif event["kind"] != "pause":
             raise CaseError("%s: unknown event kind %r" % (case.name, event["kind"]))
 
@@ -593,14 +605,15 @@ def _windows(case):
             base = max(begin, case.port_frames(port)[0].start_ns)
             fill = max(0.0, BUFFER_BYTES - ADMIT_BYTES - longest / NOMINAL_BYTE_NS) * NOMINAL_BYTE_NS / 1.0001
             for frame in case.port_frames(port):
+                if frame.reason == "disabled":
+                    continue
                 if base + fill <= frame.start_ns <= end + STALL_DRAIN_NS:
                     frame.admission = True
                     if frame.drop == 0:
                         frame.drop = 1
 
-    # a cut frame's record is certain, with the cut's flags and a range of lengths
     for frame in case.frames:
-        frame.trace_drop = max(frame.trace_drop, 0 if frame.cut else frame.drop)
+        frame.trace_drop = max(frame.trace_drop, frame.drop)
 
     settle = CLOCK_RECOVERY_NS if any(frame.stop_at >= 0 for frame in case.frames) else 0
     if settings.get("pause_expected") and not case.stalls:
@@ -614,66 +627,60 @@ def _windows(case):
 
 def _port_gate(case, port, begin, end):
     """Frames of a port whose UNIT_ENABLE bit the host clears at begin and sets
-    again at end. Each write takes effect up to Tcore after its time, and the
-    crossing FIFO is full once 64 more bytes have arrived. The frame on the line
-    is then cut with the whole words that crossed, and a frame whose SFD arrives
-    while the FIFO is full is lost with no event."""
+    again at end. The receive side stops admitting at an SFD within
+    HOST_CORE_NS + GATE_SYNC_NS of each write, so a frame whose SFD falls
+    between the two uncertain edges is dropped whole and counted, and one whose
+    SFD falls in an edge may be either received whole or counted."""
     byte_ns = NOMINAL_BYTE_NS / (1 + case.ppm[port] * 1e-6)
-    full = begin + host.HOST_CORE_NS + FIFO_BYTES * byte_ns
-    if end < full:
-        raise CaseError("%s: the gate of port %d may open at %.0f ns, before its crossing FIFO is surely full at "
-                        "%.0f ns" % (case.name, port, end, full))
-    frames = case.port_frames(port)
-    cut = next((frame for frame in frames if frame.start_ns <= begin < frame.end_ns), None)
-    if cut is None or cut.end_ns < full:
-        raise CaseError("%s: no frame of port %d is on the line from the gate at %.0f ns until its crossing FIFO is "
-                        "surely full at %.0f ns" % (case.name, port, begin, full))
-
-    # a pulse raised just before the clock stops is held until it restarts, so the port must be quiet:
-    # the end record before the cut frame and the cut frame's result have left, and no window is open
-    earlier = [frame for frame in frames if frame.end_ns <= begin]
-    if earlier and earlier[-1].end_ns + DRAIN_NS > begin:
-        raise CaseError("%s: the end record of frame %d may still be in the core when port %d is gated at %.0f ns"
-                        % (case.name, earlier[-1].id, port, begin))
-    if cut.result.lane_class == CLASS_DEEP:
-        raise CaseError("%s: frame %d, which port %d's gate cuts, is Deep" % (case.name, cut.id, port))
-    behind = mac.CAPTURE_BYTES + FCS_BYTES + mac.WORD_BYTES
-    released = (cut.start_ns + (PREAMBLE_BYTES + cut.result.header_last + 1 + behind) * byte_ns
-                + LATENCY_LIMIT * CORE_CYCLE_NS)
-    if begin < released:
-        raise CaseError("%s: the result of frame %d may still be in the core when port %d is gated at %.0f ns"
-                        % (case.name, cut.id, port, begin))
-
-    # the fifo fills from the byte on the line at the write to 64 bytes past the latest effect
-    first = int((begin - cut.start_ns) / byte_ns) - PREAMBLE_BYTES
-    last = int((full - cut.start_ns) / byte_ns) - PREAMBLE_BYTES + 1
-    try:
-        statuses = tuple(mac.receive(cut.data, cut.er_at, cut.stop_at, cut.reset_at, full_at=at)
-                         for at in (first, last))
-    except ValueError as error:
-        raise CaseError("%s: frame %d: %s" % (case.name, cut.id, error))
-    if not all(status.abort for status in statuses) or statuses[0].runt:
-        raise CaseError("%s: frame %d is not surely cut to 60 bytes or more by port %d's gate"
-                        % (case.name, cut.id, port))
-    if statuses[0].rx_error != statuses[1].rx_error:
-        raise CaseError("%s: RX_ER at byte %d of frame %d lies where port %d's gate may cut it"
-                        % (case.name, cut.er_at, cut.id, port))
-    if cut.drop or cut.in_window:
-        raise CaseError("%s: frame %d, which port %d's gate cuts, lies in another drop window"
-                        % (case.name, cut.id, port))
-    cut.cut = statuses
-    cut.drop = 1
-
-    # behind the cut frame the fifo stays full until the gate opens, up to Tcore after its write
-    for frame in frames:
-        if not cut.end_ns <= frame.start_ns <= end + host.HOST_CORE_NS + FIFO_DRAIN_NS:
+    for frame in case.port_frames(port):
+        frame.sfd_ns = frame.start_ns + PREAMBLE_BYTES * byte_ns
+        if not begin <= frame.sfd_ns <= end + host.HOST_CORE_NS + GATE_SYNC_NS:
             continue
-        if frame.start_ns + PREAMBLE_BYTES * byte_ns <= end and not frame.in_window:
-            frame.drop, frame.reason = 2, "full"
-        else:
+        sure = begin + host.HOST_CORE_NS + GATE_SYNC_NS < frame.sfd_ns < end
+        if sure and not frame.in_window and frame.reason != "down":
+            frame.drop, frame.reason, frame.admission, frame.gate_lost = 2, "disabled", False, False
+        elif frame.reason != "disabled":
             frame.gate_lost = True
             frame.drop = max(frame.drop, 1)
     case.port_gates.append((port, begin, end))
+
+
+def _lost_start(case, port, time_ns):
+    """RX_DV raised for one idle byte, which the MAC counts as a lost start."""
+    for frame in case.port_frames(port):
+        if frame.start_ns - 100 <= time_ns <= frame.end_ns + 100:
+            raise CaseError("%s: a lost start at %.0f ns meets frame %d of port %d" % (case.name, time_ns, frame.id, port))
+    case.events.append((time_ns, "rx_dv", str(port), 1))
+    case.lost_starts[port] = case.lost_starts.get(port, 0) + 1
+
+
+def _gate_steps(case, steps):
+    """Gates of one port at a time, each written at an offset from the end of
+    a frame on the wire that moves by step_ns from one gate to the next."""
+    events = []
+    for entry in steps:
+        ports = entry.get("ports", case.settings["ports"])
+        now = float(entry["start_ns"])
+        duration = entry["duration_ns"]
+        spacing = entry.get("spacing_ns", 2 * duration)
+        lost = entry.get("lost_start_ns")
+        for index in range(entry["count"]):
+            port = ports[index % len(ports)]
+            offset = entry["first_ns"] + index * entry.get("step_ns", CORE_CYCLE_NS)
+            if entry.get("anchor", "frame") == "frame":
+                anchor = next((frame for frame in case.port_frames(port) if frame.end_ns + offset >= now), None)
+                if anchor is None:
+                    raise CaseError("%s: gate step %d of port %d finds no frame after %.0f ns"
+                                    % (case.name, index, port, now))
+                begin = anchor.end_ns + offset
+            else:
+                begin = now + offset
+            events.append({"kind": "unit_enable", "value": UNIT_BITS & ~(1 << port) & ~entry.get("also", 0),
+                           "at_ns": begin, "duration_ns": duration})
+            if lost:
+                _lost_start(case, port, begin + lost[0] + index * lost[1])
+            now = begin + duration + spacing
+    return events
 
 
 def _moving(case):
@@ -689,10 +696,14 @@ def _moving(case):
 
 
 def frame_events(frame):
-    """Events that the frame pulses for certain and those that it may pulse,
-    which differ for a frame cut by a port gate."""
-    sets = [set(status.events()) | ({"runt"} if status.runt else set()) for status in frame.cut or (frame.status,)]
-    return set.intersection(*sets), set.union(*sets)
+    """Events that the frame pulses for certain and those that it may pulse.
+    A frame at a port gate's edge may be dropped whole and counted instead."""
+    if frame.reason == "disabled":
+        return {"disabled_drop"}, {"disabled_drop"}
+    names = set(frame.status.events()) | ({"runt"} if frame.status.runt else set())
+    if frame.gate_lost:
+        return set(), names | {"disabled_drop"}
+    return names, names
 
 
 def counters(case):
@@ -713,6 +724,9 @@ def counters(case):
             for name in names:
                 table[(frame.port, name)][0] += int(name in certain)
                 table[(frame.port, name)][1] += 1
+    for port, count in case.lost_starts.items():
+        table[(port, "lost_start")][0] += count
+        table[(port, "lost_start")][1] += count
     # each pass of the eye's edge can add one sampled RX_DV rise, so one more lost start or one more
     # frame ended early or started inside another
     for port, count in live.crossings(case).items():
@@ -778,8 +792,7 @@ def write(case, folder):
             handle.write("R %d %d %s %d %d %d %d %d %d\n" % (
                 frame.port, frame.id, " ".join(str(value) for value in frame.result.fields()),
                 status.length, status.fcs_error, status.rx_error, status.giant, status.abort, frame.drop))
-        # a frame on a port marked down or lost at a full crossing fifo has no reason of the case file
-        # format, so it gets no N line
+        # a frame on a port marked down has no reason of the case file format, so it gets no N line
         for frame in ordered:
             if frame.drop == 2 and frame.reason not in UNCOUNTED:
                 handle.write("N %d %d %s\n" % (frame.port, frame.id, frame.reason))

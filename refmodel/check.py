@@ -4,7 +4,9 @@ from dataclasses import dataclass, field
 from parser_host import protocol as hp
 
 from . import live, walk
-from .host import BYTES, CLASS_BASE, END_RECORDS, LATE, LOST_STARTS, MAX_LATENCY, RESULTS, STAT_COUNT
+from .host import (
+    BYTES, CLASS_BASE, DISABLED_DROPS, END_RECORDS, LATE, LOST_STARTS, MAX_LATENCY, RESULTS, STAT_COUNT, STAT_NAMES,
+)
 
 LATENCY_LIMIT = hp.LATENCY_LIMIT
 
@@ -131,7 +133,7 @@ def read_observed(folder):
             elif kind == "C" and len(values) == 1:
                 seen.resets.append((values[0], len(seen.results)))
                 epoch += 1
-            elif kind == "M" and len(values) == 11:
+            elif kind == "M" and len(values) == 12:
                 seen.mac[values[0]] = values[1:]
             elif kind == "G" and len(fields) == 18:
                 values = [int(value) for value in fields[1:17]]
@@ -205,7 +207,6 @@ class Checker:
         self.check_summary()
         self.check_garbled()
         self.check_outcomes()
-        self.check_cuts()
         return not self.errors
 
     def check_bytes_read(self):
@@ -417,9 +418,10 @@ class Checker:
             mac = self.seen.mac.get(port)
             if mac is None:
                 self.fail("results.log has no M line for port %d" % port)
-                mac = [None] * 10
+                mac = [None] * 11
             counts[:9] = mac[:9]
             counts[LOST_STARTS] = mac[9]
+            counts[DISABLED_DROPS] = mac[10]
             latencies = []
             for result in self.seen.results[first:]:
                 if result.port != port:
@@ -448,7 +450,7 @@ class Checker:
                 continue
             if response.data != expected:
                 self.fail("STAT[%d][%d] (%s) is %d, the scoreboard counted %d" % (
-                    port, counter, hp.STAT_COUNTERS[counter], response.data, expected))
+                    port, counter, STAT_NAMES[counter], response.data, expected))
         self.notes["stats"] = len(lines)
 
     # trace
@@ -915,35 +917,13 @@ class Checker:
             elif outcome == "rx_error":
                 count = sum(1 for result, want in results if want and result.end_flags & 0x4 and not want[1])
             elif outcome == "lost_start":
-                count = (self.seen.mac.get(port) or [0] * 10)[9]
+                count = (self.seen.mac.get(port) or [0] * 11)[9]
             else:
                 self.fail("host.expect asks for an unknown outcome %r" % outcome)
                 continue
             if count == 0:
                 self.fail("port %d: no frame shows the outcome %s" % (port, outcome))
             self.notes[outcome.replace("_", " ")] = count
-
-    def check_cuts(self):
-        """Each frame that a port gate must cut is released once, with its
-        result, abort and a length of whole words in the model's range."""
-        lines = self.expect.get("P", [])
-        for fields in lines:
-            port, frame, cls, flags, low, high, end_flags = (int(value) for value in fields)
-            found = [result for result in self.seen.results if (result.port, result.frame) == (port, frame)]
-            if len(found) != 1:
-                self.fail("port %d frame %d: %d released results, expected one cut by a full crossing FIFO"
-                          % (port, frame, len(found)))
-                continue
-            result = found[0]
-            if (result.cls, result.result_flags) != (cls, flags):
-                self.fail("port %d frame %d: class %d flags 0x%02x, expected class %d flags 0x%02x"
-                          % (port, frame, result.cls, result.result_flags, cls, flags))
-            if result.end_flags != end_flags or result.length % 4 or not low <= result.length <= high:
-                self.fail("port %d frame %d: length %d and end flags %d, expected a cut by a full crossing FIFO "
-                          "with whole words from %d to %d and end flags %d"
-                          % (port, frame, result.length, result.end_flags, low, high, end_flags))
-        if lines:
-            self.notes["cut"] = len(lines)
 
     # testbench reports
 
@@ -1049,11 +1029,11 @@ class Checker:
                 self.fail("results.log has no M line for port %d" % port)
                 continue
             released = sum(1 for result in self.seen.results if result.port == port)
-            drops, runts = mac[5], mac[6]
+            drops, runts, disabled = mac[5], mac[6], mac[10]
             lost += drops
-            if released + drops + runts != sent:
-                self.fail("port %d: %d results, %d admission drops and %d runts for %d frames sent"
-                          % (port, released, drops, runts, sent))
+            if released + drops + runts + disabled != sent:
+                self.fail("port %d: %d results, %d admission drops, %d runts and %d drops while disabled for %d "
+                          "frames sent" % (port, released, drops, runts, disabled, sent))
         if lines:
             self.notes["admission drops"] = lost
 

@@ -62,4 +62,4 @@ FCS_BYTES = 4
 
 MAC_EVENTS = ("frame_ok", "fcs_error", "rx_error", "giant", "abort",
               "admission_drop", "pause_sent", "zero_pause_sent")
-COUNTERS = MAC_EVENTS + ("runt", "lost_start")
+COUNTERS = MAC_EVENTS + ("runt", "lost_start", "disabled_drop")

@@ -40,9 +40,12 @@ GROUP_GAP_NS = 2_000
 
 MAC_COUNTERS = ("frame_ok", "fcs_error", "rx_error", "giant", "abort", "admission_drop", "runt",
                 "pause_sent", "zero_pause_sent")
-RESULTS, END_RECORDS, CLASS_BASE, BYTES, LATE, MAX_LATENCY, LOST_STARTS = 9, 10, 11, 19, 20, 21, 22
-STAT_OF_EVENT = dict({name: index for index, name in enumerate(MAC_COUNTERS)}, lost_start=LOST_STARTS)
-STAT_COUNT = len(hp.STAT_COUNTERS)
+RESULTS, END_RECORDS, CLASS_BASE, BYTES, LATE, MAX_LATENCY, LOST_STARTS, DISABLED_DROPS = 9, 10, 11, 19, 20, 21, 22, 23
+STAT_OF_EVENT = dict({name: index for index, name in enumerate(MAC_COUNTERS)}, lost_start=LOST_STARTS,
+                     disabled_drop=DISABLED_DROPS)
+STAT_NAMES = hp.STAT_COUNTERS[:DISABLED_DROPS] + ("disabled_drops",)
+STAT_COUNT = len(STAT_NAMES)
+GATE_STATUS = 0x000A
 
 HOST_SCRIPTS = {"registers", "identity", "reset_stream", "mdio", "ecc", "readback", "rx_delay", "order_errors",
                 "mid_reset"}
@@ -343,12 +346,11 @@ class FastReset:
 
 def trace_flags(frame):
     from .case import trace_record
-    return int(trace_record(frame, (frame.cut or (frame.status,))[0])[8:], 16) & 0x7F
+    return int(trace_record(frame)[8:], 16) & 0x7F
 
 
 def expected_fields(frame):
-    low, high = frame.cut or (frame.status, frame.status)
-    return frame.result.cls, low.length, high.length, trace_flags(frame)
+    return frame.result.cls, frame.status.length, frame.status.length, trace_flags(frame)
 
 
 def release_bounds(case):
@@ -371,14 +373,6 @@ def release_bounds(case):
                     blocked = True
                 if blocked and frame.start_ns < end:
                     bounds[frame.id][0] = max(bounds[frame.id][0], end)
-    # a gated port holds its frames until the gate opens, and a cut frame ends only then
-    for port, begin, end in case.port_gates:
-        opened = end + HOST_CORE_NS
-        for frame in case.port_frames(port):
-            if frame.end_ns > begin and frame.start_ns <= opened:
-                bounds[frame.id][1] = max(bounds[frame.id][1], opened + DRAIN_NS)
-            if frame.cut:
-                bounds[frame.id][0] = max(bounds[frame.id][0], end)
     return bounds
 
 
@@ -477,6 +471,9 @@ class Planner:
                     self.after_fast(time_ns - duration, time_ns)
                 elif value == hp.RESET_FAST:
                     self.fast.append(FastReset(time_ns - duration, time_ns, kept=True))
+        for time_ns, mask, value in self.case.status_reads:
+            if time_ns is not None:
+                read_masked(self.program, self.program.at(time_ns, "gate status", timed=True), GATE_STATUS, mask, value)
         for begin, kind, argument, duration in self.case.events:
             if kind == "reset" and argument == "board":
                 if self.held:
@@ -585,7 +582,7 @@ class Planner:
 
         # undefined addresses, read-only registers, a statistics clear and bad trace read counts
         group = program.end("bad addresses", GROUP_GAP_NS, late=True)
-        for address in (0x000A, 0x000F, 0x0013, 0x0023, 0x0034, 0x0049, 0x004F, 0x0100, 0x1017, 0x103F,
+        for address in (0x000B, 0x000F, 0x0013, 0x0023, 0x0034, 0x0049, 0x004F, 0x0100, 0x1018, 0x103F,
                         0x11FF, 0x1200, 0x2000, 0xFFFF):
             read_exact(program, group, address, 0, hp.BAD_ADDRESS)
             write_ok(program, group, address, 0xFFFFFFFF, hp.BAD_ADDRESS)
@@ -600,6 +597,9 @@ class Planner:
             write_ok(program, group, name, 0xFFFFFFFF, hp.BAD_ADDRESS)
             item = group.add(hp.read(name))
             program.expect.append(("N", item, before))
+        read_exact(program, group, GATE_STATUS, 0)
+        write_ok(program, group, GATE_STATUS, 0xFFFFFFFF, hp.BAD_ADDRESS)
+        read_exact(program, group, GATE_STATUS, 0)
         write_ok(program, group, hp.stat_address(3, RESULTS), 0x1234)
         read_exact(program, group, hp.stat_address(3, RESULTS), 0)
         write_ok(program, group, "ORDER_ERRORS", 0xFFFFFFFF)
@@ -876,7 +876,7 @@ class Planner:
             if last < capture.time_ns or (lost and first >= lost.begin_ns):
                 frame.trace_drop = max(frame.trace_drop, 1)
                 continue
-            if (first >= capture.time_ns + HOST_CORE_NS and frame.trace_drop == 0 and (frame.drop == 0 or frame.cut)
+            if (first >= capture.time_ns + HOST_CORE_NS and frame.trace_drop == 0 and frame.drop == 0
                     and not self.gated(frame)):
                 members.append(frame)
             else:
@@ -951,11 +951,15 @@ class Planner:
         read_exact(program, status_group, "ECC_FIXED_COUNT", self.ecc["single"])
         read_exact(program, status_group, "ECC_FATAL_COUNT", self.ecc["double"])
 
+        for time_ns, mask, value in case.status_reads:
+            if time_ns is None:
+                read_masked(program, status_group, GATE_STATUS, mask, value)
+
         ranges = stat_ranges(case, self.clears, self.longest)
         for port in range(hp.PORTS):
             group = program.end("statistics of port %d" % port)
             for counter in range(STAT_COUNT):
-                item = group.add(hp.read(hp.stat_address(port, counter)))
+                item = group.add(hp.read(hp.STAT_BASE + hp.STAT_STRIDE * port + counter))
                 low, high = ranges[port][counter]
                 program.expect.append(("S", item, port, counter, low, high))
 
@@ -1156,17 +1160,19 @@ def stat_ranges(case, clears, longest):
             add(frame.port, STAT_OF_EVENT[name], int(counted and name in must), 1)
         if frame.drop == 2 and not optional:
             continue
-        certain = int((frame.drop == 0 or bool(frame.cut)) and not optional)
-        low, high = frame.cut or (frame.status, frame.status)
+        certain = int(frame.drop == 0 and not optional)
         for counter in (RESULTS, END_RECORDS):
             add(frame.port, counter, certain, 1)
         if certain:
             add(frame.port, CLASS_BASE + frame.result.cls, 1, 1)
-            add(frame.port, BYTES, low.length, high.length)
+            add(frame.port, BYTES, frame.status.length, frame.status.length)
         else:
             for cls in range(8):
                 add(frame.port, CLASS_BASE + cls, 0, 1)
             add(frame.port, BYTES, 0, frame.status.length)
+
+    for port, count in case.lost_starts.items():
+        add(port, LOST_STARTS, 0 if last else count, count)
 
     # a pass of the eye's edge can add a lost start, or a frame started inside another
     for port, count in live.crossings(case).items():

@@ -18,6 +18,9 @@ module scoreboard
   input  mac_events_t  mac_events [PORTS],
   input  logic [7:0]   runt_event,
   input  logic [7:0]   lane_gate,
+  input  logic [7:0]   port_gate_enable,
+  input  logic         rejoin_gate_enable,
+  input  logic [7:0]   unit_port_enable,
   input  logic         reg_req_valid,
   input  logic         fast_clk,
   input  logic         fast_rst_n,
@@ -97,9 +100,12 @@ module scoreboard
   longint timeout_ns;
 
   // counters
-  localparam int COUNTERS = 10;
+  localparam int COUNTERS = 11;
   string counter_names [COUNTERS] = '{"frame_ok", "fcs_error", "rx_error", "giant", "abort",
-                                      "admission_drop", "pause_sent", "zero_pause_sent", "runt", "lost_start"};
+                                      "admission_drop", "pause_sent", "zero_pause_sent", "runt", "lost_start",
+                                      "disabled_drop"};
+  // events of the gated core side, counted only in a cycle whose starting edge the gate let through
+  bit      counter_gated [COUNTERS] = '{1, 1, 1, 1, 1, 1, 0, 0, 1, 0, 0};
   int counter_min [PORTS][COUNTERS];
   int counter_max [PORTS][COUNTERS];
   bit counter_given [PORTS][COUNTERS];
@@ -184,7 +190,7 @@ module scoreboard
         string reason;
         int port = read_int(fd, path, "port");
         int id = read_int(fd, path, "id");
-        if ($fscanf(fd, "%s", reason) != 1 || (reason != "runt" && reason != "admission"))
+        if ($fscanf(fd, "%s", reason) != 1 || !(reason inside {"runt", "admission", "disabled"}))
           $fatal(1, "%s: bad N record for frame %0d", path, id);
         if (port < 0 || port >= PORTS)
           $fatal(1, "%s: bad port in N record for frame %0d", path, id);
@@ -489,6 +495,19 @@ module scoreboard
               r.inner_l4.offset, e.lane.bytes, text == "" ? "-" : text);
   endfunction
 
+  // gate enables sampled at the last falling edge, which decided the rising edge that began this cycle
+  bit     port_clocked [PORTS] = '{default: 1'b1};
+  bit     rejoin_clocked = 1'b1;
+  bit     port_enable_seen [PORTS] = '{default: 1'b1};
+  cycle_t last_frame_ok_cycle [PORTS];
+  cycle_t last_end_cycle [PORTS];
+  int     gate_writes;
+  int     gate_after_ok_min = 1 << 30, gate_after_ok_max = -(1 << 30);
+  int     gate_after_end_min = 1 << 30, gate_after_end_max = -(1 << 30);
+
+  always @(negedge core_clk)
+    rejoin_clocked <= rejoin_gate_enable;
+
   // sampled mid-cycle, so every core register and handshake has settled. A gated port holds its
   // handshake, and the enable that the lane's clock gate latches in this half cycle says whether the
   // next edge takes the word.
@@ -513,22 +532,43 @@ module scoreboard
         end
       end
 
-      if (result_valid[p])
+      if (result_valid[p] && rejoin_clocked)
         take_result(p, result[p], core_cycle);
-      if (end_valid[p])
+      if (end_valid[p] && rejoin_clocked) begin
         take_end(p, end_rec[p]);
+        last_end_cycle[p] = core_cycle;
+      end
 
       begin
         bit events [COUNTERS];
         events = '{mac_events[p].frame_ok, mac_events[p].fcs_error, mac_events[p].rx_error,
                    mac_events[p].giant, mac_events[p].abort, mac_events[p].admission_drop,
                    mac_events[p].pause_sent, mac_events[p].zero_pause_sent, runt_event[p],
-                   mac_events[p].lost_start};
+                   mac_events[p].lost_start, mac_events[p].disabled_drop};
         for (int k = 0; k < COUNTERS; k++) begin
-          counter_seen[p][k] += int'(events[k]);
-          counter_since_reset[p][k] += int'(events[k]);
+          bit counted;
+          counted = events[k] === 1'b1 && (port_clocked[p] || !counter_gated[k]);
+          counter_seen[p][k] += int'(counted);
+          counter_since_reset[p][k] += int'(counted);
         end
+        if (events[0] === 1'b1 && port_clocked[p])
+          last_frame_ok_cycle[p] = core_cycle;
       end
+
+      // distance of each stop request from the port's last frame end and end record
+      if (port_enable_seen[p] && !unit_port_enable[p] && traffic_started) begin
+        int after_ok;
+        int after_end;
+        after_ok = int'(core_cycle - last_frame_ok_cycle[p]);
+        after_end = int'(core_cycle - last_end_cycle[p]);
+        gate_writes++;
+        if (after_ok < gate_after_ok_min) gate_after_ok_min = after_ok;
+        if (after_ok > gate_after_ok_max) gate_after_ok_max = after_ok;
+        if (after_end < gate_after_end_min) gate_after_end_min = after_end;
+        if (after_end > gate_after_end_max) gate_after_end_max = after_end;
+      end
+      port_enable_seen[p] = unit_port_enable[p];
+      port_clocked[p] = port_gate_enable[p];
       if (mac_events[p].admission_drop) begin
         if (admission_first_ns[p] == 0)
           admission_first_ns[p] = $time / 1000;
@@ -831,10 +871,11 @@ module scoreboard
                              counter_seen[p][k], counter_min[p][k], counter_max[p][k]));
       end
       runts += counter_seen[p][8];
-      $fdisplay(results_fd, "M %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", p, counter_since_reset[p][0],
+      $fdisplay(results_fd, "M %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", p, counter_since_reset[p][0],
                 counter_since_reset[p][1], counter_since_reset[p][2], counter_since_reset[p][3],
                 counter_since_reset[p][4], counter_since_reset[p][5], counter_since_reset[p][8],
-                counter_since_reset[p][6], counter_since_reset[p][7], counter_since_reset[p][9]);
+                counter_since_reset[p][6], counter_since_reset[p][7], counter_since_reset[p][9],
+                counter_since_reset[p][10]);
       if (counter_seen[p][5] != 0)
         $display("port %0d: %0d admission drops from %0d ns to %0d ns", p, counter_seen[p][5],
                  admission_first_ns[p], admission_last_ns[p]);
@@ -864,6 +905,9 @@ module scoreboard
       if (!by_id.exists(id))
         mismatch($sformatf("frame %0d was sent but has no expected line", id));
 
+    if (gate_writes > 0)
+      $display("port stops: %0d, %0d to %0d cycles after the port's last frame_ok, %0d to %0d after its last end record",
+               gate_writes, gate_after_ok_min, gate_after_ok_max, gate_after_end_min, gate_after_end_max);
     for (int k = 0; k < BINS; k++)
       histogram = {histogram, $sformatf(" %0d", latency_bins[k])};
     $display("latency max %0d cycles, histogram by 10 cycles from 0 (last bin %0d and over):%s",

@@ -112,11 +112,29 @@ module tb_top #(
     end
   end
 
+  // RX_CTL of the phy, with RX_DV raised on idle bytes from events.stim
+  logic [7:0] rx_ctl_phy;
+  logic [7:0] rx_dv_extra = '0;
+  assign rx_ctl = rx_ctl_phy | rx_dv_extra;
+
+  // the phy drives RX_CTL from 2 ns before a rising edge to 2 ns before the next
+  int rx_dv_requests [PORTS];
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_rx_dv
+    always begin
+      wait (rx_dv_requests[p] > 0);
+      @(posedge rxc[p]);
+      #6000 rx_dv_extra[p] = 1'b1;
+      #8000 rx_dv_extra[p] = 1'b0;
+      rx_dv_requests[p]--;
+    end
+  end
+
   for (genvar p = 0; p < PORTS; p++) begin : g_phy
     rgmii_phy #(.PORT(p)) u_phy (
       .rxc              (rxc[p]),
       .rxd              (rxd[p]),
-      .rx_ctl           (rx_ctl[p]),
+      .rx_ctl           (rx_ctl_phy[p]),
       .txc              (txc[p]),
       .txd              (txd[p]),
       .tx_ctl           (tx_ctl[p]),
@@ -317,6 +335,12 @@ module tb_top #(
   assign obs_runt_event   = u_dut.u_core.runt_event;
   assign obs_lane_gate    = u_dut.u_core.lane_gate;
 
+  // enables at the clock gate cells, which decide each edge of the gated units
+  logic [7:0]   obs_port_gate_enable;
+  for (genvar p = 0; p < PORTS; p++) begin : g_gate_probe
+    assign obs_port_gate_enable[p] = u_dut.u_core.g_port[p].u_lane.u_gate.enable;
+  end
+
   scoreboard u_scoreboard (
     .core_clk        (obs_core_clk),
     .core_rst_n      (obs_core_rst_n),
@@ -332,6 +356,9 @@ module tb_top #(
     .mac_events      (obs_mac_events),
     .runt_event      (obs_runt_event),
     .lane_gate       (obs_lane_gate),
+    .port_gate_enable (obs_port_gate_enable),
+    .rejoin_gate_enable (u_dut.u_core.u_rejoin.u_gate.enable),
+    .unit_port_enable (u_dut.u_core.unit_enable[7:0]),
     .reg_req_valid   (u_dut.u_core.reg_req_valid),
     .fast_clk        (u_dut.u_core.fast_clk),
     .fast_rst_n      (u_dut.u_core.fast_rst_n),
@@ -395,7 +422,7 @@ module tb_top #(
       if (delay > 0)
         #(delay);
       case (kind)
-        "ppm", "pause", "rx_first_edge", "tx_first_take", "eye_low", "eye_high": begin
+        "ppm", "pause", "rx_first_edge", "tx_first_take", "eye_low", "eye_high", "rx_dv": begin
           longint port;
           if (!parse_decimal(argument, port) || port < 0 || port >= PORTS)
             $fatal(1, "%s: bad port '%s'", path, argument);
@@ -405,6 +432,11 @@ module tb_top #(
             "rx_first_edge": rx_first_edge_frame[port] = int'(value);
             "eye_low":       eye_low[port] = int'(value);
             "eye_high":      eye_high[port] = int'(value);
+            "rx_dv": begin
+              if (value != 1)
+                $fatal(1, "%s: rx_dv of port %0d raises RX_DV for one byte only", path, port);
+              rx_dv_requests[port]++;
+            end
             default: begin
               if (value != 1)
                 $fatal(1, "%s: tx_first_take of port %0d must be 1", path, port);

@@ -12,6 +12,13 @@ RELEASE_NS = 500
 MDIO_FRAME_NS = 25_600
 
 
+def stat_of(address):
+    offset = address - hp.STAT_BASE
+    if not 0 <= offset < hp.STAT_STRIDE * hp.PORTS or offset % hp.STAT_STRIDE >= host.STAT_COUNT:
+        return None
+    return offset // hp.STAT_STRIDE, offset % hp.STAT_STRIDE
+
+
 class Device:
     """The registers, trace and statistics as the interface manual describes
     them, driven by host.stim and a case's frames without any timing inside
@@ -23,8 +30,8 @@ class Device:
         self.registers = {register.address: register.reset for register in hp.REGISTERS if register.access == "RW"}
         self.held = 0
         self.delays = [hp.RX_DELAY_RESET & 0x7F] * hp.PORTS
-        self.stats = [[0] * len(hp.STAT_COUNTERS) for _ in range(hp.PORTS)]
-        self.mac = [[0] * 10 for _ in range(hp.PORTS)]
+        self.stats = [[0] * host.STAT_COUNT for _ in range(hp.PORTS)]
+        self.mac = [[0] * 11 for _ in range(hp.PORTS)]
         self.sdram = {}
         self.trace = {}
         self.reset_trace()
@@ -102,8 +109,8 @@ class Device:
             if register.access == "RW" and register.domain == "core":
                 self.registers[register.address] = register.reset
         self.reset_trace()
-        self.stats = [[0] * len(hp.STAT_COUNTERS) for _ in range(hp.PORTS)]
-        self.mac = [[0] * 10 for _ in range(hp.PORTS)]
+        self.stats = [[0] * host.STAT_COUNT for _ in range(hp.PORTS)]
+        self.mac = [[0] * 11 for _ in range(hp.PORTS)]
         self.ecc_counts = [0, 0]
         self.results.append("C %d" % time_ns)
 
@@ -119,10 +126,10 @@ class Device:
 
     def write(self, time_ns, address, value):
         name = hp.name_of(address)
-        if hp.stat_of(address):
+        if stat_of(address):
             if self.core_held():
                 return hp.BUSY
-            port, counter = hp.stat_of(address)
+            port, counter = stat_of(address)
             self.stats[port][counter] = 0
             return hp.OK
         if hp.RX_DELAY_BASE <= address < hp.RX_DELAY_BASE + hp.PORTS:
@@ -172,12 +179,14 @@ class Device:
 
     def read(self, time_ns, address):
         name = hp.name_of(address)
-        stat = hp.stat_of(address)
+        stat = stat_of(address)
         if stat:
             return (hp.BUSY, 0) if self.core_held() else (hp.OK, self.stats[stat[0]][stat[1]])
         if hp.RX_DELAY_BASE <= address < hp.RX_DELAY_BASE + hp.PORTS:
             count = self.delays[address - hp.RX_DELAY_BASE]
             return (hp.BUSY, 0) if self.core_held() else (hp.OK, count << 8 | count)
+        if address == host.GATE_STATUS:
+            return hp.OK, 0
         if address not in hp.BY_ADDRESS:
             return hp.BAD_ADDRESS, 0
         if hp.domain_of(address) == "core" and self.core_held():
@@ -306,8 +315,7 @@ class Device:
     # frames
 
     def release(self, time_ns, frame):
-        # a frame that a port gate cuts ends with the shortest cut
-        result, status = frame.result, (frame.cut or (frame.status,))[0]
+        result, status = frame.result, frame.status
         port = frame.port
         counts = self.stats[port]
         counts[host.RESULTS] += 1
@@ -327,7 +335,11 @@ class Device:
         self.record(frame, hp.TraceRecord.from_int(stamp << 32 | low))
 
     def ended(self, frame):
-        status = (frame.cut or (frame.status,))[0]
+        if frame.reason == "disabled":
+            self.stats[frame.port][host.DISABLED_DROPS] += 1
+            self.mac[frame.port][10] += 1
+            return
+        status = frame.status
         names = status.events() + (["runt"] if status.runt else [])
         for name in names:
             counter = host.MAC_COUNTERS.index(name)

@@ -95,7 +95,7 @@ class Files(unittest.TestCase):
         self.assertEqual(sum(table[(0, name)][0] for name in ("frame_ok", "fcs_error")) +
                          sum(table[(3, name)][0] for name in ("frame_ok", "fcs_error")), 30)
         self.assertTrue(all(low == high for low, high in table.values()))
-        self.assertEqual(set(MAC_EVENTS) | {"runt", "lost_start"}, {row[1] for row in rows})
+        self.assertEqual(set(MAC_EVENTS) | {"runt", "lost_start", "disabled_drop"}, {row[1] for row in rows})
 
     def test_trace_records(self):
         rows = lines(self.folder, "trace.txt")
@@ -345,7 +345,7 @@ class Stall(unittest.TestCase):
 
     def test_other_gates_refused(self):
         with self.assertRaises(cases.CaseError):
-            generate(self.text.replace("0x61FF", "0x5FFF"))
+            generate(self.text.replace("0x61FF", "0x161FF"))
 
     def test_pause_expected_needs_a_stall(self):
         with self.assertRaises(cases.CaseError):
@@ -412,7 +412,7 @@ class Overload(unittest.TestCase):
 
 class PortGate(unittest.TestCase):
 
-    # the gate closes 3 us into the 1,518-byte frame of port 0 and opens 12 us later
+    # port 0 is gated 3 us into its 1,518-byte frame and opened 12 us later
     text = ('seed = 3\nports = [0, 1]\n'
             '[[frame]]\nport = 0\nkind = "ipv4_tcp"\nsize = 200\n'
             '[[frame]]\nport = 0\nkind = "ipv4_udp"\nsize = 1518\ngap = 1500\ner_at = 100\n'
@@ -420,42 +420,42 @@ class PortGate(unittest.TestCase):
             '[[frame]]\nport = 1\nkind = "ipv4_tcp"\nsize = 500\nrepeat = 40\n'
             '[[event]]\nkind = "unit_enable"\nvalue = 0x7FFE\nat_ns = 36760\nduration_ns = 12000\n')
 
-    def test_cut_frame(self):
+    def test_frame_in_progress_whole(self):
         built, folder = generate(self.text)
-        cut = built.port_frames(0)[1]
-        self.assertEqual((cut.start_ns, cut.drop, cut.trace_drop), (33_760, 1, 0))
-        low, high = cut.cut
-        # bytes 367 and 1,307 complete words 90 and 325
-        self.assertEqual([(status.length, status.rx_error, status.abort) for status in cut.cut],
-                         [(360, 1, 1), (1300, 1, 1)])
-        self.assertEqual((cut.status.length, cut.status.abort), (1518, 0))
-        rows = lines(folder, "host.expect")
-        self.assertIn(["P", "0", str(cut.id), str(cut.result.cls), str(cut.result.flags), "360", "1300", "5"], rows)
-        self.assertIn(["K", "0", str(cut.id), str(cut.result.cls), "360", "1300", "10"], rows)
+        frame = built.port_frames(0)[1]
+        self.assertEqual((frame.start_ns, frame.drop, frame.trace_drop, frame.gate_lost), (33_760, 0, 0, False))
+        self.assertEqual((frame.status.length, frame.status.abort, frame.status.rx_error), (1518, 0, 1))
+        self.assertNotIn("P", {row[0] for row in lines(folder, "host.expect")})
 
-    def test_frames_behind_the_cut(self):
+    def test_frames_behind_the_gate(self):
+        # SFDs from 36,760 ns to 44,160 ns and from 48,760 ns to 56,160 ns may go either way, those between
+        # are dropped and counted
         built, folder = generate(self.text)
         behind = built.port_frames(0)[2:]
-        self.assertEqual([(frame.drop, frame.reason, frame.gate_lost) for frame in behind[:6]],
-                         [(2, "full", False)] * 2 + [(1, "", True)] * 3 + [(0, "", False)])
-        self.assertTrue(all(frame.drop == 0 for frame in behind[5:] + built.port_frames(1)))
-        self.assertEqual([row for row in lines(folder, "expect.txt") if row[0] == "N"], [])
+        self.assertEqual([(frame.drop, frame.reason, frame.gate_lost) for frame in behind[:4]],
+                         [(2, "disabled", False)] * 2 + [(1, "", True)] * 2)
+        self.assertEqual([frame.drop for frame in behind[4:]], [0] * 8)
+        self.assertTrue(all(frame.drop == 0 for frame in built.port_frames(1)))
+        self.assertEqual([row for row in lines(folder, "expect.txt") if row[0] == "N"],
+                         [["N", "0", str(frame.id), "disabled"] for frame in behind[:2]])
         self.assertNotIn(str(behind[0].id), [row[2] for row in lines(folder, "trace.txt")])
+        self.assertIn(["W", "0", "14"], lines(folder, "host.expect"))
 
     def test_counters(self):
         built, _ = generate(self.text)
         table = cases.counters(built)
-        self.assertEqual(table[(0, "frame_ok")], [8, 11])
-        for name in ("abort", "rx_error"):
-            self.assertEqual(table[(0, name)], [1, 1])
-        for name in ("fcs_error", "runt", "giant", "lost_start"):
+        self.assertEqual(table[(0, "frame_ok")], [9, 11])
+        self.assertEqual(table[(0, "disabled_drop")], [2, 4])
+        self.assertEqual(table[(0, "rx_error")], [1, 1])
+        for name in ("abort", "fcs_error", "runt", "giant", "lost_start"):
             self.assertEqual(table[(0, name)], [0, 0])
         self.assertEqual(table[(1, "frame_ok")], [40, 40])
+        self.assertEqual(table[(1, "disabled_drop")], [0, 0])
         ranges = host.stat_ranges(built, [], 0)
-        self.assertEqual(ranges[0][host.STAT_OF_EVENT["abort"]], [1, 1])
-        self.assertEqual(ranges[0][host.RESULTS], [9, 12])
-        whole = 200 + 7 * 300
-        self.assertEqual(ranges[0][host.BYTES], [whole + 360, whole + 3 * 300 + 1300])
+        self.assertEqual(ranges[0][host.DISABLED_DROPS], [2, 4])
+        self.assertEqual(ranges[0][host.RESULTS], [10, 12])
+        whole = 200 + 1518 + 8 * 300
+        self.assertEqual(ranges[0][host.BYTES], [whole, whole + 2 * 300])
 
     def test_writes(self):
         _, folder = generate(self.text)
@@ -463,36 +463,43 @@ class PortGate(unittest.TestCase):
         self.assertIn(["T", "36760", "2", "01", "00", "06", "00", "00", "7f", "fe"], stimulus)
         self.assertIn(["T", "48760", "2", "01", "00", "06", "00", "00", "7f", "ff"], stimulus)
 
-    def refused(self, message, *changes):
-        text = self.text
-        for old, new in changes:
-            text = text.replace(old, new)
+    def test_port_with_the_rejoin(self):
+        built, _ = generate(self.text.replace("0x7FFE", "0x5FFE"))
+        self.assertTrue(built.stalls)
+        self.assertEqual([frame.reason for frame in built.port_frames(0)[2:4]], ["disabled"] * 2)
+
+    def test_core_reset_opens_the_gate(self):
+        built, _ = generate(self.text.replace("duration_ns = 12000", "duration_ns = 30000") +
+                            '[[event]]\nkind = "reset"\ndomain = "core"\nat_ns = 40000\nduration_ns = 3000\n')
+        self.assertFalse(any(frame.reason == "disabled" for frame in built.frames))
+
+    def test_steps(self):
+        text = self.text.split("[[event]]")[0] + ('[[gate_steps]]\nports = [1]\ncount = 3\nstart_ns = 30000\n'
+                                                  'first_ns = -100\nstep_ns = 20\nduration_ns = 2000\n')
+        built, folder = generate(text)
+        ends = [frame.end_ns for frame in built.port_frames(1)]
+        writes = [int(row[1]) for row in lines(folder, "host.stim") if row[0] == "T" and row[-1] == "fd"]
+        self.assertEqual(len(writes), 3)
+        for index, time_ns in enumerate(writes):
+            self.assertIn(round(time_ns + 100 - 20 * index), [round(end) for end in ends])
+
+    def test_lost_starts(self):
+        text = ('seed = 3\nports = [0]\n[[frame]]\nport = 0\nkind = "l2"\nsize = 64\nposition = 0\n'
+                '[[frame]]\nport = 0\nkind = "l2"\nsize = 64\ngap = 8000\n'
+                '[[gate_steps]]\nports = [0]\ncount = 4\nanchor = "time"\nstart_ns = 30000\nfirst_ns = 0\n'
+                'step_ns = 0\nduration_ns = 2000\nlost_start_ns = [500, 8]\n')
+        built, folder = generate(text)
+        self.assertEqual(cases.counters(built)[(0, "lost_start")], [4, 4])
+        self.assertEqual([row[1:] for row in lines(folder, "events.stim") if row[1] == "rx_dv"],
+                         [["rx_dv", "0", "1"]] * 4)
+
+    def test_lost_start_on_a_frame_refused(self):
+        text = ('seed = 3\nports = [0]\n[[frame]]\nport = 0\nkind = "l2"\nsize = 1518\n'
+                '[[gate_steps]]\nports = [0]\ncount = 1\nanchor = "time"\nstart_ns = 20000\nfirst_ns = 0\n'
+                'duration_ns = 2000\nlost_start_ns = [1000, 0]\n')
         with self.assertRaises(cases.CaseError) as caught:
             generate(text)
-        self.assertIn(message, str(caught.exception))
-
-    def test_gate_too_short(self):
-        self.refused("before its crossing FIFO is surely full", ("duration_ns = 12000", "duration_ns = 7000"))
-
-    def test_no_frame_on_the_line(self):
-        self.refused("no frame of port 0 is on the line", ("at_ns = 36760", "at_ns = 30000"))
-
-    def test_end_record_before_the_gate(self):
-        # the cut frame starts at 25,760 ns, less than Tdrain after the frame before it
-        self.refused("the end record of frame 0 may still be in the core", ("gap = 1500", "gap = 500"),
-                     ("at_ns = 36760", "at_ns = 29000"))
-
-    def test_result_before_the_gate(self):
-        self.refused("the result of frame 1 may still be in the core", ("at_ns = 36760", "at_ns = 35000"))
-
-    def test_deep_frame_refused(self):
-        self.refused("is Deep", ('kind = "ipv4_udp"', 'kind = "vxlan"'))
-
-    def test_receive_error_where_the_cut_may_fall(self):
-        self.refused("RX_ER at byte 500 of frame 1", ("er_at = 100", "er_at = 500"))
-
-    def test_port_with_another_unit_refused(self):
-        self.refused("or ports together with another unit", ("0x7FFE", "0x7EFE"))
+        self.assertIn("meets frame 0 of port 0", str(caught.exception))
 
 
 class BadInput(unittest.TestCase):
@@ -527,8 +534,9 @@ class CommittedCases(unittest.TestCase):
             # many stored, or traffic for the length of the read
             timed = settings.get("trace", {}).get("readback_cycles") is not None or any(
                 "cycles" in entry for entry in settings.get("host", []))
+            # a gate sequence needs traffic for as long as the host takes to write it
             if settings.get("ci", True):
-                limit = 15000 if timed else 2000 if settings.get("live") else 1000
+                limit = 15000 if timed else 3000 if settings.get("gate_steps") else 2000 if settings.get("live") else 1000
                 self.assertLessEqual(settings.get("frames", 0), limit, path)
 
     def test_long_case_outside_ci(self):

@@ -122,57 +122,35 @@ class GarbledOutcomes(unittest.TestCase):
         self.assertIn("port 1: no frame shows the outcome ended_early", self.outcomes(folder))
 
 
-class PortGateCut(unittest.TestCase):
+class PortGateAccounting(unittest.TestCase):
 
-    def cut_line(self, folder, change):
-        """The results.log line of the frame that the port gate must cut,
-        changed by change, or left out when it returns None."""
-        fields = first_expect(folder, "P")
-        lines = read_lines(folder, "results.log")
-        number = next(number for number, line in enumerate(lines)
-                      if line.split()[:3] == ["Q", fields[0], fields[1]])
-        changed = change(lines[number].split())
-        lines[number:number + 1] = [" ".join(changed)] if changed else []
-        write_lines(folder, "results.log", lines)
-        return fields
-
-    def caught(self, folder, message):
-        checker = Checker(folder)
-        self.assertFalse(checker.run())
-        self.assertTrue(any(message in text for text in checker.errors), checker.errors)
-
-    def test_cut_passes(self):
+    def test_gate_passes(self):
         good, verdict = check(simulated("fifo_full_cut"))
         self.assertTrue(good, verdict)
-        self.assertIn("cut 1", verdict)
 
-    def test_receive_byte_count(self):
-        # the length of release 1.2, the receive side's count 7 bytes past the words that crossed
+    def test_frame_lost_uncounted(self):
+        # a frame of the gated port that leaves no result and no count, as a full crossing FIFO lost it
         folder = simulated("fifo_full_cut")
-        fields = self.cut_line(folder, lambda line: line[:9] + [str(int(line[9]) + 7)] + line[10:])
-        self.caught(folder, "port %s frame %s: length %d and end flags 5, expected a cut"
-                    % (fields[0], fields[1], int(fields[4]) + 7))
+        lines = read_lines(folder, "results.log")
+        number = next(number for number, line in enumerate(lines) if line.startswith("Q 2 "))
+        del lines[number]
+        write_lines(folder, "results.log", lines)
+        checker = Checker(folder)
+        self.assertFalse(checker.run())
+        self.assertTrue(any("drops while disabled for 31 frames sent" in text for text in checker.errors),
+                        checker.errors)
 
-    def test_not_cut(self):
+    def test_drop_counted_twice(self):
         folder = simulated("fifo_full_cut")
-        self.cut_line(folder, lambda line: line[:9] + ["1518", "4"])
-        self.caught(folder, "length 1518 and end flags 4, expected a cut by a full crossing FIFO")
-
-    def test_longer_than_the_range(self):
-        folder = simulated("fifo_full_cut")
-        fields = self.cut_line(folder, lambda line: line[:9] + [str(int(first_expect(folder, "P")[5]) + 4)] + line[10:])
-        self.caught(folder, "expected a cut by a full crossing FIFO with whole words from %s to %s"
-                    % (fields[4], fields[5]))
-
-    def test_result_class(self):
-        folder = simulated("fifo_full_cut")
-        self.cut_line(folder, lambda line: line[:7] + [str(int(line[7]) ^ 1)] + line[8:])
-        self.caught(folder, "expected class")
-
-    def test_not_released(self):
-        folder = simulated("fifo_full_cut")
-        self.cut_line(folder, lambda line: None)
-        self.caught(folder, "0 released results, expected one cut by a full crossing FIFO")
+        lines = read_lines(folder, "results.log")
+        number = next(number for number, line in enumerate(lines) if line.startswith("M 2 "))
+        fields = lines[number].split()
+        fields[-1] = str(int(fields[-1]) + 1)
+        lines[number] = " ".join(fields)
+        write_lines(folder, "results.log", lines)
+        checker = Checker(folder)
+        self.assertFalse(checker.run())
+        self.assertTrue(any("(disabled_drops)" in text for text in checker.errors), checker.errors)
 
 
 class BadLogs(unittest.TestCase):
@@ -214,7 +192,8 @@ class BadLogs(unittest.TestCase):
         lines = read_lines(os.path.join(folder, "out"), "results.log")
         lost = next(number for number, line in enumerate(lines) if line.startswith("Q 1 "))
         write_lines(os.path.join(folder, "out"), "results.log", lines[:lost] + lines[lost + 1:])
-        self.assertCaught(os.path.join(folder, "out"), "port 1: 19 results, 0 admission drops and 0 runts for 20 frames sent")
+        self.assertCaught(os.path.join(folder, "out"), "port 1: 19 results, 0 admission drops, 0 runts and 0 drops while "
+                          "disabled for 20 frames sent")
 
     def test_mac_line(self):
         folder = simulated("smoke")
