@@ -655,8 +655,10 @@ def _lost_start(case, port, time_ns):
 
 
 def _gate_steps(case, steps):
-    """Gates of one port at a time, each written at an offset from the end of
-    a frame on the wire that moves by step_ns from one gate to the next."""
+    """Gates of one port at a time (or of the bits of clear), each written at
+    an offset from the start or end of a frame of the port on the wire, or
+    from the end of the gate before, that moves by step_ns from one gate to
+    the next."""
     events = []
     for entry in steps:
         ports = entry.get("ports", case.settings["ports"])
@@ -667,16 +669,19 @@ def _gate_steps(case, steps):
         for index in range(entry["count"]):
             port = ports[index % len(ports)]
             offset = entry["first_ns"] + index * entry.get("step_ns", CORE_CYCLE_NS)
-            if entry.get("anchor", "frame") == "frame":
-                anchor = next((frame for frame in case.port_frames(port) if frame.end_ns + offset >= now), None)
-                if anchor is None:
+            anchor = entry.get("anchor", "end")
+            if anchor in ("start", "end"):
+                times = [getattr(frame, anchor + "_ns") for frame in case.port_frames(port)]
+                found = next((time_ns for time_ns in times if time_ns + offset >= now), None)
+                if found is None:
                     raise CaseError("%s: gate step %d of port %d finds no frame after %.0f ns"
                                     % (case.name, index, port, now))
-                begin = anchor.end_ns + offset
+                begin = found + offset
             else:
                 begin = now + offset
-            events.append({"kind": "unit_enable", "value": UNIT_BITS & ~(1 << port) & ~entry.get("also", 0),
-                           "at_ns": begin, "duration_ns": duration})
+            cleared = entry.get("clear", 1 << port)
+            events.append({"kind": "unit_enable", "value": UNIT_BITS & ~cleared, "at_ns": begin,
+                           "duration_ns": duration})
             if lost:
                 _lost_start(case, port, begin + lost[0] + index * lost[1])
             now = begin + duration + spacing

@@ -337,8 +337,10 @@ module tb_top #(
 
   // enables at the clock gate cells, which decide each edge of the gated units
   logic [7:0]   obs_port_gate_enable;
+  int           obs_in_flight [PORTS];
   for (genvar p = 0; p < PORTS; p++) begin : g_gate_probe
     assign obs_port_gate_enable[p] = u_dut.u_core.g_port[p].u_lane.u_gate.enable;
+    assign obs_in_flight[p]        = int'(u_dut.u_core.g_port[p].u_lane.in_flight);
   end
 
   scoreboard u_scoreboard (
@@ -534,6 +536,11 @@ module tb_top #(
     u_usb.summary("mdio_errors", $sformatf("%0d", u_mdio_left.errors + u_mdio_right.errors));
     u_usb.summary("delay_errors", $sformatf("%0d", delay_violations()));
     u_usb.close_log();
+
+    // every credit has returned once the traffic has drained
+    for (int p = 0; p < PORTS; p++)
+      if (obs_in_flight[p] != 0)
+        u_scoreboard.mismatch($sformatf("port %0d: %0d frames in flight at the end of the run", p, obs_in_flight[p]));
 
     u_scoreboard.finish(timed_out, $time / 1000, model_errors);
     if (u_scoreboard.mismatches != 0 || model_errors != 0)

@@ -486,7 +486,7 @@ class PortGate(unittest.TestCase):
     def test_lost_starts(self):
         text = ('seed = 3\nports = [0]\n[[frame]]\nport = 0\nkind = "l2"\nsize = 64\nposition = 0\n'
                 '[[frame]]\nport = 0\nkind = "l2"\nsize = 64\ngap = 8000\n'
-                '[[gate_steps]]\nports = [0]\ncount = 4\nanchor = "time"\nstart_ns = 30000\nfirst_ns = 0\n'
+                '[[gate_steps]]\nports = [0]\ncount = 4\nanchor = "gap"\nstart_ns = 30000\nfirst_ns = 0\n'
                 'step_ns = 0\nduration_ns = 2000\nlost_start_ns = [500, 8]\n')
         built, folder = generate(text)
         self.assertEqual(cases.counters(built)[(0, "lost_start")], [4, 4])
@@ -495,7 +495,7 @@ class PortGate(unittest.TestCase):
 
     def test_lost_start_on_a_frame_refused(self):
         text = ('seed = 3\nports = [0]\n[[frame]]\nport = 0\nkind = "l2"\nsize = 1518\n'
-                '[[gate_steps]]\nports = [0]\ncount = 1\nanchor = "time"\nstart_ns = 20000\nfirst_ns = 0\n'
+                '[[gate_steps]]\nports = [0]\ncount = 1\nanchor = "gap"\nstart_ns = 20000\nfirst_ns = 0\n'
                 'duration_ns = 2000\nlost_start_ns = [1000, 0]\n')
         with self.assertRaises(cases.CaseError) as caught:
             generate(text)
