@@ -57,11 +57,48 @@ The PHY model sends seven bytes 0x55 and the SFD 0xD5 before byte 0.
      - ``value`` is 1: port ``arg`` has a PAUSE request pending when the host's transmit domain reset ends, and the testbench checks the edge at which it is taken
    * - ``eye_low``, ``eye_high``
      - the receive eye of port ``arg`` starts or ends at tap count ``value`` from this time (default 55 and 70)
+   * - ``rx_dv``
+     - ``value`` is 1: RX_CTL of port ``arg`` is held high for the first whole byte after this time, an idle byte, which the MAC counts as a lost start
    * - ``end``
      - the traffic phase ends ``value`` ns after the last frame has been sent
 
 Resets of the other domains and changes of ``UNIT_ENABLE`` are register
 writes in ``host.stim``.
+
+Gates
+-----
+
+A ``[[event]]`` of kind ``unit_enable`` writes ``value`` to ``UNIT_ENABLE``
+at ``at_ns`` and 0x7FFF ``duration_ns`` later. Any bits may be cleared
+together. An event of kind ``gate_status`` reads ``GATE_STATUS`` and
+requires ``value`` under ``mask``, at ``at_ns`` or, without a time, in the
+end phase. A ``[[gate_steps]]`` table writes ``count`` gates, one after
+another, each with its own two writes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Meaning
+   * - ``ports``
+     - ports taken in turn, one per gate (default the case's ports)
+   * - ``clear``
+     - bits cleared by each gate, default the bit of the gate's port
+   * - ``anchor``
+     - ``end`` (default) or ``start``: each write is placed at an offset from the end or start of the first frame of the gate's port that leaves the offset at or after the earliest time; ``gap``: at the offset from the earliest time itself
+   * - ``start_ns``
+     - earliest time of the first gate
+   * - ``first_ns``, ``step_ns``
+     - offset of gate ``k`` from its anchor, ``first_ns`` + ``k`` x ``step_ns`` (default 20, one core cycle)
+   * - ``duration_ns``
+     - time from each clear to its reopen
+   * - ``spacing_ns``
+     - earliest time of the next gate after each reopen (default ``duration_ns``)
+   * - ``lost_start_ns``
+     - ``[first, step]``: an ``rx_dv`` event on the gate's port at ``first`` + ``k`` x ``step`` after the clear of gate ``k``
+
+Since host commands are taken one at a time, every write must wait for no
+earlier group (about 1.3 us each).
 
 ``host.stim`` holds the host's command groups, one per line in the order in
 which they reach the USB FIFO chip model:
@@ -102,14 +139,12 @@ Kinds and codes are the numeric values of the interface's types, and
 ``flags`` is the result's flag byte. The end fields are those of the frame's
 end record. ``drop`` is 0 when the frame must appear, 1 when it may be
 dropped whole because it overlaps a reset, clock-loss or port gate window,
-and 2 when it must not appear at all (a runt, or a frame that the MAC drops).
-A frame cut by a full crossing FIFO keeps its fields as sent with ``drop`` 1,
-because the model knows its length only as a range, and a ``P`` line of
-``host.expect`` holds what the cut must give.
+and 2 when it must not appear at all (a runt, a frame that the MAC drops, or
+one dropped while its port is disabled).
 
 ``N <port> <id> <reason>`` lines list frames that get no sequence number,
-with reason ``runt`` or ``admission``. A frame lost at a full crossing FIFO
-or on a port marked down gets no ``N`` line.
+with reason ``runt``, ``admission`` or ``disabled``. A frame on a port
+marked down gets no ``N`` line.
 
 ``G <port> <id>`` marks a frame with ``drop`` 1 on a port whose receive delay
 the host moves. Its start may be lost before the SFD, which the MAC counts as
@@ -124,7 +159,8 @@ error its ``R`` line does not give is a mismatch, as on every other port.
 
 ``<port> <name> <min> <max>``
 
-with the names of ``mac_events_t``, ``runt`` and ``lost_start``. The minimum
+with the names of ``mac_events_t`` without ``disabled_drop``, then ``runt``,
+``lost_start`` and ``disabled_drop``. The minimum
 and maximum are equal unless the case has a drop window or a moving port.
 
 Aborted frames
@@ -237,7 +273,7 @@ values are decimal.
    * - ``G <name> <low> <high>``
      - bounds on a ``P`` line of ``host.log``
    * - ``W <port> <frames>``
-     - the port's ``Q`` lines of ``results.log``, with the admission drops and runts of its ``M`` line, add up to ``frames``, the frames sent on the port
+     - the port's ``Q`` lines of ``results.log``, with the admission drops, runts and drops while disabled of its ``M`` line, add up to ``frames``, the frames sent on the port
    * - ``T <cmd> <cycles>``
      - a trace read answering OK whose response took at most ``cycles`` usb cycles from the chip's take of its first byte to the take of its last, 0 for no limit; the figure is printed either way
    * - ``C <cmd> <low> <high>``
@@ -246,8 +282,6 @@ values are decimal.
      - a trace read met by a fast reset: ``low`` to ``high`` right records, then only records of eight zero bytes
    * - ``M``
      - every trace slot read back at or above ``TRACE_WRITE_INDEX`` holds the SDRAM model's fill pattern
-   * - ``P <port> <id> <class> <flags> <length_min> <length_max> <end_flags>``
-     - a frame that a port gate must cut has exactly one ``Q`` line, with the class, result flags and ``end_flags`` given (``abort`` set) and a length that is a multiple of 4 in the range
 
 ``flags`` holds the ``TRACE_*`` bits of the record, bit 7 only for the
 trigger record. ``FLAG_CRITICAL_OPTIONS`` has no trace bit, so it is checked
@@ -321,8 +355,8 @@ reads with ``host.stim`` and ``host.expect``.
      - a released result matched to its frame, written when its end record is released; ``end_flags`` is ``fcs_error`` x 8 + ``rx_error`` x 4 + ``giant`` x 2 + ``abort``
    * - ``results.log`` ``C <time_ns>``
      - a core or board reset, which cleared the counters and the trace
-   * - ``results.log`` ``M <port> <frame_ok> <fcs_error> <rx_error> <giant> <abort> <admission_drop> <runt> <pause_sent> <zero_pause_sent> <lost_start>``
-     - the MAC and runt events since the last core reset, at the end of the run
+   * - ``results.log`` ``M <port> <frame_ok> <fcs_error> <rx_error> <giant> <abort> <admission_drop> <runt> <pause_sent> <zero_pause_sent> <lost_start> <disabled_drop>``
+     - the MAC and runt events since the last core reset, at the end of the run, each counted as the statistics must count it (Top-level testbench manual)
    * - ``results.log`` ``G <port> <id> <class> <flags> <header_last> <vlan_count> <tunnel> <outer_l3> <outer_l3_offset> <outer_l4> <outer_l4_offset> <inner_l3> <inner_l3_offset> <inner_l4> <inner_l4_offset> <bytes> <hex>``
      - a garbled frame of a ``G`` line accepted with its FCS error, with its result, the bytes that reached the lane and the first 256 of them in hex (``-`` for none)
    * - ``live.log``

@@ -293,11 +293,10 @@ The length of an aborted frame is derived under Aborted frames in the Case
 files manual. A full crossing FIFO cuts the frame at ``c``, the first byte
 from ``full_at`` on that completes a word (7, 11, 15 and so on), as the
 Interface manual gives it (Bridge word). A frame that ends, or reaches
-2,000 bytes, before ``c`` keeps its normal status. A ``unit_enable`` event
-that clears a port bit gives ``full_at`` only as a range, because the host's
-write reaches the port up to Tcore after its time, so the model computes the
-status at both ends of the range (Port gates). The model refuses a frame
-with both a clock stop and a full FIFO.
+2,000 bytes, before ``c`` keeps its normal status. No register setting
+fills the crossing FIFO, because a cleared port bit stops admission at the
+receive side (Port gates), so this row serves the MAC unit bench only. The
+model refuses a frame with both a clock stop and a full FIFO.
 
 A frame with fewer than 60 delivered bytes is a runt. It gets ``drop`` 2 and
 an ``N`` line. Every other frame is parsed from its first
@@ -312,8 +311,8 @@ every runt. Runts are counted by the MAC as well (``frame_ok`` or
 ``fcs_error``) because the MAC ends them like any other frame. A frame that may
 be dropped adds to the maximum only, and adds to the maxima of ``abort``,
 ``fcs_error`` and ``runt`` too, since a reset can cut it into an aborted frame
-or a runt. Frames on a port that the monitor has marked down, and frames
-whose SFD meets a full crossing FIFO, count nothing.
+or a runt. Frames on a port that the monitor has marked down count nothing.
+A frame dropped while its port is disabled counts ``disabled_drop`` alone.
 
 ``trace.txt`` holds one line per frame that gets a sequence number::
 
@@ -370,7 +369,7 @@ byte time of 8 ns / (1 + ppm / 10^6), and a preamble and SFD of 8 bytes.
      - Toff + Tfill to Ton + Tcore + Tstall
    * - ``unit_enable`` with port bit ``p`` clear, from Toff to Ton
      - p
-     - the end of the cut frame to Ton + Tcore + 1 us (see Port gates)
+     - SFD from Toff to Ton + Tcore + Tsync (see Port gates)
 
 T0 and T1 are the start and end of the reset, and Tstop the end of the last
 byte sent before the clock stops. Resets other than ``board`` and every
@@ -436,10 +435,9 @@ the host would through ``UNIT_ENABLE``. The dispatcher then gives no window
 to an engine, each port's 48 header FIFO slots fill, the lane stalls on the
 next Deep frame, and the frame buffer fills from the wire until it passes
 ``PAUSE_HIGH`` (3,072 bytes). Clearing bit 8 stalls the lanes in the same
-way, because no window can open while the header FIFOs are gated. The model
-accepts only values that clear engine bits, bit 8 or bit 14, or port bits
-alone (Port gates), since the rejoin's gate stops a unit whose outcome it
-does not predict.
+way, because no window can open while the header FIFOs are gated, and
+clearing bit 13 stalls every lane at its next frame start. A value may clear
+any bits of ``UNIT_ENABLE`` together.
 
 The stall must last until port 0 has sent a PAUSE frame. With the Deep
 frames of ``r2_giant_stalled`` and ``r14_pause_headroom`` at their tight
@@ -489,58 +487,57 @@ wait out the stall.
 Port gates
 ----------
 
-A ``unit_enable`` event that clears port bits, and no other bit, stops the
-core side of each such port's MAC and its lane, so the port's crossing FIFO
-fills from the line (Parser prototype specification, MAC and speed bridge).
-The write that clears the bit takes effect between Toff and Toff + Tcore, and
-the FIFO's 16 entries hold 64 bytes, so the FIFO is full by Toff + Tcore + 64
-byte times at the latest. The model requires a frame of the port on the line
-from Toff to that time, and a gate that stays closed until then (Ton no
-earlier), so that this frame is cut whatever the delay of either write. Its
-``full_at`` lies between the byte on the line at Toff and the byte on the
-line at that latest time, and ``mac.receive`` gives the end status at both.
+A cleared port bit stops admission at the receive side. The write reaches
+the admission flop between Toff and Toff + Tcore, and the receive side
+follows within Tsync = 400 ns, which bounds the admission flop, one
+four-phase handshake round trip (two ``rx_clk`` synchronizer flops, three
+echo flops, two core synchronizer flops, about 120 ns) and three more
+``rx_clk`` cycles. A frame whose SFD arrives after that is discarded whole
+and counted in ``disabled_drop`` (``STAT[p][23]``), and a frame in progress
+is received to its end. Setting the bit again reopens admission in the same
+bound. The SFD of a frame is taken 8 byte times after its start.
 
 .. list-table:: Frames of a gated port
    :header-rows: 1
 
-   * - Frame
+   * - SFD
      - ``drop``
      - Outcome
-   * - the cut frame
-     - 1
-     - released once, with its result, ``abort`` and a length of whole words between the two cuts, checked by a ``P`` line of ``host.expect``
-   * - SFD after the cut frame's end and no later than Ton
-     - 2
-     - lost at the full FIFO with no event, no ``N`` line
-   * - any other start up to Ton + Tcore + 1 us
-     - 1
-     - lost with no event, or received whole
-   * - later frames
+   * - before Toff
      - 0
-     - unchanged
+     - received whole
+   * - Toff to Toff + Tcore + Tsync, or Ton to Ton + Tcore + Tsync
+     - 1
+     - received whole, or dropped and counted (``gate_lost``)
+   * - after Toff + Tcore + Tsync and before Ton
+     - 2
+     - dropped and counted, ``N`` line with reason ``disabled``
+   * - later
+     - 0
+     - received whole
 
-The expected line of the cut frame keeps its status as sent, with ``drop``
-1, so the scoreboard checks it under its cut rule (a length no larger and
-equal to the bytes that reached the lane). Its events are those of both cut
-statuses, exact when they agree, and its trace record must be in the capture
-with the length range and the cut's flags. The last 1 us covers the core
-side emptying the FIFO behind its pointer synchronizer (16 entries in 16
-cycles, 320 ns). A frame that may be lost
-adds its events to the counters' maxima only.
+A frame of the middle row that lies in a reset or clock-loss window keeps
+``drop`` 1, since it may also be lost uncounted. A frame that may go either
+way adds its own events and ``disabled_drop`` to the maxima only, and a
+frame dropped for certain adds ``disabled_drop`` to both bounds. For every
+gated port with no frame in another window and no core or board reset in
+the case, ``host.expect`` gets a ``W`` line, so its results, admission
+drops, runts and drops while disabled must add up to the frames sent,
+exactly. Since the scoreboard counts each event as the statistics must, the
+``S`` lines hold every counter to what the testbench saw.
 
-A pulse that the MAC or the lane raises in the cycle before the clock stops
-is held until it restarts and counted in every core cycle meanwhile, and a
-credit that the rejoin returns to a stopped lane is lost (README, Known
-issues). The model therefore refuses a gate that can meet either, rather
-than widening the port's counters. It requires that the frame before the cut
-frame ended at least Tdrain before Toff, so that its end record has left,
-that the cut frame is not Deep and that its result has left by Toff (its
-byte ``header_last`` plus 11 bytes of the receive pipeline, then the
-100-cycle limit). It also refuses RX_ER between the two cuts, where
-``rx_error`` would be unknown, a cut that may leave a runt, a cut frame in
-another event's drop window, and a port bit cleared together with another
-unit's bit. The end records of the gated port's frames leave up to Ton +
-Tcore + Tdrain.
+A core reset sets ``UNIT_ENABLE`` to 0x7FFF, so a gate that a core reset
+meets ends with the reset. The rejoin bit (13) stalls every lane at its next
+frame start and adds an engine stall from Toff to Ton + Tcore (Engine
+stalls), and a port bit cleared together with it or with an engine bit adds
+both outcomes. The gate itself closes only when the port is idle, and
+nothing of the port changes while it is closed, so the release bounds of
+the port's frames stay those of the traffic.
+
+``gate_steps`` writes a sequence of gates (Case files manual). For a lost
+start at a given time, the model raises RX_DV for one idle byte of the port
+(``rx_dv`` event) and adds one ``lost_start`` to both bounds, and refuses a
+time within 100 ns of a frame of the port.
 
 Host program
 ------------

@@ -58,13 +58,13 @@ Checks on every case
    * - transmit pins in reset
      - no frame starts on the transmit pins while the port's transmit domain is in reset
    * - losses counted
-     - in a case with ``overload``, the results, admission drops and runts of each port add up to the frames sent on it
+     - in a case with ``overload``, and on every gated port that no other window touches, the results, admission drops, runts and drops while disabled of each port add up to the frames sent on it
    * - garbled frames
      - a frame that ends with an unexpected FCS error, early or with ``rx_error``, is accepted only with a ``G`` line, on a port whose receive delay moves, and its result equals the walk of the bytes that reached the lane; a frame started inside another is accepted only on such a port and only with an FCS error
    * - live session
      - each host tool command of the session exits with the status and prints the lines that the eye predicts, and every counter that an eye scan read lies in the range given by the frames of its port (see the reference model manual, Live sessions)
-   * - cut by a port gate
-     - a frame that a cleared port bit of ``UNIT_ENABLE`` must cut is released once, with its result, ``abort``, the ``rx_error`` of the bytes before the cut and a length of whole words in the model's range (``P`` line)
+   * - gate status
+     - ``GATE_STATUS`` read during a case or in its end phase equals the value of the case under its mask
 
 The testbench's own checks, in one line: field match, one result and one end
 record per sequenced frame, per-port order, end record after result,
@@ -72,9 +72,9 @@ consecutive sequence and frame numbers, stamp within -4 to +6 ticks, whole
 drops only where allowed, nothing for ``drop`` 2, ``header_cycle`` at the lane
 input, latency limit, counter ranges, PAUSE frame format and count, first
 transfer after a receive or transmit reset, no frame start on the transmit
-pins in reset, timeout.
+pins in reset, every lane's in-flight count 0 at the end, timeout.
 The rows from host responses to first access, and losses counted, garbled
-frames, live session and cut by a port gate, are the host checker's
+frames, live session and gate status, are the host checker's
 (``python3 -m refmodel check-host``), which ``tb/run_cases.py`` runs after
 every simulation. A case passes only when the simulator and the checker both
 pass.
@@ -227,7 +227,37 @@ Cases with ``ci = false`` run only with ``--all``. All the others run in CI.
      - no ticket taken twice and no window word lost, every result, order and counter unchanged
    * - ``fifo_full_cut``
      - port 2's ``UNIT_ENABLE`` bit cleared for 12 us from 2.8 us into a 1,518-byte IPv4/UDP frame with RX_ER on byte 200, which follows the frame before it after 8 us, while all eight ports carry frames of 64 to 600 bytes at line rate, a quarter deep
-     - the frame cut by the full crossing FIFO, with ``abort``, ``rx_error`` and whole words as its length, equal to the bytes that reached the lane; the next frame lost at its SFD with no event; port 2 back in service; every other port exact; latency
+     - the frame in progress received whole with ``rx_error``; the next frame dropped and counted in ``disabled_drop``; port 2's frames received plus counted equal those sent; port 2 back in service; every other port exact; latency
+   * - ``port_gate_steps``
+     - one port at a time gated for 2 us and opened 100 times, the ports in turn, all eight at line rate with frames of 64 to 300 bytes, a quarter deep; gate ``k`` is written 1,200 ns before the end of a frame on the wire plus ``k`` core cycles, so the stop request crosses the frame's ``frame_ok``, end record and credit return
+     - every frame received whole or counted as dropped while disabled, received plus counted equal to sent on every port, every counter equal to the events seen once per clocked cycle, no lane with frames in flight at the end, every port passing traffic after the last gate
+   * - ``gate_last_edge``
+     - quiet port 5 gated for 1.5 us and opened 80 times while RX_DV rises on an idle byte 40 ns plus 8 ns per gate after each stop write, across the gate's last edge; port 0 at line rate
+     - ``lost_start`` of port 5 exactly 80, port 5 receiving its 20 frames afterwards, ``GATE_STATUS`` 0 at the end
+   * - ``gate_cancel``
+     - port 3's bit cleared 100 ns after the SFD of a 1,518-byte frame and set again 2.7 us later, all eight ports at line rate
+     - the frame received whole, ``GATE_STATUS`` showing port 3 stopping and not closed in between and 0 at the end, every port exact
+   * - ``rejoin_gate_steps``
+     - the rejoin gated for 1.5 us and opened 100 times, all eight ports at line rate, gate ``k`` written 1,500 ns before a frame's start on the wire plus ``k`` core cycles, so the request crosses the frame's acceptance, its allocation 60 bytes in, its result and its release; partners honour PAUSE
+     - every result released once and in order, every counter exact, no lane with frames in flight at the end, every port passing traffic
+   * - ``gate_rx_reset``
+     - port 4 gated for 60 us, its receive domain held in reset for 5 us inside the gate, port 0 at line rate
+     - frames from the reset's end to the reopen dropped and counted, ``GATE_STATUS`` showing port 4 closed during the gate, port 4 receiving after it opens
+   * - ``gate_port_down``
+     - port 3 gated for 3 ms while its receive clock stops for 50 us in a frame (outside CI, 103 s)
+     - frames from the port's return to the reopen dropped and counted, received after it
+   * - ``gate_core_reset``
+     - a core reset while port 2 is stopping behind gated engines, and another while it is gated on a quiet port, four ports at line rate, half deep
+     - ``GATE_STATUS`` 0 after each reset, every port passing traffic
+   * - ``gate_rejoin_and_port``
+     - the rejoin and port 1 gated together for 20 us, four ports at line rate, a quarter deep
+     - every port exact, received plus counted equal to sent on port 1, every port passing traffic after both open
+   * - ``gate_port_engines``
+     - port 1 gated while the four engines are gated with its Deep frames waiting
+     - ``GATE_STATUS`` showing port 1 stopping and not closed, the other ports exact, every port passing traffic after both open
+   * - ``gate_long_drops``
+     - port 1 alone at line rate with 66,400 frames of 64 bytes, gated for 44.2 ms (outside CI)
+     - ``STAT[1][23]`` exact above 65,536, ``GATE_STATUS`` showing port 1 closed during the gate
    * - ``registers``
      - every register read at reset before traffic, and in the end phase patterns in every writable register (``HOST_CONTROL`` among them), ``TRACE_DEPTH`` out of range, receive and transmit domains held, undefined addresses, writes to read-only registers, a counter and ``ORDER_ERRORS`` cleared, bad trace read counts, echoes and bad opcodes
      - reset values, read-back of the implemented bits, clamped depth, ``PORT_STATUS`` of held ports, ``BAD_ADDRESS`` with the value kept, ``BAD_OPCODE`` and the bytes behind it discarded
@@ -865,9 +895,10 @@ because the stored trace is lost in a fast reset.
 Full crossing FIFO
 ------------------
 
-The cut by a full crossing FIFO is tested under random gating in the unit
-bench ``tests/units/mac_fifo_full``, and at the pins by ``fifo_full_cut``
-(below). The bench drives
+No register setting fills the crossing FIFO now, because a cleared port bit
+stops admission at the receive side. The cut by a full crossing FIFO is a
+defensive path, tested under random gating in the unit bench
+``tests/units/mac_fifo_full``. The bench drives
 frames of 64 to 2,010 bytes at line rate into ``mac_port``, with RX_ER on
 one frame in ten, and closes the port's gate for 0.1 to 4 us at random
 times. While the gate is closed it often puts RX_ER 44 to 80 bytes ahead of
@@ -898,27 +929,13 @@ entries, which overflows the FIFO.
 
 ``fifo_full_cut`` clears bit 2 of ``UNIT_ENABLE`` (0x7FFB) while port 2
 receives a 1,518-byte IPv4/UDP frame and sets it again 12 us later. The
-reference model knows the moment the write reaches the port only to within
-Tcore (7 us), so it builds the case such that every delay in that bound gives
-the same outcome (Reference model manual, Port gates). The write comes
-2.8 us into the frame, after its result and 10.8 us after the end of the
-frame before it, so no pulse of the port is raised when its clock stops and
-no credit is returned while it is stopped. The frame lasts until the FIFO
-must be full, so it is cut at a length between 336 and 1,276 bytes, and
-RX_ER on byte 200 lies before every such cut. The frame behind it starts
-after its end and before the second write, so its SFD meets the full FIFO.
-The other seven ports carry the same mix and are checked exactly, and so are
-port 2's frames from 8 us after the second write on.
-
-In the run of ``runs/verif_fifo_full_cut.md`` the gate closed 364 ns after
-each write (``lane_gate`` fell at 76,212 ns and rose at 88,212 ns). The
-frame ended with ``abort``, ``rx_error`` and a length of 428 bytes, the bytes
-that reached the lane, and the frame behind it was lost with no event. Port
-2 counted 29 good frames, one ``rx_error`` and one ``abort``, and no event
-pulse was high in a cycle with its clock stopped. On the release 1.2
-``mac_buffer`` (commit ``a81724d``) the same frame ended with length 435,
-the receive side's byte count, which the scoreboard (428 bytes reached the
-lane) and the ``P`` line (not whole words) both report.
+frame in progress at the write is received whole, with the ``rx_error`` of
+byte 200, and the frame behind it, whose SFD comes 9.5 us after the write,
+is dropped and counted in ``disabled_drop``. The two frames after that lie
+in the reopen's uncertain edge (Reference model manual, Port gates). On the
+release 1.3 RTL the case fails as intended: the frame is cut at 428 bytes
+with ``abort``, the frame behind it is lost with no count, and port 2 reports
+30 results and no drop for 31 frames sent.
 
 Receive delay control
 ---------------------

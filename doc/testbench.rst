@@ -457,8 +457,23 @@ simulator updates registers on the rising edge. While a port bit of
 ``UNIT_ENABLE`` is clear, the MAC and the lane of that port hold the
 bridge word handshake with their clock stopped. A word is therefore counted
 only when ``lane_gate`` is high at the falling edge, which is the enable that
-the lane's clock gate latches for the next rising edge. Event pulses are
-counted in every cycle, as the statistics unit counts them.
+the lane's clock gate latches for the next rising edge.
+
+An output of a gated unit is taken only in a cycle whose starting edge the
+gate let through, so a pulse held over a closed gate is counted once. The
+scoreboard keeps the enable of each clock gate cell as it was at the last
+falling edge (the cell's latch value for the rising edge that began the
+cycle): the lane's cell for the port's gated events (``frame_ok``,
+``fcs_error``, ``rx_error``, ``giant``, ``abort``, ``admission_drop`` and
+``runt``) and the rejoin's cell for results and end records. ``pause_sent``,
+``zero_pause_sent``, ``lost_start`` and ``disabled_drop`` come from the
+ungated core clock and are counted in every cycle. The statistics must count
+the same, which the ``S`` lines compare, so a count taken in every cycle of a
+closed gate shows as a difference. At the end of the run every lane's
+in-flight count must be 0, because every credit has returned once the
+traffic has drained, and the scoreboard prints the number of port stop
+requests with the first one's time and their distance in cycles from the
+port's last ``frame_ok`` and last end record (``port stops``).
 
 .. list-table:: Use of the observation signals
    :header-rows: 1
@@ -538,11 +553,11 @@ of a frame aborted by a clock stop included. The length of every end record
 with ``abort``, a frame cut in a reset window included, must also equal the
 number of bytes that reached the lane for that frame.
 
-A frame with ``drop`` 1 that is cut by a reset rather than dropped, or by the
-full crossing FIFO of a gated port, ends with ``abort`` in its end record
-although the model expected none. Only its port, order, sequence and a length
-no larger than the expected one are checked here, and the host checker checks
-the rest of a port gate's cut (``P`` line). A
+A frame with ``drop`` 1 that is cut by a reset rather than dropped ends with
+``abort`` in its end record although the model expected none. Only its port,
+order, sequence and a length no larger than the expected one are checked. A
+frame of a gated port is never cut, and its ``abort`` range is 0, so such a
+cut fails the counter check. A
 core reset clears the core, so a result whose end record was still held at
 that moment counts as cut for a frame with ``drop`` 1 and as a mismatch
 otherwise. After a core reset the next sequence number may take any value and

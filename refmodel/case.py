@@ -405,6 +405,7 @@ def _timeline(case):
                                     % (case.name, frame.id, now, port))
                 now = release
             frame.start_ns = now
+            frame.sfd_ns = now + PREAMBLE_BYTES * byte_ns
             if frame.stop_at >= 0:
                 now += (PREAMBLE_BYTES + frame.stop_at + 1) * byte_ns
                 frame.end_ns = now
@@ -631,9 +632,7 @@ def _port_gate(case, port, begin, end):
     HOST_CORE_NS + GATE_SYNC_NS of each write, so a frame whose SFD falls
     between the two uncertain edges is dropped whole and counted, and one whose
     SFD falls in an edge may be either received whole or counted."""
-    byte_ns = NOMINAL_BYTE_NS / (1 + case.ppm[port] * 1e-6)
     for frame in case.port_frames(port):
-        frame.sfd_ns = frame.start_ns + PREAMBLE_BYTES * byte_ns
         if not begin <= frame.sfd_ns <= end + host.HOST_CORE_NS + GATE_SYNC_NS:
             continue
         sure = begin + host.HOST_CORE_NS + GATE_SYNC_NS < frame.sfd_ns < end

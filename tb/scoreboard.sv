@@ -502,6 +502,7 @@ module scoreboard
   cycle_t last_frame_ok_cycle [PORTS];
   cycle_t last_end_cycle [PORTS];
   int     gate_writes;
+  longint first_stop_ns;
   int     gate_after_ok_min = 1 << 30, gate_after_ok_max = -(1 << 30);
   int     gate_after_end_min = 1 << 30, gate_after_end_max = -(1 << 30);
 
@@ -561,6 +562,8 @@ module scoreboard
         int after_end;
         after_ok = int'(core_cycle - last_frame_ok_cycle[p]);
         after_end = int'(core_cycle - last_end_cycle[p]);
+        if (gate_writes == 0)
+          first_stop_ns = $time / 1000;
         gate_writes++;
         if (after_ok < gate_after_ok_min) gate_after_ok_min = after_ok;
         if (after_ok > gate_after_ok_max) gate_after_ok_max = after_ok;
@@ -906,8 +909,8 @@ module scoreboard
         mismatch($sformatf("frame %0d was sent but has no expected line", id));
 
     if (gate_writes > 0)
-      $display("port stops: %0d, %0d to %0d cycles after the port's last frame_ok, %0d to %0d after its last end record",
-               gate_writes, gate_after_ok_min, gate_after_ok_max, gate_after_end_min, gate_after_end_max);
+      $display("port stops: %0d, the first at %0d ns, %0d to %0d cycles after the port's last frame_ok, %0d to %0d after its last end record",
+               gate_writes, first_stop_ns, gate_after_ok_min, gate_after_ok_max, gate_after_end_min, gate_after_end_max);
     for (int k = 0; k < BINS; k++)
       histogram = {histogram, $sformatf(" %0d", latency_bins[k])};
     $display("latency max %0d cycles, histogram by 10 cycles from 0 (last bin %0d and over):%s",

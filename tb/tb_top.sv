@@ -539,8 +539,10 @@ module tb_top #(
 
     // every credit has returned once the traffic has drained
     for (int p = 0; p < PORTS; p++)
-      if (obs_in_flight[p] != 0)
+      if (obs_in_flight[p] != 0) begin
+        $display("port %0d: %0d frames in flight at the end of the run", p, obs_in_flight[p]);
         u_scoreboard.mismatch($sformatf("port %0d: %0d frames in flight at the end of the run", p, obs_in_flight[p]));
+      end
 
     u_scoreboard.finish(timed_out, $time / 1000, model_errors);
     if (u_scoreboard.mismatches != 0 || model_errors != 0)

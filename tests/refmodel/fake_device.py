@@ -29,6 +29,7 @@ class Device:
         self.folder = folder
         self.registers = {register.address: register.reset for register in hp.REGISTERS if register.access == "RW"}
         self.held = 0
+        self.stopped = [0] * hp.PORTS
         self.delays = [hp.RX_DELAY_RESET & 0x7F] * hp.PORTS
         self.stats = [[0] * host.STAT_COUNT for _ in range(hp.PORTS)]
         self.mac = [[0] * 11 for _ in range(hp.PORTS)]
@@ -124,6 +125,21 @@ class Device:
                 self.phy[(bus, phy, register)] = data
             master["pending"] = None
 
+    def gate_status(self, time_ns):
+        """A cleared unit is closed at once, and a cleared port stays stopping
+        while another gate holds its frames or a frame admitted before the
+        request is still on the line."""
+        enable = self.registers[hp.BY_NAME["UNIT_ENABLE"].address]
+        status = ~enable & 0x7F00
+        held = enable & 0x3F00 != 0x3F00
+        for port in range(hp.PORTS):
+            if enable >> port & 1:
+                continue
+            busy = any(frame.sfd_ns < self.stopped[port] and frame.end_ns > time_ns
+                       for frame in self.case.port_frames(port))
+            status |= 1 << (16 + port) if held or busy else 1 << port
+        return status
+
     def write(self, time_ns, address, value):
         name = hp.name_of(address)
         if stat_of(address):
@@ -165,6 +181,10 @@ class Device:
             master["busy_until"] = time_ns + MDIO_FRAME_NS
             master["pending"] = (value >> 21 & 0x1F, value >> 16 & 0x1F, value & 0xFFFF, bool(value & hp.MDIO_READ))
             return hp.OK
+        if name == "UNIT_ENABLE":
+            for port in range(hp.PORTS):
+                if self.registers[address] >> port & 1 and not value >> port & 1:
+                    self.stopped[port] = time_ns
         if name == "TRACE_DEPTH":
             value = hp.depth_taken(value)
         if name == "ECC_INJECT" and value & 0x10:
@@ -186,7 +206,7 @@ class Device:
             count = self.delays[address - hp.RX_DELAY_BASE]
             return (hp.BUSY, 0) if self.core_held() else (hp.OK, count << 8 | count)
         if address == host.GATE_STATUS:
-            return hp.OK, 0
+            return (hp.BUSY, 0) if self.core_held() else (hp.OK, self.gate_status(time_ns))
         if address not in hp.BY_ADDRESS:
             return hp.BAD_ADDRESS, 0
         if hp.domain_of(address) == "core" and self.core_held():
@@ -381,6 +401,9 @@ class Device:
                 self.ended(payload)
             else:
                 self.release(time_ns, payload)
+        for port, count in self.case.lost_starts.items():
+            self.stats[port][host.LOST_STARTS] += count
+            self.mac[port][9] += count
         for port in self.case.settings.get("pause_expected", []):
             for counter in (7, 8):
                 self.stats[port][counter] += 1
