@@ -23,7 +23,7 @@ result (`python3 -m refmodel check-host <case folder>`).
 | `port_gate_steps` | fails | RTL assertion at 41.8 us; without it, held pulses, lost credits and cut frames | 31 s |
 | `gate_last_edge` | fails | held lost-start pulses | 14 s |
 | `gate_cancel` | fails | the frame in progress cut although the request was cancelled | 11 s |
-| `rejoin_gate_steps` | fails | RTL assertion at 32.6 us; without it, results lost and out of order | see below |
+| `rejoin_gate_steps` | fails | RTL assertion at 32.6 us; without it, results lost and out of order | not run to the end |
 | `gate_rx_reset` | fails | no drops counted while disabled | 13 s |
 | `gate_port_down` | fails | no drops counted while disabled | 103 s (outside CI) |
 | `gate_core_reset` | passes apart from `GATE_STATUS` | none | 25 s |
@@ -75,7 +75,9 @@ had closed and was counted once on reopening. The sweep was moved to start at 40
 
     [32632000] %Error: rejoin.sv:277: Assertion failed in tb_top.u_dut.u_core.u_rejoin.g_port[7]: rejoin port 7: end record for sequence number 6 not allocated
 
-and without assertions loses results and releases them out of order:
+and without assertions loses results and releases them out of order. That run had not ended after 4.5 min and was
+stopped, since its simulated timeout is 45 ms (each of the 100 rejoin gates adds the 200 us stall drain of an
+engine stall, counted twice), and the lines below are from its log:
 
     MISMATCH [33522000 ps] port 3 frame 51: length is 0, expected 296
     MISMATCH [36102000 ps] port 4 seq 10: result with stamp 0 matches no frame
