@@ -28,14 +28,13 @@ result (`python3 -m refmodel check-host <case folder>`).
 | `gate_port_down` | fails | no drops counted while disabled | 103 s (outside CI) |
 | `gate_core_reset` | passes apart from `GATE_STATUS` | none | 25 s |
 | `gate_rejoin_and_port` | fails | RTL assertion at 60.8 us | not run to the end |
-| `gate_port_engines` | fails | RTL assertion at 45.8 us | not run to the end |
+| `gate_port_engines` | fails | a frame cut, frames lost uncounted | 24 s |
 | `fifo_full_cut` | fails | the frame cut, the next lost uncounted | 11 s |
 | `gate_long_drops` | not run | | |
 
 Wall times are those of the runs on one core each, two cases side by side. The cases that the RTL assertions stop
-have no full-length time on release 1.3. From their simulated length (266 us for `gate_rejoin_and_port` and
-`gate_port_engines`, 520 us for `rejoin_gate_steps`) at the 31 to 38 us/s of the others, they should take about
-8, 8 and 17 s.
+have no full-length time on release 1.3. From their simulated length (266 us for `gate_rejoin_and_port`, 520 us for
+`rejoin_gate_steps`) and `gate_port_engines` (702 us with its end phase, 24 s), they should take about 25 and 35 s.
 
 `port_gate_steps` (without assertions). The first stop request reached `UNIT_ENABLE` at 31,982 ns, 342 ns after its
 host write, and the 100 requests fell 0 to 116 cycles after the port's last `frame_ok` and 1 to 1,508 cycles after
@@ -83,10 +82,18 @@ engine stall, counted twice), and the lines below are from its log:
     MISMATCH [36102000 ps] port 4 seq 10: result with stamp 0 matches no frame
     MISMATCH [36682000 ps] port 4 frame 84: no result, a later frame's result came first
 
-`gate_rejoin_and_port` and `gate_port_engines` stop at
+`gate_rejoin_and_port` stops at
 
     [60832000] %Error: rejoin.sv:277: Assertion failed in tb_top.u_dut.u_core.u_rejoin.g_port[3]: rejoin port 3: end record for sequence number 21 not allocated
-    [45812000] %Error: hfifo_port.sv:244: Assertion failed in tb_top.u_dut.u_core.u_header_fifo.g_port[1].u_port: header_fifo port 1: word outside an open window
+
+`gate_port_engines` first wrote the port's stop 5 us after the engines' and stopped at the header FIFO assertion
+(`[45812000] ... g_port[1].u_port: header_fifo port 1: word outside an open window`). The stop was moved to 15 us
+after the engines', so that the port surely holds Deep frames when its status is read. The case then runs to its
+end on release 1.3 and fails with
+
+    MISMATCH [73142000 ps] port 1 frame 129: must not appear, got a result
+    MISMATCH [702063663 ps] port 1: abort counted 1, expected 0 to 0
+    port 1: 141 results, 0 admission drops, 0 runts and 0 drops while disabled for 150 frames sent
 
 `gate_rx_reset` and `gate_port_down` show only that release 1.3 has no counter of drops while disabled
 (`MISMATCH [400125741 ps] port 4: disabled_drop counted 0, expected 26 to 44`). Release 1.3 lost those frames with no count, which these
