@@ -33,8 +33,9 @@ result (`python3 -m refmodel check-host <case folder>`).
 | `gate_long_drops` | not run | | |
 
 Wall times are those of the runs on one core each, two cases side by side. The cases that the RTL assertions stop
-have no full-length time on release 1.3. From their simulated length (266 us for `gate_rejoin_and_port`, 520 us for
-`rejoin_gate_steps`) and `gate_port_engines` (702 us with its end phase, 24 s), they should take about 25 and 35 s.
+have no full-length time on release 1.3. `gate_port_engines`, of 266 us of traffic, took 24 s with its end phase
+(702 us simulated), so `gate_rejoin_and_port` (266 us of traffic) should take about 25 s and `rejoin_gate_steps`
+(520 us) about 35 s. These are estimates, not runs.
 
 `port_gate_steps` (without assertions). The first stop request reached `UNIT_ENABLE` at 31,982 ns, 342 ns after its
 host write, and the 100 requests fell 0 to 116 cycles after the port's last `frame_ok` and 1 to 1,508 cycles after
