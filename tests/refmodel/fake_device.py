@@ -12,6 +12,13 @@ RELEASE_NS = 500
 MDIO_FRAME_NS = 25_600
 
 
+def stat_of(address):
+    offset = address - hp.STAT_BASE
+    if not 0 <= offset < hp.STAT_STRIDE * hp.PORTS or offset % hp.STAT_STRIDE >= host.STAT_COUNT:
+        return None
+    return offset // hp.STAT_STRIDE, offset % hp.STAT_STRIDE
+
+
 class Device:
     """The registers, trace and statistics as the interface manual describes
     them, driven by host.stim and a case's frames without any timing inside
@@ -22,9 +29,10 @@ class Device:
         self.folder = folder
         self.registers = {register.address: register.reset for register in hp.REGISTERS if register.access == "RW"}
         self.held = 0
+        self.stopped = [0] * hp.PORTS
         self.delays = [hp.RX_DELAY_RESET & 0x7F] * hp.PORTS
-        self.stats = [[0] * len(hp.STAT_COUNTERS) for _ in range(hp.PORTS)]
-        self.mac = [[0] * 10 for _ in range(hp.PORTS)]
+        self.stats = [[0] * host.STAT_COUNT for _ in range(hp.PORTS)]
+        self.mac = [[0] * 11 for _ in range(hp.PORTS)]
         self.sdram = {}
         self.trace = {}
         self.reset_trace()
@@ -102,8 +110,8 @@ class Device:
             if register.access == "RW" and register.domain == "core":
                 self.registers[register.address] = register.reset
         self.reset_trace()
-        self.stats = [[0] * len(hp.STAT_COUNTERS) for _ in range(hp.PORTS)]
-        self.mac = [[0] * 10 for _ in range(hp.PORTS)]
+        self.stats = [[0] * host.STAT_COUNT for _ in range(hp.PORTS)]
+        self.mac = [[0] * 11 for _ in range(hp.PORTS)]
         self.ecc_counts = [0, 0]
         self.results.append("C %d" % time_ns)
 
@@ -117,12 +125,27 @@ class Device:
                 self.phy[(bus, phy, register)] = data
             master["pending"] = None
 
+    def gate_status(self, time_ns):
+        """A cleared unit is closed at once, and a cleared port stays stopping
+        while another gate holds its frames or a frame admitted before the
+        request is still on the line."""
+        enable = self.registers[hp.BY_NAME["UNIT_ENABLE"].address]
+        status = ~enable & 0x7F00
+        held = enable & 0x3F00 != 0x3F00
+        for port in range(hp.PORTS):
+            if enable >> port & 1:
+                continue
+            busy = any(frame.sfd_ns < self.stopped[port] and frame.end_ns > time_ns
+                       for frame in self.case.port_frames(port))
+            status |= 1 << (16 + port) if held or busy else 1 << port
+        return status
+
     def write(self, time_ns, address, value):
         name = hp.name_of(address)
-        if hp.stat_of(address):
+        if stat_of(address):
             if self.core_held():
                 return hp.BUSY
-            port, counter = hp.stat_of(address)
+            port, counter = stat_of(address)
             self.stats[port][counter] = 0
             return hp.OK
         if hp.RX_DELAY_BASE <= address < hp.RX_DELAY_BASE + hp.PORTS:
@@ -158,6 +181,10 @@ class Device:
             master["busy_until"] = time_ns + MDIO_FRAME_NS
             master["pending"] = (value >> 21 & 0x1F, value >> 16 & 0x1F, value & 0xFFFF, bool(value & hp.MDIO_READ))
             return hp.OK
+        if name == "UNIT_ENABLE":
+            for port in range(hp.PORTS):
+                if self.registers[address] >> port & 1 and not value >> port & 1:
+                    self.stopped[port] = time_ns
         if name == "TRACE_DEPTH":
             value = hp.depth_taken(value)
         if name == "ECC_INJECT" and value & 0x10:
@@ -172,12 +199,14 @@ class Device:
 
     def read(self, time_ns, address):
         name = hp.name_of(address)
-        stat = hp.stat_of(address)
+        stat = stat_of(address)
         if stat:
             return (hp.BUSY, 0) if self.core_held() else (hp.OK, self.stats[stat[0]][stat[1]])
         if hp.RX_DELAY_BASE <= address < hp.RX_DELAY_BASE + hp.PORTS:
             count = self.delays[address - hp.RX_DELAY_BASE]
             return (hp.BUSY, 0) if self.core_held() else (hp.OK, count << 8 | count)
+        if address == host.GATE_STATUS:
+            return (hp.BUSY, 0) if self.core_held() else (hp.OK, self.gate_status(time_ns))
         if address not in hp.BY_ADDRESS:
             return hp.BAD_ADDRESS, 0
         if hp.domain_of(address) == "core" and self.core_held():
@@ -306,8 +335,7 @@ class Device:
     # frames
 
     def release(self, time_ns, frame):
-        # a frame that a port gate cuts ends with the shortest cut
-        result, status = frame.result, (frame.cut or (frame.status,))[0]
+        result, status = frame.result, frame.status
         port = frame.port
         counts = self.stats[port]
         counts[host.RESULTS] += 1
@@ -327,7 +355,11 @@ class Device:
         self.record(frame, hp.TraceRecord.from_int(stamp << 32 | low))
 
     def ended(self, frame):
-        status = (frame.cut or (frame.status,))[0]
+        if frame.reason == "disabled":
+            self.stats[frame.port][host.DISABLED_DROPS] += 1
+            self.mac[frame.port][10] += 1
+            return
+        status = frame.status
         names = status.events() + (["runt"] if status.runt else [])
         for name in names:
             counter = host.MAC_COUNTERS.index(name)
@@ -369,6 +401,9 @@ class Device:
                 self.ended(payload)
             else:
                 self.release(time_ns, payload)
+        for port, count in self.case.lost_starts.items():
+            self.stats[port][host.LOST_STARTS] += count
+            self.mac[port][9] += count
         for port in self.case.settings.get("pause_expected", []):
             for counter in (7, 8):
                 self.stats[port][counter] += 1
