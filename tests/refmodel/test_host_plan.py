@@ -142,7 +142,7 @@ class Stimulus(unittest.TestCase):
         self.assertEqual(names, ["TRACE_STATUS", "TRACE_WRITE_INDEX", "TRACE_TRIGGER_INDEX", "TRACE_VALID",
                                  "TRACE_DROPS", "ECC_FIXED_COUNT", "ECC_FATAL_COUNT"])
         stats = [entry for entry in ending if entry.command.opcode == hp.READ and hp.stat_of(entry.command.address)]
-        self.assertEqual(len(stats), 8 * 23)
+        self.assertEqual(len(stats), 8 * 24)
         reads = [entry.command for entry in ending if entry.command.opcode == hp.TRACE_READ]
         self.assertEqual([(read.first, read.count) for read in reads], [(0, 200)])
         self.assertGreater(built.timeout_ns, built.last_end_ns + 184 * host.COMMAND_NS)
