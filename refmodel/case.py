@@ -482,6 +482,7 @@ def _windows(case):
     longest = max((PREAMBLE_BYTES + len(frame.data)) * NOMINAL_BYTE_NS * 1.0001 for frame in case.frames)
     windows = []
     gates = []
+    unit_writes = []
     events = list(settings.get("event", [])) + _gate_steps(case, settings.get("gate_steps", []))
     core_resets = [(_event_time(case, event), _event_time(case, event) + event["duration_ns"] + host.HOST_USB_NS)
                    for event in events if event["kind"] == "reset" and event.get("domain") == "core"]
@@ -532,7 +533,8 @@ def _windows(case):
             for reset_begin, reset_end in core_resets:
                 if begin <= reset_begin < end:
                     end = min(end, reset_end)
-            gates.extend((port, begin, end) for port in range(PORTS) if not value >> port & 1)
+            # every write sets the whole register, so a port opens at the first later write that sets its bit
+            unit_writes.extend([(begin, value), (end, UNIT_BITS)])
             # the write that opens the gates again takes effect up to HOST_CORE_NS late
             if value & (ENGINE_BITS | FIFO_BIT | REJOIN_BIT) != ENGINE_BITS | FIFO_BIT | REJOIN_BIT:
                 case.stalls.append((begin, end + host.HOST_CORE_NS))
@@ -581,6 +583,16 @@ def _windows(case):
             if frame.drop == 0:
                 frame.drop = 1
 
+    unit_writes.sort()
+    for port in range(PORTS):
+        closed_at = None
+        for time_ns, value in unit_writes:
+            if not value >> port & 1:
+                if closed_at is None:
+                    closed_at = time_ns
+            elif closed_at is not None:
+                gates.append((port, closed_at, time_ns))
+                closed_at = None
     for port, begin, end in gates:
         _port_gate(case, port, begin, end)
 
