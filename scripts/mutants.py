@@ -495,7 +495,10 @@ UNIT_CASES = {
     "host_readback": "smoke,trace_readback_live",
     "register_block": "registers,mdio",
     "mdio_master": "mdio",
-    "statistics": "smoke,short_mix",
+    "statistics": "smoke,short_mix,port_gate_steps,gate_last_edge",
+    "mac_port": "smoke,port_gate_steps,gate_last_edge,gate_cancel",
+    "rejoin": "smoke,short_mix,rejoin_gate_steps,gate_rejoin_and_port",
+    "front_lane": "smoke,short_mix,port_gate_steps,rejoin_gate_steps",
     "trace_capture": "smoke,trace_trigger_match,trace_wrap,trace_gate_records",
     "trace_fifo": "smoke,trace_fast_drops,trace_fast_edge",
     "sdram_ctrl": "smoke,trace_readback_live",
@@ -513,6 +516,10 @@ UNIT_BENCHES = {
     "hfifo_port": "header_fifo_gate",
     "mac_buffer": "mac_fifo_full",
     "mac_rx": "mac_fifo_full",
+    "mac_port": "mac_gate",
+    "rejoin": "rejoin_gate",
+    "front_lane": "rejoin_gate",
+    "statistics": "statistics",
 }
 
 
