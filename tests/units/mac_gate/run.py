@@ -65,17 +65,22 @@ def simulate(folder, seed, frames):
     except subprocess.TimeoutExpired:
         return None, [], "simulation timed out"
     output = completed.stdout + completed.stderr
-    assertions = [line for line in output.splitlines() if "%Error" in line]
-    for line in output.splitlines():
+    # --x-initial-edge runs every edge block once at time zero, before the resets that the bench holds
+    # from time zero have reached the flops, so a message stamped 0 judges no state of the unit; it is
+    # shown and not counted
+    lines = output.splitlines()
+    early = [line for line in lines if "%Error" in line and line.startswith("[0] ")]
+    assertions = [line for line in lines if "%Error" in line and not line.startswith("[0] ")]
+    for line in lines:
         match = SUMMARY.match(line.strip())
         if match:
-            return (int(match[1]), int(match[2])), assertions, output
-    return None, assertions, output
+            return (int(match[1]), int(match[2])), assertions, early, output
+    return None, assertions, early, output
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--build", default=os.path.join(ROOT, "build", "units", "mac_fifo_full"))
+    parser.add_argument("--build", default=os.path.join(ROOT, "build", "units", "mac_gate"))
     arguments = parser.parse_args()
     os.makedirs(arguments.build, exist_ok=True)
 
@@ -90,7 +95,7 @@ def main():
             print(f"FAIL {name}: {built[variant]}")
             failed += 1
             continue
-        counts, assertions, output = simulate(folder, seed, frames)
+        counts, assertions, early, output = simulate(folder, seed, frames)
         if counts is None:
             ok = False
             detail = "no summary line\n" + output[-2000:]
@@ -109,6 +114,8 @@ def main():
             if not ok:
                 detail += "\n" + "\n".join([line for line in output.splitlines()
                                             if line.startswith("FAIL") or "%Error" in line][:20])
+        if early:
+            detail += f"\n  {len(early)} messages at time 0, before reset, not counted: " + early[0].strip()
         print(("PASS " if ok else "FAIL ") + name + ": " + detail)
         passed += ok
         failed += not ok

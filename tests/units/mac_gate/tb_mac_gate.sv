@@ -456,16 +456,20 @@ module tb_mac_gate;
     end
 
   // PAUSE frames at the transmit side
+  // Changes are counted only out of reset. The toggles start from a random value and their reset
+  // clears them at time zero, which would count as a PAUSE frame that was never sent.
   int   pause_toggles;
   int   zero_toggles;
   logic pause_last = 1'b0;
   logic zero_last = 1'b0;
 
   always @(posedge tx_clk) begin
-    pause_toggles += int'(dut.pause_toggle != pause_last);
-    zero_toggles  += int'(dut.zero_toggle != zero_last);
-    pause_last    <= dut.pause_toggle;
-    zero_last     <= dut.zero_toggle;
+    if (rst_n) begin
+      pause_toggles += int'(dut.pause_toggle != pause_last);
+      zero_toggles  += int'(dut.zero_toggle != zero_last);
+    end
+    pause_last <= dut.pause_toggle;
+    zero_last  <= dut.zero_toggle;
   end
 
   // gate rules
