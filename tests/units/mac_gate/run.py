@@ -63,7 +63,7 @@ def simulate(folder, seed, frames):
     try:
         completed = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=300)
     except subprocess.TimeoutExpired:
-        return None, [], "simulation timed out"
+        return None, [], [], "simulation timed out"
     output = completed.stdout + completed.stderr
     # --x-initial-edge runs every edge block once at time zero, before the resets that the bench holds
     # from time zero have reached the flops, so a message stamped 0 judges no state of the unit; it is
