@@ -8,8 +8,8 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
 
-# unit benches of the host-side units, the receive delay control, the MAC with its core side gated and the
-# pin models' self-tests
+# unit benches of the host-side units, the receive delay control, the MAC with its core side gated, the lanes
+# and rejoin under the rejoin gate, and the pin models' self-tests
 BENCHES = [
     ("host_bridge", ["python3", "tests/units/host_bridge/run.py", "--build", "build/units/host_bridge"]),
     ("register_block", ["python3", "tests/units/register_block/run.py", "--build", "build/units/register_block"]),
@@ -20,6 +20,7 @@ BENCHES = [
     ("rx_delay", ["python3", "tests/units/rx_delay/run.py", "--build", "build/units/rx_delay"]),
     ("mac_fifo_full", ["python3", "tests/units/mac_fifo_full/run.py", "--build", "build/units/mac_fifo_full"]),
     ("mac_gate", ["python3", "tests/units/mac_gate/run.py", "--build", "build/units/mac_gate"]),
+    ("rejoin_gate", ["python3", "tests/units/rejoin_gate/run.py", "--build", "build/units/rejoin_gate"]),
     ("pin models", ["python3", "tests/models/run.py", "--build", "build/units/models"]),
 ]
 

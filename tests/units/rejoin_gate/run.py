@@ -1,0 +1,132 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))))
+HERE = os.path.dirname(os.path.abspath(__file__))
+
+SOURCES = ["rtl/core/parser_pkg.sv", "rtl/cells/generic/cell_clock_gate.sv", "rtl/cells/generic/cell_lutram.sv",
+           "rtl/cells/generic/cell_sram_2p.sv", "rtl/core/lane_walk.sv", "rtl/core/front_lane.sv",
+           "rtl/core/rejoin.sv", "tb/gate_checks.sv", os.path.relpath(os.path.join(HERE, "tb_rejoin_gate.sv"), ROOT)]
+
+# broken copies of the unit that the bench must catch: file, text, replacement
+BROKEN = {
+    "rejoin blind to started frames": ("rtl/core/rejoin.sv", "busy_reg <= |lane_busy || inside_busy;",
+                                       "busy_reg <= inside_busy;"),
+    "rejoin without on_1": ("rtl/core/rejoin.sv", "run      <= gate_enable || on_1 || on_2 || busy_reg;",
+                            "run      <= gate_enable || on_2 || busy_reg;"),
+}
+
+# The lane's credit qualified without rejoin_clocked is left out because it is an equivalent fault
+# here: a credit is raised only at an edge that clocks the rejoin, and busy_reg keeps the gate open
+# over the next edge, so rejoin_clocked is high whenever credit is.
+
+# variant, seed, frames per port
+RUNS = [(None, 1, 1500), (None, 2, 1500), (None, 3, 1500)] + [(name, 1, 1500) for name in BROKEN]
+
+SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
+
+
+def build(folder, variant):
+    sources = list(SOURCES)
+    if variant is not None:
+        path, text, replacement = BROKEN[variant]
+        original = open(os.path.join(ROOT, path)).read()
+        if original.count(text) != 1:
+            return f"{variant}: '{text}' found {original.count(text)} times in {path}, expected once"
+        os.makedirs(folder, exist_ok=True)
+        copy = os.path.join(folder, os.path.basename(path))
+        with open(copy, "w") as handle:
+            handle.write(original.replace(text, replacement))
+        sources[sources.index(path)] = copy
+    command = ["verilator", "--binary", "--timing", "--assert", "--x-initial-edge", "--timescale", "1ns/1ps",
+               "-j", "2", "-Wno-fatal", "--x-assign", "unique", "--x-initial", "unique",
+               "--top-module", "tb_rejoin_gate", "--Mdir", folder, "-o", "tb_rejoin_gate"] + sources
+    try:
+        completed = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=600)
+    except FileNotFoundError:
+        return "verilator not found"
+    except subprocess.TimeoutExpired:
+        return "verilator timed out"
+    if completed.returncode != 0:
+        return "verilator failed:\n" + (completed.stdout + completed.stderr)[-3000:]
+    return None
+
+
+def simulate(folder, seed, frames):
+    # assertion failures are counted here, so the simulation goes on past them
+    command = [os.path.join(folder, "tb_rejoin_gate"), f"+seed={seed}", f"+frames={frames}",
+               f"+verilator+seed+{seed}", "+verilator+rand+reset+2", "+verilator+error+limit+100000"]
+    try:
+        completed = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=300)
+    except subprocess.TimeoutExpired:
+        return None, [], [], "simulation timed out"
+    output = completed.stdout + completed.stderr
+    # --x-initial-edge runs every edge block once at time zero, before the resets that the bench holds
+    # from time zero have reached the flops, so a message stamped 0 judges no state of the unit; it is
+    # shown and not counted
+    lines = output.splitlines()
+    early = [line for line in lines if "%Error" in line and line.startswith("[0] ")]
+    assertions = [line for line in lines if "%Error" in line and not line.startswith("[0] ")]
+    for line in lines:
+        match = SUMMARY.match(line.strip())
+        if match:
+            return (int(match[1]), int(match[2])), assertions, early, output
+    return None, assertions, early, output
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", default=os.path.join(ROOT, "build", "units", "rejoin_gate"))
+    arguments = parser.parse_args()
+    os.makedirs(arguments.build, exist_ok=True)
+
+    passed = failed = 0
+    built = {}
+    for variant, seed, frames in RUNS:
+        folder = os.path.join(arguments.build, "unit" if variant is None else re.sub(r"\W+", "_", variant))
+        if variant not in built:
+            built[variant] = build(folder, variant)
+        name = f"seed {seed}, {frames} frames a port" + (f", broken copy: {variant}" if variant else "")
+        if built[variant]:
+            print(f"FAIL {name}: {built[variant]}")
+            failed += 1
+            continue
+        counts, assertions, early, output = simulate(folder, seed, frames)
+        if counts is None and variant and assertions:
+            # the simulator stops once an assertion has failed often enough
+            ok = True
+            detail = f"stopped after {len(assertions)} assertion failures\n  first: " + assertions[0].strip()
+        elif counts is None:
+            ok = False
+            detail = "no summary line\n" + output[-2000:]
+        elif variant:
+            ok = counts[1] > 0 or len(assertions) > 0
+            detail = (f"bench reported {counts[1]} failures, {len(assertions)} assertion failures"
+                      if ok else "broken copy not caught")
+            first = [line for line in output.splitlines() if line.startswith("FAIL") or "%Error" in line]
+            if first:
+                detail += "\n  first: " + first[0].strip()
+        else:
+            ok = counts[1] == 0 and counts[0] > 0 and not assertions
+            figures = [line for line in output.splitlines() if line.startswith("frames")]
+            detail = f"{counts[0]} checks, {counts[1]} failed, {len(assertions)} assertion failures; " + \
+                "; ".join(figures)
+            if not ok:
+                detail += "\n" + "\n".join([line for line in output.splitlines()
+                                            if line.startswith("FAIL") or "%Error" in line][:20])
+        if early:
+            detail += f"\n  {len(early)} messages at time 0, before reset, not counted: " + early[0].strip()
+        print(("PASS " if ok else "FAIL ") + name + ": " + detail)
+        passed += ok
+        failed += not ok
+
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
