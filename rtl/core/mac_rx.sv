@@ -313,8 +313,16 @@ module mac_rx import parser_pkg::*; (
   assign fifo_address = write_binary[3:0];
 
 `ifndef SYNTHESIS
+  // counts before the first link reset are not yet defined
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(negedge link_rst_n)
+    reset_seen <= 1'b1;
+
   always @(posedge rx_clk or negedge link_rst_n)
-    if (link_rst_n) begin
+    if (link_rst_n && reset_seen) begin
       if (stage_valid)
         assert (write_binary - read_binary != 5'd16) else $error("mac_rx: crossing fifo overflow");
       assert (emitted == write_binary + {4'd0, stage_valid}) else $error("mac_rx: emitted count out of step");

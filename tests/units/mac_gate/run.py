@@ -65,12 +65,9 @@ def simulate(folder, seed, frames):
     except subprocess.TimeoutExpired:
         return None, [], [], "simulation timed out"
     output = completed.stdout + completed.stderr
-    # --x-initial-edge runs every edge block once at time zero, before the resets that the bench holds
-    # from time zero have reached the flops, so a message stamped 0 judges no state of the unit; it is
-    # shown and not counted
     lines = output.splitlines()
-    early = [line for line in lines if "%Error" in line and line.startswith("[0] ")]
-    assertions = [line for line in lines if "%Error" in line and not line.startswith("[0] ")]
+    early = []
+    assertions = [line for line in lines if "%Error" in line]
     for line in lines:
         match = SUMMARY.match(line.strip())
         if match:
@@ -114,8 +111,6 @@ def main():
             if not ok:
                 detail += "\n" + "\n".join([line for line in output.splitlines()
                                             if line.startswith("FAIL") or "%Error" in line][:20])
-        if early:
-            detail += f"\n  {len(early)} messages at time 0, before reset, not counted: " + early[0].strip()
         print(("PASS " if ok else "FAIL ") + name + ": " + detail)
         passed += ok
         failed += not ok
