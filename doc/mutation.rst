@@ -122,6 +122,18 @@ which is still low then, so no write can be judged by it and the row is
 equivalent. m036 is caught only by the trace unit bench, because none of the
 trace cases that the row runs resets the fast domain.
 
+In release 1.4 the port stop sequence (m038 to m040), the rejoin's run flops
+(m041, m042), its lane qualification (m043) and idle term (m044), the
+statistics' event qualification (m045, m046) and the lane's idle term (m047)
+were drawn as line ranges. Three are equivalent. m038 and m040 change the
+reset of the port's gate flops, which take the same values at the first core
+edge of a reset because the registered port bit is reset to 1 and the clock
+runs during the reset. m044 drops the rejoin's held lane results from its busy
+term, but a held result belongs to a frame whose credit has not returned, so
+its lane's ``sequence_busy`` keeps the rejoin running anyway. m041 and m042
+are caught only by the rejoin gate bench, whose one-cycle openings the host
+cannot make.
+
 Comments, strings, block comments, declarations without an initial value,
 port and type declarations, and lines with assertions or system tasks are
 never drawn. A line that is already in the table is not drawn again.
