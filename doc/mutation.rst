@@ -131,8 +131,9 @@ edge of a reset because the registered port bit is reset to 1 and the clock
 runs during the reset. m044 drops the rejoin's held lane results from its busy
 term, but a held result belongs to a frame whose credit has not returned, so
 its lane's ``sequence_busy`` keeps the rejoin running anyway. m041 and m042
-are caught only by the rejoin gate bench, whose one-cycle openings the host
-cannot make.
+are caught by the rejoin gate bench and not by the cases that the rows run,
+and m042 only through the bench's one-cycle openings, which the host cannot
+make.
 
 Comments, strings, block comments, declarations without an initial value,
 port and type declarations, and lines with assertions or system tasks are
