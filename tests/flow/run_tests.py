@@ -207,7 +207,7 @@ def area_unparsed(folder):
 # kept copies netlist, written at test time: eight ports with their own flops for every copy
 KEPT_NETS = [("u_core.u_header_fifo.g_port[{port}].port_on", 1), ("u_core.g_port[{port}].port_pause_high", 13),
              ("u_core.g_port[{port}].port_pause_low", 13), ("u_core.g_port[{port}].port_pause_quanta", 16),
-             ("u_core.g_port[{port}].port_mac_address", 48)]
+             ("u_core.g_port[{port}].port_mac_address", 48), ("u_core.g_port[{port}].port_rejoin_open", 1)]
 
 
 def make_kept_netlist(folder):

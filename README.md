@@ -103,7 +103,7 @@ python3 -m parser_host --device /dev/usbfifo0 write SCRATCH 0x1234
 python3 -m parser_host --device /dev/usbfifo0 arm --ports 0,3 --classes IPv4 --flags fcs --pretrigger 64
 python3 -m parser_host --device /dev/usbfifo0 status              # state bits, indices, drops, valid count, order errors
 python3 -m parser_host --device /dev/usbfifo0 dump 0 32           # 32 records from index 0, decoded or marked lost
-python3 -m parser_host --device /dev/usbfifo0 stats 3             # the 23 counters of port 3
+python3 -m parser_host --device /dev/usbfifo0 stats 3             # the 24 counters of port 3
 python3 -m parser_host --device /dev/usbfifo0 rx-delay 3          # port 3's receive delay: count, target, busy
 python3 -m parser_host --device /dev/usbfifo0 rx-delay 3 40       # move it to 40 taps and wait for busy to clear
 python3 -m parser_host --device /dev/usbfifo0 eye-scan 3 --from 0 --to 127 --step 4 --write
@@ -123,7 +123,13 @@ every image, because release 1.0 never produced it.
 `memory-reset`, or `idle` when none is set), then one line per figure:
 `write_index`, `trigger_index`, `drops`, `depth`, `valid` (`TRACE_VALID`)
 and `order_errors` (`ORDER_ERRORS`), each as the name and a decimal value.
-`arm` ends with the same lines, without the version.
+It ends with three lines from `GATE_STATUS`: `gates_closed` with the names
+of the units whose clock is stopped, `ports_stopping` with the ports whose
+bit is clear and whose gate has not yet closed, and `rejoin_stopping` (`yes`
+or `no`), each `none` when empty. `arm` ends with the same trace lines, without
+the version and the gate lines. `stats` names counter 23 `disabled_drops` (frames dropped
+while the port was disabled). Images before release 1.4 are never asked for
+`GATE_STATUS` or counter 23.
 
 `dump FIRST COUNT` reads `VERSION` and `TRACE_DEPTH`, then `TRACE_VALID`,
 `TRACE_STATUS` and `TRACE_WRITE_INDEX`, then `HOST_CONTROL` and
@@ -488,23 +494,26 @@ row m037, the floorplan manual and documents; the RTL is that of run E.
     (`tests/formal/sdram_issue`, in CI). A cell whose source names two
     units stops the unit picture script, which runs only in `make seeds`;
     release run C failed there on the first form of the own mapping.
-26. **A port's clock gate stops its units with no idle condition.** While
-    a port bit of `UNIT_ENABLE` is clear, a frame whose SFD meets the full
-    crossing FIFO is lost with no event or counter. A pulse that the MAC
-    or the lane raised in the cycle before the clock stopped stays high
-    until it restarts: the MAC bench saw event bits held for up to 259
-    ungated core cycles in one seed, and the statistics count one event
-    per cycle. A credit that the rejoin returns meanwhile is lost, so the
-    lane keeps one of its 64 sequence numbers in use for good and would
-    stall after 64 such losses. A scratch trial at the top level showed both
-    (`runs/verif_fifo_full_cut.md`): a gate that closed in the cycle after
-    a `frame_ok` pulse held it for the gate's 600 cycles and
-    `STAT[2][frames_ok]` read 630 for 30 frames, and a gate that closed at
-    the credit's cycle left the lane's in-flight count at 1 with the port
-    idle. By reading of `front_lane`, the lane's window write, close,
-    sequence and end-record pulses are held the same way; this was not
-    simulated. `fifo_full_cut` gates port 2 only where no pulse of the port
-    can be raised and no credit returned, and the reference model refuses
-    a port gate that could meet either. In its run the frame behind the cut
-    one was lost at its SFD with no event, and no event pulse of port 2 was
-    high while its clock was stopped.
+26. **Port and rejoin gates: what the cases leave open.** Since release
+    1.4 a port gate closes only when the receive side admits no frame and
+    the port is idle, and the rejoin gate only when no lane holds a frame
+    started and not yet sequenced (`runs/verif_gates.md`). The gate cases
+    pass at the pins and fail on the release 1.3 RTL as they should, but
+    the host places each write by its own time, so the core cycle that a
+    write reaches is printed rather than chosen, and the reference model
+    lets a frame whose SFD falls within 7.4 us of a gate write go either
+    way (received whole or counted in counter 23); the sum and every
+    counter are exact. No case at the pins sends a PAUSE frame at a gate's
+    last edge; the MAC gate bench steps stops across PAUSE frames, whose
+    events now come from the ungated clock. A drop or lost start counted by
+    the receive side in the few cycles before a link loss is discarded with
+    the synchronizer, at most one per loss, as lost starts were before. A
+    cancelled stop still waits one admission round trip (about 100 ns), and
+    a frame whose SFD falls in it is dropped and counted. The lane's credit
+    qualification cannot be shown failing, because a credit rises only at
+    an edge that clocks the rejoin and the rejoin's busy term keeps it
+    running over the next. The rejoin gate bench keeps every port gate open
+    and models the engines; the port and rejoin gates together are run only
+    at the pins (`gate_rejoin_and_port`). The full-crossing-FIFO cut of
+    release 1.3 is kept as a defensive path that no register setting
+    reaches, and only `tests/units/mac_fifo_full` drives it.
