@@ -644,7 +644,10 @@ released by a two-stage ``cell_reset_sync`` on the domain's own clock.
      - board reset, ``host_reset_request[RESET_TX]``, one synchronizer per port beside its MAC
    * - ``fast_rst_n``
      - ``fast_clk``
-     - board reset, ``host_reset_request[RESET_FAST]``
+     - board reset, ``host_reset_request[RESET_FAST]``, for the SDRAM controller and the record FIFO's read side
+   * - ``readback_fast_rst_n``
+     - ``fast_clk``
+     - board reset through ``usb_clk``, ``host_reset_request[RESET_FAST]``, for the readback's fast side beside the host bridge
    * - ``usb_rst_n``
      - ``usb_clk``
      - board reset, ``host_reset_request[RESET_USB]``
@@ -660,6 +663,38 @@ both side edges, beside the ports' output pins. A single synchronizer drove
 all eight MACs' reset pins across the die in the first full placement, a
 10.8 ns path against the 8 ns period. Every synchronizer flop carries a keep
 attribute, so Yosys does not merge synchronizers that share an input.
+
+The ``fast_clk`` logic lies in two places: the SDRAM controller and the
+record FIFO's read side at the top of the die beside the SDRAM pins, and the
+readback's fast side beside the host bridge, near the USB pins. nextpnr times
+the reset pin of a ``fast_clk`` flop like a data input, so a reset launched by
+a ``fast_clk`` register is a ``fast_clk`` path against the 10 ns period,
+while a reset launched on another clock is a crossing with the bounds given
+under Reset synchronizer inputs. Each region therefore has its own
+synchronizers, and every route that crosses the die into one of them is
+launched on another clock.
+
+- ``fast_rst_n`` takes the filtered board reset, a ``fast_clk`` register, and
+  serves only the top region, so the placer can put the filter beside it.
+- ``readback_fast_rst_n`` takes the board reset after a ``usb_clk``
+  synchronizer of its own in ``reset_ctrl`` (``u_usb_board_sync``), with the
+  held ``RESET_FAST`` request of the host bridge, a ``usb_clk`` register.
+- The readback's board-only synchronizer (``u_board_fast_sync``) takes the host
+  bridge's ``usb_clk`` copy of the board reset (``board_usb_rst_n``).
+
+The ``fast_clk`` reset routes left run from each synchronizer to the flops of
+its own region. In release 1.3 run E the board reset reached the readback's
+synchronizer straight from the filter, over 7.68 to 8.88 ns of routing, and it
+was the worst ``fast_clk`` path of seeds 1 to 3.
+
+A host fast reset asserts both ``fast_clk`` resets together and releases them
+two ``fast_clk`` edges after the request falls, within one edge of each
+other. A board reset releases the readback's fast side about two ``usb_clk``
+edges after the rest of the fast domain, and not at all while ``usb_clk`` is
+missing. Neither order matters, because the readback starts no read for 16
+``fast_clk`` cycles after its own release, and the SDRAM controller touches
+the readback only on its start. Recording into the trace memory never
+depends on ``usb_clk``.
 
 .. list-table:: What the rest of the design does
    :header-rows: 1
@@ -809,7 +844,7 @@ below.
      - 16.67
    * - ``fast_clk``, usb, core, ``tx_clk``
      - every domain
-     - board reset, ``host_reset_request``, ``port_down``, the MAC's image resets
+     - board reset and its ``usb_clk`` copies, ``host_reset_request``, ``port_down``, the MAC's image resets
      - asynchronous assertion, released by the domain's reset synchronizer
      - 160 less the destination period
    * - board pin, PLL A lock

@@ -364,7 +364,7 @@ module host_bridge
   assign trace_start = state == TRACE_START && fast_up && readback_ready && !source_busy;
 
   host_readback u_readback (
-    .board_rst_n     (board_rst_n),
+    .board_rst_n     (board_usb_rst_n),
     .usb_clk         (usb_clk),
     .usb_rst_n       (usb_rst_n),
     .start           (trace_start),

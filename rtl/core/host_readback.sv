@@ -158,6 +158,7 @@ module host_readback
   logic [12:0] remaining_next;
   logic        start_take;
 
+  // board_rst_n is the bridge's usb_clk copy, so the route into this synchronizer is a crossing
   cell_reset_sync u_board_fast_sync (
     .clk       (fast_clk),
     .rst_n_in  (board_rst_n),

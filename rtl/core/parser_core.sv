@@ -71,6 +71,7 @@ module parser_core
   logic       core_rst_n;
   logic [7:0] tx_rst_n;
   logic       fast_rst_n;
+  logic       readback_fast_rst_n;
   logic       usb_rst_n;
   logic       stamp_rst_n;
 
@@ -87,6 +88,7 @@ module parser_core
     .core_rst_n         (core_rst_n),
     .tx_rst_n           (tx_rst_n),
     .fast_rst_n         (fast_rst_n),
+    .readback_fast_rst_n (readback_fast_rst_n),
     .usb_rst_n          (usb_rst_n),
     .stamp_rst_n        (stamp_rst_n)
   );
@@ -366,7 +368,7 @@ module parser_core
     .reg_rsp_valid      (reg_rsp_valid),
     .reg_rsp            (reg_rsp),
     .fast_clk           (fast_clk),
-    .fast_rst_n         (fast_rst_n),
+    .fast_rst_n         (readback_fast_rst_n),
     .readback_start     (readback_start),
     .readback_first     (readback_first),
     .readback_count     (readback_count),

@@ -15,6 +15,7 @@ module reset_ctrl
   output logic                     core_rst_n,
   output logic [PORTS-1:0]         tx_rst_n,
   output logic                     fast_rst_n,
+  output logic                     readback_fast_rst_n,
   output logic                     usb_rst_n,
   output logic                     stamp_rst_n
 );
@@ -48,6 +49,24 @@ module reset_ctrl
     .clk       (fast_clk),
     .rst_n_in  (board_rst_n & ~host_reset_request[RESET_FAST]),
     .rst_n_out (fast_rst_n)
+  );
+
+  // The readback's fast side sits beside the host bridge, away from the sdram controller and the
+  // board reset filter, so it has its own fast synchronizer there. Its input is the board reset
+  // taken into usb_clk first, which makes both routes into it crossings instead of fast_clk paths
+  // across the die.
+  logic usb_board_rst_n;
+
+  cell_reset_sync u_usb_board_sync (
+    .clk       (usb_clk),
+    .rst_n_in  (board_rst_n),
+    .rst_n_out (usb_board_rst_n)
+  );
+
+  cell_reset_sync u_readback_fast_sync (
+    .clk       (fast_clk),
+    .rst_n_in  (usb_board_rst_n & ~host_reset_request[RESET_FAST]),
+    .rst_n_out (readback_fast_rst_n)
   );
 
   cell_reset_sync u_usb_sync (
