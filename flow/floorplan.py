@@ -1,5 +1,9 @@
 import re
 
+# The trace record FIFO's block RAMs are bound to the sites of the block RAM row nearest the SDRAM
+# pins, closest to the middle of those pins, because the placer left one of the three up to 46
+# columns from the fetch logic that reads it on fast_clk.
+
 # Each port's MOVE and DIRECTION flops are bound to a slice tile beside its pins, so the heap placer
 # treats them as fixed. A region around the whole controller did not legalise. LOADN comes from the
 # single delay_rst_n flop of every port and stays with the placer.
@@ -7,6 +11,9 @@ import re
 # given to the flop alone, so that LUT is bound to the same slice half as well.
 
 DELAY_CELL = re.compile(r"^rgmii_rx(?:d_(\d)\[[0-3]\]|_ctl_(\d))\$tr_io\$IOL$")
+RECORD_RAM = re.compile(r"^u_core\.u_trace_capture\.u_fifo\.u_memory\.")
+RECORD_RAMS = 3
+SDRAM_PIN = re.compile(r"^sdram_\w+(?:\[\d+\])?\$tr_io$")
 BOUND_PINS = ("MOVE", "DIRECTION")
 PORTS = 8
 CELLS_PER_PORT = 5
@@ -64,7 +71,43 @@ def nearest_tile(tiles, taken, column, row):
     return min(free, key=lambda tile: (abs(tile[0] - column), abs(tile[1] - row), tile[1]))
 
 
+def record_ram_sites():
+    rams = []
+    pins = []
+    for name, cell in ctx.cells:
+        if cell.type == "DP16KD" and RECORD_RAM.match(name):
+            rams.append(name)
+        elif SDRAM_PIN.match(name) and "BEL" in cell.attrs:
+            pins.append(ctx.getBelLocation(str(cell.attrs["BEL"])))
+    rams.sort()
+    if len(rams) != RECORD_RAMS:
+        raise FloorplanError(f"trace record fifo has {len(rams)} block rams, not {RECORD_RAMS}")
+    if not pins:
+        raise FloorplanError("no placed sdram pin")
+    columns = sorted(location.x for location in pins)
+    column = columns[len(columns) // 2]
+    row = sorted(location.y for location in pins)[len(pins) // 2]
+
+    sites = {}
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) == "DP16KD" and ctx.checkBelAvail(bel):
+            location = ctx.getBelLocation(bel)
+            sites.setdefault(location.y, []).append((abs(location.x - column), location.x, str(bel)))
+    ram_row = min(sites, key=lambda y: abs(y - row))
+    chosen = sorted(sites[ram_row])[:RECORD_RAMS]
+    if len(chosen) != RECORD_RAMS:
+        raise FloorplanError(f"block ram row {ram_row} has {len(chosen)} free sites")
+    return column, ram_row, list(zip(rams, (bel for _, _, bel in sorted(chosen, key=lambda site: site[1]))))
+
+
 try:
+    column, ram_row, bindings = record_ram_sites()
+    for name, bel in bindings:
+        if "BEL" in ctx.cells[name].attrs:
+            raise FloorplanError(f"{name} is already bound to {ctx.cells[name].attrs['BEL']}")
+        ctx.cells[name].setAttr("BEL", bel)
+        print(f"floorplan: trace record ram {name} bound to {bel}, sdram pins centred at column {column}")
+
     tiles = slice_tiles()
     taken = set()
     for port, cells in sorted(delay_cells_by_port().items()):
