@@ -685,7 +685,9 @@ launched on another clock.
 The ``fast_clk`` reset routes left run from each synchronizer to the flops of
 its own region. In release 1.3 run E the board reset reached the readback's
 synchronizer straight from the filter, over 7.68 to 8.88 ns of routing, and it
-was the worst ``fast_clk`` path of seeds 1 to 3.
+was the worst ``fast_clk`` path of seeds 1 to 3. In the reset route run of
+commit 80999c1 (seeds 1 and 2 only) the longest ``fast_clk`` reset route
+arrives at 5.32 ns and no reset route is the worst path of any clock.
 
 A host fast reset asserts both ``fast_clk`` resets together and releases them
 two ``fast_clk`` edges after the request falls, within one edge of each

@@ -2,8 +2,9 @@ Floorplan
 =========
 
 The design is placed by nextpnr without region constraints. The pre-place
-script binds only the flops and LUTs that drive the receive delay controls
-(Receive delay controllers below). On the committed seed of release 1.3 run E
+script binds the flops and LUTs that drive the receive delay controls
+(Receive delay controllers below) and the three block RAMs of the trace
+record FIFO (Region constraints). On the committed seed of release 1.3 run E
 (commit a86971e, seed 1) each port's MAC sits at its own bank, ports 0 to 3
 on the left side (columns 2 to 29) and ports 4 to 7 on the right (columns 95
 to 124), and each lane lies beside its MAC, towards the centre. The
@@ -1025,7 +1026,8 @@ Region constraints
 
 No region constraint is used. The flow passes ``flow/floorplan.py`` to
 nextpnr with ``--pre-place`` when that file exists, and the committed script
-binds only the 32 cells of the receive delay controls described above. A
+binds the 32 cells of the receive delay controls described above and the
+three block RAMs of the trace record FIFO. A
 region script would create rectangular regions
 (``ctx.createRectangularRegion``) and constrain cells to them by hierarchy
 name (``ctx.constrainCellToRegion``).
@@ -1036,6 +1038,22 @@ delay controls, so no failure calls for a region. A region is added only
 where a run shows a failure that placement causes, such as a receive-domain
 path pulled away from its bank or a core clock path across the die, and the
 run after it records the effect.
+
+The record FIFO (``trace_fifo``) keeps 512 entries of 86 bits in three block
+RAMs, written on the core clock by the trace unit and read on ``fast_clk`` by
+the fetch logic beside the SDRAM controller. In release 1.3 run E the placer
+put two of them in row 22 beside the fetch logic and the third 40 to 60
+columns away (columns 49, 35, 37 and 46 on seeds 1 to 4). On seed 4 the fetch
+enable into that RAM was the worst ``fast_clk`` path, 8.70 ns with 3.23 ns on
+its last route from column 92 to column 46. The script therefore binds the
+three RAMs, found by the hierarchy name of the FIFO's memory, to the free
+sites of the block RAM row nearest the SDRAM pins whose columns lie closest
+to the median column of those pins, which gives row 22, columns 78, 80 and
+82. It stops nextpnr when the FIFO has another number of block RAMs, when no
+SDRAM pin is placed or when the row has too few free sites. In the reset
+route run of commit 80999c1 (``runs/reset_route.md``) the fetch pointer lay
+at columns 91 to 93 on seeds 1 and 2, and no record FIFO path was a worst
+path.
 
 Release run A of release 1.1 (commit 2722c13, same placement flow) missed
 ``fast_clk`` on seed 1 at 96.55 MHz. Its worst path ran through 11 LUTs from
@@ -1093,6 +1111,11 @@ of 9 LUTs rather than given a region, and release 1.1 (commit fe9b2aa) met
      - 101.02 MHz
      - 114.86 MHz
      - 114.97 MHz
+   * - reset route run, commit 80999c1
+     - 142.25 MHz
+     - 150.44 MHz
+     - not run
+     - not run
 
 In release 1.2 run A the ``fast_clk`` margin was smaller than in release
 1.1, and its slack was the smallest of any clock on every seed. On seed 1 the
@@ -1114,8 +1137,13 @@ In run E the worst ``fast_clk`` path of seeds 1 to 3 is the board reset into
 the host readback's board reset synchronizer, one LUT and 7.68 to 8.88 ns of
 routing across the die (Worst paths). It met with 0.10 ns of slack on seed 2,
 against 0.81 ns at the least in release 1.2 run D. A region would only move
-that route; a copy of the reset flop beside the readback would shorten it,
-and is not made while the path meets.
+that route. The readback's fast side now has its own synchronizers, fed from
+``usb_clk`` copies of the board reset (clock and reset plan, Resets), so the
+route into them is a crossing and the filter's only ``fast_clk`` load is the
+synchronizer of the top region. In the reset route run of commit 80999c1 the
+worst ``fast_clk`` paths of seeds 1 and 2 lie in the SDRAM controller (7.03
+and 6.65 ns, 6 cells), and the longest ``fast_clk`` reset route arrives at
+5.32 ns.
 
 Unit assignment
 ---------------
