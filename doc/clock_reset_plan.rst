@@ -811,6 +811,21 @@ below.
      - 7.99
    * - ``rx_clk(p)``
      - core
+     - count of frames dropped while disabled
+     - Gray code, two flops, caught up on the ungated core clock
+     - 7.99
+   * - core
+     - ``rx_clk(p)``
+     - admission request ``admit``
+     - level, two flops, four-phase handshake with its echo
+     - 7.99
+   * - ``rx_clk(p)``
+     - core
+     - admission echo ``admit_echo``
+     - level, two flops; changes at least two ``rx_clk`` cycles after the write-pointer update of the last frame admitted
+     - 7.99
+   * - ``rx_clk(p)``
+     - core
      - activity toggle
      - two flops (``clock_monitor``)
      - 7.99
