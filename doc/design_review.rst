@@ -261,7 +261,8 @@ The plan for clock gates that stop only at an idle point and for the
 ``fast_clk`` reset route was reviewed in the same way, with the built
 design's manuals. Nothing was found in the reset route or the CI time. The
 findings below were fixed in the plan before the specification was written.
-A case marked "to be run" has not run yet.
+The results of the covering cases and benches are in the gate run record
+(``runs/verif_gates.md``), with their failures on the release 1.3 RTL.
 
 .. list-table::
    :header-rows: 1
@@ -276,23 +277,23 @@ A case marked "to be run" has not run yet.
      - Port 0 runs alone at line rate. Lane 0 accepts the first word of frame n and bit 13 clears in the next cycle. The previous frame's end record and credit leave within about six cycles, no entry is allocated, and the rejoin clock stops. About 24 cycles after its start the lane holds 60 bytes and allocates sequence n into the stopped rejoin, whose ready is frozen high, so the result is lost. After the bit is set the rejoin waits for sequence n forever, the lane's in-flight count never returns to zero, and the port is dead after 64 frames until a core reset.
      - high
      - Lanes start a frame only while their own copy of bit 13 is set, and each reports a frame started and not yet sequenced. The rejoin clock stops only once no lane holds such a frame or a frame in flight and nothing is in flight inside the rejoin, and it opens from the bit itself, a cycle before any lane can start a frame.
-     - ``rejoin_gate_steps``, ``gate_rejoin_and_port`` and the rejoin unit bench (``tests/units/rejoin_gate``), to be run
+     - ``rejoin_gate_steps`` (2,400 frames released once and in order), ``gate_rejoin_and_port`` and the rejoin unit bench (``tests/units/rejoin_gate``, whose copy without the lanes' term fails), all passing; both cases fail on release 1.3
    * - V2
      - Port 5 is stopping when a start is lost. In the idle check's cycle the first flop of the lost-start synchronizer holds the new count and the second does not, so the event is low and the check passes. The gate lets the next edge through, the second flop updates, and the pulse stays high while the gate is closed, so the ungated statistics count it in every cycle. A PAUSE frame's toggle from ``tx_clk`` does the same. Counts carried as 4-bit Gray values on the gated clock also wrap, so one second disabled at line rate (1,488,095 drops) would read back as 15.
      - high
      - Every event output of a gated unit is qualified at its consumer with the clocked flag of its gate, so a held pulse is counted once. Lost starts, PAUSE events and drops while disabled are made on the ungated core clock, and the drop count is a crossing of its own.
-     - ``gate_last_edge``, ``port_gate_steps``, ``gate_cancel``, ``gate_long_drops`` (release run if too long for CI) and the MAC unit bench (``tests/units/mac_gate``), to be run
+     - ``gate_last_edge`` (80 lost starts counted once, 230 on release 1.3), ``port_gate_steps``, ``gate_cancel``, ``gate_long_drops`` (outside CI, 65,763 drops counted exactly) and the MAC unit bench (``tests/units/mac_gate``), all passing
    * - V3
      - Port 3's receive clock stops, the MAC aborts the partial frame and drops its link enable, and bit 3 clears. The port counts as stopped, so the gate closes. The clock returns, but the settle count that restores the link enable runs on the stopped gated clock, so the receive logic stays in reset, and every frame until the bit is set is neither received nor counted. The plan also took a port bit to be clear after a core reset, but ``UNIT_ENABLE`` returns to 0x7FFF with the core.
      - medium
      - The link restart, the crossing FIFO's read pointer and the SFD detection that counts drops run on ungated clocks, so a port gated while down counts its drops once its clock returns and receives again when opened. The specification states that a core reset opens every gate.
-     - ``gate_port_down``, ``gate_rx_reset`` and ``gate_core_reset``, to be run
+     - ``gate_port_down`` (outside CI, 158 drops counted after the clock returned), ``gate_rx_reset`` and ``gate_core_reset``, all passing
    * - V4
      - Counter 23 takes the statistics sweep from 184 to 192 slots. With one host access in four cycles the fold interval becomes 256 cycles, while the 8-bit pending counts resolve at most 254 events per fold, so 256 lost starts caught up at one per cycle fold as 256 modulo 255 and 255 are lost.
      - low
      - The specification derives the fold interval again for 192 slots, and every event and class count becomes a 9-bit LFSR of 511 states, which resolves 510 events per fold. No block RAM is added.
-     - ``gate_long_drops`` and the statistics unit bench (``tests/units/statistics``) at the worst access pattern with 192 slots, to be run
+     - ``gate_long_drops`` and the statistics unit bench (``tests/units/statistics``) at the worst access pattern with 192 slots (a fold every 256 cycles; the copy with 8-bit counts fails), both passing
 
 A port gated while every engine is gated, so that its frames cannot
 complete, stays stopping while the other ports run exact
-(``gate_port_engines``, to be run).
+(``gate_port_engines``, passing).
