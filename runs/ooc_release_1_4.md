@@ -1,0 +1,32 @@
+# Out-of-context timing of the units changed in release 1.4
+
+Each unit was placed and routed alone with `nextpnr-ecp5 --out-of-context` through the flow's `ooc` target, at a
+third above its clocks (core 67 MHz, receive and transmit 167 MHz), seeds 1 to 3. The MAC was run on the port-gate
+RTL of f60c551, the lane, rejoin and statistics on 9796bb8's RTL with a stand-in MAC of the same ports (the lane's
+idle term gained the deep-queue terms afterwards, in b924604, which was not timed again), and the host bridge on
+304e68c. Release 1.3's MAC was rerun with the same tools for comparison.
+
+| Unit | Clock | Release 1.3 | Release 1.4, seeds 1 / 2 / 3 |
+|---|---|---|---|
+| MAC port | core | 103.79, 100.81, 103.87 | 97.09 / 103.07 / 104.50 |
+| MAC port | receive | 168.15, 174.95, 176.58 | 187.27 / 191.50 / 185.67 |
+| MAC port | transmit | 219.88, 248.88, 233.26 | 217.01 / 210.84 / 239.69 |
+| front lane | core | 70.08 (seed 1) | 70.15 / 71.34 / 75.52 |
+| rejoin | core | 76.99 (seed 1) | 82.29 / 84.19 / 77.59 |
+| statistics | core | 82.37 (seed 1) | 70.20 / 74.04 / 75.39 |
+| host bridge | fast | 194.17 (seed 1) | 202.92 (seed 1) |
+| host bridge | usb | 111.10 (seed 1) | 107.99 (seed 1) |
+
+Every figure is above its target. The first port-gate version of the MAC missed the receive target on seed 1
+(164.64 MHz) in the crossing FIFO's room compare, which was then computed from a count of the entries emitted, one
+subtraction in place of a subtraction and an addition (f60c551). The MAC's core limit is still the path from the
+crossing FIFO read into the frame buffer's write data, whose logic is unchanged.
+
+The statistics lost the most margin: 70.20 MHz on seed 1 against 66.7, on the same kind of path as before (fold
+select, class fold read, selected, sample, 14.24 ns), with the 512-entry step table of the 9-bit pending counts.
+Its area grew from 3,056 to 3,618 LUTs (wider pending flops, 48 class LUT RAMs in place of 32, the step table).
+The lane's area went from 1,394 to 1,401 LUTs out of context (`flow/area.py`'s own synthesis on 9796bb8); the
+release commit's figure is in the release run record.
+
+Out of context cannot show the paths from each lane's `sequence_busy` across the die into the rejoin's `busy_reg`,
+nor from each port's idle terms into its gate flop; those are in the full place and route of the release run.
