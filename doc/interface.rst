@@ -1404,7 +1404,8 @@ Gate stop sequence
 
 Edges are core clock edges, counted from edge ``W`` at which ``UNIT_ENABLE``
 takes the host's write. The steps below are those of an idle port whose
-admission handshake is at rest. With frames in the port, the gate closes
+admission handshake is at rest. ``GATE_STATUS`` is a register of the gate
+flops, so it shows each change one edge after the step that gives it. With frames in the port, the gate closes
 one cycle after the later of the idle point and the echo.
 
 .. list-table:: Stop of port p
@@ -1415,7 +1416,7 @@ one cycle after the later of the idle point and the echo.
    * - ``W``
      - bit ``p`` of ``UNIT_ENABLE`` clears
    * - ``W`` + 1
-     - ``enable`` falls, and ``GATE_STATUS`` bit 16 + ``p`` reads 1
+     - ``enable`` falls, and the port is stopping (``GATE_STATUS`` bit 16 + ``p``)
    * - ``W`` + 2
      - ``admit`` falls
    * - second or third ``rx_clk(p)`` edge after ``W`` + 2
@@ -1427,7 +1428,7 @@ one cycle after the later of the idle point and the echo.
    * - next edge
      - ``stop_ready`` is set
    * - next edge, ``W`` + 7 to ``W`` + 9
-     - ``unit_run`` falls and the clock stops; ``GATE_STATUS`` bit ``p`` reads 1 and bit 16 + ``p`` reads 0
+     - ``unit_run`` falls and the clock stops; the port is closed (``GATE_STATUS`` bit ``p``) and no longer stopping
    * - next edge
      - ``unit_clocked`` falls
 
@@ -1441,7 +1442,7 @@ one cycle after the later of the idle point and the echo.
    * - ``W`` + 1
      - ``enable`` rises
    * - ``W`` + 2
-     - ``unit_run`` rises and ``GATE_STATUS`` bit ``p`` reads 0
+     - ``unit_run`` rises and the port is open
    * - ``W`` + 3
      - the first edge through the gate; ``unit_clocked`` and ``admit`` rise
    * - second or third ``rx_clk(p)`` edge after ``W`` + 3
