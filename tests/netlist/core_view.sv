@@ -29,7 +29,9 @@ module core_view
   input logic [RESET_DOMAINS-1:0]                  host_reset_request_net,
   input logic [14:0]                               unit_enable_net,
   input logic [7:0]                                rx_rst_n_net,
-  input logic [7:0]                                tx_rst_n_net
+  input logic [7:0]                                tx_rst_n_net,
+  input logic                                      rejoin_run_net,
+  input logic [PORTS*7-1:0]                        in_flight_net
 );
 
   logic                     core_clk;
@@ -93,6 +95,27 @@ module core_view
     assign result[p]     = result_net[SLOT*$bits(result_t) +: $bits(result_t)];
     assign end_rec[p]    = end_rec_net[SLOT*$bits(end_record_t) +: $bits(end_record_t)];
     assign mac_events[p] = mac_events_net[SLOT*$bits(mac_events_t) +: $bits(mac_events_t)];
+
+    // the lane's gate enable and in-flight count under the names of the rtl
+    if (1) begin : u_lane
+      logic [6:0] in_flight;
+
+      assign in_flight = in_flight_net[7*p +: 7];
+
+      if (1) begin : u_gate
+        logic enable;
+
+        assign enable = lane_gate_net[p];
+      end
+    end
+  end
+
+  if (1) begin : u_rejoin
+    if (1) begin : u_gate
+      logic enable;
+
+      assign enable = rejoin_run_net;
+    end
   end
 
 endmodule

@@ -30,8 +30,17 @@ module core_observe
   (* keep *) input logic [RESET_DOMAINS-1:0] host_reset_request,
   (* keep *) input logic [14:0]              unit_enable,
   (* keep *) input logic [7:0]               rx_rst_n,
-  (* keep *) input logic [7:0]               tx_rst_n
+  (* keep *) input logic [7:0]               tx_rst_n,
+  (* keep *) input logic                     rejoin_run
 );
 endmodule
 
 bind parser_core core_observe u_observe (.*);
+
+// the lane's in-flight count, which the testbench checks at the end of a run
+module lane_observe (
+  (* keep *) input logic [6:0] in_flight
+);
+endmodule
+
+bind front_lane lane_observe u_observe (.in_flight(in_flight));

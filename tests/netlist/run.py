@@ -21,7 +21,10 @@ from run_cases import RESULT, change_class  # noqa: E402
 OBSERVED = ["core_clk", "core_rst_n", "fast_clk", "fast_rst_n", "usb_clk", "usb_rst_n", "usb_rd_n", "usb_oe_n",
             "reg_req_valid", "readback_start", "entry_count", "core_cycle", "stamp_count", "bw_valid", "bw_ready",
             "bw", "result_valid", "result", "end_valid", "end_rec", "mac_events", "runt_event", "lane_gate",
-            "port_down", "host_reset_request", "unit_enable", "rx_rst_n", "tx_rst_n"]
+            "port_down", "host_reset_request", "unit_enable", "rx_rst_n", "tx_rst_n", "rejoin_run"]
+# per-lane observation nets, kept by the bound lane_observe, and the core scopes that the view gives them under
+LANE_OBSERVED = "u_core.g_port[{port}].u_lane.u_observe.in_flight"
+VIEW_SCOPES = {"g_port", "u_rejoin"}
 CORE_REFERENCE = re.compile(r"\bu_dut\.u_core\.(\w+)")
 TOP_REFERENCE = re.compile(r"\bu_dut\.(\w+)")
 PAD = re.compile(r"^(?P<scope>\w+)\[(?P<index>\d+)\]\.(?P<instance>\w+)$")
@@ -118,7 +121,7 @@ def check_references(cells, scopes):
         if name.endswith(".sv"):
             with open(os.path.join("tb", name)) as handle:
                 text += handle.read()
-    missing = sorted({name for name in CORE_REFERENCE.findall(text) if name not in OBSERVED})
+    missing = sorted({name for name in CORE_REFERENCE.findall(text) if name not in OBSERVED and name not in VIEW_SCOPES})
     missing += sorted({name for name in TOP_REFERENCE.findall(text)
                        if name != "u_core" and name not in scopes and name not in cells})
     if missing:
@@ -135,6 +138,10 @@ def write_netlist(build):
         kept = f"u_core.u_observe.{name}"
         if kept not in names:
             raise Failure(f"the netlist has no {kept}, the observation module was not bound or kept")
+    for port in range(8):
+        kept = LANE_OBSERVED.format(port=port)
+        if kept not in names:
+            raise Failure(f"the netlist has no {kept}, the lane observation module was not bound or kept")
 
     scopes, views = pad_views(cells, names)
     delay_scopes, delay_text = delay_views(cells)
@@ -155,6 +162,8 @@ def write_netlist(build):
 
     # the testbench reads u_dut.u_core, so a view of the kept nets takes that instance name
     connections = ",\n".join(f"    .{name}_net(\\u_core.u_observe.{name} )" for name in OBSERVED)
+    lanes = ", ".join("\\" + LANE_OBSERVED.format(port=port) + " " for port in reversed(range(8)))
+    connections += f",\n    .in_flight_net({{{lanes}}})"
     with open(netlist) as handle:
         text = handle.read()
     end = text.rfind("endmodule")
