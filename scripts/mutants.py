@@ -26,6 +26,9 @@ STATUSES = ("equivalent", "not built", "deleted")
 # a run needs this much free space (GB) to start; --free-gb changes it.
 FREE_GB_NEEDED = 8
 CONTEXT_LINES = 2
+# the testbench cases of every row, run once on the unmutated copy
+BASE_CASE_JOBS = 8
+CASE_RESULT = re.compile(r"^(?P<state>PASS|FAIL) (?P<case>[\w]+):")
 FOLLOW_RATIO = 0.6
 
 KEYWORDS = set("""
@@ -932,8 +935,9 @@ def baseline(root, files, rows, netlist, logs):
             netlist = os.path.join(copy, "build", "flow", "fpga_top.json")
         else:
             prepare_netlist(copy, netlist)
-    # testbench checks share one model build and unit checks one folder each, so the checks run in
-    # three queues side by side: testbench, unit benches, and the rest
+    # The testbench checks share one model build, so their cases run once, together, and each check
+    # passes when every one of its cases passed. Unit checks have a folder each and run side by side,
+    # and the rest run in one queue beside them.
     def queue_of(item):
         kind, what = item
         first = what.partition(" ")[0] if kind == "check" else "build"
@@ -946,12 +950,49 @@ def baseline(root, files, rows, netlist, logs):
             results[(kind, what)] = run_command(command, copy, limit)
         return results
 
+    def run_cases_once(items):
+        cases = []
+        for _, what in items:
+            for case in what.partition(" ")[2].split(","):
+                if case and case not in cases and os.path.isfile(os.path.join(copy, "tests", "cases", case + ".toml")):
+                    cases.append(case)
+        if cases:
+            command, limit = check_command("tb " + ",".join(cases))
+            command[command.index("-j") + 1] = str(BASE_CASE_JOBS)
+            code, output, elapsed = run_command(command, copy, limit)
+        else:
+            code, output, elapsed = 1, "no case of these checks exists", 0.0
+        verdict = {}
+        for line in output.splitlines():
+            match = CASE_RESULT.match(line)
+            if match and match["case"] in cases:
+                verdict[match["case"]] = match["state"] == "PASS"
+        results = {}
+        for item in items:
+            own = [case for case in item[1].partition(" ")[2].split(",") if case]
+            missing = [case for case in own if case not in verdict]
+            failing = [case for case in own if not verdict.get(case, False)]
+            lines = [line for line in output.splitlines() if CASE_RESULT.match(line) and
+                     CASE_RESULT.match(line)["case"] in own]
+            if code is None or missing or failing:
+                note = f"no result for {', '.join(missing)}" if missing else f"failed: {', '.join(failing)}"
+                results[item] = (1 if code is not None else None, "\n".join(lines + [output[-2000:], note]), elapsed)
+            else:
+                results[item] = (0, "\n".join(lines), elapsed)
+        return results
+
     queues = {}
     for item in needs:
         queues.setdefault(queue_of(item), []).append(item)
+    jobs = []
+    if "tb" in queues:
+        jobs.append((run_cases_once, queues["tb"]))
+    jobs += [(run_queue, [item]) for item in queues.get("unit", [])]
+    if "rest" in queues:
+        jobs.append((run_queue, queues["rest"]))
     results = {}
-    with concurrent.futures.ThreadPoolExecutor(max_workers=len(queues)) as pool:
-        for done in [pool.submit(run_queue, items) for items in queues.values()]:
+    with concurrent.futures.ThreadPoolExecutor(max_workers=len(jobs)) as pool:
+        for done in [pool.submit(function, items) for function, items in jobs]:
             results.update(done.result())
 
     broken = {}
