@@ -179,7 +179,9 @@ of stopping the run.
 Before the first mutant, every build probe and check named by the selected
 rows is run on an unmutated copy. A check that fails there cannot tell a
 caught fault from a broken design, so each row that uses it is reported as
-``ERROR``.
+``ERROR``. The testbench cases of all these checks run there once, together
+(eight at a time), and a check passes only when each of its cases passed; a
+case that does not exist fails its checks. The unit benches run side by side.
 
 Operators
 ---------
