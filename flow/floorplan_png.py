@@ -67,6 +67,7 @@ INSTANCES = [
     (r"u_core\.u_(reset_ctrl|core_divider|stamp_counter)\.", REST),
     (r"g_delay\[(\d)\]\.", "rx delay {}", {"fpga_top"}),
     (r"(u_delay_reset\.|delay_rst_n)", REST),
+    (r"led_", REST),
 ]
 INSTANCES = [(re.compile(rule[0]), rule[1], rule[2] if len(rule) > 2 else set()) for rule in INSTANCES]
 
