@@ -182,6 +182,10 @@ caught fault from a broken design, so each row that uses it is reported as
 ``ERROR``. The testbench cases of all these checks run there once, together
 (eight at a time), and a check passes only when each of its cases passed; a
 case that does not exist fails its checks. The unit benches run side by side.
+A row's own checks run until one fails, its unit bench before its testbench
+cases, because the bench takes a fraction of their time. In CI the stage
+starts as soon as synthesis has written the netlist, beside the end of the
+testbench.
 
 Operators
 ---------

@@ -45,12 +45,19 @@ def run(name, command, limit):
     return output, code, elapsed
 
 
+def after(synthesis, command, limit):
+    synthesis.result()
+    return run("planted faults", command, limit)
+
+
 def main():
     only = set(sys.argv[1:])
     passed = failed = 0
     # synthesis runs beside the simulations once the gate pass has built the flow's plugin, and the
-    # testbench beside the unit benches, proofs and engine check, whose cores its longest cases leave idle
-    background = concurrent.futures.ThreadPoolExecutor(max_workers=2)
+    # testbench beside the unit benches, proofs and engine check, whose cores its longest cases leave idle.
+    # The planted faults start as soon as synthesis has written the netlist that their pack check takes,
+    # beside the end of the testbench.
+    background = concurrent.futures.ThreadPoolExecutor(max_workers=3)
     early = {}
     for name, command, limit, counted in CHECKS:
         if only and name not in only:
@@ -63,6 +70,9 @@ def main():
             for other, other_command, other_limit, _ in CHECKS:
                 if other in ("synthesis", "testbench") and (not only or other in only):
                     early[other] = background.submit(run, other, other_command, other_limit)
+            for other, other_command, other_limit, _ in CHECKS:
+                if other == "planted faults" and "synthesis" in early and (not only or other in only):
+                    early[other] = background.submit(after, early["synthesis"], other_command, other_limit)
         log = os.path.join(ROOT, "build", "ci", name.replace(" ", "_") + ".log")
         os.makedirs(os.path.dirname(log), exist_ok=True)
         with open(log, "w") as handle:

@@ -1014,6 +1014,15 @@ def write_log(logs, name, output):
         handle.write(output)
 
 
+def judging_order(checks):
+    """A row's unit bench runs before its testbench cases, because the bench builds and runs in a
+    fraction of their time; every check still runs until one fails."""
+    def rank(check):
+        name = check.partition(" ")[0]
+        return 1 if name == "unit" else 2 if name == "tb" else 0
+    return sorted(checks, key=rank)
+
+
 def judge(root, files, row, netlist, broken, logs):
     """Returns (state, detail); state is caught, SURVIVED, not built or ERROR."""
     kind = file_kind(row["file"])
@@ -1034,7 +1043,7 @@ def judge(root, files, row, netlist, broken, logs):
     if code != 0:
         return "not built", f"{where}; {output.strip().splitlines()[-1] if output.strip() else 'no output'}"
 
-    for check in row["checks"]:
+    for check in judging_order(row["checks"]):
         command, limit = check_command(check)
         code, output, _ = run_command(command, copy, limit)
         write_log(logs, f"{row['id']}_{check.split()[0]}", output)
