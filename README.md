@@ -187,72 +187,76 @@ FIFO driver; `/dev/usbfifo0` is an example.
 
 ## Status
 
-Release 1.3 reads the trace back at the USB FIFO chip's rate, tells the host
-which records of the ring are valid, and closes the last places where the
-reference model and the RTL were not compared (the end record of a frame cut
-by a full crossing FIFO, the SECDED codec at every bit, a garbled `RX_CTL`,
-aborts at every stop offset and by a receive reset), over release 1.2. The
-figures below come from release run E of commit `a86971e`
-(`runs/release_1_3.md`: `make release` from a clean checkout with `build/`
-empty), except where a row names CI or another run record. CI rows are
-checked on every landing. Later commits add test cases (`fifo_full_cut`
-and the four trace validity cases), the readback ring bench, planted-fault
-row m037, the floorplan manual and documents; the RTL is that of run E.
-`VERSION` reads 0x00010003 in release 1.3; 0x00010002 is release 1.2, and
-0x00010000 covers releases 1.0 and 1.1.
+Release 1.4 makes every clock gate stop only at an idle point, so a write of
+`UNIT_ENABLE` at any cycle loses, repeats or changes no frame, result,
+credit, event or counter beyond frames dropped whole and counted in counter
+23, and it moves the `fast_clk` reset routes next to their synchronizers,
+over release 1.3. The figures below come from release run F of commit
+`b3daadf` (`runs/release_1_4.md`: `make release` from a clean checkout with
+`build/` empty), except where a row names CI or another run record. Run F
+failed three of its nine parts: the netlist smoke case on a gap of its
+harness (fixed in test files and passed on `2c8faa7`, whose RTL is run F's),
+the cases part on one wall-clock time-out under load (passed when run again
+alone on `b3daadf`), and the seeds part on seed 3's USB phase paths and seed
+4's core_clk (known issue 27). CI rows are checked on every landing. Later
+commits change tests, the flow's picture and CI scripts and documents; the
+RTL is that of run F. `VERSION` reads 0x00010004 in release 1.4;
+0x00010003 is release 1.3, 0x00010002 release 1.2, and 0x00010000 covers
+releases 1.0 and 1.1.
 
 | Target | Figure | Run record | State |
 |---|---|---|---|
-| Every clock met, hold included, on the committed seed and at least one of three others | seed 1: core_clk 57.51 MHz (50), fast_clk 108.75 (100), tx_clk 200.92 (125), receive clocks 169.84 to 186.46 (125.06), usb_clk 87.94 (60); seeds 2, 3 and 4 meet every clock as well (core_clk 53.53 to 57.95 MHz, fast_clk 101.02 to 114.97, usb_clk 75.51 to 80.37); hold met on every seed | `runs/release_1_3.md` | met |
-| Every clock on a global network, block RAM clocks on networks 0 to 7 (R11) | 14 clocks on globals, usb_clk, fast_clk and core_clk on 0 to 2, on every seed | `runs/release_1_3.md` | met |
-| Every crossing listed, synchronized and bounded in routed delays, USB phase paths against the edge separation (S2), receive delay controls as a class of their own (T3) | 1,963 paths in 52 clock pairs within their bounds on every seed, among them the 120 receive delay controls (worst `MOVE` 1.99 ns and `DIRECTION` 1.98 ns against 9.6, `LOADN` 8.10 ns against 49.6), the USB phase paths with at least 1.34 ns of setup slack (seed 3) | `runs/release_1_3.md`, `runs/flow_rx_delay.md` | met |
-| Interface timing budgets with assumed figures marked | seed 1: USB capture setup 3.90 ns, hold 4.58, launch setup 0.80, hold 3.41; SDRAM 1.50, 2.20, 1.40 and 2.10 (assumed figures only); RGMII receive 0.18 setup and hold on every port at 64 taps; RGMII transmit skew margin 0.40; MDIO read hold 46.40, every other MDIO margin larger; every budget met on all four seeds | `runs/release_1_3.md`, `runs/budget_interfaces.md` | met, from assumed figures where nextpnr gives none |
-| The bitstream packs | 2,268,471 bytes on each of the four seeds | `runs/release_1_3.md` | met |
-| Each changed unit stays within the release 1.1 allowance, no block RAM or multiplier added | lane 1,394 LUTs (limit 1,463), engine 2,878 (limit 2,902), 147 block RAMs as in release 1.2, from `make -C flow area` on the release commit | `runs/release_1_3.md`, `runs/area_design.md` | met |
-| Unit timing out of context, a third above the clock | deep engine 74.91 to 77.48 MHz, lane 69.19 to 70.92, header FIFOs 77.54 to 83.44 (release 1.2); MAC 175.44 to 183.18 MHz receive, 101.68 to 105.11 core (release 1.3); statistics 80.15 to 82.62; register block 182.48 to 187.23; receive delay controller 240.96 to 259.94 (release 1.2); SDRAM controller 152.49 to 160.28 (release 1.2, at 133 MHz); deep pool 73.6 to 74.2; rejoin 76.4 to 84.1; trace 78.32 to 78.70 core, 162.42 to 165.81 fast (release 1.3); host bridge 119.33 to 122.37 usb, 194.48 to 204.79 fast (release 1.3) | `runs/ooc_release_1_2.md`, `runs/ooc_rx_delay.md`, `runs/sdram_decision.md`, `runs/ooc_*.md` | met |
-| Deep results on windows cut by an abort match the parse rules (T4) | frames aborted after 248, 252 and 256 delivered bytes with a header of every deep chain across the cut, at the pins, the receive clock stopped after each of the four bytes that deliver each length and once by a receive-domain reset at each, 120 aborted frames compared exactly (`abort_cut_248`, `abort_cut_252`, `abort_cut_256`); the engine-level check: 1,000,000 windows with aborts at every length from 60 to 263 and single and double bit errors in every word, 0 mismatched | `runs/release_1_3.md`, `runs/verif_abort_offsets.md`, `runs/verif_engine_check.md` | met |
-| Latency at the stated mix, 100 cycles after the last header byte | 43 cycles largest, 40,000 frames, a quarter deep with GENEVE among the deep kinds and L2 control among the short ones, all ports at line rate (`line_rate_mix_long`) | `runs/release_1_3.md` | met in simulation |
-| Deep pool at its worst case, a quarter deep with the longest walk | 80,000 frames with 60-tag stacks and GENEVE with options and an inner tag stack as the deep quarter: 0 PAUSE, 0 dropped, 33 cycles, engines busy 1.781; back-to-back deep pairs of 61-tag frames: 32 cycles | `runs/release_1_3.md` | met in simulation |
-| Every frame deep on all eight ports at line rate, every engine on (T1) | 64 bytes: 240,000 frames, 0 PAUSE, 0 dropped, 43 cycles, 5.893 contexts busy (5.8 in the specification); 262 bytes with 60 tags: 72,000 frames, 0 PAUSE, 0 dropped, 33 cycles, 6.550 contexts busy (6.7) | `runs/release_1_3.md`, `runs/verif_pool_all_deep.md` | met in simulation |
-| Beyond a quarter deep: PAUSE sent and counted, whole losses counted, no frame corrupted, order kept | with three engines gated off: 120 PAUSE frames, 2,037 whole frames dropped and counted, 0 mismatches; with every engine on the pool keeps up at any deep share | `runs/release_1_3.md` | met, with engines gated (see known issues) |
-| Trace at the worst-case packet rate, no record lost, SDRAM at 70% efficiency or better | 100,000 minimum frames on eight ports, 0 dropped, largest latency 24 cycles, record FIFO peak 7, SDRAM write efficiency 84.6% | `runs/release_1_3.md`, `runs/ooc_sdram_ctrl.md` | met in simulation |
+| Every clock met, hold included, on the committed seed and at least one of three others | seed 1: core_clk 50.17 MHz (50), fast_clk 156.05 (100), tx_clk 204.50 (125), receive clocks 141.24 to 187.06 (125.06), usb_clk 75.11 (60); seed 2 meets every clock as well (core_clk 55.32, fast_clk 148.65, usb_clk 81.09), seed 3 every clock (core_clk 53.97), seed 4 misses core_clk at 48.20 MHz (known issue 27); hold met on every seed | `runs/release_1_4.md` | met on seeds 1 and 2, seed 4 missed |
+| Every clock on a global network, block RAM clocks on networks 0 to 7 (R11) | 14 clocks on globals, usb_clk, fast_clk and core_clk on 0 to 2, on every seed | `runs/release_1_4.md` | met |
+| Every crossing listed, synchronized and bounded in routed delays, USB phase paths against the edge separation (S2), receive delay controls as a class of their own (T3) | 2,017 paths in 52 clock pairs, among them the port gate's admission request, echo and drop count and 170 reset synchronizer inputs; within their bounds on seeds 1, 2 and 4, with the 120 receive delay controls (worst `MOVE` or `DIRECTION` 2.18 ns against 9.6, `LOADN` 7.29 ns against 49.6) and the USB phase paths with at least 0.87 ns of setup slack; on seed 3 the usb reset into the launch-phase flops of `usb_oe_n` and `usb_wr_n` missed by 0.29 ns (known issue 27) | `runs/release_1_4.md`, `runs/flow_rx_delay.md` | met on seeds 1, 2 and 4, seed 3 missed |
+| Interface timing budgets with assumed figures marked | seed 1: USB capture setup 3.71 ns, hold 4.58, launch setup 0.80, hold 3.41; SDRAM 1.50, 2.20, 1.40 and 2.10 (assumed figures only); RGMII receive 0.18 setup and hold on every port at 64 taps; RGMII transmit skew margin 0.40; every budget met on all four seeds | `runs/release_1_4.md`, `runs/budget_interfaces.md` | met, from assumed figures where nextpnr gives none |
+| The bitstream packs | 2,268,471 bytes on each of the four seeds | `runs/release_1_4.md` | met |
+| Each changed unit stays within the release 1.1 allowance, no block RAM or multiplier added | lane 1,415 LUTs (limit 1,463), engine 2,878 (limit 2,902), 147 block RAMs as in release 1.2, from `make -C flow area` on the release commit | `runs/release_1_4.md`, `runs/area_design.md` | met |
+| Unit timing out of context, a third above the clock | deep engine 74.91 to 77.48 MHz, header FIFOs 77.54 to 83.44 (release 1.2); MAC 97.09 to 104.50 MHz core, 185.67 to 191.50 receive, lane 70.15 to 75.52, rejoin 77.59 to 84.19, statistics 70.20 to 75.39 (release 1.4); register block 182.48 to 187.23; receive delay controller 240.96 to 259.94 (release 1.2); SDRAM controller 152.49 to 160.28 (release 1.2, at 133 MHz); deep pool 73.6 to 74.2; trace 78.32 to 78.70 core, 162.42 to 165.81 fast (release 1.3); host bridge 107.99 usb, 202.92 fast (release 1.4, seed 1) | `runs/ooc_release_1_4.md`, `runs/ooc_release_1_2.md`, `runs/ooc_rx_delay.md`, `runs/sdram_decision.md`, `runs/ooc_*.md` | met |
+| Deep results on windows cut by an abort match the parse rules (T4) | frames aborted after 248, 252 and 256 delivered bytes with a header of every deep chain across the cut, at the pins, the receive clock stopped after each of the four bytes that deliver each length and once by a receive-domain reset at each, 120 aborted frames compared exactly (`abort_cut_248`, `abort_cut_252`, `abort_cut_256`); the engine-level check: 1,000,000 windows with aborts at every length from 60 to 263 and single and double bit errors in every word, 0 mismatched | `runs/release_1_4.md`, `runs/verif_abort_offsets.md`, `runs/verif_engine_check.md` | met |
+| Latency at the stated mix, 100 cycles after the last header byte | 43 cycles largest, 40,000 frames, a quarter deep with GENEVE among the deep kinds and L2 control among the short ones, all ports at line rate (`line_rate_mix_long`) | `runs/release_1_4.md` | met in simulation |
+| Deep pool at its worst case, a quarter deep with the longest walk | 80,000 frames with 60-tag stacks and GENEVE with options and an inner tag stack as the deep quarter: 0 PAUSE, 0 dropped, 33 cycles, engines busy 1.781; back-to-back deep pairs of 61-tag frames: 32 cycles | `runs/release_1_4.md` | met in simulation |
+| Every frame deep on all eight ports at line rate, every engine on (T1) | 64 bytes: 240,000 frames, 0 PAUSE, 0 dropped, 43 cycles, 5.893 contexts busy (5.8 in the specification); 262 bytes with 60 tags: 72,000 frames, 0 PAUSE, 0 dropped, 33 cycles, 6.550 contexts busy (6.7) | `runs/release_1_4.md`, `runs/verif_pool_all_deep.md` | met in simulation |
+| Beyond a quarter deep: PAUSE sent and counted, whole losses counted, no frame corrupted, order kept | with three engines gated off: 120 PAUSE frames, 2,037 whole frames dropped and counted, 0 mismatches; with every engine on the pool keeps up at any deep share | `runs/release_1_4.md` | met, with engines gated (see known issues) |
+| Trace at the worst-case packet rate, no record lost, SDRAM at 70% efficiency or better | 100,000 minimum frames on eight ports, 0 dropped, largest latency 24 cycles, record FIFO peak 7, SDRAM write efficiency 84.6% | `runs/release_1_4.md`, `runs/ooc_sdram_ctrl.md` | met in simulation |
 | Capture window of a quarter second at the worst-case packet rate | 3,000,000 records (252.7 ms of simulated traffic, minimum frames on eight ports) stored with 0 dropped, 3,072 records read back through the USB pins and matched, 6,753 s of simulation | `runs/release_1_3.md`, `runs/verif_trace_quarter_second.md` | met in simulation |
 | Receive delay set from the host while traffic runs, eye scan through the USB pins (T2) | the host tool's own scan drives the simulation live: port 2 with its eye at counts 20 to 60, 16 steps, clean run 24 to 56, centre 40 written and read back, other ports unchanged; a port with its clock stopped gives no clean step and no stuck busy bit; each domain reset alone during a move leaves the count at its target; lost starts counted in counter 22 | `runs/verif_eye_scan.md`, CI | met in simulation |
 | A garbled `RX_CTL` while a port's delay crosses the edge of its eye gives only the specification's outcomes, other ports unchanged | `eye_edge_rx_ctl`: 24 moves of port 1 across the edge at counts 70 and 71 in traffic, 10 frames ended early (5 with `rx_error`), 40 starts lost, ports 0, 2 and 3 exact | `runs/verif_eye_edge_rx_ctl.md`, CI | met in simulation |
-| A frame cut by a full receive crossing FIFO ends with the whole words delivered, other ports unchanged | `fifo_full_cut`: port 2's bit of `UNIT_ENABLE` cleared for 12 us in a 1,518-byte frame, end record with abort, `rx_error` and 428 bytes, equal to the bytes that reached the lane, the other seven ports exact; fails with the MAC's own count (435) on the release 1.2 RTL; the MAC bench cuts about 650 frames per seed | `runs/verif_fifo_full_cut.md`, `runs/ooc_mac_port.md`, CI | met in simulation |
+| A port gated and opened in line-rate traffic loses, repeats or changes nothing beyond frames dropped whole and counted (V2, V3) | `port_gate_steps`: 100 stops on all eight ports stepping across frame ends, credit returns and event pulses, 2,400 frames, 130 counted in counter 23, every counter exact; `gate_last_edge` 80 lost starts counted once; `gate_cancel`, `gate_rx_reset`, `gate_core_reset`, `gate_port_engines`; `fifo_full_cut` restated (the frame in progress completes); outside CI `gate_long_drops` 65,763 drops counted exactly and `gate_port_down`; each case for a release 1.3 defect fails on the release 1.3 RTL; MAC gate bench, gate checks bound at every boundary | `runs/verif_gates.md`, `runs/verif_gates_r13.md`, CI | met in simulation, see known issue 26 |
+| The rejoin gated in line-rate traffic releases every result once and in order (V1) | `rejoin_gate_steps`: 2,400 frames, 100 gates stepping across starts, allocations, results and releases; `gate_rejoin_and_port`; the rejoin gate bench (about 470 closures a seed, its copy without the lanes' unsequenced term fails) | `runs/verif_gates.md`, CI | met in simulation |
 | Trace read of 4,096 records in at most 34,000 usb cycles with the trace stopped | 32,770 bytes in 32,782 usb cycles, 60.0 MB/s (`readback_stopped`) | `runs/verif_readback.md`, CI | met in simulation |
 | Readback while records are written at the worst-case packet rate, no record lost, rate against the specification's derived figure | `readback_line_rate`: 14,400 records stored, 0 dropped, 4,096 records in 32,801 usb cycles (59.9 MB/s) against the derived floor of 40.9 MB/s (48,100 cycles) for evenly spread records; its ports send in step | `runs/verif_readback.md`, CI | met in simulation |
-| A full ring of 2^22 records read back through the USB pins with the trace stopped | readback bench (bridge, readback path, SDRAM controller and models): 1,024 reads, 33,556,480 bytes in 33,591,722 usb cycles, 559.87 ms, 59.94 MB/s, slowest read 32,782 cycles, 0 bytes wrong; at the device level a ring of 2^18 records, 64 reads at 59.9 MB/s, each within 32,781 cycles (`readback_full_ring`) | `runs/verif_readback_ring.md`, `runs/release_1_3.md` | met in simulation, the whole ring on the bench only |
+| A full ring of 2^22 records read back through the USB pins with the trace stopped | readback bench (bridge, readback path, SDRAM controller and models): 1,024 reads, 33,556,480 bytes in 33,591,722 usb cycles, 559.87 ms, 59.94 MB/s, slowest read 32,782 cycles, 0 bytes wrong; at the device level a ring of 2^18 records, 64 reads at 59.9 MB/s, each within 32,781 cycles (`readback_full_ring`) | `runs/verif_readback_ring.md`, `runs/release_1_4.md` | met in simulation, the whole ring on the bench only |
 | Every byte once and in order under refusals of three or more edges ending at every phase; a one-edge refusal counted as an order error and read again paced | `readback_refusals`: 630 refusal runs ending 1, 2, 3 and 4 or more edges after their last write, `ORDER_ERRORS` 0; `readback_order_error`: 8 order errors, the host tool's paced reread gives all 256 records right, fails with the order count removed; the bridge bench predicts 285 order errors exactly and saturates at 65,535 | `runs/verif_readback.md`, CI | met in simulation, the three-edge refusal assumed |
 | A usb or `fast_clk` reset in a streamed response follows the interface manual | `readback_usb_reset`: response cut after 4,002 bytes, later commands and the next read right (failed before the readback fix); `readback_fast_reset`: 126 records right, then zero records, length kept | `runs/verif_readback.md`, CI | met in simulation |
 | The host can tell which records the memory lost: valid count and memory reset bit, `dump` marks lost records | `valid_fast_before_wrap`, `valid_fast_wrapped_trigger` (trigger record lost, index kept), `valid_dump_fast_reset` (every record `lost changed`, zeros from record 6), `valid_core_reset` (write index and valid 0, every record `lost invalid`), each with the host tool run live; 29 host tool unit tests of `status` and `dump` | `runs/verif_trace_validity.md`, CI | met in simulation |
-| Top-level testbench at the pins, every CI case, with the host checker | 82 passed, 0 failed: the cases and the copies with a broken expectation, a moved edge, a changed log, a garbled frame kept, a planted eye, a late zero record or a moved record that must fail | CI | met |
+| Top-level testbench at the pins, every CI case, with the host checker | 90 passed, 0 failed: the cases and the copies with a broken expectation, a moved edge, a changed log, a garbled frame kept, a planted eye, a late zero record or a moved record that must fail | CI | met |
 | First transfer after each domain's reset at the pins | receive: a frame at the first `rgmii_rxc` edge after the reset is received whole; transmit: the pending PAUSE request is taken at edge 160 (see known issues); usb at its first edge; core and fast in the unit benches | `runs/verif_first_cycle.md`, CI | met for receive and usb, see known issues |
 | A register write never corrupts the parse: header FIFOs gated in traffic with tickets pending | every result, order and counter checked (`fifo_gate_tickets`, 900 frames, 0 mismatches) | CI | met |
 | Every trace record stored or counted | the host checker accounts for every record released while armed; `trace_gate_records` 732 stored and 68 counted of 800; fast-reset cuts counted in the trace unit bench | CI | met |
 | The SDRAM command decision equals its former priority chain in every reachable state, its issue terms excluding each other | proven by k-induction from the reset (SymbiYosys, Yices), two broken copies fail with a trace from the reset; the command and address flops 5 to 6 LUT levels deep in the whole-design netlist | `runs/sdram_decision.md`, CI | met |
 | The SECDED codec corrects every single-bit error and flags every double-bit error, at every bit of the 72 and for every data word | proven by SymbiYosys (ABC `bmc3`, depth 1 of the stateless codec) in about 3 s, three broken copies fail with a counterexample | CI | met |
-| Per-port copies kept apart by synthesis | the header FIFOs' unit bit and the PAUSE and MAC address settings: 8 flops for each copied bit in the whole-design netlist (`flow/kept_copies.py` after every synthesis) | `runs/release_1_3.md`, CI | met |
-| Statistics against the reference model, trace records matched by port and start stamp (R5) | every case reads all 184 counters and reads back its trace records through the USB pins | CI | met |
-| Unit benches, pin model self-tests | 225 passed, 0 failed, each model's checks failing on bad inputs | CI | met |
-| Reference model and host tool unit tests | 413 passed, 0 failed | CI | met |
-| Testbench line coverage of the RTL, 90% | 97.3% of 3,271 lines | `runs/release_1_3.md` | met |
-| Four-state run on the RTL, no unknown control output after reset | 24 passed, 0 failed | `runs/release_1_3.md` | met |
-| Smoke case on the synthesized netlist | passed, and its broken copy fails | `runs/release_1_3.md` | met |
-| Planted faults caught by CI | 30 of 30 active rows caught, among them m031 to m037 on the bridge's replay and order logic and the trace unit's valid count; m028 and m030 are equivalent | CI, `doc/mutation.rst` | met |
-| Order models complete with no error, broken variants caught | message model 5,883,582 states in 171 s, pipeline model 6,750 states | `runs/release_1_3.md` | met |
-| Resources against the customer's estimates | 53,204 LUTs against 52,400 and 147 block RAMs against 130 (71% of 208) | `runs/release_1_3.md`, `runs/area_design.md` | estimates only, see known issues |
+| Per-port copies kept apart by synthesis | the header FIFOs' unit bit, the lanes' rejoin gate bit and the PAUSE and MAC address settings: 8 flops for each copied bit in the whole-design netlist (`flow/kept_copies.py` after every synthesis) | `runs/release_1_4.md`, CI | met |
+| Statistics against the reference model, trace records matched by port and start stamp (R5) | every case reads all 192 counters and reads back its trace records through the USB pins; the statistics bench folds every counter within 256 cycles at the worst access pattern (V4) | CI | met |
+| Unit benches, pin model self-tests | 239 passed, 0 failed, each model's checks failing on bad inputs | CI | met |
+| Reference model and host tool unit tests | 420 passed, 0 failed | CI | met |
+| Testbench line coverage of the RTL, 90% | 97.4% of 3,353 lines | `runs/release_1_4.md` | met |
+| Four-state run on the RTL, no unknown control output after reset | 24 passed, 0 failed | `runs/release_1_4.md` | met |
+| Smoke case on the synthesized netlist | passed, and its broken copy fails, on `2c8faa7` (run F's own netlist part stopped on a harness gap) | `runs/release_1_4.md` | met |
+| Planted faults caught by CI | 37 of 37 active rows caught, among them m039, m041 to m043 and m045 to m047 on the port stop sequence, the rejoin's run and idle terms and the event qualification; m028, m030, m038, m040 and m044 are equivalent | CI, `doc/mutation.rst` | met |
+| Order models complete with no error, broken variants caught | message model 5,883,582 states in 200 s, pipeline model 6,750 states | `runs/release_1_4.md` | met |
+| Resources against the customer's estimates | 54,254 LUTs against 52,400 and 147 block RAMs against 130 (71% of 208) | `runs/release_1_4.md`, `runs/area_design.md` | estimates only, see known issues |
 
 ## Known issues
 
-1. **Full place and route takes up to 41 minutes per seed, against a
-   40-minute aim.** In release 1.3 run E placement took 14 to 18 minutes and
-   router1 19 to 25 minutes (36 to 41 minutes per seed, seed 3 the longest),
-   with the four seeds side by side beside the long simulations
-   (`runs/release_1_3.md`); in release 1.2 run D it took 33 to 59 minutes
-   per seed. router2 did not converge on an earlier design and the static
-   placer stalls on the block RAM overlap, so the flow uses the heap placer
-   and router1.
+1. **Full place and route takes up to 83 minutes per seed, against a
+   40-minute aim.** In release 1.4 run F placement took 22 to 27 minutes
+   and router1 29 to 57 minutes (47 to 83 minutes per seed), with the four
+   seeds side by side beside the long simulations and, for the first hour,
+   a CI run and another place and route (`runs/release_1_4.md`); in release
+   1.3 run E, with less beside it, it took 36 to 41 minutes. router2 did not
+   converge on an earlier design and the static placer stalls on the block
+   RAM overlap, so the flow uses the heap placer and router1.
 2. **Not every USB pin is in an I/O register.** An ECP5 I/O logic cell has
    one clock, so `usb_d` cannot be captured on `usb_clk` and launched on
    `usb_clk_launch` in the same cell. Its output and output-enable flops are
@@ -459,6 +463,10 @@ row m037, the floorplan manual and documents; the RTL is that of run E.
     above the 67 MHz target, on a path from the held header bytes through
     the walk's byte need into the decision registers; its RTL is unchanged
     in release 1.2 and gives the same figures (`runs/ooc_release_1_2.md`).
+    In release 1.4 the lane runs at 70.15 to 75.52 MHz out of context with
+    1,415 LUTs in the area script (limit 1,463), and the statistics at
+    70.20 to 75.39 MHz, 3.5 MHz above the target on seed 1, after the
+    9-bit pending counts (`runs/ooc_release_1_4.md`).
 23. **The eye scan's defaults are unmeasured.** The dwell (0.1 s), settle
     time (1 ms) and busy timeout (0.1 s) of `eye-scan` have run only
     against the testbench, where the dwell is 15 us. The testbench judges
@@ -476,24 +484,22 @@ row m037, the floorplan manual and documents; the RTL is that of run E.
     its nets (`doc/floorplan.rst`). The binding depends on nextpnr placing a flop with the LUT
     at its input, and its bad-input cases run outside CI because each needs
     a pack of the whole design (`runs/flow_rx_delay.md`).
-25. **fast_clk is limited by one reset route, and the SDRAM controller is
-    mapped apart from the design.** In release 1.3 run E `fast_clk` meets
-    at 101.02 to 114.97 MHz; on seeds 1 to 3 its worst path is the board
-    reset into the host readback's reset synchronizer, one LUT and up to
-    8.88 ns of routing across the die, with only 0.10 ns of slack on seed 2
-    (0.81 ns at worst in release 1.2 run D), and on seed 4 a trace FIFO
-    path to a block RAM placed 46 columns from its logic. A local copy of
-    the board reset beside the readback was not tried. The
-    SDRAM command decision, 11 LUT levels deep in run A because ABC mapped
-    the flat design against its deepest core path, is now 5 to 6 levels:
-    the controller is synthesized on its own and inserted after the
-    design's mapping (`runs/sdram_decision.md`), which the flow does for
-    this one module only; the trace FIFO's Gray decode of the write pointer
-    stays 9 levels deep. The decision without its priority masks rests on a
-    proof by induction that its issue terms exclude each other
-    (`tests/formal/sdram_issue`, in CI). A cell whose source names two
-    units stops the unit picture script, which runs only in `make seeds`;
-    release run C failed there on the first form of the own mapping.
+25. **The SDRAM controller is mapped apart from the design.** The SDRAM
+    command decision, 11 LUT levels deep in run A because ABC mapped the
+    flat design against its deepest core path, is now 5 to 6 levels: the
+    controller is synthesized on its own and inserted after the design's
+    mapping (`runs/sdram_decision.md`), which the flow does for this one
+    module only; the trace FIFO's Gray decode of the write pointer stays 9
+    levels deep. The decision without its priority masks rests on a proof
+    by induction that its issue terms exclude each other
+    (`tests/formal/sdram_issue`, in CI). In release 1.4 run F `fast_clk`
+    meets at 148.65 to 156.05 MHz, with SDRAM controller logic or the trace
+    FIFO's read as its worst path on every seed, since the readback's fast
+    side has its own synchronizer fed from a usb_clk copy of the board
+    reset and the trace FIFO's block RAMs are bound beside the SDRAM pins
+    (`runs/reset_route.md`). A cell that no name, source or neighbour
+    assigns stops the unit picture script, which runs only in `make
+    seeds`; run F's seeds stopped there on one status LED LUT.
 26. **Port and rejoin gates: what the cases leave open.** Since release
     1.4 a port gate closes only when the receive side admits no frame and
     the port is idle, and the rejoin gate only when no lane holds a frame
@@ -517,3 +523,19 @@ row m037, the floorplan manual and documents; the RTL is that of run E.
     at the pins (`gate_rejoin_and_port`). The full-crossing-FIFO cut of
     release 1.3 is kept as a defensive path that no register setting
     reaches, and only `tests/units/mac_fifo_full` drives it.
+27. **Release run F missed two seeds and failed as a make target.** Every
+    target was met on the committed seed and on seed 2, but core_clk met
+    the committed seed by only 0.07 ns (50.17 MHz, a lane walk into its
+    decision register, a path release 1.4 did not change) and seed 4 missed
+    it at 48.20 MHz on the statistics' fold select into its sample register
+    (20.74 ns, 2 ns more than in run E, from the 9-bit step table that the
+    192 slots need). On seed 3 two USB phase paths failed the crossing
+    check by 0.29 ns: the usb reset into the launch-phase flops of
+    `usb_oe_n` and `usb_wr_n`, an asynchronous reset routed 4.54 ns to the
+    pins against the 5.0 ns between the phases. A local reset synchronizer
+    on the launch phase was written and linted but not placed and routed,
+    so it is not in the design. `make release` also failed its netlist
+    smoke part on a harness gap and its cases part on one time-out under a
+    load average of 33; both passed when run again (`runs/release_1_4.md`).
+    Place and route took 47 to 83 minutes per seed with other runs beside
+    it.
