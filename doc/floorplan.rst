@@ -4,38 +4,36 @@ Floorplan
 The design is placed by nextpnr without region constraints. The pre-place
 script binds the flops and LUTs that drive the receive delay controls
 (Receive delay controllers below) and the three block RAMs of the trace
-record FIFO (Region constraints). On the committed seed of release 1.3 run E
-(commit a86971e, seed 1) each port's MAC sits at its own bank, ports 0 to 3
-on the left side (columns 2 to 29) and ports 4 to 7 on the right (columns 95
-to 124), and each lane lies beside its MAC, towards the centre. The
-dispatcher and the crossbar fill columns 27 to 57, and the four deep engines
-lie in the middle of the die between columns 29 and 64. The eight header
-FIFOs spread through the middle, ports 0 to 3 around the engines and ports 4
-to 7 right of them. The trace unit and the SDRAM controller sit at the top
-right of the centre (columns 63 to 113, rows 2 to 28), and the rejoin
-stretches across the upper half from column 33 to column 106.
+record FIFO (Region constraints). On the committed seed of release 1.4 run F
+(commit b3daadf, seed 1) each port's MAC sits at its own bank, ports 0 to 3
+on the left side (columns 3 to 41) and ports 4 to 7 on the right (columns 82
+to 123), and each lane lies beside its MAC, towards the centre (columns 4 to
+58 and 63 to 100). The dispatcher and the crossbar fill columns 33 to 63, and
+the four deep engines lie right of them between columns 41 and 87. The eight
+header FIFOs spread through the middle of the die (columns 25 to 109), ports
+0 to 3 with their centroids at columns 54 to 63 and ports 4 to 7 at columns
+74 to 77. The rejoin and the trace unit stretch across the upper part of the
+die (columns 5 to 102, rows 3 to 40), and the SDRAM controller sits at the
+top right (columns 82 to 110, rows 3 to 12).
 
-The host bridge, the registers and the statistics occupy the right half,
-columns 70 to 118. The clock monitor belongs to the same group, and its
-counters run on the receive clocks; 13 of the 80 cells named after it lie in
-columns 0 to 29, beside the left ports, and 33 in columns 96 to 126. MDIO
-master 1 sits at the right edge, while the cells of master 0 spread from
-column 3 to 110 between rows 56 and 73. The receive delay controllers of
-ports 1, 2 and 4 to 7 sit beside their banks. The central boxes of ports 0
-and 3 reach columns 109 and 103 because register block LUTs named after
-their nets are counted with them (see Unit assignment), while their bound
-flops are beside their pins.
+The host bridge, the registers and the statistics take the right half and
+reach into the middle, columns 23 to 123 (70% of the die). The clock monitor
+belongs to the same group, and its counters run on the receive clocks; 87 of
+the 120 cells named after it lie in columns 0 to 29, beside the left ports,
+and 8 in columns 96 to 126. MDIO master 1 sits at the right edge, while the
+cells of master 0 spread from column 12 to 118 between rows 50 and 71. The
+central boxes of all eight receive delay controllers lie at their edges,
+columns 2 to 8 on the left and 111 to 124 on the right.
 
-.. figure:: ../runs/release_1_3_run_e_units.png
+.. figure:: ../runs/release_1_4_run_f_units.png
 
-   Placed cells of release 1.3 run E, commit a86971e, seed 1, coloured by
+   Placed cells of release 1.4 run F, commit b3daadf, seed 1, coloured by
    unit. Labels mark each unit's centroid, the black-edged squares are block
-   RAMs and the grey cells are I/O, clocks and reset. The label ``C0`` sits
-   among the register block because most cells counted with the receive
-   delay controller of port 0 are register block LUTs. The picture of
-   release 1.2 run D (commit 5b418a8, seed 1) is
+   RAMs and the grey cells are I/O, clocks and reset. The picture of release
+   1.3 run E (commit a86971e, seed 1) is ``runs/release_1_3_run_e_units.png``,
+   that of release 1.2 run D (commit 5b418a8, seed 1)
    ``runs/release_1_2_run_d_units.png``, and that of release 1.2 run A
-   (commit e0a75e4, without the binding) is ``runs/release_1_2_units.png``.
+   (commit e0a75e4, without the binding) ``runs/release_1_2_units.png``.
 
 Device
 ------
@@ -81,7 +79,7 @@ figure. They are regenerated for another run with::
     python3 flow/floorplan_png.py <run>/seed_1/routed.json runs/<name>_units.png --title "<run>, seed 1"
     python3 flow/floorplan_png.py <run>/seed_1/routed.json --rst "<run>, seed 1"
 
-.. list-table:: Unit regions, release 1.3 run E, commit a86971e, seed 1
+.. list-table:: Unit regions, release 1.4 run F, commit b3daadf, seed 1
    :header-rows: 1
 
    * - Unit
@@ -92,315 +90,315 @@ figure. They are regenerated for another run with::
      - All cells
      - Centroid
    * - mac 0
-     - 2,536
-     - 4 to 27
-     - 45 to 92
-     - 9%
-     - 2 to 85, 29 to 93
-     - 16, 79
+     - 2,672
+     - 3 to 41
+     - 52 to 92
+     - 13%
+     - 2 to 118, 23 to 93
+     - 19, 83
    * - mac 1
-     - 2,607
-     - 3 to 25
-     - 49 to 92
-     - 8%
-     - 2 to 41, 38 to 93
-     - 14, 81
-   * - mac 2
-     - 2,516
-     - 3 to 29
-     - 3 to 43
-     - 9%
-     - 2 to 38, 2 to 56
-     - 12, 23
-   * - mac 3
-     - 2,540
-     - 2 to 26
-     - 11 to 43
-     - 7%
-     - 2 to 31, 6 to 56
-     - 8, 25
-   * - mac 4
-     - 2,526
-     - 103 to 123
-     - 16 to 54
-     - 7%
-     - 6 to 124, 13 to 59
-     - 114, 34
-   * - mac 5
-     - 2,543
-     - 107 to 124
-     - 3 to 65
-     - 9%
-     - 91 to 124, 2 to 69
-     - 118, 33
-   * - mac 6
-     - 2,516
-     - 95 to 122
-     - 66 to 90
-     - 6%
-     - 93 to 124, 53 to 93
-     - 109, 82
-   * - mac 7
-     - 2,528
-     - 96 to 123
-     - 61 to 84
-     - 6%
-     - 93 to 124, 50 to 90
-     - 111, 75
-   * - lane 0
-     - 2,407
+     - 2,726
      - 6 to 34
-     - 28 to 68
-     - 10%
-     - 4 to 39, 17 to 71
-     - 17, 56
-   * - lane 1
-     - 2,411
-     - 2 to 32
-     - 36 to 77
-     - 11%
-     - 2 to 69, 25 to 81
-     - 15, 56
-   * - lane 2
-     - 2,444
-     - 17 to 39
-     - 2 to 33
-     - 6%
-     - 12 to 42, 2 to 44
-     - 26, 13
-   * - lane 3
-     - 2,447
-     - 12 to 34
-     - 8 to 37
-     - 6%
-     - 2 to 39, 3 to 45
-     - 21, 20
-   * - lane 4
-     - 2,422
-     - 71 to 110
-     - 27 to 55
-     - 10%
-     - 68 to 113, 19 to 57
-     - 94, 40
-   * - lane 5
-     - 2,482
-     - 70 to 123
-     - 24 to 57
-     - 15%
-     - 67 to 124, 18 to 67
-     - 101, 37
-   * - lane 6
-     - 2,436
-     - 69 to 96
-     - 51 to 91
-     - 9%
-     - 64 to 97, 45 to 92
-     - 88, 78
-   * - lane 7
-     - 2,423
-     - 66 to 96
-     - 50 to 77
+     - 61 to 91
      - 7%
-     - 57 to 99, 45 to 79
-     - 87, 65
-   * - header fifo 0
-     - 1,313
-     - 18 to 77
-     - 14 to 80
-     - 33%
-     - 16 to 78, 12 to 83
-     - 44, 55
-   * - header fifo 1
-     - 1,346
-     - 18 to 75
-     - 13 to 88
-     - 36%
-     - 15 to 81, 12 to 89
-     - 47, 61
-   * - header fifo 2
-     - 1,372
-     - 24 to 75
-     - 2 to 72
-     - 30%
-     - 19 to 92, 2 to 75
-     - 48, 42
-   * - header fifo 3
-     - 1,342
-     - 14 to 75
-     - 5 to 77
-     - 37%
-     - 4 to 80, 4 to 79
-     - 44, 45
-   * - header fifo 4
-     - 1,349
-     - 61 to 82
-     - 5 to 70
-     - 12%
-     - 29 to 108, 3 to 74
-     - 72, 49
-   * - header fifo 5
-     - 1,356
-     - 60 to 87
-     - 9 to 69
-     - 14%
-     - 42 to 100, 7 to 75
-     - 72, 51
-   * - header fifo 6
-     - 1,353
-     - 57 to 81
-     - 7 to 91
-     - 17%
-     - 41 to 92, 5 to 93
-     - 69, 69
-   * - header fifo 7
-     - 1,359
-     - 55 to 82
-     - 3 to 91
-     - 20%
-     - 41 to 92, 2 to 93
-     - 69, 67
-   * - dispatcher and crossbar
-     - 4,684
-     - 27 to 57
-     - 6 to 89
-     - 21%
-     - 23 to 81, 3 to 93
-     - 43, 54
-   * - engine 0
-     - 4,213
-     - 33 to 62
-     - 21 to 92
+     - 2 to 113, 29 to 93
+     - 19, 79
+   * - mac 2
+     - 2,679
+     - 3 to 33
+     - 11 to 81
      - 18%
-     - 26 to 73, 13 to 93
-     - 44, 65
-   * - engine 1
-     - 4,029
-     - 29 to 62
-     - 29 to 78
-     - 14%
-     - 24 to 75, 16 to 88
-     - 46, 60
-   * - engine 2
-     - 4,161
-     - 32 to 62
-     - 20 to 77
+     - 2 to 112, 6 to 89
+     - 14, 48
+   * - mac 3
+     - 2,682
+     - 3 to 27
+     - 3 to 74
      - 15%
-     - 29 to 75, 12 to 87
-     - 48, 44
-   * - engine 3
-     - 4,063
-     - 38 to 64
-     - 28 to 91
-     - 14%
-     - 28 to 73, 15 to 93
-     - 56, 59
-   * - rejoin
-     - 5,771
-     - 33 to 106
-     - 4 to 47
-     - 27%
-     - 13 to 122, 2 to 54
-     - 74, 26
-   * - trace
-     - 6,828
-     - 63 to 108
-     - 3 to 28
+     - 2 to 112, 2 to 81
+     - 13, 41
+   * - mac 4
+     - 3,154
+     - 95 to 123
+     - 4 to 66
+     - 15%
+     - 5 to 124, 2 to 73
+     - 110, 36
+   * - mac 5
+     - 2,723
+     - 98 to 123
+     - 14 to 69
+     - 12%
+     - 17 to 124, 4 to 72
+     - 111, 42
+   * - mac 6
+     - 2,803
+     - 82 to 122
+     - 50 to 86
+     - 12%
+     - 2 to 124, 24 to 93
+     - 106, 73
+   * - mac 7
+     - 2,671
+     - 96 to 123
+     - 50 to 92
      - 10%
-     - 31 to 120, 2 to 67
-     - 82, 15
-   * - sdram controller
-     - 1,016
-     - 70 to 113
-     - 2 to 8
-     - 3%
-     - 69 to 116, 2 to 11
-     - 87, 5
-   * - host bridge, registers, statistics
-     - 8,467
-     - 70 to 118
-     - 13 to 92
-     - 32%
-     - 2 to 124, 4 to 93
-     - 97, 50
-   * - mdio 0
-     - 200
-     - 3 to 110
-     - 56 to 73
-     - 16%
-     - 3 to 114, 55 to 80
-     - 65, 65
-   * - mdio 1
-     - 142
-     - 106 to 124
-     - 54 to 73
-     - 3%
-     - 104 to 124, 53 to 78
-     - 116, 66
-   * - rx delay 0
-     - 487
-     - 10 to 109
-     - 39 to 65
-     - 22%
-     - 2 to 115, 4 to 67
-     - 87, 53
-   * - rx delay 1
-     - 101
-     - 2 to 16
-     - 47 to 51
-     - 1%
-     - 2 to 104, 45 to 52
-     - 9, 48
-   * - rx delay 2
-     - 78
-     - 2 to 14
-     - 38 to 47
-     - 1%
-     - 2 to 100, 38 to 51
-     - 8, 44
-   * - rx delay 3
-     - 111
-     - 2 to 103
-     - 39 to 51
+     - 74 to 124, 28 to 93
+     - 110, 81
+   * - lane 0
+     - 2,379
+     - 24 to 58
+     - 42 to 93
+     - 15%
+     - 12 to 60, 37 to 93
+     - 40, 78
+   * - lane 1
+     - 2,333
+     - 17 to 49
+     - 42 to 88
+     - 13%
+     - 8 to 51, 37 to 90
+     - 35, 70
+   * - lane 2
+     - 2,329
+     - 12 to 49
+     - 42 to 79
+     - 12%
+     - 4 to 84, 38 to 83
+     - 28, 58
+   * - lane 3
+     - 2,354
+     - 4 to 40
+     - 40 to 67
+     - 8%
+     - 2 to 44, 38 to 68
+     - 17, 53
+   * - lane 4
+     - 2,250
+     - 68 to 94
+     - 13 to 78
+     - 15%
+     - 65 to 100, 5 to 81
+     - 85, 57
+   * - lane 5
+     - 2,374
+     - 69 to 100
+     - 17 to 75
+     - 15%
+     - 65 to 111, 4 to 77
+     - 89, 55
+   * - lane 6
+     - 2,344
+     - 71 to 94
+     - 15 to 88
+     - 15%
+     - 68 to 100, 5 to 89
+     - 83, 70
+   * - lane 7
+     - 2,255
+     - 63 to 97
+     - 9 to 93
+     - 24%
+     - 55 to 110, 3 to 93
+     - 85, 74
+   * - header fifo 0
+     - 1,379
+     - 32 to 102
+     - 20 to 86
+     - 39%
+     - 31 to 104, 13 to 89
+     - 63, 51
+   * - header fifo 1
+     - 1,354
+     - 30 to 95
+     - 15 to 85
+     - 38%
+     - 19 to 97, 11 to 88
+     - 57, 48
+   * - header fifo 2
+     - 1,316
+     - 28 to 107
+     - 19 to 76
+     - 38%
+     - 26 to 110, 13 to 84
+     - 58, 45
+   * - header fifo 3
+     - 1,315
+     - 25 to 95
+     - 20 to 72
+     - 31%
+     - 4 to 97, 12 to 78
+     - 54, 44
+   * - header fifo 4
+     - 1,331
+     - 35 to 108
+     - 7 to 76
+     - 42%
+     - 33 to 110, 6 to 80
+     - 77, 41
+   * - header fifo 5
+     - 1,345
+     - 41 to 101
+     - 7 to 75
+     - 35%
+     - 37 to 102, 5 to 79
+     - 75, 41
+   * - header fifo 6
+     - 1,393
+     - 45 to 105
+     - 12 to 86
+     - 38%
+     - 41 to 108, 9 to 88
+     - 74, 51
+   * - header fifo 7
+     - 1,368
+     - 42 to 109
+     - 7 to 87
+     - 45%
+     - 34 to 110, 6 to 90
+     - 75, 50
+   * - dispatcher and crossbar
+     - 4,674
+     - 33 to 63
+     - 12 to 81
+     - 18%
+     - 31 to 93, 7 to 86
+     - 48, 51
+   * - engine 0
+     - 4,141
+     - 59 to 87
+     - 9 to 65
+     - 14%
+     - 34 to 91, 5 to 74
+     - 74, 41
+   * - engine 1
+     - 4,001
+     - 41 to 63
+     - 8 to 51
+     - 8%
+     - 35 to 88, 2 to 62
+     - 51, 30
+   * - engine 2
+     - 4,082
+     - 59 to 76
+     - 8 to 69
+     - 9%
+     - 39 to 89, 2 to 74
+     - 68, 42
+   * - engine 3
+     - 4,219
+     - 56 to 79
+     - 8 to 62
      - 11%
-     - 2 to 107, 21 to 52
-     - 16, 45
-   * - rx delay 4
-     - 84
-     - 111 to 124
-     - 38 to 53
+     - 37 to 94, 2 to 67
+     - 69, 35
+   * - rejoin
+     - 6,132
+     - 5 to 99
+     - 3 to 40
+     - 30%
+     - 2 to 120, 2 to 93
+     - 51, 19
+   * - trace
+     - 6,624
+     - 10 to 102
+     - 3 to 35
+     - 25%
+     - 7 to 123, 2 to 50
+     - 38, 18
+   * - sdram controller
+     - 1,015
+     - 82 to 110
+     - 3 to 12
      - 2%
-     - 109 to 124, 38 to 54
-     - 120, 48
-   * - rx delay 5
-     - 107
-     - 103 to 124
-     - 35 to 54
-     - 4%
-     - 13 to 124, 17 to 56
-     - 114, 49
-   * - rx delay 6
-     - 95
-     - 104 to 124
-     - 50 to 56
+     - 80 to 115, 2 to 15
+     - 102, 7
+   * - host bridge, registers, statistics
+     - 9,030
+     - 23 to 123
+     - 8 to 91
+     - 70%
+     - 2 to 124, 2 to 93
+     - 91, 41
+   * - mdio 0
+     - 202
+     - 12 to 118
+     - 50 to 71
+     - 19%
+     - 5 to 120, 48 to 80
+     - 76, 60
+   * - mdio 1
+     - 144
+     - 111 to 124
+     - 51 to 74
+     - 3%
+     - 110 to 124, 50 to 80
+     - 119, 64
+   * - rx delay 0
+     - 101
+     - 2 to 8
+     - 49 to 53
+     - 0%
+     - 2 to 116, 42 to 53
+     - 8, 51
+   * - rx delay 1
+     - 94
+     - 2 to 7
+     - 49 to 52
+     - 0%
+     - 2 to 11, 48 to 52
+     - 5, 51
+   * - rx delay 2
+     - 88
+     - 2 to 8
+     - 38 to 50
      - 1%
-     - 13 to 124, 37 to 56
+     - 2 to 11, 38 to 52
+     - 4, 48
+   * - rx delay 3
+     - 97
+     - 2 to 8
+     - 44 to 50
+     - 0%
+     - 2 to 32, 37 to 52
+     - 5, 47
+   * - rx delay 4
+     - 92
+     - 115 to 124
+     - 48 to 53
+     - 0%
+     - 45 to 124, 38 to 55
+     - 120, 50
+   * - rx delay 5
+     - 95
+     - 116 to 124
+     - 47 to 53
+     - 1%
+     - 115 to 124, 37 to 55
+     - 121, 49
+   * - rx delay 6
+     - 103
+     - 111 to 124
+     - 50 to 55
+     - 1%
+     - 7 to 124, 47 to 56
      - 116, 53
    * - rx delay 7
-     - 87
-     - 109 to 124
-     - 50 to 57
-     - 1%
-     - 15 to 124, 43 to 57
-     - 117, 54
+     - 98
+     - 116 to 124
+     - 50 to 54
+     - 0%
+     - 61 to 124, 50 to 55
+     - 119, 52
    * - i/o, clocks, reset
-     - 586
+     - 1,007
      - 0 to 126
      - 0 to 93
      - 98%
      - 0 to 126, 0 to 95
-     - 68, 46
+     - 67, 56
 
-.. list-table:: Block RAM sites, release 1.3 run E, commit a86971e, seed 1
+.. list-table:: Block RAM sites, release 1.4 run F, commit b3daadf, seed 1
    :header-rows: 1
 
    * - Unit
@@ -408,93 +406,90 @@ figure. They are regenerated for another run with::
      - Columns by row
    * - mac 0
      - 4
-     - row 82: 17, 19, 22, 24
+     - row 82: 22, 24, 26, 28
    * - mac 1
      - 4
-     - row 82: 8, 10, 13, 15
+     - row 82: 13, 15, 17, 19
    * - mac 2
      - 4
-     - row 46: 10, 13, 15, 17
+     - row 70: 10, 13, 15, 17
    * - mac 3
      - 4
-     - row 22: 4; row 46: 6, 8, 19
+     - row 46: 13; row 70: 4, 6, 8
    * - mac 4
      - 4
-     - row 22: 6, 44, 46, 111
+     - row 46: 100, 102, 105; row 70: 105
    * - mac 5
      - 4
-     - row 46: 111, 114, 116, 118
+     - row 46: 96, 98, 107, 109
    * - mac 6
      - 4
-     - row 70: 102, 105, 107; row 82: 100
+     - row 70: 100, 102, 107, 109
    * - mac 7
      - 4
-     - row 70: 109, 111, 114, 116
+     - row 70: 111, 114, 116, 118
    * - header fifo 0
      - 9
-     - row 22: 17; row 46: 22, 24; row 70: 17, 26, 28, 31, 33, 35
+     - row 46: 42, 44, 46; row 70: 58; row 82: 51, 53, 55, 62, 64
    * - header fifo 1
      - 9
-     - row 70: 37, 46, 49, 51; row 82: 28, 31, 33, 35, 37
+     - row 22: 19, 22, 37; row 70: 26, 28, 31, 53, 55; row 82: 49
    * - header fifo 2
      - 9
-     - row 22: 19, 40, 71; row 70: 19, 22, 24, 40, 42, 44
+     - row 22: 31, 33, 35; row 70: 33, 35, 37, 40, 42, 44
    * - header fifo 3
      - 9
-     - row 22: 8, 10, 69; row 70: 4, 6, 8, 10, 13, 15
+     - row 22: 4, 6, 26; row 70: 19, 22, 24, 46, 49, 51
    * - header fifo 4
      - 9
-     - row 46: 71, 73, 75; row 70: 75, 78, 80, 82, 84, 87
+     - row 22: 60; row 46: 62, 64; row 70: 82, 84, 87, 89, 91, 93
    * - header fifo 5
      - 9
-     - row 22: 51, 53; row 46: 69; row 70: 89, 91, 93, 96, 98, 100
+     - row 22: 73, 100, 102; row 70: 60, 62, 64, 69, 71, 73
    * - header fifo 6
      - 9
-     - row 70: 60, 62, 69; row 82: 73, 75, 78, 80, 82, 84
+     - row 46: 71, 73, 75; row 70: 96, 98; row 82: 75, 78, 80, 82
    * - header fifo 7
      - 9
-     - row 70: 53, 55, 58, 64, 71, 73; row 82: 64, 69, 71
+     - row 22: 51, 53; row 46: 53; row 70: 75, 78, 80; row 82: 69, 71, 73
    * - engine 0
      - 1
-     - row 46: 46
+     - row 46: 35
    * - engine 1
      - 1
-     - row 46: 44
+     - row 46: 37
    * - engine 2
      - 1
-     - row 22: 75
+     - row 22: 71
    * - engine 3
      - 1
-     - row 22: 73
+     - row 46: 69
    * - rejoin
      - 24
-     - row 22: 13, 15, 22, 24, 26, 28, 42, 55, 60, 64, 78, 80, 82, 84, 87, 89, 91, 96, 102, 105, 107, 109; row 46: 35, 37
+     - row 22: 13, 15, 17, 24, 40, 42, 44, 46, 55, 62, 64, 69, 75, 84, 87, 98, 105, 107, 109, 111, 120; row 46: 8, 10, 26
    * - trace
      - 11
-     - row 22: 31, 33, 35, 37, 49, 58, 62, 93, 98, 100; row 46: 64
+     - row 22: 8, 10, 49, 58, 78, 80, 82, 89, 91, 93, 96
    * - host bridge, registers, statistics
      - 4
-     - row 22: 114, 116, 118, 120
+     - row 22: 28, 114, 116, 118
 
 Other seeds
 -----------
 
-The other three seeds of release 1.3 run E keep the arrangement of seed 1
+The other three seeds of release 1.4 run F keep the arrangement of seed 1
 for every group. The centroids of each group lie within 5 columns of each
-other on the four seeds, except those of the dispatcher and crossbar
-(columns 43 to 51), the trace unit (78 to 84) and the host group (90 to 97).
-The central box of the host group starts at column 16 on seed 2 and 25 on
-seed 3, against 70 on seed 1 and 57 on seed 4. The centroid of receive delay
-controllers 0 to 3 lies at columns 59 to 62 on every seed because of the
-register block LUTs counted with port 0, while the controller flops named
-after ports 0 to 3 lie in columns 2 to 30 on every seed. The table gives the
-column of each group's centroid and, in parentheses, the columns that the
-central boxes of its units cover. It is printed by::
+other on the four seeds, except those of header FIFOs 4 to 7 (columns 71 to
+78). The central box of the host group starts at column 23 on seed 1 and at
+columns 36 to 41 on the others. That of lanes 4 to 7 reaches from column 40
+to 109 on seed 4, against 63 to 100 on seed 1. The table gives the column of
+each group's centroid and, in parentheses, the columns that the central
+boxes of its units cover. It is printed by::
 
     python3 flow/floorplan_png.py <run>/seed_1/routed.json --rst "<run>" \
         --compare <run>/seed_2/routed.json <run>/seed_3/routed.json <run>/seed_4/routed.json
 
-.. list-table:: Columns by seed, release 1.3 run E, commit a86971e
+.. list-table:: Columns by seed, release 1.4 run F, commit b3daadf
    :header-rows: 1
 
    * - Group
@@ -503,84 +498,93 @@ central boxes of its units cover. It is printed by::
      - Seed 3
      - Seed 4
    * - MACs 0 to 3
-     - 12 (2 to 29)
-     - 11 (2 to 28)
-     - 12 (2 to 27)
-     - 11 (3 to 27)
+     - 16 (3 to 41)
+     - 16 (2 to 43)
+     - 15 (2 to 40)
+     - 14 (2 to 38)
    * - MACs 4 to 7
-     - 113 (95 to 124)
-     - 113 (97 to 123)
-     - 113 (96 to 123)
-     - 113 (97 to 123)
+     - 109 (82 to 123)
+     - 108 (83 to 123)
+     - 108 (81 to 123)
+     - 109 (82 to 123)
    * - lanes 0 to 3
-     - 20 (2 to 39)
-     - 22 (2 to 37)
-     - 21 (3 to 54)
-     - 20 (3 to 36)
+     - 30 (4 to 58)
+     - 30 (3 to 57)
+     - 29 (3 to 51)
+     - 30 (8 to 56)
    * - lanes 4 to 7
-     - 92 (66 to 123)
-     - 90 (66 to 113)
-     - 89 (65 to 111)
-     - 92 (67 to 116)
+     - 86 (63 to 100)
+     - 85 (66 to 100)
+     - 84 (54 to 96)
+     - 86 (40 to 109)
    * - header FIFOs 0 to 3
-     - 46 (14 to 77)
-     - 47 (9 to 91)
-     - 47 (18 to 91)
-     - 51 (9 to 95)
+     - 58 (25 to 107)
+     - 58 (24 to 109)
+     - 59 (29 to 106)
+     - 56 (25 to 101)
    * - header FIFOs 4 to 7
-     - 71 (55 to 87)
-     - 72 (46 to 95)
-     - 72 (52 to 95)
-     - 75 (59 to 96)
+     - 75 (35 to 109)
+     - 78 (37 to 109)
+     - 75 (38 to 111)
+     - 71 (34 to 105)
    * - dispatcher and crossbar
-     - 43 (27 to 57)
-     - 47 (30 to 64)
-     - 46 (28 to 64)
-     - 51 (29 to 66)
+     - 48 (33 to 63)
+     - 49 (33 to 62)
+     - 49 (37 to 62)
+     - 49 (33 to 63)
    * - engines
-     - 49 (29 to 64)
-     - 49 (30 to 66)
-     - 48 (31 to 65)
-     - 47 (30 to 65)
+     - 66 (41 to 87)
+     - 63 (37 to 88)
+     - 65 (33 to 91)
+     - 67 (40 to 91)
    * - rejoin
-     - 74 (33 to 106)
-     - 77 (35 to 121)
-     - 77 (30 to 121)
-     - 76 (30 to 121)
+     - 51 (5 to 99)
+     - 51 (5 to 97)
+     - 52 (5 to 98)
+     - 52 (5 to 101)
    * - trace
-     - 82 (63 to 108)
-     - 83 (63 to 107)
-     - 84 (62 to 106)
-     - 78 (49 to 103)
+     - 38 (10 to 102)
+     - 36 (8 to 100)
+     - 38 (10 to 99)
+     - 38 (9 to 102)
    * - SDRAM controller
-     - 87 (70 to 113)
-     - 84 (64 to 112)
-     - 84 (65 to 112)
-     - 85 (68 to 113)
+     - 102 (82 to 110)
+     - 101 (81 to 109)
+     - 101 (82 to 110)
+     - 103 (80 to 113)
    * - host bridge, registers, statistics
-     - 97 (70 to 118)
-     - 92 (16 to 121)
-     - 94 (25 to 120)
-     - 90 (57 to 118)
+     - 91 (23 to 123)
+     - 95 (36 to 123)
+     - 96 (41 to 122)
+     - 94 (37 to 122)
    * - receive delay controllers 0 to 3
-     - 59 (2 to 109)
-     - 60 (2 to 109)
-     - 62 (2 to 111)
-     - 59 (2 to 110)
+     - 6 (2 to 8)
+     - 8 (2 to 21)
+     - 6 (2 to 18)
+     - 6 (2 to 11)
    * - receive delay controllers 4 to 7
-     - 117 (103 to 124)
-     - 117 (102 to 124)
-     - 119 (113 to 124)
-     - 119 (103 to 124)
+     - 119 (111 to 124)
+     - 121 (108 to 124)
+     - 121 (104 to 124)
+     - 120 (113 to 124)
 
-Against release 1.2 run D (commit 5b418a8, seed 1) the arrangement is the
-same. The dispatcher and crossbar lie further left (centroid at column 43
-against 51), the central box of the rejoin ends at column 106 instead of
-122, and that of the host group starts at column 70 instead of 27, with 13
-clock monitor cells beside the left ports instead of 33. Three of the four
-block RAMs of MAC 4 lie in row 22 at columns 6, 44 and 46, where run D had
-one on the left half, at column 31. They hold the MAC's frame buffer, which runs on the core
-clock, and no worst path of seed 1 reaches them.
+Against release 1.3 run E (commit a86971e, seed 1) the MACs and the receive
+delay controllers keep their sides, and the middle of the die is arranged
+differently. The centroid of the trace unit moved from column 82 to column 38
+and its central box from columns 63 to 108 to columns 10 to 102, while the
+SDRAM controller moved from column 87 to 102. The rejoin's central box now
+spans columns 5 to 99 (33 to 106 in run E). The engines lie right of the
+dispatcher and the crossbar (centroid at column 66 against 49), and the
+lanes lie further towards the centre (centroids at columns 30 and 86 against
+20 and 92). The central box of the host group starts at column 23 instead of
+70 and covers 70% of the die instead of 32%, with 87 clock monitor cells
+beside the left ports instead of 13. The receive delay controllers 0 to 3
+have their centroid at column 6 against 59, because the cells counted with
+port 0 now lie beside its pins (Unit assignment). In the block RAM rows the
+trace unit now holds row 22 at columns 8, 10, 49, 58, 78 to 96, where run E
+had columns 31 to 37, 49 to 62 and 93 to 100 and one block RAM in row 46, and
+MAC 4 moved from row 22 (columns 6, 44, 46 and 111) to rows 46 and 70
+(columns 100 to 105).
 
 Comparison with the planned floorplan
 -------------------------------------
@@ -593,7 +597,7 @@ the top, and the host bridge and statistics at the bottom beside bank 4 and
 PLL C. The placed design keeps the first part for the MACs and lanes, and
 since the binding of release 1.2 run D for the receive delay controls.
 
-.. list-table:: Planned and placed regions, release 1.3 run E, commit a86971e, seed 1
+.. list-table:: Planned and placed regions, release 1.4 run F, commit b3daadf, seed 1
    :header-rows: 1
 
    * - Unit
@@ -601,28 +605,28 @@ since the binding of release 1.2 run D for the receive delay controls.
      - Placed
    * - MACs
      - at their own bank
-     - at their own bank, columns 2 to 29 and 95 to 124
+     - at their own bank, columns 3 to 41 and 82 to 123
    * - lanes
      - at their own edge
-     - beside their MAC, columns 2 to 39 and 66 to 123
+     - beside their MAC, towards the centre, columns 4 to 58 and 63 to 100
    * - header FIFOs
      - at their own edge, left and right of the middle
-     - in the middle, columns 14 to 87, ports 0 to 3 left of ports 4 to 7
+     - in the middle, columns 25 to 109, ports 0 to 3 centred left of ports 4 to 7
    * - dispatcher, crossbar, engines
      - middle
-     - middle, columns 27 to 64
+     - middle, columns 33 to 87, the engines right of the crossbar
    * - rejoin
      - middle, block RAM rows 46 and 70
-     - upper half from column 33 to column 106, block RAM rows 22 and 46
+     - upper part from column 5 to column 99, block RAM rows 22 and 46
    * - trace, SDRAM controller
      - top
-     - top, right of the centre, columns 63 to 113, rows 2 to 28
+     - top, columns 10 to 110, rows 3 to 35
    * - host bridge, registers, statistics
      - bottom
-     - right half, columns 70 to 118, clock monitor also beside the ports on the left
+     - right half and middle, columns 23 to 123, clock monitor also beside the ports on the left
    * - receive delay controllers
      - beside their bank
-     - bound flops beside their pins on every port; central boxes at the edge for ports 1, 2 and 4 to 7
+     - bound flops beside their pins on every port; central boxes at the edge on every port
 
 The placer puts the header FIFOs next to the engines that read them rather
 than next to the lanes that write them, so the long wires are on the lane
@@ -635,10 +639,11 @@ Worst paths
 The worst path of each clock was read from the critical path reports in the
 nextpnr log of each seed, and each cell's unit was taken from the assignment
 of ``flow/floorplan_png.py``. Logic cells are the logic steps of the report,
-carry halves included. Because a LUT keeps the name of a net, the unit of a
-LUT whose only source is a yosys library follows its name.
+carry halves included, and the delay is the report's total at the endpoint.
+Because a LUT keeps the name of a net, the unit of a LUT whose only source is
+a yosys library follows its name.
 
-.. list-table:: Worst paths, release 1.3 run E, commit a86971e, seed 1
+.. list-table:: Worst paths, release 1.4 run F, commit b3daadf, seed 1
    :header-rows: 1
 
    * - Clock
@@ -649,94 +654,94 @@ LUT whose only source is a yosys library follows its name.
      - Columns
      - Rows
    * - core clock
-     - 17.39 ns
-     - 13.79 ns
-     - 15
-     - rejoin, deep engine 0
-     - 54 to 93
-     - 9 to 47
+     - 19.93 ns
+     - 15.37 ns
+     - 24
+     - lane 0
+     - 38 to 49
+     - 49 to 92
    * - ``fast_clk``
-     - 9.19 ns
-     - 8.17 ns
-     - 1
-     - board reset filter, host bridge
-     - 29 to 106
-     - 44 to 93
+     - 6.41 ns
+     - 4.70 ns
+     - 6
+     - host readback, SDRAM controller
+     - 103 to 109
+     - 3 to 6
    * - ``usb_clk``
-     - 11.37 ns
-     - 8.00 ns
-     - 14
+     - 13.31 ns
+     - 9.73 ns
+     - 15
      - host bridge
-     - 113 to 118
-     - 62 to 69
+     - 114 to 118
+     - 30 to 38
    * - ``tx_clk``
-     - 4.98 ns
-     - 3.48 ns
+     - 4.89 ns
+     - 3.39 ns
      - 5
-     - MAC 0
+     - MAC 2
      - 2 to 3
-     - 75 to 76
+     - 8 to 16
    * - receive clocks, ports 0 to 3
-     - 5.48 to 5.77 ns
-     - 3.03 to 3.32 ns
-     - 7
+     - 5.35 to 7.08 ns
+     - 4.01 to 5.37 ns
+     - 4 to 6
      - own MAC
-     - 2 to 18
-     - 36 to 93
+     - 0 to 24
+     - 35 to 86
    * - receive clocks, ports 4 to 7
-     - 5.36 to 5.89 ns
-     - 2.89 to 3.44 ns
-     - 6 to 8
+     - 5.93 to 6.88 ns
+     - 4.23 to 4.97 ns
+     - 5 to 7
      - own MAC
-     - 106 to 124
-     - 48 to 86
+     - 104 to 123
+     - 55 to 85
 
-The core clock's worst path on seed 1 (57.51 MHz) starts at a rejoin flop
-that holds an engine result (named after a net of deep engine 0). It passes
-LUTs named after deep engine 0 and after the reorder store of port 7, then
-the write address of port 2, and ends through that port's lap compare
-(``lap``, a carry chain) at a flop of its mark table, between rows 9 and 47
-of columns 54 to 93, with 13.79 ns of its 17.39 ns in routing. On run D the
-worst core path of seed 1 ran from a header FIFO code word into deep engine
-0 (17.12 ns). The worst paths of seeds 2 and 3 stay inside deep engines 0
-and 1, from the byte register to the walk register. That of seed 4
-(53.53 MHz, the lowest core figure of the run) lies in the statistics, from
-the fold's ``first_pass`` flop through the counter read address and the
-class select to the ``sample`` register. Its last LUT and the register were
-placed at column 52, row 5, while the rest of the path lies in columns 87 to
-111, and 15.73 ns of its 18.68 ns are routing. No worst core path of run D
-lay in the statistics, where those of seeds 1 and 4 of run A lay.
+The core clock's worst path on seed 1 (50.17 MHz) stays inside lane 0. It
+starts at a ``header_words`` flop at column 49, row 92, passes the lane's
+decision LUTs, its walk (``u_walk``) and a carry chain of the decision, and
+ends at the synchronous clear (``LSR``) of a ``decision`` flop at column 39,
+row 64, with 15.37 ns of its 19.93 ns in routing. Seeds 2 and 3 have the same
+kind of path in lane 0 and lane 1. In run E the worst core path of seed 1 ran
+from a rejoin flop through deep engine 0 to the mark table of port 2
+(17.39 ns). That of seed 4 (48.20 MHz, below the 50 MHz target and the
+lowest core figure of the run) lies in the statistics, from a
+``fold_select`` flop at column 115, row 36 through the counter read address
+and the per-port bump carry chains to the ``sample`` register at column
+101, row 28. Its three longest routes run from column 114 to 80 (3.61 ns),
+from column 80 to 54 (3.97 ns) and from column 63 to 101 (2.17 ns), and
+17.37 ns of its 20.75 ns are routing. On the same seed of run E that path
+took 18.68 ns.
 
-Each receive-clock path of seed 1 stays in the receive logic of its own MAC.
-The worst of them, port 6 (169.84 MHz), spans columns 106 to 109 and rows 85
-to 86. On seeds 3 and 4 the worst path of port 0 runs from the ``line_dv``
-flop to the preamble state through 5 logic cells, with 6.14 and 5.39 ns of
-routing (7.64 and 6.89 ns, 130.91 MHz at the least). The ``usb_clk_launch``
-path is 2.70 ns from a host bridge flop through one LUT to a ``usb_d`` pad
-register at the bottom edge.
+Each receive-clock path stays in the receive logic of its own MAC, and on
+seed 1 the paths of ports 1 and 3 start at the input register of a receive
+pin. The worst of them is port 0 on every seed, from the ``line_dv`` flop
+through the logic named after the admission synchronizer (``admit_sync``)
+to the ``room`` or ``line_preamble`` flop, 6.79 to 7.22 ns with 5.08 to
+5.51 ns of routing, 138.56 MHz at the least (seed 3). The worst ``tx_clk``
+path of seed 1 lies in MAC 2's transmit side at the left edge. The
+``usb_clk_launch`` path is 2.88 ns from a host bridge flop through one LUT
+to a ``usb_d`` pad register at the bottom edge.
 
-The worst ``usb_clk`` path of every seed is the bridge's opcode decode, 14
-logic cells from an ``opcode`` flop to a flop of the bridge's source or
-write state (``source_busy``, ``write_age``), inside columns 111 to 119 and
-rows 62 to 73. It takes 11.37 to 13.24 ns over the four seeds, against
-12.25 ns on seed 1 of run D.
+The worst ``usb_clk`` path of every seed is the bridge's opcode decode, 15
+logic cells from an ``opcode`` flop to the transmit state
+(``transmit_next``, seeds 1 and 4) or to the crossing's active flag
+(``active_usb``, seeds 2 and 3), inside columns 112 to 122 and rows 20 to
+45. It takes 11.90 to 13.31 ns over the four seeds, against 11.37 to
+13.24 ns in run E.
 
-The worst ``fast_clk`` path of seeds 1 to 3 is the board reset into the host
-readback: from the ``core_board_rst_n`` flop of the FPGA top (named after
-``board_state``, the net at its input) through one LUT to the reset input
-of the readback's board reset synchronizer, with 7.68 to 8.88 ns of routing
-across the die. On seed 1 the flop lies at column 29, row 44, the LUT at
-column 106, row 93, and the synchronizer at column 106, row 63. Seed 2 meets
-with 0.10 ns of slack (9.90 ns), the smallest margin of any clock in run E.
-On seed 4 the worst path lies in the trace unit's record FIFO, from a fetch
-pointer flop through the fetch decision to the clock enable of one of the
-FIFO's block RAMs. That block RAM was placed at column 46, row 22, while the
-rest of the path lies in columns 92 to 94, so the last route alone takes
-3.23 ns. The SDRAM controller's command decision, which set the worst
-``fast_clk`` path of seeds 1, 3 and 4 in release 1.2 run A, is not the worst
-path on any seed (Region constraints below).
+No reset route is the worst ``fast_clk`` path on any seed of run F. On
+seeds 1, 3 and 4 the worst path lies in the SDRAM controller, 6 logic cells
+into the command decision (``next_command``) or the ``sdram_ras_n`` flop,
+from the readback's room flag (seed 1, column 109, row 5), the controller's
+write flag (seed 3) or its entry flag (seed 4). On seed 2 it is the read of
+the trace record FIFO, from the block RAM at column 80, row 22 to a flop of
+the FIFO's entry register at column 82, row 17, with 5.05 ns of block RAM
+clock-to-output and 1.68 ns of routing. In run E the worst path of seeds 1
+to 3 was the board reset into the host readback (8.71 to 9.90 ns) and that of
+seed 4 the record FIFO's fetch enable into a block RAM at column 46
+(8.70 ns).
 
-.. list-table:: Worst core, fast and usb paths by seed, release 1.3 run E, commit a86971e
+.. list-table:: Worst core, fast and usb paths by seed, release 1.4 run F, commit b3daadf
    :header-rows: 1
 
    * - Seed
@@ -749,106 +754,106 @@ path on any seed (Region constraints below).
      - Rows
    * - 1
      - core clock
-     - 17.39 ns
-     - 13.79 ns
-     - 15
-     - rejoin, deep engine 0
-     - 54 to 93
-     - 9 to 47
+     - 19.93 ns
+     - 15.37 ns
+     - 24
+     - lane 0
+     - 38 to 49
+     - 49 to 92
    * - 2
      - core clock
-     - 17.25 ns
-     - 14.30 ns
-     - 12
-     - deep engine 0
-     - 33 to 49
-     - 5 to 83
+     - 18.08 ns
+     - 13.73 ns
+     - 23
+     - lane 0
+     - 38 to 46
+     - 50 to 93
    * - 3
      - core clock
-     - 17.32 ns
-     - 13.94 ns
-     - 14
-     - deep engine 1
-     - 44 to 50
-     - 6 to 87
+     - 18.53 ns
+     - 13.89 ns
+     - 20
+     - lane 1
+     - 30 to 38
+     - 49 to 83
    * - 4
      - core clock
-     - 18.68 ns
-     - 15.73 ns
-     - 12
+     - 20.75 ns
+     - 17.37 ns
+     - 14
      - statistics
-     - 52 to 111
-     - 5 to 78
+     - 54 to 115
+     - 18 to 63
    * - 1
      - ``fast_clk``
-     - 9.19 ns
-     - 8.17 ns
-     - 1
-     - board reset filter, host bridge
-     - 29 to 106
-     - 44 to 93
+     - 6.41 ns
+     - 4.70 ns
+     - 6
+     - host readback, SDRAM controller
+     - 103 to 109
+     - 3 to 6
    * - 2
      - ``fast_clk``
-     - 9.90 ns
-     - 8.88 ns
-     - 1
-     - board reset filter, host bridge
-     - 21 to 124
-     - 44 to 93
+     - 6.73 ns
+     - 1.68 ns
+     - 0
+     - trace record FIFO
+     - 80 to 82
+     - 17 to 22
    * - 3
      - ``fast_clk``
-     - 8.71 ns
-     - 7.68 ns
-     - 1
-     - board reset filter, host bridge
-     - 31 to 115
-     - 49 to 93
+     - 6.57 ns
+     - 4.87 ns
+     - 6
+     - SDRAM controller
+     - 91 to 107
+     - 5 to 8
    * - 4
      - ``fast_clk``
-     - 8.70 ns
-     - 6.69 ns
+     - 6.51 ns
+     - 4.80 ns
      - 6
-     - trace record FIFO
-     - 46 to 94
-     - 6 to 22
+     - SDRAM controller
+     - 104 to 108
+     - 4 to 8
    * - 1
      - ``usb_clk``
-     - 11.37 ns
-     - 8.00 ns
-     - 14
+     - 13.31 ns
+     - 9.73 ns
+     - 15
      - host bridge
-     - 113 to 118
-     - 62 to 69
+     - 114 to 118
+     - 30 to 38
    * - 2
      - ``usb_clk``
-     - 12.44 ns
-     - 9.07 ns
-     - 14
+     - 12.33 ns
+     - 8.75 ns
+     - 15
      - host bridge
-     - 111 to 118
-     - 65 to 69
+     - 113 to 117
+     - 20 to 36
    * - 3
      - ``usb_clk``
-     - 12.73 ns
-     - 9.35 ns
-     - 14
+     - 13.15 ns
+     - 9.57 ns
+     - 15
+     - host bridge
+     - 115 to 122
+     - 38 to 45
+   * - 4
+     - ``usb_clk``
+     - 11.90 ns
+     - 8.32 ns
+     - 15
      - host bridge
      - 112 to 118
-     - 64 to 73
-   * - 4
-     - ``usb_clk``
-     - 13.24 ns
-     - 9.87 ns
-     - 14
-     - host bridge
-     - 112 to 119
-     - 62 to 69
+     - 36 to 43
 
 The per-port PAUSE and MAC address settings are kept as eight copies of 90
 flops each. In release 1.2 run A each set was placed beside its own MAC
 (columns 3 to 29 on the left, 98 to 123 on the right); their placement was
-not measured on run E. No worst core path of the four seeds of run E starts
-at these flops.
+not measured on run E or run F. No worst core path of the four seeds of run F
+starts at these flops.
 
 Receive delay controllers
 -------------------------
@@ -949,20 +954,18 @@ ones 15 to 29 columns from their pins, and over its four seeds the worst
 ``MOVE`` or ``DIRECTION`` arrival was 5.92 ns and the worst ``LOADN``
 arrival 8.63 ns (``runs/release_1_2.md``).
 
-Release 1.3 run E (commit a86971e) places with the binding on every seed,
-and the binding log of every seed gives the tiles of the run C table. The
-worst ``MOVE`` or ``DIRECTION`` arrival is 1.99 ns. The other controller
-flops are not bound. On seed 1 the flops named after ports 0 to 3 lie in
-columns 2 to 14 and those named after ports 4 to 7 in columns 103 to 124,
-except one named after port 6 at column 14. The central boxes of the
-controllers of ports 1, 2 and 4 to 7 lie at their edges, and those of ports
-0 and 3 reach columns 109 and 103 because register block LUTs named after
-their nets are counted with them (Unit assignment). The ``delay_rst_n`` flop
-was placed at column 43, row 47, so ``LOADN`` is longest on the right side.
-The table gives the pins of each port and the worst arrivals of its control
-pins from the crossing check of seed 1.
+Release 1.4 run F (commit b3daadf) places with the binding on every seed,
+and on every seed the routed netlist has the bound flops in the tiles of the
+run C table. The worst ``MOVE`` or ``DIRECTION`` arrival of seed 1 is
+1.99 ns. The other controller flops are not bound. On seed 1 the flops named
+after ports 0 to 3 lie in columns 2 to 7 and those named after ports 4 to 7
+in columns 113 to 124, and the central boxes of all eight controllers lie at
+their edges. The ``delay_rst_n`` flop was placed at column 16, row 51, so
+``LOADN`` is longest on the right side. The table gives the pins of each
+port and the worst arrivals of its control pins from the crossing check of
+seed 1.
 
-.. list-table:: Receive delay controls, release 1.3 run E, commit a86971e, seed 1
+.. list-table:: Receive delay controls, release 1.4 run F, commit b3daadf, seed 1
    :header-rows: 1
 
    * - Port
@@ -972,43 +975,43 @@ pins from the crossing check of seed 1.
    * - 0
      - 0, 50 to 56
      - 1.64 ns
-     - 3.46 ns
+     - 2.35 ns
    * - 1
      - 0, 50 to 56
-     - 1.94 ns
-     - 3.46 ns
+     - 1.87 ns
+     - 2.25 ns
    * - 2
      - 0, 35 to 41
      - 1.93 ns
-     - 3.72 ns
+     - 2.77 ns
    * - 3
      - 0, 35 to 41
-     - 1.79 ns
-     - 3.72 ns
+     - 1.95 ns
+     - 2.77 ns
    * - 4
      - 126, 35 to 41
      - 1.98 ns
-     - 5.37 ns
+     - 6.69 ns
    * - 5
      - 126, 35 to 41
-     - 1.98 ns
-     - 5.37 ns
+     - 1.99 ns
+     - 6.81 ns
    * - 6
      - 126, 50 to 56
      - 1.65 ns
-     - 5.18 ns
+     - 6.21 ns
    * - 7
      - 126, 50 to 56
      - 1.99 ns
-     - 5.36 ns
+     - 6.15 ns
 
-Over the four seeds of run E the worst ``MOVE`` or ``DIRECTION`` arrival is
-1.99 ns (seeds 1 and 2) and the worst ``LOADN`` arrival 8.10 ns (seed 2,
+Over the four seeds of run F the worst ``MOVE`` or ``DIRECTION`` arrival is
+2.18 ns (seed 2, port 5) and the worst ``LOADN`` arrival 7.29 ns (seed 4,
 port 4). The ``delay_rst_n`` flop lies in the left half on every seed
-(columns 4 to 43), so ``LOADN`` is longest on the right side on every seed
-and at most 3.72 ns on the left. Every arrival stays inside the bounds of the
-clock and reset plan (9.6 ns, ``LOADN`` 49.6 ns), and every clock meets its
-target on every seed. Release 1.2 run D gave 1.99 ns and 8.01 ns.
+(columns 12 to 44), so ``LOADN`` is longest on the right side on every seed
+and at most 3.89 ns on the left. Every arrival stays inside the bounds of the
+clock and reset plan (9.6 ns, ``LOADN`` 49.6 ns) on every seed. Release 1.3
+run E gave 1.99 ns and 8.10 ns.
 
 Regions were tried all the same on routed run A of the receive delay RTL
 (commit 6dac8f6, seed 1, not a release run), with a pre-place script that
@@ -1024,20 +1027,25 @@ committed, and the crossing check bounds the control paths on every run.
 Region constraints
 ------------------
 
-No region constraint is used. The flow passes ``flow/floorplan.py`` to
+No rectangular region is used. The flow passes ``flow/floorplan.py`` to
 nextpnr with ``--pre-place`` when that file exists, and the committed script
-binds the 32 cells of the receive delay controls described above and the
-three block RAMs of the trace record FIFO. A
-region script would create rectangular regions
-(``ctx.createRectangularRegion``) and constrain cells to them by hierarchy
-name (``ctx.constrainCellToRegion``).
+fixes two groups of cells to bels before placement: the 32 cells that drive
+the receive delay controls (two flops and their ``DI`` LUTs per port,
+described above) and the three block RAMs of the trace record FIFO. A region
+script would create rectangular regions (``ctx.createRectangularRegion``)
+and constrain cells to them by hierarchy name
+(``ctx.constrainCellToRegion``).
 
-Every clock, hold included, meets its target on all four seeds of release
-1.3 run E with the tool's own placement and the binding of the receive
-delay controls, so no failure calls for a region. A region is added only
-where a run shows a failure that placement causes, such as a receive-domain
-path pulled away from its bank or a core clock path across the die, and the
-run after it records the effect.
+In release 1.4 run F every clock, hold included, meets its target on seeds 1
+to 3 with the tool's own placement and these bindings. Seed 4 misses the
+core clock on the statistics fold path above, whose routes cross from
+column 115 to column 54 and back to column 101, and seed 3 fails the
+crossing check on the ``usb_clk`` reset into the launch-phase flops of
+``usb_oe_n`` and ``usb_wr_n`` (0.29 ns short of the 5.0 ns between the
+phases, ``runs/release_1_4.md``). No region has been added for either. A
+region is added only where a run shows a failure that placement causes, such
+as a receive-domain path pulled away from its bank or a core clock path
+across the die, and the run after it records the effect.
 
 The record FIFO (``trace_fifo``) keeps 512 entries of 86 bits in three block
 RAMs, written on the core clock by the trace unit and read on ``fast_clk`` by
@@ -1053,7 +1061,10 @@ to the median column of those pins, which gives row 22, columns 78, 80 and
 SDRAM pin is placed or when the row has too few free sites. In the reset
 route run of commit 80999c1 (``runs/reset_route.md``) the fetch pointer lay
 at columns 91 to 93 on seeds 1 and 2, and no record FIFO path was a worst
-path.
+path. In release 1.4 run F the routed netlist of every seed has the three
+RAMs at row 22, columns 78, 80 and 82. The FIFO's read into its entry
+register is the worst ``fast_clk`` path of seed 2 only (6.73 ns, 1.68 ns of
+routing), and no fetch enable path is a worst path.
 
 Release run A of release 1.1 (commit 2722c13, same placement flow) missed
 ``fast_clk`` on seed 1 at 96.55 MHz. Its worst path ran through 11 LUTs from
@@ -1111,6 +1122,11 @@ of 9 LUTs rather than given a region, and release 1.1 (commit fe9b2aa) met
      - 101.02 MHz
      - 114.86 MHz
      - 114.97 MHz
+   * - release 1.4 run F, commit b3daadf
+     - 156.05 MHz
+     - 148.65 MHz
+     - 152.11 MHz
+     - 153.59 MHz
    * - reset route run, commit 80999c1
      - 142.25 MHz
      - 150.44 MHz
@@ -1133,17 +1149,18 @@ design's mapping, which brings its command flops to 5 and 6 levels
 (``runs/sdram_decision.md``). Seeds run B, with the binding of the receive
 delay controls and the old decision, missed ``fast_clk`` on seed 2.
 
-In run E the worst ``fast_clk`` path of seeds 1 to 3 is the board reset into
-the host readback's board reset synchronizer, one LUT and 7.68 to 8.88 ns of
-routing across the die (Worst paths). It met with 0.10 ns of slack on seed 2,
-against 0.81 ns at the least in release 1.2 run D. A region would only move
-that route. The readback's fast side now has its own synchronizers, fed from
-``usb_clk`` copies of the board reset (clock and reset plan, Resets), so the
-route into them is a crossing and the filter's only ``fast_clk`` load is the
-synchronizer of the top region. In the reset route run of commit 80999c1 the
-worst ``fast_clk`` paths of seeds 1 and 2 lie in the SDRAM controller (7.03
-and 6.65 ns, 6 cells), and the longest ``fast_clk`` reset route arrives at
-5.32 ns.
+In run E the worst ``fast_clk`` path of seeds 1 to 3 was the board reset
+into the host readback's board reset synchronizer, one LUT and 7.68 to
+8.88 ns of routing across the die, and it met with 0.10 ns of slack on
+seed 2. A region would only have moved that route. The readback's fast side
+now has its own synchronizers, fed from ``usb_clk`` copies of the board
+reset (clock and reset plan, Resets), so the route into them is a crossing
+and the filter's only ``fast_clk`` load is the synchronizer of the top
+region. In the reset route run of commit 80999c1 the worst ``fast_clk`` paths
+of seeds 1 and 2 lie in the SDRAM controller (7.03 and 6.65 ns, 6 cells),
+and the longest ``fast_clk`` reset route arrives at 5.32 ns. In release 1.4
+run F ``fast_clk`` runs at 148.65 to 156.05 MHz on the four seeds, and its
+worst paths are 6.41 to 6.73 ns (Worst paths).
 
 Unit assignment
 ---------------
@@ -1160,27 +1177,27 @@ clock buffers and PLLs are grey by type. A cell that no rule assigns, a
 source file that no unit contains, a cell without a placement or an
 unparsed bel stops the script with an error.
 
-.. list-table:: Assignment of the 95,884 cells, release 1.3 run E, commit a86971e, seed 1
+.. list-table:: Assignment of the 97,568 cells, release 1.4 run F, commit b3daadf, seed 1
    :header-rows: 1
 
    * - Rule
      - Cells
    * - hierarchical name
-     - 88,954
+     - 90,721
    * - neighbours
-     - 4,633
+     - 4,479
    * - source file
-     - 1,890
+     - 1,838
    * - cell type
      - 334
    * - neighbours, against the source file
-     - 73
+     - 196
 
-For 1,041 cells the name's unit did not contain the cell's source file, and
-such cells are assigned from the source file or by their neighbours. The 73
+For 2,080 cells the name's unit did not contain the cell's source file, and
+such cells are assigned from the source file or by their neighbours. The 196
 cells whose neighbours all belong to units other than those of their source
 take the neighbours' unit (yosys keeps one source of logic that it merges).
-In 17 votes two units had the same count, and the first unit in legend
+In 38 votes two units had the same count, and the first unit in legend
 order was taken. A name that passes the check can still point at another
 port's unit of the same kind, so single cells in the figure can belong
 elsewhere, which is why regions use the central nine tenths. A cell whose
@@ -1190,15 +1207,15 @@ source line of its instance in ``parser_core`` on every cell until that
 attribute was dropped (release 1.2 run C, ``runs/release_1_2.md``).
 
 Each receive delay controller is a unit of its own (``rx delay 0`` to
-``rx delay 7``, cells named after ``g_delay[p]``). Yosys names some register
+``rx delay 7``, cells named after ``g_delay[p]``). Yosys can name register
 block LUTs after nets that start in a controller, and the script gives those
-with only a library source to that controller. Each controller therefore
-has 78 to 487 cells in release 1.3 run E, against 73 (52 LUTs and 21 flops)
-for one controller synthesized alone. On seed 1, port 0 has 487 (99 in release 1.2
-run D), and 389 of them lie outside the left quarter of the die, 387 in
-columns 100 to 119 among the register block. Of those 389, 330 are named
-after nets of the controller and 59 take the unit of their neighbours. The
-168 controller flops all come from ``rx_delay_ctrl.sv``, but their names do
-not give the port exactly either. On seed 1 of run E the script puts 13 to
-27 of them with each controller, and one named after port 6 lies at column
-14 among the left controllers.
+with only a library source to that controller. In release 1.4 run F each
+controller has 88 to 103 cells on seed 1, 72 to 91 of them by name and 12 to
+16 by their neighbours, against 73 (52 LUTs and 21 flops) for one controller
+synthesized alone. In release 1.3 run E the controllers had 78 to 487 cells,
+and 389 of the 487 of port 0 lay outside the left quarter of the die, among
+the register block. On seed 1 of run F port 0 has 101 cells and 4 of them
+lie outside the left quarter (columns 107 to 116, all by name), and no
+controller has more than 4 cells outside its own quarter. The 168 controller
+flops all come from ``rx_delay_ctrl.sv``. On seed 1 of run F the script puts
+16 to 24 of them with each controller, and each lies on its own port's side.
