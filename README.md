@@ -65,27 +65,31 @@ the Trellis database, the flow-settings check, the flow scripts' tests on
 bad inputs, the global-network test, lint, the reference model's and host
 tool's unit tests, the gated-clock pass test, the unit benches (host-side
 units, trace unit, header FIFO gating, receive delay controller, MAC with
-its core side gated) and the pin
+its core side held, MAC port gate, rejoin gate, statistics at the worst
+access pattern) and the pin
 models' self-tests, the proof of the SDRAM controller's command decision by
 k-induction with two broken copies that must fail, the proof of the header
 FIFO's SECDED codec at every bit with three broken copies that must fail,
 the engine-level check of the header FIFOs and deep pool
 against the reference model (60,000 windows with aborts at every length and
 bit errors in every word), the top-level testbench cases with the host
-checker (the eye scan among them, driven live by the host tool through the
-USB pins), the four-state run on the RTL, full synthesis
+checker and the gate checks bound at every gate boundary (the eye scan
+among them, driven live by the host tool through the USB pins), the
+four-state run on the RTL, full synthesis
 with `synth_ecp5`, packing for the device, and the planted-fault checks.
 Synthesis runs beside the simulations, the testbench beside the unit benches,
-proofs and engine check, and the synthesis step checks that
+proofs and engine check, the planted faults beside the end of the testbench,
+and the synthesis step checks that
 every per-port copy kept its own flops (`flow/kept_copies.py`). Synthesis maps
 the SDRAM controller on its own and inserts it after the design's mapping
 (`flow/yosys/synth_own.tcl`), because ABC maps the flat design against the
 depth of its slowest clock's paths; `flow/logic_depth.py` counts the LUT
 levels between flops of a synthesized netlist (`runs/sdram_decision.md`). From a clean
-checkout of commit `6ddf76c` with an empty `HOME`, on its own on the build
-machine (15 cores), it took 1,058 s (17.6 minutes) and ended with
-`845 passed, 0 failed`; before the testbench was moved beside the unit
-benches it took 1,200 and 1,204 s.
+checkout of commit `d4e174f` with an empty `HOME`, on the build machine
+(15 cores) with one long simulation on one core beside it, it took 1,134 s
+(18.9 minutes) and ended with `881 passed, 0 failed`; the planted faults
+start as soon as synthesis has written their netlist, beside the end of the
+testbench (`runs/release_1_4.md`).
 
 `build/` is a work folder and is not committed; it may be a link to a cache.
 

@@ -138,7 +138,18 @@ Every long case that had ended passed at full length, twelve side by side:
 
 ## CI
 
-CITABLE
+Clean-clone runs of `.ci/run` with an empty `HOME` on the build machine:
+
+| Commit | Beside | Wall time | Result |
+|---|---|---|---|
+| 10cc142 | release run F's first hour, another place and route | stopped in the planted faults | every stage up to packing passed, flow scripts failed on the kept-copies test netlist (fixed in c3aa5f1) |
+| b5a1444 | the last long case of run F, one core | 1,347 s | 881 passed, 0 failed; planted faults 809 s, testbench 468 s |
+| d4e174f | the last long case of run F, one core | 1,134 s | 881 passed, 0 failed; planted faults 687 s beside the end of the testbench (531 s) |
+
+The planted-fault stage grew with the ten release 1.4 rows and the gate cases and benches that they run. Its
+rows took 4,306 s over seven workers, so it was shortened by running the baseline's testbench cases once
+together and the unit benches side by side (289b8af), by running a row's unit bench before its testbench
+cases (d4e174f), and by starting the stage as soon as synthesis has written its netlist (d4e174f).
 
 ## Not met or not checked
 
