@@ -57,7 +57,7 @@ g++. `rumur` (Debian package) is needed for `make model` only.
 | `make engine-check-long` | the same with 1,000,000 windows in 20 seeds (release) |
 | `make pnr` | full synthesis, place and route on the committed seed, about an hour (outside CI) |
 | `make seeds` | place and route on the committed seed and three others side by side, with crossings, budgets, bitstreams, unit pictures and one table (outside CI) |
-| `make release` | from a clean checkout with `build/` empty: the order models, `make seeds`, every case with the long rate runs, the engine-level check's long count, the readback of the whole trace ring on its unit bench, coverage, the four-state run and the netlist smoke case, side by side, failing if any part fails (2 h 6 min in release 1.3 run E, which ran before the ring bench was added to it) |
+| `make release` | from a clean checkout with `build/` empty: the order models, `make seeds`, every case with the long rate runs, the engine-level check's long count, the readback of the whole trace ring on its unit bench, coverage, the four-state run and the netlist smoke case, side by side, failing if any part fails (2 h 57 min in release 1.4 run F with other runs beside it for its first hour, 2 h 6 min in release 1.3 run E without the ring bench) |
 | `make -C flow help` | the flow's targets, among them out-of-context runs of single units and the area table |
 
 `make test` (which `.ci/run` calls) runs, in order: the pin plan check against
@@ -223,7 +223,7 @@ releases 1.0 and 1.1.
 | Every frame deep on all eight ports at line rate, every engine on (T1) | 64 bytes: 240,000 frames, 0 PAUSE, 0 dropped, 43 cycles, 5.893 contexts busy (5.8 in the specification); 262 bytes with 60 tags: 72,000 frames, 0 PAUSE, 0 dropped, 33 cycles, 6.550 contexts busy (6.7) | `runs/release_1_4.md`, `runs/verif_pool_all_deep.md` | met in simulation |
 | Beyond a quarter deep: PAUSE sent and counted, whole losses counted, no frame corrupted, order kept | with three engines gated off: 120 PAUSE frames, 2,037 whole frames dropped and counted, 0 mismatches; with every engine on the pool keeps up at any deep share | `runs/release_1_4.md` | met, with engines gated (see known issues) |
 | Trace at the worst-case packet rate, no record lost, SDRAM at 70% efficiency or better | 100,000 minimum frames on eight ports, 0 dropped, largest latency 24 cycles, record FIFO peak 7, SDRAM write efficiency 84.6% | `runs/release_1_4.md`, `runs/ooc_sdram_ctrl.md` | met in simulation |
-| Capture window of a quarter second at the worst-case packet rate | 3,000,000 records (252.7 ms of simulated traffic, minimum frames on eight ports) stored with 0 dropped, 3,072 records read back through the USB pins and matched, 6,753 s of simulation | `runs/release_1_3.md`, `runs/verif_trace_quarter_second.md` | met in simulation |
+| Capture window of a quarter second at the worst-case packet rate | 3,000,000 records (252.7 ms of simulated traffic, minimum frames on eight ports) stored with 0 dropped, 3,072 records read back through the USB pins and matched, 9,821 s of simulation | `runs/release_1_4.md`, `runs/verif_trace_quarter_second.md` | met in simulation |
 | Receive delay set from the host while traffic runs, eye scan through the USB pins (T2) | the host tool's own scan drives the simulation live: port 2 with its eye at counts 20 to 60, 16 steps, clean run 24 to 56, centre 40 written and read back, other ports unchanged; a port with its clock stopped gives no clean step and no stuck busy bit; each domain reset alone during a move leaves the count at its target; lost starts counted in counter 22 | `runs/verif_eye_scan.md`, CI | met in simulation |
 | A garbled `RX_CTL` while a port's delay crosses the edge of its eye gives only the specification's outcomes, other ports unchanged | `eye_edge_rx_ctl`: 24 moves of port 1 across the edge at counts 70 and 71 in traffic, 10 frames ended early (5 with `rx_error`), 40 starts lost, ports 0, 2 and 3 exact | `runs/verif_eye_edge_rx_ctl.md`, CI | met in simulation |
 | A port gated and opened in line-rate traffic loses, repeats or changes nothing beyond frames dropped whole and counted (V2, V3) | `port_gate_steps`: 100 stops on all eight ports stepping across frame ends, credit returns and event pulses, 2,400 frames, 130 counted in counter 23, every counter exact; `gate_last_edge` 80 lost starts counted once; `gate_cancel`, `gate_rx_reset`, `gate_core_reset`, `gate_port_engines`; `fifo_full_cut` restated (the frame in progress completes); outside CI `gate_long_drops` 65,763 drops counted exactly and `gate_port_down`; each case for a release 1.3 defect fails on the release 1.3 RTL; MAC gate bench, gate checks bound at every boundary | `runs/verif_gates.md`, `runs/verif_gates_r13.md`, CI | met in simulation, see known issue 26 |
@@ -397,10 +397,11 @@ releases 1.0 and 1.1.
     a record waited, so it reads 84.6% at the worst-case packet rate in
     the quarter-second run, where the record FIFO never held more than 7
     records, against 98.4% with the FIFO kept full in the unit bench.
-16. **Simulation speed** is 19 to 37 simulated microseconds per second in
-    release 1.3 run E, with ten long cases beside place and route (45 to
-    49 in release 1.1), so the quarter-second window took 1 h 53 min and
-    the other rate cases half a minute to 23 minutes, all outside CI. The
+16. **Simulation speed** is 11 to 26 simulated microseconds per second in
+    release 1.4 run F, with twelve long cases beside place and route and,
+    for the first hour, other runs (19 to 37 in release 1.3 run E, 45 to 49
+    in release 1.1), so the quarter-second window took 2 h 44 min and the
+    other rate cases half a minute to 40 minutes, all outside CI. The
     whole trace ring would take about 3.9 hours at the device level, so it
     is read on the readback bench.
 17. **The floorplan picture assigns some cells by guesswork.** Yosys names

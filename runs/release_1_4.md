@@ -19,7 +19,12 @@ earlier place and route and two scratch runs ran beside it, which the cases part
     FAIL cases: exit code 1, 25.3 min
     PASS coverage: exit code 0, 46.9 min
     FAIL seeds: exit code 2, 92.8 min
-    ... long cases: see below
+    PASS long cases: exit code 0, 172.9 min
+    summary in build/release/summary.txt
+    6 passed, 3 failed
+
+The run took 2 h 57 min in all (2 h 6 min in run E), most of it the quarter-second trace window, which ran
+at 26 us/s against 37 in run E with the other runs beside it.
 
 Three parts failed:
 
@@ -97,11 +102,11 @@ cycles, 559.873 ms, 59.94 MB/s; line coverage was 97.4% of 3,353 lines.
 
 ## Long cases
 
-Every long case that had ended passed at full length, twelve side by side:
+Every long case passed at full length, twelve side by side:
 
 | Case | Frames | Figure | Wall time |
 |---|---|---|---|
-| `trace_quarter_second` | 3,000,000 | QUARTER | QTIME |
+| `trace_quarter_second` | 3,000,000 | 252.7 ms of traffic, 3,000,000 records stored and accounted, 0 dropped, largest latency 24 cycles, 3,072 read back and matched | 9,821 s |
 | `gate_long_drops` | 66,400 | 637 received, 65,763 dropped while disabled and counted exactly | 2,361 s |
 | `gate_port_down` | 411 | 158 dropped while disabled after the clock returned | 329 s |
 | `trace_line_rate` | 100,000 | 0 dropped, largest latency 24 cycles, record FIFO peak 7, SDRAM write efficiency 84.6% | 781 s |
