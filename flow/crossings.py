@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
+import functools
 import json
+import os
 import re
 import sys
 from pathlib import Path
@@ -12,6 +14,17 @@ ASYNC = "<async>"
 # the two phases of pll c, which have a fixed relation
 CAPTURE_PHASE = "usb_clk"
 LAUNCH_PHASE = "usb_clk_launch"
+
+# The host bridge's launch-phase flops leave the usb reset one launch edge later than the capture
+# flops they copy, at no cost: the capture flops hold their reset values, which are the launch flops'
+# too, until the usb_clk edge after the release, so the first launch edge after the release copies
+# the reset value whether the release has reached the launch flop or not. The release therefore has
+# the launch edge after that one, a period more than the phase separation. The host bridge's unit
+# bench asserts the premise at every release (check launch_release). The launch block is found in
+# the source by its sensitivity list, so that a moved line is followed and a missing one fails.
+LAUNCH_SOURCE = Path(os.environ.get("CROSSINGS_LAUNCH_SOURCE",
+                             Path(__file__).resolve().parent.parent / "rtl" / "core" / "host_bridge.sv"))
+LAUNCH_BLOCK = "always_ff @(posedge usb_clk_launch or negedge usb_rst_n)"
 
 # shortest reset pulse into any reset synchronizer, the 16 fast_clk cycles of the board reset filter
 RESET_PULSE_NS = 160.0
@@ -106,6 +119,13 @@ class Netlist:
 
     def is_delay_control(self, name, port):
         return port in DELAY_PINS and self.cell(name)["type"] in ("IOLOGIC", "SIOLOGIC")
+
+    def is_launch_release(self, name, port):
+        if not self.is_async_reset(name, port):
+            return False
+        source = self.cell(name).get("attributes", {}).get("src", "")
+        return any(Path(part.split(":")[0]).name == LAUNCH_SOURCE.name and part.split(":")[1].split(".")[0]
+                   == str(launch_block_line()) for part in source.split("|") if ":" in part)
 
     def is_reset_synchronizer(self, name):
         source = self.cell(name).get("attributes", {}).get("src", "")
@@ -280,6 +300,18 @@ def bounded(kind, paths, periods, bound_of):
     return failed
 
 
+@functools.lru_cache(maxsize=None)
+def launch_block_line():
+    try:
+        lines = LAUNCH_SOURCE.read_text().splitlines()
+    except OSError as error:
+        raise CrossingError(f"cannot read the launch block's source {LAUNCH_SOURCE}: {error}")
+    found = [number for number, line in enumerate(lines, 1) if line.strip() == LAUNCH_BLOCK]
+    if len(found) != 1:
+        raise CrossingError(f"{LAUNCH_SOURCE.name} holds {len(found)} lines '{LAUNCH_BLOCK}', not one")
+    return found[0]
+
+
 def phase_check(paths, periods, netlist, setups):
     found = netlist.pll_phases(CAPTURE_PHASE, LAUNCH_PHASE)
     if found is None:
@@ -313,15 +345,20 @@ def phase_check(paths, periods, netlist, setups):
         start = time_of[launch[0]] + (period / 2 if launch[1] == "negedge" else 0.0)
         end = time_of[capture[0]] + (period / 2 if capture[1] == "negedge" else 0.0)
         separation = (end - start) % period or period
+        # the hold check stays on the nearest edges, the setup check of a launch flop's release moves on
+        released, allowed = "", separation
+        if (launch[0], capture[0]) == (CAPTURE_PHASE, LAUNCH_PHASE) and netlist.is_launch_release(cell, port):
+            allowed = separation + period
+            released = " (launch flop reset release, one launch edge later)"
         setup = setups.get(port, max(setups.values()))
         source = "" if port in setups else " (largest in report)"
-        setup_slack = separation - (high + setup + PHASE_SKEW_NS)
+        setup_slack = allowed - (high + setup + PHASE_SKEW_NS)
         hold_slack = low - (HOLD_NS + PHASE_SKEW_NS - (period - separation))
         verdict = "within" if setup_slack >= 0 and hold_slack >= 0 else "FAIL"
         failed += verdict == "FAIL"
-        print(f"path phase {launch[0]} -> {capture[0]} {cell}.{port} s {separation:.3f} ns, "
+        print(f"path phase {launch[0]} -> {capture[0]} {cell}.{port} s {allowed:.3f} ns, "
               f"setup {high:.3f} + {setup:.3f}{source} + {PHASE_SKEW_NS:.2f} slack {setup_slack:.3f} ns, "
-              f"hold {low:.3f} slack {hold_slack:.3f} ns {verdict}{label(path)}")
+              f"hold {low:.3f} slack {hold_slack:.3f} ns {verdict}{released}{label(path)}")
     return failed
 
 
@@ -381,17 +418,17 @@ def check(report, netlist):
         launch, capture, cell, port = path[:4]
         if path in pins:
             continue
-        if {launch[0], capture[0]} == {CAPTURE_PHASE, LAUNCH_PHASE}:
+        # a reset synchronizer takes its asynchronous input at any time, the usb launch phase's too
+        if netlist.is_async_reset(cell, port) and netlist.is_reset_synchronizer(cell):
+            resets.append(path)
+        elif {launch[0], capture[0]} == {CAPTURE_PHASE, LAUNCH_PHASE}:
             phases.append(path)
         elif netlist.is_delay_control(cell, port):
             delays.append(path)
         elif netlist.is_async_reset(cell, port):
-            if not netlist.is_reset_synchronizer(cell):
-                print(f"path reset {launch[0]} -> {capture[0]} {cell}.{port} {path[5]:.3f} ns "
-                      f"enters an asynchronous reset that is not a reset synchronizer UNSYNCHRONIZED")
-                failed += 1
-                continue
-            resets.append(path)
+            print(f"path reset {launch[0]} -> {capture[0]} {cell}.{port} {path[5]:.3f} ns "
+                  f"enters an asynchronous reset that is not a reset synchronizer UNSYNCHRONIZED")
+            failed += 1
         else:
             data.append(path)
 

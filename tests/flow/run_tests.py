@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import os
 import re
 import shutil
 import subprocess
@@ -171,6 +172,50 @@ def not_a_synchronizer(folder):
     netlist = netlist_of(folder)
     netlist["modules"]["top"]["cells"]["tx_sync_stage_q"]["attributes"]["src"] = "../rtl/core/mac_tx.sv:40.3"
     save(folder, "routed.json", netlist)
+
+
+def launch_reset_synchronizer(folder, source="../rtl/cells/ecp5/cell_reset_sync.sv:14.3"):
+    # a synchronizer on the usb launch phase, its asynchronous input from a usb_clk flop 4.8 ns away
+    netlist = netlist_of(folder)
+    netlist["modules"]["top"]["cells"]["launch_sync_stage_q"] = {
+        "type": "TRELLIS_FF", "parameters": {"SRMODE": "ASYNC"}, "attributes": {"src": source},
+        "port_directions": {"CLK": "input", "LSR": "input", "Q": "output"},
+        "connections": {"CLK": [5], "LSR": [12], "Q": [22]}}
+    save(folder, "routed.json", netlist)
+    report = report_of(folder)
+    report["fmax"]["$glbnet$usb_clk_launch"] = {"achieved": 300.0, "constraint": 60}
+    for net in report["detailed_net_timings"]:
+        if net["net"] == "bridge_state":
+            net["endpoints"].append({"cell": "launch_sync_stage_q", "port": "LSR",
+                                     "event": "posedge $glbnet$usb_clk_launch", "delay": [4.5, 4.8]})
+    # the pair's critical path becomes this one, so that the pair's worst delay is 4.8 ns
+    for path in report["critical_paths"]:
+        if path["from"] == "posedge $glbnet$usb_clk" and path["to"] == "posedge $glbnet$usb_clk_launch":
+            path["path"][1]["delay"] = 4.34
+            path["path"][1]["to"] = {"cell": "launch_sync_stage_q", "port": "LSR"}
+            path["path"][2] = {"type": "setup", "delay": 0.356, "from": {"cell": "launch_sync_stage_q", "port": "LSR"},
+                               "to": {"cell": "launch_sync_stage_q", "port": "LSR"}}
+    save(folder, "report.json", report)
+
+
+def launch_block_line():
+    lines = (ROOT / "rtl/core/host_bridge.sv").read_text().splitlines()
+    return [number for number, line in enumerate(lines, 1)
+            if line.strip() == "always_ff @(posedge usb_clk_launch or negedge usb_rst_n)"][0]
+
+
+def launch_flop_release(folder, line=None):
+    # a launch flop of the host bridge's launch block, its reset released 4.8 ns after a usb_clk edge
+    launch_reset_synchronizer(folder, f"../rtl/core/host_bridge.sv:{line or launch_block_line()}.3|"
+                              "/usr/local/share/yosys/lattice/cells_map_trellis.v:64.155-64.206")
+
+
+def launch_source_moved(folder):
+    launch_flop_release(folder)
+    moved = folder / "host_bridge.sv"
+    moved.write_text((ROOT / "rtl/core/host_bridge.sv").read_text().replace(
+        "always_ff @(posedge usb_clk_launch or negedge usb_rst_n)", "always_ff @(posedge usb_clk_launch)"))
+    return {"CROSSINGS_LAUNCH_SOURCE": str(moved)}
 
 
 def drop_section(folder):
@@ -404,6 +449,22 @@ CASES = [
     ("crossings phase hold", "crossings", close_phases, CROSSINGS, 1,
      "path phase usb_clk_launch -> usb_clk bridge_seen_q.DI s 16.458 ns, setup 1.000 + 0.000 + 0.40 slack 15.058 ns, "
      "hold 0.100 slack -0.092 ns FAIL"),
+    ("crossings launch phase reset synchronizer", "crossings", launch_reset_synchronizer, CROSSINGS, 0,
+     "pair reset usb_clk -> usb_clk_launch 1 paths, worst 4.800 ns to launch_sync_stage_q.LSR, bound 143.333 ns "
+     "within"),
+    ("crossings launch phase reset not a synchronizer", "crossings",
+     lambda folder: launch_reset_synchronizer(folder, "../rtl/core/host_bridge.sv:146.3"), CROSSINGS, 1,
+     "path phase usb_clk -> usb_clk_launch launch_sync_stage_q.LSR s 5.000 ns, setup 4.800 + 0.356 + 0.40 "
+     "slack -0.556 ns"),
+    ("crossings launch flop release", "crossings", launch_flop_release, CROSSINGS, 0,
+     "path phase usb_clk -> usb_clk_launch launch_sync_stage_q.LSR s 21.667 ns, setup 4.800 + 0.356 + 0.40 "
+     "slack 16.111 ns, hold 4.500 slack 15.767 ns within (launch flop reset release, one launch edge later)"),
+    ("crossings launch flop release off its block", "crossings",
+     lambda folder: launch_flop_release(folder, launch_block_line() + 1), CROSSINGS, 1,
+     "path phase usb_clk -> usb_clk_launch launch_sync_stage_q.LSR s 5.000 ns, setup 4.800 + 0.356 + 0.40 "
+     "slack -0.556 ns"),
+    ("crossings launch block missing", "crossings", launch_source_moved, CROSSINGS, 2,
+     "host_bridge.sv holds 0 lines 'always_ff @(posedge usb_clk_launch or negedge usb_rst_n)', not one"),
     ("crossings delay lines", "crossings", None, CROSSINGS, 0,
      "pair delay DIRECTION core_clk -> rgmii_rxc_3 5 paths, worst 1.900 ns to rgmii_rx_ctl_3$tr_io$IOL.DIRECTION, "
      "bound 9.600 ns within"),
@@ -484,15 +545,19 @@ def run(name, fixture, change, command, code, text):
     with tempfile.TemporaryDirectory() as work:
         folder = Path(work) / fixture
         shutil.copytree(MADE.get(fixture, HERE / fixture), folder)
+        environment = None
         try:
             if change:
-                change(folder)
+                # a change may return variables for the checker's environment
+                added = change(folder)
+                if isinstance(added, dict):
+                    environment = {**os.environ, **added}
         except (RuntimeError, OSError, KeyError, json.JSONDecodeError) as error:
             return False, f"FAIL {name}: the fixture could not be changed: {error}"
         arguments = [word.replace("{dir}", str(folder)) for word in command]
         try:
             completed = subprocess.run(arguments, cwd=FLOW, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
-                                       text=True, timeout=60)
+                                       text=True, timeout=60, env=environment)
         except subprocess.TimeoutExpired:
             return False, f"FAIL {name}: no answer within 60 s"
     found = text in completed.stdout

@@ -36,6 +36,7 @@ PLANTED = [
     ("paced_ignored", "assign single        = paced || recovering;", "paced", "1'b0"),
     ("slow_recovery", "assign write_open   = !wr_n_q || write_age[0];", "write_age[0]",
      "write_age[0] || write_age[1]"),
+    ("drive_reset_value", "      drive_q   <= 1'b0;", "1'b0", "1'b1"),
 ]
 
 # the run with saturation; the others leave it out to save time

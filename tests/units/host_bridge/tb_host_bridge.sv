@@ -1106,6 +1106,22 @@ module tb_host_bridge;
     end
   end
 
+  // The launch flops' reset release is timed to the second launch edge after the usb_clk edge that
+  // releases it (the crossing check's rule), so at the first launch edge after a release the
+  // capture-phase registers they copy must still hold the launch flops' reset values.
+  logic launch_saw_reset = 1'b1;
+
+  always @(posedge usb_clk_launch) begin
+    if (usb_rst_n === 1'b1 && launch_saw_reset) begin
+      note("launch_release");
+      if (dut.oe_n_q !== 1'b1 || dut.rd_n_q !== 1'b1 || dut.wr_n_q !== 1'b1 || dut.drive_q !== 1'b0)
+        fail("launch_release", $sformatf("capture registers %b%b%b%b, not the launch reset values 1110, %s",
+                                         dut.oe_n_q, dut.rd_n_q, dut.wr_n_q, dut.drive_q,
+                                         "at the first launch edge after the usb reset"));
+    end
+    launch_saw_reset = usb_rst_n !== 1'b1;
+  end
+
   // first cycle after a usb reset: OE# at once, RD# in the next cycle when RXF# is low
   logic usb_was_up = 1'b0;
 
@@ -1523,7 +1539,7 @@ module tb_host_bridge;
 
     check_names = '{"pin_timing", "bus_protocol", "bus_turnaround", "reset_idle", "first_cycle", "responses",
                     "local_registers", "core_requests", "readback", "domain_reset", "order", "order_errors",
-                    "stream_rate", "completion"};
+                    "stream_rate", "completion", "launch_release"};
     foreach (check_names[i]) begin
       failures[check_names[i]] = 0;
       events[check_names[i]]   = 0;
@@ -1578,6 +1594,7 @@ module tb_host_bridge;
     if (events["bad_opcode"] == 0)     fail("responses", "no bad opcode");
     if (events["usb_self_reset"] == 0) fail("domain_reset", "no usb reset by bit 11");
     if (events["first_cycle"] == 0)    fail("first_cycle", "no usb reset ended with bytes waiting");
+    if (events["launch_release"] < 2)  fail("launch_release", "fewer than two usb reset releases seen");
     for (int i = 0; i < 4; i++)
       if (events[$sformatf("run_end_%0d", i)] == 0)
         fail("order", $sformatf("no run of three edges or more ended %0d edges after its last write", i));
