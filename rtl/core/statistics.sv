@@ -134,6 +134,7 @@ module statistics
 
   // fold pipeline: select, difference, sum and write
   fold_t                fold_select;
+  fold_t                fold_next;
   fold_t                fold_difference;
   fold_t                fold_sum;
   logic [BYTE_BITS-1:0] sample;
@@ -142,22 +143,41 @@ module statistics
   pending_t             unit_pending [PORTS][UNITS];
   logic [BYTE_BITS-1:0] byte_pending [PORTS];
   cycle_t               peak_pending [PORTS];
-  pending_t             class_pending [PORTS];
-  logic [2:0]           class_select;
 
-  assign class_select = 3'(fold_select.counter.index - 5'(COUNT_CLASS));
+  // The counter folded in the next cycle is known a cycle ahead (fold_next), so each port selects
+  // the value its pending count will have in that cycle into port_value, and the fold's sample only
+  // chooses among the eight ports. The sample is the same value in the same cycle as a selection of
+  // the pending counts themselves would give.
+  logic [4:0]           next_index;
+  logic [2:0]           class_select_next;
+  logic [BYTE_BITS-1:0] port_value [PORTS];
+
+  assign next_index        = fold_next.counter.index;
+  assign class_select_next = 3'(next_index - 5'(COUNT_CLASS));
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
-    cycle_t      latency;
-    logic        late;
-    logic [13:0] bump;
-    logic        peak_fold;
+    cycle_t               latency;
+    logic                 late;
+    logic [13:0]          bump;
+    logic                 peak_fold;
+    logic [BYTE_BITS-1:0] byte_next;
+    cycle_t               peak_next;
 
     assign latency   = release_cycle - header_in[p];
     assign late      = |latency[15:7] || latency[6:0] > 7'(LATENCY_LIMIT);
     assign bump      = {event_in[p][10:9], result_in[p] && late, end_in[p], result_in[p], event_in[p][8:0]};
     assign peak_fold = fold_select.valid && fold_select.counter.port == port_t'(p) &&
                        fold_select.counter.index == 5'(COUNT_PEAK);
+    assign byte_next = end_in[p] ? byte_pending[p] + BYTE_BITS'(length_in[p]) : byte_pending[p];
+
+    // the peak is the one count that is cleared when folded, keeping the result of this cycle
+    always_comb
+      if (peak_fold)
+        peak_next = result_in[p] ? latency : '0;
+      else if (result_in[p] && latency > peak_pending[p])
+        peak_next = latency;
+      else
+        peak_next = peak_pending[p];
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) begin
@@ -169,13 +189,8 @@ module statistics
         for (int unit = 0; unit < UNITS; unit++)
           if (bump[unit])
             unit_pending[p][unit] <= step(unit_pending[p][unit]);
-        if (end_in[p])
-          byte_pending[p] <= byte_pending[p] + BYTE_BITS'(length_in[p]);
-        // the peak is the one count that is cleared when folded, keeping the result of this cycle
-        if (peak_fold)
-          peak_pending[p] <= result_in[p] ? latency : '0;
-        else if (result_in[p] && latency > peak_pending[p])
-          peak_pending[p] <= latency;
+        byte_pending[p] <= byte_next;
+        peak_pending[p] <= peak_next;
       end
 
     // class counts, one result per cycle, so one lut ram write port serves all eight
@@ -201,16 +216,54 @@ module statistics
       .rd_data (class_read)
     );
 
+    // read a cycle ahead, so this cycle's write is taken past the ram
     cell_lutram #(.WIDTH(PENDING_BITS), .DEPTH(8)) u_class_fold (
       .wr_clk  (clk),
       .wr_en   (result_in[p]),
       .wr_addr (class_in[p]),
       .wr_data (step(class_now)),
-      .rd_addr (class_select),
+      .rd_addr (class_select_next),
       .rd_data (class_fold_read)
     );
 
-    assign class_pending[p] = class_written[class_select] ? class_fold_read : LFSR_START;
+    pending_t class_next;
+
+    assign class_next = result_in[p] && class_in[p] == class_select_next ? step(class_now) :
+                        class_written[class_select_next] ? class_fold_read : LFSR_START;
+
+    // the unit is chosen first and stepped after, because a step is a fixed function of the state
+    logic [3:0] unit_next;
+    pending_t   unit_chosen;
+    logic       unit_bumped;
+    pending_t   unit_value;
+
+    always_comb
+      if (next_index < 5'(COUNT_CLASS))
+        unit_next = next_index[3:0];
+      else if (next_index == 5'(COUNT_LATE))
+        unit_next = 4'(UNIT_LATE);
+      else if (next_index == 5'(COUNT_LOST))
+        unit_next = 4'(UNIT_LOST);
+      else
+        unit_next = 4'(UNIT_DROPPED);
+
+    assign unit_chosen = unit_pending[p][unit_next];
+    assign unit_bumped = bump[unit_next];
+    assign unit_value  = unit_bumped ? step(unit_chosen) : unit_chosen;
+
+    // in reset, the value of the first counter folded after it, a unit count that cannot have moved
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)
+        port_value[p] <= BYTE_BITS'(LFSR_START);
+      else if (next_index < 5'(COUNT_CLASS) || next_index == 5'(COUNT_LATE) || next_index == 5'(COUNT_LOST) ||
+               next_index == 5'(COUNT_DROPPED))
+        port_value[p] <= BYTE_BITS'(unit_value);
+      else if (next_index < 5'(COUNT_BYTES))
+        port_value[p] <= BYTE_BITS'(class_next);
+      else if (next_index == 5'(COUNT_BYTES))
+        port_value[p] <= byte_next;
+      else
+        port_value[p] <= BYTE_BITS'(peak_next);
   end
 
   // host requests
@@ -221,78 +274,76 @@ module statistics
   logic     first_pass;
   counter_t sweep;
 
+  // The next state of the request and sweep registers is written out, because the fold select
+  // register takes the selection that they will make in the next cycle.
+  logic     host_pending_next;
+  logic     host_clear_next;
+  counter_t host_counter_next;
+  logic     first_pass_next;
+  counter_t sweep_next;
+
+  always_comb begin
+    if (req_valid && req.address[15:9] == 7'h08 && req.address[5:0] < 6'(COUNTERS))
+      host_pending_next = 1'b1;
+    else if (!first_pass)
+      host_pending_next = 1'b0;
+    else
+      host_pending_next = host_pending;
+
+    host_clear_next   = req_valid ? req.write : host_clear;
+    host_counter_next = req_valid ? counter_t'({req.address[8:6], req.address[4:0]}) : host_counter;
+
+    // sweep, the first pass after reset starts every counter from zero and holds host requests
+    sweep_next      = sweep;
+    first_pass_next = first_pass;
+    if (!(host_pending && !first_pass)) begin
+      if (sweep.index == 5'(COUNTERS - 1)) begin
+        sweep_next.index = '0;
+        sweep_next.port  = sweep.port + 1'b1;
+        if (sweep.port == port_t'(PORTS - 1))
+          first_pass_next = 1'b0;
+      end else begin
+        sweep_next.index = sweep.index + 1'b1;
+      end
+    end
+
+    fold_next.valid = 1'b1;
+    fold_next.first = first_pass_next;
+    if (host_pending_next && !first_pass_next) begin
+      fold_next.host    = 1'b1;
+      fold_next.clear   = host_clear_next;
+      fold_next.counter = host_counter_next;
+    end else begin
+      fold_next.host    = 1'b0;
+      fold_next.clear   = 1'b0;
+      fold_next.counter = sweep_next;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       host_pending <= 1'b0;
       host_bad     <= 1'b0;
+      sweep        <= '0;
+      first_pass   <= 1'b1;
+      fold_select  <= {1'b1, 1'b0, 1'b0, 1'b1, counter_t'('0)};  // valid, host, clear, first, counter
     end else begin
-      host_bad <= req_valid && (req.address[15:9] != 7'h08 || req.address[5:0] >= 6'(COUNTERS));
-      if (req_valid && req.address[15:9] == 7'h08 && req.address[5:0] < 6'(COUNTERS))
-        host_pending <= 1'b1;
-      else if (!first_pass)
-        host_pending <= 1'b0;
+      host_bad     <= req_valid && (req.address[15:9] != 7'h08 || req.address[5:0] >= 6'(COUNTERS));
+      host_pending <= host_pending_next;
+      sweep        <= sweep_next;
+      first_pass   <= first_pass_next;
+      fold_select  <= fold_next;
     end
 
-  always_ff @(posedge clk)
-    if (req_valid) begin
-      host_clear           <= req.write;
-      host_counter.port    <= req.address[8:6];
-      host_counter.index   <= req.address[4:0];
-    end
-
-  // sweep, the first pass after reset starts every counter from zero and holds host requests
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      sweep      <= '0;
-      first_pass <= 1'b1;
-    end else if (!(host_pending && !first_pass)) begin
-      if (sweep.index == 5'(COUNTERS - 1)) begin
-        sweep.index <= '0;
-        sweep.port  <= sweep.port + 1'b1;
-        if (sweep.port == port_t'(PORTS - 1))
-          first_pass <= 1'b0;
-      end else begin
-        sweep.index <= sweep.index + 1'b1;
-      end
-    end
-
-  always_comb begin
-    fold_select.valid = 1'b1;
-    fold_select.first = first_pass;
-    if (host_pending && !first_pass) begin
-      fold_select.host    = 1'b1;
-      fold_select.clear   = host_clear;
-      fold_select.counter = host_counter;
-    end else begin
-      fold_select.host    = 1'b0;
-      fold_select.clear   = 1'b0;
-      fold_select.counter = sweep;
-    end
+  always_ff @(posedge clk) begin
+    host_clear   <= host_clear_next;
+    host_counter <= host_counter_next;
   end
 
-  // select
+  // select among the ports
   logic [BYTE_BITS-1:0] selected;
 
-  always_comb begin
-    port_t      port;
-    logic [4:0] index;
-    port  = fold_select.counter.port;
-    index = fold_select.counter.index;
-    if (index < 5'(COUNT_CLASS))
-      selected = BYTE_BITS'(unit_pending[port][index[3:0]]);
-    else if (index < 5'(COUNT_BYTES))
-      selected = BYTE_BITS'(class_pending[port]);
-    else if (index == 5'(COUNT_BYTES))
-      selected = byte_pending[port];
-    else if (index == 5'(COUNT_LATE))
-      selected = BYTE_BITS'(unit_pending[port][UNIT_LATE]);
-    else if (index == 5'(COUNT_LOST))
-      selected = BYTE_BITS'(unit_pending[port][UNIT_LOST]);
-    else if (index == 5'(COUNT_DROPPED))
-      selected = BYTE_BITS'(unit_pending[port][UNIT_DROPPED]);
-    else
-      selected = BYTE_BITS'(peak_pending[port]);
-  end
+  assign selected = port_value[fold_select.counter.port];
 
   word_t read_word;
   word_t write_word;
