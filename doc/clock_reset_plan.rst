@@ -977,6 +977,33 @@ assumed. With the report's 0.46 ns clock-to-output, ``d`` must stay within
 back. The hold side requires no more than 0.4 - 11.67 ns and 0.4 - 5.0 ns, so
 every path meets it.
 
+One kind of path has a period more. The host bridge's launch flops
+(``usb_oe_n``, ``usb_rd_n``, ``usb_wr_n`` and ``usb_d_oe``, the block
+``always_ff @(posedge usb_clk_launch or negedge usb_rst_n)``) take the usb
+reset at their asynchronous reset pins, so its release from the ``usb_clk``
+synchronizer is a capture-to-launch path into LSR. The capture registers that
+they copy (``oe_n_q``, ``rd_n_q``, ``wr_n_q``, ``drive_q``) are released by
+the same ``usb_rst_n`` and hold the launch flops' reset values (1, 1, 1, 0)
+until the ``usb_clk`` edge after the release. The first launch edge after the
+release therefore loads the reset value whether the release has reached the
+launch flop or not, and the release need only arrive before the second launch
+edge: ``s`` is 21.67 ns for these paths, and the hold check stays on the
+nearest edges. ``crossings.py`` finds the block by its sensitivity list in
+``rtl/core/host_bridge.sv`` and fails if the line is not there exactly once;
+its report marks these paths ``launch flop reset release, one launch edge
+later``. The premise is an assertion of the host bridge's unit bench (check
+``launch_release``: at the first launch edge after every usb reset release the
+four capture registers hold 1, 1, 1, 0), which fails on a planted copy with
+``drive_q`` reset to 1. Release run F measured 3.04 to 4.54 ns on these paths,
+and seed 3 missed the 5.0 ns separation by 0.29 ns.
+
+A reset synchronizer clocked by ``usb_clk_launch`` would be a reset
+synchronizer input like any other and is checked against the reset pulse, not
+the phase separation. The design has none: a synchronizer of its own on the
+launch phase was tried and releases the launch flops two launch edges after
+the capture registers, so the first cycle after a usb reset drives ``OE#``
+late and the host bridge bench fails 30 of 64 checks.
+
 Receive delay controls
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -1590,6 +1590,17 @@ Lost starts and drops while disabled are caught up at one per cycle, the
 fastest any count moves, so they fit the same bound. The clearing pass after
 a core reset takes 192 cycles.
 
+The counter to be folded is registered a cycle ahead: the fold select
+register takes the selection that the request and sweep registers will make in
+the next cycle, and each port registers the value that the selected pending
+count will have in that cycle (its count stepped by this cycle's event, the
+class count past this cycle's LUT RAM write, the byte count with this cycle's
+length, the peak with this cycle's result). The fold's sample then chooses
+among eight port registers. The sample, the words written and the responses
+are those of the release 1.4 unit in every cycle; the statistics
+cycle-equivalence bench compares the two on the same random inputs
+(``tests/units/statistics_equiv``).
+
 The full crossing FIFO
 ~~~~~~~~~~~~~~~~~~~~~~
 
