@@ -37,6 +37,7 @@ MISMATCHES = re.compile(r"^(\d+) mismatches$", re.M)
 
 
 def build(folder, variant):
+    os.makedirs(folder, exist_ok=True)
     sources = list(SOURCES)
     if variant is not None:
         text = open(os.path.join(ROOT, UNIT)).read()

@@ -37,7 +37,6 @@ module tb_statistics_equiv;
   int          bad_requests = 0;
   int          resets = 0;
   int          peak_reads = 0;
-  int          wrapped = 0;
   int          density = 50;
   logic        outstanding = 1'b0;
   logic        checking = 1'b0;
@@ -70,38 +69,36 @@ module tb_statistics_equiv;
         mismatch($sformatf("peak_pending[%0d]", p), 128'(dut.peak_pending[p]), 128'(reference.peak_pending[p]));
     if (ref_rsp_valid === 1'b1)
       responses++;
-    if (ref_rsp_valid === 1'b1 && ref_rsp.data == 32'hffffffff)
-      wrapped++;
   end
 
   task automatic drive_inputs();
-    core_cycle <= core_cycle + 1'b1;
+    core_cycle = core_cycle + 1'b1;
     for (int p = 0; p < PORTS; p++) begin
       begin
         mac_events_t m;
         for (int bit_index = 0; bit_index < $bits(mac_events_t); bit_index++)
           m[bit_index] = density == 100 || chance(density);
-        mac_events[p] <= m;
+        mac_events[p] = m;
       end
-      runt_event[p]   <= density == 100 || chance(density);
-      port_clocked[p] <= !chance(5);
-      result_valid[p] <= density == 100 || chance(density);
-      end_valid[p]    <= density == 100 || chance(density);
+      runt_event[p] = density == 100 || chance(density);
+      port_clocked[p] = !chance(5);
+      result_valid[p] = density == 100 || chance(density);
+      end_valid[p] = density == 100 || chance(density);
       begin
         result_t r;
         end_record_t e;
         r = result_t'({$urandom, $urandom, $urandom, $urandom, $urandom});
         r.parse.header_cycle = chance(90) ? core_cycle - cycle_t'($urandom_range(160)) : cycle_t'($urandom);
         e = end_record_t'({$urandom, $urandom});
-        result[p]  <= r;
-        end_rec[p] <= e;
+        result[p] = r;
+        end_rec[p] = e;
       end
     end
-    rejoin_clocked <= !chance(5);
+    rejoin_clocked = !chance(5);
   endtask
 
   task automatic drive_request();
-    req_valid <= 1'b0;
+    req_valid = 1'b0;
     if (!outstanding && chance(10)) begin
       reg_request_t r;
       r = '0;
@@ -117,8 +114,8 @@ module tb_statistics_equiv;
           peak_reads++;
       end
       clears += r.write;
-      req_valid <= 1'b1;
-      req <= r;
+      req_valid = 1'b1;
+      req = r;
       outstanding = 1'b1;
     end
   endtask
@@ -159,8 +156,8 @@ module tb_statistics_equiv;
       end
     end
     repeat (8) @(posedge clk);
-    $display("compared %0d cycles: %0d responses, %0d clears, %0d bad addresses, %0d peak reads, %0d saturated, %0d resets",
-             compared, responses, clears, bad_requests, peak_reads, wrapped, resets);
+    $display("compared %0d cycles: %0d responses, %0d clears, %0d bad addresses, %0d peak reads, %0d resets",
+             compared, responses, clears, bad_requests, peak_reads, resets);
     if (responses < cycles / 100) begin
       $display("FAIL too few responses compared");
       mismatches++;
