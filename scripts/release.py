@@ -20,18 +20,27 @@ def long_cases():
     return [os.path.splitext(os.path.basename(path))[0] for path in paths if not case_in_ci(path)]
 
 
+# The parts run side by side with a load of about twice the cores, so each part's wall-clock limit per
+# case is about three times what the case needs alone: the limits catch a hung simulation, and a CI
+# case that takes 300 s under that load is not one (release run F lost its cases part to one).
+CASE_TIMEOUT = 900
+COVERAGE_TIMEOUT = 2700
+NETLIST_TIMEOUT = 5400
+
+
 def parts(long_timeout):
     python = sys.executable
     names = long_cases()
     return {
         "model": ["make", "model"],
         "seeds": ["make", "seeds"],
-        "cases": [python, "tb/run_cases.py", "--build", os.path.join(WORK, "cases"), "-j", "4"],
+        "cases": [python, "tb/run_cases.py", "--build", os.path.join(WORK, "cases"), "-j", "4",
+                  "--timeout", str(CASE_TIMEOUT)],
         "long cases": [python, "tb/run_cases.py", "--build", os.path.join(WORK, "long"), "-j", str(len(names)),
                        "--timeout", str(long_timeout)] + names,
-        "coverage": [python, "scripts/coverage.py", "-j", "2"],
+        "coverage": [python, "scripts/coverage.py", "-j", "2", "--timeout", str(COVERAGE_TIMEOUT)],
         "four-state": [python, "tests/xcheck/run.py"],
-        "netlist smoke": [python, "tests/netlist/run.py", "-j", "2"],
+        "netlist smoke": [python, "tests/netlist/run.py", "-j", "2", "--timeout", str(NETLIST_TIMEOUT)],
         "engine check": ["make", "engine-check-long", f"BUILD={WORK}"],
         "readback ring": [python, "tests/units/readback_ring/run.py", "--build", os.path.join(WORK, "readback_ring")],
     }
