@@ -1592,12 +1592,11 @@ a core reset takes 192 cycles.
 
 The counter to be folded is registered a cycle ahead: the fold select
 register takes the selection that the request and sweep registers will make in
-the next cycle, and each port registers the value that the selected pending
-count will have in that cycle (its count stepped by this cycle's event, the
-class count past this cycle's LUT RAM write, the byte count with this cycle's
-length, the peak with this cycle's result). The fold's sample then chooses
-among eight port registers. The sample, the words written and the responses
-are those of the release 1.4 unit in every cycle; the statistics
+the next cycle, and the class count to fold is registered beside it, its three
+bits taken from the low bits of the counter index (11 is 3 modulo 8), so that
+the counter read address, each port's count select and the class counts' LUT
+RAM read all start at a register. The sample, the words written and the
+responses are those of the release 1.4 unit in every cycle; the statistics
 cycle-equivalence bench compares the two on the same random inputs
 (``tests/units/statistics_equiv``).
 

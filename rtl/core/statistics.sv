@@ -143,41 +143,28 @@ module statistics
   pending_t             unit_pending [PORTS][UNITS];
   logic [BYTE_BITS-1:0] byte_pending [PORTS];
   cycle_t               peak_pending [PORTS];
+  pending_t             class_pending [PORTS];
+  logic [2:0]           class_select;
 
-  // The counter folded in the next cycle is known a cycle ahead (fold_next), so each port selects
-  // the value its pending count will have in that cycle into port_value, and the fold's sample only
-  // chooses among the eight ports. The sample is the same value in the same cycle as a selection of
-  // the pending counts themselves would give.
-  logic [4:0]           next_index;
-  logic [2:0]           class_select_next;
-  logic [BYTE_BITS-1:0] port_value [PORTS];
-
-  assign next_index        = fold_next.counter.index;
-  assign class_select_next = 3'(next_index - 5'(COUNT_CLASS));
+  // The class count to fold is registered with the fold select, its three bits taken apart from the
+  // five of the counter index (11 is 3 modulo 8), so that no subtraction lies before the LUT RAM.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      class_select <= 3'd5;  // counter 0 less 11, modulo 8
+    else
+      class_select <= fold_next.counter.index[2:0] - 3'd3;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
-    cycle_t               latency;
-    logic                 late;
-    logic [13:0]          bump;
-    logic                 peak_fold;
-    logic [BYTE_BITS-1:0] byte_next;
-    cycle_t               peak_next;
+    cycle_t      latency;
+    logic        late;
+    logic [13:0] bump;
+    logic        peak_fold;
 
     assign latency   = release_cycle - header_in[p];
     assign late      = |latency[15:7] || latency[6:0] > 7'(LATENCY_LIMIT);
     assign bump      = {event_in[p][10:9], result_in[p] && late, end_in[p], result_in[p], event_in[p][8:0]};
     assign peak_fold = fold_select.valid && fold_select.counter.port == port_t'(p) &&
                        fold_select.counter.index == 5'(COUNT_PEAK);
-    assign byte_next = end_in[p] ? byte_pending[p] + BYTE_BITS'(length_in[p]) : byte_pending[p];
-
-    // the peak is the one count that is cleared when folded, keeping the result of this cycle
-    always_comb
-      if (peak_fold)
-        peak_next = result_in[p] ? latency : '0;
-      else if (result_in[p] && latency > peak_pending[p])
-        peak_next = latency;
-      else
-        peak_next = peak_pending[p];
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) begin
@@ -189,8 +176,13 @@ module statistics
         for (int unit = 0; unit < UNITS; unit++)
           if (bump[unit])
             unit_pending[p][unit] <= step(unit_pending[p][unit]);
-        byte_pending[p] <= byte_next;
-        peak_pending[p] <= peak_next;
+        if (end_in[p])
+          byte_pending[p] <= byte_pending[p] + BYTE_BITS'(length_in[p]);
+        // the peak is the one count that is cleared when folded, keeping the result of this cycle
+        if (peak_fold)
+          peak_pending[p] <= result_in[p] ? latency : '0;
+        else if (result_in[p] && latency > peak_pending[p])
+          peak_pending[p] <= latency;
       end
 
     // class counts, one result per cycle, so one lut ram write port serves all eight
@@ -216,54 +208,16 @@ module statistics
       .rd_data (class_read)
     );
 
-    // read a cycle ahead, so this cycle's write is taken past the ram
     cell_lutram #(.WIDTH(PENDING_BITS), .DEPTH(8)) u_class_fold (
       .wr_clk  (clk),
       .wr_en   (result_in[p]),
       .wr_addr (class_in[p]),
       .wr_data (step(class_now)),
-      .rd_addr (class_select_next),
+      .rd_addr (class_select),
       .rd_data (class_fold_read)
     );
 
-    pending_t class_next;
-
-    assign class_next = result_in[p] && class_in[p] == class_select_next ? step(class_now) :
-                        class_written[class_select_next] ? class_fold_read : LFSR_START;
-
-    // the unit is chosen first and stepped after, because a step is a fixed function of the state
-    logic [3:0] unit_next;
-    pending_t   unit_chosen;
-    logic       unit_bumped;
-    pending_t   unit_value;
-
-    always_comb
-      if (next_index < 5'(COUNT_CLASS))
-        unit_next = next_index[3:0];
-      else if (next_index == 5'(COUNT_LATE))
-        unit_next = 4'(UNIT_LATE);
-      else if (next_index == 5'(COUNT_LOST))
-        unit_next = 4'(UNIT_LOST);
-      else
-        unit_next = 4'(UNIT_DROPPED);
-
-    assign unit_chosen = unit_pending[p][unit_next];
-    assign unit_bumped = bump[unit_next];
-    assign unit_value  = unit_bumped ? step(unit_chosen) : unit_chosen;
-
-    // in reset, the value of the first counter folded after it, a unit count that cannot have moved
-    always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n)
-        port_value[p] <= BYTE_BITS'(LFSR_START);
-      else if (next_index < 5'(COUNT_CLASS) || next_index == 5'(COUNT_LATE) || next_index == 5'(COUNT_LOST) ||
-               next_index == 5'(COUNT_DROPPED))
-        port_value[p] <= BYTE_BITS'(unit_value);
-      else if (next_index < 5'(COUNT_BYTES))
-        port_value[p] <= BYTE_BITS'(class_next);
-      else if (next_index == 5'(COUNT_BYTES))
-        port_value[p] <= byte_next;
-      else
-        port_value[p] <= BYTE_BITS'(peak_next);
+    assign class_pending[p] = class_written[class_select] ? class_fold_read : LFSR_START;
   end
 
   // host requests
@@ -340,10 +294,29 @@ module statistics
     host_counter <= host_counter_next;
   end
 
-  // select among the ports
+  // select
   logic [BYTE_BITS-1:0] selected;
 
-  assign selected = port_value[fold_select.counter.port];
+  always_comb begin
+    port_t      port;
+    logic [4:0] index;
+    port  = fold_select.counter.port;
+    index = fold_select.counter.index;
+    if (index < 5'(COUNT_CLASS))
+      selected = BYTE_BITS'(unit_pending[port][index[3:0]]);
+    else if (index < 5'(COUNT_BYTES))
+      selected = BYTE_BITS'(class_pending[port]);
+    else if (index == 5'(COUNT_BYTES))
+      selected = byte_pending[port];
+    else if (index == 5'(COUNT_LATE))
+      selected = BYTE_BITS'(unit_pending[port][UNIT_LATE]);
+    else if (index == 5'(COUNT_LOST))
+      selected = BYTE_BITS'(unit_pending[port][UNIT_LOST]);
+    else if (index == 5'(COUNT_DROPPED))
+      selected = BYTE_BITS'(unit_pending[port][UNIT_DROPPED]);
+    else
+      selected = BYTE_BITS'(peak_pending[port]);
+  end
 
   word_t read_word;
   word_t write_word;

@@ -18,13 +18,12 @@ SOURCES = ["rtl/core/parser_pkg.sv", "rtl/cells/generic/cell_lutram.sv", "rtl/ce
 
 # broken copies of the unit: each a list of text and replacement
 BROKEN = {
-    "class write not taken past the ram": [
-        ("assign class_next = result_in[p] && class_in[p] == class_select_next ? step(class_now) :",
-         "assign class_next = 1'b0 ? step(class_now) :"),
+    "class select one counter off": [
+        ("class_select <= fold_next.counter.index[2:0] - 3'd3;", "class_select <= fold_next.counter.index[2:0] - 3'd2;"),
     ],
-    "unit value of this cycle, not the next": [
-        ("assign unit_value  = unit_bumped ? step(unit_chosen) : unit_chosen;",
-         "assign unit_value  = unit_chosen;"),
+    "host counter taken without a request": [
+        ("host_counter_next = req_valid ? counter_t'({req.address[8:6], req.address[4:0]}) : host_counter;",
+         "host_counter_next = counter_t'({req.address[8:6], req.address[4:0]});"),
     ],
     "sweep held one cycle too few": [
         ("if (!(host_pending && !first_pass)) begin\n      if (sweep.index",

@@ -1,5 +1,5 @@
 // Reference for the statistics cycle-equivalence bench: the statistics unit of release 1.4 run F
-// (commit 6efd7cf), before its fold select became a register and each port pre-selected its value.
+// (commit 6efd7cf), before its fold select and class select became registers.
 // It is that file with the module renamed to statistics_ref and nothing else changed; the bench runs
 // it beside rtl/core/statistics.sv on the same inputs and compares them in every cycle.
 module statistics_ref

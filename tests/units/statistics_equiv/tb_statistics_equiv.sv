@@ -98,7 +98,9 @@ module tb_statistics_equiv;
   endtask
 
   task automatic drive_request();
+    // the request fields carry noise whenever no request is valid
     req_valid = 1'b0;
+    req = reg_request_t'({$urandom, $urandom, $urandom});
     if (!outstanding && chance(10)) begin
       reg_request_t r;
       r = '0;
@@ -155,6 +157,8 @@ module tb_statistics_equiv;
         outstanding = 1'b0;
       end
     end
+    @(posedge clk);
+    #1 req_valid = 1'b0;
     repeat (8) @(posedge clk);
     $display("compared %0d cycles: %0d responses, %0d clears, %0d bad addresses, %0d peak reads, %0d resets",
              compared, responses, clears, bad_requests, peak_reads, resets);
