@@ -366,18 +366,37 @@ module front_lane
     else
       decision_valid <= sequenced && !deep;
 
+  // Only the walk's fields are registered. The fields that a lane always gives the same value
+  // (no tunnel, no inner layers) are constants of the decision, not registers cleared at every
+  // decision, because that clear was the lane's deepest core path in release run F.
+  frame_class_t decided_cls;
+  logic [7:0]   decided_flags;
+  logic [7:0]   decided_last;
+  logic [1:0]   decided_vlan;
+  layer_t       decided_l3;
+  layer_t       decided_l4;
+
   always_ff @(posedge unit_clk)
     if (sequenced) begin
-      decision_seq          <= next_seq;
-      decision              <= '0;
-      decision.cls          <= walk_cls;
-      decision.flags        <= walk_flags;
-      decision.header_last  <= walk_last;
-      decision.vlan_count   <= walk_vlan;
-      decision.tunnel       <= TUNNEL_NONE;
-      decision.outer_l3     <= walk_l3;
-      decision.outer_l4     <= walk_l4;
+      decision_seq  <= next_seq;
+      decided_cls   <= walk_cls;
+      decided_flags <= walk_flags;
+      decided_last  <= walk_last;
+      decided_vlan  <= walk_vlan;
+      decided_l3    <= walk_l3;
+      decided_l4    <= walk_l4;
     end
+
+  always_comb begin
+    decision             = '0;
+    decision.cls         = decided_cls;
+    decision.flags       = decided_flags;
+    decision.header_last = decided_last;
+    decision.vlan_count  = decided_vlan;
+    decision.tunnel      = TUNNEL_NONE;
+    decision.outer_l3    = decided_l3;
+    decision.outer_l4    = decided_l4;
+  end
 
   // arrival cycles of the first 80 bytes, read at the header's last word. The address is
   // gated by decision_valid, because synthesis folds a bare address flop into the read and
