@@ -30,3 +30,37 @@ release commit's figure is in the release run record.
 
 Out of context cannot show the paths from each lane's `sequence_busy` across the die into the rejoin's `busy_reg`,
 nor from each port's idle terms into its gate flop; those are in the full place and route of the release run.
+
+## After release run F: statistics and lane
+
+Run with the same target (`make -C flow ooc ... FREQ=67 SEED=<1..3>`) on the units of dbc9bc4, alone on the build
+machine except seeds 2 and 3 of the statistics and the lane runs, which ran beside the first minutes of release
+run G:
+
+| Unit | Release 1.4 run F RTL, seeds 1 / 2 / 3 | dbc9bc4, seeds 1 / 2 / 3 | LUT4 sites, before and after |
+|---|---|---|---|
+| statistics | 70.20 / 74.04 / 75.39 | 79.34 / 77.21 / 78.03 | 4,070 and 4,095 (seed 1) |
+| front lane | 70.15 / 71.34 / 75.52 | 69.84 / 75.24 / 73.94 | 1,705 with 844 flops after |
+
+The statistics now registers its fold select and its class select a cycle ahead, so the path that run F's seed 4
+missed core_clk on (fold select through the class fold read and every port's counts into the sample) starts at a
+register. Its seed 1 critical path moved to the sample register's step table. A first version (ff1f1c0) also
+registered each port's count for the next cycle; out of context it gave 71.38 MHz with 4,601 LUT4 sites, and in a
+place and route of the whole design (below) it missed core_clk.
+
+The lane keeps only the walk's fields of its decision in registers; the fields that are the same for every frame of
+a lane (no tunnel, no inner layers) are constants of the decision. Out of context the lane's worst path is still
+the walk into its decision registers (69.84 MHz on seed 1, 2.8 MHz above the target).
+
+### Place and route of ff1f1c0, stopped
+
+`make -C flow synth seeds` on ff1f1c0 (the first statistics version, before the lane change), four seeds side by
+side beside a clean-clone CI run. Seed 4 finished with core_clk at 47.85 MHz (FAIL at 50):
+
+    Info: Max frequency for clock '$glbnet$core_clk': 47.85 MHz (FAIL at 50.00 MHz)
+
+Its worst path ran from the register request (`u_host_bridge.u_crossing.reg_req`, column 117, row 29) through the
+request decode of `host_pending_next` and `fold_next`, a carry chain for the class select's subtraction, a LUT at
+column 52, row 47 and port 6's class count at column 121, row 52, into a per-port count register: 20.90 ns, 16.95
+ns of it routing. The per-port registers had moved the request decode and a route across the die into one cycle.
+That version was taken out (0318ad7) and the other three seeds were stopped while routing.
