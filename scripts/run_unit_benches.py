@@ -8,13 +8,15 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
 
-# unit benches of the host-side units, the statistics against its reference copy, the receive delay control,
-# the MAC with its core side gated, the lanes and rejoin under the rejoin gate, and the pin models' self-tests
+# unit benches of the host-side units, the statistics and the MAC receive side against their reference copies,
+# the receive delay control, the MAC with its core side gated, the lanes and rejoin under the rejoin gate, and the
+# pin models' self-tests
 BENCHES = [
     ("host_bridge", ["python3", "tests/units/host_bridge/run.py", "--build", "build/units/host_bridge"]),
     ("register_block", ["python3", "tests/units/register_block/run.py", "--build", "build/units/register_block"]),
     ("statistics", ["python3", "tests/units/statistics/run.py", "--build", "build/units/statistics"]),
     ("statistics_equiv", ["python3", "tests/units/statistics_equiv/run.py", "--build", "build/units/statistics_equiv"]),
+    ("mac_rx_equiv", ["python3", "tests/units/mac_rx_equiv/run.py", "--build", "build/units/mac_rx_equiv"]),
     ("trace_capture", ["python3", "tests/units/trace_capture/run.py", "--build", "build/units/trace_capture"]),
     ("sdram_ctrl", ["python3", "tests/units/sdram_ctrl/run.py", "--build", "build/units/sdram_ctrl"]),
     ("header_fifo_gate", ["python3", "tests/units/header_fifo_gate/run.py", "--build", "build/units/header_fifo_gate"]),

@@ -52,11 +52,23 @@ module mac_rx import parser_pkg::*; (
   // no reset here, so that the state machine leaving reset knows whether a frame is already on the wire
   always_ff @(posedge rx_clk) begin
     line_byte     <= pin_byte;
-    line_dv       <= rx_rise[4];
     line_er       <= rx_rise[4] ^ rx_fall[4];
     line_sfd      <= rx_rise[4] && rx_fall[4] && pin_byte == 8'hD5;
     line_preamble <= rx_rise[4] && rx_fall[4] && pin_byte == 8'h55;
   end
+
+  // the frame control takes its own copy of the data valid, apart from line_dv, which feeds the
+  // entry's data selection on every bit. Both flops are kept, or synthesis merges them into one
+  // that the placer leaves beside the pins, away from the state and emit logic
+  (* keep *) logic line_dv_ctl;
+
+  (* keep *)
+  always_ff @(posedge rx_clk)
+    line_dv <= rx_rise[4];
+
+  (* keep *)
+  always_ff @(posedge rx_clk)
+    line_dv_ctl <= rx_rise[4];
 
   // crossings in
   stamp_t     stamp_sync;
@@ -116,6 +128,7 @@ module mac_rx import parser_pkg::*; (
   logic [2:0]  held;
   logic [7:0]  hold [4];
   logic [1:0]  pack_count;
+  logic        word_last;
   logic [23:0] pack_word;
 
   logic at_limit;
@@ -130,17 +143,17 @@ module mac_rx import parser_pkg::*; (
   assign frame_start = (state == IDLE || state == PREAMBLE) && line_sfd;
   assign frame_take  = frame_start && admit_sync && room;
   assign frame_drop  = frame_start && !admit_sync;
-  assign frame_byte  = state == FRAME && line_dv && !at_limit;
-  assign frame_cut   = state == FRAME && line_dv && at_limit;
-  assign frame_end   = state == FRAME && !line_dv;
-  assign word_done   = frame_byte && held == 3'd4 && pack_count == 2'd3;
+  assign frame_byte  = state == FRAME && line_dv_ctl && !at_limit;
+  assign frame_cut   = state == FRAME && line_dv_ctl && at_limit;
+  assign frame_end   = state == FRAME && !line_dv_ctl;
+  assign word_done   = frame_byte && word_last;
 
   // a start lost before the sfd, either a byte that is neither preamble nor sfd or the end of
   // the carrier inside the preamble
   logic start_lost;
 
-  assign start_lost = ((state == IDLE || state == PREAMBLE) && line_dv && !line_sfd && !line_preamble) ||
-                      (state == PREAMBLE && !line_dv);
+  assign start_lost = ((state == IDLE || state == PREAMBLE) && line_dv_ctl && !line_sfd && !line_preamble) ||
+                      (state == PREAMBLE && !line_dv_ctl);
 
   crc32_byte u_crc (.crc_in(crc), .data(line_byte), .crc_out(crc_next));
 
@@ -152,6 +165,7 @@ module mac_rx import parser_pkg::*; (
       rx_error   <= 1'b0;
       held       <= '0;
       pack_count <= '0;
+      word_last  <= 1'b0;
     end else begin
       case (state)
         IDLE, PREAMBLE:
@@ -161,7 +175,7 @@ module mac_rx import parser_pkg::*; (
             state <= DISCARD;
           else if (line_preamble)
             state <= PREAMBLE;
-          else if (line_dv)
+          else if (line_dv_ctl)
             state <= DISCARD;
           else
             state <= IDLE;
@@ -171,7 +185,7 @@ module mac_rx import parser_pkg::*; (
           else if (frame_cut || (word_done && !room))
             state <= DISCARD;
         default:
-          if (!line_dv)
+          if (!line_dv_ctl)
             state <= IDLE;
       endcase
 
@@ -181,14 +195,20 @@ module mac_rx import parser_pkg::*; (
         rx_error   <= 1'b0;
         held       <= '0;
         pack_count <= '0;
+        word_last  <= 1'b0;
       end else if (frame_byte) begin
         length   <= length + 1'b1;
         at_limit <= length == 11'(MAX_FRAME - 1);
         rx_error <= rx_error | line_er;
-        if (held != 3'd4)
-          held <= held + 1'b1;
-        else
+        // word_last is held == 4 with pack_count == 3 after this byte, decoded here from the
+        // counts before it so that the emit logic reads one flop
+        if (held != 3'd4) begin
+          held      <= held + 1'b1;
+          word_last <= held == 3'd3 && pack_count == 2'd3;
+        end else begin
           pack_count <= pack_count + 1'b1;
+          word_last  <= pack_count == 2'd2;
+        end
       end
     end
 
@@ -259,7 +279,7 @@ module mac_rx import parser_pkg::*; (
   assign overflow = line_dv && !at_limit;
 
   always_comb begin
-    emit              = frame_take || (in_frame && (word_done || at_limit || !line_dv));
+    emit              = frame_take || (in_frame && (word_done || at_limit || !line_dv_ctl));
     emit_check        = !line_dv;
     emit_entry.kind   = !in_frame ? KIND_START : overflow && room ? KIND_DATA : KIND_END;
     emit_entry.count  = !in_frame || !overflow ? {1'b0, pack_count} : room ? 3'd4 : 3'd0;
@@ -326,6 +346,13 @@ module mac_rx import parser_pkg::*; (
       if (stage_valid)
         assert (write_binary - read_binary != 5'd16) else $error("mac_rx: crossing fifo overflow");
       assert (emitted == write_binary + {4'd0, stage_valid}) else $error("mac_rx: emitted count out of step");
+    end
+
+  // the copies and the decoded flag agree with what they stand for
+  always @(posedge rx_clk)
+    if (logic_rst_n && reset_seen) begin
+      assert (line_dv_ctl === line_dv) else $error("mac_rx: data valid copies differ");
+      assert (word_last == (held == 3'd4 && pack_count == 2'd3)) else $error("mac_rx: word_last out of step");
     end
 `endif
 
