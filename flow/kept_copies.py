@@ -13,6 +13,8 @@ GROUPS = [
     ("PAUSE quanta", "u_core.g_port[{port}].port_pause_quanta", 8),
     ("MAC address", "u_core.g_port[{port}].port_mac_address", 8),
     ("rejoin gate bit", "u_core.g_port[{port}].port_rejoin_open", 8),
+    ("receive data valid and its control copy",
+     ("u_core.g_port[{port}].u_mac.u_rx.line_dv", "u_core.g_port[{port}].u_mac.u_rx.line_dv_ctl"), 8),
 ]
 FLOPS = re.compile(r"^(TRELLIS_FF|\$_DFF|\$_SDFF|\$_DFFE|\$dff|\$adff)")
 
@@ -35,13 +37,14 @@ def drivers(module):
 def check(module, label, pattern, ports):
     nets = module["netnames"]
     driven = drivers(module)
-    names = [pattern.format(port=port) for port in range(ports)]
+    patterns = pattern if isinstance(pattern, tuple) else (pattern,)
+    names = [each.format(port=port) for port in range(ports) for each in patterns]
     missing = [name for name in names if name not in nets]
     if missing:
         raise NetlistError(f"{label}: net {missing[0]} is not in the netlist")
     widths = {len(nets[name]["bits"]) for name in names}
     if len(widths) != 1:
-        raise NetlistError(f"{label}: the {ports} copies have different widths {sorted(widths)}")
+        raise NetlistError(f"{label}: the {len(names)} copies have different widths {sorted(widths)}")
     width = widths.pop()
     flops = set()
     shared = 0
@@ -54,7 +57,7 @@ def check(module, label, pattern, ports):
             seen.setdefault(driven[bit], []).append(name)
         flops.update(seen)
         shared += sum(len(users) - 1 for users in seen.values())
-    return width, len(flops), shared
+    return len(names), width, len(flops), shared
 
 
 def main():
@@ -74,14 +77,14 @@ def main():
     failed = 0
     for label, pattern, ports in GROUPS:
         try:
-            width, flops, shared = check(module, label, pattern, ports)
+            copies, width, flops, shared = check(module, label, pattern, ports)
         except NetlistError as error:
             print(f"kept copies: {error}")
             return 2
         verdict = "kept" if shared == 0 else "MERGED"
         failed += shared != 0
-        print(f"kept copies: {label}, {ports} copies of {width} bits, {flops} flops, "
-              f"{shared} bits shared with another port {verdict}")
+        print(f"kept copies: {label}, {copies} copies of {width} bits, {flops} flops, "
+              f"{shared} bits shared with another copy {verdict}")
     print(f"kept copies: {'every copy kept' if not failed else f'{failed} groups merged'}")
     return 1 if failed else 0
 

@@ -252,7 +252,8 @@ def area_unparsed(folder):
 # kept copies netlist, written at test time: eight ports with their own flops for every copy
 KEPT_NETS = [("u_core.u_header_fifo.g_port[{port}].port_on", 1), ("u_core.g_port[{port}].port_pause_high", 13),
              ("u_core.g_port[{port}].port_pause_low", 13), ("u_core.g_port[{port}].port_pause_quanta", 16),
-             ("u_core.g_port[{port}].port_mac_address", 48), ("u_core.g_port[{port}].port_rejoin_open", 1)]
+             ("u_core.g_port[{port}].port_mac_address", 48), ("u_core.g_port[{port}].port_rejoin_open", 1),
+             ("u_core.g_port[{port}].u_mac.u_rx.line_dv", 1), ("u_core.g_port[{port}].u_mac.u_rx.line_dv_ctl", 1)]
 
 
 def make_kept_netlist(folder):
@@ -277,6 +278,15 @@ def merge_port_on(folder):
         name = f"u_core.u_header_fifo.g_port[{port}].port_on"
         del module["cells"][f"{name}_TRELLIS_FF_Q_0"]
         module["netnames"][name]["bits"] = kept
+    save(folder, "netlist.json", design)
+
+
+def merge_data_valid(folder):
+    design = json.loads((folder / "netlist.json").read_text())
+    module = design["modules"]["fpga_top"]
+    name = "u_core.g_port[5].u_mac.u_rx.line_dv"
+    del module["cells"][f"{name}_ctl_TRELLIS_FF_Q_0"]
+    module["netnames"][f"{name}_ctl"]["bits"] = module["netnames"][name]["bits"]
     save(folder, "netlist.json", design)
 
 
@@ -497,7 +507,10 @@ CASES = [
     ("area unparsed statistics", "area", area_unparsed, AREA, 2, "unparsed line '1210   LUT4 (with 4"),
     ("kept copies good", "kept", None, KEPT, 0, "kept copies: every copy kept"),
     ("kept copies merged unit bit", "kept", merge_port_on, KEPT, 1,
-     "kept copies: header FIFO unit bit, 8 copies of 1 bits, 1 flops, 7 bits shared with another port MERGED"),
+     "kept copies: header FIFO unit bit, 8 copies of 1 bits, 1 flops, 7 bits shared with another copy MERGED"),
+    ("kept copies merged data valid", "kept", merge_data_valid, KEPT, 1,
+     "kept copies: receive data valid and its control copy, 16 copies of 1 bits, 15 flops, 1 bits shared with "
+     "another copy MERGED"),
     ("kept copies driven by logic", "kept", port_on_from_logic, KEPT, 2,
      "kept copies: header FIFO unit bit: u_core.u_header_fifo.g_port[3].port_on[0] is not driven by a flop"),
     ("kept copies missing netlist", "kept", lambda folder: (folder / "netlist.json").unlink(), KEPT, 2,
