@@ -44,7 +44,7 @@ live in the FPGA top (`rtl/fpga`). `parser_host` is the host tool.
 The tools are those of the build machine: Yosys with `read_slang`,
 nextpnr-ecp5 and ecppack, Verilator 5, Icarus Verilog, SymbiYosys with
 Yices and Yosys's ABC, Python 3.11 (standard library only), GNU make and
-g++. `rumur` (Debian package) is needed for `make model` only.
+g++. `rumur` (Debian package) is needed for `make model` and `make release`.
 
 | Command | What it does |
 |---|---|
@@ -57,7 +57,7 @@ g++. `rumur` (Debian package) is needed for `make model` only.
 | `make engine-check-long` | the same with 1,000,000 windows in 20 seeds (release) |
 | `make pnr` | full synthesis, place and route on the committed seed, about an hour (outside CI) |
 | `make seeds` | place and route on the committed seed and three others side by side, with crossings, budgets, bitstreams, unit pictures and one table (outside CI) |
-| `make release` | from a clean checkout with `build/` empty: the order models, `make seeds`, every case with the long rate runs, the engine-level check's long count, the readback of the whole trace ring on its unit bench, coverage, the four-state run and the netlist smoke case, side by side, failing if any part fails (2 h 57 min in release 1.4 run F with other runs beside it for its first hour, 2 h 6 min in release 1.3 run E without the ring bench) |
+| `make release` | from a clean checkout with `build/` empty: the order models, `make seeds`, every case with the long rate runs, the engine-level check's long count, the readback of the whole trace ring on its unit bench, coverage, the four-state run and the netlist smoke case, side by side, failing if any part fails (2 h 9 min in release 1.4 run H, 2 h 57 min in run F with other runs beside it for its first hour) |
 | `make -C flow help` | the flow's targets, among them out-of-context runs of single units and the area table |
 
 `make test` (which `.ci/run` calls) runs, in order: the pin plan check against
@@ -66,7 +66,8 @@ bad inputs, the global-network test, lint, the reference model's and host
 tool's unit tests, the gated-clock pass test, the unit benches (host-side
 units, trace unit, header FIFO gating, receive delay controller, MAC with
 its core side held, MAC port gate, rejoin gate, statistics at the worst
-access pattern) and the pin
+access pattern, the statistics and the MAC receive side against their
+previous copies cycle for cycle) and the pin
 models' self-tests, the proof of the SDRAM controller's command decision by
 k-induction with two broken copies that must fail, the proof of the header
 FIFO's SECDED codec at every bit with three broken copies that must fail,
@@ -195,35 +196,32 @@ Release 1.4 makes every clock gate stop only at an idle point, so a write of
 `UNIT_ENABLE` at any cycle loses, repeats or changes no frame, result,
 credit, event or counter beyond frames dropped whole and counted in counter
 23, and it moves the `fast_clk` reset routes next to their synchronizers,
-over release 1.3. The figures below come from release run F of commit
-`b3daadf` (`runs/release_1_4.md`: `make release` from a clean checkout with
-`build/` empty), except where a row names CI or another run record. Run F
-failed three of its nine parts: the netlist smoke case on a gap of its
-harness (fixed in test files and passed on `2c8faa7`, whose RTL is run F's),
-the cases part on one wall-clock time-out under load (passed when run again
-alone on `b3daadf`), and the seeds part on seed 3's USB phase paths and seed
-4's core_clk (known issue 27). CI rows are checked on every landing. Later
-commits change tests, the flow's picture and CI scripts and documents; the
-RTL is that of run F. `VERSION` reads 0x00010004 in release 1.4;
-0x00010003 is release 1.3, 0x00010002 release 1.2, and 0x00010000 covers
-releases 1.0 and 1.1.
+over release 1.3. The figures below come from release run H of commit
+`3c8ba60` (`runs/release_1_4.md`: `make release` from a clean checkout with
+`build/` empty), except where a row names CI or another run record. Run H
+passed all nine of its parts, with every clock, hold, crossing and budget
+met on all four seeds.
+CI rows are checked on every landing. Later commits change documents, run
+records and CI scripts only; the RTL is that of run H. `VERSION` reads
+0x00010004 in release 1.4; 0x00010003 is release 1.3, 0x00010002 release
+1.2, and 0x00010000 covers releases 1.0 and 1.1.
 
 | Target | Figure | Run record | State |
 |---|---|---|---|
-| Every clock met, hold included, on the committed seed and at least one of three others | seed 1: core_clk 50.17 MHz (50), fast_clk 156.05 (100), tx_clk 204.50 (125), receive clocks 141.24 to 187.06 (125.06), usb_clk 75.11 (60); seed 2 meets every clock as well (core_clk 55.32, fast_clk 148.65, usb_clk 81.09), seed 3 every clock (core_clk 53.97), seed 4 misses core_clk at 48.20 MHz (known issue 27); hold met on every seed | `runs/release_1_4.md` | met on seeds 1 and 2, seed 4 missed |
+| Every clock met, hold included, on the committed seed and at least one of three others | seed 1: core_clk 54.15 MHz (50), fast_clk 148.21 (100), tx_clk 201.25 (125), receive clocks 172.18 to 205.21 (125.06), usb_clk 78.99 (60); seeds 2 to 4 meet every clock as well (core_clk 55.07, 52.76 and 55.10, fast_clk 133.73 and up, receive clocks 174.40 and up, usb_clk 76.96 and up); hold met on every seed | `runs/release_1_4.md` | met on all four seeds |
 | Every clock on a global network, block RAM clocks on networks 0 to 7 (R11) | 14 clocks on globals, usb_clk, fast_clk and core_clk on 0 to 2, on every seed | `runs/release_1_4.md` | met |
-| Every crossing listed, synchronized and bounded in routed delays, USB phase paths against the edge separation (S2), receive delay controls as a class of their own (T3) | 2,017 paths in 52 clock pairs, among them the port gate's admission request, echo and drop count and 170 reset synchronizer inputs; within their bounds on seeds 1, 2 and 4, with the 120 receive delay controls (worst `MOVE` or `DIRECTION` 2.18 ns against 9.6, `LOADN` 7.29 ns against 49.6) and the USB phase paths with at least 0.87 ns of setup slack; on seed 3 the usb reset into the launch-phase flops of `usb_oe_n` and `usb_wr_n` missed by 0.29 ns (known issue 27) | `runs/release_1_4.md`, `runs/flow_rx_delay.md` | met on seeds 1, 2 and 4, seed 3 missed |
-| Interface timing budgets with assumed figures marked | seed 1: USB capture setup 3.71 ns, hold 4.58, launch setup 0.80, hold 3.41; SDRAM 1.50, 2.20, 1.40 and 2.10 (assumed figures only); RGMII receive 0.18 setup and hold on every port at 64 taps; RGMII transmit skew margin 0.40; every budget met on all four seeds | `runs/release_1_4.md`, `runs/budget_interfaces.md` | met, from assumed figures where nextpnr gives none |
+| Every crossing listed, synchronized and bounded in routed delays, USB phase paths against the edge separation (S2), receive delay controls as a class of their own (T3) | 2,017 paths in 52 clock pairs, among them the port gate's admission request, echo and drop count and 170 reset synchronizer inputs, within their bounds on all four seeds, with the 120 receive delay controls (worst `MOVE` or `DIRECTION` 2.19 ns against 9.6, `LOADN` 7.54 ns against 49.6), the USB phase paths with at least 2.80 ns of setup slack, and the usb reset's release at the launch-phase flops timed one launch edge later (2.82 to 4.01 ns arrival, which also meets the 5.0 ns between the phases) | `runs/release_1_4.md`, `runs/flow_rx_delay.md` | met |
+| Interface timing budgets with assumed figures marked | seed 1: USB capture setup 3.92 ns, hold 4.58, launch setup 0.80, hold 3.41; SDRAM 1.50, 2.20, 1.40 and 2.10 (assumed figures only); RGMII receive 0.18 setup and hold on every port at 64 taps; RGMII transmit skew margin 0.40; every budget met on all four seeds | `runs/release_1_4.md`, `runs/budget_interfaces.md` | met, from assumed figures where nextpnr gives none |
 | The bitstream packs | 2,268,471 bytes on each of the four seeds | `runs/release_1_4.md` | met |
-| Each changed unit stays within the release 1.1 allowance, no block RAM or multiplier added | lane 1,415 LUTs (limit 1,463), engine 2,878 (limit 2,902), 147 block RAMs as in release 1.2, from `make -C flow area` on the release commit | `runs/release_1_4.md`, `runs/area_design.md` | met |
-| Unit timing out of context, a third above the clock | deep engine 74.91 to 77.48 MHz, header FIFOs 77.54 to 83.44 (release 1.2); MAC 97.09 to 104.50 MHz core, 185.67 to 191.50 receive, lane 70.15 to 75.52, rejoin 77.59 to 84.19, statistics 70.20 to 75.39 (release 1.4); register block 182.48 to 187.23; receive delay controller 240.96 to 259.94 (release 1.2); SDRAM controller 152.49 to 160.28 (release 1.2, at 133 MHz); deep pool 73.6 to 74.2; trace 78.32 to 78.70 core, 162.42 to 165.81 fast (release 1.3); host bridge 107.99 usb, 202.92 fast (release 1.4, seed 1) | `runs/ooc_release_1_4.md`, `runs/ooc_release_1_2.md`, `runs/ooc_rx_delay.md`, `runs/sdram_decision.md`, `runs/ooc_*.md` | met |
+| Each changed unit stays within the release 1.1 allowance, no block RAM or multiplier added | lane 1,403 LUTs (limit 1,463), engine 2,878 (limit 2,902), 147 block RAMs as in release 1.2, from `make -C flow area` on the release commit | `runs/release_1_4.md`, `runs/area_design.md` | met |
+| Unit timing out of context, a third above the clock | deep engine 74.91 to 77.48 MHz, header FIFOs 77.54 to 83.44 (release 1.2); MAC 101.69 to 105.64 MHz core, 203.33 to 215.47 receive, 217.44 to 253.23 transmit (3c8ba60), lane 69.84 to 75.24, statistics 77.21 to 79.34 (dbc9bc4), rejoin 77.59 to 84.19 (release 1.4); register block 182.48 to 187.23; receive delay controller 240.96 to 259.94 (release 1.2); SDRAM controller 152.49 to 160.28 (release 1.2, at 133 MHz); deep pool 73.6 to 74.2; trace 78.32 to 78.70 core, 162.42 to 165.81 fast (release 1.3); host bridge 107.99 usb, 202.92 fast (release 1.4, seed 1) | `runs/ooc_release_1_4.md`, `runs/ooc_release_1_2.md`, `runs/ooc_rx_delay.md`, `runs/sdram_decision.md`, `runs/ooc_*.md` | met |
 | Deep results on windows cut by an abort match the parse rules (T4) | frames aborted after 248, 252 and 256 delivered bytes with a header of every deep chain across the cut, at the pins, the receive clock stopped after each of the four bytes that deliver each length and once by a receive-domain reset at each, 120 aborted frames compared exactly (`abort_cut_248`, `abort_cut_252`, `abort_cut_256`); the engine-level check: 1,000,000 windows with aborts at every length from 60 to 263 and single and double bit errors in every word, 0 mismatched | `runs/release_1_4.md`, `runs/verif_abort_offsets.md`, `runs/verif_engine_check.md` | met |
 | Latency at the stated mix, 100 cycles after the last header byte | 43 cycles largest, 40,000 frames, a quarter deep with GENEVE among the deep kinds and L2 control among the short ones, all ports at line rate (`line_rate_mix_long`) | `runs/release_1_4.md` | met in simulation |
 | Deep pool at its worst case, a quarter deep with the longest walk | 80,000 frames with 60-tag stacks and GENEVE with options and an inner tag stack as the deep quarter: 0 PAUSE, 0 dropped, 33 cycles, engines busy 1.781; back-to-back deep pairs of 61-tag frames: 32 cycles | `runs/release_1_4.md` | met in simulation |
 | Every frame deep on all eight ports at line rate, every engine on (T1) | 64 bytes: 240,000 frames, 0 PAUSE, 0 dropped, 43 cycles, 5.893 contexts busy (5.8 in the specification); 262 bytes with 60 tags: 72,000 frames, 0 PAUSE, 0 dropped, 33 cycles, 6.550 contexts busy (6.7) | `runs/release_1_4.md`, `runs/verif_pool_all_deep.md` | met in simulation |
 | Beyond a quarter deep: PAUSE sent and counted, whole losses counted, no frame corrupted, order kept | with three engines gated off: 120 PAUSE frames, 2,037 whole frames dropped and counted, 0 mismatches; with every engine on the pool keeps up at any deep share | `runs/release_1_4.md` | met, with engines gated (see known issues) |
 | Trace at the worst-case packet rate, no record lost, SDRAM at 70% efficiency or better | 100,000 minimum frames on eight ports, 0 dropped, largest latency 24 cycles, record FIFO peak 7, SDRAM write efficiency 84.6% | `runs/release_1_4.md`, `runs/ooc_sdram_ctrl.md` | met in simulation |
-| Capture window of a quarter second at the worst-case packet rate | 3,000,000 records (252.7 ms of simulated traffic, minimum frames on eight ports) stored with 0 dropped, 3,072 records read back through the USB pins and matched, 9,821 s of simulation | `runs/release_1_4.md`, `runs/verif_trace_quarter_second.md` | met in simulation |
+| Capture window of a quarter second at the worst-case packet rate | 3,000,000 records (252.7 ms of simulated traffic, minimum frames on eight ports) stored with 0 dropped, 3,072 records read back through the USB pins and matched, 7,347 s of simulation | `runs/release_1_4.md`, `runs/verif_trace_quarter_second.md` | met in simulation |
 | Receive delay set from the host while traffic runs, eye scan through the USB pins (T2) | the host tool's own scan drives the simulation live: port 2 with its eye at counts 20 to 60, 16 steps, clean run 24 to 56, centre 40 written and read back, other ports unchanged; a port with its clock stopped gives no clean step and no stuck busy bit; each domain reset alone during a move leaves the count at its target; lost starts counted in counter 22 | `runs/verif_eye_scan.md`, CI | met in simulation |
 | A garbled `RX_CTL` while a port's delay crosses the edge of its eye gives only the specification's outcomes, other ports unchanged | `eye_edge_rx_ctl`: 24 moves of port 1 across the edge at counts 70 and 71 in traffic, 10 frames ended early (5 with `rx_error`), 40 starts lost, ports 0, 2 and 3 exact | `runs/verif_eye_edge_rx_ctl.md`, CI | met in simulation |
 | A port gated and opened in line-rate traffic loses, repeats or changes nothing beyond frames dropped whole and counted (V2, V3) | `port_gate_steps`: 100 stops on all eight ports stepping across frame ends, credit returns and event pulses, 2,400 frames, 130 counted in counter 23, every counter exact; `gate_last_edge` 80 lost starts counted once; `gate_cancel`, `gate_rx_reset`, `gate_core_reset`, `gate_port_engines`; `fifo_full_cut` restated (the frame in progress completes); outside CI `gate_long_drops` 65,763 drops counted exactly and `gate_port_down`; each case for a release 1.3 defect fails on the release 1.3 RTL; MAC gate bench, gate checks bound at every boundary | `runs/verif_gates.md`, `runs/verif_gates_r13.md`, CI | met in simulation, see known issue 26 |
@@ -240,27 +238,27 @@ releases 1.0 and 1.1.
 | Every trace record stored or counted | the host checker accounts for every record released while armed; `trace_gate_records` 732 stored and 68 counted of 800; fast-reset cuts counted in the trace unit bench | CI | met |
 | The SDRAM command decision equals its former priority chain in every reachable state, its issue terms excluding each other | proven by k-induction from the reset (SymbiYosys, Yices), two broken copies fail with a trace from the reset; the command and address flops 5 to 6 LUT levels deep in the whole-design netlist | `runs/sdram_decision.md`, CI | met |
 | The SECDED codec corrects every single-bit error and flags every double-bit error, at every bit of the 72 and for every data word | proven by SymbiYosys (ABC `bmc3`, depth 1 of the stateless codec) in about 3 s, three broken copies fail with a counterexample | CI | met |
-| Per-port copies kept apart by synthesis | the header FIFOs' unit bit, the lanes' rejoin gate bit and the PAUSE and MAC address settings: 8 flops for each copied bit in the whole-design netlist (`flow/kept_copies.py` after every synthesis) | `runs/release_1_4.md`, CI | met |
+| Per-port copies kept apart by synthesis | the header FIFOs' unit bit, the lanes' rejoin gate bit, the PAUSE and MAC address settings and each port's data-valid flop with its control copy: one flop for each copied bit in the whole-design netlist (`flow/kept_copies.py` after every synthesis) | `runs/release_1_4.md`, CI | met |
 | Statistics against the reference model, trace records matched by port and start stamp (R5) | every case reads all 192 counters and reads back its trace records through the USB pins; the statistics bench folds every counter within 256 cycles at the worst access pattern (V4) | CI | met |
-| Unit benches, pin model self-tests | 239 passed, 0 failed, each model's checks failing on bad inputs | CI | met |
+| Unit benches, pin model self-tests | 259 passed, 0 failed, each model's checks failing on bad inputs; the statistics and the MAC receive side match their previous copies cycle for cycle on random inputs (4 seeds each), with broken copies caught | CI | met |
 | Reference model and host tool unit tests | 420 passed, 0 failed | CI | met |
-| Testbench line coverage of the RTL, 90% | 97.4% of 3,353 lines | `runs/release_1_4.md` | met |
+| Testbench line coverage of the RTL, 90% | 97.4% of 3,380 lines | `runs/release_1_4.md` | met |
 | Four-state run on the RTL, no unknown control output after reset | 24 passed, 0 failed | `runs/release_1_4.md` | met |
-| Smoke case on the synthesized netlist | passed, and its broken copy fails, on `2c8faa7` (run F's own netlist part stopped on a harness gap) | `runs/release_1_4.md` | met |
+| Smoke case on the synthesized netlist | passed, and its broken copy fails | `runs/release_1_4.md` | met |
 | Planted faults caught by CI | 37 of 37 active rows caught, among them m039, m041 to m043 and m045 to m047 on the port stop sequence, the rejoin's run and idle terms and the event qualification; m028, m030, m038, m040 and m044 are equivalent | CI, `doc/mutation.rst` | met |
-| Order models complete with no error, broken variants caught | message model 5,883,582 states in 200 s, pipeline model 6,750 states | `runs/release_1_4.md` | met |
-| Resources against the customer's estimates | 54,254 LUTs against 52,400 and 147 block RAMs against 130 (71% of 208) | `runs/release_1_4.md`, `runs/area_design.md` | estimates only, see known issues |
+| Order models complete with no error, broken variants caught | message model 5,883,582 states in 186 s, pipeline model 6,750 states | `runs/release_1_4.md` | met |
+| Resources against the customer's estimates | 54,232 LUTs against 52,400 and 147 block RAMs against 130 (71% of 208) | `runs/release_1_4.md`, `runs/area_design.md` | estimates only, see known issues |
 
 ## Known issues
 
-1. **Full place and route takes up to 83 minutes per seed, against a
-   40-minute aim.** In release 1.4 run F placement took 22 to 27 minutes
-   and router1 29 to 57 minutes (47 to 83 minutes per seed), with the four
-   seeds side by side beside the long simulations and, for the first hour,
-   a CI run and another place and route (`runs/release_1_4.md`); in release
-   1.3 run E, with less beside it, it took 36 to 41 minutes. router2 did not
-   converge on an earlier design and the static placer stalls on the block
-   RAM overlap, so the flow uses the heap placer and router1.
+1. **Full place and route takes up to 55 minutes per seed, against a
+   40-minute aim.** In release 1.4 run H placement took 13 to 16 minutes
+   and router1 26 to 43 minutes (39 to 55 minutes per seed), with the four
+   seeds side by side beside the long simulations (`runs/release_1_4.md`);
+   in run F, with a CI run and another place and route beside it for its
+   first hour, it took 47 to 83 minutes. router2 did not converge on an
+   earlier design and the static placer stalls on the block RAM overlap, so
+   the flow uses the heap placer and router1.
 2. **Not every USB pin is in an I/O register.** An ECP5 I/O logic cell has
    one clock, so `usb_d` cannot be captured on `usb_clk` and launched on
    `usb_clk_launch` in the same cell. Its output and output-enable flops are
@@ -397,13 +395,13 @@ releases 1.0 and 1.1.
     a record waited, so it reads 84.6% at the worst-case packet rate in
     the quarter-second run, where the record FIFO never held more than 7
     records, against 98.4% with the FIFO kept full in the unit bench.
-16. **Simulation speed** is 11 to 26 simulated microseconds per second in
-    release 1.4 run F, with twelve long cases beside place and route and,
-    for the first hour, other runs (19 to 37 in release 1.3 run E, 45 to 49
-    in release 1.1), so the quarter-second window took 2 h 44 min and the
-    other rate cases half a minute to 40 minutes, all outside CI. The
-    whole trace ring would take about 3.9 hours at the device level, so it
-    is read on the readback bench.
+16. **Simulation speed** is 24 to 33 simulated microseconds per second in
+    release 1.4 run H, with twelve long cases beside place and route (11 to
+    26 in run F with other runs beside it, 19 to 37 in release 1.3 run E,
+    45 to 49 in release 1.1), so the quarter-second window took 2 h 2 min
+    and the other rate cases 19 s to 23 minutes, all outside CI. The whole
+    trace ring would take about 3.9 hours at the device level, so it is
+    read on the readback bench.
 17. **The floorplan picture assigns some cells by guesswork.** Yosys names
     most flattened cells after a net, so the picture's script assigns a cell
     by its name, its source file or its neighbours; about 9% of the checked
@@ -468,10 +466,12 @@ releases 1.0 and 1.1.
     above the 67 MHz target, on a path from the held header bytes through
     the walk's byte need into the decision registers; its RTL is unchanged
     in release 1.2 and gives the same figures (`runs/ooc_release_1_2.md`).
-    In release 1.4 the lane runs at 70.15 to 75.52 MHz out of context with
-    1,415 LUTs in the area script (limit 1,463), and the statistics at
-    70.20 to 75.39 MHz, 3.5 MHz above the target on seed 1, after the
-    9-bit pending counts (`runs/ooc_release_1_4.md`).
+    In release 1.4 the lane runs at 69.84 to 75.24 MHz out of context with
+    1,403 LUTs in the area script (limit 1,463), and the statistics at
+    77.21 to 79.34 MHz after its fold select became a register
+    (`runs/ooc_release_1_4.md`). In the whole design core_clk's worst path
+    on every seed of run H is a lane walk into its decision register, and
+    seed 3 meets core_clk by 1.05 ns (52.76 MHz).
 23. **The eye scan's defaults are unmeasured.** The dwell (0.1 s), settle
     time (1 ms) and busy timeout (0.1 s) of `eye-scan` have run only
     against the testbench, where the dwell is 15 us. The testbench judges
@@ -497,14 +497,15 @@ releases 1.0 and 1.1.
     module only; the trace FIFO's Gray decode of the write pointer stays 9
     levels deep. The decision without its priority masks rests on a proof
     by induction that its issue terms exclude each other
-    (`tests/formal/sdram_issue`, in CI). In release 1.4 run F `fast_clk`
-    meets at 148.65 to 156.05 MHz, with SDRAM controller logic or the trace
+    (`tests/formal/sdram_issue`, in CI). In release 1.4 run H `fast_clk`
+    meets at 133.73 to 150.90 MHz, with SDRAM controller logic or the trace
     FIFO's read as its worst path on every seed, since the readback's fast
     side has its own synchronizer fed from a usb_clk copy of the board
     reset and the trace FIFO's block RAMs are bound beside the SDRAM pins
     (`runs/reset_route.md`). A cell that no name, source or neighbour
     assigns stops the unit picture script, which runs only in `make
-    seeds`; run F's seeds stopped there on one status LED LUT.
+    seeds`; run F's seeds stopped there on one status LED LUT, which is now
+    assigned with the rest of the design.
 26. **Port and rejoin gates: what the cases leave open.** Since release
     1.4 a port gate closes only when the receive side admits no frame and
     the port is idle, and the rejoin gate only when no lane holds a frame
@@ -528,19 +529,19 @@ releases 1.0 and 1.1.
     at the pins (`gate_rejoin_and_port`). The full-crossing-FIFO cut of
     release 1.3 is kept as a defensive path that no register setting
     reaches, and only `tests/units/mac_fifo_full` drives it.
-27. **Release run F missed two seeds and failed as a make target.** Every
-    target was met on the committed seed and on seed 2, but core_clk met
-    the committed seed by only 0.07 ns (50.17 MHz, a lane walk into its
-    decision register, a path release 1.4 did not change) and seed 4 missed
-    it at 48.20 MHz on the statistics' fold select into its sample register
-    (20.74 ns, 2 ns more than in run E, from the 9-bit step table that the
-    192 slots need). On seed 3 two USB phase paths failed the crossing
-    check by 0.29 ns: the usb reset into the launch-phase flops of
-    `usb_oe_n` and `usb_wr_n`, an asynchronous reset routed 4.54 ns to the
-    pins against the 5.0 ns between the phases. A local reset synchronizer
-    on the launch phase was written and linted but not placed and routed,
-    so it is not in the design. `make release` also failed its netlist
-    smoke part on a harness gap and its cases part on one time-out under a
-    load average of 33; both passed when run again (`runs/release_1_4.md`).
-    Place and route took 47 to 83 minutes per seed with other runs beside
-    it.
+27. **Release 1.4 took three release runs.** Run F of `b3daadf` missed
+    core_clk on seed 4 (48.20 MHz, the statistics' fold select) and two
+    USB phase paths on seed 3 (the usb reset's release at the launch-phase
+    flops, -0.29 ns), and two of its parts failed on a harness gap and a
+    time-out under load. Run G of `dbc9bc4` missed `rgmii_rxc_1` on the
+    committed seed and on seed 3 (120.19 and 119.79 MHz) on a path from the
+    one data-valid flop beside the pins into the frame control, and its
+    files were lost with the build machine before its quarter-second case
+    ended. Run H of `3c8ba60` passed every part, with every clock, hold, crossing and
+    budget met on all four seeds. The launch-flop reset release is
+    timed against one launch edge, which rests on the bridge taking no
+    launch-phase action in the first launch edge after a usb reset (the
+    host bridge bench checks it); a local reset synchronizer on the launch
+    phase was tried and failed the bridge bench, so it is not in the design
+    (`doc/clock_reset_plan.rst`). core_clk keeps 1.05 to 1.85 ns of margin
+    over the four seeds of run H.

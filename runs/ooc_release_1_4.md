@@ -64,3 +64,25 @@ request decode of `host_pending_next` and `fold_next`, a carry chain for the cla
 column 52, row 47 and port 6's class count at column 121, row 52, into a per-port count register: 20.90 ns, 16.95
 ns of it routing. The per-port registers had moved the request decode and a route across the die into one cycle.
 That version was taken out (0318ad7) and the other three seeds were stopped while routing.
+
+## After release run G: MAC receive side
+
+Release run G of dbc9bc4 missed `rgmii_rxc_1` on seeds 1 and 3 (`runs/release_1_4.md`). The MAC port was run
+again out of context on 3c8ba60 with the same command and pre-pack clocks as release 1.3 (`rx_clk=167 tx_clk=167
+clk=67`), seeds 1 to 3 side by side:
+
+| Clock | dbc9bc4 (release run F's MAC), seeds 1 / 2 / 3 | first try, copy merged | 3c8ba60, seeds 1 / 2 / 3 |
+|---|---|---|---|
+| rx_clk, 167 MHz | 187.27 / 191.50 / 185.67 | 203.00 / 210.08 / 199.40 | 215.47 / 212.49 / 203.33 |
+| tx_clk, 167 MHz | 217.01 / 210.84 / 239.69 | 191.64 / 226.81 / 257.86 | 222.62 / 217.44 / 253.23 |
+| clk, 67 MHz | 97.09 / 103.07 / 104.50 | 104.13 / 105.11 / 102.85 | 105.64 / 104.82 / 101.69 |
+
+The frame control now reads `line_dv_ctl`, its own copy of the data valid, and `word_last`, a flag registered
+with the held and packed byte counts, in place of their decode. The first try kept only the new flop, and
+synthesis merged `line_dv` into it (one flop drove both nets in the netlist), so only the `word_last` change
+took effect. With both flops kept the netlist has two, and the kept-copies check of `make -C flow synth` found
+16 flops for the 16 nets of the eight ports in a synthesis of the whole design. The receive clock's worst path
+out of context is now the crossing FIFO's room compare (4.93 ns on seed 1), which the change did not touch.
+
+Out of context cannot show the route from the data-valid flop beside the receive pins to the frame logic, which
+is what run G missed. The release run of the change is in the release record.

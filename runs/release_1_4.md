@@ -4,11 +4,174 @@ Release 1.4 makes every clock gate stop only at an idle point (the port gate wit
 receive side and drops counted in counter 23, the rejoin gate with each lane's unsequenced frame, events
 qualified at their consumers, 9-bit pending counts for 192 statistics slots), gives the readback's fast side
 its own reset synchronizer fed from a usb_clk copy of the board reset, and binds the trace record FIFO's
-block RAMs beside the SDRAM pins. Release run F of commit b3daadf is the release run: `make release` from a
-clean clone with `build/` an empty folder on the build machine (15 cores). For its first half a CI run, an
-earlier place and route and two scratch runs ran beside it, which the cases part did not survive (below).
+block RAMs beside the SDRAM pins. Release run H of commit 3c8ba60 is the release run: `make release` from a
+clean clone with `build/` an empty folder on the build machine (15 cores), with nothing else running beside it
+except `make -C flow area` in the same clone after its seeds part. Runs F and G, which failed, are recorded
+below it with the fixes that followed.
+
+## Release run H, commit 3c8ba60
+
+Against run G the MAC receive side's frame control reads its own kept copy of the data valid and a registered
+`word_last` flag (782a3bc), and the kept-copies check covers the new copy (3c8ba60). The first start of the run
+stopped at once in its model part, `make[2]: rumur: No such file or directory`, because the build machine had
+been replaced and the Murphi compiler is a Debian package that `.ci/run` does not install (the order models run
+outside CI). After `apt-get install rumur` the run was started again from a new clean clone.
+
+    release run of 3c8ba608ab62fef5a4c9bab33fcc87dd393332fc, build/ empty
+    PASS model: exit code 0, 3.4 min
+    PASS four-state: exit code 0, 0.1 min
+    PASS engine check: exit code 0, 1.0 min
+    PASS readback ring: exit code 0, 5.8 min
+    PASS cases: exit code 0, 13.2 min
+    PASS netlist smoke: exit code 0, 17.1 min
+    PASS coverage: exit code 0, 27.7 min
+    PASS seeds: exit code 0, 63.3 min
+    PASS long cases: exit code 0, 128.9 min
+    summary in build/release/summary.txt
+    9 passed, 0 failed
+
+`make seeds` synthesized the design (46,430 LUT4, 3,901 CCU2C, 1,328 TRELLIS_DPR16X4, 30,275 TRELLIS_FF, 147
+DP16KD; the kept-copies check found 16 flops for the 16 data-valid nets of the eight ports) and placed and
+routed seeds 1 to 4 side by side. It ended with `seeds: committed seed 1 met, 3 of 3 other seeds met,
+crossings, budgets and bitstream met on every seed`, and the budgets script's bad-input cases passed on the
+committed seed (9 passed, 0 failed).
+
+| | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| core_clk, 50.00 MHz | 54.15 | 55.07 | 52.76 | 55.10 |
+| fast_clk, 100.00 MHz | 148.21 | 148.65 | 150.90 | 133.73 |
+| rgmii_rxc_0 to 7, 125.06 MHz | 172.18 to 205.21 | 174.40 to 206.53 | 184.33 to 203.09 | 177.78 to 206.10 |
+| rgmii_rxc_1, 125.06 MHz | 182.48 | 174.40 | 188.71 | 177.78 |
+| tx_clk, 125.00 MHz | 201.25 | 186.92 | 191.98 | 202.59 |
+| usb_clk, 60.00 MHz | 78.99 | 77.34 | 76.96 | 84.90 |
+| usb_clk_launch, 60.00 MHz | 360.62 | 461.04 | 359.32 | 378.21 |
+| hold | met | met | met | met |
+| crossings | 2,017 paths, 0 failed | 2,017, 0 failed | 2,017, 0 failed | 2,017, 0 failed |
+| receive delay controls, worst `MOVE` or `DIRECTION` / `LOADN` | 1.99 / 7.54 ns | 2.19 / 6.50 ns | 1.99 / 7.30 ns | 1.94 / 7.39 ns |
+| USB phase paths, least setup slack | 2.80 ns | 3.00 ns | 3.20 ns | 3.21 ns |
+| launch flops' reset release, arrival (5.0 ns between the phases, 21.67 ns one launch edge later) | 3.23 ns | 4.01 ns | 2.82 ns | 3.49 ns |
+| budgets (USB, SDRAM, RGMII receive and transmit, MDIO) | met | met | met | met |
+| bitstream | 2,268,471 bytes | 2,268,471 | 2,268,471 | 2,268,471 |
+| placement | 273 s heap, 687 s annealing | 230 + 526 s | 319 + 438 s | 304 + 427 s |
+| routing | 1,653 s | 1,558 s | 2,397 s | 2,561 s |
+
+Every seed uses 65,592 LUT4 (78.4%), 30,184 flops (36.1%), 1,328 LUT RAM slices, 147 block RAMs (70.7%), 3 PLLs,
+14 DCCs and 175 I/O, with the 14 clocks on global networks 0 to 13 and usb_clk, fast_clk and core_clk on 0 to 2.
+The budgets of seed 1 give USB capture setup 3.92 ns and hold 4.58, USB launch setup 0.80 and hold 3.41, the
+SDRAM window 1.50, 2.20, 1.40 and 2.10 ns from assumed part figures, and 0.18 ns of RGMII receive setup and
+hold at 64 taps on every port. Every launch-flop reset release would also have met the 5.0 ns between the
+phases (2.82 to 4.01 ns arrival), so the one-launch-edge rule of the crossing check decided no seed of this run.
+
+Worst paths (nextpnr's critical path reports after routing):
+
+| | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| core_clk | 18.47 ns, lane 0's header words through its walk into the decision's `decided_flags` clear, 23 cells, 14.12 ns routing | 18.16 ns, the same on lane 6 | 18.95 ns, the same on lane 1 | 18.15 ns, the same on lane 6 |
+| fast_clk | 6.75 ns, the trace FIFO's fetch pointer into its block RAM's clock enable | 6.73 ns, SDRAM controller entry valid into `sdram_cs_n` | 6.63 ns, SDRAM controller command into the readback room enable | 7.48 ns, SDRAM controller command logic, 5.98 ns routing |
+| receive, lowest | rgmii_rxc_3, 5.81 ns, pin into `line_sfd` | rgmii_rxc_1, 5.73 ns, pin into `line_sfd` | rgmii_rxc_7 at 184.33 MHz | rgmii_rxc_1, 5.62 ns, pin into `line_preamble` |
+| usb_clk | 12.66 ns, the bridge's opcode through 14 cells, 9.29 ns routing | 12.93 ns, the same | 12.99 ns, the same | 11.78 ns, opcode into a status pad enable |
+
+The receive clocks' lowest figure rose from 119.79 MHz (run G) and 138.56 MHz (run F) to 172.18 MHz, and port
+1's worst path on seeds 1, 2 and 4 is now the sfd or preamble compare from the input register into the fabric
+(four cells), no longer the frame control. No reset route is the worst path of any clock on any seed. core_clk's
+worst path on every seed is a lane walk into the decision register's clear of its flags, with 14 ns of routing,
+and seed 3 keeps the least margin (52.76 MHz, 1.05 ns).
+
+`make -C flow area` in the run's clean clone after the seeds part (25 s): 54,232 LUTs and 147 block RAMs,
+front lane 1,403 LUTs each (11,224 for eight, limit 1,463), deep engine 2,878 (limit 2,902), MAC 1,303 each
+(10,424 for eight, 10,544 in run F), host bridge, registers and statistics 5,349.
+
+The other parts: the message model explored 5,883,582 states in 186 s and the pipeline model 6,750, each broken
+variant caught; the four-state run passed 24 of 24; the engine-level check compared 1,000,000 windows (7
+passed, 0 failed); the readback ring bench read the whole 2^22 ring in 1,024 reads, 33,591,722 usb cycles,
+559.873 ms, 59.94 MB/s; the cases part passed 90 of 90; the netlist smoke case and its broken copy passed (2
+passed, 0 failed, 1,028 s); line coverage was 97.4% of 3,380 lines.
+
+## Long cases of run H
+
+Every long case passed at full length, twelve side by side; the quarter-second window ran at 34 us/s, the
+others at 24 to 33 us/s:
+
+| Case | Frames | Figure | Wall time |
+|---|---|---|---|
+| `trace_quarter_second` | 3,000,000 | 252.7 ms of traffic, 3,000,000 records stored and accounted, 0 dropped, largest latency 24 cycles, record FIFO peak 7, 3,072 read back and matched | 7,347 s |
+| `gate_long_drops` | 66,400 | 637 received, 65,763 dropped while disabled and counted exactly | 1,375 s |
+| `gate_port_down` | 411 | 158 dropped while disabled after the clock returned | 141 s |
+| `trace_line_rate` | 100,000 | 0 dropped, largest latency 24 cycles, record FIFO peak 7, SDRAM write efficiency 84.6% | 377 s |
+| `line_rate_mix_long` | 40,000 | largest latency 43 cycles, 0 PAUSE, 0 dropped | 673 s |
+| `pool_all_deep_64` | 240,000 | 0 PAUSE, 0 dropped, 43 cycles, 5.893 contexts busy | 712 s |
+| `pool_all_deep_262` | 72,000 | 0 PAUSE, 0 dropped, 33 cycles, 6.550 contexts busy | 699 s |
+| `pool_quarter_deep` | 80,000 | 0 PAUSE, 0 dropped, 33 cycles, engines busy 1.781 | 421 s |
+| `pool_half_deep` | 40,000 | 0 dropped, 46 cycles | 174 s |
+| `pool_one_engine` | 16,000 | 120 PAUSE frames, 2,037 whole frames dropped and counted, 0 mismatches | 180 s |
+| `pool_deep_pairs` | 768 | 32 cycles | 19 s |
+| `readback_full_ring` | 64 | 64 reads of 2,097,280 bytes of a 2^18 ring, each within 32,781 usb cycles, 59.9 MB/s | 1,143 s |
+
+## Against release 1.3
+
+| Figure | Release 1.3 run E, a86971e | Release 1.4 run F, b3daadf | Release 1.4 run H, 3c8ba60 |
+|---|---|---|---|
+| core_clk, four seeds | 57.51, 57.95, 57.75, 53.53 MHz | 50.17, 55.32, 53.97, 48.20 MHz | 54.15, 55.07, 52.76, 55.10 MHz |
+| fast_clk, four seeds | 108.75, 101.02, 114.86, 114.97 MHz | 156.05, 148.65, 152.11, 153.59 MHz | 148.21, 148.65, 150.90, 133.73 MHz |
+| fast_clk worst path | board reset into the readback's synchronizer (seeds 1 to 3) | SDRAM controller logic or the trace FIFO's read (every seed) | SDRAM controller logic or the trace FIFO's read (every seed) |
+| receive clocks, lowest | 130.91 MHz | 138.56 MHz | 172.18 MHz |
+| usb_clk, lowest | 75.51 MHz | 75.11 MHz | 76.96 MHz |
+| USB phase paths, least setup slack | 1.34 ns | -0.29 ns (seed 3), 0.87 ns on the others | 2.80 ns |
+| crossing paths | 1,963 | 2,017 | 2,017 |
+| LUT4 after packing | 64,466 (77.1%) | 65,606 (78.4%) | 65,592 (78.4%) |
+| LUTs and block RAMs, area script | 53,204 and 147 | 54,254 and 147 | 54,232 and 147 |
+| front lane, deep engine, LUTs each | 1,394 and 2,878 | 1,415 and 2,878 | 1,403 and 2,878 |
+| place and route per seed | 36 to 41 min | 47 to 83 min, with other runs beside it | 39 to 55 min |
+| coverage | 97.3% of 3,271 lines | 97.4% of 3,353 lines | 97.4% of 3,380 lines |
+| message model | 171 s | 200 s | 186 s |
+| whole ring on the readback bench | 559.87 ms (outside the release) | 559.87 ms, part of the release | 559.87 ms, part of the release |
+| quarter-second window, wall time | 6,753 s | 9,821 s | 7,347 s |
+| make release | 2 h 6 min | 2 h 57 min, failed | 2 h 9 min, passed |
+| port gate | stops at once: held pulses, lost credits, uncounted losses | stops at an idle point, drops counted (`verif_gates.md`) | the same |
+| rejoin gate | stops at once, never run | stops when no lane holds an unsequenced frame | the same |
+| planted faults, active rows caught | 30 of 30 | 37 of 37 (m028, m030, m038, m040, m044 equivalent), CI | the same, CI |
+
+## Release run G, commit dbc9bc4
+
+After run F the crossing check timed the release of the USB launch-phase flops' reset one launch edge later
+(53456f7), the statistics registered its fold select and class select (0318ad7), the lane kept only its walk's
+fields in its decision register (a544522), and each release part got a wall-clock limit per case sized for its
+side-by-side load (9409726). Run G was `make release` from a clean clone of dbc9bc4 with `build/` empty, alone on
+the build machine except two out-of-context runs in its first minutes. The build machine was replaced while the quarter-second trace window was still running, and
+the run's folder went with it, so the figures below are those read from its reports while it ran and no
+excerpt of them is kept.
+
+    PASS model 3.0 min, PASS four-state 0.1, PASS engine check 1.1, PASS readback ring 7.2,
+    PASS cases 15.6, PASS netlist smoke 18.3, PASS coverage 29.6, FAIL seeds 50.7,
+    long cases: 11 passed, trace_quarter_second not finished
+
+| | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| core_clk, 50.00 MHz | 56.90 | 55.07 | 56.01 | 55.66 |
+| fast_clk, 100.00 MHz | 130.62 | 149.03 | 153.73 | 155.18 |
+| rgmii_rxc_1, 125.06 MHz | **120.19 FAIL** | 168.69 | **119.79 FAIL** | 150.60 |
+| tx_clk, 125.00 MHz | 191.53 | 193.12 | 214.36 | 178.38 |
+| usb_clk, 60.00 MHz | 82.34 | 78.22 | 82.78 | 84.63 |
+| hold, crossings (2,017 paths), budgets, bitstream | met | met | met | met |
+
+The other seven receive clocks met their target on every seed. Every seed used 65,432 LUT4 (78.2%) and 30,169
+flops, placed in 260 to 363 s with the heap placer and 470 to 619 s of annealing and routed in 1,032 to 1,835 s.
+core_clk gained 2 to 7 MHz over run F on every seed: the lane's decision clear and the statistics' fold select
+are no longer its worst paths (the lane walk on seed 3 took 17.85 ns).
+
+`rgmii_rxc_1` failed on the committed seed and on seed 3 on the same path, from port 1's `line_dv` flop (column
+5, row 79, beside the receive pins) through the entry selection, `frame_byte`, the length count's enable and the
+emit logic into the emit count: six LUTs, 8.32 ns, 6.61 ns of it routing between columns 20 and 27. The same
+path took 5.93 and 6.64 ns on seeds 2 and 4. The one `line_dv` flop fed the entry's data selection on every bit
+and the frame control, and the control decoded the held and packed byte counts in the emit cycle. The fix
+(782a3bc) gives the frame control its own kept copy of the data valid and a registered `word_last` flag, which a
+cycle-equivalence bench against the previous copy checks (`tests/units/mac_rx_equiv`). Out of context the receive
+clock rose from 185.67 to 191.50 MHz to 203.33 to 215.47 MHz (`runs/ooc_release_1_4.md`).
 
 ## Release run F, commit b3daadf
+
+Run F was the first release run of release 1.4. Its figures are kept here as they were recorded.
+
 
     release run of b3daadf1a4f451e61f4f38701686460caa21f1a8, build/ empty
     PASS model: exit code 0, 3.6 min
@@ -100,7 +263,7 @@ broken variant caught; the four-state run passed 24 of 24; the engine-level chec
 (7 passed, 0 failed); the readback ring bench read the whole 2^22 ring in 1,024 reads, 33,591,722 usb
 cycles, 559.873 ms, 59.94 MB/s; line coverage was 97.4% of 3,353 lines.
 
-## Long cases
+### Long cases of run F
 
 Every long case passed at full length, twelve side by side:
 
@@ -119,28 +282,6 @@ Every long case passed at full length, twelve side by side:
 | `pool_deep_pairs` | 768 | 32 cycles | 36 s |
 | `readback_full_ring` | 64 | 64 reads of 2,097,280 bytes of a 2^18 ring, each within 32,781 usb cycles, 59.9 MB/s | 2,044 s |
 
-## Against release 1.3
-
-| Figure | Release 1.3 run E, a86971e | Release 1.4 run F, b3daadf |
-|---|---|---|
-| core_clk, four seeds | 57.51, 57.95, 57.75, 53.53 MHz | 50.17, 55.32, 53.97, 48.20 MHz |
-| fast_clk, four seeds | 108.75, 101.02, 114.86, 114.97 MHz | 156.05, 148.65, 152.11, 153.59 MHz |
-| fast_clk worst path | board reset into the readback's synchronizer (seeds 1 to 3) | SDRAM controller logic or the trace FIFO's read (every seed) |
-| receive clocks, lowest | 130.91 MHz | 138.56 MHz |
-| usb_clk, lowest | 75.51 MHz | 75.11 MHz |
-| USB phase paths, least setup slack | 1.34 ns | -0.29 ns (seed 3), 0.87 ns on the others |
-| crossing paths | 1,963 | 2,017 |
-| LUT4 after packing | 64,466 (77.1%) | 65,606 (78.4%) |
-| LUTs and block RAMs, area script | 53,204 and 147 | 54,254 and 147 |
-| front lane, deep engine, LUTs each | 1,394 and 2,878 | 1,415 and 2,878 |
-| place and route per seed | 36 to 41 min | 47 to 83 min, with other runs beside it |
-| coverage | 97.3% of 3,271 lines | 97.4% of 3,353 lines |
-| message model | 171 s | 200 s |
-| whole ring on the readback bench | 559.87 ms (outside the release) | 559.87 ms, part of the release |
-| port gate | stops at once: held pulses, lost credits, uncounted losses | stops at an idle point, drops counted (`verif_gates.md`) |
-| rejoin gate | stops at once, never run | stops when no lane holds an unsequenced frame |
-| planted faults, active rows caught | 30 of 30 | 37 of 37 (m028, m030, m038, m040, m044 equivalent), CI |
-
 ## CI
 
 Clean-clone runs of `.ci/run` with an empty `HOME` on the build machine:
@@ -158,10 +299,15 @@ cases (d4e174f), and by starting the stage as soon as synthesis has written its 
 
 ## Not met or not checked
 
-The make target failed: its netlist smoke part on a harness gap fixed in test files afterwards and passed on
-2c8faa7, its cases part on one wall-clock time-out under a load average of 33, passed when run again alone,
-and its seeds part on seed 3's USB phase paths and seed 4's core_clk. Every release 1.3 target was met on the
-committed seed and on seed 2; seed 3 met every clock with a crossing failure and seed 4 missed core_clk by
-1.80 MHz. The reset of the USB launch-phase flops, the last reset route among the worst paths, was not given a
-local synchronizer before this run. The statistics' fold path lost 2 ns to the 9-bit step table. No case at
-the pins sends a PAUSE frame at a gate's last edge (README known issue 26).
+Run H passed every part, and every release 1.3 target was met on all four seeds. Resources stay above the
+customer's estimates (54,232 LUTs against 52,400, 147 block RAMs against 130), which are estimates only. The
+usb reset's release at the launch-phase flops is timed one launch edge later on the grounds that the bridge
+takes no launch-phase action in that edge, which the host bridge bench checks after every usb reset; under the
+5.0 ns rule of run F these paths would also have met on every seed of run H (2.82 to 4.01 ns). core_clk's least
+margin is 1.05 ns on seed 3, on a lane walk whose logic release 1.4 did not change. No case at the pins sends a
+PAUSE frame at a gate's last edge (README known issue 26). Run G's report files were lost with its build
+machine, so its figures are those read while it ran.
+
+In run F the make target failed: its netlist smoke part on a harness gap fixed in test files afterwards and
+passed on 2c8faa7, its cases part on one wall-clock time-out under a load average of 33, passed when run again
+alone, and its seeds part on seed 3's USB phase paths and seed 4's core_clk.
