@@ -995,7 +995,8 @@ later``. The premise is an assertion of the host bridge's unit bench (check
 ``launch_release``: at the first launch edge after every usb reset release the
 four capture registers hold 1, 1, 1, 0), which fails on a planted copy with
 ``drive_q`` reset to 1. Release run F measured 3.04 to 4.54 ns on these paths,
-and seed 3 missed the 5.0 ns separation by 0.29 ns.
+and seed 3 missed the 5.0 ns separation by 0.29 ns. Release run H (commit
+3c8ba60) measured 2.82 to 4.01 ns over its four seeds, within either bound.
 
 A reset synchronizer clocked by ``usb_clk_launch`` would be a reset
 synchronizer input like any other and is checked against the reset pulse, not

@@ -86,11 +86,10 @@ the SDRAM controller on its own and inserts it after the design's mapping
 (`flow/yosys/synth_own.tcl`), because ABC maps the flat design against the
 depth of its slowest clock's paths; `flow/logic_depth.py` counts the LUT
 levels between flops of a synthesized netlist (`runs/sdram_decision.md`). From a clean
-checkout of commit `d4e174f` with an empty `HOME`, on the build machine
-(15 cores) with one long simulation on one core beside it, it took 1,134 s
-(18.9 minutes) and ended with `881 passed, 0 failed`; the planted faults
-start as soon as synthesis has written their netlist, beside the end of the
-testbench (`runs/release_1_4.md`).
+checkout of commit `93fad04` with an empty `HOME`, alone on the build
+machine (15 cores), it took 832 s (13.9 minutes) and ended with `907 passed,
+0 failed`; the planted faults start as soon as synthesis has written their
+netlist, beside the end of the testbench (`runs/release_1_4.md`).
 
 `build/` is a work folder and is not committed; it may be a link to a cache.
 

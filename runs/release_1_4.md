@@ -127,6 +127,7 @@ others at 24 to 33 us/s:
 | whole ring on the readback bench | 559.87 ms (outside the release) | 559.87 ms, part of the release | 559.87 ms, part of the release |
 | quarter-second window, wall time | 6,753 s | 9,821 s | 7,347 s |
 | make release | 2 h 6 min | 2 h 57 min, failed | 2 h 9 min, passed |
+| CI from a clean clone | 1,200 s (81d0ab0, beside run E's last minutes) | 1,134 s (d4e174f, beside one long case) | 832 s (93fad04, alone) |
 | port gate | stops at once: held pulses, lost credits, uncounted losses | stops at an idle point, drops counted (`verif_gates.md`) | the same |
 | rejoin gate | stops at once, never run | stops when no lane holds an unsequenced frame | the same |
 | planted faults, active rows caught | 30 of 30 | 37 of 37 (m028, m030, m038, m040, m044 equivalent), CI | the same, CI |
@@ -291,6 +292,7 @@ Clean-clone runs of `.ci/run` with an empty `HOME` on the build machine:
 | 10cc142 | release run F's first hour, another place and route | stopped in the planted faults | every stage up to packing passed, flow scripts failed on the kept-copies test netlist (fixed in c3aa5f1) |
 | b5a1444 | the last long case of run F, one core | 1,347 s | 881 passed, 0 failed; planted faults 809 s, testbench 468 s |
 | d4e174f | the last long case of run F, one core | 1,134 s | 881 passed, 0 failed; planted faults 687 s beside the end of the testbench (531 s) |
+| 93fad04 | nothing, after release run H | 832 s | 907 passed, 0 failed; testbench 419 s, unit benches 128 s, synthesis 289 s, planted faults 492 s |
 
 The planted-fault stage grew with the ten release 1.4 rows and the gate cases and benches that they run. Its
 rows took 4,306 s over seven workers, so it was shortened by running the baseline's testbench cases once
