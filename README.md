@@ -295,15 +295,15 @@ records and CI scripts only; the RTL is that of run H. `VERSION` reads
    early. The receive side takes a frame at the first `rgmii_rxc` edge after
    its reset (`first_edge_rx0`); both checks run on port 0 only.
 6. **Resources above the customer's estimates**, which are estimates only:
-   53,204 LUTs against the 52,400 estimated and 147 block RAMs against 130
-   (`runs/area_design.md`, release 1.3 run E). The header FIFOs take 10,988
-   LUTs and 72 block RAMs against 3,200 and 48 (the 8-to-4 crossbar and the
+   54,232 LUTs against the 52,400 estimated and 147 block RAMs against 130
+   (`make -C flow area` in release 1.4 run H, `runs/release_1_4.md`). The
+   header FIFOs take 10,995 LUTs and 72 block RAMs against 3,200 and 48 (the 8-to-4 crossbar and the
    SECDED logic alone exceed the estimate, and the arrival cycles keep 32
    bits per word because the lane can stall in mid-window), the rejoin 32
    block RAMs against 16, and the host bridge, registers and statistics
-   4,760 LUTs against 2,800 (the lossless pending counts of the statistics,
-   the receive delay registers and, since release 1.3, the bridge's replay
-   buffer). The front lanes take 11,152 LUTs
+   5,349 LUTs against 2,800 (the lossless pending counts of the statistics,
+   9 bits wide since release 1.4, the receive delay registers and the
+   bridge's replay buffer). The front lanes take 11,224 LUTs
    against 8,800 and the deep engines 11,512 against 10,400. The eight
    receive delay controllers, which the estimate does not list, take 52 LUTs
    each out of context.
@@ -384,8 +384,8 @@ records and CI scripts only; the RTL is that of run H. `VERSION` reads
 13. **Order models cut to fit five minutes.** The pipeline model covers one
     port with two engines, and the message model has no frame identity bit,
     no early window close and no reset (see the order models manual). The
-    message model took 171 s against the 300 s limit of `make model` in
-    release 1.3 run E (188 s in release 1.2 run D).
+    message model took 186 s against the 300 s limit of `make model` in
+    release 1.4 run H (171 s in release 1.3 run E).
 14. **Clock monitor start-up.** After a core reset every port starts up, so
     a clock that is present but out of band passes frames for up to one
     1.31 ms window before it is taken down.
@@ -481,9 +481,9 @@ records and CI scripts only; the RTL is that of run H. `VERSION` reads
 24. **Only the receive delay controls are bound beside their pins.** The
     pre-place script binds each port's `MOVE` and `DIRECTION` flops with
     their LUTs beside its pins; the other 19 flops of each controller are
-    left to the placer. In release 1.3 run E the worst `MOVE` or
-    `DIRECTION` arrival is 1.99 ns on every seed (5.92 ns in release 1.2
-    run A without the binding), and on seed 1 the controller of port 0 is
+    left to the placer. In release 1.4 run H the worst `MOVE` or
+    `DIRECTION` arrival is 1.94 to 2.19 ns over the four seeds (5.92 ns in
+    release 1.2 run A without the binding), and in release 1.3 run E on seed 1 the controller of port 0 is
     counted with 330 register block LUTs at columns 100 to 119 named after
     its nets (`doc/floorplan.rst`). The binding depends on nextpnr placing a flop with the LUT
     at its input, and its bad-input cases run outside CI because each needs
