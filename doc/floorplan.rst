@@ -4,34 +4,37 @@ Floorplan
 The design is placed by nextpnr without region constraints. The pre-place
 script binds the flops and LUTs that drive the receive delay controls
 (Receive delay controllers below) and the three block RAMs of the trace
-record FIFO (Region constraints). On the committed seed of release 1.4 run F
-(commit b3daadf, seed 1) each port's MAC sits at its own bank, ports 0 to 3
-on the left side (columns 3 to 41) and ports 4 to 7 on the right (columns 82
+record FIFO (Region constraints). On the committed seed of release 1.4 run H
+(commit 3c8ba60, seed 1) each port's MAC sits at its own bank, ports 0 to 3
+on the left side (columns 2 to 34) and ports 4 to 7 on the right (columns 79
 to 123), and each lane lies beside its MAC, towards the centre (columns 4 to
-58 and 63 to 100). The dispatcher and the crossbar fill columns 33 to 63, and
-the four deep engines lie right of them between columns 41 and 87. The eight
-header FIFOs spread through the middle of the die (columns 25 to 109), ports
-0 to 3 with their centroids at columns 54 to 63 and ports 4 to 7 at columns
-74 to 77. The rejoin and the trace unit stretch across the upper part of the
-die (columns 5 to 102, rows 3 to 40), and the SDRAM controller sits at the
-top right (columns 82 to 110, rows 3 to 12).
+50 and 63 to 109). The dispatcher and the crossbar fill columns 37 to 65.
+Deep engine 3 lies over the same columns (36 to 63), and the other three
+engines lie right of it between columns 52 and 90. The eight header FIFOs
+spread through the middle of the die (columns 29 to 94), ports 0 to 3 with
+their centroids at columns 54 to 56 and ports 4 to 7 at columns 72 to 76. The
+rejoin and the trace unit stretch across the upper part of the die (columns
+5 to 105, rows 2 to 36), and the SDRAM controller sits at the top right
+(columns 82 to 110, rows 3 to 23).
 
 The host bridge, the registers and the statistics take the right half and
-reach into the middle, columns 23 to 123 (70% of the die). The clock monitor
-belongs to the same group, and its counters run on the receive clocks; 87 of
-the 120 cells named after it lie in columns 0 to 29, beside the left ports,
-and 8 in columns 96 to 126. MDIO master 1 sits at the right edge, while the
-cells of master 0 spread from column 12 to 118 between rows 50 and 71. The
-central boxes of all eight receive delay controllers lie at their edges,
-columns 2 to 8 on the left and 111 to 124 on the right.
+reach into the middle, columns 31 to 122 (63% of the die). The clock monitor
+belongs to the same group, and its counters run on the receive clocks. Of
+the 80 cells named after it, 32 lie in columns 0 to 29, beside the left
+ports, and 16 in columns 96 to 126. MDIO master 1 sits at the right edge,
+while the cells of master 0 spread from column 17 to 119 between rows 49 and
+81. The central boxes of all eight receive delay controllers lie at their
+edges, columns 2 to 8 on the left and 112 to 124 on the right.
 
-.. figure:: ../runs/release_1_4_run_f_units.png
+.. figure:: ../runs/release_1_4_run_h_units.png
 
-   Placed cells of release 1.4 run F, commit b3daadf, seed 1, coloured by
+   Placed cells of release 1.4 run H, commit 3c8ba60, seed 1, coloured by
    unit. Labels mark each unit's centroid, the black-edged squares are block
    RAMs and the grey cells are I/O, clocks and reset. The picture of release
-   1.3 run E (commit a86971e, seed 1) is ``runs/release_1_3_run_e_units.png``,
-   that of release 1.2 run D (commit 5b418a8, seed 1)
+   1.4 run F (commit b3daadf, seed 1) is ``runs/release_1_4_run_f_units.png``,
+   that of release 1.3 run E (commit a86971e, seed 1)
+   ``runs/release_1_3_run_e_units.png``, that of release 1.2 run D (commit
+   5b418a8, seed 1)
    ``runs/release_1_2_run_d_units.png``, and that of release 1.2 run A
    (commit e0a75e4, without the binding) ``runs/release_1_2_units.png``.
 
@@ -79,7 +82,7 @@ figure. They are regenerated for another run with::
     python3 flow/floorplan_png.py <run>/seed_1/routed.json runs/<name>_units.png --title "<run>, seed 1"
     python3 flow/floorplan_png.py <run>/seed_1/routed.json --rst "<run>, seed 1"
 
-.. list-table:: Unit regions, release 1.4 run F, commit b3daadf, seed 1
+.. list-table:: Unit regions, release 1.4 run H, commit 3c8ba60, seed 1
    :header-rows: 1
 
    * - Unit
@@ -90,315 +93,315 @@ figure. They are regenerated for another run with::
      - All cells
      - Centroid
    * - mac 0
-     - 2,672
-     - 3 to 41
-     - 52 to 92
-     - 13%
-     - 2 to 118, 23 to 93
-     - 19, 83
+     - 2,683
+     - 3 to 34
+     - 63 to 92
+     - 8%
+     - 2 to 118, 25 to 93
+     - 19, 80
    * - mac 1
-     - 2,726
-     - 6 to 34
-     - 61 to 91
-     - 7%
-     - 2 to 113, 29 to 93
-     - 19, 79
+     - 2,751
+     - 5 to 32
+     - 60 to 92
+     - 8%
+     - 2 to 113, 36 to 93
+     - 17, 81
    * - mac 2
-     - 2,679
-     - 3 to 33
-     - 11 to 81
-     - 18%
-     - 2 to 112, 6 to 89
-     - 14, 48
+     - 2,695
+     - 3 to 30
+     - 3 to 75
+     - 17%
+     - 2 to 114, 2 to 81
+     - 12, 41
    * - mac 3
-     - 2,682
-     - 3 to 27
-     - 3 to 74
+     - 2,553
+     - 2 to 28
+     - 12 to 79
      - 15%
-     - 2 to 112, 2 to 81
-     - 13, 41
+     - 2 to 114, 7 to 92
+     - 10, 47
    * - mac 4
-     - 3,154
-     - 95 to 123
-     - 4 to 66
+     - 3,151
+     - 97 to 123
+     - 4 to 69
      - 15%
-     - 5 to 124, 2 to 73
-     - 110, 36
+     - 6 to 124, 2 to 82
+     - 109, 40
    * - mac 5
-     - 2,723
-     - 98 to 123
-     - 14 to 69
-     - 12%
-     - 17 to 124, 4 to 72
-     - 111, 42
+     - 2,827
+     - 79 to 123
+     - 15 to 72
+     - 21%
+     - 3 to 124, 7 to 85
+     - 110, 45
    * - mac 6
-     - 2,803
-     - 82 to 122
-     - 50 to 86
-     - 12%
-     - 2 to 124, 24 to 93
-     - 106, 73
-   * - mac 7
-     - 2,671
-     - 96 to 123
-     - 50 to 92
-     - 10%
-     - 74 to 124, 28 to 93
-     - 110, 81
-   * - lane 0
-     - 2,379
-     - 24 to 58
-     - 42 to 93
-     - 15%
-     - 12 to 60, 37 to 93
-     - 40, 78
-   * - lane 1
-     - 2,333
-     - 17 to 49
-     - 42 to 88
+     - 2,770
+     - 84 to 122
+     - 48 to 87
      - 13%
-     - 8 to 51, 37 to 90
-     - 35, 70
-   * - lane 2
-     - 2,329
-     - 12 to 49
-     - 42 to 79
+     - 64 to 124, 39 to 92
+     - 107, 76
+   * - mac 7
+     - 2,700
+     - 93 to 123
+     - 51 to 91
+     - 10%
+     - 66 to 124, 40 to 93
+     - 107, 82
+   * - lane 0
+     - 2,363
+     - 23 to 48
+     - 39 to 93
      - 12%
-     - 4 to 84, 38 to 83
-     - 28, 58
-   * - lane 3
-     - 2,354
-     - 4 to 40
-     - 40 to 67
-     - 8%
-     - 2 to 44, 38 to 68
-     - 17, 53
-   * - lane 4
-     - 2,250
-     - 68 to 94
-     - 13 to 78
-     - 15%
-     - 65 to 100, 5 to 81
-     - 85, 57
-   * - lane 5
-     - 2,374
-     - 69 to 100
-     - 17 to 75
-     - 15%
-     - 65 to 111, 4 to 77
-     - 89, 55
-   * - lane 6
-     - 2,344
-     - 71 to 94
-     - 15 to 88
-     - 15%
-     - 68 to 100, 5 to 89
-     - 83, 70
-   * - lane 7
-     - 2,255
-     - 63 to 97
-     - 9 to 93
-     - 24%
-     - 55 to 110, 3 to 93
-     - 85, 74
-   * - header fifo 0
-     - 1,379
-     - 32 to 102
-     - 20 to 86
-     - 39%
-     - 31 to 104, 13 to 89
-     - 63, 51
-   * - header fifo 1
-     - 1,354
-     - 30 to 95
-     - 15 to 85
-     - 38%
-     - 19 to 97, 11 to 88
-     - 57, 48
-   * - header fifo 2
-     - 1,316
-     - 28 to 107
-     - 19 to 76
-     - 38%
-     - 26 to 110, 13 to 84
-     - 58, 45
-   * - header fifo 3
-     - 1,315
-     - 25 to 95
-     - 20 to 72
-     - 31%
-     - 4 to 97, 12 to 78
-     - 54, 44
-   * - header fifo 4
-     - 1,331
-     - 35 to 108
-     - 7 to 76
-     - 42%
-     - 33 to 110, 6 to 80
-     - 77, 41
-   * - header fifo 5
-     - 1,345
-     - 41 to 101
-     - 7 to 75
-     - 35%
-     - 37 to 102, 5 to 79
-     - 75, 41
-   * - header fifo 6
-     - 1,393
-     - 45 to 105
-     - 12 to 86
-     - 38%
-     - 41 to 108, 9 to 88
-     - 74, 51
-   * - header fifo 7
-     - 1,368
-     - 42 to 109
-     - 7 to 87
-     - 45%
-     - 34 to 110, 6 to 90
-     - 75, 50
-   * - dispatcher and crossbar
-     - 4,674
-     - 33 to 63
-     - 12 to 81
-     - 18%
-     - 31 to 93, 7 to 86
-     - 48, 51
-   * - engine 0
-     - 4,141
-     - 59 to 87
-     - 9 to 65
+     - 14 to 92, 36 to 93
+     - 36, 75
+   * - lane 1
+     - 2,297
+     - 17 to 50
+     - 37 to 87
      - 14%
-     - 34 to 91, 5 to 74
-     - 74, 41
-   * - engine 1
-     - 4,001
-     - 41 to 63
-     - 8 to 51
-     - 8%
-     - 35 to 88, 2 to 62
-     - 51, 30
-   * - engine 2
-     - 4,082
-     - 59 to 76
-     - 8 to 69
-     - 9%
-     - 39 to 89, 2 to 74
-     - 68, 42
-   * - engine 3
-     - 4,219
-     - 56 to 79
-     - 8 to 62
-     - 11%
-     - 37 to 94, 2 to 67
-     - 69, 35
-   * - rejoin
-     - 6,132
-     - 5 to 99
-     - 3 to 40
-     - 30%
-     - 2 to 120, 2 to 93
-     - 51, 19
-   * - trace
-     - 6,624
-     - 10 to 102
-     - 3 to 35
+     - 8 to 53, 23 to 89
+     - 30, 62
+   * - lane 2
+     - 2,362
+     - 12 to 41
+     - 39 to 68
+     - 7%
+     - 3 to 96, 32 to 72
+     - 26, 52
+   * - lane 3
+     - 2,514
+     - 4 to 42
+     - 40 to 76
+     - 12%
+     - 2 to 46, 25 to 79
+     - 19, 54
+   * - lane 4
+     - 2,327
+     - 68 to 108
+     - 19 to 79
+     - 21%
+     - 65 to 110, 14 to 80
+     - 91, 51
+   * - lane 5
+     - 2,252
+     - 68 to 109
+     - 15 to 74
+     - 21%
+     - 61 to 117, 7 to 76
+     - 94, 44
+   * - lane 6
+     - 2,278
+     - 67 to 95
+     - 31 to 87
+     - 14%
+     - 24 to 108, 4 to 88
+     - 85, 70
+   * - lane 7
+     - 2,383
+     - 63 to 95
+     - 28 to 93
+     - 18%
+     - 54 to 108, 7 to 93
+     - 84, 77
+   * - header fifo 0
+     - 1,311
+     - 34 to 84
+     - 12 to 89
+     - 33%
+     - 32 to 93, 9 to 92
+     - 55, 57
+   * - header fifo 1
+     - 1,326
+     - 34 to 84
+     - 17 to 84
+     - 28%
+     - 30 to 97, 12 to 87
+     - 56, 57
+   * - header fifo 2
+     - 1,333
+     - 32 to 88
+     - 8 to 73
+     - 31%
+     - 13 to 95, 7 to 80
+     - 54, 51
+   * - header fifo 3
+     - 1,338
+     - 29 to 91
+     - 12 to 75
+     - 33%
+     - 19 to 93, 11 to 81
+     - 55, 54
+   * - header fifo 4
+     - 1,338
+     - 55 to 86
+     - 9 to 83
+     - 20%
+     - 51 to 93, 7 to 84
+     - 72, 50
+   * - header fifo 5
+     - 1,347
+     - 52 to 94
+     - 11 to 75
+     - 23%
+     - 50 to 96, 8 to 78
+     - 76, 54
+   * - header fifo 6
+     - 1,391
+     - 53 to 94
+     - 13 to 84
      - 25%
-     - 7 to 123, 2 to 50
-     - 38, 18
+     - 51 to 96, 11 to 86
+     - 72, 57
+   * - header fifo 7
+     - 1,363
+     - 50 to 92
+     - 13 to 86
+     - 26%
+     - 31 to 94, 8 to 89
+     - 72, 56
+   * - dispatcher and crossbar
+     - 4,689
+     - 37 to 65
+     - 13 to 81
+     - 16%
+     - 33 to 92, 7 to 86
+     - 52, 53
+   * - engine 0
+     - 4,147
+     - 60 to 87
+     - 3 to 66
+     - 15%
+     - 33 to 92, 2 to 75
+     - 77, 28
+   * - engine 1
+     - 4,089
+     - 55 to 90
+     - 7 to 61
+     - 16%
+     - 32 to 93, 2 to 71
+     - 71, 37
+   * - engine 2
+     - 4,094
+     - 52 to 78
+     - 7 to 56
+     - 11%
+     - 29 to 89, 2 to 66
+     - 66, 30
+   * - engine 3
+     - 4,120
+     - 36 to 63
+     - 8 to 59
+     - 12%
+     - 31 to 89, 2 to 65
+     - 50, 36
+   * - rejoin
+     - 5,851
+     - 5 to 102
+     - 2 to 36
+     - 28%
+     - 2 to 118, 2 to 78
+     - 51, 17
+   * - trace
+     - 6,741
+     - 11 to 105
+     - 3 to 32
+     - 23%
+     - 3 to 119, 2 to 46
+     - 40, 18
    * - sdram controller
      - 1,015
      - 82 to 110
-     - 3 to 12
-     - 2%
-     - 80 to 115, 2 to 15
-     - 102, 7
+     - 3 to 23
+     - 5%
+     - 81 to 117, 2 to 25
+     - 103, 10
    * - host bridge, registers, statistics
-     - 9,030
-     - 23 to 123
-     - 8 to 91
-     - 70%
+     - 8,996
+     - 31 to 122
+     - 9 to 92
+     - 63%
      - 2 to 124, 2 to 93
-     - 91, 41
+     - 91, 43
    * - mdio 0
-     - 202
-     - 12 to 118
-     - 50 to 71
-     - 19%
-     - 5 to 120, 48 to 80
-     - 76, 60
+     - 201
+     - 17 to 119
+     - 49 to 81
+     - 28%
+     - 4 to 119, 48 to 81
+     - 77, 64
    * - mdio 1
-     - 144
-     - 111 to 124
-     - 51 to 74
-     - 3%
-     - 110 to 124, 50 to 80
-     - 119, 64
+     - 143
+     - 114 to 124
+     - 49 to 73
+     - 2%
+     - 114 to 124, 48 to 76
+     - 120, 64
    * - rx delay 0
-     - 101
-     - 2 to 8
-     - 49 to 53
+     - 63
+     - 2 to 6
+     - 49 to 54
      - 0%
-     - 2 to 116, 42 to 53
-     - 8, 51
+     - 2 to 7, 48 to 54
+     - 4, 51
    * - rx delay 1
-     - 94
+     - 40
      - 2 to 7
-     - 49 to 52
-     - 0%
-     - 2 to 11, 48 to 52
-     - 5, 51
-   * - rx delay 2
-     - 88
-     - 2 to 8
-     - 38 to 50
-     - 1%
-     - 2 to 11, 38 to 52
-     - 4, 48
-   * - rx delay 3
-     - 97
-     - 2 to 8
-     - 44 to 50
-     - 0%
-     - 2 to 32, 37 to 52
-     - 5, 47
-   * - rx delay 4
-     - 92
-     - 115 to 124
      - 48 to 53
      - 0%
-     - 45 to 124, 38 to 55
-     - 120, 50
-   * - rx delay 5
-     - 95
-     - 116 to 124
-     - 47 to 53
+     - 2 to 8, 44 to 53
+     - 3, 51
+   * - rx delay 2
+     - 155
+     - 2 to 8
+     - 45 to 52
+     - 0%
+     - 2 to 119, 38 to 56
+     - 9, 49
+   * - rx delay 3
+     - 76
+     - 2 to 7
+     - 37 to 52
      - 1%
-     - 115 to 124, 37 to 55
+     - 2 to 25, 37 to 53
+     - 5, 46
+   * - rx delay 4
+     - 91
+     - 119 to 124
+     - 38 to 54
+     - 1%
+     - 46 to 124, 38 to 54
      - 121, 49
+   * - rx delay 5
+     - 100
+     - 112 to 124
+     - 37 to 53
+     - 2%
+     - 7 to 124, 37 to 54
+     - 118, 48
    * - rx delay 6
-     - 103
-     - 111 to 124
-     - 50 to 55
-     - 1%
-     - 7 to 124, 47 to 56
-     - 116, 53
+     - 87
+     - 119 to 124
+     - 51 to 55
+     - 0%
+     - 118 to 124, 50 to 55
+     - 121, 52
    * - rx delay 7
-     - 98
-     - 116 to 124
+     - 91
+     - 118 to 124
      - 50 to 54
      - 0%
-     - 61 to 124, 50 to 55
-     - 119, 52
+     - 112 to 124, 50 to 55
+     - 122, 53
    * - i/o, clocks, reset
-     - 1,007
+     - 1,141
      - 0 to 126
      - 0 to 93
      - 98%
      - 0 to 126, 0 to 95
-     - 67, 56
+     - 75, 58
 
-.. list-table:: Block RAM sites, release 1.4 run F, commit b3daadf, seed 1
+.. list-table:: Block RAM sites, release 1.4 run H, commit 3c8ba60, seed 1
    :header-rows: 1
 
    * - Unit
@@ -412,84 +415,84 @@ figure. They are regenerated for another run with::
      - row 82: 13, 15, 17, 19
    * - mac 2
      - 4
-     - row 70: 10, 13, 15, 17
+     - row 46: 10, 13, 15, 17
    * - mac 3
      - 4
-     - row 46: 13; row 70: 4, 6, 8
+     - row 70: 4, 6, 8, 10
    * - mac 4
      - 4
-     - row 46: 100, 102, 105; row 70: 105
+     - row 70: 114, 116, 118; row 82: 102
    * - mac 5
      - 4
-     - row 46: 96, 98, 107, 109
+     - row 46: 105, 107, 109; row 70: 111
    * - mac 6
      - 4
-     - row 70: 100, 102, 107, 109
+     - row 70: 102, 105, 107, 109
    * - mac 7
      - 4
-     - row 70: 111, 114, 116, 118
+     - row 70: 98, 100; row 82: 98, 100
    * - header fifo 0
      - 9
-     - row 46: 42, 44, 46; row 70: 58; row 82: 51, 53, 55, 62, 64
+     - row 22: 33, 91; row 46: 35; row 70: 40, 42; row 82: 44, 49, 51, 53
    * - header fifo 1
      - 9
-     - row 22: 19, 22, 37; row 70: 26, 28, 31, 53, 55; row 82: 49
+     - row 46: 46, 49, 51; row 70: 44, 46, 49, 51, 53, 55
    * - header fifo 2
      - 9
-     - row 22: 31, 33, 35; row 70: 33, 35, 37, 40, 42, 44
+     - row 22: 35, 69, 89; row 70: 13, 15, 17, 33, 35, 37
    * - header fifo 3
      - 9
-     - row 22: 4, 6, 26; row 70: 19, 22, 24, 46, 49, 51
+     - row 22: 40, 42; row 46: 42; row 70: 19, 22, 24, 26, 28, 31
    * - header fifo 4
      - 9
-     - row 22: 60; row 46: 62, 64; row 70: 82, 84, 87, 89, 91, 93
+     - row 22: 60, 62, 93; row 70: 64, 78, 87, 89; row 82: 75, 78
    * - header fifo 5
      - 9
-     - row 22: 73, 100, 102; row 70: 60, 62, 64, 69, 71, 73
+     - row 22: 51, 53; row 46: 55; row 70: 80, 82, 84, 91, 93, 96
    * - header fifo 6
      - 9
-     - row 46: 71, 73, 75; row 70: 96, 98; row 82: 75, 78, 80, 82
+     - row 22: 55, 58; row 46: 69; row 70: 60, 62, 69, 71, 73, 75
    * - header fifo 7
      - 9
-     - row 22: 51, 53; row 46: 53; row 70: 75, 78, 80; row 82: 69, 71, 73
+     - row 46: 58, 60, 62; row 70: 58; row 82: 60, 62, 69, 71, 73
    * - engine 0
      - 1
-     - row 46: 35
+     - row 22: 37
    * - engine 1
      - 1
      - row 46: 37
    * - engine 2
      - 1
-     - row 22: 71
+     - row 46: 44
    * - engine 3
      - 1
-     - row 46: 69
+     - row 46: 40
    * - rejoin
      - 24
-     - row 22: 13, 15, 17, 24, 40, 42, 44, 46, 55, 62, 64, 69, 75, 84, 87, 98, 105, 107, 109, 111, 120; row 46: 8, 10, 26
+     - row 22: 4, 8, 10, 15, 19, 22, 24, 26, 28, 31, 44, 46, 49, 64, 71, 73, 84, 87, 105, 107, 109, 111, 118; row 46: 96
    * - trace
      - 11
-     - row 22: 8, 10, 49, 58, 78, 80, 82, 89, 91, 93, 96
+     - row 22: 6, 13, 17, 78, 80, 82, 96, 98, 100, 102; row 46: 19
    * - host bridge, registers, statistics
      - 4
-     - row 22: 28, 114, 116, 118
+     - row 22: 75, 114, 116, 120
 
 Other seeds
 -----------
 
-The other three seeds of release 1.4 run F keep the arrangement of seed 1
-for every group. The centroids of each group lie within 5 columns of each
-other on the four seeds, except those of header FIFOs 4 to 7 (columns 71 to
-78). The central box of the host group starts at column 23 on seed 1 and at
-columns 36 to 41 on the others. That of lanes 4 to 7 reaches from column 40
-to 109 on seed 4, against 63 to 100 on seed 1. The table gives the column of
+The other three seeds of release 1.4 run H keep the arrangement of seed 1
+for every group, and the centroids of each group lie within 3 columns of
+each other on the four seeds. The central box of lanes 4 to 7 starts at
+column 63 on seed 1 and at columns 47 to 53 on the others, and that of the
+SDRAM controller reaches column 119 on seed 2 against 110 on the others. The
+central box of the host group starts at columns 31 to 35. The table gives the column of
 each group's centroid and, in parentheses, the columns that the central
 boxes of its units cover. It is printed by::
 
     python3 flow/floorplan_png.py <run>/seed_1/routed.json --rst "<run>" \
         --compare <run>/seed_2/routed.json <run>/seed_3/routed.json <run>/seed_4/routed.json
 
-.. list-table:: Columns by seed, release 1.4 run F, commit b3daadf
+.. list-table:: Columns by seed, release 1.4 run H, commit 3c8ba60
    :header-rows: 1
 
    * - Group
@@ -498,93 +501,92 @@ boxes of its units cover. It is printed by::
      - Seed 3
      - Seed 4
    * - MACs 0 to 3
-     - 16 (3 to 41)
-     - 16 (2 to 43)
-     - 15 (2 to 40)
-     - 14 (2 to 38)
+     - 15 (2 to 34)
+     - 14 (2 to 32)
+     - 14 (2 to 35)
+     - 16 (2 to 40)
    * - MACs 4 to 7
-     - 109 (82 to 123)
-     - 108 (83 to 123)
-     - 108 (81 to 123)
-     - 109 (82 to 123)
+     - 108 (79 to 123)
+     - 109 (86 to 123)
+     - 109 (83 to 123)
+     - 109 (83 to 123)
    * - lanes 0 to 3
-     - 30 (4 to 58)
-     - 30 (3 to 57)
-     - 29 (3 to 51)
-     - 30 (8 to 56)
+     - 28 (4 to 50)
+     - 26 (4 to 47)
+     - 25 (3 to 53)
+     - 26 (3 to 55)
    * - lanes 4 to 7
-     - 86 (63 to 100)
-     - 85 (66 to 100)
-     - 84 (54 to 96)
-     - 86 (40 to 109)
+     - 89 (63 to 109)
+     - 90 (53 to 109)
+     - 90 (47 to 110)
+     - 87 (51 to 109)
    * - header FIFOs 0 to 3
-     - 58 (25 to 107)
-     - 58 (24 to 109)
-     - 59 (29 to 106)
-     - 56 (25 to 101)
+     - 55 (29 to 91)
+     - 56 (23 to 91)
+     - 56 (29 to 92)
+     - 56 (29 to 94)
    * - header FIFOs 4 to 7
-     - 75 (35 to 109)
-     - 78 (37 to 109)
-     - 75 (38 to 111)
-     - 71 (34 to 105)
+     - 73 (50 to 94)
+     - 75 (45 to 97)
+     - 75 (44 to 96)
+     - 75 (45 to 98)
    * - dispatcher and crossbar
-     - 48 (33 to 63)
-     - 49 (33 to 62)
-     - 49 (37 to 62)
-     - 49 (33 to 63)
+     - 52 (37 to 65)
+     - 51 (38 to 63)
+     - 51 (37 to 63)
+     - 50 (34 to 66)
    * - engines
-     - 66 (41 to 87)
-     - 63 (37 to 88)
-     - 65 (33 to 91)
-     - 67 (40 to 91)
+     - 66 (36 to 90)
+     - 66 (42 to 90)
+     - 66 (39 to 91)
+     - 66 (41 to 92)
    * - rejoin
-     - 51 (5 to 99)
-     - 51 (5 to 97)
-     - 52 (5 to 98)
-     - 52 (5 to 101)
+     - 51 (5 to 102)
+     - 52 (8 to 100)
+     - 52 (8 to 96)
+     - 51 (6 to 101)
    * - trace
-     - 38 (10 to 102)
-     - 36 (8 to 100)
-     - 38 (10 to 99)
-     - 38 (9 to 102)
+     - 40 (11 to 105)
+     - 40 (12 to 99)
+     - 40 (11 to 99)
+     - 40 (10 to 105)
    * - SDRAM controller
-     - 102 (82 to 110)
-     - 101 (81 to 109)
-     - 101 (82 to 110)
-     - 103 (80 to 113)
+     - 103 (82 to 110)
+     - 103 (81 to 119)
+     - 101 (79 to 110)
+     - 102 (79 to 110)
    * - host bridge, registers, statistics
-     - 91 (23 to 123)
-     - 95 (36 to 123)
-     - 96 (41 to 122)
-     - 94 (37 to 122)
+     - 91 (31 to 122)
+     - 90 (31 to 123)
+     - 91 (35 to 122)
+     - 90 (33 to 122)
    * - receive delay controllers 0 to 3
      - 6 (2 to 8)
-     - 8 (2 to 21)
-     - 6 (2 to 18)
-     - 6 (2 to 11)
+     - 7 (2 to 10)
+     - 7 (2 to 10)
+     - 7 (2 to 13)
    * - receive delay controllers 4 to 7
-     - 119 (111 to 124)
-     - 121 (108 to 124)
-     - 121 (104 to 124)
-     - 120 (113 to 124)
+     - 120 (112 to 124)
+     - 119 (108 to 124)
+     - 120 (111 to 124)
+     - 121 (113 to 124)
 
-Against release 1.3 run E (commit a86971e, seed 1) the MACs and the receive
-delay controllers keep their sides, and the middle of the die is arranged
-differently. The centroid of the trace unit moved from column 82 to column 38
-and its central box from columns 63 to 108 to columns 10 to 102, while the
-SDRAM controller moved from column 87 to 102. The rejoin's central box now
-spans columns 5 to 99 (33 to 106 in run E). The engines lie right of the
-dispatcher and the crossbar (centroid at column 66 against 49), and the
-lanes lie further towards the centre (centroids at columns 30 and 86 against
-20 and 92). The central box of the host group starts at column 23 instead of
-70 and covers 70% of the die instead of 32%, with 87 clock monitor cells
-beside the left ports instead of 13. The receive delay controllers 0 to 3
-have their centroid at column 6 against 59, because the cells counted with
-port 0 now lie beside its pins (Unit assignment). In the block RAM rows the
-trace unit now holds row 22 at columns 8, 10, 49, 58, 78 to 96, where run E
-had columns 31 to 37, 49 to 62 and 93 to 100 and one block RAM in row 46, and
-MAC 4 moved from row 22 (columns 6, 44, 46 and 111) to rows 46 and 70
-(columns 100 to 105).
+Against release 1.4 run F (commit b3daadf, seed 1) every group keeps its
+place, and no group centroid moved by more than 4 columns (the dispatcher and
+the crossbar, from column 48 to 52). The header FIFOs are more compact. Their
+central boxes span columns 29 to 94 against 25 to 109, and those of ports 4
+to 7 start at column 50 instead of 35. The central box of lanes 0 to 3 ends
+at column 50 instead of 58 and that of lanes 4 to 7 at column 109 instead of
+100. The central box of the host group starts at column 31 instead of 23 and
+covers 63% of the die instead of 70%, with 32 clock monitor cells beside the
+left ports instead of 87. In the block RAM rows the trace unit holds row 22
+at columns 6, 13, 17, 78 to 82 and 96 to 102 and one block RAM in row 46
+(column 19), where run F had row 22 at columns 8, 10, 49, 58 and 78 to 96.
+MAC 4 moved from rows 46 and 70 (columns 100 to 105) to row 70 (columns 114
+to 118) and row 82 (column 102). Release 1.3 run E (commit a86971e) had
+arranged the middle of the die differently, with the trace unit's centroid
+at column 82, the engines' centroid at column 49 and the host group's
+central box from column 70 (32% of the die).
 
 Comparison with the planned floorplan
 -------------------------------------
