@@ -485,9 +485,9 @@ for every group, and the centroids of each group lie within 3 columns of
 each other on the four seeds. The central box of lanes 4 to 7 starts at
 column 63 on seed 1 and at columns 47 to 53 on the others, and that of the
 SDRAM controller reaches column 119 on seed 2 against 110 on the others. The
-central box of the host group starts at columns 31 to 35. The table gives the column of
-each group's centroid and, in parentheses, the columns that the central
-boxes of its units cover. It is printed by::
+central box of the host group starts at columns 31 to 35 on the four seeds.
+The table gives the column of each group's centroid and, in parentheses, the
+columns that the central boxes of its units cover. It is printed by::
 
     python3 flow/floorplan_png.py <run>/seed_1/routed.json --rst "<run>" \
         --compare <run>/seed_2/routed.json <run>/seed_3/routed.json <run>/seed_4/routed.json
@@ -599,7 +599,7 @@ the top, and the host bridge and statistics at the bottom beside bank 4 and
 PLL C. The placed design keeps the first part for the MACs and lanes, and
 since the binding of release 1.2 run D for the receive delay controls.
 
-.. list-table:: Planned and placed regions, release 1.4 run F, commit b3daadf, seed 1
+.. list-table:: Planned and placed regions, release 1.4 run H, commit 3c8ba60, seed 1
    :header-rows: 1
 
    * - Unit
@@ -607,25 +607,25 @@ since the binding of release 1.2 run D for the receive delay controls.
      - Placed
    * - MACs
      - at their own bank
-     - at their own bank, columns 3 to 41 and 82 to 123
+     - at their own bank, columns 2 to 34 and 79 to 123
    * - lanes
      - at their own edge
-     - beside their MAC, towards the centre, columns 4 to 58 and 63 to 100
+     - beside their MAC, towards the centre, columns 4 to 50 and 63 to 109
    * - header FIFOs
      - at their own edge, left and right of the middle
-     - in the middle, columns 25 to 109, ports 0 to 3 centred left of ports 4 to 7
+     - in the middle, columns 29 to 94, ports 0 to 3 centred left of ports 4 to 7
    * - dispatcher, crossbar, engines
      - middle
-     - middle, columns 33 to 87, the engines right of the crossbar
+     - middle, columns 36 to 90, engine 3 over the crossbar and the other engines right of it
    * - rejoin
      - middle, block RAM rows 46 and 70
-     - upper part from column 5 to column 99, block RAM rows 22 and 46
+     - upper part from column 5 to column 102, block RAM rows 22 and 46
    * - trace, SDRAM controller
      - top
-     - top, columns 10 to 110, rows 3 to 35
+     - top, columns 11 to 110, rows 3 to 32
    * - host bridge, registers, statistics
      - bottom
-     - right half and middle, columns 23 to 123, clock monitor also beside the ports on the left
+     - right half and middle, columns 31 to 122, clock monitor also beside the ports on the left
    * - receive delay controllers
      - beside their bank
      - bound flops beside their pins on every port; central boxes at the edge on every port
@@ -645,7 +645,7 @@ carry halves included, and the delay is the report's total at the endpoint.
 Because a LUT keeps the name of a net, the unit of a LUT whose only source is
 a yosys library follows its name.
 
-.. list-table:: Worst paths, release 1.4 run F, commit b3daadf, seed 1
+.. list-table:: Worst paths, release 1.4 run H, commit 3c8ba60, seed 1
    :header-rows: 1
 
    * - Clock
@@ -656,94 +656,122 @@ a yosys library follows its name.
      - Columns
      - Rows
    * - core clock
-     - 19.93 ns
-     - 15.37 ns
-     - 24
+     - 18.47 ns
+     - 14.12 ns
+     - 23
      - lane 0
-     - 38 to 49
-     - 49 to 92
+     - 34 to 41
+     - 48 to 91
    * - ``fast_clk``
-     - 6.41 ns
-     - 4.70 ns
+     - 6.75 ns
+     - 4.74 ns
      - 6
-     - host readback, SDRAM controller
-     - 103 to 109
-     - 3 to 6
+     - trace record FIFO
+     - 78 to 93
+     - 6 to 22
    * - ``usb_clk``
-     - 13.31 ns
-     - 9.73 ns
-     - 15
+     - 12.66 ns
+     - 9.29 ns
+     - 14
      - host bridge
-     - 114 to 118
-     - 30 to 38
+     - 111 to 119
+     - 39 to 43
    * - ``tx_clk``
-     - 4.89 ns
-     - 3.39 ns
+     - 4.97 ns
+     - 3.47 ns
      - 5
      - MAC 2
      - 2 to 3
-     - 8 to 16
+     - 6 to 7
    * - receive clocks, ports 0 to 3
-     - 5.35 to 7.08 ns
-     - 4.01 to 5.37 ns
-     - 4 to 6
+     - 5.18 to 5.81 ns
+     - 2.92 to 4.48 ns
+     - 4 to 7
      - own MAC
-     - 0 to 24
-     - 35 to 86
+     - 0 to 15
+     - 41 to 81
    * - receive clocks, ports 4 to 7
-     - 5.93 to 6.88 ns
-     - 4.23 to 4.97 ns
-     - 5 to 7
+     - 4.87 to 5.41 ns
+     - 3.58 to 4.08 ns
+     - 4
      - own MAC
-     - 104 to 123
-     - 55 to 85
+     - 101 to 126
+     - 41 to 76
 
-The core clock's worst path on seed 1 (50.17 MHz) stays inside lane 0. It
-starts at a ``header_words`` flop at column 49, row 92, passes the lane's
-decision LUTs, its walk (``u_walk``) and a carry chain of the decision, and
-ends at the synchronous clear (``LSR``) of a ``decision`` flop at column 39,
-row 64, with 15.37 ns of its 19.93 ns in routing. Seeds 2 and 3 have the same
-kind of path in lane 0 and lane 1. In run E the worst core path of seed 1 ran
-from a rejoin flop through deep engine 0 to the mark table of port 2
-(17.39 ns). That of seed 4 (48.20 MHz, below the 50 MHz target and the
-lowest core figure of the run) lies in the statistics, from a
-``fold_select`` flop at column 115, row 36 through the counter read address
-and the per-port bump carry chains to the ``sample`` register at column
-101, row 28. Its three longest routes run from column 114 to 80 (3.61 ns),
-from column 80 to 54 (3.97 ns) and from column 63 to 101 (2.17 ns), and
-17.37 ns of its 20.75 ns are routing. On the same seed of run E that path
-took 18.68 ns.
+The core clock's worst path on seed 1 (54.15 MHz) stays inside lane 0. It
+starts at a ``header_words`` flop at column 39, row 91, passes the walk's
+decision LUTs and the carry chain of the decide compare (``bytes`` against
+``walk_need``), and ends at the synchronous clear (``LSR``) of a
+``decided_flags`` flop at column 34, row 53. Its three longest routes run
+between rows 91 and 48 (2.74 ns), 48 and 87 (2.46 ns) and 87 and 53
+(2.24 ns), and 14.12 ns of its 18.47 ns are routing. Since commit a544522
+the RTL registers only the walk's fields and gives them no clear, but
+synthesis still drives the flop's ``LSR`` from the decision logic. Seeds 2 to
+4 have the same kind of path in lane 6, lane 1 and lane 6, 18.15 to 18.95 ns,
+and seed 3 gives the lowest core figure of the run (52.76 MHz). In run F the
+worst core path of seeds 1 to 3 ended at the clear of the lane's
+``decision`` register (18.08 to 19.93 ns). That of seed 4 (48.20 MHz, below
+the 50 MHz target) ran through the statistics from a ``fold_select`` flop at
+column 115 to the ``sample`` register at column 101 by way of column 54
+(20.75 ns). The statistics now registers its fold select and class select a
+cycle ahead (commit 0318ad7), and no statistics path is a worst core path
+on any seed of run H.
+
+On seeds 2 and 4 the lane 6 path passes two LUTs that yosys named after the
+rejoin's ``end_pipe_valid`` net of port 6 and the carry cell that nextpnr
+adds at the end of the decide compare. The assignment gives these three
+cells to the rejoin (the carry cell by its neighbours), although they lie
+among the lane's cells at columns 86 to 88 and the path begins and ends in
+the lane.
 
 Each receive-clock path stays in the receive logic of its own MAC, and on
-seed 1 the paths of ports 1 and 3 start at the input register of a receive
-pin. The worst of them is port 0 on every seed, from the ``line_dv`` flop
-through the logic named after the admission synchronizer (``admit_sync``)
-to the ``room`` or ``line_preamble`` flop, 6.79 to 7.22 ns with 5.08 to
-5.51 ns of routing, 138.56 MHz at the least (seed 3). The worst ``tx_clk``
-path of seed 1 lies in MAC 2's transmit side at the left edge. The
-``usb_clk_launch`` path is 2.88 ns from a host bridge flop through one LUT
-to a ``usb_d`` pad register at the bottom edge.
+seed 1 the paths of ports 1, 3, 5 and 7 start at the input register of a
+receive pin. The worst path of every seed is of that kind, from the input
+register at the edge column to the ``line_sfd`` or ``line_preamble`` flop 19
+to 30 rows away, with 4 logic cells. It is port 3 on seed 1 (5.81 ns,
+4.48 ns of routing, 172.18 MHz, the lowest receive figure of the run), port 1
+on seeds 2 and 4 (5.73 and 5.62 ns) and port 7 on seed 3 (5.43 ns). In run F
+the worst receive path was port 0 on every seed, from the ``line_dv`` flop
+through the logic named after the admission synchronizer (``admit_sync``) to
+the ``room`` or ``line_preamble`` flop, 6.79 to 7.22 ns (138.56 MHz at the
+least). In run H port 0 runs at 190.95 to 206.10 MHz.
 
-The worst ``usb_clk`` path of every seed is the bridge's opcode decode, 15
-logic cells from an ``opcode`` flop to the transmit state
-(``transmit_next``, seeds 1 and 4) or to the crossing's active flag
-(``active_usb``, seeds 2 and 3), inside columns 112 to 122 and rows 20 to
-45. It takes 11.90 to 13.31 ns over the four seeds, against 11.37 to
-13.24 ns in run E.
+Release run G (commit dbc9bc4, whose reports were not kept) missed
+``rgmii_rxc_1`` on seeds 1 and 3 on port 1's path from the data-valid flop
+beside the pins into the frame control (8.32 ns, 6.61 ns of routing).
+Commit 782a3bc gives the frame control its own kept copy of the data valid
+and a registered ``word_last`` flag. In run H ``rgmii_rxc_1`` runs at 174.40
+to 188.71 MHz on the four seeds, and none of its worst paths starts at the
+data-valid flop.
 
-No reset route is the worst ``fast_clk`` path on any seed of run F. On
-seeds 1, 3 and 4 the worst path lies in the SDRAM controller, 6 logic cells
-into the command decision (``next_command``) or the ``sdram_ras_n`` flop,
-from the readback's room flag (seed 1, column 109, row 5), the controller's
-write flag (seed 3) or its entry flag (seed 4). On seed 2 it is the read of
-the trace record FIFO, from the block RAM at column 80, row 22 to a flop of
-the FIFO's entry register at column 82, row 17, with 5.05 ns of block RAM
-clock-to-output and 1.68 ns of routing. In run E the worst path of seeds 1
-to 3 was the board reset into the host readback (8.71 to 9.90 ns) and that of
-seed 4 the record FIFO's fetch enable into a block RAM at column 46
-(8.70 ns).
+The worst ``tx_clk`` path of seed 1 lies in MAC 2's transmit side at the left
+edge. The ``usb_clk_launch`` path of seed 1 is 2.77 ns from the host bridge's
+``drive_q`` flop through one LUT to a ``usb_d`` pad register at the bottom
+edge.
 
-.. list-table:: Worst core, fast and usb paths by seed, release 1.4 run F, commit b3daadf
+The worst ``usb_clk`` path of every seed is the bridge's opcode decode, 13 or
+14 logic cells from an ``opcode`` flop through the ``is_write``, ``address``
+and ``control_write`` decode to a flop of the bridge's command state process
+(the data input on seeds 1 to 3, the clock enable on seed 4), inside columns
+111 to 123 and rows 37 to 44. It takes 11.78 to 12.99 ns over the four seeds,
+against 11.90 to 13.31 ns in run F. Two LUTs on each of these paths are named
+after the core reset (``core_rst_n``) or a USB status pad and so count with
+the ``i/o, clocks, reset`` group. The path is not a reset route, because its
+flops come from ``host_bridge.sv`` and it ends at a data or enable input.
+
+No reset route is the worst ``fast_clk`` path on any seed of run H. On seed 1
+the worst path is the record FIFO's fetch enable, from a ``fetch_pointer``
+flop at column 93, row 12 through 6 logic cells into the block RAM at column
+78, row 22, with 1.87 ns on its last route. On seeds 2 to 4 it lies in the
+SDRAM controller, into the ``sdram_cs_n`` flop (seed 2) or the bank state
+(seeds 3 and 4). On seed 4, the lowest ``fast_clk`` figure of the run
+(133.73 MHz), the path leaves the controller's corner for an ``issue_write``
+LUT at column 81, row 8 and comes back to column 110, with 2.05 and 2.17 ns
+on those two routes. In run F the worst paths were 6.41 to 6.73 ns, in the
+SDRAM controller on seeds 1, 3 and 4 and the record FIFO's read into its
+entry register on seed 2.
+
+.. list-table:: Worst core, fast and usb paths by seed, release 1.4 run H, commit 3c8ba60
    :header-rows: 1
 
    * - Seed
@@ -756,105 +784,105 @@ seed 4 the record FIFO's fetch enable into a block RAM at column 46
      - Rows
    * - 1
      - core clock
-     - 19.93 ns
-     - 15.37 ns
-     - 24
-     - lane 0
-     - 38 to 49
-     - 49 to 92
-   * - 2
-     - core clock
-     - 18.08 ns
-     - 13.73 ns
+     - 18.47 ns
+     - 14.12 ns
      - 23
      - lane 0
-     - 38 to 46
-     - 50 to 93
+     - 34 to 41
+     - 48 to 91
+   * - 2
+     - core clock
+     - 18.16 ns
+     - 14.02 ns
+     - 22
+     - lane 6, rejoin
+     - 87 to 95
+     - 50 to 91
    * - 3
      - core clock
-     - 18.53 ns
-     - 13.89 ns
-     - 20
+     - 18.95 ns
+     - 14.46 ns
+     - 21
      - lane 1
-     - 30 to 38
-     - 49 to 83
+     - 32 to 37
+     - 47 to 90
    * - 4
      - core clock
-     - 20.75 ns
-     - 17.37 ns
-     - 14
-     - statistics
-     - 54 to 115
-     - 18 to 63
+     - 18.15 ns
+     - 13.86 ns
+     - 20
+     - lane 6, rejoin
+     - 86 to 93
+     - 52 to 91
    * - 1
      - ``fast_clk``
-     - 6.41 ns
-     - 4.70 ns
+     - 6.75 ns
+     - 4.74 ns
      - 6
-     - host readback, SDRAM controller
-     - 103 to 109
-     - 3 to 6
+     - trace record FIFO
+     - 78 to 93
+     - 6 to 22
    * - 2
      - ``fast_clk``
      - 6.73 ns
-     - 1.68 ns
-     - 0
-     - trace record FIFO
-     - 80 to 82
-     - 17 to 22
+     - 5.02 ns
+     - 6
+     - SDRAM controller
+     - 94 to 107
+     - 3 to 6
    * - 3
      - ``fast_clk``
-     - 6.57 ns
-     - 4.87 ns
+     - 6.63 ns
+     - 4.92 ns
      - 6
      - SDRAM controller
-     - 91 to 107
-     - 5 to 8
+     - 107 to 110
+     - 3 to 7
    * - 4
      - ``fast_clk``
-     - 6.51 ns
-     - 4.80 ns
-     - 6
+     - 7.48 ns
+     - 5.98 ns
+     - 5
      - SDRAM controller
-     - 104 to 108
+     - 81 to 110
      - 4 to 8
    * - 1
      - ``usb_clk``
-     - 13.31 ns
-     - 9.73 ns
-     - 15
+     - 12.66 ns
+     - 9.29 ns
+     - 14
      - host bridge
-     - 114 to 118
-     - 30 to 38
+     - 111 to 119
+     - 39 to 43
    * - 2
      - ``usb_clk``
-     - 12.33 ns
-     - 8.75 ns
-     - 15
+     - 12.93 ns
+     - 9.56 ns
+     - 14
      - host bridge
-     - 113 to 117
-     - 20 to 36
+     - 113 to 123
+     - 38 to 42
    * - 3
      - ``usb_clk``
-     - 13.15 ns
-     - 9.57 ns
-     - 15
+     - 12.99 ns
+     - 9.62 ns
+     - 14
      - host bridge
-     - 115 to 122
-     - 38 to 45
+     - 111 to 120
+     - 37 to 41
    * - 4
      - ``usb_clk``
-     - 11.90 ns
-     - 8.32 ns
-     - 15
+     - 11.78 ns
+     - 8.61 ns
+     - 13
      - host bridge
-     - 112 to 118
-     - 36 to 43
+     - 115 to 121
+     - 39 to 44
 
 The per-port PAUSE and MAC address settings are kept as eight copies of 90
 flops each. In release 1.2 run A each set was placed beside its own MAC
-(columns 3 to 29 on the left, 98 to 123 on the right); their placement was
-not measured on run E or run F. No worst core path of the four seeds of run F
+(columns 3 to 29 on the left, 98 to 123 on the right). Their placement was
+not measured on runs E, F or H. No worst core path of the four seeds of run H
 starts at these flops.
 
 Receive delay controllers
@@ -956,18 +984,18 @@ ones 15 to 29 columns from their pins, and over its four seeds the worst
 ``MOVE`` or ``DIRECTION`` arrival was 5.92 ns and the worst ``LOADN``
 arrival 8.63 ns (``runs/release_1_2.md``).
 
-Release 1.4 run F (commit b3daadf) places with the binding on every seed,
+Release 1.4 run H (commit 3c8ba60) places with the binding on every seed,
 and on every seed the routed netlist has the bound flops in the tiles of the
 run C table. The worst ``MOVE`` or ``DIRECTION`` arrival of seed 1 is
 1.99 ns. The other controller flops are not bound. On seed 1 the flops named
 after ports 0 to 3 lie in columns 2 to 7 and those named after ports 4 to 7
-in columns 113 to 124, and the central boxes of all eight controllers lie at
-their edges. The ``delay_rst_n`` flop was placed at column 16, row 51, so
+in columns 119 to 124, and the central boxes of all eight controllers lie at
+their edges. The ``delay_rst_n`` flop was placed at column 6, row 59, so
 ``LOADN`` is longest on the right side. The table gives the pins of each
 port and the worst arrivals of its control pins from the crossing check of
 seed 1.
 
-.. list-table:: Receive delay controls, release 1.4 run F, commit b3daadf, seed 1
+.. list-table:: Receive delay controls, release 1.4 run H, commit 3c8ba60, seed 1
    :header-rows: 1
 
    * - Port
@@ -976,44 +1004,45 @@ seed 1.
      - ``LOADN``, worst
    * - 0
      - 0, 50 to 56
-     - 1.64 ns
-     - 2.35 ns
+     - 1.63 ns
+     - 2.14 ns
    * - 1
      - 0, 50 to 56
-     - 1.87 ns
-     - 2.25 ns
+     - 1.91 ns
+     - 2.14 ns
    * - 2
      - 0, 35 to 41
      - 1.93 ns
-     - 2.77 ns
+     - 2.72 ns
    * - 3
      - 0, 35 to 41
-     - 1.95 ns
-     - 2.77 ns
+     - 1.94 ns
+     - 2.72 ns
    * - 4
      - 126, 35 to 41
-     - 1.98 ns
-     - 6.69 ns
+     - 1.76 ns
+     - 7.54 ns
    * - 5
      - 126, 35 to 41
      - 1.99 ns
-     - 6.81 ns
+     - 7.54 ns
    * - 6
      - 126, 50 to 56
-     - 1.65 ns
-     - 6.21 ns
+     - 1.63 ns
+     - 6.90 ns
    * - 7
      - 126, 50 to 56
-     - 1.99 ns
-     - 6.15 ns
+     - 1.61 ns
+     - 6.96 ns
 
-Over the four seeds of run F the worst ``MOVE`` or ``DIRECTION`` arrival is
-2.18 ns (seed 2, port 5) and the worst ``LOADN`` arrival 7.29 ns (seed 4,
-port 4). The ``delay_rst_n`` flop lies in the left half on every seed
-(columns 12 to 44), so ``LOADN`` is longest on the right side on every seed
-and at most 3.89 ns on the left. Every arrival stays inside the bounds of the
-clock and reset plan (9.6 ns, ``LOADN`` 49.6 ns) on every seed. Release 1.3
-run E gave 1.99 ns and 8.10 ns.
+Over the four seeds of run H the worst ``MOVE`` or ``DIRECTION`` arrival is
+2.19 ns (seed 2, port 4) and the worst ``LOADN`` arrival 7.54 ns (seed 1,
+ports 4 and 5). The ``delay_rst_n`` flop lies in the left half on seeds 1 to
+3 (columns 6 to 24) and at column 118 on seed 4, so ``LOADN`` is longest on
+the side away from it (7.39 ns on the left on seed 4) and at most 3.24 ns on
+its own side. Every arrival stays inside the bounds of the clock and reset
+plan (9.6 ns, ``LOADN`` 49.6 ns) on every seed. Release 1.4 run F gave
+2.18 ns and 7.29 ns, and release 1.3 run E 1.99 ns and 8.10 ns.
 
 Regions were tried all the same on routed run A of the receive delay RTL
 (commit 6dac8f6, seed 1, not a release run), with a pre-place script that
@@ -1038,16 +1067,23 @@ script would create rectangular regions (``ctx.createRectangularRegion``)
 and constrain cells to them by hierarchy name
 (``ctx.constrainCellToRegion``).
 
-In release 1.4 run F every clock, hold included, meets its target on seeds 1
-to 3 with the tool's own placement and these bindings. Seed 4 misses the
-core clock on the statistics fold path above, whose routes cross from
-column 115 to column 54 and back to column 101, and seed 3 fails the
-crossing check on the ``usb_clk`` reset into the launch-phase flops of
-``usb_oe_n`` and ``usb_wr_n`` (0.29 ns short of the 5.0 ns between the
-phases, ``runs/release_1_4.md``). No region has been added for either. A
-region is added only where a run shows a failure that placement causes, such
-as a receive-domain path pulled away from its bank or a core clock path
-across the die, and the run after it records the effect.
+In release 1.4 run H every clock, hold included, meets its target on all
+four seeds with the tool's own placement and these bindings, and the
+crossing check passes on every seed (2,017 paths, 0 failed). Release 1.4
+run F had missed the core clock on seed 4 on the statistics fold path (Worst
+paths), whose routes crossed from column 115 to column 54 and back to column
+101. Its seed 3 had failed the crossing check on the ``usb_clk`` reset into
+the launch-phase flops of ``usb_oe_n`` and ``usb_wr_n`` (0.29 ns short of
+the 5.0 ns between the phases, ``runs/release_1_4.md``). Neither was fixed
+with a region. The statistics now registers its fold select and class select
+a cycle ahead, and the crossing check times the reset release of the
+launch-phase flops to the second launch edge (21.67 ns), because the capture
+registers they copy keep their reset values until the ``usb_clk`` edge after
+the release. In run H that release arrives at 2.82 to 4.01 ns over the four
+seeds, with 16.91 to 18.09 ns of slack. A region is added only where a run
+shows a failure that placement causes, such as a receive-domain path pulled
+away from its bank or a core clock path across the die, and the run after it
+records the effect.
 
 The record FIFO (``trace_fifo``) keeps 512 entries of 86 bits in three block
 RAMs, written on the core clock by the trace unit and read on ``fast_clk`` by
@@ -1063,10 +1099,13 @@ to the median column of those pins, which gives row 22, columns 78, 80 and
 SDRAM pin is placed or when the row has too few free sites. In the reset
 route run of commit 80999c1 (``runs/reset_route.md``) the fetch pointer lay
 at columns 91 to 93 on seeds 1 and 2, and no record FIFO path was a worst
-path. In release 1.4 run F the routed netlist of every seed has the three
-RAMs at row 22, columns 78, 80 and 82. The FIFO's read into its entry
-register is the worst ``fast_clk`` path of seed 2 only (6.73 ns, 1.68 ns of
-routing), and no fetch enable path is a worst path.
+path. In release 1.4 run H the routed netlist of every seed has the three
+RAMs at row 22, columns 78, 80 and 82. The fetch enable into the RAM at
+column 78 is the worst ``fast_clk`` path of seed 1 only (6.75 ns, 4.74 ns of
+routing, 1.87 ns on its last route from column 92, row 7), against 8.70 ns
+in run E with the RAM at column 46. In release 1.4 run F the only record
+FIFO path among the worst was the FIFO's read into its entry register on
+seed 2 (6.73 ns, 1.68 ns of routing).
 
 Release run A of release 1.1 (commit 2722c13, same placement flow) missed
 ``fast_clk`` on seed 1 at 96.55 MHz. Its worst path ran through 11 LUTs from
@@ -1134,6 +1173,11 @@ of 9 LUTs rather than given a region, and release 1.1 (commit fe9b2aa) met
      - 150.44 MHz
      - not run
      - not run
+   * - release 1.4 run H, commit 3c8ba60
+     - 148.21 MHz
+     - 148.65 MHz
+     - 150.90 MHz
+     - 133.73 MHz
 
 In release 1.2 run A the ``fast_clk`` margin was smaller than in release
 1.1, and its slack was the smallest of any clock on every seed. On seed 1 the
@@ -1161,8 +1205,11 @@ and the filter's only ``fast_clk`` load is the synchronizer of the top
 region. In the reset route run of commit 80999c1 the worst ``fast_clk`` paths
 of seeds 1 and 2 lie in the SDRAM controller (7.03 and 6.65 ns, 6 cells),
 and the longest ``fast_clk`` reset route arrives at 5.32 ns. In release 1.4
-run F ``fast_clk`` runs at 148.65 to 156.05 MHz on the four seeds, and its
-worst paths are 6.41 to 6.73 ns (Worst paths).
+run F ``fast_clk`` ran at 148.65 to 156.05 MHz on the four seeds, with worst
+paths of 6.41 to 6.73 ns. In run H it runs at 133.73 to 150.90 MHz, and its
+worst paths are 6.63 to 7.48 ns (Worst paths). The lowest figure, seed 4's,
+comes from one SDRAM controller LUT placed at column 81, 24 to 29 columns
+from the rest of its path.
 
 Unit assignment
 ---------------
@@ -1179,27 +1226,27 @@ clock buffers and PLLs are grey by type. A cell that no rule assigns, a
 source file that no unit contains, a cell without a placement or an
 unparsed bel stops the script with an error.
 
-.. list-table:: Assignment of the 97,568 cells, release 1.4 run F, commit b3daadf, seed 1
+.. list-table:: Assignment of the 97,583 cells, release 1.4 run H, commit 3c8ba60, seed 1
    :header-rows: 1
 
    * - Rule
      - Cells
    * - hierarchical name
-     - 90,721
+     - 90,557
    * - neighbours
-     - 4,479
+     - 4,886
    * - source file
-     - 1,838
+     - 1,597
    * - cell type
      - 334
    * - neighbours, against the source file
-     - 196
+     - 209
 
-For 2,080 cells the name's unit did not contain the cell's source file, and
-such cells are assigned from the source file or by their neighbours. The 196
+For 1,935 cells the name's unit did not contain the cell's source file, and
+such cells are assigned from the source file or by their neighbours. The 209
 cells whose neighbours all belong to units other than those of their source
 take the neighbours' unit (yosys keeps one source of logic that it merges).
-In 38 votes two units had the same count, and the first unit in legend
+In 76 votes two units had the same count, and the first unit in legend
 order was taken. A name that passes the check can still point at another
 port's unit of the same kind, so single cells in the figure can belong
 elsewhere, which is why regions use the central nine tenths. A cell whose
@@ -1208,16 +1255,19 @@ mapped on its own and flattened into the design after mapping, carried the
 source line of its instance in ``parser_core`` on every cell until that
 attribute was dropped (release 1.2 run C, ``runs/release_1_2.md``).
 
-Each receive delay controller is a unit of its own (``rx delay 0`` to
-``rx delay 7``, cells named after ``g_delay[p]``). Yosys can name register
-block LUTs after nets that start in a controller, and the script gives those
-with only a library source to that controller. In release 1.4 run F each
-controller has 88 to 103 cells on seed 1, 72 to 91 of them by name and 12 to
-16 by their neighbours, against 73 (52 LUTs and 21 flops) for one controller
-synthesized alone. In release 1.3 run E the controllers had 78 to 487 cells,
-and 389 of the 487 of port 0 lay outside the left quarter of the die, among
-the register block. On seed 1 of run F port 0 has 101 cells and 4 of them
-lie outside the left quarter (columns 107 to 116, all by name), and no
-controller has more than 4 cells outside its own quarter. The 168 controller
-flops all come from ``rx_delay_ctrl.sv``. On seed 1 of run F the script puts
-16 to 24 of them with each controller, and each lies on its own port's side.
+Each receive delay controller is a unit of its own (``rx delay 0`` to ``rx
+delay 7``, cells named after ``g_delay[p]``). Yosys can name register block
+LUTs after nets that start in a controller, and the script gives those with
+only a library source to that controller. In release 1.4 run H each
+controller has 40 to 155 cells on seed 1, 34 to 92 of them by name and 4 to
+63 by their neighbours, against 73 (52 LUTs and 21 flops) for one controller
+synthesized alone. Port 1 has only 19 LUTs and port 2 has 122. Of the LUTs
+that read port 1's flops, 21 are counted with port 2 and 14 with port 1, and
+the other seeds give the same cell counts. In release 1.4 run F the
+controllers had 88 to 103 cells, and in release 1.3 run E 78 to 487, of
+which 389 of the 487 of port 0 lay outside the left quarter of the die,
+among the register block. On seed 1 of run H port 0 has 63 cells, all in the
+left quarter, and no controller has more than 7 cells outside its own
+quarter (port 2, columns 36 to 119, all by name). The 168 controller flops
+all come from ``rx_delay_ctrl.sv``. On seed 1 of run H the script puts 13 to
+33 of them with each controller, and each lies on its own port's side.

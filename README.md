@@ -407,10 +407,6 @@ records and CI scripts only; the RTL is that of run H. `VERSION` reads
     derived names pointed at the wrong kind of unit, and a mix-up between
     ports or engines of one kind cannot be detected. The regions therefore
     use the central nine tenths of each unit's cells.
-    The floorplan manual's regions, block RAM sites and seed comparison
-    are drawn from release 1.4 run H; its sections on the planned regions,
-    the worst paths, the receive delay controls and the record FIFO still
-    give run F's figures, each table named with its run.
 18. **Verilator lint waivers** are kept in `rtl/lint.vlt`, each with its
     reason; the synthesis netlist has no further waivers.
 19. **The planted-fault table was committed after its first run.** Its four

@@ -69,7 +69,7 @@ Worst paths (nextpnr's critical path reports after routing):
 | core_clk | 18.47 ns, lane 0's header words through its walk into the decision's `decided_flags` clear, 23 cells, 14.12 ns routing | 18.16 ns, the same on lane 6 | 18.95 ns, the same on lane 1 | 18.15 ns, the same on lane 6 |
 | fast_clk | 6.75 ns, the trace FIFO's fetch pointer into its block RAM's clock enable | 6.73 ns, SDRAM controller entry valid into `sdram_cs_n` | 6.63 ns, SDRAM controller command into the readback room enable | 7.48 ns, SDRAM controller command logic, 5.98 ns routing |
 | receive, lowest | rgmii_rxc_3, 5.81 ns, pin into `line_sfd` | rgmii_rxc_1, 5.73 ns, pin into `line_sfd` | rgmii_rxc_7 at 184.33 MHz | rgmii_rxc_1, 5.62 ns, pin into `line_preamble` |
-| usb_clk | 12.66 ns, the bridge's opcode through 14 cells, 9.29 ns routing | 12.93 ns, the same | 12.99 ns, the same | 11.78 ns, opcode into a status pad enable |
+| usb_clk | 12.66 ns, the bridge's opcode through 14 cells, 9.29 ns routing | 12.93 ns, the same | 12.99 ns, the same | 11.78 ns, opcode into the clock enable of a bridge flop |
 
 The receive clocks' lowest figure rose from 119.79 MHz (run G) and 138.56 MHz (run F) to 172.18 MHz, and port
 1's worst path on seeds 1, 2 and 4 is now the sfd or preamble compare from the input register into the fabric
