@@ -26,7 +26,7 @@ module globals_top (
     .CLKOP(tx_clk), .CLKOS(fast_clk), .CLKOS2(), .CLKOS3(), .LOCK(lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
   );
 
-  cell_clock_div #(.DIVIDE(2), .INPUT_KHZ(100000)) u_div (.clk_in(fast_clk), .rst_n(lock), .clk_out(core_clk));
+  cell_clock_div #(.DIVIDE(2), .INPUT_KHZ(100000)) u_div (.clk_in(fast_clk), .rst_n(lock), .clk_out(core_clk), .locked());
 
   // nine flop-only clocks from pins
   logic [8:0] pin_clk;

@@ -1,6 +1,8 @@
 module mdio_master (
   input  logic        clk,
   input  logic        rst_n,
+  // the board reset alone: mdc and its phase count leave a core reset to end the phase in progress
+  input  logic        mdc_rst_n,
   input  logic        start,
   input  logic        read,
   input  logic [4:0]  phy_address,
@@ -32,12 +34,17 @@ module mdio_master (
   logic        rise;
   logic [5:0]  next_index;
   logic [31:0] next_shift;
+  logic [3:0]  mdc_count;
+  logic        mdc_late;
 
   cell_sync u_mdio_sync (.clk(clk), .rst_n(rst_n), .d(mdio_in), .q(mdio_sync));
 
   assign bit_end    = phase == 5'(2 * HALF_PERIOD - 1);
   assign rise       = phase == 5'(HALF_PERIOD - 1);
   assign next_index = index + 1'b1;
+  // mdc is high at phase 0 only when a core reset cut a frame while mdc was high, and a frame
+  // started then waits at phase 0 until mdc has ended that phase and fallen
+  assign mdc_late   = mdc && phase == '0;
   // the shift register holds the frame after the preamble, its next bit in bit 31
   assign next_shift = (index >= 6'(PREAMBLE_BITS)) ? {shift[30:0], 1'b0} : shift;
 
@@ -48,7 +55,6 @@ module mdio_master (
       index     <= '0;
       reading   <= 1'b0;
       read_data <= '0;
-      mdc       <= 1'b0;
       mdio_out  <= 1'b1;
       mdio_oe   <= 1'b0;
     end else if (!busy) begin
@@ -60,15 +66,11 @@ module mdio_master (
         mdio_out <= 1'b1;
         mdio_oe  <= 1'b1;
       end
-    end else begin
+    end else if (!mdc_late) begin
       phase <= bit_end ? '0 : phase + 1'b1;
-
-      if (rise)
-        mdc <= 1'b1;
 
       // changes on the falling edge
       if (bit_end) begin
-        mdc   <= 1'b0;
         index <= next_index;
         if (index == 6'(FRAME_BITS - 1)) begin
           busy     <= 1'b0;
@@ -82,6 +84,37 @@ module mdio_master (
         end
       end
     end
+
+  // mdc rises at phase HALF_PERIOD - 1 of a bit and falls HALF_PERIOD cycles later, at the bit's
+  // end. Its count is cleared by the board reset alone, so a high phase in progress when a core
+  // reset cuts the frame still lasts HALF_PERIOD cycles, and the next frame's first rise comes at
+  // least HALF_PERIOD cycles after the fall.
+  always_ff @(posedge clk or negedge mdc_rst_n)
+    if (!mdc_rst_n) begin
+      mdc       <= 1'b0;
+      mdc_count <= '0;
+    end else begin
+      if (busy && rise)
+        mdc <= 1'b1;
+      else if (mdc_count == 4'(HALF_PERIOD - 1))
+        mdc <= 1'b0;
+      mdc_count <= mdc ? mdc_count + 1'b1 : '0;
+    end
+
+`ifndef SYNTHESIS
+  // each level of mdc lasts at least HALF_PERIOD cycles
+  logic [4:0] level_cycles;
+
+  always_ff @(posedge clk or negedge mdc_rst_n)
+    if (!mdc_rst_n)
+      level_cycles <= 5'(HALF_PERIOD);
+    else if ((busy && rise) || mdc_count == 4'(HALF_PERIOD - 1)) begin
+      if (mdc != ((busy && rise) ? 1'b0 : 1'b1) || level_cycles < 5'(HALF_PERIOD - 1))
+        $error("mdio_master %m: mdc changes after %0d cycles at its level", level_cycles + 1);
+      level_cycles <= '0;
+    end else if (level_cycles != '1)
+      level_cycles <= level_cycles + 1'b1;
+`endif
 
   // the synchronizer adds two cycles, so the pad is sampled 40 ns ahead of the rising edge
   always_ff @(posedge clk) begin

@@ -7,6 +7,10 @@ module parser_core
   input  logic        tx_clk,
   input  logic        usb_clk,
   input  logic        usb_clk_launch,
+  // high while usb_clk and usb_clk_launch are defined, the lock of the PLL that makes them
+  input  logic        usb_clk_locked,
+  // high while core_clk is defined
+  output logic        core_clk_locked,
 
   // rgmii, after the ddr cells
   input  logic [7:0]  rx_clk,
@@ -61,7 +65,8 @@ module parser_core
   cell_clock_div #(.DIVIDE(2), .INPUT_KHZ(100000)) u_core_divider (
     .clk_in  (fast_clk),
     .rst_n   (board_rst_n),
-    .clk_out (core_clk)
+    .clk_out (core_clk),
+    .locked  (core_clk_locked)
   );
 
   // resets
@@ -69,6 +74,8 @@ module parser_core
   logic [7:0] port_down;
   logic [7:0] rx_rst_n;
   logic       core_rst_n;
+  logic       board_core_rst_n;
+  logic       usb_board_rst_n;
   logic [7:0] tx_rst_n;
   logic       fast_rst_n;
   logic       readback_fast_rst_n;
@@ -79,6 +86,8 @@ module parser_core
     .board_rst_n        (board_rst_n),
     .host_reset_request (host_reset_request),
     .port_down          (port_down),
+    .core_clk_locked    (core_clk_locked),
+    .usb_clk_locked     (usb_clk_locked),
     .rx_clk             (rx_clk),
     .core_clk           (core_clk),
     .tx_clk             (tx_clk),
@@ -86,6 +95,7 @@ module parser_core
     .usb_clk            (usb_clk),
     .rx_rst_n           (rx_rst_n),
     .core_rst_n         (core_rst_n),
+    .board_core_rst_n   (board_core_rst_n),
     .tx_rst_n           (tx_rst_n),
     .fast_rst_n         (fast_rst_n),
     .readback_fast_rst_n (readback_fast_rst_n),
@@ -383,8 +393,11 @@ module parser_core
   logic [63:0]   readback_record;
   logic          readback_room;
 
+  // the bridge's board-only registers are on usb_clk, so they too wait for its lock
+  assign usb_board_rst_n = board_rst_n & usb_clk_locked;
+
   host_bridge u_host_bridge (
-    .board_rst_n        (board_rst_n),
+    .board_rst_n        (usb_board_rst_n),
     .usb_clk            (usb_clk),
     .usb_clk_launch     (usb_clk_launch),
     .usb_rst_n          (usb_rst_n),
@@ -424,6 +437,7 @@ module parser_core
   register_block u_register_block (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
+    .board_rst_n     (board_core_rst_n),
     .req_valid       (reg_req_valid),
     .req             (reg_req),
     .rsp_valid       (reg_rsp_valid),
@@ -491,6 +505,7 @@ module parser_core
     .clk          (core_clk),
     .gate_enable  (trace_gate),
     .rst_n        (core_rst_n),
+    .board_rst_n  (board_core_rst_n),
     .core_cycle   (core_cycle),
     .result_valid (result_valid),
     .result       (result),

@@ -3,6 +3,8 @@ module register_block
 (
   input  logic          clk,
   input  logic          rst_n,
+  // the board reset alone, for the mdc outputs
+  input  logic          board_rst_n,
   input  logic          req_valid,
   input  reg_request_t  req,
   output logic          rsp_valid,
@@ -77,6 +79,7 @@ module register_block
     mdio_master u_master (
       .clk              (clk),
       .rst_n            (rst_n),
+      .mdc_rst_n        (board_rst_n),
       .start            (mdio_start[side]),
       .read             (req.data[26]),
       .phy_address      (req.data[25:21]),

@@ -4,6 +4,9 @@ module reset_ctrl
   input  logic                     board_rst_n,
   input  logic [RESET_DOMAINS-1:0] host_reset_request,
   input  logic [PORTS-1:0]         port_down,
+  // high while core_clk and usb_clk are defined: the lock of the PLLs that make them
+  input  logic                     core_clk_locked,
+  input  logic                     usb_clk_locked,
 
   input  logic [PORTS-1:0]         rx_clk,
   input  logic                     core_clk,
@@ -13,6 +16,7 @@ module reset_ctrl
 
   output logic [PORTS-1:0]         rx_rst_n,
   output logic                     core_rst_n,
+  output logic                     board_core_rst_n,
   output logic [PORTS-1:0]         tx_rst_n,
   output logic                     fast_rst_n,
   output logic                     readback_fast_rst_n,
@@ -29,11 +33,19 @@ module reset_ctrl
     );
   end
 
-  // core, transmit, fast and usb domains
+  // core, transmit, fast and usb domains. A reset released on core_clk or usb_clk is held
+  // until the clock is locked, and a loss of lock asserts it again.
   cell_reset_sync u_core_sync (
     .clk       (core_clk),
-    .rst_n_in  (board_rst_n & ~host_reset_request[RESET_CORE]),
+    .rst_n_in  (board_rst_n & core_clk_locked & ~host_reset_request[RESET_CORE]),
     .rst_n_out (core_rst_n)
+  );
+
+  // the board reset alone on core_clk, for the mdc outputs, which a core reset lets finish a phase
+  cell_reset_sync u_board_core_sync (
+    .clk       (core_clk),
+    .rst_n_in  (board_rst_n & core_clk_locked),
+    .rst_n_out (board_core_rst_n)
   );
 
   // one transmit synchronizer per port, placed beside its mac, because one tree across the die misses 8 ns
@@ -59,7 +71,7 @@ module reset_ctrl
 
   cell_reset_sync u_usb_board_sync (
     .clk       (usb_clk),
-    .rst_n_in  (board_rst_n),
+    .rst_n_in  (board_rst_n & usb_clk_locked),
     .rst_n_out (usb_board_rst_n)
   );
 
@@ -71,7 +83,7 @@ module reset_ctrl
 
   cell_reset_sync u_usb_sync (
     .clk       (usb_clk),
-    .rst_n_in  (board_rst_n & ~host_reset_request[RESET_USB]),
+    .rst_n_in  (board_rst_n & usb_clk_locked & ~host_reset_request[RESET_USB]),
     .rst_n_out (usb_rst_n)
   );
 

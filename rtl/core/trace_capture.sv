@@ -4,6 +4,8 @@ module trace_capture
   input  logic          clk,
   input  logic          gate_enable,
   input  logic          rst_n,
+  // the board reset alone on clk
+  input  logic          board_rst_n,
   input  cycle_t        core_cycle,
   input  logic [7:0]    result_valid,
   input  result_t       result [PORTS],
@@ -585,6 +587,7 @@ module trace_capture
   trace_fifo u_fifo (
     .clk(clk),
     .rst_n(rst_n),
+    .board_rst_n(board_rst_n),
     .write(store),
     .write_entry(write_entry),
     .write_ready(fifo_ready),

@@ -3,6 +3,8 @@ module trace_fifo
 (
   input  logic         clk,
   input  logic         rst_n,
+  // the board reset alone on clk
+  input  logic         board_rst_n,
   input  logic         write,
   input  trace_entry_t write_entry,
   output logic         write_ready,
@@ -38,8 +40,10 @@ module trace_fifo
   logic link_rst_n;
   logic read_link_up;
 
-  // a reset synchronizer first, so that a fast reset of any length is held for two core cycles
-  cell_reset_sync u_fast_seen (.clk(clk), .rst_n_in(fast_rst_n), .rst_n_out(fast_up_async));
+  // A reset synchronizer first, so that a fast reset of any length is held for two core cycles.
+  // The board reset resets both domains, and on clk it also holds the synchronizer until the
+  // clock is locked.
+  cell_reset_sync u_fast_seen (.clk(clk), .rst_n_in(fast_rst_n & board_rst_n), .rst_n_out(fast_up_async));
 
   // up from a core reset, so that a record of the first cycle is stored; a fast domain that is
   // still down is seen two cycles later and the link is then made again

@@ -145,9 +145,11 @@ module fpga_top
     .CLKINTFB     ()
   );
 
-  // pll c: capture and launch phases of the usb fifo clock
+  // pll c: capture and launch phases of the usb fifo clock. usb_clkout may start late or stop
+  // and start again, so the usb domain is held in reset while the pll is not locked.
   logic usb_clk;
   logic usb_clk_launch;
+  logic usb_clk_locked;
 
   (* FREQUENCY_PIN_CLKI = "60", FREQUENCY_PIN_CLKOP = "60", FREQUENCY_PIN_CLKOS = "60", FREQUENCY_PIN_CLKOS2 = "60" *)
   EHXPLLL #(
@@ -194,7 +196,7 @@ module fpga_top
     .CLKOS        (usb_clk),
     .CLKOS2       (usb_clk_launch),
     .CLKOS3       (),
-    .LOCK         (),
+    .LOCK         (usb_clk_locked),
     .INTLOCK      (),
     .REFCLK       (),
     .CLKINTFB     ()
@@ -275,6 +277,7 @@ module fpga_top
   localparam int RX_DELAY_TAPS = 64;
 
   logic             core_clk;
+  logic             core_clk_locked;
   logic             delay_rst_n;
   logic             delay_write;
   port_t            delay_write_port;
@@ -286,7 +289,12 @@ module fpga_top
   logic [PORTS-1:0] delay_move;
   logic [PORTS-1:0] delay_direction;
 
-  cell_reset_sync u_delay_reset (.clk(core_clk), .rst_n_in(core_board_rst_n), .rst_n_out(delay_rst_n));
+  // core_clk comes from pll b, so the controllers also wait for its lock
+  cell_reset_sync u_delay_reset (
+    .clk       (core_clk),
+    .rst_n_in  (core_board_rst_n & core_clk_locked),
+    .rst_n_out (delay_rst_n)
+  );
 
   for (genvar p = 0; p < PORTS; p++) begin : g_delay
     rx_delay_ctrl #(.START_COUNT(7'(RX_DELAY_TAPS))) u_ctrl (
@@ -461,6 +469,11 @@ module fpga_top
   assign usb_strobe = {usb_rd_n_core, usb_wr_n_core, usb_oe_n_core};
   assign {usb_rd_n, usb_wr_n, usb_oe_n} = usb_strobe_pins;
 
+  // the launch registers are clocked by pll c, so they are held while it is not locked as well
+  logic usb_pad_rst_n;
+
+  assign usb_pad_rst_n = core_board_rst_n & usb_clk_locked;
+
   for (genvar i = 0; i < 2; i++) begin : g_usb_status
     (* keep *) logic pad;
 
@@ -479,8 +492,8 @@ module fpga_top
     // held inactive by the board reset, so no strobe reaches the chip before the bridge's own
     // reset has been applied
     (* syn_useioff, keep *)
-    always_ff @(posedge usb_clk_launch or negedge core_board_rst_n)
-      if (!core_board_rst_n)
+    always_ff @(posedge usb_clk_launch or negedge usb_pad_rst_n)
+      if (!usb_pad_rst_n)
         pad <= 1'b1;
       else
         pad <= usb_strobe[i];
@@ -501,8 +514,8 @@ module fpga_top
 
     // both flops of one i/o logic cell must share its reset
     (* syn_useioff, keep *)
-    always_ff @(posedge usb_clk_launch or negedge core_board_rst_n)
-      if (!core_board_rst_n) begin
+    always_ff @(posedge usb_clk_launch or negedge usb_pad_rst_n)
+      if (!usb_pad_rst_n) begin
         pad_out     <= 1'b1;
         pad_release <= 1'b1;
       end else begin
@@ -535,6 +548,8 @@ module fpga_top
     .tx_clk                (tx_clk),
     .usb_clk               (usb_clk),
     .usb_clk_launch        (usb_clk_launch),
+    .usb_clk_locked        (usb_clk_locked),
+    .core_clk_locked       (core_clk_locked),
     .rx_clk                (rx_clk),
     .rx_rise               (rx_rise),
     .rx_fall               (rx_fall),

@@ -4,7 +4,8 @@ module cell_clock_div #(
 ) (
   input  logic clk_in,
   input  logic rst_n,
-  output logic clk_out
+  output logic clk_out,
+  output logic locked
 );
 
   // feedback from CLKOP, so the output is the input divided by CLKI_DIV
@@ -20,7 +21,9 @@ module cell_clock_div #(
     $error("cell_clock_div: no PLL setting gives %0d kHz", OUTPUT_KHZ);
   end
 
-  // the output stops while the cell is in reset, as in the generic divider
+  // The output stops while the cell is in reset, as in the generic divider. It is not defined
+  // while the PLL acquires lock, so locked is the PLL's LOCK, and every reset released on the
+  // output is held until it rises.
   logic feedback;
 
   EHXPLLL #(
@@ -59,7 +62,7 @@ module cell_clock_div #(
     .CLKOS2       (),
     .CLKOS3       (),
     .CLKINTFB     (),
-    .LOCK         (),
+    .LOCK         (locked),
     .INTLOCK      (),
     .REFCLK       ()
   );

@@ -4,8 +4,12 @@ module cell_clock_div #(
 ) (
   input  logic clk_in,
   input  logic rst_n,
-  output logic clk_out
+  output logic clk_out,
+  output logic locked
 );
+
+  // the output runs from the first input edge after the reset, so it is locked whenever it runs
+  assign locked = rst_n;
 
   localparam int COUNT_BITS = (DIVIDE > 2) ? $clog2(DIVIDE) : 1;
 

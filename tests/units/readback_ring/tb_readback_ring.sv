@@ -99,7 +99,8 @@ module tb_readback_ring;
   cell_clock_div #(.DIVIDE(2), .INPUT_KHZ(100000)) u_core_divider (
     .clk_in  (fast_clk),
     .rst_n   (board_rst_n),
-    .clk_out (core_clk)
+    .clk_out (core_clk),
+    .locked  ()
   );
 
   cell_reset_sync u_usb_reset (

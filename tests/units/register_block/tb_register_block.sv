@@ -9,6 +9,12 @@ module tb_register_block;
 
   logic          clk = 1'b0;
   logic          rst_n = 1'b0;
+  logic          board_rst_n = 1'b0;
+
+  initial begin
+    @(posedge rst_n);
+    board_rst_n = 1'b1;
+  end
   logic          req_valid;
   reg_request_t  req;
   logic          rsp_valid;

@@ -42,6 +42,7 @@ module tb_rx_delay;
   register_block u_registers (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .board_rst_n        (board_rst_n),
     .req_valid          (req_valid),
     .req                (req),
     .rsp_valid          (rsp_valid),

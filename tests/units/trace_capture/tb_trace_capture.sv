@@ -21,6 +21,9 @@ module tb_trace_capture;
   always #4850 fast_clk = ~fast_clk;
 
   logic          rst_n = 1'b0;
+  logic          board_rst_n = 1'b0;
+
+  initial #1 board_rst_n = 1'b1;
   logic          fast_rst_n = 1'b0;
   logic          gate_enable = 1'b1;
   cycle_t        core_cycle;
