@@ -122,9 +122,10 @@ A line starting with ``#`` is a comment, and the reference model writes one
 naming each group. ``#! txe_stall <period_ns> <busy_ns>`` is a directive,
 written for the case setting ``txe_stall``, which makes the chip report a
 full transmit FIFO for the first ``busy_ns`` of every ``period_ns``. The
-directives ``#! txe_runs``, ``#! txe_glitch`` and ``#! reset_at`` are written
-for the settings ``txe_runs`` and ``txe_glitch`` and for the host script
-``mid_reset``, and the Top-level testbench manual gives their fields.
+directives ``#! txe_runs``, ``#! txe_glitch``, ``#! clkout_gap`` and
+``#! reset_at`` are written for the settings ``txe_runs``, ``txe_glitch`` and
+``usb_clkout_gaps`` and for the host script ``mid_reset``, and the Top-level
+testbench manual gives their fields.
 Commands are counted from 0 in file order, and a bad opcode ends its line's
 commands, because the bridge discards the bytes behind it.
 

@@ -421,7 +421,7 @@ logic registers, for the reasons given in the SDRAM budget. PLL C's own offset
 between CLKI and its outputs is not in the database either and is taken as
 zero.
 
-.. list-table:: Figures of the committed seed, assumed unless routed
+.. list-table:: Figures of seed 1 in release run H (commit 3c8ba60), assumed unless routed
    :header-rows: 1
 
    * - Symbol
@@ -453,9 +453,9 @@ zero.
      - assumed
      - PLL output to the register clock pins through a global network
    * - ``t_d``
-     - 0.95 to 1.82
+     - 1.10 at most
      - routed
-     - ``usb_d`` pad to its capture flip-flop, over the eight pins
+     - ``usb_d`` pad to its capture flip-flop, the slowest of the eight pins
    * - ``t_f``
      - 0.05
      - database default
@@ -480,12 +480,12 @@ kind of input buffer as its clock, so ``t_board`` and ``t_ibuf`` cancel from
 the capture checks, which are therefore counted from the pads.
 
 - Capture setup: data settles at a ``usb_d`` flip-flop by
-  ``7.15 + 1.82 + 0.0 = 8.97`` and at an I/O logic register by
+  ``7.15 + 1.10 + 0.0 = 8.25`` and at an I/O logic register by
   ``7.15 + 0.05 + 0.2 = 7.40``. The earliest clock is ``phi_c + 0.97 + 1.2``,
-  so ``phi_c >= 8.97 - 2.17 = 6.80``.
+  so ``phi_c >= 8.25 - 2.17 = 6.08``.
 - Capture hold: data changes no earlier than ``16.67 + 1.0 + 0.05 = 17.72`` at
-  an I/O logic register and ``16.67 + 1.0 + 0.95 = 18.62`` at a ``usb_d``
-  flip-flop. The latest clock is ``phi_c + 1.14 + 2.0``, so
+  an I/O logic register, and later at a ``usb_d`` flip-flop behind its fabric
+  route. The latest clock is ``phi_c + 1.14 + 2.0``, so
   ``phi_c <= 17.72 - 3.14 = 14.58``.
 - Launch setup: data reaches the chip by ``phi_l + 4.34 + 5.0 + 0.2`` and must
   settle 8.0 before the chip's edge at 33.33, the second after the one that
@@ -494,7 +494,7 @@ the capture checks, which are therefore counted from the pads.
   ``phi_l + 2.87 + 2.0 + 0.2``, after the chip's edge at 16.67, so
   ``phi_l >= 16.667 - 5.072``, that is 11.59.
 
-The capture window is 6.80 to 14.58 ns and the launch window 11.59 to
+The capture window is 6.08 to 14.58 ns and the launch window 11.59 to
 15.80 ns. ``usb_clk`` is set to 10.0 ns and ``usb_clk_launch`` to 15.0 ns.
 
 .. list-table:: USB margins
@@ -503,39 +503,35 @@ The capture window is 6.80 to 14.58 ns and the launch window 11.59 to
    * - Check
      - Bound, ns
      - Setting, ns
-     - Margin, committed seed
-     - Smallest margin, seeds 2 to 4
-     - Met
+     - Margin, seed 1
+     - Met on all four seeds
    * - capture setup
-     - ``phi_c >= 6.80``
+     - ``phi_c >= 6.08``
      - 10.0
-     - 3.20
-     - 3.30
+     - 3.92
      - yes
    * - capture hold
      - ``phi_c <= 14.58``
      - 10.0
-     - 4.58
      - 4.58
      - yes
    * - launch setup
      - ``phi_l <= 15.80``
      - 15.0
      - 0.80
-     - 0.80
      - yes
    * - launch hold
      - ``phi_l >= 11.59``
      - 15.0
      - 3.41
-     - 3.41
      - yes
 
 The launch setup margin is the smallest. The input buffer of ``usb_clkout``
 delays every launch, so the margin holds while ``t_ibuf`` stays within
-1.80 ns. ``usb_clk_launch`` cannot move much earlier in its window, because
-the capture-to-launch paths inside the FPGA need up to 4.57 ns of the 5.0 ns
-between the two edges on the worst seed (see Crossings). ``usb_clk`` sits near
+1.80 ns. ``usb_clk_launch`` is kept late in its window, because every
+nanosecond that it moves earlier comes off the 5.0 ns between the two edges,
+of which the capture-to-launch paths inside the FPGA need up to 2.20 ns in
+release run H (see Crossings). ``usb_clk`` sits near
 the middle of its window. What ``usb_clk_launch`` launches is sampled by the
 chip on the second edge after the one that the phase counts from.
 
@@ -556,6 +552,12 @@ nextpnr report. The output buffer (``t_out``, 2.0 to 5.0 ns), input buffer
 (0.5 to 1.0 ns) and board trace (0.2 ns) are the assumed figures of the other
 budgets, and a difference of 3.0 ns between the rise and fall of the output
 buffer is taken off the high and low times.
+
+A core reset never cuts a frame on the pins, because a PHY left inside a cut
+frame takes the next preamble for the rest of it. The frame logic is reset
+only by ``board_core_rst_n``, so the frame runs to its end with its MDC
+levels of 240 ns, and the core reset only drops its result. A board reset
+stops ``core_clk`` and clears ``mdc`` at once.
 
 .. list-table:: MDIO margins, smallest over both masters and the four seeds of run B
    :header-rows: 1
@@ -610,18 +612,30 @@ hold a new level for 16 ``fast_clk`` cycles before the filter takes it, so a
 low pulse of 200 ns or more resets the device and a shorter one may be
 ignored. While PLL A is not locked the filter output is held low, so the core
 sees the board reset until the PLL locks. The filtered reset reaches the core
-as ``board_rst_n`` about 190 ns after the pin changes. PLL C's lock is not
-used, because the core has no port for it, and the usb domain leaves reset on
-its own clock edges.
+as ``board_rst_n`` about 190 ns after the pin changes.
 
-The filtered board reset also sets the USB strobe and data-release pad
-registers (``usb_rd_n``, ``usb_wr_n``, ``usb_oe_n`` and the ``usb_d`` output
-enables) asynchronously, so that no strobe reaches the chip before the
-bridge's own reset has been applied. Their release is not synchronized to
-``usb_clk_launch``. It needs none, because the filtered reset rises while the
-usb domain is still held by its synchronizer, so the bridge's flops that feed
-these pads hold the same inactive value as the pads' reset, and a late or
-early release loads that same value. ``crossings.py`` lists these eleven
+The outputs of PLL B and PLL C are not defined until the PLL's ``LOCK``
+rises, so every reset released on ``core_clk``, ``usb_clk`` or
+``usb_clk_launch`` is also held while that PLL is not locked. PLL B's lock
+leaves the clock divider cell as its ``locked`` output (the generic divider
+gives its own reset there), and PLL C's enters the core as
+``usb_clk_locked``. The lock is ANDed into the asynchronous input of each
+synchronizer, so a loss of lock asserts the reset at once, and the release
+comes two edges of the domain's clock after ``LOCK`` rises again. PLL B runs
+from ``fast_clk`` and locks about 320 ns (16 reference edges in the
+simulation model) after the board reset releases it. ``usb_clkout`` may start
+late or stop and start again. The usb domain is then held in reset until
+PLL C has locked, and commands in flight are lost.
+
+The filtered board reset, and PLL C while it is not locked, also set the USB
+strobe and data-release pad registers (``usb_rd_n``, ``usb_wr_n``,
+``usb_oe_n`` and the ``usb_d`` output enables) asynchronously through
+``usb_pad_rst_n``, so that no strobe reaches the chip before the bridge's own
+reset has been applied. Their release is not synchronized to
+``usb_clk_launch``. It needs none, because it comes while the usb domain is
+still held by its synchronizer, so the bridge's flops that feed these pads
+hold the same inactive value as the pads' reset, and a late or early release
+loads that same value. ``crossings.py`` lists these eleven
 paths from ``fast_clk`` with the data paths, within 10 ns on every seed.
 
 ``reset_ctrl`` makes one reset per domain. Each is asserted asynchronously and
@@ -638,7 +652,10 @@ released by a two-stage ``cell_reset_sync`` on the domain's own clock.
      - board reset, ``host_reset_request[p]``, ``port_down[p]``
    * - ``core_rst_n``
      - ``core_clk``
-     - board reset, ``host_reset_request[RESET_CORE]``
+     - board reset, PLL B unlocked, ``host_reset_request[RESET_CORE]``
+   * - ``board_core_rst_n``
+     - ``core_clk``
+     - board reset, PLL B unlocked, for the MDIO frame logic and the trace FIFO's fast-reset detector
    * - ``tx_rst_n[p]``
      - ``tx_clk``
      - board reset, ``host_reset_request[RESET_TX]``, one synchronizer per port beside its MAC
@@ -647,16 +664,16 @@ released by a two-stage ``cell_reset_sync`` on the domain's own clock.
      - board reset, ``host_reset_request[RESET_FAST]``, for the SDRAM controller and the record FIFO's read side
    * - ``readback_fast_rst_n``
      - ``fast_clk``
-     - board reset through ``usb_clk``, ``host_reset_request[RESET_FAST]``, for the readback's fast side beside the host bridge
+     - board reset and PLL C unlocked through ``usb_clk``, ``host_reset_request[RESET_FAST]``, for the readback's fast side beside the host bridge
    * - ``usb_rst_n``
      - ``usb_clk``
-     - board reset, ``host_reset_request[RESET_USB]``
+     - board reset, PLL C unlocked, ``host_reset_request[RESET_USB]``
    * - ``stamp_rst_n``
      - ``tx_clk``
      - board reset only, so stamps never run backwards
    * - ``delay_rst_n``
      - ``core_clk``
-     - board reset only, in ``fpga_top``, so a tuned receive delay survives every domain reset
+     - board reset and PLL B unlocked only, in ``fpga_top``, so a tuned receive delay survives every domain reset
 
 The transmit domain has one synchronizer per port because its logic sits at
 both side edges, beside the ports' output pins. A single synchronizer drove
@@ -692,11 +709,14 @@ arrives at 5.32 ns and no reset route is the worst path of any clock.
 A host fast reset asserts both ``fast_clk`` resets together and releases them
 two ``fast_clk`` edges after the request falls, within one edge of each
 other. A board reset releases the readback's fast side about two ``usb_clk``
-edges after the rest of the fast domain, and not at all while ``usb_clk`` is
-missing. Neither order matters, because the readback starts no read for 16
+edges after PLL C has locked, and not at all while ``usb_clkout`` is missing.
+Neither order matters, because the readback starts no read for 16
 ``fast_clk`` cycles after its own release, and the SDRAM controller touches
 the readback only on its start. Recording into the trace memory never
-depends on ``usb_clk``.
+depends on ``usb_clk``. A loss of PLL C's lock resets the readback's fast
+side without the SDRAM controller, and a readback in progress is abandoned.
+The controller then stops reading for want of room, its reads in flight end
+within eight cycles, and it takes the next readback start afresh.
 
 .. list-table:: What the rest of the design does
    :header-rows: 1
@@ -717,13 +737,13 @@ depends on ``usb_clk``.
 ``delay_rst_n`` resets the eight receive delay controllers and drives the
 ``LOADN`` pins of their DELAYF cells. Its synchronizer sits in the FPGA top
 on the ungated ``core_clk``, beside and apart from ``core_rst_n``, and its
-input is the filtered board reset. ``core_clk`` stops while PLL B is held by
-the board reset, so the assertion is asynchronous and the release comes two
-``core_clk`` edges after the divider starts again.
+input is the filtered board reset with PLL B's lock. ``core_clk`` stops while
+PLL B is held by the board reset, so the assertion is asynchronous and the
+release comes two ``core_clk`` edges after PLL B has locked again.
 
 Note that a usb domain reset also resets any usb-domain register that is
 cleared by ``usb_rst_n``. The ``DOMAIN_RESET`` bit that requests it must
-therefore be cleared by the board reset alone, or the request ends itself
+therefore be cleared only by the board reset and PLL C's lock, or the request ends itself
 after two cycles instead of 16.
 
 Clock monitor
@@ -868,6 +888,11 @@ below.
      - ``fast_clk``
      - board reset
      - two flops and the 16-cycle filter, cleared while unlocked
+     - none
+   * - PLL B lock, PLL C lock
+     - core, usb, ``usb_clk_launch``
+     - ``locked`` of the divider cell, ``usb_clk_locked``, into the reset synchronizers and ``usb_pad_rst_n``
+     - asynchronous assertion, released by the domain's reset synchronizer, or on the pad registers' reset value
      - none
    * - ``usb_clk``
      - ``usb_clk_launch``
@@ -1093,7 +1118,7 @@ Simulation models
    * - Primitive
      - Model
    * - EHXPLLL
-     - measures the reference period, locks after 16 reference edges within 1% of each other, and places every output edge from the last reference edge with the static phase above; LOCK is unknown for the first 1 ps, then low, and falls if the reference stops for 1.5 periods; outputs are low while unlocked; each output must be a whole multiple of the reference frequency
+     - measures the reference period, locks after 16 reference edges within 1% of each other, and places every output edge from the last reference edge with the static phase above; LOCK is unknown for the first 1 ps, then low, and falls if the reference stops for 1.5 periods; outputs are low while unlocked, or with ``+pll_unlocked_run`` run 1.37 times too fast in a phase of their own once a reference period has been measured, the reference stopped or not; each output must be a whole multiple of the reference frequency
    * - IDDRX1F
      - ``Q0`` is the sample at a rising edge and ``Q1`` the sample at the falling edge after it, both presented at the next rising edge
    * - ODDRX1F

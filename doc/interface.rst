@@ -95,7 +95,7 @@ from the routed design.
    * - ``led``
      - out
      - 4
-     - LED 0 core alive, LED 1 any port down, LED 2 trace armed, LED 3 trace triggered
+     - LED 0 core alive (toggles every 32,768 core cycles, a 1.31 ms period, and low during a core reset), LED 1 any port down, LED 2 trace armed, LED 3 trace triggered
    * - ``mdc_left``, ``mdc_right``
      - out
      - 1 each
@@ -549,9 +549,9 @@ fill level, in bytes, is compared with ``PAUSE_HIGH`` and ``PAUSE_LOW``. A
 rise above the high mark requests a PAUSE frame, and a fall below the low
 mark after a PAUSE requests a zero-quanta PAUSE frame. A request that meets a
 PAUSE frame in progress waits for its end. The PAUSE frame is 64 bytes with
-destination 01-80-C2-00-00-01, source ``MAC_ADDRESS`` with the port number in
-its last byte, EtherType 0x8808, opcode 0x0001, the quanta, zero padding and
-its FCS.
+destination 01-80-C2-00-00-01, source ``MAC_ADDRESS`` except that byte 5 is
+``MAC_ADDRESS_LOW`` bits 7:0 plus the port number, modulo 256, EtherType
+0x8808, opcode 0x0001, the quanta, zero padding and its FCS.
 
 Window write, lane to header FIFO
 ---------------------------------
@@ -950,7 +950,7 @@ byte address 0. Record ``i`` of the ring lies at byte address ``8 i``.
    * - write to ``TRACE_CONTROL`` with bit 0 set
      - a new capture starts: write index, trigger index, drop count and valid count are cleared, triggered, stopped, wrapped and memory reset are cleared, and armed is set
    * - write with bit 0 clear
-     - armed is cleared and the capture stops; the status bits and indices keep their values
+     - armed is cleared and the capture stops with stopped left clear; the other status bits and the indices keep their values
    * - a record while armed
      - it is stored at the write index, which then advances by one modulo the ring size; an advance to 0 sets wrapped, and the valid count advances by one unless it equals the ring size
    * - a record that cannot be stored
@@ -1096,7 +1096,10 @@ register is 0x022 (burst length 4, sequential, CAS latency 2). Read data of
 a READ command that the core drives in ``fast_clk`` cycle ``n`` is at
 ``sdram_dq_in`` in cycle ``n + 4``: the output pad register (1), the CAS
 latency (2) and the input pad register (1). Write data goes with the WRITE
-command and the beats that follow it, in consecutive cycles.
+command and the beats that follow it, in consecutive cycles. While the
+``fast_clk`` domain is in reset, ``sdram_cke`` is low, commands are inhibited
+and DQM is high, so a write burst that the reset cuts has its remaining beats
+masked.
 
 Readback reads records from a ring index given by the host, wrapping at the
 end of the memory (index 4,194,304 is index 0). Readback data passes to the
@@ -1166,7 +1169,7 @@ read-only registers are ignored with status ``BAD_ADDRESS``.
      - ``MAC_ADDRESS_LOW``
      - RW
      - 0x00000000
-     - PAUSE source address bytes 2 to 5, the port number added to byte 5
+     - PAUSE source address bytes 2 to 5, except that byte 5 is ``MAC_ADDRESS_LOW`` bits 7:0 plus the port number, modulo 256
    * - 0x000A
      - ``GATE_STATUS``
      - RO
@@ -1236,7 +1239,7 @@ read-only registers are ignored with status ``BAD_ADDRESS``.
      - ``TRACE_PRETRIGGER``
      - RW
      - 1024
-     - records kept before the trigger
+     - bits 31:0, read back as written, records kept before the trigger
    * - 0x0043
      - ``TRACE_STATUS``
      - RO
@@ -1526,6 +1529,10 @@ starts a frame while the master is idle and is ignored while it is busy.
 ``MDC`` and samples it on the rising edge, so a PHY output that is valid
 within 300 ns of the rising edge is read on the next one.
 
+A core reset does not cut a frame on the pins. The frame runs to its end and
+busy reads 1 until then, so a write frame reaches the PHY whole. A read
+frame's data is dropped, and bits 26:0 read 0 after the reset.
+
 Host command protocol
 ---------------------
 
@@ -1552,7 +1559,7 @@ exactly one response, in command order. Multi-byte fields are big-endian.
      - 0x84, the byte
    * - any other
      -
-     - 0x80 or the opcode, status ``BAD_OPCODE``
+     - the opcode with bit 7 set (0x80 | opcode), status ``BAD_OPCODE``
 
 .. list-table:: Status codes
    :header-rows: 1
@@ -1573,12 +1580,15 @@ Trace read returns the records in index order, each as 8 bytes with bits
 4,096 gives status ``BAD_ADDRESS`` and no records, and otherwise the status
 is ``BUSY``, with no records, while the ``fast_clk`` domain is in reset. When
 the fast domain is reset after an ``OK`` status, the records still owed are
-sent as zeros, so the response keeps its length.
+sent as zeros, so the response keeps its length. A trace read that arrives
+while the SDRAM is initialized again after a ``fast_clk`` reset gets its
+``OK`` status at once, and its records follow when the initialization ends,
+about 100 us after the release.
 
 Reads of a command's bytes never run ahead of that command, so bytes queued
-behind a reset request or a bad opcode are not lost.
+behind a reset request are not lost.
 
-Statistics writes and clears answer with data 0, and counters 22 to 63 of a
+Statistics writes and clears answer with data 0, and counters 24 to 63 of a
 port answer ``BAD_ADDRESS``. Registers that the register block does not
 define answer ``BAD_ADDRESS``, unused bits of defined registers read 0, and
 writes to them are ignored.
@@ -1595,6 +1605,11 @@ synchronous FIFO mode. It drives ``usb_clkout`` and samples ``usb_rd_n``,
 ``usb_wr_n``, ``usb_oe_n`` and ``usb_d`` on its rising edge, and it changes
 ``usb_d``, ``usb_rxf_n`` and ``usb_txe_n`` between 1.0 and 7.15 ns after that
 edge (assumed part figures, with 8.0 ns setup and 0 ns hold on its inputs).
+
+``usb_clkout`` may start late or stop and start again. The usb domain is held
+in reset until PLL C has locked to it, and commands in flight are lost, so
+the host sends its commands again once the clock runs. No strobe reaches the
+chip while PLL C is not locked.
 
 .. list-table:: What the chip does at a rising edge
    :header-rows: 1

@@ -145,6 +145,12 @@ dealt to the case's ports in turn.
    * - ``txe_glitch``
      - none
      - [edges, streak_low, streak_high], written with the case's seed as the ``txe_glitch`` line of ``host.stim``
+   * - ``usb_clkout_gaps``
+     - none
+     - [start, length] pairs in ns over which ``usb_clkout`` is stopped (a gap at 0 starts it late), each written as a ``clkout_gap`` line of ``host.stim``; commands must not be in the bridge when a gap starts
+   * - ``plusargs``
+     - none
+     - simulator options added to the case's command line, such as ``+pll_unlocked_run``
    * - ``sdram_fill``
      - false
      - true writes ``sdram_fill 1`` to ``case.txt``, so the SDRAM model reads every word never written as its fill pattern
@@ -703,6 +709,10 @@ A case adds host commands with ``[[host]]`` entries, each naming a script.
      - ``domain`` ``core``, ``fast`` or ``usb`` reset with commands queued behind it, so that requests keep arriving when the domain leaves reset: for ``core`` ``before`` (16) reads of ``PAUSE_QUANTA``, the write that clears the bit and ``after`` (16) more, for ``fast`` the same with trace reads of one record, for ``usb`` ``echoes`` (32) echoes of 0x04 behind the write of bit 11, and a bad opcode 2 us after them
    * - ``mdio``
      - write frames on both masters, ``MDIO_LEFT`` and ``MDIO_RIGHT`` busy 3 us later, a write while busy ignored, then read frames that return the written data, a PHY register at its reset value and an address without a PHY
+   * - ``write``
+     - the register and value pairs of ``writes`` written in one group at ``at_ns``, which may not wait behind earlier commands, each answered OK and not read back (a frame started on an MDIO master for a core reset to cut, for example)
+   * - ``read``
+     - the register and value pairs of ``reads`` read in one group at ``at_ns``, each against its value
    * - ``ecc``
      - ``ECC_INJECT`` armed for ``port`` (``double`` for two flipped bits) while the port is idle, read back after the next Deep frame has started, with the arm bit cleared
    * - ``readback``
@@ -799,9 +809,10 @@ have cut it, with the fields recorded up to that header, class Error,
 
 The MDIO PHY model answers at the address equal to its port number on its
 side's bus, ports 0 to 3 on the left master and 4 to 7 on the right. Register
-``r`` of the PHY at address ``a`` resets to 0x8000 + 256 a + r, every register
-can be written and read back, and an address without a PHY reads 0xFFFF
-(``host.phy_register``).
+``r`` of the PHY at address ``a`` resets to 0x1140, 0x796D, 0x5052 and
+0x5300 + ``a`` for registers 0 to 3 and to 256 ``a`` + ``r`` above them. Every
+register but 1 to 3, which are read-only, can be written and read back, and an
+address without a PHY reads 0xFFFF (``host.phy_register``).
 
 Host checker
 ------------
@@ -1082,9 +1093,8 @@ are reported for a decision.
 18. The flag mask of ``TRACE_MATCH`` is compared with the record's flag bits
     0 to 6.
 19. Registers read back only their bits named in the Interface manual, taken
-    as 11 bits for ``DOMAIN_RESET``, 13 bits for ``PAUSE_HIGH`` and
-    ``PAUSE_LOW`` (the 8 KiB buffer) and 22 bits for ``TRACE_PRETRIGGER``,
-    and patterns are written inside them.
+    as 11 bits for ``DOMAIN_RESET`` and 13 bits for ``PAUSE_HIGH`` and
+    ``PAUSE_LOW`` (the 8 KiB buffer), and patterns are written inside them.
 20. ``ECC_FIXED_COUNT`` and ``ECC_FATAL_COUNT`` count one per injected word,
     which the engine reads once.
 21. ``TRACE_DEPTH`` clamps at write, and ``TRACE_CONTROL`` reads back its

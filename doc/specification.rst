@@ -80,6 +80,24 @@ hands it to the lane as bridge words. The last four received bytes are held
 back, so the FCS never reaches the lane and a 64-byte frame delivers 60
 bytes.
 
+The start stamp is the count that the first of two synchronizer flops on
+the receive clock samples from the Gray-coded stamp counter at the edge after
+the one that takes the SFD's first nibble at the pins. The IDDRX1F cell, the
+SFD compare and the capture register need three edges, over which the
+synchronizer passes that value on. A frame whose SFD is taken at the pins at
+time ``t`` is therefore stamped ``floor((t - t0) / 8 ns) + 1``, where ``t0``
+is the counter's zero. The stamp is one tick after the SFD, within +/- 1
+tick, because a transmit clock edge near the sampling edge can resolve either
+way in the first flop.
+
+The counter reads 0 from the board reset until the first ``tx_clk`` edge
+after its reset synchronizer releases and counts every ``tx_clk`` edge from
+there, so ``t0`` is the release edge, the second ``tx_clk`` edge after the
+FPGA top releases the filtered board reset. The filter releases it at the
+19th ``fast_clk`` edge from the first that samples ``board_rst_n`` high (two
+synchronizer flops, 16 cycles of filter and its output register), so ``t0``
+falls 190 to 206 ns after the pin rises, with no route delay.
+
 A frame is admitted only when the buffer has room for a frame of 2,000
 bytes at its start. Otherwise it is dropped whole and counted
 (``admission_drop``). Every frame is ended at 2,000 bytes with the giant flag
@@ -882,7 +900,12 @@ transmit clocks drive only flip-flops, LUT RAM and I/O logic. Every clock
 must be on a global network in the routed design.
 
 The divider cell is reset by the board reset only, so ``core_clk`` keeps
-running through a reset of any single domain.
+running through a reset of any single domain. Its ``locked`` output is high
+while ``core_clk`` is defined (the generic divider gives its own reset, the
+FPGA mapping PLL B's lock), and the core input ``usb_clk_locked`` is high
+while the two USB phases are defined (PLL C's lock in the FPGA). Every reset
+released on one of these clocks is held while its lock is low and asserted
+again when the lock is lost.
 
 Resets
 ------
@@ -906,18 +929,19 @@ reset together.
    * - ``rx_clk(p)``
      - The core side of port ``p`` aborts the frame in progress, and the lane closes its open window with abort. Frames that start on port ``p`` are lost whole. The monitor's decision for port ``p`` is suspended. Other ports are not affected.
    * - core
-     - Every MAC drops frames whole at their start. The transmit side sends no PAUSE frame. The host bridge answers BUSY for registers behind the core. The trace gets no records and the SDRAM keeps being refreshed, but the capture is lost, because the write index and the valid count read 0 afterwards. After the reset ``core_cycle``, sequence numbers and frame numbers start from zero and every port starts up. ``UNIT_ENABLE`` reads 0x7FFF and every clock gate is open.
+     - Every MAC drops frames whole at their start. The transmit side sends no PAUSE frame. The host bridge answers BUSY for registers behind the core. The trace gets no records and the SDRAM keeps being refreshed, but the capture is lost, because the write index and the valid count read 0 afterwards. After the reset ``core_cycle``, sequence numbers and frame numbers start from zero and every port starts up. ``UNIT_ENABLE`` reads 0x7FFF and every clock gate is open. An MDIO frame in progress is not cut. It runs to its end on the pins, so the PHY sees whole frames only and every MDC level lasts 240 ns, and its master reads busy until then. Its result is dropped, and the read data reads 0.
    * - ``tx_clk``
-     - No PAUSE frame is sent, and a PAUSE frame in progress is cut, which the partner discards for its FCS. Overload drops whole frames at admission. The start stamp counter keeps running.
+     - No PAUSE frame is sent, and a PAUSE frame in progress is cut, which the partner discards for its FCS. The event that counts a PAUSE frame in counter 7 or 8 is raised two ``tx_clk`` cycles before its last byte reaches the DDR output cells and survives the reset, so a frame that the reset cuts earlier is counted in neither, and one cut within those two cycles is counted and loses its last byte. Overload drops whole frames at admission. The start stamp counter keeps running.
    * - ``fast_clk``
      - Trace records are dropped and counted in ``TRACE_DROPS``. Accesses behind the fast domain answer BUSY. The SDRAM is not refreshed, so the stored trace is lost, and the trace unit sets memory reset and restarts its valid count, armed or not. The core clock keeps running.
    * - usb
-     - Commands in flight are discarded, with the response bytes held in the bridge. A request already passed to the core completes there, and its response is discarded. ``HOST_CONTROL`` and ``ORDER_ERRORS`` keep their values. A reset asked for through ``DOMAIN_RESET`` bit 11 is answered before it takes effect. Bits 0 to 10 of ``DOMAIN_RESET`` keep their values, so a domain held by the host stays held.
+     - Commands in flight are discarded, with the response bytes held in the bridge. A request already passed to the core completes there, and its response is discarded. ``HOST_CONTROL`` and ``ORDER_ERRORS`` keep their values. A reset asked for through ``DOMAIN_RESET`` bit 11 is answered before it takes effect. Bits 0 to 10 of ``DOMAIN_RESET`` keep their values, so a domain held by the host stays held. The usb domain is also held while ``usb_clk_locked`` is low, and a loss of that lock clears ``DOMAIN_RESET``, ``HOST_CONTROL`` and ``ORDER_ERRORS`` and drops the readback's link, as the board reset does, so a domain held by the host is released.
    * - board
      - Every domain and the start stamp counter are reset, and every receive delay returns to 64 taps.
 
 The receive delay controllers run on the ungated ``core_clk`` with their own
-reset, which only the board reset asserts (``delay_rst_n``). A move in
+reset, which only the board reset and a loss of the core clock's lock assert
+(``delay_rst_n``). A move in
 progress continues through the reset of any single domain, the core domain
 included, and every tuned count survives it. While the board reset is
 asserted the controllers hold ``LOADN`` low, which returns the cells to 64

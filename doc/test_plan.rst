@@ -297,6 +297,12 @@ Cases with ``ci = false`` run only with ``--all``. All the others run in CI.
    * - ``mdio``
      - write and read frames on both MDIO masters, a write while busy, a read of an address with no PHY
      - busy bit while a frame runs, the ignored write, written data read back, reset contents, 0xFFFF from no PHY
+   * - ``mdio_core_reset``
+     - four core resets of 2 us, each in the middle of a frame on both MDIO masters 2.3 to 27.5 us after its start (in the preamble, in the address fields and in the data field, on one master while MDC is high and on the other while it is low, a read and a write frame on each master), the ``mdio`` frames once both frames have ended, then a read frame on the register of each cut write
+     - every MDC high and low time and period at the PHY models with no frame error, busy while a cut frame runs on, both registers reading 0 once it has ended, the frames of ``mdio`` as there, and the data of each cut write read back from its PHY register
+   * - ``usb_late_lock``
+     - ``usb_clkout`` starting 20 us after the board reset with commands queued in the chip, and stopped for 8 us at 125 us with the host idle, PLL C running too fast until it locks (``+pll_unlocked_run``), a trace readback and the end phase after the restart
+     - every usb reset asserted and the strobe pins inactive at every PLL C edge before lock (``tb/lock_checks.sv``), no setup or hold error at the chip, every command after the lock answered
    * - ``trace_readback_live``
      - 256 records read back at 150 us while four ports keep the capture writing
      - the records read during the capture equal their released results and the same indices read at the end

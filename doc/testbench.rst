@@ -31,6 +31,8 @@ reference model judges what the testbench writes into ``host.log`` and
      - matching of results and end records to stimulus, latency, counters, ``results.log``, the verdict
    * - ``tb/pool_occupancy.sv``
      - busy cycles of the deep engines and their contexts, bound into ``deep_pool``
+   * - ``tb/lock_checks.sv``
+     - resets and USB strobes while PLL C or the core clock is not locked, bound into ``fpga_top``
    * - ``tb/tb_pkg.sv``
      - state shared by the PHY models, the scoreboard and the top
    * - ``tb/build.sh``
@@ -48,9 +50,18 @@ Board
 -----
 
 ``ref_clk`` runs at 25 MHz, and the USB FIFO model drives ``usb_clkout`` at
-60 MHz (a half period of 8,333 ps). ``board_rst_n`` is held low for the first
+60 MHz (a half period of 8,333 ps), with the stops that a case asks for.
+``board_rst_n`` is held low for the first
 microsecond and again for every ``reset board`` event. The PHY interrupts are
 tied inactive, and the MDIO, SDRAM data and USB data pins have pull-ups.
+
+The EHXPLLL model holds its outputs low until it locks (see the clock and
+reset plan, Simulation models), so a reset released before the lock has no
+edge to act on. With ``+pll_unlocked_run`` every enabled output instead runs
+1.37 times too fast, in a phase of its own, whenever LOCK is low and the model
+has measured a reference period, and it keeps running when the reference
+stops, as a VCO does while it acquires lock. Without the plusarg the model is
+unchanged.
 
 The simulation models of the ECP5 primitives place every clock edge at its
 registers with no insertion delay. The board between the FPGA and the SDRAM
@@ -282,6 +293,19 @@ the directive ``#! txe_stall <period_ns> <busy_ns>`` in ``host.stim``.
 ``+txe_stall=<period_ns>,<busy_ns>`` sets it for any run and takes
 precedence over the directive. ``busy_ns`` must be below ``period_ns``. Every
 other line that starts with ``#`` is a comment.
+
+The directive ``#! clkout_gap <start_ns> <length_ns>`` holds ``usb_clkout``
+low from ``start_ns`` for ``length_ns``, and a gap at 0 starts the clock late.
+The clock rises again at the first multiple of its half period at or after
+the end of the gap. The chip's outputs change only at its clock edges, so
+``usb_rxf_n``, ``usb_txe_n`` and ``usb_d`` keep their levels over a gap while
+the host's bytes collect in the receive FIFO. The case setting
+``usb_clkout_gaps`` is a list of ``[start_ns, length_ns]`` pairs, each written
+as one directive. A loss of PLL C's lock resets the usb domain and loses the
+command in flight, so the reference model rejects a gap that leaves less than
+1 us (the lock and the reset release) before the next gap or before the end
+of the last frame, a group of commands still being answered when a gap
+begins, and a timed command that would wait for the clock.
 
 Two more refusal patterns count chip edges instead of time. Each draws from
 its own xorshift generator and seed, so a seed gives the same edges on every
@@ -686,7 +710,9 @@ or fewer on a smaller machine), each with a wall-clock limit (``--timeout``,
 300 s). ``--build <folder>`` puts the simulator, the cases and the logs into
 ``<folder>/obj``, ``<folder>/cases`` and ``<folder>/logs`` instead, so that
 runs in different folders do not share files. ``--no-generate`` runs the
-cases as they were generated before.
+cases as they were generated before. The case setting ``plusargs`` names
+simulator plusargs that the script adds to that case's command line
+(``usb_late_lock`` runs with ``+pll_unlocked_run``).
 
 A case whose folder holds ``live.stim`` is run with ``+host_pipe`` on its own
 folder. The script makes the two pipes, starts the simulator and runs the
@@ -787,6 +813,33 @@ The cases that stop a receive clock or leave a port outside the monitor band run
 because the port must pass a full good check window, and take about two
 minutes each. The others take 10 to 40 s.
 
+Lock checks
+-----------
+
+``tb/lock_checks.sv`` is bound into ``fpga_top`` and checks that nothing
+runs on a PLL output before its lock.
+
+.. list-table:: Lock checks
+   :header-rows: 1
+
+   * - When
+     - Must hold
+   * - every rising edge of ``usb_clk`` and ``usb_clk_launch`` with PLL C's LOCK (``u_pll_c.LOCK``) not 1
+     - ``usb_rst_n``, the reset controller's ``usb_board_rst_n``, the host bridge's ``board_usb_rst_n`` and the launch pad registers' ``usb_pad_rst_n`` low
+   * - every change of LOCK or of a strobe pin with LOCK not 1
+     - ``usb_rd_n``, ``usb_wr_n`` and ``usb_oe_n`` high at the pins
+   * - every rising edge of ``core_clk`` with ``core_clk_locked`` not 1
+     - ``core_rst_n``, ``board_core_rst_n`` and ``delay_rst_n`` low
+
+Each check is made 1 ps after its event, so that a reset asserted by a loss of
+lock at the same instant has reached its flops. The generic clock divider
+runs only while its own reset, which is its lock, is released, so the
+``core_clk`` check cannot fail in this testbench. A failure is an ``$error``,
+which stops the simulator, so the case fails with no result line.
+``+verilator+error+limit+<n>`` lets the run go on and print every failure,
+and the result line then no longer reflects them. The netlist and coverage
+builds replace the RTL files and leave the checks out.
+
 Pool occupancy
 --------------
 
@@ -828,7 +881,8 @@ every byte it reads, with a turnaround cycle before it drives, and in the paced 
 is a master on both buses. The DELAYF bench drives one cell's control inputs
 with the controller's spacing. A good scenario must finish with no model error
 and no mismatch in the data read back, and for the USB model ``host.log``
-must hold every byte of its ``host.stim`` in order, read and written back. A
+must hold every byte of its ``host.stim`` in order, read and written back,
+with none moved while ``usb_clkout`` is stopped. A
 bad scenario passes only when the model prints its expected message. The
 script prints one line per scenario and ``N passed, N failed``, and exits
 non-zero when a bench does not build or a scenario fails. It takes about 45 s,
@@ -844,8 +898,8 @@ most of it in the builds.
      - bursts with masks and wrapping, auto precharge, CAS latency 3 with burst length 8, 3,000 write beats with refresh every 7 us, a controller reset with the contents lost and a new initialization
      - tRCD, tRP, tRAS minimum and maximum, tRC, tRFC, tWR, tMRD, refresh interval, initialization wait, initialization order, ACTIVE before the mode register, read of a closed bank, ACTIVE of an open bank, CAS latency code 1, setup, hold, bus contention, undriven write data
    * - USB FIFO
-     - five groups at 7.15 ns and at 1.0 ns clock-to-output, 600 bytes with a stall from ``host.stim`` and from the plusarg, 2,400 bytes with refusal runs of 3 to 40 edges from ``host.stim`` and from the plusarg for a writer at every third edge, whose runs end at all three phases, a live session after the ``T`` lines in which 7 bytes come back in order, ``W 2500`` moves time by exactly 2,500 ns and an ``R`` for more bytes than are owed returns after its timeout
-     - setup, bus contention, RD# low with OE# high, undriven write data, missing ``host.stim``, unreadable line, bad directive, unknown live directive, runs of 9 edges every 15 edges that all end at one phase, runs against a writer that learns of a refusal at once and so always writes into the last refused edge, runs too rare to reach every length
+     - five groups at 7.15 ns and at 1.0 ns clock-to-output, 600 bytes with a stall from ``host.stim`` and from the plusarg, 2,400 bytes with refusal runs of 3 to 40 edges from ``host.stim`` and from the plusarg for a writer at every third edge, whose runs end at all three phases, a clock that starts 3 us late and stops for 2 us with bytes arriving in the stop, a live session after the ``T`` lines in which 7 bytes come back in order, ``W 2500`` moves time by exactly 2,500 ns and an ``R`` for more bytes than are owed returns after its timeout
+     - setup, bus contention, RD# low with OE# high, undriven write data, missing ``host.stim``, unreadable line, bad directive, a clock stop of no length, unknown live directive, runs of 9 edges every 15 edges that all end at one phase, runs against a writer that learns of a refusal at once and so always writes into the last refused edge, runs too rare to reach every length
    * - MDIO
      - reads of the identifiers and reset contents on both buses, writes and read-backs, a write to a read-only register, absent PHYs, a PHY in reset, a slower MDC with a late change
      - short preamble, start bits, opcode, MDC period, MDC high time, write turnaround, read turnaround driven, bus contention, setup, hold, address bits not driven

@@ -61,6 +61,7 @@ synth: $(PLUGIN)
 	yosys -q -m $(PLUGIN) -l $(BUILD)/synth.log -c yosys/synth.tcl
 	@grep "gate_to_enable:" $(BUILD)/synth.log
 	python3 kept_copies.py $(BUILD)/fpga_top.json
+	python3 lock_resets.py $(BUILD)/fpga_top.json
 	@sed -n '/Number of cells\|cells$$/,$$p' $(BUILD)/fpga_top_utilization.txt | grep -E "cells|LUT4|TRELLIS|DP16KD|EHXPLLL|MULT|CCU2C|IOLOGIC|DDR"
 
 pack:

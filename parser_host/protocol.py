@@ -57,7 +57,7 @@ REGISTERS = [Register(*row) for row in (
     ("PHY_INTERRUPT", 0x0033, "RO", 0, 0xFF, "core"),
     ("TRACE_CONTROL", 0x0040, "RW", 0, 0x7, "core"),
     ("TRACE_MATCH", 0x0041, "RW", 0, 0xFFFFFF, "core"),
-    ("TRACE_PRETRIGGER", 0x0042, "RW", 1024, 0x3FFFFF, "core"),
+    ("TRACE_PRETRIGGER", 0x0042, "RW", 1024, 0xFFFFFFFF, "core"),
     ("TRACE_STATUS", 0x0043, "RO", 0, 0x1F, "core"),
     ("TRACE_WRITE_INDEX", 0x0044, "RO", 0, 0x3FFFFF, "core"),
     ("TRACE_TRIGGER_INDEX", 0x0045, "RO", 0, 0x3FFFFF, "core"),

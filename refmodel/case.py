@@ -49,7 +49,8 @@ DOMAINS = tuple("rx%d" % port for port in range(PORTS)) + ("core", "tx", "fast",
 SETTINGS = {"seed", "ci", "ports", "frames", "check_latency", "start_ns", "end_ns", "gap", "size",
             "small_share", "ppm", "align", "mix", "errors", "frame", "sweep", "event", "clock_stop",
             "pause_expected", "timeout_ns", "deep_share", "trace", "host", "write_efficiency", "txe_stall",
-            "lockstep", "overload", "wall_s", "live", "eye", "txe_runs", "txe_glitch", "sdram_fill", "gate_steps"}
+            "lockstep", "overload", "wall_s", "live", "eye", "txe_runs", "txe_glitch", "sdram_fill", "gate_steps",
+            "usb_clkout_gaps", "plusargs"}
 FRAME_SETTINGS = {"port", "kind", "size", "gap", "bad_fcs", "er_at", "stop_at", "stop_ns", "runt", "repeat", "position", "first_gap",
                   "first_edge", "reset_at", "reset_ns"}
 
@@ -127,6 +128,10 @@ def load(path):
     for required in ("seed", "ports"):
         if required not in settings:
             raise CaseError("%s: missing %s" % (path, required))
+    # tb/run_cases.py passes them to the simulator as they are
+    plusargs = settings.get("plusargs", [])
+    if not isinstance(plusargs, list) or not all(isinstance(arg, str) and arg.startswith("+") for arg in plusargs):
+        raise CaseError("%s: plusargs must be a list of strings that begin with +" % path)
     name = os.path.splitext(os.path.basename(path))[0]
     return name, settings
 

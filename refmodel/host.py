@@ -22,6 +22,9 @@ USB_PERIOD_PS = 16_666
 RESET_FORWARD_PS = 226_658
 COMMAND_NS = 1_000
 
+# PLL C locks 16 edges after usb_clkout starts again, and the usb resets end two usb_clk edges later
+CLOCK_LOCK_NS = 1_000
+
 SETUP_NS = 2_500
 REARM_NS = 2_000
 BOARD_REARM_NS = 3_000
@@ -48,7 +51,7 @@ STAT_COUNT = len(STAT_NAMES)
 GATE_STATUS = 0x000A
 
 HOST_SCRIPTS = {"registers", "identity", "reset_stream", "mdio", "ecc", "readback", "rx_delay", "order_errors",
-                "mid_reset"}
+                "mid_reset", "write", "read"}
 TRACE_SETTINGS = {"depth", "pretrigger", "match", "stop_when_full", "arm_ns", "trigger_now_ns", "readback", "disarm",
                   "readback_cycles"}
 
@@ -74,6 +77,26 @@ def reset_write_ns(target_ps, tolerance_ps):
         if 1000 <= lead <= USB_PERIOD_PS - 1000 and abs(asserted - target_ps) <= tolerance_ps:
             return time_ns
     return None
+
+
+def clock_gaps(setting, traffic_end_ns):
+    """Stops of usb_clkout as (start_ns, length_ns), in time order, each
+    locked again before the next and all before the last frame ends, so the
+    end phase meets a running clock."""
+    gaps = []
+    for entry in setting:
+        if (not isinstance(entry, list) or len(entry) != 2 or not all(isinstance(value, int) for value in entry)
+                or entry[0] < 0 or entry[1] <= 0):
+            raise HostError("usb_clkout_gaps takes [start_ns, length_ns] pairs with a length above 0, not %r"
+                            % (entry,))
+        if gaps and entry[0] < sum(gaps[-1]) + CLOCK_LOCK_NS:
+            raise HostError("the usb_clkout stop at %d ns starts before PLL C has locked after the one before"
+                            % entry[0])
+        gaps.append(tuple(entry))
+    if gaps and sum(gaps[-1]) + CLOCK_LOCK_NS > traffic_end_ns:
+        raise HostError("the usb_clkout stop at %d ns must end before the last frame does at %d ns"
+                        % (gaps[-1][0], traffic_end_ns))
+    return gaps
 
 
 def phy_register(bus, address, register):
@@ -405,7 +428,12 @@ class Planner:
             if len(glitch) != 3 or not 1 <= glitch[0] or not 1 <= glitch[1] <= glitch[2]:
                 raise HostError("txe_glitch needs [edges, streak_low, streak_high]")
             self.program.directives.append("txe_glitch %d %d %d %d" % (seed, *glitch))
+        self.gaps = clock_gaps(self.settings.get("usb_clkout_gaps", []), self.case.last_end_ns)
+        for start_ns, length_ns in self.gaps:
+            self.program.directives.append("clkout_gap %d %d" % (start_ns, length_ns))
         self.setup()
+        for arm in self.arms:
+            arm.time_ns = self.clock_running_ns(arm.time_ns)
         self.events()
         for time_ns in self.config.trigger_now_ns:
             group = self.program.at(time_ns, "trace trigger now", timed=True)
@@ -418,9 +446,35 @@ class Planner:
                 raise HostError("unknown host script %r" % script)
             getattr(self, "script_" + script)(entry)
         busy_until = self.program.check_timing()
+        self.check_gaps()
+        busy_until += sum(length_ns for _, length_ns in self.gaps)
         self.program.reset_directives()
         self.finish()
         return busy_until
+
+    def clock_running_ns(self, time_ns):
+        """The time from which a command queued at time_ns can be taken, which
+        is after the lock that follows a usb_clkout stop."""
+        for start_ns, length_ns in self.gaps:
+            if start_ns <= time_ns < start_ns + length_ns + CLOCK_LOCK_NS:
+                return start_ns + length_ns + CLOCK_LOCK_NS
+        return time_ns
+
+    def check_gaps(self):
+        """Commands wait out a usb_clkout stop in the chip's FIFO. A command
+        still in the bridge when the clock stops is lost with the usb reset
+        that the loss of lock brings, and a timed command would be late."""
+        busy_until = 0
+        for group in sorted(self.program.groups, key=lambda group: group.time_ns):
+            start = self.clock_running_ns(max(group.time_ns, busy_until))
+            if group.timed and start != group.time_ns:
+                raise HostError("the %s writes at %d ns wait for usb_clkout until %d ns"
+                                % (group.label, group.time_ns, start))
+            busy_until = start + group.duration_ns()
+            for gap_ns, _ in self.gaps:
+                if start < gap_ns < busy_until:
+                    raise HostError("the %s commands are answered from %d to %d ns, across the usb_clkout stop "
+                                    "at %d ns" % (group.label, start, busy_until, gap_ns))
 
     def setup(self):
         group = self.program.at(self.config.arm_ns, "trace setup")
@@ -558,7 +612,7 @@ class Planner:
             "ECC_INJECT": (0x0D, 0x02),
             "PHY_RESET": (0xA5, 0x5A),
             "TRACE_MATCH": (0x5AA5C3, 0xA55A3C),
-            "TRACE_PRETRIGGER": (0x2A5A5A, 0x15A5A5),
+            "TRACE_PRETRIGGER": (0xA5A5A5A5, 0x5A5A5A5A),
             "TRACE_CONTROL": (hp.CONTROL_STOP_WHEN_FULL,),
         }
         group = program.end("register patterns", GROUP_GAP_NS, late=True)
@@ -625,6 +679,19 @@ class Planner:
         read_exact(program, group, "ID", hp.BY_NAME["ID"].reset)
         item = group.add(hp.echo(0x3C))
         program.exact(item, "843c")
+
+    def script_write(self, entry):
+        """Register writes in one group at its time, each answered OK, whose
+        effect the script does not check."""
+        group = self.program.at(self._time(entry), "register writes", timed=True)
+        for address, value in entry["writes"]:
+            write_ok(self.program, group, address, value)
+
+    def script_read(self, entry):
+        """Register reads in one group, each against its value."""
+        group = self.program.at(self._time(entry), "register reads")
+        for address, value in entry["reads"]:
+            read_exact(self.program, group, address, value)
 
     def script_identity(self, entry):
         group = self.program.at(self._time(entry), "identity")

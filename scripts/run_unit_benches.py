@@ -17,6 +17,7 @@ BENCHES = [
     ("statistics", ["python3", "tests/units/statistics/run.py", "--build", "build/units/statistics"]),
     ("statistics_equiv", ["python3", "tests/units/statistics_equiv/run.py", "--build", "build/units/statistics_equiv"]),
     ("mac_rx_equiv", ["python3", "tests/units/mac_rx_equiv/run.py", "--build", "build/units/mac_rx_equiv"]),
+    ("mdio_reset", ["python3", "tests/units/mdio_reset/run.py", "--build", "build/units/mdio_reset"]),
     ("trace_capture", ["python3", "tests/units/trace_capture/run.py", "--build", "build/units/trace_capture"]),
     ("sdram_ctrl", ["python3", "tests/units/sdram_ctrl/run.py", "--build", "build/units/sdram_ctrl"]),
     ("header_fifo_gate", ["python3", "tests/units/header_fifo_gate/run.py", "--build", "build/units/header_fifo_gate"]),

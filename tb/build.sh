@@ -7,7 +7,7 @@ obj=${1:-build/tb/obj}
 # the pool occupancy monitor is bound into deep_pool, so it goes with the rtl, which the netlist
 # and coverage builds replace
 rtl=$( (grep -v '^[[:space:]]*#' rtl/files.f; ls rtl/cells/generic/*.sv; echo rtl/fpga/sim/ecp5_prims.sv;
-  echo tb/pool_occupancy.sv; echo tb/gate_checks.sv) | grep -v '^[[:space:]]*$' | awk '!seen[$0]++')
+  echo tb/pool_occupancy.sv; echo tb/gate_checks.sv; echo tb/lock_checks.sv) | grep -v '^[[:space:]]*$' | awk '!seen[$0]++')
 
 # warnings that do not stop the build:
 #   SYMRSVDWORD  the interface fixes the field name abort, which is also a C library word

@@ -109,6 +109,15 @@ def case_limit(name, limit):
         return max(limit, tomllib.load(handle).get("wall_s", 0))
 
 
+def case_plusargs(name):
+    # the simulator plusargs that a case file names, such as a model option
+    path = f"tests/cases/{name}.toml"
+    if not os.path.exists(path):
+        return ()
+    with open(path, "rb") as handle:
+        return tuple(tomllib.load(handle).get("plusargs", []))
+
+
 def select(names, everything):
     known = {os.path.splitext(os.path.basename(path))[0]: path
              for path in sorted(glob.glob("tests/cases/*.toml"))}
@@ -408,7 +417,7 @@ def main():
         print("0 passed, 1 failed")
         return 1
     passed = failed = 0
-    jobs = [(name, None, ()) for name in names]
+    jobs = [(name, None, case_plusargs(name)) for name in names]
     for source, target, change, message in BAD_INPUTS:
         if source not in names:
             continue

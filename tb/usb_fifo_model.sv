@@ -71,6 +71,10 @@ module usb_fifo_model #(
   longint run_lengths [LONGEST_COUNTED + 1];
   longint end_gaps [GAPS_COUNTED + 1];
 
+  // stops of clkout, each from its start for its length
+  longint gap_start_ps [$];
+  longint gap_length_ps [$];
+
   // domain resets forced in the middle of a response, each when the chip has taken a given byte
   string  reset_domain [$];
   longint reset_byte [$];
@@ -336,6 +340,10 @@ module usb_fifo_model #(
             known = set_runs(values);
           end else if (words[1] == "txe_glitch") begin
             known = set_glitch(values);
+          end else if (words[1] == "clkout_gap" && values.size() == 2 && values[1] > 0) begin
+            gap_start_ps.push_back(values[0] * 1000);
+            gap_length_ps.push_back(values[1] * 1000);
+            known = 1'b1;
           end
         end
         if (words.size() == 5 && words[1] == "reset_at" && (words[2] == "usb" || words[2] == "fast")
@@ -388,10 +396,21 @@ module usb_fifo_model #(
     $fclose(log_fd);
   endfunction
 
-  // clock
+  // clock, held low over every gap
+  function automatic bit clock_stopped(longint now_ps);
+    for (int i = 0; i < gap_start_ps.size(); i++)
+      if (now_ps >= gap_start_ps[i] && now_ps < gap_start_ps[i] + gap_length_ps[i])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   initial begin
     clkout = 1'b0;
-    forever #(HALF_PERIOD_PS) clkout = ~clkout;
+    forever begin
+      #(HALF_PERIOD_PS);
+      if (clkout || !clock_stopped($time))
+        clkout = ~clkout;
+    end
   end
 
   // setup and hold of the chip inputs at its rising edge

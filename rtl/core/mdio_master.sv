@@ -1,7 +1,7 @@
 module mdio_master (
   input  logic        clk,
   input  logic        rst_n,
-  // the board reset alone: mdc and its phase count leave a core reset to end the phase in progress
+  // the board reset alone, for the frame on the wire
   input  logic        mdc_rst_n,
   input  logic        start,
   input  logic        read,
@@ -29,34 +29,36 @@ module mdio_master (
   logic [5:0]  index;
   logic [31:0] shift;
   logic        reading;
+  logic        owned;
   logic [15:0] capture;
   logic        bit_end;
   logic        rise;
+  logic        last_bit;
   logic [5:0]  next_index;
   logic [31:0] next_shift;
-  logic [3:0]  mdc_count;
-  logic        mdc_late;
 
-  cell_sync u_mdio_sync (.clk(clk), .rst_n(rst_n), .d(mdio_in), .q(mdio_sync));
+  cell_sync u_mdio_sync (.clk(clk), .rst_n(mdc_rst_n), .d(mdio_in), .q(mdio_sync));
 
   assign bit_end    = phase == 5'(2 * HALF_PERIOD - 1);
   assign rise       = phase == 5'(HALF_PERIOD - 1);
+  assign last_bit   = index == 6'(FRAME_BITS - 1);
   assign next_index = index + 1'b1;
-  // mdc is high at phase 0 only when a core reset cut a frame while mdc was high, and a frame
-  // started then waits at phase 0 until mdc has ended that phase and fallen
-  assign mdc_late   = mdc && phase == '0;
   // the shift register holds the frame after the preamble, its next bit in bit 31
   assign next_shift = (index >= 6'(PREAMBLE_BITS)) ? {shift[30:0], 1'b0} : shift;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      busy      <= 1'b0;
-      phase     <= '0;
-      index     <= '0;
-      reading   <= 1'b0;
-      read_data <= '0;
-      mdio_out  <= 1'b1;
-      mdio_oe   <= 1'b0;
+  // frame on the wire
+  // A core reset never cuts a frame, because a PHY left inside a cut frame takes the next
+  // preamble for the rest of it. The frame runs on under the board reset alone, and the core
+  // reset only drops its result.
+  always_ff @(posedge clk or negedge mdc_rst_n)
+    if (!mdc_rst_n) begin
+      busy     <= 1'b0;
+      phase    <= '0;
+      index    <= '0;
+      reading  <= 1'b0;
+      mdc      <= 1'b0;
+      mdio_out <= 1'b1;
+      mdio_oe  <= 1'b0;
     end else if (!busy) begin
       if (start) begin
         busy     <= 1'b1;
@@ -66,18 +68,20 @@ module mdio_master (
         mdio_out <= 1'b1;
         mdio_oe  <= 1'b1;
       end
-    end else if (!mdc_late) begin
+    end else begin
       phase <= bit_end ? '0 : phase + 1'b1;
+
+      if (rise)
+        mdc <= 1'b1;
 
       // changes on the falling edge
       if (bit_end) begin
+        mdc   <= 1'b0;
         index <= next_index;
-        if (index == 6'(FRAME_BITS - 1)) begin
+        if (last_bit) begin
           busy     <= 1'b0;
           mdio_out <= 1'b1;
           mdio_oe  <= 1'b0;
-          if (reading)
-            read_data <= capture;
         end else begin
           mdio_out <= (next_index < 6'(PREAMBLE_BITS)) ? 1'b1 : next_shift[31];
           mdio_oe  <= !reading || next_index < 6'(READ_DRIVEN);
@@ -85,36 +89,18 @@ module mdio_master (
       end
     end
 
-  // mdc rises at phase HALF_PERIOD - 1 of a bit and falls HALF_PERIOD cycles later, at the bit's
-  // end. Its count is cleared by the board reset alone, so a high phase in progress when a core
-  // reset cuts the frame still lasts HALF_PERIOD cycles, and the next frame's first rise comes at
-  // least HALF_PERIOD cycles after the fall.
-  always_ff @(posedge clk or negedge mdc_rst_n)
-    if (!mdc_rst_n) begin
-      mdc       <= 1'b0;
-      mdc_count <= '0;
-    end else begin
-      if (busy && rise)
-        mdc <= 1'b1;
-      else if (mdc_count == 4'(HALF_PERIOD - 1))
-        mdc <= 1'b0;
-      mdc_count <= mdc ? mdc_count + 1'b1 : '0;
+  // result, dropped by a core reset
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      owned     <= 1'b0;
+      read_data <= '0;
+    end else if (!busy) begin
+      owned <= start;
+    end else if (bit_end && last_bit) begin
+      owned <= 1'b0;
+      if (owned && reading)
+        read_data <= capture;
     end
-
-`ifndef SYNTHESIS
-  // each level of mdc lasts at least HALF_PERIOD cycles
-  logic [4:0] level_cycles;
-
-  always_ff @(posedge clk or negedge mdc_rst_n)
-    if (!mdc_rst_n)
-      level_cycles <= 5'(HALF_PERIOD);
-    else if ((busy && rise) || mdc_count == 4'(HALF_PERIOD - 1)) begin
-      if (mdc != ((busy && rise) ? 1'b0 : 1'b1) || level_cycles < 5'(HALF_PERIOD - 1))
-        $error("mdio_master %m: mdc changes after %0d cycles at its level", level_cycles + 1);
-      level_cycles <= '0;
-    end else if (level_cycles != '1)
-      level_cycles <= level_cycles + 1'b1;
-`endif
 
   // the synchronizer adds two cycles, so the pad is sampled 40 ns ahead of the rising edge
   always_ff @(posedge clk) begin

@@ -297,6 +297,117 @@ def port_on_from_logic(folder):
     save(folder, "netlist.json", design)
 
 
+# lock resets netlist, written at test time: three plls, each output's resets released by a synchronizer
+# that the board reset and the pll's LOCK clear, and one reset flop on a pin clock
+LUT_PORTS = {"A": "input", "B": "input", "C": "input", "D": "input", "Z": "output"}
+FF_PORTS = {"CLK": "input", "LSR": "input", "CE": "input", "DI": "input", "Q": "output"}
+PLL_PORTS = {"CLKI": "input", "CLKFB": "input", "RST": "input", "CLKOP": "output", "CLKOS": "output",
+             "CLKOS2": "output", "LOCK": "output"}
+
+# ~(A & B), so a low board reset or a low LOCK asserts the active-high LSR
+NOT_BOTH = format(0x7777, "016b")
+
+
+class LockNetlist:
+    def __init__(self):
+        self.cells, self.netnames, self.bits = {}, {}, {}
+        self.ports = {name: {"direction": "input", "bits": [self.bit(name)]}
+                      for name in ("ref_clk", "board_rst_n", "usb_clkout")}
+
+    def bit(self, net):
+        if net in ("0", "1"):
+            return net
+        if net not in self.bits:
+            self.bits[net] = len(self.bits) + 2
+            self.netnames[net] = {"hide_name": 0, "bits": [self.bits[net]]}
+        return self.bits[net]
+
+    def cell(self, name, kind, ports, connections, **parameters):
+        self.cells[name] = {"hide_name": 0, "type": kind, "parameters": parameters, "attributes": {},
+                            "port_directions": {port: ports.get(port, "input") for port in connections},
+                            "connections": {port: [self.bit(net)] for port, net in connections.items()}}
+
+    def pll(self, name, clock_in, outputs, lock):
+        self.cell(name, "EHXPLLL", PLL_PORTS, {"CLKI": clock_in, "CLKFB": "0", "RST": "0", **outputs, "LOCK": lock})
+
+    def flop(self, name, clock, reset, data="1", inverted=False):
+        self.cell(name, "TRELLIS_FF", FF_PORTS, {"CLK": clock, "LSR": reset, "CE": "1", "DI": data, "Q": name},
+                  SRMODE="ASYNC", LSRMUX="INV" if inverted else "LSR", REGSET="RESET", GSR="DISABLED")
+
+    def domain(self, prefix, clock, lock, flops):
+        self.cell(f"{prefix}_clear", "LUT4", LUT_PORTS,
+                  {"A": "board_rst_n", "B": lock, "C": "0", "D": "0", "Z": f"{prefix}_clear"}, INIT=NOT_BOTH)
+        self.flop(f"{prefix}.u_sync.stage[0]", clock, f"{prefix}_clear")
+        self.flop(f"{prefix}.u_sync.stage[1]", clock, f"{prefix}_clear", f"{prefix}.u_sync.stage[0]")
+        for index in range(flops):
+            self.flop(f"{prefix}.u_unit.state[{index}]", clock, f"{prefix}.u_sync.stage[1]", inverted=True)
+
+    def save(self, folder):
+        module = {"attributes": {"top": "00000000000000000000000000000001"}, "ports": self.ports,
+                  "cells": self.cells, "netnames": self.netnames}
+        save(folder, "netlist.json", {"modules": {"fpga_top": module}})
+
+
+def make_lock_netlist(folder):
+    folder.mkdir(parents=True, exist_ok=True)
+    netlist = LockNetlist()
+    netlist.pll("u_pll_a", "ref_clk", {"CLKOP": "tx_clk"}, "pll_a_lock")
+    netlist.pll("u_core.u_core_divider.u_pll", "tx_clk", {"CLKOP": "core_clk_pll"}, "core_clk_locked")
+    netlist.cell("core_clk_buffer", "DCCA", {"CLKO": "output"}, {"CLKI": "core_clk_pll", "CE": "1", "CLKO": "core_clk"})
+    netlist.pll("u_pll_c", "usb_clkout", {"CLKOS": "usb_clk", "CLKOS2": "usb_clk_launch"}, "usb_clk_locked")
+    netlist.domain("u_tx", "tx_clk", "pll_a_lock", 2)
+    netlist.domain("u_core", "core_clk", "core_clk_locked", 3)
+    netlist.domain("u_usb", "usb_clk", "usb_clk_locked", 2)
+    netlist.flop("u_usb.u_pad.strobe", "usb_clk_launch", "u_usb.u_sync.stage[1]", inverted=True)
+    netlist.flop("u_pin.seen", "usb_clkout", "u_usb_clear")
+    netlist.save(folder)
+    return netlist
+
+
+def edit_lock_netlist(folder, change):
+    design = json.loads((folder / "netlist.json").read_text())
+    change(design["modules"]["fpga_top"])
+    save(folder, "netlist.json", design)
+
+
+def lock_ignored(module):
+    module["cells"]["u_usb_clear"]["connections"]["B"] = ["1"]
+
+
+def lock_unconnected(module):
+    del module["cells"]["u_core.u_core_divider.u_pll"]["connections"]["LOCK"]
+    del module["cells"]["u_core.u_core_divider.u_pll"]["port_directions"]["LOCK"]
+
+
+def lock_to_data(module):
+    cells = module["cells"]
+    cells["u_core_clear"]["connections"]["B"] = ["1"]
+    cells["u_core.u_sync.stage[0]"]["connections"]["DI"] = module["netnames"]["core_clk_locked"]["bits"]
+
+
+def lock_inverted(module):
+    # ~(A & ~B): a high LOCK asserts the reset and a low one leaves it to the board reset
+    module["cells"]["u_tx_clear"]["parameters"]["INIT"] = format(0xFFFF & ~0x2222, "016b")
+
+
+def no_resets_on_pll(module):
+    for name in [name for name in module["cells"] if name.startswith("u_usb.")]:
+        module["cells"][name]["connections"]["LSR"] = ["0"]
+
+
+def unknown_register(module):
+    module["cells"]["u_core.u_unit.state[0]"]["type"] = "FD1P3DX"
+
+
+def lock_cells_dropped(module):
+    del module["cells"]
+
+
+def no_pll(module):
+    for name in [name for name, cell in module["cells"].items() if cell["type"] == "EHXPLLL"]:
+        del module["cells"][name]
+
+
 # budgets fixture edits, on an excerpt of a routed run that budgets/make_fixture.py makes at test time
 def module_of(design):
     return next(module for module in design["modules"].values() if module.get("cells"))
@@ -440,6 +551,7 @@ SEEDS = ["python3", str(FLOW / "seeds.py"), "{dir}", "1", "2", "3", "4"]
 SEEDS_TARGET = ["make", "--no-print-directory", "seeds", "BUILD={dir}"]
 BUDGETS = ["python3", str(FLOW / "budgets.py"), "{dir}"]
 KEPT = ["python3", str(FLOW / "kept_copies.py"), "{dir}/netlist.json"]
+LOCK = ["python3", str(FLOW / "lock_resets.py"), "{dir}/netlist.json"]
 
 # name, fixture, change, command, exit code, text the output must hold
 CASES = [
@@ -514,6 +626,35 @@ CASES = [
     ("kept copies driven by logic", "kept", port_on_from_logic, KEPT, 2,
      "kept copies: header FIFO unit bit: u_core.u_header_fifo.g_port[3].port_on[0] is not driven by a flop"),
     ("kept copies missing netlist", "kept", lambda folder: (folder / "netlist.json").unlink(), KEPT, 2,
+     "netlist.json is missing"),
+    ("lock resets good", "lock", None, LOCK, 0,
+     "lock resets: every reset on a PLL clock is held by its LOCK, 14 flops on 3 PLLs"),
+    ("lock resets through a clock buffer", "lock", None, LOCK, 0,
+     "lock resets:   CLKOP: 5 reset flops checked, 5 held by LOCK"),
+    ("lock resets synchronizer ignores LOCK", "lock", lambda folder: edit_lock_netlist(folder, lock_ignored), LOCK, 1,
+     "lock resets: FAIL 2 flops on u_pll_c CLKOS reset by u_usb.u_sync.stage[*]: no LOCK in its reset cone (the "
+     "cone also reaches pin board_rst_n); under u_usb.u_unit 2"),
+    ("lock resets LOCK unconnected", "lock", lambda folder: edit_lock_netlist(folder, lock_unconnected), LOCK, 1,
+     "lock resets:   FAIL LOCK is unconnected while the outputs clock 5 reset flops"),
+    ("lock resets LOCK on the data input only", "lock", lambda folder: edit_lock_netlist(folder, lock_to_data), LOCK, 1,
+     "lock resets: FAIL 3 flops on u_core.u_core_divider.u_pll CLKOP reset by u_core.u_sync.stage[*]: no LOCK in "
+     "its reset cone"),
+    ("lock resets LOCK of the wrong polarity", "lock", lambda folder: edit_lock_netlist(folder, lock_inverted), LOCK, 1,
+     "lock resets: FAIL 2 flops on u_pll_a CLKOP reset by u_tx_clear: its LOCK is in the reset cone, but a low "
+     "LOCK does not assert the reset"),
+    ("lock resets nothing checked on a PLL", "lock", lambda folder: edit_lock_netlist(folder, no_resets_on_pll), LOCK,
+     1, "lock resets:   FAIL no reset flop is clocked by this PLL, so nothing was checked"),
+    ("lock resets unknown register type", "lock", lambda folder: edit_lock_netlist(folder, unknown_register), LOCK, 1,
+     "lock resets: FAIL u_core.u_unit.state[0] (FD1P3DX) on u_core.u_core_divider.u_pll, a clocked cell type that "
+     "this check does not know"),
+    ("lock resets missing cells section", "lock", lambda folder: edit_lock_netlist(folder, lock_cells_dropped), LOCK, 2,
+     "the top module has no cells section"),
+    ("lock resets truncated netlist", "lock",
+     lambda folder: (folder / "netlist.json").write_text((folder / "netlist.json").read_text()[:-40]), LOCK, 2,
+     "could not be read as a netlist with a fpga_top module (JSONDecodeError"),
+    ("lock resets no PLL", "lock", lambda folder: edit_lock_netlist(folder, no_pll), LOCK, 2,
+     "lock resets: no EHXPLLL in fpga_top, so no reset could be checked"),
+    ("lock resets missing netlist", "lock", lambda folder: (folder / "netlist.json").unlink(), LOCK, 2,
      "netlist.json is missing"),
     ("budgets good", "budgets", committed_taps, BUDGETS, 0, "result rgmii_rx met"),
     ("budgets receive delay of 80 taps", "budgets", lambda folder: set_taps(folder, 80), BUDGETS, 1,
@@ -598,6 +739,9 @@ def main():
     kept = Path(tempfile.mkdtemp()) / "kept"
     make_kept_netlist(kept)
     MADE["kept"] = kept
+    lock = Path(tempfile.mkdtemp()) / "lock"
+    make_lock_netlist(lock)
+    MADE["lock"] = lock
     # the budgets cases need an excerpt of a full routed run, which CI does not make
     cases = [case for case in CASES if (case[1] == "budgets") == bool(options.budgets_fixture)]
     if not options.budgets_fixture:

@@ -31,6 +31,15 @@ E 0 1 cc
 
 LONG_STIM = "T 2000 600 " + " ".join(f"{value % 256:02x}" for value in range(600)) + "\nE 50 4 de ad be ef\n"
 RUNS_STIM = "T 2000 2400 " + " ".join(f"{value % 256:02x}" for value in range(2400)) + "\n"
+# a late clock, and a stop with bytes arriving in it
+GAPS_STIM = """#! clkout_gap 0 3000
+#! clkout_gap 5000 2000
+T 1000 3 01 02 03
+T 4000 5 10 11 12 13 14
+T 5500 1 7f
+E 100 2 aa bb
+E 0 1 cc
+"""
 
 # bench, scenario, expected error text (None for a good run), plusargs, host.stim text
 SCENARIOS = [
@@ -76,6 +85,8 @@ SCENARIOS = [
     ("usb", "missing_stim", "host.stim: missing", [], None),
     ("usb", "bad_stim", "host.stim line 2: cannot parse", [], "T 1000 1 01\nX 2000 1 02\n"),
     ("usb", "bad_directive", "host.stim line 1: unknown directive", [], "#! txe_stall 100 200\nT 1000 1 01\n"),
+    ("usb", "good_clock_gaps", None, [], GAPS_STIM),
+    ("usb", "empty_clock_gap", "host.stim line 1: unknown directive", [], "#! clkout_gap 100 0\nT 1000 1 01\n"),
     ("mdio", "good", None, [], None),
     ("mdio", "preamble", "preamble of 31 bits, 32 required", [], None),
     ("mdio", "start", "start bits are not 01", [], None),
@@ -167,6 +178,17 @@ def check_host_log(folder, stim, live=b""):
     return None
 
 
+def gap_problem(folder, stim):
+    gaps = [(int(words[2]), int(words[3])) for words in (line.split() for line in stim.splitlines())
+            if words[:2] == ["#!", "clkout_gap"]]
+    with open(os.path.join(folder, "host.log")) as handle:
+        times = [int(line.split()[1]) for line in handle if line[0] in "HD"]
+    inside = [time for time in times if any(start <= time < start + length for start, length in gaps)]
+    if not gaps or inside:
+        return f"{len(inside)} bytes moved while usb_clkout was stopped, {len(gaps)} stops"
+    return None
+
+
 def run(binary, folder, bench, scenario, expected, plusargs, stim):
     case = os.path.join(folder, bench + "_" + scenario)
     shutil.rmtree(case, ignore_errors=True)
@@ -204,6 +226,10 @@ def run(binary, folder, bench, scenario, expected, plusargs, stim):
             problems.append("end phase not finished")
         if ("stall" in scenario or "runs" in scenario) and result.get("stalled_edges", 0) == 0:
             problems.append("TXE# never high")
+        if "gaps" in scenario and not problem:
+            problem = gap_problem(case, stim)
+            if problem:
+                problems.append(problem)
     summary = " ".join(f"{key} {value}" for key, value in result.items())
     if problems:
         return False, f"FAIL {name}: {', '.join(problems)}"

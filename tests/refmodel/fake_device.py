@@ -9,7 +9,7 @@ from refmodel.codes import CLASS_DEEP
 
 LATENCY = 20
 RELEASE_NS = 500
-MDIO_FRAME_NS = 25_600
+MDIO_FRAME_NS = 30_720
 
 
 def stat_of(address):
@@ -113,6 +113,13 @@ class Device:
         self.stats = [[0] * host.STAT_COUNT for _ in range(hp.PORTS)]
         self.mac = [[0] * 11 for _ in range(hp.PORTS)]
         self.ecc_counts = [0, 0]
+        # an mdio frame runs on to its end, so a write still reaches its phy and only a read's result is lost
+        for bus in range(2):
+            self.mdio_update(bus, time_ns)
+            master = self.mdio[bus]
+            if master["pending"] is not None and master["pending"][3]:
+                master["pending"] = None
+            master.update(word=0, data=0)
         self.results.append("C %d" % time_ns)
 
     def mdio_update(self, bus, time_ns):

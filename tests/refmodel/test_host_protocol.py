@@ -55,6 +55,7 @@ class Registers(unittest.TestCase):
         self.assertEqual(rows["ECC_FATAL_COUNT"], (0x0022, "RO", 0))
         self.assertEqual(rows["PHY_INTERRUPT"], (0x0033, "RO", 0))
         self.assertEqual(rows["TRACE_PRETRIGGER"], (0x0042, "RW", 1024))
+        self.assertEqual(hp.BY_NAME["TRACE_PRETRIGGER"].bits, 0xFFFFFFFF)
         self.assertEqual(rows["TRACE_DEPTH"], (0x0047, "RW", 22))
         self.assertEqual(len(rows), 30)
         self.assertEqual(len({register.address for register in hp.REGISTERS}), 30)

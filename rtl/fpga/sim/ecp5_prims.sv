@@ -137,6 +137,13 @@ module EHXPLLL #(
   integer     stable_edges;
   logic       locked;
 
+  // +pll_unlocked_run: an enabled output runs UNLOCKED_RATIO times too fast, in a phase of its own,
+  // while LOCK is low, once a reference period has been measured, as a VCO still acquiring lock
+  // would. The VCO runs on when the reference stops.
+  localparam real UNLOCKED_RATIO = 1.37;
+  bit         unlocked_run;
+  realtime    free_period;
+
   assign reset_active = (PLLRST_ENA == "ENABLED") && (RST === 1'b1);
 
   initial begin
@@ -145,6 +152,8 @@ module EHXPLLL #(
     reference_time   = 0.0;
     reference_period = 0.0;
     stable_edges     = 0;
+    free_period      = 0.0;
+    unlocked_run     = $test$plusargs("pll_unlocked_run");
   end
 
   // lock leaves its unknown power-up value after 1 ps, so logic reset by its falling edge starts defined
@@ -159,6 +168,7 @@ module EHXPLLL #(
       input_count  = 0;
       stable_edges = 0;
       locked       = 1'b0;
+      free_period  = 0.0;
     end else begin
       input_count = input_count + 1;
       if (input_count >= CLKI_DIV) begin
@@ -168,6 +178,9 @@ module EHXPLLL #(
           stable_edges = stable_edges + 1;
         else
           stable_edges = 0;
+        // an interval of more than twice the one before is a stop of the reference, which the VCO ignores
+        if (measured < 2.0 * reference_period)
+          free_period = measured;
         reference_period = measured;
         reference_time   = $realtime;
         if (stable_edges >= LOCK_EDGES)
@@ -178,10 +191,13 @@ module EHXPLLL #(
       end
     end
 
-  // lock is lost when the reference stops
+  // Lock is lost when the reference stops. With +pll_unlocked_run the check follows the period
+  // that the VCO runs on, because the first interval after a late start or a stop is a long one.
   initial
     forever begin
-      if (reference_period > 0.0)
+      if (unlocked_run)
+        #(free_period > 0.0 ? free_period / 2.0 : 1000.0);
+      else if (reference_period > 0.0)
         #(reference_period / 2.0);
       else
         #(1000.0);
@@ -198,11 +214,20 @@ module EHXPLLL #(
     realtime period;
     realtime offset;
     realtime next_rise;
+    realtime last_fall;
 
     initial begin
       clock_out[index] = 1'b0;
+      last_fall        = 0.0;
       forever begin
-        if (locked !== 1'b1 || !enabled(index)) begin
+        if (unlocked_run && locked !== 1'b1 && enabled(index) && !reset_active && free_period > 0.0) begin
+          period = free_period / VCO_RATIO * divider(index) / UNLOCKED_RATIO;
+          #(period / 2.0);
+          clock_out[index] = 1'b1;
+          #(period / 2.0);
+          clock_out[index] = 1'b0;
+          last_fall = $realtime;
+        end else if (locked !== 1'b1 || !enabled(index)) begin
           @(reference_tick);
         end else begin
           period = reference_period / VCO_RATIO * divider(index);
@@ -214,10 +239,14 @@ module EHXPLLL #(
           next_rise = reference_time + offset;
           while (next_rise < $realtime - 0.001)
             next_rise = next_rise + period;
+          // the first locked rise after an unlocked run leaves the output low for a quarter period at least
+          while (unlocked_run && next_rise < last_fall + period / 4.0)
+            next_rise = next_rise + period;
           #(next_rise - $realtime);
           clock_out[index] = 1'b1;
           #(period / 2.0);
           clock_out[index] = 1'b0;
+          last_fall = $realtime;
         end
       end
     end
