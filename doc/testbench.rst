@@ -548,12 +548,9 @@ A result is matched to the frame of its port whose SFD stamp is nearest to
 ``result.stamp``, searching forward in wire order among frames within 40 ticks.
 Frames of one port start at least 84 ticks apart, and a runt and its neighbour
 at least 28 (an 8-byte runt, its preamble and a 12-byte gap), so the nearest
-frame is the right one. The start stamp must then lie within -4 to +6 ticks of
-the SFD stamp. The receive domain samples the
-Gray-coded counter through the transmit register and two flops, so its copy
-lags ``stamp_count`` by up to 4 ticks. The MAC captures the stamp up to 6
-receive clock cycles after the SFD edge (the DDR cell, nibble pairing, SFD
-detection and the capture register), which moves it up to 6 ticks later.
+frame is the right one. The start stamp must then lie 0 to 2 ticks after
+the SFD stamp, the specification's one tick within one either way (MAC and
+speed bridge). Each run reports the offsets it saw.
 
 Frames skipped by the forward search must carry ``drop`` 1 or 2. A frame
 with a ``G`` line that ends with ``fcs_error`` and with no ``giant`` or

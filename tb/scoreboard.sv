@@ -43,11 +43,9 @@ module scoreboard
   input  bit           first_take [PORTS]
 );
 
-  // the rx domain samples the gray stamp through two flops after the tx register, so its stamp
-  // lags stamp_count by up to 4 ticks, and the mac pipeline from the sfd edge to its capture
-  // register (iddr, nibble pairing, sfd detect, capture) adds up to 6 ticks the other way
-  localparam int STAMP_EARLY = -4;
-  localparam int STAMP_LATE  = 6;
+  // the specification's start stamp is one tick after the sfd, within one tick either way
+  localparam int STAMP_EARLY = 0;
+  localparam int STAMP_LATE  = 2;
   localparam int MATCH_RANGE = 40;
   localparam int DETAILED    = 20;
   localparam int BINS        = 11;
