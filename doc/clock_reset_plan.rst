@@ -421,7 +421,7 @@ logic registers, for the reasons given in the SDRAM budget. PLL C's own offset
 between CLKI and its outputs is not in the database either and is taken as
 zero.
 
-.. list-table:: Figures of seed 1 in release run H (commit 3c8ba60), assumed unless routed
+.. list-table:: Figures of seed 1 in release run J (commit f7d5ace), assumed unless routed
    :header-rows: 1
 
    * - Symbol
@@ -453,9 +453,9 @@ zero.
      - assumed
      - PLL output to the register clock pins through a global network
    * - ``t_d``
-     - 1.10 at most
+     - 0.68 to 1.16
      - routed
-     - ``usb_d`` pad to its capture flip-flop, the slowest of the eight pins
+     - ``usb_d`` pad to its capture flip-flop, over the eight pins
    * - ``t_f``
      - 0.05
      - database default
@@ -480,9 +480,9 @@ kind of input buffer as its clock, so ``t_board`` and ``t_ibuf`` cancel from
 the capture checks, which are therefore counted from the pads.
 
 - Capture setup: data settles at a ``usb_d`` flip-flop by
-  ``7.15 + 1.10 + 0.0 = 8.25`` and at an I/O logic register by
+  ``7.15 + 1.16 + 0.0 = 8.31`` and at an I/O logic register by
   ``7.15 + 0.05 + 0.2 = 7.40``. The earliest clock is ``phi_c + 0.97 + 1.2``,
-  so ``phi_c >= 8.25 - 2.17 = 6.08``.
+  so ``phi_c >= 8.31 - 2.17 = 6.14``.
 - Capture hold: data changes no earlier than ``16.67 + 1.0 + 0.05 = 17.72`` at
   an I/O logic register, and later at a ``usb_d`` flip-flop behind its fabric
   route. The latest clock is ``phi_c + 1.14 + 2.0``, so
@@ -494,7 +494,7 @@ the capture checks, which are therefore counted from the pads.
   ``phi_l + 2.87 + 2.0 + 0.2``, after the chip's edge at 16.67, so
   ``phi_l >= 16.667 - 5.072``, that is 11.59.
 
-The capture window is 6.08 to 14.58 ns and the launch window 11.59 to
+The capture window is 6.14 to 14.58 ns and the launch window 11.59 to
 15.80 ns. ``usb_clk`` is set to 10.0 ns and ``usb_clk_launch`` to 15.0 ns.
 
 .. list-table:: USB margins
@@ -506,9 +506,9 @@ The capture window is 6.08 to 14.58 ns and the launch window 11.59 to
      - Margin, seed 1
      - Met on all four seeds
    * - capture setup
-     - ``phi_c >= 6.08``
+     - ``phi_c >= 6.14``
      - 10.0
-     - 3.92
+     - 3.86
      - yes
    * - capture hold
      - ``phi_c <= 14.58``
@@ -530,8 +530,8 @@ The launch setup margin is the smallest. The input buffer of ``usb_clkout``
 delays every launch, so the margin holds while ``t_ibuf`` stays within
 1.80 ns. ``usb_clk_launch`` is kept late in its window, because every
 nanosecond that it moves earlier comes off the 5.0 ns between the two edges,
-of which the capture-to-launch paths inside the FPGA need up to 2.20 ns in
-release run H (see Crossings). ``usb_clk`` sits near
+of which the capture-to-launch paths inside the FPGA need up to 2.28 ns in
+release run J (see Crossings). ``usb_clk`` sits near
 the middle of its window. What ``usb_clk_launch`` launches is sampled by the
 chip on the second edge after the one that the phase counts from.
 
@@ -716,7 +716,13 @@ the readback only on its start. Recording into the trace memory never
 depends on ``usb_clk``. A loss of PLL C's lock resets the readback's fast
 side without the SDRAM controller, and a readback in progress is abandoned.
 The controller then stops reading for want of room, its reads in flight end
-within eight cycles, and it takes the next readback start afresh.
+within eight cycles, and it takes the next readback start afresh. The loss
+also resets the usb half of the register crossing without its core half. A
+request that the core has taken completes there, and the core half drops its
+acknowledgement when it sees the request level low. The usb half issues no
+request while its synchronized copy of the core half's activity is high, and
+that copy is valid two ``usb_clk`` edges after the release, before the bridge
+can have read a command from the chip, so no request meets a stale response.
 
 .. list-table:: What the rest of the design does
    :header-rows: 1
@@ -1019,9 +1025,8 @@ its report marks these paths ``launch flop reset release, one launch edge
 later``. The premise is an assertion of the host bridge's unit bench (check
 ``launch_release``: at the first launch edge after every usb reset release the
 four capture registers hold 1, 1, 1, 0), which fails on a planted copy with
-``drive_q`` reset to 1. Release run F measured 3.04 to 4.54 ns on these paths,
-and seed 3 missed the 5.0 ns separation by 0.29 ns. Release run H (commit
-3c8ba60) measured 2.82 to 4.01 ns over its four seeds, within either bound.
+``drive_q`` reset to 1. Release run J (commit f7d5ace) gives 1.60 to 2.14 ns
+on these paths over its four seeds, within either bound.
 
 A reset synchronizer clocked by ``usb_clk_launch`` would be a reset
 synchronizer input like any other and is checked against the reset pulse, not

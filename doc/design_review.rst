@@ -77,7 +77,7 @@ requirement was missed and medium where one was at risk. Test cases are in
      - Bank 4 has no clock pin, so the 60 MHz USB clock reaches a global through fabric routing. With the data valid 1.0 ns to 7.15 ns after CLKOUT, capture on the next edge leaves 0.71 ns for the clock path and hold fails.
      - high
      - CLKOUT feeds PLL C, the lower-right PLL, which makes capture and launch phases set from the interface budget. Every USB pin uses I/O registers.
-     - USB FIFO budget in the Clock and reset plan, with ``t_ref`` and the routes to the ``usb_d`` capture flip-flops, which sit in the fabric, read from the routed runs by ``flow/budgets.py`` (``runs/budget_interfaces.md``). In release run H of 3c8ba60 (``runs/release_1_4.md``) capture keeps 3.92 ns of setup and 4.58 ns of hold margin on the committed seed, and every margin of the budget is met on all four seeds.
+     - USB FIFO budget in the Clock and reset plan, with ``t_ref`` and the routes to the ``usb_d`` capture flip-flops, which sit in the fabric, read from the routed runs by ``flow/budgets.py`` (``runs/budget_interfaces.md``). In release run J of f7d5ace (``runs/release_1_4.md``) capture keeps 3.86 ns of setup and 4.58 ns of hold margin on the committed seed, and every margin of the budget is met on all four seeds.
    * - R13
      - Eight ports of 8-byte runts make 35.7 million records per second (286 MB/s), twice the derated SDRAM rate, and cut the capture window to 0.117 s.
      - medium

@@ -12,7 +12,7 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.join(ROOT, "tb"))
-from run_cases import RESULT, case_in_ci, run_live  # noqa: E402
+from run_cases import RESULT, case_in_ci, case_plusargs, run_live  # noqa: E402
 
 WORK = os.path.join("build", "coverage")
 OBJ = os.path.join(WORK, "obj")
@@ -128,7 +128,7 @@ def run_case(name, limit):
         os.remove(data)
     log = os.path.join(LOGS, name + ".log")
     folder = os.path.join(CASES_OUT, name)
-    command = [SIMULATOR, f"+case={folder}", f"+verilator+coverage+file+{data}"]
+    command = [SIMULATOR, f"+case={folder}", f"+verilator+coverage+file+{data}", *case_plusargs(name)]
     problem = None
     with open(log, "w") as handle:
         if os.path.exists(os.path.join(folder, "live.stim")):
