@@ -57,7 +57,7 @@ g++. `rumur` (Debian package) is needed for `make model` and `make release`.
 | `make engine-check-long` | the same with 1,000,000 windows in 20 seeds (release) |
 | `make pnr` | full synthesis, place and route on the committed seed, about an hour (outside CI) |
 | `make seeds` | place and route on the committed seed and three others side by side, with crossings, budgets, bitstreams, unit pictures and one table (outside CI) |
-| `make release` | from a clean checkout with `build/` empty: the order models, `make seeds`, every case with the long rate runs, the engine-level check's long count, the readback of the whole trace ring on its unit bench, coverage, the four-state run and the netlist smoke case, side by side, failing if any part fails (2 h 9 min in release 1.4 run H, 2 h 57 min in run F with other runs beside it for its first hour) |
+| `make release` | from a clean checkout with `build/` empty: the order models, `make seeds`, every case with the long rate runs, the engine-level check's long count, the readback of the whole trace ring on its unit bench, coverage, the four-state run and the netlist smoke case, side by side, failing if any part fails (2 h 39 min in release 1.4 run J with other runs beside it for its first 45 minutes, 2 h 9 min in run H alone) |
 | `make -C flow help` | the flow's targets, among them out-of-context runs of single units and the area table |
 
 `make test` (which `.ci/run` calls) runs, in order: the pin plan check against
@@ -66,8 +66,9 @@ bad inputs, the global-network test, lint, the reference model's and host
 tool's unit tests, the gated-clock pass test, the unit benches (host-side
 units, trace unit, header FIFO gating, receive delay controller, MAC with
 its core side held, MAC port gate, rejoin gate, statistics at the worst
-access pattern, the statistics and the MAC receive side against their
-previous copies cycle for cycle) and the pin
+access pattern, the statistics, the MAC receive side and the MDIO master
+against their previous copies cycle for cycle, the MDIO master under a core
+reset at every cycle of a frame) and the pin
 models' self-tests, the proof of the SDRAM controller's command decision by
 k-induction with two broken copies that must fail, the proof of the header
 FIFO's SECDED codec at every bit with three broken copies that must fail,
@@ -81,14 +82,16 @@ with `synth_ecp5`, packing for the device, and the planted-fault checks.
 Synthesis runs beside the simulations, the testbench beside the unit benches,
 proofs and engine check, the planted faults beside the end of the testbench,
 and the synthesis step checks that
-every per-port copy kept its own flops (`flow/kept_copies.py`). Synthesis maps
+every per-port copy kept its own flops (`flow/kept_copies.py`) and that
+every register with an asynchronous reset on a PLL output has that PLL's
+lock in its reset (`flow/lock_resets.py`). Synthesis maps
 the SDRAM controller on its own and inserts it after the design's mapping
 (`flow/yosys/synth_own.tcl`), because ABC maps the flat design against the
 depth of its slowest clock's paths; `flow/logic_depth.py` counts the LUT
 levels between flops of a synthesized netlist (`runs/sdram_decision.md`). From a clean
-checkout of commit `93fad04` with an empty `HOME`, alone on the build
-machine (15 cores), it took 832 s (13.9 minutes) and ended with `907 passed,
-0 failed`; the planted faults start as soon as synthesis has written their
+checkout of commit `4960157` with an empty `HOME`, on the build machine (15
+cores) beside one long simulation, it took 984 s (16.4 minutes) and ended
+with `939 passed, 0 failed` (832 s alone at `93fad04`); the planted faults start as soon as synthesis has written their
 netlist, beside the end of the testbench (`runs/release_1_4.md`).
 
 `build/` is a work folder and is not committed; it may be a link to a cache.
@@ -195,32 +198,38 @@ Release 1.4 makes every clock gate stop only at an idle point, so a write of
 `UNIT_ENABLE` at any cycle loses, repeats or changes no frame, result,
 credit, event or counter beyond frames dropped whole and counted in counter
 23, and it moves the `fast_clk` reset routes next to their synchronizers,
-over release 1.3. The figures below come from release run H of commit
-`3c8ba60` (`runs/release_1_4.md`: `make release` from a clean checkout with
-`build/` empty), except where a row names CI or another run record. Run H
-passed all nine of its parts, with every clock, hold, crossing and budget
-met on all four seeds.
+over release 1.3. Every reset released on `core_clk`, `usb_clk` or
+`usb_clk_launch` is held until the PLL that makes the clock has locked, and
+asserted again when the lock is lost, and a core reset lets an MDIO frame
+run to its end, so every MDC level lasts 240 ns. The figures below come from
+release run J of commit `f7d5ace` (`runs/release_1_4.md`: `make release`
+from a clean checkout with `build/` empty), except where a row names CI or
+another run record. Run J passed all nine of its parts. Every clock, hold,
+crossing and budget is met on the committed seed and on seeds 3 and 4, and
+seed 2 misses `core_clk` by 0.10 ns.
 CI rows are checked on every landing. Later commits change documents, run
-records and CI scripts only; the RTL is that of run H. `VERSION` reads
+records and CI scripts only; the RTL is that of run J. `VERSION` reads
 0x00010004 in release 1.4; 0x00010003 is release 1.3, 0x00010002 release
 1.2, and 0x00010000 covers releases 1.0 and 1.1.
 
 | Target | Figure | Run record | State |
 |---|---|---|---|
-| Every clock met, hold included, on the committed seed and at least one of three others | seed 1: core_clk 54.15 MHz (50), fast_clk 148.21 (100), tx_clk 201.25 (125), receive clocks 172.18 to 205.21 (125.06), usb_clk 78.99 (60); seeds 2 to 4 meet every clock as well (core_clk 55.07, 52.76 and 55.10, fast_clk 133.73 and up, receive clocks 174.40 and up, usb_clk 76.96 and up); hold met on every seed | `runs/release_1_4.md` | met on all four seeds |
+| Every clock met, hold included, on the committed seed and at least one of three others | seed 1: core_clk 51.54 MHz (50), fast_clk 140.55 (100), tx_clk 195.05 (125), receive clocks 174.13 to 206.95 (125.06), usb_clk 79.70 (60); seeds 3 and 4 meet every clock as well (core_clk 52.38 and 52.11, fast_clk 148.61 and 155.42, receive clocks 182.98 and up, usb_clk 70.37 and up); seed 2 meets every clock but core_clk, 49.74 MHz on lane 7's walk into its decision register; hold met on every seed | `runs/release_1_4.md` | met on seeds 1, 3 and 4, seed 2 misses core_clk |
 | Every clock on a global network, block RAM clocks on networks 0 to 7 (R11) | 14 clocks on globals, usb_clk, fast_clk and core_clk on 0 to 2, on every seed | `runs/release_1_4.md` | met |
-| Every crossing listed, synchronized and bounded in routed delays, USB phase paths against the edge separation (S2), receive delay controls as a class of their own (T3) | 2,017 paths in 52 clock pairs, among them the port gate's admission request, echo and drop count and 170 reset synchronizer inputs, within their bounds on all four seeds, with the 120 receive delay controls (worst `MOVE` or `DIRECTION` 2.19 ns against 9.6, `LOADN` 7.54 ns against 49.6), the USB phase paths with at least 2.80 ns of setup slack, and the usb reset's release at the launch-phase flops timed one launch edge later (2.82 to 4.01 ns arrival, which also meets the 5.0 ns between the phases) | `runs/release_1_4.md`, `runs/flow_rx_delay.md` | met |
-| Interface timing budgets with assumed figures marked | seed 1: USB capture setup 3.92 ns, hold 4.58, launch setup 0.80, hold 3.41; SDRAM 1.50, 2.20, 1.40 and 2.10 (assumed figures only); RGMII receive 0.18 setup and hold on every port at 64 taps; RGMII transmit skew margin 0.40; every budget met on all four seeds | `runs/release_1_4.md`, `runs/budget_interfaces.md` | met, from assumed figures where nextpnr gives none |
+| Every crossing listed, synchronized and bounded in routed delays, USB phase paths against the edge separation (S2), receive delay controls as a class of their own (T3) | 2,019 paths in 52 clock pairs, among them the port gate's admission request, echo and drop count and 172 reset synchronizer inputs, within their bounds on all four seeds, with the 120 receive delay controls (worst `MOVE` or `DIRECTION` 1.99 ns against 9.6, `LOADN` 6.80 ns against 49.6), the USB phase paths with at least 2.72 ns of setup slack, and the usb reset's release at the launch-phase flops timed one launch edge later (1.60 to 2.14 ns arrival, which also meets the 5.0 ns between the phases); the PLL locks into the reset synchronizers and the usb pad registers' reset are listed as asynchronous | `runs/release_1_4.md`, `runs/flow_rx_delay.md` | met |
+| Every reset released on a PLL output held until that PLL has locked, and asserted again on a loss of lock | `flow/lock_resets.py` after every synthesis: 7,861 reset flops on the three PLLs' outputs, every one held by its PLL's LOCK in run J (the RTL of run H fails, with PLL B's and PLL C's LOCK unconnected); `usb_late_lock`: PLL C's outputs run 1.37 times too fast until lock (`+pll_unlocked_run`), `usb_clkout` starts 20 us late and stops for 8 us, every usb reset asserted and the strobe pins inactive at every PLL C edge before lock, every command after the lock answered (fails on the RTL of run H) | `runs/release_1_4.md`, CI | met; PLL B in simulation only through the netlist check, see known issues |
+| Every MDC high and low level at least 160 ns, across a core reset too | 240 ns in every frame; a core reset lets the frame run to its end on the pins and drops its result (`mdio_core_reset`: four core resets cutting frames 2.3 to 27.5 us in on both masters, 0 errors in 8,653 PHY model checks, every cut write read back whole; `tests/units/mdio_reset`: a core reset at every cycle of read and write frames, outputs equal to the previous master without resets; both fail on the RTL of run H) | `runs/release_1_4.md`, CI | met in simulation |
+| Interface timing budgets with assumed figures marked | seed 1: USB capture setup 3.86 ns, hold 4.58, launch setup 0.80, hold 3.41; SDRAM 1.50, 2.20, 1.40 and 2.10 (assumed figures only); RGMII receive 0.18 setup and hold on every port at 64 taps; RGMII transmit skew margin 0.40; every budget met on all four seeds | `runs/release_1_4.md`, `runs/budget_interfaces.md` | met, from assumed figures where nextpnr gives none |
 | The bitstream packs | 2,268,471 bytes on each of the four seeds | `runs/release_1_4.md` | met |
-| Each changed unit stays within the release 1.1 allowance, no block RAM or multiplier added | lane 1,403 LUTs (limit 1,463), engine 2,878 (limit 2,902), 147 block RAMs as in release 1.2, from `make -C flow area` on the release commit | `runs/release_1_4.md`, `runs/area_design.md` | met |
-| Unit timing out of context, a third above the clock | deep engine 74.91 to 77.48 MHz, header FIFOs 77.54 to 83.44 (release 1.2); MAC 101.69 to 105.64 MHz core, 203.33 to 215.47 receive, 217.44 to 253.23 transmit (3c8ba60), lane 69.84 to 75.24, statistics 77.21 to 79.34 (dbc9bc4), rejoin 77.59 to 84.19 (release 1.4); register block 182.48 to 187.23; receive delay controller 240.96 to 259.94 (release 1.2); SDRAM controller 152.49 to 160.28 (release 1.2, at 133 MHz); deep pool 73.6 to 74.2; trace 78.32 to 78.70 core, 162.42 to 165.81 fast (release 1.3); host bridge 107.99 usb, 202.92 fast (release 1.4, seed 1) | `runs/ooc_release_1_4.md`, `runs/ooc_release_1_2.md`, `runs/ooc_rx_delay.md`, `runs/sdram_decision.md`, `runs/ooc_*.md` | met |
+| Each changed unit stays within the release 1.1 allowance, no block RAM or multiplier added | lane 1,403 LUTs (limit 1,463), engine 2,878 (limit 2,902), 147 block RAMs as in release 1.2, from `make -C flow area` in run J's clone | `runs/release_1_4.md`, `runs/area_design.md` | met |
+| Unit timing out of context, a third above the clock | deep engine 74.91 to 77.48 MHz, header FIFOs 77.54 to 83.44 (release 1.2); MAC 101.69 to 105.64 MHz core, 203.33 to 215.47 receive, 217.44 to 253.23 transmit (3c8ba60), lane 69.84 to 75.24, statistics 77.21 to 79.34 (dbc9bc4), rejoin 77.59 to 84.19 (release 1.4); register block 176.58 to 185.49 (f7d5ace); receive delay controller 240.96 to 259.94 (release 1.2); SDRAM controller 152.49 to 160.28 (release 1.2, at 133 MHz); deep pool 73.6 to 74.2; trace 78.32 to 78.70 core, 162.42 to 165.81 fast (release 1.3); host bridge 107.99 usb, 202.92 fast (release 1.4, seed 1) | `runs/ooc_release_1_4.md`, `runs/ooc_release_1_2.md`, `runs/ooc_rx_delay.md`, `runs/sdram_decision.md`, `runs/ooc_*.md` | met |
 | Deep results on windows cut by an abort match the parse rules (T4) | frames aborted after 248, 252 and 256 delivered bytes with a header of every deep chain across the cut, at the pins, the receive clock stopped after each of the four bytes that deliver each length and once by a receive-domain reset at each, 120 aborted frames compared exactly (`abort_cut_248`, `abort_cut_252`, `abort_cut_256`); the engine-level check: 1,000,000 windows with aborts at every length from 60 to 263 and single and double bit errors in every word, 0 mismatched | `runs/release_1_4.md`, `runs/verif_abort_offsets.md`, `runs/verif_engine_check.md` | met |
 | Latency at the stated mix, 100 cycles after the last header byte | 43 cycles largest, 40,000 frames, a quarter deep with GENEVE among the deep kinds and L2 control among the short ones, all ports at line rate (`line_rate_mix_long`) | `runs/release_1_4.md` | met in simulation |
 | Deep pool at its worst case, a quarter deep with the longest walk | 80,000 frames with 60-tag stacks and GENEVE with options and an inner tag stack as the deep quarter: 0 PAUSE, 0 dropped, 33 cycles, engines busy 1.781; back-to-back deep pairs of 61-tag frames: 32 cycles | `runs/release_1_4.md` | met in simulation |
 | Every frame deep on all eight ports at line rate, every engine on (T1) | 64 bytes: 240,000 frames, 0 PAUSE, 0 dropped, 43 cycles, 5.893 contexts busy (5.8 in the specification); 262 bytes with 60 tags: 72,000 frames, 0 PAUSE, 0 dropped, 33 cycles, 6.550 contexts busy (6.7) | `runs/release_1_4.md`, `runs/verif_pool_all_deep.md` | met in simulation |
 | Beyond a quarter deep: PAUSE sent and counted, whole losses counted, no frame corrupted, order kept | with three engines gated off: 120 PAUSE frames, 2,037 whole frames dropped and counted, 0 mismatches; with every engine on the pool keeps up at any deep share | `runs/release_1_4.md` | met, with engines gated (see known issues) |
 | Trace at the worst-case packet rate, no record lost, SDRAM at 70% efficiency or better | 100,000 minimum frames on eight ports, 0 dropped, largest latency 24 cycles, record FIFO peak 7, SDRAM write efficiency 84.6% | `runs/release_1_4.md`, `runs/ooc_sdram_ctrl.md` | met in simulation |
-| Capture window of a quarter second at the worst-case packet rate | 3,000,000 records (252.7 ms of simulated traffic, minimum frames on eight ports) stored with 0 dropped, 3,072 records read back through the USB pins and matched, 7,347 s of simulation | `runs/release_1_4.md`, `runs/verif_trace_quarter_second.md` | met in simulation |
+| Capture window of a quarter second at the worst-case packet rate | 3,000,000 records (252.7 ms of simulated traffic, minimum frames on eight ports) stored with 0 dropped, 3,072 records read back through the USB pins and matched, 8,634 s of simulation | `runs/release_1_4.md`, `runs/verif_trace_quarter_second.md` | met in simulation |
 | Receive delay set from the host while traffic runs, eye scan through the USB pins (T2) | the host tool's own scan drives the simulation live: port 2 with its eye at counts 20 to 60, 16 steps, clean run 24 to 56, centre 40 written and read back, other ports unchanged; a port with its clock stopped gives no clean step and no stuck busy bit; each domain reset alone during a move leaves the count at its target; lost starts counted in counter 22 | `runs/verif_eye_scan.md`, CI | met in simulation |
 | A garbled `RX_CTL` while a port's delay crosses the edge of its eye gives only the specification's outcomes, other ports unchanged | `eye_edge_rx_ctl`: 24 moves of port 1 across the edge at counts 70 and 71 in traffic, 10 frames ended early (5 with `rx_error`), 40 starts lost, ports 0, 2 and 3 exact | `runs/verif_eye_edge_rx_ctl.md`, CI | met in simulation |
 | A port gated and opened in line-rate traffic loses, repeats or changes nothing beyond frames dropped whole and counted (V2, V3) | `port_gate_steps`: 100 stops on all eight ports stepping across frame ends, credit returns and event pulses, 2,400 frames, 130 counted in counter 23, every counter exact; `gate_last_edge` 80 lost starts counted once; `gate_cancel`, `gate_rx_reset`, `gate_core_reset`, `gate_port_engines`; `fifo_full_cut` restated (the frame in progress completes); outside CI `gate_long_drops` 65,763 drops counted exactly and `gate_port_down`; each case for a release 1.3 defect fails on the release 1.3 RTL; MAC gate bench, gate checks bound at every boundary | `runs/verif_gates.md`, `runs/verif_gates_r13.md`, CI | met in simulation, see known issue 26 |
@@ -231,7 +240,7 @@ records and CI scripts only; the RTL is that of run H. `VERSION` reads
 | Every byte once and in order under refusals of three or more edges ending at every phase; a one-edge refusal counted as an order error and read again paced | `readback_refusals`: 630 refusal runs ending 1, 2, 3 and 4 or more edges after their last write, `ORDER_ERRORS` 0; `readback_order_error`: 8 order errors, the host tool's paced reread gives all 256 records right, fails with the order count removed; the bridge bench predicts 285 order errors exactly and saturates at 65,535 | `runs/verif_readback.md`, CI | met in simulation, the three-edge refusal assumed |
 | A usb or `fast_clk` reset in a streamed response follows the interface manual | `readback_usb_reset`: response cut after 4,002 bytes, later commands and the next read right (failed before the readback fix); `readback_fast_reset`: 126 records right, then zero records, length kept | `runs/verif_readback.md`, CI | met in simulation |
 | The host can tell which records the memory lost: valid count and memory reset bit, `dump` marks lost records | `valid_fast_before_wrap`, `valid_fast_wrapped_trigger` (trigger record lost, index kept), `valid_dump_fast_reset` (every record `lost changed`, zeros from record 6), `valid_core_reset` (write index and valid 0, every record `lost invalid`), each with the host tool run live; 29 host tool unit tests of `status` and `dump` | `runs/verif_trace_validity.md`, CI | met in simulation |
-| Top-level testbench at the pins, every CI case, with the host checker | 90 passed, 0 failed: the cases and the copies with a broken expectation, a moved edge, a changed log, a garbled frame kept, a planted eye, a late zero record or a moved record that must fail | CI | met |
+| Top-level testbench at the pins, every CI case, with the host checker | 92 passed, 0 failed: the cases and the copies with a broken expectation, a moved edge, a changed log, a garbled frame kept, a planted eye, a late zero record or a moved record that must fail | CI | met |
 | First transfer after each domain's reset at the pins | receive: a frame at the first `rgmii_rxc` edge after the reset is received whole; transmit: the pending PAUSE request is taken at edge 160 (see known issues); usb at its first edge; core and fast in the unit benches | `runs/verif_first_cycle.md`, CI | met for receive and usb, see known issues |
 | A register write never corrupts the parse: header FIFOs gated in traffic with tickets pending | every result, order and counter checked (`fifo_gate_tickets`, 900 frames, 0 mismatches) | CI | met |
 | Every trace record stored or counted | the host checker accounts for every record released while armed; `trace_gate_records` 732 stored and 68 counted of 800; fast-reset cuts counted in the trace unit bench | CI | met |
@@ -239,23 +248,24 @@ records and CI scripts only; the RTL is that of run H. `VERSION` reads
 | The SECDED codec corrects every single-bit error and flags every double-bit error, at every bit of the 72 and for every data word | proven by SymbiYosys (ABC `bmc3`, depth 1 of the stateless codec) in about 3 s, three broken copies fail with a counterexample | CI | met |
 | Per-port copies kept apart by synthesis | the header FIFOs' unit bit, the lanes' rejoin gate bit, the PAUSE and MAC address settings and each port's data-valid flop with its control copy: one flop for each copied bit in the whole-design netlist (`flow/kept_copies.py` after every synthesis) | `runs/release_1_4.md`, CI | met |
 | Statistics against the reference model, trace records matched by port and start stamp (R5) | every case reads all 192 counters and reads back its trace records through the USB pins; the statistics bench folds every counter within 256 cycles at the worst access pattern (V4) | CI | met |
-| Unit benches, pin model self-tests | 259 passed, 0 failed, each model's checks failing on bad inputs; the statistics and the MAC receive side match their previous copies cycle for cycle on random inputs (4 seeds each), with broken copies caught | CI | met |
+| Unit benches, pin model self-tests | 277 passed, 0 failed, each model's checks failing on bad inputs; the statistics, the MAC receive side and the MDIO master match their previous copies cycle for cycle on random inputs, with broken copies caught | CI | met |
 | Reference model and host tool unit tests | 420 passed, 0 failed | CI | met |
-| Testbench line coverage of the RTL, 90% | 97.4% of 3,380 lines | `runs/release_1_4.md` | met |
+| Testbench line coverage of the RTL, 90% | 97.4% of 3,387 lines | `runs/release_1_4.md` | met |
 | Four-state run on the RTL, no unknown control output after reset | 24 passed, 0 failed | `runs/release_1_4.md` | met |
 | Smoke case on the synthesized netlist | passed, and its broken copy fails | `runs/release_1_4.md` | met |
 | Planted faults caught by CI | 37 of 37 active rows caught, among them m039, m041 to m043 and m045 to m047 on the port stop sequence, the rejoin's run and idle terms and the event qualification; m028, m030, m038, m040 and m044 are equivalent | CI, `doc/mutation.rst` | met |
-| Order models complete with no error, broken variants caught | message model 5,883,582 states in 186 s, pipeline model 6,750 states | `runs/release_1_4.md` | met |
-| Resources against the customer's estimates | 54,232 LUTs against 52,400 and 147 block RAMs against 130 (71% of 208) | `runs/release_1_4.md`, `runs/area_design.md` | estimates only, see known issues |
+| Order models complete with no error, broken variants caught | message model 5,883,582 states in 258 s, pipeline model 6,750 states | `runs/release_1_4.md` | met |
+| Resources against the customer's estimates | 54,042 LUTs against 52,400 and 147 block RAMs against 130 (71% of 208) | `runs/release_1_4.md`, `runs/area_design.md` | estimates only, see known issues |
 
 ## Known issues
 
-1. **Full place and route takes up to 55 minutes per seed, against a
-   40-minute aim.** In release 1.4 run H placement took 13 to 16 minutes
-   and router1 26 to 43 minutes (39 to 55 minutes per seed), with the four
-   seeds side by side beside the long simulations (`runs/release_1_4.md`);
-   in run F, with a CI run and another place and route beside it for its
-   first hour, it took 47 to 83 minutes. router2 did not converge on an
+1. **Full place and route takes up to 74 minutes per seed, against a
+   40-minute aim.** In release 1.4 run J placement took 21 to 23 minutes
+   and router1 36 to 53 minutes (58 to 74 minutes per seed), with the four
+   seeds side by side beside the long simulations and, for the first 45
+   minutes, two more place and route runs (`runs/release_1_4.md`); run H,
+   without the other runs, took 39 to 55 minutes, and run F, with a CI run
+   and another place and route beside it for its first hour, 47 to 83. router2 did not converge on an
    earlier design and the static placer stalls on the block RAM overlap, so
    the flow uses the heap placer and router1.
 2. **Not every USB pin is in an I/O register.** An ECP5 I/O logic cell has
@@ -295,13 +305,13 @@ records and CI scripts only; the RTL is that of run H. `VERSION` reads
    early. The receive side takes a frame at the first `rgmii_rxc` edge after
    its reset (`first_edge_rx0`); both checks run on port 0 only.
 6. **Resources above the customer's estimates**, which are estimates only:
-   54,232 LUTs against the 52,400 estimated and 147 block RAMs against 130
-   (`make -C flow area` in release 1.4 run H, `runs/release_1_4.md`). The
+   54,042 LUTs against the 52,400 estimated and 147 block RAMs against 130
+   (`make -C flow area` in release 1.4 run J, `runs/release_1_4.md`). The
    header FIFOs take 10,995 LUTs and 72 block RAMs against 3,200 and 48 (the 8-to-4 crossbar and the
    SECDED logic alone exceed the estimate, and the arrival cycles keep 32
    bits per word because the lane can stall in mid-window), the rejoin 32
    block RAMs against 16, and the host bridge, registers and statistics
-   5,349 LUTs against 2,800 (the lossless pending counts of the statistics,
+   5,348 LUTs against 2,800 (the lossless pending counts of the statistics,
    9 bits wide since release 1.4, the receive delay registers and the
    bridge's replay buffer). The front lanes take 11,224 LUTs
    against 8,800 and the deep engines 11,512 against 10,400. The eight
@@ -384,8 +394,9 @@ records and CI scripts only; the RTL is that of run H. `VERSION` reads
 13. **Order models cut to fit five minutes.** The pipeline model covers one
     port with two engines, and the message model has no frame identity bit,
     no early window close and no reset (see the order models manual). The
-    message model took 186 s against the 300 s limit of `make model` in
-    release 1.4 run H (171 s in release 1.3 run E).
+    message model took 258 s against the 300 s limit of `make model` in
+    release 1.4 run J, beside the other release parts (186 s in run H, 171 s
+    in release 1.3 run E).
 14. **Clock monitor start-up.** After a core reset every port starts up, so
     a clock that is present but out of band passes frames for up to one
     1.31 ms window before it is taken down.
@@ -394,11 +405,12 @@ records and CI scripts only; the RTL is that of run H. `VERSION` reads
     a record waited, so it reads 84.6% at the worst-case packet rate in
     the quarter-second run, where the record FIFO never held more than 7
     records, against 98.4% with the FIFO kept full in the unit bench.
-16. **Simulation speed** is 24 to 33 simulated microseconds per second in
-    release 1.4 run H, with twelve long cases beside place and route (11 to
-    26 in run F with other runs beside it, 19 to 37 in release 1.3 run E,
-    45 to 49 in release 1.1), so the quarter-second window took 2 h 2 min
-    and the other rate cases 19 s to 23 minutes, all outside CI. The whole
+16. **Simulation speed** is 11 to 29 simulated microseconds per second in
+    release 1.4 run J, with twelve long cases beside place and route (24 to
+    33 in run H, 11 to 26 in run F with other runs beside it, 19 to 37 in
+    release 1.3 run E, 45 to 49 in release 1.1), so the quarter-second
+    window took 2 h 24 min and the other rate cases 45 s to 33 minutes, all
+    outside CI. The whole
     trace ring would take about 3.9 hours at the device level, so it is
     read on the readback bench.
 17. **The floorplan picture assigns some cells by guesswork.** Yosys names
@@ -469,8 +481,10 @@ records and CI scripts only; the RTL is that of run H. `VERSION` reads
     1,403 LUTs in the area script (limit 1,463), and the statistics at
     77.21 to 79.34 MHz after its fold select became a register
     (`runs/ooc_release_1_4.md`). In the whole design core_clk's worst path
-    on every seed of run H is a lane walk into its decision register, and
-    seed 3 meets core_clk by 1.05 ns (52.76 MHz).
+    on every seed of runs H and J is a lane walk into its decision register.
+    In run J the committed seed meets core_clk by 0.60 ns (51.54 MHz), seeds
+    3 and 4 by 0.91 and 0.81 ns, and seed 2 misses it by 0.10 ns (49.74
+    MHz), with 15.6 of its 20.1 ns in routing.
 23. **The eye scan's defaults are unmeasured.** The dwell (0.1 s), settle
     time (1 ms) and busy timeout (0.1 s) of `eye-scan` have run only
     against the testbench, where the dwell is 15 us. The testbench judges
@@ -481,8 +495,8 @@ records and CI scripts only; the RTL is that of run H. `VERSION` reads
 24. **Only the receive delay controls are bound beside their pins.** The
     pre-place script binds each port's `MOVE` and `DIRECTION` flops with
     their LUTs beside its pins; the other 19 flops of each controller are
-    left to the placer. In release 1.4 run H the worst `MOVE` or
-    `DIRECTION` arrival is 1.94 to 2.19 ns over the four seeds (5.92 ns in
+    left to the placer. In release 1.4 run J the worst `MOVE` or
+    `DIRECTION` arrival is 1.98 to 1.99 ns over the four seeds (5.92 ns in
     release 1.2 run A without the binding), and in release 1.3 run E on seed 1 the controller of port 0 is
     counted with 330 register block LUTs at columns 100 to 119 named after
     its nets (`doc/floorplan.rst`). The binding depends on nextpnr placing a flop with the LUT
@@ -496,8 +510,8 @@ records and CI scripts only; the RTL is that of run H. `VERSION` reads
     module only; the trace FIFO's Gray decode of the write pointer stays 9
     levels deep. The decision without its priority masks rests on a proof
     by induction that its issue terms exclude each other
-    (`tests/formal/sdram_issue`, in CI). In release 1.4 run H `fast_clk`
-    meets at 133.73 to 150.90 MHz, with SDRAM controller logic or the trace
+    (`tests/formal/sdram_issue`, in CI). In release 1.4 run J `fast_clk`
+    meets at 140.55 to 155.42 MHz, with SDRAM controller logic or the trace
     FIFO's read as its worst path on every seed, since the readback's fast
     side has its own synchronizer fed from a usb_clk copy of the board
     reset and the trace FIFO's block RAMs are bound beside the SDRAM pins
@@ -528,7 +542,7 @@ records and CI scripts only; the RTL is that of run H. `VERSION` reads
     at the pins (`gate_rejoin_and_port`). The full-crossing-FIFO cut of
     release 1.3 is kept as a defensive path that no register setting
     reaches, and only `tests/units/mac_fifo_full` drives it.
-27. **Release 1.4 took three release runs.** Run F of `b3daadf` missed
+27. **Release 1.4 took four release runs.** Run F of `b3daadf` missed
     core_clk on seed 4 (48.20 MHz, the statistics' fold select) and two
     USB phase paths on seed 3 (the usb reset's release at the launch-phase
     flops, -0.29 ns), and two of its parts failed on a harness gap and a
@@ -536,11 +550,47 @@ records and CI scripts only; the RTL is that of run H. `VERSION` reads
     committed seed and on seed 3 (120.19 and 119.79 MHz) on a path from the
     one data-valid flop beside the pins into the frame control, and its
     files were lost with the build machine before its quarter-second case
-    ended. Run H of `3c8ba60` passed every part, with every clock, hold, crossing and
-    budget met on all four seeds. The launch-flop reset release is
+    ended. Run H of `3c8ba60` passed every part, with every clock, hold,
+    crossing and budget met on all four seeds, but its RTL released the core
+    and usb domains before PLL B and PLL C had locked and let a core reset
+    cut an MDC high phase short. Run J of `f7d5ace` signs off the mended RTL.
+    The launch-flop reset release is
     timed against one launch edge, which rests on the bridge taking no
     launch-phase action in the first launch edge after a usb reset (the
     host bridge bench checks it); a local reset synchronizer on the launch
     phase was tried and failed the bridge bench, so it is not in the design
-    (`doc/clock_reset_plan.rst`). core_clk keeps 1.05 to 1.85 ns of margin
-    over the four seeds of run H.
+    (`doc/clock_reset_plan.rst`).
+28. **PLL B's lock is checked on the netlist only.** The top-level
+    testbench simulates the core clock with the generic divider, whose lock
+    is its own reset, so no simulation runs `core_clk` before lock;
+    `flow/lock_resets.py` shows every reset flop on `core_clk` held by PLL
+    B's LOCK in the synthesized netlist, and the lock checker bound in the
+    testbench checks the three `core_clk` resets against the generic lock
+    only. PLL C is shown at the pins (`usb_late_lock`). The lock checker is
+    not bound in the netlist smoke run, and release run J's coverage part
+    ran `usb_late_lock` without its `+pll_unlocked_run` option, which
+    `scripts/coverage.py` passes since the commit after the run. The
+    four-state run's optional netlist wrapper (`tests/xcheck/core_netlist.sv`
+    for `--netlist`, which no make target runs) lacks the core's receive
+    delay, core clock and lock ports, so that option no longer matches the
+    core.
+29. **A loss of PLL C's lock during a readback or a register request is
+    not simulated.** `usb_late_lock` stops `usb_clkout` only while the host
+    is idle. A loss in a trace readback resets the readback's fast side
+    without the SDRAM controller, and one in a register request resets the
+    usb half of the register crossing without its core half; both rest on
+    the reasoning of the clock and reset plan (Resets). The loss also clears
+    `DOMAIN_RESET`, so a domain that the host held in reset is released.
+30. **The MDIO reset case places its cuts from measured delays.**
+    `mdio_core_reset` cuts frames on MDC high and low phases from the
+    bridge's measured timing (a frame starts 332 ns after its write, the
+    core reset asserts 231 to 241 ns after its write); nothing checks where
+    a cut lands, so a change of the bridge's timing would move the cuts
+    without failing the case. The unit bench `tests/units/mdio_reset` cuts
+    at every cycle of a frame instead. After a core reset the master reads
+    busy until the cut frame has ended on the pins (up to 30.72 us), so a
+    write of `MDIO_LEFT` or `MDIO_RIGHT` in that time is ignored, as any
+    write while busy.
+31. **`VERSION` reads 0x00010004 before and after the lock and MDIO mend.**
+    The RTL of release runs H and J differ in their reset and MDIO
+    behaviour but report the same version.

@@ -32,3 +32,17 @@ utilization FF                 437 of  83640   0.5%
 utilization EBR                  0 of    208   0.0%
 fmax clk                                        180.90 MHz target    67.00 MHz PASS
 ```
+
+## With the MDIO frame logic on the board reset
+
+Commit f7d5ace moves the MDIO masters' frame logic onto a second, board-only reset, so a core reset lets a
+frame run to its end. The unit was placed and routed again with the same command on seeds 1 to 3 (build
+folders `build/ooc_rb`, `build/ooc_rb2`, `build/ooc_rb3`):
+
+| Seed | Fmax | LUT4 sites | FF |
+|---|---|---|---|
+| 1 | 176.58 MHz | 838 | 439 |
+| 2 | 185.49 MHz | 838 | 439 |
+| 3 | 184.91 MHz | 838 | 439 |
+
+Every seed meets 67 MHz, and nextpnr reports no hold violation.

@@ -4,10 +4,155 @@ Release 1.4 makes every clock gate stop only at an idle point (the port gate wit
 receive side and drops counted in counter 23, the rejoin gate with each lane's unsequenced frame, events
 qualified at their consumers, 9-bit pending counts for 192 statistics slots), gives the readback's fast side
 its own reset synchronizer fed from a usb_clk copy of the board reset, and binds the trace record FIFO's
-block RAMs beside the SDRAM pins. Release run H of commit 3c8ba60 is the release run: `make release` from a
-clean clone with `build/` an empty folder on the build machine (15 cores), with nothing else running beside it
-except `make -C flow area` in the same clone after its seeds part. Runs F and G, which failed, are recorded
-below it with the fixes that followed.
+block RAMs beside the SDRAM pins. After its first sign-off with release run H of commit 3c8ba60, two defects
+of that RTL were mended: the core and usb domains left reset before PLL B and PLL C had locked, and a core
+reset cut an MDC high phase short. Release run J of commit f7d5ace signs off the mended RTL: `make release`
+from a clean clone with `build/` an empty folder on the build machine (15 cores). Layout run I of the first
+version of the mend, run H, and the failed runs F and G are recorded below it.
+
+## Release run J, commit f7d5ace
+
+Against run H the resets on PLL B and PLL C outputs wait for lock, the MDIO frame logic is on the board reset,
+and the testbench, netlist check and documents of the mend are in (see The mend after run H below). The run was
+started from a clean clone with `build/` an empty folder while layout run I still routed its seeds 1 and 2 and
+a CI run (d6c9107) was in its last minutes; run I's two seeds were stopped 45 minutes later. It took 2 h 39 min
+(158.8 min), the quarter-second window last at 29 us/s.
+
+    release run of f7d5aceb07006e073ffdf8497eed0e6ae194b118, build/ empty
+    PASS model: exit code 0, 4.8 min
+    PASS four-state: exit code 0, 0.4 min
+    PASS engine check: exit code 0, 2.4 min
+    PASS readback ring: exit code 0, 9.5 min
+    PASS cases: exit code 0, 21.8 min
+    PASS netlist smoke: exit code 0, 26.0 min
+    PASS coverage: exit code 0, 42.7 min
+    PASS seeds: exit code 0, 86.2 min
+    PASS long cases: exit code 0, 154.1 min
+    summary in build/release/summary.txt
+    9 passed, 0 failed
+
+`make seeds` synthesized the design (46,410 LUT4, 30,285 TRELLIS_FF, 1,328 TRELLIS_DPR16X4, 147 DP16KD); the
+kept-copies check found every copy kept, and the new lock check passed (`every reset on a PLL clock is held by
+its LOCK, 7861 flops on 3 PLLs`: PLL B 6,857, PLL A 417 and 330, PLL C 234 and 23). It ended with `seeds:
+committed seed 1 met, 2 of 3 other seeds met, crossings, budgets and bitstream met on every seed`, and the
+budgets script's bad-input cases passed on the committed seed (9 passed, 0 failed).
+
+| | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| core_clk, 50.00 MHz | 51.54 | **49.74 FAIL** | 52.38 | 52.11 |
+| fast_clk, 100.00 MHz | 140.55 | 142.53 | 148.61 | 155.42 |
+| rgmii_rxc_0 to 7, 125.06 MHz | 174.13 to 206.95 | 190.80 to 205.38 | 188.11 to 208.16 | 182.98 to 205.09 |
+| tx_clk, 125.00 MHz | 195.05 | 186.36 | 200.80 | 198.53 |
+| usb_clk, 60.00 MHz | 79.70 | 76.79 | 70.37 | 77.48 |
+| usb_clk_launch, 60.00 MHz | 393.08 | 327.12 | 422.12 | 377.93 |
+| hold | met | met | met | met |
+| crossings | 2,019 paths, 0 failed | 2,019, 0 failed | 2,019, 0 failed | 2,019, 0 failed |
+| receive delay controls, worst `MOVE` or `DIRECTION` / `LOADN` | 1.99 / 6.56 ns | 1.99 / 6.80 ns | 1.99 / 6.72 ns | 1.98 / 6.44 ns |
+| USB phase paths, least setup slack | 3.02 ns | 3.06 ns | 2.72 ns | 3.01 ns |
+| launch flops' reset release, arrival (21.67 ns, one launch edge later) | 2.01 to 2.03 ns | 1.60 to 1.87 ns | 1.95 to 2.14 ns | 1.64 to 1.66 ns |
+| budgets (USB, SDRAM, RGMII receive and transmit, MDIO) | met | met | met | met |
+| bitstream | 2,268,471 bytes | 2,268,471 | 2,268,471 | 2,268,471 |
+| placement | 515 s heap, 840 s annealing | 505 + 761 s | 502 + 864 s | 318 + 936 s |
+| routing | 2,843 s | 3,174 s | 2,152 s | 2,355 s |
+
+Every seed uses 65,394 LUT4 (78.2%), 30,189 flops (36.1%), 1,328 LUT RAM slices, 147 block RAMs (70.7%), 3 PLLs,
+14 DCCs and 175 I/O, with the 14 clocks on global networks 0 to 13 and usb_clk, fast_clk and core_clk on 0 to 2.
+The budgets of seed 1 give USB capture setup 3.86 ns and hold 4.58 (`t_ref` 0.97 to 1.14 ns, `usb_d` routes
+0.68 to 1.16 ns), USB launch setup 0.80 and hold 3.41, the SDRAM window 1.50, 2.20, 1.40 and 2.10 ns from
+assumed part figures, 0.18 ns of RGMII receive setup and hold at 64 taps on every port, and MDC high and low
+times with 76.98 ns of margin. The eleven usb pad registers' reset now passes one LUT with PLL C's lock and
+arrives within 5.55 ns against the 10.0 ns `fast_clk` bound.
+
+Worst paths (nextpnr's critical path reports after routing):
+
+| | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| core_clk | 19.40 ns, lane 7's header words through its walk into the synchronous clear of `decided_flags`, 23 cells, 14.70 ns routing | 20.10 ns, the same on lane 7, 22 cells, 15.61 ns routing | 19.09 ns, the same on lane 0 | 19.19 ns, the same on lane 7 |
+| fast_clk | 7.12 ns, SDRAM controller write index into the readback room register | 7.02 ns, SDRAM controller candidate index into the readback room register | 6.73 ns, the trace FIFO's block RAM read into its entry register | 6.44 ns, SDRAM controller write valid into the readback room register |
+| receive, lowest | rgmii_rxc_1, 5.74 ns, pin into `line_sfd` | rgmii_rxc_6 at 190.80 MHz | rgmii_rxc_7 at 188.11 MHz | rgmii_rxc_1, 5.46 ns, pin into `line_sfd` |
+| usb_clk | 12.55 ns, the bridge's opcode through 16 logic cells into a bridge register, 8.76 ns routing | 13.02 ns, the same | 14.21 ns, the same, 10.42 ns routing | 12.91 ns, the same |
+
+core_clk's worst path is the lane walk of run H on every seed, logic that the mend did not touch, with 14.5 to
+15.6 ns of routing; seed 2 misses by 0.10 ns and seed 1 keeps 0.60 ns. Yosys names the usb_clk endpoint and the
+LUTs before it after the lock AND gate of the core reset synchronizer that the register feeds, so the names
+read `core_clk_locked_LUT4_...`; the path starts at the bridge's opcode register, as in run H. The layout ran
+beside run I's two seeds for its first 45 minutes and beside the other release parts throughout, and its
+routing took 2,152 to 3,174 s against 1,558 to 2,561 s in run H.
+
+`make -C flow area` in the run's clean clone after the seeds part (28 s): 54,042 LUTs and 147 block RAMs,
+front lane 1,403 LUTs each (11,224 for eight, limit 1,463), deep engine 2,878 (limit 2,902), MAC 1,303 each,
+host bridge, registers and statistics 5,348.
+
+The other parts: the message model explored 5,883,582 states in 258 s (186 s in run H, alone) and the pipeline
+model 6,750, each broken variant caught; the four-state run passed 24 of 24; the engine-level check compared
+1,000,000 windows (7 passed, 0 failed); the readback ring bench read the whole 2^22 ring in 1,024 reads,
+33,591,722 usb cycles, 559.873 ms, 59.94 MB/s; the cases part passed 92 of 92, `mdio_core_reset` and
+`usb_late_lock` among them; the netlist smoke case and its broken copy passed (2 passed, 0 failed, 1,560 s);
+line coverage was 97.4% of 3,387 lines. The coverage part ran `usb_late_lock` without its `+pll_unlocked_run`
+option, because `scripts/coverage.py` passed no case options then; it does since the commit after the run.
+
+Long cases of run J, side by side, every one at full length:
+
+| Case | Frames | Figure | Wall time |
+|---|---|---|---|
+| `trace_quarter_second` | 3,000,000 | 252.7 ms of traffic, 3,000,000 records stored and accounted, 0 dropped, largest latency 24 cycles, record FIFO peak 7, 3,072 read back and matched | 8,634 s |
+| `gate_long_drops` | 66,400 | 637 received, 65,763 dropped while disabled and counted exactly | 1,983 s |
+| `gate_port_down` | 411 | 158 dropped while disabled after the clock returned | 239 s |
+| `trace_line_rate` | 100,000 | 0 dropped, largest latency 24 cycles, record FIFO peak 7, SDRAM write efficiency 84.6% | 632 s |
+| `line_rate_mix_long` | 40,000 | largest latency 43 cycles, 0 PAUSE, 0 dropped | 1,122 s |
+| `pool_all_deep_64` | 240,000 | 0 PAUSE, 0 dropped, 43 cycles, 5.893 contexts busy | 1,136 s |
+| `pool_all_deep_262` | 72,000 | 0 PAUSE, 0 dropped, 33 cycles, 6.550 contexts busy | 1,098 s |
+| `pool_quarter_deep` | 80,000 | 0 PAUSE, 0 dropped, 33 cycles, engines busy 1.781 | 708 s |
+| `pool_half_deep` | 40,000 | 0 dropped, 46 cycles | 297 s |
+| `pool_one_engine` | 16,000 | 120 PAUSE frames, 2,037 whole frames dropped and counted, 0 mismatches | 308 s |
+| `pool_deep_pairs` | 768 | 32 cycles | 45 s |
+| `readback_full_ring` | 64 | 64 reads of 2,097,280 bytes of a 2^18 ring, each within 32,781 usb cycles, 59.9 MB/s | 1,766 s |
+
+## The mend after run H
+
+Resets held by lock (fdaccf1). PLL B's outputs and PLL C's are not defined until LOCK rises, but run H's RTL
+released `core_rst_n` two `core_clk` edges after the filtered board reset let PLL B start, and the usb domain
+two `usb_clk` edges after it, locked or not. The clock divider cell now has a `locked` output (PLL B's LOCK in
+the ECP5 mapping, the cell's own reset in the generic one) and PLL C's LOCK enters the core as
+`usb_clk_locked`. Each is ANDed into the input of every reset synchronizer on its clock (`core_rst_n`, a new
+board-only `board_core_rst_n`, the usb reset, the reset controller's and the host bridge's usb_clk copies of
+the board reset, `fpga_top`'s receive delay reset, and the trace FIFO's fast-reset detector through
+`board_core_rst_n`) and into the reset of the usb launch pad registers. A loss of lock asserts them again.
+
+MDIO frames whole through a core reset (d6c9107). `mdio_master` cleared `mdc` in the core reset's
+asynchronous branch, so a core reset during a high phase cut it short (101 to 121 ns at the PHY models in
+`mdio_core_reset` on d8b520a). The first mend (fdaccf1) kept `mdc` and its phase count on the board reset and
+let the level in progress end, but still abandoned the frame on the pins. With cuts after the preamble the PHY
+model then failed on that version too: a PHY left inside a cut frame takes the next preamble for its rest, so
+the master drove a read's turnaround bit, the PHY answered into the next preamble (bus contention), a write
+turnaround was not 10, and the next preambles were 9 and 12 bits long. On d8b520a the same cuts made the PHY
+complete two cut writes with ones as data (0xFFFF and 0xC3FF read back). The frame logic is therefore reset by
+the board reset alone, the frame runs to its end, and the core reset only drops its result.
+
+| Check | d8b520a (run H's RTL and documents) | f7d5ace |
+|---|---|---|
+| `flow/lock_resets.py` on the synthesized netlist | fails: PLL B and PLL C LOCK unconnected, 7,109 of 7,856 reset flops on PLL outputs not held | 7,866 of 7,866 held |
+| `usb_late_lock` (`+pll_unlocked_run`, `usb_clkout` 20 us late and stopped 8 us) | fails: 1,417 lock checker errors, OE# low and RD# toggling before lock, 4 setup errors at the chip, 68 of 266 response bytes | passes |
+| `mdio_core_reset` (four core resets cutting frames 2.3 to 27.5 us in) | fails: MDC high for 101 to 121 ns, 12 PHY model errors, 7 host mismatches | passes, 0 errors in 8,653 MDIO checks |
+| `tests/units/mdio_reset` | 3 passed, 5 failed (old master as the DUT) | 16 passed, 0 failed |
+
+## Layout run I, commit fdaccf1
+
+`make seeds` from a clean clone of fdaccf1, the lock mend with the first MDIO version, started at once to see
+whether the lock gating moved any clock. It ran beside CI, the testbench work and, for its last hour, release
+run J, and seeds 1 and 2 were stopped after 86 minutes, still routing, to give run J the machine. Seeds 3 and 4
+met every clock, and the crossing check passed on both (2,019 paths, 0 failed, two more reset synchronizer
+inputs than run H for `board_core_rst_n`; the eleven usb pad resets now pass one LUT with PLL C's lock and
+arrive within 5.55 ns against 10.0).
+
+| | seed 3 | seed 4 |
+|---|---|---|
+| core_clk, 50.00 MHz | 53.25 | 53.44 |
+| fast_clk, 100.00 MHz | 144.05 | 149.08 |
+| receive clocks, 125.06 MHz | 186.92 to 198.06 | 177.97 to 202.88 |
+| tx_clk, 125.00 MHz | 209.03 | 207.38 |
+| usb_clk, 60.00 MHz | 79.82 | 78.44 |
+| routing, with other runs beside it | 3,948 s | 3,314 s |
 
 ## Release run H, commit 3c8ba60
 
@@ -293,6 +438,8 @@ Clean-clone runs of `.ci/run` with an empty `HOME` on the build machine:
 | b5a1444 | the last long case of run F, one core | 1,347 s | 881 passed, 0 failed; planted faults 809 s, testbench 468 s |
 | d4e174f | the last long case of run F, one core | 1,134 s | 881 passed, 0 failed; planted faults 687 s beside the end of the testbench (531 s) |
 | 93fad04 | nothing, after release run H | 832 s | 907 passed, 0 failed; testbench 419 s, unit benches 128 s, synthesis 289 s, planted faults 492 s |
+| d6c9107 | layout run I (four place and route runs) and testbench runs | about 1,300 s | 939 passed, 0 failed; testbench 613 s, unit benches 196 s, synthesis 413 s, planted faults 864 s |
+| 4960157 | the quarter-second case of run J, one core | 984 s | 939 passed, 0 failed; testbench 473 s, unit benches 145 s, synthesis 335 s, planted faults 587 s |
 
 The planted-fault stage grew with the ten release 1.4 rows and the gate cases and benches that they run. Its
 rows took 4,306 s over seven workers, so it was shortened by running the baseline's testbench cases once
@@ -301,14 +448,19 @@ cases (d4e174f), and by starting the stage as soon as synthesis has written its 
 
 ## Not met or not checked
 
-Run H passed every part, and every release 1.3 target was met on all four seeds. Resources stay above the
-customer's estimates (54,232 LUTs against 52,400, 147 block RAMs against 130), which are estimates only. The
-usb reset's release at the launch-phase flops is timed one launch edge later on the grounds that the bridge
-takes no launch-phase action in that edge, which the host bridge bench checks after every usb reset; under the
-5.0 ns rule of run F these paths would also have met on every seed of run H (2.82 to 4.01 ns). core_clk's least
-margin is 1.05 ns on seed 3, on a lane walk whose logic release 1.4 did not change. No case at the pins sends a
-PAUSE frame at a gate's last edge (README known issue 26). Run G's report files were lost with its build
-machine, so its figures are those read while it ran.
+Run J passed every part. core_clk misses its 50 MHz on seed 2 by 0.10 ns (49.74 MHz), on the lane walk into the
+decision register that is the worst core_clk path of every seed of runs H and J and that the mend did not
+touch; the committed seed keeps 0.60 ns and seeds 3 and 4 keep 0.91 and 0.81 ns, so the rule of the committed
+seed and one of three others is met. Every other clock, hold, crossing and budget is met on all four seeds.
+Resources stay above the customer's estimates (54,042 LUTs against 52,400, 147 block RAMs against 130), which
+are estimates only.
+
+The lock mend is shown at the pins for PLL C only: the top-level testbench simulates the core clock with the
+generic divider, whose lock is its own reset, so PLL B's lock is checked on the synthesized netlist alone. No
+case stops `usb_clkout` during a trace readback or while a register request is in the core, where a loss of
+PLL C's lock resets the readback's fast side without the SDRAM controller and the usb half of the register
+crossing without its core half; both rest on the reasoning in the clock and reset plan. The lock checker is
+not bound in the netlist smoke run, and run J's coverage part ran `usb_late_lock` without its model option.
 
 In run F the make target failed: its netlist smoke part on a harness gap fixed in test files afterwards and
 passed on 2c8faa7, its cases part on one wall-clock time-out under a load average of 33, passed when run again
