@@ -287,9 +287,10 @@ logic before the IDDRX1F, with ``DEL_MODE`` ``USER_DEFINED`` and
 the FPGA top, which steps the port's five cells together, one tap per
 ``MOVE`` pulse, until the count reaches the target written through
 ``RX_DELAY[p]``. The controllers run on the ungated ``core_clk`` and are
-reset only by ``delay_rst_n``, the board reset through its own synchronizer
-on ``core_clk``. ``LOADN`` is ``delay_rst_n``, so the cells return to 64
-while the board reset is asserted and at no other time.
+reset only by ``delay_rst_n``, the board reset and PLL B's lock through its
+own synchronizer on ``core_clk``. ``LOADN`` is ``delay_rst_n``, so the cells
+return to 64 while the board reset is asserted or PLL B is not locked, and at
+no other time.
 
 .. list-table:: rx_delay_ctrl ports
    :header-rows: 1
@@ -309,7 +310,7 @@ while the board reset is asserted and at no other time.
    * - ``count``, ``target``
      - out
      - 7 each
-     - tap count of the cells and the target, 64 after the board reset
+     - tap count of the cells and the target, 64 after the board reset or a loss of PLL B's lock
    * - ``busy``
      - out
      - 1
@@ -1139,12 +1140,12 @@ read-only registers are ignored with status ``BAD_ADDRESS``.
      - ``HOST_CONTROL``
      - RW
      - 0
-     - bit 0 paced writing (one response byte every three usb cycles); only the board reset clears it
+     - bit 0 paced writing (one response byte every three usb cycles); only the board reset and a loss of PLL C's lock clear it
    * - 0x0004
      - ``DOMAIN_RESET``
      - RW
      - 0
-     - bits 0 to 7 receive domains, 8 core, 9 transmit, 10 fast; a set bit holds that domain in reset. Bit 11 resets the usb domain for 16 of its cycles and reads 0. The register lives in the usb domain and only the board reset clears it.
+     - bits 0 to 7 receive domains, 8 core, 9 transmit, 10 fast; a set bit holds that domain in reset. Bit 11 resets the usb domain for 16 of its cycles and reads 0. The register lives in the usb domain and only the board reset and a loss of PLL C's lock clear it.
    * - 0x0005
      - ``PORT_STATUS``
      - RO
@@ -1159,7 +1160,7 @@ read-only registers are ignored with status ``BAD_ADDRESS``.
      - ``ORDER_ERRORS``
      - RO, write clears
      - 0
-     - bits 15:0, response bytes that the USB FIFO chip took out of order (see Response streaming), saturating at 65,535; a write of any value clears it, and only the board reset clears it otherwise
+     - bits 15:0, response bytes that the USB FIFO chip took out of order (see Response streaming), saturating at 65,535; a write of any value clears it, and only the board reset and a loss of PLL C's lock clear it otherwise
    * - 0x0008
      - ``MAC_ADDRESS_HIGH``
      - RW
@@ -1386,9 +1387,9 @@ in flight has ended. Reads return the controller's own state.
      - none
      - read as zero
 
-Only the board reset returns count and target to 64. No domain reset (receive,
-core, transmit, fast or usb) changes them or stops a move, so a tuned count
-survives the reset of any single domain. While the core domain is in reset the
+Only the board reset and a loss of PLL B's lock return count and target to
+64. No domain reset (receive, core, transmit, fast or usb) changes them or
+stops a move, so a tuned count survives the reset of any single domain. While the core domain is in reset the
 register answers ``BUSY`` like every core register, and afterwards it reads
 the controller's unchanged values. ``register_block`` holds no copy of them.
 
@@ -1609,7 +1610,9 @@ edge (assumed part figures, with 8.0 ns setup and 0 ns hold on its inputs).
 ``usb_clkout`` may start late or stop and start again. The usb domain is held
 in reset until PLL C has locked to it, and commands in flight are lost, so
 the host sends its commands again once the clock runs. No strobe reaches the
-chip while PLL C is not locked.
+chip while PLL C is not locked. A loss of PLL C's lock clears ``DOMAIN_RESET``,
+``HOST_CONTROL`` and ``ORDER_ERRORS`` as the board reset does, so a domain that
+the host held in reset is released.
 
 .. list-table:: What the chip does at a rising edge
    :header-rows: 1

@@ -77,7 +77,7 @@ module host_bridge
   assign address    = is_write ? fields[47:32] : fields[15:0];
   assign write_data = fields[31:0];
 
-  // registers cleared by the board reset alone
+  // registers cleared by the board reset and PLL C's lock alone
   logic        board_usb_rst_n;
   logic        domain_write;
   logic        control_write;

@@ -165,7 +165,7 @@ module host_readback
     .rst_n_out (board_fast_rst_n)
   );
 
-  // on the board reset alone, so a fast reset keeps the pointers until the usb side has let go
+  // on the board reset and PLL C's lock alone, so a fast reset keeps the pointers until the usb side has let go
   cell_sync u_link_sync (
     .clk   (fast_clk),
     .rst_n (board_fast_rst_n),

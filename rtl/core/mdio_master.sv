@@ -1,7 +1,7 @@
 module mdio_master (
   input  logic        clk,
   input  logic        rst_n,
-  // the board reset alone, for the frame on the wire
+  // the board reset and PLL B's lock alone, for the frame on the wire
   input  logic        mdc_rst_n,
   input  logic        start,
   input  logic        read,
@@ -48,7 +48,7 @@ module mdio_master (
 
   // frame on the wire
   // A core reset never cuts a frame, because a PHY left inside a cut frame takes the next
-  // preamble for the rest of it. The frame runs on under the board reset alone, and the core
+  // preamble for the rest of it. The frame runs on under the board reset and PLL B's lock, and the core
   // reset only drops its result.
   always_ff @(posedge clk or negedge mdc_rst_n)
     if (!mdc_rst_n) begin

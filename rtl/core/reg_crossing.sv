@@ -19,7 +19,7 @@ module reg_crossing
   input  reg_response_t reg_rsp
 );
 
-  // The usb half runs on the board reset alone, so a request already sent completes its
+  // The usb half runs on the board reset and PLL C's lock alone, so a request already sent completes its
   // handshake across a usb domain reset and the next request never meets a stale response.
 
   // usb side

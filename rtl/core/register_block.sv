@@ -3,7 +3,7 @@ module register_block
 (
   input  logic          clk,
   input  logic          rst_n,
-  // the board reset alone, for the mdc outputs
+  // the board reset and PLL B's lock alone, for the MDIO frame logic
   input  logic          board_rst_n,
   input  logic          req_valid,
   input  reg_request_t  req,

@@ -41,7 +41,7 @@ module reset_ctrl
     .rst_n_out (core_rst_n)
   );
 
-  // the board reset alone on core_clk, for the mdc outputs, which a core reset lets finish a phase
+  // the board reset and PLL B's lock alone on core_clk, for the MDIO frames, which a core reset never cuts
   cell_reset_sync u_board_core_sync (
     .clk       (core_clk),
     .rst_n_in  (board_rst_n & core_clk_locked),

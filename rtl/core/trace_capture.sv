@@ -4,7 +4,7 @@ module trace_capture
   input  logic          clk,
   input  logic          gate_enable,
   input  logic          rst_n,
-  // the board reset alone on clk
+  // the board reset and PLL B's lock alone on clk
   input  logic          board_rst_n,
   input  cycle_t        core_cycle,
   input  logic [7:0]    result_valid,

@@ -3,7 +3,7 @@ module trace_fifo
 (
   input  logic         clk,
   input  logic         rst_n,
-  // the board reset alone on clk
+  // the board reset and PLL B's lock alone on clk
   input  logic         board_rst_n,
   input  logic         write,
   input  trace_entry_t write_entry,

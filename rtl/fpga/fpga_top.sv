@@ -273,7 +273,7 @@ module fpga_top
   assign rgmii_txc_7 = tx_clock_pins[7];
 
   // receive delay control, one controller per port on the ungated core clock
-  // Only the board reset clears the controllers, so a tuned count survives every domain reset.
+  // Only the board reset and PLL B's lock clear the controllers, so a tuned count survives every domain reset.
   localparam int RX_DELAY_TAPS = 64;
 
   logic             core_clk;
