@@ -208,7 +208,9 @@ another run record. Run J passed all nine of its parts. Every clock, hold,
 crossing and budget is met on the committed seed and on seeds 3 and 4, and
 seed 2 misses `core_clk` by 0.10 ns.
 CI rows are checked on every landing. Later commits change documents, run
-records and CI scripts only; the RTL is that of run J. `VERSION` reads
+records, CI scripts and one-line RTL comments only; `make -C flow synth` on
+`e6c669a` and on `e1240c4` gives byte-identical netlists, so the design is that
+of run J. `VERSION` reads
 0x00010004 in release 1.4; 0x00010003 is release 1.3, 0x00010002 release
 1.2, and 0x00010000 covers releases 1.0 and 1.1.
 
